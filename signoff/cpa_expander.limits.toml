@@ -1,0 +1,29 @@
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[timing]
+max_slew_ns = 0.150
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.005, 0.040]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.005, 0.040]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[limits]
+ir_drop_pct = 1.0
+
+[power]
+macro_mw.fakeram7_256x32 = 3.0
+macro_mw.fakeregfile_128x64 = 3.0
