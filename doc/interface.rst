@@ -294,23 +294,34 @@ Both clocks run throughout a reset. A reset of one domain alone leaves the other
 - ``req_ready`` stays low after the reset until the configuration has been copied again from the registers. With
   ``rst_ahb_n`` high this takes at most 8 ``clk_ahb`` plus 8 ``clk_core`` cycles after the fourth ``clk_core``
   edge that follows the release.
-- The register domain keeps running. ``STATUS[0]`` reads 1 within 4 ``clk_ahb`` cycles of the assertion and 0
-  within 4 cycles of the release. Register writes during the reset are kept and reach the core domain by the
+- The register domain keeps running. ``STATUS[0]`` reads 1 within 5 ``clk_ahb`` cycles of the assertion and 0
+  within 5 cycles of the end of the core's own reset. Register writes during the reset are kept and reach the core domain by the
   copy above. The statistic registers hold their last snapshot until the first one after the reset.
 
 ``rst_ahb_n`` low:
 
-- The slave answers every transfer with ``ahb_hreadyout`` high, OKAY and read data 0, and decodes nothing. All
-  registers return to their reset values.
+- From the second ``clk_ahb`` edge after ``rst_ahb_n`` falls until after it rises, the slave answers every
+  transfer with ``ahb_hreadyout`` high, OKAY and read data 0, and decodes nothing. All registers return to their
+  reset values.
 - After the release the reset values are copied to the core domain as for any write. Requests accepted before
   that copy lands use the old configuration. Software resets the register domain only while no request is in
   flight.
 - The core domain keeps running and counting.
 
 Minimum length. Each reset must be held low for at least 40 ns, which is 8 ``clk_ahb`` and 32 ``clk_core``
-cycles. The core reset must clear the core side of both crossings and be seen by the register domain, which
-idles its side before the core leaves reset. That takes 2 ``clk_core`` edges for the retiming flops, up to one
-``clk_ahb`` period for the phase of the two clocks, 2 ``clk_ahb`` edges in the synchronizer and 1 to idle the
-handshake: 2 x 1.25 + 5 + 3 x 5 = 22.5 ns. The register reset needs 2 ``clk_ahb`` edges for its retiming flops, up
-to one ``clk_core`` period of phase, 2 ``clk_core`` edges in the synchronizer and 1 to idle the core side: 2 x 5
-+ 4 x 1.25 = 15 ns. A reset of 40 ns covers either with margin, and both together.
+cycles. A reset must clear its own side of both crossings and be seen by the other domain, which idles its side.
+That idle state must then come back through this side's synchronizer before this side leaves reset.
+
+============================================ ======================== ========================
+step                                         core reset               register reset
+============================================ ======================== ========================
+retiming flops of the reset                  2 x 1.25 ns              2 x 5 ns
+phase between the clocks                     5 ns                     1.25 ns
+other side's synchronizer, one metastable    3 x 5 ns                 3 x 1.25 ns
+edge to idle the handshake                   5 ns                     1.25 ns
+phase of the return                          1.25 ns                  5 ns
+this side's synchronizer, one metastable     3 x 1.25 ns              3 x 5 ns
+total                                        32.5 ns                  36.25 ns
+============================================ ======================== ========================
+
+Each side also stays in reset for 4 edges after the release. A reset of 40 ns covers either, and both together.

@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and again
+later by a reader of the plan alone. Each finding below is a failing case worked through the plan, with its
+fix and the test or run that covers it. Bench runs are named as in the verification plan, and bank protocol
+properties as in the bank protocol notes.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Two integer adds to one address one cycle apart on an idle port. The drain takes the new entry from the
+       pipeline while the second add hits it, so the second add lands in a freed row or the first is sent twice.
+     - serious
+     - L masks the entry that the drain takes in the same cycle, known early from registered state, so the
+       second add allocates a new entry.
+     - pipeline model property; bench run ``ordering`` (back-to-back pairs of every class on an idle port)
+   * - 2
+     - A new entry allocated while the egress is full becomes eligible before its operand reaches the RAM at W,
+       and the drain reads a stale row.
+     - serious
+     - Entries are eligible only with no write in flight (a count since the second review). A new entry on an
+       idle port leaves from the pipeline instead.
+     - pipeline model property; bench run ``ordering`` (``l2_ready`` released one to four cycles after a miss)
+   * - 3
+     - Expander lanes tied to one request halve throughput: a 2x2 pixel at one sample puts two samples on each
+       of two banks.
+     - serious
+     - A lane buffer of four requests with a read pointer for each bank lane.
+     - bench run ``workload`` (figure ``sample_ops_per_kcycle``)
+   * - 4
+     - One read port for hits and drains: after a long L2 stall a hot stream wins the port every cycle and
+       nothing drains.
+     - serious
+     - The drain has priority on the read port and the input stalls that cycle. A hit on the drain-order head
+       while the port can take it goes to the conflict queue.
+     - message model deadlock check; pipeline model property; bench run ``ordering`` (stall, then hot stream,
+       drain bound)
+   * - 5
+     - A registered ``l2_ready`` cannot move one operation a cycle without loss, duplication or reorder.
+     - serious
+     - ``l2_ready`` drives the egress output register's load enable directly. The ingress is a two-entry buffer
+       so that ``req_ready`` comes from a flop.
+     - bench runs ``random`` (random ready patterns); port timing at sign-off
+   * - 6
+     - Four 128x64 footprint RAMs (134.4 um in a column) do not fit beside the banks above the AHB region.
+     - serious
+     - The expander runs the full height. The AHB slave, registers, crossings and reset synchronizers move to a
+       south strip.
+     - floorplan check script (macro heights against their banks); first placement record
+   * - 7
+     - With a scan flop as the reset synchronizer's second stage, reset falls one edge late and requests taken
+       meanwhile are dropped. Registers behind a write-enabled clock gate never clock in their reset values.
+     - moderate
+     - Both synchronizer stages are asynchronous-clear flops outside the chains, bypassed by ``test_mode``. The
+       reset is ORed into every clock gate's enable. (Port gating was changed again by case D below.)
+     - four-state reset simulation; bench runs ``reset_*``
+   * - 8
+     - Back-to-back FP32 adds of 3.0e38, 3.0e38 and -3.0e38 give 3.0e38 from the unrounded loop, where serial
+       order gives +inf.
+     - moderate
+     - Sticky overflow, infinity and NaN flags beside the unrounded sum, applied at rounding.
+     - combine unit test; bench run ``fp``
+   * - 9
+     - With ``l2_ready`` low for 2,000 cycles and an add to one address every cycle, the combine count wraps.
+     - moderate
+     - A hit on an entry whose count is full is treated as a hit on an entry with waiters. The count has the
+       same width in the RAM and at the port.
+     - bench run ``ordering`` (count of 1,023)
+   * - 10
+     - The 28 um conflict RAM in a 32 um bank leaves 4 um, against the rule of an edge or a 10 um channel.
+     - moderate
+     - The RAM sits flush to the bank's south edge with a band of rows above it, so a bank is at least 36 um tall.
+     - floorplan check script; first bank placement
+   * - 11
+     - The short paths are flop-to-macro inputs (50 ps of macro hold against 25 to 35 ps of clock-to-output at
+       FF), not macro-to-flop, and their hold cells were not counted.
+     - moderate
+     - The plan names the flop-to-macro inputs and counts their hold cells from the first routed run. Delay
+       cells and the SRAMs' place on the clock tree keep the count down.
+     - hold-buffer share script at each level, A0 and B0
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A
+     - With one write-pending bit, a second combine sets the bit again and the first write clears it while the
+       second is still in C1. The drain then sends the first value and frees the entry, and the second write
+       lands in a freed row. A write of an operation that left from the pipeline can also clear the bit of the
+       entry's next owner.
+     - serious
+     - A count of writes in flight for each entry. An entry drains from the RAM, or is allocated again, only at
+       a count of zero.
+     - pipeline model property; bench run ``ordering`` (case A)
+   * - B
+     - The drain takes an entry that has a waiting STORE 5 while a new STORE 9 to the same address is in L.
+       Masked, STORE 9 allocates a new entry and leaves before STORE 5, so memory ends at 5 and two entries
+       carry one tag.
+     - serious
+     - The drained entry is masked only when its waiter count is zero. Otherwise the sample counts as a hit on an
+       entry with waiters and joins the conflict queue.
+     - pipeline model property; bench run ``ordering`` (case B)
+   * - C
+     - After a core-only reset the core copy of the configuration returns to reset values while the AHB
+       registers still read the programmed ones, and a write during the core reset is lost.
+     - serious
+     - When the core reset ends, the whole configuration is copied again from the registers, and ``req_ready``
+       stays low until it has landed. Both handshakes idle while either side is in reset.
+     - bench runs ``reset_core`` and ``reset_both``
+   * - D
+     - The asynchronous assertion of the synchronized reset reaches ``l2_valid``, ``req_ready`` and clock-gate
+       enables anywhere in the cycle, so the running L2 slice can see a partial transfer and a gate can pass a
+       runt pulse.
+     - serious
+     - Two plain flops follow the synchronizer in each domain. Only the second one's output gates ports and
+       clock gates and drives synchronous resets and the partition reset pins.
+     - four-state reset simulation; bench runs ``reset_*``; crossing check at sign-off

@@ -1,0 +1,85 @@
+// Two-entry request buffer between the west request port and the expander.
+module cpa_ingress
+  import cpa_pkg::*;
+(
+  input  logic             clk_core,
+  input  logic             rst_core_n,
+  input  logic             test_mode,
+  input  logic             cfg_loaded,
+  input  logic             req_valid,
+  output logic             req_ready,
+  input  logic [REQ_W-1:0] req_data,
+  output logic             head_valid,
+  input  logic             head_ready,
+  output logic [REQ_W-1:0] head_data
+);
+
+  logic             ready_q;
+  logic             head_valid_q;
+  logic             spare_valid_q;
+  logic [REQ_W-1:0] head_data_q;
+  logic [REQ_W-1:0] spare_data_q;
+  logic             push;
+  logic             pop;
+  logic             head_load;
+  logic             head_valid_d;
+  logic             spare_valid_d;
+  logic             data_enable;
+  logic             data_clk;
+
+  // HANDSHAKES
+  assign req_ready = ready_q & rst_core_n;
+  assign push = req_valid & req_ready;
+  assign pop = head_valid_q & head_ready;
+  assign head_load = ~head_valid_q | pop;
+
+  // OCCUPANCY
+  // The spare entry fills only while the head is held, and it empties into the head at the next load.
+  assign head_valid_d = head_load ? (spare_valid_q | push) : head_valid_q;
+  assign spare_valid_d = head_load ? 1'b0 : (spare_valid_q | push);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      ready_q <= 1'b0;
+      head_valid_q <= 1'b0;
+      spare_valid_q <= 1'b0;
+    end else begin
+      ready_q <= cfg_loaded & ~spare_valid_d;
+      head_valid_q <= head_valid_d;
+      spare_valid_q <= spare_valid_d;
+    end
+  end
+
+  // REQUEST WORDS
+  // The data registers load whatever is offered while their entry is free, so their enables
+  // never wait for req_valid. The clock gate stops them while nothing is offered or held.
+  assign data_enable = req_valid | spare_valid_q;
+
+  cpa_clock_gate u_data_gate (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .enable    (data_enable),
+    .test_mode (test_mode),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (head_load) begin
+      head_data_q <= spare_valid_q ? spare_data_q : req_data;
+    end
+    if (!spare_valid_q) begin
+      spare_data_q <= req_data;
+    end
+  end
+
+  assign head_valid = head_valid_q;
+  assign head_data = head_data_q;
+
+  // CHECKS
+  always @(posedge clk_core) begin
+    if (rst_core_n) begin
+      assert (!(push & spare_valid_q));
+    end
+  end
+
+endmodule

@@ -1,0 +1,24 @@
+include = "signoff/cpa_expander.limits.toml"
+design = "designs/cpa_expander.json"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/ram/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/ram/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpa_expander_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpa_expander_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
