@@ -288,7 +288,9 @@ Both clocks run throughout a reset. A reset of one domain alone leaves the other
 ``rst_core_n`` low:
 
 - Every request, sample and pending operation in the core domain is discarded, the statistic counters clear,
-  and the core copy of the configuration returns to its reset value. The rate RAMs keep their contents.
+  and the core copy of the configuration returns to its reset value. The rate RAMs keep their contents. A RATE
+  request that has not yet written its RAM word when the reset arrives is discarded like any other request, so
+  software writes again the rates that it sent shortly before a core reset.
 - ``req_ready`` and every ``l2_valid`` bit are low from the second ``clk_core`` edge after ``rst_core_n`` falls
   until after it rises.
 - ``req_ready`` stays low after the reset until the configuration has been copied again from the registers. With

@@ -1,0 +1,475 @@
+`timescale 1ns/1ps
+
+module cpa_expander_tb;
+
+  localparam int BANKS = 4;
+  localparam int CREDITS = 8;
+  localparam logic [3:0] RATE = 4'd12;
+
+  logic         clk_core = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         req_valid = 1'b0;
+  logic         req_ready;
+  logic [127:0] req_data = '0;
+  logic [29:0]  cfg_surface_base = '0;
+  logic [15:0]  cfg_surface_pitch = '0;
+  logic [1:0]   cfg_spp_log2 = '0;
+  logic [2:0]   cfg_tile_shift = '0;
+  logic [3:0]   smp_valid;
+  logic [63:0]  smp_data [BANKS];
+  logic [3:0]   smp_credit = '0;
+  logic         stat_request;
+  logic         stat_rate_write;
+  logic [7:0]   scan_out;
+
+  always #0.625 clk_core = ~clk_core;
+
+  cpa_expander u_dut (
+    .clk_core          (clk_core),
+    .rst_core_n        (rst_core_n),
+    .req_valid         (req_valid),
+    .req_ready         (req_ready),
+    .req_data          (req_data),
+    .cfg_surface_base  (cfg_surface_base),
+    .cfg_surface_pitch (cfg_surface_pitch),
+    .cfg_spp_log2      (cfg_spp_log2),
+    .cfg_tile_shift    (cfg_tile_shift),
+    .smp0_valid        (smp_valid[0]),
+    .smp0_data         (smp_data[0]),
+    .smp0_credit       (smp_credit[0]),
+    .smp1_valid        (smp_valid[1]),
+    .smp1_data         (smp_data[1]),
+    .smp1_credit       (smp_credit[1]),
+    .smp2_valid        (smp_valid[2]),
+    .smp2_data         (smp_data[2]),
+    .smp2_credit       (smp_credit[2]),
+    .smp3_valid        (smp_valid[3]),
+    .smp3_data         (smp_data[3]),
+    .smp3_credit       (smp_credit[3]),
+    .stat_request      (stat_request),
+    .stat_rate_write   (stat_rate_write),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .scan_in           (8'h00),
+    .scan_out          (scan_out)
+  );
+
+  // MODEL STATE
+  int unsigned    errors = 0;
+  int unsigned    checked_samples = 0;
+  longint         cycle = 0;
+  logic [3:0]     rate_table [4096];
+  logic [63:0]    expected [BANKS][$];
+  logic [127:0]   to_send [$];
+  int unsigned    accepted = 0;
+  int unsigned    accepted_rates = 0;
+  int unsigned    stat_requests = 0;
+  int unsigned    stat_rates = 0;
+  int             valid_percent = 100;
+  int             drain_percent [BANKS] = '{100, 100, 100, 100};
+  int             credit_delay = 0;                  // extra cycles before a bank returns a credit
+  logic [15:0]    credit_line [BANKS] = '{default: '0};
+  int             fifo_count [BANKS] = '{0, 0, 0, 0};
+  int unsigned    sent_samples = 0;
+  longint         last_accept_cycle = -1;
+  longint         first_sample_cycle = -1;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+  endfunction
+
+  function automatic int clamp_log(input logic [1:0] value);
+    return (value == 2'd3) ? 2 : int'(value);
+  endfunction
+
+  function automatic int tile_of(input int x, input int y);
+    int tile_x;
+    int tile_y;
+    tile_x = (x >> cfg_tile_shift) % 64;
+    tile_y = (y >> cfg_tile_shift) % 64;
+    return tile_y * 64 + tile_x;
+  endfunction
+
+  function automatic logic [127:0] request(input logic [3:0] opcode, input logic [31:0] operand,
+                                           input int x, input int y, input logic [63:0] coverage);
+    return {opcode, 14'(y), 14'(x), operand, coverage};
+  endfunction
+
+  // Address formula of the specification, computed in wide integers.
+  function automatic void expand(input logic [127:0] word);
+    logic [3:0]  opcode;
+    logic [31:0] operand;
+    logic [63:0] coverage;
+    longint      x;
+    longint      y;
+    int          spp;
+    int          width_log;
+    int          height_log;
+    int          count;
+    longint      address;
+    logic [3:0]  rate;
+    opcode = word[127:124];
+    operand = word[95:64];
+    coverage = word[63:0];
+    x = longint'(word[109:96]);
+    y = longint'(word[123:110]);
+    if (opcode == RATE) begin
+      for (int index = 0; index < 8; index++) begin
+        rate_table[(tile_of(int'(x), int'(y)) & ~7) + index] = operand[4 * index +: 4];
+      end
+      accepted_rates++;
+      return;
+    end
+    if (opcode > RATE) begin
+      return;
+    end
+    rate = rate_table[tile_of(int'(x), int'(y))];
+    spp = clamp_log(cfg_spp_log2);
+    width_log = clamp_log(rate[1:0]);
+    height_log = clamp_log(rate[3:2]);
+    count = 1 << (spp + width_log + height_log);
+    for (int sample = 0; sample < count; sample++) begin
+      longint s_index;
+      longint px;
+      longint py;
+      if (!coverage[sample]) begin
+        continue;
+      end
+      s_index = sample % (1 << spp);
+      px = (sample >> spp) % (1 << width_log);
+      py = sample >> (spp + width_log);
+      address = longint'(cfg_surface_base) + (y + py) * longint'(cfg_surface_pitch) + ((x + px) << spp) + s_index;
+      address = address % (longint'(1) << 30);
+      expected[address % 4].push_back({opcode, 28'(address >> 2), operand});
+    end
+  endfunction
+
+  // INGRESS
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    if (req_valid && req_ready) begin
+      expand(req_data);
+      accepted++;
+      last_accept_cycle = cycle;
+    end
+    if (!req_valid || req_ready) begin
+      if (to_send.size() > 0 && $urandom_range(99) < valid_percent) begin
+        req_valid <= 1'b1;
+        req_data <= to_send.pop_front();
+      end else begin
+        req_valid <= 1'b0;
+      end
+    end
+    if (rst_core_n && stat_request) begin
+      stat_requests++;
+    end
+    if (rst_core_n && stat_rate_write) begin
+      stat_rates++;
+    end
+  end
+
+  // BANKS
+  always @(posedge clk_core) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      smp_credit[bank] <= credit_line[bank][0];
+      credit_line[bank] = credit_line[bank] >> 1;
+      if (rst_core_n && smp_valid[bank]) begin
+        sent_samples++;
+        if (first_sample_cycle < 0) begin
+          first_sample_cycle = cycle;
+        end
+        if (fifo_count[bank] >= CREDITS) begin
+          fail($sformatf("bank %0d input FIFO overrun", bank));
+        end
+        if (expected[bank].size() == 0) begin
+          fail($sformatf("bank %0d unexpected sample %h", bank, smp_data[bank]));
+        end else begin
+          logic [63:0] want;
+          want = expected[bank].pop_front();
+          checked_samples++;
+          if (smp_data[bank] !== want) begin
+            fail($sformatf("bank %0d sample %h, expected %h", bank, smp_data[bank], want));
+          end
+        end
+        fifo_count[bank]++;
+      end
+      if (fifo_count[bank] > 0 && $urandom_range(99) < drain_percent[bank]) begin
+        fifo_count[bank]--;
+        if (credit_delay == 0) begin
+          smp_credit[bank] <= 1'b1;
+        end else begin
+          credit_line[bank][credit_delay - 1] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // SEQUENCES
+  function automatic int outstanding();
+    int total;
+    total = to_send.size() + int'(req_valid);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      total += expected[bank].size();
+    end
+    return total;
+  endfunction
+
+  // Waits for every expected sample, then watches a quiet period for stray ones.
+  task automatic wait_idle(input int limit);
+    int steps;
+    steps = 0;
+    while (outstanding() != 0 && steps < limit) begin
+      @(posedge clk_core);
+      steps++;
+    end
+    if (outstanding() != 0) begin
+      fail($sformatf("unit did not drain, %0d requests and samples outstanding", outstanding()));
+    end
+    repeat (40) @(posedge clk_core);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      expected[bank].delete();
+    end
+  endtask
+
+  // The banks are reset with the partition, so their FIFOs and credits in flight are dropped.
+  function automatic void clear_banks();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      expected[bank].delete();
+      fifo_count[bank] = 0;
+      credit_line[bank] = '0;
+    end
+  endfunction
+
+  task automatic fill_rates(input int mode);
+    for (int word = 0; word < 512; word++) begin
+      logic [31:0] rates;
+      int tile;
+      for (int index = 0; index < 8; index++) begin
+        case (mode)
+          0: rates[4 * index +: 4] = 4'($urandom);
+          1: rates[4 * index +: 4] = 4'h5;
+          2: rates[4 * index +: 4] = 4'h0;
+          default: rates[4 * index +: 4] = (word / 8 % 3 == 0) ? 4'h5 : (word / 8 % 3 == 1) ? 4'h4 : 4'hA;
+        endcase
+      end
+      tile = word * 8;
+      to_send.push_back(request(RATE, rates, (tile % 64) << cfg_tile_shift, (tile / 64) << cfg_tile_shift, '1));
+    end
+    wait_idle(5000);
+  endtask
+
+  task automatic configure(input logic [29:0] base, input logic [15:0] pitch, input logic [1:0] spp,
+                           input logic [2:0] shift);
+    cfg_surface_base = base;
+    cfg_surface_pitch = pitch;
+    cfg_spp_log2 = spp;
+    cfg_tile_shift = shift;
+    repeat (4) @(posedge clk_core);
+  endtask
+
+  function automatic logic [63:0] random_coverage();
+    case ($urandom_range(5))
+      0: return '1;
+      1: return '0;
+      2: return 64'($urandom) & 64'($urandom);
+      default: return {$urandom, $urandom};
+    endcase
+  endfunction
+
+  task automatic random_traffic(input int count);
+    for (int index = 0; index < count; index++) begin
+      logic [3:0] opcode;
+      int x;
+      int y;
+      int pick;
+      pick = $urandom_range(99);
+      opcode = (pick < 8) ? RATE : (pick < 11) ? 4'(13 + $urandom_range(2)) : 4'($urandom_range(11));
+      x = $urandom_range(16383);
+      y = $urandom_range(16383);
+      to_send.push_back(request(opcode, $urandom, x, y, random_coverage()));
+      // a rate write followed at once by a request on the same tile
+      if (opcode == RATE && $urandom_range(1) == 1) begin
+        to_send.push_back(request(4'($urandom_range(11)), $urandom, x, y, '1));
+      end
+    end
+  endtask
+
+  // Sends a stream and counts samples in a window that starts after the pipeline has filled.
+  task automatic measure(input string name, input real floor);
+    longint start;
+    int unsigned sent_before;
+    real rate;
+    repeat (60) @(posedge clk_core);
+    start = cycle;
+    sent_before = sent_samples;
+    repeat (600) @(posedge clk_core);
+    rate = real'(sent_samples - sent_before) / real'(cycle - start);
+    $display("FIGURE %s_samples_per_cycle %0.3f (window ending %0.1f ns)", name, rate, $realtime);
+    if (rate < floor) begin
+      fail($sformatf("%s throughput %0.3f below %0.2f", name, rate, floor));
+    end
+    wait_idle(20000);
+  endtask
+
+  // The partition's own reset flop starts low, as it would after a reset held before the clock starts.
+  initial begin
+    u_dut.rst_n = 1'b0;
+  end
+
+  initial begin
+    for (int tile = 0; tile < 4096; tile++) begin
+      rate_table[tile] = 4'h0;
+    end
+    repeat (8) @(posedge clk_core);
+    rst_core_n <= 1'b1;
+    configure(30'h0000_1000, 16'd1000, 2'd0, 3'd3);
+
+    // latency into an idle unit
+    fill_rates(2);
+    first_sample_cycle = -1;
+    to_send.push_back(request(4'd0, 32'h1234_5678, 40, 17, 64'h1));
+    wait_idle(200);
+    if (first_sample_cycle - 1 - last_accept_cycle != 5) begin
+      fail($sformatf("output register at %0d edges after the accepting edge, expected 5",
+                     first_sample_cycle - 1 - last_accept_cycle));
+    end
+    $display("FIGURE latency_edges_accept_to_output %0d", first_sample_cycle - 1 - last_accept_cycle);
+
+    // random traffic over several configurations, with credit stalls
+    for (int round = 0; round < 6; round++) begin
+      configure(30'($urandom), 16'($urandom), 2'(round % 4), 3'($urandom_range(7)));
+      fill_rates(0);
+      valid_percent = (round % 2 == 0) ? 100 : 60;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        drain_percent[bank] = (round < 2) ? 100 : $urandom_range(5, 100);
+      end
+      if (round == 5) begin
+        drain_percent[1] = 0;
+      end
+      random_traffic(600);
+      if (round == 5) begin
+        repeat (3000) @(posedge clk_core);
+        if (req_ready) begin
+          fail("request ready still high with bank 1 stalled");
+        end
+        drain_percent[1] = 100;
+      end
+      wait_idle(100000);
+    end
+
+    // core reset in mid-traffic, then traffic again with the rates kept
+    random_traffic(400);
+    repeat (300) @(posedge clk_core);
+    rst_core_n <= 1'b0;
+    to_send.delete();
+    req_valid <= 1'b0;
+    repeat (2) @(posedge clk_core);
+    for (int step = 0; step < 30; step++) begin
+      @(posedge clk_core);
+      if (req_ready || smp_valid != '0) begin
+        fail("request ready or sample valid high during reset");
+      end
+    end
+    clear_banks();
+    rst_core_n <= 1'b1;
+    random_traffic(400);
+    wait_idle(100000);
+
+    // A RATE request taken at the edge where the reset reaches the partition does not write.
+    configure(30'h0000_0000, 16'd64, 2'd0, 3'd3);
+    begin
+      logic [3:0] kept [8];
+      logic [31:0] rates;
+      int unsigned taken;
+      for (int index = 0; index < 8; index++) begin
+        kept[index] = rate_table[8 + index];
+        rates[4 * index +: 4] = ~kept[index];
+      end
+      @(posedge clk_core);
+      taken = accepted;
+      req_valid <= 1'b1;
+      req_data <= request(RATE, rates, 64, 0, '1);
+      rst_core_n <= 1'b0;
+      @(posedge clk_core);
+      #0.1;
+      if (accepted != taken + 1) begin
+        fail("RATE request at reset was not taken");
+      end
+      repeat (32) @(posedge clk_core);
+      for (int index = 0; index < 8; index++) begin
+        rate_table[8 + index] = kept[index];
+      end
+      clear_banks();
+      accepted--;
+      accepted_rates--;
+      rst_core_n <= 1'b1;
+      repeat (4) @(posedge clk_core);
+      for (int index = 0; index < 8; index++) begin
+        to_send.push_back(request(4'd0, index, 64 + 8 * index, 0, '1));
+      end
+      wait_idle(1000);
+    end
+
+    // throughput with credits returned at once
+    for (int bank = 0; bank < BANKS; bank++) begin
+      drain_percent[bank] = 100;
+    end
+    valid_percent = 100;
+
+    configure(30'h0000_0400, 16'd256, 2'd0, 3'd3);
+    fill_rates(1);
+    for (int index = 0; index < 1200; index++) begin
+      to_send.push_back(request(4'd0, index, 2 * (index % 64), 2 * ((index / 64) % 8), 64'hF));
+    end
+    measure("coarse_2x2_1spp", 3.9);
+
+    configure(30'h0000_0400, 16'd256, 2'd2, 3'd3);
+    fill_rates(2);
+    for (int index = 0; index < 1200; index++) begin
+      to_send.push_back(request(4'd9, index, index % 64, (index / 64) % 8, 64'hF));
+    end
+    measure("pixel_4spp", 3.9);
+
+    // An eight-cycle credit loop, the longest that eight credits carry at one sample a cycle
+    credit_delay = 5;
+    for (int index = 0; index < 1200; index++) begin
+      to_send.push_back(request(4'd9, index, index % 64, (index / 64) % 8, 64'hF));
+    end
+    measure("pixel_4spp_credit_loop_8", 3.9);
+    credit_delay = 0;
+
+    // 2x2, 1x2 and 4x4 coarse pixels by tile row, one sample a pixel
+    configure(30'h0000_0400, 16'd256, 2'd0, 3'd3);
+    fill_rates(3);
+    for (int index = 0; index < 1200; index++) begin
+      int kind;
+      kind = index % 4;
+      case (kind)
+        0: to_send.push_back(request(4'd1, index, 4 * (index % 16), 0, 64'hF));
+        1: to_send.push_back(request(4'd1, index, 4 * (index % 16) + 2, 0, 64'hF));
+        2: to_send.push_back(request(4'd1, index, (index / 4) % 64, 8, 64'h3));
+        default: to_send.push_back(request(4'd1, index, 4 * (index % 16), 16, 64'hFFFF));
+      endcase
+    end
+    measure("mixed_1spp", 3.9);
+
+    if (stat_requests != accepted || stat_rates != accepted_rates) begin
+      fail($sformatf("statistics %0d/%0d requests, %0d/%0d rate writes", stat_requests, accepted,
+                     stat_rates, accepted_rates));
+    end
+    if (scan_out !== '0) begin
+      fail("scan outputs not tied low");
+    end
+    $display("checked %0d samples from %0d requests", checked_samples, accepted);
+    if (errors == 0 && checked_samples > 10000) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+endmodule
