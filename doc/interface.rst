@@ -213,6 +213,7 @@ FADD:
   then differs from the serial fold (one rounding after each add) by at most ``2c`` units in the last place of
   ``M``, or ``2c * 2^-126`` if that is larger, where ``M`` is the largest magnitude among the operands and the
   serial partial sums.
+- The bound is numeric. Where a chained fold ends on zero, the zero may carry either sign.
 - Infinities and NaN are tracked beside the running sum, so the special results above are those of the serial
   fold. The one exception is a serial partial sum within that bound of the overflow threshold, where either the
   infinity or the largest finite value may result.

@@ -76,3 +76,59 @@ drain register, and a word is taken at an edge where ``l2_valid`` and ``l2_ready
 
 Scan chains are numbered at the top as ``scan_in[8k+7:8k]`` for bank k, ``scan_in[39:32]`` for the expander,
 ``scan_in[43:40]`` for the top's core domain and ``scan_in[44]`` for its register domain.
+
+FP32 add pipeline
+-----------------
+
+FADD is split over C1 and C2 of the bank pipeline. C1 aligns and adds into a held sum that is neither
+normalized nor rounded. C2 normalizes, rounds to nearest even, flushes and applies the special flags. An
+operation whose entry had an operation in C1 in the cycle before takes that operation's held sum instead of the
+entry value, so the loop runs from the C2 register through exponent compare, alignment and addition back to the
+C2 register. Rounding lies outside it, and the overflow test on the held sum feeds only the flags.
+
+The C2 register holds the sum in this form:
+
+=============== ===== =========================================================================================
+field           bits  meaning
+=============== ===== =========================================================================================
+sum             38    two's complement, unit ``2^(E-153)``. An operand's significand 1.f sits at bits 26 to 3,
+                      bits 2 to 0 lie below its last place and bits 36 to 27 are headroom
+exponent E      8     the larger biased exponent of the two addends
+negative zero   1     both addends were -0 (a denormal reads as a zero of its sign)
+NaN             1     sticky
++inf, -inf      2     sticky, also set from a held sum that overflowed
+=============== ===== =========================================================================================
+
+Rules of the loop:
+
+- The entry value, the held sum or, for the first operation of an entry, -0 is added to the sample's operand.
+  Operands are read with denormals as zeros, and a zero has exponent 0.
+- The addend with the smaller exponent is shifted right by the exponent difference, arithmetically for the held
+  sum. Every bit shifted out below bit 0 is ORed into bit 0. This rounds the shifted addend to odd, so for one
+  exact and one shifted addend the sum carries enough for C2 to round it correctly. A single combine is
+  therefore exact, chained or not.
+- The sum is never renormalized in the loop. It grows into the headroom instead, and the exponent stays the
+  larger input exponent. 1,023 addends below ``2^27`` units stay below ``2^37``, so ten headroom bits cover a
+  full combine count. The bank must never chain more operations on one entry than its count allows.
+- The only loss in the loop is the jammed shift, less than one unit of ``2^(E-153)`` per add, which is an eighth
+  of the last place of E and at most a quarter of the last place of ``M``. A rounding or flush costs at most one
+  last place of ``M`` (or ``2^-126``) in our fold and half of that in the serial one, so a fold of ``c``
+  operands stays within ``1.5c`` of these units of the serial fold. That is inside the bound of the interface
+  specification (FP32 rules).
+
+Special values:
+
+- The overflow flag of a chained operation comes from the held sum in C2. When no special flag is set and
+  ``|sum| >= 2^(281-E)``, which is a value of at least ``2^128``, the infinity of the sum's sign is ORed into the
+  flags of the operation in C1. A negative sum is tested through its ones' complement. So a held sum between the
+  rounding threshold ``(2 - 2^-24) * 2^127`` and ``2^128`` does not set the flag, which falls under the
+  specification's exception for sums near the threshold. 3.0e38, 3.0e38 and -3.0e38 back to back give +inf.
+- Once a special flag is set the sum no longer matters, and a later overflow of the other sign is ignored.
+- The held sum is not flushed inside the loop. A chain whose serial partial sum flushes to -0 and then meets +0
+  gives -0 where serial order gives +0. The two are equal in value, so this stays within the bound.
+
+C2 negates a negative sum while it counts the leading sign bits of the sum itself. The count is one too high for
+a negative power of two, whose leading one is then shifted out and restored through the exponent. The result
+exponent is ``E + 10 - count``, plus one for that case or a carry out of rounding. Rounding uses bits 12 to 0
+below the 24-bit significand. A result whose rounded exponent is 0 or less is flushed to a zero of the sum's
+sign, and one of 255 or more becomes the infinity of that sign.

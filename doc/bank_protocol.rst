@@ -1,0 +1,420 @@
+Bank protocol: model checking notes
+===================================
+
+We model-checked the protocol between a bank's pending table, its combine
+pipeline, its drain, its conflict queue and its L2 slice before any RTL
+exists, with rumur (Debian package, v2025.02.02). There are two models:
+
+* ``model/cpa_bank_messages.m``: message level, no clock. Entries are state
+  machines; neighbours talk to them only through messages, in any order.
+* ``model/cpa_bank_pipeline.m``: the bank pipeline cycle by cycle (L, R, C1,
+  C2, W, the L2 output register) with all its tables.
+
+Both pass. Every faulty rule named in the reviews was put back behind a
+compile-time switch, and each switch fails with the property we expected.
+The counterexamples are in ``tests/cases/murphi_*.txt`` as directed tests.
+The rules we had to add where the specification text left a choice open are
+in `Decisions`_; they are part of the specification from now on.
+
+Running
+-------
+
+``make model`` (from ``model/model.mk``) generates each verifier into
+``build/murphi/``, compiles it with ``cc -O2 -mcx16`` and runs it under
+``timeout 300``. It fails if rumur is missing, if a correct model reports an
+error, if a switch does not fail or fails with another property, or if any
+run exceeds 300 s. ``make model-cases`` does the same and then rewrites the
+case files from the switch runs' traces (``model/murphi_trace_to_case.py``).
+The correct models run on two threads; the switch runs on one, so that the
+counterexample, and hence the case file, is the same on every run.
+
+Measured on the development machine (15 cores; the verifiers use 2):
+
+=======================  ==========  ================  ==========  =========
+model                    state bits  states            rules       time
+=======================  ==========  ================  ==========  =========
+cpa_bank_pipeline        394         425,319           4,253,190   35 s
+cpa_bank_messages        321         1,322,683         4,450,644   71 s
+each switch run          n/a         7 to 62,206       n/a         <= 2 s
+=======================  ==========  ================  ==========  =========
+
+Of the message model's 71 s, 19 s are state exploration and the rest is
+rumur's liveness proof, which runs on one thread. The whole ``make model``,
+with rumur and the C compiler for all 14 runs, takes about 5.5 minutes.
+
+Data abstraction
+----------------
+
+Operands are not numbers. The operand of a sample is its *rank*: its
+position among the samples of its address that have accepted but not yet
+left to L2 (0 is the oldest). A folded value is the run of ranks ``lo..hi``
+that it covers, with its address and class. Folding an older value ``a``
+with a newer one ``b`` gives ``a.lo..b.hi`` only if the two have the same
+address and class and ``a.hi + 1 = b.lo``; anything else is marked bad. When
+a word leaves to L2, every rank of its address is renumbered (the ranks of
+the word are removed). This keeps the state space free of history: two
+states that differ only in how many samples have already left are the same
+state.
+
+Since the bank only moves and folds values, a word whose run is right is
+right for any operands and any fold (ADD sums, STORE keeps the last; order
+matters for STORE and the adjacency test checks it). FP opcodes, RATE,
+reserved opcodes and parity are not part of the protocol and are not
+modelled. Classes are ADD and STORE.
+
+Model sizes
+-----------
+
+=========================  ================  ================  ===========
+parameter                  pipeline model    message model     RTL
+=========================  ================  ================  ===========
+addresses                  2 (symmetric)     2 (symmetric)     2^28
+entries                    3                 3                 16 to 32
+conflict queue             2                 2                 (per spec)
+combine count full at      4                 2                 1023
+ops in flight              R, C1, C2, W      3 (any delay)     R, C1, C2, W
+L2                         l2_ready/cycle    2 credits         skid buffer
+=========================  ================  ================  ===========
+
+Addresses are a ``scalarset`` and rumur's symmetry reduction folds A and B
+together. In case files the first address seen is called A.
+
+Pipeline model
+--------------
+
+One rule firing is one clock cycle. Its parameters are the inputs of the
+cycle: the sample at the head of the input FIFO (address and class) or
+none, and ``l2_ready``. All decisions of the cycle are taken from the state
+at its start and all updates land at its end, in the order: the output
+register's word is sent; drain decision; L decision (replay or sample); R's
+operand (bypass or RAM) and fold; drain's RAM read; W's RAM write and
+in-flight decrement; pipeline registers move; drain updates; L updates.
+
+It has every table of the brief: per entry valid, tag, class, waiter count,
+in-flight count (plus the two additions of R8), the operand RAM (opcode,
+count, value), the drain-order FIFO, the conflict queue, the pipeline
+registers and the L2 output register. Ghost state, not in the RTL: an owner
+id per allocation (carried by each op and each RAM word), the run each
+entry's content has committed to in L, the outstanding count per address,
+and a counter of port-able cycles the drain head has waited.
+
+Idle fields are undefined (free entries, empty queue slots, bubbles), and a
+new allocation takes the lowest owner id that no write in flight to that
+entry carries, so owner ids add no states in the correct design but still
+tell a stale write from a current one.
+
+It leaves out: the input FIFO and credits (a sample is offered or not in
+each cycle; a refused sample changes nothing, so "not offered" covers every
+refusal pattern); the skid buffer itself (see R3); the split of the fold
+over C1 and C2 (the model folds when the op enters C1, see R7); the
+operand values (see `Data abstraction`_).
+
+Message model
+-------------
+
+The messages are SAMPLE (input FIFO to table: the lookup), OP (table to
+the combine pipeline), WRITE_DONE (pipeline to table: the op's write at W),
+DRAIN_REQ (drain unit to table), WORD (table to L2), L2_ACCEPT (L2 back to
+the bank: a credit) and REPLAY (conflict queue to table). Each is handled
+in one atomic step by the entry it names. An entry is FREE, LIVE (tag
+valid, content held, writes possibly in flight), DW (drained, waiting: tag
+valid, content gone, waiters) or FLUSH (content left through the pipeline
+drain, write still in flight). A message that the entry's state does not
+expect is an ``error`` whose text starts with the property it breaks.
+
+There is no clock, so every interleaving is explored: any pipeline latency,
+any L2 latency, any delay between the drain unit choosing an entry and the
+entry handing out its word. The window between DRAIN_REQ being sent and
+being handled is where the cycle model's "same cycle" races live: a SAMPLE
+may be looked up inside it. The pipeline is one in-order channel of 3 ops.
+
+It leaves out: the operand RAM's read port and the bypass (an op carries
+the content it will write; the pipeline model checks how it gets it), and
+therefore finding 4. A sample that would stall is simply not sent yet.
+
+Properties
+----------
+
+=========================================  ===========  =====  ======================================
+property                                   kind         model  statement
+=========================================  ===========  =====  ======================================
+``ownership_unique_tag``                   invariant    both   no two valid entries carry the same
+                                                               tag (message model: not counting an
+                                                               entry masked by its pending drain)
+``ownership_write``                        invariant /  both   a write at W lands in a non-free entry
+                                           error               whose owner id is the op's and whose
+                                                               content has not drained (or, for a
+                                                               pipeline-drained op, is flushing)
+``data_run``                               invariant /  both   each L2 word is the fold of exactly a
+                                           error               contiguous run of its address's
+                                                               samples, of one class (that of its
+                                                               opcode), with count = run length
+``data_no_loss``                           invariant /  both   the word the drain reads holds every
+                                           error               sample combined into the entry (run,
+                                                               class and count committed in L)
+``order``                                  invariant /  both   a word's run starts with the oldest
+                                           error               sample of its address that has not
+                                                               left: ops leave in arrival order
+``finding1_drain_lookup_race``             invariant    both   waiter counts equal the conflict-queue
+                                           (+ error)           samples naming the entry; an entry
+                                                               with waiters is valid with their tag;
+                                                               message model: a drain never frees an
+                                                               entry with waiters, nor takes one that
+                                                               received a combine after it chose it
+``finding2_operand_written_before_drain``  invariant /  both   the drain reads a RAM word written by
+                                           error               the entry's current owner (the
+                                                               allocating op has passed W)
+``finding4_read_port_priority``            invariant    pipe   an eligible drain head on an able port
+                                                               is read in that cycle (the read port)
+``finding4_hot_entry_drains``              invariant    pipe   the drain head waits at most 4
+                                                               consecutive port-able cycles
+``deadlock_bounded_drain``                 rule guard   pipe   from every state, with l2_ready high
+                                                               and no new sample, the bank is idle
+                                                               within 19 cycles
+``deadlock_returns_to_idle``               liveness     msgs   from every state the bank can return
+                                                               to idle
+rumur deadlock detection                   deadlock     both   no state without a successor other
+                                                               than itself (default "stuttering")
+``model_bounds``                           invariant /  both   the model's own ranges were enough
+                                           error
+=========================================  ===========  =====  ======================================
+
+In the pipeline model the checks that belong to an event (W, drain read,
+word sent) set a ghost flag and a top-level invariant of the property's
+name tests it, so every property is an invariant. In the message model they
+are ``error`` statements in the handler.
+
+``deadlock_bounded_drain`` runs the cycle function on a copy of the state
+(port able, no input) for up to 19 cycles. It is evaluated in a rule guard
+because rumur checks invariants on every successor before it looks the
+state up, and a guard once per distinct state (in a smaller configuration,
+17 s instead of 80 s). If
+the copy breaks another property on its way, the check leaves it to that
+property, which the search reaches on the same path. It implies that the
+bank can return to idle from every state, so the pipeline model does not
+also run rumur's liveness proof. Both bounds are tight: 18 cycles and 3
+waiting cycles fail.
+
+The worst drain, 19 cycles, is five samples with l2_ready low (STORE B;
+ADD A; STORE A, which waits on A's entry for its class; ADD A, which waits
+behind it; STORE B, combined) and then l2_ready high. The two samples that
+wait on one entry replay one after the other, and each replay needs its own
+write to pass W before it can drain.
+
+Measured bounds in the pipeline model: the in-flight count reaches 4 (a
+3-bit counter), at most 5 samples of one address are outstanding.
+
+Results
+-------
+
+The correct models pass. Each switch restores one faulty rule; each fails
+with the expected property, at the shortest depth, in both models where it
+applies:
+
+=========================  ==========================================  ========
+switch                     property that fails                         models
+=========================  ==========================================  ========
+BUGGY_WRITE_PENDING_BIT    ``data_no_loss``                            both
+PIPE_DRAIN_FREES_ENTRY     ``ownership_write``                         both
+BUGGY_MASK_WITH_WAITERS    ``ownership_unique_tag``                    both
+NO_DRAIN_MASK              ``finding1_drain_lookup_race``              both
+NO_WRITE_PENDING           ``finding2_operand_written_before_drain``   both
+HIT_WINS_READ_PORT         ``finding4_read_port_priority``             pipeline
+HEAD_TAKES_COMBINES        ``finding4_hot_entry_drains``               pipeline
+=========================  ==========================================  ========
+
+The case files are ``tests/cases/murphi_<model>_<switch>.txt`` (for example
+``murphi_pipeline_buggy_write_pending_bit.txt``). The pipeline traces, and
+the failing rule in each:
+
+BUGGY_WRITE_PENDING_BIT (case A)
+    Cycle 0 ADD A allocates e0 (``l2_ready`` low); cycle 3 ADD A combines
+    into e0; cycle 4 the first op's W clears the bit; cycle 5 ``l2_ready``
+    is high and the drain reads e0 while the second op is in C1. L2 gets
+    ADD 1 with count 1 in cycle 6. Failing rule: eligibility from a bit
+    that any write clears.
+
+PIPE_DRAIN_FREES_ENTRY (case A, second part)
+    Cycle 0 ADD A misses with ``l2_ready`` high and leaves from the
+    pipeline; e0 is freed at once; in cycle 4 its op's write lands in the
+    free e0 (a sample allocating e0 in cycles 1 to 3 would have been its
+    next owner). Failing rule: a pipeline-drained entry not held by its
+    in-flight count.
+
+BUGGY_MASK_WITH_WAITERS (case B)
+    Cycle 0 A allocates e0; cycle 4 A hits e0, the drain head with
+    ``l2_ready`` high, and waits in the conflict queue; cycle 5 the drain
+    takes e0 while a third A sample is in L; the faulty mask hides e0, so
+    the sample allocates e1 with tag A while e0 keeps its tag for its
+    waiter, and e1 would leave before the waiter. Failing rule: masking an
+    entry that has waiters.
+
+NO_DRAIN_MASK (finding 1)
+    Cycle 0 A allocates e0; cycle 4 its W; cycle 5 the drain takes e0 while
+    an A sample is in L; the sample joins the conflict queue on e0 (head
+    clause), the drain frees e0 (registered waiters 0). The waiter is
+    stranded. Failing rule: no mask.
+
+NO_WRITE_PENDING (finding 2)
+    Cycle 0 A allocates e0 with ``l2_ready`` low; cycle 1 the drain reads
+    e0, whose op is in C1. Failing rule: eligibility without in-flight
+    count.
+
+HIT_WINS_READ_PORT (finding 4)
+    Cycle 0 A allocates e0, cycle 3 B allocates e1, cycle 4 B combines into
+    e1; cycle 5 e0 is eligible and ``l2_ready`` high but R holds the hit to
+    e1, which keeps the read port. Failing rule: the hit wins the port.
+
+HEAD_TAKES_COMBINES (finding 4, hot entry)
+    Cycle 0 A allocates e0; ``l2_ready`` high from cycle 1; cycle 4 A
+    combines into e0, the head, which then cannot drain before its fifth
+    port-able cycle. Failing rule: the head takes combines while the port
+    can take it.
+
+The message-model traces show the same failures as sequences of messages;
+there the drain's DRAIN_REQ is in flight while the SAMPLE is looked up.
+
+Notes on the results:
+
+* Case A as written in the brief combines the second op in cycle 2; then it
+  is in C2, not C1, in cycle 5. The shortest trace the verifier found
+  combines in cycle 3, which puts it in C1 in cycle 5. Both fail the same
+  way.
+* With the bit, the second op's write later lands in the freed entry (an
+  ``ownership_write`` failure one cycle after the ``data_no_loss`` one).
+* Finding 1 is not fixed by the hit rule's "head while the port can take
+  it" clause alone: without the mask that clause sends the sample to the
+  conflict queue of an entry that the drain frees in the same cycle. The
+  mask, with the waiter-count condition, is needed.
+* Case B's counterexample uses a same-class waiter: a sample that hits the
+  drain head while l2_ready is high waits even with the same class. The case
+  file shows it with every sample STORE (the protocol only compares
+  classes), so the reordering is visible in memory.
+* The message model found nothing beyond the switches: no interleaving of
+  write completions, drain requests, L2 accepts and replays breaks the
+  adopted rules, with a pipeline of 3 ops in flight and any latency.
+
+Decisions
+---------
+
+The brief leaves these open. We chose the following, the models check them,
+and they are now rules of the specification.
+
+R1. Registered decisions.
+    Every decision of a cycle (drain, replay, lookup result, stalls,
+    pipeline drain, bypass source) is taken from the state registered at
+    the start of the cycle, and every table, queue and RAM update lands at
+    its end. The only same-cycle path between units is the drain's choice
+    (drain fires, and its entry number) into L's match, for the mask.
+
+R2. Mask and free use the same registered waiter count.
+    The entry the drain takes in cycle t is masked out of L's match in t iff
+    its waiter count registered at the start of t is zero; the drain clears
+    its valid bit at the end of t iff that same count is zero. A masked entry
+    gains no waiter in t, so the two never disagree.
+
+R3. ``l2_ready``, "the port can take it".
+    It is the registered ready of the two-entry skid buffer. When it is high
+    in cycle t, a word loaded into the L2 output register at the end of t is
+    sent in t+1 and is taken; the output register never holds a word for
+    longer. At most one word is loaded in a cycle (R4 makes the RAM drain and
+    the pipeline drain exclusive). The drain, the pipeline drain and the hit
+    rule's head clause all use the same ``l2_ready`` of the cycle.
+
+R4. "Idle port" for the pipeline drain.
+    A sample from the input FIFO that misses leaves from the pipeline iff
+    ``l2_ready`` is high in its L cycle and the drain-order FIFO is empty at
+    the start of that cycle (so no RAM drain happens in that cycle). The
+    output register is loaded with the sample's word (count 1) at the end
+    of the L cycle. The new entry's valid bit is clear from the end of the L
+    cycle, its in-flight count is 1; its op still goes to W, may write its
+    (dead) word to the RAM, and decrements the count. The entry is free the
+    cycle after that W. A replay never leaves through the pipeline drain: it
+    is appended to the drain order.
+
+R5. Drain timing.
+    The head is eligible iff it holds live content and its registered
+    in-flight count is zero. The drain's RAM read sees the RAM before the
+    same cycle's W write. A drain is thus at least one cycle after the last
+    write to its entry.
+
+R6. The read port.
+    Every hit in R claims the operand RAM read port, whether or not it will
+    bypass. When the drain reads in cycle t and R holds a hit, the hit stays
+    in R and reads (or bypasses) in t+1, C1 gets a bubble, and L does not
+    advance in t (the input sample is not popped, a replay does not enter).
+    An allocation or replay op in R does not use the port and is never held.
+
+R7. Bypass.
+    The op leaving R for C1 takes as its operand the value of the youngest
+    of C1, C2 and W that writes the same entry number, else the RAM word read
+    in R. Matching on the entry number alone is enough because an entry is
+    never re-allocated while a write to it is in flight. The model folds as
+    the op enters C1; the RTL may split the fold over C1 and C2 as it likes
+    as long as the result equals that.
+
+R8. Two more per-entry flops.
+    A ``live`` bit: the entry holds content that has not drained. Valid and
+    not live is the drained, waiting state. And an L-side copy of the
+    combine count (``COUNT_W`` bits), from which L decides "full", since the
+    RAM's count cannot be read in L. The RAM count written at W equals it
+    when the drain reads (``data_no_loss`` checks this).
+
+R9. The conflict queue carries the entry number.
+    Each conflict-queue slot holds the sample word and the number of the
+    entry it waits on (``ENTRY_W`` flops beside the 64-bit sample RAM). A
+    replay uses that number; there is no second lookup. An entry's waiter
+    count is the number of slots naming it, and an entry with waiters keeps
+    its tag valid.
+
+R10. Replay timing.
+    A replay takes L in cycle t iff at the start of t the conflict queue is
+    not empty, its head's entry is valid and not live, and R is not held
+    (R6). So a replay comes no earlier than the cycle after the drain that
+    emptied its entry. It goes before the input sample. It takes the entry
+    anew: class of the sample, waiters -1, in-flight count 1, combine count
+    1, new owner, appended at the tail of the drain order. Samples waiting
+    in the conflict queue are never combined with each other; each replay is
+    its own L2 word.
+
+R11. Stalls are per sample.
+    "No free entry" stalls only a sample that misses; "conflict queue full"
+    stalls only a sample that would go to the conflict queue; a sample that
+    can combine proceeds in both cases. An RTL that stalls in more cycles
+    (for example on registered "table full" alone) is also covered, since
+    the models always include the cycle in which no sample is offered; an
+    RTL that stalls in fewer is not.
+
+R12. The head clause of the hit rule.
+    "The head of the drain order while the L2 port can take it" means: the
+    drain-order FIFO's head at the start of the cycle, and ``l2_ready`` high
+    in the cycle, whether or not the head is eligible. A hit on a drained,
+    waiting entry goes to the conflict queue (it has waiters). In the message
+    model, a head whose DRAIN_REQ is in flight counts as having the port.
+
+R13. Allocation.
+    A miss takes the lowest entry that is free in the registered state. An
+    entry freed in cycle t (by the drain, or by its last write at W) can be
+    allocated from t+1. The drain-order FIFO has ``PENDING_ENTRIES`` slots;
+    an entry is in it at most once.
+
+R14. Widths.
+    The in-flight count needs 3 bits (the model reaches 4: ops in R, C1, C2
+    and W); the waiter count needs to count to the conflict-queue depth.
+
+R15. Hot entries on a toggling port.
+    ``finding4_hot_entry_drains`` counts consecutive ``l2_ready`` cycles.
+    While ``l2_ready`` toggles, the head still takes combines in the cycles
+    it is low, up to its combine limit (1023 in the RTL); that delays its
+    drain but always ends, and every combine absorbs a sample. We accept it.
+
+Suggested RTL assertions
+------------------------
+
+The properties map onto RTL assertions without ghost state: no two valid
+tags equal; a write at W hits an entry that is not free; the drain reads
+only an entry whose in-flight count is zero and whose combine count in RAM
+equals the L-side count; an entry with a non-zero waiter count is valid and
+equals the number of conflict-queue slots naming it; an eligible head with
+``l2_ready`` high is read in that cycle; the head waits at most 4
+consecutive ``l2_ready`` cycles.

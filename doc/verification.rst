@@ -1,0 +1,192 @@
+Verification
+============
+
+The top-level testbench (``cpa_tb``) drives ``cpa_top`` at its ports only and checks every L2 operation against
+a transaction-level reference model written from the interface specification. The model is the package
+``cpa_ref_pkg`` and holds the request decode, the tile index and rate table with its in-band writes, coverage
+expansion and sample addresses, the fold rules of every opcode with an FP32 serial fold of its own, the FADD
+bound, the L2 parity rule and the statistics. A port checker (``cpa_tb_protocol``) watches the handshakes and
+the reset behaviour of the outputs. The bench is built with Verilator (``--binary --timing``) and runs from the
+project root, one run a plusargs entry.
+
+How the bench checks
+--------------------
+
+Each accepted request is expanded by the model into its sample operations, which are appended to one queue a
+word address in arrival order. Each L2 operation taken by a slice pops ``count`` entries from the head of its
+address's queue. The check fails unless all of them have the L2 word's opcode, the operand is the fold of
+theirs, the address belongs to the slice and the parity is right. At the end of a run every queue must be
+empty. Loss, duplication, reordering and combining across classes all show up as a mismatch at the head of a
+queue.
+
+We sample the ports 1 ps before each ``clk_core`` edge and drive the inputs 1 ps after it, so the bench sees the
+handshakes exactly as the design does. The port checker also samples mid-cycle, which shows an output that
+follows an input inside a cycle.
+
+=============================== =================================================================================
+check                           rule
+=============================== =================================================================================
+fold                            integer, logic, STORE, FMIN and FMAX folds are exact
+FADD, count 1 or 2              bit-exact (the operand unchanged, or one combine rounded to nearest even)
+FADD, count 3 or more           within 2c ulp of M, or 2c x 2^-126, of the serial fold; NaN, infinities and
+                                their signs as the serial fold; never a denormal
+FADD near overflow              a fold with an exact partial sum within the bound of 2^128 - 2^103 may end at
+                                infinity or the largest finite value, so only its encoding is checked
+port protocol                   offered words hold until taken, outputs change only at edges, ``req_ready`` and
+                                ``l2_valid`` low once the second core edge of a core reset has passed,
+                                ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY at every edge
+statistics                      read once the traffic has stopped: ``STAT_REQUESTS``, ``STAT_RATE_WRITES`` and
+                                ``STAT_L2_OPS`` exact, ``STAT_COMBINES`` equal to the sum of count - 1 over the
+                                L2 operations, ``STAT_CONFLICTS`` at least the number of operations that had to
+                                wait (zero where no address is hit twice)
+statistics during traffic       never decrease and never exceed the counts seen at the ports
+registers                       ID, read-back of the configuration, narrow and read-only writes ignored,
+                                unmapped reads 0, STATUS[1] set by a write and clear within 16 clk_ahb cycles
+watchdog                        a run fails after 20,000 cycles without progress while work is outstanding, and
+                                at a time limit
+=============================== =================================================================================
+
+Runs
+----
+
+=============================== =================================================================================
+run                             what it covers
+=============================== =================================================================================
+``+test=workload +seed=1``      the sustained workload with ``l2_ready`` high and no address used twice. It prints
+                                ``FIGURE sample_ops_per_kcycle`` and ``FIGURE latency_cycles``
+``+test=random +seed=1``        random traffic over every opcode, RATE and reserved codes, anchors near the top of
+                                the coordinate range, random configurations written while idle, random and bursty
+                                ``l2_ready``, register traffic beside the requests
+``+test=conflict +seed=2``      hot addresses with two or three classes, class conflicts and replays, full tables
+                                and conflict queues under bursty ``l2_ready``
+``+test=stall +seed=3``         as ``random`` with ``l2_ready`` stalls of 100 to 700 cycles
+``+test=fp +seed=4``            directed FP32 cases and random FADD, FMIN and FMAX chains, blocked and free-running
+``+test=ordering +seed=5``      the directed cases of the design review and the bank model cases (below)
+``+test=reset_core +seed=6``    core reset alone: in traffic, at 40 ns from a random start, and over each core
+                                cycle of a configuration transfer
+``+test=reset_ahb +seed=7``     register reset alone, the same three parts
+``+test=reset_both +seed=8``    both resets together, the same three parts
+=============================== =================================================================================
+
+Three of the twelve run slots are free. The nine runs take 11 to 13 s together on the RTL at the default period.
+
+Workload
+~~~~~~~~
+
+The workload uses ``SPP_LOG2`` = 2, a pitch of 4,096 words and a surface base that is a multiple of four, so
+sample ``s`` of every pixel goes to slice ``s``. The tile rate is set by tile column, and each kind of coarse
+pixel walks its own anchors, so no address is used twice and no class can conflict. One group of five requests
+is:
+
+- a 2x2 coarse pixel with full coverage (16 samples, four a slice);
+- a 1x1 pixel with full coverage (four samples, one a slice);
+- a 2x2 coarse pixel at one sample of each pixel (four samples on one slice);
+- a 1x2 coarse pixel with full coverage (eight samples, two a slice);
+- a 1x2 coarse pixel at one sample of each pixel (two samples on one slice).
+
+The single-slice requests rotate over the slices from group to group, so the slices stay balanced over four
+groups, and a group averages 6.8 samples a request. The throughput figure counts the L2 words' count fields
+between the 10% and 90% points of 12,000 requests. The latency figure is the worst of eight single requests sent
+into an idle unit, counted in edges from the accepting edge to the edge at which a slice takes the first sample
+operation.
+
+Ordering cases
+~~~~~~~~~~~~~~
+
+The ordering run covers these cases, all checked by the scoreboard and some by a memory image built from the L2
+operations of one address.
+
+- Back-to-back operations on one address on an idle port, for every pair of the twelve classes and gaps of zero
+  to two cycles (design review finding 1).
+- A miss while the slice is blocked, with the port opened 0 to 20 cycles after the request and a second
+  operation 0 to 4 cycles behind the first, for ADD, FADD and STORE (finding 2).
+- A 300-cycle stall that fills the table with 32 addresses of one slice, then 600 operations on ten of them with
+  ``l2_ready`` high. Every address must reach L2 within 6 x ``PENDING_ENTRIES`` cycles of the release. The gap
+  between two L2 operations of one hot address is held to that bound plus 64 cycles for a full conflict queue
+  and 16 for the pipeline (finding 4). The interface specification states only the first bound.
+- ``l2_ready`` and ``req_valid`` at random over twelve hot addresses of every class (finding 5).
+- 1,028 ADD operations, and then 1,028 FADD operations, on one address of a blocked slice. Exactly one L2
+  operation with count 1,023 must appear, and the remaining operations must follow it (finding 9).
+- Case A. With the port blocked, ADD 1 to an address and two cycles later ADD 2. The L2 must see ADD 3 with
+  count 2, or ADD 1 then ADD 2. The opening of the port is swept over 24 cycles, so it meets the bank at every
+  point of its pipeline.
+- Case B. ADD 1 with STORE 5 waiting behind it, then STORE 9 as the drain takes the entry. The memory must end
+  at 9. The port opening and the arrival of STORE 9 are swept.
+
+Cases A and B are written as bank-level traces (one sample a cycle and an ``l2_ready`` pattern) and replayed by
+the task ``replay_trace``. The task ``model_counterexamples`` holds them, and the counterexample traces of the
+bank protocol models go there in the same form, one call each. None of those traces is in it yet.
+
+Resets
+~~~~~~
+
+The reset runs check what the Resets section of the interface specification says each side sees:
+
+- ``req_ready`` and ``l2_valid`` low once the second core edge of a core reset has passed. An L2 operation taken
+  at the first or second edge is still checked, and a request taken there is discarded. The scoreboard clears its
+  queues at the third edge.
+- ``STATUS[0]`` set within four ``clk_ahb`` cycles of a core reset and clear within four of its release.
+- Statistic registers held through a core reset, then counting from zero.
+- ``req_ready`` rising within 8 ``clk_ahb`` plus 8 ``clk_core`` cycles of the fourth core edge after the release,
+  and the requests after it using the register values, including a value written during the reset.
+- During a register reset, every transfer answered OKAY with read data 0 and no write decoded. After it, the
+  reset values in the registers and in the core once ``STATUS[1]`` clears, and the core's counts kept.
+- A request offered from inside the reset onward, and back-to-back AHB reads whose first address phase falls in
+  the first ``clk_ahb`` cycle after the release. A read after the release returns 0 (not yet decoded) or the ID,
+  and once decoded it stays decoded.
+
+Reset edges are placed at random picoseconds, never on a clock edge or a sampling point. The sweep asserts
+each run's reset 0 to 71 core cycles after a configuration write, which covers the 16 ``clk_ahb`` cycles of the
+transfer. Rate writes accepted shortly before a core reset may or may not have reached the RAM, so the bench
+writes those tiles again before it uses them.
+
+Reading of the specification
+----------------------------
+
+Where the interface specification leaves a choice, the bench takes this reading:
+
+- A FADD with count 2 is one combine and must be rounded to nearest even, bit for bit. The 2c ulp bound is used
+  from count 3.
+- "2x2 and 1x2 coarse pixels at one sample" is read as coverage of one sample of each pixel at ``SPP_LOG2`` = 2.
+  At ``SPP_LOG2`` = 0 a full-coverage 4x sample pixel cannot be expressed.
+- ``STAT_CONFLICTS`` may count a sample again when it re-enters the conflict queue, so only a lower bound is
+  checked, except in the workload, where no address is hit twice and it must stay 0.
+- The configuration registers are written only within their fields, because the specification does not say
+  what the bits outside them read back.
+- The specification gives no bound for ``req_ready`` after both resets together, so only the watchdog applies.
+- After a register reset, the configuration that the core uses is taken from the registers once ``STATUS[1]``
+  reads 0, also when a write follows the release.
+
+Results
+-------
+
+All nine runs pass on the RTL, and so do the same nine tests with seeds 21 to 23 (and with seeds 11 to 15 on an
+earlier version of the bank). The figures come from the run
+``+test=workload +seed=1``:
+
+============================== ========= ===================
+figure                         result    target
+============================== ========= ===================
+``sample_ops_per_kcycle``      4,000     at least 4,000
+``latency_cycles``             11        at most 15
+============================== ========= ===================
+
+Four thousand is the most that four slices can take, so the workload leaves no idle slice cycle in its window.
+
+The main checks were seen to fail once on a behavioural stand-in of ``cpa_top`` with a fault put in on purpose.
+The stand-in is not kept. The faults were a wrong parity bit, a combine across classes, two operations of one
+address swapped, ``STAT_REQUESTS`` one high, an integer add in place of FADD, ``l2_valid`` dropped before the
+word was taken, no configuration copy after a core reset, ``STATUS[0]`` stuck at 0 and a rate write that took
+effect one request late.
+
+Not covered
+-----------
+
+- The bench cannot see inside the banks, so it does not show that a table or a conflict queue was ever full.
+  The conflict and stall runs drive hot addresses against long stalls to reach those states, and the
+  statistics show thousands of conflicts, but no check fails if a run never fills them.
+- The drain bound of the hot-stream case, the ``req_ready`` bound after a core reset and the AHB response check
+  have not yet been seen to fail on a faulty design.
+- Scan shift, ``test_mode`` and ``scan_en`` are held low.
+- The 32-bit wrap of the statistic counters is not reached.
+- The clock ratio is fixed at 4:1 in every run, with a random phase.

@@ -1,0 +1,392 @@
+#!/usr/bin/env python3
+"""Turn a rumur counterexample trace of a CPA bank model into a plain test case.
+
+usage: murphi_trace_to_case.py MODEL SWITCH PROPERTY LOG OUT
+
+MODEL is `pipeline` or `messages`, SWITCH the bug switch the run had on,
+PROPERTY the property it was expected to break, LOG the verifier's output
+(diff trace), OUT the text file to write (tests/cases/murphi_*.txt).
+"""
+
+import re
+import sys
+
+# What each switch restores and what a directed test should look for.
+STORY = {
+    "BUGGY_WRITE_PENDING_BIT": (
+        "Second review, case A. Each entry keeps one write-pending bit instead "
+        "of a count of writes in flight. The first op's write at W clears the "
+        "bit while a second op combined into the same entry is still in the "
+        "pipeline; the drain then reads a word that holds only the first op, "
+        "sends it with combine count 1 and frees the entry. The second op is "
+        "lost (its write later lands in a free entry).",
+        "With the in-flight count the drain waits for the second op's write: "
+        "L2 receives one ADD whose value is the sum of both operands with "
+        "combine count 2 (or, if the drain is earlier, two contiguous runs)."),
+    "PIPE_DRAIN_FREES_ENTRY": (
+        "Second review, case A, second part. An entry whose content left "
+        "through the pipeline drain is made free at once, although its op "
+        "still travels to W. The write lands in a free entry (or, had a new "
+        "sample allocated that entry meanwhile, in its next owner, and takes "
+        "one off the next owner's in-flight count).",
+        "With the in-flight count the entry stays out of the free list until "
+        "its op passes W; a sample that misses in the meantime allocates "
+        "another entry."),
+    "BUGGY_MASK_WITH_WAITERS": (
+        "Second review, case B. The entry the drain takes is masked out of "
+        "the lookup in that cycle even though a sample waits on it in the "
+        "conflict queue. The sample in L misses and allocates a second entry "
+        "with the same tag; it will leave to L2 before the older sample that "
+        "waits in the conflict queue (for STOREs the memory ends with the "
+        "older value).",
+        "Masking only an entry with no waiters: the sample in L sees an entry "
+        "with waiters and goes to the conflict queue behind the older sample; "
+        "L2 receives the ops of the address in arrival order."),
+    "NO_DRAIN_MASK": (
+        "Design-review finding 1. The drain takes entry e (no waiters) while "
+        "a sample for e's address is in L, and L does not mask e. The sample "
+        "hits e, the drain-order head while the port can take it, so it goes "
+        "to the conflict queue and e's waiter count becomes 1; the drain, "
+        "working from the registered waiter count 0, frees e. The waiting "
+        "sample is stranded: its entry is no longer valid and it never "
+        "replays.",
+        "With the mask the sample misses, allocates a new entry behind e in "
+        "the drain order and leaves after e's word."),
+    "NO_WRITE_PENDING": (
+        "Design-review finding 2. A new entry is eligible for the drain as "
+        "soon as it is allocated, before its op has written the operand RAM "
+        "at W. The drain reads a word that its owner has not written.",
+        "The drain waits until the entry's in-flight count is zero (the "
+        "allocating op has passed W)."),
+    "HIT_WINS_READ_PORT": (
+        "Design-review finding 4. A hit in R keeps the single operand RAM "
+        "read port, so the drain of an eligible head waits while hits to "
+        "other entries pass through R. With enough hits the head (a hot "
+        "entry's neighbour in the drain order) never drains.",
+        "The drain has the read port: the hit in R is held one cycle and the "
+        "input stalls; the head is read in the first cycle it is eligible and "
+        "the port can take it."),
+    "HEAD_TAKES_COMBINES": (
+        "Design-review finding 4 (hot entry). The drain-order head accepts "
+        "combines while the L2 port can take it, so each new hit keeps its "
+        "in-flight count above zero and the head cannot drain while the "
+        "address stays hot.",
+        "While the port can take it, a hit on the head goes to the conflict "
+        "queue; the head's in-flight count reaches zero within four cycles "
+        "and it drains."),
+}
+
+EVL = {
+    "EV_NONE": "-",
+    "EV_STALL_READ": "stall: R held, the drain has the read port",
+    "EV_STALL_FULL": "stall: no free entry",
+    "EV_STALL_CQ": "stall: conflict queue full",
+    "EV_ALLOC": "miss, allocates e{le}",
+    "EV_PIPE_DRAIN": "miss, allocates e{le}, leaves from the pipeline",
+    "EV_COMBINE": "hit, combines into e{le}",
+    "EV_TO_CQ": "conflict, waits on e{le} in the conflict queue",
+    "EV_REPLAY": "replay of {rop} takes e{le} (new samples stall)",
+}
+
+
+def parse(log):
+    lines = open(log).read().splitlines()
+    start = None
+    for i, l in enumerate(lines):
+        if l.startswith("The following is the error trace for the error:"):
+            start = i
+            break
+    if start is None:
+        sys.exit("no counterexample trace in " + log)
+    error = ""
+    steps = []  # (rule line, {field: value})
+    cur = None
+    for l in lines[start + 1:]:
+        if l.startswith("End of the error trace"):
+            break
+        if not error and l.strip():
+            error = l.strip()
+            continue
+        if l.startswith("Startstate") or l.startswith("Rule"):
+            cur = (l, {})
+            steps.append(cur)
+        elif cur is not None and ":" in l and l.startswith("S."):
+            k, v = l.split(":", 1)
+            cur[1][k] = v
+    return error, steps
+
+
+class Names:
+    """addr_t_N -> A, B in order of first appearance."""
+
+    def __init__(self):
+        self.m = {}
+
+    def __call__(self, a):
+        if a not in self.m:
+            self.m[a] = "AB"[len(self.m)]
+        return self.m[a]
+
+
+class Samples:
+    def __init__(self):
+        self.ops = []          # (addr, cls, value)
+        self.outstanding = {}  # addr -> [op index]
+
+    relabel = None  # class -> class, applied to every sample
+
+    def arrive(self, addr, cls):
+        if self.relabel:
+            cls = self.relabel.get(cls, cls)
+        self.ops.append((addr, cls, len(self.ops) + 1))
+        self.outstanding.setdefault(addr, []).append(len(self.ops) - 1)
+        return len(self.ops) - 1
+
+    def name(self, i):
+        a, c, v = self.ops[i]
+        return "op%d(%s %s %d)" % (i + 1, a, c, v)
+
+    def word(self, addr, opc, count, lo, hi):
+        """a word leaves to L2: ranks lo..hi of the outstanding ops of addr"""
+        if self.relabel:
+            opc = self.relabel.get(opc, opc)
+        if lo in ("Undefined", None) or hi in ("Undefined", None):
+            return "%s %s count %s, corrupt (not the fold of one run)" % (addr, opc, count)
+        lo, hi = int(lo), int(hi)
+        outs = self.outstanding.get(addr, [])
+        run = outs[lo:hi + 1]
+        value = fold([self.ops[i] for i in run])
+        text = "%s %s count %s = %s, value %s" % (
+            addr, opc, count, "+".join("op%d" % (i + 1) for i in run), value)
+        if lo != 0:
+            text += " (older ops of %s still pending: out of order)" % addr
+        self.outstanding[addr] = outs[hi + 1:]
+        return text
+
+    def memory(self):
+        mem = {}
+        for a, c, v in self.ops:
+            mem[a] = mem.get(a, 0) + v if c == "ADD" else v
+        return mem
+
+
+def fold(ops):
+    if not ops:
+        return "?"
+    c = ops[0][1]
+    if c == "ADD":
+        return sum(v for _, _, v in ops)
+    return ops[-1][2]
+
+
+def params(rule):
+    return dict(re.findall(r"(\w+): (\w+)", rule.split('"', 2)[2]))
+
+
+def pipeline(steps, names, smp):
+    st = {}
+    cq = []
+    rows = []
+    cycle = 0
+    for rule, diff in steps:
+        prev = dict(st)
+        st.update(diff)
+        if rule.startswith("Startstate"):
+            continue
+        if "deadlock_bounded_drain" in rule:
+            break
+        p = params(rule)
+        ready = "1" if p.get("l2_ready") == "true" else "0"
+        sent = "-"
+        if prev.get("S.out.valid") == "true":
+            sent = smp.word(names(prev["S.out.v.addr"]), prev["S.out.opc"],
+                            prev["S.out.count"], prev.get("S.out.v.lo"),
+                            prev.get("S.out.v.hi"))
+        w = "e" + prev["S.w.e"] if prev.get("S.w.valid") == "true" else "-"
+        ev = st.get("S.ev.l", "EV_NONE")
+        le = st.get("S.ev.le", "?")
+        inp = "-"
+        what = EVL.get(ev, ev)
+        rop = ""
+        if ev == "EV_REPLAY":
+            rop = smp.name(cq.pop(0)) if cq else "?"
+        if "sample" in rule and "no sample" not in rule:
+            addr, cls = names(p["a"]), p["c"]
+            if ev in ("EV_ALLOC", "EV_PIPE_DRAIN", "EV_COMBINE", "EV_TO_CQ"):
+                i = smp.arrive(addr, cls)
+                inp = smp.name(i)
+                if ev == "EV_TO_CQ":
+                    cq.append(i)
+            else:
+                inp = "%s %s (offered, not popped)" % (addr, cls)
+        what = what.format(le=le, rop=rop)
+        drain = "reads e" + st["S.ev.de"] if st.get("S.ev.d") == "true" else "-"
+        rows.append((str(cycle), inp, ready, what, w, drain, sent))
+        cycle += 1
+    if st.get("S.out.valid") == "true":
+        rows.append((str(cycle), "(after the failure)", "", "", "", "",
+                     smp.word(names(st["S.out.v.addr"]), st["S.out.opc"],
+                              st["S.out.count"], st.get("S.out.v.lo"),
+                              st.get("S.out.v.hi"))))
+    head = ("cycle", "input sample", "l2_ready", "L stage", "W writes",
+            "drain", "L2 receives (word sent this cycle)")
+    return head, rows
+
+
+def messages(steps, names, smp):
+    st = {}
+    cq = []
+    rows = []
+    n = 0
+    l2 = []  # words in the L2 channel, described when sent
+    for rule, diff in steps:
+        prev = dict(st)
+        st.update(diff)
+        if rule.startswith("Startstate"):
+            continue
+        n += 1
+        name = rule.split('"')[1]
+        p = params(rule)
+        text = ""
+        if name == "table: SAMPLE":
+            addr, cls = names(p["a"]), p["c"]
+            i = smp.arrive(addr, cls)
+            text = smp.name(i) + ": "
+            if int(st.get("S.cqn", 0)) > int(prev.get("S.cqn", 0)):
+                cq.append(i)
+                k = st.get("S.cq[%d].e" % (int(st["S.cqn"]) - 1), "?")
+                text += "conflict, waits on e%s in the conflict queue" % k
+            elif int(st.get("S.ln", 0)) > int(prev.get("S.ln", 0)) and not [
+                    k for k in range(8) if prev.get("S.ent[%d].st" % k) == "FREE"
+                    and st.get("S.ent[%d].st" % k) in ("LIVE", "FLUSH")]:
+                k = min(k for k in range(8) if prev.get("S.ent[%d].st" % k) == "FREE")
+                text += ("miss, allocates e%d, leaves from the pipeline (WORD to L2);"
+                         " e%d is free again at once" % (k, k))
+            else:
+                alloc = [k for k in range(8)
+                         if prev.get("S.ent[%d].st" % k) == "FREE"
+                         and st.get("S.ent[%d].st" % k) in ("LIVE", "FLUSH")]
+                if alloc and st.get("S.ent[%d].st" % alloc[0]) == "FLUSH":
+                    text += "miss, allocates e%d, leaves from the pipeline (WORD to L2)" % alloc[0]
+                elif alloc:
+                    text += "miss, allocates e%d" % alloc[0]
+                else:
+                    comb = [k for k in range(8)
+                            if "S.ent[%d].lcount" % k in diff]
+                    text += "hit, combines into e%s" % (comb[0] if comb else "?")
+        elif name == "pipe: WRITE_DONE":
+            text = "write of the oldest op in flight lands in e%s%s" % (
+                prev.get("S.pipe[0].e"),
+                " (its content already left through the pipeline drain)"
+                if prev.get("S.pipe[0].piped") == "true" else "")
+        elif name == "drain: DRAIN_REQ":
+            text = "drain unit takes the drain-order head e%s (%s)" % (
+                st.get("S.de"), "frees it" if st.get("S.dfree") == "true"
+                else "it has waiters: keeps its tag")
+        elif name == "table: DRAIN_REQ":
+            text = "e%s reads its word and sends it to L2" % prev.get("S.de")
+        elif name == "L2: L2_ACCEPT":
+            text = "L2 takes " + smp.word(
+                names(prev["S.l2[0].v.addr"]), prev["S.l2[0].opc"],
+                prev["S.l2[0].count"], prev.get("S.l2[0].v.lo"),
+                prev.get("S.l2[0].v.hi"))
+        elif name == "conflict queue: REPLAY":
+            text = "the conflict-queue head's entry has drained: REPLAY sent"
+        elif name == "table: REPLAY":
+            text = "replay of %s takes e%s anew" % (
+                smp.name(cq.pop(0)) if cq else "?", prev.get("S.cq[0].e"))
+        rows.append((str(n), name, text))
+    return ("step", "message", "what the bank does"), rows
+
+
+def table(head, rows):
+    w = [max(len(r[i]) for r in [head] + rows) for i in range(len(head))]
+    out = []
+    for r in [head] + rows:
+        out.append("  ".join(c.ljust(w[i]) for i, c in enumerate(r)).rstrip())
+    return out
+
+
+def main():
+    model, switch, prop, log, outp = sys.argv[1:6]
+    error, steps = parse(log)
+    names = Names()
+    smp = Samples()
+    note = None
+    if switch == "BUGGY_MASK_WITH_WAITERS":
+        classes = set(re.findall(r"\bc: (ADD|STORE)\b",
+                                 "\n".join(r for r, _ in steps)))
+        if classes == {"ADD"}:
+            # The protocol only compares classes, so reading every ADD of the
+            # trace as STORE gives the same trace; with STOREs the reordering
+            # shows in memory.
+            smp.relabel = {"ADD": "STORE"}
+            note = ("The verifier's trace has every sample ADD; the protocol "
+                    "only compares classes, so the same trace with every "
+                    "sample STORE is shown (with ADDs the reordering shows in "
+                    "the L2 order but not in memory).")
+    if model == "pipeline":
+        head, rows = pipeline(steps, names, smp)
+    else:
+        head, rows = messages(steps, names, smp)
+    story, fix = STORY[switch]
+    out = []
+    out.append("murphi counterexample: model/cpa_bank_%s.m with %s = true" % (model, switch))
+    out.append("property broken: %s" % prop)
+    out.append("verifier said: %s" % error)
+    out.append("")
+    out.append("what went wrong:")
+    out += wrap(story)
+    out.append("")
+    out.append("what the adopted protocol does instead:")
+    out += wrap(fix)
+    out.append("")
+    if note:
+        out += wrap(note)
+        out.append("")
+    if model == "pipeline":
+        out += wrap(
+            "How to drive it: one line per clock cycle from reset. 'input "
+            "sample' is the sample at the head of the bank input FIFO in "
+            "that cycle (opN = the N-th sample the bank accepts; use the "
+            "operand value given); '-' means the FIFO is empty. l2_ready is "
+            "the port-able signal the bank sees in that cycle (the "
+            "registered skid-buffer ready). Entries eN are numbered from 0; "
+            "a new entry is the lowest free one.")
+    else:
+        out += wrap(
+            "How to drive it: the message model has no cycles; each line is "
+            "one message handled by the bank, in this order. Drive the "
+            "samples (opN = the N-th sample the bank accepts, with the "
+            "operand value given) and hold l2_ready low until the L2_ACCEPT "
+            "and DRAIN_REQ steps need the port; any timing that keeps this "
+            "order reproduces the case.")
+    out.append("")
+    out += table(head, rows)
+    out.append("")
+    out.append("a correct bank, given these samples:")
+    out += wrap(
+        "every L2 word of an address is the fold of a contiguous run of its "
+        "samples of one class, in arrival order, with combine count = run "
+        "length; after all words have left, memory holds " + ", ".join(
+            "%s = %s" % kv for kv in sorted(smp.memory().items()))
+        + " (memory starting at 0; ADD adds, STORE sets).")
+    open(outp, "w").write("\n".join(out) + "\n")
+
+
+def wrap(text, width=78):
+    words = text.split()
+    lines, cur = [], ""
+    for w in words:
+        if cur and len(cur) + 1 + len(w) > width:
+            lines.append(cur)
+            cur = w
+        else:
+            cur = cur + " " + w if cur else w
+    if cur:
+        lines.append(cur)
+    return ["  " + l for l in lines]
+
+
+if __name__ == "__main__":
+    main()

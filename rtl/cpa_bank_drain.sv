@@ -1,0 +1,122 @@
+// Drain order of the pending table, drain choice and free entries.
+module cpa_bank_drain
+  import cpa_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       l2_ready,
+  input  logic [PENDING_ENTRIES-1:0] entry_valid,
+  input  logic [PENDING_ENTRIES-1:0] entry_live,
+  input  logic [PENDING_ENTRIES-1:0] entry_idle,        // no write in flight
+  input  logic [PENDING_ENTRIES-1:0] entry_unwaited,    // no waiter in the conflict queue
+  input  logic                       push,              // entry joins the drain order
+  input  logic [ENTRY_W-1:0]         push_entry,
+  output logic [PENDING_ENTRIES-1:0] entry_free,
+  output logic                       order_empty,
+  output logic [PENDING_ENTRIES-1:0] head_onehot,
+  output logic                       drain_go,
+  output logic [ENTRY_W-1:0]         drain_entry
+);
+
+  localparam int N = PENDING_ENTRIES;
+  localparam int FILL_W = $clog2(N + 1);
+
+  logic [ENTRY_W-1:0] order_q [N];
+  logic [ENTRY_W-1:0] write_ptr_q;
+  logic [ENTRY_W-1:0] second_ptr_q;        // slot behind the head
+  logic [FILL_W-1:0] count_q;
+  logic [ENTRY_W-1:0] head_entry_q;
+  logic [N-1:0]       head_onehot_q;
+  logic               eligible;
+  logic               order_full;
+  logic               head_change;
+  logic [ENTRY_W-1:0] head_entry_d;
+  logic [N-1:0]       head_onehot_d;
+
+  function automatic logic [ENTRY_W-1:0] next_ptr(input logic [ENTRY_W-1:0] ptr);
+    return (ptr == ENTRY_W'(N - 1)) ? '0 : ptr + 1'b1;
+  endfunction
+
+  // FREE ENTRIES
+  assign entry_free = ~entry_valid & entry_idle & entry_unwaited;
+
+  // DRAIN CHOICE
+  // The head is kept one-hot in flops, so the choice is an AND-OR of registered state and l2_ready.
+  assign eligible = |(head_onehot_q & entry_live & entry_idle);
+  assign drain_go = eligible & l2_ready;
+  assign order_empty = count_q == '0;
+
+  // NEXT HEAD
+  // The head moves on a drain and is filled from an empty order. The entry that joins is known early
+  // and push late, so push only gates the decoded entry and selects the count at the end.
+  logic               head_from_order;
+  logic               head_from_push;
+  logic [N-1:0]       push_onehot;
+  logic [N-1:0]       order_onehot;
+  logic [FILL_W-1:0]  count_kept;
+  logic [FILL_W-1:0]  count_pushed;
+
+  assign head_from_order = drain_go & (count_q >= FILL_W'(2));
+  assign head_from_push = drain_go ? (count_q == FILL_W'(1)) : order_empty;
+  assign head_change = drain_go | order_empty;
+  assign head_entry_d = head_from_order ? order_q[second_ptr_q] : push_entry;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      push_onehot[e] = push_entry == ENTRY_W'(e);
+      order_onehot[e] = order_q[second_ptr_q] == ENTRY_W'(e);
+    end
+  end
+
+  assign head_onehot_d = head_from_order ? order_onehot : (push_onehot & {N{push & head_from_push}});
+  assign count_kept = count_q - FILL_W'(drain_go);
+  assign count_pushed = count_kept + 1'b1;
+
+  // ORDER FIFO
+  // The slot at the write pointer is free unless every entry is in the order, so it is written in every
+  // other cycle and only the pointer waits for the late push.
+  assign order_full = count_q == FILL_W'(N);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr_q <= '0;
+      second_ptr_q <= ENTRY_W'(1);
+      count_q <= '0;
+      head_onehot_q <= '0;
+    end else begin
+      if (push) begin
+        write_ptr_q <= next_ptr(write_ptr_q);
+      end
+      if (drain_go) begin
+        second_ptr_q <= next_ptr(second_ptr_q);
+      end
+      count_q <= push ? count_pushed : count_kept;
+      if (head_change) begin
+        head_onehot_q <= head_onehot_d;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_change) begin
+      head_entry_q <= head_entry_d;
+    end
+    for (int i = 0; i < N; i++) begin
+      if (!order_full && write_ptr_q == ENTRY_W'(i)) begin
+        order_q[i] <= push_entry;
+      end
+    end
+  end
+
+  assign head_onehot = head_onehot_q;
+  assign drain_entry = head_entry_q;
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && count_q == FILL_W'(N) && !drain_go));
+      assert (order_empty == (head_onehot_q == '0));
+    end
+  end
+
+endmodule

@@ -1,0 +1,428 @@
+// Self-checking unit testbench of the bank against a per-address scoreboard.
+module cpa_bank_tb;
+  import cpa_pkg::*;
+
+  localparam int N = PENDING_ENTRIES;
+  localparam int DRAIN_BOUND = 6 * N;
+  localparam int REPORT_LIMIT = 20;
+  localparam logic [1:0] BANK = 2'd2;
+
+  // DUT
+  logic                        clk;
+  logic                        rst_core_n;
+  logic                        smp_valid;
+  logic [SMP_W-1:0]            smp_data;
+  logic                        smp_credit;
+  logic                        l2_valid;
+  logic                        l2_ready;
+  logic [L2_W-1:0]             l2_data;
+  logic                        stat_combine;
+  logic                        stat_conflict;
+  logic [BANK_SCAN_CHAINS-1:0] scan_out;
+
+  cpa_bank u_dut (
+    .clk_core      (clk),
+    .rst_core_n    (rst_core_n),
+    .bank_id       (BANK),
+    .smp_valid     (smp_valid),
+    .smp_data      (smp_data),
+    .smp_credit    (smp_credit),
+    .l2_valid      (l2_valid),
+    .l2_ready      (l2_ready),
+    .l2_data       (l2_data),
+    .stat_combine  (stat_combine),
+    .stat_conflict (stat_conflict),
+    .scan_en       (1'b0),
+    .scan_in       ('0),
+    .test_mode     (1'b0),
+    .scan_out      (scan_out)
+  );
+
+  initial clk = 1'b0;
+  always #5 clk = ~clk;
+
+  // SCOREBOARD
+  typedef struct packed {
+    logic [3:0]  opcode;
+    logic [31:0] operand;
+  } operation_t;
+
+  operation_t  expected [int unsigned][$];
+  int          errors;
+  int          checks;
+  int          sent;
+  int          words;
+  int          folded;
+  int          combines;
+  int          conflicts;
+  int          credits;
+  int          outstanding;
+  longint      cycle;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= REPORT_LIMIT) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  function automatic logic [31:0] fold(input logic [3:0] opcode, input logic [31:0] a, input logic [31:0] b);
+    case (opcode)
+      OP_ADD:   return a + b;
+      OP_AND:   return a & b;
+      OP_OR:    return a | b;
+      OP_XOR:   return a ^ b;
+      OP_SMIN:  return ($signed(b) < $signed(a)) ? b : a;
+      OP_SMAX:  return ($signed(b) > $signed(a)) ? b : a;
+      OP_UMIN:  return (b < a) ? b : a;
+      OP_UMAX:  return (b > a) ? b : a;
+      default:  return b;
+    endcase
+  endfunction
+
+  // Check one L2 word against the oldest operations of its address.
+  task automatic check_word(input logic [L2_W-1:0] word);
+    logic [31:0]       operand;
+    logic [3:0]        opcode;
+    logic [29:0]       address;
+    logic [9:0]        count;
+    logic [31:0]       value;
+    int unsigned       key;
+    logic [3:0]        parity;
+
+    operand = word[L2_OPERAND_LSB +: 32];
+    opcode = word[L2_OPCODE_LSB +: 4];
+    address = word[L2_ADDR_LSB +: 30];
+    count = word[L2_COUNT_LSB +: 10];
+    key = 32'(address[29:2]);
+    words++;
+    checks++;
+    for (int i = 0; i < 4; i++) begin
+      parity[i] = ^word[19 * i +: 19];
+    end
+    if (parity != word[L2_PARITY_LSB +: 4]) begin
+      fail($sformatf("parity %h, expected %h", word[L2_PARITY_LSB +: 4], parity));
+    end
+    if (address[1:0] != BANK) begin
+      fail($sformatf("address %h is not in bank %0d", address, BANK));
+    end
+    if (count == 0) begin
+      fail("count 0");
+      return;
+    end
+    if (!expected.exists(key) || expected[key].size() < int'(count)) begin
+      fail($sformatf("address %h: count %0d, but %0d operations outstanding", address, count,
+                     expected.exists(key) ? expected[key].size() : 0));
+      return;
+    end
+    value = expected[key][0].operand;
+    for (int i = 0; i < int'(count); i++) begin
+      if (expected[key][i].opcode != opcode) begin
+        fail($sformatf("address %h: opcode %0d, operation %0d of the fold has %0d", address, opcode, i,
+                       expected[key][i].opcode));
+        return;
+      end
+      if (i > 0) begin
+        value = fold(opcode, value, expected[key][i].operand);
+      end
+    end
+    if (value != operand) begin
+      fail($sformatf("address %h opcode %0d count %0d: operand %h, expected %h", address, opcode, count,
+                     operand, value));
+    end
+    if (count > 1) begin
+      folded++;
+    end
+    for (int i = 0; i < int'(count); i++) begin
+      void'(expected[key].pop_front());
+    end
+    outstanding -= int'(count);
+  endtask
+
+  // STIMULUS
+  // Everything is driven at the falling edge. A transfer is recorded there when l2_valid and the
+  // l2_ready just chosen are both high, since both hold until the rising edge that takes the word.
+  operation_t  send_operation [$];
+  int unsigned send_address [$];
+  int          ready_percent;
+  int          send_percent;
+  int          ready_script [$];
+  longint      transfer_cycles [$];
+  longint      ready_high_since;       // first cycle of the current run of l2_ready high
+  bit          measure_latency;
+  longint      latency_start;
+  int          latency;
+
+  task automatic queue_sample(input int unsigned address, input logic [3:0] opcode, input logic [31:0] operand);
+    send_address.push_back(address);
+    send_operation.push_back({opcode, operand});
+  endtask
+
+  always @(negedge clk) begin
+    if (!rst_core_n) begin
+      smp_valid <= 1'b0;
+      l2_ready <= 1'b0;
+    end else begin
+      logic ready;
+
+      if (smp_credit) begin
+        credits++;
+      end
+      combines += int'(stat_combine);
+      conflicts += int'(stat_conflict);
+
+      if (ready_script.size() != 0) begin
+        ready = ready_script.pop_front() != 0;
+      end else begin
+        ready = ($urandom_range(99) < ready_percent);
+      end
+      l2_ready <= ready;
+      if (!ready) begin
+        ready_high_since = -1;
+      end else if (ready_high_since < 0) begin
+        ready_high_since = cycle;
+      end
+      if (measure_latency && latency_start >= 0 && l2_valid) begin
+        latency = int'(cycle - latency_start);
+        measure_latency = 0;
+      end
+      if (l2_valid && ready) begin
+        check_word(l2_data);
+        transfer_cycles.push_back(cycle);
+      end
+
+      smp_valid <= 1'b0;
+      if (send_address.size() != 0 && credits > 0 && $urandom_range(99) < send_percent) begin
+        int unsigned address;
+        operation_t  operation;
+
+        address = send_address.pop_front();
+        operation = send_operation.pop_front();
+        smp_valid <= 1'b1;
+        smp_data <= {operation.opcode, 28'(address), operation.operand};
+        expected[address].push_back(operation);
+        credits--;
+        sent++;
+        outstanding++;
+        if (measure_latency && latency_start < 0) begin
+          latency_start = cycle;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // DRAIN BOUND
+  // An entry's wait counts from when it joined the drain order or from when l2_ready last rose, whichever
+  // is later, to the cycle its word is at the port, two cycles after the drain takes it.
+  longint joined [N];
+  int     bound_checks;
+  longint worst_wait;
+
+  always @(posedge clk) begin
+    if (rst_core_n && u_dut.rst_n) begin
+      if (u_dut.drain_go && ready_high_since >= 0) begin
+        longint since;
+        longint wait_cycles;
+
+        since = (joined[u_dut.drain_entry] > ready_high_since) ? joined[u_dut.drain_entry] : ready_high_since;
+        wait_cycles = cycle + 2 - since;
+        bound_checks++;
+        if (wait_cycles > worst_wait) begin
+          worst_wait = wait_cycles;
+        end
+        if (wait_cycles > DRAIN_BOUND) begin
+          fail($sformatf("entry %0d reached the port %0d cycles after it joined the drain order",
+                         u_dut.drain_entry, wait_cycles));
+        end
+      end
+      if (u_dut.order_push) begin
+        joined[u_dut.order_push_entry] <= cycle;
+      end
+    end
+  end
+
+  // A sample that queues in the cycle that the drain takes its entry
+  bit drain_met_conflict;
+
+  always @(posedge clk) begin
+    if (u_dut.drain_go && u_dut.conflicted) begin
+      drain_met_conflict <= 1'b1;
+    end
+  end
+
+  // PHASES
+  // Wait until every sample sent has left for L2 and the bank is quiet, or until the limit.
+  task automatic wait_idle(input int limit);
+    int quiet;
+
+    quiet = 0;
+    for (int i = 0; i < limit && quiet < 20; i++) begin
+      @(posedge clk);
+      if (send_address.size() == 0 && outstanding == 0 && ready_script.size() == 0 && !l2_valid) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+      end
+    end
+  endtask
+
+  task automatic check_drained(input string phase);
+    checks++;
+    if (outstanding != 0) begin
+      fail($sformatf("%s: %0d operations never reached L2", phase, outstanding));
+    end
+    checks++;
+    if (credits != SAMPLE_CREDITS) begin
+      fail($sformatf("%s: %0d credits held after the bank went idle", phase, credits));
+    end
+  endtask
+
+  // Addresses of this bank are chosen among a pool from a base.
+  function automatic int unsigned pick(input int unsigned base, input int pool);
+    return base + $urandom_range(pool - 1);
+  endfunction
+
+  function automatic logic [3:0] random_opcode(input int kinds);
+    logic [3:0] table_ops [6] = '{OP_ADD, OP_STORE, OP_XOR, OP_UMAX, OP_SMIN, OP_OR};
+    return table_ops[$urandom_range(kinds - 1)];
+  endfunction
+
+  initial begin
+    int words_before;
+
+    errors = 0;
+    checks = 0;
+    outstanding = 0;
+    credits = SAMPLE_CREDITS;
+    cycle = 0;
+    ready_high_since = -1;
+    worst_wait = 0;
+    ready_percent = 100;
+    send_percent = 100;
+    smp_valid = 1'b0;
+    smp_data = '0;
+    l2_ready = 1'b0;
+    rst_core_n = 1'b0;
+    repeat (8) @(posedge clk);
+    rst_core_n = 1'b1;
+    repeat (4) @(posedge clk);
+
+    // LATENCY ON AN IDLE BANK
+    // The sample is driven as if from the expander's output register, so it counts from edge 6.
+    latency_start = -1;
+    latency = -1;
+    measure_latency = 1;
+    queue_sample(32'h100, OP_ADD, 32'd7);
+    wait_idle(100);
+    checks++;
+    if (latency != 3) begin
+      fail($sformatf("latency from smp_valid to l2_valid is %0d cycles, planned 3", latency));
+    end
+    $display("FIGURE bank_latency_cycles %0d", latency);
+
+    // ONE A CYCLE: NEW ADDRESSES, THEN ONE ADDRESS
+    for (int pass = 0; pass < 2; pass++) begin
+      transfer_cycles.delete();
+      for (int i = 0; i < 200; i++) begin
+        queue_sample(pass == 0 ? 32'h1000 + i : 32'h2000, OP_ADD, 32'(i));
+      end
+      wait_idle(1000);
+      checks++;
+      if (transfer_cycles.size() != 200 || transfer_cycles[199] - transfer_cycles[0] != 199) begin
+        fail($sformatf("%s: %0d words over %0d cycles, expected 200 over 199",
+                       pass == 0 ? "new addresses" : "one address", transfer_cycles.size(),
+                       transfer_cycles[transfer_cycles.size() - 1] - transfer_cycles[0]));
+      end
+    end
+
+    // CASE A: l2_ready low in cycles 0 to 4, ADD 1 at cycle 0 and ADD 2 at cycle 2 on one address
+    ready_script = '{0, 0, 0, 0, 0};
+    words_before = words;
+    queue_sample(32'h3000, OP_ADD, 32'd1);
+    repeat (2) @(posedge clk);
+    queue_sample(32'h3000, OP_ADD, 32'd2);
+    wait_idle(200);
+    checks++;
+    if (words - words_before != 1 && words - words_before != 2) begin
+      fail($sformatf("case A: %0d words", words - words_before));
+    end
+    check_drained("case A");
+
+    // CASE B: ADD with STORE 5 waiting, STORE 9 arrives in the cycle that the drain takes the ADD
+    ready_script = '{0, 0, 0, 0, 0, 0, 0, 0, 1};
+    drain_met_conflict = 0;
+    queue_sample(32'h3100, OP_ADD, 32'd1);
+    queue_sample(32'h3100, OP_STORE, 32'd5);
+    repeat (7) @(posedge clk);
+    queue_sample(32'h3100, OP_STORE, 32'd9);
+    wait_idle(200);
+    checks++;
+    if (!drain_met_conflict) begin
+      fail("case B: STORE 9 did not meet the drain of its entry");
+    end
+    check_drained("case B");
+
+    // HOT HEAD: ten entries wait, then the port opens under a stream of hits on the oldest
+    ready_script.delete();
+    for (int i = 0; i < 30; i++) begin
+      ready_script.push_back(0);
+    end
+    for (int i = 0; i < 10; i++) begin
+      queue_sample(32'h3400 + i, OP_ADD, 32'(i));
+    end
+    repeat (20) @(posedge clk);
+    for (int i = 0; i < 400; i++) begin
+      queue_sample(32'h3400, OP_ADD, 32'(i));
+    end
+    wait_idle(5000);
+    check_drained("hot head");
+
+    // COUNT FULL: 1,030 ADDs on one address while the port is closed
+    ready_script.delete();
+    for (int i = 0; i < 1500; i++) begin
+      ready_script.push_back(0);
+    end
+    for (int i = 0; i < 1030; i++) begin
+      queue_sample(32'h3200, OP_ADD, 32'(i));
+    end
+    wait_idle(3000);
+    check_drained("count full");
+
+    // RANDOM TRAFFIC
+    for (int phase = 0; phase < 8; phase++) begin
+      int pool;
+      int kinds;
+
+      ready_percent = (phase % 4 == 0) ? 100 : (phase % 4 == 1) ? 70 : (phase % 4 == 2) ? 30 : 5;
+      send_percent = (phase < 4) ? 100 : 60;
+      pool = (phase % 2 == 0) ? 6 : 48;
+      kinds = (phase < 2) ? 2 : 6;
+      for (int i = 0; i < 3000; i++) begin
+        queue_sample(pick(32'h4000 + phase * 256, pool), random_opcode(kinds), $urandom());
+      end
+      wait_idle(200000);
+      ready_percent = 100;
+      wait_idle(2000);
+      check_drained($sformatf("random phase %0d", phase));
+    end
+
+    // SUMMARY
+    checks++;
+    if (combines != sent - words) begin
+      fail($sformatf("stat_combine counted %0d, the words imply %0d", combines, sent - words));
+    end
+    $display("FIGURE bank_samples %0d words %0d folded %0d conflicts %0d", sent, words, folded, conflicts);
+    $display("FIGURE bank_drain_wait_worst %0d of %0d (%0d checks)", worst_wait, DRAIN_BOUND, bound_checks);
+    if (errors == 0 && checks > 0 && bound_checks > 0 && conflicts > 0 && folded > 0) begin
+      $display("BENCH PASS (%0d checks)", checks);
+    end else begin
+      $display("BENCH FAIL (%0d errors, %0d checks)", errors, checks);
+    end
+    $finish;
+  end
+
+endmodule
