@@ -59,7 +59,15 @@
     "inc": [],
     "instance": "dut.u_expander",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=random +seed=1",
+      "+test=conflict +seed=2",
+      "+test=stall +seed=3",
+      "+test=fp +seed=4",
+      "+test=ordering +seed=5",
+      "+test=reset_core +seed=6",
+      "+test=reset_ahb +seed=7",
+      "+test=reset_both +seed=8"
     ],
     "timescale": "1ns/1ps"
   },
