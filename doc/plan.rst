@@ -132,3 +132,84 @@ a negative power of two, whose leading one is then shifted out and restored thro
 exponent is ``E + 10 - count``, plus one for that case or a carry out of rounding. Rounding uses bits 12 to 0
 below the 24-bit significand. A result whose rounded exponent is 0 or less is flushed to a zero of the sum's
 sign, and one of 255 or more becomes the infinity of that sign.
+
+Clocks and resets
+-----------------
+
+=============== ========= ================================= ===============================================
+clock           period    source                            loads
+=============== ========= ================================= ===============================================
+``clk_core``    1.25 ns   port, south edge                  every partition, ingress, egress, core side of
+                                                            the crossings, the ten SRAMs of the core
+``clk_ahb``     5.0 ns    port, south edge                  AHB-Lite slave, register file, AHB side of the
+                                                            crossings
+=============== ========= ================================= ===============================================
+
+The two clocks are asynchronous. Everything that crosses between them is a toggle handshake: the data word is
+held stable in a register of the sending domain and taken by the receiving domain when the synchronized toggle
+changes. The configuration goes from the register file to the core (51 bits), and a snapshot of the five
+statistic counters goes back (160 bits).
+
+Each reset is synchronized at the top by ``cpa_reset_sync``: two asynchronous-clear flops out of the scan
+chains, then two plain flops. Only the output of the last flop gates ports and clock gates, drives synchronous
+resets and reaches the partition reset pins, so that a reset always asserts on a clock edge. The partitions
+register the reset once more. While either domain is in reset, both halves of both handshakes are held idle, and
+the configuration is copied again when a reset ends. The minimum reset length of 40 ns is derived in the
+interface specification.
+
+In ``shift`` both clock ports run at 10 ns, ``test_mode`` is 1, every clock gate is open and both synchronized
+resets are held inactive.
+
+Pipeline and latency
+--------------------
+
+The bound is 15 ``clk_core`` cycles from the edge that accepts a request to the edge at which an L2 slice takes
+its first sample operation. We use 11.
+
+===== ============ ===============================================================================
+edge  unit         stage
+===== ============ ===============================================================================
+0     ingress      request register takes the accepted request
+1     expander     input register, tile index formed
+2     expander     rate RAM read, row offset multiply starts
+3     expander     rate register, sample masks for each bank formed
+4     expander     masks written into the lane buffer
+5     expander     each lane picks its next sample, row and column offsets registered
+6     expander     address added, output register at the east edge (footprint queue bypassed while empty)
+7     bank         input FIFO head register at the west edge
+8     bank         lookup and allocation (L)
+9     bank         drain register, a new entry on an idle port leaves from the pipeline
+10    egress       output register at the east edge
+11    L2 slice     takes the operation
+===== ============ ===============================================================================
+
+The workload run of the testbench measures 11 cycles for every single request into an idle unit. The four
+spare cycles are kept for a spine register, should placed timing between the expander and the banks need one
+(it would be added for all four banks alike).
+
+Scan
+----
+
+Every functional flop is a scan flop except the first stage of each data synchronizer and both
+asynchronous-clear stages of the reset synchronizers. Chains hold at most 512 flops and stay within one partition
+and one clock.
+
+=============== ======================== ============ ======================================
+level           flops (first synthesis)  chains       scan ports at the top
+=============== ======================== ============ ======================================
+bank (each)     see below                8            ``scan_in[8k+7:8k]``
+expander        2,850                    8            ``scan_in[39:32]``
+top, core       1,956 in both domains    4            ``scan_in[43:40]``
+top, AHB        (counted above)          1            ``scan_in[44]``
+=============== ======================== ============ ======================================
+
+Eight chains a partition keep each chain under 400 flops, so that the shift time stays the same for the bank and
+the expander, and leave room for the flops that timing repair may add. The top's own 1,956 flops fit four core chains
+and one AHB chain of at most 512. The split between the domains is counted when the chains are stitched.
+
+Power
+-----
+
+The static drop limit of 3% of the supply is shared out between the levels, because their drops add: 2% for the
+top's grid from the bumps to the partition pins and 1% inside each partition. Each SRAM is taken at 3 mW. The
+expander holds six SRAMs, 18 mW on about 0.008 mm2, so its grid is checked first.

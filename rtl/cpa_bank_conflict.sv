@@ -29,8 +29,8 @@ module cpa_bank_conflict
   localparam int PTR_W = $clog2(DEPTH);
   localparam int FILL_W = $clog2(DEPTH + 1);
 
-  logic [FILL_W-1:0] count_q;             // every waiting sample
-  logic [FILL_W-1:0] ram_count_q;         // written to the RAM and not yet read
+  logic [FILL_W-1:0]  count_q;             // every waiting sample
+  logic [FILL_W-1:0]  ram_count_q;         // written to the RAM and not yet read
   logic [PTR_W-1:0]   write_ptr_q;
   logic [PTR_W-1:0]   read_ptr_q;
   logic [ENTRY_W-1:0] entry_q [DEPTH];     // entry of each RAM row
@@ -45,6 +45,7 @@ module cpa_bank_conflict
   logic               direct_open;
   logic               direct;
   logic               to_ram;
+  logic [FILL_W-1:0]  ram_count_read;
   logic               read_issue;
   logic               incoming;
   logic [SMP_W-1:0]   incoming_word;
@@ -66,6 +67,7 @@ module cpa_bank_conflict
   assign direct_open = (ram_count_q == '0) & ~arrive_q & ~slot_valid_q[1];
   assign direct = push & direct_open;
   assign to_ram = push & ~direct;
+  assign ram_count_read = ram_count_q - FILL_W'(read_issue);
 
   // RAM READ
   // A read is issued only when a slot is sure to be free for its data, counting no replay in this cycle
@@ -104,10 +106,9 @@ module cpa_bank_conflict
       read_ptr_q <= '0;
       arrive_q <= 1'b0;
       slot_valid_q <= '0;
-      head_onehot_q <= '0;
     end else begin
-      count_q <= count_q + FILL_W'(push) - FILL_W'(pop);
-      ram_count_q <= ram_count_q + FILL_W'(to_ram) - FILL_W'(read_issue);
+      count_q <= push ? count_q + 1'b1 : count_q - FILL_W'(pop);
+      ram_count_q <= to_ram ? ram_count_read + 1'b1 : ram_count_read;
       if (to_ram) begin
         write_ptr_q <= write_ptr_q + 1'b1;
       end
@@ -116,11 +117,6 @@ module cpa_bank_conflict
       end
       arrive_q <= read_issue;
       slot_valid_q <= slot_valid_d;
-      if (slot_load[0]) begin
-        for (int e = 0; e < N; e++) begin
-          head_onehot_q[e] <= slot_valid_d[0] & (next_head_entry == ENTRY_W'(e));
-        end
-      end
     end
   end
 
@@ -138,6 +134,7 @@ module cpa_bank_conflict
     end
   end
 
+  // SLOT REGISTERS
   logic head_clk;
   logic next_clk;
 
@@ -157,9 +154,13 @@ module cpa_bank_conflict
     .gated_clk (next_clk)
   );
 
+  // The one-hot head entry needs no reset, because the lookup reads it only with a valid head.
   always_ff @(posedge head_clk) begin
     head_word_q <= shift_select ? next_word_q : incoming_word;
     head_entry_q <= next_head_entry;
+    for (int e = 0; e < N; e++) begin
+      head_onehot_q[e] <= next_head_entry == ENTRY_W'(e);
+    end
   end
 
   always_ff @(posedge next_clk) begin
@@ -177,9 +178,9 @@ module cpa_bank_conflict
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(push && full));
+      assert (ram_count_q != FILL_W'(DEPTH));
       assert (!(pop && !slot_valid_q[0]));
       assert (!(incoming && kept_valid[1]));
-      assert (!(arrive_q && direct));
       assert (!(push && pop));
       assert (!(pop && !replay_ready));
     end

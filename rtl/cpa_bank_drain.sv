@@ -24,7 +24,7 @@ module cpa_bank_drain
   logic [ENTRY_W-1:0] order_q [N];
   logic [ENTRY_W-1:0] write_ptr_q;
   logic [ENTRY_W-1:0] second_ptr_q;        // slot behind the head
-  logic [FILL_W-1:0] count_q;
+  logic [FILL_W-1:0]  count_q;
   logic [ENTRY_W-1:0] head_entry_q;
   logic [N-1:0]       head_onehot_q;
   logic               eligible;

@@ -22,7 +22,7 @@ module cpa_bank_input
   logic [SMP_W-1:0]      slot_q [SLOTS];
   logic [SLOT_W-1:0]     write_ptr_q;
   logic [SLOT_W-1:0]     read_ptr_q;
-  logic [FILL_W-1:0]    count_q;
+  logic [FILL_W-1:0]     count_q;
   logic                  credit_q;
   logic                  head_open;
   logic                  slots_empty;

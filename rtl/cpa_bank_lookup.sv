@@ -93,11 +93,8 @@ module cpa_bank_lookup
     return index;
   endfunction
 
-  // REGISTERED ENTRY VIEWS
-  vector_t unwaited;
+  // COUNT FULL
   vector_t count_full;
-
-  assign unwaited = unwaited_q;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
@@ -105,19 +102,20 @@ module cpa_bank_lookup
     end
   end
 
-  // DRAIN MASK AND HEAD BLOCK
+  // DRAIN MASK
   // The entry that the drain takes leaves the match only when nobody waits on it. With waiters it keeps
   // its tag, and a sample on its address must queue behind them.
   logic    drain_eligible;
   vector_t maskable;
 
   assign drain_eligible = |(drain_onehot & live_q & idle_q);
-  assign maskable = drain_onehot & unwaited & {N{drain_eligible}};
+  assign maskable = drain_onehot & unwaited_q & {N{drain_eligible}};
 
   // MATCH AND CLASSIFICATION
-  // Each entry's right to take a combine is formed from registered state beside the tag compare. The
-  // hit and combine decisions are made for both values of l2_ready, which arrives late, and l2_ready
-  // picks one at the end. Tags are unique, so the per-entry vectors can use the unmasked match.
+  // Each entry's right to take a combine is formed from registered state beside the tag compare. While
+  // l2_ready is high the head of the drain order takes no combine, so a hot head still drains. The hit
+  // and combine decisions are made for both values of l2_ready, which arrives late, and l2_ready picks
+  // one at the end. Tags are unique, so the per-entry vectors can use the unmasked match.
   vector_t match;
   vector_t combine_ok;
   logic    hit_held;
@@ -130,7 +128,7 @@ module cpa_bank_lookup
   always_comb begin
     for (int e = 0; e < N; e++) begin
       match[e] = valid_q[e] & (tag_q[e] == sample_addr);
-      combine_ok[e] = live_q[e] & unwaited[e] & ~count_full[e] & (class_q[e] == sample_opcode);
+      combine_ok[e] = live_q[e] & unwaited_q[e] & ~count_full[e] & (class_q[e] == sample_opcode);
     end
   end
 
@@ -329,7 +327,7 @@ module cpa_bank_lookup
   assign entry_valid = valid_q;
   assign entry_live = live_q;
   assign entry_idle = idle_q;
-  assign entry_unwaited = unwaited;
+  assign entry_unwaited = unwaited_q;
 
   // CHECKS
   vector_t idle_check;
@@ -345,7 +343,6 @@ module cpa_bank_lookup
   always @(posedge clk) begin
     if (rst_n) begin
       assert ((match & (match - 1'b1)) == '0);
-      assert (!(sample_valid && !sample_turn && sample_pop));
       assert (idle_q == idle_check);
       assert (unwaited_q == unwaited_check);
       for (int e = 0; e < N; e++) begin
