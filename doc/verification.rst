@@ -60,15 +60,18 @@ run                             what it covers
 ``+test=conflict +seed=2``      hot addresses with two or three classes, class conflicts and replays, full tables
                                 and conflict queues under bursty ``l2_ready``
 ``+test=stall +seed=3``         as ``random`` with ``l2_ready`` stalls of 100 to 700 cycles
-``+test=fp +seed=4``            directed FP32 cases and random FADD, FMIN and FMAX chains, blocked and free-running
-``+test=ordering +seed=5``      the directed cases of the design review and the bank model cases (below)
+``+test=fp +seed=4``            directed FP32 cases, random FADD, FMIN and FMAX chains, blocked and free-running,
+                                and integer MIN and MAX folds of close operands on every slice
+``+test=ordering +seed=5``      the directed cases of the design review, the model counterexamples and a full
+                                table on every slice (below)
 ``+test=reset_core +seed=6``    core reset alone: in traffic, at 40 ns from a random start, and over each core
                                 cycle of a configuration transfer
 ``+test=reset_ahb +seed=7``     register reset alone, the same three parts
 ``+test=reset_both +seed=8``    both resets together, the same three parts
 =============================== =================================================================================
 
-Three of the twelve run slots are free. The nine runs take 11 to 13 s together on the RTL at the default period.
+Three of the twelve run slots are free. The nine runs take about 9 s together on the RTL at the default period,
+measured one after the other on a local Verilator build of the bench.
 
 Workload
 ~~~~~~~~
@@ -113,9 +116,44 @@ operations of one address.
 - Case B. ADD 1 with STORE 5 waiting behind it, then STORE 9 as the drain takes the entry. The memory must end
   at 9. The port opening and the arrival of STORE 9 are swept.
 
+- A full table on each slice in turn. With the port blocked, 32 addresses take every entry, and then each
+  address gets two more ADD operations in turn with the others. Every address must reach L2 as exactly one
+  operation with count 3.
+
 Cases A and B are written as bank-level traces (one sample a cycle and an ``l2_ready`` pattern) and replayed by
-the task ``replay_trace``. The task ``model_counterexamples`` holds them, and the counterexample traces of the
-bank protocol models go there in the same form, one call each. None of those traces is in it yet.
+the task ``replay_trace``. The task ``model_counterexamples`` holds them and the twelve counterexample traces of
+the bank protocol models (Bank protocol: model checking notes, section Results).
+
+Model counterexamples
+~~~~~~~~~~~~~~~~~~~~~
+
+Each trace is driven at the top ports as single-sample requests to two addresses A and B of one slice, with the
+configuration of the ordering run (rate 1x4, pitch 0, coverage of one sample). The scoreboard checks every L2
+operation, and the memory image of A and B must end at the value that the trace gives for a correct bank.
+
+The timing comes from two fixed delays of the RTL:
+
+- A request accepted at edge E reaches the bank's lookup in the cycle that starts at edge E + 7.
+- The bank sees ``l2_ready`` one cycle after the slice drives it, and only once the egress is full. Three OR
+  operations to other addresses of the slice are sent first to fill the egress, so the bank sees its port
+  closed until the script opens it.
+
+The pipeline traces then land on the bank in their own cycles. We checked this once with a copy of the bench
+that printed the lookup, drain and stage W events of the bank (kept out of the repository, because the bench
+must not reach inside the design). The allocations, combines, conflict-queue entries, drains and writes
+matched every line of the six pipeline traces. The seventh, ``PIPE_DRAIN_FREES_ENTRY``, cannot be exact: after
+the port opens for the cycle of the pipeline drain, the egress keeps it open for two more cycles. Its trace
+ends with the stale write, which the ports never see, so we also replay it with a sample for B in cycle 1, 2
+or 3, which takes the entry that the faulty rule frees early.
+
+The message model has no clock, so its traces are laid out in cycles that keep the order of their messages.
+Two fillers leave the port open for the first two samples, which leave through the pipeline, and their words
+close it from cycle 3. The remaining samples follow in order, and the port opens in the cycle in which the
+trace has its drain step, with the last sample of the trace in the lookup in that cycle where the trace needs
+it.
+
+Every trace is replayed three times, with the port opening at its cycle and one cycle either side, on rotating
+slices.
 
 Resets
 ~~~~~~
@@ -179,14 +217,93 @@ address swapped, ``STAT_REQUESTS`` one high, an integer add in place of FADD, ``
 word was taken, no configuration copy after a core reset, ``STATUS[0]`` stuck at 0 and a rate write that took
 effect one request late.
 
+Three more checks were seen to fail on a copy of the RTL with one file changed on purpose. The copies were
+built beside the repository and are not kept.
+
+=========================================== ================================================ =========================
+check                                       fault                                            result
+=========================================== ================================================ =========================
+drain bound of the hot-stream case          the egress offers ``bank_ready`` in one cycle    ``+test=ordering +seed=5``
+                                            of eight, so the bank drains at an eighth of     fails: 8 addresses first
+                                            the rate                                         reach L2 196 to 212
+                                                                                             cycles after the release,
+                                                                                             bound 192
+``req_ready`` bound after a core reset      the ingress holds ``req_ready`` low for 64       ``+test=reset_core
+                                            cycles after its reset                           +seed=6`` fails: ready at
+                                                                                             2,596.875 ns, bound
+                                                                                             2,565.625 ns, and at
+                                                                                             every later reset
+AHB response                                ``ahb_hresp`` high in the address phase of a     ``+test=random +seed=1``
+                                            write to ``STATUS``                              fails: hresp=1 at
+                                                                                             3,169.649 ns and later
+=========================================== ================================================ =========================
+
+A first attempt at the drain-bound fault slowed only the drain's choice in the bank. It broke case B with a
+reordered STORE before the hot-stream case ran, because the lookup's mask still assumed a drain in every
+eligible cycle. That copy did not keep the bank's own rule, so it says nothing about the RTL.
+
+Mutants
+-------
+
+``signoff run signoff/cpa_top.toml --only mutants`` draws 30 mutants over all modules and 20 in control logic.
+
+=================================== ================ ================
+bench                               all modules      control logic
+=================================== ================ ================
+before the changes below            28 of 30         17 of 20
+after                               29 of 30         18 of 20
+bar                                 26 of 30         14 of 20
+=================================== ================ ================
+
+Two survivors were answered with tests:
+
+- 17: bit 7 of the entry inverted in the signed compare of bank 1. Random operands differ in their top bits, so
+  the low bits never decide a compare. The fp run now folds SMIN, SMAX, UMIN and UMAX on operands that agree
+  above bit 3 to bit 13, on every slice. Caught by ``+test=fp +seed=4``.
+- 91: entry 22 of bank 1 loses its combine count whenever another entry takes a sample. Only the hot-stream
+  case filled a table, on slice 2. The full-table case does it on every slice with combines in turn. Caught by
+  ``+test=ordering +seed=5``.
+
+Three survivors cannot be caught by a test within the specification:
+
+- 20: a lost sticky bit in the alignment of the held FADD sum of bank 1, when that sum is exactly 2^34 units
+  and the new operand is 64 or more binades above it. Only a chained fold of count 3 or more reaches it, and the
+  held sum then moves by one unit, an eighth of an ulp of the new operand. The specification allows 2c ulp
+  there, so no check of the stated rule can tell the two apart.
+- 100: the output register clock gate of an egress slice not forced open during a core reset. The register then
+  keeps its old word instead of taking the bank's, but ``l2_valid`` is low, and the first word after the reset
+  loads it through the normal enable. Only ``l2_data`` while ``l2_valid`` is low differs, and the specification
+  gives it no value.
+- 103: the reset of stage W of bank 1 removed. Stage C2 is still reset, so W is empty from the second cycle of
+  the bank's reset. The stale write in the first cycle lands in the operand RAM and in counts that the same
+  reset clears, and every entry is written before it is read. The bank's reset lasts at least two cycles with
+  ``test_mode`` low, because of the reset synchronizer, so the mutant changes nothing at the ports.
+
+The partitions are drawn through the same bench, with the instance named. As checked in, their sign-off
+configurations do not build the bench, because each lists only its own SRAM macros and the bench needs the
+models of the other partition's SRAMs too (``fakeram7_256x32`` and ``fakeregfile_128x64`` for the bank,
+``fakeregfile_32x46`` and ``fakeregfile_64x64`` for the expander). With the two missing macro entries added in a copy of each configuration, ``--only
+lock,design,bench,mutants`` gave:
+
+=================================== ================ ================ =================================
+partition                           all modules      control logic    survivors
+=================================== ================ ================ =================================
+``cpa_bank``                        28 of 30         19 of 20         8, 16, 90
+``cpa_expander``                    30 of 30         20 of 20         none
+=================================== ================ ================ =================================
+
+The bank's survivors are not answered yet. Survivor 16 (the waiter counts not cleared by the core reset) is
+reachable: a core reset while samples wait in a conflict queue leaves a stale count, and the entry is never
+freed again. A reset with waiters pending followed by the full-table case would catch it. Survivor 8 (no
+reset of the registered conflict pulse) and survivor 90 (``slot_valid_q[1]`` of the conflict queue stuck in
+``direct_open``) have not been analysed.
+
 Not covered
 -----------
 
 - The bench cannot see inside the banks, so it does not show that a table or a conflict queue was ever full.
   The conflict and stall runs drive hot addresses against long stalls to reach those states, and the
   statistics show thousands of conflicts, but no check fails if a run never fills them.
-- The drain bound of the hot-stream case, the ``req_ready`` bound after a core reset and the AHB response check
-  have not yet been seen to fail on a faulty design.
 - Scan shift, ``test_mode`` and ``scan_en`` are held low.
 - The 32-bit wrap of the statistic counters is not reached.
 - The clock ratio is fixed at 4:1 in every run, with a random phase.

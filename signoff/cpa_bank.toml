@@ -9,6 +9,15 @@ model = ["model/ram/fakeregfile_32x46.sv"]
 name = "fakeregfile_64x64"
 model = ["model/ram/fakeregfile_64x64.sv"]
 
+# The other partition's memories are simulated by the shared top-level bench.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/ram/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/ram/fakeregfile_128x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cpa_bank_func.sdc"]

@@ -1371,6 +1371,29 @@ module cpa_tb;
     wait_idle(3000, "fp case");
   endtask
 
+  // Integer MIN and MAX on operands that agree above a random bit, so that the compare is decided by the
+  // low bits. Random operands almost never meet this, because they differ in their top bits.
+  task automatic close_integer_folds();
+    bit [3:0] opcodes[4] = '{OP_SMIN, OP_SMAX, OP_UMIN, OP_UMAX};
+    bit [31:0] ops[$];
+    bit [31:0] base;
+    bit [31:0] low_mask;
+    for (int slice = 0; slice < 4; slice++) begin
+      foreach (opcodes[o]) begin
+        for (int round = 0; round < 6; round++) begin
+          low_mask = (32'd1 << (4 + 2 * round)) - 1;
+          base = $urandom;
+          ops.delete();
+          repeat (2 + $urandom_range(4)) ops.push_back((base & ~low_mask) | ($urandom & low_mask));
+          ready_mode[slice] = READY_LOW;
+          fill_egress(slice);
+          blocked_fold(slice, opcodes[o], ops, $urandom_range(1) ? 0 : $urandom_range(3));
+          wait_idle(3000, "close integer fold");
+        end
+      end
+    end
+  endtask
+
   task automatic test_fp();
     bit [31:0] ops[$];
     bit [31:0] values[$];
@@ -1500,6 +1523,8 @@ module cpa_tb;
     profile.classes = 12'(1 << OP_FMIN) | 12'(1 << OP_FMAX);
     random_ready_modes(0);
     run_random_phase(1500, "fp min max stream");
+
+    close_integer_folds();
 
     // a fold that is never combined would leave the FP combine untested
     check(model.combined_ops[OP_FADD] >= 40,
@@ -1664,10 +1689,134 @@ module cpa_tb;
   endtask
 
   // MODEL COUNTEREXAMPLES
-  // Counterexample traces of the bank protocol models are replayed here, one call each, with replay_trace.
+  // A single-sample request accepted at edge E reaches the lookup in the cycle that starts at edge
+  // E + LOOKUP_LATENCY, and the bank sees l2_ready one cycle after the slice drives it. Three fillers fill
+  // the egress, so the bank sees its port closed until the script opens it; two leave it open for two
+  // samples. The opening is also tried one cycle either side of the trace's cycle.
+  localparam int LOOKUP_LATENCY = 7;
+
+  task automatic replay_counterexample(string name, trace_sample_t samples[$], int fillers, int pulse, int open,
+                                       bit [31:0] memory_a, bit [31:0] memory_b);
+    bit script[$];
+    bit [29:0] a;
+    bit [29:0] b;
+    for (int shift = -1; shift <= 1; shift++) begin
+      script.delete();
+      for (int i = 0; i < LOOKUP_LATENCY + open + shift - 1; i++) begin
+        script.push_back(pulse >= 0 && i == LOOKUP_LATENCY + pulse - 1);
+      end
+      replay_trace(samples, script, (shift + 1 + next_order_address) % 4, fillers, a, b);
+      check(memory_after(a) == memory_a,
+            $sformatf("%s, opening %0d: memory at A %0d, expected %0d", name, open + shift, memory_after(a),
+                      memory_a));
+      check(memory_after(b) == memory_b,
+            $sformatf("%s, opening %0d: memory at B %0d, expected %0d", name, open + shift, memory_after(b),
+                      memory_b));
+    end
+  endtask
+
+  function automatic void trace_at(ref trace_sample_t samples[$], input int cycle, input bit [3:0] opcode,
+                                   input int address, input bit [31:0] operand);
+    while (samples.size() <= cycle) begin
+      samples.push_back(trace_none());
+    end
+    samples[cycle] = trace_op(opcode, address, operand);
+  endfunction
+
+  // Pipeline model traces, cycle for cycle.
+  task automatic pipeline_counterexamples();
+    trace_sample_t samples[$];
+
+    samples.delete();
+    trace_at(samples, 0, OP_STORE, 0, 1);
+    trace_at(samples, 4, OP_STORE, 0, 2);
+    trace_at(samples, 5, OP_STORE, 0, 3);
+    replay_counterexample("pipeline BUGGY_MASK_WITH_WAITERS", samples, 3, -1, 4, 3, 0);
+
+    samples.delete();
+    trace_at(samples, 0, OP_ADD, 0, 1);
+    trace_at(samples, 3, OP_ADD, 0, 2);
+    replay_counterexample("pipeline BUGGY_WRITE_PENDING_BIT", samples, 3, -1, 5, 3, 0);
+
+    samples.delete();
+    trace_at(samples, 0, OP_ADD, 0, 1);
+    trace_at(samples, 4, OP_ADD, 0, 2);
+    replay_counterexample("pipeline HEAD_TAKES_COMBINES", samples, 3, -1, 1, 3, 0);
+
+    samples.delete();
+    trace_at(samples, 0, OP_ADD, 0, 1);
+    trace_at(samples, 3, OP_ADD, 1, 2);
+    trace_at(samples, 4, OP_ADD, 1, 3);
+    replay_counterexample("pipeline HIT_WINS_READ_PORT", samples, 3, -1, 5, 1, 5);
+
+    samples.delete();
+    trace_at(samples, 0, OP_ADD, 0, 1);
+    trace_at(samples, 5, OP_ADD, 0, 2);
+    replay_counterexample("pipeline NO_DRAIN_MASK", samples, 3, -1, 5, 3, 0);
+
+    samples.delete();
+    trace_at(samples, 0, OP_ADD, 0, 1);
+    replay_counterexample("pipeline NO_WRITE_PENDING", samples, 3, -1, 1, 1, 0);
+
+    // The trace ends with the stale write. A sample for B in cycle 1, 2 or 3 takes the entry that the
+    // faulty rule frees early, so the fault also shows at the ports.
+    samples.delete();
+    trace_at(samples, 0, OP_ADD, 0, 1);
+    replay_counterexample("pipeline PIPE_DRAIN_FREES_ENTRY", samples, 3, 0, 5, 1, 0);
+    for (int cycle = 1; cycle <= 3; cycle++) begin
+      samples.delete();
+      trace_at(samples, 0, OP_ADD, 0, 1);
+      trace_at(samples, cycle, OP_ADD, 1, 2);
+      trace_at(samples, cycle + 1, OP_ADD, 1, 4);
+      replay_counterexample($sformatf("pipeline PIPE_DRAIN_FREES_ENTRY, B from cycle %0d", cycle), samples, 3, 0,
+                            5, 1, 6);
+    end
+  endtask
+
+  // Message model traces in the order of their messages. The first two samples leave from the pipeline
+  // while the bank port is open. Their words fill the egress, so the port is closed from cycle 3 until the
+  // drain step of the trace.
+  task automatic message_counterexamples();
+    trace_sample_t samples[$];
+
+    samples.delete();
+    trace_at(samples, 0, OP_ADD, 0, 1);
+    trace_at(samples, 1, OP_ADD, 0, 2);
+    trace_at(samples, 3, OP_ADD, 0, 3);
+    trace_at(samples, 4, OP_STORE, 0, 4);
+    trace_at(samples, 9, OP_ADD, 0, 5);
+    replay_counterexample("messages BUGGY_MASK_WITH_WAITERS", samples, 2, -1, 9, 9, 0);
+
+    samples.delete();
+    trace_at(samples, 0, OP_ADD, 0, 1);
+    trace_at(samples, 1, OP_ADD, 0, 2);
+    trace_at(samples, 3, OP_ADD, 0, 3);
+    trace_at(samples, 5, OP_ADD, 0, 4);
+    replay_counterexample("messages BUGGY_WRITE_PENDING_BIT", samples, 2, -1, 8, 10, 0);
+
+    samples.delete();
+    trace_at(samples, 0, OP_ADD, 0, 1);
+    trace_at(samples, 1, OP_ADD, 0, 2);
+    trace_at(samples, 3, OP_ADD, 0, 3);
+    trace_at(samples, 8, OP_ADD, 0, 4);
+    replay_counterexample("messages NO_DRAIN_MASK", samples, 2, -1, 8, 10, 0);
+
+    samples.delete();
+    trace_at(samples, 0, OP_ADD, 0, 1);
+    trace_at(samples, 1, OP_ADD, 0, 2);
+    trace_at(samples, 3, OP_ADD, 0, 3);
+    replay_counterexample("messages NO_WRITE_PENDING", samples, 2, -1, 4, 6, 0);
+
+    samples.delete();
+    trace_at(samples, 0, OP_ADD, 0, 1);
+    replay_counterexample("messages PIPE_DRAIN_FREES_ENTRY", samples, 0, -1, 0, 1, 0);
+  endtask
+
   task automatic model_counterexamples();
     case_a();
     case_b();
+    pipeline_counterexamples();
+    message_counterexamples();
   endtask
 
   // Finding 2: the port opens one to four cycles after a miss, with a second operation close behind.
@@ -1736,6 +1885,46 @@ module cpa_tb;
                 $sformatf("hot stream: address %08h waited %0d cycles between L2 operations", address[i],
                           l2_log_edge[address[i]][j] - l2_log_edge[address[i]][j - 1]));
         end
+      end
+    end
+  endtask
+
+  // Every entry of every slice's table is taken with the port blocked, and then combines twice more in
+  // turn with the others, so each entry's count must survive the other entries' samples.
+  task automatic order_full_table();
+    bit [13:0] x[PENDING_ENTRIES];
+    bit [29:0] address[PENDING_ENTRIES];
+    bit [13:0] filler;
+    for (int slice = 0; slice < 4; slice++) begin
+      ready_mode[slice] = READY_LOW;
+      wait_cycles(3);
+      for (int i = 0; i < 4; i++) begin
+        filler = order_x(slice);
+        void'(push_request(encode_request(OP_OR, filler, 14'd0, $urandom, 64'h1), 0));
+      end
+      wait_cycles(30);
+      for (int i = 0; i < PENDING_ENTRIES; i++) begin
+        x[i] = order_x(slice);
+        address[i] = order_address(x[i]);
+      end
+      for (int round = 0; round < 3; round++) begin
+        for (int i = 0; i < PENDING_ENTRIES; i++) begin
+          void'(push_request(encode_request(OP_ADD, x[i], 14'd0, 32'(100 * round + i + 1), 64'h1), 0));
+          if (req_queue.size() > 8) begin
+            @(core_tick);
+          end
+        end
+      end
+      while (req_queue.size() != 0 || req_offering) begin
+        @(core_tick);
+      end
+      wait_cycles(40);
+      ready_mode[slice] = READY_HIGH;
+      wait_idle(5000, "full table");
+      for (int i = 0; i < PENDING_ENTRIES; i++) begin
+        check(l2_log[address[i]].size() == 1 && l2_log[address[i]][0][75:66] == 10'd3,
+              $sformatf("full table: slice %0d address %08h reached L2 in %0d operations, expected one of count 3",
+                        slice, address[i], l2_log[address[i]].size()));
       end
     end
   endtask
@@ -1816,6 +2005,7 @@ module cpa_tb;
     order_release_after_miss();
     model_counterexamples();
     order_hot_stream();
+    order_full_table();
     order_full_count(OP_ADD, 1);
     order_full_count(OP_FADD, 3);
     check(model.full_count_ops == 2, $sformatf("%0d full-count operations", model.full_count_ops));
