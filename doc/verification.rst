@@ -64,8 +64,9 @@ run                             what it covers
                                 and integer MIN and MAX folds of close operands on every slice
 ``+test=ordering +seed=5``      the directed cases of the design review, the model counterexamples and a full
                                 table on every slice (below)
-``+test=reset_core +seed=6``    core reset alone: in traffic, at 40 ns from a random start, and over each core
-                                cycle of a configuration transfer
+``+test=reset_core +seed=6``    core reset alone: in traffic, at 40 ns from a random start, over each core
+                                cycle of a configuration transfer, and with a waiter on every entry of every
+                                slice, followed by the full-table case
 ``+test=reset_ahb +seed=7``     register reset alone, the same three parts
 ``+test=reset_both +seed=8``    both resets together, the same three parts
 =============================== =================================================================================
@@ -279,24 +280,47 @@ Three survivors cannot be caught by a test within the specification:
   reset clears, and every entry is written before it is read. The bank's reset lasts at least two cycles with
   ``test_mode`` low, because of the reset synchronizer, so the mutant changes nothing at the ports.
 
-The partitions are drawn through the same bench, with the instance named. As checked in, their sign-off
-configurations do not build the bench, because each lists only its own SRAM macros and the bench needs the
-models of the other partition's SRAMs too (``fakeram7_256x32`` and ``fakeregfile_128x64`` for the bank,
-``fakeregfile_32x46`` and ``fakeregfile_64x64`` for the expander). With the two missing macro entries added in a copy of each configuration, ``--only
-lock,design,bench,mutants`` gave:
+The partitions are drawn through the same bench, with the instance named. Each partition's sign-off
+configuration lists the models of the other partition's SRAMs as well (``fakeram7_256x32`` and
+``fakeregfile_128x64`` for the bank, ``fakeregfile_32x46`` and ``fakeregfile_64x64`` for the expander),
+because the bench builds the whole unit. ``--only lock,design,bench,mutants`` gave 30 of 30 and 20 of 20 for
+``cpa_expander``. For ``cpa_bank`` it was run before and after the change below:
 
 =================================== ================ ================ =================================
-partition                           all modules      control logic    survivors
+``cpa_bank``                        all modules      control logic    survivors
 =================================== ================ ================ =================================
-``cpa_bank``                        28 of 30         19 of 20         8, 16, 90
-``cpa_expander``                    30 of 30         20 of 20         none
+before                              28 of 30         19 of 20         8, 16, 90
+after                               29 of 30         19 of 20         8, 90
+bar                                 26 of 30         14 of 20
 =================================== ================ ================ =================================
 
-The bank's survivors are not answered yet. Survivor 16 (the waiter counts not cleared by the core reset) is
-reachable: a core reset while samples wait in a conflict queue leaves a stale count, and the entry is never
-freed again. A reset with waiters pending followed by the full-table case would catch it. Survivor 8 (no
-reset of the registered conflict pulse) and survivor 90 (``slot_valid_q[1]`` of the conflict queue stuck in
-``direct_open``) have not been analysed.
+After the change the nine runs of the bank's bench took 6.2 s together in that sign-off run, and ``signoff run signoff/cpa_top.toml
+--only lock,design,bench`` passes with ``sample_ops_per_kcycle`` 4,000 and ``latency_cycles`` 11.
+
+One survivor was answered with a test:
+
+- 16: the waiter counts of the lookup not cleared by a core reset. A count left from before the reset is
+  still there when the entry next takes a waiter, so the count never returns to zero and the entry is never
+  freed. The reset_core run now ends with a case that blocks every slice, gives each of 32 addresses an ADD
+  and an OR that waits on it, and resets the core. After the reset it does the same on new addresses, opens
+  the ports, checks that everything drains and that ``STAT_CONFLICTS`` is at least 128, and then runs the
+  full-table case on every slice. With the fault no entry is free for the full table and the run stops on
+  its drain timeout. Caught by ``+test=reset_core +seed=6``.
+
+Two survivors cannot be caught at the ports of ``cpa_top``. Both findings come from reading the RTL, and
+neither mutant was simulated apart from the sign-off runs, in which every run passed with it:
+
+- 8: the reset of the registered conflict pulse of the bank removed. The pulse can then stay high for the
+  first cycle of the bank's reset. The bank's reset is the core reset retimed by one more flop, so the
+  statistic event registers of the top are already in reset in that cycle and the pulse is never counted.
+  From the second cycle the lookup is empty and the pulse is low, as in the RTL. A difference shows only on
+  the bank's own ``stat_conflict`` output.
+- 90: the conflict queue never loads a head register directly, so every waiting sample passes through the
+  conflict RAM. The queue keeps its order and contents, and a replay can only start later, by at most two
+  cycles after the push, and only when the entry drains within that time. This changes when some L2
+  operations leave and which later operations combine, both of which the specification leaves free, and
+  it stays within the drain bound of ``6 * PENDING_ENTRIES`` cycles. No rule of the specification tells the
+  two apart, so we add no cycle-exact check for it.
 
 Not covered
 -----------

@@ -2296,6 +2296,55 @@ module cpa_tb;
     end
   endtask
 
+  // Block every slice, fill its egress and give each of 32 addresses an ADD that allocates and an OR that
+  // waits on it in the conflict queue.
+  task automatic wait_on_every_entry();
+    bit [13:0] x;
+    set_ready_all(READY_LOW);
+    wait_cycles(3);
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int i = 0; i < 4; i++) begin
+        void'(push_request(encode_request(OP_OR, order_x(slice), 14'd0, $urandom, 64'h1), 0));
+      end
+    end
+    wait_cycles(30);
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int i = 0; i < PENDING_ENTRIES; i++) begin
+        x = order_x(slice);
+        void'(push_request(encode_request(OP_ADD, x, 14'd0, $urandom, 64'h1), 0));
+        void'(push_request(encode_request(OP_OR, x, 14'd0, $urandom, 64'h1), 0));
+      end
+    end
+    while (req_queue.size() != 0 || req_offering) begin
+      @(core_tick);
+    end
+    wait_cycles(40);
+  endtask
+
+  // A core reset while every entry has a waiter must leave no waiter count behind. The entries then take
+  // waiters again and drain, and the full-table case needs every one of them free afterwards.
+  task automatic reset_with_waiters();
+    write_config(32'h0002_0000, 32'd0, 32'h40);
+    for (int group = 0; group < 8; group++) begin
+      queue_rate_write(group, 32'h8888_8888, 0);
+    end
+    wait_idle(2000, "rates before the waiter reset");
+    next_order_address = 64;
+    log_enabled = 1'b1;
+
+    wait_on_every_entry();
+    pulse_reset(RESET_CORE, 40.0);
+    wait_post_reset_copy(RESET_CORE);
+
+    wait_on_every_entry();
+    set_ready_all(READY_HIGH);
+    wait_idle(5000, "waiters after the core reset");
+    check_statistics(4 * PENDING_ENTRIES, "waiters after the core reset");
+
+    order_full_table();
+    check_statistics(0, "full table after the core reset");
+  endtask
+
   task automatic test_reset(reset_kind_t kind);
     set_default_profile();
     profile.x_span = 16;
@@ -2321,6 +2370,10 @@ module cpa_tb;
     // over every cycle of a configuration transfer
     for (int delay = 0; delay < 72; delay++) begin
       reset_in_transfer(kind, delay);
+    end
+
+    if (kind == RESET_CORE) begin
+      reset_with_waiters();
     end
     $display("resets: %0d core resets, %0d requests discarded at a reset", core_resets, discarded_requests);
   endtask
