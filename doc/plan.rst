@@ -21,6 +21,25 @@ bank            ``cpa_bank``     4         input FIFO, pending table, combine un
                                            conflict queue (64x64), drain
 =============== ================ ========= =================================================================
 
+Cell counts at the first synthesis
+----------------------------------
+
+We counted cells after the first Yosys synthesis of each level against the SS RVT libraries, with the SRAMs as
+black boxes and before scan insertion and timing repair.
+
+=============== ============ ================= ===================================================
+level           planned      first synthesis   notes
+=============== ============ ================= ===================================================
+bank            22,000       22,355            ``PENDING_ENTRIES`` = 32 (16,252 at 16)
+expander        20,000       18,721            2,850 flops
+top (own)       9,000        8,098             1,956 flops, before fanout buffering
+whole unit      117,000      116,239           four banks
+=============== ============ ================= ===================================================
+
+``PENDING_ENTRIES`` is set to 32, the value nearest the planned 22,000 cells a bank. In the bank, the lookup
+takes 11,100 cells, the combine unit 4,545, the conflict queue 2,548, the input FIFO 1,423 and the drain order
+1,318. Every level is within 10% of its estimate, so the planned sizes stand.
+
 Partition interfaces
 --------------------
 
@@ -213,3 +232,143 @@ Power
 The static drop limit of 3% of the supply is shared out between the levels, because their drops add: 2% for the
 top's grid from the bumps to the partition pins and 1% inside each partition. Each SRAM is taken at 3 mW. The
 expander holds six SRAMs, 18 mW on about 0.008 mm2, so its grid is checked first.
+
+Timing budgets
+--------------
+
+Every path between two partitions, or between a partition and the top's own logic, starts and ends on a flop.
+At 1,250 ps less 40 ps of setup uncertainty, 1,210 ps is shared between the driving partition (clock to pin),
+the top (wire and logic between the pins) and the receiving side (pin to register setup). A partition's output
+delay is the sum of the shares beyond its pin and its input delay the sum of those before it. Both count from
+the mean clock arrival at the partition's registers, like the top's port budgets, and the uncertainty is taken
+once in each partition, as it is in the flat path.
+
+We give the spine 300 ps for its longest run, about 180 um of buffered wire between the expander's output
+register and bank 3's input FIFO. A partition output that leaves a flop at the edge needs 250 to 350 ps for
+its clock-to-output and the pin buffer. The rest goes to the side that has logic behind the pin.
+
+Expander to bank (samples and credits):
+
+=============================== ========== ======== ========== ==================== ===================
+path                            driver     top      receiver   output delay         input delay
+=============================== ========== ======== ========== ==================== ===================
+lane output register to bank    300 ps     300 ps   610 ps     910 ps (expander)    600 ps (bank)
+input FIFO (``smp*``)
+bank credit register to credit  300 ps     300 ps   610 ps     910 ps (bank)        600 ps (expander)
+counter (``smp*_credit``)
+=============================== ========== ======== ========== ==================== ===================
+
+Bank to egress:
+
+=============================== ========== ======================= ==================== ===================
+path                            bank       top                     output delay         input delay
+=============================== ========== ======================= ==================== ===================
+drain register to egress        350 ps     860 ps                  860 ps               --
+register (``l2_valid``,
+``l2_data``)
+skid buffer ready register to   960 ps     250 ps                  --                   250 ps
+the drain choice (``l2_ready``)
+statistics pulses (``stat_*``)  350 ps     860 ps                  860 ps               --
+=============================== ========== ======================= ==================== ===================
+
+Ingress and the south strip to the expander:
+
+=============================== ========== ======================= ==================== ===================
+path                            expander   top                     output delay         input delay
+=============================== ========== ======================= ==================== ===================
+ingress register to input       960 ps     250 ps                  --                   250 ps
+register (``req_valid``,
+``req_data``)
+ready register to ingress       300 ps     910 ps                  910 ps               --
+buffer (``req_ready``)
+configuration registers to      760 ps     450 ps                  --                   450 ps
+address logic (``cfg_*``)
+statistics pulses (``stat_*``)  350 ps     860 ps                  860 ps               --
+=============================== ========== ======================= ==================== ===================
+
+Both partitions take ``rst_core_n`` 600 ps after the clock, since the synchronized reset crosses the die from the
+south strip, and register it at once (610 ps). The bank's ``bank_id`` comes from tie cells at the top and gets
+the 450 ps of a static configuration input.
+
+The top's ports keep the specification's budgets: 560 ps on the request port, 500 ps on the L2 ports, 2.0 ns on
+AHB-Lite against ``clk_ahb`` and 3.0 ns on the scan ports in ``shift``. ``l2_ready`` is the one port that is
+not registered: it loads the egress output register and skid buffer directly, which leaves about 680 ps for that
+enable to 81 flops. In ``func`` the scan ports carry no data, and they keep the shift budget's share of the
+period (30%, so 375 ps on ``clk_core`` and 1.5 ns on ``clk_ahb``) so that no endpoint is left unconstrained.
+
+The flow reads one SDC for each level (``constraints/cpa_bank.sdc`` and its siblings) with ``scan_en`` and
+``test_mode`` free, so that repair sees the shift paths too. The ``func`` and ``shift`` files set the mode and
+read the same file.
+
+Floorplan
+---------
+
+Each partition's outline comes from its first synthesis at SS, with the scan swap added (0.073 um2 a flop from
+DFFHQN to SDFH), at the starting utilization over the core area that the macros leave free. The core is inset
+by one row at the south and north edges, so that the outermost followpins keep their vias to the straps.
+
+========== ============ ========= ============ ============ =========== ================== ===========
+partition  cell area    flops     scan swap    macros       utilization outline (W x H)    area
+========== ============ ========= ============ ============ =========== ================== ===========
+bank       3,096 um2    3,585     261 um2      336 um2      54%         181.116 x 36.72 um 6,651 um2
+expander   2,705 um2    2,854     208 um2      1,826 um2    52%         50.598 x 146.88 um 7,432 um2
+========== ============ ========= ============ ============ =========== ================== ===========
+
+The bank height follows from the conflict RAM, 28 um tall and flush to the south edge with a band of rows above
+it. 36.72 um is the first height of at least 36 um that is a multiple of 2.16 um, the step on which macros keep
+both the row grid (0.27 um) and the M4 track pitch (0.048 um). Banks stacked at that pitch then keep their
+macros' pins on track in every copy. The expander is four bank pitches tall, 146.88 um. The die comes to about
+256 x 159 um (6 um ingress strip, 50.6 um expander, 12 um spine, 181.1 um bank, 6 um egress strip, and the 12 um
+south strip), which is 1.61:1.
+
+Macros keep R0 or MY and have their origins on the site grid in x and on 2.16 um in y. RAMs stacked in one
+column sit on consecutive 2.16 um positions, 0.96 um (footprint) and 1.2 um (rate) apart. That gap lies inside
+the 2 um row halo of both, holds no row, and counts as abutment.
+
+================== ========================== ============= ========== ===================================
+partition          macro                      position      orient     reason
+================== ========================== ============= ========== ===================================
+bank               conflict RAM 64x64         x 52.0, y 0   R0         west third, flush south, pins west
+                                                                       toward lookup
+bank               operand RAM 32x46          x 87.5, y 0   MY         middle, pins east toward the
+                                                                       combine unit; 16.8 um is no whole
+                                                                       number of rows, so it takes the
+                                                                       south edge too
+expander           rate RAMs 256x32 (2)       x 10.8, y     R0         west side behind a 10.8 um channel
+                                              30.24/73.44              for the input register, pins west
+expander           footprint RAMs 128x64 (4)  x 31.43, y    R0         east column from the south edge,
+                                              34.56 k                  queue k level with bank k, pins west
+                                                                       toward the lanes, 10.8 um channel
+                                                                       east for the output registers
+================== ========================== ============= ========== ===================================
+
+Footprint RAM k spans 34.56k to 34.56k + 33.6 um against bank k's 36.72k to 36.72k + 36.72 um, so at least
+25 of its 33.6 um lie level with its bank. The column leaves 9.6 um above RAM 3. In the bank, the band above the
+conflict RAM is 8.7 um, 6.7 um of rows inside the halo.
+
+Pins sit on M4 and M6 along the west and east edges and on M5 along the south edge, by interface:
+
+========== ================================================== ====== ========================================
+partition  ports                                              edge   place
+========== ================================================== ====== ========================================
+bank       ``smp_valid``, ``smp_data``, ``smp_credit``        west   4 to 32 um, in bit order
+bank       ``clk_core``                                       west   mid height
+bank       ``rst_core_n``, ``bank_id``, ``stat_*``            west   32 um to the north edge
+bank       ``scan_*``, ``test_mode``                          west   0.5 to 4 um
+bank       ``l2_valid``, ``l2_ready``, ``l2_data``            east   2 to 34 um, in bit order
+expander   ``req_valid``, ``req_ready``, ``req_data``         west   20 to 127 um, beside the rate RAMs
+expander   ``smp{k}_*``                                       east   4 to 32 um above bank k's south edge
+expander   ``clk_core``                                       south  middle
+expander   ``rst_core_n``, ``cfg_*``, ``stat_*``              south  west half
+expander   ``scan_*``, ``test_mode``                          south  east half
+========== ================================================== ====== ========================================
+
+The expander's sample pins of lane k sit level with bank k's own sample pins.
+
+The partition grid has M1 and M2 followpins and M5 (0.12 um) and M6 (0.288 um) VDD and VSS straps at 5.4 um,
+with the supply pins on M6. At that pitch every macro, the narrowest being 6.08 um wide, has at least one strap
+of each net across its M4 supply pins, which a macro grid joins to M5.
+
+Scan chains are cut after the first global placement from slices along the outline's long side, one slice a
+chain, with a serpentine through bands of ten rows inside each slice. The bank's eight chains hold 447 or 448
+flops and the expander's 356 or 357 (first placement).

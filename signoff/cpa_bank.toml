@@ -26,6 +26,49 @@ sdc = ["constraints/cpa_bank_func.sdc"]
 name = "shift"
 sdc = ["constraints/cpa_bank_shift.sdc"]
 
+# PARTITION PORT BUDGETS
+# Derived in the plan's timing budgets from the flop-to-flop paths across the top.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "smp_*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.91]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_core_n"
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "bank_id*"
+input_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "l2_*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.86]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -26,6 +26,66 @@ sdc = ["constraints/cpa_expander_func.sdc"]
 name = "shift"
 sdc = ["constraints/cpa_expander_shift.sdc"]
 
+# PARTITION PORT BUDGETS
+# Derived in the plan's timing budgets from the flop-to-flop paths across the top.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "smp*_credit"
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "smp*"
+output_ns = [0.0, 0.91]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "req_ready"
+output_ns = [0.0, 0.91]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_core_n"
+input_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "stat_*"
+output_ns = [0.0, 0.86]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,184 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 6
+FLOW_BUILD := build/flow
+
+# The platform's list plus DFFHQx4, which has no scan twin. It must go on make's command line, because the
+# platform sets DONT_USE_CELLS unconditionally.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis maps without SLVT, so that only timing repair spends the SLVT share.
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+.PHONY: all FORCE
+all: bank-place expander-place
+
+include model/model.mk
+
+# ORFS
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) NUM_CORES=$(NUM_CORES)
+results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+logs = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
+reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
+
+# CONTENT STAMPS
+# Each stage reruns when the hash of its inputs changes, never on file dates: the checkout is laid anew for
+# every session. A hash file is rewritten only when its content changes, and the stage depends on it.
+define write_hash
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum | cut -d ' ' -f 1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+endef
+
+level_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+SYNTH_COMMON := flow/common.mk
+FLOORPLAN_COMMON := flow/common/rc.tcl flow/common/floorplan.tcl flow/common/scan_swap.tcl \
+  flow/common/supply_connect.tcl
+PLACE_COMMON := flow/common/scan_stitch.tcl flow/common/check_place.tcl flow/common/report_place.tcl \
+  flow/common/report_cells.tcl
+
+# LEVELS
+# $(1) module, $(2) short name for the targets, $(3) power grid script.
+define level_rules
+$(FLOW_BUILD)/$(1)/synth.hash: FORCE
+	$$(call write_hash,$(call level_files,$(1)) $(SYNTH_COMMON) flow/$(1)/config.mk constraints/$(1).sdc)
+
+$(FLOW_BUILD)/$(1)/synth.done: $(FLOW_BUILD)/$(1)/synth.hash
+	$$(call orfs,$(1)) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+	CENSUS_ODB=$(call results,$(1))/1_synth.odb openroad -exit -no_splash flow/common/report_cells.tcl \
+	  | grep '^census' | tee $(call reports,$(1))/synth_census.txt
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/floorplan.hash: $(FLOW_BUILD)/$(1)/synth.hash FORCE
+	$$(call write_hash,$(FLOW_BUILD)/$(1)/synth.hash $(FLOORPLAN_COMMON) $(3) $(wildcard flow/$(1)/macros.tcl))
+
+$(FLOW_BUILD)/$(1)/floorplan.done: $(FLOW_BUILD)/$(1)/floorplan.hash $(FLOW_BUILD)/$(1)/synth.done
+	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' do-floorplan
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/place.hash: $(FLOW_BUILD)/$(1)/floorplan.hash FORCE
+	$$(call write_hash,$(FLOW_BUILD)/$(1)/floorplan.hash $(PLACE_COMMON) $(wildcard flow/$(1)/pins.tcl flow/$(1)/regions.tcl))
+
+# Global and detailed placement, timing repair, then the gate: check_place.tcl, and no SDC name that matched
+# nothing in any log of the level.
+$(FLOW_BUILD)/$(1)/place.done: $(FLOW_BUILD)/$(1)/place.hash $(FLOW_BUILD)/$(1)/floorplan.done
+	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' do-place do-3_6_place_repair_timing
+	cp $(call results,$(1))/3_6_place_repair_timing.odb $(call results,$(1))/3_place.odb
+	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/common/check_place.tcl \
+	  RUN_LOG_NAME_STEM=3_7_check_place
+	@if grep -HE '\[WARNING STA-0[0-9]{3}\].*not found' $(call logs,$(1))/*.log; then \
+	  echo "FAIL: $(1) has SDC names that match nothing"; exit 1; fi
+	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl \
+	  RUN_LOG_NAME_STEM=3_8_report_place
+	CENSUS_ODB=$(call results,$(1))/3_place.odb openroad -exit -no_splash flow/common/report_cells.tcl \
+	  | grep '^census' | tee $(call reports,$(1))/place_census.txt
+	touch $$@
+
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-place-check $(2)-clean $(2)-synth-netlist $(2)-gp-odb
+$(2)-synth: $(FLOW_BUILD)/$(1)/synth.done
+$(2)-floorplan: $(FLOW_BUILD)/$(1)/floorplan.done
+$(2)-place: $(FLOW_BUILD)/$(1)/place.done
+$(2)-place-check: $(2)-place
+
+# Paths for the early sign-off run, printed after the stage is built.
+$(2)-synth-netlist: $(FLOW_BUILD)/$(1)/synth.done
+	@echo $(call results,$(1))/1_2_yosys.v
+$(2)-gp-odb: $(FLOW_BUILD)/$(1)/place.done
+	@echo $(call results,$(1))/3_place.odb
+$(2)-clean:
+	rm -rf $(FLOW_BUILD)/$(1)
+endef
+
+$(eval $(call level_rules,cpa_bank,bank,flow/common/pdn_partition.tcl))
+$(eval $(call level_rules,cpa_expander,expander,flow/common/pdn_partition.tcl))
+
+# TOP
+# The partitions are black boxes in the top's netlist. Linking it into a database, and every later stage, needs
+# their abstracts (LEF and Liberty), which come from the routed partitions.
+$(FLOW_BUILD)/cpa_top/synth.hash: FORCE
+	$(call write_hash,$(call level_files,cpa_top) $(SYNTH_COMMON) flow/cpa_top/config.mk \
+	  flow/cpa_top/synth_canonicalize.tcl constraints/cpa_top.sdc)
+
+$(FLOW_BUILD)/cpa_top/synth.done: $(FLOW_BUILD)/cpa_top/synth.hash
+	$(call orfs,cpa_top) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys
+	touch $@
+
+.PHONY: top-synth top-floorplan top-place top-synth-netlist top-clean
+top-synth: $(FLOW_BUILD)/cpa_top/synth.done
+top-synth-netlist: $(FLOW_BUILD)/cpa_top/synth.done
+	@echo $(call results,cpa_top)/1_2_yosys.v
+top-floorplan top-place: top-synth bank-place expander-place
+	@for level in cpa_bank cpa_expander; do \
+	  if [ ! -f $(FLOW_BUILD)/$$level/results/asap7/$$level/base/$$level.lef ]; then \
+	    echo "FAIL: $@ needs the abstract of $$level, which its routed database provides; none is built"; exit 1; \
+	  fi; \
+	done
+	@echo "FAIL: $@ has no floorplan script yet"; exit 1
+top-clean:
+	rm -rf $(FLOW_BUILD)/cpa_top
+
+.PHONY: clean
+clean:
+	rm -rf $(FLOW_BUILD)
+
+# FUNCTION
+.PHONY: bench unit
+bench:
+	signoff run signoff/cpa_top.toml --only lock,design,bench --out build/signoff/bench
+
+UNIT_FLAGS = --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY
+KIT_SEQ = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+unit:
+	verilator $(UNIT_FLAGS) --unroll-count 1 --unroll-stmts 1 --top-module cpa_bank_combine_tb -Mdir build/unit/combine \
+	  -o tb rtl/cpa_pkg.sv rtl/cpa_fp32_*.sv rtl/cpa_bank_combine_integer.sv rtl/cpa_bank_combine.sv tb/unit/cpa_bank_combine_tb.sv
+	build/unit/combine/tb | tail -n 1 | grep -q "BENCH PASS"
+	verilator $(UNIT_FLAGS) --top-module cpa_bank_tb -Mdir build/unit/bank -o tb rtl/cpa_pkg.sv rtl/cpa_operand_ram.sv \
+	  rtl/cpa_conflict_ram.sv rtl/cpa_clock_gate.sv rtl/cpa_bank*.sv rtl/cpa_fp32_*.sv model/ram/fakeregfile_32x46.sv \
+	  model/ram/fakeregfile_64x64.sv $(KIT_SEQ) tb/unit/cpa_bank_tb.sv
+	build/unit/bank/tb | tail -n 1 | grep -q "BENCH PASS"
+	verilator $(UNIT_FLAGS) --x-assign unique --x-initial unique --top-module cpa_expander_tb -Mdir build/unit/expander -o tb \
+	  rtl/cpa_pkg.sv rtl/cpa_rate_ram.sv rtl/cpa_footprint_ram.sv rtl/cpa_clock_gate.sv rtl/cpa_expander*.sv \
+	  model/ram/fakeram7_256x32.sv model/ram/fakeregfile_128x64.sv $(KIT_SEQ) tb/unit/cpa_expander_tb.sv
+	build/unit/expander/tb +verilator+rand+reset+2 | tail -n 1 | grep -q "BENCH PASS"
+	verilator $(UNIT_FLAGS) --top-module cpa_top_units_tb -Mdir build/unit/top -o tb rtl/cpa_pkg.sv rtl/cpa_clock_gate.sv \
+	  rtl/cpa_sync.sv rtl/cpa_reset_sync.sv rtl/cpa_ingress.sv rtl/cpa_egress.sv rtl/cpa_ahb_regs.sv rtl/cpa_config_xfer.sv \
+	  rtl/cpa_stat_xfer.sv $(KIT_SEQ) tb/unit/cpa_top_units_tb.sv
+	build/unit/top/tb | tail -n 1 | grep -q "BENCH PASS"
+
+# FLOORPLAN AND SCAN TARGETS
+# The check runs on each placed partition, and must fail on the bad input that tests/cases makes from the bank.
+.PHONY: bank-floorplan-check expander-floorplan-check floorplan-check-fails
+bank-floorplan-check: $(FLOW_BUILD)/cpa_bank/place.done
+	LEVEL=cpa_bank ODB=$(call results,cpa_bank)/3_place.odb FLOW_CONFIG=flow/cpa_bank/config.mk \
+	  openroad -exit -no_init -no_splash flow/check_floorplan.tcl
+
+expander-floorplan-check: $(FLOW_BUILD)/cpa_expander/place.done
+	LEVEL=cpa_expander ODB=$(call results,cpa_expander)/3_place.odb FLOW_CONFIG=flow/cpa_expander/config.mk \
+	  openroad -exit -no_init -no_splash flow/check_floorplan.tcl
+
+floorplan-check-fails: $(FLOW_BUILD)/cpa_bank/place.done
+	mkdir -p build/bad_input
+	ODB=$(call results,cpa_bank)/3_place.odb OUT=$(CURDIR)/build/bad_input/bank.odb \
+	  openroad -exit -no_init -no_splash tests/cases/floorplan_bad_input.tcl
+	sed 's/^export MAX_ROUTING_LAYER = M6/export MAX_ROUTING_LAYER = M7/' flow/cpa_bank/config.mk > build/bad_input/config.mk
+	! LEVEL=cpa_bank ODB=build/bad_input/bank.odb FLOW_CONFIG=build/bad_input/config.mk \
+	  openroad -exit -no_init -no_splash flow/check_floorplan.tcl > build/bad_input/check.log 2>&1
+	grep -q 'FAIL top routing layer M7' build/bad_input/check.log
+	grep -q 'orientation R180' build/bad_input/check.log
+	grep -q 'l2_data\[5\] is on the west edge' build/bad_input/check.log
+	@echo "floorplan check failed on the bad input, as it must"
+
+# LAYOUT PICTURES
+# Cells are coloured by the unit that holds them, macros grey and signal pins red.
+.PHONY: pictures
+pictures: $(FLOW_BUILD)/cpa_bank/place.done $(FLOW_BUILD)/cpa_expander/place.done
+	mkdir -p build/pictures runs/pictures
+	ODB=$(CURDIR)/$(call results,cpa_bank)/3_place.odb DUMP=$(CURDIR)/build/pictures/cpa_bank.txt \
+	  openroad -exit -no_init -no_splash flow/dump_layout.tcl
+	python3 flow/layout_picture.py build/pictures/cpa_bank.txt runs/pictures/cpa_bank_place.png \
+	  u_input u_lookup u_drain u_conflict u_combine u_output
+	ODB=$(CURDIR)/$(call results,cpa_expander)/3_place.odb DUMP=$(CURDIR)/build/pictures/cpa_expander.txt \
+	  openroad -exit -no_init -no_splash flow/dump_layout.tcl
+	python3 flow/layout_picture.py build/pictures/cpa_expander.txt runs/pictures/cpa_expander_place.png \
+	  u_input u_rate u_lane_buffer "g_lane[0]" "g_lane[1]" "g_lane[2]" "g_lane[3]"

@@ -1,0 +1,116 @@
+# The flow reads this file as it stands, with scan_en and test_mode free so that shift paths are repaired too.
+# cpa_top_func.sdc and cpa_top_shift.sdc set sdc_mode and source it for sign-off.
+if {![info exists sdc_mode]} { set sdc_mode flow }
+
+# CLOCKS
+set core_period [expr {$sdc_mode eq "shift" ? 10000 : 1250}]
+set ahb_period [expr {$sdc_mode eq "shift" ? 10000 : 5000}]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_ahb -period $ahb_period [get_ports clk_ahb]
+set_clock_uncertainty -setup 40 [get_clocks {clk_core clk_ahb}]
+set_clock_uncertainty -hold 5 [get_clocks {clk_core clk_ahb}]
+
+# DESIGN RULES
+set_max_transition 150 [current_design]
+set_max_transition -clock_path 80 [get_clocks {clk_core clk_ahb}]
+
+# DERATES
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# MODE
+if {$sdc_mode eq "func"} {
+  # Functional mode: scan shift disabled, clock gates under their functional enables, resets not bypassed.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$sdc_mode eq "shift"} {
+  # Scan shift: test_mode opens every clock gate and holds both synchronized resets inactive.
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set ahb_outside [at_mean_arrival clk_ahb]
+
+# REQUEST PORT
+set_input_delay {*}$core_outside -max 560 [get_ports {req_valid req_data[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {req_valid req_data[*]}]
+set_output_delay {*}$core_outside -max 560 [get_ports req_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports req_ready]
+
+# L2 PORTS
+# l2_ready loads the egress output register and skid buffer directly, so about 680 ps remain for that enable
+# to 81 flops after the 500 ps budget and the uncertainty.
+set_input_delay {*}$core_outside -max 500 [get_ports {l2_ready[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {l2_ready[*]}]
+set_output_delay {*}$core_outside -max 500 [get_ports {l2_valid[*] l2_data[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {l2_valid[*] l2_data[*]}]
+
+# AHB-LITE PORT
+set_input_delay {*}$ahb_outside -max 2000 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
+  ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay {*}$ahb_outside -min 0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
+  ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set_output_delay {*}$ahb_outside -max 2000 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+set_output_delay {*}$ahb_outside -min 0 [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+
+# RESETS
+# Both resets assert asynchronously into their reset synchronizers. The release is synchronized there, so the
+# port needs no clocked budget, only a bound on its spread to the synchronizer's clear pins.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_ahb_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_ahb_n}]
+
+# CLOCK DOMAIN CROSSINGS
+# clk_core and clk_ahb are asynchronous. Every register-to-register path between them ends on a two-flop
+# synchronizer or on a register loaded under a synchronized handshake, so it needs only a bound on its skew
+# across the bus: one core period, without clock latency, and no hold check. Ports keep their own budgets.
+set ahb_registers [all_registers -clock clk_ahb]
+set core_registers [all_registers -clock clk_core]
+set_max_delay 1250 -ignore_clock_latency -from $ahb_registers -to $core_registers
+set_max_delay 1250 -ignore_clock_latency -from $core_registers -to $ahb_registers
+set_false_path -hold -from $ahb_registers -to $core_registers
+set_false_path -hold -from $core_registers -to $ahb_registers
+
+# TEST PORTS
+# Chains 0 to 43 shift on clk_core and chain 44 on clk_ahb. The scan ports carry data only in shift. In the other
+# modes they keep the shift budget's share of their clock's period (30%), so that every endpoint stays
+# constrained.
+set core_scan [expr {$sdc_mode eq "shift" ? 3000 : 0.3 * $core_period}]
+set ahb_scan [expr {$sdc_mode eq "shift" ? 3000 : 0.3 * $ahb_period}]
+set core_chain_names {}
+set core_chain_output_names {}
+for {set chain 0} {$chain < 44} {incr chain} {
+  lappend core_chain_names "scan_in\[$chain\]"
+  lappend core_chain_output_names "scan_out\[$chain\]"
+}
+set ahb_chain [get_ports {scan_in[44]}]
+set ahb_chain_output [get_ports {scan_out[44]}]
+set_input_delay {*}$core_outside -max $core_scan [get_ports $core_chain_names]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_chain_names]
+set_output_delay {*}$core_outside -max $core_scan [get_ports $core_chain_output_names]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_chain_output_names]
+set_input_delay {*}$ahb_outside -max $ahb_scan $ahb_chain
+set_input_delay {*}$ahb_outside -min 0 $ahb_chain
+set_output_delay {*}$ahb_outside -max $ahb_scan $ahb_chain_output
+set_output_delay {*}$ahb_outside -min 0 $ahb_chain_output
+
+# In shift, scan_en reaches the scan flops of both domains, so it is timed against both clocks. The flow times the
+# free test inputs against clk_core alone, and their paths into the register domain as crossings.
+set_input_delay {*}$core_outside -max $core_scan [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+if {$sdc_mode eq "shift"} {
+  set_input_delay {*}$ahb_outside -max $ahb_scan -add_delay [get_ports scan_en]
+  set_input_delay {*}$ahb_outside -min 0 -add_delay [get_ports scan_en]
+}
+if {$sdc_mode eq "flow"} {
+  set_input_delay {*}$core_outside -max $core_scan [get_ports test_mode]
+  set_input_delay {*}$core_outside -min 0 [get_ports test_mode]
+
+  # test_mode is held by case analysis in both signed-off modes. Its path through the reset bypass to the AHB
+  # outputs exists only in this flow view, where it is left free, and would be timed as a crossing here.
+  set_false_path -from [get_ports test_mode] -to [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+}

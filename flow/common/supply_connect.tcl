@@ -1,0 +1,2 @@
+# Buffers and resized cells from repair arrive without supply connections.
+global_connect

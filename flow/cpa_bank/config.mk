@@ -1,0 +1,27 @@
+CPA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export DESIGN_NAME = cpa_bank
+export DESIGN_NICKNAME = cpa_bank
+include $(CPA_ROOT)/flow/common.mk
+
+export LEVEL_DIR = $(FLOW_DIR)/cpa_bank
+export SDC_FILE = $(CONSTRAINTS_DIR)/cpa_bank.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# OUTLINE
+# Height is fixed by the conflict RAM (28 um) and the row band above it; width comes from the first synthesis.
+export DIE_AREA = 0 0 181.116 36.720
+export CORE_AREA = 0 0.270 181.116 36.450
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/common/pdn_partition.tcl
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export MAX_ROUTING_LAYER = M6
+
+# SCAN
+export SCAN_CHAINS = clk_core:0-7
