@@ -64,7 +64,7 @@ First review
      - moderate
      - Both synchronizer stages are asynchronous-clear flops outside the chains, bypassed by ``test_mode``. The
        reset is ORed into every clock gate's enable. (Port gating was changed again by case D below.)
-     - four-state reset simulation; bench runs ``reset_*``
+     - bench runs ``reset_*``; the four-state reset simulation is not written yet
    * - 8
      - Back-to-back FP32 adds of 3.0e38, 3.0e38 and -3.0e38 give 3.0e38 from the unrounded loop, where serial
        order gives +inf.
@@ -133,4 +133,5 @@ Second review
      - serious
      - Two plain flops follow the synchronizer in each domain. Only the second one's output gates ports and
        clock gates and drives synchronous resets and the partition reset pins.
-     - four-state reset simulation; bench runs ``reset_*``; crossing check at sign-off
+     - bench runs ``reset_*``, whose port checker fails an output that changes between clock edges; crossing
+       check at sign-off; the four-state reset simulation is not written yet

@@ -1,4 +1,3 @@
-# ORFS settings shared by every level. A level's config.mk sets CPA_ROOT and DESIGN_NAME, then includes this file.
 
 export PLATFORM = asap7
 export FLOW_DIR = $(CPA_ROOT)/flow
