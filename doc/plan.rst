@@ -62,11 +62,12 @@ port                             dir   function
 ``cfg_tile_shift[2:0]``          in    static configuration
 ``smp0_valid`` .. ``smp3_valid`` out   sample word valid for bank k
 ``smp0_data[63:0]`` ..           out   sample word for bank k
-``smp0_credit`` .. ``smp3_credit`` in  one pulse a sample that bank k has taken from its input FIFO
+``smp0_credit`` .. ``smp3_credit`` in    one pulse a sample that bank k has taken from its input FIFO
 ``stat_request``                 out   one pulse a request accepted
 ``stat_rate_write``              out   one pulse a RATE request accepted
 ``scan_en``, ``test_mode``       in    test controls
-``scan_in[7:0]``, ``scan_out[7:0]`` in, out scan chains
+``scan_in[7:0]``                  in    scan chain inputs
+``scan_out[7:0]``                 out   scan chain outputs
 ================================ ===== ===========================================================
 
 Bank (``cpa_bank``):
@@ -86,7 +87,8 @@ port                             dir   function
 ``stat_combine``                 out   one pulse a sample combined into an existing entry
 ``stat_conflict``                out   one pulse a sample written to the conflict queue
 ``scan_en``, ``test_mode``       in    test controls
-``scan_in[7:0]``, ``scan_out[7:0]`` in, out scan chains
+``scan_in[7:0]``                  in    scan chain inputs
+``scan_out[7:0]``                 out   scan chain outputs
 ================================ ===== ===========================================================
 
 The expander may send a sample to bank k in any cycle in which it holds a credit for k. It starts with 8 credits
@@ -222,7 +224,7 @@ top, core       1,956 in both domains    4            ``scan_in[43:40]``
 top, AHB        (counted above)          1            ``scan_in[44]``
 =============== ======================== ============ ======================================
 
-Eight chains a partition keep each chain under 400 flops, so that the shift time stays the same for the bank and
+Eight chains a partition keep each chain under 450 flops (448 in the bank, 357 in the expander after placement), so that the shift time stays the same for the bank and
 the expander, and leave room for the flops that timing repair may add. The top's own 1,956 flops fit four core chains
 and one AHB chain of at most 512. The split between the domains is counted when the chains are stitched.
 

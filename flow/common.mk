@@ -1,4 +1,3 @@
-
 export PLATFORM = asap7
 export FLOW_DIR = $(CPA_ROOT)/flow
 export CONSTRAINTS_DIR = $(CPA_ROOT)/constraints
