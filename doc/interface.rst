@@ -52,15 +52,15 @@ Requests
 Request word
 ~~~~~~~~~~~~
 
-============ =========== ===========================================================
-bits         field       meaning
-============ =========== ===========================================================
-``[63:0]``   coverage    one bit a sample of the coarse pixel
-``[95:64]``  operand     32-bit operand
-``[109:96]`` x           pixel column of the coarse pixel's anchor (its top-left pixel)
-``[123:110]`` y          pixel row of the anchor
-``[127:124]`` opcode     operation, see below
-============ =========== ===========================================================
+============== =========== ================================================================
+bits           field       meaning
+============== =========== ================================================================
+``[63:0]``     coverage    one bit a sample of the coarse pixel
+``[95:64]``    operand     32-bit operand
+``[109:96]``   x           pixel column of the coarse pixel's anchor (its top-left pixel)
+``[123:110]``  y           pixel row of the anchor
+``[127:124]``  opcode      operation, see below
+============== =========== ================================================================
 
 Opcodes
 ~~~~~~~
@@ -247,20 +247,20 @@ answers OKAY. A transfer is decoded when ``ahb_hsel``, ``ahb_hready`` and ``ahb_
 transfers (``ahb_hsize`` = 2) write; other sizes are ignored as writes and read the whole word. Address bits
 ``[1:0]`` are ignored. Unmapped addresses read 0 and ignore writes, as do the read-only registers.
 
-======= ================== ===== ========== =======================================================
-offset  name               type  reset      fields
-======= ================== ===== ========== =======================================================
-0x000   ``ID``             RO    0x43504101 unit identifier and revision
-0x004   ``SURFACE_BASE``   RW    0          ``[29:0]`` word address of the surface
-0x008   ``SURFACE_PITCH``  RW    0          ``[15:0]`` words from one pixel row to the next
-0x00C   ``SAMPLE_CONFIG``  RW    0x40       ``[1:0]`` SPP_LOG2 (3 reads as 2), ``[6:4]`` TILE_SHIFT
-0x010   ``STATUS``         RO    --         ``[0]`` core domain in reset, ``[1]`` configuration transfer pending
-0x020   ``STAT_REQUESTS``  RO    0          requests accepted
-0x024   ``STAT_RATE_WRITES`` RO  0          RATE requests accepted
-0x028   ``STAT_L2_OPS``    RO    0          L2 operations taken by the four slices
-0x02C   ``STAT_COMBINES``  RO    0          sample operations combined into an existing entry
-0x030   ``STAT_CONFLICTS`` RO    0          sample operations that entered a conflict queue
-======= ================== ===== ========== =======================================================
+======= ==================== ===== ========== ====================================================================
+offset  name                 type  reset      fields
+======= ==================== ===== ========== ====================================================================
+0x000   ``ID``               RO    0x43504101 unit identifier and revision
+0x004   ``SURFACE_BASE``     RW    0          ``[29:0]`` word address of the surface
+0x008   ``SURFACE_PITCH``    RW    0          ``[15:0]`` words from one pixel row to the next
+0x00C   ``SAMPLE_CONFIG``    RW    0x40       ``[1:0]`` SPP_LOG2 (3 reads as 2), ``[6:4]`` TILE_SHIFT
+0x010   ``STATUS``           RO    --         ``[0]`` core domain in reset, ``[1]`` configuration transfer pending
+0x020   ``STAT_REQUESTS``    RO    0          requests accepted
+0x024   ``STAT_RATE_WRITES`` RO    0          RATE requests accepted
+0x028   ``STAT_L2_OPS``      RO    0          L2 operations taken by the four slices
+0x02C   ``STAT_COMBINES``    RO    0          sample operations combined into an existing entry
+0x030   ``STAT_CONFLICTS``   RO    0          sample operations that entered a conflict queue
+======= ==================== ===== ========== ====================================================================
 
 The read-back of a configuration register is the value written. ``SPP_LOG2`` reads back as written; the value 3
 acts as 2.

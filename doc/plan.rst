@@ -60,14 +60,14 @@ port                             dir   function
 ``cfg_surface_pitch[15:0]``      in    static configuration
 ``cfg_spp_log2[1:0]``            in    static configuration, 3 acts as 2
 ``cfg_tile_shift[2:0]``          in    static configuration
-``smp0_valid`` .. ``smp3_valid`` out   sample word valid for bank k
-``smp0_data[63:0]`` ..           out   sample word for bank k
-``smp0_credit`` .. ``smp3_credit`` in    one pulse a sample that bank k has taken from its input FIFO
+``smp{k}_valid``                 out   sample word valid for bank k (k = 0 to 3)
+``smp{k}_data[63:0]``            out   sample word for bank k
+``smp{k}_credit``                in    one pulse a sample that bank k has taken from its input FIFO
 ``stat_request``                 out   one pulse a request accepted
 ``stat_rate_write``              out   one pulse a RATE request accepted
 ``scan_en``, ``test_mode``       in    test controls
-``scan_in[7:0]``                  in    scan chain inputs
-``scan_out[7:0]``                 out   scan chain outputs
+``scan_in[7:0]``                 in    scan chain inputs
+``scan_out[7:0]``                out   scan chain outputs
 ================================ ===== ===========================================================
 
 Bank (``cpa_bank``):
@@ -87,8 +87,8 @@ port                             dir   function
 ``stat_combine``                 out   one pulse a sample combined into an existing entry
 ``stat_conflict``                out   one pulse a sample written to the conflict queue
 ``scan_en``, ``test_mode``       in    test controls
-``scan_in[7:0]``                  in    scan chain inputs
-``scan_out[7:0]``                 out   scan chain outputs
+``scan_in[7:0]``                 in    scan chain inputs
+``scan_out[7:0]``                out   scan chain outputs
 ================================ ===== ===========================================================
 
 The expander may send a sample to bank k in any cycle in which it holds a credit for k. It starts with 8 credits
