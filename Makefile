@@ -36,10 +36,11 @@ FLOORPLAN_COMMON := flow/common/rc.tcl flow/common/floorplan.tcl flow/common/sca
   flow/common/supply_connect.tcl
 PLACE_COMMON := flow/common/scan_stitch.tcl flow/common/check_place.tcl flow/common/report_place.tcl \
   flow/common/report_cells.tcl
+CTS_COMMON := flow/common/cts_pre.tcl flow/common/cts_post.tcl
+ROUTE_COMMON := flow/common/route_pre.tcl
 
-# LEVELS
-# $(1) module, $(2) short name for the targets, $(3) power grid script.
-define level_rules
+# PARTITION SYNTHESIS
+define partition_synth_rules
 $(FLOW_BUILD)/$(1)/synth.hash: FORCE
 	$$(call write_hash,$(call level_files,$(1)) $(SYNTH_COMMON) flow/$(1)/config.mk constraints/$(1).sdc)
 
@@ -48,12 +49,17 @@ $(FLOW_BUILD)/$(1)/synth.done: $(FLOW_BUILD)/$(1)/synth.hash
 	CENSUS_ODB=$(call results,$(1))/1_synth.odb openroad -exit -no_splash flow/common/report_cells.tcl \
 	  | grep '^census' | tee $(call reports,$(1))/synth_census.txt
 	touch $$@
+endef
 
+# LEVELS
+# $(1) module, $(2) short name for the targets, $(3) power grid script, $(4) further floorplan inputs, $(5) flow
+# steps ahead of the floorplan.
+define level_rules
 $(FLOW_BUILD)/$(1)/floorplan.hash: $(FLOW_BUILD)/$(1)/synth.hash FORCE
-	$$(call write_hash,$(FLOW_BUILD)/$(1)/synth.hash $(FLOORPLAN_COMMON) $(3) $(wildcard flow/$(1)/macros.tcl))
+	$$(call write_hash,$(FLOW_BUILD)/$(1)/synth.hash $(FLOORPLAN_COMMON) $(3) $(wildcard flow/$(1)/macros.tcl) $(4))
 
 $(FLOW_BUILD)/$(1)/floorplan.done: $(FLOW_BUILD)/$(1)/floorplan.hash $(FLOW_BUILD)/$(1)/synth.done
-	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' do-floorplan
+	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' $(5) do-floorplan
 	touch $$@
 
 $(FLOW_BUILD)/$(1)/place.hash: $(FLOW_BUILD)/$(1)/floorplan.hash FORCE
@@ -74,11 +80,52 @@ $(FLOW_BUILD)/$(1)/place.done: $(FLOW_BUILD)/$(1)/place.hash $(FLOW_BUILD)/$(1)/
 	  | grep '^census' | tee $(call reports,$(1))/place_census.txt
 	touch $$@
 
+$(FLOW_BUILD)/$(1)/cts.hash: $(FLOW_BUILD)/$(1)/place.hash FORCE
+	$$(call write_hash,$(FLOW_BUILD)/$(1)/place.hash $(CTS_COMMON))
+
+$(FLOW_BUILD)/$(1)/cts.done: $(FLOW_BUILD)/$(1)/cts.hash $(FLOW_BUILD)/$(1)/place.done
+	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' do-cts
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/grt.hash: $(FLOW_BUILD)/$(1)/cts.hash FORCE
+	$$(call write_hash,$(FLOW_BUILD)/$(1)/cts.hash $(ROUTE_COMMON))
+
+$(FLOW_BUILD)/$(1)/grt.done: $(FLOW_BUILD)/$(1)/grt.hash $(FLOW_BUILD)/$(1)/cts.done
+	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' do-grt
+	touch $$@
+
+$(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
+	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $$@
+
+# Fill, the final database and report, and the GDS.
+$(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/route.done
+	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds
+	touch $$@
+
+# Timing views one corner a session, so that no corner's delays leak into another's view, then the LEF.
+$(FLOW_BUILD)/$(1)/views.hash: $(FLOW_BUILD)/$(1)/grt.hash FORCE
+	$$(call write_hash,$(FLOW_BUILD)/$(1)/grt.hash flow/common/views.tcl)
+
+$(FLOW_BUILD)/$(1)/views.done: $(FLOW_BUILD)/$(1)/views.hash $(FLOW_BUILD)/$(1)/final.done
+	for corner in slow typical fast; do \
+	  $$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+	    CORNERS=$$$$corner VIEW_SOURCE=6_final RUN_LOG_NAME_STEM=7_views_$$$$corner \
+	    TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' || exit 1; \
+	done
+	touch $$@
+
 .PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-place-check $(2)-clean $(2)-synth-netlist $(2)-gp-odb
+.PHONY: $(2)-cts $(2)-grt $(2)-route $(2)-final $(2)-views
 $(2)-synth: $(FLOW_BUILD)/$(1)/synth.done
 $(2)-floorplan: $(FLOW_BUILD)/$(1)/floorplan.done
 $(2)-place: $(FLOW_BUILD)/$(1)/place.done
 $(2)-place-check: $(2)-place
+$(2)-cts: $(FLOW_BUILD)/$(1)/cts.done
+$(2)-grt: $(FLOW_BUILD)/$(1)/grt.done
+$(2)-route: $(FLOW_BUILD)/$(1)/route.done
+$(2)-final: $(FLOW_BUILD)/$(1)/final.done
+$(2)-views: $(FLOW_BUILD)/$(1)/views.done
 
 # Paths for the early sign-off run, printed after the stage is built.
 $(2)-synth-netlist: $(FLOW_BUILD)/$(1)/synth.done
@@ -89,12 +136,30 @@ $(2)-clean:
 	rm -rf $(FLOW_BUILD)/$(1)
 endef
 
+$(eval $(call partition_synth_rules,cpa_bank))
+$(eval $(call partition_synth_rules,cpa_expander))
 $(eval $(call level_rules,cpa_bank,bank,flow/common/pdn_partition.tcl))
 $(eval $(call level_rules,cpa_expander,expander,flow/common/pdn_partition.tcl))
 
 # TOP
 # The partitions are black boxes in the top's netlist. Linking it into a database, and every later stage, needs
-# their abstracts (LEF and Liberty), which come from the routed partitions.
+# their views: the LEF abstract and a Liberty file a corner, written from the routed partitions.
+VIEWS := $(FLOW_BUILD)/views
+VIEW_FILES := $(foreach level,cpa_bank cpa_expander,$(VIEWS)/$(level).lef $(VIEWS)/$(level).gds \
+  $(foreach corner,slow typical fast,$(VIEWS)/$(level)_$(corner).lib))
+
+$(VIEWS)/views.done: $(FLOW_BUILD)/cpa_bank/views.done $(FLOW_BUILD)/cpa_expander/views.done
+	mkdir -p $(VIEWS)
+	for level in cpa_bank cpa_expander; do \
+	  cp $(FLOW_BUILD)/$$level/results/asap7/$$level/base/$$level.lef $(VIEWS)/ && \
+	  cp $(FLOW_BUILD)/$$level/results/asap7/$$level/base/$${level}_*.lib $(VIEWS)/ && \
+	  cp $(FLOW_BUILD)/$$level/results/asap7/$$level/base/6_final.gds $(VIEWS)/$$level.gds || exit 1; \
+	done
+	touch $@
+
+$(VIEWS)/views.hash: $(VIEWS)/views.done FORCE
+	$(call write_hash,$(VIEW_FILES))
+
 $(FLOW_BUILD)/cpa_top/synth.hash: FORCE
 	$(call write_hash,$(call level_files,cpa_top) $(SYNTH_COMMON) flow/cpa_top/config.mk \
 	  flow/cpa_top/synth_canonicalize.tcl constraints/cpa_top.sdc)
@@ -103,19 +168,11 @@ $(FLOW_BUILD)/cpa_top/synth.done: $(FLOW_BUILD)/cpa_top/synth.hash
 	$(call orfs,cpa_top) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys
 	touch $@
 
-.PHONY: top-synth top-floorplan top-place top-synth-netlist top-clean
-top-synth: $(FLOW_BUILD)/cpa_top/synth.done
-top-synth-netlist: $(FLOW_BUILD)/cpa_top/synth.done
-	@echo $(call results,cpa_top)/1_2_yosys.v
-top-floorplan top-place: top-synth bank-place expander-place
-	@for level in cpa_bank cpa_expander; do \
-	  if [ ! -f $(FLOW_BUILD)/$$level/results/asap7/$$level/base/$$level.lef ]; then \
-	    echo "FAIL: $@ needs the abstract of $$level, which its routed database provides; none is built"; exit 1; \
-	  fi; \
-	done
-	@echo "FAIL: $@ has no floorplan script yet"; exit 1
-top-clean:
-	rm -rf $(FLOW_BUILD)/cpa_top
+$(FLOW_BUILD)/cpa_top/floorplan.done: $(VIEWS)/views.done
+$(eval $(call level_rules,cpa_top,top,flow/cpa_top/pdn.tcl,$(VIEWS)/views.hash flow/cpa_top/tapcell.tcl,do-1_synth))
+
+.PHONY: top-views
+top-views: $(VIEWS)/views.done
 
 .PHONY: clean
 clean:

@@ -31,7 +31,10 @@ if {$sdc_mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+# The timing views are written without the driving cell, which write_timing_model would add to every arc.
+if {$sdc_mode ne "view"} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -77,10 +77,10 @@ set_false_path -hold -from $core_registers -to $ahb_registers
 
 # TEST PORTS
 # Chains 0 to 43 shift on clk_core and chain 44 on clk_ahb. The scan ports carry data only in shift. In the other
-# modes they keep the shift budget's share of their clock's period (30%), so that every endpoint stays
-# constrained.
+# modes every scan port keeps the shift budget's share (30%) of the core period, so that every endpoint stays
+# constrained under one budget.
 set core_scan [expr {$sdc_mode eq "shift" ? 3000 : 0.3 * $core_period}]
-set ahb_scan [expr {$sdc_mode eq "shift" ? 3000 : 0.3 * $ahb_period}]
+set ahb_scan $core_scan
 set core_chain_names {}
 set core_chain_output_names {}
 for {set chain 0} {$chain < 44} {incr chain} {

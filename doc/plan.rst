@@ -348,7 +348,9 @@ Footprint RAM k spans 34.56k to 34.56k + 33.6 um against bank k's 36.72k to 36.7
 25 of its 33.6 um lie level with its bank. The column leaves 9.6 um above RAM 3. In the bank, the band above the
 conflict RAM is 8.7 um, 6.7 um of rows inside the halo.
 
-Pins sit on M4 and M6 along the west and east edges and on M5 along the south edge, by interface:
+Pins sit on M4 along the west and east edges and on M5 along the south edge, by interface. M6 is left out
+because the bank pitch of 36.72 um is a multiple of the M4 pitch (0.048 um) but not of the M6 pitch (0.064 um),
+so M6 pins would be off the top's tracks in some bank copies.
 
 ========== ================================================== ====== ========================================
 partition  ports                                              edge   place

@@ -176,8 +176,8 @@ foreach bterm [$block getBTerms] {
   } elseif {!$wanted_east && $side ni {west south}} {
     fail "port $name is on the $side edge, expected west or south"
   }
-  if {$side in {west east} && $layer ni {M4 M6}} {
-    fail "port $name is on $layer, expected M4 or M6 on the $side edge"
+  if {$side in {west east} && $layer ne "M4"} {
+    fail "port $name is on $layer, expected M4 on the $side edge"
   }
   if {$side eq "south" && $layer ne "M5"} {
     fail "port $name is on $layer, expected M5 on the south edge"

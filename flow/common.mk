@@ -32,7 +32,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
-export IO_PLACER_H = M4 M6
+# West and east pins stay on M4. Banks are stacked at 36.72 um, a multiple of the M4 pitch (0.048 um) but not
+# of the M6 pitch (0.064 um), so M6 pins would leave some copies off the top's tracks.
+export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

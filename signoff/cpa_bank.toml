@@ -1,6 +1,11 @@
 include = "signoff/cpa_bank.limits.toml"
 design = "designs/cpa_bank.json"
 
+[files]
+synth = "build/flow/cpa_bank/results/asap7/cpa_bank/base/1_2_yosys.v"
+odb = "build/flow/cpa_bank/results/asap7/cpa_bank/base/6_final.odb"
+gds = "build/flow/cpa_bank/results/asap7/cpa_bank/base/6_final.gds"
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["model/ram/fakeregfile_32x46.sv"]

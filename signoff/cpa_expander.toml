@@ -1,6 +1,11 @@
 include = "signoff/cpa_expander.limits.toml"
 design = "designs/cpa_expander.json"
 
+[files]
+synth = "build/flow/cpa_expander/results/asap7/cpa_expander/base/1_2_yosys.v"
+odb = "build/flow/cpa_expander/results/asap7/cpa_expander/base/6_final.odb"
+gds = "build/flow/cpa_expander/results/asap7/cpa_expander/base/6_final.gds"
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["model/ram/fakeram7_256x32.sv"]

@@ -1,6 +1,74 @@
 include = "signoff/cpa_top.limits.toml"
 design = "designs/cpa_top.json"
 
+[files]
+synth = "build/flow/cpa_top/results/asap7/cpa_top/base/1_2_yosys.v"
+odb = "build/flow/cpa_top/results/asap7/cpa_top/base/6_final.odb"
+gds = "build/flow/cpa_top/results/asap7/cpa_top/base/6_final.gds"
+
+# HARDENED PARTITIONS
+[[macro]]
+name = "cpa_bank"
+lef = "build/flow/views/cpa_bank.lef"
+gds = "build/flow/views/cpa_bank.gds"
+lib = { slow = "build/flow/views/cpa_bank_slow.lib", typical = "build/flow/views/cpa_bank_typical.lib", fast = "build/flow/views/cpa_bank_fast.lib" }
+
+[[macro]]
+name = "cpa_expander"
+lef = "build/flow/views/cpa_expander.lef"
+gds = "build/flow/views/cpa_expander.gds"
+lib = { slow = "build/flow/views/cpa_expander_slow.lib", typical = "build/flow/views/cpa_expander_typical.lib", fast = "build/flow/views/cpa_expander_fast.lib" }
+
+# PORTS OUTSIDE THE SPECIFIED MODES
+# The scan ports keep 30% of the core period in the functional mode, and the functional ports keep their budgets
+# in shift, so that every endpoint is constrained in both modes.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "l2_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Clocks, resets and test_mode have no budget, only the ports' common driver.
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
+
+# MEMORIES INSIDE THE PARTITIONS
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["model/ram/fakeram7_256x32.sv"]
@@ -30,3 +98,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "cpa_config_xfer"
+text = ["end else if (load) begin"]
+reason = "The gate of config_q opens only on load or the core reset, both driven by clk_core flops that hold through the low phase in which the gate latches, so every gated edge with the reset released has load high. Only test_mode opens the gate otherwise, and it is low in functional operation."
+
+[[coverage.exclude]]
+module = "cpa_stat_xfer"
+text = ["end else if (capture) begin"]
+reason = "The gate of register_q opens only on capture or the register reset, both driven by clk_ahb flops that hold through the low phase in which the gate latches, so every gated edge with the reset released has capture high. Only test_mode opens the gate otherwise, and it is low in functional operation."
