@@ -239,3 +239,6 @@ pictures: $(FLOW_BUILD)/cpa_bank/place.done $(FLOW_BUILD)/cpa_expander/place.don
 	  openroad -exit -no_init -no_splash flow/dump_layout.tcl
 	python3 flow/layout_picture.py build/pictures/cpa_expander.txt runs/pictures/cpa_expander_place.png \
 	  u_input u_rate u_lane_buffer "g_lane[0]" "g_lane[1]" "g_lane[2]" "g_lane[3]"
+
+include flow/targets.mk
+include tb/scan/scan.mk tb/xreset/xreset.mk

@@ -98,14 +98,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
-
-# COVERAGE EXCLUSIONS
-[[coverage.exclude]]
-module = "cpa_config_xfer"
-text = ["end else if (load) begin"]
-reason = "The gate of config_q opens only on load or the core reset, both driven by clk_core flops that hold through the low phase in which the gate latches, so every gated edge with the reset released has load high. Only test_mode opens the gate otherwise, and it is low in functional operation."
-
-[[coverage.exclude]]
-module = "cpa_stat_xfer"
-text = ["end else if (capture) begin"]
-reason = "The gate of register_q opens only on capture or the register reset, both driven by clk_ahb flops that hold through the low phase in which the gate latches, so every gated edge with the reset released has capture high. Only test_mode opens the gate otherwise, and it is low in functional operation."

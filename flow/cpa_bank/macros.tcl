@@ -3,10 +3,11 @@ source $::env(FLOW_DIR)/common/floorplan.tcl
 lassign [die_box] width height
 
 # CONFLICT RAM
-# West third, flush to the south edge, pins west toward lookup. The rows above it carry the lookup's north half.
+# Flush to the south edge behind a 10.8 um channel for the input FIFO at the sample pins, mirrored so that its
+# pins face the conflict queue and the lookup to the east. Further east it would split the lookup, and the
+# router then carried the lookup's own nets over the RAM on M6.
 set conflict [macro_instances fakeregfile_64x64]
-lassign [macro_size $conflict] macro_width macro_height
-place_on_grid $conflict [expr {$width / 3.0 - $macro_width}] 0 R0
+place_on_grid $conflict 10.8 0 MY
 
 # OPERAND RAM
 # Middle of the bank, mirrored so that its pins face the combine unit to the east. The 19 um beside it in y

@@ -12,9 +12,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # OUTLINE
-# Four bank pitches tall, so that each footprint RAM sits level with its bank. Width from the first synthesis.
-export DIE_AREA = 0 0 50.598 146.880
-export CORE_AREA = 0 0.270 50.598 146.610
+# Four bank pitches tall, so that each footprint RAM sits level with its bank. The width gives 52% of the free
+# core to the cells of the first placement.
+export DIE_AREA = 0 0 50.166 146.880
+export CORE_AREA = 0 0.270 50.166 146.610
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/common/pdn_partition.tcl
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
