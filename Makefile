@@ -171,8 +171,8 @@ $(FLOW_BUILD)/cpa_top/synth.done: $(FLOW_BUILD)/cpa_top/synth.hash
 $(FLOW_BUILD)/cpa_top/floorplan.done: $(VIEWS)/views.done
 $(eval $(call level_rules,cpa_top,top,flow/cpa_top/pdn.tcl,$(VIEWS)/views.hash flow/cpa_top/tapcell.tcl,do-1_synth))
 
-.PHONY: top-views
-top-views: $(VIEWS)/views.done
+.PHONY: partition-views
+partition-views: $(VIEWS)/views.done
 
 .PHONY: clean
 clean:
@@ -227,18 +227,25 @@ floorplan-check-fails: $(FLOW_BUILD)/cpa_bank/place.done
 	@echo "floorplan check failed on the bad input, as it must"
 
 # LAYOUT PICTURES
-# Cells are coloured by the unit that holds them, macros grey and signal pins red.
+# Cells are coloured by the unit that holds them, macros grey and signal pins red. STAGE names the database.
+STAGE ?= 6_final
+picture_units_cpa_bank := u_input u_lookup u_drain u_conflict u_combine u_output
+picture_units_cpa_expander := u_input u_rate u_lane_buffer "g_lane[0]" "g_lane[1]" "g_lane[2]" "g_lane[3]"
+picture_units_cpa_top := u_ingress "g_slice[0]" "g_slice[1]" "g_slice[2]" "g_slice[3]" u_ahb_regs u_stat_xfer \
+  u_config_xfer
+
 .PHONY: pictures
-pictures: $(FLOW_BUILD)/cpa_bank/place.done $(FLOW_BUILD)/cpa_expander/place.done
+pictures:
 	mkdir -p build/pictures runs/pictures
-	ODB=$(CURDIR)/$(call results,cpa_bank)/3_place.odb DUMP=$(CURDIR)/build/pictures/cpa_bank.txt \
-	  openroad -exit -no_init -no_splash flow/dump_layout.tcl
-	python3 flow/layout_picture.py build/pictures/cpa_bank.txt runs/pictures/cpa_bank_place.png \
-	  u_input u_lookup u_drain u_conflict u_combine u_output
-	ODB=$(CURDIR)/$(call results,cpa_expander)/3_place.odb DUMP=$(CURDIR)/build/pictures/cpa_expander.txt \
-	  openroad -exit -no_init -no_splash flow/dump_layout.tcl
-	python3 flow/layout_picture.py build/pictures/cpa_expander.txt runs/pictures/cpa_expander_place.png \
-	  u_input u_rate u_lane_buffer "g_lane[0]" "g_lane[1]" "g_lane[2]" "g_lane[3]"
+	for level in cpa_bank cpa_expander cpa_top; do \
+	  odb=$(CURDIR)/$(FLOW_BUILD)/$$level/results/asap7/$$level/base/$(STAGE).odb; \
+	  test -f $$odb || { echo "FAIL: $$odb not found"; exit 1; }; \
+	done
+	$(foreach level,cpa_bank cpa_expander cpa_top,\
+	  ODB=$(CURDIR)/$(call results,$(level))/$(STAGE).odb DUMP=$(CURDIR)/build/pictures/$(level).txt \
+	    openroad -exit -no_init -no_splash flow/dump_layout.tcl && \
+	  python3 flow/layout_picture.py build/pictures/$(level).txt runs/pictures/$(level)_$(STAGE).png \
+	    $(picture_units_$(level)) && ) true
 
 include flow/targets.mk
 include tb/scan/scan.mk tb/xreset/xreset.mk

@@ -110,7 +110,8 @@ if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_outside -max $core_scan [get_ports test_mode]
   set_input_delay {*}$core_outside -min 0 [get_ports test_mode]
 
-  # test_mode is held by case analysis in both signed-off modes. Its path through the reset bypass to the AHB
-  # outputs exists only in this flow view, where it is left free, and would be timed as a crossing here.
-  set_false_path -from [get_ports test_mode] -to [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+  # test_mode is held by case analysis in both signed-off modes. Its paths through the reset bypass to the
+  # outputs that the synchronized resets gate exist only in this flow view, where it is left free.
+  set_false_path -from [get_ports test_mode] -to [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp req_ready
+    l2_valid[*]}]
 }

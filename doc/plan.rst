@@ -296,7 +296,7 @@ The top's ports keep the specification's budgets: 560 ps on the request port, 50
 AHB-Lite against ``clk_ahb`` and 3.0 ns on the scan ports in ``shift``. ``l2_ready`` is the one port that is
 not registered: it loads the egress output register and skid buffer directly, which leaves about 680 ps for that
 enable to 81 flops. In ``func`` the scan ports carry no data, and they keep the shift budget's share of the
-period (30%, so 375 ps on ``clk_core`` and 1.5 ns on ``clk_ahb``) so that no endpoint is left unconstrained.
+core period (30%, 375 ps, also on the ``clk_ahb`` chain) so that no endpoint is left unconstrained.
 
 The flow reads one SDC for each level (``constraints/cpa_bank.sdc`` and its siblings) with ``scan_en`` and
 ``test_mode`` free, so that repair sees the shift paths too. The ``func`` and ``shift`` files set the mode and
@@ -313,15 +313,42 @@ by one row at the south and north edges, so that the outermost followpins keep t
 partition  cell area    flops     scan swap    macros       utilization outline (W x H)    area
 ========== ============ ========= ============ ============ =========== ================== ===========
 bank       3,096 um2    3,585     261 um2      336 um2      54%         181.116 x 36.72 um 6,651 um2
-expander   2,705 um2    2,854     208 um2      1,826 um2    52%         50.598 x 146.88 um 7,432 um2
+expander   2,705 um2    2,854     208 um2      1,826 um2    52%         50.166 x 146.88 um 7,368 um2
 ========== ============ ========= ============ ============ =========== ================== ===========
 
 The bank height follows from the conflict RAM, 28 um tall and flush to the south edge with a band of rows above
 it. 36.72 um is the first height of at least 36 um that is a multiple of 2.16 um, the step on which macros keep
 both the row grid (0.27 um) and the M4 track pitch (0.048 um). Banks stacked at that pitch then keep their
-macros' pins on track in every copy. The expander is four bank pitches tall, 146.88 um. The die comes to about
-256 x 159 um (6 um ingress strip, 50.6 um expander, 12 um spine, 181.1 um bank, 6 um egress strip, and the 12 um
-south strip), which is 1.61:1.
+macros' pins on track in every copy. The expander is four bank pitches tall, 146.88 um. Its first outline,
+50.598 um wide, gave 51.4% at the first placement, because the cell area of that run came out below the first
+synthesis, so the width was cut to 50.166 um (52.0%).
+
+The top's outline is 259.74 x 159.84 um (41,517 um2), which is 1.62:1. From west to east it holds the ingress strip
+(6.048 um), the expander, the spine (11.61 um), the banks and the egress strip (10.8 um), and from south to north
+the south strip (12.96 um) and the partitions. The egress strip is wider than the first estimate of 6 um, because
+each slice's skid buffer and output register synthesized to 158 um2 (before scan), which needs about 9 um of rows
+along its bank at 55%. Partition origins sit on 0.432 um in x and 2.16 um in y, which keeps their M4 and M5 pins
+on the top's tracks and their rows on the top's row grid.
+
+================== ============== =================== =====================================================
+top region         size           contents            reason
+================== ============== =================== =====================================================
+ingress strip      6.048 um wide  two-entry ingress   between the west pins and the expander's request pins
+expander           x 6.048        partition           request pins west, lane pins level with the banks
+spine              11.61 um wide  wires and buffers   plain channel, lane k to bank k straight east
+banks 0 to 3       x 68.256,      partitions          stacked at 36.72 um, abutting
+                   y 12.96 + 36.72k
+egress strip       10.8 um wide   four skid buffers   each slice level with its bank's L2 pins
+south strip        12.96 um tall  AHB slave,          clock and reset entry, east-west wires under the
+                                  registers,          partitions
+                                  crossings, resets
+================== ============== =================== =====================================================
+
+The top's pins follow the same interfaces: the request port on the west edge level with the expander's request
+pins, each L2 slice on the east edge level with its bank's L2 pins, and the AHB port, clocks, resets and test
+ports on the south edge. The core clock enters at the foot of the spine, between the expander's and the banks'
+clock pins. The strips' rows end 1 um from the partitions, and every row of the narrow strips gets a tap cell at
+its end.
 
 Macros keep R0 or MY and have their origins on the site grid in x and on 2.16 um in y. RAMs stacked in one
 column sit on consecutive 2.16 um positions, 0.96 um (footprint) and 1.2 um (rate) apart. That gap lies inside
@@ -330,8 +357,9 @@ the 2 um row halo of both, holds no row, and counts as abutment.
 ================== ========================== ============= ========== ===================================
 partition          macro                      position      orient     reason
 ================== ========================== ============= ========== ===================================
-bank               conflict RAM 64x64         x 52.0, y 0   R0         west third, flush south, pins west
-                                                                       toward lookup
+bank               conflict RAM 64x64         x 10.8, y 0   MY         behind the input FIFO channel, flush
+                                                                       south, pins east toward the conflict
+                                                                       queue and the lookup
 bank               operand RAM 32x46          x 87.5, y 0   MY         middle, pins east toward the
                                                                        combine unit; 16.8 um is no whole
                                                                        number of rows, so it takes the
@@ -373,6 +401,32 @@ The partition grid has M1 and M2 followpins and M5 (0.12 um) and M6 (0.288 um) V
 with the supply pins on M6. At that pitch every macro, the narrowest being 6.08 um wide, has at least one strap
 of each net across its M4 supply pins, which a macro grid joins to M5.
 
+The top takes the same grid in its strips. M7 straps (0.544 um) every 10.8 um run north to south over the whole
+die and join the partitions' M6 pins and the strips' M6 straps. M8 straps (1.6 um) every 21.6 um run east to west
+and carry the top's supply pins, which the chip grid above feeds. The core straps stop at the partitions, whose
+abstracts block M1 to M6.
+
 Scan chains are cut after the first global placement from slices along the outline's long side, one slice a
 chain, with a serpentine through bands of ten rows inside each slice. The bank's eight chains hold 447 or 448
 flops and the expander's 356 or 357 (first placement).
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen from the landing that carries this section. The testbench reaches 100% of the lines and 99.5%
+of the branches of the whole RTL in sign-off's coverage check, and no failing test or review asks for a change.
+Any later RTL change needs a reason from a report, a review or a failing test, given in its commit.
+
+The outline follows from the starting utilizations and the conflict RAM's height (design review, finding 10):
+
+- A bank is 36.72 um tall, the first multiple of 2.16 um that holds the 28 um conflict RAM flush to the south
+  edge and a band of rows above it. At 54% of the free core its width is 181.116 um, so a bank is
+  6,651 um2.
+- The expander is four bank pitches tall, 146.88 um, and 50.166 um wide at 52%, so it is 7,368 um2.
+- The top adds the ingress strip (6.048 um), the spine (11.61 um), the egress strip (10.8 um) and the south strip
+  (12.96 um).
+
+The die is then 259.74 um wide and 159.84 um tall, 41,517 um2, which is 1.62:1. Finding 10 raised the bank from
+the 32 um first planned to 36.72 um. A bank's area is set by its cells, so the taller bank is narrower, and the
+die grows 18.9 um in height against a shorter width. The ratio still comes to about 1.6:1, because the banks'
+cells came out larger than the first estimate and the egress strip grew to 10.8 um.

@@ -430,8 +430,16 @@ module cpa_bank
   assign stat_conflict = stat_conflict_q;
 
   // CHECKS
+  // Flops may start in any state, so the checks wait for the first reset.
+  bit reset_seen = 1'b0;
   always @(posedge clk_core) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_n && reset_seen) begin
       assert (combine_w_valid == w_valid_q);
       assert (!(drain_read_q && r_valid_q && r_pipe_q));
     end

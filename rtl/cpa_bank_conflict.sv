@@ -175,8 +175,16 @@ module cpa_bank_conflict
   assign head_onehot = head_onehot_q;
 
   // CHECKS
+  // Flops may start in any state, so the checks wait for the first reset.
+  bit reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && full));
       assert (ram_count_q != FILL_W'(DEPTH));
       assert (!(pop && !slot_valid_q[0]));

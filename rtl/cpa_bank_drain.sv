@@ -112,8 +112,16 @@ module cpa_bank_drain
   assign drain_entry = head_entry_q;
 
   // CHECKS
+  // Flops may start in any state, so the checks wait for the first reset.
+  bit reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && count_q == FILL_W'(N) && !drain_go));
       assert (order_empty == (head_onehot_q == '0));
     end

@@ -109,8 +109,16 @@ module cpa_bank_input
 
   // CHECKS
   // The expander holds eight credits, so a sample never meets a full FIFO.
+  // Flops may start in any state, so the checks wait for the first reset.
+  bit reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(to_slot && count_q == FILL_W'(SLOTS) && !from_slot));
       assert (!(pop && !head_valid_q));
     end

@@ -340,8 +340,16 @@ module cpa_bank_lookup
     end
   end
 
+  // Flops may start in any state, so the checks wait for the first reset.
+  bit reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert ((match & (match - 1'b1)) == '0);
       assert (idle_q == idle_check);
       assert (unwaited_q == unwaited_check);

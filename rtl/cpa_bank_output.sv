@@ -85,8 +85,16 @@ module cpa_bank_output
   assign l2_data = drain_q;
 
   // CHECKS
+  // Flops may start in any state, so the checks wait for the first reset.
+  bit reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(arrive && spare_valid_q && !drain_open));
       assert (!(spare_valid_q && !drain_valid_q));
     end

@@ -111,8 +111,16 @@ module cpa_egress
   assign l2_taken = taken_q;
 
   // CHECKS
+  // Flops may start in any state, so the checks wait for the first reset.
+  bit reset_seen = 1'b0;
   always @(posedge clk_core) begin
-    if (rst_core_n) begin
+    if (!rst_core_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && reset_seen) begin
       assert (!(push & (skid_count_q == 2'd2)));
       assert (skid_empty | out_valid_q);
     end

@@ -87,8 +87,16 @@ module cpa_expander_egress
   end
 
   // CHECKS
+  // Flops may start in any state, so the checks wait for the first reset.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (credit_q <= CREDIT_W'(SAMPLE_CREDITS));
       assert (!(queue_write && count_q == FILL_W'(DEPTH)));
       assert (!(queue_read && queue_write && read_pointer_q == write_pointer_q));

@@ -141,8 +141,16 @@ module cpa_expander_lane
     sample_word[SMP_OPCODE_LSB +: OPCODE_W] = pick_opcode;
   end
 
+  // Flops may start in any state, so the checks wait for the first reset.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && pick_valid_q) begin
+    if (rst_n && reset_seen && pick_valid_q) begin
       assert (address[1:0] == 2'(BANK));
     end
   end

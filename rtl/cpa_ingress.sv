@@ -76,8 +76,16 @@ module cpa_ingress
   assign head_data = head_data_q;
 
   // CHECKS
+  // Flops may start in any state, so the checks wait for the first reset.
+  bit reset_seen = 1'b0;
   always @(posedge clk_core) begin
-    if (rst_core_n) begin
+    if (!rst_core_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && reset_seen) begin
       assert (!(push & spare_valid_q));
     end
   end

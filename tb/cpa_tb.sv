@@ -356,8 +356,10 @@ module cpa_tb;
     end
 
     // L2 operations
+    // Before the first release of the core reset the outputs come from the power-up state, which the
+    // specification leaves open, so no take is checked then.
     for (int k = 0; k < 4; k++) begin
-      if (s_l2_valid[k] && s_l2_ready[k] && core_reset_edges < 3) begin
+      if (s_l2_valid[k] && s_l2_ready[k] && core_reset_edges < 3 && core_resets > 0) begin
         bit [79:0] word;
         word = s_l2_data[80*k +: 80];
         l2_checks++;

@@ -11,11 +11,17 @@ source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # An SRAM's clock-to-output is about 240 ps at SS, so its read paths are the longest into the combine unit and
-# the lanes, while its write paths are short. Each pin is therefore moved up its branch of the register tree,
-# toward the root and never past a clock gate, to the net whose arrival comes nearest to the one that
-# balances the worst read and write slacks.
-proc worst_slack_of {args} {
-  set paths [find_timing_paths {*}$args -path_delay max -sort_by_slack -group_path_count 1]
+# the lanes, while its write paths are short but need 50 ps of hold. Each pin is therefore moved up its branch of
+# the register tree, toward the root and never past a clock gate, to the net whose arrival comes nearest to the
+# one that balances the worst read and write setup slacks, or earlier where the write hold needs it, as far as
+# the write setup allows.
+set hold_margin 10.0
+set buffer_delay 20.0
+set moves [dict create]
+set setup_margin 50.0
+
+proc worst_slack_of {min_max args} {
+  set paths [find_timing_paths {*}$args -path_delay $min_max -sort_by_slack -group_path_count 1]
   if {![llength $paths]} { return 1e6 }
   return [get_property [lindex $paths 0] slack]
 }
@@ -36,12 +42,22 @@ foreach {iterm register_pin} $::sram_clock_pins {
   set name [[$iterm getInst] getName]
   set clock_pin [get_pins "$name/[[$iterm getMTerm] getName]"]
   set arrival [get_property $clock_pin arrival_max_rise]
-  set read_slack [worst_slack_of -from [get_cells $name]]
-  set write_slack [worst_slack_of -to [get_pins -of_objects [get_cells $name] -filter "direction == input"]]
-  set target [expr {$arrival - ($write_slack - $read_slack) / 2.0}]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set read_slack [worst_slack_of max -from [get_cells $name]]
+  set write_slack [worst_slack_of max -to $inputs]
+  set write_hold [worst_slack_of min -to $inputs]
+
+  # A shift of the clock at SS moves it at FF by about the ratio of its late SS and early FF arrivals.
+  set ratio [expr {$arrival / max(1.0, [get_property $clock_pin arrival_min_rise])}]
+  set lead [expr {($write_slack - $read_slack) / 2.0}]
+  if {$write_hold < $hold_margin} {
+    set lead [expr {max($lead, ($hold_margin - $write_hold) * $ratio)}]
+  }
+  set lead [expr {min($lead, $write_slack - $setup_margin)}]
+  set target [expr {$arrival - $lead}]
 
   set chosen [$iterm getNet]
-  set chosen_arrival $arrival
+  set chosen_arrival [expr {$arrival + $buffer_delay}]
   set net $chosen
   while {1} {
     set driver [driver_of $net]
@@ -49,19 +65,46 @@ foreach {iterm register_pin} $::sram_clock_pins {
     set net [[[$driver getInst] findITerm A] getNet]
     set upper [driver_of $net]
     if {$upper eq ""} break
-    set upper_arrival [iterm_arrival $upper]
+    set upper_arrival [expr {[iterm_arrival $upper] + $buffer_delay}]
     if {abs($upper_arrival - $target) < abs($chosen_arrival - $target)} {
       set chosen $net
       set chosen_arrival $upper_arrival
     }
   }
-  if {$chosen ne [$iterm getNet]} {
-    $iterm disconnect
-    $iterm connect $chosen
-  }
-  puts [format "cts: %s clock %.0f ps, read slack %.0f ps, write slack %.0f ps, target %.0f ps, moved to %s at %.0f ps" \
-    $name $arrival $read_slack $write_slack $target [$chosen getName] $chosen_arrival]
+  dict lappend moves [$iterm getInst] $iterm $chosen
+  puts [format "cts: %s clock %.0f ps, read slack %.0f ps, write slack %.0f ps, write hold %.0f ps, target %.0f ps, moved to %s at %.0f ps" \
+    $name $arrival $read_slack $write_slack $write_hold $target [$chosen getName] $chosen_arrival]
 }
+
+# SRAM CLOCK BUFFERS
+# Each SRAM gets a clock buffer of its own beside its clock pins, so that neither the SRAM's pin capacitance nor
+# the wire to it slows the tree net that it leaves. The buffer goes just outside the row halo, on the pin side.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+dict for {sram pairs} $moves {
+  lassign $pairs first_pin chosen
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+  set gated [odb::dbNet_create $block "sram_clock_$index"]
+  $gated setSigType CLOCK
+  incr index
+  [$buffer findITerm A] connect $chosen
+  [$buffer findITerm Y] connect $gated
+  foreach {iterm net} $pairs {
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  set box [$sram getBBox]
+  set pin_box [$first_pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set offset [ord::microns_to_dbu 3.0]
+  set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $offset : [$box xMax] + $offset}]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again so that at_mean_arrival takes its reference register from the final tree.

@@ -9,10 +9,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # STANDARD CELL GRID
 # Followpins on M1 and M2, then M5 and M6 straps at 5.4 um (20 rows). At that pitch every macro, the narrowest
 # being 6.08 um wide, has at least one VDD and one VSS strap across its M4 supply pins. M6 carries the block pins.
+# The M5 straps stop at the core, because the south pins are on M5 and the pin placer does not see the straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

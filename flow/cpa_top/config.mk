@@ -42,4 +42,7 @@ export PLACE_DENSITY = 0.55
 export MAX_ROUTING_LAYER = M7
 
 # SCAN
-export SCAN_CHAINS = clk_core:40-43 clk_ahb:44
+export SCAN_CHAINS = clk_core:40-43 clk_ahb:44-44
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl
