@@ -51,6 +51,9 @@ $(FLOW_BUILD)/$(1)/synth.done: $(FLOW_BUILD)/$(1)/synth.hash
 	touch $$@
 endef
 
+# Inputs that the SDC bounds by set_max_delay alone, which the placement gate accepts without an input delay.
+ASYNC_INPUTS_cpa_top := rst_core_n rst_ahb_n
+
 # LEVELS
 # $(1) module, $(2) short name for the targets, $(3) power grid script, $(4) further floorplan inputs, $(5) flow
 # steps ahead of the floorplan.
@@ -71,7 +74,7 @@ $(FLOW_BUILD)/$(1)/place.done: $(FLOW_BUILD)/$(1)/place.hash $(FLOW_BUILD)/$(1)/
 	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' do-place do-3_6_place_repair_timing
 	cp $(call results,$(1))/3_6_place_repair_timing.odb $(call results,$(1))/3_place.odb
 	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/common/check_place.tcl \
-	  RUN_LOG_NAME_STEM=3_7_check_place
+	  RUN_LOG_NAME_STEM=3_7_check_place ASYNC_INPUTS='$(ASYNC_INPUTS_$(1))'
 	@if grep -HE '\[WARNING STA-0[0-9]{3}\].*not found' $(call logs,$(1))/*.log; then \
 	  echo "FAIL: $(1) has SDC names that match nothing"; exit 1; fi
 	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/common/report_place.tcl \

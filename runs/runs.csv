@@ -2,3 +2,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 001,cpa_expander,place,0.037,0.000,0.000,0.099,,4849,23073,d9632ff+flow
 002,cpa_bank,place,-0.001,-0.001,0.001,0.100,,3821,25781,d9632ff+flow
 003,cpa_bank,cts,0.000,,0.010,,,,,d9632ff+flow
+004,cpa_bank,grt,-0.057,,0.010,no convergence,,,,f9eebe4
+005,cpa_expander,signoff,0.001,0.000,0.003,0,2,3252,26586,b4fa749
+006,cpa_bank,signoff,-0.012,-0.012,0.006,0,0,3673,27770,b4fa749
+007,cpa_top,place,0.072,0.000,0.014,,,1450,10096,1a0ad8c
+008,cpa_expander,signoff,0.019,0.000,,0,0,,,1a0ad8c
+009,cpa_top,place,0.107,0.000,0.013,,,1446,10071,1a0ad8c

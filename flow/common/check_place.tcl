@@ -16,6 +16,16 @@ check_setup -verbose > $report
 set handle [open $report]
 set findings [string trim [read $handle]]
 close $handle
+
+# Asynchronous inputs are bounded by set_max_delay and have no input delay on purpose.
+set async_inputs [expr {[info exists ::env(ASYNC_INPUTS)] ? $::env(ASYNC_INPUTS) : {}}]
+set kept {}
+foreach line [split $findings \n] {
+  if {[string trim $line] in $async_inputs} continue
+  if {[regexp {^Warning: There (is|are) [0-9]+ input ports? missing set_input_delay\.$} $line]} continue
+  lappend kept $line
+}
+set findings [string trim [join $kept \n]]
 if {$findings ne ""} { lappend failures "check_setup: [lindex [split $findings \n] 0] (see $report)" }
 
 # PLACEMENT

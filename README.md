@@ -7,26 +7,35 @@ banks, combines operations that meet on one address while they wait, and drains 
 80-bit ports. It is built in ASAP7 at 800 MHz as a top level (`cpa_top`) over one expander partition
 (`cpa_expander`) and four copies of one bank partition (`cpa_bank`), with 14 SRAM macros.
 
-![Expander partition after placement](runs/pictures/cpa_expander_place.png)
+![Top level after placement over the routed partitions (run 007)](runs/pictures/cpa_top_3_place.png)
 
-The design is not signed off. The RTL, the testbench and the bank protocol models are complete; the partitions
-have been synthesized and placed, and the top has not yet been laid out.
+The design is not signed off. The RTL is frozen (see the plan, "RTL freeze and outline"). Both partitions have
+been routed to GDS and run through the whole sign-off once, and the top has been placed over their abstracts.
+The top's clock tree and routing were started but have not landed. Figures below name the run that made them,
+and figures that rest on the SRAMs' typical-only views are estimates.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 800 MHz at SS, 0.63 V, 100 C | placed, not yet routed | runs 001, 002 |
-| throughput | 4 sample operations a cycle (4,000 a kilocycle) | 4,000 a kilocycle | bench run `workload`, commit 5653ab6 |
-| latency | at most 15 cycles, request to first L2 operation | 11 cycles | bench run `workload`, commit 5653ab6 |
-| cells | about 117,000 placed | 116,239 at first synthesis (bank 22,355 x 4, expander 18,721, top 8,098) | Yosys, SS RVT, before scan and repair |
-| expander placed setup slack | no worse than -62 ps at this stage | +35 ps at SS, ideal clocks (estimate) | run 001 |
-| bank placed setup slack | no worse than -62 ps at this stage | -0.8 ps at SS, ideal clocks (estimate) | run 002 |
-| starting utilization | 54% bank, 52% expander | 55.6% bank, 53.5% expander after placement | runs 001, 002 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 (top); 29/30, 19/20 (bank); 30/30, 20/20 (expander) | sign-off mutants check |
-| hold, transition, IR, Vt mix, hold buffers | see the plan | not yet measured | routing not run |
+| clock, expander | 800 MHz at SS | setup +18.9 ps, hold +2.0 ps (sign-off, all corners) | run 008 |
+| clock, bank | 800 MHz at SS | setup -12.1 ps at SS (one clock-gate enable), hold +6.4 ps | run 006 |
+| clock, top | 800 MHz at SS | placed: setup +106.8 ps, hold +13.0 ps (ideal top clock, estimate) | run 007 |
+| throughput | 4 sample operations a cycle | 4,000 a kilocycle | bench run `workload` |
+| latency | at most 15 cycles | 11 cycles | bench run `workload` |
+| cells | about 117,000 placed | 4 x 27,770 (bank) + 23,618 (expander) + 10,071 (top) = 144,769 standard cells with buffers and scan | runs 005 to 007 |
+| outline | about 1.6:1 | 259.74 x 159.84 um, 1.62:1 | plan, RTL freeze |
+| starting utilization | 54% bank, 52% expander | 54.1% (run 006); expander 52.0% in run 005 but 51.2% in run 008, whose synthesis came out 49 um2 smaller: a miss | own target check |
+| top channels | at most 12 um | spine 11.61 um | plan, run 007 |
+| SLVT share | at most 28% | 1.6% bank (run 006), 0.2% expander (run 008) | own target check |
+| hold buffers | under 8% of cell area | 3.2% bank (run 006), 1.3% expander (run 008, 7.0% in run 005) | own target check |
+| IR drop | 3% (2% top, 1% partition) | bank 3.19%, expander 0.62% (partition) | runs 006, 005 |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches (top) | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 29/30, 18/20 (top) | sign-off mutants |
+| scan | chains of at most 512 flops | bank 8 x 448, expander 8 x 357, top 4 x 412 + 305; flush passes on both partitions | scan flush |
 
-Figures that rest on the SRAM views are estimates, because the views carry one typical table.
+Each partition's sign-off verdict is SIGNOFF FAIL: the expander (run 008) misses only the slew of 7 signal pins
+by 3.6 ps, the bank (run 006) four checks. `signoff/pending` lists every miss with its figure and reason.
 
 ## Layout of the repository
 
@@ -56,10 +65,15 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 | `make bench` | sign-off's lock, design and bench checks of the top-level testbench (nine runs) |
 | `make unit` | the unit tests of the combine unit, bank, expander and top units |
 | `make model` | both Murphi models, and every faulty rule of the reviews, which must fail (about 6 minutes) |
-| `make bank-place`, `make expander-place` | the flow of a partition through placement |
+| `make bank-views`, `make expander-views` | a partition to GDS and its LEF and Liberty views |
+| `make top-final` | the top from synthesis to GDS over the partitions' views |
+| `make targets-check LEVEL=...` | the project's own targets: SLVT share, hold buffers, utilization, channels, port clocks |
+| `make scan-flush`, `make xreset` | scan shift through every chain, four-state reset simulation |
 | `.ci/run` | what CI runs on every landing |
 
 ## Open items
 
-The list of misses stands in `signoff/pending`. The main open work is the layout of the top level, clock trees,
-routing, the sign-off runs at every level, coverage and the B0 stepping.
+The list of misses stands in `signoff/pending`. Open work: the top's clock tree, routing and sign-off; the
+fixes of commit 1a0ad8c (SRAM clock buffers, hold-aware SRAM clocks, M5 straps off the south pins, reset-aware
+RTL checks) run so far only on the expander; the bank's clock-gate enable path and IR drop; a placement blockage
+over the spine; flat timing of the whole hierarchy; the B0 stepping.
