@@ -1,4 +1,18 @@
 name,figure,value
+cpa_bank,bench_latency_cycles,11
+cpa_bank,bench_sample_ops_per_kcycle,4000
+cpa_bank,cell_area_um2,3673.08
+cpa_bank,core_area_um2,6552.78
+cpa_bank,die_area_um2,6650.58
+cpa_bank,excepted_endpoints,0
+cpa_bank,exceptions,3
+cpa_bank,hold_slack_ns,0.006409
+cpa_bank,period_ns,1.25
+cpa_bank,power_mw,21.9225
+cpa_bank,setup_slack_ns,-0.012054
+cpa_bank,synth_cells,24843
+cpa_bank,timed_endpoints,18399
+cpa_bank,wire_length_um,161374
 cpa_expander,bench_latency_cycles,11
 cpa_expander,bench_sample_ops_per_kcycle,4000
 cpa_expander,cell_area_um2,3016.03
