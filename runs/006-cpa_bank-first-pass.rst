@@ -49,3 +49,21 @@ Causes and next steps
   in the middle of the south edge, 8 um from the nearest M6 strap pair. The drop budget of 1% inside a
   partition needs a denser M5/M6 grid over the RAM or an M7 feed from the top; not yet changed.
 - The flow's own final report gave -12.05 ps as well, so the flow and sign-off agree here.
+
+Spread of the single-cycle loops
+--------------------------------
+
+flow/report_loops.tcl measured the cells of each loop unit on this run's final database (and the expander's
+lanes on run 008's). The plan keeps each loop compact and fences it where placement spreads it:
+
+::
+
+  loop lookup                  12471 cells   1708.1 um2 in  131.0 x  36.2 um,  36.0% filled
+  loop fp32_add                 2397 cells    239.9 um2 in   47.8 x  21.1 um,  23.8% filled
+  loop drain                    1343 cells    181.5 um2 in   84.7 x  17.3 um,  12.4% filled
+  loop lane_pick_0              1831 cells    504.6 um2 in   33.7 x  87.2 um,  17.2% filled
+  loop lane_pick_3              1826 cells    501.7 um2 in   30.3 x 117.2 um,  14.1% filled
+
+Every loop is spread well beyond its own area, so by the plan's rule each needs a region. None of the loop
+paths is among the failing ones in this run, but the region constraints are still to be written. The figures
+count whole units, which hold more than the loop itself.
