@@ -252,3 +252,4 @@ pictures:
 
 include flow/targets.mk
 include tb/scan/scan.mk tb/xreset/xreset.mk
+include flow/flat.mk
