@@ -203,10 +203,12 @@ module cpa_bank
   logic c2_valid_q;
   logic w_valid_q;
 
+  // The gate opens for any waiting sample or replay, not for the issue decision itself, which ends the lookup
+  // and would reach the gate too late. Stage registers load only on issue or carry their own valid bits.
   cpa_clock_gate u_pipe_gate (
     .clk       (clk_core),
     .rst_n     (rst_n),
-    .enable    (issue | r_valid_q | c1_valid_q | c2_valid_q | w_valid_q),
+    .enable    (sample_valid | queue_valid | r_valid_q | c1_valid_q | c2_valid_q | w_valid_q),
     .test_mode (test_mode),
     .gated_clk (pipe_clk)
   );
