@@ -42,6 +42,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/supply_connect.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/supply_connect.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+# Repair aims 10% under the slew limits, which routed wires exceeded by up to 2.4%.
+export SLEW_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
@@ -49,6 +51,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/common/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Leaf clusters of 50 um left a few flops at 72 ps of clock slew at TT (limit 60).
+export CTS_CLUSTER_DIAMETER = 25
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -26,6 +26,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macro_masters [[$inst getMaster] getName] }
 }
 if {![llength $macro_masters]} { error "no macro found for the macro grid" }
+# The core straps cross a RAM only once or twice, which left the operand RAM at 3.2% of static drop. Straps at
+# 1.08 um over each RAM feed its M4 supply pins along their whole length.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 

@@ -23,5 +23,9 @@ export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export PLACE_DENSITY = 0.62
 export MAX_ROUTING_LAYER = M6
 
+# LOOP FENCES
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/fences_lift.tcl
+
 # SCAN
 export SCAN_CHAINS = clk_core:0-7

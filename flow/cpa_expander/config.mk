@@ -14,8 +14,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM
 # OUTLINE
 # Four bank pitches tall, so that each footprint RAM sits level with its bank. The width gives 52% of the free
 # core to the cells of the first placement.
-export DIE_AREA = 0 0 50.166 146.880
-export CORE_AREA = 0 0.270 50.166 146.610
+export DIE_AREA = 0 0 49.734 146.880
+export CORE_AREA = 0 0.270 49.734 146.610
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/common/pdn_partition.tcl
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
@@ -23,6 +23,10 @@ export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export MAX_ROUTING_LAYER = M6
+
+# LOOP FENCES
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/fences_lift.tcl
 
 # SCAN
 export SCAN_CHAINS = clk_core:0-7
