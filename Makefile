@@ -34,7 +34,7 @@ level_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 SYNTH_COMMON := flow/common.mk
 FLOORPLAN_COMMON := flow/common/rc.tcl flow/common/floorplan.tcl flow/common/scan_swap.tcl \
   flow/common/supply_connect.tcl
-PLACE_COMMON := flow/common/scan_stitch.tcl flow/common/check_place.tcl flow/common/report_place.tcl \
+PLACE_COMMON := flow/common/regions.tcl flow/common/fences_lift.tcl flow/common/scan_stitch.tcl flow/common/check_place.tcl flow/common/report_place.tcl \
   flow/common/report_cells.tcl
 CTS_COMMON := flow/common/cts_pre.tcl flow/common/cts_post.tcl
 ROUTE_COMMON := flow/common/route_pre.tcl
@@ -51,6 +51,11 @@ $(FLOW_BUILD)/$(1)/synth.done: $(FLOW_BUILD)/$(1)/synth.hash
 	touch $$@
 endef
 
+# Single-cycle loop units, as fenced by each partition's regions.tcl: name and instance pattern.
+LOOPS_cpa_bank := lookup u_lookup/* drain u_drain/* fp32_add u_combine/u_accumulate/*
+LOOPS_cpa_expander := lane_pick_0 g_lane?0?.u_lane/* lane_pick_1 g_lane?1?.u_lane/* lane_pick_2 g_lane?2?.u_lane/* \
+  lane_pick_3 g_lane?3?.u_lane/*
+
 # Inputs that the SDC bounds by set_max_delay alone, which the placement gate accepts without an input delay.
 ASYNC_INPUTS_cpa_top := rst_core_n rst_ahb_n
 
@@ -66,7 +71,7 @@ $(FLOW_BUILD)/$(1)/floorplan.done: $(FLOW_BUILD)/$(1)/floorplan.hash $(FLOW_BUIL
 	touch $$@
 
 $(FLOW_BUILD)/$(1)/place.hash: $(FLOW_BUILD)/$(1)/floorplan.hash FORCE
-	$$(call write_hash,$(FLOW_BUILD)/$(1)/floorplan.hash $(PLACE_COMMON) $(wildcard flow/$(1)/pins.tcl flow/$(1)/regions.tcl))
+	$$(call write_hash,$(FLOW_BUILD)/$(1)/floorplan.hash $(PLACE_COMMON) $(wildcard flow/$(1)/pins.tcl flow/$(1)/regions.tcl flow/$(1)/blockage_lift.tcl))
 
 # Global and detailed placement, timing repair, then the gate: check_place.tcl, and no SDC name that matched
 # nothing in any log of the level.
@@ -81,10 +86,12 @@ $(FLOW_BUILD)/$(1)/place.done: $(FLOW_BUILD)/$(1)/place.hash $(FLOW_BUILD)/$(1)/
 	  RUN_LOG_NAME_STEM=3_8_report_place
 	CENSUS_ODB=$(call results,$(1))/3_place.odb openroad -exit -no_splash flow/common/report_cells.tcl \
 	  | grep '^census' | tee $(call reports,$(1))/place_census.txt
+	$(if $(LOOPS_$(1)),LOOPS='$(LOOPS_$(1))' ODB=$(call results,$(1))/3_place.odb \
+	  openroad -exit -no_init -no_splash flow/report_loops.tcl | grep '^loop' | tee $(call reports,$(1))/loops.txt)
 	touch $$@
 
 $(FLOW_BUILD)/$(1)/cts.hash: $(FLOW_BUILD)/$(1)/place.hash FORCE
-	$$(call write_hash,$(FLOW_BUILD)/$(1)/place.hash $(CTS_COMMON))
+	$$(call write_hash,$(FLOW_BUILD)/$(1)/place.hash $(CTS_COMMON) $(wildcard flow/$(1)/cts_pre.tcl))
 
 $(FLOW_BUILD)/$(1)/cts.done: $(FLOW_BUILD)/$(1)/cts.hash $(FLOW_BUILD)/$(1)/place.done
 	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' do-cts
@@ -190,21 +197,22 @@ UNIT_FLAGS = --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal -Wno
 KIT_SEQ = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 unit:
+	mkdir -p build/unit
 	verilator $(UNIT_FLAGS) --unroll-count 1 --unroll-stmts 1 --top-module cpa_bank_combine_tb -Mdir build/unit/combine \
 	  -o tb rtl/cpa_pkg.sv rtl/cpa_fp32_*.sv rtl/cpa_bank_combine_integer.sv rtl/cpa_bank_combine.sv tb/unit/cpa_bank_combine_tb.sv
-	build/unit/combine/tb | tail -n 1 | grep -q "BENCH PASS"
+	build/unit/combine/tb | grep -q "^BENCH PASS"
 	verilator $(UNIT_FLAGS) --top-module cpa_bank_tb -Mdir build/unit/bank -o tb rtl/cpa_pkg.sv rtl/cpa_operand_ram.sv \
 	  rtl/cpa_conflict_ram.sv rtl/cpa_clock_gate.sv rtl/cpa_bank*.sv rtl/cpa_fp32_*.sv model/ram/fakeregfile_32x46.sv \
 	  model/ram/fakeregfile_64x64.sv $(KIT_SEQ) tb/unit/cpa_bank_tb.sv
-	build/unit/bank/tb | tail -n 1 | grep -q "BENCH PASS"
+	build/unit/bank/tb | grep -q "^BENCH PASS"
 	verilator $(UNIT_FLAGS) --x-assign unique --x-initial unique --top-module cpa_expander_tb -Mdir build/unit/expander -o tb \
 	  rtl/cpa_pkg.sv rtl/cpa_rate_ram.sv rtl/cpa_footprint_ram.sv rtl/cpa_clock_gate.sv rtl/cpa_expander*.sv \
 	  model/ram/fakeram7_256x32.sv model/ram/fakeregfile_128x64.sv $(KIT_SEQ) tb/unit/cpa_expander_tb.sv
-	build/unit/expander/tb +verilator+rand+reset+2 | tail -n 1 | grep -q "BENCH PASS"
+	build/unit/expander/tb +verilator+rand+reset+2 | grep -q "^BENCH PASS"
 	verilator $(UNIT_FLAGS) --top-module cpa_top_units_tb -Mdir build/unit/top -o tb rtl/cpa_pkg.sv rtl/cpa_clock_gate.sv \
 	  rtl/cpa_sync.sv rtl/cpa_reset_sync.sv rtl/cpa_ingress.sv rtl/cpa_egress.sv rtl/cpa_ahb_regs.sv rtl/cpa_config_xfer.sv \
 	  rtl/cpa_stat_xfer.sv $(KIT_SEQ) tb/unit/cpa_top_units_tb.sv
-	build/unit/top/tb | tail -n 1 | grep -q "BENCH PASS"
+	build/unit/top/tb | grep -q "^BENCH PASS"
 
 # FLOORPLAN AND SCAN TARGETS
 # The check runs on each placed partition, and must fail on the bad input that tests/cases makes from the bank.

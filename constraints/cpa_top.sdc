@@ -99,7 +99,7 @@ set_output_delay {*}$ahb_outside -max $ahb_scan $ahb_chain_output
 set_output_delay {*}$ahb_outside -min 0 $ahb_chain_output
 
 # In shift, scan_en reaches the scan flops of both domains, so it is timed against both clocks. The flow times the
-# free test inputs against clk_core alone, and their paths into the register domain as crossings.
+# free scan_en against clk_core alone.
 set_input_delay {*}$core_outside -max $core_scan [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 if {$sdc_mode eq "shift"} {
@@ -110,8 +110,8 @@ if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_outside -max $core_scan [get_ports test_mode]
   set_input_delay {*}$core_outside -min 0 [get_ports test_mode]
 
-  # test_mode is held by case analysis in both signed-off modes. Its paths through the reset bypass to the
-  # outputs that the synchronized resets gate exist only in this flow view, where it is left free.
-  set_false_path -from [get_ports test_mode] -to [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp req_ready
-    l2_valid[*]}]
+  # test_mode is held by case analysis in both signed-off modes (0 in func, 1 in shift) and never changes while
+  # the clocks run. Left free here, it would time the reset bypass into every synchronous reset of both domains
+  # (about 1.35 ns through the reset fanout), so its paths are false in this view.
+  set_false_path -from [get_ports test_mode]
 }

@@ -181,6 +181,17 @@ interface specification.
 In ``shift`` both clock ports run at 10 ns, ``test_mode`` is 1, every clock gate is open and both synchronized
 resets are held inactive.
 
+At the top, each clock port feeds the south strip's registers and three root buffers at the foot of the ingress
+strip, the spine and the egress strip, which drive that strip's clock gates and registers and, for the spine, the
+banks' clock pins. The partitions block every horizontal layer up to M6 and the banks reach the north edge, so a
+single tree over the whole die put buffers on the die edge or in the spine with their loads across the expander,
+and that clock wire ran around the expander through the south strip.
+
+The bank's pipeline clock gate opens while a sample or a replay waits, or while a stage holds an operation. It does
+not wait for the lookup's issue decision, which ends the single-cycle lookup and reached the gate 12.1 ps late in
+run 006, because the gate sits near the root of the tree. The registers behind the gate load only on issue or
+carry a valid bit of their own, so the extra open cycles change no state that is read.
+
 Pipeline and latency
 --------------------
 
@@ -313,7 +324,7 @@ by one row at the south and north edges, so that the outermost followpins keep t
 partition  cell area    flops     scan swap    macros       utilization outline (W x H)    area
 ========== ============ ========= ============ ============ =========== ================== ===========
 bank       3,096 um2    3,585     261 um2      336 um2      54%         181.116 x 36.72 um 6,651 um2
-expander   2,705 um2    2,854     208 um2      1,826 um2    52%         50.166 x 146.88 um 7,368 um2
+expander   2,705 um2    2,854     208 um2      1,826 um2    52%         49.734 x 146.88 um 7,305 um2
 ========== ============ ========= ============ ============ =========== ================== ===========
 
 The bank height follows from the conflict RAM, 28 um tall and flush to the south edge with a band of rows above
@@ -321,10 +332,12 @@ it. 36.72 um is the first height of at least 36 um that is a multiple of 2.16 um
 both the row grid (0.27 um) and the M4 track pitch (0.048 um). Banks stacked at that pitch then keep their
 macros' pins on track in every copy. The expander is four bank pitches tall, 146.88 um. Its first outline,
 50.598 um wide, gave 51.4% at the first placement, because the cell area of that run came out below the first
-synthesis, so the width was cut to 50.166 um (52.0%).
+synthesis, so the width was cut to 50.166 um (52.0%). After the simulation-only RTL change of the freeze, the
+same width gave 51.15% (run 008), so the expander lost 0.432 um, one step of the partition grid, to 49.734 um
+(51.7% by the same count), and the ingress strip gained it.
 
 The top's outline is 259.74 x 159.84 um (41,517 um2), which is 1.62:1. From west to east it holds the ingress strip
-(6.048 um), the expander, the spine (11.61 um), the banks and the egress strip (10.8 um), and from south to north
+(6.48 um), the expander, the spine (11.61 um), the banks and the egress strip (10.8 um), and from south to north
 the south strip (12.96 um) and the partitions. The egress strip is wider than the first estimate of 6 um, because
 each slice's skid buffer and output register synthesized to 158 um2 (before scan), which needs about 9 um of rows
 along its bank at 55%. Partition origins sit on 0.432 um in x and 2.16 um in y, which keeps their M4 and M5 pins
@@ -333,10 +346,10 @@ on the top's tracks and their rows on the top's row grid.
 ================== ============== =================== =====================================================
 top region         size           contents            reason
 ================== ============== =================== =====================================================
-ingress strip      6.048 um wide  two-entry ingress   between the west pins and the expander's request pins
-expander           x 6.048        partition           request pins west, lane pins level with the banks
+ingress strip      6.48 um wide   two-entry ingress   between the west pins and the expander's request pins
+expander           x 6.48         partition           request pins west, lane pins level with the banks
 spine              11.61 um wide  wires and buffers   plain channel, lane k to bank k straight east
-banks 0 to 3       x 68.256,      partitions          stacked at 36.72 um, abutting
+banks 0 to 3       x 67.824,      partitions          stacked at 36.72 um, abutting
                    y 12.96 + 36.72k
 egress strip       10.8 um wide   four skid buffers   each slice level with its bank's L2 pins
 south strip        12.96 um tall  AHB slave,          clock and reset entry, east-west wires under the
@@ -376,6 +389,24 @@ Footprint RAM k spans 34.56k to 34.56k + 33.6 um against bank k's 36.72k to 36.7
 25 of its 33.6 um lie level with its bank. The column leaves 9.6 um above RAM 3. In the bank, the band above the
 conflict RAM is 8.7 um, 6.7 um of rows inside the halo.
 
+The four single-cycle loops are kept compact by fences in global placement:
+
+========== ======================== ======================================================================
+partition  loop unit                fence
+========== ======================== ======================================================================
+bank       lookup and allocation    full height, from the end of the input FIFO and conflict queue area
+           (``u_lookup``)           eastward
+bank       drain (``u_drain``)      north half, against the lookup's east edge
+bank       FP32 add                 south half, against the lookup's east edge
+           (``u_accumulate``)
+expander   lane pick (each lane)    the lane's band from the east edge westward across its footprint RAM
+========== ======================== ======================================================================
+
+Each fence is sized in the placement script from its unit's cell area at 60% fill, and the units outside the
+fences take the rest. The fences are lifted after global placement, because timing repair and the clock tree
+add buffers that belong to no group and the legalizer would have to carry each of them out of a fence. The
+spread of each loop unit is reported after placement (``loops.txt``).
+
 Pins sit on M4 along the west and east edges and on M5 along the south edge, by interface. M6 is left out
 because the bank pitch of 36.72 um is a multiple of the M4 pitch (0.048 um) but not of the M6 pitch (0.064 um),
 so M6 pins would be off the top's tracks in some bank copies.
@@ -398,8 +429,9 @@ expander   ``scan_*``, ``test_mode``                          south  east half
 The expander's sample pins of lane k sit level with bank k's own sample pins.
 
 The partition grid has M1 and M2 followpins and M5 (0.12 um) and M6 (0.288 um) VDD and VSS straps at 5.4 um,
-with the supply pins on M6. At that pitch every macro, the narrowest being 6.08 um wide, has at least one strap
-of each net across its M4 supply pins, which a macro grid joins to M5.
+with the supply pins on M6. Over each RAM a macro grid adds M5 straps every 1.08 um, joined to the RAM's M4
+supply pins and to the M6 straps. With the core straps alone a RAM met one or two M5 straps of each net, and the
+operand RAM, which draws 3 mW in the middle of the bank's south edge, dropped 3.19% (run 006).
 
 The top takes the same grid in its strips. M7 straps (0.544 um) every 10.8 um run north to south over the whole
 die and join the partitions' M6 pins and the strips' M6 straps. M8 straps (1.6 um) every 21.6 um run east to west
@@ -422,8 +454,8 @@ The outline follows from the starting utilizations and the conflict RAM's height
 - A bank is 36.72 um tall, the first multiple of 2.16 um that holds the 28 um conflict RAM flush to the south
   edge and a band of rows above it. At 54% of the free core its width is 181.116 um, so a bank is
   6,651 um2.
-- The expander is four bank pitches tall, 146.88 um, and 50.166 um wide at 52%, so it is 7,368 um2.
-- The top adds the ingress strip (6.048 um), the spine (11.61 um), the egress strip (10.8 um) and the south strip
+- The expander is four bank pitches tall, 146.88 um, and 49.734 um wide at 52%, so it is 7,305 um2.
+- The top adds the ingress strip (6.48 um), the spine (11.61 um), the egress strip (10.8 um) and the south strip
   (12.96 um).
 
 The die is then 259.74 um wide and 159.84 um tall, 41,517 um2, which is 1.62:1. Finding 10 raised the bank from

@@ -23,7 +23,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cpa_bank_fast.li
 export ADDITIONAL_GDS = $(PARTITION_VIEWS)/cpa_bank.gds $(PARTITION_VIEWS)/cpa_expander.gds
 
 # OUTLINE
-# West to east: 6.048 um ingress strip, expander, 11.61 um spine, bank, 10.8 um egress strip. South to north:
+# West to east: 6.48 um ingress strip, expander, 11.61 um spine, bank, 10.8 um egress strip. South to north:
 # 12.96 um south strip, then the expander and four banks at 36.72 um. Partition origins sit on 0.432 um in x
 # and 2.16 um in y, so that their M4 and M5 pins stay on the top's tracks.
 export DIE_AREA = 0 0 259.740 159.840
@@ -41,8 +41,14 @@ export MACRO_ROWS_HALO_Y = 1
 export PLACE_DENSITY = 0.55
 export MAX_ROUTING_LAYER = M7
 
+# The spine's soft blockage steers global placement only.
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/blockage_lift.tcl
+
 # SCAN
 export SCAN_CHAINS = clk_core:40-43 clk_ahb:44-44
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common/floorplan.tcl
 
 set south_strip 12.96
-set ingress_strip 6.048
+set ingress_strip 6.48
 set spine 11.61
 
 # EXPANDER
@@ -26,3 +26,12 @@ foreach inst [concat [macro_instances cpa_expander] [macro_instances cpa_bank]] 
     error "[$inst getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] is off the partition grid"
   }
 }
+
+# SPINE
+# The spine carries the lane-to-bank wires, their repeaters and the partitions' clock buffers. A soft blockage
+# keeps global placement from filling it with south-strip logic; it is lifted before legalization.
+set expander_box [$expander getBBox]
+set spine_box [odb::dbBlockage_create [ord::get_db_block] [$expander_box xMax] [$expander_box yMin] \
+  [ord::microns_to_dbu $bank_x] [$expander_box yMax]]
+$spine_box setSoft
+puts [format "spine blockage %.3f to %.3f um" [ord::dbu_to_microns [$expander_box xMax]] $bank_x]
