@@ -169,6 +169,7 @@ module cpa_bank
     .rst_n            (rst_n),
     .test_mode        (test_mode),
     .push             (queue_push),
+    .push_possible    (sample_valid),
     .push_word        (sample_word),
     .push_entry       (queue_push_entry),
     .replay_ready     (queue_ready),
@@ -444,6 +445,7 @@ module cpa_bank
     if (rst_n && reset_seen) begin
       assert (combine_w_valid == w_valid_q);
       assert (!(drain_read_q && r_valid_q && r_pipe_q));
+      assert (!(issue && !(sample_valid || queue_valid)));
     end
   end
 

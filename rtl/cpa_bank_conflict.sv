@@ -8,6 +8,7 @@ module cpa_bank_conflict
   input  logic                       rst_n,
   input  logic                       test_mode,
   input  logic                       push,
+  input  logic                       push_possible,      // a sample waits at the lookup
   input  logic [SMP_W-1:0]           push_word,
   input  logic [ENTRY_W-1:0]         push_entry,         // entry the sample waits on
   input  logic                       replay_ready,       // the head's entry has drained
@@ -54,6 +55,7 @@ module cpa_bank_conflict
   logic [1:0]         slots_held;
   logic [1:0]         slot_valid_d;
   logic [1:0]         slot_load;
+  logic [1:0]         slot_open;           // early superset of slot_load, for the clock gates
   logic               shift_select;
   logic               arrive_to_head;
   logic               arrive_to_next;
@@ -95,6 +97,11 @@ module cpa_bank_conflict
   assign arrive_to_next = arrive_q & kept_valid[0];
   assign slot_load[0] = pop | arrive_to_head | (direct & ~slot_valid_q[0]);
   assign slot_load[1] = arrive_to_next | (direct & slot_valid_q[0]);
+
+  // The gates open on early terms only: replay_ready for a pop, arrive_q for a RAM word and a waiting sample
+  // for a push. The late pop and push meet the registers' data enables instead.
+  assign slot_open[0] = replay_ready | arrive_q | (push_possible & direct_open & ~slot_valid_q[0]);
+  assign slot_open[1] = arrive_q | (push_possible & direct_open & slot_valid_q[0]);
   assign slot_valid_d[0] = kept_valid[0] | (slot_load[0] & incoming);
   assign slot_valid_d[1] = kept_valid[1] | slot_load[1];
 
@@ -141,7 +148,7 @@ module cpa_bank_conflict
   cpa_clock_gate u_head_gate (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (slot_load[0]),
+    .enable    (slot_open[0]),
     .test_mode (test_mode),
     .gated_clk (head_clk)
   );
@@ -149,23 +156,27 @@ module cpa_bank_conflict
   cpa_clock_gate u_next_gate (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (slot_load[1]),
+    .enable    (slot_open[1]),
     .test_mode (test_mode),
     .gated_clk (next_clk)
   );
 
   // The one-hot head entry needs no reset, because the lookup reads it only with a valid head.
   always_ff @(posedge head_clk) begin
-    head_word_q <= shift_select ? next_word_q : incoming_word;
-    head_entry_q <= next_head_entry;
-    for (int e = 0; e < N; e++) begin
-      head_onehot_q[e] <= next_head_entry == ENTRY_W'(e);
+    if (slot_load[0]) begin
+      head_word_q <= shift_select ? next_word_q : incoming_word;
+      head_entry_q <= next_head_entry;
+      for (int e = 0; e < N; e++) begin
+        head_onehot_q[e] <= next_head_entry == ENTRY_W'(e);
+      end
     end
   end
 
   always_ff @(posedge next_clk) begin
-    next_word_q <= incoming_word;
-    next_entry_q <= incoming_entry;
+    if (slot_load[1]) begin
+      next_word_q <= incoming_word;
+      next_entry_q <= incoming_entry;
+    end
   end
 
   assign full = count_q == FILL_W'(DEPTH);
@@ -191,6 +202,8 @@ module cpa_bank_conflict
       assert (!(incoming && kept_valid[1]));
       assert (!(push && pop));
       assert (!(pop && !replay_ready));
+      assert (!(push && !push_possible));
+      assert ((slot_load & ~slot_open) == '0);
     end
   end
 

@@ -91,16 +91,21 @@ module cpa_bank_input
   end
 
   // HEAD REGISTER
+  // The gate opens for any sample that could reach the head, and the register loads on head_load. The
+  // lookup's pop, which ends the single-cycle lookup, so meets only the register's data enable and not the
+  // gate, which sits about 110 ps ahead of its registers in the tree.
   cpa_clock_gate u_head_gate (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (head_load),
+    .enable    (smp_valid | ~slots_empty),
     .test_mode (test_mode),
     .gated_clk (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head_q <= slots_empty ? smp_data : slot_q[read_ptr_q];
+    if (head_load) begin
+      head_q <= slots_empty ? smp_data : slot_q[read_ptr_q];
+    end
   end
 
   assign head_valid = head_valid_q;
@@ -121,6 +126,7 @@ module cpa_bank_input
     if (rst_n && reset_seen) begin
       assert (!(to_slot && count_q == FILL_W'(SLOTS) && !from_slot));
       assert (!(pop && !head_valid_q));
+      assert (!(head_load && !(smp_valid || !slots_empty)));
     end
   end
 
