@@ -112,6 +112,7 @@ if {$sdc_mode eq "flow"} {
 
   # test_mode is held by case analysis in both signed-off modes (0 in func, 1 in shift) and never changes while
   # the clocks run. Left free here, it would time the reset bypass into every synchronous reset of both domains
-  # (about 1.35 ns through the reset fanout), so its paths are false in this view.
-  set_false_path -from [get_ports test_mode]
+  # (about 1.35 ns through the reset fanout), so its paths into the flops are false in this view. The clock
+  # gates' test enables and the partitions' test_mode pins keep the scan budget.
+  set_false_path -from [get_ports test_mode] -to [all_registers -edge_triggered -data_pins]
 }

@@ -187,10 +187,12 @@ banks' clock pins. The partitions block every horizontal layer up to M6 and the 
 single tree over the whole die put buffers on the die edge or in the spine with their loads across the expander,
 and that clock wire ran around the expander through the south strip.
 
-The bank's pipeline clock gate opens while a sample or a replay waits, or while a stage holds an operation. It does
-not wait for the lookup's issue decision, which ends the single-cycle lookup and reached the gate 12.1 ps late in
-run 006, because the gate sits near the root of the tree. The registers behind the gate load only on issue or
-carry a valid bit of their own, so the extra open cycles change no state that is read.
+A clock gate sits about 110 ps ahead of its registers in the tree, so its enable has that much less time than
+their data. The bank's gates whose registers wait for the lookup's decision (the pipeline, the input FIFO's head
+and the conflict queue's two head slots) therefore open on early terms only: a waiting sample, a ready replay, a
+RAM word arriving, or a stage holding an operation. The late issue, pop and push reach the registers' data
+enables instead. In runs 006 and 010 these gates' enables missed by 12 to 30 ps. Simulation checks in the RTL
+assert that every load falls inside its gate's open cycles.
 
 Pipeline and latency
 --------------------
@@ -389,23 +391,26 @@ Footprint RAM k spans 34.56k to 34.56k + 33.6 um against bank k's 36.72k to 36.7
 25 of its 33.6 um lie level with its bank. The column leaves 9.6 um above RAM 3. In the bank, the band above the
 conflict RAM is 8.7 um, 6.7 um of rows inside the halo.
 
-The four single-cycle loops are kept compact by fences in global placement:
+Two of the four single-cycle loops are kept compact by fences in global placement. We measure a loop's spread
+as the box that holds 90% of its unit's cells (``loops.txt`` after placement) and fence it where that box is
+much emptier than the partition.
 
 ========== ======================== ======================================================================
-partition  loop unit                fence
+partition  loop unit                placement
 ========== ======================== ======================================================================
-bank       lookup and allocation    full height, from the end of the input FIFO and conflict queue area
-           (``u_lookup``)           eastward
-bank       drain (``u_drain``)      north half, against the lookup's east edge
-bank       FP32 add                 south half, against the lookup's east edge
+bank       lookup and allocation    not fenced; unfenced, its 90% box is filled at the bank's utilization
+           (``u_lookup``)           (run 006), and fenced at 60% its broadcast nets broke the slew limit
+                                    after routing (run 010)
+bank       drain (``u_drain``)      fenced, north half, against the lookup's planned east edge
+bank       FP32 add                 fenced, south half, against the lookup's planned east edge
            (``u_accumulate``)
-expander   lane pick (each lane)    the lane's band from the east edge westward across its footprint RAM
+expander   lane pick (each lane)    not fenced; the loop closes through the shared lane buffer, and lanes
+                                    fenced at their footprint RAMs pulled it across the expander (run 011)
 ========== ======================== ======================================================================
 
-Each fence is sized in the placement script from its unit's cell area at 60% fill, and the units outside the
-fences take the rest. The fences are lifted after global placement, because timing repair and the clock tree
-add buffers that belong to no group and the legalizer would have to carry each of them out of a fence. The
-spread of each loop unit is reported after placement (``loops.txt``).
+Each fence is sized in the placement script from its unit's cell area at 60% fill. The fences are lifted after
+global placement, because timing repair and the clock tree add buffers that belong to no group and the
+legalizer would have to carry each of them out of a fence.
 
 Pins sit on M4 along the west and east edges and on M5 along the south edge, by interface. M6 is left out
 because the bank pitch of 36.72 um is a multiple of the M4 pitch (0.048 um) but not of the M6 pitch (0.064 um),

@@ -25,8 +25,8 @@ export PLACE_DENSITY = 0.60
 export MAX_ROUTING_LAYER = M6
 
 # LOOP FENCES
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/regions.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/fences_lift.tcl
+# None. A lane's pick loop closes through the shared lane buffer, and the lanes fenced at their footprint RAMs
+# pulled it across the expander (run 011: setup -13.9 ps, 94 slew misses, 33% more wire).
 
 # SCAN
 export SCAN_CHAINS = clk_core:0-7
