@@ -8,3 +8,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 007,cpa_top,place,0.072,0.000,0.014,,,1450,10096,1a0ad8c
 008,cpa_expander,signoff,0.019,0.000,,0,0,,,1a0ad8c
 009,cpa_top,place,0.107,0.000,0.013,,,1446,10071,1a0ad8c
+010,cpa_bank,signoff,-0.030,-0.066,0.007,0,0,3619,27377,51b39f7
+011,cpa_expander,signoff,-0.014,-0.036,0.001,0,0,3031,23842,51b39f7
+012,cpa_top,route,0.003,0.000,0.010,0,0,,,2d77ee1+trial
