@@ -112,7 +112,10 @@ if {$sdc_mode eq "flow"} {
 
   # test_mode is held by case analysis in both signed-off modes (0 in func, 1 in shift) and never changes while
   # the clocks run. Left free here, it would time the reset bypass into every synchronous reset of both domains
-  # (about 1.35 ns through the reset fanout), so its paths into the flops are false in this view. The clock
-  # gates' test enables and the partitions' test_mode pins keep the scan budget.
+  # (about 1.35 ns through the reset fanout), so its paths into the flops and, through the reset gating, to the
+  # outputs are false in this view. The clock gates' test enables and the partitions' test_mode pins keep the
+  # scan budget.
   set_false_path -from [get_ports test_mode] -to [all_registers -edge_triggered -data_pins]
+  set_false_path -from [get_ports test_mode] -to [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp req_ready
+    l2_valid[*]}]
 }

@@ -1,5 +1,7 @@
 include = "signoff/cpa_top.limits.toml"
 design = "designs/cpa_top.json"
+# The top times five partitions flat and runs the deck over the whole die, so each tool gets four times as long.
+patience = 4
 
 [files]
 synth = "build/flow/cpa_top/results/asap7/cpa_top/base/1_2_yosys.v"
