@@ -45,3 +45,5 @@ Sign-off (``signoff run``, 11 minutes) failed ``slack`` and ``electrical``, both
 Next: the lane pick loop is one loop with the lane buffer, and the two together hold two thirds of the expander's
 cells, so a fence can only keep the lanes beside the lane buffer, not apart from it. A build without the lane
 fences and with this run's other changes is run 013.
+
+.. image:: pictures/cpa_expander_run011_6_final.png
