@@ -38,7 +38,7 @@ foreach clock {clk_core clk_ahb} {
   }
   dict for {strip iterms} $sinks {
     set name ${strip}_root_$clock
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] ${name}_buffer]
     set root_net [odb::dbNet_create $block $name]
     $root_net setSigType CLOCK
     [$buffer findITerm A] connect $net
