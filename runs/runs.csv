@@ -11,3 +11,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 010,cpa_bank,signoff,-0.030,-0.066,0.007,0,0,3619,27377,51b39f7
 011,cpa_expander,signoff,-0.014,-0.036,0.001,0,0,3031,23842,51b39f7
 012,cpa_top,route,0.003,0.000,0.010,0,0,,,2d77ee1+trial
+013,cpa_expander,signoff,0.081,0.000,0.002,0,0,2966,23286,7a57c89-scratch
+014,cpa_top,signoff,0.092,0.000,-0.361,0,0,1602,11262,7a57c89
