@@ -13,3 +13,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 012,cpa_top,route,0.003,0.000,0.010,0,0,,,2d77ee1+trial
 013,cpa_expander,signoff,0.081,0.000,0.002,0,0,2966,23286,7a57c89-scratch
 014,cpa_top,signoff,0.092,0.000,-0.361,0,0,1602,11262,7a57c89
+015,cpa_bank,signoff,-0.001,-0.001,0.005,0,0,3631,,8255bad
