@@ -7,35 +7,43 @@ banks, combines operations that meet on one address while they wait, and drains 
 80-bit ports. It is built in ASAP7 at 800 MHz as a top level (`cpa_top`) over one expander partition
 (`cpa_expander`) and four copies of one bank partition (`cpa_bank`), with 14 SRAM macros.
 
-![Top level after placement over the routed partitions (run 007)](runs/pictures/cpa_top_3_place.png)
+![Top level after routing over the partitions (run 014)](runs/pictures/cpa_top_6_final.png)
 
-The design is not signed off. The RTL is frozen (see the plan, "RTL freeze and outline"). Both partitions have
-been routed to GDS and run through the whole sign-off once, and the top has been placed over their abstracts.
-The top's clock tree and routing were started but have not landed. Figures below name the run that made them,
-and figures that rest on the SRAMs' typical-only views are estimates.
+The design is not signed off. The RTL is frozen (see the plan, "RTL freeze and outline"); later changes carry
+their reason from a run. Every level has been routed to GDS and run through the whole sign-off: the bank (run
+015), the expander (run 013) and the top over the views of runs 010 and 011 (runs 014 and 016). Figures below name
+the run that made them, and figures that rest on the SRAMs' typical-only views are estimates. The figures come
+from the commits named in each run record; this landing's sign-off figures are recorded in runs/signoff.csv.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, expander | 800 MHz at SS | setup +18.9 ps, hold +2.0 ps (sign-off, all corners) | run 008 |
-| clock, bank | 800 MHz at SS | setup -12.1 ps at SS (one clock-gate enable), hold +6.4 ps | run 006 |
-| clock, top | 800 MHz at SS | placed: setup +106.8 ps, hold +13.0 ps (ideal top clock, estimate) | run 007 |
+| clock, expander | 800 MHz at SS | setup +81.3 ps, hold +2.5 ps (sign-off, all corners) | run 013 |
+| clock, bank | 800 MHz at SS | setup -1.2 ps at one endpoint, hold +4.5 ps | run 015 |
+| clock, top | 800 MHz at SS | setup +91.8 ps; hold -5.1 ps at FF on 11 scan links (func), -361 ps from scan_en in shift | run 014 |
+| flat timing | whole hierarchy | func SS setup -29.7 ps (run 010's bank), hold -5.8 ps; FF hold -13.8 ps on scan links into the expander | run 014 |
 | throughput | 4 sample operations a cycle | 4,000 a kilocycle | bench run `workload` |
 | latency | at most 15 cycles | 11 cycles | bench run `workload` |
-| cells | about 117,000 placed | 4 x 27,770 (bank) + 23,618 (expander) + 10,071 (top) = 144,769 standard cells with buffers and scan | runs 005 to 007 |
+| cells | about 117,000 placed | 4 x 27,377 (bank, run 010) + 23,842 (expander, run 011) + 11,262 (top) = 144,612 standard cells with buffers and scan | run 014 |
 | outline | about 1.6:1 | 259.74 x 159.84 um, 1.62:1 | plan, RTL freeze |
-| starting utilization | 54% bank, 52% expander | 54.1% (run 006); expander 52.0% in run 005 but 51.2% in run 008, whose synthesis came out 49 um2 smaller: a miss | own target check |
-| top channels | at most 12 um | spine 11.61 um | plan, run 007 |
-| SLVT share | at most 28% | 1.6% bank (run 006), 0.2% expander (run 008) | own target check |
-| hold buffers | under 8% of cell area | 3.2% bank (run 006), 1.3% expander (run 008, 7.0% in run 005) | own target check |
-| IR drop | 3% (2% top, 1% partition) | bank 3.19%, expander 0.62% (partition) | runs 006, 005 |
+| starting utilization | 54% bank, 52% expander | bank 54.1% (run 006); expander 51.75% at 49.734 um (runs 011, 013) | own target check |
+| top channels | at most 12 um | spine 11.61 um | own target check, run 014 |
+| SLVT share | at most 28% | 1.6% bank (run 006), 0.0% expander (run 013), 1.3% top (run 014) | own target check |
+| hold buffers | under 8% of cell area | 3.2% bank (run 006), 1.24% expander (run 013), 3.55% top (run 014) | own target check |
+| IR drop | 3% (2% top, 1% partition) | bank 0.735% (run 010) and pass (run 015), expander 0.37% (run 013); top not yet judged | sign-off ir |
+| clock insertion, top | balanced to the partitions | clk_core 600 ps mean at SS, 56 ps spread at port registers; clk_ahb 194 ps | own target check, run 014 |
 | coverage | 90% lines and branches | 100% lines, 99.5% branches (top) | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | 29/30, 18/20 (top) | sign-off mutants |
 | scan | chains of at most 512 flops | bank 8 x 448, expander 8 x 357, top 4 x 412 + 305; flush passes on both partitions | scan flush |
 
-Each partition's sign-off verdict is SIGNOFF FAIL: the expander (run 008) misses only the slew of 7 signal pins
-by 3.6 ps, the bank (run 006) four checks. `signoff/pending` lists every miss with its figure and reason.
+Each level's sign-off verdict is short of SIGNOFF PASS. The bank misses setup by 1.2 ps and has small slew misses,
+the expander misses only the slew of six scan_out ports, and the top's open items are scan_en's hold in shift,
+scan_en's slew and a 5 ps hold miss on scan links. `signoff/pending` lists every miss with its figure and reason.
+
+Of the four single-cycle loops, the drain-to-allocate loop and the FP32 add loop are fenced in global placement.
+The lookup table and the expander's lane pick are not: a fence on each was built and measured worse (runs 010
+and 011), as the plan's "Floorplan" section records.
 
 ## Layout of the repository
 
@@ -73,7 +81,7 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 
 ## Open items
 
-The list of misses stands in `signoff/pending`. Open work: the top's clock tree, routing and sign-off; the
-fixes of commit 1a0ad8c (SRAM clock buffers, hold-aware SRAM clocks, M5 straps off the south pins, reset-aware
-RTL checks) run so far only on the expander; the bank's clock-gate enable path and IR drop; a placement blockage
-over the spine; flat timing of the whole hierarchy; the B0 stepping.
+The list of misses stands in `signoff/pending`. Open work: scan_en's budgets in shift at the top (its two clocks
+reach their registers 400 ps apart); an ECO stage on the routed databases for the last slews and the bank's 1.2 ps;
+the top over the latest partitions (bank run 015, expander run 013), whose timing views are not yet written from
+those runs; flat timing in shift and at the typical corner; the B0 stepping.
