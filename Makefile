@@ -15,7 +15,9 @@ all: bank-place expander-place
 include model/model.mk
 
 # ORFS
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+# Each call runs its steps in order (-j1): the do- targets have no prerequisites of their own, so a parallel make
+# would start them together.
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 logs = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
@@ -108,8 +110,19 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
+# ECO on the routed database: the last slew, setup and hold misses on extracted parasitics, and the touched nets
+# routed again. Its database replaces 5_route.odb, which the finishing stage reads.
+$(FLOW_BUILD)/$(1)/eco.hash: $(FLOW_BUILD)/$(1)/grt.hash FORCE
+	$$(call write_hash,$(FLOW_BUILD)/$(1)/grt.hash flow/common/eco.tcl)
+
+$(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/eco.hash $(FLOW_BUILD)/$(1)/route.done
+	rm -f $(call results,$(1))/5_4_eco.odb
+	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(call results,$(1))/5_4_eco.odb $(call results,$(1))/5_route.odb
+	touch $$@
+
 # Fill, the final database and report, and the GDS.
-$(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/route.done
+$(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/eco.done
 	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds
 	touch $$@
 
@@ -126,7 +139,7 @@ $(FLOW_BUILD)/$(1)/views.done: $(FLOW_BUILD)/$(1)/views.hash $(FLOW_BUILD)/$(1)/
 	touch $$@
 
 .PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-place-check $(2)-clean $(2)-synth-netlist $(2)-gp-odb
-.PHONY: $(2)-cts $(2)-grt $(2)-route $(2)-final $(2)-views
+.PHONY: $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-final $(2)-views
 $(2)-synth: $(FLOW_BUILD)/$(1)/synth.done
 $(2)-floorplan: $(FLOW_BUILD)/$(1)/floorplan.done
 $(2)-place: $(FLOW_BUILD)/$(1)/place.done
@@ -134,6 +147,7 @@ $(2)-place-check: $(2)-place
 $(2)-cts: $(FLOW_BUILD)/$(1)/cts.done
 $(2)-grt: $(FLOW_BUILD)/$(1)/grt.done
 $(2)-route: $(FLOW_BUILD)/$(1)/route.done
+$(2)-eco: $(FLOW_BUILD)/$(1)/eco.done
 $(2)-final: $(FLOW_BUILD)/$(1)/final.done
 $(2)-views: $(FLOW_BUILD)/$(1)/views.done
 

@@ -98,14 +98,13 @@ set_input_delay {*}$ahb_outside -min 0 $ahb_chain
 set_output_delay {*}$ahb_outside -max $ahb_scan $ahb_chain_output
 set_output_delay {*}$ahb_outside -min 0 $ahb_chain_output
 
-# In shift, scan_en reaches the scan flops of both domains, so it is timed against both clocks. The flow times the
-# free scan_en against clk_core alone.
+# scan_en reaches the scan flops of both domains and is timed against clk_core alone, in every mode. In shift both
+# clocks have one waveform, so this budget also times scan_en into clk_ahb's scan flops, as a path between two
+# synchronous clocks, from the mean arrival of clk_core's registers. A second budget against clk_ahb would have
+# timed the same edge of the port from two references that the top's trees place about 400 ps apart (the
+# partitions' insertion delay), and so asked for a hold margin that no tester edge needs.
 set_input_delay {*}$core_outside -max $core_scan [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-if {$sdc_mode eq "shift"} {
-  set_input_delay {*}$ahb_outside -max $ahb_scan -add_delay [get_ports scan_en]
-  set_input_delay {*}$ahb_outside -min 0 -add_delay [get_ports scan_en]
-}
 if {$sdc_mode eq "flow"} {
   set_input_delay {*}$core_outside -max $core_scan [get_ports test_mode]
   set_input_delay {*}$core_outside -min 0 [get_ports test_mode]

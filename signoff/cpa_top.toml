@@ -100,3 +100,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# STRUCTURE
+# The AHB-Lite slave of the interface specification ("Registers") inserts no wait state and answers every
+# transfer OKAY, so both response outputs are constants.
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "zero-wait-state slave that answers OKAY only: ahb_hreadyout is always high and ahb_hresp always 0 (interface specification, section Registers)"
+
+# Every register is a 32-bit word, and every transfer is decoded alone.
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[30]", "ahb_hwdata[31]", "ahb_hburst", "ahb_hprot"]
+reason = "byte-lane address bits of word registers, htrans[1] alone marks a transfer, bits 31:30 are in no register, burst and protection not used (interface specification, section Registers)"

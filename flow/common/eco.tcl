@@ -1,0 +1,272 @@
+# ECO ON THE ROUTED DATABASE
+# Reads the routed and filled database (5_3_fillcell.odb), times it on extracted parasitics at each corner of
+# CORNERS, mends the remaining slew, setup and hold misses with small edits, and routes only the nets that the
+# edits touched. Writes 5_4_eco.odb, which the Makefile then hands to the finishing stage as 5_route.odb.
+#
+# Each edit sees the routed wires of the nets that it does not touch (SPEF from OpenRCX, one read for each
+# corner) and a placement estimate for the nets that it makes or changes.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+proc eco_extract {tag} {
+  set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  eco_parasitics $tag
+}
+
+# Placement estimates for every net, then the extracted wires of each net that the SPEF holds.
+proc eco_parasitics {tag} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$tag.spef
+  }
+}
+
+proc eco_report {tag} {
+  puts "eco: $tag"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+  report_check_types -max_slew -max_capacitance -violators
+  foreach corner $::env(CORNERS) {
+    puts "eco: $tag, corner $corner"
+    report_checks -scenes $corner -path_delay max -group_path_count 3 -format end
+    report_checks -scenes $corner -path_delay min -group_path_count 3 -format end
+  }
+}
+
+source $::env(LAYER_PARASITICS_FILE)
+eco_extract before
+eco_report before
+
+# STATE BEFORE THE EDITS
+# Each instance's master and place, and each signal net's pins, so that the nets that the edits touch are found
+# afterwards by comparison alone.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc instance_state {inst} {
+  return "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+}
+
+remove_fillers
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [instance_state $inst]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before_nets [$net getName] [net_pins $net]
+}
+
+# EDITS
+
+# Clock leaves. Sign-off holds the slew at each register's clock pin to 60 ps at the typical corner, which the
+# tree builder does not see. The slowest corner loaded here gives the slew of a pin; a pin over
+# ECO_CLOCK_SLEW_PS (70 ps at SS, about 55 ps at TT) has its leaf driver, a buffer or a clock gate, raised one
+# drive strength, at most twice.
+set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : 70.0}]
+set clock_sizes {
+  BUF {BUFx4 BUFx6f BUFx8 BUFx12 BUFx12f BUFx16f}
+  ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+}
+proc next_clock_master {master sizes} {
+  if {![regexp {^(BUF|ICG)(x[0-9a-z]+)(_ASAP7_75t_[A-Z]+)$} $master -> kind size suffix]} { return "" }
+  set ladder [dict get $sizes $kind]
+  set index [lsearch -exact $ladder "$kind$size"]
+  if {$index < 0 || $index + 1 >= [llength $ladder]} { return "" }
+  set next "[lindex $ladder [expr {$index + 1}]]$suffix"
+  if {[[ord::get_db] findMaster $next] eq "NULL"} { return "" }
+  return $next
+}
+for {set round 0} {$round < 2} {incr round} {
+  set raised [dict create]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $raised $name]} break
+      set next [next_clock_master [[$inst getMaster] getName] $clock_sizes]
+      puts [format "eco: clock pin %s at %.1f ps, leaf driver %s (%s) to %s" [get_full_name $pin] \
+        [get_property $pin slew_max] $name [[$inst getMaster] getName] [expr {$next eq "" ? "none" : $next}]]
+      if {$next ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $next]
+        dict set raised $name 1
+      }
+      break
+    }
+  }
+  puts "eco: clock round $round raised [dict size $raised] leaf drivers"
+  if {![dict size $raised]} break
+  # A new master leaves the estimator's state stale: estimate and read the wires again.
+  eco_parasitics before
+}
+
+# Long output wires. A chain's last flop or a port buffer far from its pin drives the whole wire to the port
+# (the expander's scan_out[7] ran 137 um to its pin at 212 ps, and 95 um from a BUFx3 gave 158 ps), and
+# repair_design leaves port nets alone. Each output port whose driver lies over ECO_PORT_WIRE_UM (80 um,
+# Manhattan) from its pin gets repeaters at even steps back from the pin to the driver.
+set port_wire [expr {[info exists ::env(ECO_PORT_WIRE_UM)] ? $::env(ECO_PORT_WIRE_UM) : 80.0}]
+set repeater_master BUFx4_ASAP7_75t_L
+set repeaters 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  set box [$bterm getBBox]
+  set px [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set py [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lassign [[$driver getInst] getLocation] dx dy
+  set dx [ord::dbu_to_microns $dx]
+  set dy [ord::dbu_to_microns $dy]
+  set length [expr {abs($px - $dx) + abs($py - $dy)}]
+  set count [expr {int(ceil($length / $port_wire)) - 1}]
+  if {$count < 1} continue
+  set port_name [$bterm getName]
+  puts [format "eco: port %s driven from %.1f um away by %s, %d repeaters" $port_name $length \
+    [[$driver getInst] getName] $count]
+  # From the pin back toward the driver: each new repeater drives the one inserted before it.
+  set target_net [$net getName]
+  for {set step 1} {$step <= $count} {incr step} {
+    set fraction [expr {double($step) / ($count + 1)}]
+    set x [expr {$px + ($dx - $px) * $fraction}]
+    set y [expr {$py + ($dy - $py) * $fraction}]
+    set name "eco_port_repeater_$repeaters"
+    # insert_buffer appends a number to both names; the new net lies between the driver and the repeater.
+    set inserted [insert_buffer -buffer_cell $repeater_master -net [get_nets $target_net] -location [list $x $y] \
+      -buffer_name $name -net_name "${name}_in"]
+    set repeater [$block findInst [get_full_name $inserted]]
+    set target_net [[[$repeater findITerm A] getNet] getName]
+    incr repeaters
+  }
+}
+puts "eco: $repeaters port repeaters"
+if {$repeaters} {
+  eco_parasitics before
+}
+
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 15}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
+repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+
+# Only new and changed cells move in legalisation; every other cell is held where it was routed.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [instance_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# NETS TO ROUTE AGAIN
+# A net is routed again when its pins differ or one of its cells was resized or moved.
+set changed_insts [dict create]
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name]} {
+    dict set changed_insts $name 1
+    incr added
+  } elseif {[dict get $before_insts $name] ne [instance_state $inst]} {
+    dict set changed_insts $name 1
+    incr resized
+  }
+}
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set dirty [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+  if {!$dirty} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+        set dirty 1
+        break
+      }
+    }
+  }
+  if {$dirty} {
+    lappend touched $net
+  }
+}
+puts "eco: $added cells added, $resized resized or moved, [llength $touched] nets touched"
+
+# ROUTING AGAIN
+# The detailed router, given a routed database, takes the kept wires of untouched nets as foreign shapes and
+# raised some 250,000 violations in its first pass (seen on the expander). The edited database is therefore routed
+# afresh: every signal wire is destroyed, and global and detailed routing run under the level's settings, as in
+# the routing stage.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+foreach {variable flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
+    VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend route_args $flag $::env($variable)
+  }
+}
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "eco: nets left unrouted"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# TIMING AFTER
+eco_extract after
+eco_report after
+
+orfs_write_db $results/5_4_eco.odb
