@@ -169,8 +169,10 @@ $(eval $(call level_rules,cpa_expander,expander,flow/common/pdn_partition.tcl))
 # The partitions are black boxes in the top's netlist. Linking it into a database, and every later stage, needs
 # their views: the LEF abstract and a Liberty file a corner, written from the routed partitions.
 VIEWS := $(FLOW_BUILD)/views
-VIEW_FILES := $(foreach level,cpa_bank cpa_expander,$(VIEWS)/$(level).lef $(VIEWS)/$(level).gds \
+# The abstracts and timing views feed the top from its floorplan on; the partitions' GDS only its GDS merge.
+VIEW_FILES := $(foreach level,cpa_bank cpa_expander,$(VIEWS)/$(level).lef \
   $(foreach corner,slow typical fast,$(VIEWS)/$(level)_$(corner).lib))
+VIEW_GDS_FILES := $(foreach level,cpa_bank cpa_expander,$(VIEWS)/$(level).gds)
 
 $(VIEWS)/views.done: $(FLOW_BUILD)/cpa_bank/views.done $(FLOW_BUILD)/cpa_expander/views.done
 	mkdir -p $(VIEWS)
@@ -184,6 +186,11 @@ $(VIEWS)/views.done: $(FLOW_BUILD)/cpa_bank/views.done $(FLOW_BUILD)/cpa_expande
 $(VIEWS)/views.hash: $(VIEWS)/views.done FORCE
 	$(call write_hash,$(VIEW_FILES))
 
+$(VIEWS)/views_gds.hash: $(VIEWS)/views.done FORCE
+	$(call write_hash,$(VIEW_GDS_FILES))
+
+$(FLOW_BUILD)/cpa_top/final.done: $(VIEWS)/views_gds.hash
+
 $(FLOW_BUILD)/cpa_top/synth.hash: FORCE
 	$(call write_hash,$(call level_files,cpa_top) $(SYNTH_COMMON) flow/cpa_top/config.mk \
 	  flow/cpa_top/synth_canonicalize.tcl constraints/cpa_top.sdc)
@@ -192,7 +199,9 @@ $(FLOW_BUILD)/cpa_top/synth.done: $(FLOW_BUILD)/cpa_top/synth.hash
 	$(call orfs,cpa_top) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys
 	touch $@
 
-$(FLOW_BUILD)/cpa_top/floorplan.done: $(VIEWS)/views.done
+# Each hash is rewritten only when its content changes, so the top reruns only for new abstracts or timing views.
+$(FLOW_BUILD)/cpa_top/floorplan.hash: $(VIEWS)/views.hash
+$(FLOW_BUILD)/cpa_top/floorplan.done: $(VIEWS)/views.hash
 $(eval $(call level_rules,cpa_top,top,flow/cpa_top/pdn.tcl,$(VIEWS)/views.hash flow/cpa_top/tapcell.tcl,do-1_synth))
 
 .PHONY: partition-views

@@ -265,8 +265,10 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# The database is written before extraction, which drops the router's patches (min-area and end-of-line fills)
+# from the wires in memory.
+orfs_write_db $results/5_4_eco.odb
+
 # TIMING AFTER
 eco_extract after
 eco_report after
-
-orfs_write_db $results/5_4_eco.odb
