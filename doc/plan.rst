@@ -315,6 +315,17 @@ The flow reads one SDC for each level (``constraints/cpa_bank.sdc`` and its sibl
 ``test_mode`` free, so that repair sees the shift paths too. The ``func`` and ``shift`` files set the mode and
 read the same file.
 
+``scan_en`` reaches the scan flops of both domains and has one budget, against ``clk_core``, in every mode. In
+``shift`` both clocks have one waveform, so that budget also times ``scan_en`` into the ``clk_ahb`` chain as a
+path between two synchronous clocks. A second budget against ``clk_ahb`` counted the same port edge from a
+reference about 400 ps earlier than ``clk_core``'s (the top's ``clk_core`` tree is balanced to the partitions'
+insertion delay, ``clk_ahb``'s is not) and asked ``clk_core``'s flops for 365 ps of hold that no tester edge
+needs (run 016).
+
+The last misses of each level are mended on its routed database by ``flow/common/eco.tcl``, a stage between
+routing and finishing: timing on OpenRCX parasitics at SS and FF, repeaters on output wires over 80 um, slew,
+setup (10 ps margin) and hold (8 ps) repair, and the edited database routed again.
+
 Floorplan
 ---------
 

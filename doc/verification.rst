@@ -265,7 +265,8 @@ Two survivors were answered with tests:
   case filled a table, on slice 2. The full-table case does it on every slice with combines in turn. Caught by
   ``+test=ordering +seed=5``.
 
-Three survivors cannot be caught by a test within the specification:
+Three survivors cannot be caught by a test within the specification (run 019 numbers the same three mutants 20,
+101 and 104):
 
 - 20: a lost sticky bit in the alignment of the held FADD sum of bank 1, when that sum is exactly 2^34 units
   and the new operand is 64 or more binades above it. Only a chained fold of count 3 or more reaches it, and the

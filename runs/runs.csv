@@ -14,3 +14,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 013,cpa_expander,signoff,0.081,0.000,0.002,0,0,2966,23286,7a57c89-scratch
 014,cpa_top,signoff,0.092,0.000,-0.361,0,0,1602,11262,7a57c89
 015,cpa_bank,signoff,-0.001,-0.001,0.005,0,0,3631,,8255bad
+016,cpa_top,route,,,,0,,,,38f98e0
+017,cpa_bank,signoff,0.009,0.000,0.006,0,0,3634,27497,06ee446
+018,cpa_expander,signoff,0.080,0.000,0.009,0,0,2968,23304,06ee446
+019,cpa_top,signoff,0.185,0.000,0.007,0,0,1580,11052,06ee446

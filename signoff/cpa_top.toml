@@ -114,3 +114,27 @@ reason = "zero-wait-state slave that answers OKAY only: ahb_hreadyout is always 
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[30]", "ahb_hwdata[31]", "ahb_hburst", "ahb_hprot"]
 reason = "byte-lane address bits of word registers, htrans[1] alone marks a transfer, bits 31:30 are in no register, burst and protection not used (interface specification, section Registers)"
+
+# CROSSINGS
+# clk_core and clk_ahb are asynchronous (interface specification, sections Configuration transfer, Statistics and
+# Resets). Every crossing is one of three kinds: a toggle or level through a two-flop cpa_sync, a held word loaded
+# under a synchronized handshake, or a raw reset into its reset synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_xfer.request_q", "u_config_xfer.accepted_q", "u_stat_xfer.snapshot_toggle_q", "u_stat_xfer.captured_q"]
+reason = "request and acknowledge toggles of the configuration and statistics handshakes, each through a two-flop cpa_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.retime2_q", "u_ahb_reset_sync.retime2_q"]
+reason = "each domain's synchronized reset state, a level that the other domain reads through a two-flop cpa_sync to hold its side of both handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_xfer.shadow_q", "u_stat_xfer.snapshot_q"]
+reason = "configuration shadow and statistics snapshot: loaded once per handshake and held until it is acknowledged; the receiving register's clock gate opens on the edge of the synchronized request toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ahb_n"]
+reason = "each reset port asserts asynchronously into its domain's reset synchronizer and is released through it"

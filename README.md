@@ -7,39 +7,43 @@ banks, combines operations that meet on one address while they wait, and drains 
 80-bit ports. It is built in ASAP7 at 800 MHz as a top level (`cpa_top`) over one expander partition
 (`cpa_expander`) and four copies of one bank partition (`cpa_bank`), with 14 SRAM macros.
 
-![Top level after routing over the partitions (run 014)](runs/pictures/cpa_top_6_final.png)
+![Top level after routing over the partitions (run 019)](runs/pictures/cpa_top_6_final.png)
 
-The design is not signed off. The RTL is frozen (see the plan, "RTL freeze and outline"); later changes carry
-their reason from a run. Every level has been routed to GDS and run through the whole sign-off: the bank (run
-015), the expander (run 013) and the top over the views of runs 010 and 011 (runs 014 and 016). Figures below name
-the run that made them, and figures that rest on the SRAMs' typical-only views are estimates. The figures come
-from the commits named in each run record; this landing's sign-off figures are recorded in runs/signoff.csv.
+The design is not signed off as a whole. The RTL is frozen (see the plan, "RTL freeze and outline"); later
+changes carry their reason from a run. Every level has been routed to GDS, mended by the ECO stage on its routed
+database, and run through the whole sign-off at commit 06ee446 (runs 017, 018 and 019): the expander reads
+SIGNOFF PASS, the bank SIGNOFF OPEN on five clock pins. The top's full run read SIGNOFF FAIL on one check,
+mutants, whose bench did not start (the tool reported "Text file busy"; run alone on the same layout, mutants
+passed), and was otherwise open on IR drop and levels (run 019). Figures below name the run that made them, and figures that rest on the SRAMs' typical-only
+views are estimates. This landing's sign-off figures are recorded in runs/signoff.csv.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock, expander | 800 MHz at SS | setup +81.3 ps, hold +2.5 ps (sign-off, all corners) | run 013 |
-| clock, bank | 800 MHz at SS | setup -1.2 ps at one endpoint, hold +4.5 ps | run 015 |
-| clock, top | 800 MHz at SS | setup +91.8 ps; hold -5.1 ps at FF on 11 scan links (func), -361 ps from scan_en in shift | run 014 |
-| flat timing | whole hierarchy | func SS setup -29.7 ps (run 010's bank), hold -5.8 ps; FF hold -13.8 ps on scan links into the expander | run 014 |
+| clock, expander | 800 MHz at SS | setup +79.6 ps, hold +8.7 ps (sign-off, all corners and modes) | run 018 |
+| clock, bank | 800 MHz at SS | setup +8.8 ps, hold +6.1 ps | run 017 |
+| clock, top | 800 MHz at SS | setup +184.9 ps, hold +6.7 ps (sign-off, both modes, every corner; partitions by their views) | run 019 |
+| flat timing | whole hierarchy, every mode and corner | func: SS setup +11.9 ps, hold +24.9 ps; FF hold +1.9 ps; TT setup +332 ps, hold +13.7 ps. shift: setup over 1 ns, hold as func | run 019 |
 | throughput | 4 sample operations a cycle | 4,000 a kilocycle | bench run `workload` |
 | latency | at most 15 cycles | 11 cycles | bench run `workload` |
-| cells | about 117,000 placed | 4 x 27,377 (bank, run 010) + 23,842 (expander, run 011) + 11,262 (top) = 144,612 standard cells with buffers and scan | run 014 |
+| cells | about 117,000 placed | 4 x 27,497 (bank) + 23,304 (expander) + 11,052 (top) = 144,344 standard cells with buffers, scan and repair | runs 017 to 019 |
 | outline | about 1.6:1 | 259.74 x 159.84 um, 1.62:1 | plan, RTL freeze |
-| starting utilization | 54% bank, 52% expander | bank 54.1% (run 006); expander 51.75% at 49.734 um (runs 011, 013) | own target check |
-| top channels | at most 12 um | spine 11.61 um | own target check, run 014 |
-| SLVT share | at most 28% | 1.6% bank (run 006), 0.0% expander (run 013), 1.3% top (run 014) | own target check |
-| hold buffers | under 8% of cell area | 3.2% bank (run 006), 1.24% expander (run 013), 3.55% top (run 014) | own target check |
-| IR drop | 3% (2% top, 1% partition) | bank 0.735% (run 010) and pass (run 015), expander 0.37% (run 013); top not yet judged | sign-off ir |
-| clock insertion, top | balanced to the partitions | clk_core 600 ps mean at SS, 56 ps spread at port registers; clk_ahb 194 ps | own target check, run 014 |
+| starting utilization | 54% bank, 52% expander (within 0.5 points) | bank 54.61%, outside its window by 0.11 points since the gate-enable RTL of run 015; expander 51.75% | own target check, runs 017 and 018 |
+| top channels | at most 12 um | spine 11.61 um | own target check, run 019 |
+| SLVT share | at most 28% | 1.4% bank, 0.1% expander, 0.6% top | own target check, runs 017 to 019 |
+| hold buffers | under 8% of cell area | 2.10% bank, 1.26% expander, 2.49% top | own target check, runs 017 to 019 |
+| IR drop | 3% (2% top, 1% partition) | bank 0.735%, expander 0.37%; top 2.15% (VDD) and 2.21% (VSS), over its limit | sign-off ir, runs 017 to 019 |
+| clock insertion, top | balanced to the partitions | clk_core 564 ps mean at SS, 67 ps spread at port registers; clk_ahb 195 ps, 13 ps | own target check, run 019 |
 | coverage | 90% lines and branches | 100% lines, 99.5% branches (top) | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | 29/30, 18/20 (top) | sign-off mutants |
-| scan | chains of at most 512 flops | bank 8 x 448, expander 8 x 357, top 4 x 412 + 305; flush passes on both partitions | scan flush |
+| scan | chains of at most 512 flops | bank 8 x 448, expander 8 x 357, top 4 x 412 + 305; the flush returns its pattern on all 45 chains (19,132 flops) of the final netlists, whole hierarchy | scan flush, run 019 |
 
-Each level's sign-off verdict is short of SIGNOFF PASS. The bank misses setup by 1.2 ps and has small slew misses,
-the expander misses only the slew of six scan_out ports, and the top's open items are scan_en's hold in shift,
-scan_en's slew and a 5 ps hold miss on scan links. `signoff/pending` lists every miss with its figure and reason.
+What keeps each level short of SIGNOFF PASS, as `signoff/pending` lists with figures: the bank's five flop clock
+pins at 70.8 ps of slew at TT (limit 60), all on one clock leaf 89 um wide; at the top, static IR drop 0.15 to
+0.21 points over 2%, and the levels check, which waits on the bank's PASS. The ECO stage
+(`flow/common/eco.tcl`) cleared the bank's setup and slew misses, the expander's scan_out slews, and the top's
+scan_en hold and slew and its FF hold misses.
 
 Of the four single-cycle loops, the drain-to-allocate loop and the FP32 add loop are fenced in global placement.
 The lookup table and the expander's lane pick are not: a fence on each was built and measured worse (runs 010
@@ -73,7 +77,7 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 | `make bench` | sign-off's lock, design and bench checks of the top-level testbench (nine runs) |
 | `make unit` | the unit tests of the combine unit, bank, expander and top units |
 | `make model` | both Murphi models, and every faulty rule of the reviews, which must fail (about 6 minutes) |
-| `make bank-views`, `make expander-views` | a partition to GDS and its LEF and Liberty views |
+| `make bank-views`, `make expander-views` | a partition to GDS, through the ECO stage on its routed database, and its LEF and Liberty views |
 | `make top-final` | the top from synthesis to GDS over the partitions' views |
 | `make targets-check LEVEL=...` | the project's own targets: SLVT share, hold buffers, utilization, channels, port clocks |
 | `make scan-flush`, `make xreset` | scan shift through every chain, four-state reset simulation |
@@ -81,7 +85,7 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 
 ## Open items
 
-The list of misses stands in `signoff/pending`. Open work: scan_en's budgets in shift at the top (its two clocks
-reach their registers 400 ps apart); an ECO stage on the routed databases for the last slews and the bank's 1.2 ps;
-the top over the latest partitions (bank run 015, expander run 013), whose timing views are not yet written from
-those runs; flat timing in shift and at the typical corner; the B0 stepping.
+The list of misses stands in `signoff/pending`. Open work: the bank's 89 um clock leaf (a split of its far sinks
+onto a buffer of their own was tried in a scratch run and cleared the clock pins, but needs a second repair round
+for hold, see run 017); the top's IR drop, by its power grid or more supply points; the bank's starting
+utilization, 54.61% against 54% within 0.5 points since the RTL change of run 015; the B0 stepping.
