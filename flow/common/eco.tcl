@@ -1,7 +1,7 @@
 # ECO ON THE ROUTED DATABASE
 # Reads the routed and filled database (5_3_fillcell.odb), times it on extracted parasitics at each corner of
-# CORNERS, mends the remaining slew, setup and hold misses with small edits, and routes only the nets that the
-# edits touched. Writes 5_4_eco.odb, which the Makefile then hands to the finishing stage as 5_route.odb.
+# CORNERS, mends the remaining slew, setup and hold misses with small edits, and routes the edited database
+# again. Writes 5_4_eco.odb, which the Makefile then hands to the finishing stage as 5_route.odb.
 #
 # Each edit sees the routed wires of the nets that it does not touch (SPEF from OpenRCX, one read for each
 # corner) and a placement estimate for the nets that it makes or changes.
