@@ -89,3 +89,9 @@ The list of misses stands in `signoff/pending`. Open work: the bank's 89 um cloc
 onto a buffer of their own was tried in a scratch run and cleared the clock pins, but needs a second repair round
 for hold, see run 017); the top's IR drop, by its power grid or more supply points; the bank's starting
 utilization, 54.61% against 54% within 0.5 points since the RTL change of run 015; the B0 stepping.
+
+`.ci/run` fails on that miss: a run from an empty checkout at commit e858709 passed the bench, coverage, mutants,
+early sign-off and floorplan checks and stopped at `make targets-check LEVEL=cpa_bank` (TARGET FAIL utilization
+54.61%), about 29 minutes in, so its later steps (scan flush and four-state reset) did not run there; both passed
+when run by hand on this landing's databases. The check stays as it is until the bank's outline is widened by
+about 2 um, which moves the top's outline too.
