@@ -336,7 +336,7 @@ by one row at the south and north edges, so that the outermost followpins keep t
 ========== ============ ========= ============ ============ =========== ================== ===========
 partition  cell area    flops     scan swap    macros       utilization outline (W x H)    area
 ========== ============ ========= ============ ============ =========== ================== ===========
-bank       3,096 um2    3,585     261 um2      336 um2      54%         181.116 x 36.72 um 6,651 um2
+bank       3,096 um2    3,585     261 um2      336 um2      54%         183.276 x 36.72 um 6,730 um2
 expander   2,705 um2    2,854     208 um2      1,826 um2    52%         49.734 x 146.88 um 7,305 um2
 ========== ============ ========= ============ ============ =========== ================== ===========
 
@@ -347,9 +347,12 @@ macros' pins on track in every copy. The expander is four bank pitches tall, 146
 50.598 um wide, gave 51.4% at the first placement, because the cell area of that run came out below the first
 synthesis, so the width was cut to 50.166 um (52.0%). After the simulation-only RTL change of the freeze, the
 same width gave 51.15% (run 008), so the expander lost 0.432 um, one step of the partition grid, to 49.734 um
-(51.7% by the same count), and the ingress strip gained it.
+(51.7% by the same count), and the ingress strip gained it. The bank's first outline was 181.116 um wide. The
+RTL of run 015 (clock-gate enables) brought its cells at the starting placement to 3,394.9 um2, 54.61% of the
+6,216.6 um2 of free core, outside 54% +/- 0.5; the bank therefore gained 2.16 um (40 sites) to 183.276 um, which
+leaves 6,294.7 um2 of free core (53.9% by the same count), and the top's outline grew with it.
 
-The top's outline is 259.74 x 159.84 um (41,517 um2), which is 1.62:1. From west to east it holds the ingress strip
+The top's outline is 261.90 x 159.84 um (41,862 um2), which is 1.64:1. From west to east it holds the ingress strip
 (6.48 um), the expander, the spine (11.61 um), the banks and the egress strip (10.8 um), and from south to north
 the south strip (12.96 um) and the partitions. The egress strip is wider than the first estimate of 6 um, because
 each slice's skid buffer and output register synthesized to 158 um2 (before scan), which needs about 9 um of rows
@@ -449,9 +452,13 @@ with the supply pins on M6. Over each RAM a macro grid adds M5 straps every 1.08
 supply pins and to the M6 straps. With the core straps alone a RAM met one or two M5 straps of each net, and the
 operand RAM, which draws 3 mW in the middle of the bank's south edge, dropped 3.19% (run 006).
 
-The top takes the same grid in its strips. M7 straps (0.544 um) every 10.8 um run north to south over the whole
-die and join the partitions' M6 pins and the strips' M6 straps. M8 straps (1.6 um) every 21.6 um run east to west
-and carry the top's supply pins, which the chip grid above feeds. The core straps stop at the partitions, whose
+The top takes the same grid in its strips. M7 straps (0.544 um) every 5.4 um run north to south over the whole
+die and join the partitions' M6 pins and the strips' M6 straps. M8 straps (1.6 um) every 10.8 um run east to west
+and carry the top's supply pins, which the chip grid above feeds. Each partition draws its current through the
+M7 straps over it down from the nearest M8 straps. With M7 every 10.8 um and M8 every 21.6 um the static drop at
+sign-off was 2.15% on VDD and 2.21% on VSS (run 019), against 2%; on the same placement, the partitions' load
+alone gave 2.15% on the old grid, 1.79% with M8 at 10.8 um, 1.20% with M7 at 5.4 um and 0.90% with both (scratch
+estimates by OpenROAD's analyze_power_grid, fed at the M8 pins as sign-off feeds them). The core straps stop at the partitions, whose
 abstracts block M1 to M6.
 
 Scan chains are cut after the first global placement from slices along the outline's long side, one slice a
@@ -468,13 +475,13 @@ Any later RTL change needs a reason from a report, a review or a failing test, g
 The outline follows from the starting utilizations and the conflict RAM's height (design review, finding 10):
 
 - A bank is 36.72 um tall, the first multiple of 2.16 um that holds the 28 um conflict RAM flush to the south
-  edge and a band of rows above it. At 54% of the free core its width is 181.116 um, so a bank is
-  6,651 um2.
+  edge and a band of rows above it. At 54% of the free core its width is 183.276 um (it was 181.116 um until
+  the clock-gate enables of run 015 added cells), so a bank is 6,730 um2.
 - The expander is four bank pitches tall, 146.88 um, and 49.734 um wide at 52%, so it is 7,305 um2.
 - The top adds the ingress strip (6.48 um), the spine (11.61 um), the egress strip (10.8 um) and the south strip
   (12.96 um).
 
-The die is then 259.74 um wide and 159.84 um tall, 41,517 um2, which is 1.62:1. Finding 10 raised the bank from
+The die is then 261.90 um wide and 159.84 um tall, 41,862 um2, which is 1.64:1. Finding 10 raised the bank from
 the 32 um first planned to 36.72 um. A bank's area is set by its cells, so the taller bank is narrower, and the
 die grows 18.9 um in height against a shorter width. The ratio still comes to about 1.6:1, because the banks'
 cells came out larger than the first estimate and the egress strip grew to 10.8 um.

@@ -1,3 +1,75 @@
+# WIDE LEAVES
+# The tree builder can close a leaf cluster far wider than CTS_CLUSTER_DIAMETER: in bank run 017 one leaf buffer
+# drove 30 flops spread over 89 um, and the five farthest saw 71 ps of clock slew at TT (limit 60). Here each sink
+# more than 30 um from its leaf buffer leaves it, in groups of sinks within 25 um of the group's first, for a new
+# buffer of the leaf buffer's own master at the group's centre, fed from the leaf buffer's input net so that the
+# group stays at the leaf's depth in the tree. Timing repair below sees the new buffers.
+proc box_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set leaf_reach [ord::microns_to_dbu 30.0]
+set group_reach [ord::microns_to_dbu 25.0]
+set block [ord::get_db_block]
+set split_index 0
+foreach net [$block getNets] {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq "" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+  set leaf [$driver getInst]
+  lassign [box_centre $leaf] driver_x driver_y
+
+  # Far sinks in groups: each joins the first group whose first sink lies within reach.
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [box_centre [$iterm getInst]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_reach} continue
+    set placed 0
+    for {set g 0} {$g < [llength $groups]} {incr g} {
+      lassign [lindex $groups $g] seed_x seed_y members
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach} {
+        lset groups $g [list $seed_x $seed_y [concat $members [list $iterm]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend groups [list $x $y [list $iterm]] }
+  }
+
+  set feed [[$leaf findITerm A] getNet]
+  foreach group $groups {
+    set members [lindex $group 2]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [box_centre [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set centre_y [expr {$sum_y / [llength $members]}]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_split_$split_index"]
+    set split_net [odb::dbNet_create $block "clknet_split_$split_index"]
+    $split_net setSigType CLOCK
+    incr split_index
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $split_net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    $buffer setLocation $centre_x $centre_y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s split %d sinks around (%.1f, %.1f) um onto %s" [$net getName] [llength $members] \
+      [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y] [$buffer getName]]
+  }
+}
+puts "cts: $split_index wide-leaf groups split"
+
 # SRAM CLOCK PINS
 # Each pin first joins the leaf net of its nearest register.
 foreach {iterm register_pin} $::sram_clock_pins {

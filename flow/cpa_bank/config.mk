@@ -12,9 +12,11 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DI
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 # OUTLINE
-# Height is fixed by the conflict RAM (28 um) and the row band above it; width comes from the first synthesis.
-export DIE_AREA = 0 0 181.116 36.720
-export CORE_AREA = 0 0.270 181.116 36.450
+# Height is fixed by the conflict RAM (28 um) and the row band above it. Width: 3394.9 um2 of cells at the
+# starting placement (run 015's RTL) over 54% gives 6286.9 um2 of free core; 183.276 um leaves 6294.7 um2 (53.9%).
+# At 181.116 um the start was 54.61%, outside 54% +/- 0.5.
+export DIE_AREA = 0 0 183.276 36.720
+export CORE_AREA = 0 0.270 183.276 36.450
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/common/pdn_partition.tcl
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl

@@ -26,8 +26,8 @@ export ADDITIONAL_GDS = $(PARTITION_VIEWS)/cpa_bank.gds $(PARTITION_VIEWS)/cpa_e
 # West to east: 6.48 um ingress strip, expander, 11.61 um spine, bank, 10.8 um egress strip. South to north:
 # 12.96 um south strip, then the expander and four banks at 36.72 um. Partition origins sit on 0.432 um in x
 # and 2.16 um in y, so that their M4 and M5 pins stay on the top's tracks.
-export DIE_AREA = 0 0 259.740 159.840
-export CORE_AREA = 0 0.270 259.740 159.570
+export DIE_AREA = 0 0 261.900 159.840
+export CORE_AREA = 0 0.270 261.900 159.570
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl

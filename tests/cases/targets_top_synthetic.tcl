@@ -18,7 +18,7 @@ proc partition_master {lib name width height} {
   return $master
 }
 set expander [partition_master $lib cpa_expander 50.598 146.88]
-set bank [partition_master $lib cpa_bank 181.116 36.72]
+set bank [partition_master $lib cpa_bank 183.276 36.72]
 
 # OUTLINE
 # Ingress strip 6 um, expander, 12 um spine, banks, egress strip 6 um, south strip 12 um.

@@ -28,7 +28,7 @@ figures that rest on the SRAMs' typical-only views are estimates. This landing's
 | throughput | 4 sample operations a cycle | 4,000 a kilocycle | bench run `workload` |
 | latency | at most 15 cycles | 11 cycles | bench run `workload` |
 | cells | about 117,000 placed | 4 x 27,497 (bank) + 23,304 (expander) + 11,052 (top) = 144,344 standard cells with buffers, scan and repair | runs 017 to 019 |
-| outline | about 1.6:1 | 259.74 x 159.84 um, 1.62:1 | plan, RTL freeze |
+| outline | about 1.6:1 | 261.90 x 159.84 um, 1.64:1 | plan, RTL freeze |
 | starting utilization | 54% bank, 52% expander (within 0.5 points) | bank 54.61%, outside its window by 0.11 points since the gate-enable RTL of run 015; expander 51.75% | own target check, runs 017 and 018 |
 | top channels | at most 12 um | spine 11.61 um | own target check, run 019 |
 | SLVT share | at most 28% | 1.4% bank, 0.1% expander, 0.6% top | own target check, runs 017 to 019 |
