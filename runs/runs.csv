@@ -18,3 +18,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 017,cpa_bank,signoff,0.009,0.000,0.006,0,0,3634,27497,06ee446
 018,cpa_expander,signoff,0.080,0.000,0.009,0,0,2968,23304,06ee446
 019,cpa_top,signoff,0.185,0.000,0.007,0,0,1580,11052,06ee446
+020,cpa_bank,signoff,0.005,0.000,0.007,0,0,3643,,817c7e9
+021,cpa_expander,signoff,0.079,0.000,0.004,0,0,2968,,817c7e9

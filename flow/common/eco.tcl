@@ -177,6 +177,70 @@ if {$repeaters} {
 }
 
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 15}]
+
+# Signal drivers near the slew limit. repair_design judges a net that it does not change by its placement
+# estimate, and the routing done again after the edits can lengthen a wire: in expander run 021 an AO21x1 read
+# 134 ps on its extracted 15 um wire before the ECO, was left alone, and read 158 ps after it (limit 150). Each
+# driver whose pin or loads read over the limit less ECO_SLEW_MARGIN on the extracted wires at the slowest
+# corner is raised to the next drive strength of its function that the flow may use.
+set slew_limit 150.0
+set slew_target [expr {$slew_limit * (1.0 - $slew_margin / 100.0)}]
+proc drive_strength {master} {
+  if {![regexp {^(.+)x([0-9]+)(p([0-9]+))?(f?)(_ASAP7_75t_[A-Z]+)$} $master -> function whole - fraction fast suffix]} {
+    return ""
+  }
+  set strength [expr {$whole + ($fraction eq "" ? 0.0 : "0.$fraction")}]
+  return [list $function $strength $fast $suffix]
+}
+proc stronger_master {master} {
+  set this [drive_strength $master]
+  if {$this eq ""} { return "" }
+  lassign $this function strength - suffix
+  set best ""
+  set best_strength 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      set that [drive_strength $name]
+      if {$that eq ""} continue
+      lassign $that other_function other_strength - other_suffix
+      if {$other_function ne $function || $other_suffix ne $suffix || $other_strength <= $strength} continue
+      if {[llength [get_lib_cells -quiet */$name]] == 0} continue
+      if {[get_property [lindex [get_lib_cells */$name] 0] dont_use]} continue
+      if {$other_strength < $best_strength} {
+        set best $name
+        set best_strength $other_strength
+      }
+    }
+  }
+  return $best
+}
+set raised_drivers 0
+foreach driver [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+  if {[get_property $driver is_clock]} continue
+  set worst [get_property $driver slew_max]
+  if {$worst < 0.7 * $slew_target} continue
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} continue
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  if {$worst <= $slew_target} continue
+  set inst [[sta::sta_to_db_pin $driver] getInst]
+  set master [[$inst getMaster] getName]
+  set next [stronger_master $master]
+  puts [format "eco: signal driver %s (%s) at %.1f ps, to %s" [get_full_name $driver] $master $worst \
+    [expr {$next eq "" ? "none" : $next}]]
+  if {$next ne ""} {
+    $inst swapMaster [[ord::get_db] findMaster $next]
+    incr raised_drivers
+  }
+}
+puts "eco: $raised_drivers signal drivers raised"
+if {$raised_drivers} {
+  eco_parasitics before
+}
+
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
 repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
