@@ -20,3 +20,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 019,cpa_top,signoff,0.185,0.000,0.007,0,0,1580,11052,06ee446
 020,cpa_bank,signoff,0.005,0.000,0.007,0,0,3643,,817c7e9
 021,cpa_expander,signoff,0.079,0.000,0.004,0,0,2968,,817c7e9
+023,cpa_expander,signoff,0.078,0.000,0.007,0,0,2967,23296,be24eee
+024,cpa_bank,signoff,0.016,0.000,0.007,0,0,3642,27592,be24eee

@@ -1,32 +1,32 @@
 name,figure,value
 cpa_bank,bench_latency_cycles,11
 cpa_bank,bench_sample_ops_per_kcycle,4000
-cpa_bank,cell_area_um2,3643.24
+cpa_bank,cell_area_um2,3641.95
 cpa_bank,core_area_um2,6630.93
 cpa_bank,die_area_um2,6729.89
 cpa_bank,excepted_endpoints,0
 cpa_bank,exceptions,3
-cpa_bank,hold_slack_ns,0.006807
+cpa_bank,hold_slack_ns,0.006898
 cpa_bank,period_ns,1.25
-cpa_bank,power_mw,21.0775
-cpa_bank,setup_slack_ns,0.005347
+cpa_bank,power_mw,21.0739
+cpa_bank,setup_slack_ns,0.016032
 cpa_bank,synth_cells,25218
 cpa_bank,timed_endpoints,18399
-cpa_bank,wire_length_um,173085
+cpa_bank,wire_length_um,173112
 cpa_expander,bench_latency_cycles,11
 cpa_expander,bench_sample_ops_per_kcycle,4000
-cpa_expander,cell_area_um2,2968.14
+cpa_expander,cell_area_um2,2967.42
 cpa_expander,core_area_um2,7278.07
 cpa_expander,die_area_um2,7304.93
 cpa_expander,excepted_endpoints,0
 cpa_expander,exceptions,3
-cpa_expander,hold_slack_ns,0.003742
+cpa_expander,hold_slack_ns,0.007175
 cpa_expander,period_ns,1.25
-cpa_expander,power_mw,47.2634
-cpa_expander,setup_slack_ns,0.078605
+cpa_expander,power_mw,47.2656
+cpa_expander,setup_slack_ns,0.077731
 cpa_expander,synth_cells,21634
 cpa_expander,timed_endpoints,15608
-cpa_expander,wire_length_um,136439
+cpa_expander,wire_length_um,136417
 cpa_top,bench_latency_cycles,11
 cpa_top,bench_sample_ops_per_kcycle,4000
 cpa_top,cell_area_um2,1579.68
