@@ -13,6 +13,8 @@ SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 all: bank-place expander-place
 
 include model/model.mk
+# Level settings of the ECO stage (ECO_ARGS_<level>), which also enter that level's ECO stamp.
+include $(wildcard flow/*/eco.mk)
 
 # ORFS
 # Each call runs its steps in order (-j1): the do- targets have no prerequisites of their own, so a parallel make
@@ -113,11 +115,11 @@ $(FLOW_BUILD)/$(1)/route.done: $(FLOW_BUILD)/$(1)/grt.done
 # ECO on the routed database: the last slew, setup and hold misses on extracted parasitics, and the touched nets
 # routed again. Its database replaces 5_route.odb, which the finishing stage reads.
 $(FLOW_BUILD)/$(1)/eco.hash: $(FLOW_BUILD)/$(1)/grt.hash FORCE
-	$$(call write_hash,$(FLOW_BUILD)/$(1)/grt.hash flow/common/eco.tcl)
+	$$(call write_hash,$(FLOW_BUILD)/$(1)/grt.hash flow/common/eco.tcl $(wildcard flow/$(1)/eco.mk))
 
 $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/eco.hash $(FLOW_BUILD)/$(1)/route.done
 	rm -f $(call results,$(1))/5_4_eco.odb
-	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_ARGS_$(1))
 	cp $(call results,$(1))/5_4_eco.odb $(call results,$(1))/5_route.odb
 	touch $$@
 
