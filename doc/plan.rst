@@ -323,8 +323,20 @@ insertion delay, ``clk_ahb``'s is not) and asked ``clk_core``'s flops for 365 ps
 needs (run 016).
 
 The last misses of each level are mended on its routed database by ``flow/common/eco.tcl``, a stage between
-routing and finishing: timing on OpenRCX parasitics at SS and FF, repeaters on output wires over 80 um, slew,
-setup (10 ps margin) and hold (8 ps) repair, and the edited database routed again.
+routing and finishing: timing on OpenRCX parasitics at SS and FF, repeaters on output wires over 80 um, the
+next drive strength for each signal driver whose pin or loads read over 127.5 ps (the 150 ps limit less a 15%
+margin) on the extracted wires, slew, setup (10 ps margin) and hold (8 ps) repair, at the top delay buffers in
+front of each partition input pin whose hold slack is under 30 ps, and the edited database routed again. The drive-strength step came in after runs 020 and 021, where repair_design,
+which judges an unchanged net by its placement estimate, had left an expander wire at 134 ps that the new
+routing took to 158 ps, and a bank wire that came out at 150.9 ps. The partition-pin margin answers flat timing (run 025), which read the hold of a
+scan input into the expander at FF 18.5 ps worse than the top's flow did through the partition's Liberty view.
+A 20 ps hold margin on every endpoint of the top (run 026) added 1,357 hold buffers and took the top's
+hold-buffer share to 8.34%, over its 8%, so the wider margin stands on the partition pins alone.
+
+After the tree is built, each sink that lies over 30 um from its leaf buffer moves, with its neighbours within
+25 um, to a new buffer of the leaf buffer's master at their centre, fed from the leaf buffer's input. The tree
+builder had closed a bank leaf over 89 um despite a 25 um cluster diameter, and its far flops saw 70.8 ps of
+clock slew at TT (limit 60; run 017); with the split the bank's worst is 45.2 ps (run 024).
 
 Floorplan
 ---------

@@ -247,6 +247,40 @@ repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
 
+# Partition inputs. A level over hardened partitions times each one through its Liberty view, and flat timing of
+# run 025 read the hold of a scan input into the expander 18 ps worse at FF than the top's flow did through the
+# view. Where ECO_PARTITION_HOLD_MARGIN is set (the top only), each partition input pin whose hold slack is under
+# it gets buffers in front of it, one at a time and at most four. Partitions have no partition inside, and they
+# leave the variable unset.
+if {[info exists ::env(ECO_PARTITION_HOLD_MARGIN)]} {
+  set partition_margin $::env(ECO_PARTITION_HOLD_MARGIN)
+  set delay_master BUFx2_ASAP7_75t_R
+  set delays 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[get_property $pin is_clock] || [[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "CLOCK"} continue
+      for {set step 0} {$step < 4} {incr step} {
+        set slack [get_property $pin slack_min]
+        if {![string is double -strict $slack] || $slack >= $partition_margin} break
+        set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+        set name "eco_partition_hold_$delays"
+        insert_buffer -buffer_cell $delay_master -load_pins [list $pin] -location [list $x $y] \
+          -buffer_name $name -net_name "${name}_net"
+        incr delays
+        estimate_parasitics -placement
+        foreach corner $::env(CORNERS) {
+          read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+        }
+        puts [format "eco: partition pin %s hold %.1f ps, delay buffer %d" [get_full_name $pin] $slack [expr {$step + 1}]]
+      }
+    }
+  }
+  puts "eco: $delays partition-input delay buffers"
+}
+
 # Only new and changed cells move in legalisation; every other cell is held where it was routed.
 set held {}
 foreach inst [$block getInsts] {
