@@ -470,8 +470,9 @@ and carry the top's supply pins, which the chip grid above feeds. Each partition
 M7 straps over it down from the nearest M8 straps. With M7 every 10.8 um and M8 every 21.6 um the static drop at
 sign-off was 2.15% on VDD and 2.21% on VSS (run 019), against 2%; on the same placement, the partitions' load
 alone gave 2.15% on the old grid, 1.79% with M8 at 10.8 um, 1.20% with M7 at 5.4 um and 0.90% with both (scratch
-estimates by OpenROAD's analyze_power_grid, fed at the M8 pins as sign-off feeds them). The core straps stop at the partitions, whose
-abstracts block M1 to M6.
+estimates by OpenROAD's analyze_power_grid, fed at the M8 pins as sign-off feeds them). Sign-off on the denser
+grid read 0.62% on VDD and 0.72% on VSS (run 027). The core straps stop at the partitions, whose abstracts block
+M1 to M6.
 
 Scan chains are cut after the first global placement from slices along the outline's long side, one slice a
 chain, with a serpentine through bands of ten rows inside each slice. The bank's eight chains hold 447 or 448
