@@ -100,7 +100,8 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 - The B0 stepping (a timing ECO on these routed databases) has not been started.
 - The release bars (`signoff run ... --release`) have not been run.
 
-`.ci/run` passed from an empty checkout with an empty HOME at commit e469d1e in 733 s (12.2 minutes, the aim is
-20), running the function checks beside the flow. It covers the bench, coverage and mutants, the bank's flow
+`.ci/run` passed from an empty checkout with an empty HOME at commit 03e4bd3 in 935 s (15.6 minutes, the aim is
+20; 733 s at e469d1e,), running the function
+checks beside the flow. It covers the bench, coverage and mutants, the bank's flow
 through placement, early sign-off of every level, the floorplan and target checks (bank utilization 53.93%), the
 scan flush and the four-state reset, each with its bad input.
