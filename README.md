@@ -101,7 +101,6 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 - The release bars (`signoff run ... --release`) have not been run.
 
 `.ci/run` passed from an empty checkout with an empty HOME at commit 03e4bd3 in 935 s (15.6 minutes, the aim is
-20; 733 s at e469d1e,), running the function
-checks beside the flow. It covers the bench, coverage and mutants, the bank's flow
+20; 733 s at e469d1e), running the function checks beside the flow. It covers the bench, coverage and mutants, the bank's flow
 through placement, early sign-off of every level, the floorplan and target checks (bank utilization 53.93%), the
 scan flush and the four-state reset, each with its bad input.
