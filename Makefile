@@ -76,7 +76,7 @@ hash_place_$(1) := $(PLACE_COMMON) $(wildcard flow/$(1)/pins.tcl flow/$(1)/regio
 hash_cts_$(1) := $(CTS_COMMON) $(wildcard flow/$(1)/cts_pre.tcl)
 hash_grt_$(1) := $(ROUTE_COMMON)
 hash_route_$(1) :=
-hash_eco_$(1) := flow/common/eco.tcl flow/common/clock_balance.tcl $(wildcard flow/$(1)/eco.mk)
+hash_eco_$(1) := flow/common/eco.tcl flow/common/clock_balance.tcl flow/common/eco_procs.tcl $(wildcard flow/$(1)/eco.mk)
 hash_final_$(1) := $(wildcard flow/$(1)/final_pre.tcl) $(6)
 hash_views_$(1) := flow/common/views.tcl
 

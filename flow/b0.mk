@@ -75,7 +75,7 @@ b0-budget: $(B0_LIBERTY)/liberty.done
 # $(1) module, $(2) short name, $(3) further inputs of the ECO stamp.
 define b0_rules
 $(B0_BUILD)/$(1)/eco.hash: FORCE
-	$$(call write_hash,$(call b0_start,$(1)) $(call b0_start_spef,$(1)) flow/b0/eco.tcl flow/b0/settings.mk constraints/$(1).sdc constraints/$(1)_b0.sdc $(3))
+	$$(call write_hash,$(call b0_start,$(1)) $(call b0_start_spef,$(1)) flow/b0/eco.tcl flow/common/eco_procs.tcl flow/b0/settings.mk constraints/$(1).sdc constraints/$(1)_b0.sdc $(3))
 
 # The start is a copy, so that the A0 database is only read, with the A0 flow's extraction of it. The scripts
 # run from copies, since the tool reads them as it goes.

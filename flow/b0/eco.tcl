@@ -4,6 +4,7 @@
 # 5_route.sdc. Clock tree, macros, pins, power grid and outline are left as they are.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_DIR)/common/eco_procs.tcl
 set results $::env(RESULTS_DIR)
 read_db $results/$::env(B0_START).odb
 set block [ord::get_db_block]
@@ -18,10 +19,7 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
 # drop the router's patches from the kept wires (48,396 on the bank), which the detailed router then takes for
 # some 330,000 violations, so the session extracts only after the database is written.
 proc parasitics {tag} {
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/b0_$tag.spef
-  }
+  eco_read_parasitics $::env(RESULTS_DIR)/b0_$tag.spef
 }
 parasitics before
 
@@ -31,17 +29,7 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 proc report {tag} {
-  puts "b0: $tag"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns -max
-  report_tns -min
-  report_check_types -max_slew -max_capacitance -violators
-  foreach corner $::env(CORNERS) {
-    puts "b0: $tag, corner $corner"
-    report_checks -scenes $corner -path_delay max -group_path_count 3 -format end
-    report_checks -scenes $corner -path_delay min -group_path_count 5 -format end
-  }
+  eco_report_state b0 $tag 5
 }
 report before
 
@@ -82,27 +70,9 @@ foreach net [$block getNets] {
 puts "b0: $clock_cells clock tree cells held"
 
 # STATE BEFORE THE EDITS
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 remove_fillers
-set before_insts [dict create]
-foreach inst [$block getInsts] {
-  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set before_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set before_nets [$net getName] [net_pins $net]
-}
+set before_insts [eco_instance_state $block]
+set before_nets [eco_net_state $block]
 global_route -start_incremental
 
 # SIGNAL DRIVERS
@@ -111,36 +81,6 @@ global_route -start_incremental
 # to the next drive strength of its function that the flow may use, or at its largest size moves to a faster
 # threshold voltage.
 set slew_margin $::env(B0_SLEW_MARGIN)
-proc drive_strength {master} {
-  if {![regexp {^(.+)x([0-9]+)(p([0-9]+))?(f?)(_ASAP7_75t_[A-Z]+)$} $master -> function whole - fraction fast suffix]} {
-    return ""
-  }
-  set strength [expr {$whole + ($fraction eq "" ? 0.0 : "0.$fraction")}]
-  return [list $function $strength $fast $suffix]
-}
-proc stronger_master {master} {
-  set this [drive_strength $master]
-  if {$this eq ""} { return "" }
-  lassign $this function strength - suffix
-  set best ""
-  set best_strength 1e9
-  foreach lib [[ord::get_db] getLibs] {
-    foreach candidate [$lib getMasters] {
-      set name [$candidate getName]
-      set that [drive_strength $name]
-      if {$that eq ""} continue
-      lassign $that other_function other_strength - other_suffix
-      if {$other_function ne $function || $other_suffix ne $suffix || $other_strength <= $strength} continue
-      if {[llength [get_lib_cells -quiet */$name]] == 0} continue
-      if {[get_property [lindex [get_lib_cells */$name] 0] dont_use]} continue
-      if {$other_strength < $best_strength} {
-        set best $name
-        set best_strength $other_strength
-      }
-    }
-  }
-  return $best
-}
 
 # The same cell on a faster threshold voltage, for a driver at its largest size: the footprint stays, so the cell
 # keeps its place.
@@ -212,20 +152,7 @@ repair_timing -hold -hold_margin $::env(B0_HOLD_MARGIN) -verbose
 
 # LEGALIZATION
 # Only new and resized cells move; every other cell is held where A0 routed it.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_insts $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+eco_legalize $block $before_insts
 
 # CHANGES
 # Counted as sign-off counts them: a cell of the start that changed master is resized, one whose origin or
@@ -261,26 +188,13 @@ if {$changes > $change_limit} {
 # GLOBAL ROUTING OF THE TOUCHED NETS
 # A net is routed again when its pins differ or one of its cells is new, resized or moved. Its old wires go, and
 # the global router routes it again among the guides of the rest.
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set dirty [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
-  if {!$dirty} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
-        set dirty 1
-        break
-      }
-    }
-  }
-  if {!$dirty} continue
+set touched [eco_dirty_nets $block $before_nets $changed_insts]
+foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr touched
 }
-puts "b0: $touched nets to route again"
+puts "b0: [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/b0_congestion.rpt
 
 # The routing session reads the guides from the database.

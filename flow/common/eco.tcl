@@ -6,6 +6,7 @@
 # Each edit sees the routed wires of the nets that it does not touch (SPEF from OpenRCX, one read for each
 # corner) and a placement estimate for the nets that it makes or changes.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/common/eco_procs.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
 set ::clock_tree_built 1
@@ -27,26 +28,12 @@ proc eco_extract {tag} {
   eco_parasitics $tag
 }
 
-# Placement estimates for every net, then the extracted wires of each net that the SPEF holds.
 proc eco_parasitics {tag} {
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_$tag.spef
-  }
+  eco_read_parasitics $::env(RESULTS_DIR)/5_4_eco_$tag.spef
 }
 
 proc eco_report {tag} {
-  puts "eco: $tag"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns -max
-  report_tns -min
-  report_check_types -max_slew -max_capacitance -violators
-  foreach corner $::env(CORNERS) {
-    puts "eco: $tag, corner $corner"
-    report_checks -scenes $corner -path_delay max -group_path_count 3 -format end
-    report_checks -scenes $corner -path_delay min -group_path_count 3 -format end
-  }
+  eco_report_state eco $tag 3
 }
 
 source $::env(LAYER_PARASITICS_FILE)
@@ -56,31 +43,9 @@ eco_report before
 # STATE BEFORE THE EDITS
 # Each instance's master and place, and each signal net's pins, so that the nets that the edits touch are found
 # afterwards by comparison alone.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-proc instance_state {inst} {
-  return "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-}
-
 remove_fillers
-set before_insts [dict create]
-foreach inst [$block getInsts] {
-  dict set before_insts [$inst getName] [instance_state $inst]
-}
-set before_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set before_nets [$net getName] [net_pins $net]
-}
+set before_insts [eco_instance_state $block]
+set before_nets [eco_net_state $block]
 
 # EDITS
 
@@ -190,36 +155,6 @@ set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MA
 # corner is raised to the next drive strength of its function that the flow may use.
 set slew_limit 150.0
 set slew_target [expr {$slew_limit * (1.0 - $slew_margin / 100.0)}]
-proc drive_strength {master} {
-  if {![regexp {^(.+)x([0-9]+)(p([0-9]+))?(f?)(_ASAP7_75t_[A-Z]+)$} $master -> function whole - fraction fast suffix]} {
-    return ""
-  }
-  set strength [expr {$whole + ($fraction eq "" ? 0.0 : "0.$fraction")}]
-  return [list $function $strength $fast $suffix]
-}
-proc stronger_master {master} {
-  set this [drive_strength $master]
-  if {$this eq ""} { return "" }
-  lassign $this function strength - suffix
-  set best ""
-  set best_strength 1e9
-  foreach lib [[ord::get_db] getLibs] {
-    foreach candidate [$lib getMasters] {
-      set name [$candidate getName]
-      set that [drive_strength $name]
-      if {$that eq ""} continue
-      lassign $that other_function other_strength - other_suffix
-      if {$other_function ne $function || $other_suffix ne $suffix || $other_strength <= $strength} continue
-      if {[llength [get_lib_cells -quiet */$name]] == 0} continue
-      if {[get_property [lindex [get_lib_cells */$name] 0] dont_use]} continue
-      if {$other_strength < $best_strength} {
-        set best $name
-        set best_strength $other_strength
-      }
-    }
-  }
-  return $best
-}
 set raised_drivers 0
 foreach driver [get_pins -of_objects [get_cells *] -filter "direction == output"] {
   if {[get_property $driver is_clock]} continue
@@ -331,20 +266,7 @@ if {[info exists ::env(ECO_PORT_HOLD_MARGIN)]} {
 }
 
 # Only new and changed cells move in legalisation; every other cell is held where it was routed.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [instance_state $inst]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+eco_legalize $block $before_insts
 global_connect
 
 # NETS TO ROUTE AGAIN
@@ -362,23 +284,7 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-set touched {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set dirty [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
-  if {!$dirty} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
-        set dirty 1
-        break
-      }
-    }
-  }
-  if {$dirty} {
-    lappend touched $net
-  }
-}
+set touched [eco_dirty_nets $block $before_nets $changed_insts]
 puts "eco: $added cells added, $resized resized or moved, [llength $touched] nets touched"
 
 # ROUTING AGAIN
