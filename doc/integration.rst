@@ -8,12 +8,11 @@ four copies of one bank partition (``cpa_bank``), hardened alone and placed by t
 macros among them. What the ports do is given in the interface specification. These notes give what the chip
 team needs to place, power, clock, constrain and test the block.
 
-Revision A0 is signed off at every level: the expander in run 023, the bank in run 024 and the top over both in
-run 027, and again in one rebuild of every level from a clean checkout (run 030), whose partitions are the same
-files as those of runs 023 and 024. Every figure below names the run that made it. Run 030's top differs from
-run 027's in its clock tree and hold buffers (runs 028 to 030); the top's clock and timing figures below are
-still those of run 027 and will be taken again from run 030. B0 is a timing ECO on A0's routed databases and has not
-been signed off yet (section `A0 and B0`_).
+Revision A0 is signed off at every level in one rebuild of every level from a clean checkout (run 030). Its
+partitions are the same files as those signed off first, the expander in run 023 and the bank in run 024. Its top
+differs from that of run 027 in its clock tree and hold buffers (runs 028 to 030), and every figure of the top
+below is taken from run 030. Every figure names the run that made it. B0 is a timing ECO on A0's routed databases
+and has not been signed off yet (section `A0 and B0`_).
 
 Outline and layers
 ------------------
@@ -34,7 +33,7 @@ Pin map
 -------
 
 Every signal pin of the top is on the west, east or south edge, on M4 at the west and east edges and on M5 at
-the south edge, as the top's pin script asks. The positions below are those of the final database of run 027,
+the south edge, as the top's pin script asks. The positions below are those of the final database of run 030,
 in um from the die's lower left corner. The request and L2 pins are 0.096 um apart within their groups.
 
 .. list-table::
@@ -48,11 +47,11 @@ in um from the die's lower left corner. The request and L2 pins are 0.096 um apa
    * - ``req_valid``, ``req_ready``, ``req_data[127:0]``
      - west
      - M4
-     - y 69.90 to 82.28, in that order, level with the expander's request pins
+     - y 69.90 to 82.28, in that order, 19.2 um below the expander's request pins (y 89.09 to 101.47)
    * - ``l2_valid[k]``, ``l2_ready[k]``, ``l2_data[80k+79:80k]``
      - east
      - M4
-     - y 14.99 + 36.72k to 22.76 + 36.72k, level with bank k's L2 pins
+     - y 14.99 + 36.72k to 22.76 + 36.72k (0.05 um higher for banks 1 and 3), level with bank k's L2 pins
    * - ``scan_en``, ``test_mode``, ``scan_in[44:0]``, ``scan_out[44:0]``
      - south
      - M5
@@ -76,8 +75,8 @@ in um from the die's lower left corner. The request and L2 pins are 0.096 um apa
      - 15 straps of each net, 1.6 um wide, running east to west over the whole width, every 10.8 um: ``VSS``
        at y 3.47 + 10.8n and ``VDD`` at y 5.55 + 10.8n (lower edges)
 
-The top has 647 signal pins: 130 on the west edge, 328 on the east edge and 189 on the south edge. No pin is on
-the north edge.
+The top of run 030 has 647 signal pins: 130 on the west edge, 328 on the east edge and 189 on the south edge.
+No pin is on the north edge.
 
 Power grid
 ----------
@@ -94,7 +93,7 @@ at 3 mW.
 ========== ====== ================= ================= ======================================== ========
 level      share  VDD drop          VSS drop          worst place                              run
 ========== ====== ================= ================= ======================================== ========
-top        2%     0.62% (4.31 mV)   0.72% (5.07 mV)   over banks 0 and 1, fed at 45 M8 shapes  027
+top        2%     0.62% (4.31 mV)   0.72% (5.07 mV)   over banks 0 and 1, fed at 45 M8 shapes  030
 bank       1%     0.735% (5.14 mV)  0.72% (5.04 mV)   operand RAM, middle of the south edge     024
 expander   1%     0.32% (2.21 mV)   0.37% (2.60 mV)   clock buffers                            023
 ========== ====== ================= ================= ======================================== ========
@@ -105,7 +104,7 @@ from its M8 pins, so the chip's own grid from the bumps down to the M8 straps mu
 top's share, 1.28 points on VSS and 1.38 on VDD. It must feed every M8 strap along its length, because sign-off
 fed all 45 shapes of each net.
 
-The block draws 135.6 mW at the typical corner on the testbench's sustained workload (run 027), of which the
+The block draws 135.6 mW at the typical corner on the testbench's sustained workload (run 030), of which the
 expander takes 47.3 mW (run 023) and each bank 21.1 mW (run 024). These power figures rest on the SRAMs'
 typical-only views and are estimates.
 
@@ -116,9 +115,10 @@ Both clocks enter at the south edge. ``clk_core`` feeds the south strip's regist
 the foot of the ingress strip, the spine and the egress strip, and the spine's tree drives the partitions' clock
 pins. The registers of ``clk_ahb`` sit in the south strip.
 The top's ``clk_core`` tree is balanced so that the partitions' registers, behind their own trees, land with the
-top's own registers.
+top's own registers. In run 030 the top's ECO balanced them to a mean of 506.6 ps at SS over every register of the
+hierarchy, and sign-off reads 503.7 ps over the top's own registers.
 
-The figures below are from the top's sign-off (run 027, mode ``func``). The mean arrival is taken over the top's
+The figures below are from the top's sign-off (run 030, mode ``func``). The mean arrival is taken over the top's
 own registers from the clock port. The port registers are the first register after each input and the last
 before each output, and sign-off holds each of them within 5% of the period from that mean.
 
@@ -126,29 +126,29 @@ before each output, and sign-off holds each of them within 5% of the period from
 clock           corner   mean arrival   port registers, furthest     clock pin slew
                                         from the mean (limit)
 =============== ======== ============== ============================ ===============================
-``clk_core``    SS       515.4 ps       53.5 ps (62.5)
-``clk_core``    TT       376.7 ps       41.7 ps (62.5)               54.8 ps worst (limit 60)
-``clk_core``    FF       299.5 ps       36.4 ps (62.5)
-``clk_ahb``     SS       190.6 ps       8.5 ps (250)
-``clk_ahb``     TT       137.3 ps       8.3 ps (250)
-``clk_ahb``     FF       108.0 ps       8.2 ps (250)
+``clk_core``    SS       503.7 ps       17.0 ps (62.5)
+``clk_core``    TT       367.9 ps       13.7 ps (62.5)               54.7 ps worst (limit 60)
+``clk_core``    FF       292.2 ps       13.5 ps (62.5)
+``clk_ahb``     SS       191.1 ps       8.7 ps (250)
+``clk_ahb``     TT       137.6 ps       8.5 ps (250)
+``clk_ahb``     FF       108.2 ps       8.4 ps (250)
 =============== ======== ============== ============================ ===============================
 
-Sign-off's clock skew figure for the whole top is 103.6 ps at SS (run 027). In ``shift`` the port registers of ``clk_core``
-reach 64.6 ps from the mean at SS, against 500 ps at the 10 ns shift period. Inside the partitions, the mean
-arrival from their own clock pin is 286.3 ps at SS for the bank (run 024) and 245.6 ps for the expander (run
-023).
+Sign-off's clock skew figure for the whole top is 58.8 ps at SS (run 030). In ``shift`` the port registers of
+``clk_core`` reach 36.0 ps from the mean at SS, against 500 ps at the 10 ns shift period (run 030). Inside the
+partitions, the mean arrival from their own clock pin is 286.3 ps at SS for the bank (run 024) and 245.6 ps for
+the expander (run 023).
 
 The port budgets count from the mean arrival, so the chip tree must deliver the clock of every chip register that
 talks to the block at the block's mean arrival, not at its clock pin. In the chip's clock tree synthesis the
-``clk_core`` pin is therefore a sink with an insertion delay of 515.4 ps at SS (376.7 at TT, 299.5 at FF), and
-``clk_ahb`` one of 190.6 ps at SS (137.3, 108.0). Any skew that the chip leaves between its registers and that
-point is taken from the chip's side of the port budgets. The Liberty views carry the earliest and latest
-arrival of the tree as minimum and maximum clock tree paths (198 and 539 ps for a rising ``clk_core`` at SS), and
-express the port timing relative to the clock pin. For example,
-``cpa_top_slow.lib`` asks ``req_valid`` to hold 381 ps after a rising ``clk_core`` at the pin (view of run 027's
-database). The clock pins load the chip tree with 10.2 fF (``clk_core``) and 5.2 fF (``clk_ahb``) in the slow
-view.
+``clk_core`` pin is therefore a sink with an insertion delay of 503.7 ps at SS (367.9 at TT, 292.2 at FF), and
+``clk_ahb`` one of 191.1 ps at SS (137.6, 108.2), from the top's sign-off of run 030. Any skew that the chip
+leaves between its registers and that point is taken from the chip's side of the port budgets. The Liberty views
+carry the earliest and latest arrival of the tree as minimum and maximum clock tree paths (196 and 498 ps for a
+rising ``clk_core`` at SS), and express the port timing relative to the clock pin. For example,
+``cpa_top_slow.lib`` asks ``req_valid`` to hold 318 ps after a rising ``clk_core`` at the pin. The clock pins load
+the chip tree with 10.2 fF (``clk_core``) and 5.3 fF (``clk_ahb``) in the slow view. These view figures are from
+the hand-off views of run 030's database.
 
 Port budgets
 ------------
@@ -216,7 +216,7 @@ egress register and skid buffer directly (design plan, section Timing budgets).
 
 A heavier load than 10 fF on an output, or a weaker driver than ``BUFx2_ASAP7_75t_R`` on an input, must be
 buffered next to the pin, because the block's side of the budget was met with these. The worst port transition
-is 132.2 ps on ``l2_data[148]`` at SS with 10 fF (run 027), under the 150 ps limit of A0.
+is 132.0 ps on ``l2_data[148]`` at SS with 10 fF (run 030), under the 150 ps limit of A0.
 
 ``scan_en`` has one budget, against ``clk_core``, in every mode. In ``shift`` both clocks share the shift
 waveform, so the same budget also times ``scan_en`` into the ``clk_ahb`` chain. ``test_mode`` and the resets
@@ -230,7 +230,7 @@ Each enters its own reset synchronizer in the south strip: two flops with asynch
 chains, then two plain flops. Only the last flop's output reaches the logic, the clock gates and the partitions,
 which register it once more, so a reset always asserts on a clock edge and releases synchronously. The SDC gives
 each reset port a bound of 1.25 ns to the synchronizer's clear pins and no hold check, and the top's sign-off
-met the bound with 1.22 ns of recovery slack (run 027).
+met the bound with 1.22 ns of recovery slack (run 030).
 
 Each reset must be held low for at least 40 ns, which is 8 ``clk_ahb`` and 32 ``clk_core`` cycles, with both
 clocks running (interface specification, section Resets, which gives its derivation and what each port does
@@ -256,7 +256,7 @@ chains          scan ports   domain                 flops a chain  inverting cha
 =============== ============ ====================== ============== ======================================
 
 The 45 chains hold 19,132 flops. The longest chain is 448 flops, so one load takes 4.48 us at 100 MHz. The scan
-flush of run 027 shifted a pattern through every chain of the final netlists of the top and both partitions,
+flush of run 030 shifted a pattern through every chain of the final netlists of the top and both partitions,
 and each chain returned it with the length and inversion above. Every functional flop is a scan flop except the
 first stage of each data synchronizer and the two asynchronous-clear stages of each reset synchronizer.
 
@@ -293,11 +293,11 @@ and is an estimate.
      - +6.45 ns
      - +7.2 ps
    * - A0 top
-     - 027
-     - +156.2 ps
-     - +2.6 ps
+     - 030
+     - +200.4 ps
+     - +5.7 ps
      - +1.02 ns
-     - +2.6 ps
+     - +5.7 ps
    * - B0, every level
      - none
      - B0: pending its sign-off runs
@@ -305,10 +305,14 @@ and is an estimate.
      - pending
      - pending
 
-The top's worst hold in both modes is the port path ``scan_in[42]`` into a skid-buffer flop of the first egress
-slice. Flat timing of the whole hierarchy (run 027), each partition from its own netlist and SPEF, meets setup
-in every mode and corner (+19.5 ps at SS in ``func``) and meets hold everywhere except ten ``scan_en`` port paths
-in ``shift`` at SS (section `Open items`_).
+The top's worst hold in both modes is a scan path between two registers of the third egress slice, from a
+skid-buffer flop into the scan input of an output register (``g_slice[2].u_egress/l2_data[9]``). Flat timing of
+the whole hierarchy (run 030), each partition from its own netlist and SPEF, meets setup and hold in every mode and
+corner. Its worst setup is +19.5 ps at SS in ``func``, inside a bank, and its worst hold is +5.7 ps at FF on the
+same path as the top's own sign-off.
+
+The release bars of sign-off (``signoff run ... --release``) pass at every level, the partitions on the databases
+of runs 023 and 024 and the top on that of run 030.
 
 SRAM views
 ----------
@@ -376,7 +380,7 @@ time the hierarchy flat.
 Each level's files are read back together before the hand-off is complete: the netlist links, its SPEF annotates
 every loaded net, each SDC resolves every name, and the LEF and Liberty views carry exactly the netlist's ports.
 For A0 the worst setup and hold slack of every level, mode and corner, read this way, equals the sign-off figures
-of runs 023, 024 and 027.
+of runs 023, 024 and 030.
 
 The kit's ICG cells carry a condition on their clock arc under which OpenSTA passes no rising edge while their
 test enable is held at 1, as ``test_mode`` holds it in ``shift``. With the kit's Liberty files as they stand, an
@@ -387,12 +391,7 @@ Open items
 ----------
 
 - B0 figures: every B0 result above is pending its sign-off runs.
-- Flat timing in ``shift`` at SS read -6.4 ps of hold (TNS -48 ps) on ``scan_en`` into ten of the top's
-  statistics and configuration registers, where the top's own sign-off read +9.1 ps (run 027). Flat timing
-  counts the port budget from the whole hierarchy's mean arrival, the top's sign-off from its own registers'.
-  Run 030 balances the top's registers to the hierarchy's mean and meets flat timing in every mode and corner.
 - The Liberty views, written by OpenSTA, list ``VDD`` and ``VSS`` as plain inputs, without ``pg_pin`` groups.
 - The netlists carry no supply connections, so a power-aware netlist for the chip's LVS or power checks is not
   part of the hand-off.
 - No at-speed capture mode is constrained.
-- The release bars of sign-off have not been run.

@@ -546,32 +546,36 @@ session for each mode and corner. The top reads the partitions' A0 views. Slew i
 hold counts take the worse of the two. Standard cells are the instances with a signal pin that are no block,
 which is what sign-off's ``cells_added``, ``cells_resized`` and ``cells_moved`` count. Tie cells are in (128 in
 the bank, 256 in the expander, 16 in the top), while taps, fill and decap are out. A cell that is resized and
-moved counts twice.
+moved counts twice. The partitions' columns are the databases of runs 024 and 023, which run 030 rebuilt to the
+same files. The top's column is run 030's database, which B0 starts from.
 
 =============================================== ================ ================ ================
 A0 database under the B0 constraints            bank             expander         top
 =============================================== ================ ================ ================
-standard cells                                  27,592           23,296           11,140
-3% limit on added + resized + moved             827              698              334
-signal nets over 110 ps, SS / TT / FF           71 / 4 / 4       33 / 2 / 0       22 / 2 / 2
-worst signal slew at SS                         148.9 ps         137.3 ps         132.2 ps
-signal nets over 100.1 ps at SS (ECO target)    209              104              75
-hold endpoints failing, SS / TT / FF            0 / 0 / 0        0 / 0 / 0        0 / 0 / 3
-hold endpoints under 5 ps, SS / TT / FF         0 / 0 / 34       0 / 0 / 12       1 / 8 / 27
-worst hold, SS / TT / FF                        +15.6 / +8.3 /   +18.6 / +8.5 /   +4.1 / +2.1 /
-                                                +1.9 ps          +2.2 ps          -2.4 ps
-worst setup at SS                               +16.0 ps         +77.7 ps         +156.2 ps
-estimated changes (see below)                   about 300        about 160        about 110
+standard cells                                  27,592           23,296           11,505
+3% limit on added + resized + moved             827              698              345
+signal nets over 110 ps, SS / TT / FF           71 / 4 / 4       33 / 2 / 0       26 / 0 / 1
+worst signal slew at SS                         148.9 ps         137.3 ps         132.0 ps
+signal nets over 100.1 ps at SS (ECO target)    209              104              82
+hold endpoints failing, SS / TT / FF            0 / 0 / 0        0 / 0 / 0        0 / 0 / 0
+hold endpoints under 5 ps, SS / TT / FF         0 / 0 / 34       0 / 0 / 12       0 / 0 / 26
+worst hold, SS / TT / FF                        +15.6 / +8.3 /   +18.6 / +8.5 /   +10.2 / +6.1 /
+                                                +1.9 ps          +2.2 ps          +0.7 ps
+worst setup at SS                               +16.0 ps         +77.7 ps         +200.4 ps
+estimated changes (see below)                   about 300        about 160        about 125
 =============================================== ================ ================ ================
 
 Five ps of B0 slack is 10 ps of slack under the A0 uncertainty. In the partitions every hold endpoint under it
-lies at FF, on a scan input except two write-address pins of the bank's conflict RAM. At the top they are 11 scan
-inputs, 13 scan enables and three data pins, and the three failures are two scan inputs
-(``g_slice[0].u_egress/skid_data_q[0][44]`` at -2.4 ps) and one scan enable. The slew misses are the A0
+lies at FF, on a scan input except two write-address pins of the bank's conflict RAM. At the top they are 25 scan
+inputs, most of them of the egress slices' L2 data registers and the statistics counters, and the scan enable of
+one configuration register. None fails, because run 030's ECO already padded the top's short paths (the worst is
+``g_slice[2].u_egress/l2_data[9]`` at +0.7 ps). Run 027's top, on which the top's B0 was first tried (run 043),
+read three failures and a 334-cell limit of its 11,140 cells. The top's sign-off goal still holds the B0 changes to
+334, which is tighter than 3% of run 030's count. The slew misses are the A0
 repair's margin: the A0 ECO raised drivers over 127.5 ps, so hundreds of nets lie between 100 and 150 ps. In the
 partitions they are long nets inside the lookup, the lane buffer and the scan enable leaves, a few driven by SRAM
 outputs, which have a typical view at every corner and so the same slew at FF as at SS. At the top they are the
-L2 data ports (14 of the 22) and the configuration nets into the expander.
+L2 data ports (11 of the 26) and the configuration nets into the expander.
 
 Plan of fixes
 ~~~~~~~~~~~~~
@@ -593,7 +597,7 @@ A0 flow's SPEF for every wire it keeps:
   placed again.
 
 The estimates are the ECO's own counts before routing: the bank 29 added, 208 resized and 62 moved, the expander
-15, 103 and 41, and the top 10, 71 and 28. About a tenth of the raised drivers change threshold voltage, and a
+15, 103 and 41, and the top 17, 77 and 30 (run 044). About a tenth of the raised drivers change threshold voltage, and a
 move follows about every third resize, where the larger cell meets a neighbour.
 
 Two tool traps decided the ECO's shape. Extraction in the ECO session drops the router's patches (48,396 on the
