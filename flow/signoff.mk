@@ -1,8 +1,9 @@
 # SIGN-OFF OF EVERY LEVEL
 # From an empty build folder: each level to GDS through its ECO, the full sign-off run of each level, then the own
-# checks on the final databases and netlists. One line a check in build/signoff_all/summary.txt, and a non-zero exit
-# when any fails or can't run. RECORD=1 and RELEASE=1 pass --record and --release to every sign-off run, and B0=1
-# adds the B0 stepping.
+# checks on the final databases and netlists. Each step starts as soon as the steps it needs have passed, within a
+# memory budget. One line a check in build/signoff_all/summary.txt, and a non-zero exit when any fails or can't
+# run. RECORD=1 passes --record to every sign-off run, RELEASE=1 adds a --release run of each level after its
+# sign-off run, and B0=1 adds the B0 stepping.
 .PHONY: signoff clean-all
 
 signoff:

@@ -7,7 +7,7 @@ import shutil
 import subprocess
 import sys
 import time
-from concurrent.futures import ThreadPoolExecutor
+from concurrent.futures import FIRST_COMPLETED, ThreadPoolExecutor, wait
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -25,10 +25,17 @@ def final_odb(level, revision="A0"):
 
 # STEPS
 class Step:
-    def __init__(self, name, command, judge=None):
+    count = 0
+
+    def __init__(self, name, command, judge=None, needs=(), after=(), memory="light"):
         self.name = name
         self.command = command
         self.judge = judge or (lambda step: (step.status == 0, f"exit {step.status}"))
+        self.needs = list(needs)
+        self.after = list(after)
+        self.memory = memory
+        Step.count += 1
+        self.order = Step.count
         self.status = None
         self.seconds = 0.0
         self.verdict = None
@@ -55,15 +62,51 @@ class Step:
               f"({self.detail})", flush=True)
         return self.verdict
 
+    def pretend(self):
+        print(f"signoff-all: dry run {self.name}: {self.command}", flush=True)
+        self.status, self.verdict, self.detail = 0, True, "dry run"
+        return True
 
-def run_together(steps):
+
+# SCHEDULE
+# A step starts once every step that it needs has passed and every step that it follows has ended, while the
+# memory classes of the running steps stay within MEMORY_BUDGET. A step whose need failed is not run.
+MEMORY_COST = {"build": 3, "signoff": 2, "flat": 1, "light": 0}
+MEMORY_BUDGET = 10  # about 3 GB a unit: a routing flow takes 9 GB, a sign-off run 5 GB, a flat session 4 GB
+
+
+def run_schedule(steps, dry_run=False):
+    pending = dict(steps)
+    running = {}
+    used = 0
     with ThreadPoolExecutor(max_workers=len(steps)) as pool:
-        return all(list(pool.map(lambda step: step.run(), steps)))
-
-
-def skip(steps, reason):
-    for step in steps:
-        step.verdict, step.detail = False, f"not run: {reason}"
+        while pending or running:
+            for name in list(pending):
+                step = pending[name]
+                failed = [need for need in step.needs if steps[need].verdict is False]
+                if failed:
+                    step.verdict, step.detail = False, f"not run: {failed[0]} did not pass"
+                    del pending[name]
+            started = False
+            for name in sorted(pending, key=lambda name: steps[name].order):
+                step = pending[name]
+                ready = all(steps[need].verdict for need in step.needs) and \
+                    all(steps[other].verdict is not None for other in step.after)
+                cost = MEMORY_COST[step.memory]
+                if ready and (used + cost <= MEMORY_BUDGET or not running):
+                    del pending[name]
+                    used += cost
+                    running[pool.submit(step.pretend if dry_run else step.run)] = step
+                    started = True
+            if not running:
+                if pending and not started:
+                    for step in pending.values():
+                        step.verdict, step.detail = False, "not run: its needs never passed"
+                    pending.clear()
+                continue
+            done, _ = wait(list(running), return_when=FIRST_COMPLETED)
+            for future in done:
+                used -= MEMORY_COST[running.pop(future).memory]
 
 
 # JUDGES
@@ -127,132 +170,137 @@ def flat_judge(mode, corner, folder):
 def main():
     parser = argparse.ArgumentParser(description="Rebuild every level to GDS and sign it off, with the own checks.")
     parser.add_argument("--record", action="store_true", help="pass --record to each sign-off run")
-    parser.add_argument("--release", action="store_true", help="pass --release to each sign-off run")
+    parser.add_argument("--release", action="store_true", help="add a --release run of each level")
     parser.add_argument("--b0", action="store_true", help="build and sign off the B0 stepping too")
+    parser.add_argument("--dry-run", action="store_true", help="print the steps in the order they would start")
     args = parser.parse_args()
 
-    leftovers = [path for path in ("build/flow", "build/signoff", "build/flat", "build/scan")
-                 if (ROOT / path).exists() and any((ROOT / path).iterdir())]
-    if leftovers:
-        print(f"signoff-all: FAIL the build folder is not empty ({', '.join(leftovers)})")
-        return 1
-    for tool in ("make", "openroad", "sta", "signoff", "iverilog", "python3"):
-        if not shutil.which(tool):
-            print(f"signoff-all: FAIL {tool} is not on PATH")
+    if not args.dry_run:
+        leftovers = [path for path in ("build/flow", "build/b0", "build/signoff", "build/flat", "build/scan")
+                     if (ROOT / path).exists() and any((ROOT / path).iterdir())]
+        if leftovers:
+            print(f"signoff-all: FAIL the build folder is not empty ({', '.join(leftovers)})")
             return 1
+        for tool in ("make", "openroad", "sta", "signoff", "iverilog", "python3"):
+            if not shutil.which(tool):
+                print(f"signoff-all: FAIL {tool} is not on PATH")
+                return 1
     (OUT / "logs").mkdir(parents=True, exist_ok=True)
     started = time.monotonic()
-    flags = " ".join(flag for flag, wanted in (("--record", args.record), ("--release", args.release)) if wanted)
+    # Sign-off refuses --record with --release, since the release bars compare the figures with the record. The
+    # release bars are therefore a run of their own for each level, after its sign-off run, into
+    # build/signoff/release/NAME so that the sign-off exports stay.
+    flags = " --record" if args.record else ""
+    steps = {}
 
-    builds = {level: Step(f"build_{SHORT[level]}", f"make {SHORT[level]}-views") for level in LEVELS[:2]}
-    builds["cpa_top"] = Step("build_top", "make top-final")
-    views = Step("partition_views", "make partition-views")
-    signoffs = {level: Step(f"signoff_{SHORT[level]}", f"signoff run signoff/{level}.toml {flags}".strip(),
-                            signoff_judge(level)) for level in LEVELS}
-    targets = {level: Step(f"targets_{SHORT[level]}", f"make targets-check LEVEL={level} ODB={final_odb(level)}",
-                           targets_judge) for level in LEVELS}
-    scan_partitions = Step("scan_flush_partitions",
-                           f"make scan-flush BANK_SCAN_ODB={final_odb('cpa_bank')} "
-                           f"EXPANDER_SCAN_ODB={final_odb('cpa_expander')}",
-                           marker_judge(r"^PASS cpa_(bank|expander) chain", r"^FAIL "))
-    scan_top = Step("scan_flush_top",
-                    "mkdir -p build/scan/cpa_top && "
-                    f"ODB={final_odb('cpa_top')} NETLIST=build/scan/cpa_top/top.v "
-                    "openroad -exit -no_init -no_splash tb/scan/write_netlist.tcl && "
-                    "make scan-flush-top TOP_SCAN_NETLISTS='build/scan/cpa_top/top.v build/scan/cpa_bank/netlist.v "
-                    "build/scan/cpa_expander/netlist.v'",
-                    marker_judge(r"^PASS cpa_top chain", r"^FAIL "))
-    census = {level: Step(f"census_{SHORT[level]}",
-                          f"CENSUS_ODB={final_odb(level)} openroad -exit -no_init -no_splash flow/report_origin.tcl",
-                          census_judge) for level in LEVELS}
-    xreset = Step("xreset", "make xreset", marker_judge(r"^PASS xreset", r"^FAIL "))
-    hooks = Step("stage_hashes", "make hooks-check", marker_judge(r"^HOOKS PASS \d+ hooked", r"^HOOKS FAIL"))
-    flat = [Step(f"flat_{mode}_{corner}",
+    def add(step):
+        steps[step.name] = step
+        return step
+
+    # A0
+    add(Step("xreset", "make xreset", marker_judge(r"^PASS xreset", r"^FAIL ")))
+    add(Step("stage_hashes", "make hooks-check", marker_judge(r"^HOOKS PASS \d+ hooked", r"^HOOKS FAIL")))
+    for level in LEVELS[:2]:
+        add(Step(f"build_{SHORT[level]}", f"make {SHORT[level]}-views", memory="build"))
+    add(Step("partition_views", "make partition-views", needs=["build_bank", "build_expander"]))
+    add(Step("build_top", "make top-final", needs=["partition_views"], memory="build"))
+    for level in LEVELS:
+        short = SHORT[level]
+        build = f"build_{short}"
+        # The top's levels check reads the partitions' sign-off reports.
+        add(Step(f"signoff_{short}", f"signoff run signoff/{level}.toml{flags}", signoff_judge(level),
+                 needs=[build] + (["signoff_bank", "signoff_expander"] if level == "cpa_top" else []),
+                 memory="signoff"))
+        add(Step(f"targets_{short}", f"make targets-check LEVEL={level} ODB={final_odb(level)}", targets_judge,
+                 needs=[build]))
+        add(Step(f"census_{short}", f"CENSUS_ODB={final_odb(level)} openroad -exit -no_init -no_splash "
+                 "flow/report_origin.tcl", census_judge, needs=[build]))
+    add(Step("scan_flush_partitions",
+             f"make scan-flush BANK_SCAN_ODB={final_odb('cpa_bank')} EXPANDER_SCAN_ODB={final_odb('cpa_expander')}",
+             marker_judge(r"^PASS cpa_(bank|expander) chain", r"^FAIL "), needs=["build_bank", "build_expander"]))
+    add(Step("scan_flush_top",
+             "mkdir -p build/scan/cpa_top && "
+             f"ODB={final_odb('cpa_top')} NETLIST=build/scan/cpa_top/top.v "
+             "openroad -exit -no_init -no_splash tb/scan/write_netlist.tcl && "
+             "make scan-flush-top TOP_SCAN_NETLISTS='build/scan/cpa_top/top.v build/scan/cpa_bank/netlist.v "
+             "build/scan/cpa_expander/netlist.v'",
+             marker_judge(r"^PASS cpa_top chain", r"^FAIL "), needs=["build_top", "scan_flush_partitions"]))
+    # Flat timing reads each level's sign-off export, and runs after those runs whatever their verdict.
+    for mode, corner in FLAT_SESSIONS:
+        add(Step(f"flat_{mode}_{corner}",
                  f"python3 flow/flat_timing.py --modes {mode} --corners {corner} --require-met "
                  f"--out build/flat/signoff_{mode}_{corner}",
-                 flat_judge(mode, corner, f"signoff_{mode}_{corner}")) for mode, corner in FLAT_SESSIONS]
-
-    # The two partitions build side by side (two flows of NUM_CORES threads), with the RTL checks beside them.
-    run_together([builds["cpa_bank"], builds["cpa_expander"], xreset, hooks])
-    if builds["cpa_bank"].verdict and builds["cpa_expander"].verdict and views.run():
-        # The top builds while the partitions are signed off and checked.
-        run_together([builds["cpa_top"], signoffs["cpa_bank"], signoffs["cpa_expander"], targets["cpa_bank"],
-                      targets["cpa_expander"], scan_partitions])
-    else:
-        skip([views, builds["cpa_top"], signoffs["cpa_bank"], signoffs["cpa_expander"], targets["cpa_bank"],
-              targets["cpa_expander"], scan_partitions], "a partition did not build")
-    if builds["cpa_top"].verdict:
-        run_together([signoffs["cpa_top"], targets["cpa_top"]] + list(census.values())
-                     + ([scan_top] if scan_partitions.verdict else []))
-        if not scan_partitions.verdict:
-            skip([scan_top], "the partitions' scan netlists were not written")
-    else:
-        skip([signoffs["cpa_top"], targets["cpa_top"], scan_top] + list(census.values()), "the top did not build")
-    # Flat timing reads each level's sign-off export, three sessions at a time for memory.
-    if all(signoffs[level].status is not None for level in LEVELS):
-        run_together(flat[:3])
-        run_together(flat[3:])
-    else:
-        skip(flat, "a level's sign-off run did not run")
+                 flat_judge(mode, corner, f"signoff_{mode}_{corner}"),
+                 needs=["build_top"], after=[f"signoff_{SHORT[level]}" for level in LEVELS], memory="flat"))
+    if args.release:
+        for level in LEVELS:
+            add(Step(f"release_{SHORT[level]}", f"signoff run signoff/{level}.toml --release "
+                     f"--out build/signoff/release/{level}", signoff_judge(f"release/{level}"),
+                     needs=[f"signoff_{SHORT[level]}"] + (["signoff_bank", "signoff_expander"]
+                                                          if level == "cpa_top" else []),
+                     memory="signoff"))
 
     # B0
-    # The timing ECO on each level's A0 database, the partitions first, then the same checks on B0.
-    b0_steps = []
+    # The timing ECO on each level's A0 database starts as soon as that database is built: the partitions beside
+    # the A0 top, and the top once the A0 top and the partitions' B0 views are in.
     if args.b0:
-        b0_builds = {level: Step(f"b0_build_{SHORT[level]}", f"make b0-{SHORT[level]}") for level in LEVELS}
-        b0_signoffs = {level: Step(f"b0_signoff_{SHORT[level]}",
-                                   f"signoff run signoff/{level}_b0.toml {flags}".strip(),
-                                   signoff_judge(f"{level}-b0")) for level in LEVELS}
-        b0_frozen = {level: Step(f"b0_frozen_{SHORT[level]}", f"make b0-{SHORT[level]}-frozen",
-                                 marker_judge(r"^FROZEN: macros and special nets unchanged", r"^FROZEN (FAIL|: \d+ differences)")) for level in LEVELS}
-        b0_targets = {level: Step(f"b0_targets_{SHORT[level]}",
-                                  f"make targets-check LEVEL={level} ODB={final_odb(level, 'B0')}",
-                                  targets_judge) for level in LEVELS}
-        b0_scan = Step("b0_scan_flush",
-                       "mkdir -p build/scan/b0 && "
-                       + " && ".join(f"ODB={final_odb(level, 'B0')} NETLIST=build/scan/b0/{level}.v "
-                                     "openroad -exit -no_init -no_splash tb/scan/write_netlist.tcl"
-                                     for level in LEVELS)
-                       + " && tb/scan/scan_flush.sh cpa_bank build/scan/b0/cpa_bank build/scan/b0/cpa_bank.v"
-                       + " && tb/scan/scan_flush.sh cpa_expander build/scan/b0/cpa_expander "
-                         "build/scan/b0/cpa_expander.v"
-                       + " && tb/scan/scan_flush.sh cpa_top build/scan/b0/cpa_top build/scan/b0/cpa_top.v "
-                         "build/scan/b0/cpa_bank.v build/scan/b0/cpa_expander.v",
-                       marker_judge(r"^PASS cpa_\w+ chain", r"^FAIL "))
-        b0_flat = [Step(f"b0_flat_{mode}_{corner}",
-                        f"python3 flow/flat_timing.py --revision B0 --modes {mode} --corners {corner} --require-met "
-                        f"--out build/flat/b0_{mode}_{corner}",
-                        flat_judge(mode, corner, f"b0_{mode}_{corner}")) for mode, corner in FLAT_SESSIONS]
-        b0_steps = list(b0_builds.values()) + list(b0_signoffs.values()) + list(b0_frozen.values()) + \
-            list(b0_targets.values()) + [b0_scan] + b0_flat
-        if all(builds[level].verdict for level in LEVELS):
-            run_together([b0_builds["cpa_bank"], b0_builds["cpa_expander"]])
-            if b0_builds["cpa_bank"].verdict and b0_builds["cpa_expander"].verdict:
-                run_together([b0_builds["cpa_top"], b0_signoffs["cpa_bank"], b0_signoffs["cpa_expander"]]
-                             + [b0_frozen[level] for level in LEVELS[:2]]
-                             + [b0_targets[level] for level in LEVELS[:2]])
-            else:
-                skip([b0_builds["cpa_top"]], "a partition's B0 did not build")
-            if b0_builds["cpa_top"].verdict:
-                run_together([b0_signoffs["cpa_top"], b0_frozen["cpa_top"], b0_targets["cpa_top"], b0_scan])
-                run_together(b0_flat[:3])
-                run_together(b0_flat[3:])
-            else:
-                skip([step for step in b0_steps if step.verdict is None], "the top's B0 did not build")
-        else:
-            skip(b0_steps, "A0 did not build")
+        add(Step("b0_liberty", "make build/b0/liberty/liberty.done"))
+        for level in LEVELS:
+            short = SHORT[level]
+            needs = ["b0_liberty", f"build_{short}"] + (["b0_build_bank", "b0_build_expander"]
+                                                        if level == "cpa_top" else [])
+            add(Step(f"b0_build_{short}", f"make b0-{short}", needs=needs, memory="build"))
+        for level in LEVELS:
+            short = SHORT[level]
+            b0_build = f"b0_build_{short}"
+            add(Step(f"b0_signoff_{short}", f"signoff run signoff/{level}_b0.toml{flags}",
+                     signoff_judge(f"{level}-b0"),
+                     needs=[b0_build] + (["b0_signoff_bank", "b0_signoff_expander"] if level == "cpa_top" else []),
+                     memory="signoff"))
+            # The compare runs without make, whose stage hashes the B0 builds beside it may be writing.
+            add(Step(f"b0_frozen_{short}", f"A0_ODB={final_odb(level)} B0_ODB={final_odb(level, 'B0')} "
+                     "openroad -exit -no_init -no_splash flow/b0/compare_frozen.tcl",
+                     marker_judge(r"^FROZEN: macros and special nets unchanged", r"^FROZEN (FAIL|: \d+ differences)"),
+                     needs=[b0_build]))
+            add(Step(f"b0_targets_{short}", f"make targets-check LEVEL={level} ODB={final_odb(level, 'B0')}",
+                     targets_judge, needs=[b0_build]))
+        add(Step("b0_scan_flush",
+                 "mkdir -p build/scan/b0 && "
+                 + " && ".join(f"ODB={final_odb(level, 'B0')} NETLIST=build/scan/b0/{level}.v "
+                               "openroad -exit -no_init -no_splash tb/scan/write_netlist.tcl" for level in LEVELS)
+                 + " && tb/scan/scan_flush.sh cpa_bank build/scan/b0/cpa_bank build/scan/b0/cpa_bank.v"
+                 + " && tb/scan/scan_flush.sh cpa_expander build/scan/b0/cpa_expander build/scan/b0/cpa_expander.v"
+                 + " && tb/scan/scan_flush.sh cpa_top build/scan/b0/cpa_top build/scan/b0/cpa_top.v "
+                   "build/scan/b0/cpa_bank.v build/scan/b0/cpa_expander.v",
+                 marker_judge(r"^PASS cpa_\w+ chain", r"^FAIL "), needs=[f"b0_build_{SHORT[level]}" for level in LEVELS]))
+        for mode, corner in FLAT_SESSIONS:
+            add(Step(f"b0_flat_{mode}_{corner}",
+                     f"python3 flow/flat_timing.py --revision B0 --modes {mode} --corners {corner} --require-met "
+                     f"--out build/flat/b0_{mode}_{corner}",
+                     flat_judge(mode, corner, f"b0_{mode}_{corner}"),
+                     needs=["b0_build_top"], after=[f"b0_signoff_{SHORT[level]}" for level in LEVELS],
+                     memory="flat"))
+        if args.release:
+            for level in LEVELS:
+                short = SHORT[level]
+                add(Step(f"b0_release_{short}", f"signoff run signoff/{level}_b0.toml --release "
+                         f"--out build/signoff/release/{level}-b0", signoff_judge(f"release/{level}-b0"),
+                         needs=[f"b0_signoff_{short}"] + (["b0_signoff_bank", "b0_signoff_expander"]
+                                                          if level == "cpa_top" else []),
+                         memory="signoff"))
+
+    run_schedule(steps, args.dry_run)
 
     # SUMMARY
-    steps = list(builds.values()) + [views] + list(signoffs.values()) + list(targets.values()) + \
-        list(census.values()) + [scan_partitions, scan_top, xreset, hooks] + flat + b0_steps
     lines = [f"make signoff: {len(steps)} checks, {time.monotonic() - started:.0f} s, "
              f"NUM_CORES {os.environ.get('NUM_CORES', '6')} for each flow"]
-    for step in steps:
+    for step in steps.values():
         lines.append(f"{'PASS' if step.verdict else 'FAIL'} {step.name:24} {step.detail} ({step.seconds:.0f} s)")
-    failed = [step for step in steps if not step.verdict]
+    failed = [step for step in steps.values() if not step.verdict]
     lines.append(f"SIGNOFF-ALL {'FAIL' if failed else 'PASS'}: {len(steps) - len(failed)} of {len(steps)} passed")
     text = "\n".join(lines) + "\n"
-    (OUT / "summary.txt").write_text(text)
+    if not args.dry_run:
+        (OUT / "summary.txt").write_text(text)
     print(text, end="")
     return 1 if failed else 0
 
