@@ -11,8 +11,8 @@ team needs to place, power, clock, constrain and test the block.
 Revision A0 is signed off at every level in one rebuild of every level from a clean checkout (run 030). Its
 partitions are the same files as those signed off first, the expander in run 023 and the bank in run 024. Its top
 differs from that of run 027 in its clock tree and hold buffers (runs 028 to 030), and every figure of the top
-below is taken from run 030. Every figure names the run that made it. B0 is a timing ECO on A0's routed databases
-and has not been signed off yet (section `A0 and B0`_).
+below is taken from run 030. Every figure names the run that made it. B0 is a timing ECO on A0's routed databases,
+which meets every sign-off check but the recorded figures (section `A0 and B0`_).
 
 Outline and layers
 ------------------
@@ -298,12 +298,24 @@ and is an estimate.
      - +5.7 ps
      - +1.02 ns
      - +5.7 ps
-   * - B0, every level
-     - none
-     - B0: pending its sign-off runs
-     - pending
-     - pending
-     - pending
+   * - B0 bank
+     - 042
+     - +14.2 ps
+     - +2.7 ps
+     - +6.44 ns
+     - +2.7 ps
+   * - B0 expander
+     - 041
+     - +80.5 ps
+     - +3.1 ps
+     - +6.45 ns
+     - +3.1 ps
+   * - B0 top
+     - 044
+     - +170.0 ps
+     - +3.2 ps
+     - +1.02 ns
+     - +3.2 ps
 
 The top's worst hold in both modes is a scan path between two registers of the third egress slice, from a
 skid-buffer flop into the scan input of an output register (``g_slice[2].u_egress/l2_data[9]``). Flat timing of
@@ -340,9 +352,31 @@ periods, port budgets, IR share  as above         as A0
 
 B0 is a timing ECO on each level's routed A0 database, proved equivalent to the A0 netlist. The clock tree,
 macros, pins and power grid are frozen, and at most 3% of each level's standard cells may be added, resized or
-moved. The outline, pin map, supply straps and clock structure above therefore hold for B0 unchanged. Its GDS,
-netlist, parasitics, Liberty views and SDC differ, and its timing, IR and clock figures come from its own
-sign-off runs, which have not been made yet.
+moved. The outline, pin map, supply straps and clock structure above therefore hold for B0 unchanged, and sign-off
+compared ports, pins, pin order, outline and clock tree with A0, and every macro's place and supply shape. Its
+GDS, netlist, parasitics, Liberty views and SDC differ. B0 added, resized or moved 299 cells of the bank (run
+042), 159 of the expander (run 041) and 124 of the top (run 044), mostly output buffers and drivers raised one
+size for the 110 ps limit and a few hold buffers.
+
+======================================= ======================== ========================
+figure                                  A0                       B0
+======================================= ======================== ========================
+top setup, SS / TT / FF                 +200.4 / +344.1 /        +170.0 / +344.3 /
+                                        +419.1 ps (run 030)      +419.3 ps (run 044)
+top hold, SS / TT / FF                  +15.2 / +11.1 /          +21.2 / +9.9 /
+                                        +5.7 ps (run 030)        +3.2 ps (run 044)
+worst transition, signal nets           132.0 ps (run 030)       102.1 ps (run 044)
+clock skew / port skew at SS            58.8 / 36.0 ps           59.2 / 36.0 ps
+top IR drop (VSS)                       0.72%                    0.725%
+power at TT (estimate)                  135.6 mW                 135.6 mW
+flat timing, worst hold                 +5.7 ps at FF (run 030)  +2.7 ps at FF (run 044)
+======================================= ======================== ========================
+
+The B0 hold figures are slack under 10 ps of uncertainty, so B0's +3.2 ps at the top would read +8.2 ps under
+A0's uncertainty. The top's B0 setup is 30 ps lower because the bank's B0 view asks more setup at its ``l2_ready``
+pin, where the bank's ECO buffered the wire from the pin. The Liberty views of B0 carry the B0 timing of each
+level. The clock insertion delays and the port budgets above apply to both revisions. The B0 sign-off runs still
+lack their recorded figures (section `Open items`_).
 
 Hand-off files
 --------------
@@ -380,7 +414,7 @@ time the hierarchy flat.
 Each level's files are read back together before the hand-off is complete: the netlist links, its SPEF annotates
 every loaded net, each SDC resolves every name, and the LEF and Liberty views carry exactly the netlist's ports.
 For A0 the worst setup and hold slack of every level, mode and corner, read this way, equals the sign-off figures
-of runs 023, 024 and 030.
+of runs 023, 024 and 030, and for B0 those of runs 042, 041 and 044.
 
 The kit's ICG cells carry a condition on their clock arc under which OpenSTA passes no rising edge while their
 test enable is held at 1, as ``test_mode`` holds it in ``shift``. With the kit's Liberty files as they stand, an
@@ -390,7 +424,8 @@ sequential libraries with that condition removed, and a chip session of ``shift`
 Open items
 ----------
 
-- B0 figures: every B0 result above is pending its sign-off runs.
+- The B0 sign-off runs of runs 041, 042 and 044 pass every check but ``record``, since no B0 figures have been
+  recorded, and at the top ``levels``, which reads the partitions' verdicts. Release 1.0 is not made yet.
 - The Liberty views, written by OpenSTA, list ``VDD`` and ``VSS`` as plain inputs, without ``pg_pin`` groups.
 - The netlists carry no supply connections, so a power-aware netlist for the chip's LVS or power checks is not
   part of the hand-off.

@@ -30,3 +30,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 030,cpa_bank,signoff,0.016,0.000,0.007,0,0,3642,27592,28533e9
 030,cpa_expander,signoff,0.078,0.000,0.007,0,0,2967,23296,28533e9
 030,cpa_top,signoff,0.200,0.000,0.006,0,0,1611,11505,28533e9
+040,cpa_bank,b0-route-trials,,,,,,,,541c1d6
+041,cpa_expander,b0-signoff,0.080,0.000,0.003,0,0,2972,23311,541c1d6
+042,cpa_bank,b0-signoff,0.014,0.000,0.003,0,0,3651,27621,541c1d6
+043,cpa_top,b0-signoff,0.125,0.000,0.002,0,0,1589,11150,541c1d6
+044,cpa_top,b0-signoff,0.170,0.000,0.003,0,0,1615,11522,fc87361

@@ -9,43 +9,58 @@ banks, combines operations that meet on one address while they wait, and drains 
 
 ![Top level after routing over the partitions (run 030)](runs/pictures/cpa_top_6_final.png)
 
-One `make signoff` from a clean checkout at commit 28533e9 (run 030) rebuilt every level to GDS, ECOs included,
-and every level reads SIGNOFF PASS in its full sign-off run, with the die-area goals of the specification in and
-`signoff/pending` empty. Every own check of that run passes: the target check of each level, the scan flush of
-all 45 chains, the four-state reset simulation, the hook check and flat timing of the whole hierarchy in both
-modes at SS, TT and FF. The bank and expander databases of run 030 are the same files as those of runs 024 and
-023. The RTL is frozen (see the plan, "RTL freeze and outline"). Figures below come from run 030 unless they name
-another run, and figures that rest on the SRAMs' typical-only views are estimates. runs/signoff.csv holds run
-030's sign-off figures.
+Two steppings are delivered. A0 is built on the base figures of the specification, and B0 is a timing ECO on
+A0's routed databases under 10 ps of hold uncertainty and a 110 ps transition limit on signal nets, proved
+equivalent to the A0 netlist, with the clock tree, macros, pins and power grid frozen (the plan, "B0 stepping").
+
+A0 is signed off. One `make signoff` from a clean checkout at commit 28533e9 (run 030) rebuilt every level to GDS,
+ECOs included, and every level reads SIGNOFF PASS in its full sign-off run, with the die-area goals of the
+specification in and `signoff/pending` empty. Every own check of that run passes: the target check of each level,
+the scan flush of all 45 chains, the four-state reset simulation, the hook check and flat timing of the whole
+hierarchy in both modes at SS, TT and FF. The bank and expander databases of run 030 are the same files as those
+of runs 024 and 023. The RTL is frozen (see the plan, "RTL freeze and outline"). runs/signoff.csv holds run 030's
+sign-off figures.
+
+B0 meets every sign-off check at every level, frozen layout, equivalence and the 3% cell budget included, except
+`record` (no B0 row has been recorded yet) and, at the top, `levels`, which reads the partitions' `record`
+failures (runs 041, 042 and 044). Flat timing of the B0 hierarchy is met in every mode and corner (run 044).
+Release 1.0 is not made yet (see "Open items").
+
+Figures come from the run named beside them, and figures that rest on the SRAMs' typical-only views are
+estimates.
 
 ## Targets and results
 
-| target | specification | measured (run 030 unless named) | source |
-|---|---|---|---|
-| clock, expander | 800 MHz at SS | setup +77.7 ps, hold +7.2 ps (sign-off, all corners and modes) | sign-off |
-| clock, bank | 800 MHz at SS | setup +16.0 ps, hold +6.9 ps (sign-off, all corners and modes) | sign-off |
-| clock, top | 800 MHz at SS | setup +200.4 ps, hold +5.7 ps at FF, +11.1 at TT, +15.2 at SS (sign-off, both modes; partitions by their views) | sign-off |
-| flat timing | whole hierarchy, every mode and corner | met everywhere. func: setup +19.5 ps (SS, inside a bank), +337.4 (TT), +411.7 (FF); hold +18.8 (SS), +11.1 (TT), +5.7 (FF). shift: setup over 1 ns; hold +15.6 (SS), +11.1 (TT), +5.7 (FF). The worst hold, +5.7 ps between two of the top's egress registers, equals the top's own sign-off | `flow/flat_timing.py --require-met` |
-| throughput | 4 sample operations a cycle | 4,000 a kilocycle | bench run `workload` |
-| latency | at most 15 cycles | 11 cycles | bench run `workload` |
-| cells | about 117,000 placed | 4 x 27,592 (bank) + 23,296 (expander) + 11,505 (top) = 145,169 standard cells, which the plan's "Cell counts in the final layout" breaks down | census of the final databases |
-| outline | about 1.6:1; die-area goals | 261.90 x 159.84 um, 1.64:1; die 41,862 um2 (top), 6,729.9 (bank), 7,304.9 (expander) | sign-off goals |
-| starting utilization | 54% bank, 52% expander (within 0.5 points) | bank 53.93%, expander 51.75% | own target check |
-| top channels | at most 12 um | spine 11.61 um | own target check |
-| SLVT share | at most 28% | 1.4% bank, 0.0% expander, 0.5% top | own target check |
-| hold buffers | under 8% of cell area | 2.30% bank, 1.27% expander, 4.48% top (with the ECO's delay buffers) | own target check |
-| IR drop | 3% (2% top, 1% partition) | bank 0.735%, expander 0.37%, top 0.72% (VSS; VDD 0.62%) | sign-off ir |
-| clock, top | balanced to the partitions | clk_core mean 503.7 ps at SS against the hierarchy's 506.6 ps; sign-off clock skew 58.8 ps, port skew 36.0 ps; port-register spread 51.5 ps at SS (own check) | sign-off clocks, own target check |
-| coverage | 90% lines and branches | 100% lines, 99.5% branches (top) | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 29/30, 18/20 (top; survivors answered in the verification notes) | sign-off mutants |
-| scan | chains of at most 512 flops | bank 8 x 448, expander 8 x 357, top 4 x 412 + 305; the flush returns its pattern on all 45 chains (19,132 flops) of the final netlists, whole hierarchy | scan flush |
-| release bars | `signoff run ... --release` | SIGNOFF PASS at every level: the partitions on the databases of runs 023 and 024 (the same files as run 030's), the top on run 030's | runs 028 and 030 |
+| target | specification | A0 | B0 | source |
+|---|---|---|---|---|
+| clock, expander | 800 MHz at SS | setup +77.7 ps, hold +7.2 ps (run 030) | setup +80.5 ps, hold +3.1 ps (run 041) | sign-off, all corners and modes |
+| clock, bank | 800 MHz at SS | setup +16.0 ps, hold +6.9 ps (run 030) | setup +14.2 ps, hold +2.7 ps (run 042) | sign-off, all corners and modes |
+| clock, top | 800 MHz at SS | setup +200.4 ps; hold +5.7 ps at FF, +11.1 at TT, +15.2 at SS (run 030) | setup +170.0 ps; hold +3.2 ps at FF, +9.9 at TT, +21.2 at SS (run 044) | sign-off, both modes; partitions by their views |
+| flat timing | whole hierarchy, every mode and corner | met everywhere; func setup +19.5 ps (SS, inside a bank); hold +18.8 (SS), +11.1 (TT), +5.7 (FF, top egress registers); shift setup over 1 ns (run 030) | met everywhere; func setup +17.7 ps (SS); hold +18.8 (SS), +8.8 (TT), +2.7 (FF, inside the banks); shift setup over 1 ns (run 044) | `flow/flat_timing.py --require-met` |
+| hold uncertainty, signal transition | A0 5 ps, 150 ps; B0 10 ps, 110 ps | worst signal slew 148.9 ps bank, 137.3 expander, 132.0 top (run 030) | 107.2 ps bank, 108.6 expander, 102.1 top (runs 041, 042, 044) | sign-off electrical |
+| B0 changes | at most 3% of each level's A0 standard cells added, resized or moved | | bank 299 of 827, expander 159 of 698, top 124 of 334 (runs 041, 042, 044) | sign-off goals |
+| throughput | 4 sample operations a cycle | 4,000 a kilocycle (run 030) | 4,000 a kilocycle (run 044) | bench run `workload` |
+| latency | at most 15 cycles | 11 cycles (run 030) | 11 cycles (run 044) | bench run `workload` |
+| cells | about 117,000 placed | 4 x 27,592 (bank) + 23,296 (expander) + 11,505 (top) = 145,169 standard cells (run 030; the plan's "Cell counts in the final layout") | 4 x 27,621 + 23,311 + 11,522 = 145,317 (runs 041, 042, 044) | census, sign-off |
+| outline | about 1.6:1; die-area goals | 261.90 x 159.84 um, 1.64:1; die 41,862 um2 (top), 6,729.9 (bank), 7,304.9 (expander) | unchanged (frozen) | sign-off goals, frozen |
+| starting utilization | 54% bank, 52% expander (within 0.5 points) | bank 53.93%, expander 51.75% | as A0 | own target check |
+| top channels | at most 12 um | spine 11.61 um | 11.61 um | own target check |
+| SLVT share | at most 28% | 1.4% bank, 0.0% expander, 0.5% top (run 030) | 1.5% bank, 0.1% expander, 0.5% top | own target check |
+| hold buffers | under 8% of cell area | 2.30% bank, 1.27% expander, 4.48% top (with the ECO's delay buffers; run 030) | 2.31% bank, 1.27% expander, 4.51% top | own target check |
+| IR drop | 3% (2% top, 1% partition) | bank 0.735%, expander 0.37%, top 0.72% (VSS; VDD 0.62%; run 030) | bank 0.735%, expander 0.372%, top 0.725% | sign-off ir |
+| clock, top | balanced to the partitions | clk_core mean 503.7 ps at SS against the hierarchy's 506.6 ps; clock skew 58.8 ps, port skew 36.0 ps; port-register spread 51.5 ps at SS (own check; run 030) | clock tree frozen; clock skew 59.2 ps, port skew 36.0 ps, spread 51.5 ps (run 044) | sign-off clocks, own target check |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches (top, run 030) | same RTL | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 29/30, 18/20 (top; survivors answered in the verification notes) | same RTL | sign-off mutants |
+| scan | chains of at most 512 flops | bank 8 x 448, expander 8 x 357, top 4 x 412 + 305; the flush returns its pattern on all 45 chains (19,132 flops) of the final netlists, whole hierarchy (run 030) | chains unchanged (equivalence); flush on the B0 netlists in run 043 (over run 027's top) | scan flush |
+| release bars | `signoff run ... --release` | SIGNOFF PASS at every level: the partitions on the databases of runs 023 and 024 (the same files as run 030's), the top on run 030's (runs 028 and 030) | not run | sign-off release |
 
-The top's ECO now balances the top's delay chains to the mean clock arrival of the whole hierarchy, which took
-the top's clock skew from 103.6 to 58.8 ps and brought flat timing and the top's own timing into agreement on the
+The top's ECO balances the top's delay chains to the mean clock arrival of the whole hierarchy, which took the
+top's clock skew from 103.6 to 58.8 ps and brought flat timing and the top's own timing into agreement on the
 port paths (runs 028 and 029), and it gives every data input whose paths hold by less than 20 ps a delay buffer
-after its pin. Flat timing's last misses of run 027 (`scan_en` into the statistics registers, -6.4 ps in shift at
-SS, and `scan_in[42]`, +0.08 ps at FF) are closed.
+after its pin. B0 keeps that tree. Its ECO raises the drivers of nets over 100.1 ps at SS by one size (or to a
+faster threshold voltage at the largest size), buffers what it can't raise, and repairs hold at 3 ps over its
+uncertainty where setup allows. The top's B0 setup is 30 ps lower than A0's because the bank's B0 view asks more
+setup at its `l2_ready` pin (run 044).
 
 Of the four single-cycle loops, the drain-to-allocate loop and the FP32 add loop are fenced in global placement.
 The lookup table and the expander's lane pick are not: a fence on each was built and measured worse (runs 010
@@ -85,9 +100,10 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 | `make scan-flush`, `make xreset` | scan shift through every chain, four-state reset simulation |
 | `make flat-timing` | the whole hierarchy in one timing session a mode and corner, from each level's netlist and SPEF |
 | `make hooks-check` | every script that a level's flow configuration hooks into a stage is in that stage's hash |
-| `make pictures` | the layout picture of each level and of the top's power grid, into `runs/pictures/` |
-| `make handoff` | GDS, LEF, Liberty a corner, netlist, SPEF a corner and SDC a mode for each level, into `build/handoff/` |
-| `make signoff` | from an empty build folder: every level to GDS, its full sign-off run, then the own checks (targets, census, scan flush, reset, hooks, flat timing), one summary line a check in `build/signoff_all/summary.txt`; about 3 hours on 15 cores (`RECORD=1` records runs/signoff.csv) |
+| `make b0-all` | the B0 ECO of each level on its routed A0 database, partitions first, with its reports; `make b0-budget` times the A0 databases under the B0 constraints, `make b0-bank-frozen` and its siblings compare macros and supply shapes with A0 |
+| `make pictures` | the layout picture of each level and of the top's power grid, into `runs/pictures/` (`PICTURE_REVISION=B0` for B0) |
+| `make handoff` | GDS, LEF, Liberty a corner, netlist, SPEF a corner and SDC a mode for each level and revision, into `build/handoff/` (`REVISION=A0` or `B0` for one) |
+| `make signoff` | from an empty build folder: every level to GDS, its full sign-off run, then the own checks (targets, census, scan flush, reset, hooks, flat timing), one summary line a check in `build/signoff_all/summary.txt`. `B0=1` adds B0, `RECORD=1` records runs/signoff.csv, `RELEASE=1` adds a release run of each level. About 3 hours on 15 cores for A0; with B0 the steps overlap, and about 5 hours are expected (not yet measured) |
 | `.ci/run` | what CI runs on every landing |
 
 ## Open items
