@@ -28,11 +28,12 @@ reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 # CONTENT STAMPS
 # Each stage reruns when the hash of its inputs changes, never on file dates: the checkout is laid anew for
 # every session. A hash file is rewritten only when its content changes, and the stage depends on it.
+# Temporary files carry the shell's PID, since two make runs may stamp the same shared hash at once.
 define write_hash
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.sums || { echo "FAIL: an input of $@ is missing"; rm -f $@.sums; exit 1; }
-	@sha256sum < $@.sums | cut -d ' ' -f 1 > $@.new && rm $@.sums
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+	@sha256sum $(1) > $@.sums.$$$$ || { echo "FAIL: an input of $@ is missing"; rm -f $@.sums.$$$$; exit 1; }; \
+	  sha256sum < $@.sums.$$$$ | cut -d ' ' -f 1 > $@.new.$$$$ && rm $@.sums.$$$$ && \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "inputs of $@ changed"; fi
 endef
 
 level_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
