@@ -29,7 +29,7 @@ pictures:
 	  ODB=$(call picture_results,$(level))/$(STAGE).odb DUMP=$(call picture_dump,$(level)) \
 	    openroad -exit -no_init -no_splash flow/dump_layout.tcl && \
 	  python3 flow/layout_picture.py $(call picture_dump,$(level)) $(PICTURES_DIR)/$(call picture_name,$(level)).png \
-	    --stage $(STAGE) --units $(picture_units_$(level)) $(picture_options_$(level)) && ) true
+	    --stage "$(STAGE)$(if $(filter B0,$(PICTURE_REVISION)), B0)" --units $(picture_units_$(level)) $(picture_options_$(level)) && ) true
 	$(if $(filter B0,$(PICTURE_REVISION)),true,python3 flow/layout_picture.py $(call picture_dump,cpa_top) \
 	  $(PICTURES_DIR)/$(call picture_name,cpa_top)_grid.png --stage $(STAGE) --partitions cpa_bank cpa_expander \
 	  --grid M7 M8 --block-pins M6)

@@ -42,3 +42,33 @@ cpa_top,setup_slack_ns,0.200368
 cpa_top,synth_cells,9687
 cpa_top,timed_endpoints,11610
 cpa_top,wire_length_um,70426.5
+cpa_bank-b0,b0_changed_cells,299
+cpa_bank-b0,bench_latency_cycles,11
+cpa_bank-b0,bench_sample_ops_per_kcycle,4000
+cpa_bank-b0,cell_area_um2,3651.4
+cpa_bank-b0,core_area_um2,6630.93
+cpa_bank-b0,die_area_um2,6729.89
+cpa_bank-b0,excepted_endpoints,0
+cpa_bank-b0,exceptions,3
+cpa_bank-b0,hold_slack_ns,0.002692
+cpa_bank-b0,period_ns,1.25
+cpa_bank-b0,power_mw,21.0799
+cpa_bank-b0,setup_slack_ns,0.014234
+cpa_bank-b0,synth_cells,27592
+cpa_bank-b0,timed_endpoints,18399
+cpa_bank-b0,wire_length_um,173151
+cpa_expander-b0,b0_changed_cells,159
+cpa_expander-b0,bench_latency_cycles,11
+cpa_expander-b0,bench_sample_ops_per_kcycle,4000
+cpa_expander-b0,cell_area_um2,2972.5
+cpa_expander-b0,core_area_um2,7278.07
+cpa_expander-b0,die_area_um2,7304.93
+cpa_expander-b0,excepted_endpoints,0
+cpa_expander-b0,exceptions,3
+cpa_expander-b0,hold_slack_ns,0.003126
+cpa_expander-b0,period_ns,1.25
+cpa_expander-b0,power_mw,47.2707
+cpa_expander-b0,setup_slack_ns,0.080464
+cpa_expander-b0,synth_cells,23296
+cpa_expander-b0,timed_endpoints,15608
+cpa_expander-b0,wire_length_um,136333

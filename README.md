@@ -21,10 +21,11 @@ hierarchy in both modes at SS, TT and FF. The bank and expander databases of run
 of runs 024 and 023. The RTL is frozen (see the plan, "RTL freeze and outline"). runs/signoff.csv holds run 030's
 sign-off figures.
 
-B0 meets every sign-off check at every level, frozen layout, equivalence and the 3% cell budget included, except
-`record` (no B0 row has been recorded yet) and, at the top, `levels`, which reads the partitions' `record`
-failures (runs 041, 042 and 044). Flat timing of the B0 hierarchy is met in every mode and corner (run 044).
-Release 1.0 is not made yet (see "Open items").
+B0 reads SIGNOFF PASS at every level with its frozen layout, equivalence and 3% cell-budget items, and its
+figures are recorded in runs/signoff.csv (run 045, on the B0 databases of runs 041, 042 and 044). Flat timing of
+the B0 hierarchy is met in every mode and corner (run 044). A `make signoff` of both revisions from a clean
+checkout (run 031) rebuilt every A0 database to the same files as run 030's and the B0 expander to run 041's, and
+passed every A0 own check, but none of its sign-off steps ran, so release 1.0 is not made yet (see "Open items").
 
 Figures come from the run named beside them, and figures that rest on the SRAMs' typical-only views are
 estimates.
@@ -108,20 +109,26 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 
 ## Open items
 
-`signoff/pending` is empty, and run 030 passed every sign-off run and every own check. Open:
+`signoff/pending` is empty. Open:
 
-- B0 is not signed off. Its constraints (`constraints/*_b0*.sdc`), ECO (`flow/b0/`, `make b0-all`), frozen-layout
-  check and sign-off configurations (`signoff/*_b0.toml`) are in, and the plan's "B0 stepping" section gives the
-  budget. Runs 041 to 043 read every sign-off check met except `record`, which has no B0 row yet, and at the top
-  `levels`, which reads the partitions' `record` failures. The top's B0 (run 043) was built on run 027's top, which
-  run 030 has replaced, so it must be built again. Flat timing of that B0 missed hold in shift by -3.9 ps at SS
-  on `scan_en`, the run 027 port-path miss that run 030 closed for A0. `make signoff B0=1` adds B0 to the rebuild,
-  and has not been run. `flow/b0/eco.tcl` repeats the A0 ECO's drive-strength procedures (about 30 lines).
-- Flat timing's worst hold is +5.7 ps at FF, between two of the top's egress registers, equal to the top's own
-  sign-off. B0's 10 ps of hold uncertainty takes 5 ps from it; the top's B0 ECO sees that path.
+- Release 1.0 is not made. It needs one `make signoff RECORD=1 RELEASE=1 B0=1` from a clean checkout that passes
+  every step, with the release runs of both revisions in it. Run 031 tried it at a9cf65f, but sign-off refuses
+  `--record` together with `--release`, so every sign-off step of that run stopped with SIGNOFF ERROR. Since
+  ba578b5 the release bars run after each level's sign-off run and the steps overlap. The whole run is expected
+  to take about five hours and has not been measured.
+- The release bars passed at every A0 level on run 031's clean-checkout databases (the same files as run 030's),
+  and at the B0 partitions (run 045). The B0 top's release run is listed in run 045.
+- The B0 figures in runs/signoff.csv come from the working build folder (run 045), not from a clean checkout. The
+  bank's B0 database there was rebuilt after a stopped make had removed it. Its views equal run 042's, and its GDS
+  differs from run 042's only in the date records, so the top's view of it was refreshed by copying the file.
+  Run 045 records how the rows of the two partitions were restored after an accidental checkout of the file.
+- The top's B0 sign-off goal holds the B0 changes to 334 cells, 3% of run 027's top. Run 030's top has 11,505
+  standard cells, for which 3% is 345, so the goal is tighter than the specification.
+- The hand-off findings stand: the Liberty views have no `pg_pin` groups, the netlists no supply connections, and
+  the LEF abstracts are written at 1000 database units a micron.
 
-`.ci/run` passed from an empty checkout with an empty HOME at commit 541c1d6 in 764 s (12.7 minutes, the aim is
-20; 979 s at 57eca23 on a busier machine), with the lock's die-area goals and the hook check in; it runs the
+`.ci/run` passed from an empty checkout with an empty HOME at commit 9680892, in about 35 minutes at the lowest
+priority beside two flows and sign-off runs (764 s at 541c1d6 on a quiet machine; the aim is 20 minutes), with the lock's die-area goals and the hook check in; it runs the
 function checks beside the flow. It covers the bench, coverage and mutants, the
 bank's flow through placement, early sign-off of every level, the floorplan, hook and target checks (bank
 utilization 53.93%), the scan flush and the four-state reset, each with its bad input.
