@@ -12,7 +12,7 @@ Revision A0 is signed off at every level in one rebuild of every level from a cl
 partitions are the same files as those signed off first, the expander in run 023 and the bank in run 024. Its top
 differs from that of run 027 in its clock tree and hold buffers (runs 028 to 030), and every figure of the top
 below is taken from run 030. Every figure names the run that made it. B0 is a timing ECO on A0's routed databases,
-which meets every sign-off check but the recorded figures (section `A0 and B0`_).
+which reads SIGNOFF PASS at every level (section `A0 and B0`_).
 
 Outline and layers
 ------------------
@@ -375,8 +375,8 @@ flat timing, worst hold                 +5.7 ps at FF (run 030)  +2.7 ps at FF (
 The B0 hold figures are slack under 10 ps of uncertainty, so B0's +3.2 ps at the top would read +8.2 ps under
 A0's uncertainty. The top's B0 setup is 30 ps lower because the bank's B0 view asks more setup at its ``l2_ready``
 pin, where the bank's ECO buffered the wire from the pin. The Liberty views of B0 carry the B0 timing of each
-level. The clock insertion delays and the port budgets above apply to both revisions. The B0 sign-off runs still
-lack their recorded figures (section `Open items`_).
+level. The clock insertion delays and the port budgets above apply to both revisions. The B0 sign-off runs with recorded
+figures are those of run 045.
 
 Hand-off files
 --------------
@@ -424,8 +424,8 @@ sequential libraries with that condition removed, and a chip session of ``shift`
 Open items
 ----------
 
-- The B0 sign-off runs of runs 041, 042 and 044 pass every check but ``record``, since no B0 figures have been
-  recorded, and at the top ``levels``, which reads the partitions' verdicts. Release 1.0 is not made yet.
+- B0 reads SIGNOFF PASS at every level with its figures recorded (run 045). Release 1.0, one rebuild of both
+  revisions from a clean checkout with the release bars of every level, is not made yet.
 - The Liberty views, written by OpenSTA, list ``VDD`` and ``VSS`` as plain inputs, without ``pg_pin`` groups.
 - The netlists carry no supply connections, so a power-aware netlist for the chip's LVS or power checks is not
   part of the hand-off.

@@ -32,7 +32,12 @@ counted each bank at its Liberty power only and wrote ``power_mw`` 51.269 for th
 
 To drop that run's rows from runs/signoff.csv the file was checked out again, which also dropped the partitions'
 rows of the record runs above. They were put back from the lines that the record runs had written, as ``git
-diff`` had printed them, and the top's record was run again.
+diff`` had printed them, and the top's record was run again::
+
+  SIGNOFF PASS cpa_top-b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures equal run 044's (setup +170.0 ps, hold +3.2 ps, 124 changed cells, 135.59 mW), and runs/signoff.csv
+now holds 15 or 16 figures of each B0 level beside A0's.
 
 Every B0 item of the work is in these runs: the B0 SDC of each mode, ``[frozen]`` against the A0 database (ports,
 pins, pin order, outline, clock tree), ``equiv`` against the A0 final netlist, and the goal on added, resized and

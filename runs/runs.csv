@@ -35,3 +35,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 042,cpa_bank,b0-signoff,0.014,0.000,0.003,0,0,3651,27621,541c1d6
 043,cpa_top,b0-signoff,0.125,0.000,0.002,0,0,1589,11150,541c1d6
 044,cpa_top,b0-signoff,0.170,0.000,0.003,0,0,1615,11522,fc87361
+031,cpa_bank,release,0.016,0.000,0.007,0,0,3642,27592,a9cf65f
+031,cpa_expander,release,0.078,0.000,0.007,0,0,2967,23296,a9cf65f
+031,cpa_top,release,0.200,0.000,0.006,0,0,1611,11505,a9cf65f
+045,cpa_bank,b0-signoff,0.014,0.000,0.003,0,0,3651,27621,9680892
+045,cpa_expander,b0-signoff,0.080,0.000,0.003,0,0,2972,23311,9680892
+045,cpa_top,b0-signoff,0.170,0.000,0.003,0,0,1615,11522,9680892

@@ -13,35 +13,6 @@ cpa_bank,setup_slack_ns,0.016032
 cpa_bank,synth_cells,25218
 cpa_bank,timed_endpoints,18399
 cpa_bank,wire_length_um,173112
-cpa_expander,bench_latency_cycles,11
-cpa_expander,bench_sample_ops_per_kcycle,4000
-cpa_expander,cell_area_um2,2967.42
-cpa_expander,core_area_um2,7278.07
-cpa_expander,die_area_um2,7304.93
-cpa_expander,excepted_endpoints,0
-cpa_expander,exceptions,3
-cpa_expander,hold_slack_ns,0.007175
-cpa_expander,period_ns,1.25
-cpa_expander,power_mw,47.2656
-cpa_expander,setup_slack_ns,0.077731
-cpa_expander,synth_cells,21634
-cpa_expander,timed_endpoints,15608
-cpa_expander,wire_length_um,136417
-cpa_top,bench_latency_cycles,11
-cpa_top,bench_sample_ops_per_kcycle,4000
-cpa_top,cell_area_um2,1611.25
-cpa_top,core_area_um2,41720.7
-cpa_top,die_area_um2,41862.1
-cpa_top,excepted_endpoints,880
-cpa_top,exceptions,9
-cpa_top,hold_slack_ns,0.005693
-cpa_top,max_delays_ns,1.25
-cpa_top,period_ns,1.25
-cpa_top,power_mw,135.556
-cpa_top,setup_slack_ns,0.200368
-cpa_top,synth_cells,9687
-cpa_top,timed_endpoints,11610
-cpa_top,wire_length_um,70426.5
 cpa_bank-b0,b0_changed_cells,299
 cpa_bank-b0,bench_latency_cycles,11
 cpa_bank-b0,bench_sample_ops_per_kcycle,4000
@@ -57,6 +28,20 @@ cpa_bank-b0,setup_slack_ns,0.014234
 cpa_bank-b0,synth_cells,27592
 cpa_bank-b0,timed_endpoints,18399
 cpa_bank-b0,wire_length_um,173151
+cpa_expander,bench_latency_cycles,11
+cpa_expander,bench_sample_ops_per_kcycle,4000
+cpa_expander,cell_area_um2,2967.42
+cpa_expander,core_area_um2,7278.07
+cpa_expander,die_area_um2,7304.93
+cpa_expander,excepted_endpoints,0
+cpa_expander,exceptions,3
+cpa_expander,hold_slack_ns,0.007175
+cpa_expander,period_ns,1.25
+cpa_expander,power_mw,47.2656
+cpa_expander,setup_slack_ns,0.077731
+cpa_expander,synth_cells,21634
+cpa_expander,timed_endpoints,15608
+cpa_expander,wire_length_um,136417
 cpa_expander-b0,b0_changed_cells,159
 cpa_expander-b0,bench_latency_cycles,11
 cpa_expander-b0,bench_sample_ops_per_kcycle,4000
@@ -72,3 +57,34 @@ cpa_expander-b0,setup_slack_ns,0.080464
 cpa_expander-b0,synth_cells,23296
 cpa_expander-b0,timed_endpoints,15608
 cpa_expander-b0,wire_length_um,136333
+cpa_top,bench_latency_cycles,11
+cpa_top,bench_sample_ops_per_kcycle,4000
+cpa_top,cell_area_um2,1611.25
+cpa_top,core_area_um2,41720.7
+cpa_top,die_area_um2,41862.1
+cpa_top,excepted_endpoints,880
+cpa_top,exceptions,9
+cpa_top,hold_slack_ns,0.005693
+cpa_top,max_delays_ns,1.25
+cpa_top,period_ns,1.25
+cpa_top,power_mw,135.556
+cpa_top,setup_slack_ns,0.200368
+cpa_top,synth_cells,9687
+cpa_top,timed_endpoints,11610
+cpa_top,wire_length_um,70426.5
+cpa_top-b0,b0_changed_cells,124
+cpa_top-b0,bench_latency_cycles,11
+cpa_top-b0,bench_sample_ops_per_kcycle,4000
+cpa_top-b0,cell_area_um2,1615.04
+cpa_top-b0,core_area_um2,41720.7
+cpa_top-b0,die_area_um2,41862.1
+cpa_top-b0,excepted_endpoints,880
+cpa_top-b0,exceptions,9
+cpa_top-b0,hold_slack_ns,0.003162
+cpa_top-b0,max_delays_ns,1.25
+cpa_top-b0,period_ns,1.25
+cpa_top-b0,power_mw,135.589
+cpa_top-b0,setup_slack_ns,0.169993
+cpa_top-b0,synth_cells,11505
+cpa_top-b0,timed_endpoints,11610
+cpa_top-b0,wire_length_um,70441.6
