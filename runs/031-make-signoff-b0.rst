@@ -61,7 +61,11 @@ compare and the target check passed at both partitions. ``b0_build_top`` failed 
 ``make b0-top`` and ``make b0-bank-frozen`` ran side by side, and both stamped the bank's B0 hashes, with the same
 temporary file names. 9680892 names those files by the shell's PID, and ba578b5 runs the frozen compare without
 make. The top's B0 steps, the B0 scan flush and B0 flat timing did not run (``reports/031-make-signoff.txt``
-lists every step). ``make b0-top`` was then run by hand in the clone.
+lists every step). ``make b0-top`` was then run by hand in the clone. It counted the same 17 added, 77 resized and
+30 moved cells as run 044, and its ``6_final.odb`` and ``6_final.v`` are run 044's files. So every B0 database
+that run 045 signed off is the one that a clean checkout builds. The B0 scan flush was run by hand on netlists
+written from the clone's three B0 databases (the commands of the ``b0_scan_flush`` step): every partition chain
+and all 45 chains of the whole hierarchy returned their pattern, 61 passes and no failure.
 
 The run took 15,264 s in all. The next one schedules each step by what it needs, so that the B0 bank (about 65
 minutes) builds beside the A0 top rather than after A0's flat timing.

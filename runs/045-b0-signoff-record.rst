@@ -39,6 +39,14 @@ diff`` had printed them, and the top's record was run again::
 Its figures equal run 044's (setup +170.0 ps, hold +3.2 ps, 124 changed cells, 135.59 mW), and runs/signoff.csv
 now holds 15 or 16 figures of each B0 level beside A0's.
 
+The release bars then passed at the top too, after the record::
+
+  SIGNOFF PASS cpa_top-b0: 31 passed; not applicable: antenna, rebuilt, faults     (--release)
+
+So each B0 level reads SIGNOFF PASS both with ``--record`` and with ``--release``. A clean checkout builds the
+same B0 databases (run 031), but these runs were made in the working build folder and not inside one
+``make signoff``, which release 1.0 still needs.
+
 Every B0 item of the work is in these runs: the B0 SDC of each mode, ``[frozen]`` against the A0 database (ports,
 pins, pin order, outline, clock tree), ``equiv`` against the A0 final netlist, and the goal on added, resized and
 moved cells. The macros and supply shapes were compared by ``flow/b0/compare_frozen.tcl`` in runs 041, 042 and
