@@ -26,7 +26,8 @@ cell-budget items, and its figures are recorded in runs/signoff.csv (run 045, on
 044 and 045). Flat timing of the B0 hierarchy is met in every mode and corner (run 044). A `make signoff` of both
 revisions from a clean checkout (run 031) rebuilt every A0 database to the same files as run 030's and the B0
 partitions to those of runs 041 and 045, and passed every A0 own check, but none of its sign-off steps ran and its
-B0 top failed to start, so release 1.0 is not made yet (see "Open items").
+B0 top failed to start (built by hand afterwards, to run 044's files), so release 1.0 is not made yet (see "Open
+items").
 
 Figures come from the run named beside them, and figures that rest on the SRAMs' typical-only views are
 estimates.
