@@ -64,7 +64,7 @@ class Step:
 
     def pretend(self):
         print(f"signoff-all: dry run {self.name}: {self.command}", flush=True)
-        self.status, self.verdict, self.detail = 0, True, "dry run"
+        self.status, self.verdict, self.detail = 0, True, "not run (dry run)"
         return True
 
 
@@ -294,13 +294,19 @@ def main():
     # SUMMARY
     lines = [f"make signoff: {len(steps)} checks, {time.monotonic() - started:.0f} s, "
              f"NUM_CORES {os.environ.get('NUM_CORES', '6')} for each flow"]
+    # A dry run checks nothing, so it reports no verdict and never exits as a pass.
+    if args.dry_run:
+        for step in steps.values():
+            lines.append(f"DRY  {step.name:24} {step.detail}")
+        lines.append(f"SIGNOFF-ALL NOT RUN: dry run of {len(steps)} steps")
+        print("\n".join(lines))
+        return 2
     for step in steps.values():
         lines.append(f"{'PASS' if step.verdict else 'FAIL'} {step.name:24} {step.detail} ({step.seconds:.0f} s)")
     failed = [step for step in steps.values() if not step.verdict]
     lines.append(f"SIGNOFF-ALL {'FAIL' if failed else 'PASS'}: {len(steps) - len(failed)} of {len(steps)} passed")
     text = "\n".join(lines) + "\n"
-    if not args.dry_run:
-        (OUT / "summary.txt").write_text(text)
+    (OUT / "summary.txt").write_text(text)
     print(text, end="")
     return 1 if failed else 0
 
