@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, and again
-later by a reader of the plan alone. Each finding below is a failing case worked through the plan, with its
-fix and the test or run that covers it. Bench runs are named as in the verification plan, and bank protocol
-properties as in the bank protocol notes.
+The plan was reviewed twice, first against the specification before design work and then on the plan alone.
+Each finding below is a failing case worked through the plan, with its fix and the test or run that covers it.
+Bench runs are named as in Verification, section Runs, and bank protocol properties as in the notes titled Bank
+protocol: model checking notes.
 
 First review
 ------------
@@ -51,13 +51,13 @@ First review
      - serious
      - ``l2_ready`` drives the egress output register's load enable directly. The ingress is a two-entry buffer
        so that ``req_ready`` comes from a flop.
-     - bench runs ``random`` (random ready patterns); port timing at sign-off
+     - bench runs ``random`` (random ready patterns); port timing at sign-off (run 030)
    * - 6
      - Four 128x64 footprint RAMs (134.4 um in a column) do not fit beside the banks above the AHB region.
      - serious
      - The expander runs the full height. The AHB slave, registers, crossings and reset synchronizers move to a
        south strip.
-     - floorplan check script (macro heights against their banks); first placement record
+     - floorplan check script (macro heights against their banks); first placements (runs 001 and 007)
    * - 7
      - With a scan flop as the reset synchronizer's second stage, reset falls one edge late and requests taken
        meanwhile are dropped. Registers behind a write-enabled clock gate never clock in their reset values.
@@ -82,14 +82,14 @@ First review
      - The 28 um conflict RAM in a 32 um bank leaves 4 um, against the rule of an edge or a 10 um channel.
      - moderate
      - The RAM sits flush to the bank's south edge with a band of rows above it, so a bank is at least 36 um tall.
-     - floorplan check script; first bank placement
+     - floorplan check script; first bank placement (run 002)
    * - 11
      - The short paths are flop-to-macro inputs (50 ps of macro hold against 25 to 35 ps of clock-to-output at
        FF), not macro-to-flop, and their hold cells were not counted.
      - moderate
      - The plan names the flop-to-macro inputs and counts their hold cells from the first routed run. Delay
        cells and the SRAMs' place on the clock tree keep the count down.
-     - hold-buffer share script at each level, A0 and B0
+     - own target check of the hold-buffer share at each level, A0 (run 030) and B0 (runs 041, 042 and 044)
 
 Second review
 -------------

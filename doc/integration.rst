@@ -88,7 +88,7 @@ Floorplan).
 
 The specification's 3% static drop is shared out between the levels, because their drops add: 2% for the top's
 grid and 1% inside each partition. Sign-off feeds ideal supplies at the level's own supply pins, each SRAM taken
-at 3 mW.
+at 3 mW. The drops below rest on that figure and on the SRAMs' typical-only views, so they are estimates.
 
 ========== ====== ================= ================= ======================================== ========
 level      share  VDD drop          VSS drop          worst place                              run
@@ -350,24 +350,24 @@ setup uncertainty                40 ps            40 ps
 periods, port budgets, IR share  as above         as A0
 ================================ ================ ================
 
-B0 is a timing ECO on each level's routed A0 database, proved equivalent to the A0 netlist. The clock tree,
-macros, pins and power grid are frozen, and at most 3% of each level's standard cells may be added, resized or
-moved. The outline, pin map, supply straps and clock structure above therefore hold for B0 unchanged, and sign-off
-compared ports, pins, pin order, outline and clock tree with A0, and every macro's place and supply shape. Its
-GDS, netlist, parasitics, Liberty views and SDC differ. B0 added, resized or moved 299 cells of the bank (run
-042), 159 of the expander (run 041) and 124 of the top (run 044), mostly output buffers and drivers raised one
-size for the 110 ps limit and a few hold buffers.
+B0 is a timing ECO on each level's routed A0 database, proved equivalent to the A0 netlist. The clock tree, macros,
+pins and power grid are frozen, and at most 3% of each level's standard cells may be added, resized or moved. The
+outline, pin map, supply straps and clock structure above therefore hold for B0 unchanged. Sign-off compared ports,
+pins, pin order, outline and clock tree with A0 (run 045), and ``flow/b0/compare_frozen.tcl`` compared every
+macro's place and supply shape (runs 041, 042 and 044). Its GDS, netlist, parasitics, Liberty views and SDC differ.
+B0 added, resized or moved 299 cells of the bank (run 042), 159 of the expander (run 041) and 124 of the top (run
+044), mostly output buffers and drivers raised one size for the 110 ps limit and a few hold buffers.
 
 ======================================= ======================== ========================
 figure                                  A0                       B0
 ======================================= ======================== ========================
-top setup, SS / TT / FF                 +200.4 / +344.1 /        +170.0 / +344.3 /
+top setup, SS / TT / FF (estimate)      +200.4 / +344.1 /        +170.0 / +344.3 /
                                         +419.1 ps (run 030)      +419.3 ps (run 044)
-top hold, SS / TT / FF                  +15.2 / +11.1 /          +21.2 / +9.9 /
+top hold, SS / TT / FF (estimate)       +15.2 / +11.1 /          +21.2 / +9.9 /
                                         +5.7 ps (run 030)        +3.2 ps (run 044)
 worst transition, signal nets           132.0 ps (run 030)       102.1 ps (run 044)
 clock skew / port skew at SS            58.8 / 36.0 ps           59.2 / 36.0 ps
-top IR drop (VSS)                       0.72%                    0.725%
+top IR drop, worst rail (estimate)      0.725% (run 044)         0.725% (run 044)
 power at TT (estimate)                  135.6 mW                 135.6 mW
 flat timing, worst hold                 +5.7 ps at FF (run 030)  +2.7 ps at FF (run 044)
 ======================================= ======================== ========================
@@ -430,3 +430,6 @@ Open items
 - The netlists carry no supply connections, so a power-aware netlist for the chip's LVS or power checks is not
   part of the hand-off.
 - No at-speed capture mode is constrained.
+- The LEF abstracts are written at 1000 database units a micron.
+- The top's B0 sign-off goal holds the B0 changes to 334 cells, 3% of run 027's top. Run 030's top has 11,505
+  standard cells, for which 3% is 345, so the goal is tighter than the specification.

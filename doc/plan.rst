@@ -25,7 +25,8 @@ Cell counts at the first synthesis
 ----------------------------------
 
 We counted cells after the first Yosys synthesis of each level against the SS RVT libraries, with the SRAMs as
-black boxes and before scan insertion and timing repair.
+black boxes and before scan insertion and timing repair. That synthesis came before run 001 and was not kept as a
+run record, so the figures of this section have no run behind them.
 
 =============== ============ ================= ===================================================
 level           planned      first synthesis   notes
@@ -43,12 +44,12 @@ takes 11,100 cells, the combine unit 4,545, the conflict queue 2,548, the input 
 Cell counts in the final layout
 -------------------------------
 
-The mission's estimate of about 117,000 placed cells was met by the first synthesis (116,239). The final layout
-holds more, for three reasons: the RTL grew after that count (clock-gate enables, run 015), the final synthesis
-maps with the LVT and RVT libraries and keeps its buffers, and the layout adds the clock trees, timing repair and
-hold repair. Scan adds no cells, because each flop is swapped for its scan twin. The table gives the census of
-each level's final database in run 030 (``flow/report_origin.tcl``, which sorts the cells by the names that each
-step gives them). Standard cells leave out taps, fill and decap, which are counted apart.
+The specification's estimate of about 117,000 placed cells was met by the first synthesis (116,239, not kept as a
+run record). The final layout holds more, for three reasons: the RTL grew after that count (clock-gate enables, run
+015), the final synthesis maps with the LVT and RVT libraries and keeps its buffers, and the layout adds the clock
+trees, timing repair and hold repair. Scan adds no cells, because each flop is swapped for its scan twin. The table
+gives the census of each level's final database in run 030 (``flow/report_origin.tcl``, which sorts the cells by
+the names that each step gives them). Standard cells leave out taps, fill and decap, which are counted apart.
 
 =========== ========= ======= ========== ========== ====== ===== ==== ======== ======
 level       synthesis logic   scan flops clock tree repair hold  ties standard taps
@@ -202,7 +203,7 @@ chains, then two plain flops. Only the output of the last flop gates ports and c
 resets and reaches the partition reset pins, so that a reset always asserts on a clock edge. The partitions
 register the reset once more. While either domain is in reset, both halves of both handshakes are held idle, and
 the configuration is copied again when a reset ends. The minimum reset length of 40 ns is derived in the
-interface specification.
+interface specification, section Resets.
 
 In ``shift`` both clock ports run at 10 ns, ``test_mode`` is 1, every clock gate is open and both synchronized
 resets are held inactive.
@@ -243,9 +244,9 @@ edge  unit         stage
 11    L2 slice     takes the operation
 ===== ============ ===============================================================================
 
-The workload run of the testbench measures 11 cycles for every single request into an idle unit. The four
-spare cycles are kept for a spine register, should placed timing between the expander and the banks need one
-(it would be added for all four banks alike).
+The workload run of the testbench measures 11 cycles for every single request into an idle unit (run 030). The four
+spare cycles are kept for a spine register, should placed timing between the expander and the banks need one (it
+would be added for all four banks alike).
 
 Scan
 ----
@@ -348,16 +349,17 @@ reference about 400 ps earlier than ``clk_core``'s (the top's ``clk_core`` tree 
 insertion delay, ``clk_ahb``'s is not) and asked ``clk_core``'s flops for 365 ps of hold that no tester edge
 needs (run 016).
 
-The last misses of each level are mended on its routed database by ``flow/common/eco.tcl``, a stage between
-routing and finishing: timing on OpenRCX parasitics at SS and FF, repeaters on output wires over 80 um, the
-next drive strength for each signal driver whose pin or loads read over 127.5 ps (the 150 ps limit less a 15%
-margin) on the extracted wires, slew, setup (10 ps margin) and hold (8 ps) repair, at the top delay buffers in
-front of each partition input pin whose hold slack is under 30 ps, and the edited database routed again. The drive-strength step came in after runs 020 and 021, where repair_design,
-which judges an unchanged net by its placement estimate, had left an expander wire at 134 ps that the new
-routing took to 158 ps, and a bank wire that came out at 150.9 ps. The partition-pin margin answers flat timing (run 025), which read the hold of a
-scan input into the expander at FF 18.5 ps worse than the top's flow did through the partition's Liberty view.
-A 20 ps hold margin on every endpoint of the top (run 026) added 1,357 hold buffers and took the top's
-hold-buffer share to 8.34%, over its 8%, so the wider margin stands on the partition pins alone.
+The last misses of each level are mended on its routed database by ``flow/common/eco.tcl``, a stage between routing
+and finishing: timing on OpenRCX parasitics at SS and FF, repeaters on output wires over 80 um, the next drive
+strength for each signal driver whose pin or loads read over 127.5 ps (the 150 ps limit less a 15% margin) on the
+extracted wires, slew, setup (10 ps margin) and hold (8 ps) repair, at the top delay buffers in front of each
+partition input pin whose hold slack is under 30 ps, and the edited database routed again. The drive-strength step
+came in after runs 020 and 021, where repair_design, which judges an unchanged net by its placement estimate, had
+left an expander wire at 134 ps that the new routing took to 158 ps, and a bank wire that came out at 150.9 ps. The
+partition-pin margin answers flat timing (runs 025 and 026), which read the hold of a scan input into the expander
+at FF 18.5 ps worse than the top's flow timing read it through the partition's Liberty view. A 20 ps hold margin on
+every endpoint of the top (run 026) added 1,357 hold buffers and took the top's hold-buffer share to 8.34%, over
+its 8%, so the wider margin stands on the partition pins alone.
 
 After the tree is built, each sink that lies over 30 um from its leaf buffer moves, with its neighbours within
 25 um, to a new buffer of the leaf buffer's master at their centre, fed from the leaf buffer's input. The tree
@@ -367,26 +369,30 @@ clock slew at TT (limit 60; run 017); with the split the bank's worst is 45.2 ps
 Floorplan
 ---------
 
-Each partition's outline comes from its first synthesis at SS, with the scan swap added (0.073 um2 a flop from
-DFFHQN to SDFH), at the starting utilization over the core area that the macros leave free. The core is inset
-by one row at the south and north edges, so that the outermost followpins keep their vias to the straps.
+Each partition's first outline came from its first synthesis at SS (not kept as a run record), with the scan swap
+added (0.073 um2 a flop from DFFHQN to SDFH), at the starting utilization over the core area that the macros leave
+free. The core is inset by one row at the south and north edges, so that the outermost followpins keep their vias
+to the straps. The table gives that derivation at the first widths, beside the final outline.
 
-========== ============ ========= ============ ============ =========== ================== ===========
-partition  cell area    flops     scan swap    macros       utilization outline (W x H)    area
-========== ============ ========= ============ ============ =========== ================== ===========
-bank       3,096 um2    3,585     261 um2      336 um2      54%         183.276 x 36.72 um 6,730 um2
-expander   2,705 um2    2,854     208 um2      1,826 um2    52%         49.734 x 146.88 um 7,305 um2
-========== ============ ========= ============ ============ =========== ================== ===========
+========== ========= ===== ========= ========= =========== ================== ==================
+partition  cell area flops scan swap macros    utilization first outline      final outline
+========== ========= ===== ========= ========= =========== ================== ==================
+bank       3,096 um2 3,585 261 um2   336 um2   54%         181.116 x 36.72 um 183.276 x 36.72 um
+expander   2,705 um2 2,854 208 um2   1,826 um2 52%         50.598 x 146.88 um 49.734 x 146.88 um
+========== ========= ===== ========= ========= =========== ================== ==================
 
-The bank height follows from the conflict RAM, 28 um tall and flush to the south edge with a band of rows above
-it. 36.72 um is the first height of at least 36 um that is a multiple of 2.16 um, the step on which macros keep
-both the row grid (0.27 um) and the M4 track pitch (0.048 um). Banks stacked at that pitch then keep their
-macros' pins on track in every copy. The expander is four bank pitches tall, 146.88 um. Its first outline,
-50.598 um wide, gave 51.4% at the first placement, because the cell area of that run came out below the first
-synthesis, so the width was cut to 50.166 um (52.0%). After the simulation-only RTL change of the freeze, the
-same width gave 51.15% (run 008), so the expander lost 0.432 um, one step of the partition grid, to 49.734 um
-(51.7% by the same count), and the ingress strip gained it. The bank's first outline was 181.116 um wide. The
-RTL of run 015 (clock-gate enables) brought its cells at the starting placement to 3,394.9 um2, 54.61% of the
+On the final outlines, run 030's target check found 3,394.9 um2 of cells over the 6,294.7 um2 of free core in the
+bank at the start of global placement (53.93%), and 2,821.4 um2 over 5,452.2 um2 in the expander (51.75%).
+
+The bank height follows from the conflict RAM, 28 um tall and flush to the south edge with a band of rows above it.
+36.72 um is the first height of at least 36 um that is a multiple of 2.16 um, the step on which macros keep both
+the row grid (0.27 um) and the M4 track pitch (0.048 um). Banks stacked at that pitch then keep their macros' pins
+on track in every copy. The expander is four bank pitches tall, 146.88 um. Its first outline, 50.598 um wide, gave
+51.4% at the first placement (not kept as a run record), because the cell area of that run came out below the first
+synthesis, so the width was cut to 50.166 um (52.0% in run 005). After the simulation-only RTL change of the
+freeze, the same width gave 51.15% (run 008), so the expander lost 0.432 um, one step of the partition grid, to
+49.734 um (51.7% by the same count), and the ingress strip gained it. The bank's first outline was 181.116 um wide.
+The RTL of run 015 (clock-gate enables) brought its cells at the starting placement to 3,394.9 um2, 54.61% of the
 6,216.6 um2 of free core, outside 54% +/- 0.5; the bank therefore gained 2.16 um (40 sites) to 183.276 um, which
 leaves 6,294.7 um2 of free core (53.9% by the same count), and the top's outline grew with it.
 
@@ -451,8 +457,8 @@ much emptier than the partition.
 partition  loop unit                placement
 ========== ======================== ======================================================================
 bank       lookup and allocation    not fenced; unfenced, its 90% box is filled at the bank's utilization
-           (``u_lookup``)           (run 006), and fenced at 60% its broadcast nets broke the slew limit
-                                    after routing (run 010)
+           (``u_lookup``)           (run 006's database, measured in run 010), and fenced at 60% its
+                                    broadcast nets broke the slew limit after routing (run 010)
 bank       drain (``u_drain``)      fenced, north half, against the lookup's planned east edge
 bank       FP32 add                 fenced, south half, against the lookup's planned east edge
            (``u_accumulate``)
@@ -488,16 +494,15 @@ The expander's sample pins of lane k sit level with bank k's own sample pins.
 The partition grid has M1 and M2 followpins and M5 (0.12 um) and M6 (0.288 um) VDD and VSS straps at 5.4 um,
 with the supply pins on M6. Over each RAM a macro grid adds M5 straps every 1.08 um, joined to the RAM's M4
 supply pins and to the M6 straps. With the core straps alone a RAM met one or two M5 straps of each net, and the
-operand RAM, which draws 3 mW in the middle of the bank's south edge, dropped 3.19% (run 006).
+operand RAM, which draws 3 mW in the middle of the bank's south edge, dropped 3.19% (run 006, an estimate, as
+every IR drop here rests on the SRAMs' typical-only views).
 
 The top takes the same grid in its strips. M7 straps (0.544 um) every 5.4 um run north to south over the whole
 die and join the partitions' M6 pins and the strips' M6 straps. M8 straps (1.6 um) every 10.8 um run east to west
 and carry the top's supply pins, which the chip grid above feeds. Each partition draws its current through the
 M7 straps over it down from the nearest M8 straps. With M7 every 10.8 um and M8 every 21.6 um the static drop at
-sign-off was 2.15% on VDD and 2.21% on VSS (run 019), against 2%; on the same placement, the partitions' load
-alone gave 2.15% on the old grid, 1.79% with M8 at 10.8 um, 1.20% with M7 at 5.4 um and 0.90% with both (scratch
-estimates by OpenROAD's analyze_power_grid, fed at the M8 pins as sign-off feeds them). Sign-off on the denser
-grid read 0.62% on VDD and 0.72% on VSS (run 027). The core straps stop at the partitions, whose abstracts block
+sign-off was 2.15% on VDD and 2.21% on VSS (run 019, estimates), against 2%. Sign-off on the denser grid read
+0.62% on VDD and 0.72% on VSS (run 027, estimates). The core straps stop at the partitions, whose abstracts block
 M1 to M6.
 
 Scan chains are cut after the first global placement from slices along the outline's long side, one slice a
@@ -507,9 +512,9 @@ flops and the expander's 356 or 357 (first placement).
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen from the landing that carries this section. The testbench reaches 100% of the lines and 99.5%
-of the branches of the whole RTL in sign-off's coverage check, and no failing test or review asks for a change.
-Any later RTL change needs a reason from a report, a review or a failing test, given in its commit.
+The RTL is frozen from the landing that carries this section. The testbench reaches 100% of the lines and 99.5% of
+the branches of the whole RTL in sign-off's coverage check (run 027), and no failing test or review asks for a
+change. Any later RTL change needs a reason from a report, a review or a failing test, given in its commit.
 
 The outline follows from the starting utilizations and the conflict RAM's height (design review, finding 10):
 
@@ -559,23 +564,23 @@ worst signal slew at SS                         148.9 ps         137.3 ps       
 signal nets over 100.1 ps at SS (ECO target)    209              104              82
 hold endpoints failing, SS / TT / FF            0 / 0 / 0        0 / 0 / 0        0 / 0 / 0
 hold endpoints under 5 ps, SS / TT / FF         0 / 0 / 34       0 / 0 / 12       0 / 0 / 26
-worst hold, SS / TT / FF                        +15.6 / +8.3 /   +18.6 / +8.5 /   +10.2 / +6.1 /
+worst hold, SS / TT / FF (estimate)             +15.6 / +8.3 /   +18.6 / +8.5 /   +10.2 / +6.1 /
                                                 +1.9 ps          +2.2 ps          +0.7 ps
-worst setup at SS                               +16.0 ps         +77.7 ps         +200.4 ps
-estimated changes (see below)                   about 300        about 160        about 125
+worst setup at SS (estimate)                    +16.0 ps         +77.7 ps         +200.4 ps
+changes the ECO made (see below)                299              159              124
 =============================================== ================ ================ ================
 
-Five ps of B0 slack is 10 ps of slack under the A0 uncertainty. In the partitions every hold endpoint under it
-lies at FF, on a scan input except two write-address pins of the bank's conflict RAM. At the top they are 25 scan
+Five ps of B0 slack is 10 ps of slack under the A0 uncertainty. In the partitions every hold endpoint under it lies
+at FF, on a scan input except two write-address pins of the bank's conflict RAM. At the top they are 25 scan
 inputs, most of them of the egress slices' L2 data registers and the statistics counters, and the scan enable of
 one configuration register. None fails, because run 030's ECO already padded the top's short paths (the worst is
 ``g_slice[2].u_egress/l2_data[9]`` at +0.7 ps). Run 027's top, on which the top's B0 was first tried (run 043),
-read three failures and a 334-cell limit of its 11,140 cells. The top's sign-off goal still holds the B0 changes to
-334, which is tighter than 3% of run 030's count. The slew misses are the A0
-repair's margin: the A0 ECO raised drivers over 127.5 ps, so hundreds of nets lie between 100 and 150 ps. In the
-partitions they are long nets inside the lookup, the lane buffer and the scan enable leaves, a few driven by SRAM
-outputs, which have a typical view at every corner and so the same slew at FF as at SS. At the top they are the
-L2 data ports (11 of the 26) and the configuration nets into the expander.
+read nine hold endpoints at FF under 3 ps over the B0 uncertainty, the worst at -3.2 ps, and a 334-cell limit of
+its 11,140 cells. The top's sign-off goal still holds the B0 changes to 334, which is tighter than 3% of run 030's
+count. The slew misses are the A0 repair's margin: the A0 ECO raised drivers over 127.5 ps, so hundreds of nets lie
+between 100 and 150 ps. In the partitions they are long nets inside the lookup, the lane buffer and the scan enable
+leaves, a few driven by SRAM outputs, which have a typical view at every corner and so the same slew at FF as at
+SS. At the top they are the L2 data ports (11 of the 26) and the configuration nets into the expander.
 
 Plan of fixes
 ~~~~~~~~~~~~~
@@ -596,9 +601,10 @@ A0 flow's SPEF for every wire it keeps:
   incrementally among the kept guides, and the detailed router routes them among the kept wires. Fill is
   placed again.
 
-The estimates are the ECO's own counts before routing: the bank 29 added, 208 resized and 62 moved, the expander
-15, 103 and 41, and the top 17, 77 and 30 (run 044). About a tenth of the raised drivers change threshold voltage, and a
-move follows about every third resize, where the larger cell meets a neighbour.
+The ECO counted 29 added, 208 resized and 62 moved cells in the bank (run 042), 15, 103 and 41 in the expander (run
+041), and 17, 77 and 30 in the top (run 044), before routing. These are the changes that it made. About a tenth of
+the raised drivers change threshold voltage, and a move follows about every third resize, where the larger cell
+meets a neighbour.
 
 Two tool traps decided the ECO's shape. Extraction in the ECO session drops the router's patches (48,396 on the
 bank) from the wires in memory, and the detailed router then took the kept wires for some 330,000 violations,

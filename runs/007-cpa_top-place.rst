@@ -16,16 +16,17 @@ check and the report were then run on the same placed database.
   figure setup_tns_ps 0.0
   figure hold_wns_ps 13.6
 
-============================== ========================= =========================
-figure                         over runs 005 and 006     over runs 008 and 006
-============================== ========================= =========================
-outline                        259.74 x 159.84 um, 41,517 um2 (1.62:1)
-top standard cells             10,096 (1,311 buffers)    10,071 (1,286 buffers)
-cell area                      1,450 um2, 19.6%          1,446 um2, 19.5%
-scan chains                    40 to 43 of 411 or 412 flops on clk_core, 44 of 305 on clk_ahb
-setup WNS at SS                +71.6 ps                  +106.8 ps
-hold WNS at FF                 +13.6 ps                  +13.0 ps
-============================== ========================= =========================
+============================== ========================================= =========================================
+figure                         over runs 005 and 006                     over runs 008 and 006
+============================== ========================================= =========================================
+outline                        259.74 x 159.84 um, 41,517 um2 (1.62:1)   the same
+top standard cells             10,096 (1,311 buffers)                    10,071 (1,286 buffers)
+cell area                      1,450 um2, 19.6%                          1,446 um2, 19.5%
+scan chains                    40 to 43 of 411 or 412 flops on clk_core, the same
+                               44 of 305 on clk_ahb
+setup WNS at SS                +71.6 ps                                  +106.8 ps
+hold WNS at FF                 +13.6 ps                                  +13.0 ps
+============================== ========================================= =========================================
 
 Both placements: ideal top clock, placement parasitics, the partitions' views.
 

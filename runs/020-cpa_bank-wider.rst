@@ -1,5 +1,5 @@
 Bank 2.16 um wider with wide clock leaves split: clocks pass, one signal pin 0.9 ps over its slew limit
-======================================================================================================
+=======================================================================================================
 
 ``make bank-views`` at commit 817c7e9: the outline grew from 181.116 to 183.276 um (the starting utilization
 was 54.61% against 54% within 0.5 points), and ``flow/common/cts_post.tcl`` now moves the sinks that lie over

@@ -8,10 +8,11 @@ Top over the PASS partitions with the denser grid: IR drop met, flat hold 7.1 ps
 through the SRAMs rest on their typical-only views and are estimates.
 
 The full sign-off (``signoff run signoff/cpa_top.toml --record``) read ``SIGNOFF FAIL cpa_top: 28 passed;
-failed: ir``, and the one failed item was the pending row itself: "nothing fails under the pending row
-cpa_top:ir:*: remove the row". The static drop is now 0.62% on VDD and 0.72% on VSS, over 45 M8 pin shapes of
-each net (run 019: 2.15% and 2.21% over 24), against 2%. The row is removed. Levels passed, the partitions being
-PASS. Setup +155.6 ps, hold +2.8 ps, 135.6 mW at TT, 1,585.1 um2 of the top's own cells, 69,804 um of wire.
+failed: ir``, and the one failed item was the pending row itself:
+``nothing fails under the pending row cpa_top:ir:*: remove the row``. The static drop is now 0.62% on VDD and
+0.72% on VSS, over 45 M8 pin shapes of each net (run 019: 2.15% and 2.21% over 24), against 2%. The row is
+removed. Levels passed, the partitions being PASS. Setup +155.6 ps, hold +2.8 ps, 135.6 mW at TT, 1,585.1 um2
+of the top's own cells, 69,804 um of wire.
 
 Own target check on the final database: SLVT 0.5%, hold buffers 2.79% of the top's cell area, spine 11.61 um
 (at most 12), port-register clock spread 83.1 ps at SS (insertion 564.7 ps mean). Scan flush of all 45 chains

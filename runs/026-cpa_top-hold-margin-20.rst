@@ -1,5 +1,5 @@
 Top ECO with a 20 ps hold margin everywhere: hold-buffer share 8.34%, over 8%
-============================================================================
+=============================================================================
 
 The top's ECO stage rerun at commit e469d1e with ``ECO_HOLD_MARGIN=20`` (from ``flow/cpa_top/eco.mk``), on the
 routed database of run 025. repair_timing found 1,364 endpoints under 20 ps at FF and inserted 1,357 hold

@@ -1,7 +1,7 @@
 make signoff with B0 from a clean checkout: every build and own check, no sign-off step
 =======================================================================================
 
-``make signoff RECORD=1 RELEASE=1 B0=1`` in a fresh clone of a9cf65f, with ``../shared`` beside it so that
+``make signoff RECORD=1 RELEASE=1 B0=1`` in a fresh clone of a9cf65f, with the lock folder beside it so that
 sign-off's ``lock`` check ran, started at 08:59 on a machine that also ran the B0 work of run 044 and a CI check.
 It was meant to be release 1.0 and is not.
 

@@ -29,32 +29,32 @@ partitions to those of runs 041 and 045, and passed every A0 own check, but none
 B0 top failed to start (built by hand afterwards, to run 044's files), so release 1.0 is not made yet (see "Open
 items").
 
-Figures come from the run named beside them, and figures that rest on the SRAMs' typical-only views are
-estimates.
+Figures come from the run named beside them. Rows marked "estimate" hold slack through the SRAMs or the IR drop,
+which rest on the SRAMs' typical-only views.
 
 ## Targets and results
 
 | target | specification | A0 | B0 | source |
 |---|---|---|---|---|
-| clock, expander | 800 MHz at SS | setup +77.7 ps, hold +7.2 ps (run 030) | setup +80.5 ps, hold +3.1 ps (run 041) | sign-off, all corners and modes |
-| clock, bank | 800 MHz at SS | setup +16.0 ps, hold +6.9 ps (run 030) | setup +14.2 ps, hold +2.7 ps (run 042) | sign-off, all corners and modes |
-| clock, top | 800 MHz at SS | setup +200.4 ps; hold +5.7 ps at FF, +11.1 at TT, +15.2 at SS (run 030) | setup +170.0 ps; hold +3.2 ps at FF, +9.9 at TT, +21.2 at SS (run 044) | sign-off, both modes; partitions by their views |
-| flat timing | whole hierarchy, every mode and corner | met everywhere; func setup +19.5 ps (SS, inside a bank); hold +18.8 (SS), +11.1 (TT), +5.7 (FF, top egress registers); shift setup over 1 ns (run 030) | met everywhere; func setup +17.7 ps (SS); hold +18.8 (SS), +8.8 (TT), +2.7 (FF, inside the banks); shift setup over 1 ns (run 044) | `flow/flat_timing.py --require-met` |
-| hold uncertainty, signal transition | A0 5 ps, 150 ps; B0 10 ps, 110 ps | worst signal slew 148.9 ps bank, 137.3 expander, 132.0 top (run 030) | 107.2 ps bank, 108.6 expander, 102.1 top (runs 041, 042, 044) | sign-off electrical |
-| B0 changes | at most 3% of each level's A0 standard cells added, resized or moved | | bank 299 of 827, expander 159 of 698, top 124 of 334 (runs 041, 042, 044) | sign-off goals |
+| clock, expander (estimate) | 800 MHz at SS | setup +77.7 ps, hold +7.2 ps (run 030) | setup +80.5 ps, hold +3.1 ps (run 041) | sign-off, all corners and modes |
+| clock, bank (estimate) | 800 MHz at SS | setup +16.0 ps, hold +6.9 ps (run 030) | setup +14.2 ps, hold +2.7 ps (run 042) | sign-off, all corners and modes |
+| clock, top (estimate) | 800 MHz at SS | setup +200.4 ps; hold +5.7 ps at FF, +11.1 at TT, +15.2 at SS (run 030) | setup +170.0 ps; hold +3.2 ps at FF, +9.9 at TT, +21.2 at SS (run 044) | sign-off, both modes; partitions by their views |
+| flat timing (estimate) | whole hierarchy, every mode and corner | met everywhere; func setup +19.5 ps (SS, inside a bank); hold +15.6 (SS, shift), +11.1 (TT), +5.7 (FF, top egress registers); shift setup over 1 ns (run 030) | met everywhere; func setup +17.7 ps (SS); hold +18.8 (SS), +8.8 (TT), +2.7 (FF, inside the banks); shift setup over 1 ns (run 044) | `flow/flat_timing.py --require-met` |
+| hold uncertainty, signal transition | A0 5 ps, 150 ps; B0 10 ps, 110 ps | worst signal slew 148.9 ps bank, 137.3 expander, 132.0 top (run 030's databases, from the A0 columns of runs 042, 041 and 044) | 107.2 ps bank, 108.6 expander, 102.1 top (runs 042, 041, 044) | sign-off electrical |
+| B0 changes | at most 3% of each level's A0 standard cells added, resized or moved | | bank 299 of 827, expander 159 of 698 (runs 042, 041), top 124 of 345, against a sign-off goal of 334 (run 044) | sign-off goals |
 | throughput | 4 sample operations a cycle | 4,000 a kilocycle (run 030) | 4,000 a kilocycle (run 044) | bench run `workload` |
 | latency | at most 15 cycles | 11 cycles (run 030) | 11 cycles (run 044) | bench run `workload` |
-| cells | about 117,000 placed | 4 x 27,592 (bank) + 23,296 (expander) + 11,505 (top) = 145,169 standard cells (run 030; the plan's "Cell counts in the final layout") | 4 x 27,621 + 23,311 + 11,522 = 145,317 (runs 041, 042, 044) | census, sign-off |
-| outline | about 1.6:1; die-area goals | 261.90 x 159.84 um, 1.64:1; die 41,862 um2 (top), 6,729.9 (bank), 7,304.9 (expander) | unchanged (frozen) | sign-off goals, frozen |
-| starting utilization | 54% bank, 52% expander (within 0.5 points) | bank 53.93%, expander 51.75% | as A0 | own target check |
-| top channels | at most 12 um | spine 11.61 um | 11.61 um | own target check |
-| SLVT share | at most 28% | 1.4% bank, 0.0% expander, 0.5% top (run 030) | 1.5% bank, 0.1% expander, 0.5% top | own target check |
-| hold buffers | under 8% of cell area | 2.30% bank, 1.27% expander, 4.48% top (with the ECO's delay buffers; run 030) | 2.31% bank, 1.27% expander, 4.51% top | own target check |
-| IR drop | 3% (2% top, 1% partition) | bank 0.735%, expander 0.37%, top 0.72% (VSS; VDD 0.62%; run 030) | bank 0.735%, expander 0.372%, top 0.725% | sign-off ir |
+| cells | about 117,000 placed | 4 x 27,592 (bank) + 23,296 (expander) + 11,505 (top) = 145,169 standard cells (run 030; the plan's "Cell counts in the final layout") | 4 x 27,621 + 23,311 + 11,522 = 145,317 (runs 042, 041, 044) | census, sign-off |
+| outline | about 1.6:1; die-area goals | 261.90 x 159.84 um, 1.64:1; die 41,862 um2 (top), 6,729.9 (bank), 7,304.9 (expander) (run 030) | unchanged (frozen) | sign-off goals, frozen |
+| starting utilization | 54% bank, 52% expander (within 0.5 points) | bank 53.93%, expander 51.75% (run 030) | as A0 | own target check |
+| top channels | at most 12 um | spine 11.61 um (run 030) | 11.61 um (run 044) | own target check |
+| SLVT share | at most 28% | 1.4% bank, 0.0% expander, 0.5% top (run 030) | 1.5% bank, 0.1% expander, 0.5% top (runs 042, 041, 044) | own target check |
+| hold buffers | under 8% of cell area | 2.30% bank, 1.27% expander, 4.48% top (with the ECO's delay buffers; run 030) | 2.31% bank, 1.27% expander, 4.51% top (runs 042, 041, 044) | own target check |
+| IR drop (estimate) | 3% (2% top, 1% partition) | worst rail: bank 0.735%, expander 0.37% (run 030), top 0.725% (run 030's top, in run 044) | worst rail: bank 0.735%, expander 0.37%, top 0.725% (runs 042, 041, 044) | sign-off ir |
 | clock, top | balanced to the partitions | clk_core mean 503.7 ps at SS against the hierarchy's 506.6 ps; clock skew 58.8 ps, port skew 36.0 ps; port-register spread 51.5 ps at SS (own check; run 030) | clock tree frozen; clock skew 59.2 ps, port skew 36.0 ps, spread 51.5 ps (run 044) | sign-off clocks, own target check |
-| coverage | 90% lines and branches | 100% lines, 99.5% branches (top, run 030) | same RTL | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 29/30, 18/20 (top; survivors answered in the verification notes) | same RTL | sign-off mutants |
-| scan | chains of at most 512 flops | bank 8 x 448, expander 8 x 357, top 4 x 412 + 305; the flush returns its pattern on all 45 chains (19,132 flops) of the final netlists, whole hierarchy (run 030) | the flush returns its pattern on all 45 chains of the B0 netlists, whole hierarchy (run 031, by hand) | scan flush |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches (top, run 027; run 030 builds the same RTL) | same RTL | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 29/30, 18/20 (top, run 027; survivors answered in Verification, section Mutants) | same RTL | sign-off mutants |
+| scan | chains of at most 512 flops | bank 8 chains of 447 or 448 flops, expander 8 of 356 or 357, top 4 of 411 or 412 and one of 305 (runs 002, 001, 007); the flush returns its pattern on all 45 chains (19,132 flops) of the final netlists, whole hierarchy (run 030) | the flush returns its pattern on all 45 chains of the B0 netlists, whole hierarchy (run 031, by hand) | scan flush |
 | release bars | `signoff run ... --release` | SIGNOFF PASS at every level on run 031's clean-checkout databases (the same files as run 030's) | SIGNOFF PASS at every level (run 045, working build folder) | sign-off release |
 
 The top's ECO balances the top's delay chains to the mean clock arrival of the whole hierarchy, which took the
@@ -106,7 +106,7 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 | `make b0-all` | the B0 ECO of each level on its routed A0 database, partitions first, with its reports; `make b0-budget` times the A0 databases under the B0 constraints, `make b0-bank-frozen` and its siblings compare macros and supply shapes with A0 |
 | `make pictures` | the layout picture of each level and of the top's power grid, into `runs/pictures/` (`PICTURE_REVISION=B0` for B0) |
 | `make handoff` | GDS, LEF, Liberty a corner, netlist, SPEF a corner and SDC a mode for each level and revision, into `build/handoff/` (`REVISION=A0` or `B0` for one) |
-| `make signoff` | from an empty build folder: every level to GDS, its full sign-off run, then the own checks (targets, census, scan flush, reset, hooks, flat timing), one summary line a check in `build/signoff_all/summary.txt`. `B0=1` adds B0, `RECORD=1` records runs/signoff.csv, `RELEASE=1` adds a release run of each level. About 3 hours on 15 cores for A0; with B0 the steps overlap, and about 5 hours are expected (not yet measured) |
+| `make signoff` | from an empty build folder: every level to GDS, its full sign-off run, then the own checks (targets, census, scan flush, reset, hooks, flat timing), one summary line a check in `build/signoff_all/summary.txt`. `B0=1` adds B0, `RECORD=1` records runs/signoff.csv, `RELEASE=1` adds a release run of each level. About 3 hours with six threads a flow for A0 (run 030); with B0 the steps overlap, and about 5 hours are expected (not yet measured) |
 | `.ci/run` | what CI runs on every landing |
 
 ## Open items
@@ -129,9 +129,8 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
   standard cells, for which 3% is 345, so the goal is tighter than the specification.
 - The hand-off findings stand: the Liberty views have no `pg_pin` groups, the netlists no supply connections, and
   the LEF abstracts are written at 1000 database units a micron.
+- No at-speed capture mode is constrained. Only `func` and `shift` are signed off.
 
-`.ci/run` passed from an empty checkout with an empty HOME at commit 9680892, in about 35 minutes at the lowest
-priority beside two flows and sign-off runs (764 s at 541c1d6 on a quiet machine; the aim is 20 minutes), with
-the lock's die-area goals and the hook check in. It runs the function checks beside the flow, and covers the
-bench, coverage and mutants, the bank's flow through placement, early sign-off of every level, the floorplan, hook
-and target checks (bank utilization 53.93%), the scan flush and the four-state reset, each with its bad input.
+`.ci/run` is what CI runs on every landing. It runs sign-off's lock, design and bench checks of every level, with
+coverage and mutants at the top, beside the bank's flow through placement. It then runs early sign-off of every
+level and the floorplan, hook, target, scan flush and four-state reset checks, each with its bad input.
