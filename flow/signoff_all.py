@@ -9,12 +9,23 @@ import sys
 import time
 from concurrent.futures import FIRST_COMPLETED, ThreadPoolExecutor, wait
 from pathlib import Path
+from threading import Lock
 
 ROOT = Path(__file__).resolve().parent.parent
 OUT = ROOT / "build/signoff_all"
 LEVELS = ["cpa_bank", "cpa_expander", "cpa_top"]
 SHORT = {"cpa_bank": "bank", "cpa_expander": "expander", "cpa_top": "top"}
 FLAT_SESSIONS = [(mode, corner) for mode in ("func", "shift") for corner in ("slow", "typical", "fast")]
+
+
+# Steps report from their own threads, and print() can interleave two lines.
+OUTPUT_LOCK = Lock()
+
+
+def say(line):
+    with OUTPUT_LOCK:
+        sys.stdout.write(line + "\n")
+        sys.stdout.flush()
 
 
 def final_odb(level, revision="A0"):
@@ -47,7 +58,7 @@ class Step:
 
     def run(self):
         start = time.monotonic()
-        print(f"signoff-all: start {self.name}", flush=True)
+        say(f"signoff-all: start {self.name}")
         with open(self.log, "w") as handle:
             handle.write(f"$ {self.command}\n")
             handle.flush()
@@ -58,12 +69,12 @@ class Step:
             self.verdict, self.detail = self.judge(self)
         except Exception as error:  # a judge that can't read its inputs fails the step
             self.verdict, self.detail = False, f"result not understood: {error}"
-        print(f"signoff-all: {'pass' if self.verdict else 'FAIL'} {self.name} after {self.seconds:.0f} s "
-              f"({self.detail})", flush=True)
+        say(f"signoff-all: {'pass' if self.verdict else 'FAIL'} {self.name} after {self.seconds:.0f} s "
+            f"({self.detail})")
         return self.verdict
 
     def pretend(self):
-        print(f"signoff-all: dry run {self.name}: {self.command}", flush=True)
+        say(f"signoff-all: dry run {self.name}: {self.command}")
         self.status, self.verdict, self.detail = 0, True, "not run (dry run)"
         return True
 
