@@ -45,7 +45,7 @@ cell area                         3,642 um2        2,967 um2        1,611 um2
 starting utilization              53.93%           51.75%           --
 SLVT share                        1.4%             0.0%             0.5%
 hold-buffer share                 2.30%            1.27%            4.48%
-static IR drop (VSS)              0.735%           0.37%            0.72%
+static IR drop, worst rail        0.735% (VDD)     0.37% (VSS)      0.72% (VSS)
 clock skew / port skew (SS)       --               --               58.8 / 36.0 ps
 port-register clock spread (SS)   39.3 ps          26.2 ps          51.5 ps
 ================================= ================ ================ ==================
