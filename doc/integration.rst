@@ -10,8 +10,9 @@ team needs to place, power, clock, constrain and test the block.
 
 Revision A0 is signed off at every level in one rebuild of every level from a clean checkout (run 030). Its
 partitions are the same files as those signed off first, the expander in run 023 and the bank in run 024. Its top
-differs from that of run 027 in its clock tree and hold buffers (runs 028 to 030), and every figure of the top
-below is taken from run 030. Every figure names the run that made it. B0 is a timing ECO on A0's routed databases,
+differs from that of run 027 in its clock tree and hold buffers (runs 028 to 030). Release 1.0 (run 032) rebuilt
+every database of both revisions from a clean checkout to the same files and keeps sign-off's figures item by
+item, so most figures below name run 032. Every figure names the run that made it. B0 is a timing ECO on A0's routed databases,
 which reads SIGNOFF PASS at every level (section `A0 and B0`_).
 
 Outline and layers
@@ -75,7 +76,7 @@ in um from the die's lower left corner. The request and L2 pins are 0.096 um apa
      - 15 straps of each net, 1.6 um wide, running east to west over the whole width, every 10.8 um: ``VSS``
        at y 3.47 + 10.8n and ``VDD`` at y 5.55 + 10.8n (lower edges)
 
-The top of run 030 has 647 signal pins: 130 on the west edge, 328 on the east edge and 189 on the south edge.
+The top has 647 signal pins: 130 on the west edge, 328 on the east edge and 189 on the south edge (run 032).
 No pin is on the north edge.
 
 Power grid
@@ -93,9 +94,9 @@ at 3 mW. The drops below rest on that figure and on the SRAMs' typical-only view
 ========== ====== ================= ================= ======================================== ========
 level      share  VDD drop          VSS drop          worst place                              run
 ========== ====== ================= ================= ======================================== ========
-top        2%     0.62% (4.31 mV)   0.72% (5.07 mV)   over banks 0 and 1, fed at 45 M8 shapes  030
-bank       1%     0.735% (5.14 mV)  0.72% (5.04 mV)   operand RAM, middle of the south edge     024
-expander   1%     0.32% (2.21 mV)   0.37% (2.60 mV)   clock buffers                            023
+top        2%     0.62% (4.31 mV)   0.72% (5.07 mV)   over banks 0 and 1, fed at 45 M8 shapes  032
+bank       1%     0.735% (5.14 mV)  0.72% (5.04 mV)   operand RAM, middle of the south edge     032
+expander   1%     0.32% (2.21 mV)   0.37% (2.60 mV)   clock buffers                            032
 ========== ====== ================= ================= ======================================== ========
 
 Per rail the levels add up to at most 1.44% of the 0.7 V supply (VSS, 0.72% in the top and 0.72% in a bank), and
@@ -116,9 +117,9 @@ the foot of the ingress strip, the spine and the egress strip, and the spine's t
 pins. The registers of ``clk_ahb`` sit in the south strip.
 The top's ``clk_core`` tree is balanced so that the partitions' registers, behind their own trees, land with the
 top's own registers. In run 030 the top's ECO balanced them to a mean of 506.6 ps at SS over every register of the
-hierarchy, and sign-off reads 503.7 ps over the top's own registers.
+hierarchy, and sign-off reads 503.7 ps over the top's own registers (run 032).
 
-The figures below are from the top's sign-off (run 030, mode ``func``). The mean arrival is taken over the top's
+The figures below are from the top's sign-off (run 032, mode ``func``). The mean arrival is taken over the top's
 own registers from the clock port. The port registers are the first register after each input and the last
 before each output, and sign-off holds each of them within 5% of the period from that mean.
 
@@ -135,20 +136,20 @@ clock           corner   mean arrival   port registers, furthest     clock pin s
 =============== ======== ============== ============================ ===============================
 
 Sign-off's clock skew figure for the whole top is 58.8 ps at SS (run 030). In ``shift`` the port registers of
-``clk_core`` reach 36.0 ps from the mean at SS, against 500 ps at the 10 ns shift period (run 030). Inside the
-partitions, the mean arrival from their own clock pin is 286.3 ps at SS for the bank (run 024) and 245.6 ps for
-the expander (run 023).
+``clk_core`` reach 36.0 ps from the mean at SS, against 500 ps at the 10 ns shift period (run 032). Inside the
+partitions, the mean arrival from their own clock pin is 286.3 ps at SS for the bank and 245.6 ps for the
+expander (run 032).
 
 The port budgets count from the mean arrival, so the chip tree must deliver the clock of every chip register that
 talks to the block at the block's mean arrival, not at its clock pin. In the chip's clock tree synthesis the
 ``clk_core`` pin is therefore a sink with an insertion delay of 503.7 ps at SS (367.9 at TT, 292.2 at FF), and
-``clk_ahb`` one of 191.1 ps at SS (137.6, 108.2), from the top's sign-off of run 030. Any skew that the chip
+``clk_ahb`` one of 191.1 ps at SS (137.6, 108.2), from the top's sign-off of run 032. Any skew that the chip
 leaves between its registers and that point is taken from the chip's side of the port budgets. The Liberty views
 carry the earliest and latest arrival of the tree as minimum and maximum clock tree paths (196 and 498 ps for a
 rising ``clk_core`` at SS), and express the port timing relative to the clock pin. For example,
 ``cpa_top_slow.lib`` asks ``req_valid`` to hold 318 ps after a rising ``clk_core`` at the pin. The clock pins load
 the chip tree with 10.2 fF (``clk_core``) and 5.3 fF (``clk_ahb``) in the slow view. These view figures are from
-the hand-off views of run 030's database.
+the hand-off views written in run 032.
 
 Port budgets
 ------------
@@ -216,7 +217,7 @@ egress register and skid buffer directly (design plan, section Timing budgets).
 
 A heavier load than 10 fF on an output, or a weaker driver than ``BUFx2_ASAP7_75t_R`` on an input, must be
 buffered next to the pin, because the block's side of the budget was met with these. The worst port transition
-is 132.0 ps on ``l2_data[148]`` at SS with 10 fF (run 030), under the 150 ps limit of A0.
+is 132.0 ps on ``l2_data[148]`` at SS with 10 fF (run 032), under the 150 ps limit of A0.
 
 ``scan_en`` has one budget, against ``clk_core``, in every mode. In ``shift`` both clocks share the shift
 waveform, so the same budget also times ``scan_en`` into the ``clk_ahb`` chain. ``test_mode`` and the resets
@@ -230,7 +231,7 @@ Each enters its own reset synchronizer in the south strip: two flops with asynch
 chains, then two plain flops. Only the last flop's output reaches the logic, the clock gates and the partitions,
 which register it once more, so a reset always asserts on a clock edge and releases synchronously. The SDC gives
 each reset port a bound of 1.25 ns to the synchronizer's clear pins and no hold check, and the top's sign-off
-met the bound with 1.22 ns of recovery slack (run 030).
+met the bound with 1.22 ns of recovery slack (run 032).
 
 Each reset must be held low for at least 40 ns, which is 8 ``clk_ahb`` and 32 ``clk_core`` cycles, with both
 clocks running (interface specification, section Resets, which gives its derivation and what each port does
@@ -256,7 +257,7 @@ chains          scan ports   domain                 flops a chain  inverting cha
 =============== ============ ====================== ============== ======================================
 
 The 45 chains hold 19,132 flops. The longest chain is 448 flops, so one load takes 4.48 us at 100 MHz. The scan
-flush of run 030 shifted a pattern through every chain of the final netlists of the top and both partitions,
+flush of run 032 shifted a pattern through every chain of the final netlists of the top and both partitions,
 and each chain returned it with the length and inversion above. Every functional flop is a scan flop except the
 first stage of each data synchronizer and the two asynchronous-clear stages of each reset synchronizer.
 
@@ -281,37 +282,37 @@ and is an estimate.
      - ``shift`` setup (SS)
      - ``shift`` hold (FF)
    * - A0 bank
-     - 024
+     - 024, 032
      - +16.0 ps
      - +6.9 ps
      - +6.44 ns
      - +6.9 ps
    * - A0 expander
-     - 023
+     - 023, 032
      - +77.7 ps
      - +7.2 ps
      - +6.45 ns
      - +7.2 ps
    * - A0 top
-     - 030
+     - 030, 032
      - +200.4 ps
      - +5.7 ps
      - +1.02 ns
      - +5.7 ps
    * - B0 bank
-     - 042
+     - 042, 032
      - +14.2 ps
      - +2.7 ps
      - +6.44 ns
      - +2.7 ps
    * - B0 expander
-     - 041
+     - 041, 032
      - +80.5 ps
      - +3.1 ps
      - +6.45 ns
      - +3.1 ps
    * - B0 top
-     - 044
+     - 044, 032
      - +170.0 ps
      - +3.2 ps
      - +1.02 ns
@@ -319,12 +320,12 @@ and is an estimate.
 
 The top's worst hold in both modes is a scan path between two registers of the third egress slice, from a
 skid-buffer flop into the scan input of an output register (``g_slice[2].u_egress/l2_data[9]``). Flat timing of
-the whole hierarchy (run 030), each partition from its own netlist and SPEF, meets setup and hold in every mode and
+the whole hierarchy (runs 030 and 032), each partition from its own netlist and SPEF, meets setup and hold in every mode and
 corner. Its worst setup is +19.5 ps at SS in ``func``, inside a bank, and its worst hold is +5.7 ps at FF on the
 same path as the top's own sign-off.
 
-The release bars of sign-off (``signoff run ... --release``) pass at every level, the partitions on the databases
-of runs 023 and 024 and the top on that of run 030.
+The release bars of sign-off (``signoff run ... --release``) pass at every level of both revisions in release 1.0
+(run 032).
 
 SRAM views
 ----------
@@ -366,7 +367,7 @@ top setup, SS / TT / FF (estimate)      +200.4 / +344.1 /        +170.0 / +344.3
 top hold, SS / TT / FF (estimate)       +15.2 / +11.1 /          +21.2 / +9.9 /
                                         +5.7 ps (run 030)        +3.2 ps (run 044)
 worst transition, signal nets           132.0 ps (run 030)       102.1 ps (run 044)
-clock skew / port skew at SS            58.8 / 36.0 ps           59.2 / 36.0 ps
+clock skew / port skew at SS            58.8 / 36.0 ps (run 030) 59.2 / 36.0 ps (run 044)
 top IR drop, worst rail (estimate)      0.725% (run 044)         0.725% (run 044)
 power at TT (estimate)                  135.6 mW                 135.6 mW
 flat timing, worst hold                 +5.7 ps at FF (run 030)  +2.7 ps at FF (run 044)
@@ -376,7 +377,7 @@ The B0 hold figures are slack under 10 ps of uncertainty, so B0's +3.2 ps at the
 A0's uncertainty. The top's B0 setup is 30 ps lower because the bank's B0 view asks more setup at its ``l2_ready``
 pin, where the bank's ECO buffered the wire from the pin. The Liberty views of B0 carry the B0 timing of each
 level. The clock insertion delays and the port budgets above apply to both revisions. The B0 sign-off runs with recorded
-figures are those of run 045.
+figures are those of runs 045 and 032.
 
 Hand-off files
 --------------
@@ -413,8 +414,8 @@ time the hierarchy flat.
 
 Each level's files are read back together before the hand-off is complete: the netlist links, its SPEF annotates
 every loaded net, each SDC resolves every name, and the LEF and Liberty views carry exactly the netlist's ports.
-For A0 the worst setup and hold slack of every level, mode and corner, read this way, equals the sign-off figures
-of runs 023, 024 and 030, and for B0 those of runs 042, 041 and 044.
+In run 032 the worst setup and hold slack of every level, mode and corner of both revisions, read this way, equal
+the sign-off figures of the same run (36 of 36 to the tenth of a picosecond).
 
 The kit's ICG cells carry a condition on their clock arc under which OpenSTA passes no rising edge while their
 test enable is held at 1, as ``test_mode`` holds it in ``shift``. With the kit's Liberty files as they stand, an
@@ -424,8 +425,6 @@ sequential libraries with that condition removed, and a chip session of ``shift`
 Open items
 ----------
 
-- B0 reads SIGNOFF PASS at every level with its figures recorded (run 045). Release 1.0, one rebuild of both
-  revisions from a clean checkout with the release bars of every level, is not made yet.
 - The Liberty views, written by OpenSTA, list ``VDD`` and ``VSS`` as plain inputs, without ``pg_pin`` groups.
 - The netlists carry no supply connections, so a power-aware netlist for the chip's LVS or power checks is not
   part of the hand-off.

@@ -552,7 +552,8 @@ hold counts take the worse of the two. Standard cells are the instances with a s
 which is what sign-off's ``cells_added``, ``cells_resized`` and ``cells_moved`` count. Tie cells are in (128 in
 the bank, 256 in the expander, 16 in the top), while taps, fill and decap are out. A cell that is resized and
 moved counts twice. The partitions' columns are the databases of runs 024 and 023, which run 030 rebuilt to the
-same files. The top's column is run 030's database, which B0 starts from.
+same files. The top's column is run 030's database, which B0 starts from. Release 1.0 (run 032) ran ``make
+b0-budget`` on the same databases from a clean checkout, and its report gives every figure of the table.
 
 =============================================== ================ ================ ================
 A0 database under the B0 constraints            bank             expander         top
@@ -618,3 +619,6 @@ ports, pins, pin order, outline and clock tree against the A0 database, and a go
 ``cells_added + cells_resized + cells_moved`` to the 3% limit. Equivalence is proved against the A0 final
 netlist. The power grid and the SRAMs share their layers with signal wires, so ``make b0-bank-frozen`` and its
 siblings compare every macro's place and every special net's shapes between the A0 and B0 databases instead.
+
+Each B0 level reads SIGNOFF PASS with these items, and so does each A0 level, in release 1.0 (run 032), one
+``make signoff`` of both revisions from a clean checkout.

@@ -74,7 +74,8 @@ Beside the run, in the same clone once each revision's databases were there:
 - ``make b0-budget`` timed the A0 databases under the B0 constraints (``reports/032-b0-budget.txt``). Every count
   and slack of the plan's B0 budget table comes out the same.
 - ``make handoff-A0`` and ``make handoff-B0`` wrote and read back all 45 files of each revision
-  (``reports/032-handoff.txt``). Each read-back gives sign-off's worst setup and hold for its mode and corner. The
+  (``reports/032-handoff.txt``). The worst setup and hold of all 36 read-backs equal, to the tenth of a
+  picosecond, the worst of the same mode and corner in the record runs' items (``reports/032-*-items.txt``). The
   LEF, Liberty and netlist files equal those of the working build's hand-off. The GDS files compare equal under
   ``strmcmp``, and the SPEF files differ only in their ``*DATE`` line. Five of the B0 SDC files hold the same lines
   as the working build's in another order: ``write_sdc`` wrote the SRAMs' two derate lines in a different place.

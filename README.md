@@ -13,21 +13,22 @@ Two steppings are delivered. A0 is built on the base figures of the specificatio
 A0's routed databases under 10 ps of hold uncertainty and a 110 ps transition limit on signal nets, proved
 equivalent to the A0 netlist, with the clock tree, macros, pins and power grid frozen (the plan, "B0 stepping").
 
-A0 is signed off. One `make signoff` from a clean checkout at commit 28533e9 (run 030) rebuilt every level to GDS,
-ECOs included, and every level reads SIGNOFF PASS in its full sign-off run, with the die-area goals of the
-specification in and `signoff/pending` empty. Every own check of that run passes: the target check of each level,
-the scan flush of all 45 chains, the four-state reset simulation, the hook check and flat timing of the whole
-hierarchy in both modes at SS, TT and FF. The bank and expander databases of run 030 are the same files as those
-of runs 024 and 023. The RTL is frozen (see the plan, "RTL freeze and outline"). runs/signoff.csv holds run 030's
-sign-off figures.
+## Release 1.0
 
-B0 reads SIGNOFF PASS at every level, in runs with `--record`, with its frozen layout, equivalence and 3%
-cell-budget items, and its figures are recorded in runs/signoff.csv (run 045, on the B0 databases of runs 041,
-044 and 045). Flat timing of the B0 hierarchy is met in every mode and corner (run 044). A `make signoff` of both
-revisions from a clean checkout (run 031) rebuilt every A0 database to the same files as run 030's and the B0
-partitions to those of runs 041 and 045, and passed every A0 own check, but none of its sign-off steps ran and its
-B0 top failed to start (built by hand afterwards, to run 044's files), so release 1.0 is not made yet (see "Open
-items").
+Release 1.0 is commit e18cef0, signed off by run 032: one `make signoff RECORD=1 RELEASE=1 B0=1` from a clean
+checkout that passed all 49 of its steps in 12,211 s. Both revisions read SIGNOFF PASS at every level
+(`cpa_bank`, `cpa_expander`, `cpa_top`, and `cpa_bank-b0`, `cpa_expander-b0`, `cpa_top-b0`), once in a sign-off
+run with `--record` and once with `--release`, with the locked limits compared and `signoff/pending` empty. The B0
+runs include the frozen layout, equivalence with the A0 netlist and the 3% cell-change goal. Every own check of
+both revisions passed in the same run: the target check of each level, the census, the scan flush of every chain,
+the four-state reset simulation, the hook check, the B0 comparison of macros and supply shapes, and flat timing of
+the whole hierarchy in both modes at SS, TT and FF. In the same checkout, `make handoff` wrote every hand-off file
+of both revisions and read each level back to sign-off's figures (run 032).
+
+Every database of run 032 is byte-identical to the one first signed off: A0 to run 030's (whose partitions are
+runs 024 and 023's files) and B0 to runs 042, 041 and 044's. Later commits change documents, run records and
+how `make signoff` reports (its dry run and log lines), not the design or the flow's steps. The RTL is frozen (see
+the plan, "RTL freeze and outline"). runs/signoff.csv holds the figures that run 032 recorded.
 
 Figures come from the run named beside them. Rows marked "estimate" hold slack through the SRAMs or the IR drop,
 which rest on the SRAMs' typical-only views.
@@ -51,11 +52,11 @@ which rest on the SRAMs' typical-only views.
 | SLVT share | at most 28% | 1.4% bank, 0.0% expander, 0.5% top (run 030) | 1.5% bank, 0.1% expander, 0.5% top (runs 042, 041, 044) | own target check |
 | hold buffers | under 8% of cell area | 2.30% bank, 1.27% expander, 4.48% top (with the ECO's delay buffers; run 030) | 2.31% bank, 1.27% expander, 4.51% top (runs 042, 041, 044) | own target check |
 | IR drop (estimate) | 3% (2% top, 1% partition) | worst rail: bank 0.735%, expander 0.37% (run 030), top 0.725% (run 030's top, in run 044) | worst rail: bank 0.735%, expander 0.37%, top 0.725% (runs 042, 041, 044) | sign-off ir |
-| clock, top | balanced to the partitions | clk_core mean 503.7 ps at SS against the hierarchy's 506.6 ps; clock skew 58.8 ps, port skew 36.0 ps; port-register spread 51.5 ps at SS (own check; run 030) | clock tree frozen; clock skew 59.2 ps, port skew 36.0 ps, spread 51.5 ps (run 044) | sign-off clocks, own target check |
+| clock, top | balanced to the partitions | clk_core mean 503.7 ps at SS in sign-off (run 032) against the hierarchy's 506.6 ps (run 030); clock skew 58.8 ps, port skew 36.0 ps (run 030); port-register spread 51.5 ps at SS (own check; runs 030 and 032) | clock tree frozen; clock skew 59.2 ps, port skew 36.0 ps, spread 51.5 ps (run 044) | sign-off clocks, own target check |
 | coverage | 90% lines and branches | 100% lines, 99.5% branches (top, run 027; run 030 builds the same RTL) | same RTL | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | 29/30, 18/20 (top, run 027; survivors answered in Verification, section Mutants) | same RTL | sign-off mutants |
 | scan | chains of at most 512 flops | bank 8 chains of 447 or 448 flops, expander 8 of 356 or 357, top 4 of 411 or 412 and one of 305 (runs 002, 001, 007); the flush returns its pattern on all 45 chains (19,132 flops) of the final netlists, whole hierarchy (run 030) | the flush returns its pattern on all 45 chains of the B0 netlists, whole hierarchy (run 031, by hand) | scan flush |
-| release bars | `signoff run ... --release` | SIGNOFF PASS at every level on run 031's clean-checkout databases (the same files as run 030's) | SIGNOFF PASS at every level (run 045, working build folder) | sign-off release |
+| release bars | `signoff run ... --release` | SIGNOFF PASS at every level (run 032, release 1.0) | SIGNOFF PASS at every level (run 032, release 1.0) | sign-off release |
 
 The top's ECO balances the top's delay chains to the mean clock arrival of the whole hierarchy, which took the
 top's clock skew from 103.6 to 58.8 ps and brought flat timing and the top's own timing into agreement on the
@@ -106,30 +107,20 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 | `make b0-all` | the B0 ECO of each level on its routed A0 database, partitions first, with its reports; `make b0-budget` times the A0 databases under the B0 constraints, `make b0-bank-frozen` and its siblings compare macros and supply shapes with A0 |
 | `make pictures` | the layout picture of each level and of the top's power grid, into `runs/pictures/` (`PICTURE_REVISION=B0` for B0) |
 | `make handoff` | GDS, LEF, Liberty a corner, netlist, SPEF a corner and SDC a mode for each level and revision, into `build/handoff/` (`REVISION=A0` or `B0` for one) |
-| `make signoff` | from an empty build folder: every level to GDS, its full sign-off run, then the own checks (targets, census, scan flush, reset, hooks, flat timing), one summary line a check in `build/signoff_all/summary.txt`. `B0=1` adds B0, `RECORD=1` records runs/signoff.csv, `RELEASE=1` adds a release run of each level. About 3 hours with six threads a flow for A0 (run 030); with B0 the steps overlap, and about 5 hours are expected (not yet measured) |
+| `make signoff` | from an empty build folder: every level to GDS, its full sign-off run, then the own checks (targets, census, scan flush, reset, hooks, flat timing), one summary line a check in `build/signoff_all/summary.txt`. `B0=1` adds B0, `RECORD=1` records runs/signoff.csv, `RELEASE=1` adds a release run of each level. About 3 hours with six threads a flow for A0 (run 030), and 12,211 s for both revisions, whose steps overlap (run 032) |
 | `.ci/run` | what CI runs on every landing |
 
 ## Open items
 
-`signoff/pending` is empty. Open:
+`signoff/pending` is empty. Open items and known limits:
 
-- Release 1.0 is not made. It needs one `make signoff RECORD=1 RELEASE=1 B0=1` from a clean checkout that passes
-  every step, with the release runs of both revisions in it. Run 031 tried it at a9cf65f, but sign-off refuses
-  `--record` together with `--release`, so every sign-off step of that run stopped with SIGNOFF ERROR. Since
-  ba578b5 the release bars run after each level's sign-off run and the steps overlap. The whole run is expected
-  to take about five hours and has not been measured.
-- The release bars passed at every A0 level on run 031's clean-checkout databases (the same files as run 030's),
-  and at every B0 level in the working build folder (run 045), whose B0 databases equal run 031's clean builds.
-- The B0 figures in runs/signoff.csv come from sign-off runs in the working build folder (run 045), on databases
-  that equal run 031's clean builds byte for byte. The bank's B0 database there was rebuilt after a stopped make
-  had removed it, and the top's view of its GDS was refreshed by copying the file, which differs from the old one
-  only in its date records. Run 045 also records how the partitions' rows were restored after an accidental
-  checkout of the file.
 - The top's B0 sign-off goal holds the B0 changes to 334 cells, 3% of run 027's top. Run 030's top has 11,505
   standard cells, for which 3% is 345, so the goal is tighter than the specification.
 - The hand-off findings stand: the Liberty views have no `pg_pin` groups, the netlists no supply connections, and
   the LEF abstracts are written at 1000 database units a micron.
 - No at-speed capture mode is constrained. Only `func` and `shift` are signed off.
+- The hand-off SDC files are not reproducible byte for byte: in five B0 files `write_sdc` placed the SRAMs' two
+  derate lines elsewhere than in an earlier build of the same database (run 032). Their content is the same.
 
 `.ci/run` is what CI runs on every landing. It runs sign-off's lock, design and bench checks of every level, with
 coverage and mutants at the top, beside the bank's flow through placement. It then runs early sign-off of every
