@@ -430,5 +430,3 @@ Open items
   part of the hand-off.
 - No at-speed capture mode is constrained.
 - The LEF abstracts are written at 1000 database units a micron.
-- The top's B0 sign-off goal holds the B0 changes to 334 cells, 3% of run 027's top. Run 030's top has 11,505
-  standard cells, for which 3% is 345, so the goal is tighter than the specification.

@@ -577,8 +577,8 @@ inputs, most of them of the egress slices' L2 data registers and the statistics 
 one configuration register. None fails, because run 030's ECO already padded the top's short paths (the worst is
 ``g_slice[2].u_egress/l2_data[9]`` at +0.7 ps). Run 027's top, on which the top's B0 was first tried (run 043),
 read nine hold endpoints at FF under 3 ps over the B0 uncertainty, the worst at -3.2 ps, and a 334-cell limit of
-its 11,140 cells. The top's sign-off goal still holds the B0 changes to 334, which is tighter than 3% of run 030's
-count. The slew misses are the A0 repair's margin: the A0 ECO raised drivers over 127.5 ps, so hundreds of nets lie
+its 11,140 cells. The top's sign-off goal is 345, 3% of the 11,505 standard cells of run 030's top, from which B0
+starts. The slew misses are the A0 repair's margin: the A0 ECO raised drivers over 127.5 ps, so hundreds of nets lie
 between 100 and 150 ps. In the partitions they are long nets inside the lookup, the lane buffer and the scan enable
 leaves, a few driven by SRAM outputs, which have a typical view at every corner and so the same slew at FF as at
 SS. At the top they are the L2 data ports (11 of the 26) and the configuration nets into the expander.

@@ -11,9 +11,9 @@ gds = "build/b0/cpa_top/6_final.gds"
 
 # B0 ECO
 # The B0 stepping is a timing ECO on the routed A0 database. Equivalence is proved against the A0 final netlist,
-# and at most 3% of the 11,140 standard cells of A0 may be added, resized or moved (a cell both resized and moved
-# counts twice). Macros and the power grid are compared by flow/b0/compare_frozen.tcl, since their layers carry
-# signal wires too.
+# and at most 3% of the 11,505 standard cells of the A0 database that B0 starts from (run 030's top) may be added,
+# resized or moved (a cell both resized and moved counts twice). Macros and the power grid are compared by
+# flow/b0/compare_frozen.tcl, since their layers carry signal wires too.
 [frozen]
 start = "build/flow/cpa_top/results/asap7/cpa_top/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
@@ -21,7 +21,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 [[goal]]
 figure = "b0_changed_cells"
 value = "cells_added + cells_resized + cells_moved"
-max = 334
+max = 345
 
 # HARDENED PARTITIONS
 [[macro]]

@@ -42,7 +42,7 @@ which rest on the SRAMs' typical-only views.
 | clock, top (estimate) | 800 MHz at SS | setup +200.4 ps; hold +5.7 ps at FF, +11.1 at TT, +15.2 at SS (run 030) | setup +170.0 ps; hold +3.2 ps at FF, +9.9 at TT, +21.2 at SS (run 044) | sign-off, both modes; partitions by their views |
 | flat timing (estimate) | whole hierarchy, every mode and corner | met everywhere; func setup +19.5 ps (SS, inside a bank); hold +15.6 (SS, shift), +11.1 (TT), +5.7 (FF, top egress registers); shift setup over 1 ns (run 030) | met everywhere; func setup +17.7 ps (SS); hold +18.8 (SS), +8.8 (TT), +2.7 (FF, inside the banks); shift setup over 1 ns (run 044) | `flow/flat_timing.py --require-met` |
 | hold uncertainty, signal transition | A0 5 ps, 150 ps; B0 10 ps, 110 ps | worst signal slew 148.9 ps bank, 137.3 expander, 132.0 top (run 030's databases, from the A0 columns of runs 042, 041 and 044) | 107.2 ps bank, 108.6 expander, 102.1 top (runs 042, 041, 044) | sign-off electrical |
-| B0 changes | at most 3% of each level's A0 standard cells added, resized or moved | | bank 299 of 827, expander 159 of 698 (runs 042, 041), top 124 of 345, against a sign-off goal of 334 (run 044) | sign-off goals |
+| B0 changes | at most 3% of each level's A0 standard cells added, resized or moved | | bank 299 of 827, expander 159 of 698 (runs 042, 041), top 124 of 345 (run 044) | sign-off goals |
 | throughput | 4 sample operations a cycle | 4,000 a kilocycle (run 030) | 4,000 a kilocycle (run 044) | bench run `workload` |
 | latency | at most 15 cycles | 11 cycles (run 030) | 11 cycles (run 044) | bench run `workload` |
 | cells | about 117,000 placed | 4 x 27,592 (bank) + 23,296 (expander) + 11,505 (top) = 145,169 standard cells (run 030; the plan's "Cell counts in the final layout") | 4 x 27,621 + 23,311 + 11,522 = 145,317 (runs 042, 041, 044) | census, sign-off |
@@ -114,8 +114,6 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 
 `signoff/pending` is empty. Open items and known limits:
 
-- The top's B0 sign-off goal holds the B0 changes to 334 cells, 3% of run 027's top. Run 030's top has 11,505
-  standard cells, for which 3% is 345, so the goal is tighter than the specification.
 - The hand-off findings stand: the Liberty views have no `pg_pin` groups, the netlists no supply connections, and
   the LEF abstracts are written at 1000 database units a micron.
 - No at-speed capture mode is constrained. Only `func` and `shift` are signed off.
