@@ -396,13 +396,29 @@ time the hierarchy flat.
    * - ``LEVEL.gds``
      - the final GDS. The top's holds the partitions' layouts too.
    * - ``LEVEL.lef``
-     - the abstract: outline, pins, and the routing and Vt layers blocked over the whole outline
+     - the abstract: outline, pins, and the routing and Vt layers blocked over the whole outline. ``VDD``
+       (``USE POWER``) and ``VSS`` (``USE GROUND``) have ports on the level's rails and straps (M1, M2, M5 and M6
+       in the partitions; M1, M2, M6, M7 and M8 at the top), among them the top's 15 M8 straps of each net
+       (45 shapes with their ends at the die edges) and the partitions' M6 straps, where the level above
+       connects.
    * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - the timing view of one corner, written alone with the clock at the pin taken as time zero and without a
-       driving cell on the inputs. The top's is written over the partitions' views of the same revision.
+       driving cell on the inputs. The top's is written over the partitions' views of the same revision. The
+       supplies are ``pg_pin`` groups, ``VDD`` (``primary_power``) and ``VSS`` (``primary_ground``), with a
+       ``voltage_map`` of ``VDD`` at the corner's voltage in the kit's Liberty files (0.63, 0.70 and 0.77 V) and
+       of ``VSS`` at 0, and every signal pin and bus names them as ``related_power_pin`` and
+       ``related_ground_pin``. OpenSTA's ``write_timing_model`` writes the view and
+       ``flow/handoff_liberty_supplies.py`` adds the supplies; the file's first line and ``comment`` say so.
    * - ``LEVEL.v``
-     - the final netlist, without supply pins or physical cells (taps, fill). The top's instantiates
-       ``cpa_bank`` and ``cpa_expander`` as cells.
+     - the final netlist for timing, without supply pins or physical cells (taps, fill, decaps). The top's
+       instantiates ``cpa_bank`` and ``cpa_expander`` as cells.
+   * - ``LEVEL_pg.v``
+     - the power-aware netlist for the chip's LVS and power checks: the same instances and signal connections,
+       ports ``VDD`` and ``VSS`` besides the signal ports, the physical cells, and every instance's supply pins on
+       ``VDD`` or ``VSS`` as the kit names them, the partitions' and SRAMs' included. OpenROAD's ``write_verilog
+       -include_pwr_gnd`` writes it from the final database (``flow/handoff_pg_netlist.tcl``). The top's file
+       holds the modules ``cpa_bank`` and ``cpa_expander`` after its own, as the partitions' files hold them,
+       so that it describes the whole of the top's GDS.
    * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - the OpenRCX extraction of the final database. ASAP7 has one set of extraction rules, so the three files
        are the same, as in sign-off.
@@ -414,6 +430,13 @@ time the hierarchy flat.
 
 Each level's files are read back together before the hand-off is complete: the netlist links, its SPEF annotates
 every loaded net, each SDC resolves every name, and the LEF and Liberty views carry exactly the netlist's ports.
+OpenSTA reads each Liberty view with no warning. ``flow/handoff_supplies_check.py`` then reads the supplies on its
+own: the Liberty view's ``voltage_map`` against the kit's for the corner, its two ``pg_pin`` groups and the related
+supply pins of every signal pin and bus; the abstract's ``VDD`` and ``VSS`` with their use and their ports on M8
+(top) or M6 (partitions); and in the power-aware netlist every instance's supply pins on ``VDD`` or ``VSS`` by its
+master's LEF, no signal pin on a supply, every instance of the netlist for timing with the same master and signal
+connections, and the rest physical cells. The abstracts are written at 1000 database units a micron, as the kit's
+technology LEF, and every size and shape lies on its 0.001 um manufacturing grid; the check compares both.
 In run 032 the worst setup and hold slack of every level, mode and corner of both revisions, read this way, equal
 the sign-off figures of the same run (36 of 36 to the tenth of a picosecond).
 
@@ -425,8 +448,4 @@ sequential libraries with that condition removed, and a chip session of ``shift`
 Open items
 ----------
 
-- The Liberty views, written by OpenSTA, list ``VDD`` and ``VSS`` as plain inputs, without ``pg_pin`` groups.
-- The netlists carry no supply connections, so a power-aware netlist for the chip's LVS or power checks is not
-  part of the hand-off.
 - No at-speed capture mode is constrained.
-- The LEF abstracts are written at 1000 database units a micron.

@@ -16,6 +16,7 @@ HANDOFF_B0_DATABASES := $(foreach level,$(HANDOFF_LEVELS),build/b0/$(level)/6_fi
 
 # The machine is shared with long runs: every session gets two threads, and `handoff` runs its own make with -j2.
 HANDOFF_THREADS := 2
+handoff_comma := ,
 
 REVISION ?= A0
 handoff_b0_missing = $(filter-out $(wildcard $(HANDOFF_B0_DATABASES)),$(HANDOFF_B0_DATABASES))
@@ -32,7 +33,7 @@ handoff_dir = $(HANDOFF)/$(1)/$(2)
 handoff_work = $(HANDOFF_WORK)/$(1)/$(2)
 handoff_views = $(HANDOFF_WORK)/$(1)/views
 handoff_corner_names = $(foreach pair,$(HANDOFF_CORNERS),$(word $(1),$(subst :, ,$(pair))))
-handoff_outputs = $(addprefix $(call handoff_dir,$(1),$(2))/$(2),.gds .v .lef \
+handoff_outputs = $(addprefix $(call handoff_dir,$(1),$(2))/$(2),.gds .v _pg.v .lef \
   $(foreach corner,$(call handoff_corner_names,1),_$(corner).lib) $(foreach corner,$(call handoff_corner_names,2),_$(corner).spef \
   $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc)))
 handoff_checks = $(foreach corner,$(call handoff_corner_names,2),$(foreach mode,$(HANDOFF_MODES),\
@@ -41,6 +42,12 @@ handoff_link_views = mkdir -p $(call handoff_views,$(1)) && \
   ln -sfn $(addprefix $(CURDIR)/,$(call handoff_partition_files,$(1))) $(call handoff_views,$(1))/
 handoff_partition_files = $(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF)/$(1)/$(partition)/$(partition).lef \
   $(foreach corner,slow typical fast,$(HANDOFF)/$(1)/$(partition)/$(partition)_$(corner).lib))
+# The top's power-aware netlist carries the partitions' modules after its own, as their own files hold them.
+handoff_included = $(if $(filter cpa_top,$(2)),$(foreach partition,$(HANDOFF_PARTITIONS),\
+  $(HANDOFF)/$(1)/$(partition)/$(partition)_pg.v))
+# The layer of each level's supply pins that the level above connects to: the chip grid reaches the top's M8
+# straps, and the top's M7 straps the partitions' M6 pins.
+handoff_strap_layer = $(if $(filter cpa_top,$(1)),M8,M6)
 
 # Liberty of the typical corner, which the flow's settings leave out. The top reads the partitions' hand-off
 # views of its own revision through PARTITION_VIEWS.
@@ -62,7 +69,8 @@ handoff_unmatched = if grep -E '\[WARNING STA-[0-9]+\].*not found' $(call handof
 # A check session of $(1) revision, $(2) level, $(3) Liberty corner, $(4) mode, $(5) sign-off corner and $(6)
 # folder. Any warning fails it, an SDC name that matches nothing among them.
 handoff_check_session = $(call handoff_session,$(1),$(2),handoff_check.tcl,check_$(4)_$(5),CORNERS=$(3) \
-  HANDOFF_DIR=$(CURDIR)/$(6) HANDOFF_MODE=$(4) HANDOFF_CORNER=$(5)) && \
+  HANDOFF_DIR=$(CURDIR)/$(6) HANDOFF_MODE=$(4) HANDOFF_CORNER=$(5) HANDOFF_STRAP_LAYER=$(call handoff_strap_layer,$(2)) \
+  HANDOFF_INCLUDED='$(addprefix $(CURDIR)/,$(call handoff_included,$(1),$(2)))') && \
   if grep -E '\[(WARNING|ERROR) ' $(call handoff_work,$(1),$(2))/check_$(4)_$(5).out; then \
   echo "FAIL handoff $(1) $(2): check_$(4)_$(5) has warnings"; exit 1; fi
 
@@ -107,7 +115,7 @@ $(call handoff_work,$(1),$(2))/view.hash: $(call handoff_work,$(1),$(2))/source.
   $(if $(filter cpa_top,$(2)),$(call handoff_partition_files,$(1))) FORCE
 	$(if $(filter cpa_top,$(2)),$$(call handoff_link_views,$(1)))
 	$$(call handoff_hash,$(call handoff_work,$(1),$(2))/source.hash $(call handoff_view_sdc,$(1),$(2)) \
-	  /opt/signoff/sdc.tcl flow/handoff_view.tcl flow/handoff_lef.tcl \
+	  /opt/signoff/sdc.tcl flow/handoff_view.tcl flow/handoff_liberty_supplies.py flow/handoff_lef.tcl \
 	  $(if $(filter cpa_top,$(2)),$(call handoff_partition_files,$(1))),$(1) $(2))
 
 $(call handoff_work,$(1),$(2))/sdc.hash: $(call handoff_work,$(1),$(2))/view.hash $(HANDOFF_WORK)/liberty.done FORCE
@@ -124,6 +132,24 @@ $(call handoff_dir,$(1),$(2))/$(2).gds: $(call handoff_work,$(1),$(2))/source.ha
 $(call handoff_dir,$(1),$(2))/$(2).v: $(call handoff_work,$(1),$(2))/source.hash
 	@mkdir -p $$(@D)
 	cp $(call handoff_source,$(1),$(2))/6_final.v $$@.new
+	mv $$@.new $$@
+
+# POWER-AWARE NETLIST
+# Written from the final database by OpenROAD, with a line that says so; the top's ends with the partitions' modules.
+$(call handoff_work,$(1),$(2))/pg.hash: $(call handoff_work,$(1),$(2))/source.hash $(call handoff_included,$(1),$(2)) FORCE
+	$$(call handoff_hash,$(call handoff_work,$(1),$(2))/source.hash flow/handoff_pg_netlist.tcl \
+	  $(call handoff_included,$(1),$(2)),$(1) $(2))
+
+$(call handoff_dir,$(1),$(2))/$(2)_pg.v: $(call handoff_work,$(1),$(2))/pg.hash
+	@mkdir -p $$(@D)
+	$$(call handoff_session,$(1),$(2),handoff_pg_netlist.tcl,pg,\
+	  HANDOFF_ODB=$(CURDIR)/$(call handoff_source,$(1),$(2))/6_final.odb HANDOFF_OUT=$(CURDIR)/$(call handoff_work,$(1),$(2))/pg.v)
+	{ echo "// $(2)_pg.v: power-aware netlist of $(2), revision $(1), with the supply pins of every instance and the"; \
+	  echo "// physical cells (taps, fill, decaps), written by flow/handoff_pg_netlist.tcl (OpenROAD write_verilog"; \
+	  echo "// -include_pwr_gnd) from the final database. For timing, use $(2).v."; \
+	  $(if $(call handoff_included,$(1),$(2)),echo "// The modules after $(2) are the partitions' own power-aware netlists of the same revision.";) \
+	  cat $(call handoff_work,$(1),$(2))/pg.v; \
+	  $(foreach file,$(call handoff_included,$(1),$(2)),sed -n '/^module /,$$$$p' $(file);) } > $$@.new
 	mv $$@.new $$@
 
 # ASAP7 has a single extraction rule set, so sign-off extracts once and exports the same parasitics as SS, TT and
@@ -183,12 +209,12 @@ $(call handoff_dir,$(1),$(2))/$(2)_$(5)_$(4).sdc: $(call handoff_work,$(1),$(2))
 # every loaded net, the SDC resolves every name, and the LEF and Liberty carry the netlist's ports. The worst
 # slacks are printed for comparison with sign-off's own figures.
 $(call handoff_work,$(1),$(2))/check_$(5)_$(4).hash: $(call handoff_dir,$(1),$(2))/$(2).v \
-  $(call handoff_dir,$(1),$(2))/$(2).lef $(call handoff_dir,$(1),$(2))/$(2)_$(3).lib \
+  $(call handoff_dir,$(1),$(2))/$(2)_pg.v $(call handoff_dir,$(1),$(2))/$(2).lef $(call handoff_dir,$(1),$(2))/$(2)_$(3).lib \
   $(call handoff_dir,$(1),$(2))/$(2)_$(4).spef $(call handoff_dir,$(1),$(2))/$(2)_$(5)_$(4).sdc \
   $(HANDOFF_WORK)/liberty.done FORCE
 	$$(call handoff_hash,$$(filter-out FORCE $(HANDOFF_WORK)/liberty.done,$$^) flow/handoff_check.tcl \
-	  $(handoff_sequential) flow/handoff_read_liberty.tcl \
-	  $(if $(filter cpa_top,$(2)),$(call handoff_partition_files,$(1))),$(1) $(2))
+	  flow/handoff_supplies_check.py $(handoff_sequential) flow/handoff_read_liberty.tcl \
+	  $(if $(filter cpa_top,$(2)),$(call handoff_partition_files,$(1)) $(call handoff_included,$(1),$(2))),$(1) $(2))
 
 $(call handoff_work,$(1),$(2))/check_$(5)_$(4).done: $(call handoff_work,$(1),$(2))/check_$(5)_$(4).hash
 	$$(call handoff_check_session,$(1),$(2),$(3),$(5),$(4),$(call handoff_dir,$(1),$(2)))
@@ -213,46 +239,116 @@ $(foreach revision,A0 B0,$(eval $(call handoff_revision_rules,$(revision))))
 
 # BAD INPUTS
 # The check must stop on A0's bank files with one of them spoiled: the SPEF cut after 5,000 nets, an SDC whose
-# load names a port that isn't there, and the pin l2_ready renamed in the LEF and, apart, in the Liberty view.
+# load names a port that isn't there, the pin l2_ready renamed in the LEF and, apart, in the Liberty view, one
+# related_power_pin taken out of the Liberty view, one instance's VDD left open in the power-aware netlist, and the
+# abstract's supply shapes moved off M6.
 HANDOFF_FAILS := $(HANDOFF_WORK)/fails
 handoff_fail_source = $(CURDIR)/$(call handoff_dir,A0,cpa_bank)
-handoff_fail_files = cpa_bank.v cpa_bank.lef cpa_bank_slow.lib cpa_bank_SS.spef cpa_bank_func_SS.sdc
+handoff_fail_files = cpa_bank.v cpa_bank_pg.v cpa_bank.lef cpa_bank_slow.lib cpa_bank_SS.spef cpa_bank_func_SS.sdc
 handoff_fail_run = ! ( $(call handoff_check_session,fails/$(1),cpa_bank,slow,func,SS,$(HANDOFF_FAILS)/$(1)/files) )
 handoff_fail_log = $(call handoff_work,fails/$(1),cpa_bank)/check_func_SS.out
+# $(1) case, $(2) file spoiled, $(3) filter that spoils it, $(4) the finding expected in the session's log
+define handoff_fail_case
+	mkdir -p $(HANDOFF_FAILS)/$(1)/files
+	for file in $(filter-out $(2),$(handoff_fail_files)); do ln -s $(handoff_fail_source)/$$file $(HANDOFF_FAILS)/$(1)/files/ || exit 1; done
+	$(3) < $(handoff_fail_source)/$(2) > $(HANDOFF_FAILS)/$(1)/files/$(2)
+	! cmp -s $(handoff_fail_source)/$(2) $(HANDOFF_FAILS)/$(1)/files/$(2)
+	$(call handoff_fail_run,$(1))
+	grep -q '$(4)' $(call handoff_fail_log,$(1))
+endef
 
 .PHONY: handoff-check-fails
 handoff-check-fails:
 	$(MAKE) --no-print-directory -j2 -f $(firstword $(MAKEFILE_LIST)) -f $(HANDOFF_MK) \
 	  $(call handoff_outputs,A0,cpa_bank) $(HANDOFF_WORK)/liberty.done
 	rm -rf $(HANDOFF_FAILS)
-	for case in cut_spef absent_port renamed_pin renamed_liberty_pin; do \
-	  mkdir -p $(HANDOFF_FAILS)/$$case/files && \
-	  for file in $(handoff_fail_files); do ln -s $(handoff_fail_source)/$$file $(HANDOFF_FAILS)/$$case/files/; done \
-	  || exit 1; \
-	done
-	rm $(HANDOFF_FAILS)/cut_spef/files/cpa_bank_SS.spef
-	awk '/^\*D_NET/ { count++ } count <= 5000' $(handoff_fail_source)/cpa_bank_SS.spef \
-	  > $(HANDOFF_FAILS)/cut_spef/files/cpa_bank_SS.spef
-	$(call handoff_fail_run,cut_spef)
-	grep -q 'loaded drivers have no parasitics in cpa_bank_SS.spef' $(call handoff_fail_log,cut_spef)
-	rm $(HANDOFF_FAILS)/absent_port/files/cpa_bank_func_SS.sdc
-	sed 's/get_ports {l2_data\[5\]}/get_ports {l2_data_absent}/' $(handoff_fail_source)/cpa_bank_func_SS.sdc \
-	  > $(HANDOFF_FAILS)/absent_port/files/cpa_bank_func_SS.sdc
-	grep -q l2_data_absent $(HANDOFF_FAILS)/absent_port/files/cpa_bank_func_SS.sdc
-	$(call handoff_fail_run,absent_port)
-	grep -q 'WARNING STA-.*l2_data_absent.*not found' $(call handoff_fail_log,absent_port)
-	rm $(HANDOFF_FAILS)/renamed_pin/files/cpa_bank.lef
-	sed 's/\bl2_ready\b/l2_renamed/' $(handoff_fail_source)/cpa_bank.lef > $(HANDOFF_FAILS)/renamed_pin/files/cpa_bank.lef
-	grep -q 'PIN l2_renamed' $(HANDOFF_FAILS)/renamed_pin/files/cpa_bank.lef
-	$(call handoff_fail_run,renamed_pin)
-	grep -q 'the pins of cpa_bank.lef differ from the netlist' $(call handoff_fail_log,renamed_pin)
-	rm $(HANDOFF_FAILS)/renamed_liberty_pin/files/cpa_bank_slow.lib
-	sed 's/pin("l2_ready")/pin("l2_renamed")/' $(handoff_fail_source)/cpa_bank_slow.lib \
-	  > $(HANDOFF_FAILS)/renamed_liberty_pin/files/cpa_bank_slow.lib
-	grep -q 'pin("l2_renamed")' $(HANDOFF_FAILS)/renamed_liberty_pin/files/cpa_bank_slow.lib
-	$(call handoff_fail_run,renamed_liberty_pin)
-	grep -q 'the pins of cpa_bank_slow.lib differ from the netlist' $(call handoff_fail_log,renamed_liberty_pin)
+	$(call handoff_fail_case,cut_spef,cpa_bank_SS.spef,awk '/^\*D_NET/ { count++ } count <= 5000',loaded drivers have no parasitics in cpa_bank_SS.spef)
+	$(call handoff_fail_case,absent_port,cpa_bank_func_SS.sdc,sed 's/get_ports {l2_data\[5\]}/get_ports {l2_data_absent}/',WARNING STA-.*l2_data_absent.*not found)
+	$(call handoff_fail_case,renamed_pin,cpa_bank.lef,sed 's/\bl2_ready\b/l2_renamed/',the pins of cpa_bank.lef differ from the netlist)
+	$(call handoff_fail_case,renamed_liberty_pin,cpa_bank_slow.lib,sed 's/pin("l2_ready")/pin("l2_renamed")/',the pins of cpa_bank_slow.lib differ from the netlist)
+	$(call handoff_fail_case,unrelated_liberty_pin,cpa_bank_slow.lib,awk '/related_power_pin/ && !done { done = 1; next } 1',cpa_bank_slow.lib: 1 pin or bus groups lack related_power_pin)
+	$(call handoff_fail_case,open_supply_pin,cpa_bank_pg.v,sed '0$(handoff_comma)/\.VDD(VDD)/s//.VDD()/',cpa_bank_pg.v: supply pin VDD of .* is on nothing)
+	$(call handoff_fail_case,moved_supply,cpa_bank.lef,sed 's/LAYER M6 /LAYER M7 /',cpa_bank.lef: supply pin VDD has no port on M6)
 	@echo "handoff check failed on the bad inputs, as it must"
+
+# The supply check and the script that adds the Liberty supplies, on a small level and a small top over it
+# (tests/cases/handoff_supplies), so that CI runs them without a routed database: the good files must pass, OpenSTA
+# must read the views with no warning, and each bad input must fail with its own finding.
+HANDOFF_CASES := tests/cases/handoff_supplies
+HANDOFF_CASE_OUT := build/handoff-supplies
+handoff_case_kit := $(firstword $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*))
+handoff_case_lef := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+handoff_case_tech := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+handoff_case_top = $(filter tiny_top,$(1))
+# $(1) level, $(2) folder
+handoff_case_check = python3 flow/handoff_supplies_check.py --level $(1) --netlist $(2)/$(1).v --pg-netlist $(2)/$(1)_pg.v \
+  $(if $(handoff_case_top),--included $(2)/tiny_pg.v) --cell-lef $(handoff_case_lef) $(if $(handoff_case_top),$(2)/tiny.lef) \
+  --abstract $(2)/$(1).lef --strap-layer $(if $(handoff_case_top),M8,M6) --tech-lef $(handoff_case_tech) --liberty $(2)/$(1)_slow.lib --kit-liberty $(handoff_case_kit)
+# $(1) case, $(2) level, $(3) file spoiled, $(4) filter that spoils it, $(5) the finding expected
+handoff_case = mkdir -p $(HANDOFF_CASE_OUT)/$(1) && cp $(HANDOFF_CASE_OUT)/good/* $(HANDOFF_CASE_OUT)/$(1)/ && \
+  $(4) < $(HANDOFF_CASE_OUT)/good/$(3) > $(HANDOFF_CASE_OUT)/$(1)/$(3) && \
+  { ! cmp -s $(HANDOFF_CASE_OUT)/good/$(3) $(HANDOFF_CASE_OUT)/$(1)/$(3) || { echo "FAIL handoff supplies: $(1) spoils nothing"; exit 1; }; } && \
+  { ! $(call handoff_case_check,$(2),$(HANDOFF_CASE_OUT)/$(1)) > $(HANDOFF_CASE_OUT)/$(1)/check.log 2>&1 || \
+    { echo "FAIL handoff supplies: $(1) passed"; exit 1; }; } && \
+  { grep -q '$(5)' $(HANDOFF_CASE_OUT)/$(1)/check.log || { cat $(HANDOFF_CASE_OUT)/$(1)/check.log; \
+    echo "FAIL handoff supplies: $(1) failed for another reason"; exit 1; }; } && \
+  echo "handoff supplies: $(1) fails: $$(cat $(HANDOFF_CASE_OUT)/$(1)/check.log)"
+
+.PHONY: handoff-supplies-fails
+handoff-supplies-fails:
+	@test -n "$(handoff_case_kit)" -a -f "$(handoff_case_lef)" -a -f "$(handoff_case_tech)" || { echo "FAIL handoff supplies: no kit files under $(FLOW_HOME)"; exit 1; }
+	rm -rf $(HANDOFF_CASE_OUT)
+	mkdir -p $(HANDOFF_CASE_OUT)/good
+	cp $(HANDOFF_CASES)/tiny.v $(HANDOFF_CASES)/tiny_pg.v $(HANDOFF_CASES)/tiny_top.v $(HANDOFF_CASES)/*.lef $(HANDOFF_CASE_OUT)/good/
+	{ cat $(HANDOFF_CASES)/tiny_top_pg_own.v; sed -n '/^module /,$$p' $(HANDOFF_CASES)/tiny_pg.v; } > $(HANDOFF_CASE_OUT)/good/tiny_top_pg.v
+	for level in tiny tiny_top; do python3 flow/handoff_liberty_supplies.py $(handoff_case_kit) \
+	  $(HANDOFF_CASES)/$${level}_slow_sta.lib $(HANDOFF_CASE_OUT)/good/$${level}_slow.lib || exit 1; done
+	printf 'read_liberty %s\n' $(CURDIR)/$(HANDOFF_CASE_OUT)/good/tiny_slow.lib $(CURDIR)/$(HANDOFF_CASE_OUT)/good/tiny_top_slow.lib \
+	  > $(HANDOFF_CASE_OUT)/read.tcl
+	echo 'puts "handoff supplies: OpenSTA read [llength [get_lib_cells */tiny*]] views"' >> $(HANDOFF_CASE_OUT)/read.tcl
+	openroad -no_init -no_splash -exit $(HANDOFF_CASE_OUT)/read.tcl > $(HANDOFF_CASE_OUT)/read.log 2>&1
+	@if grep -E 'WARNING|ERROR' $(HANDOFF_CASE_OUT)/read.log; then echo "FAIL handoff supplies: OpenSTA warns on a view"; exit 1; fi
+	grep -q 'OpenSTA read 2 views' $(HANDOFF_CASE_OUT)/read.log
+	$(call handoff_case_check,tiny,$(HANDOFF_CASE_OUT)/good)
+	$(call handoff_case_check,tiny_top,$(HANDOFF_CASE_OUT)/good)
+	@if python3 flow/handoff_liberty_supplies.py $(handoff_case_kit) $(HANDOFF_CASE_OUT)/good/tiny_slow.lib \
+	  $(HANDOFF_CASE_OUT)/twice.lib > $(HANDOFF_CASE_OUT)/twice.log 2>&1; then echo "FAIL handoff supplies: supplies added twice"; exit 1; fi
+	grep -q 'already has supply attributes' $(HANDOFF_CASE_OUT)/twice.log
+	@$(call handoff_case,unrelated_pin,tiny,tiny_slow.lib,awk '/related_power_pin/ && !done { done = 1; next } 1',lack related_power_pin)
+	@$(call handoff_case,plain_supplies,tiny,tiny_slow.lib,cat $(HANDOFF_CASES)/tiny_slow_sta.lib,voltage_map names \[\])
+	@$(call handoff_case,wrong_voltage,tiny,tiny_slow.lib,sed 's/voltage_map (VDD$(handoff_comma) 0.63)/voltage_map (VDD$(handoff_comma) 0.7)/',are 0.63 and 0)
+	@$(call handoff_case,open_supply,tiny,tiny_pg.v,sed '0$(handoff_comma)/\.VDD(VDD)/s//.VDD()/',supply pin VDD of TAP_0 is on nothing)
+	@$(call handoff_case,swapped_supply,tiny,tiny_pg.v,sed '/u_inv/$(handoff_comma)/VSS/s/\.VSS(VSS)/.VSS(VDD)/',supply pin VSS of u_inv is on VDD)
+	@$(call handoff_case,missing_instance,tiny,tiny_pg.v,awk '/u_buf/ { skip = 1 } !skip { print } skip && /;/ { skip = 0 }',instances of tiny.v are missing)
+	@$(call handoff_case,signal_supply,tiny,tiny.lef,sed 's/USE POWER/USE SIGNAL/',not VDD USE POWER and VSS USE GROUND)
+	@$(call handoff_case,database_units,tiny,tiny.lef,sed 's/DATABASE MICRONS 1000/DATABASE MICRONS 4000/',database units 4000)
+	@$(call handoff_case,off_grid,tiny,tiny.lef,sed 's/RECT  0 1.0 0.084 1.024/RECT  0 1.0 0.084 1.0245/',off the 0.001 um manufacturing grid)
+	@$(call handoff_case,no_strap,tiny_top,tiny_top.lef,sed 's/LAYER M8/LAYER M7/',has no port on M8)
+	@$(call handoff_case,changed_partition,tiny_top,tiny_top_pg.v,sed '/^module tiny /$(handoff_comma)/^endmodule/s/u_and/u_and_changed/',module tiny differs from tiny_pg.v)
+	@echo "handoff supplies: the check passed on the good files and failed on each bad input, as it must"
+
+# The comparison of the read-back with sign-off, on synthetic figures that agree, and with one hold figure 0.2 ps
+# apart and, apart, one read-back line missing.
+.PHONY: handoff-compare-fails
+handoff-compare-fails:
+	rm -rf $(HANDOFF_CASE_OUT)-compare
+	for case in good spoil drop; do python3 tests/cases/handoff_compare_case.py $(HANDOFF_CASE_OUT)-compare/$$case \
+	  $$(case $$case in spoil) echo --spoil;; drop) echo --drop;; esac) || exit 1; done
+	python3 flow/handoff_compare.py A0 --work $(HANDOFF_CASE_OUT)-compare/good/work --signoff $(HANDOFF_CASE_OUT)-compare/good/signoff
+	! python3 flow/handoff_compare.py A0 --work $(HANDOFF_CASE_OUT)-compare/spoil/work \
+	  --signoff $(HANDOFF_CASE_OUT)-compare/spoil/signoff > $(HANDOFF_CASE_OUT)-compare/spoil.log
+	grep -q 'cpa_top .*shift FF .*DIFFERENT' $(HANDOFF_CASE_OUT)-compare/spoil.log
+	grep -q '17 of 18 read-backs equal' $(HANDOFF_CASE_OUT)-compare/spoil.log
+	! python3 flow/handoff_compare.py A0 --work $(HANDOFF_CASE_OUT)-compare/drop/work \
+	  --signoff $(HANDOFF_CASE_OUT)-compare/drop/signoff > $(HANDOFF_CASE_OUT)-compare/drop.log
+	grep -q 'FAIL cpa_expander func TT: 0 read-back lines' $(HANDOFF_CASE_OUT)-compare/drop.log
+	@echo "handoff compare: equal figures passed and each bad input failed, as it must"
+
+# The read-back of each revision against the sign-off runs in build/signoff (make signoff writes them).
+.PHONY: handoff-compare
+handoff-compare:
+	python3 flow/handoff_compare.py A0
+	$(if $(handoff_b0_missing),@echo "handoff compare: B0 left out while these are missing: $(handoff_b0_missing)",python3 flow/handoff_compare.py B0)
 
 .PHONY: handoff
 handoff:

@@ -39,7 +39,7 @@ puts [format "handoff %s %s %s setup %.1f ps hold %.1f ps" $level $::env(HANDOFF
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # OWN VIEWS
-# The abstract and the timing view carry the netlist's ports, and the timing view the supply pins besides.
+# The abstract and the timing view carry the netlist's ports, and the abstract the supply pins besides.
 set ports [lsort [lmap port [get_ports *] { get_full_name $port }]]
 
 read_lef $directory/$level.lef
@@ -59,3 +59,23 @@ foreach pin [get_lib_pins ${level}_$corner/$level/*] {
 }
 if {[lsort $pins] ne $ports} { error "the pins of ${level}_$corner.lib differ from the netlist's ports" }
 puts "handoff $level [llength $ports] ports in the netlist, $level.lef and ${level}_$corner.lib"
+
+# SUPPLIES
+# flow/handoff_supplies_check.py reads the Liberty view, the abstract and the power-aware netlist on its own: the
+# supplies' voltage_map, pg_pin groups and related pins, the abstract's supply pins on the layer the level above
+# connects to and its units and grid against the technology LEF, and every instance's supply pins on VDD or VSS by
+# its master's LEF. Any finding fails the session.
+set kit {}
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  if {[string match asap7sc7p5t_* [file tail $library]]} { set kit $library; break }
+}
+if {$kit eq {}} { error "no kit Liberty file among the $corner corner's files" }
+set included {}
+if {$::env(HANDOFF_INCLUDED) ne {}} { set included [list --included {*}$::env(HANDOFF_INCLUDED)] }
+if {[catch {exec python3 $::env(FLOW_DIR)/handoff_supplies_check.py --level $level --netlist $directory/$level.v \
+    --pg-netlist $directory/${level}_pg.v {*}$included --cell-lef {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) \
+    --abstract $directory/$level.lef --strap-layer $::env(HANDOFF_STRAP_LAYER) --tech-lef $::env(TECH_LEF) \
+    --liberty $directory/${level}_$corner.lib --kit-liberty $kit 2>@1} result]} {
+  error "supply check failed: $result"
+}
+puts $result

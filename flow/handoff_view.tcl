@@ -15,4 +15,16 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(HANDOFF_OUT)
+set written $::env(HANDOFF_OUT).sta
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $written
+
+# SUPPLIES
+# write_timing_model gives VDD and VSS as plain inputs. flow/handoff_liberty_supplies.py makes them pg_pin groups at
+# the voltage of the kit's Liberty files of this corner and relates every signal pin to them.
+set kit {}
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  if {[string match asap7sc7p5t_* [file tail $library]]} { set kit $library; break }
+}
+if {$kit eq {}} { error "no kit Liberty file among the $corner corner's files" }
+puts [exec python3 $::env(FLOW_DIR)/handoff_liberty_supplies.py $kit $written $::env(HANDOFF_OUT) 2>@1]
+file delete $written

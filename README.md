@@ -106,7 +106,7 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 | `make hooks-check` | every script that a level's flow configuration hooks into a stage is in that stage's hash |
 | `make b0-all` | the B0 ECO of each level on its routed A0 database, partitions first, with its reports; `make b0-budget` times the A0 databases under the B0 constraints, `make b0-bank-frozen` and its siblings compare macros and supply shapes with A0 |
 | `make pictures` | the layout picture of each level and of the top's power grid, into `runs/pictures/` (`PICTURE_REVISION=B0` for B0) |
-| `make handoff` | GDS, LEF, Liberty a corner, netlist, SPEF a corner and SDC a mode for each level and revision, into `build/handoff/` (`REVISION=A0` or `B0` for one) |
+| `make handoff` | GDS, LEF, Liberty a corner with its supplies, netlist for timing, power-aware netlist, SPEF a corner and SDC a mode for each level and revision, into `build/handoff/` (`REVISION=A0` or `B0` for one), each level read back with its supplies; `make handoff-compare` then compares the 36 read-backs with the sign-off runs in `build/signoff` |
 | `make signoff` | from an empty build folder: every level to GDS, its full sign-off run, then the own checks (targets, census, scan flush, reset, hooks, flat timing), one summary line a check in `build/signoff_all/summary.txt`. `B0=1` adds B0, `RECORD=1` records runs/signoff.csv, `RELEASE=1` adds a release run of each level. About 3 hours with six threads a flow for A0 (run 030), and 12,211 s for both revisions, whose steps overlap (run 032) |
 | `.ci/run` | what CI runs on every landing |
 
@@ -114,12 +114,11 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 
 `signoff/pending` is empty. Open items and known limits:
 
-- The hand-off findings stand: the Liberty views have no `pg_pin` groups, the netlists no supply connections, and
-  the LEF abstracts are written at 1000 database units a micron.
 - No at-speed capture mode is constrained. Only `func` and `shift` are signed off.
 - The hand-off SDC files are not reproducible byte for byte: in five B0 files `write_sdc` placed the SRAMs' two
   derate lines elsewhere than in an earlier build of the same database (run 032). Their content is the same.
 
 `.ci/run` is what CI runs on every landing. It runs sign-off's lock, design and bench checks of every level, with
 coverage and mutants at the top, beside the bank's flow through placement. It then runs early sign-off of every
-level and the floorplan, hook, target, scan flush and four-state reset checks, each with its bad input.
+level and the floorplan, hook, target, scan flush and four-state reset checks, each with its bad input, and the
+hand-off's supply check, Liberty supply script and sign-off comparison on small cases with their bad inputs.
