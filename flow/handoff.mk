@@ -1,7 +1,10 @@
 # HAND-OFF VIEWS
 # build/handoff/REV/LEVEL receives the chip team's files of each level: A0 from the flow's final databases (the top
 # over build/flow/views), B0 from build/b0/LEVEL, which holds the same file names. `make handoff` writes A0, and B0
-# as well once its three databases exist. REVISION=A0 or B0 writes that revision alone.
+# as well once its three databases exist. REVISION=A0 or B0 writes that revision alone. Each level has its GDS, LEF
+# abstract, Liberty views with their supplies, netlist for timing, power-aware netlist, SPEF and SDC files, read
+# back together before the revision's checksums are written; `make handoff-compare` compares the read-backs with
+# the sign-off runs.
 ifndef HANDOFF_MK
 HANDOFF_MK := $(lastword $(MAKEFILE_LIST))
 
