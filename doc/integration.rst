@@ -12,8 +12,9 @@ Revision A0 is signed off at every level in one rebuild of every level from a cl
 partitions are the same files as those signed off first, the expander in run 023 and the bank in run 024. Its top
 differs from that of run 027 in its clock tree and hold buffers (runs 028 to 030). Release 1.0 (run 032) rebuilt
 every database of both revisions from a clean checkout to the same files and keeps sign-off's figures item by
-item, so most figures below name run 032. Every figure names the run that made it. B0 is a timing ECO on A0's routed databases,
-which reads SIGNOFF PASS at every level (section `A0 and B0`_).
+item, so most figures below name run 032. Release 1.1 (run 033) rebuilt them again from a clean checkout to the
+same files and adds the hand-off's supplies (section `Hand-off files`_). Every figure names the run that made it.
+B0 is a timing ECO on A0's routed databases, which reads SIGNOFF PASS at every level (section `A0 and B0`_).
 
 Outline and layers
 ------------------
@@ -325,7 +326,7 @@ corner. Its worst setup is +19.5 ps at SS in ``func``, inside a bank, and its wo
 same path as the top's own sign-off.
 
 The release bars of sign-off (``signoff run ... --release``) pass at every level of both revisions in release 1.0
-(run 032).
+(run 032) and release 1.1 (run 033).
 
 SRAM views
 ----------
@@ -437,8 +438,9 @@ supply pins of every signal pin and bus; the abstract's ``VDD`` and ``VSS`` with
 master's LEF, no signal pin on a supply, every instance of the netlist for timing with the same master and signal
 connections, and the rest physical cells. The abstracts are written at 1000 database units a micron, as the kit's
 technology LEF, and every size and shape lies on its 0.001 um manufacturing grid; the check compares both.
-In run 032 the worst setup and hold slack of every level, mode and corner of both revisions, read this way, equal
-the sign-off figures of the same run (36 of 36 to the tenth of a picosecond).
+In run 033 (release 1.1) the supply check passed for every level of both revisions, and the worst setup and hold
+slack of every level, mode and corner, read this way, equal the sign-off figures of the same run (36 of 36 to the
+tenth of a picosecond, ``make handoff-compare``); run 032 found the same for release 1.0.
 
 The kit's ICG cells carry a condition on their clock arc under which OpenSTA passes no rising edge while their
 test enable is held at 1, as ``test_mode`` holds it in ``shift``. With the kit's Liberty files as they stand, an

@@ -47,3 +47,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 032,cpa_bank,b0-release,0.014,0.000,0.003,0,0,3651,27621,e18cef0
 032,cpa_expander,b0-release,0.080,0.000,0.003,0,0,2972,23311,e18cef0
 032,cpa_top,b0-release,0.170,0.000,0.003,0,0,1615,11522,e18cef0
+033,cpa_bank,release,0.016,0.000,0.007,0,0,3642,27592,8a8ef99
+033,cpa_expander,release,0.078,0.000,0.007,0,0,2967,23296,8a8ef99
+033,cpa_top,release,0.200,0.000,0.006,0,0,1611,11505,8a8ef99
+033,cpa_bank,b0-release,0.014,0.000,0.003,0,0,3651,27621,8a8ef99
+033,cpa_expander,b0-release,0.080,0.000,0.003,0,0,2972,23311,8a8ef99
+033,cpa_top,b0-release,0.170,0.000,0.003,0,0,1615,11522,8a8ef99

@@ -13,6 +13,32 @@ Two steppings are delivered. A0 is built on the base figures of the specificatio
 A0's routed databases under 10 ps of hold uncertainty and a 110 ps transition limit on signal nets, proved
 equivalent to the A0 netlist, with the clock tree, macros, pins and power grid frozen (the plan, "B0 stepping").
 
+## Release 1.1
+
+Release 1.1 is commit 8a8ef99, signed off by run 033: one `make signoff B0=1 RELEASE=1` from a clean checkout
+passed all 49 of its steps in 10,969 s, and `make handoff`, `make handoff-compare` and `make handoff-check-fails`
+then passed in the same checkout. Both revisions read SIGNOFF PASS at every level, in a sign-off run whose record
+check compared every recorded figure with runs/signoff.csv and in a `--release` run, with the locked limits
+compared and `signoff/pending` empty. Every database is byte-identical to release 1.0's (run 032), so the design,
+its figures and its sign-off are those of release 1.0.
+
+What release 1.1 closes:
+
+- Every hand-off Liberty view carries its supplies as the kit's files do: a `voltage_map` of `VDD` at the
+  corner's voltage (0.63, 0.70, 0.77 V) and of `VSS`, `pg_pin` groups for both, and `related_power_pin` and
+  `related_ground_pin` on every signal pin and bus (`flow/handoff_liberty_supplies.py`). Each view equals release
+  1.0's with the supplies added (run 033).
+- Each level and revision has a power-aware netlist, `LEVEL_pg.v`, with `VDD` and `VSS` ports, the physical
+  cells and every instance's supply pins connected; the top's holds the partitions' modules.
+- The abstracts' supply pins are `USE POWER` and `USE GROUND` with ports on the top's M8 straps and the
+  partitions' M6 straps, and their database units and grid equal the kit's technology LEF (1000 a micron,
+  0.001 um), so the abstracts were already right.
+- The read-back checks the supplies of every level (`flow/handoff_supplies_check.py`), and its 36 timing
+  read-backs equal sign-off (`flow/handoff_compare.py`). Each new check failed on its bad inputs, in CI and on
+  the bank's real files.
+- The top's B0 sign-off goal is 345 changed cells, 3% of the 11,505 standard cells of run 030's top, from which
+  B0 starts (124 are changed).
+
 ## Release 1.0
 
 Release 1.0 is commit e18cef0, signed off by run 032: one `make signoff RECORD=1 RELEASE=1 B0=1` from a clean
@@ -56,7 +82,7 @@ which rest on the SRAMs' typical-only views.
 | coverage | 90% lines and branches | 100% lines, 99.5% branches (top, run 027; run 030 builds the same RTL) | same RTL | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | 29/30, 18/20 (top, run 027; survivors answered in Verification, section Mutants) | same RTL | sign-off mutants |
 | scan | chains of at most 512 flops | bank 8 chains of 447 or 448 flops, expander 8 of 356 or 357, top 4 of 411 or 412 and one of 305 (runs 002, 001, 007); the flush returns its pattern on all 45 chains (19,132 flops) of the final netlists, whole hierarchy (run 030) | the flush returns its pattern on all 45 chains of the B0 netlists, whole hierarchy (run 031, by hand) | scan flush |
-| release bars | `signoff run ... --release` | SIGNOFF PASS at every level (run 032, release 1.0) | SIGNOFF PASS at every level (run 032, release 1.0) | sign-off release |
+| release bars | `signoff run ... --release` | SIGNOFF PASS at every level (run 032, release 1.0; run 033, release 1.1) | SIGNOFF PASS at every level (run 032, release 1.0; run 033, release 1.1) | sign-off release |
 
 The top's ECO balances the top's delay chains to the mean clock arrival of the whole hierarchy, which took the
 top's clock skew from 103.6 to 58.8 ps and brought flat timing and the top's own timing into agreement on the
@@ -107,7 +133,7 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 | `make b0-all` | the B0 ECO of each level on its routed A0 database, partitions first, with its reports; `make b0-budget` times the A0 databases under the B0 constraints, `make b0-bank-frozen` and its siblings compare macros and supply shapes with A0 |
 | `make pictures` | the layout picture of each level and of the top's power grid, into `runs/pictures/` (`PICTURE_REVISION=B0` for B0) |
 | `make handoff` | GDS, LEF, Liberty a corner with its supplies, netlist for timing, power-aware netlist, SPEF a corner and SDC a mode for each level and revision, into `build/handoff/` (`REVISION=A0` or `B0` for one), each level read back with its supplies; `make handoff-compare` then compares the 36 read-backs with the sign-off runs in `build/signoff` |
-| `make signoff` | from an empty build folder: every level to GDS, its full sign-off run, then the own checks (targets, census, scan flush, reset, hooks, flat timing), one summary line a check in `build/signoff_all/summary.txt`. `B0=1` adds B0, `RECORD=1` records runs/signoff.csv, `RELEASE=1` adds a release run of each level. About 3 hours with six threads a flow for A0 (run 030), and 12,211 s for both revisions, whose steps overlap (run 032) |
+| `make signoff` | from an empty build folder: every level to GDS, its full sign-off run, then the own checks (targets, census, scan flush, reset, hooks, flat timing), one summary line a check in `build/signoff_all/summary.txt`. `B0=1` adds B0, `RECORD=1` records runs/signoff.csv, `RELEASE=1` adds a release run of each level. About 3 hours with six threads a flow for A0 (run 030), and 10,969 s for both revisions, whose steps overlap (run 033; 12,211 s with `RECORD=1` in run 032) |
 | `.ci/run` | what CI runs on every landing |
 
 ## Open items
@@ -115,8 +141,9 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 `signoff/pending` is empty. Open items and known limits:
 
 - No at-speed capture mode is constrained. Only `func` and `shift` are signed off.
-- The hand-off SDC files are not reproducible byte for byte: in five B0 files `write_sdc` placed the SRAMs' two
-  derate lines elsewhere than in an earlier build of the same database (run 032). Their content is the same.
+- The hand-off SDC files were once not reproducible byte for byte: in five B0 files of the working build
+  `write_sdc` placed the SRAMs' two derate lines elsewhere than in run 032's clean build of the same database.
+  Their content is the same, and run 033's clean build wrote all 36 SDC files equal to run 032's.
 
 `.ci/run` is what CI runs on every landing. It runs sign-off's lock, design and bench checks of every level, with
 coverage and mutants at the top, beside the bank's flow through placement. It then runs early sign-off of every
