@@ -52,9 +52,10 @@ the whole hierarchy in both modes at SS, TT and FF. In the same checkout, `make 
 of both revisions and read each level back to sign-off's figures (run 032).
 
 Every database of run 032 is byte-identical to the one first signed off: A0 to run 030's (whose partitions are
-runs 024 and 023's files) and B0 to runs 042, 041 and 044's. Later commits change documents, run records and
-how `make signoff` reports (its dry run and log lines), not the design or the flow's steps. The RTL is frozen (see
-the plan, "RTL freeze and outline"). runs/signoff.csv holds the figures that run 032 recorded.
+runs 024 and 023's files) and B0 to runs 042, 041 and 044's. The commits up to release 1.1 change documents, run
+records, how `make signoff` reports (its dry run and log lines), the top's B0 goal and the hand-off scripts and
+their checks, not the design or the flow's steps (run 033 rebuilt the same databases). The RTL is frozen (see the
+plan, "RTL freeze and outline"). runs/signoff.csv holds the figures that run 032 recorded.
 
 Figures come from the run named beside them. Rows marked "estimate" hold slack through the SRAMs or the IR drop,
 which rest on the SRAMs' typical-only views.
