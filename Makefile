@@ -291,6 +291,7 @@ include flow/targets.mk
 include tb/scan/scan.mk tb/xreset/xreset.mk
 include flow/flat.mk flow/signoff.mk flow/handoff.mk
 include flow/b0.mk
+include flow/power/power.mk
 
 # STAGE INPUTS
 # Every script that a level's flow configuration hooks into a stage, and every file that such a script sources,
