@@ -242,26 +242,31 @@ clean:
 bench:
 	signoff run signoff/cpa_top.toml --only lock,design,bench --out build/signoff/bench
 
-UNIT_FLAGS = --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY
+UNIT_FLAGS = --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \
+  $(UNIT_DEFINES)
+UNIT_BUILD = build/unit
 KIT_SEQ = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# The benches run as A0 and B0 build them, then once more in a folder of their own with the C0 stepping's fine
+# clock gates.
 unit:
-	mkdir -p build/unit
-	verilator $(UNIT_FLAGS) --unroll-count 1 --unroll-stmts 1 --top-module cpa_bank_combine_tb -Mdir build/unit/combine \
+	mkdir -p $(UNIT_BUILD)
+	verilator $(UNIT_FLAGS) --unroll-count 1 --unroll-stmts 1 --top-module cpa_bank_combine_tb -Mdir $(UNIT_BUILD)/combine \
 	  -o tb rtl/cpa_pkg.sv rtl/cpa_fp32_*.sv rtl/cpa_bank_combine_integer.sv rtl/cpa_bank_combine.sv tb/unit/cpa_bank_combine_tb.sv
-	build/unit/combine/tb | grep -q "^BENCH PASS"
-	verilator $(UNIT_FLAGS) --top-module cpa_bank_tb -Mdir build/unit/bank -o tb rtl/cpa_pkg.sv rtl/cpa_operand_ram.sv \
+	$(UNIT_BUILD)/combine/tb | grep -q "^BENCH PASS"
+	verilator $(UNIT_FLAGS) --top-module cpa_bank_tb -Mdir $(UNIT_BUILD)/bank -o tb rtl/cpa_pkg.sv rtl/cpa_operand_ram.sv \
 	  rtl/cpa_conflict_ram.sv rtl/cpa_clock_gate.sv rtl/cpa_bank*.sv rtl/cpa_fp32_*.sv model/ram/fakeregfile_32x46.sv \
 	  model/ram/fakeregfile_64x64.sv $(KIT_SEQ) tb/unit/cpa_bank_tb.sv
-	build/unit/bank/tb | grep -q "^BENCH PASS"
-	verilator $(UNIT_FLAGS) --x-assign unique --x-initial unique --top-module cpa_expander_tb -Mdir build/unit/expander -o tb \
+	$(UNIT_BUILD)/bank/tb | grep -q "^BENCH PASS"
+	verilator $(UNIT_FLAGS) --x-assign unique --x-initial unique --top-module cpa_expander_tb -Mdir $(UNIT_BUILD)/expander -o tb \
 	  rtl/cpa_pkg.sv rtl/cpa_rate_ram.sv rtl/cpa_footprint_ram.sv rtl/cpa_clock_gate.sv rtl/cpa_expander*.sv \
 	  model/ram/fakeram7_256x32.sv model/ram/fakeregfile_128x64.sv $(KIT_SEQ) tb/unit/cpa_expander_tb.sv
-	build/unit/expander/tb +verilator+rand+reset+2 | grep -q "^BENCH PASS"
-	verilator $(UNIT_FLAGS) --top-module cpa_top_units_tb -Mdir build/unit/top -o tb rtl/cpa_pkg.sv rtl/cpa_clock_gate.sv \
+	$(UNIT_BUILD)/expander/tb +verilator+rand+reset+2 | grep -q "^BENCH PASS"
+	verilator $(UNIT_FLAGS) --top-module cpa_top_units_tb -Mdir $(UNIT_BUILD)/top -o tb rtl/cpa_pkg.sv rtl/cpa_clock_gate.sv \
 	  rtl/cpa_sync.sv rtl/cpa_reset_sync.sv rtl/cpa_ingress.sv rtl/cpa_egress.sv rtl/cpa_ahb_regs.sv rtl/cpa_config_xfer.sv \
 	  rtl/cpa_stat_xfer.sv $(KIT_SEQ) tb/unit/cpa_top_units_tb.sv
-	build/unit/top/tb | grep -q "^BENCH PASS"
+	$(UNIT_BUILD)/top/tb | grep -q "^BENCH PASS"
+	$(if $(UNIT_DEFINES),,$(MAKE) --no-print-directory unit UNIT_DEFINES=-DCPA_FINE_CLOCK_GATES UNIT_BUILD=$(UNIT_BUILD)/c0)
 
 # FLOORPLAN AND SCAN TARGETS
 # The check runs on each placed partition, and must fail on the bad input that tests/cases makes from the bank.

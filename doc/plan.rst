@@ -516,6 +516,44 @@ The RTL is frozen from the landing that carries this section. The testbench reac
 the branches of the whole RTL in sign-off's coverage check (run 027), and no failing test or review asks for a
 change. Any later RTL change needs a reason from a report, a review or a failing test, given in its commit.
 
+The one change since the freeze is the C0 stepping's fine clock gating (section "C0 stepping"), whose reason is
+the B0 power breakdown of run 046. It sits behind the define ``CPA_FINE_CLOCK_GATES``, which sets the package
+constant ``FINE_CLOCK_GATES``. Without the define every level synthesizes to the same files as before, byte for
+byte, so A0 and B0 build from the same checkout as they did. The netlists carry each register's source line and
+column, so the C0 code sits at the end of each module and the A0 code keeps its lines, inside
+``if (!FINE_CLOCK_GATES)`` blocks that open and close on lines that were blank. Three modules that had no
+``test_mode`` input take one behind the define. With the define, the register groups below get gates of their
+own, on the core clock beside the unit's existing gate. A gate sits about 110 ps ahead of its registers in the
+tree, so every enable comes from registered state or an early signal. Where the exact write waits for the
+lookup's match, hit or combine, the gate opens on an early superset, the exact enable stays on the data, and a
+check in the RTL asserts that every such write falls in an open cycle. Gates stay open in reset and in
+``test_mode``, and nothing changes at the ports.
+
+=========== ======================================= ======================================================= =====
+unit        registers (flops)                       gate opens on                                           open
+=========== ======================================= ======================================================= =====
+lookup      tag, class, count of each entry (1,344) lowest free entry with a sample waiting, replay's        3%
+                                                    entry, or an entry the sample could combine into
+lookup      waiters, in flight of each entry (320)  as above, or an entry the sample could queue behind,    6%
+                                                    or the retiring entry
+conflict    entry numbers, 8 groups of 8 (320)      a sample waits, queue not full, group under the write   12%
+                                                    pointer
+drain       order, 8 groups of 4 slots (160)        order not full, group under the write pointer           13%
+lane buffer masks, per slot and lane (1,024)        slot written and lane has samples                       10%
+lane buffer operand, row, opcode, width (276)       slot written                                            14%
+rate        rate register and lookup stage (399)    their loads                                             55%
+egress      skid words, per slot (640)              a push to the slot under the write pointer              47%
+ingress     head and spare words (256)              head load, or a push that the head can't take           57% / 28%
+=========== ======================================= ======================================================= =====
+
+The open shares are those of the ``workload`` run (21,940 core cycles, +test=workload +seed=1) in an RTL
+simulation outside sign-off, averaged over gates and banks. They are low because the workload never repeats an
+address, so nothing combines or queues, and each request writes one lane-buffer slot. The expander's lanes and
+the egress output registers keep their gates alone, which the workload opens in over 90% of its cycles. The
+locked testbench passes all nine runs on the C0 RTL, with 100% of lines and 99.5% of branches covered and 29 of
+30 mutants (18 of 20 in control) caught (``signoff run signoff/cpa_top_c0.toml --only
+design,bench,coverage,mutants``, run 050).
+
 The outline follows from the starting utilizations and the conflict RAM's height (design review, finding 10):
 
 - A bank is 36.72 um tall, the first multiple of 2.16 um that holds the 28 um conflict RAM flush to the south

@@ -323,6 +323,30 @@ neither mutant was simulated apart from the sign-off runs, in which every run pa
   it stays within the drain bound of ``6 * PENDING_ENTRIES`` cycles. No rule of the specification tells the
   two apart, so we add no cycle-exact check for it.
 
+C0 stepping
+-----------
+
+The C0 stepping's fine clock gates are RTL behind the define ``CPA_FINE_CLOCK_GATES`` (the plan, "RTL freeze and
+outline"), and ``designs/cpa_*_c0.json`` give it to the design and the bench. The locked bench, unchanged, was
+run on that RTL with ``signoff run signoff/cpa_top_c0.toml --only design,bench,coverage,mutants`` (run 050):
+
+=================================== ==========================================================================
+check                               C0 RTL
+=================================== ==========================================================================
+bench                               nine runs of nine pass; 4,000 sample operations a kilocycle, latency 11
+coverage                            100% of 825 lines, 99.5% of 394 branches (the same two ``else`` arms as A0)
+mutants, all modules                29 of 30 (at least 26)
+mutants, control logic              18 of 20 (at least 14)
+=================================== ==========================================================================
+
+The draw put six mutants in the new code (gates, their enables and the registers behind them), and all six were
+caught. The three survivors are the three of A0 above, under other numbers: 19 is A0's 20 (the sticky bit), 104
+is A0's 103 (the reset of stage W), and 108 is A0's 100 (the reset that forces a clock gate open, which shows only
+at the egress output gate).
+``make unit`` runs every unit bench a second time with the define set. Each gate whose enable is a superset of
+its registers' writes has a check in the RTL that every write falls in an open cycle. Each such check fired when
+its enable was spoiled in a scratch copy of the RTL, which is not kept.
+
 Not covered
 -----------
 

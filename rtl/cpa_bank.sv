@@ -140,6 +140,7 @@ module cpa_bank
   cpa_bank_drain u_drain (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    `ifdef CPA_FINE_CLOCK_GATES .test_mode (test_mode), `endif
     .l2_ready       (l2_ready),
     .entry_valid    (entry_valid),
     .entry_live     (entry_live),
@@ -161,7 +162,6 @@ module cpa_bank
   logic             cram_write_enable;
   logic [5:0]       cram_write_addr;
   logic [SMP_W-1:0] cram_write_data;
-
   cpa_bank_conflict #(
     .DEPTH (CONFLICT_DEPTH)
   ) u_conflict (

@@ -126,7 +126,7 @@ module cpa_bank_conflict
       slot_valid_q <= slot_valid_d;
     end
   end
-
+  if (!FINE_CLOCK_GATES) begin : g_coarse_rows
   // ENTRY NUMBERS OF THE RAM ROWS
   // The row at the write pointer is free unless the queue is full, so its entry number is written in every
   // such cycle and only the pointer waits for the push.
@@ -140,7 +140,7 @@ module cpa_bank_conflict
       arrive_entry_q <= entry_q[read_ptr_q];
     end
   end
-
+  end
   // SLOT REGISTERS
   logic head_clk;
   logic next_clk;
@@ -204,6 +204,59 @@ module cpa_bank_conflict
       assert (!(pop && !replay_ready));
       assert (!(push && !push_possible));
       assert ((slot_load & ~slot_open) == '0);
+    end
+  end
+
+  // FINE CLOCK GATES
+  // In C0 the entry numbers are clocked in groups of eight rows. Only the group under the write pointer opens,
+  // and only while a sample waits at the lookup and the queue has room, since the push decision is too late.
+  if (FINE_CLOCK_GATES) begin : g_fine
+    localparam int GROUP_ROWS = 8;
+    localparam int GROUP_W = $clog2(GROUP_ROWS);
+    localparam int GROUPS = DEPTH / GROUP_ROWS;
+
+    logic [GROUPS-1:0]        group_open;
+    logic [PTR_W-GROUP_W-1:0] write_group;
+
+    assign write_group = write_ptr_q[PTR_W-1:GROUP_W];
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      logic group_clk;
+
+      assign group_open[group] = push_possible & ~full & (write_group == (PTR_W - GROUP_W)'(group));
+
+      cpa_clock_gate u_group_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (group_open[group]),
+        .test_mode (test_mode),
+        .gated_clk (group_clk)
+      );
+
+      for (genvar row = group * GROUP_ROWS; row < (group + 1) * GROUP_ROWS; row++) begin : g_row
+        logic [ENTRY_W-1:0] row_entry_q;
+
+        always_ff @(posedge group_clk) begin
+          if (write_ptr_q == PTR_W'(row)) begin
+            row_entry_q <= push_entry;
+          end
+        end
+
+        assign entry_q[row] = row_entry_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_issue) begin
+        arrive_entry_q <= entry_q[read_ptr_q];
+      end
+    end
+
+    // writes inside open gates
+    always @(posedge clk) begin
+      if (rst_n && reset_seen) begin
+        assert (!(to_ram && !group_open[write_group]));
+      end
     end
   end
 

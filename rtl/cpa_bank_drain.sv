@@ -4,6 +4,7 @@ module cpa_bank_drain
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  `ifdef CPA_FINE_CLOCK_GATES input logic test_mode, `endif
   input  logic                       l2_ready,
   input  logic [PENDING_ENTRIES-1:0] entry_valid,
   input  logic [PENDING_ENTRIES-1:0] entry_live,
@@ -20,7 +21,6 @@ module cpa_bank_drain
 
   localparam int N = PENDING_ENTRIES;
   localparam int FILL_W = $clog2(N + 1);
-
   logic [ENTRY_W-1:0] order_q [N];
   logic [ENTRY_W-1:0] write_ptr_q;
   logic [ENTRY_W-1:0] second_ptr_q;        // slot behind the head
@@ -96,7 +96,7 @@ module cpa_bank_drain
       end
     end
   end
-
+  if (!FINE_CLOCK_GATES) begin : g_coarse_order
   always_ff @(posedge clk) begin
     if (head_change) begin
       head_entry_q <= head_entry_d;
@@ -107,7 +107,7 @@ module cpa_bank_drain
       end
     end
   end
-
+  end
   assign head_onehot = head_onehot_q;
   assign drain_entry = head_entry_q;
 
@@ -124,6 +124,59 @@ module cpa_bank_drain
     if (rst_n && reset_seen) begin
       assert (!(push && count_q == FILL_W'(N) && !drain_go));
       assert (order_empty == (head_onehot_q == '0));
+    end
+  end
+
+  // FINE CLOCK GATES
+  // In C0 the order slots are clocked in groups of four, and only the group under the write pointer opens. The
+  // drain sees no early sign of a push, so the group stays open while the pointer rests on it.
+  if (FINE_CLOCK_GATES) begin : g_fine
+    localparam int GROUP_SLOTS = 4;
+    localparam int GROUP_W = $clog2(GROUP_SLOTS);
+    localparam int GROUPS = N / GROUP_SLOTS;
+
+    logic [GROUPS-1:0]          group_open;
+    logic [ENTRY_W-GROUP_W-1:0] write_group;
+
+    assign write_group = write_ptr_q[ENTRY_W-1:GROUP_W];
+
+    always_ff @(posedge clk) begin
+      if (head_change) begin
+        head_entry_q <= head_entry_d;
+      end
+    end
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      logic group_clk;
+
+      assign group_open[group] = ~order_full & (write_group == (ENTRY_W - GROUP_W)'(group));
+
+      cpa_clock_gate u_group_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (group_open[group]),
+        .test_mode (test_mode),
+        .gated_clk (group_clk)
+      );
+
+      for (genvar slot = group * GROUP_SLOTS; slot < (group + 1) * GROUP_SLOTS; slot++) begin : g_slot
+        logic [ENTRY_W-1:0] slot_entry_q;
+
+        always_ff @(posedge group_clk) begin
+          if (write_ptr_q == ENTRY_W'(slot)) begin
+            slot_entry_q <= push_entry;
+          end
+        end
+
+        assign order_q[slot] = slot_entry_q;
+      end
+    end
+
+    // writes inside open gates
+    always @(posedge clk) begin
+      if (rst_n && reset_seen) begin
+        assert (!(push && !group_open[write_group]));
+      end
     end
   end
 

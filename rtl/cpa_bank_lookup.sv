@@ -254,7 +254,7 @@ module cpa_bank_lookup
     end
     waiters_fewer = waiters_selected - 1'b1;
   end
-
+  if (!FINE_CLOCK_GATES) begin : g_coarse_state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
@@ -286,7 +286,7 @@ module cpa_bank_lookup
       end
     end
   end
-
+  end
   // TAGS, CLASSES AND COUNTS
   logic table_clk;
 
@@ -297,7 +297,7 @@ module cpa_bank_lookup
     .test_mode (test_mode),
     .gated_clk (table_clk)
   );
-
+  if (!FINE_CLOCK_GATES) begin : g_coarse_fields
   always_ff @(posedge table_clk) begin
     for (int e = 0; e < N; e++) begin
       if (write_new[e]) begin
@@ -315,7 +315,7 @@ module cpa_bank_lookup
       end
     end
   end
-
+  end
   // DRAIN ADDRESS
   always_comb begin
     tag_read = '0;
@@ -359,6 +359,122 @@ module cpa_bank_lookup
                   && inflight_q[e] == INFLIGHT_W'(4)));
         assert (!(dequeue[e] && waiters_q[e] == '0));
         assert (!(enqueue[e] && &waiters_q[e]));
+      end
+    end
+  end
+
+  // FINE CLOCK GATES
+  // In C0 each entry has two gates. They open for the lowest free entry while a sample waits, for the replay's
+  // entry, for an entry that the sample could combine into or queue behind going by class and state, and for the
+  // retiring entry. The tag compare is too late for a gate and stays on the data enables.
+  if (FINE_CLOCK_GATES) begin : g_fine
+    vector_t combine_open;
+    vector_t enqueue_open;
+    vector_t fields_open;
+    vector_t state_open;
+
+    assign combine_open = combine_ok & {N{sample_valid}};
+    assign enqueue_open = valid_q & (~combine_ok | drain_onehot) & {N{sample_valid & ~queue_full}};
+    assign fields_open = write_new | refill | combine_open;
+    assign state_open = write_new | refill | combine_open | enqueue_open | retire_onehot;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= '0;
+        live_q <= '0;
+        idle_q <= '1;
+        unwaited_q <= '1;
+      end else begin
+        valid_q <= (valid_q & ~drain_mask) | settle;
+        live_q <= (live_q & ~drained) | settle | dequeue;
+        for (int e = 0; e < N; e++) begin
+          if (enqueue[e]) begin
+            unwaited_q[e] <= 1'b0;
+          end else if (dequeue[e]) begin
+            unwaited_q[e] <= waiters_fewer == '0;
+          end
+          if (alloc[e] | combine[e] | dequeue[e]) begin
+            idle_q[e] <= 1'b0;
+          end else if (retire_onehot[e]) begin
+            idle_q[e] <= inflight_q[e] == INFLIGHT_W'(1);
+          end
+        end
+      end
+    end
+
+    for (genvar e = 0; e < N; e++) begin : g_entry
+      logic                    fields_clk;
+      logic                    state_clk;
+      logic [LOCAL_ADDR_W-1:0] entry_tag_q;
+      logic [OPCODE_W-1:0]     entry_class_q;
+      logic [COUNT_W-1:0]      entry_count_q;
+      logic [WAITERS_W-1:0]    entry_waiters_q;
+      logic [INFLIGHT_W-1:0]   entry_inflight_q;
+
+      // The enable already implies the table gate's, so this gate takes the core clock and not the table
+      // clock. A second gate level in series left these registers 60 ps late in the tree.
+      cpa_clock_gate u_fields_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (fields_open[e]),
+        .test_mode (test_mode),
+        .gated_clk (fields_clk)
+      );
+
+      cpa_clock_gate u_state_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (state_open[e]),
+        .test_mode (test_mode),
+        .gated_clk (state_clk)
+      );
+
+      always_ff @(posedge fields_clk) begin
+        if (write_new[e]) begin
+          entry_tag_q <= sample_addr;
+        end
+        if (refill[e]) begin
+          entry_class_q <= queue_opcode;
+        end else if (write_new[e]) begin
+          entry_class_q <= sample_opcode;
+        end
+        if (combine[e]) begin
+          entry_count_q <= match_count + 1'b1;
+        end else if (write_new[e] | refill[e]) begin
+          entry_count_q <= COUNT_W'(1);
+        end
+      end
+
+      always_ff @(posedge state_clk) begin
+        if (!rst_n) begin
+          entry_waiters_q <= '0;
+          entry_inflight_q <= '0;
+        end else begin
+          if (enqueue[e]) begin
+            entry_waiters_q <= entry_waiters_q + 1'b1;
+          end else if (dequeue[e]) begin
+            entry_waiters_q <= waiters_fewer;
+          end
+          if (alloc[e] | combine[e] | dequeue[e]) begin
+            entry_inflight_q <= entry_inflight_q + 1'b1 - INFLIGHT_W'(retire_onehot[e]);
+          end else if (retire_onehot[e]) begin
+            entry_inflight_q <= entry_inflight_q - 1'b1;
+          end
+        end
+      end
+
+      assign tag_q[e] = entry_tag_q;
+      assign class_q[e] = entry_class_q;
+      assign count_q[e] = entry_count_q;
+      assign waiters_q[e] = entry_waiters_q;
+      assign inflight_q[e] = entry_inflight_q;
+    end
+
+    // writes inside open gates
+    always @(posedge clk) begin
+      if (rst_n && reset_seen) begin
+        assert (((write_new | refill | combine) & ~fields_open) == '0);
+        assert (((alloc | combine | enqueue | dequeue | retire_onehot) & ~state_open) == '0);
       end
     end
   end

@@ -79,7 +79,7 @@ module cpa_egress
     .test_mode (test_mode),
     .gated_clk (skid_clk)
   );
-
+  if (!FINE_CLOCK_GATES) begin : g_coarse_skid
   always_ff @(posedge skid_clk) begin
     if (push & ~skid_write_q) begin
       skid_data_q[0] <= bank_data;
@@ -88,7 +88,7 @@ module cpa_egress
       skid_data_q[1] <= bank_data;
     end
   end
-
+  end
   // OUTPUT REGISTER
   assign out_enable = push | ~skid_empty;
 
@@ -123,6 +123,30 @@ module cpa_egress
     if (rst_core_n && reset_seen) begin
       assert (!(push & (skid_count_q == 2'd2)));
       assert (skid_empty | out_valid_q);
+    end
+  end
+
+  // FINE CLOCK GATES
+  // In C0 each skid slot has a gate of its own, opened by a push to the slot under the write pointer. A stream
+  // that passes straight to the output register then clocks one slot only.
+  if (FINE_CLOCK_GATES) begin : g_fine
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      logic            slot_clk;
+      logic [L2_W-1:0] word_q;
+
+      cpa_clock_gate u_slot_gate (
+        .clk       (clk_core),
+        .rst_n     (rst_core_n),
+        .enable    (push & (skid_write_q == 1'(slot))),
+        .test_mode (test_mode),
+        .gated_clk (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        word_q <= bank_data;
+      end
+
+      assign skid_data_q[slot] = word_q;
     end
   end
 

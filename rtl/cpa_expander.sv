@@ -108,6 +108,7 @@ module cpa_expander
   cpa_expander_rate u_rate (
     .clk               (clk_core),
     .rst_n             (rst_n),
+    `ifdef CPA_FINE_CLOCK_GATES .test_mode (test_mode), `endif
     .cfg_surface_base  (cfg_surface_base),
     .cfg_surface_pitch (cfg_surface_pitch),
     .cfg_spp_log2      (cfg_spp_log2),
@@ -128,11 +129,11 @@ module cpa_expander
     .rate_width_shift  (width_shift),
     .rate_leave        (rate_leave)
   );
-
   // LANE BUFFER
   cpa_expander_lane_buffer u_lane_buffer (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    `ifdef CPA_FINE_CLOCK_GATES .test_mode (test_mode), `endif
     .rate_valid       (rate_valid),
     .rate_leave       (rate_leave),
     .rate_opcode      (rate_opcode),
@@ -153,7 +154,6 @@ module cpa_expander
     .pick_operand     (pick_operand),
     .pick_row         (pick_row)
   );
-
   // BANK LANES
   for (genvar lane = 0; lane < BANKS; lane++) begin : g_lane
     cpa_expander_lane #(

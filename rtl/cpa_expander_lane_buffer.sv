@@ -6,6 +6,7 @@ module cpa_expander_lane_buffer
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  `ifdef CPA_FINE_CLOCK_GATES input logic test_mode, `endif
   input  logic                              rate_valid,
   output logic                              rate_leave,
   input  logic [OPCODE_W-1:0]               rate_opcode,
@@ -26,7 +27,6 @@ module cpa_expander_lane_buffer
   output logic [BANKS-1:0][OPERAND_W-1:0]   pick_operand,
   output logic [BANKS-1:0][ADDR_W-1:0]      pick_row
 );
-
   logic [LANE_REQUESTS-1:0]                               slot_valid_q;
   logic [LANE_REQUESTS-1:0][BANKS-1:0]                    pending_q;       // lane has not yet taken the slot
   logic [SLOT_W-1:0]                                      head_q;
@@ -115,7 +115,7 @@ module cpa_expander_lane_buffer
       end
     end
   end
-
+  if (!FINE_CLOCK_GATES) begin : g_coarse_slots
   // Slot contents load whenever the rate register leaves, so that their enable does not wait for the sample
   // masks. A request without samples writes a slot that stays free.
   always_ff @(posedge clk) begin
@@ -127,13 +127,69 @@ module cpa_expander_lane_buffer
       slot_mask_q[tail_q] <= lane_mask;
     end
   end
-
+  end
   // SLOT FIELDS OF EACH LANE
   for (genvar lane = 0; lane < BANKS; lane++) begin : g_pick
     assign work_width_shift[lane] = slot_width_shift_q[lane_slot[lane]];
     assign pick_opcode[lane] = slot_opcode_q[pick_slot[lane]];
     assign pick_operand[lane] = slot_operand_q[pick_slot[lane]];
     assign pick_row[lane] = slot_row_q[pick_slot[lane]];
+  end
+
+  // FINE CLOCK GATES
+  // In C0 each slot's fields, and each lane's mask in the slot, have a gate that opens only on the write of the
+  // slot. A lane reads a stored mask only when the request had samples for it, so the mask gate also waits for
+  // that lane's samples.
+  if (FINE_CLOCK_GATES) begin : g_fine
+    for (genvar slot = 0; slot < LANE_REQUESTS; slot++) begin : g_slot
+      logic                 fields_open;
+      logic                 fields_clk;
+      logic [OPCODE_W-1:0]  opcode_q;
+      logic [OPERAND_W-1:0] operand_q;
+      logic [ADDR_W-1:0]    row_q;
+      logic [2:0]           width_shift_q;
+
+      assign fields_open = rate_leave & (tail_q == SLOT_W'(slot));
+
+      cpa_clock_gate u_fields_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (fields_open),
+        .test_mode (test_mode),
+        .gated_clk (fields_clk)
+      );
+
+      always_ff @(posedge fields_clk) begin
+        opcode_q <= rate_opcode;
+        operand_q <= rate_operand;
+        row_q <= rate_row;
+        width_shift_q <= width_shift;
+      end
+
+      assign slot_opcode_q[slot] = opcode_q;
+      assign slot_operand_q[slot] = operand_q;
+      assign slot_row_q[slot] = row_q;
+      assign slot_width_shift_q[slot] = width_shift_q;
+
+      for (genvar lane = 0; lane < BANKS; lane++) begin : g_lane
+        logic                   mask_clk;
+        logic [MAX_SAMPLES-1:0] mask_q;
+
+        cpa_clock_gate u_mask_gate (
+          .clk       (clk),
+          .rst_n     (rst_n),
+          .enable    (fields_open & lane_any[lane]),
+          .test_mode (test_mode),
+          .gated_clk (mask_clk)
+        );
+
+        always_ff @(posedge mask_clk) begin
+          mask_q <= lane_mask[lane];
+        end
+
+        assign slot_mask_q[slot][lane] = mask_q;
+      end
+    end
   end
 
 endmodule

@@ -4,6 +4,7 @@ module cpa_expander_rate
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  `ifdef CPA_FINE_CLOCK_GATES input logic test_mode, `endif
   input  logic [ADDR_W-1:0]                     cfg_surface_base,
   input  logic [PITCH_W-1:0]                    cfg_surface_pitch,
   input  logic [1:0]                            cfg_spp_log2,
@@ -24,7 +25,6 @@ module cpa_expander_rate
   output logic [2:0]                            rate_width_shift,
   input  logic                                  rate_leave          // rate register is emptied at this edge
 );
-
   logic                                  no_sample;
   logic                                  rate_write;
   logic                                  rate_free;
@@ -90,7 +90,7 @@ module cpa_expander_rate
       .read_data  (ram_data[index])
     );
   end
-
+  if (!FINE_CLOCK_GATES) begin : g_coarse_lookup
   // LOOKUP STAGE
   always_ff @(posedge clk) begin
     if (lookup_load) begin
@@ -101,7 +101,7 @@ module cpa_expander_rate
       lookup_coverage_q <= input_coverage;
     end
   end
-
+  end
   assign ram_word = lookup_select_q ? ram_data[1] : ram_data[0];
   assign ram_rate = ram_word[4 * lookup_nibble_q +: 4];
 
@@ -137,12 +137,51 @@ module cpa_expander_rate
     .lane_mask     (lane_mask),
     .width_shift   (width_shift)
   );
-
+  if (!FINE_CLOCK_GATES) begin : g_coarse_rate
   // RATE REGISTER
   // The bank masks are formed in the lookup cycle from the RAM data, so the rate register holds them ready
   // for the lane buffer write.
   always_ff @(posedge clk) begin
     if (lookup_leave) begin
+      rate_opcode <= lookup_opcode_q;
+      rate_operand <= lookup_operand_q;
+      rate_lane_mask <= lane_mask;
+      rate_width_shift <= width_shift;
+    end
+  end
+  end
+
+  // FINE CLOCK GATES
+  // In C0 the lookup stage and the rate register have gates that open only on their loads.
+  if (FINE_CLOCK_GATES) begin : g_fine
+    logic lookup_clk;
+    logic rate_clk;
+
+    cpa_clock_gate u_lookup_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (lookup_load),
+      .test_mode (test_mode),
+      .gated_clk (lookup_clk)
+    );
+
+    always_ff @(posedge lookup_clk) begin
+      lookup_select_q <= input_rate_word[8];
+      lookup_nibble_q <= input_rate_nibble;
+      lookup_opcode_q <= input_opcode;
+      lookup_operand_q <= input_operand;
+      lookup_coverage_q <= input_coverage;
+    end
+
+    cpa_clock_gate u_rate_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (lookup_leave),
+      .test_mode (test_mode),
+      .gated_clk (rate_clk)
+    );
+
+    always_ff @(posedge rate_clk) begin
       rate_opcode <= lookup_opcode_q;
       rate_operand <= lookup_operand_q;
       rate_lane_mask <= lane_mask;

@@ -62,7 +62,7 @@ module cpa_ingress
     .test_mode (test_mode),
     .gated_clk (data_clk)
   );
-
+  if (!FINE_CLOCK_GATES) begin : g_coarse_words
   always_ff @(posedge data_clk) begin
     if (head_load) begin
       head_data_q <= spare_valid_q ? spare_data_q : req_data;
@@ -71,7 +71,7 @@ module cpa_ingress
       spare_data_q <= req_data;
     end
   end
-
+  end
   assign head_valid = head_valid_q;
   assign head_data = head_data_q;
 
@@ -87,6 +87,39 @@ module cpa_ingress
   always @(posedge clk_core) begin
     if (rst_core_n && reset_seen) begin
       assert (!(push & spare_valid_q));
+    end
+  end
+
+  // FINE CLOCK GATES
+  // In C0 the head and spare words have gates of their own in place of the data gate. The head's opens on a
+  // data cycle that loads it, and the spare's on a push that the head can't take. Both read the expander's
+  // ready, which comes from a register.
+  if (FINE_CLOCK_GATES) begin : g_fine
+    logic head_clk;
+    logic spare_clk;
+
+    cpa_clock_gate u_head_gate (
+      .clk       (clk_core),
+      .rst_n     (rst_core_n),
+      .enable    (data_enable & head_load),
+      .test_mode (test_mode),
+      .gated_clk (head_clk)
+    );
+
+    cpa_clock_gate u_spare_gate (
+      .clk       (clk_core),
+      .rst_n     (rst_core_n),
+      .enable    (req_valid & ready_q & ~head_load),
+      .test_mode (test_mode),
+      .gated_clk (spare_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_data_q <= spare_valid_q ? spare_data_q : req_data;
+    end
+
+    always_ff @(posedge spare_clk) begin
+      spare_data_q <= req_data;
     end
   end
 

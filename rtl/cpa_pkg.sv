@@ -75,4 +75,14 @@ package cpa_pkg;
     return opcode > OP_RATE;
   endfunction
 
+  // STEPPING
+  // Fine clock gates of the C0 stepping. A0 and B0 build without the define, to the netlists they had before.
+  // Those netlists carry source line numbers, so the C0 code stands at the end of each module and leaves the
+  // other lines in place, and a port that only C0 needs is declared under the define.
+`ifdef CPA_FINE_CLOCK_GATES
+  localparam bit FINE_CLOCK_GATES = 1'b1;
+`else
+  localparam bit FINE_CLOCK_GATES = 1'b0;
+`endif
+
 endpackage
