@@ -13,6 +13,9 @@ SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 all: bank-place expander-place
 
 include model/model.mk
+# The stepping that the flow rules build (flow/c0.mk runs them with STEPPING=C0 into a folder of its own).
+STEPPING := A0
+include flow/c0/settings.mk
 # Level settings of the ECO stage (ECO_ARGS_<level>), which also enter that level's ECO stamp.
 include $(wildcard flow/*/eco.mk)
 
@@ -20,7 +23,7 @@ include $(wildcard flow/*/eco.mk)
 # Each call runs its steps in order (-j1): the do- targets have no prerequisites of their own, so a parallel make
 # would start them together.
 orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) NUM_CORES=$(NUM_CORES)
+  WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) NUM_CORES=$(NUM_CORES) $(call stepping_args,$(1))
 results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 logs = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
 reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
@@ -47,7 +50,8 @@ ROUTE_COMMON := flow/common/route_pre.tcl
 
 # PARTITION SYNTHESIS
 define partition_synth_rules
-hash_synth_$(1) := $(call level_files,$(1)) $(SYNTH_COMMON) flow/$(1)/config.mk constraints/$(1).sdc
+hash_synth_$(1) := $(call level_files,$(1)) $(SYNTH_COMMON) flow/$(1)/config.mk constraints/$(1).sdc \
+  $(call stepping_synth_inputs,$(1))
 
 $(FLOW_BUILD)/$(1)/synth.hash: FORCE
 	$$(call write_hash,$$(hash_synth_$(1)))
@@ -73,8 +77,9 @@ ASYNC_INPUTS_cpa_top := rst_core_n rst_ahb_n
 # adds to the hash of the stage before it, which make hooks-check compares with the flow's hooks.
 define level_rules
 hash_floorplan_$(1) := $(FLOORPLAN_COMMON) $(3) $(wildcard flow/$(1)/macros.tcl) $(4)
-hash_place_$(1) := $(PLACE_COMMON) $(wildcard flow/$(1)/pins.tcl flow/$(1)/regions.tcl flow/$(1)/blockage_lift.tcl)
-hash_cts_$(1) := $(CTS_COMMON) $(wildcard flow/$(1)/cts_pre.tcl)
+hash_place_$(1) := $(PLACE_COMMON) $(wildcard flow/$(1)/pins.tcl flow/$(1)/regions.tcl flow/$(1)/blockage_lift.tcl) \
+  $(stepping_place_inputs)
+hash_cts_$(1) := $(CTS_COMMON) $(wildcard flow/$(1)/cts_pre.tcl) $(stepping_cts_inputs)
 hash_grt_$(1) := $(ROUTE_COMMON)
 hash_route_$(1) :=
 hash_eco_$(1) := flow/common/eco.tcl flow/common/clock_balance.tcl flow/common/eco_procs.tcl $(wildcard flow/$(1)/eco.mk)
@@ -215,7 +220,7 @@ $(VIEWS)/views_gds.hash: $(VIEWS)/views.done FORCE
 $(FLOW_BUILD)/cpa_top/final.hash: $(VIEWS)/views_gds.hash
 
 hash_synth_cpa_top := $(call level_files,cpa_top) $(SYNTH_COMMON) flow/cpa_top/config.mk \
-  flow/cpa_top/synth_canonicalize.tcl constraints/cpa_top.sdc
+  flow/cpa_top/synth_canonicalize.tcl constraints/cpa_top.sdc $(call stepping_synth_inputs,cpa_top)
 
 $(FLOW_BUILD)/cpa_top/synth.hash: FORCE
 	$(call write_hash,$(hash_synth_cpa_top))
@@ -295,7 +300,7 @@ include flow/pictures.mk
 include flow/targets.mk
 include tb/scan/scan.mk tb/xreset/xreset.mk
 include flow/flat.mk flow/signoff.mk flow/handoff.mk
-include flow/b0.mk
+include flow/b0.mk flow/c0.mk flow/c0/spares.mk
 include flow/power/power.mk
 
 # STAGE INPUTS

@@ -128,7 +128,7 @@ b0-$(2)-report: $(B0_BUILD)/$(1)/report.done
 b0-$(2): $(B0_BUILD)/$(1)/final.done $(B0_BUILD)/$(1)/report.done
 
 b0-$(2)-frozen: $(B0_BUILD)/$(1)/final.done
-	A0_ODB=$(call b0_start,$(1)) B0_ODB=$(B0_BUILD)/$(1)/6_final.odb openroad -exit -no_init -no_splash flow/b0/compare_frozen.tcl
+	START_ODB=$(call b0_start,$(1)) END_ODB=$(B0_BUILD)/$(1)/6_final.odb openroad -exit -no_init -no_splash flow/b0/compare_frozen.tcl
 endef
 
 # PARTITION VIEWS
@@ -180,18 +180,20 @@ b0-views: $(B0_VIEWS)/views.done
 b0-all: b0-bank b0-expander b0-top
 
 # FROZEN GRID AND MACROS
-# The check must fail on a copy of the bank's B0 database with one macro moved by a row and one strap removed.
+# The check must fail on a copy of the bank's B0 database with one macro moved by a row, one strap removed and one
+# supply pin shape removed.
 .PHONY: b0-frozen-fails
 b0-frozen-fails: $(B0_BUILD)/cpa_bank/final.done
 	mkdir -p $(B0_BUILD)/bad_input
 	ODB=$(B0_BUILD)/cpa_bank/6_final.odb OUT=$(B0_BUILD)/bad_input/cpa_bank.odb \
 	  openroad -exit -no_init -no_splash tests/cases/b0_frozen_bad_input.tcl
-	! A0_ODB=$(call b0_start,cpa_bank) B0_ODB=$(B0_BUILD)/bad_input/cpa_bank.odb \
+	! START_ODB=$(call b0_start,cpa_bank) END_ODB=$(B0_BUILD)/bad_input/cpa_bank.odb \
 	  openroad -exit -no_init -no_splash flow/b0/compare_frozen.tcl > $(B0_BUILD)/bad_input/frozen.log 2>&1
 	cat $(B0_BUILD)/bad_input/frozen.log
 	grep -q '^FROZEN FAIL macro ' $(B0_BUILD)/bad_input/frozen.log
 	grep -q '^FROZEN FAIL special net VSS' $(B0_BUILD)/bad_input/frozen.log
-	! A0_ODB=$(call b0_start,cpa_bank) B0_ODB=$(B0_BUILD)/bad_input/absent.odb \
+	grep -q '^FROZEN FAIL supply pin VDD' $(B0_BUILD)/bad_input/frozen.log
+	! START_ODB=$(call b0_start,cpa_bank) END_ODB=$(B0_BUILD)/bad_input/absent.odb \
 	  openroad -exit -no_init -no_splash flow/b0/compare_frozen.tcl > $(B0_BUILD)/bad_input/absent.log 2>&1
 	cat $(B0_BUILD)/bad_input/absent.log
 	grep -q '^FROZEN FAIL cannot run' $(B0_BUILD)/bad_input/absent.log

@@ -18,11 +18,24 @@ set utilization_tolerance 0.5
 # counted only for their area. Hold buffers are the instances that repair_timing names hold<N> when it repairs
 # hold, the ECO's delay buffers before partition pins and after input ports (eco_partition_hold_<N>,
 # eco_port_hold_<N>), whatever their master, and any cell on an HB delay master. They are counted in the database
-# because the log's RSZ-0032 line gives only the last pass of a repair.
+# because the log's RSZ-0032 line gives only the last pass of a repair. Unused spares and the ties of their
+# clusters (spare_<N>_*) are counted apart: their area counts in utilization, and they are left out of the SLVT and
+# hold buffer shares, which they would only dilute.
+proc spare_kind {inst} {
+  if {![regexp {^spare_[0-9]+_} [$inst getName]]} { return "" }
+  if {[string match TIE* [[$inst getMaster] getName]]} { return spare_tie }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && $net ne "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { return "" }
+  }
+  return spare
+}
+
 proc census {block} {
   set dbu [$block getDbUnitsPerMicron]
   set figures [dict create standard 0 slvt 0 cell_area 0.0 hold 0 hold_named 0 hold_delay_cells 0 hold_area 0.0 \
-    macro_area 0.0]
+    macro_area 0.0 spare 0 spare_area 0.0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -32,6 +45,11 @@ proc census {block} {
       continue
     }
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    if {[spare_kind $inst] ne ""} {
+      dict incr figures spare
+      dict set figures spare_area [expr {[dict get $figures spare_area] + $area}]
+      continue
+    }
     dict incr figures standard
     dict set figures cell_area [expr {[dict get $figures cell_area] + $area}]
     if {[string match *_ASAP7_75t_SL $name]} { dict incr figures slvt }
@@ -53,7 +71,7 @@ proc census {block} {
 
 proc utilization {figures} {
   if {[dict get $figures free_area] <= 0} { error "no core area is left by the macros" }
-  return [expr {100.0 * [dict get $figures cell_area] / [dict get $figures free_area]}]
+  return [expr {100.0 * ([dict get $figures cell_area] + [dict get $figures spare_area]) / [dict get $figures free_area]}]
 }
 
 # FLOW STAGE
@@ -249,6 +267,10 @@ if {[catch {
   exit 1
 }
 puts "targets: $level at [dict get $stage name] ($odb)"
+if {[dict get $figures spare]} {
+  puts [format "spares: %d cells of spare clusters (ties included), %.1f um2, in utilization and out of the SLVT and hold buffer shares" \
+    [dict get $figures spare] [dict get $figures spare_area]]
+}
 
 # SLVT SHARE
 if {[catch {
@@ -256,7 +278,8 @@ if {[catch {
   if {$standard == 0} { error "no standard cell in the block" }
   set share [expr {100.0 * [dict get $figures slvt] / $standard}]
   report [expr {$share <= $slvt_limit ? "PASS" : "FAIL"}] slvt_share [format %.1f%% $share] [format <=%g%% $slvt_limit] \
-    "[dict get $figures slvt] of $standard standard cells end in _ASAP7_75t_SL (taps, fill, decap and blocks left out)"
+    "[dict get $figures slvt] of $standard standard cells end in _ASAP7_75t_SL ([expr {[dict get $figures spare] ? \
+      "taps, fill, decap, blocks and [dict get $figures spare] cells of spare clusters" : "taps, fill, decap and blocks"}] left out)"
 } message]} {
   report FAIL slvt_share - [format <=%g%% $slvt_limit] "cannot be computed: $message"
 }
@@ -276,7 +299,8 @@ if {[catch {
 
 # UTILIZATION
 # The starting figure is judged on the first placement: ODB itself, or START_ODB beside a later ODB. A later
-# stage alone is only reported, with its growth over the start.
+# stage alone is only reported, with its growth over the start. A stepping that keeps an earlier one's outline
+# (FROZEN_OUTLINE) only reports it.
 if {![dict exists $target utilization]} {
   report NA utilization - - "$level is no partition, and the specification gives the top no starting utilization"
 } elseif {[catch {
@@ -304,11 +328,17 @@ if {![dict exists $target utilization]} {
       [expr {$now - $planned}]]
     set start ""
   }
-  if {$start ne ""} {
+  if {$start ne "" && [info exists ::env(FROZEN_OUTLINE)] && $::env(FROZEN_OUTLINE) ne ""} {
+    report NA utilization [format %.2f%% $start] $limit [format \
+      "the outline is %s's, so the starting figure at %s follows from it (%.1f um2 of cells over %.1f um2)%s" \
+      $::env(FROZEN_OUTLINE) $start_name [expr {[dict get $start_figures cell_area] + [dict get $start_figures spare_area]}] \
+      [dict get $start_figures free_area] $growth]
+  } elseif {$start ne ""} {
     set status [expr {abs($start - $planned) < $utilization_tolerance ? "PASS" : "FAIL"}]
     report $status utilization [format %.2f%% $start] $limit [format \
       "starting figure at %s, %.1f um2 of cells over %.1f um2 of core left by macros, must lie within %.1f points%s" \
-      $start_name [dict get $start_figures cell_area] [dict get $start_figures free_area] $utilization_tolerance $growth]
+      $start_name [expr {[dict get $start_figures cell_area] + [dict get $start_figures spare_area]}] \
+      [dict get $start_figures free_area] $utilization_tolerance $growth]
   }
 } message]} {
   report FAIL utilization - [dict get $target utilization]% "cannot be computed: $message"
@@ -362,12 +392,12 @@ if {![dict get $stage tree]} {
   # The path iterator reads arrivals as they stand, so the design is timed once first.
   worst_slack -max
 
-  # registers, without SRAMs and partitions
+  # registers, without SRAMs, partitions and unused spare flops, whose clock pins are tied
   set registers {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst in {"" NULL}} { error "[get_full_name $pin] has no instance in the database" }
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [spare_kind $inst] ne ""} continue
     dict set registers [get_full_name [$pin instance]] $pin
   }
   if {![dict size $registers]} { error "no register" }

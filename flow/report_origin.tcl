@@ -7,6 +7,19 @@ if {![info exists ::env(CENSUS_ODB)] || ![file readable $::env(CENSUS_ODB)]} {
 read_db $::env(CENSUS_ODB)
 set block [ord::get_db_block]
 
+# A cell of a spare cluster while it is unused: its tie, or a cell whose outputs drive nothing. A spare that a
+# metal change has put to use counts as what it has become.
+proc spare_kind {inst} {
+  if {![regexp {^spare_[0-9]+_} [$inst getName]]} { return "" }
+  if {[string match TIE* [[$inst getMaster] getName]]} { return spare_tie }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && $net ne "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { return "" }
+  }
+  return spare
+}
+
 set groups {logic scan_flop clock_tree repair_buffer hold_buffer tie standard tap}
 set counts [dict create]
 foreach group $groups { dict set counts $group 0 }
@@ -17,7 +30,10 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|DECAP)} $master]} continue
   if {[string match TAPCELL* $master]} { dict incr counts tap; continue }
   dict incr counts standard
-  if {[string match TIE* $master]} {
+  set spare [spare_kind $inst]
+  if {$spare ne ""} {
+    set group $spare
+  } elseif {[string match TIE* $master]} {
     set group tie
   } elseif {[regexp {^(clkbuf|clkload|delaybuf|sram_clock_buffer)} $name]} {
     set group clock_tree
@@ -36,7 +52,8 @@ foreach inst [$block getInsts] {
   }
   dict incr counts $group
 }
-foreach group $groups { puts [format "origin %-14s %7d" $group [dict get $counts $group]] }
+# The spare groups are printed only where the database holds spares.
+foreach group [dict keys $counts] { puts [format "origin %-14s %7d" $group [dict get $counts $group]] }
 if {[llength $unknown]} {
   puts "origin FAIL [llength $unknown] cells with a tool's name of no known step, first [lrange $unknown 0 4]"
   exit 1

@@ -269,9 +269,9 @@ def main():
                      needs=[b0_build] + (["b0_signoff_bank", "b0_signoff_expander"] if level == "cpa_top" else []),
                      memory="signoff"))
             # The compare runs without make, whose stage hashes the B0 builds beside it may be writing.
-            add(Step(f"b0_frozen_{short}", f"A0_ODB={final_odb(level)} B0_ODB={final_odb(level, 'B0')} "
+            add(Step(f"b0_frozen_{short}", f"START_ODB={final_odb(level)} END_ODB={final_odb(level, 'B0')} "
                      "openroad -exit -no_init -no_splash flow/b0/compare_frozen.tcl",
-                     marker_judge(r"^FROZEN: macros and special nets unchanged", r"^FROZEN (FAIL|: \d+ differences)"),
+                     marker_judge(r"^FROZEN: macros, special nets and supply pins unchanged", r"^FROZEN (FAIL|: \d+ differences)"),
                      needs=[b0_build]))
             add(Step(f"b0_targets_{short}", f"make targets-check LEVEL={level} ODB={final_odb(level, 'B0')}",
                      targets_judge, needs=[b0_build]))

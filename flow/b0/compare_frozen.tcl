@@ -1,6 +1,7 @@
-# Compares the B0 database with its A0 start on what the ECO must leave alone and sign-off's [frozen] layers
-# can't separate from signal wires: the place of every macro and every shape of every special net. One line an
-# item; the exit status is 1 on any difference or when the comparison can't be made.
+# Compares a stepping's final database with the database it must match on what sign-off's [frozen] layers can't
+# separate from signal wires: the place of every macro, every shape of every special net, and the supply pins.
+# B0 is compared with its A0 start, and C0 with B0. One line an item; the exit status is 1 on any difference or
+# when the comparison can't be made.
 proc cannot_run {reason} {
   puts "FROZEN FAIL cannot run: $reason"
   exit 1
@@ -17,8 +18,8 @@ proc open_block {variable} {
   return [$chip getBlock]
 }
 
-set a0 [open_block A0_ODB]
-set b0 [open_block B0_ODB]
+set a0 [open_block START_ODB]
+set b0 [open_block END_ODB]
 if {[$a0 getName] ne [$b0 getName]} { cannot_run "the databases hold [$a0 getName] and [$b0 getName]" }
 set failures 0
 proc report {status item detail} {
@@ -38,7 +39,7 @@ proc macros {block} {
 }
 set a0_macros [macros $a0]
 set b0_macros [macros $b0]
-if {![dict size $a0_macros]} { cannot_run "the A0 database holds no macro" }
+if {![dict size $a0_macros]} { cannot_run "the start database holds no macro" }
 foreach name [lsort [dict keys [dict merge $a0_macros $b0_macros]]] {
   if {![dict exists $b0_macros $name]} {
     report FAIL "macro $name" "is gone"
@@ -76,7 +77,7 @@ proc special_nets {block} {
 }
 set a0_nets [special_nets $a0]
 set b0_nets [special_nets $b0]
-if {![dict size $a0_nets]} { cannot_run "the A0 database holds no special net" }
+if {![dict size $a0_nets]} { cannot_run "the start database holds no special net" }
 set units [$a0 getDbUnitsPerMicron]
 foreach name [lsort [dict keys [dict merge $a0_nets $b0_nets]]] {
   if {![dict exists $b0_nets $name]} {
@@ -103,8 +104,39 @@ foreach name [lsort [dict keys [dict merge $a0_nets $b0_nets]]] {
   report FAIL "special net $name" "[llength $gone] of [llength $was] shapes gone, [llength $new] new; first $first (units $units a micron)"
 }
 
+# SUPPLY PINS
+# Every shape of every supply pin, so that the level drops into its parent's grid in the place of the start.
+proc supply_pins {block} {
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+    dict set found [$bterm getName] [lsort $shapes]
+  }
+  return $found
+}
+set a0_pins [supply_pins $a0]
+set b0_pins [supply_pins $b0]
+if {![dict size $a0_pins]} { cannot_run "the start database holds no supply pin" }
+foreach name [lsort [dict keys [dict merge $a0_pins $b0_pins]]] {
+  if {![dict exists $b0_pins $name]} {
+    report FAIL "supply pin $name" "is gone"
+  } elseif {![dict exists $a0_pins $name]} {
+    report FAIL "supply pin $name" "is new"
+  } elseif {[dict get $a0_pins $name] ne [dict get $b0_pins $name]} {
+    report FAIL "supply pin $name" "has other shapes: [llength [dict get $a0_pins $name]] before, [llength [dict get $b0_pins $name]] now"
+  } else {
+    report PASS "supply pin $name" "[llength [dict get $a0_pins $name]] shapes"
+  }
+}
+
 if {$failures} {
   puts "FROZEN: $failures differences"
   exit 1
 }
-puts "FROZEN: macros and special nets unchanged"
+puts "FROZEN: macros, special nets and supply pins unchanged"

@@ -26,6 +26,37 @@ foreach line [split $findings \n] {
   lappend kept $line
 }
 set findings [string trim [join $kept \n]]
+
+# A spare flop's clock pin is tied low until a metal change uses it, so it is unclocked on purpose. Its pin is
+# dropped from the list only while a tie cell drives it, and the warning only when no other pin is left.
+proc tied_spare_clock {pin} {
+  if {![regexp {^spare_[0-9]+_[a-z0-9]+/CLK$} $pin]} { return 0 }
+  set iterm [[ord::get_db_block] findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+set kept {}
+set group {}
+foreach line [concat [split $findings \n] {{}}] {
+  if {[string match {  *} $line] && [llength $group]} {
+    if {![tied_spare_clock [string trim $line]]} { lappend group $line }
+    continue
+  }
+  if {[llength $group] > 1} {
+    set count [expr {[llength $group] - 1}]
+    lappend kept "Warning: There are $count unclocked register/latch pins besides tied spares." {*}[lrange $group 1 end]
+  }
+  set group {}
+  if {[regexp {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.$} $line]} {
+    set group [list $line]
+  } elseif {$line ne ""} {
+    lappend kept $line
+  }
+}
+set findings [string trim [join $kept \n]]
 if {$findings ne ""} { lappend failures "check_setup: [lindex [split $findings \n] 0] (see $report)" }
 
 # PLACEMENT

@@ -82,6 +82,12 @@ read_sdc $::env(FLOW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
+# The C0 stepping balances its gated branches here (flow/c0/clock_balance.tcl), before the SRAMs are placed in
+# the tree and before timing repair.
+if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
+  source $::env(CLOCK_BALANCE_TCL)
+}
+
 # An SRAM's clock-to-output is about 240 ps at SS, so its read paths are the longest into the combine unit and
 # the lanes, while its write paths are short but need 50 ps of hold. Each pin is therefore moved up its branch of
 # the register tree, toward the root and never past a clock gate, to the net whose arrival comes nearest to the

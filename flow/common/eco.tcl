@@ -153,7 +153,7 @@ set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MA
 # 134 ps on its extracted 15 um wire before the ECO, was left alone, and read 158 ps after it (limit 150). Each
 # driver whose pin or loads read over the limit less ECO_SLEW_MARGIN on the extracted wires at the slowest
 # corner is raised to the next drive strength of its function that the flow may use.
-set slew_limit 150.0
+set slew_limit [expr {[info exists ::env(ECO_SLEW_LIMIT_PS)] ? $::env(ECO_SLEW_LIMIT_PS) : 150.0}]
 set slew_target [expr {$slew_limit * (1.0 - $slew_margin / 100.0)}]
 set raised_drivers 0
 foreach driver [get_pins -of_objects [get_cells *] -filter "direction == output"] {

@@ -8,7 +8,7 @@ ECO_ARGS_cpa_top := ECO_PARTITION_HOLD_MARGIN=30
 
 # The top's delay chains are balanced to the mean clock arrival over the whole hierarchy, which needs each
 # partition's register count and mean latency from the views.
-ECO_ARGS_cpa_top += ECO_CLOCK_VIEWS=$(CURDIR)/build/flow/views
+ECO_ARGS_cpa_top += ECO_CLOCK_VIEWS=$(CURDIR)/$(FLOW_BUILD)/views
 
 # Data inputs whose paths hold by less than 20 ps get a delay buffer after the pin. Routing after the ECO took up
 # to 5 ps from the repaired hold (run 028), and B0 adds 5 ps of hold uncertainty on top of the figures that the

@@ -315,7 +315,12 @@ def main():
         else:
             chains.append((index, len(flops), parity, flops))
 
-    orphans = sorted(set(scan_flops) - set(on_chain))
+    # Spare flops stay off the chains until a metal change uses them: with nothing on QN they are no orphans.
+    spares = {path for path, pins in scan_flops.items()
+              if re.search(r"(^|[./])spare_\d+_\w+$", path) and not loads.get(pins.get("QN"))}
+    if spares:
+        print(f"scan_chains: {len(spares)} unused spare scan flops left off the chains")
+    orphans = sorted(set(scan_flops) - set(on_chain) - spares)
     if orphans:
         print(f"FAIL {len(orphans)} scan flops are on no chain, for example {orphans[0]}")
         errors += 1

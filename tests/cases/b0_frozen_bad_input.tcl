@@ -1,5 +1,5 @@
-# Turns the bank's B0 database into a bad input for the frozen check: the first macro one row higher, and the
-# first M6 strap of VSS removed. The check must fail on both.
+# Turns the bank's B0 database into a bad input for the frozen check: the first macro one row higher, the first
+# M6 strap of VSS removed, and the last pin shape of VDD removed. The check must fail on all three.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set row [[lindex [$block getRows] 0] getSite]
@@ -23,4 +23,7 @@ foreach swire [[$block findNet VSS] getSWires] {
   if {$removed} break
 }
 if {!$removed} { error "no M6 strap of VSS to remove" }
+set pins [[$block findBTerm VDD] getBPins]
+if {![llength $pins]} { error "no VDD pin to remove" }
+odb::dbBPin_destroy [lindex $pins end]
 write_db $::env(OUT)
