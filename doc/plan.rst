@@ -660,3 +660,80 @@ siblings compare every macro's place and every special net's shapes between the 
 
 Each B0 level reads SIGNOFF PASS with these items, and so does each A0 level, in release 1.0 (run 032), one
 ``make signoff`` of both revisions from a clean checkout.
+
+C0 stepping
+-----------
+
+C0 is B0 with its power recovered, a base-layer stepping that takes B0's place in the chip. Each level keeps
+B0's outline, ports, pins, pin order and supply pins, B0's constraints (10 ps of hold uncertainty, 110 ps on
+signal nets, 80 ps on clock nets, 40 ps of setup uncertainty and every port budget) and every target of the
+specification. The GPU carries sixteen units, so the aim is standard-cell power at TT on the ``workload`` run at
+least a tenth under B0's at every level. A0 and B0 build as released from the same checkout.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` sorts a level's power at TT, on sign-off's parasitics and workload activity, by group
+and by RTL unit, and its totals equal sign-off's ``power_mw`` (run 046). In B0:
+
+=========================== ========= ========= ==========
+mW, workload at TT          bank      expander  top's own
+=========================== ========= ========= ==========
+clock tree                  1.904     1.963     1.835
+clock gates                 0.010     0.005     0.023
+register clock pins         2.902     2.757     1.211
+registers (data)            0.201     0.280     0.228
+combinational logic         1.196     1.964     0.701
+standard cells              6.214     6.970     3.999
+SRAMs (estimate)            14.866    40.301    --
+=========================== ========= ========= ==========
+
+Sign-off counts each SRAM at its Liberty power plus the specification's 3 mW, 7.43 mW for each of the bank's, and
+the top counts each partition with its own run, 135.589 mW in all. The standard cells leak 0.03 mW in a bank at
+TT, so threshold voltage alone can't take a tenth off. The flops' clock pins and the clock tree are 77% of a
+bank's standard-cell power and 68% of the expander's, and the largest register groups (the lookup's tags, counts
+and waiter counts, the conflict queue's entry numbers, the drain order, the lane buffer's masks) are clocked in
+every cycle while the workload writes a few of them. C0 therefore gates them.
+
+Goals
+~~~~~
+
+The goal of each level is B0's ``power_mw`` less a tenth of what is not the SRAMs, as sign-off counts them:
+bank 21.080 - 0.1 x 6.214 = 20.458 mW, expander 47.271 - 0.1 x 6.970 = 46.574 mW, top 135.589 - 0.1 x 35.825
+= 132.006 mW, where the top's 35.825 mW are the standard cells of the whole unit. Each stands as a ``[[goal]]``
+in ``signoff/<level>_c0.toml`` with its arithmetic.
+
+From synthesis
+~~~~~~~~~~~~~~
+
+The gates change the netlist and the clock tree, which a metal or sizing ECO on B0's databases can't, so C0 is
+built from synthesis. ``make c0-bank``, ``make c0-expander`` and ``make c0-top`` run the A0 rules with
+``STEPPING=C0`` into ``build/c0`` (``flow/c0/settings.mk``):
+
+- the RTL's fine clock gates (define ``CPA_FINE_CLOCK_GATES``, section "RTL freeze and outline");
+- B0's constraints at every stage, read through ``constraints/<level>_c0.sdc``, and the ECO stage's slew
+  target under B0's 110 ps limit;
+- spare cells after global placement (below);
+- a balance of the gated clock branches after the tree (``flow/c0/clock_balance.tcl``). The tree builder
+  balances about ninety gated branches against the free registers with chains of delay buffers, and in the first
+  C0 bank it overshot by 60 to 80 ps, which stopped hold repair (run 051). The balance moves delay buffers on
+  every chain and in front of every gate until the registers below each lie within half a buffer of the
+  level's mean arrival.
+
+The floorplan, pin and grid scripts are A0's, so outline, pins and grid come out as B0's. Sign-off's
+``[frozen]`` table holds ports, pins, pin order and outline against B0's final database, and
+``flow/b0/compare_frozen.tcl`` compares macros, grid and supply pins. The starting utilization follows from the
+outline: 55.3% in the bank and 46.2% in the expander, against the 54% and 52% that the specification gives the
+first implementation.
+
+Spare cells
+~~~~~~~~~~~
+
+``flow/c0/spares.tcl`` places clusters of twelve spare cells with a TIELO and a TIEHI on a regular lattice over
+the free rows, after global placement and ahead of the first repair: two INVx2, a BUFx2, two NAND2x1, two
+NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1, an AO22x1 as the 2:1 multiplexer (the library has no multiplexer
+cell) and an SDFHx1, all RVT. Their number is 1% of the level's standard cells at that point, in whole
+clusters. Every input, the flop's clock too, goes to its cluster's ties, outputs stay open, and the cells are
+fixed and dont_touch, so no repair, tree or stitching step takes them. The census and the target check count
+them apart, and ``make spares-list LEVEL=<level>`` writes the list of each spare's name, master and place from
+the final database.

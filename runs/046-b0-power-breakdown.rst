@@ -95,7 +95,7 @@ What follows for C0
 - Threshold voltage by slack can't reach a tenth: the standard cells leak 0.029 mW in a bank at TT. Swapping
   every LVT flop of the bank to RVT took 0.15 mW off (2.4% of its standard-cell power) in a trial session on the
   same database, parasitics and activity. Its setup cost was not timed; the bank has 14 ps of setup margin.
-- The registers' clock pins and the clock tree are 78% of a bank's standard-cell power. Clock gates on the
+- The registers' clock pins and the clock tree are 77% of a bank's standard-cell power. Clock gates on the
   groups above remove most of both for those registers, which is a change of the RTL and of the clock tree, so
   C0 starts from synthesis (the plan, "C0 stepping").
 - The SRAMs' share is not 3 mW each: sign-off adds the specification's 3 mW to each SRAM's Liberty power (4.43

@@ -480,13 +480,16 @@ if {$report_file ne ""} {
   if {$report_top ne $level} { fail "$report_file is sign-off's report of '$report_top', not of $level" }
   if {![regexp {"power_mw":\s*([-0-9.eE+]+)} $report -> signoff_figure]} { fail "$report_file has no power_mw" }
 
-  # The figure must be of this very database.
-  set databases [regexp -all -inline "\"(\[^\"\]*/$level/6_final\\.odb)\":\\s*\"(\[0-9a-f\]+)\"" $report]
-  if {![llength $databases]} { fail "$report_file names no $level/6_final.odb among its inputs" }
+  # The figure must be of this very database. A stepping's report also names the database it was frozen
+  # against, so one of its databases must be this one.
+  set databases [regexp -all -inline "\"(\[^\"\]*6_final\\.odb)\":\\s*\"(\[0-9a-f\]+)\"" $report]
+  if {![llength $databases]} { fail "$report_file names no 6_final.odb among its inputs" }
   set digest [lindex [exec sha256sum $::env(POWER_ODB)] 0]
+  set same 0
   foreach {match path hash} $databases {
-    if {$hash ne $digest} { fail "$report_file is of another database: $path differs from $::env(POWER_ODB)" }
+    if {$hash eq $digest} { set same 1 }
   }
+  if {!$same} { fail "$report_file is of another database: none of its databases is $::env(POWER_ODB)" }
 
   set difference [expr {$level_total - $signoff_figure}]
   set difference_pct [expr {100.0 * $difference / $signoff_figure}]

@@ -101,7 +101,7 @@ power-breakdown: power-breakdown-cpa_top
 # BAD INPUTS
 # The breakdown must stop on the bank of REVISION with one input spoiled: a SPEF that isn't there, the SRAM view
 # of the conflict queue left out, a mode that makes a flop drive a clock, a unit table in which two units claim the
-# lookup's tags, sign-off's figure raised by 1%, and the SPEF cut after 5,000 nets.
+# lookup's tags, sign-off's figure raised by 1%, the SPEF cut after 5,000 nets, and the A0 bank's sign-off report.
 POWER_FAILS = $(POWER_BUILD)/fails
 power_fail_prefix = $(POWER_FAILS)/$(1)/$(POWER_RUN)
 # $(1) case, $(2) further settings, $(3) finding expected in the log
@@ -144,6 +144,8 @@ power-breakdown-fails:
 	mkdir -p $(POWER_FAILS)/cut_spef
 	awk '/^\*D_NET/ { count++ } count <= 5000' $(call power_spef,cpa_bank) > $(POWER_FAILS)/cut_spef/TT.spef
 	$(call power_fail_case,cut_spef,POWER_SPEF=$(POWER_FAILS)/cut_spef/TT.spef,POWER FAIL drivers with loads have no parasitics)
+	$(call power_fail_case,other_database,POWER_SIGNOFF_REPORT=$(POWER_SOURCE)/signoff/cpa_bank/report.json,\
+	  is of another database: none of its databases is)
 	@echo "power breakdown: every bad input failed, as it must"
 
 # SAIF

@@ -13,6 +13,20 @@ Two steppings are delivered. A0 is built on the base figures of the specificatio
 A0's routed databases under 10 ps of hold uncertainty and a 110 ps transition limit on signal nets, proved
 equivalent to the A0 netlist, with the clock tree, macros, pins and power grid frozen (the plan, "B0 stepping").
 
+## C0 stepping, in progress
+
+C0 is B0 with its power recovered: a base-layer stepping built from synthesis that takes B0's place, with B0's
+outline, pins, supply pins and constraints, 1% spare cells, and clock gates on the register groups that the B0
+power breakdown (run 046) shows clocked in every cycle and written in a few. Its goal at each level is
+standard-cell power at TT on the `workload` run at least a tenth under B0's (the plan, "C0 stepping"). C0 is
+not signed off, and no release carries it yet.
+
+| level | B0 `power_mw` | C0 goal | C0 so far | state |
+|---|---|---|---|---|
+| bank | 21.080 mW | 20.458 mW | routed, not yet measured | built to the ECO stage (run 051) |
+| expander | 47.271 mW | 46.574 mW | 45.636 mW, setup +44.9 ps, hold +5.2 ps (run 052) | one signal pin at 111.6 ps, over 110 |
+| top | 135.589 mW | 132.006 mW | not built | waits for the partitions' views |
+
 ## Release 1.1
 
 Release 1.1 is commit 8a8ef99, signed off by run 033: one `make signoff B0=1 RELEASE=1` from a clean checkout
@@ -135,12 +149,22 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 | `make pictures` | the layout picture of each level and of the top's power grid, into `runs/pictures/` (`PICTURE_REVISION=B0` for B0) |
 | `make handoff` | GDS, LEF, Liberty a corner with its supplies, netlist for timing, power-aware netlist, SPEF a corner and SDC a mode for each level and revision, into `build/handoff/` (`REVISION=A0` or `B0` for one), each level read back with its supplies; `make handoff-compare` then compares the 36 read-backs with the sign-off runs in `build/signoff` |
 | `make signoff` | from an empty build folder: every level to GDS, its full sign-off run, then the own checks (targets, census, scan flush, reset, hooks, flat timing), one summary line a check in `build/signoff_all/summary.txt`. `B0=1` adds B0, `RECORD=1` records runs/signoff.csv, `RELEASE=1` adds a release run of each level. About 3 hours with six threads a flow for A0 (run 030), and 10,969 s for both revisions, whose steps overlap (run 033; 12,211 s with `RECORD=1` in run 032) |
+| `make power-breakdown` | each level's power at TT by group and RTL unit from sign-off's parasitics and workload activity, checked against sign-off's `power_mw` (`REVISION=B0` unless given; `make power-breakdown-fails` runs its bad inputs) |
+| `make c0-bank`, `make c0-expander`, `make c0-top` | the C0 stepping from synthesis to its views into `build/c0` (`make c0-stage-TARGET` runs any flow target for C0, for example `c0-stage-bank-place`) |
+| `make c0-stage-spares-list LEVEL=...`, `make c0-stage-spares-check LEVEL=...` | the list of a C0 level's spare cells from its database, and its check (`spares-check-fails` runs the bad inputs) |
 | `.ci/run` | what CI runs on every landing |
 
 ## Open items
 
 `signoff/pending` is empty. Open items and known limits:
 
+- C0 (above) is not signed off. Its bank is not yet measured, its top not yet built, and its expander has one
+  signal pin at 111.6 ps against the 110 ps limit, which the ECO stage left after its routing (run 052).
+- C0 keeps B0's outline, so the starting utilizations that the specification gives the first implementation
+  (54% bank, 52% expander) do not hold for it: 55.3% and 46.2% (run 051). The target check reports them as not
+  applicable for C0.
+- The C0 expander's hold buffers are 6.94% of its cell area, under the 8% limit but six times B0's, because its
+  scan chains cross between the lane buffer's gated slots at every bit (run 051).
 - No at-speed capture mode is constrained. Only `func` and `shift` are signed off.
 - The hand-off SDC files were once not reproducible byte for byte: in five B0 files of the working build
   `write_sdc` placed the SRAMs' two derate lines elsewhere than in run 032's clean build of the same database.
@@ -149,4 +173,5 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 `.ci/run` is what CI runs on every landing. It runs sign-off's lock, design and bench checks of every level, with
 coverage and mutants at the top, beside the bank's flow through placement. It then runs early sign-off of every
 level and the floorplan, hook, target, scan flush and four-state reset checks, each with its bad input, and the
-hand-off's supply check, Liberty supply script and sign-off comparison on small cases with their bad inputs.
+hand-off's supply check, Liberty supply script and sign-off comparison on small cases with their bad inputs, the
+C0 RTL's bench runs, and the power breakdown on a small netlist with its own SAIF.
