@@ -298,7 +298,7 @@ floorplan-check-fails: $(FLOW_BUILD)/cpa_bank/place.done
 
 include flow/pictures.mk
 include flow/targets.mk
-include tb/scan/scan.mk tb/xreset/xreset.mk
+include tb/scan/scan.mk tb/xreset/xreset.mk tb/power/power.mk
 include flow/flat.mk flow/signoff.mk flow/handoff.mk
 include flow/b0.mk flow/c0.mk flow/c0/spares.mk
 include flow/power/power.mk

@@ -695,6 +695,12 @@ bank's standard-cell power and 68% of the expander's, and the largest register g
 and waiter counts, the conflict queue's entry numbers, the drain order, the lane buffer's masks) are clocked in
 every cycle while the workload writes a few of them. C0 therefore gates them.
 
+Idle power comes from a simulation of our own (``make power-sim RUN=idle``): clocks running, configuration
+written, no requests. Its standard cells draw 1.91 mW in a bank, 3.55 mW in the expander and 0.98 mW in the top's
+own cells, 12.16 mW in the whole unit (estimates, run 046). The SRAMs' clocks keep running, so their full 57.8 mW
+of Liberty power stays, and with the specification's 3 mW each the unit draws 111.9 mW idle against 135.6 mW at
+the workload.
+
 Goals
 ~~~~~
 

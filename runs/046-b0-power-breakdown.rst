@@ -89,6 +89,38 @@ A flop clocked in every cycle draws about 1.0 uW, and one behind a closed gate 0
 slots, 0.23 uW, and the statistics registers, 0.09 to 0.14 uW). The full lists and the largest masters are in
 ``reports/046-bank-workload.txt`` and its siblings.
 
+Idle power (an own run)
+-----------------------
+
+Sign-off has no idle run, so idle power comes from a simulation of our own (``make power-sim REVISION=B0
+RUN=idle``, ``tb/power``): the B0 final netlists of all levels under a small bench that runs both clocks, resets
+both domains, writes the configuration over AHB-Lite as the workload leaves it, and then sends no request with
+``l2_ready`` high. The SAIF covers 4,000 core cycles after the configuration has landed, and the bench fails if
+any L2 operation leaves in that window. ``make power-breakdown`` then read that SAIF in place of sign-off's
+activity (``POWER_SAIF``), on the same databases and parasitics (``reports/046-bank-idle.txt`` and its siblings).
+The simulation has no delays, and the SAIF reaches 99.7% of the bank's pins, 99.8% of the expander's and 98.8%
+of the top's; the rest are clock-tree buffer pins whose names hold a slash, which the SAIF reader can't reach and
+the timer estimates itself. These are estimates.
+
+=========================== ========= ========= ========= ==========
+mW, idle at TT              bank      expander  top's own whole unit
+=========================== ========= ========= ========= ==========
+clock tree                  0.792     1.277     0.800     5.245
+clock gates                 0.004     0.001     0.006     0.023
+register clock pins         1.082     2.248     0.103     6.679
+registers and logic         0.031     0.021     0.069     0.214
+standard cells              1.909     3.547     0.978     12.161
+SRAMs, Liberty              8.866     22.293    --        57.757
+SRAMs, 3 mW each            6.000     18.000    --        42.000
+total                       16.775    43.842    111.919   111.919
+=========================== ========= ========= ========= ==========
+
+The gates that B0 has (the lookup's table, the input FIFO's slots, the pipeline) hold a third of the bank's
+registers in idle, but the drain, the conflict queue's heads and every ungated register still clock, and the
+expander gates only its lanes. The SRAMs draw their full clock power in idle, since their clock pins toggle in
+every cycle whether they are read or not: 8.87 mW of the bank's 16.78 mW. The top's own idle power is mostly the
+statistics snapshot, which ``u_stat_xfer`` renews continuously.
+
 What follows for C0
 -------------------
 
@@ -98,6 +130,8 @@ What follows for C0
 - The registers' clock pins and the clock tree are 77% of a bank's standard-cell power. Clock gates on the
   groups above remove most of both for those registers, which is a change of the RTL and of the clock tree, so
   C0 starts from synthesis (the plan, "C0 stepping").
+- In idle the SRAMs' clocks are the largest item. Gating them while no access is pending is a measure beyond
+  the tenth, for a later stepping.
 - The SRAMs' share is not 3 mW each: sign-off adds the specification's 3 mW to each SRAM's Liberty power (4.43
   mW for each of the bank's, 3.72 mW on average in the expander). The C0 goals apply the tenth to what is not
   the SRAMs: bank 21.080 - 0.1 x 6.214 = 20.458 mW, expander 47.271 - 0.1 x 6.970 = 46.574 mW, top 135.589 - 0.1
