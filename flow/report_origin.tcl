@@ -41,6 +41,9 @@ foreach inst [$block getInsts] {
     set group hold_buffer
   } elseif {[regexp {^(place|rebuffer|split|wire|input|output|max_length|eco_port_repeater_)\d} $name]} {
     set group repair_buffer
+  } elseif {[regexp {^clone\d} $name]} {
+    # A gate that timing repair copied to split its loads is logic like its original.
+    set group logic
   } elseif {[string match SDF* $master]} {
     set group scan_flop
   } elseif {[regexp {^[A-Za-z]+\d+$} $name]} {

@@ -23,9 +23,12 @@ not signed off, and no release carries it yet.
 
 | level | B0 `power_mw` | C0 goal | C0 so far | state |
 |---|---|---|---|---|
-| bank | 21.080 mW | 20.458 mW | routed, not yet measured | built to the ECO stage (run 051) |
+| bank | 21.080 mW | 20.458 mW | 18.817 mW, setup +7.7 ps, hold +1.4 ps (run 053) | 27 signal pins over 110 ps (up to 148.5 ps at SS), 3 clock pins at 75.4 ps at TT (limit 60) |
 | expander | 47.271 mW | 46.574 mW | 45.636 mW, setup +44.9 ps, hold +5.2 ps (run 052) | one signal pin at 111.6 ps, over 110 |
-| top | 135.589 mW | 132.006 mW | not built | waits for the partitions' views |
+| top | 135.589 mW | 132.006 mW | not built | can start from both partitions' C0 views |
+
+The power figures are sign-off's `power` check on the C0 final databases (estimates, as every figure through the
+SRAMs); the standard cells draw 36% less than B0's in the bank and 23.5% less in the expander.
 
 ## Release 1.1
 
@@ -158,8 +161,11 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 
 `signoff/pending` is empty. Open items and known limits:
 
-- C0 (above) is not signed off. Its bank is not yet measured, its top not yet built, and its expander has one
-  signal pin at 111.6 ps against the 110 ps limit, which the ECO stage left after its routing (run 052).
+- C0 (above) is not signed off. Its top is not yet built, and its partitions keep slew misses after the ECO
+  stage's routing: 27 signal pins in the bank (up to 148.5 ps, nets driven by SRAM outputs) and one in the
+  expander (111.6 ps), and three clock pins of one gated leaf in the bank at 75.4 ps at TT (runs 052, 053). A
+  last ECO on the routed databases, as B0 has, is the planned fix. Only sign-off's `power` and `timing` groups
+  have been run on C0.
 - C0 keeps B0's outline, so the starting utilizations that the specification gives the first implementation
   (54% bank, 52% expander) do not hold for it: 55.3% and 46.2% (run 051). The target check reports them as not
   applicable for C0.
