@@ -78,7 +78,7 @@ ASYNC_INPUTS_cpa_top := rst_core_n rst_ahb_n
 define level_rules
 hash_floorplan_$(1) := $(FLOORPLAN_COMMON) $(3) $(wildcard flow/$(1)/macros.tcl) $(4)
 hash_place_$(1) := $(PLACE_COMMON) $(wildcard flow/$(1)/pins.tcl flow/$(1)/regions.tcl flow/$(1)/blockage_lift.tcl) \
-  $(stepping_place_inputs)
+  $(call stepping_place_inputs,$(1))
 hash_cts_$(1) := $(CTS_COMMON) $(wildcard flow/$(1)/cts_pre.tcl) $(stepping_cts_inputs)
 hash_grt_$(1) := $(ROUTE_COMMON)
 hash_route_$(1) :=
@@ -145,11 +145,12 @@ $(FLOW_BUILD)/$(1)/eco.done: $(FLOW_BUILD)/$(1)/eco.hash $(FLOW_BUILD)/$(1)/rout
 	cp $(call results,$(1))/5_4_eco.odb $(call results,$(1))/5_route.odb
 	touch $$@
 
-# Fill, the final database and report, and the GDS.
-$(FLOW_BUILD)/$(1)/final.hash: $(FLOW_BUILD)/$(1)/eco.hash FORCE
-	$$(call write_hash,$(FLOW_BUILD)/$(1)/eco.hash $$(hash_final_$(1)))
+# Fill, the final database and report, and the GDS. C0 finishes after a last ECO among the routed wires
+# (stepping_last_eco, flow/c0.mk).
+$(FLOW_BUILD)/$(1)/final.hash: $(FLOW_BUILD)/$(1)/$(stepping_last_eco).hash FORCE
+	$$(call write_hash,$(FLOW_BUILD)/$(1)/$(stepping_last_eco).hash $$(hash_final_$(1)))
 
-$(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/final.hash $(FLOW_BUILD)/$(1)/eco.done
+$(FLOW_BUILD)/$(1)/final.done: $(FLOW_BUILD)/$(1)/final.hash $(FLOW_BUILD)/$(1)/$(stepping_last_eco).done
 	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds
 	touch $$@
 

@@ -719,18 +719,31 @@ built from synthesis. ``make c0-bank``, ``make c0-expander`` and ``make c0-top``
 - the RTL's fine clock gates (define ``CPA_FINE_CLOCK_GATES``, section "RTL freeze and outline");
 - B0's constraints at every stage, read through ``constraints/<level>_c0.sdc``, and the ECO stage's slew
   target under B0's 110 ps limit;
+- B0's signal pins. The pin placer spreads each group of pins by the cells that it sees, so C0's first
+  expander had 264 pins away from B0's places. ``flow/c0/pins.tcl`` places and fixes every signal pin from the
+  list that ``flow/c0/pin_list.tcl`` wrote from B0's final database (``flow/c0/<level>.pins``) ahead of the pin
+  placer, which then has none left to place;
 - spare cells after global placement (below);
 - a balance of the gated clock branches after the tree (``flow/c0/clock_balance.tcl``). The tree builder
   balances about ninety gated branches against the free registers with chains of delay buffers, and in the first
   C0 bank it overshot by 60 to 80 ps, which stopped hold repair (run 051). The balance moves delay buffers on
-  every chain and in front of every gate until the registers below each lie within half a buffer of the
-  level's mean arrival.
+  every chain and in front of every gate until the registers below each lie within half a buffer of their
+  clock's mean arrival. The top has two clocks, and each is balanced on its own tree;
+- a last ECO among the routed wires (the trim, ``flow/c0.mk``). The ECO stage routes every net afresh, and some
+  new routes detour: in the first C0 bank a 45 um net from an INVx8 went 24 um north and back and read 148 ps at
+  its far loads. The trim runs B0's ECO script on the routed database with B0's margins, after the edits of
+  ``flow/c0/eco_edits.tcl``: a buffer halfway to the far loads of such a net, on a clock net only for register
+  clock pins, and a buffer at a clock port whose wire to the first buffers is long (the bank's ``clk_core`` read
+  134 ps from its BUFx2 driver). Only the touched nets are routed again.
 
-The floorplan, pin and grid scripts are A0's, so outline, pins and grid come out as B0's. Sign-off's
+The floorplan and grid scripts are A0's, so the outline and the supply pins come out as B0's. Sign-off's
 ``[frozen]`` table holds ports, pins, pin order and outline against B0's final database, and
-``flow/b0/compare_frozen.tcl`` compares macros, grid and supply pins. The starting utilization follows from the
-outline: 55.3% in the bank and 46.2% in the expander, against the 54% and 52% that the specification gives the
-first implementation.
+``flow/b0/compare_frozen.tcl`` compares macros, grid and supply pins. Detailed placement removes the grid's via
+stacks and metal patches where a cell sits over them, so a level placed afresh keeps B0's straps and rails but
+a few of those via stacks stand elsewhere. The compare runs with ``GRID=placed`` for C0 and lists such grid
+differences, while macros and supply pins must match. The starting utilization follows from the outline: 55.3%
+in the bank and 46.2% in the expander, against the 54% and 52% that the specification gives the first
+implementation.
 
 Spare cells
 ~~~~~~~~~~~

@@ -347,6 +347,10 @@ at the egress output gate).
 its registers' writes has a check in the RTL that every write falls in an open cycle. Each such check fired when
 its enable was spoiled in a scratch copy of the RTL, which is not kept.
 
+``make xreset-c0`` runs the X-after-reset simulation of the top on the C0 RTL (the same bench and cases as
+``make xreset``, with the define given to the elaboration). All three cases pass; the bad input of
+``make xreset-fails`` is the A0 RTL's.
+
 Not covered
 -----------
 

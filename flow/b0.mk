@@ -71,6 +71,17 @@ b0-budget: $(B0_LIBERTY)/liberty.done
 	$(call b0_report,cpa_expander,$(call b0_start,cpa_expander),$(call b0_start_spef,cpa_expander),$(B0_BUILD)/budget/cpa_expander,)
 	$(call b0_report,cpa_top,$(call b0_start,cpa_top),$(call b0_start_spef,cpa_top),$(B0_BUILD)/budget/cpa_top,$(CURDIR)/$(VIEWS))
 
+# ROUTING AFTER AN ECO
+# Up to three attempts, while the router names pins without access point. $(1) the ORFS call, $(2) route script,
+# $(3) log name stem, $(4) file of the named pins.
+define eco_route_attempts
+	for attempt in 1 2 3; do \
+	  named=$$$$(cat $(4) 2>/dev/null | wc -l); \
+	  $(1) run RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3)_$$$$attempt B0_REROUTE_FILE=$(4) && break; \
+	  test $$$$attempt -lt 3 && test $$$$(cat $(4) 2>/dev/null | wc -l) -gt $$$$named || exit 1; \
+	done
+endef
+
 # LEVELS
 # $(1) module, $(2) short name, $(3) further inputs of the ECO stamp.
 define b0_rules
@@ -98,12 +109,7 @@ $(B0_BUILD)/$(1)/route.hash: $(B0_BUILD)/$(1)/eco.hash FORCE
 $(B0_BUILD)/$(1)/route.done: $(B0_BUILD)/$(1)/route.hash $(B0_BUILD)/$(1)/eco.done
 	rm -f $(B0_BUILD)/$(1)/b0_reroute.txt $(B0_BUILD)/$(1)/5_route.odb
 	cp flow/b0/route.tcl $(B0_BUILD)/$(1)/
-	for attempt in 1 2 3; do \
-	  named=$$$$(cat $(B0_BUILD)/$(1)/b0_reroute.txt 2>/dev/null | wc -l); \
-	  $(call b0_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(B0_BUILD)/$(1)/route.tcl RUN_LOG_NAME_STEM=5_b0_route_$$$$attempt \
-	    B0_REROUTE_FILE=$(CURDIR)/$(B0_BUILD)/$(1)/b0_reroute.txt && break; \
-	  test $$$$attempt -lt 3 && test $$$$(cat $(B0_BUILD)/$(1)/b0_reroute.txt 2>/dev/null | wc -l) -gt $$$$named || exit 1; \
-	done
+	$(call eco_route_attempts,$(call b0_orfs,$(1)),$(CURDIR)/$(B0_BUILD)/$(1)/route.tcl,5_b0_route,$(CURDIR)/$(B0_BUILD)/$(1)/b0_reroute.txt)
 	test -f $(B0_BUILD)/$(1)/5_route.odb
 	touch $$@
 
@@ -181,7 +187,7 @@ b0-all: b0-bank b0-expander b0-top
 
 # FROZEN GRID AND MACROS
 # The check must fail on a copy of the bank's B0 database with one macro moved by a row, one strap removed and one
-# supply pin shape removed.
+# supply pin shape removed, and with GRID=placed list the strap and fail on the rest.
 .PHONY: b0-frozen-fails
 b0-frozen-fails: $(B0_BUILD)/cpa_bank/final.done
 	mkdir -p $(B0_BUILD)/bad_input
@@ -193,6 +199,12 @@ b0-frozen-fails: $(B0_BUILD)/cpa_bank/final.done
 	grep -q '^FROZEN FAIL macro ' $(B0_BUILD)/bad_input/frozen.log
 	grep -q '^FROZEN FAIL special net VSS' $(B0_BUILD)/bad_input/frozen.log
 	grep -q '^FROZEN FAIL supply pin VDD' $(B0_BUILD)/bad_input/frozen.log
+	! GRID=placed START_ODB=$(call b0_start,cpa_bank) END_ODB=$(B0_BUILD)/bad_input/cpa_bank.odb \
+	  openroad -exit -no_init -no_splash flow/b0/compare_frozen.tcl > $(B0_BUILD)/bad_input/frozen_placed.log 2>&1
+	cat $(B0_BUILD)/bad_input/frozen_placed.log
+	grep -q '^FROZEN FAIL macro ' $(B0_BUILD)/bad_input/frozen_placed.log
+	grep -q '^FROZEN NOTE special net VSS' $(B0_BUILD)/bad_input/frozen_placed.log
+	grep -q '^FROZEN FAIL supply pin VDD' $(B0_BUILD)/bad_input/frozen_placed.log
 	! START_ODB=$(call b0_start,cpa_bank) END_ODB=$(B0_BUILD)/bad_input/absent.odb \
 	  openroad -exit -no_init -no_splash flow/b0/compare_frozen.tcl > $(B0_BUILD)/bad_input/absent.log 2>&1
 	cat $(B0_BUILD)/bad_input/absent.log

@@ -18,6 +18,37 @@ c0-all:
 	$(c0_make) bank-views expander-views
 	$(c0_make) top-final
 
+# TRIM
+# The B0 ECO's script on the routed C0 database, after the ECO stage, whose routing from scratch can lengthen
+# wires again: slew, setup and hold mended among the kept wires, with the long-wire and clock-port buffers of
+# flow/c0/eco_edits.tcl, and the touched nets routed again. Its 5_route.odb goes to finishing.
+C0_TRIM_INPUTS := flow/b0/eco.tcl flow/b0/route.tcl flow/common/eco_procs.tcl flow/b0/settings.mk flow/c0/eco_edits.tcl
+C0_TRIM_ARGS = B0_SLEW_LIMIT_PS=$(B0_SLEW_LIMIT_PS) B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) B0_HOLD_MARGIN=$(B0_HOLD_MARGIN) \
+  B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) B0_CHANGE_PERCENT=$(B0_CHANGE_PERCENT)
+
+c0_reroute = $(CURDIR)/$(call results,$(1))/b0_reroute.txt
+
+define c0_trim_rules
+$(FLOW_BUILD)/$(1)/trim.hash: $(FLOW_BUILD)/$(1)/eco.hash FORCE
+	$$(call write_hash,$(FLOW_BUILD)/$(1)/eco.hash $(C0_TRIM_INPUTS))
+
+$(FLOW_BUILD)/$(1)/trim.done: $(FLOW_BUILD)/$(1)/trim.hash $(FLOW_BUILD)/$(1)/eco.done
+	rm -f $(call results,$(1))/5_b0_edited.odb $(call results,$(1))/5_route.odb $(call results,$(1))/b0_reroute.txt
+	cp $(call results,$(1))/5_4_eco_after.spef $(call results,$(1))/b0_before.spef
+	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/b0/eco.tcl RUN_LOG_NAME_STEM=5_5_trim \
+	  B0_START=5_4_eco ECO_EDIT_TCL=$(CURDIR)/flow/c0/eco_edits.tcl $(C0_TRIM_ARGS)
+	$(call eco_route_attempts,$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)',$(CURDIR)/flow/b0/route.tcl,5_6_trim_route,$(call c0_reroute,$(1)))
+	test -f $(call results,$(1))/5_route.odb
+	touch $$@
+
+.PHONY: $(2)-trim
+$(2)-trim: $(FLOW_BUILD)/$(1)/trim.done
+endef
+
+$(eval $(call c0_trim_rules,cpa_bank,bank))
+$(eval $(call c0_trim_rules,cpa_expander,expander))
+$(eval $(call c0_trim_rules,cpa_top,top))
+
 # Any stage of the flow rules for C0, for example `make c0-stage-bank-place`.
 c0-stage-%:
 	$(c0_make) $*

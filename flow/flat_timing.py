@@ -7,6 +7,7 @@ import shutil
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -38,29 +39,46 @@ CORNERS = {
 
 
 # REVISIONS
-# B0 is an ECO on A0's databases under its own constraints: its results, sign-off runs and SDC files.
+# B0 is an ECO on A0's databases under its own constraints. C0 is built from synthesis into build/c0/flow under
+# B0's constraints: its flow reads constraints/LEVEL_c0.sdc, which sources LEVEL_b0.sdc, and its sign-off
+# configurations name B0's mode files. Each revision has its results, sign-off runs and SDC files.
 REVISION = "A0"
+SIGNOFF_SUFFIX = {"A0": "", "B0": "_b0", "C0": "_c0"}
+
+
+def flow_folder():
+    return ROOT / ("build/c0/flow" if REVISION == "C0" else "build/flow")
 
 
 def flow_results(level):
     if REVISION == "B0":
         return ROOT / "build/b0" / level
-    return ROOT / "build/flow" / level / "results/asap7" / level / "base"
+    return flow_folder() / level / "results/asap7" / level / "base"
 
 
 def signoff_dir(level):
-    return ROOT / "build/signoff" / (f"{level}-b0" if REVISION == "B0" else level)
+    return ROOT / "build/signoff" / (level + SIGNOFF_SUFFIX[REVISION].replace("_", "-"))
 
 
-def sdc_suffix():
-    return "_b0" if REVISION == "B0" else ""
+# The flow's own SDC for the flow mode, else the one file that the revision's sign-off configuration names for the
+# mode, so that flat timing reads exactly what sign-off reads.
+def sdc_path(level, mode, sdc_dir):
+    if mode == "flow":
+        name = Path(f"constraints/{level}{SIGNOFF_SUFFIX[REVISION]}.sdc")
+    else:
+        config = ROOT / "signoff" / f"{level}{SIGNOFF_SUFFIX[REVISION]}.toml"
+        entries = [entry for entry in tomllib.loads(config.read_text()).get("mode", []) if entry.get("name") == mode]
+        if len(entries) != 1 or len(entries[0].get("sdc", [])) != 1:
+            raise SystemExit(f"FLAT FAIL {config.relative_to(ROOT)} names no single SDC file for mode {mode}")
+        name = Path(entries[0]["sdc"][0])
+    return Path(sdc_dir).resolve() / name.name if sdc_dir else ROOT / name
 
 
 def cell_libraries(level, corner):
     variable = CORNERS[corner][0]
     output = subprocess.run(
         ["make", "--no-print-directory", "-s", "-C", str(FLOW_HOME),
-         f"DESIGN_CONFIG={ROOT}/flow/{level}/config.mk", f"WORK_HOME={ROOT}/build/flow/{level}", f"print-{variable}"],
+         f"DESIGN_CONFIG={ROOT}/flow/{level}/config.mk", f"WORK_HOME={flow_folder()}/{level}", f"print-{variable}"],
         check=True, capture_output=True, text=True).stdout
     match = re.search(rf"^{variable}: (.*)$", output, re.M)
     if not match or not match.group(1).split():
@@ -125,8 +143,7 @@ def session(args, mode, corner, out):
     if spef_override:
         raise SystemExit(f"FLAT FAIL --spef names {' '.join(spef_override)}, not instances of {top}")
 
-    sdc_name = f"{top}{sdc_suffix()}.sdc" if mode == "flow" else f"{top}{sdc_suffix()}_{mode}.sdc"
-    sdc = Path(args.sdc_dir).resolve() / sdc_name if args.sdc_dir else ROOT / "constraints" / sdc_name
+    sdc = sdc_path(top, mode, args.sdc_dir)
     libs = cell_libraries(top, corner) + [str(NLDM / f"{ram}.lib") for ram in SRAMS]
     env = dict(os.environ)
     env.update({
@@ -138,6 +155,8 @@ def session(args, mode, corner, out):
         "FLAT_SPEFS": " ".join(f"{'-' if instance == 'top' else instance} {path}" for instance, path in kept),
         "FLAT_PARTITIONS": " ".join(partitions),
         "FLAT_SDC": str(sdc),
+        # LEVEL_c0.sdc finds the B0 file that it sources by this folder.
+        "CONSTRAINTS_DIR": str(sdc.parent),
         "FLAT_REPORTS": str(out),
         "FLAT_UNANNOTATED_SHARE": str(args.unannotated_share),
     })
@@ -207,8 +226,8 @@ def references(level):
                 rows.setdefault((mode, corner), {})[side] = value * 1000.0
         if rows:
             found.append((f"sign-off report of {level}", rows))
-    metrics = ROOT / "build/flow" / level / "logs/asap7" / level / "base/6_report.json"
-    if REVISION == "A0" and metrics.exists():
+    metrics = flow_folder() / level / "logs/asap7" / level / "base/6_report.json"
+    if REVISION != "B0" and metrics.exists():
         data = json.loads(metrics.read_text())
         setup = data.get("finish__timing__setup__ws")
         hold = data.get("finish__timing__hold__ws")
@@ -260,8 +279,9 @@ def main():
                         help="replace a level's netlist, or leave it out with none")
     parser.add_argument("--spef", action="append", default=[], metavar="INSTANCE=PATH",
                         help="replace an instance's SPEF (top for the level itself), or leave it out with none")
-    parser.add_argument("--revision", default="A0", choices=["A0", "B0"],
-                        help="B0 takes build/b0, the B0 sign-off runs and the B0 SDC files")
+    parser.add_argument("--revision", default="A0", choices=sorted(SIGNOFF_SUFFIX),
+                        help="B0 takes build/b0 and C0 build/c0/flow, with that revision's sign-off runs and the SDC "
+                             "files that its sign-off configurations name")
     parser.add_argument("--sdc-dir", default=None, help="read the mode SDC files from here, not constraints/")
     parser.add_argument("--require-met", action="store_true", help="fail a session with negative setup or hold slack")
     parser.add_argument("--unannotated-share", type=float, default=0.1, help="percent of drivers, default 0.1")

@@ -224,9 +224,29 @@ set setup_check [sta::redirect_string_end]
 set handle [open $reports/check_setup.rpt w]
 puts -nonewline $handle $setup_check
 close $handle
-foreach {pattern what} {{There are (\d+) unconstrained endpoints} "unconstrained endpoints"
-                        {There are (\d+) unclocked register} "unclocked register pins"} {
-  if {[regexp $pattern $setup_check -> count]} { fail "$count $what, listed in $reports/check_setup.rpt" }
+if {[regexp {There are (\d+) unconstrained endpoints} $setup_check -> count]} {
+  fail "$count unconstrained endpoints, listed in $reports/check_setup.rpt"
+}
+
+# An unused spare flop has its clock pin on a tie cell of its cluster, so it is left out of the unclocked pins.
+set unclocked {}
+set spare_clocks 0
+set section ""
+foreach line [split $setup_check \n] {
+  if {[string match Warning:* $line]} { set section $line; continue }
+  if {![string match {*unclocked register*} $section] || [string trim $line] eq ""} continue
+  set name [string trim $line]
+  set tied 0
+  if {[regexp {(^|/)spare_[0-9]+_flop/CLK$} $name]} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $name]] -filter "direction == output"] {
+      if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} { set tied 1 }
+    }
+  }
+  if {$tied} { incr spare_clocks } else { lappend unclocked $name }
+}
+if {$spare_clocks} { puts "FLAT INFO $spare_clocks clock pins of unused spare flops are on tie cells and left unclocked" }
+if {[llength $unclocked]} {
+  fail "[llength $unclocked] unclocked register pins, [lindex $unclocked 0] first, listed in $reports/check_setup.rpt"
 }
 
 # SLACK

@@ -1,10 +1,11 @@
 # HAND-OFF VIEWS
 # build/handoff/REV/LEVEL receives the chip team's files of each level: A0 from the flow's final databases (the top
-# over build/flow/views), B0 from build/b0/LEVEL, which holds the same file names. `make handoff` writes A0, and B0
-# as well once its three databases exist. REVISION=A0 or B0 writes that revision alone. Each level has its GDS, LEF
-# abstract, Liberty views with their supplies, netlist for timing, power-aware netlist, SPEF and SDC files, read
-# back together before the revision's checksums are written; `make handoff-compare` compares the read-backs with
-# the sign-off runs.
+# over build/flow/views), B0 from build/b0/LEVEL, which holds the same file names, and C0 from the final databases
+# under build/c0/flow. Every top is written over its own revision's hand-off views of the partitions. `make handoff`
+# writes A0, and B0 and C0 as well once each one's three databases exist. REVISION=A0, B0 or C0 writes that revision
+# alone. Each level has its GDS, LEF abstract, Liberty views with their supplies, netlist for timing, power-aware
+# netlist, SPEF and SDC files, read back together before the revision's checksums are written; `make
+# handoff-compare` compares the read-backs with the sign-off runs.
 ifndef HANDOFF_MK
 HANDOFF_MK := $(lastword $(MAKEFILE_LIST))
 
@@ -15,7 +16,9 @@ HANDOFF_LEVELS := cpa_bank cpa_expander cpa_top
 HANDOFF_PARTITIONS := cpa_bank cpa_expander
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow:SS typical:TT fast:FF
+HANDOFF_C0_FLOW := build/c0/flow
 HANDOFF_B0_DATABASES := $(foreach level,$(HANDOFF_LEVELS),build/b0/$(level)/6_final.odb)
+HANDOFF_C0_DATABASES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_C0_FLOW)/$(level)/results/asap7/$(level)/base/6_final.odb)
 
 # The machine is shared with long runs: every session gets two threads, and `handoff` runs its own make with -j2.
 HANDOFF_THREADS := 2
@@ -23,12 +26,20 @@ handoff_comma := ,
 
 REVISION ?= A0
 handoff_b0_missing = $(filter-out $(wildcard $(HANDOFF_B0_DATABASES)),$(HANDOFF_B0_DATABASES))
-handoff_revisions = $(if $(filter file,$(origin REVISION)),A0 $(if $(handoff_b0_missing),,B0),$(REVISION))
+handoff_c0_missing = $(filter-out $(wildcard $(HANDOFF_C0_DATABASES)),$(HANDOFF_C0_DATABASES))
+handoff_found_revisions = A0 $(if $(handoff_b0_missing),,B0) $(if $(handoff_c0_missing),,C0)
+handoff_revisions = $(if $(filter file,$(origin REVISION)),$(handoff_found_revisions),$(REVISION))
 
 # SOURCES BY REVISION
-handoff_source = $(if $(filter A0,$(1)),$(FLOW_BUILD)/$(2)/results/asap7/$(2)/base,build/b0/$(2))
+handoff_source_A0 = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+handoff_source_B0 = build/b0/$(1)
+handoff_source_C0 = $(HANDOFF_C0_FLOW)/$(1)/results/asap7/$(1)/base
+handoff_source = $(call handoff_source_$(1),$(2))
 handoff_sources = $(addprefix $(call handoff_source,$(1),$(2))/6_final.,odb gds v spef)
-handoff_suffix = $(if $(filter B0,$(1)),_b0)
+
+# C0 keeps B0's constraints: its sign-off configurations name B0's mode files, and its flow's LEVEL_c0.sdc only
+# sources LEVEL_b0.sdc. Its views and SDC files are therefore written from B0's files, as B0's are.
+handoff_suffix = $(if $(filter B0 C0,$(1)),_b0)
 handoff_view_sdc = constraints/$(2)$(call handoff_suffix,$(1)).sdc
 handoff_mode_sdc = constraints/$(2)$(call handoff_suffix,$(1))_$(3).sdc
 
@@ -237,8 +248,8 @@ $(HANDOFF)/$(1)/SHA256SUMS: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_out
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(foreach revision,A0 B0,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(revision),$(level)))))
-$(foreach revision,A0 B0,$(eval $(call handoff_revision_rules,$(revision))))
+$(foreach revision,A0 B0 C0,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(revision),$(level)))))
+$(foreach revision,A0 B0 C0,$(eval $(call handoff_revision_rules,$(revision))))
 
 # BAD INPUTS
 # The check must stop on A0's bank files with one of them spoiled: the SPEF cut after 5,000 nets, an SDC whose
@@ -352,12 +363,14 @@ handoff-compare-fails:
 handoff-compare:
 	python3 flow/handoff_compare.py A0
 	$(if $(handoff_b0_missing),@echo "handoff compare: B0 left out while these are missing: $(handoff_b0_missing)",python3 flow/handoff_compare.py B0)
+	$(if $(handoff_c0_missing),@echo "handoff compare: C0 left out while these are missing: $(handoff_c0_missing)",python3 flow/handoff_compare.py C0)
 
 .PHONY: handoff
 handoff:
-	@case "$(REVISION)" in A0|B0) ;; *) echo "FAIL handoff: REVISION is A0 or B0, not $(REVISION)"; exit 1;; esac
+	@case "$(REVISION)" in A0|B0|C0) ;; *) echo "FAIL handoff: REVISION is A0, B0 or C0, not $(REVISION)"; exit 1;; esac
 	@echo "handoff: $(handoff_revisions)$(if $(filter file,$(origin REVISION)),$(if $(handoff_b0_missing),\
-	  (B0 is left out while these are missing: $(handoff_b0_missing))))"
+	  (B0 is left out while these are missing: $(handoff_b0_missing)))$(if $(handoff_c0_missing),\
+	  (C0 is left out while these are missing: $(handoff_c0_missing))))"
 	$(MAKE) --no-print-directory -j2 -f $(firstword $(MAKEFILE_LIST)) -f $(HANDOFF_MK) \
 	  $(addprefix handoff-,$(handoff_revisions))
 endif

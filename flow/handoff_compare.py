@@ -42,7 +42,7 @@ def signoff_worst(report, mode, corner):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("revision", choices=["A0", "B0"])
+    parser.add_argument("revision", choices=["A0", "B0", "C0"])
     parser.add_argument("--work", default="build/handoff-work", help="the hand-off's work folder")
     parser.add_argument("--signoff", default="build/signoff", help="the folder of the sign-off runs")
     args = parser.parse_args()
@@ -54,7 +54,7 @@ def main():
     print(f"{'level':13} {'mode':5} {'corner':6} {'read-back setup':>15} {'sign-off':>9} {'read-back hold':>14} "
           f"{'sign-off':>9}  verdict")
     for level in LEVELS:
-        name = level + ("-b0" if args.revision == "B0" else "")
+        name = level + ("" if args.revision == "A0" else "-" + args.revision.lower())
         report_path = Path(args.signoff) / name / "report.json"
         try:
             report = json.loads(report_path.read_text())

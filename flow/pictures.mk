@@ -1,13 +1,19 @@
 # LAYOUT PICTURES
 # One picture of each level, cells coloured by the unit that holds them, and one of the top's power grid over the
 # partitions' supply pins. STAGE names the database and PICTURES_DIR the folder that receives the pictures.
-# PICTURE_REVISION=B0 draws the B0 databases (build/b0) as LEVEL_b0_STAGE.png, without the grid, which B0 keeps.
+# PICTURE_REVISION=B0 or C0 draws that stepping's databases (build/b0, build/c0/flow) as LEVEL_b0_STAGE.png or
+# LEVEL_c0_STAGE.png, without the grid, which both keep. PICTURE_LEVELS names fewer levels.
 STAGE ?= 6_final
 PICTURES_DIR ?= runs/pictures
 PICTURE_REVISION ?= A0
-picture_results = $(if $(filter B0,$(PICTURE_REVISION)),build/b0/$(1),$(call results,$(1)))
-picture_name = $(1)$(if $(filter B0,$(PICTURE_REVISION)),_b0)_$(STAGE)
-picture_levels := cpa_bank cpa_expander cpa_top
+picture_stepping = $(filter B0 C0,$(PICTURE_REVISION))
+picture_suffix = $(if $(picture_stepping),_$(shell echo $(picture_stepping) | tr A-Z a-z))
+picture_results_B0 = build/b0/$(1)
+picture_results_C0 = build/c0/flow/$(1)/results/asap7/$(1)/base
+picture_results = $(if $(picture_stepping),$(call picture_results_$(picture_stepping),$(1)),$(call results,$(1)))
+picture_name = $(1)$(picture_suffix)_$(STAGE)
+PICTURE_LEVELS ?= cpa_bank cpa_expander cpa_top
+picture_levels = $(PICTURE_LEVELS)
 picture_units_cpa_bank := u_input u_lookup u_drain u_conflict u_combine u_output
 picture_units_cpa_expander := u_input u_rate u_lane_buffer "g_lane[0]" "g_lane[1]" "g_lane[2]" "g_lane[3]"
 picture_units_cpa_top := u_ingress "g_slice[0]" "g_slice[1]" "g_slice[2]" "g_slice[3]" u_ahb_regs u_stat_xfer \
@@ -29,7 +35,7 @@ pictures:
 	  ODB=$(call picture_results,$(level))/$(STAGE).odb DUMP=$(call picture_dump,$(level)) \
 	    openroad -exit -no_init -no_splash flow/dump_layout.tcl && \
 	  python3 flow/layout_picture.py $(call picture_dump,$(level)) $(PICTURES_DIR)/$(call picture_name,$(level)).png \
-	    --stage "$(STAGE)$(if $(filter B0,$(PICTURE_REVISION)), B0)" --units $(picture_units_$(level)) $(picture_options_$(level)) && ) true
-	$(if $(filter B0,$(PICTURE_REVISION)),true,python3 flow/layout_picture.py $(call picture_dump,cpa_top) \
+	    --stage "$(STAGE)$(if $(picture_stepping), $(picture_stepping))" --units $(picture_units_$(level)) $(picture_options_$(level)) && ) true
+	$(if $(picture_stepping)$(filter-out $(picture_levels),cpa_top),true,python3 flow/layout_picture.py $(call picture_dump,cpa_top) \
 	  $(PICTURES_DIR)/$(call picture_name,cpa_top)_grid.png --stage $(STAGE) --partitions cpa_bank cpa_expander \
 	  --grid M7 M8 --block-pins M6)

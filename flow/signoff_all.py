@@ -31,6 +31,8 @@ def say(line):
 def final_odb(level, revision="A0"):
     if revision == "B0":
         return f"build/b0/{level}/6_final.odb"
+    if revision == "C0":
+        return f"build/c0/flow/{level}/results/asap7/{level}/base/6_final.odb"
     return f"build/flow/{level}/results/asap7/{level}/base/6_final.odb"
 
 
@@ -183,11 +185,20 @@ def main():
     parser.add_argument("--record", action="store_true", help="pass --record to each sign-off run")
     parser.add_argument("--release", action="store_true", help="add a --release run of each level")
     parser.add_argument("--b0", action="store_true", help="build and sign off the B0 stepping too")
+    parser.add_argument("--c0", action="store_true",
+                        help="build and sign off the C0 stepping too, and B0 with it, which C0 is compared against")
     parser.add_argument("--dry-run", action="store_true", help="print the steps in the order they would start")
     args = parser.parse_args()
 
+    # C0 keeps B0's outline, pins and grid, and both its sign-off runs ([frozen] start) and its frozen compares read
+    # B0's final databases. A run from a clean build folder must therefore build B0 too.
+    if args.c0 and not args.b0:
+        print("signoff-all: --c0 adds the B0 steps, since C0 is compared against B0's final databases")
+        args.b0 = True
+
     if not args.dry_run:
-        leftovers = [path for path in ("build/flow", "build/b0", "build/signoff", "build/flat", "build/scan")
+        leftovers = [path for path in ("build/flow", "build/b0", "build/c0", "build/signoff", "build/flat",
+                                       "build/scan")
                      if (ROOT / path).exists() and any((ROOT / path).iterdir())]
         if leftovers:
             print(f"signoff-all: FAIL the build folder is not empty ({', '.join(leftovers)})")
@@ -251,6 +262,35 @@ def main():
                                                           if level == "cpa_top" else []),
                      memory="signoff"))
 
+    # Scan flush, flat timing and release runs of a stepping (B0, C0), once its three levels are built.
+    def add_stepping_steps(revision):
+        name = revision.lower()
+        scan = f"build/scan/{name}"
+        add(Step(f"{name}_scan_flush",
+                 f"mkdir -p {scan} && "
+                 + " && ".join(f"ODB={final_odb(level, revision)} NETLIST={scan}/{level}.v "
+                               "openroad -exit -no_init -no_splash tb/scan/write_netlist.tcl" for level in LEVELS)
+                 + f" && tb/scan/scan_flush.sh cpa_bank {scan}/cpa_bank {scan}/cpa_bank.v"
+                 + f" && tb/scan/scan_flush.sh cpa_expander {scan}/cpa_expander {scan}/cpa_expander.v"
+                 + f" && tb/scan/scan_flush.sh cpa_top {scan}/cpa_top {scan}/cpa_top.v "
+                   f"{scan}/cpa_bank.v {scan}/cpa_expander.v",
+                 marker_judge(r"^PASS cpa_\w+ chain", r"^FAIL "), needs=[f"{name}_build_{SHORT[level]}" for level in LEVELS]))
+        for mode, corner in FLAT_SESSIONS:
+            add(Step(f"{name}_flat_{mode}_{corner}",
+                     f"python3 flow/flat_timing.py --revision {revision} --modes {mode} --corners {corner} "
+                     f"--require-met --out build/flat/{name}_{mode}_{corner}",
+                     flat_judge(mode, corner, f"{name}_{mode}_{corner}"),
+                     needs=[f"{name}_build_top"], after=[f"{name}_signoff_{SHORT[level]}" for level in LEVELS],
+                     memory="flat"))
+        if args.release:
+            for level in LEVELS:
+                short = SHORT[level]
+                add(Step(f"{name}_release_{short}", f"signoff run signoff/{level}_{name}.toml --release "
+                         f"--out build/signoff/release/{level}-{name}", signoff_judge(f"release/{level}-{name}"),
+                         needs=[f"{name}_signoff_{short}"] + ([f"{name}_signoff_bank", f"{name}_signoff_expander"]
+                                                             if level == "cpa_top" else []),
+                         memory="signoff"))
+
     # B0
     # The timing ECO on each level's A0 database starts as soon as that database is built: the partitions beside
     # the A0 top, and the top once the A0 top and the partitions' B0 views are in.
@@ -275,30 +315,41 @@ def main():
                      needs=[b0_build]))
             add(Step(f"b0_targets_{short}", f"make targets-check LEVEL={level} ODB={final_odb(level, 'B0')}",
                      targets_judge, needs=[b0_build]))
-        add(Step("b0_scan_flush",
-                 "mkdir -p build/scan/b0 && "
-                 + " && ".join(f"ODB={final_odb(level, 'B0')} NETLIST=build/scan/b0/{level}.v "
-                               "openroad -exit -no_init -no_splash tb/scan/write_netlist.tcl" for level in LEVELS)
-                 + " && tb/scan/scan_flush.sh cpa_bank build/scan/b0/cpa_bank build/scan/b0/cpa_bank.v"
-                 + " && tb/scan/scan_flush.sh cpa_expander build/scan/b0/cpa_expander build/scan/b0/cpa_expander.v"
-                 + " && tb/scan/scan_flush.sh cpa_top build/scan/b0/cpa_top build/scan/b0/cpa_top.v "
-                   "build/scan/b0/cpa_bank.v build/scan/b0/cpa_expander.v",
-                 marker_judge(r"^PASS cpa_\w+ chain", r"^FAIL "), needs=[f"b0_build_{SHORT[level]}" for level in LEVELS]))
-        for mode, corner in FLAT_SESSIONS:
-            add(Step(f"b0_flat_{mode}_{corner}",
-                     f"python3 flow/flat_timing.py --revision B0 --modes {mode} --corners {corner} --require-met "
-                     f"--out build/flat/b0_{mode}_{corner}",
-                     flat_judge(mode, corner, f"b0_{mode}_{corner}"),
-                     needs=["b0_build_top"], after=[f"b0_signoff_{SHORT[level]}" for level in LEVELS],
-                     memory="flat"))
-        if args.release:
-            for level in LEVELS:
-                short = SHORT[level]
-                add(Step(f"b0_release_{short}", f"signoff run signoff/{level}_b0.toml --release "
-                         f"--out build/signoff/release/{level}-b0", signoff_judge(f"release/{level}-b0"),
-                         needs=[f"b0_signoff_{short}"] + (["b0_signoff_bank", "b0_signoff_expander"]
-                                                          if level == "cpa_top" else []),
-                         memory="signoff"))
+        add_stepping_steps("B0")
+
+    # C0
+    # C0 is built from synthesis into build/c0/flow and needs neither A0 nor B0 to build. c0-top makes the partition
+    # views and checks every partition stage on its way, so it starts only after both partitions and their views
+    # are built, and no two make runs ever work on one stage. Sign-off and the frozen compares read B0's final
+    # database of the level as the start.
+    if args.c0:
+        add(Step("c0_xreset", "make xreset-c0", marker_judge(r"^PASS xreset", r"^FAIL ")))
+        for level in LEVELS[:2]:
+            add(Step(f"c0_build_{SHORT[level]}", f"make c0-{SHORT[level]}", memory="build"))
+        add(Step("c0_partition_views", "make c0-stage-partition-views", needs=["c0_build_bank", "c0_build_expander"]))
+        add(Step("c0_build_top", "make c0-top", needs=["c0_partition_views"], memory="build"))
+        for level in LEVELS:
+            short = SHORT[level]
+            c0_build = f"c0_build_{short}"
+            add(Step(f"c0_signoff_{short}", f"signoff run signoff/{level}_c0.toml{flags}",
+                     signoff_judge(f"{level}-c0"),
+                     needs=[c0_build, f"b0_build_{short}"]
+                     + (["c0_signoff_bank", "c0_signoff_expander"] if level == "cpa_top" else []),
+                     memory="signoff"))
+            add(Step(f"c0_frozen_{short}", f"GRID=placed START_ODB={final_odb(level, 'B0')} "
+                     f"END_ODB={final_odb(level, 'C0')} openroad -exit -no_init -no_splash flow/b0/compare_frozen.tcl",
+                     marker_judge(r"^FROZEN: macros(, special nets)? and supply pins unchanged",
+                                  r"^FROZEN (FAIL|: \d+ differences)"),
+                     needs=[c0_build, f"b0_build_{short}"]))
+            # With FLOW_BUILD the first placement (START_ODB) is the C0 level's own, and STEPPING=C0 reports the
+            # starting utilization only, since the outline is B0's.
+            add(Step(f"c0_targets_{short}", f"make targets-check LEVEL={level} ODB={final_odb(level, 'C0')} "
+                     "STEPPING=C0 FLOW_BUILD=build/c0/flow", targets_judge, needs=[c0_build]))
+            add(Step(f"c0_census_{short}", f"CENSUS_ODB={final_odb(level, 'C0')} openroad -exit -no_init -no_splash "
+                     "flow/report_origin.tcl", census_judge, needs=[c0_build]))
+            add(Step(f"c0_spares_{short}", f"make c0-stage-spares-check LEVEL={level} ODB={final_odb(level, 'C0')}",
+                     marker_judge(r"^SPARES PASS", r"^SPARES FAIL"), needs=[c0_build]))
+        add_stepping_steps("C0")
 
     run_schedule(steps, args.dry_run)
 

@@ -22,9 +22,11 @@ set a0 [open_block START_ODB]
 set b0 [open_block END_ODB]
 if {[$a0 getName] ne [$b0 getName]} { cannot_run "the databases hold [$a0 getName] and [$b0 getName]" }
 set failures 0
+set notes 0
 proc report {status item detail} {
   puts "FROZEN $status $item $detail"
   if {$status eq "FAIL"} { incr ::failures }
+  if {$status eq "NOTE"} { incr ::notes }
 }
 
 # MACROS
@@ -75,6 +77,10 @@ proc special_nets {block} {
   }
   return $found
 }
+# A level placed afresh (C0 against B0, with GRID=placed) keeps its straps and rails, but detailed placement
+# removes the grid's via stacks and patches under its cells, so that a few of them stand elsewhere: those
+# differences are listed, not failed. Macros and supply pins must match in either case.
+set grid_status [expr {[info exists ::env(GRID)] && $::env(GRID) eq "placed" ? "NOTE" : "FAIL"}]
 set a0_nets [special_nets $a0]
 set b0_nets [special_nets $b0]
 if {![dict size $a0_nets]} { cannot_run "the start database holds no special net" }
@@ -101,7 +107,7 @@ foreach name [lsort [dict keys [dict merge $a0_nets $b0_nets]]] {
   set gone [lmap shape $was { if {[dict exists $now_set $shape]} continue; set shape }]
   set new [lmap shape $now { if {[dict exists $was_set $shape]} continue; set shape }]
   set first [lindex [concat $gone $new] 0]
-  report FAIL "special net $name" "[llength $gone] of [llength $was] shapes gone, [llength $new] new; first $first (units $units a micron)"
+  report $grid_status "special net $name" "[llength $gone] of [llength $was] shapes gone, [llength $new] new; first $first (units $units a micron)"
 }
 
 # SUPPLY PINS
@@ -139,4 +145,8 @@ if {$failures} {
   puts "FROZEN: $failures differences"
   exit 1
 }
-puts "FROZEN: macros, special nets and supply pins unchanged"
+if {$notes} {
+  puts "FROZEN: macros and supply pins unchanged, $notes special nets placed differently"
+} else {
+  puts "FROZEN: macros, special nets and supply pins unchanged"
+}

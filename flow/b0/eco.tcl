@@ -75,6 +75,11 @@ set before_insts [eco_instance_state $block]
 set before_nets [eco_net_state $block]
 global_route -start_incremental
 
+# A stepping's own edits (ECO_EDIT_TCL), counted and routed again like the resizer's.
+if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
+  source $::env(ECO_EDIT_TCL)
+}
+
 # SIGNAL DRIVERS
 # The resizer judges a net that it does not change by its placement estimate, and the extracted wire can be
 # longer. Each driver whose pin, loads or output port read over the slew target on the extracted wires is raised

@@ -166,10 +166,30 @@ foreach clock [all_clocks] {
   puts "cts: clock [get_name $clock] before the gate balance: [gate_balance_spread $sinks]"
 }
 
-# Places to act: delay chains, each from its first buffer, and clock gates, each at its clock pin.
-proc gate_balance_points {} {
+# Cells of one clock's tree: buffers, inverters and gates below its root net.
+proc gate_balance_tree {net {tree {}}} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $tree $inst] || ![regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]} continue
+    if {[gate_balance_is_gate $inst] && [[$iterm getMTerm] getName] ne "CLK"} continue
+    dict set tree $inst 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set tree [gate_balance_tree [$output getNet] $tree]
+      }
+    }
+  }
+  return $tree
+}
+
+# Places to act: delay chains, each from its first buffer, and clock gates, each at its clock pin. A level with
+# two clocks (the top's clk_core and clk_ahb) judges each clock's chains and gates against its own mean only.
+proc gate_balance_points {root_net} {
+  set tree [gate_balance_tree $root_net]
   set points {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $tree $inst]} continue
     if {[string match delaybuf_* [$inst getName]]} {
       set feed [[$inst findITerm A] getNet]
       set driver [gate_balance_driver $feed]
@@ -243,7 +263,7 @@ set ::gate_step_ps 27.0
 dict for {clock target} $gate_balance_targets {
   lassign $target root_net mean
   for {set pass 1} {$pass <= 2} {incr pass} {
-    set points [gate_balance_points]
+    set points [gate_balance_points $root_net]
     foreach point $points {
       lassign $point - kind item
       if {$kind eq "chain" && [gate_balance_act chain $item $mean]} { gate_balance_update }
@@ -251,7 +271,7 @@ dict for {clock target} $gate_balance_targets {
     # A gate below one that acted in this pass waits for the next, since its registers have moved.
     set acted 0
     set moved [dict create]
-    foreach point [gate_balance_points] {
+    foreach point [gate_balance_points $root_net] {
       lassign $point - kind item
       if {$kind ne "gate" || [dict exists $moved $item]} continue
       if {[gate_balance_act gate $item $mean]} {

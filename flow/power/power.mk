@@ -25,7 +25,9 @@ breakdown_revision = $(if $(filter command line environment,$(origin REVISION)),
 breakdown_rev = $(shell echo $(breakdown_revision) | tr A-Z a-z)
 power_dir = $(POWER_BUILD)/$(breakdown_revision)/$(1)
 power_signoff = $(POWER_SOURCE)/signoff/$(1)-$(breakdown_rev)
-power_odb = $(or $(POWER_ODB_$(1)),$(POWER_SOURCE)/$(breakdown_rev)/$(1)/6_final.odb)
+# C0 is built by the flow rules into c0/flow, B0 by its ECO into b0.
+power_results = $(if $(filter c0,$(breakdown_rev)),$(POWER_SOURCE)/c0/flow/$(1)/results/asap7/$(1)/base,$(POWER_SOURCE)/$(breakdown_rev)/$(1))
+power_odb = $(or $(POWER_ODB_$(1)),$(call power_results,$(1))/6_final.odb)
 power_spef = $(or $(POWER_SPEF_$(1)),$(call power_signoff,$(1))/parasitics/TT.spef)
 power_activity = $(or $(POWER_ACTIVITY_$(1)),$(call power_signoff,$(1))/activity/activity.tcl)
 power_report = $(or $(POWER_REPORT_$(1)),$(call power_signoff,$(1))/report.json)
@@ -42,7 +44,7 @@ POWER_CELLS = $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SIMPLE SEQ
   $(firstword $(wildcard $(POWER_KIT)/asap7sc7p5t_$(family)_$(vt)_TT_nldm_*.lib*))))
 POWER_SRAMS := fakeregfile_32x46 fakeregfile_64x64 fakeram7_256x32 fakeregfile_128x64
 POWER_PARTITIONS := cpa_bank cpa_expander
-power_views = $(or $(POWER_VIEWS),$(POWER_SOURCE)/$(breakdown_rev)/views)
+power_views = $(or $(POWER_VIEWS),$(POWER_SOURCE)/$(breakdown_rev)$(if $(filter c0,$(breakdown_rev)),/flow)/views)
 power_partition_views = $(if $(filter cpa_top,$(1)),$(foreach level,$(POWER_PARTITIONS),$(power_views)/$(level)_typical.lib))
 power_timing_liberty = $(POWER_CELLS) $(addprefix $(POWER_KIT)/,$(POWER_SRAMS:=.lib)) $(call power_partition_views,$(1))
 power_liberty_dir = $(call power_dir,$(1))/liberty

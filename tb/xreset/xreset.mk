@@ -1,8 +1,11 @@
 # X AFTER RESET
 # Four-state simulation of the top in Icarus, from power-up, with each reset alone and both together.
-.PHONY: xreset xreset-fails
+.PHONY: xreset xreset-c0 xreset-fails
 xreset:
 	tb/xreset/xreset.sh build/xreset/rtl
+
+xreset-c0:
+	XRESET_DEFINES=-DCPA_FINE_CLOCK_GATES tb/xreset/xreset.sh build/xreset/c0
 
 # The bad input is a copy of the egress without the reset of its output valid flop, so that l2_valid stays X.
 xreset-fails:

@@ -22,7 +22,7 @@ for swap in "$@"; do
 done
 
 # ELABORATION
-# XRESET_SOURCES, when set, names netlists and cell models to simulate in place of the RTL. Otherwise Yosys
+# XRESET_DEFINES adds macro definitions (the C0 stepping's -DCPA_FINE_CLOCK_GATES). XRESET_SOURCES, when set, names netlists and cell models to simulate in place of the RTL. Otherwise Yosys
 # elaborates the RTL and writes it out as plain Verilog, because Icarus cannot index a multi-dimensional
 # packed array by a variable (the expander's lane buffer does). Only proc runs, with no optimisation, and the
 # SRAM models and the clock gate model stay as they are.
@@ -31,7 +31,7 @@ if [ -n "${XRESET_SOURCES:-}" ]; then
 else
   macros="fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64 ICGx1_ASAP7_75t_R"
   blackboxes=$(for m in $macros; do printf -- '--blackboxed-module %s ' "$m"; done)
-  yosys -m slang -q -l "$out/elaborate.log" -p "read_slang --keep-hierarchy --ignore-assertions --top cpa_top \
+  yosys -m slang -q -l "$out/elaborate.log" -p "read_slang ${XRESET_DEFINES:-} --keep-hierarchy --ignore-assertions --top cpa_top \
     $blackboxes $files model/ram/*.sv tb/scan/ICGx1_ASAP7_75t_R.v; setattr -unset init; hierarchy -top cpa_top; \
     proc; write_verilog -noattr $out/cpa_top_elaborated.v"
   design=("$out/cpa_top_elaborated.v")
