@@ -380,6 +380,40 @@ pin, where the bank's ECO buffered the wire from the pin. The Liberty views of B
 level. The clock insertion delays and the port budgets above apply to both revisions. The B0 sign-off runs with recorded
 figures are those of runs 045 and 032.
 
+C0
+--
+
+C0 is B0 with its power recovered, a base-layer stepping that takes B0's place. It is built from synthesis with
+the clock gates of the C0 RTL, under B0's constraints, with B0's outline and supply pins and with B0's signal pins
+(``flow/c0/<level>.pins``, written from B0's final databases). The outline, pin map, grid and port budgets above
+therefore hold for C0, while its clock insertion delays, IR drop and timing figures are its own. C0 is not yet
+released. Its partitions pass every sign-off group but the record that a release run writes (run 054), and
+their grids equal B0's shape for shape. Its top is being built.
+
+Power for the chip's budget, at TT on the ``workload`` run (estimates, since the SRAMs have typical views only):
+
+================ ================= ================= =================
+level            B0 (run 032)      C0                C0 goal
+================ ================= ================= =================
+bank             21.080 mW         18.835 mW (054)   20.458 mW
+expander         47.271 mW         45.608 mW (054)   46.574 mW
+top, one unit    135.589 mW        not yet built     132.006 mW
+sixteen units    2169.4 mW         not yet built     2112.1 mW
+================ ================= ================= =================
+
+The figures hold each SRAM at its Liberty power plus the specification's 3 mW. B0's idle unit draws 111.9 mW
+(run 046, estimate), of which 57.8 mW are the SRAMs' clocks; C0's idle figure needs its top.
+
+Each C0 level carries about 1% of its standard cells as spare cells for metal-only changes, in clusters of
+twelve with a TIELO and a TIEHI: two INVx2, a BUFx2, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1,
+an AO22x1 as the 2:1 multiplexer and an SDFHx1, all RVT. Every input, the flop's clock too, is on its cluster's
+ties, outputs are open, and the cells are fixed and dont_touch. ``flow/c0/<level>.spares`` lists each spare's
+instance, master, lower-left corner in um and orientation, written by ``flow/c0/spare_list.tcl`` from the final
+database, and ``make c0-stage-spares-check LEVEL=<level>`` checks a database against it.
+
+``make handoff REVISION=C0`` writes C0's files into ``build/handoff/C0/`` with the same names and contents as
+B0's (section `Hand-off files`_), from B0's SDC files, which C0's sign-off reads.
+
 Hand-off files
 --------------
 

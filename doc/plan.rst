@@ -734,13 +734,15 @@ built from synthesis. ``make c0-bank``, ``make c0-expander`` and ``make c0-top``
   its far loads. The trim runs B0's ECO script on the routed database with B0's margins, after the edits of
   ``flow/c0/eco_edits.tcl``: a buffer halfway to the far loads of such a net, on a clock net only for register
   clock pins, and a buffer at a clock port whose wire to the first buffers is long (the bank's ``clk_core`` read
-  134 ps from its BUFx2 driver). Only the touched nets are routed again.
+  134 ps from its BUFx2 driver). B0's script holds every cell that drives a clock net, and the edits release the
+  clock gates, whose masters are all dont_use, so that their enables can be buffered. Only the touched nets are
+  routed again.
 
 The floorplan and grid scripts are A0's, so the outline and the supply pins come out as B0's. Sign-off's
 ``[frozen]`` table holds ports, pins, pin order and outline against B0's final database, and
 ``flow/b0/compare_frozen.tcl`` compares macros, grid and supply pins. Detailed placement removes the grid's via
 stacks and metal patches where a cell sits over them, so a level placed afresh keeps B0's straps and rails but
-a few of those via stacks stand elsewhere. The compare runs with ``GRID=placed`` for C0 and lists such grid
+a few of those via stacks can stand elsewhere (six shapes of VDD in the first C0 top, none in the partitions). The compare runs with ``GRID=placed`` for C0 and lists such grid
 differences, while macros and supply pins must match. The starting utilization follows from the outline: 55.3%
 in the bank and 46.2% in the expander, against the 54% and 52% that the specification gives the first
 implementation.

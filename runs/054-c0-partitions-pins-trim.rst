@@ -25,7 +25,11 @@ Changes
   register clock pins only). A first version also split clock branches, and in the expander it put a buffer
   ahead of a leaf buffer of 26 registers and delayed them by 35 ps, after which sign-off read 0.8 ps of hold at
   FF; it now leaves clock buffers' inputs alone. It also held the new clock-port buffer dont_touch, which kept
-  ``global_connect`` off its supply pins, and sign-off's ``grid`` and ``ir`` groups failed on it.
+  ``global_connect`` off its supply pins, and sign-off's ``grid`` and ``ir`` groups failed on it. In the bank,
+  ``repair_design`` then stopped with RSZ-3006, since B0's script holds every cell that drives a clock net and
+  a lookup entry's clock gate was among them, so that its enable could not be buffered. The edits now release
+  the clock gates, whose masters are all dont_use. The expander's trim ran again with both fixes and made the
+  same 21 changes.
 - **The clock balance a clock at a time.** ``flow/c0/clock_balance.tcl`` judged every delay chain and clock gate
   of the level against the mean of the clock in hand, so at the top, with two clocks, the ``clk_ahb`` pass took
   118 buffers out of the ``clk_core`` chains that the tree builder had grown to meet the partitions' latency.
@@ -80,4 +84,40 @@ apart. ``flow/c0/cpa_expander.spares`` lists the 238 spare cells from the final 
 Bank
 ----
 
-The bank's rebuild was still running when the expander's results were committed, and its figures follow here.
+``make c0-bank`` rebuilt the bank the same way. The gate balance removed 4 delay buffers and added 13, and CTS
+inserted 1,620 hold buffers (1,277 in run 053). The ECO stage's routing started from 10,621 violations and
+ended clean. The trim's first attempt stopped with RSZ-3006 at a clock gate's enable (above); the second added
+the clock-port buffer (``clk_core`` read 140.2 ps at its loads), three long-wire buffers and 28 cells of the
+resizer, resized 22 cells and moved 9, 63 changes of at most 932, and routed its 121 nets in one attempt.
+
+The full sign-off run (``reports/054-bank-c0-signoff.txt``) passed 29 groups and failed only ``record``:
+
+====================== ============ ============ ============
+sign-off               B0 (run 032) C0, run 053  C0, run 054
+====================== ============ ============ ============
+setup at SS            +14.2 ps     +7.7 ps      +14.7 ps
+hold (worst, FF)       +2.7 ps      +1.4 ps      +3.7 ps
+signal slew            met          27 pins over met
+clock slew at TT       met          3 pins over  met
+``power_mw`` at TT     21.080 mW    18.817 mW    18.835 mW
+cell area              3651.4 um2   3991.1 um2   4037.8 um2
+====================== ============ ============ ============
+
+The goal is 20.458 mW. The breakdown agrees with sign-off to 4e-7 mW (``reports/054-bank-c0-power.txt``):
+standard cells 3.969 mW against B0's 6.214 mW, 36.1% less, with the register clock pins at 0.955 mW (B0 2.902),
+the tree at 1.475 mW (B0 1.904) and the 93 clock gates at 0.039 mW. The 1,968 hold buffers draw 0.064 mW. The
+SRAMs and their adders are B0's 14.866 mW, and all of these figures are estimates.
+
+The target check: SLVT 1.3%, hold buffers 3.84% of cell area, starting utilization not applicable (55.27%),
+port clock spread 58.6 ps on placement estimates. The compare with B0's final bank found macros, all 9,409 and
+9,554 grid shapes and the supply pins unchanged. The census counts 31,111 standard cells: 22,927 logic, 3,578
+scan flops, 767 clock-tree cells, 1,407 repair buffers, 1,968 hold buffers and 128 ties, with 288 spares and
+their 48 ties apart. ``flow/c0/cpa_bank.spares`` lists the 336 spare cells, and the spare check passed its six
+items. The picture is ``pictures/cpa_bank_c0_6_final.png``.
+
+Not run
+-------
+
+The top, which started from both partitions' views after this record's figures were taken, and with it the
+flat timing, scan flush and hand-off of C0. No C0 sign-off run has been recorded (``--record``), which the
+release run does.

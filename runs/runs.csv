@@ -55,4 +55,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 033,cpa_top,b0-release,0.170,0.000,0.003,0,0,1615,11522,8a8ef99
 052,cpa_expander,c0-final,0.045,0.000,0.005,,,2988,23736,507754d
 053,cpa_bank,c0-final,0.008,0.000,0.001,,,3991,30994,507754d
-054,cpa_expander,c0-final,0.066,0.000,0.005,,,3006,23613,5f42047+flow
+054,cpa_expander,c0-final,0.066,0.000,0.005,,,3006,23613,23ff35e+flow
+054,cpa_bank,c0-final,0.015,0.000,0.004,,,4038,31111,23ff35e+flow

@@ -63,6 +63,16 @@ proc edit_insert {net loads master x y} {
   return $buffer
 }
 
+# CLOCK GATES
+# The ECO holds every cell that drives a clock net, the gates too, and the resizer then stops with RSZ-3006 where
+# it would buffer a gate's enable (a lookup entry's gate in the bank). Every ICG master is dont_use, so with the
+# hold taken off a gate only its enable net can change.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # CLOCK PORTS
 # A clock port that reaches its first buffers over a long wire gets a buffer at its pin.
 foreach clock [all_clocks] {

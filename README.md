@@ -16,19 +16,20 @@ equivalent to the A0 netlist, with the clock tree, macros, pins and power grid f
 ## C0 stepping, in progress
 
 C0 is B0 with its power recovered: a base-layer stepping built from synthesis that takes B0's place, with B0's
-outline, pins, supply pins and constraints, 1% spare cells, and clock gates on the register groups that the B0
-power breakdown (run 046) shows clocked in every cycle and written in a few. Its goal at each level is
+outline, signal pins, supply pins and constraints, 1% spare cells, and clock gates on the register groups that the
+B0 power breakdown (run 046) shows clocked in every cycle and written in a few. Its goal at each level is
 standard-cell power at TT on the `workload` run at least a tenth under B0's (the plan, "C0 stepping"). C0 is
-not signed off, and no release carries it yet.
+not yet released.
 
-| level | B0 `power_mw` | C0 goal | C0 so far | state |
+| level | B0 `power_mw` | C0 goal | C0 (run 054) | state |
 |---|---|---|---|---|
-| bank | 21.080 mW | 20.458 mW | 18.817 mW, setup +7.7 ps, hold +1.4 ps (run 053) | 27 signal pins over 110 ps (up to 148.5 ps at SS), 3 clock pins at 75.4 ps at TT (limit 60) |
-| expander | 47.271 mW | 46.574 mW | 45.636 mW, setup +44.9 ps, hold +5.2 ps (run 052) | one signal pin at 111.6 ps, over 110 |
-| top | 135.589 mW | 132.006 mW | not built | can start from both partitions' C0 views |
+| bank | 21.080 mW | 20.458 mW | 18.835 mW, setup +14.7 ps, hold +3.7 ps | every sign-off group passes but `record`, which the release run's `--record` writes |
+| expander | 47.271 mW | 46.574 mW | 45.608 mW, setup +66.4 ps, hold +4.8 ps | as the bank |
+| top | 135.589 mW | 132.006 mW | building | started from both partitions' views of run 054 |
 
 The power figures are sign-off's `power` check on the C0 final databases (estimates, as every figure through the
-SRAMs); the standard cells draw 36% less than B0's in the bank and 23.5% less in the expander.
+SRAMs). The standard cells draw 36.1% less than B0's in the bank and 23.9% less in the expander. The C0 flow
+places every signal pin where B0 has it and ends with a trim ECO among the routed wires (run 054).
 
 ## Release 1.1
 
@@ -149,28 +150,27 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 | `make flat-timing` | the whole hierarchy in one timing session a mode and corner, from each level's netlist and SPEF |
 | `make hooks-check` | every script that a level's flow configuration hooks into a stage is in that stage's hash |
 | `make b0-all` | the B0 ECO of each level on its routed A0 database, partitions first, with its reports; `make b0-budget` times the A0 databases under the B0 constraints, `make b0-bank-frozen` and its siblings compare macros and supply shapes with A0 |
-| `make pictures` | the layout picture of each level and of the top's power grid, into `runs/pictures/` (`PICTURE_REVISION=B0` for B0) |
-| `make handoff` | GDS, LEF, Liberty a corner with its supplies, netlist for timing, power-aware netlist, SPEF a corner and SDC a mode for each level and revision, into `build/handoff/` (`REVISION=A0` or `B0` for one), each level read back with its supplies; `make handoff-compare` then compares the 36 read-backs with the sign-off runs in `build/signoff` |
-| `make signoff` | from an empty build folder: every level to GDS, its full sign-off run, then the own checks (targets, census, scan flush, reset, hooks, flat timing), one summary line a check in `build/signoff_all/summary.txt`. `B0=1` adds B0, `RECORD=1` records runs/signoff.csv, `RELEASE=1` adds a release run of each level. About 3 hours with six threads a flow for A0 (run 030), and 10,969 s for both revisions, whose steps overlap (run 033; 12,211 s with `RECORD=1` in run 032) |
+| `make pictures` | the layout picture of each level and of the top's power grid, into `runs/pictures/` (`PICTURE_REVISION=B0` or `C0` for a stepping, `PICTURE_LEVELS` for fewer levels) |
+| `make handoff` | GDS, LEF, Liberty a corner with its supplies, netlist for timing, power-aware netlist, SPEF a corner and SDC a mode for each level and revision, into `build/handoff/` (`REVISION=A0`, `B0` or `C0` for one), each level read back with its supplies; `make handoff-compare` then compares the 36 read-backs with the sign-off runs in `build/signoff` |
+| `make signoff` | from an empty build folder: every level to GDS, its full sign-off run, then the own checks (targets, census, scan flush, reset, hooks, flat timing), one summary line a check in `build/signoff_all/summary.txt`. `B0=1` adds B0, `C0=1` adds C0 (with B0, which C0 is compared against), `RECORD=1` records runs/signoff.csv, `RELEASE=1` adds a release run of each level. About 3 hours with six threads a flow for A0 (run 030), and 10,969 s for both revisions, whose steps overlap (run 033; 12,211 s with `RECORD=1` in run 032) |
 | `make power-breakdown` | each level's power at TT by group and RTL unit from sign-off's parasitics and workload activity, checked against sign-off's `power_mw` (`REVISION=B0` unless given; `make power-breakdown-fails` runs its bad inputs) |
 | `make c0-bank`, `make c0-expander`, `make c0-top` | the C0 stepping from synthesis to its views into `build/c0` (`make c0-stage-TARGET` runs any flow target for C0, for example `c0-stage-bank-place`) |
 | `make c0-stage-spares-list LEVEL=...`, `make c0-stage-spares-check LEVEL=...` | the list of a C0 level's spare cells from its database, and its check (`spares-check-fails` runs the bad inputs) |
+| `ODB=... OUT=flow/c0/LEVEL.pins openroad -exit -no_init -no_splash flow/c0/pin_list.tcl` | the list of a level's signal pins, from which C0 places its pins (written from B0's final databases of release 1.1) |
+| `make xreset-c0` | the X-after-reset simulation of the top on the C0 RTL |
 | `.ci/run` | what CI runs on every landing |
 
 ## Open items
 
 `signoff/pending` is empty. Open items and known limits:
 
-- C0 (above) is not signed off. Its top is not yet built, and its partitions keep slew misses after the ECO
-  stage's routing: 27 signal pins in the bank (up to 148.5 ps, nets driven by SRAM outputs) and one in the
-  expander (111.6 ps), and three clock pins of one gated leaf in the bank at 75.4 ps at TT (runs 052, 053). A
-  last ECO on the routed databases, as B0 has, is the planned fix. Only sign-off's `power` and `timing` groups
-  have been run on C0.
+- C0 (above) is not signed off. Its partitions pass every sign-off group but `record` (run 054), and its top,
+  flat timing, scan flush, hand-off and release run are still to come.
 - C0 keeps B0's outline, so the starting utilizations that the specification gives the first implementation
   (54% bank, 52% expander) do not hold for it: 55.3% and 46.2% (run 051). The target check reports them as not
   applicable for C0.
-- The C0 expander's hold buffers are 6.94% of its cell area, under the 8% limit but six times B0's, because its
-  scan chains cross between the lane buffer's gated slots at every bit (run 051).
+- The C0 expander's hold buffers are 6.75% of its cell area, under the 8% limit but six times B0's, because its
+  scan chains cross between the lane buffer's gated slots at every bit (runs 051, 054).
 - No at-speed capture mode is constrained. Only `func` and `shift` are signed off.
 - The hand-off SDC files were once not reproducible byte for byte: in five B0 files of the working build
   `write_sdc` placed the SRAMs' two derate lines elsewhere than in run 032's clean build of the same database.
