@@ -79,7 +79,7 @@ define level_rules
 hash_floorplan_$(1) := $(FLOORPLAN_COMMON) $(3) $(wildcard flow/$(1)/macros.tcl) $(4)
 hash_place_$(1) := $(PLACE_COMMON) $(wildcard flow/$(1)/pins.tcl flow/$(1)/regions.tcl flow/$(1)/blockage_lift.tcl) \
   $(call stepping_place_inputs,$(1))
-hash_cts_$(1) := $(CTS_COMMON) $(wildcard flow/$(1)/cts_pre.tcl) $(stepping_cts_inputs)
+hash_cts_$(1) := $(CTS_COMMON) $(wildcard flow/$(1)/cts_pre.tcl) $(call stepping_cts_inputs,$(1))
 hash_grt_$(1) := $(ROUTE_COMMON)
 hash_route_$(1) :=
 hash_eco_$(1) := flow/common/eco.tcl flow/common/clock_balance.tcl flow/common/eco_procs.tcl $(wildcard flow/$(1)/eco.mk)

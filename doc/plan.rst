@@ -729,6 +729,16 @@ built from synthesis. ``make c0-bank``, ``make c0-expander`` and ``make c0-top``
   C0 bank it overshot by 60 to 80 ps, which stopped hold repair (run 051). The balance moves delay buffers on
   every chain and in front of every gate until the registers below each lie within half a buffer of their
   clock's mean arrival. The top has two clocks, and each is balanced on its own tree;
+- at the top, two more steps between the tree and timing repair (``flow/c0/cts_top.tcl``). The C0 partitions
+  take about 80 ps more clock latency than B0's (the bank's mean from its clock port: 241.9 ps at SS in A0,
+  321.8 ps in C0), and the tree builder delays the top's registers to the latest partition register rather than
+  to the mean, so the first C0 top put its registers at 690 ps against the hierarchy's 657 ps on placement
+  estimates. The ECO's balance to the hierarchy's mean (``flow/common/clock_balance.tcl``) now runs here too, so
+  that hold repair sees the tree that the ECO keeps. And the port budgets count from the top's mean register
+  with the SDC's 5% derates on either side, so an input path needs about a tenth of the latency in hold; with
+  BUFx2 at about 12 ps a cell at FF, repair after the tree inserted 1,604 buffers, 7.99% of the top's cell area.
+  The hold pass now may use the RVT HB delay cells (35 to 42 ps at FF for 0.102 um2 in HB4xp67), which the
+  platform's dont-use list bars otherwise: on the same placed top, 875 hold buffers and 6.09% of the area;
 - a last ECO among the routed wires (the trim, ``flow/c0.mk``). The ECO stage routes every net afresh, and some
   new routes detour: in the first C0 bank a 45 um net from an INVx8 went 24 um north and back and read 148 ps at
   its far loads. The trim runs B0's ECO script on the routed database with B0's margins, after the edits of
