@@ -99,6 +99,8 @@ foreach clock [all_clocks] {
 # driver's slew: those loads move to a new buffer halfway between the driver and their centre. Other misses are
 # left to the driver sizing that follows. On a clock net only register clock pins count, at the clock target that
 # sign-off's 60 ps at TT sets: a buffer ahead of a whole branch delayed 26 of the expander's registers by 35 ps.
+# Their buffer is the tree's BUFx12 at the centre of the far pins, since the wire among them is what slows them:
+# at the C0 top a BUFx4 halfway along a leaf drove seven registers spread over 41 um, and one read 65.2 ps at TT.
 # Ports and partition pins stay on the old net.
 set edit_wire_slew [expr {[info exists ::env(ECO_WIRE_SLEW_PS)] ? $::env(ECO_WIRE_SLEW_PS) : 20.0}]
 foreach net [$block getNets] {
@@ -123,8 +125,12 @@ foreach net [$block getNets] {
   }
   if {![llength $far]} continue
   lassign [edit_location $far] x y
-  lassign [$driver getAvgXY] - driver_x driver_y
-  set buffer [edit_insert $net $far $edit_buffer [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]]
+  if {[$net getSigType] eq "CLOCK"} {
+    set buffer [edit_insert $net $far $edit_root_buffer $x $y]
+  } else {
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set buffer [edit_insert $net $far $edit_buffer [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]]
+  }
   puts [format "c0 eco: net %s driven at %.1f ps reaches %d loads at up to %.1f ps, new buffer %s" [$net getName] \
     $driver_slew [llength $far] $worst [$buffer getName]]
 }
