@@ -27,16 +27,18 @@ C0_TRIM_ARGS = B0_SLEW_LIMIT_PS=$(B0_SLEW_LIMIT_PS) B0_SLEW_MARGIN=$(B0_SLEW_MAR
   B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) B0_CHANGE_PERCENT=$(B0_CHANGE_PERCENT)
 
 c0_reroute = $(CURDIR)/$(call results,$(1))/b0_reroute.txt
+# The top's edits add delay buffers in front of partition pins that its ports reach (flow/c0/eco_edits_top.tcl).
+c0_edit_tcl = flow/c0/$(if $(filter cpa_top,$(1)),eco_edits_top.tcl,eco_edits.tcl)
 
 define c0_trim_rules
 $(FLOW_BUILD)/$(1)/trim.hash: $(FLOW_BUILD)/$(1)/eco.hash FORCE
-	$$(call write_hash,$(FLOW_BUILD)/$(1)/eco.hash $(C0_TRIM_INPUTS))
+	$$(call write_hash,$(FLOW_BUILD)/$(1)/eco.hash $(C0_TRIM_INPUTS) $(if $(filter cpa_top,$(1)),flow/c0/eco_edits_top.tcl))
 
 $(FLOW_BUILD)/$(1)/trim.done: $(FLOW_BUILD)/$(1)/trim.hash $(FLOW_BUILD)/$(1)/eco.done
 	rm -f $(call results,$(1))/5_b0_edited.odb $(call results,$(1))/5_route.odb $(call results,$(1))/b0_reroute.txt
 	cp $(call results,$(1))/5_4_eco_after.spef $(call results,$(1))/b0_before.spef
 	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/b0/eco.tcl RUN_LOG_NAME_STEM=5_5_trim \
-	  B0_START=5_4_eco ECO_EDIT_TCL=$(CURDIR)/flow/c0/eco_edits.tcl $(C0_TRIM_ARGS)
+	  B0_START=5_4_eco ECO_EDIT_TCL=$(CURDIR)/$(call c0_edit_tcl,$(1)) $(C0_TRIM_ARGS)
 	$(call eco_route_attempts,$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)',$(CURDIR)/flow/b0/route.tcl,5_6_trim_route,$(call c0_reroute,$(1)))
 	test -f $(call results,$(1))/5_route.odb
 	touch $$@

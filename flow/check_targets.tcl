@@ -17,7 +17,8 @@ set utilization_tolerance 0.5
 # Standard cells leave out taps, fill and decap. Blocks (SRAMs at a partition, partitions at the top) are
 # counted only for their area. Hold buffers are the instances that repair_timing names hold<N> when it repairs
 # hold, the ECO's delay buffers before partition pins and after input ports (eco_partition_hold_<N>,
-# eco_port_hold_<N>), whatever their master, and any cell on an HB delay master. They are counted in the database
+# eco_port_hold_<N>), the C0 top trim's before partition pins that ports reach (c0_port_pin_hold_<N>), whatever
+# their master, and any cell on an HB delay master. They are counted in the database
 # because the log's RSZ-0032 line gives only the last pass of a repair. Unused spares and the ties of their
 # clusters (spare_<N>_*) are counted apart: their area counts in utilization, and they are left out of the SLVT and
 # hold buffer shares, which they would only dilute.
@@ -54,7 +55,7 @@ proc census {block} {
     dict set figures cell_area [expr {[dict get $figures cell_area] + $area}]
     if {[string match *_ASAP7_75t_SL $name]} { dict incr figures slvt }
 
-    set named [regexp {^(hold|eco_partition_hold_|eco_port_hold_)[0-9]+$} [lindex [split [$inst getName] /] end]]
+    set named [regexp {^(hold|eco_partition_hold_|eco_port_hold_|c0_port_pin_hold_)[0-9]+$} [lindex [split [$inst getName] /] end]]
     set delay_cell [string match HB* $name]
     if {$named || $delay_cell} {
       dict incr figures hold

@@ -32,7 +32,7 @@ GRID_PARTITION_LINE = 0x00a000
 # delay cells count as hold buffers whatever their name.
 BUFFER_CLASSES = [
     ("clock tree", r"(^|/)(clkbuf|clkload|clkinv|delaybuf)", 0xe6a800),
-    ("hold buffers", r"(^|/)(hold\d+|eco_partition_hold_\d+|eco_port_hold_\d+)$", 0xd62728),
+    ("hold buffers", r"(^|/)(hold\d+|eco_partition_hold_\d+|eco_port_hold_\d+|c0_port_pin_hold_\d+)$", 0xd62728),
     ("port buffers", r"(^|/)(input|output)\d+$", 0x99005c),
     ("repeaters", r"(^|/)(wire|place|rebuffer|split|load_slew|eco_port_repeater_)\d+$", 0x000000),
 ]

@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
     set group tie
   } elseif {[regexp {^(clkbuf|clkload|delaybuf|sram_clock_buffer)} $name]} {
     set group clock_tree
-  } elseif {[regexp {^(hold|eco_partition_hold_|eco_port_hold_)\d} $name]} {
+  } elseif {[regexp {^(hold|eco_partition_hold_|eco_port_hold_|c0_port_pin_hold_)\d} $name]} {
     set group hold_buffer
   } elseif {[regexp {^(place|rebuffer|split|wire|input|output|max_length|eco_port_repeater_)\d} $name]} {
     set group repair_buffer
