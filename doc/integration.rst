@@ -387,8 +387,11 @@ C0 is B0 with its power recovered, a base-layer stepping that takes B0's place. 
 the clock gates of the C0 RTL, under B0's constraints, with B0's outline and supply pins and with B0's signal pins
 (``flow/c0/<level>.pins``, written from B0's final databases). The outline, pin map, grid and port budgets above
 therefore hold for C0, while its clock insertion delays, IR drop and timing figures are its own. C0 is not yet
-released. Its partitions pass every sign-off group but the record that a release run writes (run 054), and
-their grids equal B0's shape for shape. Its top is being built.
+released. Every level passes every sign-off group but those that wait on the record that a release run writes
+(runs 054 and 055), every level's grid equals B0's shape for shape, and flat timing of the C0 hierarchy is met
+in both modes at all three corners (run 055). The top's ``clk_core`` registers sit about 580 ps after the clock
+port at SS (sign-off's mean, 572.5 ps), against about 504 ps in B0, since the C0 partitions' clock gates and
+clock-port buffer lengthen their trees; the top's port budgets count from that mean as before.
 
 Power for the chip's budget, at TT on the ``workload`` run (estimates, since the SRAMs have typical views only):
 
@@ -397,12 +400,16 @@ level            B0 (run 032)      C0                C0 goal
 ================ ================= ================= =================
 bank             21.080 mW         18.835 mW (054)   20.458 mW
 expander         47.271 mW         45.608 mW (054)   46.574 mW
-top, one unit    135.589 mW        not yet built     132.006 mW
-sixteen units    2169.4 mW         not yet built     2112.1 mW
+top, one unit    135.589 mW        124.135 mW (055)  132.006 mW
+sixteen units    2169.4 mW         1986.2 mW         2112.1 mW
+idle, one unit   111.919 mW (046)  106.856 mW (055)  --
+idle, sixteen    1790.7 mW         1709.7 mW         --
 ================ ================= ================= =================
 
-The figures hold each SRAM at its Liberty power plus the specification's 3 mW. B0's idle unit draws 111.9 mW
-(run 046, estimate), of which 57.8 mW are the SRAMs' clocks; C0's idle figure needs its top.
+The figures hold each SRAM at its Liberty power plus the specification's 3 mW. Idle is a unit with its clocks
+running, its configuration written and no requests, from a simulation of the final netlists of our own
+(``make power-sim RUN=idle``) read by the power breakdown; the SRAMs' clocks still draw 57.8 mW of it in both
+steppings, and C0's standard cells 7.10 mW against B0's 12.16 mW.
 
 Each C0 level carries about 1% of its standard cells as spare cells for metal-only changes, in clusters of
 twelve with a TIELO and a TIEHI: two INVx2, a BUFx2, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1,

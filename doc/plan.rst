@@ -745,8 +745,12 @@ built from synthesis. ``make c0-bank``, ``make c0-expander`` and ``make c0-top``
   ``flow/c0/eco_edits.tcl``: a buffer halfway to the far loads of such a net, on a clock net only for register
   clock pins, and a buffer at a clock port whose wire to the first buffers is long (the bank's ``clk_core`` read
   134 ps from its BUFx2 driver). B0's script holds every cell that drives a clock net, and the edits release the
-  clock gates, whose masters are all dont_use, so that their enables can be buffered. Only the touched nets are
-  routed again.
+  clock gates, whose masters are all dont_use, so that their enables can be buffered. A clock net's far register
+  pins get the tree's BUFx12 at their centre. Only the touched nets are routed again. At the top the trim also
+  puts delay buffers in front of partition input pins that input ports reach (``flow/c0/eco_edits_top.tcl``):
+  flat timing counts port budgets from the register nearest the whole hierarchy's mean, the top's own timing
+  from the top's, and at FF the two parted by 20.6 ps on the expander's ``scan_en``, which read -1.7 ps flat
+  (run 055). Each such pin now holds by 45 ps in the top's own timing, where its setup allows.
 
 The floorplan and grid scripts are A0's, so the outline and the supply pins come out as B0's. Sign-off's
 ``[frozen]`` table holds ports, pins, pin order and outline against B0's final database, and

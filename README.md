@@ -21,15 +21,20 @@ B0 power breakdown (run 046) shows clocked in every cycle and written in a few. 
 standard-cell power at TT on the `workload` run at least a tenth under B0's (the plan, "C0 stepping"). C0 is
 not yet released.
 
-| level | B0 `power_mw` | C0 goal | C0 (run 054) | state |
+| level | B0 `power_mw` | C0 goal | C0 (runs 054, 055) | state |
 |---|---|---|---|---|
 | bank | 21.080 mW | 20.458 mW | 18.835 mW, setup +14.7 ps, hold +3.7 ps | every sign-off group passes but `record`, which the release run's `--record` writes |
 | expander | 47.271 mW | 46.574 mW | 45.608 mW, setup +66.4 ps, hold +4.8 ps | as the bank |
-| top | 135.589 mW | 132.006 mW | building | started from both partitions' views of run 054 |
+| top | 135.589 mW | 132.006 mW | 124.135 mW, setup +178.7 ps, hold +6.1 ps (run 055) | every sign-off group passes but `levels` and `record`, which wait on the partitions' recorded runs |
 
 The power figures are sign-off's `power` check on the C0 final databases (estimates, as every figure through the
-SRAMs). The standard cells draw 36.1% less than B0's in the bank and 23.9% less in the expander. The C0 flow
-places every signal pin where B0 has it and ends with a trim ECO among the routed wires (run 054).
+SRAMs; the top counts each partition with its own run). The standard cells draw 36.1% less than B0's in the bank,
+23.9% less in the expander, 20.3% less in the top's own cells and 32.0% less over the whole unit (24.37 mW
+against 35.83 mW). An idle unit draws 106.86 mW against B0's 111.92 mW (an own simulation, run 055). The C0 flow
+places every signal pin where B0 has it, balances the top's registers to the hierarchy's mean and repairs their
+hold with delay cells after the tree, and ends with a trim ECO among the routed wires (runs 054 and 055). Flat
+timing of the C0 hierarchy is met in both modes at all three corners, and the scan flush returns its pattern on
+all 45 chains (run 055).
 
 ## Release 1.1
 
@@ -80,28 +85,28 @@ which rest on the SRAMs' typical-only views.
 
 ## Targets and results
 
-| target | specification | A0 | B0 | source |
-|---|---|---|---|---|
-| clock, expander (estimate) | 800 MHz at SS | setup +77.7 ps, hold +7.2 ps (run 030) | setup +80.5 ps, hold +3.1 ps (run 041) | sign-off, all corners and modes |
-| clock, bank (estimate) | 800 MHz at SS | setup +16.0 ps, hold +6.9 ps (run 030) | setup +14.2 ps, hold +2.7 ps (run 042) | sign-off, all corners and modes |
-| clock, top (estimate) | 800 MHz at SS | setup +200.4 ps; hold +5.7 ps at FF, +11.1 at TT, +15.2 at SS (run 030) | setup +170.0 ps; hold +3.2 ps at FF, +9.9 at TT, +21.2 at SS (run 044) | sign-off, both modes; partitions by their views |
-| flat timing (estimate) | whole hierarchy, every mode and corner | met everywhere; func setup +19.5 ps (SS, inside a bank); hold +15.6 (SS, shift), +11.1 (TT), +5.7 (FF, top egress registers); shift setup over 1 ns (run 030) | met everywhere; func setup +17.7 ps (SS); hold +18.8 (SS), +8.8 (TT), +2.7 (FF, inside the banks); shift setup over 1 ns (run 044) | `flow/flat_timing.py --require-met` |
-| hold uncertainty, signal transition | A0 5 ps, 150 ps; B0 10 ps, 110 ps | worst signal slew 148.9 ps bank, 137.3 expander, 132.0 top (run 030's databases, from the A0 columns of runs 042, 041 and 044) | 107.2 ps bank, 108.6 expander, 102.1 top (runs 042, 041, 044) | sign-off electrical |
-| B0 changes | at most 3% of each level's A0 standard cells added, resized or moved | | bank 299 of 827, expander 159 of 698 (runs 042, 041), top 124 of 345 (run 044) | sign-off goals |
-| throughput | 4 sample operations a cycle | 4,000 a kilocycle (run 030) | 4,000 a kilocycle (run 044) | bench run `workload` |
-| latency | at most 15 cycles | 11 cycles (run 030) | 11 cycles (run 044) | bench run `workload` |
-| cells | about 117,000 placed | 4 x 27,592 (bank) + 23,296 (expander) + 11,505 (top) = 145,169 standard cells (run 030; the plan's "Cell counts in the final layout") | 4 x 27,621 + 23,311 + 11,522 = 145,317 (runs 042, 041, 044) | census, sign-off |
-| outline | about 1.6:1; die-area goals | 261.90 x 159.84 um, 1.64:1; die 41,862 um2 (top), 6,729.9 (bank), 7,304.9 (expander) (run 030) | unchanged (frozen) | sign-off goals, frozen |
-| starting utilization | 54% bank, 52% expander (within 0.5 points) | bank 53.93%, expander 51.75% (run 030) | as A0 | own target check |
-| top channels | at most 12 um | spine 11.61 um (run 030) | 11.61 um (run 044) | own target check |
-| SLVT share | at most 28% | 1.4% bank, 0.0% expander, 0.5% top (run 030) | 1.5% bank, 0.1% expander, 0.5% top (runs 042, 041, 044) | own target check |
-| hold buffers | under 8% of cell area | 2.30% bank, 1.27% expander, 4.48% top (with the ECO's delay buffers; run 030) | 2.31% bank, 1.27% expander, 4.51% top (runs 042, 041, 044) | own target check |
-| IR drop (estimate) | 3% (2% top, 1% partition) | worst rail: bank 0.735%, expander 0.37% (run 030), top 0.725% (run 030's top, in run 044) | worst rail: bank 0.735%, expander 0.37%, top 0.725% (runs 042, 041, 044) | sign-off ir |
-| clock, top | balanced to the partitions | clk_core mean 503.7 ps at SS in sign-off (run 032) against the hierarchy's 506.6 ps (run 030); clock skew 58.8 ps, port skew 36.0 ps (run 030); port-register spread 51.5 ps at SS (own check; runs 030 and 032) | clock tree frozen; clock skew 59.2 ps, port skew 36.0 ps, spread 51.5 ps (run 044) | sign-off clocks, own target check |
-| coverage | 90% lines and branches | 100% lines, 99.5% branches (top, run 027; run 030 builds the same RTL) | same RTL | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 29/30, 18/20 (top, run 027; survivors answered in Verification, section Mutants) | same RTL | sign-off mutants |
-| scan | chains of at most 512 flops | bank 8 chains of 447 or 448 flops, expander 8 of 356 or 357, top 4 of 411 or 412 and one of 305 (runs 002, 001, 007); the flush returns its pattern on all 45 chains (19,132 flops) of the final netlists, whole hierarchy (run 030) | the flush returns its pattern on all 45 chains of the B0 netlists, whole hierarchy (run 031, by hand) | scan flush |
-| release bars | `signoff run ... --release` | SIGNOFF PASS at every level (run 032, release 1.0; run 033, release 1.1) | SIGNOFF PASS at every level (run 032, release 1.0; run 033, release 1.1) | sign-off release |
+| target | specification | A0 | B0 | C0 | source |
+|---|---|---|---|---|---|
+| clock, expander (estimate) | 800 MHz at SS | setup +77.7 ps, hold +7.2 ps (run 030) | setup +80.5 ps, hold +3.1 ps (run 041) | setup +66.4 ps, hold +4.8 ps (run 054) | sign-off, all corners and modes |
+| clock, bank (estimate) | 800 MHz at SS | setup +16.0 ps, hold +6.9 ps (run 030) | setup +14.2 ps, hold +2.7 ps (run 042) | setup +14.7 ps, hold +3.7 ps (run 054) | sign-off, all corners and modes |
+| clock, top (estimate) | 800 MHz at SS | setup +200.4 ps; hold +5.7 ps at FF, +11.1 at TT, +15.2 at SS (run 030) | setup +170.0 ps; hold +3.2 ps at FF, +9.9 at TT, +21.2 at SS (run 044) | setup +178.7 ps; hold +6.1 ps at FF, +16.4 at TT, +27.6 at SS (run 055) | sign-off, both modes; partitions by their views |
+| flat timing (estimate) | whole hierarchy, every mode and corner | met everywhere; func setup +19.5 ps (SS, inside a bank); hold +15.6 (SS, shift), +11.1 (TT), +5.7 (FF, top egress registers); shift setup over 1 ns (run 030) | met everywhere; func setup +17.7 ps (SS); hold +18.8 (SS), +8.8 (TT), +2.7 (FF, inside the banks); shift setup over 1 ns (run 044) | met everywhere; func setup +14.7 ps (SS, inside a bank); hold +11.3 (SS), +12.5 (TT), +3.7 (FF, inside a bank); shift setup over 950 ps (run 055) | `flow/flat_timing.py --require-met` |
+| hold uncertainty, signal transition | A0 5 ps, 150 ps; B0 10 ps, 110 ps | worst signal slew 148.9 ps bank, 137.3 expander, 132.0 top (run 030's databases, from the A0 columns of runs 042, 041 and 044) | 107.2 ps bank, 108.6 expander, 102.1 top (runs 042, 041, 044) | as B0; sign-off electrical passed at every level (runs 054, 055) | sign-off electrical |
+| B0 changes | at most 3% of each level's A0 standard cells added, resized or moved | | bank 299 of 827, expander 159 of 698 (runs 042, 041), top 124 of 345 (run 044) | not applicable: C0 is built from synthesis | sign-off goals |
+| throughput | 4 sample operations a cycle | 4,000 a kilocycle (run 030) | 4,000 a kilocycle (run 044) | 4,000 a kilocycle (run 055) | bench run `workload` |
+| latency | at most 15 cycles | 11 cycles (run 030) | 11 cycles (run 044) | 11 cycles (run 055) | bench run `workload` |
+| cells | about 117,000 placed | 4 x 27,592 (bank) + 23,296 (expander) + 11,505 (top) = 145,169 standard cells (run 030; the plan's "Cell counts in the final layout") | 4 x 27,621 + 23,311 + 11,522 = 145,317 (runs 042, 041, 044) | 4 x 31,111 + 23,613 + 9,971 = 158,028 standard cells, spare cells apart (runs 054, 055) | census, sign-off |
+| outline | about 1.6:1; die-area goals | 261.90 x 159.84 um, 1.64:1; die 41,862 um2 (top), 6,729.9 (bank), 7,304.9 (expander) (run 030) | unchanged (frozen) | B0's (frozen) | sign-off goals, frozen |
+| starting utilization | 54% bank, 52% expander (within 0.5 points) | bank 53.93%, expander 51.75% (run 030) | as A0 | not applicable: B0's outline gives 55.27% bank, 46.24% expander | own target check |
+| top channels | at most 12 um | spine 11.61 um (run 030) | 11.61 um (run 044) | 11.61 um (run 055) | own target check |
+| SLVT share | at most 28% | 1.4% bank, 0.0% expander, 0.5% top (run 030) | 1.5% bank, 0.1% expander, 0.5% top (runs 042, 041, 044) | 1.3% bank, 0.4% expander, 0.7% top (runs 054, 055) | own target check |
+| hold buffers | under 8% of cell area | 2.30% bank, 1.27% expander, 4.48% top (with the ECO's delay buffers; run 030) | 2.31% bank, 1.27% expander, 4.51% top (runs 042, 041, 044) | 3.84% bank, 6.75% expander, 7.23% top (runs 054, 055) | own target check |
+| IR drop (estimate) | 3% (2% top, 1% partition) | worst rail: bank 0.735%, expander 0.37% (run 030), top 0.725% (run 030's top, in run 044) | worst rail: bank 0.735%, expander 0.37%, top 0.725% (runs 042, 041, 044) | worst rail: bank 0.735%, expander 0.35%, top 0.65% (runs 054, 055) | sign-off ir |
+| clock, top | balanced to the partitions | clk_core mean 503.7 ps at SS in sign-off (run 032) against the hierarchy's 506.6 ps (run 030); clock skew 58.8 ps, port skew 36.0 ps (run 030); port-register spread 51.5 ps at SS (own check; runs 030 and 032) | clock tree frozen; clock skew 59.2 ps, port skew 36.0 ps, spread 51.5 ps (run 044) | clk_core mean 572.5 ps at SS in sign-off, balanced by the ECO to the hierarchy's mean (592.0 against 587.4 ps on its own extraction); clock skew 80.7 ps, port skew 24.9 ps (run 055); port-register spread 41.9 ps at SS (own check) | sign-off clocks, own target check |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches (top, run 027; run 030 builds the same RTL) | same RTL | 100% lines, 99.5% branches on the C0 RTL (run 055) | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 29/30, 18/20 (top, run 027; survivors answered in Verification, section Mutants) | same RTL | 29/30, 18/20 on the C0 RTL (run 055) | sign-off mutants |
+| scan | chains of at most 512 flops | bank 8 chains of 447 or 448 flops, expander 8 of 356 or 357, top 4 of 411 or 412 and one of 305 (runs 002, 001, 007); the flush returns its pattern on all 45 chains (19,132 flops) of the final netlists, whole hierarchy (run 030) | the flush returns its pattern on all 45 chains of the B0 netlists, whole hierarchy (run 031, by hand) | the flush returns its pattern on all 45 chains of the C0 netlists, 19,232 scan flops (run 055, by hand) | scan flush |
+| release bars | `signoff run ... --release` | SIGNOFF PASS at every level (run 032, release 1.0; run 033, release 1.1) | SIGNOFF PASS at every level (run 032, release 1.0; run 033, release 1.1) | not yet released | sign-off release |
 
 The top's ECO balances the top's delay chains to the mean clock arrival of the whole hierarchy, which took the
 top's clock skew from 103.6 to 58.8 ps and brought flat timing and the top's own timing into agreement on the
@@ -164,8 +169,16 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 
 `signoff/pending` is empty. Open items and known limits:
 
-- C0 (above) is not signed off. Its partitions pass every sign-off group but `record` (run 054), and its top,
-  flat timing, scan flush, hand-off and release run are still to come.
+- C0 (above) is not released. Every level passes every sign-off group but `record`, and the top `levels`,
+  which wait on the recorded runs of the release run (`make signoff B0=1 C0=1 RECORD=1 RELEASE=1` from a clean
+  checkout), which is still to come (runs 054, 055).
+- Flat timing's electrical report, which the flat check does not judge, lists two top buffers on the nets from
+  the banks' `scan_out` pins at up to 132.0 ps against 110 (C0, run 055), and the A0 flat run kept in this build folder one at 157.6 ps
+  against 150:
+  there the banks' own cells drive the top's wire, which their views don't show.
+- The C0 top's hold buffers are 7.23% of its cell area (B0 4.51%), close to the 8% limit: the C0 partitions'
+  longer clock trees put the top's registers about 70 ps later, and the port paths need hold in proportion to
+  the latency under the SDC's 5% derates (run 055).
 - C0 keeps B0's outline, so the starting utilizations that the specification gives the first implementation
   (54% bank, 52% expander) do not hold for it: 55.3% and 46.2% (run 051). The target check reports them as not
   applicable for C0.
