@@ -57,4 +57,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 053,cpa_bank,c0-final,0.008,0.000,0.001,,,3991,30994,507754d
 054,cpa_expander,c0-final,0.066,0.000,0.005,,,3006,23613,23ff35e+flow
 054,cpa_bank,c0-final,0.015,0.000,0.004,,,4038,31111,23ff35e+flow
-055,cpa_top,c0-final,0.179,0.000,0.006,,,1500,9971,09b8cda+flow
+055,cpa_top,c0-final,0.179,0.000,0.006,,,1500,9971,125c996
