@@ -40,13 +40,15 @@ def final_odb(level, revision="A0"):
 class Step:
     count = 0
 
-    def __init__(self, name, command, judge=None, needs=(), after=(), memory="light"):
+    def __init__(self, name, command, judge=None, needs=(), after=(), memory="light", minutes=None):
         self.name = name
         self.command = command
         self.judge = judge or (lambda step: (step.status == 0, f"exit {step.status}"))
         self.needs = list(needs)
         self.after = list(after)
         self.memory = memory
+        self.minutes = minutes or DEFAULT_MINUTES[memory]
+        self.rank = self.minutes
         Step.count += 1
         self.order = Step.count
         self.status = None
@@ -75,44 +77,78 @@ class Step:
             f"({self.detail})")
         return self.verdict
 
-    def pretend(self):
-        say(f"signoff-all: dry run {self.name}: {self.command}")
-        self.status, self.verdict, self.detail = 0, True, "not run (dry run)"
-        return True
+    def pretend(self, minute):
+        say(f"signoff-all: dry run {self.name} from minute {minute} for {self.minutes} ({self.rank} to the end): "
+            f"{self.command}")
+        self.status, self.detail = 0, f"not run (dry run: minute {minute} to {minute + self.minutes})"
 
 
 # SCHEDULE
 # A step starts once every step that it needs has passed and every step that it follows has ended, while the
-# memory classes of the running steps stay within MEMORY_BUDGET. A step whose need failed is not run.
+# memory classes of the running steps stay within MEMORY_BUDGET. A step whose need failed is not run. Of the steps
+# that may start, the one with the longest chain of minutes from its start to the end of the run goes first, the
+# order of the list breaking ties. In the first run with C0 (fe1b10e), which started steps in list order, the A0
+# and B0 sign-off, flat and release steps kept taking the freed memory, and the C0 expander's build, on which the
+# C0 top and its sign-off wait, had not started after two and a half hours.
 MEMORY_COST = {"build": 3, "signoff": 2, "flat": 1, "light": 0}
 MEMORY_BUDGET = 10  # about 3 GB a unit: a routing flow takes 9 GB, a sign-off run 5 GB, a flat session 4 GB
+# Minutes that a step takes unless it gives its own, by memory class. They only order the steps.
+DEFAULT_MINUTES = {"build": 60, "signoff": 15, "flat": 5, "light": 1}
 
 
-def run_schedule(steps, dry_run=False):
+def rank_steps(steps):
+    """Each step's rank: its minutes plus the longest rank among the steps that need or follow it."""
+    later = {name: [] for name in steps}
+    for step in steps.values():
+        for other in step.needs + step.after:
+            later[other].append(step.name)
+    ranks = {}
+
+    def rank(name):
+        if name not in ranks:
+            ranks[name] = steps[name].minutes + max((rank(other) for other in later[name]), default=0)
+        return ranks[name]
+
+    for name, step in steps.items():
+        step.rank = rank(name)
+
+
+def drop_failed(pending, steps):
+    for name in list(pending):
+        failed = [need for need in pending[name].needs if steps[need].verdict is False]
+        if failed:
+            pending[name].verdict, pending[name].detail = False, f"not run: {failed[0]} did not pass"
+            del pending[name]
+
+
+def startable(pending, steps, used, busy):
+    """The steps to start now, highest rank first, and the memory used once they run."""
+    chosen = []
+    for name in sorted(pending, key=lambda name: (-steps[name].rank, steps[name].order)):
+        step = steps[name]
+        ready = all(steps[need].verdict for need in step.needs) and \
+            all(steps[other].verdict is not None for other in step.after)
+        cost = MEMORY_COST[step.memory]
+        if ready and (used + cost <= MEMORY_BUDGET or not (busy or chosen)):
+            chosen.append(step)
+            used += cost
+    return chosen, used
+
+
+def run_schedule(steps):
+    rank_steps(steps)
     pending = dict(steps)
     running = {}
     used = 0
     with ThreadPoolExecutor(max_workers=len(steps)) as pool:
         while pending or running:
-            for name in list(pending):
-                step = pending[name]
-                failed = [need for need in step.needs if steps[need].verdict is False]
-                if failed:
-                    step.verdict, step.detail = False, f"not run: {failed[0]} did not pass"
-                    del pending[name]
-            started = False
-            for name in sorted(pending, key=lambda name: steps[name].order):
-                step = pending[name]
-                ready = all(steps[need].verdict for need in step.needs) and \
-                    all(steps[other].verdict is not None for other in step.after)
-                cost = MEMORY_COST[step.memory]
-                if ready and (used + cost <= MEMORY_BUDGET or not running):
-                    del pending[name]
-                    used += cost
-                    running[pool.submit(step.pretend if dry_run else step.run)] = step
-                    started = True
+            drop_failed(pending, steps)
+            chosen, used = startable(pending, steps, used, bool(running))
+            for step in chosen:
+                del pending[step.name]
+                running[pool.submit(step.run)] = step
             if not running:
-                if pending and not started:
+                if pending and not chosen:
                     for step in pending.values():
                         step.verdict, step.detail = False, "not run: its needs never passed"
                     pending.clear()
@@ -120,6 +156,28 @@ def run_schedule(steps, dry_run=False):
             done, _ = wait(list(running), return_when=FIRST_COMPLETED)
             for future in done:
                 used -= MEMORY_COST[running.pop(future).memory]
+
+
+def simulate_schedule(steps):
+    """A dry run: the same choices as run_schedule, with each step passing after its minutes. Returns the minutes
+    of the whole run."""
+    rank_steps(steps)
+    pending = dict(steps)
+    running = []
+    used = minute = 0
+    while pending:
+        chosen, used = startable(pending, steps, used, bool(running))
+        for step in chosen:
+            del pending[step.name]
+            step.pretend(minute)
+            running.append((minute + step.minutes, step.order, step))
+        if not running:
+            break
+        running.sort(key=lambda entry: entry[:2])
+        minute, _, step = running.pop(0)
+        used -= MEMORY_COST[step.memory]
+        step.verdict = True
+    return max([minute] + [end for end, _, _ in running])
 
 
 # JUDGES
@@ -222,10 +280,13 @@ def main():
     # A0
     add(Step("xreset", "make xreset", marker_judge(r"^PASS xreset", r"^FAIL ")))
     add(Step("stage_hashes", "make hooks-check", marker_judge(r"^HOOKS PASS \d+ hooked", r"^HOOKS FAIL")))
-    for level in LEVELS[:2]:
-        add(Step(f"build_{SHORT[level]}", f"make {SHORT[level]}-views", memory="build"))
-    add(Step("partition_views", "make partition-views", needs=["build_bank", "build_expander"]))
-    add(Step("build_top", "make top-final", needs=["partition_views"], memory="build"))
+    # The builds' minutes are those of release 1.1's run (run 033), rounded up.
+    for level, minutes in zip(LEVELS[:2], (73, 40)):
+        add(Step(f"build_{SHORT[level]}", f"make {SHORT[level]}-views", memory="build", minutes=minutes))
+    # The top's build makes the partitions' views first, in the same step, so that no other step takes the memory
+    # that the top's build needs while the views are written.
+    add(Step("build_top", "make partition-views && make top-final", needs=["build_bank", "build_expander"],
+             memory="build", minutes=45))
     for level in LEVELS:
         short = SHORT[level]
         build = f"build_{short}"
@@ -296,11 +357,11 @@ def main():
     # the A0 top, and the top once the A0 top and the partitions' B0 views are in.
     if args.b0:
         add(Step("b0_liberty", "make build/b0/liberty/liberty.done"))
-        for level in LEVELS:
+        for level, minutes in zip(LEVELS, (56, 21, 29)):
             short = SHORT[level]
             needs = ["b0_liberty", f"build_{short}"] + (["b0_build_bank", "b0_build_expander"]
                                                         if level == "cpa_top" else [])
-            add(Step(f"b0_build_{short}", f"make b0-{short}", needs=needs, memory="build"))
+            add(Step(f"b0_build_{short}", f"make b0-{short}", needs=needs, memory="build", minutes=minutes))
         for level in LEVELS:
             short = SHORT[level]
             b0_build = f"b0_build_{short}"
@@ -324,10 +385,11 @@ def main():
     # database of the level as the start.
     if args.c0:
         add(Step("c0_xreset", "make xreset-c0", marker_judge(r"^PASS xreset", r"^FAIL ")))
-        for level in LEVELS[:2]:
-            add(Step(f"c0_build_{SHORT[level]}", f"make c0-{SHORT[level]}", memory="build"))
-        add(Step("c0_partition_views", "make c0-stage-partition-views", needs=["c0_build_bank", "c0_build_expander"]))
-        add(Step("c0_build_top", "make c0-top", needs=["c0_partition_views"], memory="build"))
+        # About the C0 builds' minutes in runs 054 and 055, rounded up.
+        for level, minutes in zip(LEVELS[:2], (90, 75)):
+            add(Step(f"c0_build_{SHORT[level]}", f"make c0-{SHORT[level]}", memory="build", minutes=minutes))
+        add(Step("c0_build_top", "make c0-stage-partition-views && make c0-top",
+                 needs=["c0_build_bank", "c0_build_expander"], memory="build", minutes=60))
         for level in LEVELS:
             short = SHORT[level]
             c0_build = f"c0_build_{short}"
@@ -351,7 +413,7 @@ def main():
                      marker_judge(r"^SPARES PASS", r"^SPARES FAIL"), needs=[c0_build]))
         add_stepping_steps("C0")
 
-    run_schedule(steps, args.dry_run)
+    minutes = simulate_schedule(steps) if args.dry_run else run_schedule(steps)
 
     # SUMMARY
     lines = [f"make signoff: {len(steps)} checks, {time.monotonic() - started:.0f} s, "
@@ -360,7 +422,7 @@ def main():
     if args.dry_run:
         for step in steps.values():
             lines.append(f"DRY  {step.name:24} {step.detail}")
-        lines.append(f"SIGNOFF-ALL NOT RUN: dry run of {len(steps)} steps")
+        lines.append(f"SIGNOFF-ALL NOT RUN: dry run of {len(steps)} steps, about {minutes} minutes by their estimates")
         print("\n".join(lines))
         return 2
     for step in steps.values():
