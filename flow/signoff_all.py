@@ -49,6 +49,7 @@ class Step:
         self.memory = memory
         self.minutes = minutes or DEFAULT_MINUTES[memory]
         self.rank = self.minutes
+        self.slack = 0
         Step.count += 1
         self.order = Step.count
         self.status = None
@@ -63,10 +64,12 @@ class Step:
     def run(self):
         start = time.monotonic()
         say(f"signoff-all: start {self.name}")
+        # A step off the critical chain runs at a lower priority, which changes no result.
+        nice = ["nice", "-n", str(NICE_OFF_CHAIN)] if self.slack > 0 else []
         with open(self.log, "w") as handle:
-            handle.write(f"$ {self.command}\n")
+            handle.write(f"$ {' '.join(nice + [self.command])}\n")
             handle.flush()
-            self.status = subprocess.run(["bash", "-o", "pipefail", "-c", self.command], cwd=ROOT, stdout=handle,
+            self.status = subprocess.run(nice + ["bash", "-o", "pipefail", "-c", self.command], cwd=ROOT, stdout=handle,
                                          stderr=subprocess.STDOUT).returncode
         self.seconds = time.monotonic() - start
         try:
@@ -78,8 +81,8 @@ class Step:
         return self.verdict
 
     def pretend(self, minute):
-        say(f"signoff-all: dry run {self.name} from minute {minute} for {self.minutes} ({self.rank} to the end): "
-            f"{self.command}")
+        say(f"signoff-all: dry run {self.name} from minute {minute} for {self.minutes} ({self.rank} to the end, "
+            f"slack {self.slack}{', niced' if self.slack > 0 else ''}): {self.command}")
         self.status, self.detail = 0, f"not run (dry run: minute {minute} to {minute + self.minutes})"
 
 
@@ -92,12 +95,19 @@ class Step:
 # C0 top and its sign-off wait, had not started after two and a half hours.
 MEMORY_COST = {"build": 3, "signoff": 2, "flat": 1, "light": 0}
 MEMORY_BUDGET = 10  # about 3 GB a unit: a routing flow takes 9 GB, a sign-off run 5 GB, a flat session 4 GB
-# Minutes that a step takes unless it gives its own, by memory class. They only order the steps.
+# Minutes that a step takes unless it gives its own, by memory class. They only order the steps and choose which
+# run at a lower priority: every step with slack on the estimates runs at nice NICE_OFF_CHAIN, so that the flows of
+# the critical chain get the cores first. Thread counts are unchanged, and so are the results.
 DEFAULT_MINUTES = {"build": 60, "signoff": 15, "flat": 5, "light": 1}
+NICE_OFF_CHAIN = 10
+# The minutes of the builds and sign-off runs are about those of the first run with C0 (run 056), where three
+# builds shared the machine with sign-off runs.
+SIGNOFF_MINUTES = {"cpa_bank": 10, "cpa_expander": 8, "cpa_top": 25}
 
 
 def rank_steps(steps):
-    """Each step's rank: its minutes plus the longest rank among the steps that need or follow it."""
+    """Each step's rank: its minutes plus the longest rank among the steps that need or follow it. Its slack: the
+    minutes by which it may start later than it can without making the run longer, by the estimates."""
     later = {name: [] for name in steps}
     for step in steps.values():
         for other in step.needs + step.after:
@@ -109,8 +119,18 @@ def rank_steps(steps):
             ranks[name] = steps[name].minutes + max((rank(other) for other in later[name]), default=0)
         return ranks[name]
 
+    earliest = {}
+
+    def start(name):
+        if name not in earliest:
+            earliest[name] = max((start(other) + steps[other].minutes
+                                  for other in steps[name].needs + steps[name].after), default=0)
+        return earliest[name]
+
+    total = max(start(name) + rank(name) for name in steps)
     for name, step in steps.items():
         step.rank = rank(name)
+        step.slack = total - start(name) - step.rank
 
 
 def drop_failed(pending, steps):
@@ -280,20 +300,19 @@ def main():
     # A0
     add(Step("xreset", "make xreset", marker_judge(r"^PASS xreset", r"^FAIL ")))
     add(Step("stage_hashes", "make hooks-check", marker_judge(r"^HOOKS PASS \d+ hooked", r"^HOOKS FAIL")))
-    # The builds' minutes are those of release 1.1's run (run 033), rounded up.
-    for level, minutes in zip(LEVELS[:2], (73, 40)):
+    for level, minutes in zip(LEVELS[:2], (79, 44)):
         add(Step(f"build_{SHORT[level]}", f"make {SHORT[level]}-views", memory="build", minutes=minutes))
     # The top's build makes the partitions' views first, in the same step, so that no other step takes the memory
     # that the top's build needs while the views are written.
     add(Step("build_top", "make partition-views && make top-final", needs=["build_bank", "build_expander"],
-             memory="build", minutes=45))
+             memory="build", minutes=42))
     for level in LEVELS:
         short = SHORT[level]
         build = f"build_{short}"
         # The top's levels check reads the partitions' sign-off reports.
         add(Step(f"signoff_{short}", f"signoff run signoff/{level}.toml{flags}", signoff_judge(level),
                  needs=[build] + (["signoff_bank", "signoff_expander"] if level == "cpa_top" else []),
-                 memory="signoff"))
+                 memory="signoff", minutes=SIGNOFF_MINUTES[level]))
         add(Step(f"targets_{short}", f"make targets-check LEVEL={level} ODB={final_odb(level)}", targets_judge,
                  needs=[build]))
         add(Step(f"census_{short}", f"CENSUS_ODB={final_odb(level)} openroad -exit -no_init -no_splash "
@@ -321,7 +340,7 @@ def main():
                      f"--out build/signoff/release/{level}", signoff_judge(f"release/{level}"),
                      needs=[f"signoff_{SHORT[level]}"] + (["signoff_bank", "signoff_expander"]
                                                           if level == "cpa_top" else []),
-                     memory="signoff"))
+                     memory="signoff", minutes=SIGNOFF_MINUTES[level]))
 
     # Scan flush, flat timing and release runs of a stepping (B0, C0), once its three levels are built.
     def add_stepping_steps(revision):
@@ -350,14 +369,14 @@ def main():
                          f"--out build/signoff/release/{level}-{name}", signoff_judge(f"release/{level}-{name}"),
                          needs=[f"{name}_signoff_{short}"] + ([f"{name}_signoff_bank", f"{name}_signoff_expander"]
                                                              if level == "cpa_top" else []),
-                         memory="signoff"))
+                         memory="signoff", minutes=SIGNOFF_MINUTES[level]))
 
     # B0
     # The timing ECO on each level's A0 database starts as soon as that database is built: the partitions beside
     # the A0 top, and the top once the A0 top and the partitions' B0 views are in.
     if args.b0:
         add(Step("b0_liberty", "make build/b0/liberty/liberty.done"))
-        for level, minutes in zip(LEVELS, (56, 21, 29)):
+        for level, minutes in zip(LEVELS, (62, 19, 37)):
             short = SHORT[level]
             needs = ["b0_liberty", f"build_{short}"] + (["b0_build_bank", "b0_build_expander"]
                                                         if level == "cpa_top" else [])
@@ -368,7 +387,7 @@ def main():
             add(Step(f"b0_signoff_{short}", f"signoff run signoff/{level}_b0.toml{flags}",
                      signoff_judge(f"{level}-b0"),
                      needs=[b0_build] + (["b0_signoff_bank", "b0_signoff_expander"] if level == "cpa_top" else []),
-                     memory="signoff"))
+                     memory="signoff", minutes=SIGNOFF_MINUTES[level]))
             # The compare runs without make, whose stage hashes the B0 builds beside it may be writing.
             add(Step(f"b0_frozen_{short}", f"START_ODB={final_odb(level)} END_ODB={final_odb(level, 'B0')} "
                      "openroad -exit -no_init -no_splash flow/b0/compare_frozen.tcl",
@@ -385,8 +404,7 @@ def main():
     # database of the level as the start.
     if args.c0:
         add(Step("c0_xreset", "make xreset-c0", marker_judge(r"^PASS xreset", r"^FAIL ")))
-        # About the C0 builds' minutes in runs 054 and 055, rounded up.
-        for level, minutes in zip(LEVELS[:2], (90, 75)):
+        for level, minutes in zip(LEVELS[:2], (221, 110)):
             add(Step(f"c0_build_{SHORT[level]}", f"make c0-{SHORT[level]}", memory="build", minutes=minutes))
         add(Step("c0_build_top", "make c0-stage-partition-views && make c0-top",
                  needs=["c0_build_bank", "c0_build_expander"], memory="build", minutes=60))
@@ -397,7 +415,7 @@ def main():
                      signoff_judge(f"{level}-c0"),
                      needs=[c0_build, f"b0_build_{short}"]
                      + (["c0_signoff_bank", "c0_signoff_expander"] if level == "cpa_top" else []),
-                     memory="signoff"))
+                     memory="signoff", minutes=SIGNOFF_MINUTES[level]))
             add(Step(f"c0_frozen_{short}", f"GRID=placed START_ODB={final_odb(level, 'B0')} "
                      f"END_ODB={final_odb(level, 'C0')} openroad -exit -no_init -no_splash flow/b0/compare_frozen.tcl",
                      marker_judge(r"^FROZEN: macros(, special nets)? and supply pins unchanged",
