@@ -402,7 +402,7 @@ bank             21.080 mW         18.835 mW (054)   20.458 mW
 expander         47.271 mW         45.608 mW (054)   46.574 mW
 top, one unit    135.589 mW        124.135 mW (055)  132.006 mW
 sixteen units    2169.4 mW         1986.2 mW         2112.1 mW
-idle, one unit   111.919 mW (046)  106.856 mW (055)  --
+idle, one unit   111.919 mW (046)  106.856 mW (056)  --
 idle, sixteen    1790.7 mW         1709.7 mW         --
 ================ ================= ================= =================
 

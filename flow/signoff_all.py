@@ -404,10 +404,10 @@ def main():
     # database of the level as the start.
     if args.c0:
         add(Step("c0_xreset", "make xreset-c0", marker_judge(r"^PASS xreset", r"^FAIL ")))
-        for level, minutes in zip(LEVELS[:2], (221, 110)):
+        for level, minutes in zip(LEVELS[:2], (221, 102)):
             add(Step(f"c0_build_{SHORT[level]}", f"make c0-{SHORT[level]}", memory="build", minutes=minutes))
         add(Step("c0_build_top", "make c0-stage-partition-views && make c0-top",
-                 needs=["c0_build_bank", "c0_build_expander"], memory="build", minutes=60))
+                 needs=["c0_build_bank", "c0_build_expander"], memory="build", minutes=55))
         for level in LEVELS:
             short = SHORT[level]
             c0_build = f"c0_build_{short}"

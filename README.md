@@ -30,7 +30,7 @@ not yet released.
 The power figures are sign-off's `power` check on the C0 final databases (estimates, as every figure through the
 SRAMs; the top counts each partition with its own run). The standard cells draw 36.1% less than B0's in the bank,
 23.9% less in the expander, 20.3% less in the top's own cells and 32.0% less over the whole unit (24.37 mW
-against 35.83 mW). An idle unit draws 106.86 mW against B0's 111.92 mW (an own simulation, run 055). The C0 flow
+against 35.83 mW). An idle unit draws 106.86 mW against B0's 111.92 mW (an own simulation of the final netlists, run 056). The C0 flow
 places every signal pin where B0 has it, balances the top's registers to the hierarchy's mean and repairs their
 hold with delay cells after the tree, and ends with a trim ECO among the routed wires (runs 054 and 055). Flat
 timing of the C0 hierarchy is met in both modes at all three corners, and the scan flush returns its pattern on
@@ -157,7 +157,7 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 | `make b0-all` | the B0 ECO of each level on its routed A0 database, partitions first, with its reports; `make b0-budget` times the A0 databases under the B0 constraints, `make b0-bank-frozen` and its siblings compare macros and supply shapes with A0 |
 | `make pictures` | the layout picture of each level and of the top's power grid, into `runs/pictures/` (`PICTURE_REVISION=B0` or `C0` for a stepping, `PICTURE_LEVELS` for fewer levels) |
 | `make handoff` | GDS, LEF, Liberty a corner with its supplies, netlist for timing, power-aware netlist, SPEF a corner and SDC a mode for each level and revision, into `build/handoff/` (`REVISION=A0`, `B0` or `C0` for one), each level read back with its supplies; `make handoff-compare` then compares the 36 read-backs with the sign-off runs in `build/signoff` |
-| `make signoff` | from an empty build folder: every level to GDS, its full sign-off run, then the own checks (targets, census, scan flush, reset, hooks, flat timing), one summary line a check in `build/signoff_all/summary.txt`. `B0=1` adds B0, `C0=1` adds C0 (with B0, which C0 is compared against), `RECORD=1` records runs/signoff.csv, `RELEASE=1` adds a release run of each level. About 3 hours with six threads a flow for A0 (run 030), and 10,969 s for both revisions, whose steps overlap (run 033; 12,211 s with `RECORD=1` in run 032). The step with the longest estimated chain to the end starts first, and steps off the critical chain run at nice 10; `python3 flow/signoff_all.py --b0 --c0 --dry-run` prints the order and the estimates (331 minutes with C0 on run 056's step times, which three builds at once slowed) |
+| `make signoff` | from an empty build folder: every level to GDS, its full sign-off run, then the own checks (targets, census, scan flush, reset, hooks, flat timing), one summary line a check in `build/signoff_all/summary.txt`. `B0=1` adds B0, `C0=1` adds C0 (with B0, which C0 is compared against), `RECORD=1` records runs/signoff.csv, `RELEASE=1` adds a release run of each level. About 3 hours with six threads a flow for A0 (run 030), and 10,969 s for both revisions, whose steps overlap (run 033; 12,211 s with `RECORD=1` in run 032). The step with the longest estimated chain to the end starts first, and steps off the critical chain run at nice 10; `python3 flow/signoff_all.py --b0 --c0 --dry-run` prints the order and the estimates (326 minutes with C0 on run 056's step times, which three builds at once slowed) |
 | `make power-breakdown` | each level's power at TT by group and RTL unit from sign-off's parasitics and workload activity, checked against sign-off's `power_mw` (`REVISION=B0` unless given; `make power-breakdown-fails` runs its bad inputs) |
 | `make c0-bank`, `make c0-expander`, `make c0-top` | the C0 stepping from synthesis to its views into `build/c0` (`make c0-stage-TARGET` runs any flow target for C0, for example `c0-stage-bank-place`) |
 | `make c0-stage-spares-list LEVEL=...`, `make c0-stage-spares-check LEVEL=...` | the list of a C0 level's spare cells from its database, and its check (`spares-check-fails` runs the bad inputs) |
@@ -171,11 +171,20 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 
 - C0 (above) is not released. Every level passes every sign-off group but `record`, and the top `levels`,
   which wait on the recorded runs of the release run (`make signoff B0=1 C0=1 RECORD=1 RELEASE=1` from a clean
-  checkout), which is still to come (runs 054, 055).
+  checkout; runs 054, 055). The first such run (run 056) signed off every level of A0, B0 and C0 with `--record`,
+  every database equal to release 1.1's or the working build's, and was stopped unfinished at the end of its
+  session during the C0 top's `--release` run and C0 flat timing: it had started its steps in list order, so the C0
+  expander's build waited three hours behind A0 and B0 steps. `make signoff` now starts the longest chain first
+  and runs the rest at a lower priority.
+- The C0 measures were not judged by a power estimate at placement or after the clock tree before a routed run:
+  the clock gates were chosen from the B0 breakdown (run 046), the first C0 partitions went on to routing without
+  one (run 051), and their gain was first measured on the routed databases (runs 052, 053).
 - Flat timing's electrical report, which the flat check does not judge, lists two top buffers on the nets from
   the banks' `scan_out` pins at up to 132.0 ps against 110 (C0, run 055), and the A0 flat run kept in this build folder one at 157.6 ps
   against 150:
-  there the banks' own cells drive the top's wire, which their views don't show.
+  there the banks' own cells drive the top's wire, which their views don't show. In the C0 bank, the eight
+  `scan_out` pins sit at the left edge, 3 to 4 um from the bottom, and their drivers are BUFx3 and BUFx4 cells up
+  to 56 um away, inside the bank (read from run 054's final database; not fixed).
 - The C0 top's hold buffers are 7.23% of its cell area (B0 4.51%), close to the 8% limit: the C0 partitions'
   longer clock trees put the top's registers about 70 ps later, and the port paths need hold in proportion to
   the latency under the SDC's 5% derates (run 055).
