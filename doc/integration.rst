@@ -13,7 +13,8 @@ partitions are the same files as those signed off first, the expander in run 023
 differs from that of run 027 in its clock tree and hold buffers (runs 028 to 030). Release 1.0 (run 032) rebuilt
 every database of both revisions from a clean checkout to the same files and keeps sign-off's figures item by
 item, so most figures below name run 032. Release 1.1 (run 033) rebuilt them again from a clean checkout to the
-same files and adds the hand-off's supplies (section `Hand-off files`_). Every figure names the run that made it.
+same files and adds the hand-off's supplies (section `Hand-off files`_). Release 1.2 (run 056) rebuilt A0 and B0
+from a clean checkout to the same files again and adds C0 (section `C0`_). Every figure names the run that made it.
 B0 is a timing ECO on A0's routed databases, which reads SIGNOFF PASS at every level (section `A0 and B0`_).
 
 Outline and layers
@@ -326,7 +327,7 @@ corner. Its worst setup is +19.5 ps at SS in ``func``, inside a bank, and its wo
 same path as the top's own sign-off.
 
 The release bars of sign-off (``signoff run ... --release``) pass at every level of both revisions in release 1.0
-(run 032) and release 1.1 (run 033).
+(run 032) and release 1.1 (run 033), and at every level of A0, B0 and C0 in release 1.2 (run 056).
 
 SRAM views
 ----------
@@ -386,10 +387,10 @@ C0
 C0 is B0 with its power recovered, a base-layer stepping that takes B0's place. It is built from synthesis with
 the clock gates of the C0 RTL, under B0's constraints, with B0's outline and supply pins and with B0's signal pins
 (``flow/c0/<level>.pins``, written from B0's final databases). The outline, pin map, grid and port budgets above
-therefore hold for C0, while its clock insertion delays, IR drop and timing figures are its own. C0 is not yet
-released. Every level passes every sign-off group but those that wait on the record that a release run writes
-(runs 054 and 055), every level's grid equals B0's shape for shape, and flat timing of the C0 hierarchy is met
-in both modes at all three corners (run 055). The top's ``clk_core`` registers sit about 580 ps after the clock
+therefore hold for C0, while its clock insertion delays, IR drop and timing figures are its own. C0 is released
+in release 1.2 (commit fe1b10e, run 056): every level reads SIGNOFF PASS in a sign-off run with ``--record`` and in
+a ``--release`` run, every level's grid equals B0's shape for shape, and flat timing of the C0 hierarchy is met
+in both modes at all three corners (runs 055 and 056). The top's ``clk_core`` registers sit about 580 ps after the clock
 port at SS (sign-off's mean, 572.5 ps), against about 504 ps in B0, since the C0 partitions' clock gates and
 clock-port buffer lengthen their trees; the top's port budgets count from that mean as before.
 

@@ -772,3 +772,25 @@ clusters. Every input, the flop's clock too, goes to its cluster's ties, outputs
 fixed and dont_touch, so no repair, tree or stitching step takes them. The census and the target check count
 them apart, and ``make spares-list LEVEL=<level>`` writes the list of each spare's name, master and place from
 the final database.
+
+Results and release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 (commit fe1b10e, run 056) built A0, B0 and C0 from a clean checkout and signed off every level of
+the three. A0's and B0's databases equal release 1.1's byte for byte. C0 against B0, at TT on the ``workload``
+run, from sign-off's ``power`` check on the final databases (estimates, as every figure through the SRAMs):
+
+=========================== ========= ========= =========== ============
+level                       B0        C0        C0 goal     setup, hold
+=========================== ========= ========= =========== ============
+bank                        21.080    18.835    20.458      +14.7, +3.7
+expander                    47.271    45.608    46.574      +66.4, +4.8
+top (whole unit)            135.589   124.135   132.006     +178.7, +6.1
+standard cells, whole unit  35.825    24.372    --          --
+idle, whole unit            111.919   106.856   --          --
+=========================== ========= ========= =========== ============
+
+Power in mW, slack in ps at the worst corner and mode. B0's setup and hold are +14.2 and +2.7 ps in the bank,
++80.5 and +3.1 ps in the expander and +170.0 and +3.2 ps at the top, so C0 gives 14.1 ps of the expander's setup
+margin and none elsewhere. The gain is the clock network's: over the unit, the flops' clock pins draw 6.04 mW
+against 15.58 mW and the tree 9.24 mW against 11.42 mW. Run 056 gives every group by level, peak and idle.

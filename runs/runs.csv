@@ -58,11 +58,12 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 054,cpa_expander,c0-final,0.066,0.000,0.005,,,3006,23613,23ff35e+flow
 054,cpa_bank,c0-final,0.015,0.000,0.004,,,4038,31111,23ff35e+flow
 055,cpa_top,c0-final,0.179,0.000,0.006,,,1500,9971,125c996
-056,cpa_bank,release-run,0.016,0.000,0.007,0,0,3642,27592,fe1b10e
-056,cpa_expander,release-run,0.078,0.000,0.007,0,0,2967,23296,fe1b10e
-056,cpa_top,release-run,0.200,0.000,0.006,0,0,1611,11505,fe1b10e
-056,cpa_bank,b0-release-run,0.014,0.000,0.003,0,0,3651,27621,fe1b10e
-056,cpa_expander,b0-release-run,0.080,0.000,0.003,0,0,2972,23311,fe1b10e
-056,cpa_top,b0-release-run,0.170,0.000,0.003,0,0,1615,11522,fe1b10e
-056,cpa_bank,c0-release-run,0.015,0.000,0.004,0,0,4038,31111,fe1b10e
-056,cpa_expander,c0-release-run,0.066,0.000,0.005,0,0,3006,23613,fe1b10e
+056,cpa_bank,release,0.016,0.000,0.007,0,0,3642,27592,fe1b10e
+056,cpa_expander,release,0.078,0.000,0.007,0,0,2967,23296,fe1b10e
+056,cpa_top,release,0.200,0.000,0.006,0,0,1611,11505,fe1b10e
+056,cpa_bank,b0-release,0.014,0.000,0.003,0,0,3651,27621,fe1b10e
+056,cpa_expander,b0-release,0.080,0.000,0.003,0,0,2972,23311,fe1b10e
+056,cpa_top,b0-release,0.170,0.000,0.003,0,0,1615,11522,fe1b10e
+056,cpa_bank,c0-release,0.015,0.000,0.004,0,0,4038,31111,fe1b10e
+056,cpa_expander,c0-release,0.066,0.000,0.005,0,0,3006,23613,fe1b10e
+056,cpa_top,c0-release,0.179,0.000,0.006,0,0,1500,9971,fe1b10e

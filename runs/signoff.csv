@@ -28,6 +28,20 @@ cpa_bank-b0,setup_slack_ns,0.014234
 cpa_bank-b0,synth_cells,27592
 cpa_bank-b0,timed_endpoints,18399
 cpa_bank-b0,wire_length_um,173151
+cpa_bank-c0,bench_latency_cycles,11
+cpa_bank-c0,bench_sample_ops_per_kcycle,4000
+cpa_bank-c0,cell_area_um2,4037.77
+cpa_bank-c0,core_area_um2,6630.93
+cpa_bank-c0,die_area_um2,6729.89
+cpa_bank-c0,excepted_endpoints,0
+cpa_bank-c0,exceptions,3
+cpa_bank-c0,hold_slack_ns,0.003656
+cpa_bank-c0,period_ns,1.25
+cpa_bank-c0,power_mw,18.8346
+cpa_bank-c0,setup_slack_ns,0.014701
+cpa_bank-c0,synth_cells,25804
+cpa_bank-c0,timed_endpoints,18532
+cpa_bank-c0,wire_length_um,193726
 cpa_expander,bench_latency_cycles,11
 cpa_expander,bench_sample_ops_per_kcycle,4000
 cpa_expander,cell_area_um2,2967.42
@@ -57,6 +71,20 @@ cpa_expander-b0,setup_slack_ns,0.080464
 cpa_expander-b0,synth_cells,23296
 cpa_expander-b0,timed_endpoints,15608
 cpa_expander-b0,wire_length_um,136333
+cpa_expander-c0,bench_latency_cycles,11
+cpa_expander-c0,bench_sample_ops_per_kcycle,4000
+cpa_expander-c0,cell_area_um2,3006.5
+cpa_expander-c0,core_area_um2,7278.07
+cpa_expander-c0,die_area_um2,7304.93
+cpa_expander-c0,excepted_endpoints,0
+cpa_expander-c0,exceptions,3
+cpa_expander-c0,hold_slack_ns,0.004771
+cpa_expander-c0,period_ns,1.25
+cpa_expander-c0,power_mw,45.6082
+cpa_expander-c0,setup_slack_ns,0.066394
+cpa_expander-c0,synth_cells,18220
+cpa_expander-c0,timed_endpoints,15652
+cpa_expander-c0,wire_length_um,142861
 cpa_top,bench_latency_cycles,11
 cpa_top,bench_sample_ops_per_kcycle,4000
 cpa_top,cell_area_um2,1611.25
@@ -88,3 +116,18 @@ cpa_top-b0,setup_slack_ns,0.169993
 cpa_top-b0,synth_cells,11505
 cpa_top-b0,timed_endpoints,11610
 cpa_top-b0,wire_length_um,70441.6
+cpa_top-c0,bench_latency_cycles,11
+cpa_top-c0,bench_sample_ops_per_kcycle,4000
+cpa_top-c0,cell_area_um2,1500.11
+cpa_top-c0,core_area_um2,41720.7
+cpa_top-c0,die_area_um2,41862.1
+cpa_top-c0,excepted_endpoints,880
+cpa_top-c0,exceptions,9
+cpa_top-c0,hold_slack_ns,0.006138
+cpa_top-c0,max_delays_ns,1.25
+cpa_top-c0,period_ns,1.25
+cpa_top-c0,power_mw,124.135
+cpa_top-c0,setup_slack_ns,0.178689
+cpa_top-c0,synth_cells,7496
+cpa_top-c0,timed_endpoints,11620
+cpa_top-c0,wire_length_um,59759.4

@@ -1,10 +1,16 @@
-First release run with C0: every level signed off, stopped in the C0 top's release run
-======================================================================================
+Release 1.2: A0, B0 and C0 signed off from a clean checkout
+===========================================================
 
 ``make signoff B0=1 C0=1 RECORD=1 RELEASE=1`` ran in a fresh clone of fe1b10e, with the lock folder beside it and
-an empty build folder, from 18:09. It was stopped at 23:57, unfinished, at the end of its session, with 72 of
-its 79 steps passed and none failed; still running were ``c0_flat_func_slow``, ``c0_flat_func_typical``, ``c0_flat_func_fast``, ``c0_flat_shift_slow``, ``c0_flat_shift_typical``, ``c0_flat_shift_fast``, ``c0_release_top``. It is not release 1.2. The summary of the
-steps that ended is ``reports/056-make-signoff.txt``.
+an empty build folder, from 18:09 to 00:12. All 79 of its steps passed in 21,657 s
+(``reports/056-make-signoff.txt``)::
+
+  SIGNOFF-ALL PASS: 79 of 79 passed
+
+All three revisions read SIGNOFF PASS at every level, in a sign-off run with ``--record`` and in a ``--release``
+run, each with the lock compared and ``signoff/pending`` empty. The C0 top's sign-off passed ``levels`` on the
+partitions' recorded runs. ``--record`` left the A0 and B0 rows of runs/signoff.csv as they were and added the C0
+rows, committed with this record. This is release 1.2, commit fe1b10e.
 
 What passed
 -----------
@@ -15,11 +21,11 @@ What passed
   equal runs/signoff.csv (the clone's file is unchanged for A0 and B0), and all A0 and B0 steps had ended by 21:50.
 - The C0 bank and expander: builds, sign-off with ``--record`` (SIGNOFF PASS cpa_bank-c0: 29 passed, setup +14.7
   ps, hold +3.7 ps; SIGNOFF PASS cpa_expander-c0: 29 passed, setup +66.4 ps, hold +4.8 ps), ``--release`` runs
-  (30 passed each), target checks, census, spare lists and frozen compares against B0. Their recorded figures are
-  the first C0 rows of the clone's runs/signoff.csv, which are not committed: the complete run records them.
+  (30 passed each), target checks, census, spare lists and frozen compares against B0.
 - The C0 top: build, target check, census, spare list and frozen compare against B0, and the scan flush of the
   whole C0 hierarchy (61 passed).
-- The C0 top's sign-off with ``--record``: SIGNOFF PASS cpa_top-c0: 30 passed; not applicable: antenna, rebuilt, faults, record; worst setup +178.7 ps, hold +6.1 ps.
+- The C0 top's sign-off with ``--record`` (SIGNOFF PASS cpa_top-c0: 30 passed; setup +178.7 ps, hold +6.1 ps),
+  its ``--release`` run (31 passed), and flat timing of the C0 hierarchy in both modes at SS, TT and FF.
 
 Databases
 ---------
@@ -30,7 +36,7 @@ those of the working build from which runs 054 and 055 read their figures, and s
 GDS files compare equal under ``strmcmp``. The C0 top's database, netlist and GDS equal the working build's in the
 same way (run 055's top).
 
-Why it did not finish: the order of the steps
+Why it took six hours: the order of the steps
 ---------------------------------------------
 
 The run started its steps in list order within its memory budget (three builds at once). A0 and B0 come first
@@ -127,13 +133,12 @@ REVISION=B0`` wrote the 48 files of each revision and read every level back with
 ``python3 flow/handoff_compare.py`` found 18 of 18 read-backs of each revision equal to this run's sign-off
 (``reports/056-handoff-compare.txt``). Of each revision's 48 files, 39 equal release 1.1's byte for byte; the
 three GDS files compare equal under ``strmcmp``, and the nine SPEF files differ only in their ``*DATE`` line.
-The C0 top's sign-off with ``--record`` passed during this session's last minutes, and ``make handoff
-REVISION=C0`` then wrote C0's files, whose 18 read-backs equal this run's C0 sign-off runs.
+``make handoff REVISION=C0``, run once the C0 top's sign-off had ended, wrote C0's files, whose 18 read-backs
+equal this run's C0 sign-off runs.
 
-Not run
--------
+Hand-off checks
+---------------
 
-The C0 top's ``--release`` run and flat timing of the C0 hierarchy were running when the run was stopped, and the
-run wrote no summary. The C0 hand-off was written and read back (``make handoff REVISION=C0``), and its 18
-read-backs equal the C0 sign-off runs of this run (``reports/056-handoff-compare.txt``). Release 1.2 waits on a
-complete run.
+``make handoff-check-fails`` ran the read-back on the bank's bad inputs in the same clone, and each failed as it
+must. Release 1.1's procedure ran ``make handoff`` after the whole run; here each revision's ``make handoff
+REVISION=...`` ran once its sign-off runs had ended, while later steps of the run went on.

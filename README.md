@@ -9,32 +9,44 @@ banks, combines operations that meet on one address while they wait, and drains 
 
 ![Top level after routing over the partitions (run 030)](runs/pictures/cpa_top_6_final.png)
 
-Two steppings are delivered. A0 is built on the base figures of the specification, and B0 is a timing ECO on
+Three steppings are delivered. A0 is built on the base figures of the specification, and B0 is a timing ECO on
 A0's routed databases under 10 ps of hold uncertainty and a 110 ps transition limit on signal nets, proved
 equivalent to the A0 netlist, with the clock tree, macros, pins and power grid frozen (the plan, "B0 stepping").
+C0 is B0 with its power recovered, a base-layer stepping built from synthesis that takes B0's place (the plan,
+"C0 stepping").
 
-## C0 stepping, in progress
+## Release 1.2
 
-C0 is B0 with its power recovered: a base-layer stepping built from synthesis that takes B0's place, with B0's
-outline, signal pins, supply pins and constraints, 1% spare cells, and clock gates on the register groups that the
-B0 power breakdown (run 046) shows clocked in every cycle and written in a few. Its goal at each level is
-standard-cell power at TT on the `workload` run at least a tenth under B0's (the plan, "C0 stepping"). C0 is
-not yet released.
+Release 1.2 is commit fe1b10e, signed off by run 056: one `make signoff B0=1 C0=1 RECORD=1 RELEASE=1` from a
+clean checkout passed all 79 of its steps in 21,657 s, and `make handoff` (by revision), `make handoff-compare`
+and `make handoff-check-fails` passed in the same checkout. All three revisions read SIGNOFF PASS at every
+level, in a sign-off run with `--record`, whose figures are in runs/signoff.csv, and in a `--release` run, with
+the locked limits compared and `signoff/pending` empty. Every A0 and B0 database is byte-identical to release
+1.1's, and every C0 database to the one that runs 054 and 055 measured. The commits since fe1b10e change how
+`make signoff` orders its steps and the documents, not the design or the flow's steps.
 
-| level | B0 `power_mw` | C0 goal | C0 (runs 054, 055) | state |
-|---|---|---|---|---|
-| bank | 21.080 mW | 20.458 mW | 18.835 mW, setup +14.7 ps, hold +3.7 ps | every sign-off group passes but `record`, which the release run's `--record` writes |
-| expander | 47.271 mW | 46.574 mW | 45.608 mW, setup +66.4 ps, hold +4.8 ps | as the bank |
-| top | 135.589 mW | 132.006 mW | 124.135 mW, setup +178.7 ps, hold +6.1 ps (run 055) | every sign-off group passes but `levels` and `record`, which wait on the partitions' recorded runs |
+What release 1.2 adds is C0, B0 with its power recovered: B0's outline, signal pins, supply pins and
+constraints, 1% spare cells, and clock gates on the register groups that the B0 power breakdown (run 046) shows
+clocked in every cycle and written in a few. Its goal at each level is B0's power at TT on the `workload` run
+less a tenth of its standard cells' share (the plan, "C0 stepping").
+
+| level | B0 `power_mw` | C0 goal | C0 `power_mw` | C0 setup, hold | C0 state |
+|---|---|---|---|---|---|
+| bank | 21.080 mW | 20.458 mW | 18.835 mW | +14.7 ps, +3.7 ps | SIGNOFF PASS (run 056) |
+| expander | 47.271 mW | 46.574 mW | 45.608 mW | +66.4 ps, +4.8 ps | SIGNOFF PASS (run 056) |
+| top | 135.589 mW | 132.006 mW | 124.135 mW | +178.7 ps, +6.1 ps | SIGNOFF PASS (run 056) |
 
 The power figures are sign-off's `power` check on the C0 final databases (estimates, as every figure through the
 SRAMs; the top counts each partition with its own run). The standard cells draw 36.1% less than B0's in the bank,
 23.9% less in the expander, 20.3% less in the top's own cells and 32.0% less over the whole unit (24.37 mW
-against 35.83 mW). An idle unit draws 106.86 mW against B0's 111.92 mW (an own simulation of the final netlists, run 056). The C0 flow
-places every signal pin where B0 has it, balances the top's registers to the hierarchy's mean and repairs their
-hold with delay cells after the tree, and ends with a trim ECO among the routed wires (runs 054 and 055). Flat
-timing of the C0 hierarchy is met in both modes at all three corners, and the scan flush returns its pattern on
-all 45 chains (run 055).
+against 35.83 mW), nearly all of it in the clock network. An idle unit draws 106.86 mW against B0's 111.92 mW (an
+own simulation of the final netlists, run 056). Run 056 gives B0 and C0 side by side by level and group, peak and
+idle. The C0 flow places every signal pin where B0 has it, balances the top's registers to the hierarchy's mean
+and repairs their hold with delay cells after the tree, and ends with a trim ECO among the routed wires (runs 054
+and 055). Flat timing of the C0 hierarchy is met in both modes at all three corners, and the scan flush returns
+its pattern on every chain (runs 055 and 056).
+
+![C0 top level after routing (run 055)](runs/pictures/cpa_top_c0_6_final.png)
 
 ## Release 1.1
 
@@ -106,7 +118,7 @@ which rest on the SRAMs' typical-only views.
 | coverage | 90% lines and branches | 100% lines, 99.5% branches (top, run 027; run 030 builds the same RTL) | same RTL | 100% lines, 99.5% branches on the C0 RTL (run 055) | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | 29/30, 18/20 (top, run 027; survivors answered in Verification, section Mutants) | same RTL | 29/30, 18/20 on the C0 RTL (run 055) | sign-off mutants |
 | scan | chains of at most 512 flops | bank 8 chains of 447 or 448 flops, expander 8 of 356 or 357, top 4 of 411 or 412 and one of 305 (runs 002, 001, 007); the flush returns its pattern on all 45 chains (19,132 flops) of the final netlists, whole hierarchy (run 030) | the flush returns its pattern on all 45 chains of the B0 netlists, whole hierarchy (run 031, by hand) | the flush returns its pattern on all 45 chains of the C0 netlists, 19,232 scan flops (run 055, by hand) | scan flush |
-| release bars | `signoff run ... --release` | SIGNOFF PASS at every level (run 032, release 1.0; run 033, release 1.1) | SIGNOFF PASS at every level (run 032, release 1.0; run 033, release 1.1) | not yet released | sign-off release |
+| release bars | `signoff run ... --release` | SIGNOFF PASS at every level (run 032, release 1.0; run 033, release 1.1; run 056, release 1.2) | SIGNOFF PASS at every level (run 032, release 1.0; run 033, release 1.1; run 056, release 1.2) | SIGNOFF PASS at every level (run 056, release 1.2) | sign-off release |
 
 The top's ECO balances the top's delay chains to the mean clock arrival of the whole hierarchy, which took the
 top's clock skew from 103.6 to 58.8 ps and brought flat timing and the top's own timing into agreement on the
@@ -169,13 +181,6 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 
 `signoff/pending` is empty. Open items and known limits:
 
-- C0 (above) is not released. Every level passes every sign-off group but `record`, and the top `levels`,
-  which wait on the recorded runs of the release run (`make signoff B0=1 C0=1 RECORD=1 RELEASE=1` from a clean
-  checkout; runs 054, 055). The first such run (run 056) signed off every level of A0, B0 and C0 with `--record`,
-  every database equal to release 1.1's or the working build's, and was stopped unfinished at the end of its
-  session during the C0 top's `--release` run and C0 flat timing: it had started its steps in list order, so the C0
-  expander's build waited three hours behind A0 and B0 steps. `make signoff` now starts the longest chain first
-  and runs the rest at a lower priority.
 - The C0 measures were not judged by a power estimate at placement or after the clock tree before a routed run:
   the clock gates were chosen from the B0 breakdown (run 046), the first C0 partitions went on to routing without
   one (run 051), and their gain was first measured on the routed databases (runs 052, 053).
