@@ -58,4 +58,8 @@ endif
 	! $(call flat_fail_run,hold_miss) --sdc-dir $(flat_fails)/sdc --require-met > $(flat_fails)/hold_miss.log 2>&1
 	cat $(flat_fails)/hold_miss.log
 	grep -q '^FLAT FAIL func slow: hold WNS -' $(flat_fails)/hold_miss.log
+	! $(call flat_fail_run,transition_miss) --judge-transitions --transition-limits 50 80 --require-met \
+	  > $(flat_fails)/transition_miss.log 2>&1
+	cat $(flat_fails)/transition_miss.log
+	grep -q '^FLAT FAIL func slow: signal transition [0-9.]* ps at .*, over 50$$' $(flat_fails)/transition_miss.log
 	@echo "flat timing failed on every bad input, as it must"

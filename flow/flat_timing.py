@@ -43,21 +43,29 @@ CORNERS = {
 # B0's constraints: its flow reads constraints/LEVEL_c0.sdc, which sources LEVEL_b0.sdc, and its sign-off
 # configurations name B0's mode files. Each revision has its results, sign-off runs and SDC files.
 REVISION = "A0"
-SIGNOFF_SUFFIX = {"A0": "", "B0": "_b0", "C0": "_c0"}
+SIGNOFF_SUFFIX = {"A0": "", "B0": "_b0", "C0": "_c0", "C1": "_c1"}
+BUILD = ROOT / "build"
+
+# TRANSITION LIMITS
+# The specification's limits on signal and clock nets, ps: A0's base figures, and the 110 ps signal limit from B0
+# on. Flat timing lists every net at nine tenths of a limit or above in every revision, and judges the limits with
+# --require-met in those listed here (C1, whose port budgets come from the top's context).
+TRANSITION_LIMITS = {"A0": (150.0, 80.0), "B0": (110.0, 80.0), "C0": (110.0, 80.0), "C1": (110.0, 80.0)}
+JUDGED_TRANSITIONS = {"C1"}
 
 
 def flow_folder():
-    return ROOT / ("build/c0/flow" if REVISION == "C0" else "build/flow")
+    return BUILD / ("c0/flow" if REVISION == "C0" else "flow")
 
 
 def flow_results(level):
-    if REVISION == "B0":
-        return ROOT / "build/b0" / level
+    if REVISION in ("B0", "C1"):
+        return BUILD / REVISION.lower() / level
     return flow_folder() / level / "results/asap7" / level / "base"
 
 
 def signoff_dir(level):
-    return ROOT / "build/signoff" / (level + SIGNOFF_SUFFIX[REVISION].replace("_", "-"))
+    return BUILD / "signoff" / (level + SIGNOFF_SUFFIX[REVISION].replace("_", "-"))
 
 
 # The flow's own SDC for the flow mode, else the one file that the revision's sign-off configuration names for the
@@ -159,6 +167,8 @@ def session(args, mode, corner, out):
         "CONSTRAINTS_DIR": str(sdc.parent),
         "FLAT_REPORTS": str(out),
         "FLAT_UNANNOTATED_SHARE": str(args.unannotated_share),
+        "FLAT_SIGNAL_LIMIT": str(args.transition_limits[0]),
+        "FLAT_CLOCK_LIMIT": str(args.transition_limits[1]),
     })
 
     out.mkdir(parents=True, exist_ok=True)
@@ -204,10 +214,22 @@ def session(args, mode, corner, out):
     boundary = {}
     for instance, side, slack in re.findall(rf"^FLAT BOUNDARY {mode} {corner} (\S+) (setup|hold)\s+(\S+)", text, re.M):
         boundary.setdefault(instance, {})[side] = slack
+    transitions = {}
+    for kind, limit, watch, slew, pin in re.findall(
+            rf"^FLAT TRANSITION {mode} {corner} (signal|clock) limit_ps (\S+) watch_ps (\S+) worst_ps (\S+) pin (\S+)$",
+            text, re.M):
+        transitions[kind] = {"limit_ps": float(limit), "watch_ps": float(watch),
+                             "worst_ps": float(slew) if pin != "-" else None, "pin": pin if pin != "-" else None}
+    nets = re.findall(rf"^FLAT NET {mode} {corner} (signal|clock) .*$", text, re.M)
+    watched = re.findall(rf"^FLAT TRANSITION {mode} {corner} watched_pins (\d+) nets (\d+)$", text, re.M)
+    if returncode == 0 and (set(transitions) != {"signal", "clock"} or len(watched) != 1
+                            or int(watched[0][1]) != len(nets)):
+        errors.append("no complete transition report")
     for error in errors:
         print(f"FLAT FAIL {mode} {corner}: {error} (log {log})")
     print(f"FLAT INFO {mode} {corner} took {seconds:.0f} s")
     return {"mode": mode, "corner": corner, "seconds": round(seconds), "figures": figures, "boundary": boundary,
+            "transitions": transitions, "watched_nets": {kind: nets.count(kind) for kind in ("signal", "clock")},
             "errors": errors, "inputs": notes}
 
 
@@ -283,19 +305,31 @@ def main():
                         help="B0 takes build/b0 and C0 build/c0/flow, with that revision's sign-off runs and the SDC "
                              "files that its sign-off configurations name")
     parser.add_argument("--sdc-dir", default=None, help="read the mode SDC files from here, not constraints/")
-    parser.add_argument("--require-met", action="store_true", help="fail a session with negative setup or hold slack")
+    parser.add_argument("--require-met", action="store_true",
+                        help="fail a session with negative setup or hold slack, or, in a revision whose transitions "
+                             "are judged, a transition over its limit")
+    parser.add_argument("--transition-limits", nargs=2, type=float, default=None, metavar=("SIGNAL", "CLOCK"),
+                        help="transition limits in ps, default the revision's from the specification")
+    parser.add_argument("--judge-transitions", action="store_true",
+                        help="judge transitions with --require-met in any revision (always in C1)")
+    parser.add_argument("--build", default=None, help="build folder to read, default build/ of this checkout")
     parser.add_argument("--unannotated-share", type=float, default=0.1, help="percent of drivers, default 0.1")
     parser.add_argument("--threads", type=int, default=1,
                         help="sta worker threads, default 1 (with the main thread, two cores)")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for one session")
     args = parser.parse_args()
 
-    global REVISION
+    global REVISION, BUILD
     REVISION = args.revision
+    if args.build:
+        BUILD = Path(args.build).resolve()
+    if args.transition_limits is None:
+        args.transition_limits = list(TRANSITION_LIMITS[REVISION])
+    judged = args.judge_transitions or REVISION in JUDGED_TRANSITIONS
     if not shutil.which("sta"):
         print("FLAT FAIL sta is not on PATH")
         return 1
-    out = Path(args.out).resolve() if args.out else ROOT / "build/flat" / args.level
+    out = Path(args.out).resolve() if args.out else BUILD / "flat" / args.level
     runs = []
     for mode in args.modes:
         for corner in args.corners:
@@ -317,6 +351,17 @@ def main():
         else:
             lines.append(f"{run['mode']:6} {run['corner']:8} FAILED: {'; '.join(run['errors'])}")
     lines.append("(reg: worst path between registers, SRAMs and clock gates, without port paths)")
+    lines.append("")
+    lines.append(f"worst transition, ps, and nets at nine tenths of the limit or above (limits {args.transition_limits[0]:g} "
+                 f"signal, {args.transition_limits[1]:g} clock; {'judged' if judged else 'reported, not judged'})")
+    lines.append(f"{'mode':6} {'corner':8} {'signal':>8} {'nets':>5} {'clock':>8} {'nets':>5}  worst signal pin")
+    for run in runs:
+        if run["figures"]:
+            worst = {kind: run["transitions"][kind]["worst_ps"] for kind in ("signal", "clock")}
+            cells = [f"{worst[kind]:8.2f}" if worst[kind] is not None else f"{'below':>8}" for kind in ("signal", "clock")]
+            lines.append(f"{run['mode']:6} {run['corner']:8} {cells[0]} {run['watched_nets']['signal']:5d} {cells[1]} "
+                         f"{run['watched_nets']['clock']:5d}  {run['transitions']['signal']['pin'] or '-'}")
+    lines.append("(below: no pin at the watch level; the nets are listed as FLAT NET lines in each session's flat.log)")
     lines.append("")
     if HIERARCHY[args.level]:
         lines.append("worst slack through each partition's pins, ps (none: no constrained path)")
@@ -342,9 +387,19 @@ def main():
         missed = [(run, side) for run in runs for side in ("setup", "hold") if run["figures"][f"{side}_wns_ps"] < 0]
         for run, side in missed:
             print(f"FLAT FAIL {run['mode']} {run['corner']}: {side} WNS {run['figures'][f'{side}_wns_ps']:.2f} ps")
-        if missed:
+        over = []
+        if judged:
+            for run in runs:
+                for kind in ("signal", "clock"):
+                    found = run["transitions"][kind]
+                    if found["worst_ps"] is not None and found["worst_ps"] > found["limit_ps"]:
+                        over.append(run)
+                        print(f"FLAT FAIL {run['mode']} {run['corner']}: {kind} transition {found['worst_ps']:.2f} ps "
+                              f"at {found['pin']}, over {found['limit_ps']:g}")
+        if missed or over:
             return 1
-        print(f"FLAT MET {len(runs)} sessions without negative slack")
+        print(f"FLAT MET {len(runs)} sessions without negative slack"
+              + (", transitions within their limits" if judged else ""))
     print(f"FLAT DONE {len(runs)} sessions")
     return 0
 

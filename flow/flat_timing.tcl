@@ -307,6 +307,76 @@ elapsed "boundary paths"
 
 report_check_types -max_slew -max_capacitance -violators > $reports/electrical.rpt
 
+# TRANSITIONS
+# Every net with a pin at or above the watch level (nine tenths of the specification's transition limit, signal
+# and clock apart), with its driver, the partition pins that it crosses and each leaf load, ps. The SDC's limits
+# are replaced by the watch levels only here, after every other report, so that the timer lists every such pin.
+set signal_limit $env(FLAT_SIGNAL_LIMIT)
+set clock_limit $env(FLAT_CLOCK_LIMIT)
+set watch_signal [expr {0.9 * $signal_limit}]
+set watch_clock [expr {0.9 * $clock_limit}]
+set_max_transition $watch_signal [current_design]
+set_max_transition -clock_path $watch_clock [all_clocks]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 2
+set watch_text [sta::redirect_string_end]
+set handle [open $reports/transition_watch.rpt w]
+puts -nonewline $handle $watch_text
+close $handle
+
+proc slew_of {pin} {
+  return [expr {[get_property $pin slew_max] * 1.0}]
+}
+
+proc pin_cell {pin} {
+  if {[$pin is_top_level_port]} { return port }
+  return [get_property [get_cells -of_objects $pin] ref_name]
+}
+
+set watched_pins 0
+set drivers_seen {}
+set net_lines {}
+set worst [dict create signal {0 -} clock {0 -}]
+foreach line [split $watch_text \n] {
+  if {[string trim $line] eq "" || [regexp {^(max slew|Pin\s+Limit|-+$)} [string trim $line]]} continue
+  if {![regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\(VIOLATED\)$} [string trim $line] -> name limit slew]} {
+    fail "transition watch line not understood: $line"
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} { set pin [sta::get_port_pin [get_ports -quiet $name]] }
+  if {$pin in {"" NULL}} { fail "transition watch names $name, which is neither a pin nor a port" }
+  incr watched_pins
+  set kind [expr {[sta::is_clock $pin] ? "clock" : "signal"}]
+  if {$slew > [lindex [dict get $worst $kind] 0]} { dict set worst $kind [list $slew $name] }
+  set driver [net_driver $pin]
+  set driver_name [get_full_name $driver]
+  if {[dict exists $drivers_seen $driver_name]} continue
+  dict set drivers_seen $driver_name 1
+  set crossings {}
+  set loads {}
+  set iterator [$driver connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {[$other is_hierarchical]} {
+      lappend crossings [get_full_name $other]
+    } elseif {[$other is_load]} {
+      lappend loads [format "%s:%s:%.2f" [get_full_name $other] [pin_cell $other] [slew_of $other]]
+    }
+  }
+  $iterator finish
+  lappend net_lines [format "FLAT NET %s %s %s %s %s %.2f crosses %s loads %s" $mode $corner $kind $driver_name \
+    [pin_cell $driver] [slew_of $driver] [expr {[llength $crossings] ? [join [lsort $crossings] ,] : "-"}] \
+    [join $loads " "]]
+}
+foreach line $net_lines { puts $line }
+foreach kind {signal clock} {
+  lassign [dict get $worst $kind] slew name
+  puts [format "FLAT TRANSITION %s %s %s limit_ps %.1f watch_ps %.1f worst_ps %.2f pin %s" $mode $corner $kind \
+    [expr {$kind eq "signal" ? $signal_limit : $clock_limit}] [expr {$kind eq "signal" ? $watch_signal : $watch_clock}] \
+    $slew $name]
+}
+puts "FLAT TRANSITION $mode $corner watched_pins $watched_pins nets [llength $net_lines]"
+
 puts [format "FLAT %s %s setup_wns_ps %.2f tns_ps %.2f hold_wns_ps %.2f hold_tns_ps %.2f" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
 exit 0

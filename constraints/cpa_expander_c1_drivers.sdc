@@ -1,0 +1,46 @@
+# Written by flow/c1/port_budgets.py from the C0 top's final netlist and SS parasitics from its sign-off run and the C0 partitions' SS views.
+# Read after the B0 constraints, whose BUFx2 on every input it replaces where the top's driver is weaker.
+
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {cfg_surface_base[0]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {cfg_surface_base[2]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {cfg_surface_base[3]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {cfg_surface_base[6]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {cfg_surface_pitch[6]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {cfg_surface_pitch[7]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {cfg_surface_pitch[10]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {cfg_surface_pitch[12]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[0]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[1]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[2]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[4]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[5]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[6]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[7]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[8]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[9]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[11]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[12]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[15]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[16]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[17]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[22]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[23]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[25]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[27]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[30]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[31]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[38]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[40]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[45]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[46]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[48]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[51]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[54]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[55]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[57]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[58]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[59]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[61]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[62]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[63]}] }
+if {$sdc_mode ne "view"} { set_driving_cell -lib_cell INVx1_ASAP7_75t_R -pin Y [get_ports {req_data[67]}] }
