@@ -3,6 +3,7 @@ Design review
 
 The plan was reviewed twice, first against the specification before design work and then on the plan alone.
 Each finding below is a failing case worked through the plan, with its fix and the test or run that covers it.
+Findings made later on the built design follow, each with the run that shows it.
 Bench runs are named as in Verification, section Runs, and bank protocol properties as in the notes titled Bank
 protocol: model checking notes.
 
@@ -137,3 +138,27 @@ Second review
      - bench runs ``reset_*``, whose port checker fails an output that changes between clock edges; crossing
        check at sign-off; four-state reset simulation (``make xreset``), where the egress without the reset
        of its output valid flop leaves ``l2_valid`` at X and fails
+
+Findings on the built design
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E
+     - A partition output driven from far inside the partition. The bank's scan chains end in buffers 46 to 64
+       um from their pins, and that wire and the top's 45 to 88 um beyond the pin take the far load over the
+       transition limit in every revision (C0: ``u_bank_3/scan_out[2]`` at 132.0 ps against 110, run 057). The
+       bank's budget of 10 fF at the pin and the view, which gives the top the transition at the driver rather
+       than at the pin, hide it from every level's own sign-off.
+     - serious
+     - Port budgets from the top's context (load, and a pin transition that leaves room for the top's wire), and
+       in C1 spare cells at the pins of the two nets over the limit.
+     - flat timing with transitions judged in C1 (``--require-met``); sign-off electrical under the C1 budgets,
+       which fails the C0 bank on ``scan_out[2]`` (run 057); ``make c1-budgets-check``

@@ -91,7 +91,7 @@ def read_flat(folders):
                 for load in loads.split():
                     name, master, value = load.rsplit(":", 2)
                     far.append((name, master, float(value)))
-                worst = max(value for _, _, value in far)
+                worst = max([float(slew)] + [value for _, _, value in far])
                 entry = nets.setdefault(driver, {"kind": kind, "cell": cell, "crosses": crosses, "sessions": [],
                                                  "worst": -1.0})
                 entry["sessions"].append(f"{mode} {CORNER_NAME[corner]}")
@@ -179,7 +179,7 @@ def main():
         for name, master, value in net["loads"]:
             lines.append(f"  load {name} ({master}): {value:.1f} ps")
         lines.append("")
-    lines.append("inside one level (judged by that level's own sign-off; worst far load, ps):")
+    lines.append("inside one level (judged by that level's own sign-off; worst pin, ps):")
     groups = {}
     for driver, net in inside.items():
         parts = driver.split("/")
