@@ -21,14 +21,28 @@ set utilization_tolerance 0.5
 # their master, and any cell on an HB delay master. They are counted in the database
 # because the log's RSZ-0032 line gives only the last pass of a repair. Unused spares and the ties of their
 # clusters (spare_<N>_*) are counted apart: their area counts in utilization, and they are left out of the SLVT and
-# hold buffer shares, which they would only dilute.
+# hold buffer shares, which they would only dilute. A spare that a metal change has taken into the logic (its
+# output drives a cell or a port, or an input has left its cluster's tie nets) counts as a standard cell, because
+# it now carries the function. It is never a hold buffer, since no spare is on an HB master or named as one, and
+# its area stays in utilization as before.
 proc spare_kind {inst} {
-  if {![regexp {^spare_[0-9]+_} [$inst getName]]} { return "" }
+  if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster]} { return "" }
   if {[string match TIE* [[$inst getMaster] getName]]} { return spare_tie }
   foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
     set net [$iterm getNet]
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && $net ne "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { return "" }
+    if {[$mterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { return spare_used }
+      continue
+    }
+    set drivers {}
+    foreach other [$net getITerms] {
+      if {[[$other getMTerm] getIoType] eq "OUTPUT"} { lappend drivers [$other getInst] }
+    }
+    if {[llength [$net getBTerms]] || [llength $drivers] != 1
+        || ![string match TIE* [[[lindex $drivers 0] getMaster] getName]]
+        || ![string match ${cluster}_* [[lindex $drivers 0] getName]]} { return spare_used }
   }
   return spare
 }
@@ -36,7 +50,7 @@ proc spare_kind {inst} {
 proc census {block} {
   set dbu [$block getDbUnitsPerMicron]
   set figures [dict create standard 0 slvt 0 cell_area 0.0 hold 0 hold_named 0 hold_delay_cells 0 hold_area 0.0 \
-    macro_area 0.0 spare 0 spare_area 0.0]
+    macro_area 0.0 spare 0 spare_area 0.0 spare_used 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -46,10 +60,13 @@ proc census {block} {
       continue
     }
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
-    if {[spare_kind $inst] ne ""} {
-      dict incr figures spare
-      dict set figures spare_area [expr {[dict get $figures spare_area] + $area}]
-      continue
+    switch [spare_kind $inst] {
+      spare - spare_tie {
+        dict incr figures spare
+        dict set figures spare_area [expr {[dict get $figures spare_area] + $area}]
+        continue
+      }
+      spare_used { dict incr figures spare_used }
     }
     dict incr figures standard
     dict set figures cell_area [expr {[dict get $figures cell_area] + $area}]
@@ -272,6 +289,9 @@ if {[dict get $figures spare]} {
   puts [format "spares: %d cells of spare clusters (ties included), %.1f um2, in utilization and out of the SLVT and hold buffer shares" \
     [dict get $figures spare] [dict get $figures spare_area]]
 }
+if {[dict get $figures spare_used]} {
+  puts "spares: [dict get $figures spare_used] spares in use count as standard cells and as no hold buffer"
+}
 
 # SLVT SHARE
 if {[catch {
@@ -398,7 +418,7 @@ if {![dict get $stage tree]} {
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst in {"" NULL}} { error "[get_full_name $pin] has no instance in the database" }
-    if {[[$inst getMaster] isBlock] || [spare_kind $inst] ne ""} continue
+    if {[[$inst getMaster] isBlock] || [spare_kind $inst] in {spare spare_tie}} continue
     dict set registers [get_full_name [$pin instance]] $pin
   }
   if {![dict size $registers]} { error "no register" }

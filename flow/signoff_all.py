@@ -29,8 +29,8 @@ def say(line):
 
 
 def final_odb(level, revision="A0"):
-    if revision == "B0":
-        return f"build/b0/{level}/6_final.odb"
+    if revision in ("B0", "C1"):
+        return f"build/{revision.lower()}/{level}/6_final.odb"
     if revision == "C0":
         return f"build/c0/flow/{level}/results/asap7/{level}/base/6_final.odb"
     return f"build/flow/{level}/results/asap7/{level}/base/6_final.odb"
@@ -50,6 +50,17 @@ class Step:
         self.minutes = minutes or DEFAULT_MINUTES[memory]
         self.rank = self.minutes
         self.slack = 0
+        self.earliest = 0
+        # A gated step waits for the steps in waits, then runs, or ends at once with the gate's reason (kept from
+        # a release, or not needed). skipped says whether the estimates expect the latter.
+        self.gate = None
+        self.waits = []
+        self.skipped = False
+        self.label = None
+        # A compare with a release: what it found (equal, differs, fail), and what a dry run takes it to find.
+        self.released = None
+        self.pretended = None
+        self.real_in_dry_run = False
         Step.count += 1
         self.order = Step.count
         self.status = None
@@ -60,6 +71,10 @@ class Step:
     @property
     def log(self):
         return OUT / "logs" / f"{self.name}.log"
+
+    @property
+    def planned(self):
+        return 0 if self.skipped else self.minutes
 
     def run(self):
         start = time.monotonic()
@@ -83,7 +98,16 @@ class Step:
     def pretend(self, minute):
         say(f"signoff-all: dry run {self.name} from minute {minute} for {self.minutes} ({self.rank} to the end, "
             f"slack {self.slack}{', niced' if self.slack > 0 else ''}): {self.command}")
+        if self.real_in_dry_run:
+            verdict = self.run()
+            self.verdict = None
+            self.detail += f" (dry run: minute {minute} to {minute + self.minutes})"
+            return verdict
         self.status, self.detail = 0, f"not run (dry run: minute {minute} to {minute + self.minutes})"
+        if self.pretended:
+            self.released, self.label = self.pretended, {"equal": "SAME", "differs": "DIFF"}[self.pretended]
+            self.detail += f", taken as {'equal' if self.pretended == 'equal' else 'differing'}"
+        return True
 
 
 # SCHEDULE
@@ -100,37 +124,69 @@ MEMORY_BUDGET = 10  # about 3 GB a unit: a routing flow takes 9 GB, a sign-off r
 # the critical chain get the cores first. Thread counts are unchanged, and so are the results.
 DEFAULT_MINUTES = {"build": 60, "signoff": 15, "flat": 5, "light": 1}
 NICE_OFF_CHAIN = 10
-# The minutes of the builds and sign-off runs are about those of the first run with C0 (run 056), where three
-# builds shared the machine with sign-off runs.
-SIGNOFF_MINUTES = {"cpa_bank": 10, "cpa_expander": 8, "cpa_top": 25}
+
+# ESTIMATES
+# A0 and B0 builds: run 056, where they shared the machine with two other builds, as they do here at nice 10. C0
+# partitions: the stage times of the working build whose databases runs 054 and 055 measured and release 1.2
+# rebuilt byte for byte (179 and 90 minutes). In run 056 the C0 bank took 221 minutes beside two builds, none of
+# them niced, with its detailed routing keeping 4.7 of its 6 threads busy against 5.6 in the working build, and the
+# C0 expander 102. C0 top: run 056 (52 minutes, with sign-off runs alone beside it). C1: estimates.
+A0_BUILD_MINUTES = {"cpa_bank": 79, "cpa_expander": 44, "cpa_top": 42}
+B0_BUILD_MINUTES = {"cpa_bank": 62, "cpa_expander": 19, "cpa_top": 37}
+C0_BUILD_MINUTES = {"cpa_bank": 180, "cpa_expander": 90, "cpa_top": 52}
+# C1: the bank's edits, masked routing and finishing, and each partition's views; a level without edits copies
+# C0's files (flow/c1.mk).
+C1_BUILD_MINUTES = {"cpa_bank": 35, "cpa_expander": 10, "cpa_top": 3}
+# Sign-off and release runs: run 056's C0 runs (bank 466 and 459 s, expander 274 and 310 s, top 829 and 901 s),
+# with no more than one build beside them. A0's and B0's took up to 24 minutes for the top beside three builds.
+SIGNOFF_MINUTES = {"cpa_bank": 8, "cpa_expander": 5, "cpa_top": 15}
+# Flat sessions: run 056 took 4 to 6 minutes a session, and 9 to 10 for C0 in the functional mode.
+FLAT_MINUTES = {"func": 10, "shift": 5}
+HANDOFF_MINUTES = 10
 
 
 def rank_steps(steps):
-    """Each step's rank: its minutes plus the longest rank among the steps that need or follow it. Its slack: the
-    minutes by which it may start later than it can without making the run longer, by the estimates."""
+    """Each step's rank: its minutes plus the longest rank among the steps that need, follow or wait for it. Its
+    slack: the minutes by which it may start later than it can without making the run longer, by the estimates. A
+    step that the estimates expect to be skipped counts no minutes."""
     later = {name: [] for name in steps}
     for step in steps.values():
-        for other in step.needs + step.after:
+        for other in step.needs + step.after + step.waits:
             later[other].append(step.name)
     ranks = {}
 
     def rank(name):
         if name not in ranks:
-            ranks[name] = steps[name].minutes + max((rank(other) for other in later[name]), default=0)
+            ranks[name] = steps[name].planned + max((rank(other) for other in later[name]), default=0)
         return ranks[name]
 
     earliest = {}
 
     def start(name):
         if name not in earliest:
-            earliest[name] = max((start(other) + steps[other].minutes
-                                  for other in steps[name].needs + steps[name].after), default=0)
+            earliest[name] = max((start(other) + steps[other].planned
+                                  for other in steps[name].needs + steps[name].after + steps[name].waits), default=0)
         return earliest[name]
 
     total = max(start(name) + rank(name) for name in steps)
     for name, step in steps.items():
         step.rank = rank(name)
+        step.earliest = start(name)
         step.slack = total - start(name) - step.rank
+    return later
+
+
+def critical_chain(steps, later):
+    """The steps without slack from the start of the run to its end, by the estimates."""
+    chain = [min((step for step in steps.values() if step.earliest == 0 and step.slack == 0),
+                 key=lambda step: (-step.rank, step.order))]
+    while True:
+        step = chain[-1]
+        following = [steps[name] for name in later[step.name] if steps[name].slack == 0
+                     and steps[name].earliest == step.earliest + step.planned]
+        if not following:
+            return chain
+        chain.append(min(following, key=lambda other: (-other.rank, other.order)))
 
 
 def drop_failed(pending, steps):
@@ -141,13 +197,44 @@ def drop_failed(pending, steps):
             del pending[name]
 
 
+def is_ready(step, steps):
+    return all(steps[need].verdict for need in step.needs) and \
+        all(steps[other].verdict is not None for other in step.after)
+
+
+def settle_gates(pending, steps, minute=None):
+    """Ends every ready step whose gate skips it, with the gate's reason, and returns whether any gate changed what
+    the estimates expected."""
+    surprised = False
+    settled = True
+    while settled:
+        settled = False
+        for name in sorted(pending, key=lambda name: steps[name].order):
+            step = steps[name]
+            if step.gate is None or not is_ready(step, steps):
+                continue
+            decision = step.gate()
+            if decision is None:
+                continue
+            surprised = surprised or step.skipped != (decision is not True)
+            step.skipped = decision is not True
+            if decision is True:
+                continue
+            del pending[name]
+            step.verdict, step.status, step.detail = True, 0, decision
+            step.label = "KEPT" if decision.startswith("kept") else "SKIP"
+            settled = True
+            say(f"signoff-all: {step.label.lower()} {name}{f' at minute {minute}' if minute is not None else ''} "
+                f"({decision})")
+    return surprised
+
+
 def startable(pending, steps, used, busy):
     """The steps to start now, highest rank first, and the memory used once they run."""
     chosen = []
     for name in sorted(pending, key=lambda name: (-steps[name].rank, steps[name].order)):
         step = steps[name]
-        ready = all(steps[need].verdict for need in step.needs) and \
-            all(steps[other].verdict is not None for other in step.after)
+        ready = is_ready(step, steps) and (step.gate is None or step.gate() is True)
         cost = MEMORY_COST[step.memory]
         if ready and (used + cost <= MEMORY_BUDGET or not (busy or chosen)):
             chosen.append(step)
@@ -163,6 +250,9 @@ def run_schedule(steps):
     with ThreadPoolExecutor(max_workers=len(steps)) as pool:
         while pending or running:
             drop_failed(pending, steps)
+            # A compare that finds a difference puts its revision's sign-off runs back on the estimates.
+            if settle_gates(pending, steps):
+                rank_steps(steps)
             chosen, used = startable(pending, steps, used, bool(running))
             for step in chosen:
                 del pending[step.name]
@@ -179,25 +269,30 @@ def run_schedule(steps):
 
 
 def simulate_schedule(steps):
-    """A dry run: the same choices as run_schedule, with each step passing after its minutes. Returns the minutes
-    of the whole run."""
+    """A dry run: the same choices as run_schedule, with each step passing after its minutes, or with its own
+    verdict for a step that a dry run runs. Returns the minutes of the whole run."""
     rank_steps(steps)
     pending = dict(steps)
     running = []
     used = minute = 0
     while pending:
+        drop_failed(pending, steps)
+        if settle_gates(pending, steps, minute):
+            rank_steps(steps)
+        if not pending:
+            break
         chosen, used = startable(pending, steps, used, bool(running))
         for step in chosen:
             del pending[step.name]
-            step.pretend(minute)
-            running.append((minute + step.minutes, step.order, step))
+            verdict = step.pretend(minute)
+            running.append((minute + step.minutes, step.order, step, verdict))
         if not running:
             break
         running.sort(key=lambda entry: entry[:2])
-        minute, _, step = running.pop(0)
+        minute, _, step, verdict = running.pop(0)
         used -= MEMORY_COST[step.memory]
-        step.verdict = True
-    return max([minute] + [end for end, _, _ in running])
+        step.verdict = verdict
+    return max([minute] + [end for end, _, _, _ in running])
 
 
 # JUDGES
@@ -257,26 +352,115 @@ def flat_judge(mode, corner, folder):
     return judge
 
 
+def released_judge(step):
+    lines = re.findall(r"^RELEASED (EQUAL|DIFFERENT|FAIL) (\S+): (.*)$", step.log.read_text(errors="replace"), re.M)
+    if not lines or step.status not in (0, 1, 2):
+        step.released, step.label = "fail", "FAIL"
+        return False, f"no compare verdict (exit {step.status})"
+    verdict, _, detail = lines[-1]
+    step.released = {"EQUAL": "equal", "DIFFERENT": "differs"}.get(verdict, "fail")
+    step.label = {"equal": "SAME", "differs": "DIFF", "fail": "FAIL"}[step.released]
+    expected = {"equal": 0, "differs": 1, "fail": 2}[step.released]
+    if step.released == "fail":
+        missing = re.findall(r"^RELEASED MISSING \S+: (.*)$", step.log.read_text(errors="replace"), re.M)
+        return False, f"{detail}{'; ' + missing[0] if missing else ''}; its revision is signed off in this run"
+    if step.released == "differs":
+        detail += "; its revision is signed off in this run"
+    return step.status == expected, detail
+
+
+def export_judge(name):
+    def judge(step):
+        folder = ROOT / "build/signoff" / name
+        wanted = [folder / "layout/final.v"] + [folder / f"parasitics/{corner}.spef" for corner in ("SS", "TT", "FF")]
+        lacking = [str(path.relative_to(ROOT)) for path in wanted if not path.is_file()]
+        if lacking:
+            return False, f"no export for flat timing: {', '.join(lacking)} missing"
+        return step.status == 0, "final netlist and SS, TT and FF parasitics for flat timing"
+    return judge
+
+
+def handoff_judge(revision):
+    def judge(step):
+        sums = ROOT / "build/handoff" / revision / "SHA256SUMS"
+        if not sums.is_file():
+            return False, f"no {sums.relative_to(ROOT)}"
+        files = len(sums.read_text().splitlines())
+        return step.status == 0, f"{files} files with their checksums, each level read back"
+    return judge
+
+
+def revision_gate(steps, compares, kept):
+    """A sign-off or release run of a released revision (kept given): run once any compare of the revision finds a
+    difference or fails, kept once all three find their level equal. An export (kept None): the reverse."""
+    def gate():
+        ended = [steps[name] for name in compares if steps[name].verdict is not None]
+        if any(step.released != "equal" for step in ended):
+            return True if kept else "not needed: the revision's sign-off runs write their exports"
+        if len(ended) < len(compares):
+            return None
+        return kept or True
+    return gate
+
+
 # PLAN
 def main():
+    global OUT
     parser = argparse.ArgumentParser(description="Rebuild every level to GDS and sign it off, with the own checks.")
     parser.add_argument("--record", action="store_true", help="pass --record to each sign-off run")
-    parser.add_argument("--release", action="store_true", help="add a --release run of each level")
+    parser.add_argument("--release", action="store_true",
+                        help="add a --release run of each level, and the hand-off of each revision")
     parser.add_argument("--b0", action="store_true", help="build and sign off the B0 stepping too")
     parser.add_argument("--c0", action="store_true",
                         help="build and sign off the C0 stepping too, and B0 with it, which C0 is compared against")
+    parser.add_argument("--c1", action="store_true",
+                        help="build and sign off the C1 stepping too, a metal ECO on C0, with C0 and B0")
+    parser.add_argument("--keep-released", metavar="MANIFEST",
+                        help="compare each A0, B0 and C0 level with the release that MANIFEST records once it is "
+                             "built, and keep that release's sign-off of a revision whose three levels are equal")
     parser.add_argument("--dry-run", action="store_true", help="print the steps in the order they would start")
+    parser.add_argument("--assume-differ", action="store_true",
+                        help="dry run: take every compare with the release as finding a difference")
+    parser.add_argument("--compare-build", metavar="FOLDER",
+                        help="dry run: run the compares for real on FOLDER in place of build/")
+    parser.add_argument("--compare-checkout", metavar="FOLDER",
+                        help="dry run: compare the committed files of FOLDER in place of this checkout's")
+    parser.add_argument("--out", metavar="FOLDER", help="summary and logs, default build/signoff_all")
     args = parser.parse_args()
+    if args.out:
+        OUT = Path(args.out).resolve()
 
-    # C0 keeps B0's outline, pins and grid, and both its sign-off runs ([frozen] start) and its frozen compares read
-    # B0's final databases. A run from a clean build folder must therefore build B0 too.
+    # C1 is an ECO on C0's routed databases, and C0 keeps B0's outline, pins and grid: both its sign-off runs
+    # ([frozen] start) and its frozen compares read B0's final databases. A run from a clean build folder must
+    # therefore build C0 for C1, and B0 for C0.
+    if args.c1 and not args.c0:
+        print("signoff-all: --c1 adds the C0 steps, since C1 is an ECO on C0's final databases")
+        args.c0 = True
     if args.c0 and not args.b0:
         print("signoff-all: --c0 adds the B0 steps, since C0 is compared against B0's final databases")
         args.b0 = True
+    testing = args.compare_build or args.compare_checkout or args.assume_differ
+    if testing and not (args.dry_run and args.keep_released):
+        print("signoff-all: FAIL --compare-build, --compare-checkout and --assume-differ serve a dry run with "
+              "--keep-released")
+        return 1
+
+    released = None
+    if args.keep_released:
+        try:
+            first = Path(args.keep_released).read_text().splitlines()[0]
+        except (OSError, IndexError) as error:
+            print(f"signoff-all: FAIL the manifest {args.keep_released} can't be read ({error})")
+            return 1
+        match = re.search(r"build folder of run (\S+) \(release ([^)]+)\)", first)
+        if not match:
+            print(f"signoff-all: FAIL {args.keep_released} names no run and release on its first line")
+            return 1
+        released = f"run {match.group(1)} (release {match.group(2)})"
 
     if not args.dry_run:
-        leftovers = [path for path in ("build/flow", "build/b0", "build/c0", "build/signoff", "build/flat",
-                                       "build/scan")
+        leftovers = [path for path in ("build/flow", "build/b0", "build/c0", "build/c1", "build/signoff",
+                                       "build/flat", "build/scan")
                      if (ROOT / path).exists() and any((ROOT / path).iterdir())]
         if leftovers:
             print(f"signoff-all: FAIL the build folder is not empty ({', '.join(leftovers)})")
@@ -292,6 +476,8 @@ def main():
     # build/signoff/release/NAME so that the sign-off exports stay.
     flags = " --record" if args.record else ""
     steps = {}
+    revisions = ["A0"] + [revision for revision, wanted in (("B0", args.b0), ("C0", args.c0), ("C1", args.c1))
+                          if wanted]
 
     def add(step):
         steps[step.name] = step
@@ -300,12 +486,13 @@ def main():
     # A0
     add(Step("xreset", "make xreset", marker_judge(r"^PASS xreset", r"^FAIL ")))
     add(Step("stage_hashes", "make hooks-check", marker_judge(r"^HOOKS PASS \d+ hooked", r"^HOOKS FAIL")))
-    for level, minutes in zip(LEVELS[:2], (79, 44)):
-        add(Step(f"build_{SHORT[level]}", f"make {SHORT[level]}-views", memory="build", minutes=minutes))
+    for level in LEVELS[:2]:
+        add(Step(f"build_{SHORT[level]}", f"make {SHORT[level]}-views", memory="build",
+                 minutes=A0_BUILD_MINUTES[level]))
     # The top's build makes the partitions' views first, in the same step, so that no other step takes the memory
     # that the top's build needs while the views are written.
     add(Step("build_top", "make partition-views && make top-final", needs=["build_bank", "build_expander"],
-             memory="build", minutes=42))
+             memory="build", minutes=A0_BUILD_MINUTES["cpa_top"]))
     for level in LEVELS:
         short = SHORT[level]
         build = f"build_{short}"
@@ -333,7 +520,8 @@ def main():
                  f"python3 flow/flat_timing.py --modes {mode} --corners {corner} --require-met "
                  f"--out build/flat/signoff_{mode}_{corner}",
                  flat_judge(mode, corner, f"signoff_{mode}_{corner}"),
-                 needs=["build_top"], after=[f"signoff_{SHORT[level]}" for level in LEVELS], memory="flat"))
+                 needs=["build_top"], after=[f"signoff_{SHORT[level]}" for level in LEVELS], memory="flat",
+                 minutes=FLAT_MINUTES[mode]))
     if args.release:
         for level in LEVELS:
             add(Step(f"release_{SHORT[level]}", f"signoff run signoff/{level}.toml --release "
@@ -342,7 +530,7 @@ def main():
                                                           if level == "cpa_top" else []),
                      memory="signoff", minutes=SIGNOFF_MINUTES[level]))
 
-    # Scan flush, flat timing and release runs of a stepping (B0, C0), once its three levels are built.
+    # Scan flush, flat timing and release runs of a stepping (B0, C0, C1), once its three levels are built.
     def add_stepping_steps(revision):
         name = revision.lower()
         scan = f"build/scan/{name}"
@@ -361,7 +549,7 @@ def main():
                      f"--require-met --out build/flat/{name}_{mode}_{corner}",
                      flat_judge(mode, corner, f"{name}_{mode}_{corner}"),
                      needs=[f"{name}_build_top"], after=[f"{name}_signoff_{SHORT[level]}" for level in LEVELS],
-                     memory="flat"))
+                     memory="flat", minutes=FLAT_MINUTES[mode]))
         if args.release:
             for level in LEVELS:
                 short = SHORT[level]
@@ -376,11 +564,12 @@ def main():
     # the A0 top, and the top once the A0 top and the partitions' B0 views are in.
     if args.b0:
         add(Step("b0_liberty", "make build/b0/liberty/liberty.done"))
-        for level, minutes in zip(LEVELS, (62, 19, 37)):
+        for level in LEVELS:
             short = SHORT[level]
             needs = ["b0_liberty", f"build_{short}"] + (["b0_build_bank", "b0_build_expander"]
                                                         if level == "cpa_top" else [])
-            add(Step(f"b0_build_{short}", f"make b0-{short}", needs=needs, memory="build", minutes=minutes))
+            add(Step(f"b0_build_{short}", f"make b0-{short}", needs=needs, memory="build",
+                     minutes=B0_BUILD_MINUTES[level]))
         for level in LEVELS:
             short = SHORT[level]
             b0_build = f"b0_build_{short}"
@@ -404,10 +593,11 @@ def main():
     # database of the level as the start.
     if args.c0:
         add(Step("c0_xreset", "make xreset-c0", marker_judge(r"^PASS xreset", r"^FAIL ")))
-        for level, minutes in zip(LEVELS[:2], (221, 102)):
-            add(Step(f"c0_build_{SHORT[level]}", f"make c0-{SHORT[level]}", memory="build", minutes=minutes))
+        for level in LEVELS[:2]:
+            add(Step(f"c0_build_{SHORT[level]}", f"make c0-{SHORT[level]}", memory="build",
+                     minutes=C0_BUILD_MINUTES[level]))
         add(Step("c0_build_top", "make c0-stage-partition-views && make c0-top",
-                 needs=["c0_build_bank", "c0_build_expander"], memory="build", minutes=55))
+                 needs=["c0_build_bank", "c0_build_expander"], memory="build", minutes=C0_BUILD_MINUTES["cpa_top"]))
         for level in LEVELS:
             short = SHORT[level]
             c0_build = f"c0_build_{short}"
@@ -431,22 +621,151 @@ def main():
                      marker_judge(r"^SPARES PASS", r"^SPARES FAIL"), needs=[c0_build]))
         add_stepping_steps("C0")
 
+    # C1
+    # A metal ECO on C0's routed databases into build/c1: each partition's on its C0 partition, with the views,
+    # and the top's on the C0 top over the C1 partitions' views. Its sign-off starts from C0's databases ([frozen]
+    # start), and so do its frozen compares, which hold the whole grid, since a metal ECO leaves it as it is. Its
+    # first placement is C0's, and so is its outline.
+    # C1 keeps C0's RTL, whose four-state reset simulation is C0's step.
+    if args.c1:
+        for level in LEVELS:
+            short = SHORT[level]
+            add(Step(f"c1_build_{short}", f"make c1-{short}",
+                     needs=[f"c0_build_{short}"] + (["c1_build_bank", "c1_build_expander"]
+                                                    if level == "cpa_top" else []),
+                     memory="build", minutes=C1_BUILD_MINUTES[level]))
+        for level in LEVELS:
+            short = SHORT[level]
+            c1_build = f"c1_build_{short}"
+            add(Step(f"c1_signoff_{short}", f"signoff run signoff/{level}_c1.toml{flags}",
+                     signoff_judge(f"{level}-c1"),
+                     needs=[c1_build] + (["c1_signoff_bank", "c1_signoff_expander"] if level == "cpa_top" else []),
+                     memory="signoff", minutes=SIGNOFF_MINUTES[level]))
+            add(Step(f"c1_frozen_{short}", f"START_ODB={final_odb(level, 'C0')} END_ODB={final_odb(level, 'C1')} "
+                     "openroad -exit -no_init -no_splash flow/b0/compare_frozen.tcl",
+                     marker_judge(r"^FROZEN: macros, special nets and supply pins unchanged",
+                                  r"^FROZEN (FAIL|: \d+ differences)"),
+                     needs=[c1_build]))
+            add(Step(f"c1_targets_{short}", f"make targets-check LEVEL={level} ODB={final_odb(level, 'C1')} "
+                     "STEPPING=C1 FLOW_BUILD=build/c0/flow", targets_judge, needs=[c1_build]))
+            add(Step(f"c1_census_{short}", f"CENSUS_ODB={final_odb(level, 'C1')} openroad -exit -no_init -no_splash "
+                     "flow/report_origin.tcl", census_judge, needs=[c1_build]))
+            # The spares in use and those left, against flow/c1/LEVEL.spares where the level has edits.
+            add(Step(f"c1_spares_{short}", f"make c1-spares-check LEVEL={level}",
+                     marker_judge(r"^SPARES PASS", r"^SPARES FAIL"), needs=[c1_build]))
+        add_stepping_steps("C1")
+
+    # HAND-OFF
+    # Each revision's hand-off files once its three levels are built. The revisions share the patched kit
+    # libraries, which one step makes first, so that no two make runs write them at once. A revision that may keep
+    # a release's sign-off keeps that release's hand-off too, whose read-back compares with sign-off runs.
+    if args.release:
+        add(Step("handoff_liberty", "make build/handoff-work/liberty.done"))
+        for revision in revisions:
+            if args.keep_released and revision != "C1":
+                continue
+            prefix = "" if revision == "A0" else revision.lower() + "_"
+            add(Step(f"{prefix}handoff", f"make handoff REVISION={revision}", handoff_judge(revision),
+                     needs=["handoff_liberty", f"{prefix}build_top"], memory="flat", minutes=HANDOFF_MINUTES))
+
+    # RELEASED REVISIONS
+    # With a manifest, each A0, B0 and C0 level is compared with the release once it is built. A revision whose
+    # three levels are all equal keeps the release's sign-off and release runs, and any difference signs off the
+    # whole revision in this run: the top's sign-off reads its partitions' runs (levels), so a kept top needs
+    # kept partitions, and a top signed off anew needs its partitions' runs on this build's GDS, whose dates differ
+    # from the release's. Flat timing of a kept revision reads the netlist and parasitics that sign-off exports,
+    # from a run of the parasitics check alone, and is not run without them, since it would time the flow's own
+    # extraction instead. A revision's own checks run whether it is kept or not.
+    kept_revisions = [revision for revision in revisions if revision != "C1"] if args.keep_released else []
+    record = OUT / "record-at-start.csv"
+    for revision in kept_revisions:
+        prefix = "" if revision == "A0" else revision.lower() + "_"
+        start = {"A0": None, "B0": "", "C0": "b0_"}[revision]
+        compares = []
+        for level in LEVELS:
+            short = SHORT[level]
+            command = (f"python3 flow/release_manifest.py compare {args.keep_released} --level {level} "
+                       f"--revision {revision} --record {record}"
+                       + (f" --build {args.compare_build}" if args.compare_build else "")
+                       + (f" --checkout {args.compare_checkout}" if args.compare_checkout else ""))
+            needs = [f"{prefix}build_{short}"] + ([f"{start}build_{short}"] if start is not None else [])
+            compare = add(Step(f"{prefix}compare_{short}", command, released_judge, needs=needs, minutes=1))
+            compare.real_in_dry_run = bool(args.compare_build)
+            compare.pretended = "differs" if args.assume_differ else "equal"
+            compares.append(compare.name)
+        kept = (f"kept from {released}: bank, expander and top rebuilt, their databases, netlists, GDS and "
+                f"sign-off inputs equal ({', '.join(compares)})")
+        for level in LEVELS:
+            short = SHORT[level]
+            name = level + ("" if revision == "A0" else "-" + revision.lower())
+            export = add(Step(f"{prefix}export_{short}",
+                              f"signoff run signoff/{level}{'' if revision == 'A0' else '_' + revision.lower()}.toml "
+                              f"--only parasitics --out build/signoff/{name}", export_judge(name),
+                              needs=[f"{prefix}build_{short}"], memory="flat", minutes=1))
+            for mode, corner in FLAT_SESSIONS:
+                steps[f"{prefix}flat_{mode}_{corner}"].needs.append(export.name)
+            gated = [export] + [steps[f"{prefix}{kind}_{short}"] for kind in ("signoff", "release")
+                                if f"{prefix}{kind}_{short}" in steps]
+            for step in gated:
+                step.waits = list(compares)
+                step.gate = revision_gate(steps, compares, kept if step is not export else None)
+                step.skipped = args.assume_differ if step is export else not args.assume_differ
+
+    if args.keep_released:
+        source = Path(args.compare_checkout or ROOT) / "runs/signoff.csv"
+        if source.is_file():
+            shutil.copyfile(source, record)
+        elif record.exists():
+            record.unlink()
+
     minutes = simulate_schedule(steps) if args.dry_run else run_schedule(steps)
 
     # SUMMARY
     lines = [f"make signoff: {len(steps)} checks, {time.monotonic() - started:.0f} s, "
              f"NUM_CORES {os.environ.get('NUM_CORES', '6')} for each flow"]
+
+    def label(step):
+        if step.verdict and step.label in ("KEPT", "SKIP", "SAME", "DIFF"):
+            return step.label
+        return "PASS" if step.verdict else "FAIL"
+
+    def revision_lines():
+        found = []
+        for revision in revisions:
+            prefix = "" if revision == "A0" else revision.lower() + "_"
+            signoffs = [steps[f"{prefix}signoff_{SHORT[level]}"] for level in LEVELS]
+            compares = [steps[f"{prefix}compare_{SHORT[level]}"] for level in LEVELS] \
+                if revision in kept_revisions else []
+            if compares and all(step.label == "KEPT" for step in signoffs):
+                found.append(f"REVISION {revision} kept from {released}: rebuilt from this checkout and compared "
+                             f"equal at every level, its sign-off and release runs not repeated")
+            elif compares:
+                differs = [f"{step.name}: {step.detail}" for step in compares if step.released != "equal"]
+                found.append(f"REVISION {revision} signed off in this run, its levels rebuilt and compared with "
+                             f"{released}: {'; '.join(differs) or 'no compare ended'}")
+            else:
+                found.append(f"REVISION {revision} signed off in this run")
+        return found
+
     # A dry run checks nothing, so it reports no verdict and never exits as a pass.
     if args.dry_run:
         for step in steps.values():
-            lines.append(f"DRY  {step.name:24} {step.detail}")
+            lines.append(f"DRY  {step.name:24} {step.label + ' ' if step.label else ''}{step.detail}")
+        lines += revision_lines()
+        later = rank_steps(steps)
+        chain = critical_chain(steps, later)
+        lines.append(f"critical chain, {sum(step.planned for step in chain)} minutes by the estimates: "
+                     + ", ".join(f"{step.name} {step.planned}" for step in chain))
         lines.append(f"SIGNOFF-ALL NOT RUN: dry run of {len(steps)} steps, about {minutes} minutes by their estimates")
         print("\n".join(lines))
         return 2
     for step in steps.values():
-        lines.append(f"{'PASS' if step.verdict else 'FAIL'} {step.name:24} {step.detail} ({step.seconds:.0f} s)")
+        lines.append(f"{label(step)} {step.name:24} {step.detail} ({step.seconds:.0f} s)")
     failed = [step for step in steps.values() if not step.verdict]
-    lines.append(f"SIGNOFF-ALL {'FAIL' if failed else 'PASS'}: {len(steps) - len(failed)} of {len(steps)} passed")
+    kept = [step for step in steps.values() if step.label == "KEPT" and step.verdict]
+    lines += revision_lines()
+    lines.append(f"SIGNOFF-ALL {'FAIL' if failed else 'PASS'}: {len(steps) - len(failed)} of {len(steps)} passed"
+                 + (f", {len(kept)} of them kept from {released}" if kept else ""))
     text = "\n".join(lines) + "\n"
     (OUT / "summary.txt").write_text(text)
     print(text, end="")

@@ -11,12 +11,14 @@ odb = "$final/6_final.odb"
 gds = "$final/6_final.gds"
 
 # C1 STEPPING
-# C1 is a metal-only ECO on the routed C0 database: spare cells are joined into nets and only those nets are
-# routed again. Equivalence is proved against the C0 final netlist. The cells and their places, fill included,
-# stay C0's, and so do the wires and vias of every layer that the ECO does not need.
+# C1 is a metal-only ECO on the routed C0 database: an inverter pair of the spare cluster beside the pins now
+# drives scan_out[2], and only its nets and the cluster's tie net are routed again, on M1 to M4 (the port's pin is
+# on M4). Equivalence is proved against the C0 final netlist. The cells and their places, fill included, stay
+# C0's, and so do the wires and vias of the layers above M4.
 [frozen]
 start = "build/c0/flow/cpa_bank/results/asap7/cpa_bank/base/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["V4", "M5", "V5", "M6"]
 
 # POWER GOAL
 # C0's goal, B0's figure on the workload less a tenth of its standard cells' share (21.080 - 0.1 x 6.214 mW).

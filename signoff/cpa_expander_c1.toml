@@ -11,12 +11,12 @@ odb = "$final/6_final.odb"
 gds = "$final/6_final.gds"
 
 # C1 STEPPING
-# C1 is a metal-only ECO on the routed C0 database: spare cells are joined into nets and only those nets are
-# routed again. Equivalence is proved against the C0 final netlist. The cells and their places, fill included,
-# stay C0's, and so do the wires and vias of every layer that the ECO does not need.
+# The expander meets its budgets from the top's context as C0 built it, so its C1 database is C0's, and every
+# layer is held. Equivalence is proved against the C0 final netlist.
 [frozen]
 start = "build/c0/flow/cpa_expander/results/asap7/cpa_expander/base/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6"]
 
 # POWER GOAL
 # C0's goal, B0's figure on the workload less a tenth of its standard cells' share (47.271 - 0.1 x 6.970 mW).

@@ -34,6 +34,17 @@ proc examples {findings} {
   return $shown
 }
 
+# A net that a tie cell of the cluster drives alone.
+proc cluster_tie {net cluster} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { lappend drivers [$iterm getInst] }
+  }
+  return [expr {[llength $drivers] == 1 && [string match TIE* [[[lindex $drivers 0] getMaster] getName]]
+    && [string match ${cluster}_* [[lindex $drivers 0] getName]]}]
+}
+
 # INPUTS
 foreach variable {ODB LIST} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} { cannot_run "$variable is not set" }
@@ -50,17 +61,23 @@ close $handle
 if {![string match "# Written by $generator *" [lindex $lines 0]]} {
   cannot_run "$::env(LIST) does not begin with the line of $generator"
 }
+# A spare in use has two more fields, used and the net that its output drives (- for none). Fields are split on
+# white space, not as a Tcl list, because net names can hold brackets and backslashes.
 set listed [dict create]
 set number 1
 foreach line [lrange $lines 1 end] {
   incr number
-  if {[llength $line] != 5 || ![regexp {^spare_[0-9]+_} [lindex $line 0]]
-      || ![string is double -strict [lindex $line 2]] || ![string is double -strict [lindex $line 3]]} {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] ni {5 7} || ![regexp {^spare_[0-9]+_} [lindex $fields 0]]
+      || ![string is double -strict [lindex $fields 2]] || ![string is double -strict [lindex $fields 3]]
+      || ([llength $fields] == 7 && [lindex $fields 5] ne "used")} {
     cannot_run "line $number of $::env(LIST) is not a spare's instance, master, x, y and orientation: $line"
   }
-  lassign $line name master x y orient
+  lassign $fields name master x y orient used driven
   if {[dict exists $listed $name]} { cannot_run "$name is listed twice" }
-  dict set listed $name [list $master [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $orient]
+  if {$used ne "" && [string match TIE* $master]} { cannot_run "$name is a tie cell listed as used" }
+  dict set listed $name [list $master [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $orient \
+    [expr {$used ne ""}] $driven]
 }
 if {![dict size $listed]} { cannot_run "$::env(LIST) lists no spare" }
 
@@ -70,13 +87,17 @@ set moved {}
 set loose {}
 set inputs_open {}
 set outputs_used {}
+set unlisted_use {}
+set listed_idle {}
+set other_net {}
+set used_cells 0
 set spare_cells 0
 set fixed 0
 set untouchable 0
 set spare_area 0.0
 set found_functions [dict create]
 dict for {name entry} $listed {
-  lassign $entry master x y orient
+  lassign $entry master x y orient listed_used listed_net
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     lappend missing $name
@@ -100,9 +121,12 @@ dict for {name entry} $listed {
     lappend loose "$name is $status[expr {[$inst isDoNotTouch] ? "" : " without dont_touch"}]"
   }
 
-  # Each input on a net that only a tie cell of the same cluster drives.
+  # An unused spare has each input on a net that only a tie cell of the same cluster drives, and its outputs free.
+  # A used spare may have inputs anywhere but open.
   regexp {^(spare_[0-9]+)_} $name -> cluster
   set tie [string match TIE* $master]
+  set uses {}
+  set driven -
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -113,21 +137,28 @@ dict for {name entry} $listed {
         lappend inputs_open "$pin is open"
         continue
       }
-      set drivers {}
-      foreach other [$net getITerms] {
-        if {[[$other getMTerm] getIoType] eq "OUTPUT"} { lappend drivers [$other getInst] }
-      }
-      if {[llength [$net getBTerms]] || [llength $drivers] != 1 \
-          || ![string match TIE* [[[lindex $drivers 0] getMaster] getName]] \
-          || ![string match ${cluster}_* [[lindex $drivers 0] getName]]} {
-        lappend inputs_open "$pin is on [$net getName], which no tie cell of $cluster alone drives"
+      if {![cluster_tie $net $cluster]} {
+        lappend uses "$pin is on [$net getName]"
+        if {!$listed_used} {
+          lappend inputs_open "$pin is on [$net getName], which no tie cell of $cluster alone drives"
+        }
       }
     } elseif {!$tie && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
-      lappend outputs_used "$pin drives [$net getName]"
+      lappend uses "$pin drives [$net getName]"
+      set driven [$net getName]
+      if {!$listed_used} { lappend outputs_used "$pin drives [$net getName]" }
     }
   }
 
   if {$tie} continue
+  if {$listed_used && ![llength $uses]} {
+    lappend listed_idle "$name has its inputs tied and its output free"
+  } elseif {$listed_used && $driven ne $listed_net} {
+    lappend other_net "$name drives $driven, listed as driving $listed_net"
+  } elseif {!$listed_used && [llength $uses]} {
+    lappend unlisted_use [join $uses {, }]
+  }
+  if {$listed_used} { incr used_cells }
   incr spare_cells
   set spare_area [expr {$spare_area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * \
     [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
@@ -164,17 +195,36 @@ if {[llength $moved] || [llength $loose]} {
   report PASS place "every spare is where the list places it, and fixed or dont_touch\
     ($fixed fixed, $untouchable dont_touch)"
 }
+set unused [expr {$used_cells ? "unused " : ""}]
 if {[llength $inputs_open]} {
   report FAIL inputs "[llength $inputs_open] spare inputs are not tied in their cluster: [examples $inputs_open]"
 } else {
-  report PASS inputs "every spare input, clock pins included, is on a tie net of its own cluster"
+  report PASS inputs "every ${unused}spare input, clock pins included, is on a tie net of its own cluster[expr \
+    {$used_cells ? ", and no input of a used spare is open" : ""}]"
 }
 if {[llength $outputs_used]} {
   report FAIL outputs "[llength $outputs_used] spare outputs are connected: [examples $outputs_used]"
 } else {
-  report PASS outputs "every spare output is unconnected"
+  report PASS outputs "every ${unused}spare output is unconnected"
 }
 
+# USE
+if {[llength $unlisted_use]} {
+  report FAIL use "[llength $unlisted_use] spares used in the database are listed as unused: [examples $unlisted_use]"
+}
+if {[llength $listed_idle]} {
+  report FAIL use "[llength $listed_idle] spares listed as used are unused in the database: [examples $listed_idle]"
+}
+if {[llength $other_net]} {
+  report FAIL use "[llength $other_net] used spares drive another net than listed: [examples $other_net]"
+}
+if {![llength [concat $unlisted_use $listed_idle $other_net]]} {
+  set left [expr {$spare_cells - $used_cells}]
+  report PASS use [expr {$used_cells ? "$used_cells spares used, each driving the net that the list names, and $left left" \
+    : "no spare is used, and $left are left"}]
+}
+
+# The share and the mix are those of the placement, which a metal change can't alter, so used spares stay in them.
 lassign $share_range low high
 if {$standard == 0} {
   report FAIL count "$spare_cells spare cells, and the database holds no other standard cell"

@@ -14,13 +14,50 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# A net that a tie cell of the cluster drives alone.
+proc cluster_tie {net cluster} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { lappend drivers [$iterm getInst] }
+  }
+  return [expr {[llength $drivers] == 1 && [string match TIE* [[[lindex $drivers 0] getMaster] getName]]
+    && [string match ${cluster}_* [[lindex $drivers 0] getName]]}]
+}
+
+# SPARES
+# A spare is used once its output drives a cell or a port, or one of its inputs has left its cluster's tie nets.
+# Used spares get two more columns, used and the net that the output drives (- when it drives none). Tie cells
+# are listed as they are.
 set lines {}
+set used 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^spare_[0-9]+_} $name]} continue
+  if {![regexp {^(spare_[0-9]+)_} $name -> cluster]} continue
   lassign [$inst getLocation] x y
-  lappend lines [format "%-18s %-20s %9.3f %9.3f %s" $name [[$inst getMaster] getName] \
+  set line [format "%-18s %-20s %9.3f %9.3f %s" $name [[$inst getMaster] getName] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]]
+
+  set driven -
+  set taken 0
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      set net [$iterm getNet]
+      if {[$mterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+      if {[$mterm getIoType] eq "INPUT"} {
+        if {![cluster_tie $net $cluster]} { set taken 1 }
+      } elseif {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        set driven [$net getName]
+        set taken 1
+      }
+    }
+  }
+  if {$taken} {
+    append line " used $driven"
+    incr used
+  }
+  lappend lines $line
 }
 if {![llength $lines]} {
   puts "spare list: FAIL [$block getName] holds no spare cell"
@@ -29,7 +66,7 @@ if {![llength $lines]} {
 
 set handle [open $::env(OUT) w]
 puts $handle "# Written by flow/c0/spare_list.tcl from [$block getName] [file tail $::env(ODB)]. Instance, master,\
-lower-left corner x and y in um, orientation."
+lower-left corner x and y in um, orientation[expr {$used ? ", then for a spare in use the word used and the net that it drives" : ""}]."
 puts $handle [join [lsort $lines] \n]
 close $handle
-puts "spare list: [llength $lines] cells of [$block getName] written to $::env(OUT)"
+puts "spare list: [llength $lines] cells of [$block getName] written to $::env(OUT), $used of them used"

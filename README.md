@@ -169,10 +169,14 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 | `make b0-all` | the B0 ECO of each level on its routed A0 database, partitions first, with its reports; `make b0-budget` times the A0 databases under the B0 constraints, `make b0-bank-frozen` and its siblings compare macros and supply shapes with A0 |
 | `make pictures` | the layout picture of each level and of the top's power grid, into `runs/pictures/` (`PICTURE_REVISION=B0` or `C0` for a stepping, `PICTURE_LEVELS` for fewer levels) |
 | `make handoff` | GDS, LEF, Liberty a corner with its supplies, netlist for timing, power-aware netlist, SPEF a corner and SDC a mode for each level and revision, into `build/handoff/` (`REVISION=A0`, `B0` or `C0` for one), each level read back with its supplies; `make handoff-compare` then compares the 36 read-backs with the sign-off runs in `build/signoff` |
-| `make signoff` | from an empty build folder: every level to GDS, its full sign-off run, then the own checks (targets, census, scan flush, reset, hooks, flat timing), one summary line a check in `build/signoff_all/summary.txt`. `B0=1` adds B0, `C0=1` adds C0 (with B0, which C0 is compared against), `RECORD=1` records runs/signoff.csv, `RELEASE=1` adds a release run of each level. About 3 hours with six threads a flow for A0 (run 030), and 10,969 s for both revisions, whose steps overlap (run 033; 12,211 s with `RECORD=1` in run 032). The step with the longest estimated chain to the end starts first, and steps off the critical chain run at nice 10; `python3 flow/signoff_all.py --b0 --c0 --dry-run` prints the order and the estimates (326 minutes with C0 on run 056's step times, which three builds at once slowed) |
+| `make signoff` | from an empty build folder: every level to GDS, its full sign-off run, then the own checks (targets, census, scan flush, reset, hooks, flat timing), one summary line a check in `build/signoff_all/summary.txt`. `B0=1` adds B0, `C0=1` adds C0 (with B0, which C0 is compared against), `C1=1` adds C1 (with C0, on whose databases it is built), `RECORD=1` records runs/signoff.csv, `RELEASE=1` adds a release run of each level and the hand-off of each revision. `KEEP=1` compares each rebuilt A0, B0 and C0 level with release 1.2 (`runs/release-1.2.manifest`): a revision equal to it at every level keeps run 056's sign-off and release runs, which the summary reports as kept, and any difference signs off the whole revision in the run. About 3 hours with six threads a flow for A0 (run 030), and 10,969 s for both revisions, whose steps overlap (run 033; 12,211 s with `RECORD=1` in run 032). The step with the longest estimated chain to the end starts first, and steps off the critical chain run at nice 10; `python3 flow/signoff_all.py --b0 --c0 --c1 --keep-released runs/release-1.2.manifest --dry-run` prints the order, the estimates and the critical chain (265 minutes with `--record --release`: the C0 bank's build, the C0 top's build, the C1 top's copy of it and the C1 top's sign-off and release runs) |
+| `make release-manifest`, `make release-compare-fails` | the manifest of release 1.2 from its commit and run 056's build folder (`RELEASED_BUILD`), checked against that run's reports, and the compare on that folder, where every level must be equal, and on a copy with one database byte and one SDC line changed, where it must name both and the dry run must sign off the two revisions that differ |
 | `make power-breakdown` | each level's power at TT by group and RTL unit from sign-off's parasitics and workload activity, checked against sign-off's `power_mw` (`REVISION=B0` unless given; `make power-breakdown-fails` runs its bad inputs) |
 | `make c0-bank`, `make c0-expander`, `make c0-top` | the C0 stepping from synthesis to its views into `build/c0` (`make c0-stage-TARGET` runs any flow target for C0, for example `c0-stage-bank-place`) |
 | `make c0-stage-spares-list LEVEL=...`, `make c0-stage-spares-check LEVEL=...` | the list of a C0 level's spare cells from its database, and its check (`spares-check-fails` runs the bad inputs) |
+| `make c1-bank`, `make c1-expander`, `make c1-top` | the C1 stepping into `build/c1`: a level with edits (`flow/c1/LEVEL.edits`) has its spares joined into the named nets on its routed C0 database and only those nets routed again among the held wires (`flow/c1/eco_route.tcl`), a level without edits copies C0's files, and the partitions write their views; `make c1-bank-wires` and its siblings list the nets and layers that differ from C0, and `make c1-checks-fails` runs the bad inputs of that compare and of the route check |
+| `make c1-budgets`, `make c1-budgets-check` | the C1 partitions' port budgets from the C0 top's context at SS (`flow/c1/port_budgets.py`), and the check that the committed files equal the generator's (`c1-budgets-check-fails` runs its bad input) |
+| `make c1-spares-list LEVEL=cpa_bank`, `make c1-spares-check LEVEL=...` | the C1 list of a level with edits (`flow/c1/LEVEL.spares`, which marks each spare in use with the net that it drives) from `build/c1/LEVEL/6_final.odb`, and the check of a C1 level against its own list or, without edits, against C0's |
 | `ODB=... OUT=flow/c0/LEVEL.pins openroad -exit -no_init -no_splash flow/c0/pin_list.tcl` | the list of a level's signal pins, from which C0 places its pins (written from B0's final databases of release 1.1) |
 | `make xreset-c0` | the X-after-reset simulation of the top on the C0 RTL |
 | `.ci/run` | what CI runs on every landing |
