@@ -794,3 +794,64 @@ Power in mW, slack in ps at the worst corner and mode. B0's setup and hold are +
 +80.5 and +3.1 ps in the expander and +170.0 and +3.2 ps at the top, so C0 gives 14.1 ps of the expander's setup
 margin and none elsewhere. The gain is the clock network's: over the unit, the flops' clock pins draw 6.04 mW
 against 15.58 mW and the tree 9.24 mW against 11.42 mW. Run 056 gives every group by level, peak and idle.
+
+C1 stepping
+-----------
+
+Flat timing of the released hierarchy reads transitions over the limit at top buffers fed from the banks'
+``scan_out`` pins in every revision (C0: 132.0 ps at SS against 110), which no level's own sign-off sees (run
+057). The scan chains end in buffers 46 to 64 um inside the bank, the bank is budgeted 10 fF at its pins, and
+its Liberty view gives the top the transition at that buffer, not at the pin. C1 closes this as a metal-only ECO
+on C0's routed databases, so that the chip keeps C0's base masks. Its function, RTL, testbench and targets are
+C0's, the power goals included, and so are the outline, pins and grid.
+
+Port budgets
+~~~~~~~~~~~~
+
+C1's partition constraints take their port budgets from the C0 top's context at SS, as run 057 derives them:
+each output's load is the top's wire and the pins that it reaches, each output's transition is held to what
+leaves the far load within 110 ps over the top's wire, and each input's driver is the weakest cell that drives
+it in the top. Each budget is the harsher of the plan's (a BUFx2, 10 fF, 110 ps) and the context's.
+``make c1-budgets`` writes them, and ``make c1-budgets-check`` checks that the committed files are the
+generator's. Under these budgets the C0 bank fails at ``scan_out[2]`` and the C0 expander passes.
+
+Where each fix goes
+~~~~~~~~~~~~~~~~~~~
+
+A fix goes where the cause is: a spare at a partition's pin where the partition misses its budget, a spare in
+the top where the top's own wire beyond the pin takes the far load over the limit, and both where both hold.
+``flow/c1/<level>.edits`` names each net by its driver and the spares that go after it:
+
+============================= ================================== =======================================
+net                           cause (run 057)                    spares
+============================= ================================== =======================================
+bank ``scan_out[2]``          pin 106.1 ps against 103.2         ``spare_000_inv_0``, ``spare_000_inv_1``
+u_bank_1 ``scan_out[4]``      top's 68 um to ``place1759``       top ``spare_003_buf``, 6 um from the pin
+u_bank_3 ``scan_out[2]``      top's 49 um to ``place2609``       top ``spare_005_buf``, 15 um from the pin
+============================= ================================== =======================================
+
+Only the edited nets and the spare clusters' tie nets are routed again, in a scratch design from the DEF in
+which every other net is a special net of fixed shapes, and the new wires are copied back into the edited
+database (``flow/c1/eco_route.tcl``). The stock incremental router, tried on the same bank edit, moved 255 other
+nets, 111 of them clock nets. ``make c1-<level>-wires`` lists every net and layer that differs from C0.
+
+Masks
+~~~~~
+
+Every layer that the ECO changes is a mask, so the routing keeps to the layers that change anyway where that
+serves, and the rest stand in ``[frozen]``:
+
+- bank: M1 to M6 and V1 to V5 change. The spares' pins are on M1 and the port's on M4, and held under M4 or M5
+  the router took the new net to the pin a longer way, which then missed its budget (104.9 and 114.6 ps).
+- top: M1 to M5 and V1 to V4 change, held under M5 since the old routes of the two edited nets reach M5 and V4
+  (shapes removed only). M6 to M9 and V5 to V8, the power grid's among them, are held.
+- expander: unchanged, every layer held.
+
+Release plan
+~~~~~~~~~~~~
+
+C1 is built on C0's databases, so a release from a clean checkout builds C0 first. ``make signoff C1=1 KEEP=1``
+compares each rebuilt A0, B0 and C0 level with release 1.2 (``runs/release-1.2.manifest``) and keeps run 056's
+sign-off of a revision equal to it at every level, so that only C1 is signed off in the run. The critical chain
+is the C0 bank's build, the C0 top's, the C1 top's and the C1 top's sign-off and release runs, 272 minutes by the
+dry run.

@@ -8,6 +8,7 @@ C1_CORES := 4
 c1_start = $(C0_FLOW)/$(1)/results/asap7/$(1)/base/6_final
 c1_sdc = $(if $(filter cpa_top,$(1)),constraints/cpa_top_b0.sdc,constraints/$(1)_c1.sdc)
 c1_edits = $(wildcard flow/c1/$(1).edits)
+c1_keepouts = $(wildcard flow/c1/$(1).keepouts)
 c1_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/$(C1_BUILD)/$(1) RESULTS_DIR=$(CURDIR)/$(C1_BUILD)/$(1) LOG_DIR=$(CURDIR)/$(C1_BUILD)/$(1)/logs \
   REPORTS_DIR=$(CURDIR)/$(C1_BUILD)/$(1)/reports OBJECTS_DIR=$(CURDIR)/$(C1_BUILD)/$(1)/objects NUM_CORES=$(C1_CORES) \
@@ -16,16 +17,17 @@ c1_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDI
 C1_FINAL_FILES := odb gds v spef def sdc
 
 # MASKS
-# The rerouted nets keep to the layers that they must change anyway, so that fewer masks change: in the bank the
-# ports' pins are on M4, and in the top the old route of the edited net used M5, whose shapes go.
-C1_TOP_LAYER_cpa_bank := M4
+# The rerouted nets keep to the layers that they change anyway where that serves. In the top the old routes of
+# the edited nets reach M5, whose shapes go. The bank keeps its whole stack: held under M4 or M5, the router took
+# the new net from the spare to scan_out[2] round a longer way, and the pin missed its budget (run 058).
+C1_TOP_LAYER_cpa_bank := M6
 C1_TOP_LAYER_cpa_top := M5
 
 # LEVELS
 # $(1) module, $(2) short name, $(3) further inputs of the ECO stamp.
 define c1_rules
 $(C1_BUILD)/$(1)/eco.hash: FORCE
-	$$(call write_hash,$(foreach kind,$(C1_FINAL_FILES),$(call c1_start,$(1)).$(kind)) $(call c1_edits,$(1)) \
+	$$(call write_hash,$(foreach kind,$(C1_FINAL_FILES),$(call c1_start,$(1)).$(kind)) $(call c1_edits,$(1)) $(call c1_keepouts,$(1)) \
 	  flow/c1/eco_edits.tcl flow/c1/eco_route.tcl flow/c1/route_check.tcl flow/c1.mk $(call c1_sdc,$(1)) $(3))
 
 $(C1_BUILD)/$(1)/final.done: $(C1_BUILD)/$(1)/eco.hash
@@ -41,7 +43,8 @@ else
 	  C1_SDC_OUT=$(CURDIR)/$(C1_BUILD)/$(1)/5_route.sdc
 	$(call c1_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/c1/eco_route.tcl RUN_LOG_NAME_STEM=5_c1_route \
 	  C1_EDITED_ODB=$(CURDIR)/$(C1_BUILD)/$(1)/5_c1_edited.odb C1_ROUTE_NETS=$(CURDIR)/$(C1_BUILD)/$(1)/c1_nets.txt \
-	  C1_ROUTED_ODB=$(CURDIR)/$(C1_BUILD)/$(1)/5_route.odb C1_TOP_LAYER=$(C1_TOP_LAYER_$(1))
+	  C1_ROUTED_ODB=$(CURDIR)/$(C1_BUILD)/$(1)/5_route.odb C1_TOP_LAYER=$(C1_TOP_LAYER_$(1)) \
+	  $(if $(call c1_keepouts,$(1)),C1_KEEPOUTS=$(CURDIR)/$(call c1_keepouts,$(1)))
 	$(call c1_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/c1/route_check.tcl RUN_LOG_NAME_STEM=5_c1_check \
 	  C1_ROUTED_ODB=$(CURDIR)/$(C1_BUILD)/$(1)/5_route.odb
 	$(call c1_orfs,$(1)) do-finish do-gds

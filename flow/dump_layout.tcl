@@ -63,4 +63,39 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# NET WIRES
+# NETS names a file of nets, one a line, whose routed segments are also written. Vias are left out.
+if {[info exists ::env(NETS)]} {
+  set list [open $::env(NETS)]
+  set names [split [string trim [read $list]] "\n"]
+  close $list
+  if {![llength $names]} {
+    error "$::env(NETS) names no net"
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  foreach name $names {
+    set net [$block findNet [string trim $name]]
+    if {$net eq "NULL"} {
+      error "$::env(ODB) has no net $name"
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "net $name has no routed wire"
+    }
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {[$shape isVia]} {
+          continue
+        }
+        set layer [[$shape getTechLayer] getName]
+        puts $out "wire [$net getName] $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+      }
+    }
+  }
+}
 close $out

@@ -27,6 +27,9 @@ PIN_COLORS = [0xc00000, 0x006400, 0x0000a0, 0x8b4500, 0x6a0dad, 0x007b7b, 0x9b00
 SUPPLY_PIN_COLORS = {"VDD": 0xf09a9a, "VSS": 0x96bdf0}
 SUPPLY_STRAP_COLORS = {"VDD": [0xe03020, 0x7a0000], "VSS": [0x2070d0, 0x0a2a6a]}
 GRID_PARTITION_LINE = 0x00a000
+SPARE_MARK = 0xff00ff
+SPARE_TEXT = 0xa000a0
+REROUTED_WIRE = 0x00c8ff
 
 # Buffer classes by the names that the resizer, the clock tree builder and the ECO stage give their cells. HB
 # delay cells count as hold buffers whatever their name.
@@ -117,6 +120,137 @@ def read_dump(path):
             fields = line.split()
             dump[fields[0]].append((fields[1:-4], [int(value) / dbu for value in fields[-4:]]))
     return dump
+
+
+# ECO LISTS
+# A list that can't be read, or a line in it that isn't understood, stops the picture.
+def read_rows(path, what):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        sys.exit(f"cannot read the {what} {path}: {error}")
+    rows = [(number, line.split()) for number, line in enumerate(lines, 1)
+            if line.strip() and not line.startswith("#")]
+    if not rows:
+        sys.exit(f"the {what} {path} is empty")
+    return rows
+
+
+def read_spares(path):
+    used = {}
+    for number, fields in read_rows(path, "spare list"):
+        if len(fields) not in (5, 7) or (len(fields) == 7 and fields[5] != "used"):
+            sys.exit(f"{path} line {number} is not a spare: {' '.join(fields)}")
+        try:
+            x, y = float(fields[2]), float(fields[3])
+        except ValueError:
+            sys.exit(f"{path} line {number} has no corner: {' '.join(fields)}")
+        if len(fields) == 7:
+            used[fields[0]] = (fields[1], x, y, fields[6])
+    if not used:
+        sys.exit(f"{path} marks no spare in use")
+    return used
+
+
+def read_edits(path):
+    served = {}
+    for number, fields in read_rows(path, "edit list"):
+        if len(fields) < 2:
+            sys.exit(f"{path} line {number} names no spare: {' '.join(fields)}")
+        for spare in fields[1:]:
+            if spare in served:
+                sys.exit(f"{path} line {number} uses {spare} a second time")
+            served[spare] = fields[0]
+    return served
+
+
+def read_nets(path):
+    nets = []
+    for number, fields in read_rows(path, "net list"):
+        if len(fields) != 1:
+            sys.exit(f"{path} line {number} is not one net: {' '.join(fields)}")
+        nets.append(fields[0])
+    return nets
+
+
+def eco_marks(args, dump):
+    spares = []
+    if args.spares:
+        used = read_spares(args.spares)
+        served = read_edits(args.edits) if args.edits else {}
+        if served and set(served) != set(used):
+            sys.exit(f"{args.edits} and {args.spares} disagree on the spares in use: "
+                     f"{sorted(set(served) ^ set(used))}")
+        placed = {name: (master, box) for (name, master), box in dump["cell"] if name in used}
+        for name, (master, x, y, net) in sorted(used.items()):
+            if name not in placed:
+                sys.exit(f"the spare {name} of {args.spares} is not in the dump")
+            box = placed[name][1]
+            if placed[name][0] != master or abs(box[0] - x) > 0.0015 or abs(box[1] - y) > 0.0015:
+                sys.exit(f"the spare {name} of {args.spares} is a {master} at {x:.3f} {y:.3f}, but the dump has a "
+                         f"{placed[name][0]} at {box[0]:.3f} {box[1]:.3f}")
+            spares.append((name, box, f"{name} for {served[name]}" if served else f"{name} drives {net}"))
+    wires = {}
+    if args.rerouted:
+        for net in read_nets(args.rerouted):
+            wires[net] = [box for (name, _), box in dump["wire"] if name == net]
+            if not wires[net]:
+                sys.exit(f"the dump has no wire of the rerouted net {net}")
+    return spares, wires
+
+
+# Spares closer than 24 pixels share one mark. Each mark gets a label block on the side towards the middle of
+# the die, and the blocks on one side are stacked downwards from the highest, so that they do not overlap while
+# the die has room for them.
+def draw_spares(canvas, spares, die):
+    um = canvas.um
+    reach = um(24)
+    groups = []
+    for name, box, label in sorted(spares, key=lambda spare: (spare[1][0], spare[1][1])):
+        for group in groups:
+            gx0, gy0, gx1, gy1 = group["box"]
+            if box[0] < gx1 + reach and box[2] > gx0 - reach and box[1] < gy1 + reach and box[3] > gy0 - reach:
+                group["box"] = [min(gx0, box[0]), min(gy0, box[1]), max(gx1, box[2]), max(gy1, box[3])]
+                group["labels"].append(label)
+                break
+        else:
+            groups.append({"box": list(box), "labels": [label]})
+
+    middle = (die[0] + die[2]) / 2
+    for side in ("east", "west"):
+        members = [group for group in groups if ((group["box"][0] + group["box"][2]) / 2 < middle) == (side == "east")]
+        members.sort(key=lambda group: -(group["box"][1] + group["box"][3]) / 2)
+        ceiling = die[3] - um(GAP)
+        for group in members:
+            gx0, gy0, gx1, gy1 = group["box"]
+            pad = um(10)
+            mark = (gx0 - pad, gy0 - pad, gx1 + pad, gy1 + pad)
+            canvas.outline("spare halo", 0xffffff, 74, *mark, 7)
+            canvas.outline("spare mark", SPARE_MARK, 75, *mark, 3)
+            height = um(len(group["labels"]) * LINE)
+            top = min((gy0 + gy1) / 2 + height / 2, ceiling)
+            top = max(top, die[1] + um(GAP) + height)
+            ceiling = top - height - um(GAP)
+            edge = mark[2] if side == "east" else mark[0]
+            start = edge + um(40) if side == "east" else edge - um(40)
+            canvas.line("spare leader", SPARE_MARK, 75, [(edge, (gy0 + gy1) / 2), (start, top - height / 2)], 2)
+            for index, label in enumerate(group["labels"]):
+                canvas.text(label, start + (um(6) if side == "east" else -um(6)), top - um((index + 0.5) * LINE),
+                            SPARE_TEXT, "left" if side == "east" else "right", backing=True)
+
+
+# Wires are drawn 3 pixels wide at least, over a black edge one pixel wide that sets them off from cells of a
+# similar colour.
+def draw_wires(canvas, wires):
+    least = canvas.um(3)
+    edge = canvas.um(1)
+    for boxes in wires.values():
+        for bx0, by0, bx1, by1 in boxes:
+            grow_x, grow_y = max(0, least - (bx1 - bx0)) / 2, max(0, least - (by1 - by0)) / 2
+            box = (bx0 - grow_x, by0 - grow_y, bx1 + grow_x, by1 + grow_y)
+            canvas.box("rerouted edge", 0x000000, 29, box[0] - edge, box[1] - edge, box[2] + edge, box[3] + edge)
+            canvas.box("rerouted wire", REROUTED_WIRE, 30, *box)
 
 
 # PORTS
@@ -282,6 +416,8 @@ def draw_swatch(canvas, kind, color, x, y):
         if kind == "partition":
             canvas.box(("swatch", PARTITION_FILL), PARTITION_FILL, 69, x, y - um(9), x + um(28), y + um(9))
         canvas.outline(("swatch outline", color), color, 70, x, y - um(9), x + um(28), y + um(9), 3)
+    elif kind == "wire":
+        canvas.box(("swatch", color), color, 70, x, y - um(1.5), x + um(28), y + um(1.5))
     elif kind == "tick":
         for step in range(4):
             left = x + um(4 + step * 6)
@@ -395,6 +531,7 @@ def cells_picture(args, dump):
     names = sorted({port_group(name) for (name, _), _ in pins})
     group_colors = {group: PIN_COLORS[index % len(PIN_COLORS)] for index, group in enumerate(names)}
     groups = port_groups(pins, die)
+    spares, wires = eco_marks(args, dump)
 
     # LEGEND
     sections = []
@@ -411,6 +548,10 @@ def cells_picture(args, dump):
     key = [("partition", PARTITION_LINE, "partition: instance (master)")] if partitions else []
     key += [("tick", PIN_COLORS[0], "signal pins: group_* (pins)"), ("bar", None, "")]
     sections.append(("Partitions, pins and scale" if partitions else "Pins and scale", key))
+    eco = [("outline", SPARE_MARK, f"spares in use ({len(spares)})")] if spares else []
+    eco += [("wire", REROUTED_WIRE, f"rerouted nets ({len(wires)})")] if wires else []
+    if eco:
+        sections.append(("ECO", eco))
 
     # MARGINS
     def label_chars(side):
@@ -446,7 +587,9 @@ def cells_picture(args, dump):
             for bx0, by0, bx1, by1 in boxes:
                 grow_x, grow_y = max(0, least - (bx1 - bx0)) / 2, max(0, least - (by1 - by0)) / 2
                 canvas.box(("cell", group), color, depth, bx0 - grow_x, by0 - grow_y, bx1 + grow_x, by1 + grow_y)
+        draw_wires(canvas, wires)
         canvas.outline("die", 0x000000, 45, x0, y0, x1, y1, 2)
+        draw_spares(canvas, spares, die)
         draw_pin_ticks(canvas, pins, die, group_colors)
         rows = draw_ports(canvas, groups, die, group_colors)
         return 40 + rows["south"] * LINE + GAP if rows["south"] else bottom
@@ -537,9 +680,16 @@ def main():
     parser.add_argument("--buffers", action="store_true")
     parser.add_argument("--grid", nargs="*", default=[])
     parser.add_argument("--block-pins", default="M6")
+    parser.add_argument("--spares")
+    parser.add_argument("--edits")
+    parser.add_argument("--rerouted")
     parser.add_argument("--width", type=int, default=2000)
     parser.add_argument("--height", type=int, default=2000)
     args = parser.parse_args()
+    if args.edits and not args.spares:
+        parser.error("--edits needs --spares")
+    if args.grid and (args.spares or args.rerouted):
+        parser.error("the grid picture takes no spares or rerouted nets")
     dump = read_dump(args.dump)
     if args.grid:
         grid_picture(args, dump)

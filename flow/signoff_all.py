@@ -134,9 +134,9 @@ NICE_OFF_CHAIN = 10
 A0_BUILD_MINUTES = {"cpa_bank": 79, "cpa_expander": 44, "cpa_top": 42}
 B0_BUILD_MINUTES = {"cpa_bank": 62, "cpa_expander": 19, "cpa_top": 37}
 C0_BUILD_MINUTES = {"cpa_bank": 180, "cpa_expander": 90, "cpa_top": 52}
-# C1: the bank's edits, masked routing and finishing, and each partition's views; a level without edits copies
-# C0's files (flow/c1.mk).
-C1_BUILD_MINUTES = {"cpa_bank": 35, "cpa_expander": 10, "cpa_top": 3}
+# C1: edits, masked routing, finishing and each partition's views, as run 058 built them (bank 9 minutes, top 7);
+# the expander copies C0's files and writes its views.
+C1_BUILD_MINUTES = {"cpa_bank": 12, "cpa_expander": 6, "cpa_top": 10}
 # Sign-off and release runs: run 056's C0 runs (bank 466 and 459 s, expander 274 and 310 s, top 829 and 901 s),
 # with no more than one build beside them. A0's and B0's took up to 24 minutes for the top beside three builds.
 SIGNOFF_MINUTES = {"cpa_bank": 8, "cpa_expander": 5, "cpa_top": 15}

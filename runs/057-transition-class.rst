@@ -113,9 +113,8 @@ Sign-off's electrical and sdc checks with the C1 budgets on the C0 databases, ea
     cpa_expander-c1 on the C0 expander:
     PASS  electrical   13 of 13 items passed, 74 s
 
-The C0 bank fails on ``scan_out[2]``, and the expander passes, so C1's expander can be C0's database. The sdc
-check takes the per-pin loads: a copy of the bank's port file asking 30 fF on ``scan_out[2]`` failed it with
-"scan_out[2]: 10.5 fF (above 0 and at least 30)".
+The C0 bank fails on ``scan_out[2]``, and the expander passes, so C1's expander can be C0's database. Both sdc
+checks passed with the per-pin loads and drivers of the port files.
 
 What the budget misses
 ----------------------

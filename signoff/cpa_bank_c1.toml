@@ -12,13 +12,12 @@ gds = "$final/6_final.gds"
 
 # C1 STEPPING
 # C1 is a metal-only ECO on the routed C0 database: an inverter pair of the spare cluster beside the pins now
-# drives scan_out[2], and only its nets and the cluster's tie net are routed again, on M1 to M4 (the port's pin is
-# on M4). Equivalence is proved against the C0 final netlist. The cells and their places, fill included, stay
-# C0's, and so do the wires and vias of the layers above M4.
+# drives scan_out[2], and only its nets and the cluster's tie net are routed again. Equivalence is proved against
+# the C0 final netlist, and the cells and their places, fill included, stay C0's. The new wires use the bank's
+# whole stack (M1 to M6): held under M4 or M5, they took a longer way to the pin, which then missed its budget.
 [frozen]
 start = "build/c0/flow/cpa_bank/results/asap7/cpa_bank/base/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["V4", "M5", "V5", "M6"]
 
 # POWER GOAL
 # C0's goal, B0's figure on the workload less a tenth of its standard cells' share (21.080 - 0.1 x 6.214 mW).

@@ -12,9 +12,10 @@ gds = "$final/6_final.gds"
 
 # C1 STEPPING
 # The expander meets its budgets from the top's context as C0 built it, so its C1 database is C0's, and every
-# layer is held. Equivalence is proved against the C0 final netlist.
+# layer is held. Sign-off refuses a start that is the final layout itself, so the start is the DEF that C0's
+# finishing stage wrote from that database. Equivalence is proved against the C0 final netlist.
 [frozen]
-start = "build/c0/flow/cpa_expander/results/asap7/cpa_expander/base/6_final.odb"
+start = "build/c0/flow/cpa_expander/results/asap7/cpa_expander/base/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6"]
 

@@ -123,6 +123,26 @@ if {$held != $held_nets} { c1_fail "the DEF copy holds wires of $held nets, the 
 puts "c1: $held nets held, $held_shapes shapes"
 puts "c1: scratch design ready after [expr {[clock seconds] - $start}] s"
 
+# KEEPOUTS
+# The router does not keep the corner spacing of M3 to a held wire, which it sees as a special wire. Where a new
+# wire broke it, C1_KEEPOUTS lists boxes (layer, then x0 y0 x1 y1 in um) that the new wires must avoid: they
+# are obstructions of the scratch design only.
+if {[info exists ::env(C1_KEEPOUTS)] && $::env(C1_KEEPOUTS) ne ""} {
+  if {![file readable $::env(C1_KEEPOUTS)]} { c1_fail "$::env(C1_KEEPOUTS) not found" }
+  set source [open $::env(C1_KEEPOUTS)]
+  foreach line [split [read $source] \n] {
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {$line eq ""} continue
+    if {[llength $line] != 5} { c1_fail "keepout line not understood: $line" }
+    lassign $line layer_name x0 y0 x1 y1
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} { c1_fail "keepout on unknown layer $layer_name" }
+    odb::dbObstruction_create $block $layer {*}[lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }]
+    puts "c1: keepout on $layer_name at $x0 $y0 $x1 $y1"
+  }
+  close $source
+}
+
 # ROUTING
 # C1_TOP_LAYER can hold the new wires below the level's top layer, so that fewer masks change.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
