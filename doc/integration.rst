@@ -422,13 +422,56 @@ database, and ``make c0-stage-spares-check LEVEL=<level>`` checks a database aga
 ``make handoff REVISION=C0`` writes C0's files into ``build/handoff/C0/`` with the same names and contents as
 B0's (section `Hand-off files`_), from B0's SDC files, which C0's sign-off reads.
 
+C1
+--
+
+C1 is the stepping to integrate. It is a metal-only ECO on C0's routed databases: every cell, place and fill cell
+is C0's in every level, and so is every wire of every net that it does not edit, so it takes C0's base masks.
+The function, the RTL, the outline, the pin map, the grid, the clock insertion delays and the port budgets above
+are C0's. Three spare cells now drive the nets that flat timing of the released steppings found over the
+transition limit (the plan, "C1 stepping"):
+
+========= ========================================== ==================================================
+level     spares in use                              net
+========= ========================================== ==================================================
+bank      ``spare_000_inv_0``, ``spare_000_inv_1``   ``scan_out[2]``, from the pin
+top       ``spare_003_buf``                          from u_bank_1's ``scan_out[4]`` to ``place1759``
+top       ``spare_005_buf``                          from u_bank_3's ``scan_out[2]`` to ``place2609``
+========= ========================================== ==================================================
+
+The spares left are listed in ``flow/c1/cpa_bank.spares`` (286 with the ties apart), ``flow/c1/cpa_top.spares``
+(82) and, for the unchanged expander, ``flow/c0/cpa_expander.spares`` (204). The C1 partition views are written
+under C1's constraints, whose port budgets come from the top's context at SS (``constraints/<level>_c1_*.sdc``);
+a change of the top's wiring to a partition pin should be checked against them with ``make c1-budgets-check``.
+
+Software cannot tell the steppings apart: the ID register reads 0x43504101 in every stepping, since the function
+is unchanged.
+
+Errata of the released steppings, each a signal transition over the limit at SS in flat timing of the whole
+unit that every level's own sign-off passed (run 057):
+
+======== ============================================== ===================================== =========
+stepping net, to its far load                           far load                              limit
+======== ============================================== ===================================== =========
+A0       ``u_bank_2/scan_out[3]`` to ``place2331/A``    163.1 ps (SS), 135.5 ps (TT)          150 ps
+B0       ``u_bank_1/scan_out[4]`` to ``output611/A``    121.6 ps                              110 ps
+B0       ``u_bank_2/scan_out[4]`` to ``place2330/A``    116.5 ps                              110 ps
+B0       ``u_bank_1/scan_out[7]`` to ``output614/A``    112.3 ps                              110 ps
+C0       ``u_bank_3/scan_out[2]`` to ``place2609/A``    132.0 ps (SS), 117.0 ps (TT), 110.1   110 ps
+                                                        ps (FF)
+C0       ``u_bank_1/scan_out[4]`` to ``place1759/A``    115.2 ps                              110 ps
+======== ============================================== ===================================== =========
+
+Every path through these nets meets its timing in flat timing in both modes at every corner. C1 holds every
+signal net to 110 ps and every clock net to 80 ps in flat timing (run 058).
+
 Hand-off files
 --------------
 
 ``make handoff`` writes the files of each level and revision into ``build/handoff/REV/LEVEL/``. It writes A0, and
-B0 as well once B0's three databases exist (``REVISION=B0`` asks for B0 alone and stops if one is missing). The
-chip team needs the top's files. The partitions' files serve to read the top's netlist with its blocks, or to
-time the hierarchy flat.
+B0, C0 and C1 as well once that revision's three databases exist (``REVISION=B0``, for example, asks for B0 alone
+and stops if one is missing). The chip team needs the top's files. The partitions' files serve to read the top's
+netlist with its blocks, or to time the hierarchy flat.
 
 .. list-table::
    :header-rows: 1
@@ -483,6 +526,11 @@ technology LEF, and every size and shape lies on its 0.001 um manufacturing grid
 In run 033 (release 1.1) the supply check passed for every level of both revisions, and the worst setup and hold
 slack of every level, mode and corner, read this way, equal the sign-off figures of the same run (36 of 36 to the
 tenth of a picosecond, ``make handoff-compare``); run 032 found the same for release 1.0.
+
+C1's files are written from ``build/c1/LEVEL/``. Its partitions' views and SDC files are written under the C1
+partition constraints with their port budgets (section `C1`_), and its top's under B0's constraints over the C1
+partitions' hand-off views. C1's sign-off reads the same constraints, and ``make handoff-compare`` compares C1's
+read-backs with the C1 sign-off runs (``cpa_bank-c1`` and its siblings).
 
 The kit's ICG cells carry a condition on their clock arc under which OpenSTA passes no rising edge while their
 test enable is held at 1, as ``test_mode`` holds it in ``shift``. With the kit's Liberty files as they stand, an

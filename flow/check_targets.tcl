@@ -25,27 +25,7 @@ set utilization_tolerance 0.5
 # output drives a cell or a port, or an input has left its cluster's tie nets) counts as a standard cell, because
 # it now carries the function. It is never a hold buffer, since no spare is on an HB master or named as one, and
 # its area stays in utilization as before.
-proc spare_kind {inst} {
-  if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster]} { return "" }
-  if {[string match TIE* [[$inst getMaster] getName]]} { return spare_tie }
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    set net [$iterm getNet]
-    if {[$mterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
-    if {[$mterm getIoType] eq "OUTPUT"} {
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { return spare_used }
-      continue
-    }
-    set drivers {}
-    foreach other [$net getITerms] {
-      if {[[$other getMTerm] getIoType] eq "OUTPUT"} { lappend drivers [$other getInst] }
-    }
-    if {[llength [$net getBTerms]] || [llength $drivers] != 1
-        || ![string match TIE* [[[lindex $drivers 0] getMaster] getName]]
-        || ![string match ${cluster}_* [[lindex $drivers 0] getName]]} { return spare_used }
-  }
-  return spare
-}
+source [file join [file dirname [info script]] c0/spare_kind.tcl]
 
 proc census {block} {
   set dbu [$block getDbUnitsPerMicron]

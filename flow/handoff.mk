@@ -1,11 +1,11 @@
 # HAND-OFF VIEWS
 # build/handoff/REV/LEVEL receives the chip team's files of each level: A0 from the flow's final databases (the top
-# over build/flow/views), B0 from build/b0/LEVEL, which holds the same file names, and C0 from the final databases
-# under build/c0/flow. Every top is written over its own revision's hand-off views of the partitions. `make handoff`
-# writes A0, and B0 and C0 as well once each one's three databases exist. REVISION=A0, B0 or C0 writes that revision
-# alone. Each level has its GDS, LEF abstract, Liberty views with their supplies, netlist for timing, power-aware
-# netlist, SPEF and SDC files, read back together before the revision's checksums are written; `make
-# handoff-compare` compares the read-backs with the sign-off runs.
+# over build/flow/views), B0 from build/b0/LEVEL and C1 from build/c1/LEVEL, which hold the same file names, and C0
+# from the final databases under build/c0/flow. Every top is written over its own revision's hand-off views of the
+# partitions. `make handoff` writes A0, and B0, C0 and C1 as well once each one's three databases exist.
+# REVISION=A0, B0, C0 or C1 writes that revision alone. Each level has its GDS, LEF abstract, Liberty views with their
+# supplies, netlist for timing, power-aware netlist, SPEF and SDC files, read back together before the revision's
+# checksums are written; `make handoff-compare` compares the read-backs with the sign-off runs.
 ifndef HANDOFF_MK
 HANDOFF_MK := $(lastword $(MAKEFILE_LIST))
 
@@ -19,6 +19,7 @@ HANDOFF_CORNERS := slow:SS typical:TT fast:FF
 HANDOFF_C0_FLOW := build/c0/flow
 HANDOFF_B0_DATABASES := $(foreach level,$(HANDOFF_LEVELS),build/b0/$(level)/6_final.odb)
 HANDOFF_C0_DATABASES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_C0_FLOW)/$(level)/results/asap7/$(level)/base/6_final.odb)
+HANDOFF_C1_DATABASES := $(foreach level,$(HANDOFF_LEVELS),build/c1/$(level)/6_final.odb)
 
 # The machine is shared with long runs: every session gets two threads, and `handoff` runs its own make with -j2.
 HANDOFF_THREADS := 2
@@ -27,21 +28,26 @@ handoff_comma := ,
 REVISION ?= A0
 handoff_b0_missing = $(filter-out $(wildcard $(HANDOFF_B0_DATABASES)),$(HANDOFF_B0_DATABASES))
 handoff_c0_missing = $(filter-out $(wildcard $(HANDOFF_C0_DATABASES)),$(HANDOFF_C0_DATABASES))
-handoff_found_revisions = A0 $(if $(handoff_b0_missing),,B0) $(if $(handoff_c0_missing),,C0)
+handoff_c1_missing = $(filter-out $(wildcard $(HANDOFF_C1_DATABASES)),$(HANDOFF_C1_DATABASES))
+handoff_found_revisions = A0 $(if $(handoff_b0_missing),,B0) $(if $(handoff_c0_missing),,C0) $(if $(handoff_c1_missing),,C1)
 handoff_revisions = $(if $(filter file,$(origin REVISION)),$(handoff_found_revisions),$(REVISION))
 
 # SOURCES BY REVISION
 handoff_source_A0 = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 handoff_source_B0 = build/b0/$(1)
 handoff_source_C0 = $(HANDOFF_C0_FLOW)/$(1)/results/asap7/$(1)/base
+handoff_source_C1 = build/c1/$(1)
 handoff_source = $(call handoff_source_$(1),$(2))
 handoff_sources = $(addprefix $(call handoff_source,$(1),$(2))/6_final.,odb gds v spef)
 
 # C0 keeps B0's constraints: its sign-off configurations name B0's mode files, and its flow's LEVEL_c0.sdc only
 # sources LEVEL_b0.sdc. Its views and SDC files are therefore written from B0's files, as B0's are.
-handoff_suffix = $(if $(filter B0 C0,$(1)),_b0)
-handoff_view_sdc = constraints/$(2)$(call handoff_suffix,$(1)).sdc
-handoff_mode_sdc = constraints/$(2)$(call handoff_suffix,$(1))_$(3).sdc
+# C1's partitions are written from LEVEL_c1.sdc, B0's constraints under the port budgets from the top's context,
+# and its top from B0's files, as C1's flow and sign-off configurations read them.
+handoff_suffix_C1 = $(if $(filter cpa_top,$(1)),_b0,_c1)
+handoff_suffix = $(if $(filter B0 C0,$(1)),_b0,$(if $(filter C1,$(1)),$(call handoff_suffix_C1,$(2))))
+handoff_view_sdc = constraints/$(2)$(call handoff_suffix,$(1),$(2)).sdc
+handoff_mode_sdc = constraints/$(2)$(call handoff_suffix,$(1),$(2))_$(3).sdc
 
 handoff_dir = $(HANDOFF)/$(1)/$(2)
 handoff_work = $(HANDOFF_WORK)/$(1)/$(2)
@@ -248,8 +254,8 @@ $(HANDOFF)/$(1)/SHA256SUMS: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_out
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(foreach revision,A0 B0 C0,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(revision),$(level)))))
-$(foreach revision,A0 B0 C0,$(eval $(call handoff_revision_rules,$(revision))))
+$(foreach revision,A0 B0 C0 C1,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(revision),$(level)))))
+$(foreach revision,A0 B0 C0 C1,$(eval $(call handoff_revision_rules,$(revision))))
 
 # BAD INPUTS
 # The check must stop on A0's bank files with one of them spoiled: the SPEF cut after 5,000 nets, an SDC whose
@@ -364,13 +370,15 @@ handoff-compare:
 	python3 flow/handoff_compare.py A0
 	$(if $(handoff_b0_missing),@echo "handoff compare: B0 left out while these are missing: $(handoff_b0_missing)",python3 flow/handoff_compare.py B0)
 	$(if $(handoff_c0_missing),@echo "handoff compare: C0 left out while these are missing: $(handoff_c0_missing)",python3 flow/handoff_compare.py C0)
+	$(if $(handoff_c1_missing),@echo "handoff compare: C1 left out while these are missing: $(handoff_c1_missing)",python3 flow/handoff_compare.py C1)
 
 .PHONY: handoff
 handoff:
-	@case "$(REVISION)" in A0|B0|C0) ;; *) echo "FAIL handoff: REVISION is A0, B0 or C0, not $(REVISION)"; exit 1;; esac
+	@case "$(REVISION)" in A0|B0|C0|C1) ;; *) echo "FAIL handoff: REVISION is A0, B0, C0 or C1, not $(REVISION)"; exit 1;; esac
 	@echo "handoff: $(handoff_revisions)$(if $(filter file,$(origin REVISION)),$(if $(handoff_b0_missing),\
 	  (B0 is left out while these are missing: $(handoff_b0_missing)))$(if $(handoff_c0_missing),\
-	  (C0 is left out while these are missing: $(handoff_c0_missing))))"
+	  (C0 is left out while these are missing: $(handoff_c0_missing)))$(if $(handoff_c1_missing),\
+	  (C1 is left out while these are missing: $(handoff_c1_missing))))"
 	$(MAKE) --no-print-directory -j2 -f $(firstword $(MAKEFILE_LIST)) -f $(HANDOFF_MK) \
 	  $(addprefix handoff-,$(handoff_revisions))
 endif

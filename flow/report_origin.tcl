@@ -7,30 +7,8 @@ if {![info exists ::env(CENSUS_ODB)] || ![file readable $::env(CENSUS_ODB)]} {
 read_db $::env(CENSUS_ODB)
 set block [ord::get_db_block]
 
-# A cell of a spare cluster: its tie, a spare still unused, or a spare in use, which a metal change has taken into
-# the logic (its output drives a cell or a port, or an input has left its cluster's tie nets). Each is a group of
-# its own.
-proc spare_kind {inst} {
-  if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster]} { return "" }
-  if {[string match TIE* [[$inst getMaster] getName]]} { return spare_tie }
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    set net [$iterm getNet]
-    if {[$mterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
-    if {[$mterm getIoType] eq "OUTPUT"} {
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { return spare_used }
-      continue
-    }
-    set drivers {}
-    foreach other [$net getITerms] {
-      if {[[$other getMTerm] getIoType] eq "OUTPUT"} { lappend drivers [$other getInst] }
-    }
-    if {[llength [$net getBTerms]] || [llength $drivers] != 1
-        || ![string match TIE* [[[lindex $drivers 0] getMaster] getName]]
-        || ![string match ${cluster}_* [[lindex $drivers 0] getName]]} { return spare_used }
-  }
-  return spare
-}
+# The cells of spare clusters (ties, spares unused, spares in use) are each a group of their own.
+source [file join [file dirname [info script]] c0/spare_kind.tcl]
 
 set groups {logic scan_flop clock_tree repair_buffer hold_buffer tie standard tap}
 set counts [dict create]

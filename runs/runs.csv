@@ -67,3 +67,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 056,cpa_bank,c0-release,0.015,0.000,0.004,0,0,4038,31111,fe1b10e
 056,cpa_expander,c0-release,0.066,0.000,0.005,0,0,3006,23613,fe1b10e
 056,cpa_top,c0-release,0.179,0.000,0.006,0,0,1500,9971,fe1b10e
+058,cpa_bank,c1-signoff,0.015,0.000,0.004,0,0,4038,31111,f5d0d1b
+058,cpa_expander,c1-signoff,0.066,0.000,0.005,0,0,3006,23613,f5d0d1b
+058,cpa_top,c1-signoff,0.178,0.000,0.006,0,0,1500,9971,f5d0d1b

@@ -42,6 +42,20 @@ cpa_bank-c0,setup_slack_ns,0.014701
 cpa_bank-c0,synth_cells,25804
 cpa_bank-c0,timed_endpoints,18532
 cpa_bank-c0,wire_length_um,193726
+cpa_bank-c1,bench_latency_cycles,11
+cpa_bank-c1,bench_sample_ops_per_kcycle,4000
+cpa_bank-c1,cell_area_um2,4037.77
+cpa_bank-c1,core_area_um2,6630.93
+cpa_bank-c1,die_area_um2,6729.89
+cpa_bank-c1,excepted_endpoints,0
+cpa_bank-c1,exceptions,3
+cpa_bank-c1,hold_slack_ns,0.003642
+cpa_bank-c1,period_ns,1.25
+cpa_bank-c1,power_mw,18.8346
+cpa_bank-c1,setup_slack_ns,0.014752
+cpa_bank-c1,synth_cells,31111
+cpa_bank-c1,timed_endpoints,18532
+cpa_bank-c1,wire_length_um,193729
 cpa_expander,bench_latency_cycles,11
 cpa_expander,bench_sample_ops_per_kcycle,4000
 cpa_expander,cell_area_um2,2967.42
@@ -85,6 +99,20 @@ cpa_expander-c0,setup_slack_ns,0.066394
 cpa_expander-c0,synth_cells,18220
 cpa_expander-c0,timed_endpoints,15652
 cpa_expander-c0,wire_length_um,142861
+cpa_expander-c1,bench_latency_cycles,11
+cpa_expander-c1,bench_sample_ops_per_kcycle,4000
+cpa_expander-c1,cell_area_um2,3006.5
+cpa_expander-c1,core_area_um2,7278.07
+cpa_expander-c1,die_area_um2,7304.93
+cpa_expander-c1,excepted_endpoints,0
+cpa_expander-c1,exceptions,3
+cpa_expander-c1,hold_slack_ns,0.004771
+cpa_expander-c1,period_ns,1.25
+cpa_expander-c1,power_mw,45.6082
+cpa_expander-c1,setup_slack_ns,0.066394
+cpa_expander-c1,synth_cells,23613
+cpa_expander-c1,timed_endpoints,15652
+cpa_expander-c1,wire_length_um,142861
 cpa_top,bench_latency_cycles,11
 cpa_top,bench_sample_ops_per_kcycle,4000
 cpa_top,cell_area_um2,1611.25
@@ -131,3 +159,18 @@ cpa_top-c0,setup_slack_ns,0.178689
 cpa_top-c0,synth_cells,7496
 cpa_top-c0,timed_endpoints,11620
 cpa_top-c0,wire_length_um,59759.4
+cpa_top-c1,bench_latency_cycles,11
+cpa_top-c1,bench_sample_ops_per_kcycle,4000
+cpa_top-c1,cell_area_um2,1500.11
+cpa_top-c1,core_area_um2,41720.7
+cpa_top-c1,die_area_um2,41862.1
+cpa_top-c1,excepted_endpoints,880
+cpa_top-c1,exceptions,9
+cpa_top-c1,hold_slack_ns,0.006138
+cpa_top-c1,max_delays_ns,1.25
+cpa_top-c1,period_ns,1.25
+cpa_top-c1,power_mw,124.135
+cpa_top-c1,setup_slack_ns,0.178044
+cpa_top-c1,synth_cells,9971
+cpa_top-c1,timed_endpoints,11620
+cpa_top-c1,wire_length_um,59759.7

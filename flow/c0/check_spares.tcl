@@ -34,16 +34,7 @@ proc examples {findings} {
   return $shown
 }
 
-# A net that a tie cell of the cluster drives alone.
-proc cluster_tie {net cluster} {
-  if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { lappend drivers [$iterm getInst] }
-  }
-  return [expr {[llength $drivers] == 1 && [string match TIE* [[[lindex $drivers 0] getMaster] getName]]
-    && [string match ${cluster}_* [[lindex $drivers 0] getName]]}]
-}
+source [file join [file dirname [info script]] spare_kind.tcl]
 
 # INPUTS
 foreach variable {ODB LIST} {

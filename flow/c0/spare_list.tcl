@@ -14,16 +14,7 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# A net that a tie cell of the cluster drives alone.
-proc cluster_tie {net cluster} {
-  if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { lappend drivers [$iterm getInst] }
-  }
-  return [expr {[llength $drivers] == 1 && [string match TIE* [[[lindex $drivers 0] getMaster] getName]]
-    && [string match ${cluster}_* [[lindex $drivers 0] getName]]}]
-}
+source [file join [file dirname [info script]] spare_kind.tcl]
 
 # SPARES
 # A spare is used once its output drives a cell or a port, or one of its inputs has left its cluster's tie nets.

@@ -9,11 +9,61 @@ banks, combines operations that meet on one address while they wait, and drains 
 
 ![Top level after routing over the partitions (run 030)](runs/pictures/cpa_top_6_final.png)
 
-Three steppings are delivered. A0 is built on the base figures of the specification, and B0 is a timing ECO on
-A0's routed databases under 10 ps of hold uncertainty and a 110 ps transition limit on signal nets, proved
-equivalent to the A0 netlist, with the clock tree, macros, pins and power grid frozen (the plan, "B0 stepping").
-C0 is B0 with its power recovered, a base-layer stepping built from synthesis that takes B0's place (the plan,
-"C0 stepping").
+Three steppings are released and a fourth is built. A0 is built on the base figures of the specification, and B0
+is a timing ECO on A0's routed databases under 10 ps of hold uncertainty and a 110 ps transition limit on signal
+nets, proved equivalent to the A0 netlist, with the clock tree, macros, pins and power grid frozen (the plan, "B0
+stepping"). C0 is B0 with its power recovered, a base-layer stepping built from synthesis that takes B0's place
+(the plan, "C0 stepping"). C1 is a metal-only ECO on C0 that closes the transitions of the assembled unit with
+three of its spare cells (the plan, "C1 stepping"), and it is the stepping to integrate once release 1.3 signs
+it off.
+
+## C1 stepping
+
+Flat timing of the assembled unit read signal transitions over the limit at top buffers fed from the banks'
+`scan_out` pins in every released revision, which no level's own sign-off saw (run 057, errata below). C1 keeps
+C0's cells, places and fill in every level, and every wire of every net that it does not edit:
+
+- the bank drives `scan_out[2]` from the spare inverter pair beside its pins, since its own driver sits 61 um
+  inside and the pin missed the port budget that the top's context gives it;
+- the top drives the wires from u_bank_1's `scan_out[4]` and u_bank_3's `scan_out[2]` from the spare buffers of
+  the spine clusters 6 and 15 um from those pins;
+- the expander is C0's database.
+
+The partitions' port budgets now come from the top's context (`flow/c1/port_budgets.py`), and flat timing judges
+transitions in C1. In its development runs (run 058) every C1
+level reads SIGNOFF PASS with `--record`, flat timing of the C1 hierarchy is met in both modes at all three
+corners with transitions judged (worst signal net 104.1 ps at SS, no clock net at 72 ps), the scan flush returns
+its pattern on all 45 chains, and `make handoff REVISION=C1` reads back equal to sign-off (18 of 18).
+
+| level | C0 setup, hold | C1 setup, hold | C1 `power_mw` (goal) | masks changed | C1 state |
+|---|---|---|---|---|---|
+| bank | +14.7 ps, +3.7 ps | +14.8 ps, +3.6 ps | 18.835 mW (20.458) | M1 to M6, V1 to V5 | SIGNOFF PASS (run 058) |
+| expander | +66.4 ps, +4.8 ps | +66.4 ps, +4.8 ps | 45.608 mW (46.574) | none | SIGNOFF PASS (run 058) |
+| top | +178.7 ps, +6.1 ps | +178.0 ps, +6.1 ps | 124.135 mW (132.006) | M1 to M5, V1 to V4 | SIGNOFF PASS (run 058) |
+
+Release 1.3, one clean-checkout `make signoff B0=1 C0=1 C1=1 RECORD=1 RELEASE=1 KEEP=1` that keeps run 056's
+sign-off of every revision rebuilt equal to release 1.2 and signs off C1, has not been run yet: by the dry run
+it takes 272 minutes, which a session can hold only from its start.
+
+![C1 top level with the spares in use (run 058)](runs/pictures/cpa_top_c1_6_final.png)
+
+### Errata of A0, B0 and C0
+
+Signal transitions over the limit in flat timing of the released hierarchies at SS, which each level's own
+sign-off passed (run 057). Both modes give the same figures.
+
+| revision | net | corner | far load | limit |
+|---|---|---|---|---|
+| A0 | `u_bank_2/scan_out[3]` to `place2331/A` | SS, TT | 163.1 ps (SS), 135.5 ps (TT) | 150 ps |
+| B0 | `u_bank_1/scan_out[4]` to `output611/A` | SS | 121.6 ps | 110 ps |
+| B0 | `u_bank_2/scan_out[4]` to `place2330/A` | SS | 116.5 ps | 110 ps |
+| B0 | `u_bank_1/scan_out[7]` to `output614/A` | SS | 112.3 ps | 110 ps |
+| C0 | `u_bank_3/scan_out[2]` to `place2609/A` | SS, TT, FF | 132.0 ps (SS), 117.0 ps (TT), 110.1 ps (FF) | 110 ps |
+| C0 | `u_bank_1/scan_out[4]` to `place1759/A` | SS | 115.2 ps | 110 ps |
+
+Each far load is a top buffer on a scan chain's way to its port. Flat timing met every path through them in both
+modes at every corner (run 057), but the limit is the specification's, so these nets stand as errata of the
+released steppings.
 
 ## Release 1.2
 
@@ -97,28 +147,28 @@ which rest on the SRAMs' typical-only views.
 
 ## Targets and results
 
-| target | specification | A0 | B0 | C0 | source |
-|---|---|---|---|---|---|
-| clock, expander (estimate) | 800 MHz at SS | setup +77.7 ps, hold +7.2 ps (run 030) | setup +80.5 ps, hold +3.1 ps (run 041) | setup +66.4 ps, hold +4.8 ps (run 054) | sign-off, all corners and modes |
-| clock, bank (estimate) | 800 MHz at SS | setup +16.0 ps, hold +6.9 ps (run 030) | setup +14.2 ps, hold +2.7 ps (run 042) | setup +14.7 ps, hold +3.7 ps (run 054) | sign-off, all corners and modes |
-| clock, top (estimate) | 800 MHz at SS | setup +200.4 ps; hold +5.7 ps at FF, +11.1 at TT, +15.2 at SS (run 030) | setup +170.0 ps; hold +3.2 ps at FF, +9.9 at TT, +21.2 at SS (run 044) | setup +178.7 ps; hold +6.1 ps at FF, +16.4 at TT, +27.6 at SS (run 055) | sign-off, both modes; partitions by their views |
-| flat timing (estimate) | whole hierarchy, every mode and corner | met everywhere; func setup +19.5 ps (SS, inside a bank); hold +15.6 (SS, shift), +11.1 (TT), +5.7 (FF, top egress registers); shift setup over 1 ns (run 030) | met everywhere; func setup +17.7 ps (SS); hold +18.8 (SS), +8.8 (TT), +2.7 (FF, inside the banks); shift setup over 1 ns (run 044) | met everywhere; func setup +14.7 ps (SS, inside a bank); hold +11.3 (SS), +12.5 (TT), +3.7 (FF, inside a bank); shift setup over 950 ps (run 055) | `flow/flat_timing.py --require-met` |
-| hold uncertainty, signal transition | A0 5 ps, 150 ps; B0 10 ps, 110 ps | worst signal slew 148.9 ps bank, 137.3 expander, 132.0 top (run 030's databases, from the A0 columns of runs 042, 041 and 044) | 107.2 ps bank, 108.6 expander, 102.1 top (runs 042, 041, 044) | as B0; sign-off electrical passed at every level (runs 054, 055) | sign-off electrical |
-| B0 changes | at most 3% of each level's A0 standard cells added, resized or moved | | bank 299 of 827, expander 159 of 698 (runs 042, 041), top 124 of 345 (run 044) | not applicable: C0 is built from synthesis | sign-off goals |
-| throughput | 4 sample operations a cycle | 4,000 a kilocycle (run 030) | 4,000 a kilocycle (run 044) | 4,000 a kilocycle (run 055) | bench run `workload` |
-| latency | at most 15 cycles | 11 cycles (run 030) | 11 cycles (run 044) | 11 cycles (run 055) | bench run `workload` |
-| cells | about 117,000 placed | 4 x 27,592 (bank) + 23,296 (expander) + 11,505 (top) = 145,169 standard cells (run 030; the plan's "Cell counts in the final layout") | 4 x 27,621 + 23,311 + 11,522 = 145,317 (runs 042, 041, 044) | 4 x 31,111 + 23,613 + 9,971 = 158,028 standard cells, spare cells apart (runs 054, 055) | census, sign-off |
-| outline | about 1.6:1; die-area goals | 261.90 x 159.84 um, 1.64:1; die 41,862 um2 (top), 6,729.9 (bank), 7,304.9 (expander) (run 030) | unchanged (frozen) | B0's (frozen) | sign-off goals, frozen |
-| starting utilization | 54% bank, 52% expander (within 0.5 points) | bank 53.93%, expander 51.75% (run 030) | as A0 | not applicable: B0's outline gives 55.27% bank, 46.24% expander | own target check |
-| top channels | at most 12 um | spine 11.61 um (run 030) | 11.61 um (run 044) | 11.61 um (run 055) | own target check |
-| SLVT share | at most 28% | 1.4% bank, 0.0% expander, 0.5% top (run 030) | 1.5% bank, 0.1% expander, 0.5% top (runs 042, 041, 044) | 1.3% bank, 0.4% expander, 0.7% top (runs 054, 055) | own target check |
-| hold buffers | under 8% of cell area | 2.30% bank, 1.27% expander, 4.48% top (with the ECO's delay buffers; run 030) | 2.31% bank, 1.27% expander, 4.51% top (runs 042, 041, 044) | 3.84% bank, 6.75% expander, 7.23% top (runs 054, 055) | own target check |
-| IR drop (estimate) | 3% (2% top, 1% partition) | worst rail: bank 0.735%, expander 0.37% (run 030), top 0.725% (run 030's top, in run 044) | worst rail: bank 0.735%, expander 0.37%, top 0.725% (runs 042, 041, 044) | worst rail: bank 0.735%, expander 0.35%, top 0.65% (runs 054, 055) | sign-off ir |
-| clock, top | balanced to the partitions | clk_core mean 503.7 ps at SS in sign-off (run 032) against the hierarchy's 506.6 ps (run 030); clock skew 58.8 ps, port skew 36.0 ps (run 030); port-register spread 51.5 ps at SS (own check; runs 030 and 032) | clock tree frozen; clock skew 59.2 ps, port skew 36.0 ps, spread 51.5 ps (run 044) | clk_core mean 572.5 ps at SS in sign-off, balanced by the ECO to the hierarchy's mean (592.0 against 587.4 ps on its own extraction); clock skew 80.7 ps, port skew 24.9 ps (run 055); port-register spread 41.9 ps at SS (own check) | sign-off clocks, own target check |
-| coverage | 90% lines and branches | 100% lines, 99.5% branches (top, run 027; run 030 builds the same RTL) | same RTL | 100% lines, 99.5% branches on the C0 RTL (run 055) | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 29/30, 18/20 (top, run 027; survivors answered in Verification, section Mutants) | same RTL | 29/30, 18/20 on the C0 RTL (run 055) | sign-off mutants |
-| scan | chains of at most 512 flops | bank 8 chains of 447 or 448 flops, expander 8 of 356 or 357, top 4 of 411 or 412 and one of 305 (runs 002, 001, 007); the flush returns its pattern on all 45 chains (19,132 flops) of the final netlists, whole hierarchy (run 030) | the flush returns its pattern on all 45 chains of the B0 netlists, whole hierarchy (run 031, by hand) | the flush returns its pattern on all 45 chains of the C0 netlists, 19,232 scan flops (run 055, by hand) | scan flush |
-| release bars | `signoff run ... --release` | SIGNOFF PASS at every level (run 032, release 1.0; run 033, release 1.1; run 056, release 1.2) | SIGNOFF PASS at every level (run 032, release 1.0; run 033, release 1.1; run 056, release 1.2) | SIGNOFF PASS at every level (run 056, release 1.2) | sign-off release |
+| target | specification | A0 | B0 | C0 | C1 | source |
+|---|---|---|---|---|---|---|
+| clock, expander (estimate) | 800 MHz at SS | setup +77.7 ps, hold +7.2 ps (run 030) | setup +80.5 ps, hold +3.1 ps (run 041) | setup +66.4 ps, hold +4.8 ps (run 054) | setup +66.4 ps, hold +4.8 ps (run 058) | sign-off, all corners and modes |
+| clock, bank (estimate) | 800 MHz at SS | setup +16.0 ps, hold +6.9 ps (run 030) | setup +14.2 ps, hold +2.7 ps (run 042) | setup +14.7 ps, hold +3.7 ps (run 054) | setup +14.8 ps, hold +3.6 ps (run 058) | sign-off, all corners and modes |
+| clock, top (estimate) | 800 MHz at SS | setup +200.4 ps; hold +5.7 ps at FF, +11.1 at TT, +15.2 at SS (run 030) | setup +170.0 ps; hold +3.2 ps at FF, +9.9 at TT, +21.2 at SS (run 044) | setup +178.7 ps; hold +6.1 ps at FF, +16.4 at TT, +27.6 at SS (run 055) | setup +178.0 ps; hold +6.1 ps at FF, +16.4 at TT, +27.6 at SS (run 058) | sign-off, both modes; partitions by their views |
+| flat timing (estimate) | whole hierarchy, every mode and corner | met everywhere; func setup +19.5 ps (SS, inside a bank); hold +15.6 (SS, shift), +11.1 (TT), +5.7 (FF, top egress registers); shift setup over 1 ns (run 030) | met everywhere; func setup +17.7 ps (SS); hold +18.8 (SS), +8.8 (TT), +2.7 (FF, inside the banks); shift setup over 1 ns (run 044) | met everywhere; func setup +14.7 ps (SS, inside a bank); hold +11.3 (SS), +12.5 (TT), +3.7 (FF, inside a bank); shift setup over 950 ps (run 055) | met everywhere, transitions judged; func setup +14.75 ps (SS); hold +11.3 (SS), +12.5 (TT), +3.6 (FF); worst signal transition 104.1 ps (SS); shift setup over 950 ps (run 058) | `flow/flat_timing.py --require-met` |
+| hold uncertainty, signal transition | A0 5 ps, 150 ps; B0 10 ps, 110 ps | worst signal slew 148.9 ps bank, 137.3 expander, 132.0 top (run 030's databases, from the A0 columns of runs 042, 041 and 044) | 107.2 ps bank, 108.6 expander, 102.1 top (runs 042, 041, 044) | as B0; sign-off electrical passed at every level (runs 054, 055) | as C0, with port budgets from the top's context; flat timing's worst signal net 104.1 ps (run 058) | sign-off electrical |
+| B0 changes | at most 3% of each level's A0 standard cells added, resized or moved | | bank 299 of 827, expander 159 of 698 (runs 042, 041), top 124 of 345 (run 044) | not applicable: C0 is built from synthesis | not applicable: C1 is a metal-only ECO on C0, with three spares in use | sign-off goals |
+| throughput | 4 sample operations a cycle | 4,000 a kilocycle (run 030) | 4,000 a kilocycle (run 044) | 4,000 a kilocycle (run 055) | 4,000 a kilocycle (run 058) | bench run `workload` |
+| latency | at most 15 cycles | 11 cycles (run 030) | 11 cycles (run 044) | 11 cycles (run 055) | 11 cycles (run 058) | bench run `workload` |
+| cells | about 117,000 placed | 4 x 27,592 (bank) + 23,296 (expander) + 11,505 (top) = 145,169 standard cells (run 030; the plan's "Cell counts in the final layout") | 4 x 27,621 + 23,311 + 11,522 = 145,317 (runs 042, 041, 044) | 4 x 31,111 + 23,613 + 9,971 = 158,028 standard cells, spare cells apart (runs 054, 055) | C0's cells and places, with 2 bank spares and 2 top spares in use (run 058) | census, sign-off |
+| outline | about 1.6:1; die-area goals | 261.90 x 159.84 um, 1.64:1; die 41,862 um2 (top), 6,729.9 (bank), 7,304.9 (expander) (run 030) | unchanged (frozen) | B0's (frozen) | C0's (frozen) | sign-off goals, frozen |
+| starting utilization | 54% bank, 52% expander (within 0.5 points) | bank 53.93%, expander 51.75% (run 030) | as A0 | not applicable: B0's outline gives 55.27% bank, 46.24% expander | as C0 | own target check |
+| top channels | at most 12 um | spine 11.61 um (run 030) | 11.61 um (run 044) | 11.61 um (run 055) | 11.61 um (run 058) | own target check |
+| SLVT share | at most 28% | 1.4% bank, 0.0% expander, 0.5% top (run 030) | 1.5% bank, 0.1% expander, 0.5% top (runs 042, 041, 044) | 1.3% bank, 0.4% expander, 0.7% top (runs 054, 055) | 1.3% bank, 0.4% expander, 0.7% top (run 058) | own target check |
+| hold buffers | under 8% of cell area | 2.30% bank, 1.27% expander, 4.48% top (with the ECO's delay buffers; run 030) | 2.31% bank, 1.27% expander, 4.51% top (runs 042, 041, 044) | 3.84% bank, 6.75% expander, 7.23% top (runs 054, 055) | 3.84% bank, 6.75% expander, 7.23% top (run 058) | own target check |
+| IR drop (estimate) | 3% (2% top, 1% partition) | worst rail: bank 0.735%, expander 0.37% (run 030), top 0.725% (run 030's top, in run 044) | worst rail: bank 0.735%, expander 0.37%, top 0.725% (runs 042, 041, 044) | worst rail: bank 0.735%, expander 0.35%, top 0.65% (runs 054, 055) | worst rail: bank 0.735%, expander 0.35%, top 0.65% (run 058) | sign-off ir |
+| clock, top | balanced to the partitions | clk_core mean 503.7 ps at SS in sign-off (run 032) against the hierarchy's 506.6 ps (run 030); clock skew 58.8 ps, port skew 36.0 ps (run 030); port-register spread 51.5 ps at SS (own check; runs 030 and 032) | clock tree frozen; clock skew 59.2 ps, port skew 36.0 ps, spread 51.5 ps (run 044) | clk_core mean 572.5 ps at SS in sign-off, balanced by the ECO to the hierarchy's mean (592.0 against 587.4 ps on its own extraction); clock skew 80.7 ps, port skew 24.9 ps (run 055); port-register spread 41.9 ps at SS (own check) | C0's tree (frozen); clock skew 80.1 ps, port skew 62.2 ps in sign-off (run 058) | sign-off clocks, own target check |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches (top, run 027; run 030 builds the same RTL) | same RTL | 100% lines, 99.5% branches on the C0 RTL (run 055) | C0's RTL; sign-off coverage passed (run 058) | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 29/30, 18/20 (top, run 027; survivors answered in Verification, section Mutants) | same RTL | 29/30, 18/20 on the C0 RTL (run 055) | C0's RTL; sign-off mutants passed (run 058) | sign-off mutants |
+| scan | chains of at most 512 flops | bank 8 chains of 447 or 448 flops, expander 8 of 356 or 357, top 4 of 411 or 412 and one of 305 (runs 002, 001, 007); the flush returns its pattern on all 45 chains (19,132 flops) of the final netlists, whole hierarchy (run 030) | the flush returns its pattern on all 45 chains of the B0 netlists, whole hierarchy (run 031, by hand) | the flush returns its pattern on all 45 chains of the C0 netlists, 19,232 scan flops (run 055, by hand) | the flush returns its pattern on all 45 chains of the C1 netlists (run 058, by hand) | scan flush |
+| release bars | `signoff run ... --release` | SIGNOFF PASS at every level (run 032, release 1.0; run 033, release 1.1; run 056, release 1.2) | SIGNOFF PASS at every level (run 032, release 1.0; run 033, release 1.1; run 056, release 1.2) | SIGNOFF PASS at every level (run 056, release 1.2) | not yet run (release 1.3) | sign-off release |
 
 The top's ECO balances the top's delay chains to the mean clock arrival of the whole hierarchy, which took the
 top's clock skew from 103.6 to 58.8 ps and brought flat timing and the top's own timing into agreement on the
@@ -167,9 +217,9 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 | `make flat-timing` | the whole hierarchy in one timing session a mode and corner, from each level's netlist and SPEF |
 | `make hooks-check` | every script that a level's flow configuration hooks into a stage is in that stage's hash |
 | `make b0-all` | the B0 ECO of each level on its routed A0 database, partitions first, with its reports; `make b0-budget` times the A0 databases under the B0 constraints, `make b0-bank-frozen` and its siblings compare macros and supply shapes with A0 |
-| `make pictures` | the layout picture of each level and of the top's power grid, into `runs/pictures/` (`PICTURE_REVISION=B0` or `C0` for a stepping, `PICTURE_LEVELS` for fewer levels) |
-| `make handoff` | GDS, LEF, Liberty a corner with its supplies, netlist for timing, power-aware netlist, SPEF a corner and SDC a mode for each level and revision, into `build/handoff/` (`REVISION=A0`, `B0` or `C0` for one), each level read back with its supplies; `make handoff-compare` then compares the 36 read-backs with the sign-off runs in `build/signoff` |
-| `make signoff` | from an empty build folder: every level to GDS, its full sign-off run, then the own checks (targets, census, scan flush, reset, hooks, flat timing), one summary line a check in `build/signoff_all/summary.txt`. `B0=1` adds B0, `C0=1` adds C0 (with B0, which C0 is compared against), `C1=1` adds C1 (with C0, on whose databases it is built), `RECORD=1` records runs/signoff.csv, `RELEASE=1` adds a release run of each level and the hand-off of each revision. `KEEP=1` compares each rebuilt A0, B0 and C0 level with release 1.2 (`runs/release-1.2.manifest`): a revision equal to it at every level keeps run 056's sign-off and release runs, which the summary reports as kept, and any difference signs off the whole revision in the run. About 3 hours with six threads a flow for A0 (run 030), and 10,969 s for both revisions, whose steps overlap (run 033; 12,211 s with `RECORD=1` in run 032). The step with the longest estimated chain to the end starts first, and steps off the critical chain run at nice 10; `python3 flow/signoff_all.py --b0 --c0 --c1 --keep-released runs/release-1.2.manifest --dry-run` prints the order, the estimates and the critical chain (265 minutes with `--record --release`: the C0 bank's build, the C0 top's build, the C1 top's copy of it and the C1 top's sign-off and release runs) |
+| `make pictures` | the layout picture of each level and of the top's power grid, into `runs/pictures/` (`PICTURE_REVISION=B0`, `C0` or `C1` for a stepping, `PICTURE_LEVELS` for fewer levels); a C1 level with edits has its spares in use marked from `flow/c1/LEVEL.spares` and the wires of the nets that its ECO routed again drawn |
+| `make handoff` | GDS, LEF, Liberty a corner with its supplies, netlist for timing, power-aware netlist, SPEF a corner and SDC a mode for each level and revision, into `build/handoff/` (`REVISION=A0`, `B0`, `C0` or `C1` for one; C1's partitions under their C1 port budgets), each level read back with its supplies; `make handoff-compare` then compares the 18 read-backs of each revision with the sign-off runs in `build/signoff` |
+| `make signoff` | from an empty build folder: every level to GDS, its full sign-off run, then the own checks (targets, census, scan flush, reset, hooks, flat timing), one summary line a check in `build/signoff_all/summary.txt`. `B0=1` adds B0, `C0=1` adds C0 (with B0, which C0 is compared against), `C1=1` adds C1 (with C0, on whose databases it is built), `RECORD=1` records runs/signoff.csv, `RELEASE=1` adds a release run of each level and the hand-off of each revision. `KEEP=1` compares each rebuilt A0, B0 and C0 level with release 1.2 (`runs/release-1.2.manifest`): a revision equal to it at every level keeps run 056's sign-off and release runs, which the summary reports as kept, and any difference signs off the whole revision in the run. About 3 hours with six threads a flow for A0 (run 030), and 10,969 s for both revisions, whose steps overlap (run 033; 12,211 s with `RECORD=1` in run 032). The step with the longest estimated chain to the end starts first, and steps off the critical chain run at nice 10; `python3 flow/signoff_all.py --b0 --c0 --c1 --keep-released runs/release-1.2.manifest --dry-run` prints the order, the estimates and the critical chain (272 minutes with `--record --release`: the C0 bank's build, the C0 top's build, the C1 top's ECO and the C1 top's sign-off and release runs) |
 | `make release-manifest`, `make release-compare-fails` | the manifest of release 1.2 from its commit and run 056's build folder (`RELEASED_BUILD`), checked against that run's reports, and the compare on that folder, where every level must be equal, and on a copy with one database byte and one SDC line changed, where it must name both and the dry run must sign off the two revisions that differ |
 | `make power-breakdown` | each level's power at TT by group and RTL unit from sign-off's parasitics and workload activity, checked against sign-off's `power_mw` (`REVISION=B0` unless given; `make power-breakdown-fails` runs its bad inputs) |
 | `make c0-bank`, `make c0-expander`, `make c0-top` | the C0 stepping from synthesis to its views into `build/c0` (`make c0-stage-TARGET` runs any flow target for C0, for example `c0-stage-bank-place`) |
@@ -188,19 +238,26 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 - The C0 measures were not judged by a power estimate at placement or after the clock tree before a routed run:
   the clock gates were chosen from the B0 breakdown (run 046), the first C0 partitions went on to routing without
   one (run 051), and their gain was first measured on the routed databases (runs 052, 053).
-- Flat timing's electrical report, which the flat check does not judge, lists two top buffers on the nets from
-  the banks' `scan_out` pins at up to 132.0 ps against 110 (C0, run 055), and the A0 flat run kept in this build folder one at 157.6 ps
-  against 150:
-  there the banks' own cells drive the top's wire, which their views don't show. In the C0 bank, the eight
-  `scan_out` pins sit at the left edge, 3 to 4 um from the bottom, and their drivers are BUFx3 and BUFx4 cells up
-  to 56 um away, inside the bank (read from run 054's final database; not fixed).
-- The C0 top's hold buffers are 7.23% of its cell area (B0 4.51%), close to the 8% limit: the C0 partitions'
+- Release 1.3 (C1) has not been run: C1 is signed off in development runs only (run 058), and its release run
+  from a clean checkout needs about 272 minutes by the dry run.
+- A0, B0 and C0 keep their signal transitions over the limit at top buffers on the banks' scan chains (errata
+  above, run 057). C1 closes them.
+- The port budgets from the top's context model the top's wire as a load and as a transition that leaves room
+  for it at the pin. Behind a long wire inside the partition that model is short of flat timing: the C0 bank's
+  `scan_out[4]` met its budget while flat timing read 115.2 ps at its far load (run 057). Flat timing, which
+  judges C1's transitions, is the check that holds them.
+- C1's masked routing reads held nets as special wires, and the router does not keep M3's corner spacing to
+  them: one such violation came up in the bank and one in the top, found by sign-off's routing check, and the
+  top's is avoided by a keepout of the scratch design (`flow/c1/cpa_top.keepouts`, run 058).
+- C1's bank changes every metal layer of the bank (M1 to M6): held under M4 or M5, the new wire to
+  `scan_out[2]` took a longer way and missed its budget (run 058).
+- The C0 and C1 top's hold buffers are 7.23% of its cell area (B0 4.51%), close to the 8% limit: the C0 partitions'
   longer clock trees put the top's registers about 70 ps later, and the port paths need hold in proportion to
   the latency under the SDC's 5% derates (run 055).
 - C0 keeps B0's outline, so the starting utilizations that the specification gives the first implementation
   (54% bank, 52% expander) do not hold for it: 55.3% and 46.2% (run 051). The target check reports them as not
   applicable for C0.
-- The C0 expander's hold buffers are 6.75% of its cell area, under the 8% limit but six times B0's, because its
+- The C0 and C1 expander's hold buffers are 6.75% of its cell area, under the 8% limit but six times B0's, because its
   scan chains cross between the lane buffer's gated slots at every bit (runs 051, 054).
 - No at-speed capture mode is constrained. Only `func` and `shift` are signed off.
 - The hand-off SDC files were once not reproducible byte for byte: in five B0 files of the working build
@@ -211,4 +268,6 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 coverage and mutants at the top, beside the bank's flow through placement. It then runs early sign-off of every
 level and the floorplan, hook, target, scan flush and four-state reset checks, each with its bad input, and the
 hand-off's supply check, Liberty supply script and sign-off comparison on small cases with their bad inputs, the
-C0 RTL's bench runs, and the power breakdown on a small netlist with its own SAIF.
+C0 RTL's bench runs, the lock check of the C1 configurations, and the power breakdown on a small netlist with its
+own SAIF. The C1 flow's checks (`make c1-budgets-check`, `make c1-checks-fails` and the wire compares) need the
+C0 databases and run outside CI.
