@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -103,6 +104,11 @@ def level_inputs(level, corner, source):
     final_odb = flow_results(level) / "6_final.odb"
     complete = netlist.exists() and spef.exists() and report.exists() and report.stat().st_mtime >= netlist.stat().st_mtime
     current = complete and (not final_odb.exists() or final_odb.stat().st_mtime <= netlist.stat().st_mtime)
+    # A database copied again with the same bytes after its sign-off run is still the one signed off, which the
+    # run's report gives by hash.
+    if complete and not current and final_odb.exists():
+        signed = json.loads(report.read_text()).get("inputs", {}).get(f"build/{final_odb.relative_to(BUILD)}")
+        current = signed == hashlib.sha256(final_odb.read_bytes()).hexdigest()
     if source == "auto" and current:
         return netlist, spef, "signoff"
     return flow_results(level) / "6_final.v", flow_results(level) / "6_final.spef", "flow"

@@ -93,7 +93,8 @@ Flat timing
 -----------
 
 Flat timing of the C1 hierarchy (``flow/flat_timing.py --revision C1 --require-met``, each level from its C1
-sign-off export) judges transitions as well as slack, and every session met both:
+sign-off export, named with ``--netlist`` and ``--spef`` for the top and the expander, whose database was copied
+again after its sign-off with the same bytes) judges transitions as well as slack, and every session met both:
 
 ====== ======== ========== ========= ============================ ====================
 mode   corner   setup WNS  hold WNS  worst signal transition      nets at 99 ps or more
