@@ -453,7 +453,7 @@ unit that every level's own sign-off passed (run 057):
 ======== ============================================== ===================================== =========
 stepping net, to its far load                           far load                              limit
 ======== ============================================== ===================================== =========
-A0       ``u_bank_2/scan_out[3]`` to ``place2331/A``    163.1 ps (SS), 135.5 ps (TT)          150 ps
+A0       ``u_bank_2/scan_out[3]`` to ``place2331/A``    163.1 ps                              150 ps
 B0       ``u_bank_1/scan_out[4]`` to ``output611/A``    121.6 ps                              110 ps
 B0       ``u_bank_2/scan_out[4]`` to ``place2330/A``    116.5 ps                              110 ps
 B0       ``u_bank_1/scan_out[7]`` to ``output614/A``    112.3 ps                              110 ps

@@ -30,10 +30,10 @@ C0's cells, places and fill in every level, and every wire of every net that it 
 - the expander is C0's database.
 
 The partitions' port budgets now come from the top's context (`flow/c1/port_budgets.py`), and flat timing judges
-transitions in C1. In its development runs (run 058) every C1
-level reads SIGNOFF PASS with `--record`, flat timing of the C1 hierarchy is met in both modes at all three
-corners with transitions judged (worst signal net 104.1 ps at SS, no clock net at 72 ps), the scan flush returns
-its pattern on all 45 chains, and `make handoff REVISION=C1` reads back equal to sign-off (18 of 18).
+transitions in C1. In its development runs (run 058) every C1 level reads SIGNOFF PASS with `--record`, flat
+timing of the C1 hierarchy is met in both modes at all three corners with transitions judged (worst signal net
+104.1 ps at SS, no clock net at 72 ps), the scan flush returns its pattern on all 45 chains, and `make handoff
+REVISION=C1` reads back equal to sign-off (18 of 18).
 
 | level | C0 setup, hold | C1 setup, hold | C1 `power_mw` (goal) | masks changed | C1 state |
 |---|---|---|---|---|---|
@@ -54,7 +54,7 @@ sign-off passed (run 057). Both modes give the same figures.
 
 | revision | net | corner | far load | limit |
 |---|---|---|---|---|
-| A0 | `u_bank_2/scan_out[3]` to `place2331/A` | SS, TT | 163.1 ps (SS), 135.5 ps (TT) | 150 ps |
+| A0 | `u_bank_2/scan_out[3]` to `place2331/A` | SS | 163.1 ps | 150 ps |
 | B0 | `u_bank_1/scan_out[4]` to `output611/A` | SS | 121.6 ps | 110 ps |
 | B0 | `u_bank_2/scan_out[4]` to `place2330/A` | SS | 116.5 ps | 110 ps |
 | B0 | `u_bank_1/scan_out[7]` to `output614/A` | SS | 112.3 ps | 110 ps |
