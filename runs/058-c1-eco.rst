@@ -109,7 +109,8 @@ shift  FF       +1105.23   +3.64     under 99 ps                  0
 
 Slack in ps. No clock net reached 72 ps. The seven nets at SS are u_bank_1's ``scan_out[6]`` (104.1 ps),
 ``scan_out[3]`` (104.05 ps) and ``scan_out[5]`` (100.2 ps), which C1 leaves as C0 built them, and the bank's
-``u_lookup/place8632`` net (100.8 ps) in each copy. The two nets over the limit in C0:
+``u_lookup/place8632`` net (100.8 ps) in each copy (``runs/reports/058-class-c1.txt`` gives their wires). The two
+nets over the limit in C0:
 
 ================================ ============ ============
 far load                         C0           C1

@@ -104,7 +104,7 @@ def read_flat(folders):
 def main():
     parser = argparse.ArgumentParser(description="Nets near or over their transition limit in flat timing, with "
                                                  "their wires inside and outside the partitions.")
-    parser.add_argument("--revision", required=True, choices=["A0", "B0", "C0"])
+    parser.add_argument("--revision", required=True, choices=["A0", "B0", "C0", "C1"])
     parser.add_argument("--flat", nargs="+", required=True, help="flat timing output folders of the revision")
     parser.add_argument("--build", default=str(ROOT / "build"))
     parser.add_argument("--out", required=True)
@@ -131,7 +131,7 @@ def main():
         for port, slew in re.findall(r"^CONTEXT PORT (\S+) (\S+)$", text, re.M):
             alone[(level, port)] = float(slew)
     view_folder = {"A0": flat_timing.BUILD / "flow/views", "B0": flat_timing.BUILD / "b0/views",
-                   "C0": flat_timing.BUILD / "c0/flow/views"}[args.revision]
+                   "C0": flat_timing.BUILD / "c0/flow/views", "C1": flat_timing.BUILD / "c1/views"}[args.revision]
     top = flat_timing.signoff_dir("cpa_top")
     text = port_budgets.run_session(
         "top", top / "layout/final.v", "cpa_top", libs + [str(view_folder / f"{level}_slow.lib")
@@ -173,7 +173,7 @@ def main():
             lines.append(f"    wire inside {level}: net {inner}, {describe_length(designs[level]['nets'][inner]['lengths'])}")
             lines.append(f"    wire in the top: net {outer}, {describe_length(designs['cpa_top']['nets'][outer]['lengths'])}")
             if (level, port) in alone:
-                lines.append(f"    pin transition in {level}'s own timing at SS (10 fF): {alone[(level, port)]:.1f} ps")
+                lines.append(f"    pin transition in {level}'s own timing at SS under its own port budget: {alone[(level, port)]:.1f} ps")
             if (instance, port) in seen:
                 lines.append(f"    pin transition that the {level} view gives the top at SS: {seen[(instance, port)]:.1f} ps")
         for name, master, value in net["loads"]:
