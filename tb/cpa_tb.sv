@@ -68,6 +68,9 @@ module cpa_tb;
   logic [44:0]  scan_in;
   logic [44:0]  scan_out;
 
+  // The unit is the one slave on the bus, so HREADY is its own HREADYOUT.
+  assign ahb_hready = ahb_hreadyout;
+
   cpa_top dut (
     .clk_core      (clk_core),
     .clk_ahb       (clk_ahb),
@@ -101,6 +104,7 @@ module cpa_tb;
     .clk_core      (clk_core),
     .clk_ahb       (clk_ahb),
     .rst_core_n    (rst_core_n),
+    .rst_ahb_n     (rst_ahb_n),
     .req_valid     (req_valid),
     .req_ready     (req_ready),
     .req_data      (req_data),
@@ -125,7 +129,6 @@ module cpa_tb;
     ahb_hburst = 3'd0;
     ahb_hprot = 4'd3;
     ahb_hwdata = '0;
-    ahb_hready = 1'b1;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
@@ -558,6 +561,7 @@ module cpa_tb;
   bit          ahb_result_reset[int];   // the transfer met rst_ahb_n low
   int unsigned ahb_edge_count;
   logic [31:0] s_hrdata;
+  logic        s_hready;
   logic        s_ahb_rst_n;
   bit          ahb_sampled;
   bit          ahb_address_reset;
@@ -572,33 +576,37 @@ module cpa_tb;
     forever begin
       #0.001;
       ahb_edge_count++;
-      if (ahb_sampled && ahb_data_busy) begin
-        ahb_result[ahb_data_item.ticket] = s_hrdata;
-        ahb_result_reset[ahb_data_item.ticket] = ahb_address_reset || !s_ahb_rst_n;
-      end
-      ahb_data_busy = ahb_address_busy;
-      ahb_data_item = ahb_address_item;
-      ahb_address_reset = ahb_sampled && !s_ahb_rst_n;
-      ahb_hwdata <= (ahb_data_busy && ahb_data_item.write) ? ahb_data_item.wdata : $urandom;
-      if (ahb_queue.size() > 0) begin
-        ahb_address_item = ahb_queue.pop_front();
-        ahb_address_busy = 1'b1;
-        ahb_hsel <= ahb_address_item.select;
-        ahb_htrans <= ahb_address_item.trans;
-        ahb_hwrite <= ahb_address_item.write;
-        ahb_haddr <= ahb_address_item.address;
-        ahb_hsize <= ahb_address_item.size;
-      end else begin
-        ahb_address_busy = 1'b0;
-        ahb_hsel <= 1'b0;
-        ahb_htrans <= 2'b00;
-        ahb_hwrite <= $urandom_range(1);
-        ahb_haddr <= 12'($urandom);
-        ahb_hsize <= 3'd2;
+      // At an edge with HREADY low neither phase completes, and address, control and write data hold.
+      if (!ahb_sampled || s_hready !== 1'b0) begin
+        if (ahb_sampled && ahb_data_busy) begin
+          ahb_result[ahb_data_item.ticket] = s_hrdata;
+          ahb_result_reset[ahb_data_item.ticket] = ahb_address_reset || !s_ahb_rst_n;
+        end
+        ahb_data_busy = ahb_address_busy;
+        ahb_data_item = ahb_address_item;
+        ahb_address_reset = ahb_sampled && !s_ahb_rst_n;
+        ahb_hwdata <= (ahb_data_busy && ahb_data_item.write) ? ahb_data_item.wdata : $urandom;
+        if (ahb_queue.size() > 0) begin
+          ahb_address_item = ahb_queue.pop_front();
+          ahb_address_busy = 1'b1;
+          ahb_hsel <= ahb_address_item.select;
+          ahb_htrans <= ahb_address_item.trans;
+          ahb_hwrite <= ahb_address_item.write;
+          ahb_haddr <= ahb_address_item.address;
+          ahb_hsize <= ahb_address_item.size;
+        end else begin
+          ahb_address_busy = 1'b0;
+          ahb_hsel <= 1'b0;
+          ahb_htrans <= 2'b00;
+          ahb_hwrite <= $urandom_range(1);
+          ahb_haddr <= 12'($urandom);
+          ahb_hsize <= 3'd2;
+        end
       end
       ->ahb_tick;
       #(ahb_period - 0.002);
       s_hrdata = ahb_hrdata;
+      s_hready = ahb_hreadyout;
       s_ahb_rst_n = rst_ahb_n;
       ahb_sampled = 1'b1;
       @(posedge clk_ahb);

@@ -4,6 +4,7 @@ module cpa_tb_protocol (
   input logic         clk_core,
   input logic         clk_ahb,
   input logic         rst_core_n,
+  input logic         rst_ahb_n,
   input logic         req_valid,
   input logic         req_ready,
   input logic [127:0] req_data,
@@ -153,17 +154,28 @@ module cpa_tb_protocol (
   endtask
 
   // AHB RESPONSE
+  // Wait states are allowed only in the first 8 clk_ahb cycles after rst_ahb_n rises, while the register
+  // domain leaves its reset. During the reset itself AHB-Lite asks for HREADYOUT high.
+  int unsigned ahb_edges_released;
+
   initial begin
+    ahb_edges_released = 1000;
     @(posedge clk_ahb);
     forever begin
       #(ahb_period - 0.001);
       if (armed) begin
         checks++;
-        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        if (ahb_hresp !== 1'b0 || (ahb_hreadyout !== 1'b1
+                                   && !(rst_ahb_n === 1'b1 && ahb_hreadyout === 1'b0 && ahb_edges_released < 8))) begin
           report($sformatf("AHB response hreadyout=%b hresp=%b", ahb_hreadyout, ahb_hresp));
         end
       end
       @(posedge clk_ahb);
+      if (rst_ahb_n !== 1'b1) begin
+        ahb_edges_released = 0;
+      end else if (ahb_edges_released < 1000) begin
+        ahb_edges_released++;
+      end
     end
   end
 
