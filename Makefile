@@ -244,7 +244,7 @@ clean:
 	rm -rf $(FLOW_BUILD)
 
 # FUNCTION
-.PHONY: bench unit
+.PHONY: bench unit regress
 bench:
 	signoff run signoff/cpa_top.toml --only lock,design,bench --out build/signoff/bench
 
@@ -272,7 +272,37 @@ unit:
 	  rtl/cpa_sync.sv rtl/cpa_reset_sync.sv rtl/cpa_ingress.sv rtl/cpa_egress.sv rtl/cpa_ahb_regs.sv rtl/cpa_config_xfer.sv \
 	  rtl/cpa_stat_xfer.sv $(KIT_SEQ) tb/unit/cpa_top_units_tb.sv
 	$(UNIT_BUILD)/top/tb | grep -q "^BENCH PASS"
+	verilator $(UNIT_FLAGS) --top-module cpa_top_statistics_tb -Mdir $(UNIT_BUILD)/statistics -o tb $(call level_files,cpa_top) \
+	  model/ram/*.sv $(KIT_SEQ) tb/unit/cpa_top_statistics_tb.sv
+	$(UNIT_BUILD)/statistics/tb | grep -q "^BENCH PASS"
+	$(MAKE) --no-print-directory regress-variant UNIT_DEFINES='$(UNIT_DEFINES)' UNIT_BUILD=$(UNIT_BUILD)
 	$(if $(UNIT_DEFINES),,$(MAKE) --no-print-directory unit UNIT_DEFINES=-DCPA_FINE_CLOCK_GATES UNIT_BUILD=$(UNIT_BUILD)/c0)
+
+# Regression runs of the whole unit at its ports, built from the top-level bench's file list. Every run is
+# printed, and the target fails after the last one if any failed.
+REGRESS_TESTS := config_spp config_pitch config_reset combine_ten combine_stream statistics_stall statistics_stall_rate \
+  fadd_threshold fadd_double ahb_reset_write
+
+regress:
+	status=0; \
+	$(MAKE) --no-print-directory regress-variant UNIT_DEFINES='$(UNIT_DEFINES)' UNIT_BUILD=$(UNIT_BUILD) || status=1; \
+	$(if $(UNIT_DEFINES),,$(MAKE) --no-print-directory regress-variant UNIT_DEFINES=-DCPA_FINE_CLOCK_GATES \
+	  UNIT_BUILD=$(UNIT_BUILD)/c0 || status=1;) \
+	exit $$status
+
+.PHONY: regress-variant
+regress-variant:
+	mkdir -p $(UNIT_BUILD)/regress
+	verilator $(UNIT_FLAGS) --top-module cpa_top_regress_tb -Mdir $(UNIT_BUILD)/regress -o tb \
+	  $(call level_files,cpa_top) model/ram/*.sv $(KIT_SEQ) model/cpa_ref_pkg.sv tb/unit/cpa_top_regress_tb.sv
+	@failed=""; for test in $(REGRESS_TESTS); do \
+	  $(UNIT_BUILD)/regress/tb +test=$$test > $(UNIT_BUILD)/regress/$$test.log 2>&1; \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)|^%Error" $(UNIT_BUILD)/regress/$$test.log | tail -n 1); \
+	  echo "$$test: $${verdict:-no verdict}"; \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -qE "^BENCH FAIL|^%Error" $(UNIT_BUILD)/regress/$$test.log; then \
+	    failed="$$failed $$test"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "regress failed:$$failed"; exit 1; fi
 
 # FLOORPLAN AND SCAN TARGETS
 # The check runs on each placed partition, and must fail on the bad input that tests/cases makes from the bank.

@@ -58,7 +58,7 @@ set_output_delay {*}$outside -min 0 [get_ports {smp*_valid smp*_data[*]}]
 set_input_delay {*}$outside -max 600 [get_ports smp*_credit]
 set_input_delay {*}$outside -min 0 [get_ports smp*_credit]
 
-# RESET, CONFIGURATION AND STATISTICS
+# RESET AND CONFIGURATION
 # The synchronized reset crosses the die from the south strip in 600 ps and is registered once inside.
 set_input_delay {*}$outside -max 600 [get_ports rst_core_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_core_n]
@@ -66,9 +66,6 @@ set_input_delay {*}$outside -min 0 [get_ports rst_core_n]
 # Configuration registers in the south strip, 450 ps to the pin, 760 ps for the address arithmetic.
 set_input_delay {*}$outside -max 450 [get_ports cfg_*]
 set_input_delay {*}$outside -min 0 [get_ports cfg_*]
-
-set_output_delay {*}$outside -max 860 [get_ports {stat_request stat_rate_write}]
-set_output_delay {*}$outside -min 0 [get_ports {stat_request stat_rate_write}]
 
 # TEST PORTS
 # The scan ports carry data only in shift. In the other modes they keep the shift budget's share of the

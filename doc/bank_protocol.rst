@@ -10,11 +10,13 @@ exists, with rumur (Debian package, v2025.02.02). There are two models:
 * ``model/cpa_bank_pipeline.m``: the bank pipeline cycle by cycle (L, R, C1,
   C2, W, the L2 output register) with all its tables.
 
-Both pass. Every faulty rule named in the reviews was put back behind a
+Both pass. Every faulty rule named in the reviews, and the rule that made
+the drain-order head queue samples of its own class, was put back behind a
 compile-time switch, and each switch fails with the property we expected.
-The counterexamples are in ``tests/cases/murphi_*.txt`` as directed tests.
-The rules we had to add where the specification text left a choice open are
-in `Decisions`_; they are part of the specification from now on.
+Two more switches shorten the model's two timing bounds by one cycle, and
+both fail. The counterexamples are in ``tests/cases/murphi_*.txt`` as
+directed tests. The rules we had to add where the specification text left a
+choice open are in `Decisions`_. They are part of the specification.
 
 Running
 -------
@@ -28,19 +30,20 @@ case files from the switch runs' traces (``model/murphi_trace_to_case.py``).
 The correct models run on two threads; the switch runs on one, so that the
 counterexample, and hence the case file, is the same on every run.
 
-Measured on the development machine (15 cores; the verifiers use 2):
+Measured with ``make model`` on the development machine (15 cores, shared
+with other jobs; the verifiers use 2):
 
-=======================  ==========  ================  ==========  =========
-model                    state bits  states            rules       time
-=======================  ==========  ================  ==========  =========
-cpa_bank_pipeline        394         425,319           4,253,190   35 s
-cpa_bank_messages        321         1,322,683         4,450,644   71 s
-each switch run          n/a         7 to 62,206       n/a         <= 2 s
-=======================  ==========  ================  ==========  =========
+=======================  ==========  ================  ===========  =========
+model                    state bits  states            rules        time
+=======================  ==========  ================  ===========  =========
+cpa_bank_pipeline        398         1,512,141         15,121,410   131 s
+cpa_bank_messages        321         2,523,729         9,089,652    167 s
+each switch run          n/a         7 to 64,374       n/a          <= 3 s
+=======================  ==========  ================  ===========  =========
 
-Of the message model's 71 s, 19 s are state exploration and the rest is
+Of the message model's 167 s, 43 s are state exploration and the rest is
 rumur's liveness proof, which runs on one thread. The whole ``make model``,
-with rumur and the C compiler for all 14 runs, takes about 5.5 minutes.
+with rumur and the C compiler for all 18 runs, takes about 13 minutes.
 
 Data abstraction
 ----------------
@@ -71,13 +74,21 @@ parameter                  pipeline model    message model     RTL
 addresses                  2 (symmetric)     2 (symmetric)     2^28
 entries                    3                 3                 16 to 32
 conflict queue             2                 2                 (per spec)
-combine count full at      4                 2                 1023
+combine count full at      3                 2                 1023
 ops in flight              R, C1, C2, W      3 (any delay)     R, C1, C2, W
 L2                         l2_ready/cycle    2 credits         skid buffer
 =========================  ================  ================  ===========
 
 Addresses are a ``scalarset`` and rumur's symmetry reduction folds A and B
 together. In case files the first address seen is called A.
+
+The pipeline model's combine count is full at 3. At 4 it has 3,212,585
+states and takes 283 s on the same machine, too close to the time limit.
+The cut leaves out one case: four operations of one entry in flight at
+once, in R, C1, C2 and W, with the bypass from the youngest of three. The
+in-flight counter's width (R14) and that bypass are left to the RTL's own
+assertions and to the bank testbench's full-count and hot-entry streams,
+which keep four operations of one entry in flight.
 
 Pipeline model
 --------------
@@ -88,9 +99,10 @@ none, and ``l2_ready``. All decisions of the cycle are taken from the state
 at its start and all updates land at its end, in the order: the output
 register's word is sent; drain decision; L decision (replay or sample); R's
 operand (bypass or RAM) and fold; drain's RAM read; W's RAM write and
-in-flight decrement; pipeline registers move; drain updates; L updates.
+in-flight decrement; pipeline registers move; the head leaves the match
+and drain updates; L updates.
 
-It has every table of the brief: per entry valid, tag, class, waiter count,
+It has every table of the design: per entry valid, tag, class, waiter count,
 in-flight count (plus the two additions of R8), the operand RAM (opcode,
 count, value), the drain-order FIFO, the conflict queue, the pipeline
 registers and the L2 output register. Ghost state, not in the RTL: an owner
@@ -115,12 +127,20 @@ Message model
 The messages are SAMPLE (input FIFO to table: the lookup), OP (table to
 the combine pipeline), WRITE_DONE (pipeline to table: the op's write at W),
 DRAIN_REQ (drain unit to table), WORD (table to L2), L2_ACCEPT (L2 back to
-the bank: a credit) and REPLAY (conflict queue to table). Each is handled
+the bank: a credit), REPLAY (conflict queue to table) and SEAL (drain unit
+to the drain-order head while the port can take a word). Each is handled
 in one atomic step by the entry it names. An entry is FREE, LIVE (tag
-valid, content held, writes possibly in flight), DW (drained, waiting: tag
-valid, content gone, waiters) or FLUSH (content left through the pipeline
-drain, write still in flight). A message that the entry's state does not
-expect is an ``error`` whose text starts with the property it breaks.
+valid, content held, writes possibly in flight), SEALED (out of the match,
+content held, writes possibly in flight), DW (drained, waiting: tag valid,
+content gone, waiters) or FLUSH (content left through the pipeline drain,
+write still in flight). A message that the entry's state does not expect
+is an ``error`` whose text starts with the property it breaks.
+
+SEAL is sent and handled in one step, and the lookup takes no sample while
+a SEAL is due (the port has a credit and the head is LIVE without
+waiters). The RTL masks the head in the cycle that seals it (R2), so no
+lookup falls between the two, and the message model need not split them.
+The pipeline model checks that mask cycle by cycle.
 
 There is no clock, so every interleaving is explored: any pipeline latency,
 any L2 latency, any delay between the drain unit choosing an entry and the
@@ -160,7 +180,9 @@ property                                   kind         model  statement
                                                                with waiters is valid with their tag;
                                                                message model: a drain never frees an
                                                                entry with waiters, nor takes one that
-                                                               received a combine after it chose it
+                                                               received a combine after it chose it,
+                                                               and no sample waits on an entry that a
+                                                               drain in flight frees
 ``finding2_operand_written_before_drain``  invariant /  both   the drain reads a RAM word written by
                                            error               the entry's current owner (the
                                                                allocating op has passed W)
@@ -168,9 +190,13 @@ property                                   kind         model  statement
                                                                is read in that cycle (the read port)
 ``finding4_hot_entry_drains``              invariant    pipe   the drain head waits at most 4
                                                                consecutive port-able cycles
+``conflict_cause``                         invariant /  both   a sample enters the conflict queue
+                                           error               only when the entry it meets holds
+                                                               another class, has waiters or a full
+                                                               count
 ``deadlock_bounded_drain``                 rule guard   pipe   from every state, with l2_ready high
                                                                and no new sample, the bank is idle
-                                                               within 19 cycles
+                                                               within 20 cycles
 ``deadlock_returns_to_idle``               liveness     msgs   from every state the bank can return
                                                                to idle
 rumur deadlock detection                   deadlock     both   no state without a successor other
@@ -185,24 +211,28 @@ name tests it, so every property is an invariant. In the message model they
 are ``error`` statements in the handler.
 
 ``deadlock_bounded_drain`` runs the cycle function on a copy of the state
-(port able, no input) for up to 19 cycles. It is evaluated in a rule guard
+(port able, no input) for up to 20 cycles. It is evaluated in a rule guard
 because rumur checks invariants on every successor before it looks the
 state up, and a guard once per distinct state (in a smaller configuration,
 17 s instead of 80 s). If
 the copy breaks another property on its way, the check leaves it to that
 property, which the search reaches on the same path. It implies that the
 bank can return to idle from every state, so the pipeline model does not
-also run rumur's liveness proof. Both bounds are tight: 18 cycles and 3
-waiting cycles fail.
+also run rumur's liveness proof. Both bounds are tight. The switches
+``SHORT_DRAIN_BOUND`` and ``SHORT_HOT_BOUND`` take one cycle off each (19
+cycles and 3 waiting cycles), and both fail.
 
-The worst drain, 19 cycles, is five samples with l2_ready low (STORE B;
-ADD A; STORE A, which waits on A's entry for its class; ADD A, which waits
-behind it; STORE B, combined) and then l2_ready high. The two samples that
-wait on one entry replay one after the other, and each replay needs its own
-write to pass W before it can drain.
+The worst drain, 20 cycles, follows six samples. ADD A arrives with
+l2_ready low and a second ADD A with l2_ready high, which finds A's entry
+out of the match at the head and allocates a second entry. Then, with
+l2_ready low, ADD B, STORE B (which waits on B's entry for its class), ADD
+B (which waits behind it) and ADD A (combined into A's second entry). From
+there l2_ready stays high. The two samples that wait on one entry replay one
+after the other, and each replay needs its own write to pass W before it
+can drain.
 
-Measured bounds in the pipeline model: the in-flight count reaches 4 (a
-3-bit counter), at most 5 samples of one address are outstanding.
+Measured bounds in the pipeline model: the in-flight count reaches 3, the
+most that a combine count full at 3 allows.
 
 Results
 -------
@@ -221,6 +251,9 @@ NO_DRAIN_MASK              ``finding1_drain_lookup_race``              both
 NO_WRITE_PENDING           ``finding2_operand_written_before_drain``   both
 HIT_WINS_READ_PORT         ``finding4_read_port_priority``             pipeline
 HEAD_TAKES_COMBINES        ``finding4_hot_entry_drains``               pipeline
+HEAD_QUEUES_SAME_CLASS     ``conflict_cause``                          both
+SHORT_HOT_BOUND            ``finding4_hot_entry_drains``               pipeline
+SHORT_DRAIN_BOUND          ``deadlock_bounded_drain``                  pipeline
 =========================  ==========================================  ========
 
 The case files are ``tests/cases/murphi_<model>_<switch>.txt`` (for example
@@ -242,18 +275,18 @@ PIPE_DRAIN_FREES_ENTRY (case A, second part)
     in-flight count.
 
 BUGGY_MASK_WITH_WAITERS (case B)
-    Cycle 0 A allocates e0; cycle 4 A hits e0, the drain head with
-    ``l2_ready`` high, and waits in the conflict queue; cycle 5 the drain
-    takes e0 while a third A sample is in L; the faulty mask hides e0, so
-    the sample allocates e1 with tag A while e0 keeps its tag for its
-    waiter, and e1 would leave before the waiter. Failing rule: masking an
-    entry that has waiters.
+    Cycle 0 ADD A allocates e0; cycle 1 STORE A waits on e0 for its class;
+    cycle 2 ``l2_ready`` is high and the faulty mask hides the head e0, so
+    ADD A allocates e1 with tag A while e0 keeps its tag for its waiter,
+    and e1 would leave before the waiter. Failing rule: masking an entry
+    that has waiters.
 
 NO_DRAIN_MASK (finding 1)
-    Cycle 0 A allocates e0; cycle 4 its W; cycle 5 the drain takes e0 while
-    an A sample is in L; the sample joins the conflict queue on e0 (head
-    clause), the drain frees e0 (registered waiters 0). The waiter is
-    stranded. Failing rule: no mask.
+    Cycle 0 A allocates e0; cycle 1 ``l2_ready`` is high, so the head e0
+    leaves the match, but L does not mask it. An A sample hits e0, which
+    as the head takes no combine, and joins its conflict queue, and e0's tag
+    is cleared on the registered waiter count 0. The waiter is stranded.
+    Failing rule: no mask.
 
 NO_WRITE_PENDING (finding 2)
     Cycle 0 A allocates e0 with ``l2_ready`` low; cycle 1 the drain reads
@@ -261,9 +294,10 @@ NO_WRITE_PENDING (finding 2)
     count.
 
 HIT_WINS_READ_PORT (finding 4)
-    Cycle 0 A allocates e0, cycle 3 B allocates e1, cycle 4 B combines into
-    e1; cycle 5 e0 is eligible and ``l2_ready`` high but R holds the hit to
-    e1, which keeps the read port. Failing rule: the hit wins the port.
+    Cycle 0 A allocates e0; cycle 3 ``l2_ready`` is high, e0 leaves the
+    match and A allocates e1; cycle 4 A combines into e1; cycle 5 e0 is
+    eligible and ``l2_ready`` high but R holds the hit to e1, which keeps
+    the read port. Failing rule: the hit wins the port.
 
 HEAD_TAKES_COMBINES (finding 4, hot entry)
     Cycle 0 A allocates e0; ``l2_ready`` high from cycle 1; cycle 4 A
@@ -271,25 +305,43 @@ HEAD_TAKES_COMBINES (finding 4, hot entry)
     port-able cycle. Failing rule: the head takes combines while the port
     can take it.
 
-The message-model traces show the same failures as sequences of messages;
-there the drain's DRAIN_REQ is in flight while the SAMPLE is looked up.
+HEAD_QUEUES_SAME_CLASS (samples of one class queue while the port is busy)
+    Cycle 0 ADD A allocates e0 with ``l2_ready`` low; cycle 1 ``l2_ready``
+    is high and ADD A hits e0, the head, whose op is still in R. The head
+    cannot drain yet, so it is not masked, and it takes no combine, so the
+    sample waits in the conflict queue. Every later A sample then queues
+    behind it. Failing rule: the head leaves the match only in the cycle in
+    which the drain takes it.
+
+SHORT_HOT_BOUND and SHORT_DRAIN_BOUND
+    The first is the worst head wait: A allocates e0 in the cycle before
+    ``l2_ready`` rises, and e0 drains in the fifth port-able cycle, after
+    its op's W. The second is the six samples of the worst drain above.
+
+The message-model traces show the same failures as sequences of messages.
+For BUGGY_MASK_WITH_WAITERS and NO_DRAIN_MASK the drain's DRAIN_REQ is in
+flight while the SAMPLE is looked up. For HEAD_QUEUES_SAME_CLASS two words
+wait in L2, so the third sample allocates the head, and after one L2_ACCEPT
+the next sample of its class meets that head while the port has a credit.
 
 Notes on the results:
 
-* Case A as written in the brief combines the second op in cycle 2; then it
-  is in C2, not C1, in cycle 5. The shortest trace the verifier found
+* Case A as written in the second review combines the second op in cycle 2;
+  then it is in C2, not C1, in cycle 5. The shortest trace the verifier found
   combines in cycle 3, which puts it in C1 in cycle 5. Both fail the same
   way.
 * With the bit, the second op's write later lands in the freed entry (an
   ``ownership_write`` failure one cycle after the ``data_no_loss`` one).
-* Finding 1 is not fixed by the hit rule's "head while the port can take
-  it" clause alone: without the mask that clause sends the sample to the
-  conflict queue of an entry that the drain frees in the same cycle. The
-  mask, with the waiter-count condition, is needed.
-* Case B's counterexample uses a same-class waiter: a sample that hits the
-  drain head while l2_ready is high waits even with the same class. The case
-  file shows it with every sample STORE (the protocol only compares
-  classes), so the reordering is visible in memory.
+* Finding 1 is not fixed by the head taking no combine alone. Without the
+  mask, the sample goes to the conflict queue of an entry whose tag clears
+  in the same cycle. The mask, with the waiter-count condition, is needed.
+* Case B needs a waiter of another class, because a sample of the head's
+  own class never waits on it (R12). The STORE waiter makes the reordering
+  visible in memory.
+* The head rule of R12 replaced an earlier one, under which the head left
+  the match only in the cycle of its drain. That rule passed every property
+  of the time. ``conflict_cause`` was added with the change, and the old
+  rule is kept as the switch HEAD_QUEUES_SAME_CLASS.
 * The message model found nothing beyond the switches: no interleaving of
   write completions, drain requests, L2 accepts and replays breaks the
   adopted rules, with a pipeline of 3 ops in flight and any latency.
@@ -297,29 +349,30 @@ Notes on the results:
 Decisions
 ---------
 
-The brief leaves these open. We chose the following, the models check them,
-and they are now rules of the specification.
+The specification text left these open. We chose the following, the models
+check them, and they are now rules of the specification.
 
 R1. Registered decisions.
     Every decision of a cycle (drain, replay, lookup result, stalls,
     pipeline drain, bypass source) is taken from the state registered at
     the start of the cycle, and every table, queue and RAM update lands at
-    its end. The only same-cycle path between units is the drain's choice
-    (drain fires, and its entry number) into L's match, for the mask.
+    its end. The only same-cycle path between units is the drain-order head,
+    with ``l2_ready``, into L's match, for the mask.
 
-R2. Mask and free use the same registered waiter count.
-    The entry the drain takes in cycle t is masked out of L's match in t iff
-    its waiter count registered at the start of t is zero; the drain clears
-    its valid bit at the end of t iff that same count is zero. A masked entry
-    gains no waiter in t, so the two never disagree.
+R2. Mask and tag clear use the same registered waiter count.
+    In a cycle t with ``l2_ready`` high, the drain-order head is masked out
+    of L's match iff its waiter count registered at the start of t is zero,
+    and its valid bit clears at the end of t iff that same count is zero,
+    whether or not the drain takes it in t. A masked entry gains no waiter
+    in t, so the two never disagree.
 
 R3. ``l2_ready``, "the port can take it".
     It is the registered ready of the two-entry skid buffer. When it is high
     in cycle t, a word loaded into the L2 output register at the end of t is
     sent in t+1 and is taken; the output register never holds a word for
     longer. At most one word is loaded in a cycle (R4 makes the RAM drain and
-    the pipeline drain exclusive). The drain, the pipeline drain and the hit
-    rule's head clause all use the same ``l2_ready`` of the cycle.
+    the pipeline drain exclusive). The drain, the pipeline drain and the head
+    rule (R12) all use the same ``l2_ready`` of the cycle.
 
 R4. "Idle port" for the pipeline drain.
     A sample from the input FIFO that misses leaves from the pipeline iff
@@ -355,7 +408,10 @@ R7. Bypass.
 
 R8. Two more per-entry flops.
     A ``live`` bit: the entry holds content that has not drained. Valid and
-    not live is the drained, waiting state. And an L-side copy of the
+    not live is the drained, waiting state. Live and not valid is a head that
+    has left the match (R12) and still holds its content. An entry is free
+    only when it is neither valid nor live and has no write in flight and no
+    waiter. And an L-side copy of the
     combine count (``COUNT_W`` bits), from which L decides "full", since the
     RAM's count cannot be read in L. The RAM count written at W equals it
     when the drain reads (``data_no_loss`` checks this).
@@ -385,12 +441,19 @@ R11. Stalls are per sample.
     the models always include the cycle in which no sample is offered; an
     RTL that stalls in fewer is not.
 
-R12. The head clause of the hit rule.
-    "The head of the drain order while the L2 port can take it" means: the
-    drain-order FIFO's head at the start of the cycle, and ``l2_ready`` high
-    in the cycle, whether or not the head is eligible. A hit on a drained,
-    waiting entry goes to the conflict queue (it has waiters). In the message
-    model, a head whose DRAIN_REQ is in flight counts as having the port.
+R12. The drain-order head while the port can take a word.
+    In a cycle with ``l2_ready`` high, the drain-order FIFO's head at the
+    start of the cycle takes no combine, whether or not it is eligible. If it
+    has no waiters it leaves the match (R2) and keeps its content until the
+    drain reads it. A sample of its address then misses and allocates a new
+    entry behind it in the drain order, and later samples combine there. If
+    the head has waiters it keeps its tag, and a hit on it goes to the
+    conflict queue because it has waiters. A hit on a drained, waiting entry
+    goes there for the same reason. So a sample enters the conflict queue
+    only when the entry it meets holds another class, has waiters or has a
+    full count (``conflict_cause``). In the message model, SEAL stands for
+    the first cycle with the port able, and a head whose DRAIN_REQ is in
+    flight counts as having the port.
 
 R13. Allocation.
     A miss takes the lowest entry that is free in the registered state. An
@@ -399,14 +462,17 @@ R13. Allocation.
     an entry is in it at most once.
 
 R14. Widths.
-    The in-flight count needs 3 bits (the model reaches 4: ops in R, C1, C2
-    and W); the waiter count needs to count to the conflict-queue depth.
+    The in-flight count needs 3 bits, because R, C1, C2 and W can hold four
+    operations of one entry (the pipeline model, cut down, reaches 3). The
+    waiter count needs to count to the conflict-queue depth.
 
 R15. Hot entries on a toggling port.
     ``finding4_hot_entry_drains`` counts consecutive ``l2_ready`` cycles.
-    While ``l2_ready`` toggles, the head still takes combines in the cycles
-    it is low, up to its combine limit (1023 in the RTL); that delays its
-    drain but always ends, and every combine absorbs a sample. We accept it.
+    The head takes combines only in cycles with ``l2_ready`` low before its
+    first cycle with the port able. From then on it is out of the match, so
+    while ``l2_ready`` toggles its drain waits only for the operations
+    already in flight to it, and the address goes on combining in the entry
+    behind it.
 
 Suggested RTL assertions
 ------------------------
@@ -417,4 +483,6 @@ only an entry whose in-flight count is zero and whose combine count in RAM
 equals the L-side count; an entry with a non-zero waiter count is valid and
 equals the number of conflict-queue slots naming it; an eligible head with
 ``l2_ready`` high is read in that cycle; the head waits at most 4
-consecutive ``l2_ready`` cycles.
+consecutive ``l2_ready`` cycles; a sample that enters the conflict queue
+meets no entry that could take it as a combine. The lookup asserts the
+last, and the bank testbench checks the head wait.

@@ -23,8 +23,8 @@ First review
      - Two integer adds to one address one cycle apart on an idle port. The drain takes the new entry from the
        pipeline while the second add hits it, so the second add lands in a freed row or the first is sent twice.
      - serious
-     - L masks the entry that the drain takes in the same cycle, known early from registered state, so the
-       second add allocates a new entry.
+     - L masks the drain-order head in every cycle in which the port can take a word, known early from
+       registered state, so the second add allocates a new entry.
      - pipeline model property; bench run ``ordering`` (back-to-back pairs of every class on an idle port)
    * - 2
      - A new entry allocated while the egress is full becomes eligible before its operand reaches the RAM at W,
@@ -43,10 +43,10 @@ First review
      - One read port for hits and drains: after a long L2 stall a hot stream wins the port every cycle and
        nothing drains.
      - serious
-     - The drain has priority on the read port and the input stalls that cycle. A hit on the drain-order head
-       while the port can take it goes to the conflict queue.
+     - The drain has priority on the read port and the input stalls that cycle. While the port can take a
+       word, the drain-order head takes no combine and, without waiters, leaves the match (finding F).
      - message model deadlock check; pipeline model property; bench run ``ordering`` (stall, then hot stream,
-       drain bound)
+       drain bound); bank unit bench (head wait of at most 4 cycles with ``l2_ready`` high)
    * - 5
      - A registered ``l2_ready`` cannot move one operation a cycle without loss, duplication or reorder.
      - serious
@@ -118,8 +118,8 @@ Second review
        Masked, STORE 9 allocates a new entry and leaves before STORE 5, so memory ends at 5 and two entries
        carry one tag.
      - serious
-     - The drained entry is masked only when its waiter count is zero. Otherwise the sample counts as a hit on an
-       entry with waiters and joins the conflict queue.
+     - The drain-order head is masked only when its waiter count is zero. Otherwise the sample counts as a hit
+       on an entry with waiters and joins the conflict queue.
      - pipeline model property; bench run ``ordering`` (case B)
    * - C
      - After a core-only reset the core copy of the configuration returns to reset values while the AHB
@@ -162,3 +162,112 @@ Findings on the built design
        in C1 spare cells at the pins of the two nets over the limit.
      - flat timing with transitions judged in C1 (``--require-met``); sign-off electrical under the C1 budgets,
        which fails the C0 bank on ``scan_out[2]`` (run 057); ``make c1-budgets-check``
+   * - F
+     - Ten ADDs to one address, one a cycle, while ``l2_ready`` toggles every cycle. With the port able, the
+       drain-order head takes no combine, and while its first operation is in flight it cannot drain and is
+       not masked, so the next ADD waits in the conflict queue. The entry then has a waiter, every later ADD
+       on the address queues behind it, and waiting samples never combine. In the bank unit bench 2,000 such
+       ADDs with ``l2_ready`` high in a random half of the cycles put 1,998 in the conflict queue and took
+       13,549 cycles.
+     - serious
+     - In every cycle in which the port can take a word, a head without waiters leaves the match and keeps its
+       content until the drain. A sample of its address allocates a new entry behind it, where later samples
+       combine, and the head still drains as finding 4 requires. A sample enters the conflict queue only for
+       another class, waiting operations or a full count.
+     - bank unit bench (toggling port, busy port stream, the head rule's model traces); lookup assertion on
+       every conflict-queue entry; property ``conflict_cause`` of both models, which the earlier rule fails
+   * - G
+     - A word write of ``SAMPLE_CONFIG`` (``SPP_LOG2`` 1 to 2) while ADD requests at y = 9, x = 100, 101, ...
+       are accepted one a cycle. Each expander stage read the core copy of the configuration live, so the
+       request at x = 103 wrote four samples with the column shift of ``SPP_LOG2`` 1, two of them into the words
+       of the pixel at x = 104. A pitch written mid-traffic mixed the old anchor row with the new row step.
+     - serious
+     - Each request takes the whole configuration at the expander's input register and carries it through the
+       row sum, the coverage expansion and the lane-buffer slots (pitch and three times the pitch); the lane
+       pick selects among the slot's copies. The expander gains 218 flops and loses 18, and no stage.
+     - expander unit bench (copies landing with every stage occupied); regression runs ``config_spp``,
+       ``config_pitch`` and ``config_reset``
+   * - H
+     - One-sample requests to a blocked bank until the request port stops. The two requests held in the top's
+       ingress were counted only when the expander took them, so ``STAT_REQUESTS`` and ``STAT_RATE_WRITES``
+       stayed 2 short of the requests accepted at the port for as long as the stall lasted.
+     - minor
+     - Both counts pulse at the ingress push, the request port's handshake.
+     - statistics unit bench; regression runs ``statistics_stall`` and ``statistics_stall_rate``
+   * - I
+     - Three FADD samples chained into one entry: -FLT_MAX, -2^103, +2^127. The held sum rounds to -2^128, but
+       the overflow test compared it with 2^128 and took a negative sum through its ones' complement, so the L2
+       operand was 0xFEFFFFFF instead of -inf. -2^127, -2^127, +2^127 ended on -2^127.
+     - serious
+     - The test flags every held magnitude that rounds to 2^128, for both signs, on the C2 register beside the
+       loop. The interface states the result where the held sum and the serial partial sums fall on different
+       sides of the threshold.
+     - combine unit bench (threshold cases of both signs, 4,000 random chains near the threshold); regression
+       runs ``fadd_threshold`` and ``fadd_double``
+   * - J
+     - A word write to ``SURFACE_PITCH`` whose address phase ends at the second, third or fourth ``clk_ahb``
+       edge after ``rst_ahb_n`` rises. The decode was gated by the retimed reset while ``ahb_hreadyout`` was
+       tied high, so the write was answered OKAY and lost.
+     - serious
+     - ``ahb_hreadyout`` comes from a flop that ``rst_ahb_n`` sets, and falls for a transfer whose data phase
+       meets the retimed reset; the transfer completes once the register domain is out of reset.
+     - top units bench (writes ending at edges 2 to 5 after a 40 ns reset); regression run ``ahb_reset_write``
+   * - K
+     - Scan capture at the shift frequency with both clock ports on one shift clock. The cross-domain hold
+       exceptions stood outside the mode branches, so shift timed no hold from ``clk_ahb`` registers into
+       ``clk_core`` registers. ``u_config_xfer/shadow_q`` (``clk_ahb``, insertion at most 118.0 ps at FF) feeds
+       ``config_q``, whose clock arrives no earlier than 298.5 ps (A0, run 032), so a short path between them
+       misses hold at FF by most of the 180 ps between the trees.
+     - serious
+     - The hold exceptions apply in ``func`` alone; the flow keeps the same-edge check of shift, and D0 balances
+       the top's ``clk_ahb`` registers to ``clk_core``'s mean so that repair meets it at FF.
+     - sign-off timing in ``shift`` at FF and flat timing in ``shift`` of D0; A0 to C1 keep it as an erratum
+
+Review of the D0 changes
+------------------------
+
+The D0 changes to the expander's configuration, the bank's head rule, the statistics and the AHB-Lite slave
+were reviewed as the plan was, from the requirements and the design documents alone, by reviewers who had no
+part in them. Four faults were shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L
+     - 2,000 ADDs to one address, one a cycle, ``l2_ready`` low until cycle 1,100. The entry's count fills at
+       1,023 and the next ADD queues; from then on every ADD of the address meets an entry with waiters and
+       queues, and replays, which never combine, leave one operation of count 1 every few cycles while the
+       stream lasts. A STORE among ADDs starts the same. The interface's cost of one more cycle a replay does
+       not hold on one address.
+     - serious
+     - The interface states the cost: waiting operations of one address replay one at a time, after the entry
+       before them has drained, and later samples queue behind them. Letting a replay combine into a live
+       entry of its class would change R10 and both models again, and is left for a later stepping.
+     - none beyond the models' drain bound; no bench measures the cost
+   * - M
+     - A read of ``STAT_REQUESTS`` that completes at the sixth ``clk_ahb`` edge after a register reset returns 0
+       while the core has counted 500, which "at most 16 cycles old" did not allow.
+     - minor
+     - The interface states that the statistic registers read 0 after a register reset until the first
+       snapshot after it.
+     - none
+   * - N
+     - The interface said that only word writes set ``STATUS[1]``, but the release of a register reset starts a
+       copy of the reset values, which ``STATUS[1]`` also shows.
+     - minor
+     - The sentence names the register reset.
+     - regression run ``config_reset`` waits on ``STATUS[1]`` after the release
+   * - O
+     - ``rst_ahb_n`` falls again while a transfer waits after a register reset. The flop that drives
+       ``ahb_hreadyout`` is set at once, so the output rises between clock edges, where finding D had kept the
+       other ports to clock edges.
+     - minor
+     - None. ``rst_ahb_n`` is the AHB-Lite bus reset, asserted asynchronously for every master and slave on the
+       bus, so the transfer is abandoned by all of them, and HREADYOUT high is what AHB-Lite asks during reset.
+     - top units bench (HREADYOUT high during the reset)

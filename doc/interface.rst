@@ -2,8 +2,8 @@ Dioptase-CPA interface specification
 =====================================
 
 Dioptase-CPA takes non-returning atomic operations from the pixel shaders, one coarse pixel per request, and
-delivers per-sample operations to the four L2 slices of one memory partition. Operations that meet on one word
-address while they wait for the L2 port are combined into one operation. This document gives everything that is
+delivers per-sample operations to the four L2 slices of one memory partition. Operations of one class that meet on
+one word address while they wait for the L2 port are combined. This document gives everything that is
 seen at the ports and registers. The microarchitecture, floorplan and budgets are in the design plan.
 
 Ports
@@ -33,9 +33,9 @@ port                         dir   clock     function
 ``ahb_hprot[3:0]``           in    ahb       protection, not used
 ``ahb_hwdata[31:0]``         in    ahb       write data
 ``ahb_hready``               in    ahb       previous transfer complete
-``ahb_hreadyout``            out   ahb       always high, no wait states
+``ahb_hreadyout``            out   ahb       high, low only in wait states after a register reset
 ``ahb_hrdata[31:0]``         out   ahb       read data
-``ahb_hresp``                out   ahb       always OKAY (0)
+``ahb_hresp``                out   ahb       always OKAY (0), during and after a reset too
 ``scan_en``                  in    test      scan shift enable
 ``test_mode``                in    test      test mode: clock gates open, resets held inactive
 ``scan_in[44:0]``            in    test      scan chain inputs
@@ -214,9 +214,16 @@ FADD:
   ``M``, or ``2c * 2^-126`` if that is larger, where ``M`` is the largest magnitude among the operands and the
   serial partial sums.
 - The bound is numeric. Where a chained fold ends on zero, the zero may carry either sign.
-- Infinities and NaN are tracked beside the running sum, so the special results above are those of the serial
-  fold. The one exception is a serial partial sum within that bound of the overflow threshold, where either the
-  infinity or the largest finite value may result.
+- Infinities and NaN are tracked beside the running sum, and overflow is decided on the running sum. Once its
+  magnitude is (2 - 2^-24) x 2^127 or more, the running sum stands for the infinity of its sign for the rest of
+  the fold, also when later operands would bring it back. After ``k`` adds the running sum differs from the
+  exact sum of its addends by less than ``k/8`` units in the last place of the largest addend.
+- The special results are therefore those of the serial fold, except where the running sum and a serial partial
+  sum fall on different sides of that threshold. Where only the running sum reaches it, the result is its
+  infinity, or the NaN if an infinity of the other sign follows. Where only a serial partial sum reaches it and
+  the fold has no infinity or NaN operand, the result is finite. It is then within ``2c`` units in the last
+  place of ``M``, or ``2c * 2^-126`` if that is larger, of the exact sum of the operands, with ``M`` taken over
+  the operands and their exact partial sums.
 
 Throughput and latency
 ----------------------
@@ -230,8 +237,12 @@ sample operation, at most 15 ``clk_core`` cycles pass when the unit is idle and 
 
 What conflicts and back-pressure cost:
 
-- A sample operation that meets an entry of another class, or an entry that already has waiting operations,
-  waits in its bank's conflict queue (64 deep) and costs its bank one more cycle when it is replayed.
+- A sample operation enters its bank's conflict queue (64 deep) only when the pending entry of its address holds
+  another class, already has waiting operations, or has combined 1,023 operations. Otherwise it is combined into
+  that entry or takes a new one, whatever ``l2_ready`` does. A queued operation costs its bank one more cycle when
+  it is replayed. Queued operations of one address replay one at a time, each only after the entry before it has
+  drained, and every later sample of that address queues behind them while any of them wait. Such an address
+  therefore leaves in operations of count 1, several cycles apart, until its queue has emptied.
 - An entry that leaves from the operand RAM, not straight from the pipeline, costs its bank one input cycle.
 - While ``l2_ready[k]`` is low, bank k combines or holds up to ``PENDING_ENTRIES`` (32) addresses. When its table
   or conflict queue is full it stops taking samples. Its lane in the expander then stops once its queue is full,
@@ -242,10 +253,11 @@ What conflicts and back-pressure cost:
 Registers
 ---------
 
-The registers are reached over AHB-Lite in the ``clk_ahb`` domain. The slave has no wait states and always
-answers OKAY. A transfer is decoded when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Only word
-transfers (``ahb_hsize`` = 2) write; other sizes are ignored as writes and read the whole word. Address bits
-``[1:0]`` are ignored. Unmapped addresses read 0 and ignore writes, as do the read-only registers.
+The registers are reached over AHB-Lite in the ``clk_ahb`` domain. The slave always answers OKAY, and inserts
+wait states only in the first cycles after a register reset (see Resets). A transfer is decoded when
+``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Only word transfers (``ahb_hsize`` = 2) write;
+other sizes are ignored as writes and read the whole word. Address bits ``[1:0]`` are ignored. Unmapped
+addresses read 0 and ignore writes, as do the read-only registers.
 
 ======= ==================== ===== ========== ====================================================================
 offset  name                 type  reset      fields
@@ -259,7 +271,7 @@ offset  name                 type  reset      fields
 0x024   ``STAT_RATE_WRITES`` RO    0          RATE requests accepted
 0x028   ``STAT_L2_OPS``      RO    0          L2 operations taken by the four slices
 0x02C   ``STAT_COMBINES``    RO    0          sample operations combined into an existing entry
-0x030   ``STAT_CONFLICTS``   RO    0          sample operations that entered a conflict queue
+0x030   ``STAT_CONFLICTS``   RO    0          sample operations that entered a conflict queue, each counted once
 ======= ==================== ===== ========== ====================================================================
 
 The read-back of a configuration register is the value written. ``SPP_LOG2`` reads back as written; the value 3
@@ -270,15 +282,19 @@ Configuration transfer
 
 ``SURFACE_BASE``, ``SURFACE_PITCH`` and ``SAMPLE_CONFIG`` are copied to the core domain by a handshake. A write
 sets ``STATUS[1]``, and the copy has landed when it reads 0 again, within 16 ``clk_ahb`` cycles when the core
-domain is out of reset. All three registers land together. Software writes the configuration only while no
-request is in flight. A request accepted while a transfer is pending uses either the old or the new
-configuration, never a mixture within one request, and which one is free.
+domain is out of reset. All three registers land together. Each request uses one whole configuration, never a
+mixture of two. It is the configuration in place when the request is accepted, or a later one that lands while
+the request still waits in the unit's input buffers, and a later request never uses an older configuration than
+an earlier one. A request offered after ``STATUS[1]`` has read 0, following the last write or the release of a
+register reset, uses the new configuration.
 
 Statistics
 ~~~~~~~~~~
 
 The statistic counters count in the core domain, are 32 bits wide and wrap. The registers read a snapshot that
 is renewed continuously. When traffic has stopped, they read the final counts within 16 ``clk_ahb`` cycles.
+``STAT_REQUESTS`` and ``STAT_RATE_WRITES`` count a request when the request port accepts it, also while it
+still waits inside the unit.
 
 Resets
 ------
@@ -298,17 +314,24 @@ Both clocks run throughout a reset. A reset of one domain alone leaves the other
   ``rst_ahb_n`` high this takes at most 8 ``clk_ahb`` plus 8 ``clk_core`` cycles after the fourth ``clk_core``
   edge that follows the release.
 - The register domain keeps running. ``STATUS[0]`` reads 1 within 5 ``clk_ahb`` cycles of the assertion and 0
-  within 5 cycles of the end of the core's own reset. Register writes during the reset are kept and reach the core domain by the
-  copy above. The statistic registers hold their last snapshot until the first one after the reset.
+  within 5 cycles of the end of the core's own reset. Register writes during the reset are kept and reach the core
+  domain by the copy above. The statistic registers hold their last snapshot until the first one after the reset.
 
 ``rst_ahb_n`` low:
 
-- From the second ``clk_ahb`` edge after ``rst_ahb_n`` falls until after it rises, the slave answers every
-  transfer with ``ahb_hreadyout`` high, OKAY and read data 0, and decodes nothing. All registers return to their
-  reset values.
-- After the release the reset values are copied to the core domain as for any write. Requests accepted before
-  that copy lands use the old configuration. Software resets the register domain only while no request is in
-  flight.
+- ``ahb_hreadyout`` is high while ``rst_ahb_n`` is low. A transfer whose address phase ends from the second
+  ``clk_ahb`` edge after ``rst_ahb_n`` falls until it rises is answered OKAY with read data 0 and decodes
+  nothing. All registers return to their reset values.
+- The register domain leaves its reset at the fourth ``clk_ahb`` edge after the release. A transfer whose address
+  phase ends at the second, third or fourth edge gets wait states. ``ahb_hreadyout`` is low from the end of its
+  address phase until the fifth edge, and the transfer completes at the sixth edge with OKAY and takes effect as
+  any other does. If the release comes too close to the first edge for the synchronizer to take it there, each
+  of these edges is one later.
+- The same holds for an address phase that ends at the first edge, but there the release meets that edge in the
+  flop that drives ``ahb_hreadyout``, so a system must not rely on it. An AHB-Lite master that is reset by
+  ``rst_ahb_n`` ends its first address phase at the second edge at the earliest.
+- After the release the reset values are copied to the core domain as for any write. Requests in flight when
+  they land use the old or the reset configuration, never a mixture.
 - The core domain keeps running and counting.
 
 Minimum length. Each reset must be held low for at least 40 ns, which is 8 ``clk_ahb`` and 32 ``clk_core``
@@ -327,4 +350,5 @@ this side's synchronizer, one metastable     3 x 1.25 ns              3 x 5 ns
 total                                        32.5 ns                  36.25 ns
 ============================================ ======================== ========================
 
-Each side also stays in reset for 4 edges after the release. A reset of 40 ns covers either, and both together.
+Each side also stays in reset for 4 edges of its own clock after the release. On the register side a transfer
+that arrives in those edges waits, as described above. A reset of 40 ns covers either, and both together.

@@ -83,15 +83,13 @@ port                             dir   function
 ``req_valid``                    in    request from the ingress register
 ``req_ready``                    out   registered ready; the ingress holds its word while it is low
 ``req_data[127:0]``              in    request word
-``cfg_surface_base[29:0]``       in    static configuration
-``cfg_surface_pitch[15:0]``      in    static configuration
-``cfg_spp_log2[1:0]``            in    static configuration, 3 acts as 2
-``cfg_tile_shift[2:0]``          in    static configuration
+``cfg_surface_base[29:0]``       in    configuration, taken by each request at the input register
+``cfg_surface_pitch[15:0]``      in    configuration, taken by each request at the input register
+``cfg_spp_log2[1:0]``            in    configuration, as above, 3 acts as 2
+``cfg_tile_shift[2:0]``          in    configuration, as above
 ``smp{k}_valid``                 out   sample word valid for bank k (k = 0 to 3)
 ``smp{k}_data[63:0]``            out   sample word for bank k
 ``smp{k}_credit``                in    one pulse a sample that bank k has taken from its input FIFO
-``stat_request``                 out   one pulse a request accepted
-``stat_rate_write``              out   one pulse a RATE request accepted
 ``scan_en``, ``test_mode``       in    test controls
 ``scan_in[7:0]``                 in    scan chain inputs
 ``scan_out[7:0]``                out   scan chain outputs
@@ -166,11 +164,17 @@ Rules of the loop:
 
 Special values:
 
-- The overflow flag of a chained operation comes from the held sum in C2. When no special flag is set and
-  ``|sum| >= 2^(281-E)``, which is a value of at least ``2^128``, the infinity of the sum's sign is ORed into the
-  flags of the operation in C1. A negative sum is tested through its ones' complement. So a held sum between the
-  rounding threshold ``(2 - 2^-24) * 2^127`` and ``2^128`` does not set the flag, which falls under the
-  specification's exception for sums near the threshold. 3.0e38, 3.0e38 and -3.0e38 back to back give +inf.
+- The overflow flag of a chained operation comes from the held sum in C2. When no special flag is set and the
+  held sum would round to ``2^128`` or more, the infinity of the sum's sign is ORed into the flags of the
+  operation in C1, so a chained operation sees the same infinity that C2 writes for that sum. The threshold
+  ``(2 - 2^-24) * 2^127`` is ``(2^25 - 1) * 2^(256-E)`` units. A magnitude reaches it when it has a bit set at
+  ``281-E`` or above, or all of bits ``256-E`` to ``280-E`` set, which only E of 244 or more allows.
+- A negative sum is tested through its ones' complement, which is one unit short. The test therefore also
+  takes a complement of exactly one unit below the threshold when the sum is negative.
+- The test reads only the C2 register and ends in the flags, so it adds nothing to the path through exponent
+  compare, alignment and addition. It is two 37-input AND trees and one OR tree behind masks decoded from E.
+- 3.0e38, 3.0e38 and -3.0e38 back to back give +inf, and so do the largest finite value, ``2^103`` and
+  ``-2^127``.
 - Once a special flag is set the sum no longer matters, and a later overflow of the other sign is ignored.
 - The held sum is not flushed inside the loop. A chain whose serial partial sum flushes to -0 and then meets +0
   gives -0 where serial order gives +0. The two are equal in value, so this stays within the bound.
@@ -231,7 +235,7 @@ its first sample operation. We use 11.
 edge  unit         stage
 ===== ============ ===============================================================================
 0     ingress      request register takes the accepted request
-1     expander     input register, tile index formed
+1     expander     input register, tile index formed, configuration taken
 2     expander     rate RAM read, row offset multiply starts
 3     expander     rate register, sample masks for each bank formed
 4     expander     masks written into the lane buffer
@@ -247,6 +251,18 @@ edge  unit         stage
 The workload run of the testbench measures 11 cycles for every single request into an idle unit (run 030). The four
 spare cycles are kept for a spine register, should placed timing between the expander and the banks need one (it
 would be added for all four banks alike).
+
+A configuration copy can land in any cycle, also while requests are in flight. Each request therefore takes the
+whole configuration once, at edge 1, and the later stages read only the copy that travels with it:
+
+- The row sum at edge 2 reads the base, pitch and ``SPP_LOG2`` held in the input register.
+- The coverage expansion at edge 3 reads the two low bits of the pitch and ``SPP_LOG2`` held in the lookup stage.
+- Each lane-buffer slot holds the request's pitch and three times the pitch, formed as the slot is written. The
+  lane pick at edge 5 selects among them by row step.
+
+This adds 218 flops to the expander (48 in the input register, 18 in the lookup stage, 16 in the rate register
+and 34 in each of the four slots) and removes the shared three-pitch register (18). The lane pick loop itself is
+unchanged, and its row offset still selects among register outputs, now picked by the lane's own slot number.
 
 Scan
 ----
@@ -324,13 +340,12 @@ register (``req_valid``,
 ready register to ingress       300 ps     910 ps                  910 ps               --
 buffer (``req_ready``)
 configuration registers to      760 ps     450 ps                  --                   450 ps
-address logic (``cfg_*``)
-statistics pulses (``stat_*``)  350 ps     860 ps                  860 ps               --
+input register (``cfg_*``)
 =============================== ========== ======================= ==================== ===================
 
 Both partitions take ``rst_core_n`` 600 ps after the clock, since the synchronized reset crosses the die from the
 south strip, and register it at once (610 ps). The bank's ``bank_id`` comes from tie cells at the top and gets
-the 450 ps of a static configuration input.
+the 450 ps of a configuration input.
 
 The top's ports keep the specification's budgets: 560 ps on the request port, 500 ps on the L2 ports, 2.0 ns on
 AHB-Lite against ``clk_ahb`` and 3.0 ns on the scan ports in ``shift``. ``l2_ready`` is the one port that is
@@ -521,7 +536,9 @@ the B0 power breakdown of run 046. It sits behind the define ``CPA_FINE_CLOCK_GA
 constant ``FINE_CLOCK_GATES``. Without the define every level synthesizes to the same files as before, byte for
 byte, so A0 and B0 build from the same checkout as they did. The netlists carry each register's source line and
 column, so the C0 code sits at the end of each module and the A0 code keeps its lines, inside
-``if (!FINE_CLOCK_GATES)`` blocks that open and close on lines that were blank. Three modules that had no
+``if (!FINE_CLOCK_GATES)`` blocks that open and close on lines that were blank. The D0 mends (section "D0
+stepping") change the RTL of both variants, so from their landing A0, B0 and C0 build as released only at
+release 1.2's commit. Three modules that had no
 ``test_mode`` input take one behind the define. With the define, the register groups below get gates of their
 own, on the core clock beside the unit's existing gate. A gate sits about 110 ps ahead of its registers in the
 tree, so every enable comes from registered state or an early signal. Where the exact write waits for the
@@ -540,7 +557,8 @@ conflict    entry numbers, 8 groups of 8 (320)      a sample waits, queue not fu
                                                     pointer
 drain       order, 8 groups of 4 slots (160)        order not full, group under the write pointer           13%
 lane buffer masks, per slot and lane (1,024)        slot written and lane has samples                       10%
-lane buffer operand, row, opcode, width (276)       slot written                                            14%
+lane buffer operand, row, opcode, width (276,       slot written                                            14%
+            412 with D0's pitches)
 rate        rate register and lookup stage (399)    their loads                                             55%
 egress      skid words, per slot (640)              a push to the slot under the write pointer              47%
 ingress     head and spare words (256)              head load, or a push that the head can't take           57% / 28%
@@ -855,3 +873,31 @@ compares each rebuilt A0, B0 and C0 level with release 1.2 (``runs/release-1.2.m
 sign-off of a revision equal to it at every level, so that only C1 is signed off in the run. The critical chain
 is the C0 bank's build, the C0 top's, the C1 top's and the C1 top's sign-off and release runs, 272 minutes by the
 dry run.
+
+D0 stepping
+-----------
+
+Five faults of the function were found on the built design, and the eased hold check of ``shift`` between the two
+clocks with them (design review findings F to K). Each mend changes RTL or constraints, so D0 is a base-layer
+stepping built from synthesis, and every level is laid out again. The released steppings keep these faults as
+errata.
+
+D0 is built by C0's rules: the fine clock gates, spare cells after global placement, the gated branches and the
+top's registers balanced, delay cells for hold and the trim ECO before finishing, with B0's outline and C0's pin
+lists. Its constraints are B0's, and each partition takes C1's port budgets from the top's context, so that the
+flow sizes the drivers of the banks' ``scan_out`` pins for the top's wire from the start. The expander's two
+statistics outputs are gone, and their places in the pin list stay empty. The targets, power goals included, are
+C0's.
+
+Hold between the clocks in shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``shift`` both clock ports take one shift clock in phase, so a capture pulse times a path from a ``clk_ahb``
+register into a ``clk_core`` register as a path within one clock. The top's ``clk_ahb`` tree is short and its
+``clk_core`` registers sit at the hierarchy's mean: at FF the ``clk_ahb`` registers arrive at 105.3 to 118.0 ps
+and the ``clk_core`` registers at 298.5 to 331.4 ps (A0, run 032). Each of these paths would need some 190 ps of
+hold delay, which the top's hold-buffer share cannot carry (7.23% in C0 against the limit of 8%). D0 instead balances the ``clk_ahb`` registers to ``clk_core``'s mean
+as the top's clock tree is built and again in its ECO stage (``BALANCE_FOLLOW``), which adds a chain of clock
+buffers ahead of the ``clk_ahb`` tree. The port budgets of the AHB-Lite port count from the mean arrival of its
+own registers, so they do not move. Repair then meets the remaining hold across the two clocks like any other,
+since the flow's constraints keep those checks and waive them only in ``func``.

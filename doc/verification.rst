@@ -34,7 +34,8 @@ FADD near overflow              a fold with an exact partial sum within the boun
                                 infinity or the largest finite value, so only its encoding is checked
 port protocol                   offered words hold until taken, outputs change only at edges, ``req_ready`` and
                                 ``l2_valid`` low once the second core edge of a core reset has passed,
-                                ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY at every edge
+                                ``ahb_hreadyout`` high at every edge but those of the first 8 ``clk_ahb``
+                                cycles after ``rst_ahb_n`` rises, ``ahb_hresp`` OKAY at every edge
 statistics                      read once the traffic has stopped: ``STAT_REQUESTS``, ``STAT_RATE_WRITES`` and
                                 ``STAT_L2_OPS`` exact, ``STAT_COMBINES`` equal to the sum of count - 1 over the
                                 L2 operations, ``STAT_CONFLICTS`` at least the number of operations that had to
@@ -122,8 +123,9 @@ operations of one address.
   operation with count 3.
 
 Cases A and B are written as bank-level traces (one sample a cycle and an ``l2_ready`` pattern) and replayed by
-the task ``replay_trace``. The task ``model_counterexamples`` holds them and the twelve counterexample traces of
-the bank protocol models (Bank protocol: model checking notes, section Results).
+the task ``replay_trace``. The task ``model_counterexamples`` holds them and the twelve counterexample traces
+that the bank protocol models gave under the earlier head rule (Bank protocol: model checking notes, sections
+Results and Decisions, R12).
 
 Model counterexamples
 ~~~~~~~~~~~~~~~~~~~~~
@@ -155,6 +157,17 @@ it.
 
 Every trace is replayed three times, with the port opening at its cycle and one cycle either side, on rotating
 slices.
+
+The traces that the head rule added or changed are replayed by the bank's unit bench instead, at the bank's own
+ports, where a trace's cycles land exactly: a sample is sent one cycle ahead of its lookup, and ``l2_ready``
+follows the trace. These are the pipeline traces of ``HEAD_QUEUES_SAME_CLASS`` (the same samples as
+``NO_DRAIN_MASK``), ``SHORT_DRAIN_BOUND``, ``SHORT_HOT_BOUND``, ``BUGGY_MASK_WITH_WAITERS`` and
+``HIT_WINS_READ_PORT``, and the message traces of ``HEAD_QUEUES_SAME_CLASS``, ``BUGGY_MASK_WITH_WAITERS`` and
+``NO_DRAIN_MASK``, laid out in cycles as above but without fillers, since the bank sees ``l2_ready`` directly.
+Each replay checks every L2 word against the scoreboard, and the number of samples that entered the conflict
+queue against the count that the head rule gives for the trace (none for ``HEAD_QUEUES_SAME_CLASS``, two for
+``SHORT_DRAIN_BOUND``). The unit bench also checks on all its traffic that the
+drain-order head waits at most 4 consecutive cycles with ``l2_ready`` high (``finding4_hot_entry_drains``).
 
 Resets
 ~~~~~~
@@ -188,8 +201,8 @@ Where the interface specification leaves a choice, the bench takes this reading:
   from count 3.
 - "2x2 and 1x2 coarse pixels at one sample" is read as coverage of one sample of each pixel at ``SPP_LOG2`` = 2.
   At ``SPP_LOG2`` = 0 a full-coverage 4x sample pixel cannot be expressed.
-- ``STAT_CONFLICTS`` may count a sample again when it re-enters the conflict queue, so only a lower bound is
-  checked, except in the workload, where no address is hit twice and it must stay 0.
+- ``STAT_CONFLICTS`` is checked only as a lower bound, except in the workload, where no address is hit twice and
+  it must stay 0. The specification counts each queued sample once.
 - The configuration registers are written only within their fields, because the specification does not say
   what the bits outside them read back.
 - The specification gives no bound for ``req_ready`` after both resets together, so only the watchdog applies.
@@ -350,6 +363,61 @@ its enable was spoiled in a scratch copy of the RTL, which is not kept.
 ``make xreset-c0`` runs the X-after-reset simulation of the top on the C0 RTL (the same bench and cases as
 ``make xreset``, with the define given to the elaboration). All three cases pass; the bad input of
 ``make xreset-fails`` is the A0 RTL's.
+
+D0 RTL
+------
+
+D0 mends five faults of the function found on the built design (design review findings F to J) in both variants
+of the RTL. Each mend has a test that failed on the RTL of A0 to C1 and passes now, in the unit benches and in
+the regression bench ``tb/unit/cpa_top_regress_tb.sv``, which drives the unit at its ports from the inputs that
+showed the faults and was written from the specification without reading the RTL. ``make regress`` runs its ten
+runs in both variants:
+
+========================= ============================================================================
+run                       what it checks
+========================= ============================================================================
+``config_spp``            a ``SPP_LOG2`` copy landing while requests are accepted; each request's words
+                          are exactly those of the old or the new configuration
+``config_pitch``          the same for ``SURFACE_PITCH`` 4096 to 12288 with 4x4 tiles
+``config_reset``          a register reset released while idle, requests from its release on
+``combine_ten``           ten ADDs to one word with ``l2_ready[0]`` toggling; no conflict
+``combine_stream``        2,000 such ADDs with ``l2_ready[0]`` high in a random half of the cycles; no
+                          conflict, and the stream within 2,000 + H + 15 + 6 x 32 cycles, H being the
+                          cycles with the port able
+``statistics_stall``      ``STAT_REQUESTS`` equal to the requests accepted while a slice is blocked
+``statistics_stall_rate`` the same with RATE requests held in the ingress
+``fadd_threshold``        -FLT_MAX, -2^103, +2^127 chained; -inf or -FLT_MAX, and the mirror
+``fadd_double``           -2^127, -2^127, +2^127 chained; -inf, and the mirror
+``ahb_reset_write``       a write whose address phase ends 2 to 5 ``clk_ahb`` edges after a register
+                          reset reads back; ``ahb_hreadyout`` high during the reset
+========================= ============================================================================
+
+``statistics_stall`` uses the literal input of the finding, where the port stops on a one-sample request, so the
+RATE requests behind it are never offered; ``statistics_stall_rate`` holds a RATE request in the ingress instead.
+``fadd_double`` asks for -inf, which the rewritten FP32 rules give. The top-level bench (locked) still accepts
+either result near overflow and a read of 0 early after a register reset, so the sign-off mutants, which run only
+that bench, do not see the new overflow test or the wait states.
+
+The locked bench, coverage and mutants on the D0 RTL (``signoff run signoff/cpa_top_d0.toml --only
+lock,design,bench,coverage,mutants``, run 059):
+
+=================================== ==========================================================================
+check                               D0 RTL
+=================================== ==========================================================================
+bench                               nine runs of nine pass; 4,000 sample operations a kilocycle, latency 11
+coverage                            100% of 841 lines, 99.5% of 402 branches (the same two ``else`` arms)
+mutants, all modules                29 of 30 (at least 26)
+mutants, control logic              18 of 20 (at least 14)
+=================================== ==========================================================================
+
+The three survivors are the three of A0 above, under other numbers: 19 is A0's 20 (the sticky bit), 103 is A0's
+103 (the reset of stage W) and 106 is A0's 100 (the reset that forces an egress clock gate open).
+
+Both Murphi models were run again with the bank's new head rule (``make model``, 13.4 minutes): the correct
+models pass, and each of the 16 faulty rules fails with its property, including the old head rule, which fails
+the new property ``conflict_cause`` in both. The pipeline model now fills a combine count at 3 instead of 4 to
+stay under five minutes (131 s). Its counterexamples are kept in ``tests/cases/`` and replayed by the bank unit
+bench.
 
 Not covered
 -----------

@@ -8,6 +8,7 @@
 --   table       -> pipe    OP           (allocation, combine or replay op)
 --   pipe        -> table   WRITE_DONE   (the op's write at W)
 --   drain unit  -> table   DRAIN_REQ    (take the drain-order head)
+--   drain unit  -> table   SEAL         (the head leaves the match while the port can take a word)
 --   table       -> L2      WORD         (drained or pipeline-drained word)
 --   L2          -> bank    L2_ACCEPT    (the word is taken; credit back)
 --   conflict q. -> table   REPLAY       (the head's entry has drained)
@@ -38,6 +39,7 @@ const
   BUGGY_MASK_WITH_WAITERS : false;  -- case B: mask the drained entry even with waiters
   NO_DRAIN_MASK           : false;  -- finding 1: no mask at all
   NO_WRITE_PENDING        : false;  -- finding 2: the drain does not wait for writes in flight
+  HEAD_QUEUES_SAME_CLASS  : false;  -- no SEAL, so a sample of the head's class queues behind it
 
 type
   eid_t  : 0..NE-1;
@@ -55,6 +57,7 @@ type
   gen_t  : 0..NGEN-1;
   est_t  : enum { FREE,      -- free
                   LIVE,      -- tag valid, holds content (writes may be in flight)
+                  SEALED,    -- out of the match, holds content (writes may be in flight)
                   DW,        -- drained, waiting: tag valid, content left, waiters > 0
                   FLUSH };   -- content left through the pipeline drain, writes in flight
   act_t  : enum { A_STALL, A_COMBINE, A_TO_CQ, A_ALLOC, A_PIPE_DRAIN };
@@ -142,6 +145,12 @@ begin
   return s.ent[e].st = LIVE | s.ent[e].st = DW;
 end;
 
+-- holds content that has not drained
+function Held(var s : st_t; e : eid_t) : boolean;
+begin
+  return s.ent[e].st = LIVE | s.ent[e].st = SEALED;
+end;
+
 function Masked(var s : st_t; e : eid_t) : boolean;
 begin
   if !(s.dv & s.de = e) then return false; endif;
@@ -152,8 +161,16 @@ end;
 
 function Eligible(var s : st_t; e : eid_t) : boolean;
 begin
-  if NO_WRITE_PENDING then return s.ent[e].st = LIVE; endif;
-  return s.ent[e].st = LIVE & s.ent[e].inflight = 0;
+  if NO_WRITE_PENDING then return Held(s, e); endif;
+  return Held(s, e) & s.ent[e].inflight = 0;
+end;
+
+-- the port can take a word and the head has no waiters: the head is sealed
+-- before the lookup handles another sample
+function SealDue(var s : st_t) : boolean;
+begin
+  return !HEAD_QUEUES_SAME_CLASS & !s.dv & s.dn > 0 & Credits(s) > 0
+       & s.ent[s.dord[0]].st = LIVE & s.ent[s.dord[0]].waiters = 0;
 end;
 
 function Idle(var s : st_t) : boolean;
@@ -223,7 +240,7 @@ begin
       s.ent[e].waiters := 0;
       s.ent[e].inflight := 0;
     endif;
-    if s.ent[e].st != LIVE then
+    if !Held(s, e) then
       undefine s.ent[e].cls;
       undefine s.ent[e].lcount;
       undefine s.ent[e].clo;
@@ -316,11 +333,11 @@ end;
 
 -- input FIFO -> table: SAMPLE, handled by the lookup in L.  A sample that
 -- would stall stays in the input FIFO, which is the same as not being sent
--- yet, so the rule is enabled only when the lookup can proceed; replays go
--- first.
+-- yet, so the rule is enabled only when the lookup can proceed; replays and
+-- a due SEAL go first.
 ruleset a : addr_t; c : cls_t do
 rule "table: SAMPLE"
-  !ReplayDue(S) & SampleProceeds(S, a, c)
+  !ReplayDue(S) & !SealDue(S) & SampleProceeds(S, a, c)
 ==>
 var m : eid_t; act : act_t; sq : seq_t; g : gen_t; op : op_t;
 begin
@@ -338,6 +355,13 @@ begin
     op.v.addr := a; op.v.cls := c; op.v.lo := S.ent[m].clo; op.v.hi := sq;
     PushPipe(S, op);
   case A_TO_CQ:
+    if S.dv & S.de = m & S.dfree then
+      error "finding1_drain_lookup_race: a sample waits on an entry that the drain in flight frees";
+    endif;
+    if S.ent[m].st = LIVE & S.ent[m].cls = c & S.ent[m].waiters = 0
+       & S.ent[m].lcount < MAXCOUNT then
+      error "conflict_cause: a sample of the entry's class queues behind it";
+    endif;
     S.cq[S.cqn].v.addr := a; S.cq[S.cqn].v.cls := c;
     S.cq[S.cqn].v.lo := sq; S.cq[S.cqn].v.hi := sq;
     S.cq[S.cqn].e := m;
@@ -403,8 +427,8 @@ begin
     endif;
     if S.ent[e].inflight = 0 then S.ent[e].st := FREE; endif;
   else
-    if S.ent[e].st != LIVE then
-      error "ownership_write: WRITE_DONE at an entry that is not LIVE";
+    if !Held(S, e) then
+      error "ownership_write: WRITE_DONE at an entry that holds no content";
     endif;
     if S.ent[e].gen != op.gen then
       error "ownership_write: WRITE_DONE lands in another owner's entry";
@@ -422,6 +446,18 @@ begin
       S.ent[e].inflight := S.ent[e].inflight - 1;
     endif;
   endif;
+  Canon(S);
+end;
+
+-- drain unit -> table: SEAL; the head leaves the match and keeps its
+-- content until the drain.  The RTL masks the head in the cycle that seals
+-- it, so no lookup comes between the decision and the seal, and the step is
+-- atomic.
+rule "drain: SEAL"
+  SealDue(S)
+==>
+begin
+  S.ent[S.dord[0]].st := SEALED;
   Canon(S);
 end;
 
@@ -443,8 +479,8 @@ rule "table: DRAIN_REQ"
 var e : eid_t;
 begin
   e := S.de;
-  if S.ent[e].st != LIVE then
-    error "fsm: DRAIN_REQ at an entry that is not LIVE";
+  if !Held(S, e) then
+    error "fsm: DRAIN_REQ at an entry that holds no content";
   endif;
   if S.dord[0] != e then
     error "fsm: DRAIN_REQ for an entry that is not the drain-order head";
@@ -503,7 +539,7 @@ begin
   k := w.v.hi + 1;
   S.narr[a] := S.narr[a] - k;
   for e : eid_t do
-    if S.ent[e].st = LIVE & S.ent[e].tag = a then
+    if Held(S, e) & S.ent[e].tag = a then
       if S.ent[e].clo < k then
         error "data_run: an entry holds a rank that already left";
       endif;

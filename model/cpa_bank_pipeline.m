@@ -12,7 +12,7 @@
 -- and the L2 output register.  Operands are abstract: the operand of a
 -- sample is its rank among the samples of its address that have not yet
 -- left to L2, and a folded value is the run of ranks lo..hi that it covers
--- (see doc/bank_protocol.rst, "Data abstraction").
+-- (see the bank protocol's model checking notes, section Data abstraction).
 --
 -- Bug switches: set exactly one to true to restore a faulty rule; the make
 -- target model/model.mk does this with sed and expects the named property
@@ -21,12 +21,12 @@
 const
   NE          : 3;    -- PENDING_ENTRIES
   CQD         : 2;    -- conflict queue depth
-  MAXCOUNT    : 4;    -- combine count at which an entry is full
-  MAXIF       : 5;    -- range of the in-flight count (4 is reached; a 5th increment is flagged)
+  MAXCOUNT    : 3;    -- combine count at which an entry is full (at 4 the run takes five minutes)
+  MAXIF       : 5;    -- range of the in-flight count (3 is reached; a 5th increment is flagged)
   MAXSEQ      : 15;   -- ranks of outstanding samples of one address
   NGEN        : 4;    -- owner ids (ghost)
-  HOT_BOUND   : 4;    -- finding 4: most port-able cycles a drain head waits (tight: 3 fails)
-  DRAIN_BOUND : 19;   -- deadlock: cycles to drain everything, port able (tight: 18 fails)
+  HOT_BOUND   : 4;    -- finding 4: most port-able cycles a drain head waits
+  DRAIN_BOUND : 20;   -- deadlock: cycles to drain everything, port able
 
   TRACE_EVENTS : false;   -- record what L and the drain did (for traces)
 
@@ -37,6 +37,10 @@ const
   NO_WRITE_PENDING        : false;  -- finding 2: the drain does not wait for writes in flight
   HIT_WINS_READ_PORT      : false;  -- finding 4: a hit in R keeps the read port
   HEAD_TAKES_COMBINES     : false;  -- finding 4: the head takes combines while the port can take it
+  HEAD_QUEUES_SAME_CLASS  : false;  -- the head leaves the match only when it drains, so a sample of its
+                                    -- class queues behind a head that cannot drain yet
+  SHORT_HOT_BOUND         : false;  -- the two bounds one cycle shorter, which must fail
+  SHORT_DRAIN_BOUND       : false;
 
 type
   eid_t  : 0..NE-1;
@@ -112,7 +116,8 @@ type
   ev_t : record
     l  : evl_t;
     le : eid_t;
-    d  : boolean;
+    d  : boolean;     -- the drain reads the head
+    m  : boolean;     -- the head leaves the match without a drain
     de : eid_t;
   end;
 
@@ -138,6 +143,7 @@ type
     x_f2        : boolean;
     x_f4_prio   : boolean;
     x_bound     : boolean;
+    x_cause     : boolean;
     ev   : ev_t;
   end;
 
@@ -149,7 +155,7 @@ var
 
 function Free(var s : st_t; e : eid_t) : boolean;
 begin
-  return !s.ent[e].valid & s.ent[e].inflight = 0 & s.ent[e].waiters = 0;
+  return !s.ent[e].valid & !s.ent[e].live & s.ent[e].inflight = 0 & s.ent[e].waiters = 0;
 end;
 
 function Eligible(var s : st_t; e : eid_t) : boolean;
@@ -160,8 +166,8 @@ begin
   return s.ent[e].live & s.ent[e].inflight = 0;
 end;
 
--- the drained entry is masked out of the match in L (its waiter count is
--- the registered one)
+-- the head is masked out of the match in L in a cycle in which it leaves
+-- the match (its waiter count is the registered one)
 function Masked(var s : st_t; e : eid_t) : boolean;
 begin
   if NO_DRAIN_MASK then return false; endif;
@@ -174,7 +180,8 @@ begin
   return s.dn = 0 & s.cqn = 0 & !s.r.valid & !s.c1.valid & !s.c2.valid
        & !s.w.valid & !s.out.valid
        & forall k : eid_t do
-           !s.ent[k].valid & s.ent[k].inflight = 0 & s.ent[k].waiters = 0
+           !s.ent[k].valid & !s.ent[k].live & s.ent[k].inflight = 0
+           & s.ent[k].waiters = 0
          endforall;
 end;
 
@@ -263,7 +270,7 @@ begin
   if s.narr[a] < k then s.x_data_run := true; return; endif;
   s.narr[a] := s.narr[a] - k;
   for e : eid_t do
-    if s.ent[e].valid & s.ent[e].live & s.ent[e].tag = a then
+    if s.ent[e].live & s.ent[e].tag = a then
       if s.ent[e].clo < k then
         s.x_data_run := true;
       else
@@ -286,9 +293,8 @@ end;
 procedure Canon(var s : st_t);
 begin
   for e : eid_t do
-    if !s.ent[e].valid then
+    if !s.ent[e].valid & !s.ent[e].live then
       undefine s.ent[e].tag;
-      s.ent[e].live := false;
       if s.ent[e].inflight = 0 & s.ent[e].waiters = 0 then
         undefine s.ent[e].gen;
       endif;
@@ -340,6 +346,8 @@ var
   elig  : boolean;
   dh    : eid_t;
   dw0   : boolean;  -- registered: the head has no waiters
+  hmask : boolean;  -- the head leaves the match this cycle (if it has no waiters)
+  left  : boolean;  -- it does so now without a drain (for traces)
   rneed : boolean;  -- R holds a hit that needs the read port
   rhold : boolean;  -- R keeps its op (the drain took the read port)
   act   : evl_t;    -- what L does this cycle
@@ -384,6 +392,11 @@ begin
     s.hot := 0;
   endif;
   rhold := dgo & rneed;
+  if HEAD_TAKES_COMBINES | HEAD_QUEUES_SAME_CLASS then
+    hmask := dgo;
+  else
+    hmask := s.dn > 0 & l2_ready;
+  endif;
 
   ---- decision: L (replay first, then the input sample) --------------------
   act := EV_NONE;
@@ -396,7 +409,7 @@ begin
     found := false;
     for k : eid_t do
       if !found & s.ent[k].valid & s.ent[k].tag = ia
-         & !(dgo & k = dh & Masked(s, dh)) then
+         & !(hmask & k = dh & Masked(s, dh)) then
         found := true; m := k;
       endif;
     endfor;
@@ -407,6 +420,10 @@ begin
         act := EV_COMBINE;
       elsif s.cqn < CQD then
         act := EV_TO_CQ;
+        if s.ent[m].live & s.ent[m].cls = ic & s.ent[m].waiters = 0
+           & s.ent[m].lcount < MAXCOUNT then
+          s.x_cause := true;
+        endif;
       else
         act := EV_STALL_CQ;
       endif;
@@ -504,10 +521,14 @@ begin
   s.c1 := op;
   if !rhold then Bubble(s.r); endif;
 
-  ---- drain: the head's content has left ------------------------------------
+  ---- the head leaves the match; the drain: its content has left -----------
+  left := false;
+  if hmask & dw0 then
+    left := !dgo & s.ent[dh].valid;
+    s.ent[dh].valid := false;
+  endif;
   if dgo then
     s.ent[dh].live := false;
-    if dw0 then s.ent[dh].valid := false; endif;
     undefine s.ram[dh];
     for i : 0..NE-2 do
       if i + 1 < s.dn then s.dord[i] := s.dord[i+1]; else undefine s.dord[i]; endif;
@@ -600,7 +621,8 @@ begin
       s.ev.le := m;
     endif;
     s.ev.d := dgo;
-    if dgo then s.ev.de := dh; else undefine s.ev.de; endif;
+    s.ev.m := left;
+    if dgo | s.ev.m then s.ev.de := dh; else undefine s.ev.de; endif;
   endif;
 
   Canon(s);
@@ -625,6 +647,7 @@ begin
   t := s;
   for i := 1 to DRAIN_BOUND do
     if Idle(t) then return true; endif;
+    if SHORT_DRAIN_BOUND & i = DRAIN_BOUND then return false; endif;
     NoSampleCycle(t, true);
     if t.x_own_write | t.x_data_run | t.x_no_loss | t.x_order | t.x_f2
        | t.x_bound then
@@ -684,6 +707,7 @@ begin
   S.x_f2 := false;
   S.x_f4_prio := false;
   S.x_bound := false;
+  S.x_cause := false;
   Canon(S);
 end;
 
@@ -735,7 +759,10 @@ invariant "finding4_read_port_priority"
   !S.x_f4_prio;
 
 invariant "finding4_hot_entry_drains"
-  S.hot <= HOT_BOUND;
+  S.hot <= HOT_BOUND & !(SHORT_HOT_BOUND & S.hot = HOT_BOUND);
+
+invariant "conflict_cause"
+  !S.x_cause;
 
 -- deadlock_bounded_drain is checked in a rule guard, not as an invariant:
 -- rumur evaluates invariants on every successor before it looks the state

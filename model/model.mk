@@ -32,11 +32,15 @@ MODEL_BUGS := \
   pipeline:NO_WRITE_PENDING:finding2_operand_written_before_drain \
   pipeline:HIT_WINS_READ_PORT:finding4_read_port_priority \
   pipeline:HEAD_TAKES_COMBINES:finding4_hot_entry_drains \
+  pipeline:HEAD_QUEUES_SAME_CLASS:conflict_cause \
+  pipeline:SHORT_HOT_BOUND:finding4_hot_entry_drains \
+  pipeline:SHORT_DRAIN_BOUND:deadlock_bounded_drain \
   messages:BUGGY_WRITE_PENDING_BIT:data_no_loss \
   messages:PIPE_DRAIN_FREES_ENTRY:ownership_write \
   messages:BUGGY_MASK_WITH_WAITERS:ownership_unique_tag \
   messages:NO_DRAIN_MASK:finding1_drain_lookup_race \
-  messages:NO_WRITE_PENDING:finding2_operand_written_before_drain
+  messages:NO_WRITE_PENDING:finding2_operand_written_before_drain \
+  messages:HEAD_QUEUES_SAME_CLASS:conflict_cause
 
 model_w = $(word $(2),$(subst :, ,$(1)))
 model_lc = $(shell echo '$(1)' | tr A-Z a-z)

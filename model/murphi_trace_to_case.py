@@ -33,9 +33,10 @@ STORY = {
         "its op passes W; a sample that misses in the meantime allocates "
         "another entry."),
     "BUGGY_MASK_WITH_WAITERS": (
-        "Second review, case B. The entry the drain takes is masked out of "
-        "the lookup in that cycle even though a sample waits on it in the "
-        "conflict queue. The sample in L misses and allocates a second entry "
+        "Second review, case B. The drain-order head is masked out of the "
+        "lookup while the port can take a word, even though a sample waits "
+        "on it in the conflict queue. The sample in L misses and allocates "
+        "a second entry "
         "with the same tag; it will leave to L2 before the older sample that "
         "waits in the conflict queue (for STOREs the memory ends with the "
         "older value).",
@@ -43,13 +44,13 @@ STORY = {
         "with waiters and goes to the conflict queue behind the older sample; "
         "L2 receives the ops of the address in arrival order."),
     "NO_DRAIN_MASK": (
-        "Design-review finding 1. The drain takes entry e (no waiters) while "
-        "a sample for e's address is in L, and L does not mask e. The sample "
-        "hits e, the drain-order head while the port can take it, so it goes "
-        "to the conflict queue and e's waiter count becomes 1; the drain, "
-        "working from the registered waiter count 0, frees e. The waiting "
-        "sample is stranded: its entry is no longer valid and it never "
-        "replays.",
+        "Design-review finding 1. The drain-order head e (no waiters) leaves "
+        "the match, because the drain takes it or the port can take a word, "
+        "while a sample for e's address is in L, and L does not mask e. The "
+        "sample hits e, the head while the port can take it, so it goes to "
+        "the conflict queue and e's waiter count becomes 1; e's tag is "
+        "cleared on the registered waiter count 0. The waiting sample is "
+        "stranded: its entry is no longer valid and it never replays.",
         "With the mask the sample misses, allocates a new entry behind e in "
         "the drain order and leaves after e's word."),
     "NO_WRITE_PENDING": (
@@ -71,9 +72,37 @@ STORY = {
         "combines while the L2 port can take it, so each new hit keeps its "
         "in-flight count above zero and the head cannot drain while the "
         "address stays hot.",
-        "While the port can take it, a hit on the head goes to the conflict "
-        "queue; the head's in-flight count reaches zero within four cycles "
-        "and it drains."),
+        "While the port can take a word, the head leaves the match and takes "
+        "no combine; its in-flight count reaches zero within four cycles and "
+        "it drains. A later sample of the address allocates a new entry "
+        "behind it."),
+    "HEAD_QUEUES_SAME_CLASS": (
+        "The drain-order head leaves the match only in the cycle in which "
+        "the drain takes it. While the port can take a word, a head whose "
+        "operation is still in flight cannot drain yet and takes no "
+        "combine, so a sample of its class waits in the conflict queue. The "
+        "entry then has a waiter, every later sample of the address queues "
+        "behind it, and waiting samples never combine with each other: "
+        "combining stops while the slice is busy.",
+        "In every cycle in which the port can take a word, a head without "
+        "waiters leaves the match and keeps its content until the drain. "
+        "The sample allocates a new entry behind it, and later samples "
+        "combine there. A sample enters the conflict queue only when its "
+        "entry holds another class, has waiters or a full count."),
+    "SHORT_HOT_BOUND": (
+        "The hot-entry bound one cycle shorter than the model's: the "
+        "drain-order head may wait at most 3 consecutive port-able cycles. "
+        "A head allocated in the cycle before the port opens waits 4, while "
+        "its own operation passes R, C1, C2 and W.",
+        "The head drains in its fifth port-able cycle at the latest, so the "
+        "bound of 4 is tight."),
+    "SHORT_DRAIN_BOUND": (
+        "The drain bound one cycle shorter than the model's: with l2_ready "
+        "high and no new sample, the bank must be idle within 19 cycles. "
+        "From the state after these samples it needs 20, because two "
+        "entries hold one address and the two samples that wait on a third "
+        "entry replay one after the other, each behind its own write.",
+        "The bank is idle within 20 cycles, so the bound of 20 is tight."),
 }
 
 EVL = {
@@ -220,7 +249,11 @@ def pipeline(steps, names, smp):
             else:
                 inp = "%s %s (offered, not popped)" % (addr, cls)
         what = what.format(le=le, rop=rop)
-        drain = "reads e" + st["S.ev.de"] if st.get("S.ev.d") == "true" else "-"
+        drain = "-"
+        if st.get("S.ev.d") == "true":
+            drain = "reads e" + st["S.ev.de"]
+        elif st.get("S.ev.m") == "true":
+            drain = "e%s leaves the match" % st["S.ev.de"]
         rows.append((str(cycle), inp, ready, what, w, drain, sent))
         cycle += 1
     if st.get("S.out.valid") == "true":
@@ -233,13 +266,13 @@ def pipeline(steps, names, smp):
     return head, rows
 
 
-def messages(steps, names, smp):
+def messages(steps, names, smp, stopped):
     st = {}
     cq = []
     rows = []
     n = 0
     l2 = []  # words in the L2 channel, described when sent
-    for rule, diff in steps:
+    for index, (rule, diff) in enumerate(steps):
         prev = dict(st)
         st.update(diff)
         if rule.startswith("Startstate"):
@@ -252,7 +285,10 @@ def messages(steps, names, smp):
             addr, cls = names(p["a"]), p["c"]
             i = smp.arrive(addr, cls)
             text = smp.name(i) + ": "
-            if int(st.get("S.cqn", 0)) > int(prev.get("S.cqn", 0)):
+            if stopped and index == len(steps) - 1:
+                # an error statement stopped the step, so its outcome is not in the trace
+                text += "the lookup stops on the check that the verifier names"
+            elif int(st.get("S.cqn", 0)) > int(prev.get("S.cqn", 0)):
                 cq.append(i)
                 k = st.get("S.cq[%d].e" % (int(st["S.cqn"]) - 1), "?")
                 text += "conflict, waits on e%s in the conflict queue" % k
@@ -283,6 +319,11 @@ def messages(steps, names, smp):
             text = "drain unit takes the drain-order head e%s (%s)" % (
                 st.get("S.de"), "frees it" if st.get("S.dfree") == "true"
                 else "it has waiters: keeps its tag")
+        elif name == "drain: SEAL":
+            head = [k for k in range(8) if prev.get("S.ent[%d].st" % k) == "LIVE"
+                    and st.get("S.ent[%d].st" % k) == "SEALED"]
+            text = "the port can take a word: the head e%s leaves the match and keeps its content" % (
+                head[0] if head else "?")
         elif name == "table: DRAIN_REQ":
             text = "e%s reads its word and sends it to L2" % prev.get("S.de")
         elif name == "L2: L2_ACCEPT":
@@ -328,7 +369,7 @@ def main():
     if model == "pipeline":
         head, rows = pipeline(steps, names, smp)
     else:
-        head, rows = messages(steps, names, smp)
+        head, rows = messages(steps, names, smp, not error.startswith("invariant"))
     story, fix = STORY[switch]
     out = []
     out.append("murphi counterexample: model/cpa_bank_%s.m with %s = true" % (model, switch))

@@ -2,6 +2,7 @@
 module cpa_ahb_regs (
   input  logic        clk_ahb,
   input  logic        rst_ahb_n,
+  input  logic        rst_ahb_port_n,     // rst_ahb_n at the port, before its synchronizer
   input  logic        test_mode,
   input  logic        ahb_hsel,
   // verilator lint_off UNUSEDSIGNAL
@@ -43,13 +44,19 @@ module cpa_ahb_regs (
   localparam logic [9:0] WORD_STAT_COMBINES = 10'h00B;
   localparam logic [9:0] WORD_STAT_CONFLICTS = 10'h00C;
 
-  logic        select;
+  logic        transfer;
   logic        write_word;
   logic        read;
   logic [9:0]  word;
+  logic        data_phase;
+  logic        data_phase_q;
+  logic        ready_q;
   logic        write_base_q;
   logic        write_pitch_q;
   logic        write_sample_q;
+  logic        write_base;
+  logic        write_pitch;
+  logic        write_sample;
   logic [29:0] surface_base_q;
   logic [15:0] surface_pitch_q;
   logic [1:0]  spp_log2_q;
@@ -63,29 +70,48 @@ module cpa_ahb_regs (
   logic        register_clk;
 
   // ADDRESS PHASE
-  assign select = ahb_hsel & ahb_hready & ahb_htrans[1] & rst_ahb_n;
-  assign write_word = select & ahb_hwrite & (ahb_hsize == 3'd2);
-  assign read = select & ~ahb_hwrite;
+  assign transfer = ahb_hsel & ahb_hready & ahb_htrans[1];
+  assign write_word = transfer & ahb_hwrite & (ahb_hsize == 3'd2);
+  assign read = transfer & ~ahb_hwrite;
   assign word = ahb_haddr[11:2];
 
+  // DATA PHASE
+  // The decoded address phase loads only while HREADY is high, so it holds through wait states and a write
+  // lands at the edge that completes its data phase.
   always_ff @(posedge clk_ahb) begin
-    if (!rst_ahb_n) begin
-      write_base_q <= 1'b0;
-      write_pitch_q <= 1'b0;
-      write_sample_q <= 1'b0;
-    end else begin
+    if (ahb_hready) begin
+      data_phase_q <= transfer;
       write_base_q <= write_word & (word == WORD_SURFACE_BASE);
       write_pitch_q <= write_word & (word == WORD_SURFACE_PITCH);
       write_sample_q <= write_word & (word == WORD_SAMPLE_CONFIG);
     end
   end
 
+  assign write_base = write_base_q & ahb_hready;
+  assign write_pitch = write_pitch_q & ahb_hready;
+  assign write_sample = write_sample_q & ahb_hready;
+
+  // WAIT STATES
+  // A transfer whose address phase ends while the retimed reset still holds the registers waits until they
+  // leave it. The flop is set straight from the port so that HREADYOUT is high for the whole reset. At the
+  // first edge after the release its D is high, because a master that is reset with rst_ahb_n ends no address
+  // phase there, so the release cannot leave it metastable.
+  assign data_phase = ahb_hready ? transfer : data_phase_q;
+
+  always_ff @(posedge clk_ahb or negedge rst_ahb_port_n) begin
+    if (!rst_ahb_port_n) begin
+      ready_q <= 1'b1;
+    end else begin
+      ready_q <= ~(data_phase & ~rst_ahb_n);
+    end
+  end
+
   // CONFIGURATION REGISTERS
-  assign config_write = write_base_q | write_pitch_q | write_sample_q;
-  assign surface_base_d = write_base_q ? ahb_hwdata[29:0] : surface_base_q;
-  assign surface_pitch_d = write_pitch_q ? ahb_hwdata[15:0] : surface_pitch_q;
-  assign spp_log2_d = write_sample_q ? ahb_hwdata[1:0] : spp_log2_q;
-  assign tile_shift_d = write_sample_q ? ahb_hwdata[6:4] : tile_shift_q;
+  assign config_write = write_base | write_pitch | write_sample;
+  assign surface_base_d = write_base ? ahb_hwdata[29:0] : surface_base_q;
+  assign surface_pitch_d = write_pitch ? ahb_hwdata[15:0] : surface_pitch_q;
+  assign spp_log2_d = write_sample ? ahb_hwdata[1:0] : spp_log2_q;
+  assign tile_shift_d = write_sample ? ahb_hwdata[6:4] : tile_shift_q;
 
   cpa_clock_gate u_register_gate (
     .clk       (clk_ahb),
@@ -135,14 +161,16 @@ module cpa_ahb_regs (
   end
 
   always_ff @(posedge clk_ahb) begin
-    hrdata_q <= read ? read_word : 32'd0;
+    if (ahb_hready) begin
+      hrdata_q <= read ? read_word : 32'd0;
+    end
   end
 
   // RESPONSE
   // The retimed reset masks the read data at once, so no transfer sees a register value after the
   // second clk_ahb edge of a reset.
   assign ahb_hrdata = hrdata_q & {32{rst_ahb_n}};
-  assign ahb_hreadyout = 1'b1;
+  assign ahb_hreadyout = ready_q;
   assign ahb_hresp = 1'b0;
 
 endmodule

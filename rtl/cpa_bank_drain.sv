@@ -38,7 +38,8 @@ module cpa_bank_drain
   endfunction
 
   // FREE ENTRIES
-  assign entry_free = ~entry_valid & entry_idle & entry_unwaited;
+  // A head that left the match keeps its content, so live is checked beside the tag.
+  assign entry_free = ~entry_valid & ~entry_live & entry_idle & entry_unwaited;
 
   // DRAIN CHOICE
   // The head is kept one-hot in flops, so the choice is an AND-OR of registered state and l2_ready.

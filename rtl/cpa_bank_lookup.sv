@@ -102,14 +102,13 @@ module cpa_bank_lookup
     end
   end
 
-  // DRAIN MASK
-  // The entry that the drain takes leaves the match only when nobody waits on it. With waiters it keeps
-  // its tag, and a sample on its address must queue behind them.
-  logic    drain_eligible;
+  // HEAD MASK
+  // While l2_ready is high the head of the drain order leaves the match, whether or not it can drain yet, and
+  // keeps its content until the drain reads it. A sample on its address then takes a new entry behind it
+  // instead of queueing. A head with waiters keeps its tag, so a sample on its address queues behind them.
   vector_t maskable;
 
-  assign drain_eligible = |(drain_onehot & live_q & idle_q);
-  assign maskable = drain_onehot & unwaited_q & {N{drain_eligible}};
+  assign maskable = drain_onehot & unwaited_q;
 
   // MATCH AND CLASSIFICATION
   // Each entry's right to take a combine is formed from registered state beside the tag compare. While
@@ -227,7 +226,7 @@ module cpa_bank_lookup
   vector_t refill;                         // class and count of a replay, written early
   vector_t retire_onehot;
   vector_t drained;
-  vector_t drain_mask;
+  vector_t head_mask;
   logic [WAITERS_W-1:0] waiters_selected;
   logic [WAITERS_W-1:0] waiters_fewer;
 
@@ -245,7 +244,7 @@ module cpa_bank_lookup
   assign dequeue = queue_onehot & {N{replay}};
   assign refill = queue_onehot & {N{replay_ready}};
   assign drained = drain_onehot & {N{drain_go}};
-  assign drain_mask = maskable & {N{l2_ready}};
+  assign head_mask = maskable & {N{l2_ready}};
 
   always_comb begin
     waiters_selected = '0;
@@ -266,7 +265,7 @@ module cpa_bank_lookup
         inflight_q[e] <= '0;
       end
     end else begin
-      valid_q <= (valid_q & ~drain_mask) | settle;
+      valid_q <= (valid_q & ~head_mask) | settle;
       live_q <= (live_q & ~drained) | settle | dequeue;
       for (int e = 0; e < N; e++) begin
         if (enqueue[e]) begin
@@ -351,6 +350,7 @@ module cpa_bank_lookup
   always @(posedge clk) begin
     if (rst_n && reset_seen) begin
       assert ((match & (match - 1'b1)) == '0);
+      assert (!(take_conflict && (match & combine_ok & ~head_mask) != '0));
       assert (idle_q == idle_check);
       assert (unwaited_q == unwaited_check);
       for (int e = 0; e < N; e++) begin
@@ -385,7 +385,7 @@ module cpa_bank_lookup
         idle_q <= '1;
         unwaited_q <= '1;
       end else begin
-        valid_q <= (valid_q & ~drain_mask) | settle;
+        valid_q <= (valid_q & ~head_mask) | settle;
         live_q <= (live_q & ~drained) | settle | dequeue;
         for (int e = 0; e < N; e++) begin
           if (enqueue[e]) begin

@@ -23,8 +23,6 @@ module cpa_expander
   output logic                            smp3_valid,
   output logic [SMP_W-1:0]                smp3_data,
   input  logic                            smp3_credit,
-  output logic                            stat_request,
-  output logic                            stat_rate_write,
   // Scan chains are stitched in the netlist, so the RTL leaves scan_en and scan_in open.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                            scan_en,
@@ -39,7 +37,6 @@ module cpa_expander
   localparam int SLOT_W = $clog2(LANE_REQUESTS);
 
   logic                              rst_n;
-  logic [PITCH_W+1:0]                pitch_triple_q;
   logic                              input_valid;
   logic                              input_leave;
   logic [OPCODE_W-1:0]               input_opcode;
@@ -49,16 +46,22 @@ module cpa_expander
   logic [COORD_W-1:0]                input_y;
   logic [8:0]                        input_rate_word;
   logic [2:0]                        input_rate_nibble;
+  logic [ADDR_W-1:0]                 input_base;
+  logic [PITCH_W-1:0]                input_pitch;
+  logic [1:0]                        input_spp_log2;
   logic                              rate_valid;
   logic                              rate_leave;
   logic [OPCODE_W-1:0]               rate_opcode;
   logic [OPERAND_W-1:0]              rate_operand;
   logic [ADDR_W-1:0]                 rate_row;
+  logic [PITCH_W-1:0]                rate_pitch;
   logic [BANKS-1:0][MAX_SAMPLES-1:0] lane_mask;
   logic [2:0]                        width_shift;
   logic [BANKS-1:0]                  lane_busy;
   logic [BANKS-1:0][SLOT_W-1:0]      lane_slot;
   logic [BANKS-1:0][2:0]             work_width_shift;
+  logic [BANKS-1:0][PITCH_W-1:0]     work_pitch;
+  logic [BANKS-1:0][PITCH_W+1:0]     work_pitch_triple;
   logic [BANKS-1:0]                  lane_load;
   logic [BANKS-1:0]                  next_valid;
   logic [BANKS-1:0][MAX_SAMPLES-1:0] next_mask;
@@ -72,13 +75,9 @@ module cpa_expander
   logic [BANKS-1:0][SMP_W-1:0]       smp_data;
   logic [BANKS-1:0]                  smp_credit;
 
-  // RESET AND CONFIGURATION
+  // RESET
   always_ff @(posedge clk_core) begin
     rst_n <= rst_core_n;
-  end
-
-  always_ff @(posedge clk_core) begin
-    pitch_triple_q <= (PITCH_W + 2)'(cfg_surface_pitch) + (PITCH_W + 2)'({cfg_surface_pitch, 1'b0});
   end
 
   assign scan_out = '0;
@@ -90,6 +89,9 @@ module cpa_expander
     .req_valid         (req_valid),
     .req_ready         (req_ready),
     .req_data          (req_data),
+    .cfg_surface_base  (cfg_surface_base),
+    .cfg_surface_pitch (cfg_surface_pitch),
+    .cfg_spp_log2      (cfg_spp_log2),
     .cfg_tile_shift    (cfg_tile_shift),
     .input_leave       (input_leave),
     .input_valid       (input_valid),
@@ -100,8 +102,9 @@ module cpa_expander
     .input_y           (input_y),
     .input_rate_word   (input_rate_word),
     .input_rate_nibble (input_rate_nibble),
-    .stat_request      (stat_request),
-    .stat_rate_write   (stat_rate_write)
+    .input_base        (input_base),
+    .input_pitch       (input_pitch),
+    .input_spp_log2    (input_spp_log2)
   );
 
   // RATE LOOKUP
@@ -109,9 +112,6 @@ module cpa_expander
     .clk               (clk_core),
     .rst_n             (rst_n),
     `ifdef CPA_FINE_CLOCK_GATES .test_mode (test_mode), `endif
-    .cfg_surface_base  (cfg_surface_base),
-    .cfg_surface_pitch (cfg_surface_pitch),
-    .cfg_spp_log2      (cfg_spp_log2),
     .input_valid       (input_valid),
     .input_opcode      (input_opcode),
     .input_operand     (input_operand),
@@ -120,39 +120,46 @@ module cpa_expander
     .input_y           (input_y),
     .input_rate_word   (input_rate_word),
     .input_rate_nibble (input_rate_nibble),
+    .input_base        (input_base),
+    .input_pitch       (input_pitch),
+    .input_spp_log2    (input_spp_log2),
     .input_leave       (input_leave),
     .rate_valid        (rate_valid),
     .rate_opcode       (rate_opcode),
     .rate_operand      (rate_operand),
     .rate_row          (rate_row),
+    .rate_pitch        (rate_pitch),
     .rate_lane_mask    (lane_mask),
     .rate_width_shift  (width_shift),
     .rate_leave        (rate_leave)
   );
   // LANE BUFFER
   cpa_expander_lane_buffer u_lane_buffer (
-    .clk              (clk_core),
-    .rst_n            (rst_n),
+    .clk               (clk_core),
+    .rst_n             (rst_n),
     `ifdef CPA_FINE_CLOCK_GATES .test_mode (test_mode), `endif
-    .rate_valid       (rate_valid),
-    .rate_leave       (rate_leave),
-    .rate_opcode      (rate_opcode),
-    .rate_operand     (rate_operand),
-    .rate_row         (rate_row),
-    .width_shift      (width_shift),
-    .lane_mask        (lane_mask),
-    .lane_busy        (lane_busy),
-    .lane_slot        (lane_slot),
-    .work_width_shift (work_width_shift),
-    .lane_load        (lane_load),
-    .next_valid       (next_valid),
-    .next_mask        (next_mask),
-    .next_slot        (next_slot),
-    .lane_waiting     (lane_waiting),
-    .pick_slot        (pick_slot),
-    .pick_opcode      (pick_opcode),
-    .pick_operand     (pick_operand),
-    .pick_row         (pick_row)
+    .rate_valid        (rate_valid),
+    .rate_leave        (rate_leave),
+    .rate_opcode       (rate_opcode),
+    .rate_operand      (rate_operand),
+    .rate_row          (rate_row),
+    .rate_pitch        (rate_pitch),
+    .width_shift       (width_shift),
+    .lane_mask         (lane_mask),
+    .lane_busy         (lane_busy),
+    .lane_slot         (lane_slot),
+    .work_width_shift  (work_width_shift),
+    .work_pitch        (work_pitch),
+    .work_pitch_triple (work_pitch_triple),
+    .lane_load         (lane_load),
+    .next_valid        (next_valid),
+    .next_mask         (next_mask),
+    .next_slot         (next_slot),
+    .lane_waiting      (lane_waiting),
+    .pick_slot         (pick_slot),
+    .pick_opcode       (pick_opcode),
+    .pick_operand      (pick_operand),
+    .pick_row          (pick_row)
   );
   // BANK LANES
   for (genvar lane = 0; lane < BANKS; lane++) begin : g_lane
@@ -162,8 +169,6 @@ module cpa_expander
       .clk               (clk_core),
       .rst_n             (rst_n),
       .test_mode         (test_mode),
-      .cfg_surface_pitch (cfg_surface_pitch),
-      .pitch_triple      (pitch_triple_q),
       .next_valid        (next_valid[lane]),
       .next_mask         (next_mask[lane]),
       .next_slot         (next_slot[lane]),
@@ -172,6 +177,8 @@ module cpa_expander
       .lane_busy         (lane_busy[lane]),
       .lane_slot         (lane_slot[lane]),
       .work_width_shift  (work_width_shift[lane]),
+      .work_pitch        (work_pitch[lane]),
+      .work_pitch_triple (work_pitch_triple[lane]),
       .pick_slot         (pick_slot[lane]),
       .pick_opcode       (pick_opcode[lane]),
       .pick_operand      (pick_operand[lane]),

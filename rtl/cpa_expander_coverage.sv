@@ -5,8 +5,8 @@ module cpa_expander_coverage
   input  logic [MAX_SAMPLES-1:0]            coverage,
   input  logic [3:0]                        rate,
   input  logic [1:0]                        row_low,           // row address bits [1:0]
-  input  logic [1:0]                        cfg_spp_log2,
-  input  logic [1:0]                        cfg_pitch_low,     // pitch bits [1:0]
+  input  logic [1:0]                        spp_log2,
+  input  logic [1:0]                        pitch_low,         // pitch bits [1:0]
   output logic [BANKS-1:0][MAX_SAMPLES-1:0] lane_mask,
   output logic [2:0]                        width_shift        // log2 of samples a pixel row
 );
@@ -18,7 +18,7 @@ module cpa_expander_coverage
   logic [1:0] column_mask;
 
   // RATE DECODE
-  assign spp = (cfg_spp_log2 == 2'd3) ? 2'd2 : cfg_spp_log2;
+  assign spp = (spp_log2 == 2'd3) ? 2'd2 : spp_log2;
   assign width_log = (rate[1:0] == 2'd3) ? 2'd2 : rate[1:0];
   assign height_log = (rate[3:2] == 2'd3) ? 2'd2 : rate[3:2];
   assign width_shift = 3'(spp) + 3'(width_log);
@@ -36,7 +36,7 @@ module cpa_expander_coverage
     logic       covered;
     for (int sample = 0; sample < MAX_SAMPLES; sample++) begin
       row_step = 2'(sample >> width_shift);
-      row_offset = (row_step[0] ? cfg_pitch_low : 2'd0) + (row_step[1] ? {cfg_pitch_low[0], 1'b0} : 2'd0);
+      row_offset = (row_step[0] ? pitch_low : 2'd0) + (row_step[1] ? {pitch_low[0], 1'b0} : 2'd0);
       column = 2'(sample) & column_mask;
       bank = row_low + row_offset + column;
       covered = coverage[sample] & ((sample >> sample_shift) == 0);

@@ -7,6 +7,9 @@ module cpa_expander_input
   input  logic                   req_valid,
   output logic                   req_ready,
   input  logic [REQ_W-1:0]       req_data,
+  input  logic [ADDR_W-1:0]      cfg_surface_base,
+  input  logic [PITCH_W-1:0]     cfg_surface_pitch,
+  input  logic [1:0]             cfg_spp_log2,
   input  logic [2:0]             cfg_tile_shift,
   input  logic                   input_leave,        // input register is emptied at this edge
   output logic                   input_valid,
@@ -17,8 +20,9 @@ module cpa_expander_input
   output logic [COORD_W-1:0]     input_y,
   output logic [8:0]             input_rate_word,    // tile >> 3
   output logic [2:0]             input_rate_nibble,  // tile & 7
-  output logic                   stat_request,
-  output logic                   stat_rate_write
+  output logic [ADDR_W-1:0]      input_base,
+  output logic [PITCH_W-1:0]     input_pitch,
+  output logic [1:0]             input_spp_log2
 );
 
   logic             ready_q;
@@ -51,14 +55,10 @@ module cpa_expander_input
       ready_q <= 1'b0;
       skid_valid_q <= 1'b0;
       input_valid <= 1'b0;
-      stat_request <= 1'b0;
-      stat_rate_write <= 1'b0;
     end else begin
       ready_q <= ~skid_valid_d;
       skid_valid_q <= skid_valid_d;
       input_valid <= input_load | (input_valid & ~input_leave);
-      stat_request <= accept;
-      stat_rate_write <= accept & (req_data[REQ_OPCODE_LSB +: OPCODE_W] == OP_RATE);
     end
   end
 
@@ -68,7 +68,9 @@ module cpa_expander_input
     end
   end
 
-  // TILE INDEX
+  // TILE INDEX AND CONFIGURATION
+  // A request takes the whole configuration here, with its tile index, and the later stages use only this
+  // copy. A configuration write can land in any cycle while requests are in flight.
   assign next_word = skid_valid_q ? skid_q : req_data;
   assign next_x = next_word[REQ_X_LSB +: COORD_W];
   assign next_y = next_word[REQ_Y_LSB +: COORD_W];
@@ -84,6 +86,9 @@ module cpa_expander_input
       input_y <= next_y;
       input_rate_word <= {tile_y, tile_x[5:3]};
       input_rate_nibble <= tile_x[2:0];
+      input_base <= cfg_surface_base;
+      input_pitch <= cfg_surface_pitch;
+      input_spp_log2 <= cfg_spp_log2;
     end
   end
 

@@ -8,8 +8,6 @@ module cpa_expander_lane
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   test_mode,
-  input  logic [PITCH_W-1:0]     cfg_surface_pitch,
-  input  logic [PITCH_W+1:0]     pitch_triple,
   input  logic                   next_valid,
   input  logic [MAX_SAMPLES-1:0] next_mask,
   input  logic [SLOT_W-1:0]      next_slot,
@@ -18,6 +16,8 @@ module cpa_expander_lane
   output logic                   lane_busy,
   output logic [SLOT_W-1:0]      lane_slot,
   input  logic [2:0]             work_width_shift,
+  input  logic [PITCH_W-1:0]     work_pitch,        // pitch of the request that the lane works on
+  input  logic [PITCH_W+1:0]     work_pitch_triple,
   output logic [SLOT_W-1:0]      pick_slot,
   input  logic [OPCODE_W-1:0]    pick_opcode,
   input  logic [OPERAND_W-1:0]   pick_operand,
@@ -111,9 +111,9 @@ module cpa_expander_lane
   always_comb begin
     case (row_step)
       2'd0: row_offset = '0;
-      2'd1: row_offset = (PITCH_W + 2)'(cfg_surface_pitch);
-      2'd2: row_offset = (PITCH_W + 2)'({cfg_surface_pitch, 1'b0});
-      default: row_offset = pitch_triple;
+      2'd1: row_offset = (PITCH_W + 2)'(work_pitch);
+      2'd2: row_offset = (PITCH_W + 2)'({work_pitch, 1'b0});
+      default: row_offset = work_pitch_triple;
     endcase
   end
 

@@ -12,11 +12,14 @@ module cpa_expander_lane_buffer
   input  logic [OPCODE_W-1:0]               rate_opcode,
   input  logic [OPERAND_W-1:0]              rate_operand,
   input  logic [ADDR_W-1:0]                 rate_row,
+  input  logic [PITCH_W-1:0]                rate_pitch,
   input  logic [2:0]                        width_shift,
   input  logic [BANKS-1:0][MAX_SAMPLES-1:0] lane_mask,
   input  logic [BANKS-1:0]                  lane_busy,       // lane still has samples of lane_slot
   input  logic [BANKS-1:0][SLOT_W-1:0]      lane_slot,
   output logic [BANKS-1:0][2:0]             work_width_shift,
+  output logic [BANKS-1:0][PITCH_W-1:0]     work_pitch,
+  output logic [BANKS-1:0][PITCH_W+1:0]     work_pitch_triple,
   input  logic [BANKS-1:0]                  lane_load,       // lane takes next_mask at this edge
   output logic [BANKS-1:0]                  next_valid,
   output logic [BANKS-1:0][MAX_SAMPLES-1:0] next_mask,
@@ -35,6 +38,8 @@ module cpa_expander_lane_buffer
   logic [LANE_REQUESTS-1:0][OPERAND_W-1:0]                slot_operand_q;
   logic [LANE_REQUESTS-1:0][ADDR_W-1:0]                   slot_row_q;
   logic [LANE_REQUESTS-1:0][2:0]                          slot_width_shift_q;
+  logic [LANE_REQUESTS-1:0][PITCH_W-1:0]                  slot_pitch_q;
+  logic [LANE_REQUESTS-1:0][PITCH_W+1:0]                  slot_pitch_triple_q;
   logic [LANE_REQUESTS-1:0][BANKS-1:0][MAX_SAMPLES-1:0]   slot_mask_q;
   logic                                                   head_busy;
   logic                                                   retire;
@@ -45,6 +50,7 @@ module cpa_expander_lane_buffer
   logic [BANKS-1:0]                                       take_stored;
   logic [BANKS-1:0]                                       take_new;
   logic [BANKS-1:0]                                       lane_any;
+  logic [PITCH_W+1:0]                                     pitch_triple;
 
   // RETIRE AND ADMIT
   // The head leaves once every lane has taken it and no lane still picks from it. A lane whose last pick of
@@ -91,6 +97,10 @@ module cpa_expander_lane_buffer
     assign take_new[lane] = lane_load[lane] & ~found[lane];
   end
 
+  // Three pitches, the offset of a sample three rows down, are formed once here, so that the lane pick only
+  // selects them.
+  assign pitch_triple = (PITCH_W + 2)'(rate_pitch) + (PITCH_W + 2)'({rate_pitch, 1'b0});
+
   // SLOT STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,6 +134,8 @@ module cpa_expander_lane_buffer
       slot_operand_q[tail_q] <= rate_operand;
       slot_row_q[tail_q] <= rate_row;
       slot_width_shift_q[tail_q] <= width_shift;
+      slot_pitch_q[tail_q] <= rate_pitch;
+      slot_pitch_triple_q[tail_q] <= pitch_triple;
       slot_mask_q[tail_q] <= lane_mask;
     end
   end
@@ -131,6 +143,8 @@ module cpa_expander_lane_buffer
   // SLOT FIELDS OF EACH LANE
   for (genvar lane = 0; lane < BANKS; lane++) begin : g_pick
     assign work_width_shift[lane] = slot_width_shift_q[lane_slot[lane]];
+    assign work_pitch[lane] = slot_pitch_q[lane_slot[lane]];
+    assign work_pitch_triple[lane] = slot_pitch_triple_q[lane_slot[lane]];
     assign pick_opcode[lane] = slot_opcode_q[pick_slot[lane]];
     assign pick_operand[lane] = slot_operand_q[pick_slot[lane]];
     assign pick_row[lane] = slot_row_q[pick_slot[lane]];
@@ -148,6 +162,8 @@ module cpa_expander_lane_buffer
       logic [OPERAND_W-1:0] operand_q;
       logic [ADDR_W-1:0]    row_q;
       logic [2:0]           width_shift_q;
+      logic [PITCH_W-1:0]   pitch_q;
+      logic [PITCH_W+1:0]   pitch_triple_q;
 
       assign fields_open = rate_leave & (tail_q == SLOT_W'(slot));
 
@@ -164,12 +180,16 @@ module cpa_expander_lane_buffer
         operand_q <= rate_operand;
         row_q <= rate_row;
         width_shift_q <= width_shift;
+        pitch_q <= rate_pitch;
+        pitch_triple_q <= pitch_triple;
       end
 
       assign slot_opcode_q[slot] = opcode_q;
       assign slot_operand_q[slot] = operand_q;
       assign slot_row_q[slot] = row_q;
       assign slot_width_shift_q[slot] = width_shift_q;
+      assign slot_pitch_q[slot] = pitch_q;
+      assign slot_pitch_triple_q[slot] = pitch_triple_q;
 
       for (genvar lane = 0; lane < BANKS; lane++) begin : g_lane
         logic                   mask_clk;

@@ -5,9 +5,6 @@ module cpa_expander_rate
   input  logic                                  clk,
   input  logic                                  rst_n,
   `ifdef CPA_FINE_CLOCK_GATES input logic test_mode, `endif
-  input  logic [ADDR_W-1:0]                     cfg_surface_base,
-  input  logic [PITCH_W-1:0]                    cfg_surface_pitch,
-  input  logic [1:0]                            cfg_spp_log2,
   input  logic                                  input_valid,
   input  logic [OPCODE_W-1:0]                   input_opcode,
   input  logic [OPERAND_W-1:0]                  input_operand,
@@ -16,11 +13,15 @@ module cpa_expander_rate
   input  logic [COORD_W-1:0]                    input_y,
   input  logic [8:0]                            input_rate_word,
   input  logic [2:0]                            input_rate_nibble,
+  input  logic [ADDR_W-1:0]                     input_base,
+  input  logic [PITCH_W-1:0]                    input_pitch,
+  input  logic [1:0]                            input_spp_log2,
   output logic                                  input_leave,
   output logic                                  rate_valid,
   output logic [OPCODE_W-1:0]                   rate_opcode,
   output logic [OPERAND_W-1:0]                  rate_operand,
   output logic [ADDR_W-1:0]                     rate_row,
+  output logic [PITCH_W-1:0]                    rate_pitch,
   output logic [BANKS-1:0][MAX_SAMPLES-1:0]     rate_lane_mask,
   output logic [2:0]                            rate_width_shift,
   input  logic                                  rate_leave          // rate register is emptied at this edge
@@ -40,6 +41,8 @@ module cpa_expander_rate
   logic [OPCODE_W-1:0]                   lookup_opcode_q;
   logic [OPERAND_W-1:0]                  lookup_operand_q;
   logic [MAX_SAMPLES-1:0]                lookup_coverage_q;
+  logic [PITCH_W-1:0]                    lookup_pitch_q;
+  logic [1:0]                            lookup_spp_log2_q;
   logic [31:0]                           ram_word;
   logic [3:0]                            ram_rate;
   logic                                  held_valid_q;
@@ -99,6 +102,8 @@ module cpa_expander_rate
       lookup_opcode_q <= input_opcode;
       lookup_operand_q <= input_operand;
       lookup_coverage_q <= input_coverage;
+      lookup_pitch_q <= input_pitch;
+      lookup_spp_log2_q <= input_spp_log2;
     end
   end
   end
@@ -116,9 +121,9 @@ module cpa_expander_rate
 
   cpa_expander_row u_row (
     .clk               (clk),
-    .cfg_surface_base  (cfg_surface_base),
-    .cfg_surface_pitch (cfg_surface_pitch),
-    .cfg_spp_log2      (cfg_spp_log2),
+    .surface_base      (input_base),
+    .surface_pitch     (input_pitch),
+    .spp_log2          (input_spp_log2),
     .input_x           (input_x),
     .input_y           (input_y),
     .lookup_load       (lookup_load),
@@ -132,8 +137,8 @@ module cpa_expander_rate
     .coverage      (lookup_coverage_q),
     .rate          (lookup_rate),
     .row_low       (lookup_row_low),
-    .cfg_spp_log2  (cfg_spp_log2),
-    .cfg_pitch_low (cfg_surface_pitch[1:0]),
+    .spp_log2      (lookup_spp_log2_q),
+    .pitch_low     (lookup_pitch_q[1:0]),
     .lane_mask     (lane_mask),
     .width_shift   (width_shift)
   );
@@ -145,6 +150,7 @@ module cpa_expander_rate
     if (lookup_leave) begin
       rate_opcode <= lookup_opcode_q;
       rate_operand <= lookup_operand_q;
+      rate_pitch <= lookup_pitch_q;
       rate_lane_mask <= lane_mask;
       rate_width_shift <= width_shift;
     end
@@ -171,6 +177,8 @@ module cpa_expander_rate
       lookup_opcode_q <= input_opcode;
       lookup_operand_q <= input_operand;
       lookup_coverage_q <= input_coverage;
+      lookup_pitch_q <= input_pitch;
+      lookup_spp_log2_q <= input_spp_log2;
     end
 
     cpa_clock_gate u_rate_gate (
@@ -184,6 +192,7 @@ module cpa_expander_rate
     always_ff @(posedge rate_clk) begin
       rate_opcode <= lookup_opcode_q;
       rate_operand <= lookup_operand_q;
+      rate_pitch <= lookup_pitch_q;
       rate_lane_mask <= lane_mask;
       rate_width_shift <= width_shift;
     end

@@ -3,9 +3,9 @@ module cpa_expander_row
   import cpa_pkg::*;
 (
   input  logic                 clk,
-  input  logic [ADDR_W-1:0]    cfg_surface_base,
-  input  logic [PITCH_W-1:0]   cfg_surface_pitch,
-  input  logic [1:0]           cfg_spp_log2,
+  input  logic [ADDR_W-1:0]    surface_base,
+  input  logic [PITCH_W-1:0]   surface_pitch,
+  input  logic [1:0]           spp_log2,
   input  logic [COORD_W-1:0]   input_x,
   input  logic [COORD_W-1:0]   input_y,
   input  logic                 lookup_load,
@@ -42,7 +42,7 @@ module cpa_expander_row
   logic [ADDR_W-1:0] carry_q;
 
   // TERMS
-  assign spp = (cfg_spp_log2 == 2'd3) ? 2'd2 : cfg_spp_log2;
+  assign spp = (spp_log2 == 2'd3) ? 2'd2 : spp_log2;
   assign x_offset = ADDR_W'(input_x) << spp;
 
   for (genvar level = 0; level <= LEVELS; level++) begin : g_level
@@ -50,9 +50,9 @@ module cpa_expander_row
   end
 
   for (genvar row = 0; row < COORD_W; row++) begin : g_product
-    assign g_level[0].term[row] = input_y[row] ? (ADDR_W'(cfg_surface_pitch) << row) : '0;
+    assign g_level[0].term[row] = input_y[row] ? (ADDR_W'(surface_pitch) << row) : '0;
   end
-  assign g_level[0].term[COORD_W] = cfg_surface_base;
+  assign g_level[0].term[COORD_W] = surface_base;
   assign g_level[0].term[COORD_W + 1] = x_offset;
 
   // CARRY-SAVE TREE

@@ -20,23 +20,38 @@ module cpa_fp32_accumulate (
 
   // HELD SUM OVERFLOW
   logic [36:0] held_magnitude;
-  logic [36:0] overflow_mask;
+  logic [36:0] above_mask;
+  logic [36:0] threshold_mask;
+  logic [36:0] threshold_low;
+  logic        threshold_inside;
+  logic        held_above;
+  logic        held_rounds_up;
+  logic        held_one_below;
   logic        held_special;
   logic        held_overflow;
 
-  // The held sum is compared with 2^128 instead of the rounding threshold, and a negative sum through
-  // its ones' complement, to keep the test short. A running sum that close to the threshold may end
-  // as either the infinity or the largest finite value.
+  // The smallest magnitude that rounds to 2^128 is (2^25 - 1) * 2^(256 - E) units, a run of 25 ones
+  // from bit 256 - E. The ones' complement of a negative sum is one unit short, so a negative sum also
+  // overflows when its complement is exactly one below the threshold.
   assign held_magnitude = held_sum[36:0] ^ {37{held_sum[37]}};
 
   always_comb begin
     for (int i = 0; i < 37; i++) begin
-      overflow_mask[i] = {1'b0, held_exponent} >= 9'(281 - i);
+      above_mask[i] = {1'b0, held_exponent} >= 9'(281 - i);
+      threshold_mask[i] = ({1'b0, held_exponent} >= 9'(256 - i)) & ~above_mask[i];
+      threshold_low[i] = {1'b0, held_exponent} == 9'(256 - i);
     end
   end
 
+  // Below E = 244 the run reaches past bit 36, which no held sum can fill.
+  assign threshold_inside = held_exponent >= 8'd244;
+
+  assign held_above = |(held_magnitude & above_mask);
+  assign held_rounds_up = threshold_inside & &(held_magnitude | ~threshold_mask);
+  assign held_one_below = threshold_inside & held_sum[37] & &((held_magnitude ^ threshold_low) | above_mask);
+
   assign held_special = held_nan | held_pos_inf | held_neg_inf;
-  assign held_overflow = ~held_special & |(held_magnitude & overflow_mask);
+  assign held_overflow = ~held_special & (held_above | held_rounds_up | held_one_below);
 
   // ENTRY OPERAND
   logic        use_held;

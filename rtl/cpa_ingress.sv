@@ -11,7 +11,9 @@ module cpa_ingress
   input  logic [REQ_W-1:0] req_data,
   output logic             head_valid,
   input  logic             head_ready,
-  output logic [REQ_W-1:0] head_data
+  output logic [REQ_W-1:0] head_data,
+  output logic             stat_request,
+  output logic             stat_rate_write
 );
 
   logic             ready_q;
@@ -47,6 +49,17 @@ module cpa_ingress
       ready_q <= cfg_loaded & ~spare_valid_d;
       head_valid_q <= head_valid_d;
       spare_valid_q <= spare_valid_d;
+    end
+  end
+
+  // STATISTICS PULSES
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      stat_request <= 1'b0;
+      stat_rate_write <= 1'b0;
+    end else begin
+      stat_request <= push;
+      stat_rate_write <= push & (req_data[REQ_OPCODE_LSB +: OPCODE_W] == OP_RATE);
     end
   end
 

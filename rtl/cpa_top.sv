@@ -120,6 +120,7 @@ module cpa_top
   cpa_ahb_regs u_ahb_regs (
     .clk_ahb          (clk_ahb),
     .rst_ahb_n        (ahb_reset_n),
+    .rst_ahb_port_n   (rst_ahb_n),
     .test_mode        (test_mode),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
@@ -188,16 +189,18 @@ module cpa_top
 
   // INGRESS
   cpa_ingress u_ingress (
-    .clk_core   (clk_core),
-    .rst_core_n (core_reset_n),
-    .test_mode  (test_mode),
-    .cfg_loaded (cfg_loaded),
-    .req_valid  (req_valid),
-    .req_ready  (req_ready),
-    .req_data   (req_data),
-    .head_valid (expander_valid),
-    .head_ready (expander_ready),
-    .head_data  (expander_data)
+    .clk_core        (clk_core),
+    .rst_core_n      (core_reset_n),
+    .test_mode       (test_mode),
+    .cfg_loaded      (cfg_loaded),
+    .req_valid       (req_valid),
+    .req_ready       (req_ready),
+    .req_data        (req_data),
+    .head_valid      (expander_valid),
+    .head_ready      (expander_ready),
+    .head_data       (expander_data),
+    .stat_request    (stat_request),
+    .stat_rate_write (stat_rate_write)
   );
 
   // EXPANDER
@@ -223,8 +226,6 @@ module cpa_top
     .smp1_credit       (smp_credit[1]),
     .smp2_credit       (smp_credit[2]),
     .smp3_credit       (smp_credit[3]),
-    .stat_request      (stat_request),
-    .stat_rate_write   (stat_rate_write),
     .scan_en           (scan_en),
     .test_mode         (test_mode),
     .scan_in           (scan_in[EXPANDER_SCAN_LSB +: EXPANDER_SCAN_CHAINS]),

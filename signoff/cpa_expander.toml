@@ -71,12 +71,6 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "stat_*"
-output_ns = [0.0, 0.86]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]

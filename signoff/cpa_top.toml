@@ -102,12 +102,12 @@ stage = "layout"
 reason = "scan chains are stitched after global placement"
 
 # STRUCTURE
-# The AHB-Lite slave of the interface specification ("Registers") inserts no wait state and answers every
-# transfer OKAY, so both response outputs are constants.
+# The AHB-Lite slave of the interface specification ("Registers") answers every transfer OKAY, so its response
+# output is a constant.
 [[allow]]
 what = "constant_output"
-names = ["ahb_hreadyout", "ahb_hresp"]
-reason = "zero-wait-state slave that answers OKAY only: ahb_hreadyout is always high and ahb_hresp always 0 (interface specification, section Registers)"
+names = ["ahb_hresp"]
+reason = "the slave answers OKAY only: ahb_hresp is always 0 (interface specification, section Registers)"
 
 # Every register is a 32-bit word, and every transfer is decoded alone.
 [[allow]]

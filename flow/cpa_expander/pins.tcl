@@ -16,9 +16,9 @@ foreach lane {0 1 2 3} {
 }
 
 # SOUTH STRIP
-# Clock, reset, configuration, statistics and test ports come from the top's south strip.
+# Clock, reset, configuration and test ports come from the top's south strip.
 set middle [expr {$width / 2.0}]
 set_io_pin_constraint -pin_names [port_names clk_core] -region bottom:[expr {$middle - 0.6}]-[expr {$middle + 0.6}]
-set_io_pin_constraint -pin_names [port_names rst_core_n cfg_* stat_*] -region bottom:1-[expr {$middle - 1}]
+set_io_pin_constraint -pin_names [port_names rst_core_n cfg_*] -region bottom:1-[expr {$middle - 1}]
 set_io_pin_constraint -pin_names [port_names scan_en test_mode scan_in* scan_out*] \
   -region bottom:[expr {$middle + 1}]-[expr {$width - 1}]

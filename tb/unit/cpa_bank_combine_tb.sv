@@ -6,7 +6,6 @@ module cpa_bank_combine_tb;
 
   localparam int ENTRIES = 4;
   localparam int MAX_FOLD = 1100;
-  localparam int MAX_CHOICES = 16;      // distinct serial results a fold may branch into
   localparam int REPORT_LIMIT = 20;
 
   // FP32 CONSTANTS
@@ -51,13 +50,24 @@ module cpa_bank_combine_tb;
   int exact_checks;
   int bound_checks;
   int chained_operations;
-  int branched_folds;
+  int serial_only_overflows;   // serial fold overflows, running sum stays finite
+  int running_only_overflows;  // running sum overflows, serial fold stays finite
+  int returned_overflows;      // infinity from a running sum that later came back
+  int undecided_folds;         // more than one result allowed
   int worst_error;  // hundredths of the bound per operand, 2 being the limit
+
+  string phase;
+  int    phase_errors [string];
 
   task automatic report_error(input string message);
     errors++;
+    if (phase_errors.exists(phase)) begin
+      phase_errors[phase]++;
+    end else begin
+      phase_errors[phase] = 1;
+    end
     if (errors <= REPORT_LIMIT) begin
-      $display("ERROR t=%0t %s", $time, message);
+      $display("ERROR t=%0t %s", $time, (phase == "") ? message : {phase, ": ", message});
     end
   endtask
 
@@ -240,82 +250,149 @@ module cpa_bank_combine_tb;
   int          last_entry;
   int          cycle;
 
-  // FADD FOLD BOUND
-  // T is the rounding threshold to infinity, (2^25 - 1) * 2^103.
-  function automatic logic near_overflow(input wide_t total, input int count);
-    wide_t threshold;
-    wide_t margin;
-    threshold = ((wide_t'(1) <<< 25) - wide_t'(1)) <<< 252;
-    margin = wide_t'(2 * count) <<< 253;
-    return absolute(absolute(total) - threshold) <= margin;
-  endfunction
-
   function automatic wide_t finite_magnitude(input logic [31:0] x);
     return is_finite(x) ? absolute(daz_value(x)) : '0;
   endfunction
 
-  // Serial folds of an entry's first count operands. A partial sum near the overflow threshold may be
-  // either the infinity or the largest finite value, so the fold branches there. Branches that reach
-  // the same value merge, keeping the larger M.
-  logic [31:0] choice_value [MAX_CHOICES];
-  wide_t       choice_largest [MAX_CHOICES];
-  int          choice_count;
-  logic        choice_overflow;
-
-  function automatic void add_choice(input logic [31:0] value, input wide_t largest, inout logic [31:0] values [MAX_CHOICES], inout wide_t largests [MAX_CHOICES], inout int count);
-    wide_t bigger;
-    bigger = (finite_magnitude(value) > largest) ? finite_magnitude(value) : largest;
-    for (int n = 0; n < count; n++) begin
-      if (values[n] == value) begin
-        if (bigger > largests[n]) begin
-          largests[n] = bigger;
-        end
-        return;
-      end
-    end
-    if (count == MAX_CHOICES) begin
-      choice_overflow = 1'b1;
-      return;
-    end
-    values[count] = value;
-    largests[count] = bigger;
-    count++;
+  function automatic wide_t larger(input wide_t a, input wide_t b);
+    return (a > b) ? a : b;
   endfunction
 
-  function automatic void serial_fadd(input int entry, input int count);
-    logic [31:0] next_value [MAX_CHOICES];
-    wide_t       next_largest [MAX_CHOICES];
-    int          next_count;
-    wide_t       largest;
-    wide_t       total;
-    logic [31:0] operand;
-    logic [31:0] next;
-    choice_overflow = 1'b0;
-    choice_value[0] = fold_operand[entry][0];
-    choice_largest[0] = finite_magnitude(fold_operand[entry][0]);
-    choice_count = 1;
-    for (int j = 1; j < count; j++) begin
-      operand = fold_operand[entry][j];
-      next_count = 0;
-      for (int n = 0; n < choice_count; n++) begin
-        largest = choice_largest[n];
-        if (finite_magnitude(operand) > largest) begin
-          largest = finite_magnitude(operand);
-        end
-        next = reference_fadd(choice_value[n], operand);
-        add_choice(next, largest, next_value, next_largest, next_count);
-        if (is_finite(choice_value[n]) && is_finite(operand)) begin
-          total = daz_value(choice_value[n]) + daz_value(operand);
-          if (near_overflow(total, count)) begin
-            next = is_inf(next) ? {next[31], POS_MAX[30:0]} : {total < 0, 8'hFF, 23'd0};
-            add_choice(next, largest, next_value, next_largest, next_count);
-          end
-        end
-      end
-      choice_value = next_value;
-      choice_largest = next_largest;
-      choice_count = next_count;
+  // RUNNING SUM MODEL
+  // A chained fold overflows on the bank's unrounded running sum, not on the serial partial sums. The
+  // bench keeps that sum exactly and counts the adds that may have dropped bits below the unit
+  // 2^(E-153). Each such add moves the bank's sum by less than one unit, so only an exact sum within
+  // that many units of the threshold may go either way. Special flags are kept as the set of states
+  // that the bank may be in, indexed {nan, +inf, -inf}.
+  localparam wide_t THRESHOLD = ((wide_t'(1) <<< 25) - wide_t'(1)) <<< 252;  // (2 - 2^-24) * 2^127
+
+  localparam int BELOW = 0;
+  localparam int ABOVE = 1;
+  localparam int EITHER = 2;
+
+  wide_t      run_sum [ENTRIES];
+  int         run_exponent [ENTRIES];
+  int         run_inexact [ENTRIES];
+  logic [7:0] run_states [ENTRIES];
+  logic       run_special [ENTRIES];     // an infinity or NaN came in as an operand or entry value
+  wide_t      fold_exact [ENTRIES];      // exact sum of the fold's finite operands
+  wide_t      serial_largest [ENTRIES];  // M over operands and serial partial sums
+  wide_t      exact_largest [ENTRIES];   // M over operands and exact partial sums
+
+  function automatic logic [2:0] special_flags(input logic [31:0] x);
+    if (is_nan(x)) begin
+      return 3'b100;
     end
+    if (is_inf(x)) begin
+      return x[31] ? 3'b001 : 3'b010;
+    end
+    return 3'b000;
+  endfunction
+
+  function automatic wide_t finite_value(input logic [31:0] x);
+    return is_finite(x) ? daz_value(x) : '0;
+  endfunction
+
+  function automatic wide_t unit_of(input int exponent);
+    return (exponent > 4) ? (wide_t'(1) <<< (exponent - 4)) : wide_t'(1);
+  endfunction
+
+  function automatic int overflow_side(input int entry);
+    wide_t magnitude;
+    wide_t margin;
+    magnitude = absolute(run_sum[entry]);
+    margin = wide_t'(run_inexact[entry]) * unit_of(run_exponent[entry]);
+    if (magnitude >= THRESHOLD + margin) begin
+      return ABOVE;
+    end
+    if (magnitude <= THRESHOLD - margin) begin
+      return BELOW;
+    end
+    return EITHER;
+  endfunction
+
+  function automatic logic [7:0] add_flags(input logic [7:0] states, input logic [2:0] flags);
+    logic [7:0] result;
+    result = '0;
+    for (int state = 0; state < 8; state++) begin
+      if (states[state]) begin
+        result[3'(state) | flags] = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  // Follow the bank's running sum through one FADD operation of an entry.
+  function automatic void track_fadd(input int entry, input logic start, input logic chain, input logic [31:0] e, input logic [31:0] b);
+    logic [2:0] overflow_flag;
+    int         exponent;
+    wide_t      unit;
+    if (start) begin
+      run_sum[entry] = finite_value(b);
+      run_exponent[entry] = int'(b[30:23]);
+      run_inexact[entry] = 0;
+      run_states[entry] = add_flags(8'd1, special_flags(b));
+      run_special[entry] = !is_finite(b);
+      fold_exact[entry] = finite_value(b);
+      return;
+    end
+
+    // Overflow of the held sum, or a fresh start from the written entry value
+    if (chain) begin
+      overflow_flag = (run_sum[entry] < 0) ? 3'b001 : 3'b010;
+      if (run_states[entry][0]) begin
+        case (overflow_side(entry))
+          ABOVE: run_states[entry] = add_flags(8'd1, overflow_flag) | (run_states[entry] & 8'hFE);
+          EITHER: run_states[entry] = add_flags(8'd1, overflow_flag) | run_states[entry];
+          default: ;
+        endcase
+      end
+    end else begin
+      run_sum[entry] = finite_value(e);
+      run_exponent[entry] = int'(e[30:23]);
+      run_inexact[entry] = 0;
+      run_states[entry] = add_flags(8'd1, special_flags(e));
+      run_special[entry] = !is_finite(e);
+    end
+
+    // Add the operand
+    exponent = (int'(b[30:23]) > run_exponent[entry]) ? int'(b[30:23]) : run_exponent[entry];
+    unit = unit_of(exponent);
+    if (run_inexact[entry] > 0 || (run_sum[entry] % unit) != 0 || (finite_value(b) % unit) != 0) begin
+      run_inexact[entry]++;
+    end
+    run_exponent[entry] = exponent;
+    run_sum[entry] = run_sum[entry] + finite_value(b);
+    run_states[entry] = add_flags(run_states[entry], special_flags(b));
+    run_special[entry] = run_special[entry] || !is_finite(b);
+    fold_exact[entry] = fold_exact[entry] + finite_value(b);
+  endfunction
+
+  // Results that the bank may write for the operation just tracked: bit 0 finite, 1 -inf, 2 +inf, 3 NaN.
+  function automatic logic [3:0] fadd_outcomes(input int entry);
+    logic [3:0] outcomes;
+    logic [3:0] rounded_overflow;
+    outcomes = '0;
+    rounded_overflow = (run_sum[entry] < 0) ? 4'b0010 : 4'b0100;
+    for (int state = 0; state < 8; state++) begin
+      if (!run_states[entry][state]) begin
+        continue;
+      end
+      if (state[2] || (state[1] && state[0])) begin
+        outcomes[3] = 1'b1;
+      end else if (state[1]) begin
+        outcomes[2] = 1'b1;
+      end else if (state[0]) begin
+        outcomes[1] = 1'b1;
+      end else begin
+        case (overflow_side(entry))
+          BELOW: outcomes[0] = 1'b1;
+          ABOVE: outcomes = outcomes | rounded_overflow;
+          default: outcomes = outcomes | rounded_overflow | 4'b0001;
+        endcase
+      end
+    end
+    return outcomes;
   endfunction
 
   function automatic wide_t fold_bound(input wide_t largest, input int count);
@@ -339,22 +416,51 @@ module cpa_bank_combine_tb;
   logic [31:0] record_expected [4];
   logic        record_single [4];
   logic [31:0] record_single_value [4];
-  int          record_choices [4];
-  logic [31:0] record_choice_value [4][MAX_CHOICES];
-  wide_t       record_choice_bound [4][MAX_CHOICES];
-  logic        record_unresolved [4];
+  logic [3:0]  record_outcomes [4];     // as fadd_outcomes, 0 for no fold check
+  wide_t       record_serial_bound [4];
+  wide_t       record_exact_sum [4];
+  wide_t       record_exact_bound [4];
 
-  function automatic logic within_bound(input logic [31:0] result, input logic [31:0] expected, input wide_t bound);
-    if (is_nan(expected)) begin
-      return result == QUIET_NAN;
+  function automatic string outcome_text(input logic [3:0] outcomes);
+    string text;
+    text = "";
+    if (outcomes[0]) begin
+      text = {text, " finite"};
     end
-    if (is_inf(expected)) begin
-      return result == expected;
+    if (outcomes[1]) begin
+      text = {text, " -inf"};
     end
-    if (!is_finite(result)) begin
+    if (outcomes[2]) begin
+      text = {text, " +inf"};
+    end
+    if (outcomes[3]) begin
+      text = {text, " NaN"};
+    end
+    return text;
+  endfunction
+
+  // A finite chained result is held to the serial fold where that is finite, else to the exact sum.
+  function automatic logic fold_matches(input int slot, input logic [31:0] result);
+    logic [3:0] outcomes;
+    logic [31:0] serial;
+    outcomes = record_outcomes[slot];
+    serial = record_expected[slot];
+    if (is_nan(result)) begin
+      return outcomes[3] && (result == QUIET_NAN);
+    end
+    if (result == POS_INF) begin
+      return outcomes[2];
+    end
+    if (result == NEG_INF) begin
+      return outcomes[1];
+    end
+    if (!outcomes[0]) begin
       return 1'b0;
     end
-    return absolute(exact_value(result) - daz_value(expected)) <= bound;
+    if (is_finite(serial)) begin
+      return absolute(exact_value(result) - daz_value(serial)) <= record_serial_bound[slot];
+    end
+    return absolute(exact_value(result) - record_exact_sum[slot]) <= record_exact_bound[slot];
   endfunction
 
   task automatic retire();
@@ -388,29 +494,20 @@ module cpa_bank_combine_tb;
         report_error($sformatf("FADD entry %0d gave denormal %h", record_entry[slot], w_value));
       end
     end
-    if (record_choices[slot] > 0) begin
-      logic matched;
+    if (record_outcomes[slot] != 4'd0) begin
       checks++;
       bound_checks++;
-      matched = 1'b0;
-      for (int n = 0; n < record_choices[slot]; n++) begin
-        if (within_bound(w_value, record_choice_value[slot][n], record_choice_bound[slot][n])) begin
-          matched = 1'b1;
-        end
-      end
-      if (is_finite(w_value) && is_finite(record_choice_value[slot][0])) begin
+      if (is_finite(w_value) && is_finite(record_expected[slot])) begin
         wide_t unit;
         wide_t error;
-        unit = record_choice_bound[slot][0] / 2;
-        error = absolute(exact_value(w_value) - daz_value(record_choice_value[slot][0])) * 100 / unit;
+        unit = record_serial_bound[slot] / 2;
+        error = absolute(exact_value(w_value) - daz_value(record_expected[slot])) * 100 / unit;
         if (error > wide_t'(worst_error)) begin
           worst_error = int'(error);
         end
       end
-      if (record_unresolved[slot]) begin
-        report_error($sformatf("FADD entry %0d position %0d: more than %0d serial results near overflow, not decided", record_entry[slot], record_position[slot], MAX_CHOICES));
-      end else if (!matched) begin
-        report_error($sformatf("FADD chain entry %0d position %0d gave %h, serial %h, bound %0d units of 2^-149", record_entry[slot], record_position[slot], w_value, record_choice_value[slot][0], record_choice_bound[slot][0]));
+      if (!fold_matches(slot, w_value)) begin
+        report_error($sformatf("FADD chain entry %0d position %0d gave %h, allowed%s, serial %h, exact sum rounds to %h", record_entry[slot], record_position[slot], w_value, outcome_text(record_outcomes[slot]), record_expected[slot], round_value(record_exact_sum[slot])));
       end
     end
     entry_ram[record_entry[slot]] = w_value;
@@ -423,16 +520,24 @@ module cpa_bank_combine_tb;
     count = fold_count[entry];
     record_exact[slot] = 1'b0;
     record_single[slot] = 1'b0;
-    record_choices[slot] = 0;
-    record_unresolved[slot] = 1'b0;
+    record_outcomes[slot] = 4'd0;
+    if (fold_opcode[entry] == OP_FADD) begin
+      track_fadd(entry, count == 1, chain, e, b);
+    end
     if (count == 1) begin
       fold_serial[entry] = b;
+      serial_largest[entry] = finite_magnitude(b);
+      exact_largest[entry] = finite_magnitude(b);
       record_exact[slot] = 1'b1;
       record_expected[slot] = b;
       return;
     end
     fold_serial[entry] = reference_combine(fold_opcode[entry], fold_serial[entry], b);
     record_expected[slot] = fold_serial[entry];
+    if (fold_opcode[entry] == OP_FADD) begin
+      serial_largest[entry] = larger(serial_largest[entry], larger(finite_magnitude(b), finite_magnitude(fold_serial[entry])));
+      exact_largest[entry] = larger(exact_largest[entry], larger(finite_magnitude(b), absolute(fold_exact[entry])));
+    end
     if (fold_opcode[entry] != OP_FADD || count == 2 || !fold_chained[entry]) begin
       record_exact[slot] = 1'b1;
       return;
@@ -441,15 +546,23 @@ module cpa_bank_combine_tb;
       record_single[slot] = 1'b1;
       record_single_value[slot] = reference_fadd(e, b);
     end
-    serial_fadd(entry, count);
-    record_choices[slot] = choice_count;
-    for (int n = 0; n < choice_count; n++) begin
-      record_choice_value[slot][n] = choice_value[n];
-      record_choice_bound[slot][n] = fold_bound(choice_largest[n], count);
+    record_outcomes[slot] = fadd_outcomes(entry);
+    record_serial_bound[slot] = fold_bound(serial_largest[entry], count);
+    record_exact_sum[slot] = fold_exact[entry];
+    record_exact_bound[slot] = fold_bound(exact_largest[entry], count);
+
+    // Folds on which the serial fold and the running sum disagree about overflow
+    if (record_outcomes[slot] == 4'b0001 && !is_finite(fold_serial[entry])) begin
+      serial_only_overflows++;
     end
-    record_unresolved[slot] = choice_overflow;
-    if (choice_count > 1) begin
-      branched_folds++;
+    if (!record_outcomes[slot][0] && !record_outcomes[slot][3] && is_finite(fold_serial[entry])) begin
+      running_only_overflows++;
+    end
+    if ((record_outcomes[slot] == 4'b0010 || record_outcomes[slot] == 4'b0100) && !run_special[entry] && overflow_side(entry) == BELOW) begin
+      returned_overflows++;
+    end
+    if (record_outcomes[slot] != 4'b0001 && record_outcomes[slot] != 4'b0010 && record_outcomes[slot] != 4'b0100 && record_outcomes[slot] != 4'b1000) begin
+      undecided_folds++;
     end
   endtask
 
@@ -542,6 +655,31 @@ module cpa_bank_combine_tb;
     end
   endtask
 
+  function automatic void load_sequence(input logic [31:0] operands [$]);
+    foreach (operands[n]) begin
+      sequence_operand[n] = operands[n];
+    end
+  endfunction
+
+  task automatic run_chain(input int count);
+    int gaps [3] = '{0, 1, 3};
+    foreach (gaps[g]) begin
+      run_fold(1, OP_FADD, count, gaps[g]);
+      idle(2);
+    end
+  endtask
+
+  // Run an FADD sequence as loaded and again with every sign inverted.
+  task automatic run_mirrored(input string name, input int count);
+    phase = name;
+    run_chain(count);
+    for (int n = 0; n < count; n++) begin
+      sequence_operand[n][31] = ~sequence_operand[n][31];
+    end
+    phase = {name, ", mirrored"};
+    run_chain(count);
+  endtask
+
   // RESET
   task automatic apply_reset(input int cycles);
     rst_n = 1'b0;
@@ -625,6 +763,62 @@ module cpa_bank_combine_tb;
     return random_float(center, spread, special_percent);
   endfunction
 
+  // k * 2^p as FP32, for 0 < k < 2^24 and a normal result.
+  function automatic logic [31:0] scaled_float(input logic sign, input int k, input int p);
+    int top;
+    top = 0;
+    for (int bit_index = 0; bit_index < 24; bit_index++) begin
+      if (k[bit_index]) begin
+        top = bit_index;
+      end
+    end
+    return {sign, 8'(p + top + 127), 23'(k << (23 - top))};
+  endfunction
+
+  // Chains that cross the overflow threshold within a few units of 2^101 and are mostly brought back.
+  function automatic void load_threshold_chain(input int length);
+    logic sign;
+    int   below_max;
+    int   distance;
+    int   coarse_distance;
+    sign = 1'($urandom);
+    below_max = $urandom_range(3);
+    distance = $urandom_range(7) - 3;
+
+    // The pair of halves steps in units of 2^103, and 2^127 + 2^127 overflows the significand.
+    coarse_distance = distance / 3;
+    if (below_max == 0 && coarse_distance > 0) begin
+      coarse_distance = 0;
+    end
+
+    case ($urandom_range(3))
+      0: begin
+        sequence_operand[0] = scaled_float(sign, 24'hFF_FFFF - below_max, 104);
+        sequence_operand[1] = scaled_float(sign, 4 + (8 * below_max) + distance, 101);
+      end
+      1: begin
+        sequence_operand[0] = scaled_float(sign, 24'h80_0000 + below_max, 104);
+        sequence_operand[1] = scaled_float(sign, 24'hFF_FFFF - (2 * below_max) + coarse_distance, 103);
+      end
+      2: begin
+        sequence_operand[0] = scaled_float(sign, 24'hFF_FFFF - below_max, 104);
+        sequence_operand[1] = {sign, 8'(200 + $urandom_range(32)), 23'($urandom)};
+      end
+      default: begin
+        sequence_operand[0] = {sign, 8'(253 + $urandom_range(1)), 23'($urandom)};
+        sequence_operand[1] = {sign, 8'(252 + $urandom_range(2)), 23'($urandom)};
+      end
+    endcase
+    for (int n = 2; n < length; n++) begin
+      case ($urandom_range(3))
+        0: sequence_operand[n] = {~sign, 8'(251 + $urandom_range(3)), 23'($urandom)};
+        1: sequence_operand[n] = {sign, 8'(200 + $urandom_range(40)), 23'($urandom)};
+        2: sequence_operand[n] = {1'($urandom), 8'(240 + $urandom_range(14)), 23'($urandom)};
+        default: sequence_operand[n] = scaled_float(sign, 4 + $urandom_range(8), 101);
+      endcase
+    end
+  endfunction
+
   function automatic int random_center();
     case ($urandom_range(5))
       0: return 1 + $urandom_range(8);
@@ -667,7 +861,10 @@ module cpa_bank_combine_tb;
     exact_checks = 0;
     bound_checks = 0;
     chained_operations = 0;
-    branched_folds = 0;
+    serial_only_overflows = 0;
+    running_only_overflows = 0;
+    returned_overflows = 0;
+    undecided_folds = 0;
     worst_error = 0;
     cycle = 0;
     last_valid = 1'b0;
@@ -735,6 +932,21 @@ module cpa_bank_combine_tb;
     run_fold(2, OP_FADD, 6, 0);
     idle(2);
 
+    // Running sums at the overflow threshold
+    load_sequence('{32'hFF7F_FFFF, 32'hF300_0000, 32'h7F00_0000});
+    run_mirrored("threshold reached by the largest finite value and half its last place", 3);
+    load_sequence('{32'hFF00_0000, 32'hFF00_0000, 32'h7F00_0000});
+    run_mirrored("2^128 reached by two halves", 3);
+    load_sequence('{32'h7F00_0000, 32'h7EFF_FFFF, 32'hFF00_0000});
+    run_mirrored("threshold reached within one binade", 3);
+    load_sequence('{32'h7F7F_FFFF, 32'h72C0_0000, 32'hFF00_0000});
+    run_mirrored("one unit of 2^101 below the threshold", 3);
+    load_sequence('{32'h7F00_0000, 32'hF200_0000, 32'h7E80_0000, 32'h7E7F_FFFE, 32'hFF00_0000});
+    run_mirrored("serial partial sum overflows, running sum one unit below", 5);
+    load_sequence('{32'h7F00_0000, 32'h72FF_FFFF, 32'h72FF_FFFF, 32'h7EFF_FFFE, 32'hFF00_0000});
+    run_mirrored("running sum overflows, serial partial sum below", 5);
+    phase = "";
+
     // Back-to-back FADD chains of 1 to 20
     for (int trial = 0; trial < 6000; trial++) begin
       entry = $urandom_range(ENTRIES - 1);
@@ -754,6 +966,19 @@ module cpa_bank_combine_tb;
       end
     end
     idle(2);
+
+    // Chains near the overflow threshold
+    phase = "random chains near the overflow threshold";
+    for (int trial = 0; trial < 4000; trial++) begin
+      entry = $urandom_range(ENTRIES - 1);
+      length = 2 + $urandom_range(6);
+      load_threshold_chain(length);
+      fold_count[entry] = 0;
+      run_fold(entry, OP_FADD, length, ($urandom_range(7) == 0) ? 1 : 0);
+      idle($urandom_range(1));
+    end
+    idle(2);
+    phase = "";
 
     // A chain as long as the combine count allows, in one direction
     for (int n = 0; n < 1023; n++) begin
@@ -802,9 +1027,13 @@ module cpa_bank_combine_tb;
     end
     idle(3);
 
-    $display("checks %0d: exact %0d, within bound %0d; chained operations %0d, branched folds %0d", checks, exact_checks, bound_checks, chained_operations, branched_folds);
+    $display("checks %0d: exact %0d, within bound %0d; chained operations %0d", checks, exact_checks, bound_checks, chained_operations);
+    $display("overflow of chained folds: serial only %0d, running sum only %0d, running sum and back %0d, undecided %0d", serial_only_overflows, running_only_overflows, returned_overflows, undecided_folds);
     $display("worst chained error %0d.%02d times c units of the larger of ulp(M) and 2^-126", worst_error / 100, worst_error % 100);
-    if (errors == 0 && exact_checks > 0 && bound_checks > 0) begin
+    foreach (phase_errors[name]) begin
+      $display("errors in %s: %0d", (name == "") ? "other checks" : name, phase_errors[name]);
+    end
+    if (errors == 0 && exact_checks > 0 && bound_checks > 0 && serial_only_overflows > 0 && running_only_overflows > 0 && returned_overflows > 0) begin
       $display("BENCH PASS checks=%0d", checks);
       $finish;
     end else begin

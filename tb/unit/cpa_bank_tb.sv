@@ -6,6 +6,9 @@ module cpa_bank_tb;
   localparam int DRAIN_BOUND = 6 * N;
   localparam int REPORT_LIMIT = 20;
   localparam logic [1:0] BANK = 2'd2;
+  localparam int STREAM_SAMPLES = 2000;
+  localparam int HEAD_WAIT_BOUND = 4;
+  localparam int unsigned NO_SAMPLE = '1;
 
   // DUT
   logic                        clk;
@@ -198,14 +201,16 @@ module cpa_bank_tb;
 
         address = send_address.pop_front();
         operation = send_operation.pop_front();
-        smp_valid <= 1'b1;
-        smp_data <= {operation.opcode, 28'(address), operation.operand};
-        expected[address].push_back(operation);
-        credits--;
-        sent++;
-        outstanding++;
-        if (measure_latency && latency_start < 0) begin
-          latency_start = cycle;
+        if (address != NO_SAMPLE) begin
+          smp_valid <= 1'b1;
+          smp_data <= {operation.opcode, 28'(address), operation.operand};
+          expected[address].push_back(operation);
+          credits--;
+          sent++;
+          outstanding++;
+          if (measure_latency && latency_start < 0) begin
+            latency_start = cycle;
+          end
         end
       end
     end
@@ -245,12 +250,54 @@ module cpa_bank_tb;
     end
   end
 
+  // HEAD WAIT
+  // The head of the drain order takes no combine while l2_ready is high, so it waits at most for the operations
+  // already in flight to it.
+  int head_wait;
+  int head_wait_worst;
+
+  always @(posedge clk) begin
+    if (rst_core_n && u_dut.rst_n) begin
+      if (!u_dut.order_empty && l2_ready && !u_dut.drain_go) begin
+        head_wait <= head_wait + 1;
+        if (head_wait + 1 > head_wait_worst) begin
+          head_wait_worst <= head_wait + 1;
+        end
+        if (head_wait + 1 > HEAD_WAIT_BOUND) begin
+          fail($sformatf("the drain-order head waited %0d cycles with l2_ready high", head_wait + 1));
+        end
+      end else begin
+        head_wait <= 0;
+      end
+    end
+  end
+
   // A sample that queues in the cycle that the drain takes its entry
   bit drain_met_conflict;
 
   always @(posedge clk) begin
     if (u_dut.drain_go && u_dut.conflicted) begin
       drain_met_conflict <= 1'b1;
+    end
+  end
+
+  // Samples that the lookup takes during a stream, and drains from the operand RAM until the last of them
+  bit     stream_watch;
+  longint stream_first;
+  longint stream_last;
+  int     stream_pops;
+  int     stream_drains;
+
+  always @(posedge clk) begin
+    if (stream_watch && u_dut.sample_pop) begin
+      if (stream_pops == 0) begin
+        stream_first <= cycle;
+      end
+      stream_last <= cycle;
+      stream_pops <= stream_pops + 1;
+    end
+    if (stream_watch && stream_pops < STREAM_SAMPLES && u_dut.drain_go) begin
+      stream_drains <= stream_drains + 1;
     end
   end
 
@@ -281,6 +328,52 @@ module cpa_bank_tb;
     end
   endtask
 
+  // MODEL TRACES
+  // A step is one cycle of a bank protocol counterexample: l2_ready and the sample that the lookup sees, on
+  // address A or B. The sample is sent one cycle ahead, since it passes the input FIFO's head register first.
+  typedef struct {
+    bit         ready;
+    bit         sample;
+    bit         second;
+    logic [3:0] opcode;
+  } step_t;
+
+  function automatic step_t idle_step(input bit ready);
+    return '{ready, 1'b0, 1'b0, OP_ADD};
+  endfunction
+
+  function automatic step_t sample_step(input bit ready, input bit second, input logic [3:0] opcode);
+    return '{ready, 1'b1, second, opcode};
+  endfunction
+
+  // The n-th sample of a trace has the operand n, as in the case files.
+  task automatic replay_trace(input string name, input step_t steps [$], input int unsigned base,
+                              input int expected_conflicts);
+    int conflicts_start;
+    int number;
+
+    conflicts_start = conflicts;
+    number = 0;
+    ready_script.delete();
+    ready_script.push_back(0);
+    foreach (steps[i]) begin
+      ready_script.push_back(int'(steps[i].ready));
+      if (steps[i].sample) begin
+        number++;
+        queue_sample(base + int'(steps[i].second), steps[i].opcode, 32'(number));
+      end else begin
+        queue_sample(NO_SAMPLE, OP_ADD, '0);
+      end
+    end
+    wait_idle(500);
+    checks++;
+    if (conflicts - conflicts_start != expected_conflicts) begin
+      fail($sformatf("%s: %0d samples entered the conflict queue, expected %0d", name, conflicts - conflicts_start,
+                     expected_conflicts));
+    end
+    check_drained(name);
+  endtask
+
   // Addresses of this bank are chosen among a pool from a base.
   function automatic int unsigned pick(input int unsigned base, input int pool);
     return base + $urandom_range(pool - 1);
@@ -293,6 +386,8 @@ module cpa_bank_tb;
 
   initial begin
     int words_before;
+    int conflicts_before;
+    int combines_before;
 
     errors = 0;
     checks = 0;
@@ -392,6 +487,81 @@ module cpa_bank_tb;
     wait_idle(3000);
     check_drained("count full");
 
+    // TOGGLING PORT: ten ADDs to one address, one a cycle, while l2_ready toggles every cycle
+    // No sample meets another class, so none may wait in the conflict queue, and some must combine.
+    for (int phase = 0; phase < 2; phase++) begin
+      ready_script.delete();
+      for (int i = 0; i < 60; i++) begin
+        ready_script.push_back((i + phase) % 2);
+      end
+      conflicts_before = conflicts;
+      combines_before = combines;
+      words_before = words;
+      for (int i = 0; i < 10; i++) begin
+        queue_sample(32'h3500, OP_ADD, 32'd1);
+      end
+      wait_idle(500);
+      checks++;
+      if (conflicts != conflicts_before || combines == combines_before) begin
+        fail($sformatf("toggling port from %0d: %0d conflicts and %0d combines in ten ADDs to one address", phase,
+                       conflicts - conflicts_before, combines - combines_before));
+      end
+      $display("FIGURE bank_toggling_port_from_%0d words %0d combines %0d", phase, words - words_before,
+               combines - combines_before);
+      check_drained("toggling port");
+    end
+
+    // MODEL COUNTEREXAMPLES OF THE HEAD RULE
+    // Pipeline traces, then message traces laid out in cycles: the port is open for the words that the trace
+    // sends to L2 and closed while it holds them.
+    replay_trace("pipeline head queues same class, no drain mask", '{sample_step(0, 0, OP_ADD),
+                 sample_step(1, 0, OP_ADD)}, 32'h3700, 0);
+    replay_trace("pipeline short drain bound", '{sample_step(0, 0, OP_ADD), sample_step(1, 0, OP_ADD),
+                 sample_step(0, 1, OP_ADD), sample_step(0, 1, OP_STORE), sample_step(0, 1, OP_ADD),
+                 sample_step(0, 0, OP_ADD)}, 32'h3710, 2);
+    replay_trace("pipeline short hot bound", '{sample_step(0, 0, OP_ADD), idle_step(1), idle_step(1), idle_step(1),
+                 idle_step(1)}, 32'h3720, 0);
+    replay_trace("pipeline buggy mask with waiters", '{sample_step(0, 0, OP_ADD), sample_step(0, 0, OP_STORE),
+                 sample_step(1, 0, OP_ADD)}, 32'h3730, 2);
+    replay_trace("pipeline hit wins read port", '{sample_step(0, 0, OP_ADD), idle_step(0), idle_step(0),
+                 sample_step(1, 0, OP_ADD), sample_step(0, 0, OP_ADD), idle_step(1)}, 32'h3740, 0);
+    replay_trace("messages head queues same class", '{sample_step(1, 0, OP_ADD), sample_step(1, 0, OP_ADD),
+                 sample_step(0, 0, OP_ADD), sample_step(1, 0, OP_ADD)}, 32'h3750, 0);
+    replay_trace("messages buggy mask with waiters", '{sample_step(1, 0, OP_ADD), sample_step(1, 0, OP_ADD),
+                 sample_step(0, 0, OP_ADD), sample_step(0, 0, OP_STORE), idle_step(0), idle_step(0), idle_step(0),
+                 sample_step(1, 0, OP_ADD)}, 32'h3760, 2);
+    replay_trace("messages no drain mask", '{sample_step(1, 0, OP_ADD), sample_step(1, 0, OP_ADD),
+                 sample_step(0, 0, OP_ADD), idle_step(0), idle_step(0), idle_step(0), idle_step(0),
+                 sample_step(1, 0, OP_ADD)}, 32'h3770, 0);
+
+    // BUSY PORT STREAM: ADDs to one address, one a cycle, with l2_ready high in a random half of the cycles
+    // The bank takes one sample a cycle and loses one input cycle for each entry drained from the operand RAM,
+    // so the lookup must take the whole stream within that many cycles.
+    ready_percent = 50;
+    conflicts_before = conflicts;
+    stream_pops = 0;
+    stream_drains = 0;
+    stream_watch = 1'b1;
+    for (int i = 0; i < STREAM_SAMPLES; i++) begin
+      queue_sample(32'h3600, OP_ADD, $urandom());
+    end
+    wait_idle(40000);
+    stream_watch = 1'b0;
+    ready_percent = 100;
+    wait_idle(2000);
+    checks++;
+    if (conflicts != conflicts_before) begin
+      fail($sformatf("busy port stream: %0d samples entered the conflict queue", conflicts - conflicts_before));
+    end
+    checks++;
+    if (stream_pops != STREAM_SAMPLES || stream_last - stream_first + 1 > STREAM_SAMPLES + stream_drains) begin
+      fail($sformatf("busy port stream: %0d samples taken in %0d cycles with %0d drains, bound %0d", stream_pops,
+                     stream_last - stream_first + 1, stream_drains, STREAM_SAMPLES + stream_drains));
+    end
+    $display("FIGURE bank_busy_stream_cycles %0d drains %0d conflicts %0d", stream_last - stream_first + 1,
+             stream_drains, conflicts - conflicts_before);
+    check_drained("busy port stream");
+
     // RANDOM TRAFFIC
     for (int phase = 0; phase < 8; phase++) begin
       int pool;
@@ -417,6 +587,7 @@ module cpa_bank_tb;
     end
     $display("FIGURE bank_samples %0d words %0d folded %0d conflicts %0d", sent, words, folded, conflicts);
     $display("FIGURE bank_drain_wait_worst %0d of %0d (%0d checks)", worst_wait, DRAIN_BOUND, bound_checks);
+    $display("FIGURE bank_head_wait_worst %0d of %0d", head_wait_worst, HEAD_WAIT_BOUND);
     if (errors == 0 && checks > 0 && bound_checks > 0 && conflicts > 0 && folded > 0) begin
       $display("BENCH PASS (%0d checks)", checks);
     end else begin

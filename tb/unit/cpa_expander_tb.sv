@@ -18,8 +18,6 @@ module cpa_expander_tb;
   logic [3:0]   smp_valid;
   logic [63:0]  smp_data [BANKS];
   logic [3:0]   smp_credit = '0;
-  logic         stat_request;
-  logic         stat_rate_write;
   logic [7:0]   scan_out;
 
   always #0.625 clk_core = ~clk_core;
@@ -46,13 +44,18 @@ module cpa_expander_tb;
     .smp3_valid        (smp_valid[3]),
     .smp3_data         (smp_data[3]),
     .smp3_credit       (smp_credit[3]),
-    .stat_request      (stat_request),
-    .stat_rate_write   (stat_rate_write),
     .scan_en           (1'b0),
     .test_mode         (1'b0),
     .scan_in           (8'h00),
     .scan_out          (scan_out)
   );
+
+  typedef struct packed {
+    logic [29:0] base;
+    logic [15:0] pitch;
+    logic [1:0]  spp;
+    logic [2:0]  shift;
+  } config_t;
 
   // MODEL STATE
   int unsigned    errors = 0;
@@ -62,9 +65,6 @@ module cpa_expander_tb;
   logic [63:0]    expected [BANKS][$];
   logic [127:0]   to_send [$];
   int unsigned    accepted = 0;
-  int unsigned    accepted_rates = 0;
-  int unsigned    stat_requests = 0;
-  int unsigned    stat_rates = 0;
   int             valid_percent = 100;
   int             drain_percent [BANKS] = '{100, 100, 100, 100};
   int             credit_delay = 0;                  // extra cycles before a bank returns a credit
@@ -73,6 +73,14 @@ module cpa_expander_tb;
   int unsigned    sent_samples = 0;
   longint         last_accept_cycle = -1;
   longint         first_sample_cycle = -1;
+  logic [63:0]    scratch [BANKS][$];
+
+  // Requests and samples recorded while a configuration change is under test
+  bit             recording = 1'b0;
+  logic [127:0]   recorded_word [$];
+  config_t        recorded_setting [$];
+  logic [63:0]    received [BANKS][$];
+  logic [3:0]     rate_saved [4096];
 
   function automatic void fail(string text);
     errors++;
@@ -85,12 +93,16 @@ module cpa_expander_tb;
     return (value == 2'd3) ? 2 : int'(value);
   endfunction
 
-  function automatic int tile_of(input int x, input int y);
+  function automatic int tile_of(input int x, input int y, input logic [2:0] shift);
     int tile_x;
     int tile_y;
-    tile_x = (x >> cfg_tile_shift) % 64;
-    tile_y = (y >> cfg_tile_shift) % 64;
+    tile_x = (x >> shift) % 64;
+    tile_y = (y >> shift) % 64;
     return tile_y * 64 + tile_x;
+  endfunction
+
+  function automatic config_t current_config();
+    return {cfg_surface_base, cfg_surface_pitch, cfg_spp_log2, cfg_tile_shift};
   endfunction
 
   function automatic logic [127:0] request(input logic [3:0] opcode, input logic [31:0] operand,
@@ -98,8 +110,9 @@ module cpa_expander_tb;
     return {opcode, 14'(y), 14'(x), operand, coverage};
   endfunction
 
-  // Address formula of the specification, computed in wide integers.
-  function automatic void expand(input logic [127:0] word);
+  // Address formula of the specification, computed in wide integers. The samples go to scratch, and a RATE
+  // request writes the rate table.
+  function automatic void expand_samples(input logic [127:0] word, input config_t setting);
     logic [3:0]  opcode;
     logic [31:0] operand;
     logic [63:0] coverage;
@@ -116,18 +129,20 @@ module cpa_expander_tb;
     coverage = word[63:0];
     x = longint'(word[109:96]);
     y = longint'(word[123:110]);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      scratch[bank].delete();
+    end
     if (opcode == RATE) begin
       for (int index = 0; index < 8; index++) begin
-        rate_table[(tile_of(int'(x), int'(y)) & ~7) + index] = operand[4 * index +: 4];
+        rate_table[(tile_of(int'(x), int'(y), setting.shift) & ~7) + index] = operand[4 * index +: 4];
       end
-      accepted_rates++;
       return;
     end
     if (opcode > RATE) begin
       return;
     end
-    rate = rate_table[tile_of(int'(x), int'(y))];
-    spp = clamp_log(cfg_spp_log2);
+    rate = rate_table[tile_of(int'(x), int'(y), setting.shift)];
+    spp = clamp_log(setting.spp);
     width_log = clamp_log(rate[1:0]);
     height_log = clamp_log(rate[3:2]);
     count = 1 << (spp + width_log + height_log);
@@ -141,9 +156,18 @@ module cpa_expander_tb;
       s_index = sample % (1 << spp);
       px = (sample >> spp) % (1 << width_log);
       py = sample >> (spp + width_log);
-      address = longint'(cfg_surface_base) + (y + py) * longint'(cfg_surface_pitch) + ((x + px) << spp) + s_index;
+      address = longint'(setting.base) + (y + py) * longint'(setting.pitch) + ((x + px) << spp) + s_index;
       address = address % (longint'(1) << 30);
-      expected[address % 4].push_back({opcode, 28'(address >> 2), operand});
+      scratch[address % 4].push_back({opcode, 28'(address >> 2), operand});
+    end
+  endfunction
+
+  function automatic void expand(input logic [127:0] word);
+    expand_samples(word, current_config());
+    for (int bank = 0; bank < BANKS; bank++) begin
+      foreach (scratch[bank][index]) begin
+        expected[bank].push_back(scratch[bank][index]);
+      end
     end
   endfunction
 
@@ -151,7 +175,12 @@ module cpa_expander_tb;
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
     if (req_valid && req_ready) begin
-      expand(req_data);
+      if (recording) begin
+        recorded_word.push_back(req_data);
+        recorded_setting.push_back(current_config());
+      end else begin
+        expand(req_data);
+      end
       accepted++;
       last_accept_cycle = cycle;
     end
@@ -162,12 +191,6 @@ module cpa_expander_tb;
       end else begin
         req_valid <= 1'b0;
       end
-    end
-    if (rst_core_n && stat_request) begin
-      stat_requests++;
-    end
-    if (rst_core_n && stat_rate_write) begin
-      stat_rates++;
     end
   end
 
@@ -184,7 +207,9 @@ module cpa_expander_tb;
         if (fifo_count[bank] >= CREDITS) begin
           fail($sformatf("bank %0d input FIFO overrun", bank));
         end
-        if (expected[bank].size() == 0) begin
+        if (recording) begin
+          received[bank].push_back(smp_data[bank]);
+        end else if (expected[bank].size() == 0) begin
           fail($sformatf("bank %0d unexpected sample %h", bank, smp_data[bank]));
         end else begin
           logic [63:0] want;
@@ -252,6 +277,7 @@ module cpa_expander_tb;
           0: rates[4 * index +: 4] = 4'($urandom);
           1: rates[4 * index +: 4] = 4'h5;
           2: rates[4 * index +: 4] = 4'h0;
+          4: rates[4 * index +: 4] = 4'hA;
           default: rates[4 * index +: 4] = (word / 8 % 3 == 0) ? 4'h5 : (word / 8 % 3 == 1) ? 4'h4 : 4'hA;
         endcase
       end
@@ -263,10 +289,10 @@ module cpa_expander_tb;
 
   task automatic configure(input logic [29:0] base, input logic [15:0] pitch, input logic [1:0] spp,
                            input logic [2:0] shift);
-    cfg_surface_base = base;
-    cfg_surface_pitch = pitch;
-    cfg_spp_log2 = spp;
-    cfg_tile_shift = shift;
+    cfg_surface_base <= base;
+    cfg_surface_pitch <= pitch;
+    cfg_spp_log2 <= spp;
+    cfg_tile_shift <= shift;
     repeat (4) @(posedge clk_core);
   endtask
 
@@ -312,6 +338,145 @@ module cpa_expander_tb;
       fail($sformatf("%s throughput %0.3f below %0.2f", name, rate, floor));
     end
     wait_idle(20000);
+  endtask
+
+  // CONFIGURATION CHANGE IN FLIGHT
+  // Replays the recorded requests, the first split of them with the old configuration and the rest with the
+  // new one, and compares every sample that each bank received. Returns the number of differences and prints
+  // the first eight when asked.
+  function automatic int replay(input int split, input config_t old_setting, input config_t new_setting,
+                               input bit report);
+    logic [63:0] want [BANKS][$];
+    int          owner [BANKS][$];
+    int          differences;
+    rate_table = rate_saved;
+    for (int index = 0; index < recorded_word.size(); index++) begin
+      expand_samples(recorded_word[index], (index < split) ? old_setting : new_setting);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        foreach (scratch[bank][position]) begin
+          want[bank].push_back(scratch[bank][position]);
+          owner[bank].push_back(index);
+        end
+      end
+    end
+    differences = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int position = 0; position < want[bank].size() || position < received[bank].size(); position++) begin
+        if (position >= received[bank].size()) begin
+          differences++;
+          if (report && differences <= 8) begin
+            $display("  bank %0d sample %0d of request %0d missing, expected %h", bank, position,
+                     owner[bank][position], want[bank][position]);
+          end
+        end else if (position >= want[bank].size()) begin
+          differences++;
+          if (report && differences <= 8) begin
+            $display("  bank %0d sample %0d unexpected: %h", bank, position, received[bank][position]);
+          end
+        end else if (received[bank][position] !== want[bank][position]) begin
+          differences++;
+          if (report && differences <= 8) begin
+            $display("  bank %0d sample %0d of request %0d (x %0d): %h, expected %h", bank, position,
+                     owner[bank][position], recorded_word[owner[bank][position]][109:96],
+                     received[bank][position], want[bank][position]);
+          end
+        end
+      end
+    end
+    return differences;
+  endfunction
+
+  // Stages that hold a request: input, lookup, rate register, lane buffer, lane work, lane pick
+  function automatic logic [5:0] stages_in_use();
+    logic [5:0] stages;
+    stages[0] = u_dut.input_valid;
+    stages[1] = u_dut.u_rate.lookup_valid_q;
+    stages[2] = u_dut.rate_valid;
+    stages[3] = |u_dut.u_lane_buffer.slot_valid_q;
+    stages[4] = |u_dut.lane_busy;
+    stages[5] = u_dut.g_lane[0].u_lane.pick_valid_q | u_dut.g_lane[1].u_lane.pick_valid_q
+                | u_dut.g_lane[2].u_lane.pick_valid_q | u_dut.g_lane[3].u_lane.pick_valid_q;
+    return stages;
+  endfunction
+
+  // The requests queued to send form the stream. A configuration copy lands change_delay cycles after its first
+  // request is taken. Every request must use either the old or the new configuration whole, in every sample.
+  // The requests taken before the change use the old one, except the last of them, which may still wait in the
+  // skid entry and take the new one. Every request taken after the change uses the new one.
+  task automatic config_change(input string name, input config_t old_setting, input config_t new_setting,
+                               input int change_delay, input bit every_stage);
+    logic [127:0] stream [$];
+    int           taken_before;
+    int           split;
+    logic [5:0]   stages;
+    int           quiet;
+
+    stream = to_send;
+    to_send.delete();
+    wait_idle(5000);
+    cfg_surface_base <= old_setting.base;
+    cfg_surface_pitch <= old_setting.pitch;
+    cfg_spp_log2 <= old_setting.spp;
+    cfg_tile_shift <= old_setting.shift;
+    repeat (4) @(posedge clk_core);
+
+    recorded_word.delete();
+    recorded_setting.delete();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      received[bank].delete();
+    end
+    rate_saved = rate_table;
+    recording = 1'b1;
+    to_send = stream;
+
+    while (recorded_word.size() == 0) begin
+      @(posedge clk_core);
+    end
+    repeat (change_delay - 1) @(posedge clk_core);
+    cfg_surface_base <= new_setting.base;
+    cfg_surface_pitch <= new_setting.pitch;
+    cfg_spp_log2 <= new_setting.spp;
+    cfg_tile_shift <= new_setting.shift;
+    @(posedge clk_core);
+    stages = stages_in_use();
+
+    while (to_send.size() != 0 || req_valid) begin
+      @(posedge clk_core);
+    end
+    quiet = 0;
+    while (quiet < 300) begin
+      @(posedge clk_core);
+      quiet = (smp_valid != '0) ? 0 : quiet + 1;
+    end
+    recording = 1'b0;
+
+    taken_before = 0;
+    foreach (recorded_setting[index]) begin
+      if (recorded_setting[index] == old_setting) begin
+        taken_before++;
+      end
+    end
+    split = -1;
+    for (int candidate = taken_before; candidate >= taken_before - 1 && candidate >= 0; candidate--) begin
+      if (split < 0 && replay(candidate, old_setting, new_setting, 1'b0) == 0) begin
+        split = candidate;
+      end
+    end
+    if (split < 0) begin
+      fail($sformatf("%s: change %0d cycles into the stream, no split fits the samples of %0d requests (%0d before)",
+                     name, change_delay, recorded_word.size(), taken_before));
+      void'(replay(taken_before, old_setting, new_setting, 1'b1));
+    end else begin
+      void'(replay(split, old_setting, new_setting, 1'b0));
+      $display("%s: change %0d cycles into the stream, stages in use %b, %0d of %0d requests on the old configuration",
+               name, change_delay, stages, split, recorded_word.size());
+    end
+    if (every_stage && stages != '1) begin
+      fail($sformatf("%s: stages in use at the change %b, expected all", name, stages));
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      checked_samples += received[bank].size();
+    end
   endtask
 
   // The partition's own reset flop starts low, as it would after a reset held before the clock starts.
@@ -404,7 +569,6 @@ module cpa_expander_tb;
       end
       clear_banks();
       accepted--;
-      accepted_rates--;
       rst_core_n <= 1'b1;
       repeat (4) @(posedge clk_core);
       for (int index = 0; index < 8; index++) begin
@@ -456,10 +620,59 @@ module cpa_expander_tb;
     end
     measure("mixed_1spp", 3.9);
 
-    if (stat_requests != accepted || stat_rates != accepted_rates) begin
-      fail($sformatf("statistics %0d/%0d requests, %0d/%0d rate writes", stat_requests, accepted,
-                     stat_rates, accepted_rates));
+    // configuration copies that land with requests in every stage
+    for (int bank = 0; bank < BANKS; bank++) begin
+      drain_percent[bank] = 100;
     end
+    valid_percent = 100;
+    configure(30'h0000_0000, 16'd64, 2'd1, 3'd0);
+    fill_rates(2);
+    for (int delay = 6; delay < 14; delay++) begin
+      for (int index = 0; index < 40; index++) begin
+        to_send.push_back(request(4'd0, index, 100 + index, 9, 64'hF));
+      end
+      config_change("spp_1_to_2", {30'd0, 16'd64, 2'd1, 3'd0}, {30'd0, 16'd64, 2'd2, 3'd0}, delay, 1'b1);
+    end
+
+    configure(30'h0000_0000, 16'd4096, 2'd0, 3'd2);
+    fill_rates(4);
+    for (int delay = 6; delay < 30; delay += 3) begin
+      for (int index = 0; index < 40; index++) begin
+        to_send.push_back(request(4'd0, index, 100 + index, 9, '1));
+      end
+      config_change("pitch_4096_to_12288", {30'd0, 16'd4096, 2'd0, 3'd2}, {30'd0, 16'd12288, 2'd0, 3'd2}, delay,
+                    1'b1);
+    end
+
+    // back to the reset values, as after a register-domain reset
+    configure(30'h0000_0000, 16'd64, 2'd1, 3'd0);
+    fill_rates(0);
+    for (int delay = 6; delay < 14; delay += 2) begin
+      for (int index = 0; index < 40; index++) begin
+        to_send.push_back(request(4'd9, index, 100 + 2 * index, 9, '1));
+      end
+      config_change("reset_values", {30'd0, 16'd64, 2'd1, 3'd0}, {30'd0, 16'd0, 2'd0, 3'd4}, delay, 1'b1);
+    end
+
+    // random configurations, traffic and bank stalls, rate writes included
+    for (int round = 0; round < 12; round++) begin
+      config_t old_setting;
+      config_t new_setting;
+      old_setting = {30'($urandom), 16'($urandom), 2'($urandom), 3'($urandom_range(7))};
+      new_setting = {30'($urandom), 16'($urandom), 2'($urandom), 3'($urandom_range(7))};
+      if (round % 4 == 0) begin
+        new_setting = old_setting;
+        new_setting.pitch = 16'($urandom);
+      end
+      configure(old_setting.base, old_setting.pitch, old_setting.spp, old_setting.shift);
+      fill_rates(0);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        drain_percent[bank] = (round < 4) ? 100 : $urandom_range(20, 100);
+      end
+      random_traffic(150);
+      config_change($sformatf("random_%0d", round), old_setting, new_setting, $urandom_range(4, 60), 1'b0);
+    end
+
     if (scan_out !== '0) begin
       fail("scan outputs not tied low");
     end

@@ -52,8 +52,9 @@ module cpa_top_units_tb;
   logic        ahb_hwrite = 1'b0;
   logic [2:0]  ahb_hsize = 3'd2;
   logic [31:0] ahb_hwdata = '0;
-  logic        ahb_hready = 1'b1;
+  logic        ahb_hready;
   logic        ahb_hreadyout;
+  logic        other_slave_ready = 1'b1;   // low to hold an address phase behind another slave's wait
   logic [31:0] ahb_hrdata;
   logic        ahb_hresp;
 
@@ -128,6 +129,7 @@ module cpa_top_units_tb;
   cpa_ahb_regs u_ahb_regs (
     .clk_ahb          (clk_ahb),
     .rst_ahb_n        (ahb_reset_n),
+    .rst_ahb_port_n   (rst_ahb_n),
     .test_mode        (1'b0),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
@@ -248,10 +250,33 @@ module cpa_top_units_tb;
 
   // AHB MASTER
   // Every task starts and ends 0.1 ns after a clk_ahb edge, so consecutive transfers pipeline
-  // as on a real bus.
+  // as on a real bus. The unit is the one slave, so HREADY is its HREADYOUT unless the bench holds
+  // it low for another slave. A task returns in the last cycle of its data phase.
+  assign ahb_hready = ahb_hreadyout & other_slave_ready;
+
+  int ahb_edges_released = 1000;          // clk_ahb edges since rst_ahb_n rose
+  int address_end_edge;
+  int data_end_edge;
+
   task automatic ahb_align();
     @(posedge clk_ahb);
     #0.1;
+  endtask
+
+  task automatic ahb_address_phase();
+    logic ready;
+    do begin
+      ready = ahb_hready;
+      ahb_align();
+    end while (ready !== 1'b1);
+    address_end_edge = ahb_edges_released;
+  endtask
+
+  task automatic ahb_data_phase();
+    while (ahb_hready !== 1'b1) begin
+      ahb_align();
+    end
+    data_end_edge = ahb_edges_released + 1;
   endtask
 
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] data, input logic [2:0] size = 3'd2);
@@ -260,12 +285,12 @@ module cpa_top_units_tb;
     ahb_hwrite = 1'b1;
     ahb_haddr = address;
     ahb_hsize = size;
-    @(posedge clk_ahb);
-    #0.1;
+    ahb_address_phase();
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwrite = 1'b0;
     ahb_hwdata = data;
+    ahb_data_phase();
   endtask
 
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
@@ -274,10 +299,10 @@ module cpa_top_units_tb;
     ahb_hwrite = 1'b0;
     ahb_haddr = address;
     ahb_hsize = 3'd2;
-    @(posedge clk_ahb);
-    #0.1;
+    ahb_address_phase();
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
+    ahb_data_phase();
     data = ahb_hrdata;
   endtask
 
@@ -288,8 +313,31 @@ module cpa_top_units_tb;
     #0.1;
   endtask
 
+  // AHB RESPONSE
+  // HREADYOUT is high throughout a register reset and may fall only in the first 7 clk_ahb cycles after
+  // the release. The first edge of the run is skipped, because no flop has seen the power-up reset before it.
   always @(posedge clk_ahb) begin
-    check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, "HREADYOUT low or HRESP not OKAY");
+    if (!rst_ahb_n) begin
+      ahb_edges_released = 0;
+    end else if (ahb_edges_released < 1000) begin
+      ahb_edges_released = ahb_edges_released + 1;
+    end
+    if (ahb_cycle > 0) begin
+      check(ahb_hresp === 1'b0, "HRESP not OKAY");
+      if (!rst_ahb_n) begin
+        check(ahb_hreadyout === 1'b1, "HREADYOUT low at a clk_ahb edge of the register reset");
+      end else begin
+        check(ahb_hreadyout === 1'b1 || ahb_edges_released < 8,
+              $sformatf("HREADYOUT %b at clk_ahb edge %0d after the release of rst_ahb_n", ahb_hreadyout,
+                        ahb_edges_released));
+      end
+    end
+  end
+
+  always @(negedge clk_ahb) begin
+    if (!rst_ahb_n) begin
+      check(ahb_hreadyout === 1'b1, "HREADYOUT low in the middle of a register reset cycle");
+    end
   end
 
   // REGISTER MODEL
@@ -600,10 +648,25 @@ module cpa_top_units_tb;
     read_stats_final("after the core reset");
   endtask
 
+  // A register reset of the minimum length, released in the middle of a clk_ahb cycle. Returns 0.1 ns
+  // after the first edge of the release, so that the next address phase ends at the 2nd.
+  task automatic pulse_register_reset();
+    ahb_align();
+    #($urandom_range(3000) / 1000.0 + 1.0);
+    rst_ahb_n = 1'b0;
+    #(reset_length);
+    rst_ahb_n = 1'b1;
+    model_reset();
+    ahb_align();
+    check(ahb_edges_released == 1, $sformatf("%0d clk_ahb edges counted at the first edge of the release",
+                                             ahb_edges_released));
+  endtask
+
   // TEST SEQUENCE
   logic [31:0] value;
   logic [31:0] previous;
   int          cycles;
+  int          completed_edge;
   longint      window_start;
   longint      take_start;
   realtime     fall_time;
@@ -664,12 +727,12 @@ module cpa_top_units_tb;
     ahb_htrans = 2'b10;
     ahb_hwrite = 1'b1;
     ahb_haddr = SURFACE_PITCH;
-    ahb_hready = 1'b0;
+    other_slave_ready = 1'b0;
     ahb_align();
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwrite = 1'b0;
-    ahb_hready = 1'b1;
+    other_slave_ready = 1'b1;
     ahb_hwdata = 32'h6666;
     ahb_align();
     ahb_read(SURFACE_PITCH, value);
@@ -785,6 +848,40 @@ module cpa_top_units_tb;
     check_core_config("after the register reset");
     settle_statistics();
     read_stats_final("after the register reset");
+
+    // TRANSFERS AS THE REGISTER RESET ENDS
+    // A word write of 1235 to SURFACE_PITCH whose address phase ends at the nth clk_ahb edge after the
+    // release, for n from 2 to 5, must land: a read whose address phase ends 12 edges later returns it, and
+    // its copy reaches the core. A read of ID at the 2nd edge must return the ID.
+    for (int n = 2; n <= 5; n++) begin
+      pulse_register_reset();
+      while (ahb_edges_released < n - 1) begin
+        ahb_align();
+      end
+      config_write_word(SURFACE_PITCH, 32'h1235);
+      check(address_end_edge == n, $sformatf("write address phase ended at edge %0d, not %0d", address_end_edge, n));
+      completed_edge = data_end_edge;
+      while (ahb_edges_released < n + 11) begin
+        ahb_align();
+      end
+      ahb_read(SURFACE_PITCH, value);
+      check(address_end_edge == n + 12, $sformatf("read address phase ended at edge %0d", address_end_edge));
+      $display("register reset release: write at edge %0d completed at edge %0d, SURFACE_PITCH reads %h", n,
+               completed_edge, value);
+      check(value == 32'h1235, $sformatf("a write whose address phase ended at clk_ahb edge %0d after the release was lost, SURFACE_PITCH reads %h",
+                                         n, value));
+      wait_config_landed(landing_bound, cycles);
+      check_core_config($sformatf("after a write at edge %0d after the release", n));
+    end
+
+    pulse_register_reset();
+    ahb_read(ID, value);
+    check(address_end_edge == 2, $sformatf("ID read address phase ended at edge %0d, not 2", address_end_edge));
+    $display("register reset release: ID read at edge 2 completed at edge %0d with %h", data_end_edge, value);
+    check(value == 32'h4350_4101, $sformatf("an ID read whose address phase ended at clk_ahb edge 2 after the release returned %h",
+                                            value));
+    wait_config_landed(landing_bound, cycles);
+    check_core_config("after an ID read at the release");
 
     // BOTH RESETS TOGETHER
     config_write_word(SURFACE_BASE, 32'h0765_4321);

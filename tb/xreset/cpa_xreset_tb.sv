@@ -146,8 +146,9 @@ module cpa_xreset_tb;
   end
 
   // AHB DOMAIN OUTPUTS
-  // ahb_hreadyout and ahb_hresp are constant by the specification, so they are compared with 1 and 0 from the
-  // third clk_ahb edge after rst_ahb_n falls. ahb_hrdata is checked at the edge that ends a read's data phase.
+  // ahb_hresp is always OKAY, and ahb_hreadyout falls only for a transfer that meets the end of a register reset,
+  // which no transfer here does, so both are compared with 1 and 0 from the third clk_ahb edge after rst_ahb_n
+  // falls. ahb_hrdata is checked at the edge that ends a read's data phase.
   always @(posedge clk_ahb) begin
     if (ahb_edges >= 0) begin
       ahb_edges++;

@@ -1,0 +1,1036 @@
+`timescale 1ns/1ps
+
+module cpa_top_regress_tb;
+
+  import cpa_ref_pkg::*;
+
+  localparam int PENDING_ENTRIES = 32;
+  localparam int LATENCY_BOUND = 15;
+  localparam real RESET_LENGTH = 40.0;
+
+  // CLOCKS AND RUN ARGUMENTS
+  real   core_period;
+  real   ahb_period;
+  real   ahb_phase;
+  string test_name;
+  int    seed;
+  real   time_limit;
+
+  logic clk_core;
+  logic clk_ahb;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 1.25;
+    end
+    ahb_period = 5.0;
+    ahb_phase = 0.37;
+    time_limit = 100000.0;
+    void'($urandom(seed));
+    clk_core = 1'b0;
+    clk_ahb = 1'b0;
+    fork
+      forever #(core_period / 2.0) clk_core = ~clk_core;
+      begin
+        #(ahb_phase);
+        forever #(ahb_period / 2.0) clk_ahb = ~clk_ahb;
+      end
+    join_none
+  end
+
+  // DESIGN
+  logic         rst_core_n;
+  logic         rst_ahb_n;
+  logic         req_valid;
+  logic         req_ready;
+  logic [127:0] req_data;
+  logic [3:0]   l2_valid;
+  logic [3:0]   l2_ready;
+  logic [319:0] l2_data;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hreadyout;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hresp;
+  logic [44:0]  scan_out;
+
+  cpa_top dut (
+    .clk_core      (clk_core),
+    .clk_ahb       (clk_ahb),
+    .rst_core_n    (rst_core_n),
+    .rst_ahb_n     (rst_ahb_n),
+    .req_valid     (req_valid),
+    .req_ready     (req_ready),
+    .req_data      (req_data),
+    .l2_valid      (l2_valid),
+    .l2_ready      (l2_ready),
+    .l2_data       (l2_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (3'd0),
+    .ahb_hprot     (4'd3),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hreadyout),     // the unit is the only slave
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       ('0),
+    .scan_out      (scan_out)
+  );
+
+  // Read the time through a variable: Verilator folds $realtime to whole units when it is scaled directly.
+  function automatic real now_ns();
+    real t;
+    t = $realtime;
+    return t;
+  endfunction
+
+  // RESULTS
+  int unsigned errors;
+  string       first_error;
+
+  function automatic void fail(string text);
+    if (errors == 0) begin
+      first_error = text;
+    end
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR %0.3f ns: %s", now_ns(), text);
+    end
+  endfunction
+
+  task automatic finish_test();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s (%0d errors)", first_error, errors);
+    end
+    $finish(0);
+  endtask
+
+  initial begin
+    #(time_limit);
+    fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, time_limit));
+    finish_test();
+  end
+
+  // CORE DOMAIN
+  typedef enum int {READY_HIGH, READY_LOW, READY_TOGGLE, READY_HALF} ready_mode_t;
+
+  typedef struct {
+    bit [127:0] word;
+    int         at_edge;
+  } accepted_t;
+
+  typedef struct {
+    int        slice;
+    bit [79:0] word;
+    int        at_edge;
+  } l2_take_t;
+
+  cpa_ref_model model;
+  bit           scoreboard_on;
+
+  ready_mode_t  ready_mode[4];
+  int unsigned  ready_high_edges[4];
+  int unsigned  slice0_high_at[int];   // edges with l2_ready[0] high, up to each edge
+  bit [127:0]   request_queue[$];
+  bit [127:0]   offered_word;
+  bit           offering;
+  accepted_t    accepted[$];
+  l2_take_t     takes[$];
+  int unsigned  accepted_requests;
+  int unsigned  accepted_rate_writes;
+  int           core_edges;
+  int           last_accept_edge;
+  int           last_take_edge;
+
+  event         core_tick;
+
+  // port samples 1 ps before each edge
+  logic         s_req_valid;
+  logic         s_req_ready;
+  logic [127:0] s_req_data;
+  logic [3:0]   s_l2_valid;
+  logic [3:0]   s_l2_ready;
+  logic [319:0] s_l2_data;
+  logic         s_rst_core_n;
+  bit           core_sampled;
+
+  initial begin
+    model = new();
+    errors = 0;
+    first_error = "";
+    scoreboard_on = 1'b0;
+    offering = 1'b0;
+    accepted_requests = 0;
+    accepted_rate_writes = 0;
+    core_edges = 0;
+    last_accept_edge = 0;
+    last_take_edge = 0;
+    core_sampled = 1'b0;
+    rst_core_n = 1'b0;
+    rst_ahb_n = 1'b0;
+    req_valid = 1'b0;
+    req_data = '0;
+    l2_ready = 4'b1111;
+    for (int k = 0; k < 4; k++) begin
+      ready_mode[k] = READY_HIGH;
+      ready_high_edges[k] = 0;
+    end
+  end
+
+  // Every core action runs 1 ps after a clk_core edge, on the port values sampled 1 ps before it, so the
+  // handshakes seen are exactly those of the edge.
+  initial begin
+    @(posedge clk_core);
+    forever begin
+      #0.001;
+      core_edges++;
+      if (core_sampled) begin
+        core_edge();
+      end
+      drive_core();
+      ->core_tick;
+      #(core_period - 0.002);
+      s_req_valid = req_valid;
+      s_req_ready = req_ready;
+      s_req_data = req_data;
+      s_l2_valid = l2_valid;
+      s_l2_ready = l2_ready;
+      s_l2_data = l2_data;
+      s_rst_core_n = rst_core_n;
+      core_sampled = 1'b1;
+      @(posedge clk_core);
+    end
+  end
+
+  function automatic void core_edge();
+    sample_t produced[$];
+    sample_t retired[$];
+    string why;
+    l2_take_t take;
+    accepted_t item;
+
+    if (!s_rst_core_n) begin
+      return;
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      if (s_l2_ready[k]) begin
+        ready_high_edges[k]++;
+      end
+      if (s_l2_valid[k] && s_l2_ready[k]) begin
+        take.slice = k;
+        take.word = s_l2_data[80*k +: 80];
+        take.at_edge = core_edges;
+        takes.push_back(take);
+        last_take_edge = core_edges;
+        if (scoreboard_on && !model.check_l2(k, take.word, why, retired)) begin
+          fail($sformatf("slice %0d address %08h %s count %0d operand %08h: %s", k, take.word[65:36],
+                         opcode_name(take.word[35:32]), take.word[75:66], take.word[31:0], why));
+        end
+      end
+    end
+
+    slice0_high_at[core_edges] = ready_high_edges[0];
+
+    if (s_req_valid && s_req_ready) begin
+      item.word = s_req_data;
+      item.at_edge = core_edges;
+      accepted.push_back(item);
+      accepted_requests++;
+      if (s_req_data[127:124] == OP_RATE) begin
+        accepted_rate_writes++;
+      end
+      last_accept_edge = core_edges;
+      offering = 1'b0;
+      if (scoreboard_on && model.accept(s_req_data, produced) < 0) begin
+        fail($sformatf("bench: request %032h reached a tile whose rate was never written", s_req_data));
+      end
+    end
+  endfunction
+
+  function automatic void drive_core();
+    bit [3:0] ready;
+    for (int k = 0; k < 4; k++) begin
+      case (ready_mode[k])
+        READY_LOW: ready[k] = 1'b0;
+        READY_TOGGLE: ready[k] = ~l2_ready[k];
+        READY_HALF: ready[k] = 1'($urandom_range(1));
+        default: ready[k] = 1'b1;
+      endcase
+    end
+    l2_ready = ready;
+
+    if (!offering && request_queue.size() > 0) begin
+      offered_word = request_queue.pop_front();
+      offering = 1'b1;
+    end
+    req_valid = offering;
+    req_data = offering ? offered_word : {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(core_tick);
+  endtask
+
+  // Wait until every queued request is accepted and no L2 operation has left for a while.
+  task automatic wait_quiet(int quiet_cycles, int timeout, string where);
+    int waited;
+    waited = 0;
+    while (request_queue.size() != 0 || offering || core_edges - last_take_edge < quiet_cycles
+           || (scoreboard_on && model.pending != 0)) begin
+      @(core_tick);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: not quiet after %0d cycles (%0d requests queued, %0d samples pending:%s)", where,
+                       timeout, request_queue.size() + int'(offering), model.pending, model.pending_summary(6)));
+        finish_test();
+      end
+    end
+  endtask
+
+  // AHB-LITE MASTER
+  // The master follows HREADY: at an edge with ahb_hreadyout low, neither phase completes, and address,
+  // control and write data hold.
+  typedef struct {
+    bit        write;
+    bit [11:0] address;
+    bit [31:0] wdata;
+    int        ticket;
+    int        start_edge;    // the address phase is driven after this clk_ahb edge at the earliest
+  } transfer_t;
+
+  transfer_t   ahb_queue[$];
+  transfer_t   address_phase;
+  transfer_t   data_phase;
+  bit          address_busy;
+  bit          data_busy;
+  int          next_ticket;
+  bit [31:0]   result_data[int];
+  bit          result_error[int];
+  int          address_end_edge[int];
+  int          done_edge[int];
+  int          ahb_edges;
+  int          ahb_release_edge;      // last clk_ahb edge before rst_ahb_n rose
+  int          ahb_fall_edge;         // last clk_ahb edge before rst_ahb_n fell
+  bit          ahb_checks_on;
+  logic        s_hreadyout;
+  logic [31:0] s_hrdata;
+  logic        s_hresp;
+  logic        s_rst_ahb_n;
+  bit          ahb_sampled;
+
+  event        ahb_tick;
+
+  initial begin
+    address_busy = 1'b0;
+    data_busy = 1'b0;
+    next_ticket = 0;
+    ahb_edges = 0;
+    ahb_release_edge = -100;
+    ahb_fall_edge = -100;
+    ahb_checks_on = 1'b0;
+    ahb_sampled = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = '0;
+    @(posedge clk_ahb);
+    forever begin
+      #0.001;
+      ahb_edges++;
+      if (ahb_sampled) begin
+        check_hreadyout();
+      end
+      if (!ahb_sampled || s_hreadyout) begin
+        if (ahb_sampled && data_busy) begin
+          result_data[data_phase.ticket] = s_hrdata;
+          result_error[data_phase.ticket] = s_hresp;
+          done_edge[data_phase.ticket] = ahb_edges;
+        end
+        if (address_busy) begin
+          address_end_edge[address_phase.ticket] = ahb_edges;
+        end
+        data_busy = address_busy;
+        data_phase = address_phase;
+        ahb_hwdata = (data_busy && data_phase.write) ? data_phase.wdata : $urandom;
+        if (ahb_queue.size() > 0 && ahb_queue[0].start_edge <= ahb_edges) begin
+          address_phase = ahb_queue.pop_front();
+          address_busy = 1'b1;
+          ahb_hsel = 1'b1;
+          ahb_htrans = 2'b10;
+          ahb_hwrite = address_phase.write;
+          ahb_haddr = address_phase.address;
+          ahb_hsize = 3'd2;
+        end else begin
+          address_busy = 1'b0;
+          ahb_hsel = 1'b0;
+          ahb_htrans = 2'b00;
+          ahb_hwrite = 1'($urandom_range(1));
+          ahb_haddr = 12'($urandom);
+        end
+      end
+      ->ahb_tick;
+      #(ahb_period - 0.002);
+      s_hreadyout = ahb_hreadyout;
+      s_hrdata = ahb_hrdata;
+      s_hresp = ahb_hresp;
+      s_rst_ahb_n = rst_ahb_n;
+      ahb_sampled = 1'b1;
+      @(posedge clk_ahb);
+    end
+  end
+
+  // HREADYOUT is high through a register reset, from the second edge after the assertion, and may be low
+  // only in the first 8 clk_ahb cycles after the release.
+  function automatic void check_hreadyout();
+    if (!ahb_checks_on || s_hreadyout === 1'b1) begin
+      return;
+    end
+    if (!s_rst_ahb_n && ahb_edges > ahb_fall_edge + 1) begin
+      fail($sformatf("ahb_hreadyout %b at clk_ahb edge %0d with rst_ahb_n low", s_hreadyout,
+                     ahb_edges - ahb_fall_edge));
+    end else if (s_rst_ahb_n && ahb_edges - ahb_release_edge > 8) begin
+      fail($sformatf("ahb_hreadyout %b at clk_ahb edge %0d after the release of rst_ahb_n", s_hreadyout,
+                     ahb_edges - ahb_release_edge));
+    end
+  endfunction
+
+  function automatic int ahb_push(bit write, bit [11:0] address, bit [31:0] wdata, int start_edge = 0);
+    transfer_t item;
+    item.write = write;
+    item.address = address;
+    item.wdata = wdata;
+    item.ticket = next_ticket;
+    item.start_edge = start_edge;
+    next_ticket++;
+    ahb_queue.push_back(item);
+    return item.ticket;
+  endfunction
+
+  task automatic ahb_wait(int ticket, output bit [31:0] data, output bit error);
+    int waited;
+    waited = 0;
+    while (!result_data.exists(ticket)) begin
+      @(ahb_tick);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("AHB transfer %0d not completed after 2000 clk_ahb cycles", ticket));
+        finish_test();
+      end
+    end
+    data = result_data[ticket];
+    error = result_error[ticket];
+  endtask
+
+  task automatic ahb_read(bit [11:0] address, output bit [31:0] data);
+    bit error;
+    ahb_wait(ahb_push(1'b0, address, 32'h0), data, error);
+    if (error) begin
+      fail($sformatf("read of %03h answered ERROR", address));
+    end
+  endtask
+
+  task automatic ahb_write(bit [11:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    bit error;
+    ahb_wait(ahb_push(1'b1, address, data), unused, error);
+    if (error) begin
+      fail($sformatf("write of %03h answered ERROR", address));
+    end
+  endtask
+
+  task automatic ahb_idle(int cycles);
+    repeat (cycles) @(ahb_tick);
+  endtask
+
+  // Read STATUS back to back until the configuration copy has landed. landed_edge is the core edge at which
+  // the read that returned 0 completed, or -1 when STATUS[1] was never seen set.
+  task automatic wait_landing(int reads, output int landed_edge);
+    bit [31:0] status;
+    bit seen_pending;
+    seen_pending = 1'b0;
+    landed_edge = -1;
+    for (int i = 0; i < reads; i++) begin
+      ahb_read(REG_STATUS, status);
+      if (status[1]) begin
+        seen_pending = 1'b1;
+      end else if (seen_pending) begin
+        landed_edge = core_edges;
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_config(bit [31:0] base, bit [31:0] pitch, bit [31:0] sample_config);
+    int landed_edge;
+    ahb_write(REG_SURFACE_BASE, base);
+    ahb_write(REG_SURFACE_PITCH, pitch);
+    ahb_write(REG_SAMPLE_CONFIG, sample_config);
+    wait_landing(40, landed_edge);
+    if (landed_edge < 0) begin
+      fail("bench: configuration copy not seen to land after an idle write");
+      finish_test();
+    end
+    model.set_config(base, pitch, sample_config);
+  endtask
+
+  // BRING-UP
+  // Both resets for 50 ns, the core released first, then every tile at one rate and the configuration.
+  task automatic bring_up(bit [3:0] rate, bit [31:0] base, bit [31:0] pitch, bit [31:0] sample_config);
+    int waited;
+    bit [31:0] rates;
+    rst_core_n = 1'b0;
+    rst_ahb_n = 1'b0;
+    #50.0;
+    rst_core_n = 1'b1;
+    #3.1;
+    rst_ahb_n = 1'b1;
+    ahb_release_edge = ahb_edges;
+    waited = 0;
+    while (!(s_req_ready === 1'b1)) begin
+      @(core_tick);
+      waited++;
+      if (waited > 500) begin
+        fail("req_ready not high 500 cycles after the resets");
+        finish_test();
+      end
+    end
+    ahb_checks_on = 1'b1;
+
+    for (int i = 0; i < 8; i++) begin
+      rates[4*i +: 4] = rate;
+    end
+    for (int group = 0; group < TILES / 8; group++) begin
+      request_queue.push_back(rate_word(group, rates, 4));
+    end
+    scoreboard_on = 1'b1;
+    wait_quiet(20, 5000, "rate table");
+    write_config(base, pitch, sample_config);
+  endtask
+
+  function automatic bit [127:0] rate_word(int group, bit [31:0] rates, int tile_shift);
+    int tile;
+    tile = 8 * group;
+    return encode_request(OP_RATE, 14'((tile % 64) << tile_shift), 14'((tile / 64) << tile_shift), rates, 64'h0);
+  endfunction
+
+  function automatic bit [127:0] sample_word(bit [3:0] opcode, int x, int y, bit [31:0] operand,
+                                             bit [63:0] coverage);
+    return encode_request(opcode, 14'(x), 14'(y), operand, coverage);
+  endfunction
+
+  // CONFIGURATION COPY
+  // A request accepted while a copy is pending must reach exactly the words of the old or of the new
+  // configuration. Each request has its own operand and no two requests share a word under either
+  // configuration, so every L2 operation must have count 1 and names its request by its operand.
+  typedef bit [29:0] word_list_t[$];
+
+  function automatic word_list_t request_words(cpa_ref_model config_model, bit [127:0] word);
+    sample_t produced[$];
+    word_list_t words;
+    void'(config_model.accept(word, produced));
+    foreach (produced[i]) begin
+      words.push_back(produced[i].address);
+    end
+    words.sort();
+    return words;
+  endfunction
+
+  function automatic string list_text(word_list_t words);
+    string text;
+    text = "";
+    foreach (words[i]) begin
+      text = {text, $sformatf(" %0h", words[i])};
+    end
+    return words.size() == 0 ? " none" : text;
+  endfunction
+
+  function automatic cpa_ref_model config_copy(bit [31:0] base, bit [31:0] pitch, bit [31:0] sample_config);
+    cpa_ref_model copy;
+    copy = new();
+    copy.set_config(base, pitch, sample_config);
+    copy.rate = model.rate;
+    copy.rate_known = model.rate_known;
+    return copy;
+  endfunction
+
+  // first: index of the first request of the stream in accepted[]. Requests accepted at or before
+  // old_until_edge must use the old configuration, those after new_from_edge the new one.
+  function automatic void check_config_stream(cpa_ref_model old_config, cpa_ref_model new_config, int first,
+                                              int first_take, int old_until_edge, int new_from_edge);
+    int owner[bit [31:0]];
+    int owner_of_word[bit [29:0]];
+    word_list_t old_words[$];
+    word_list_t new_words[$];
+    word_list_t got[$];
+    int old_count;
+    int new_count;
+    int mixed;
+    int last_old;
+    int first_new;
+
+    for (int r = first; r < accepted.size(); r++) begin
+      bit [31:0] operand;
+      word_list_t none;
+      operand = accepted[r].word[95:64];
+      if (owner.exists(operand)) begin
+        fail("bench: two requests of the stream share an operand");
+      end
+      owner[operand] = r - first;
+      old_words.push_back(request_words(old_config, accepted[r].word));
+      new_words.push_back(request_words(new_config, accepted[r].word));
+      got.push_back(none);
+      foreach (old_words[r - first][i]) begin
+        if (owner_of_word.exists(old_words[r - first][i])) begin
+          fail($sformatf("bench: word %0h is used twice in the stream", old_words[r - first][i]));
+        end
+        owner_of_word[old_words[r - first][i]] = r - first;
+      end
+      foreach (new_words[r - first][i]) begin
+        if (owner_of_word.exists(new_words[r - first][i])) begin
+          fail($sformatf("bench: word %0h is used twice in the stream", new_words[r - first][i]));
+        end
+        owner_of_word[new_words[r - first][i]] = r - first;
+      end
+    end
+
+    for (int t = first_take; t < takes.size(); t++) begin
+      l2_word_t w;
+      w = decode_l2(takes[t].word);
+      if (w.count != 1 || w.opcode != OP_ADD) begin
+        fail($sformatf("word %0h got %s count %0d operand %08h, which neither configuration gives", w.address,
+                       opcode_name(w.opcode), w.count, w.operand));
+      end else if (!owner.exists(w.operand)) begin
+        fail($sformatf("word %0h got operand %08h of no request", w.address, w.operand));
+      end else begin
+        got[owner[w.operand]].push_back(w.address);
+      end
+    end
+
+    old_count = 0;
+    new_count = 0;
+    mixed = 0;
+    last_old = -1;
+    first_new = -1;
+    foreach (got[i]) begin
+      bit [13:0] x;
+      int accept_edge;
+      got[i].sort();
+      x = accepted[first + i].word[109:96];
+      accept_edge = accepted[first + i].at_edge;
+      if (got[i] == old_words[i]) begin
+        old_count++;
+        last_old = i;
+        if (accept_edge > new_from_edge) begin
+          fail($sformatf("request at x = %0d accepted after the copy landed used the old configuration", x));
+        end
+      end else if (got[i] == new_words[i]) begin
+        new_count++;
+        if (first_new < 0) begin
+          first_new = i;
+        end
+        if (accept_edge <= old_until_edge) begin
+          fail($sformatf("request at x = %0d accepted before the write used the new configuration", x));
+        end
+      end else begin
+        mixed++;
+        fail($sformatf("request at x = %0d reached words%s, neither the old%s nor the new%s", x,
+                       list_text(got[i]), list_text(old_words[i]), list_text(new_words[i])));
+      end
+    end
+    $display("stream of %0d requests: %0d old, %0d new, %0d mixed; last old request %0d, first new %0d",
+             got.size(), old_count, new_count, mixed, last_old, first_new);
+    if (old_count == 0 || new_count == 0) begin
+      fail("bench: the copy did not land inside the stream, so the input does not open the window");
+    end
+  endfunction
+
+  // A write of SAMPLE_CONFIG from SPP_LOG2 1 to 2, with one 1x1 request a cycle from the cycle after its data
+  // phase.
+  task automatic test_config_spp();
+    cpa_ref_model old_config;
+    cpa_ref_model new_config;
+    int ticket;
+    int first;
+    int first_take;
+    int write_edge;
+    int landed_edge;
+    bit [31:0] unused;
+    bit error;
+
+    bring_up(4'h0, 32'd0, 32'd64, 32'h41);
+    old_config = config_copy(32'd0, 32'd64, 32'h41);
+    new_config = config_copy(32'd0, 32'd64, 32'h42);
+    wait_quiet(20, 2000, "idle");
+    scoreboard_on = 1'b0;
+    first = accepted.size();
+    first_take = takes.size();
+
+    ticket = ahb_push(1'b1, REG_SAMPLE_CONFIG, 32'h42);
+    ahb_wait(ticket, unused, error);
+    write_edge = core_edges;
+    for (int i = 0; i < 100; i++) begin
+      request_queue.push_back(sample_word(OP_ADD, 100 + i, 9, 32'hA000_0000 + 32'(i), 64'hF));
+    end
+    wait_landing(40, landed_edge);
+    $display("SAMPLE_CONFIG write done at core edge %0d, STATUS[1] read 0 at edge %0d", write_edge, landed_edge);
+    wait_quiet(300, 5000, "stream");
+    check_config_stream(old_config, new_config, first, first_take, write_edge - 1,
+                        landed_edge < 0 ? 1 << 30 : landed_edge);
+  endtask
+
+  // SURFACE_PITCH written from 4096 to 12288 while full-coverage 4x4 requests are accepted.
+  task automatic test_config_pitch();
+    cpa_ref_model old_config;
+    cpa_ref_model new_config;
+    int first;
+    int first_take;
+    int write_edge;
+    int landed_edge;
+
+    bring_up(4'hA, 32'd0, 32'd4096, 32'h40);
+    old_config = config_copy(32'd0, 32'd4096, 32'h40);
+    new_config = config_copy(32'd0, 32'd12288, 32'h40);
+    wait_quiet(20, 2000, "idle");
+    scoreboard_on = 1'b0;
+    first = accepted.size();
+    first_take = takes.size();
+
+    for (int i = 0; i < 120; i++) begin
+      request_queue.push_back(sample_word(OP_ADD, 100 + 4 * i, 9, 32'hB000_0000 + 32'(i), 64'hFFFF));
+    end
+    while (accepted.size() < first + 20) begin
+      @(core_tick);
+    end
+    write_edge = core_edges;
+    ahb_write(REG_SURFACE_PITCH, 32'd12288);
+    wait_landing(40, landed_edge);
+    $display("SURFACE_PITCH write started at core edge %0d, STATUS[1] read 0 at edge %0d", write_edge,
+             landed_edge);
+    wait_quiet(300, 10000, "stream");
+    check_config_stream(old_config, new_config, first, first_take, write_edge,
+                        landed_edge < 0 ? 1 << 30 : landed_edge);
+  endtask
+
+  // A register reset released while idle, with one 1x1 request a cycle from the release on. The reset
+  // configuration has SPP_LOG2 0 against 2 before it.
+  task automatic test_config_reset();
+    cpa_ref_model old_config;
+    cpa_ref_model new_config;
+    int first;
+    int first_take;
+    int release_edge;
+    int landed_edge;
+
+    bring_up(4'h0, 32'd0, 32'd64, 32'h42);
+    old_config = config_copy(32'd0, 32'd64, 32'h42);
+    new_config = config_copy(32'd0, 32'd0, SAMPLE_CONFIG_RESET);
+    wait_quiet(20, 2000, "idle");
+    scoreboard_on = 1'b0;
+    first = accepted.size();
+    first_take = takes.size();
+
+    @(ahb_tick);
+    #1.0;
+    rst_ahb_n = 1'b0;
+    ahb_fall_edge = ahb_edges;
+    #(RESET_LENGTH);
+    rst_ahb_n = 1'b1;
+    ahb_release_edge = ahb_edges;
+    release_edge = core_edges;
+    for (int i = 0; i < 120; i++) begin
+      request_queue.push_back(sample_word(OP_ADD, 100 + i, 9, 32'hC000_0000 + 32'(i), 64'hF));
+    end
+    wait_landing(60, landed_edge);
+    $display("rst_ahb_n released at core edge %0d, STATUS[1] read 0 at edge %0d", release_edge, landed_edge);
+    wait_quiet(300, 5000, "stream");
+    check_config_stream(old_config, new_config, first, first_take, release_edge - 1,
+                        landed_edge < 0 ? 1 << 30 : landed_edge);
+  endtask
+
+  // SAME-CLASS COMBINING ON A BUSY SLICE
+  // Pitch 0, SPP_LOG2 0 and 1x1 tiles make a request (x, y 0, coverage 1) one sample at word x.
+  task automatic read_statistics(output bit [31:0] values[5]);
+    ahb_idle(20);
+    ahb_read(REG_STAT_REQUESTS, values[0]);
+    ahb_read(REG_STAT_RATE_WRITES, values[1]);
+    ahb_read(REG_STAT_L2_OPS, values[2]);
+    ahb_read(REG_STAT_COMBINES, values[3]);
+    ahb_read(REG_STAT_CONFLICTS, values[4]);
+  endtask
+
+  task automatic test_combine_ten();
+    bit [31:0] start_counts[5];
+    bit [31:0] end_counts[5];
+    int first_take;
+    int total_count;
+    bit [31:0] total_operand;
+
+    bring_up(4'h0, 32'd0, 32'd0, 32'h40);
+    read_statistics(start_counts);
+    first_take = takes.size();
+    ready_mode[0] = READY_TOGGLE;
+    for (int i = 0; i < 10; i++) begin
+      request_queue.push_back(sample_word(OP_ADD, 4, 0, 32'd1, 64'h1));
+    end
+    wait_quiet(50, 2000, "ten requests");
+    ready_mode[0] = READY_HIGH;
+    read_statistics(end_counts);
+
+    total_count = 0;
+    total_operand = 0;
+    for (int t = first_take; t < takes.size(); t++) begin
+      total_count += int'(takes[t].word[75:66]);
+      total_operand += takes[t].word[31:0];
+    end
+    $display("ten ADD 1 on word 4: %0d L2 operations, counts %0d, operands %0d, STAT_COMBINES +%0d, STAT_CONFLICTS +%0d",
+             takes.size() - first_take, total_count, total_operand, end_counts[3] - start_counts[3], end_counts[4] - start_counts[4]);
+    if (total_count != 10 || total_operand != 10) begin
+      fail($sformatf("the L2 operations on word 4 add %0d over %0d samples, expected 10 over 10", total_operand,
+                     total_count));
+    end
+    if (end_counts[4] != start_counts[4]) begin
+      fail($sformatf("STAT_CONFLICTS rose by %0d for ten ADD requests of one class", end_counts[4] - start_counts[4]));
+    end
+  endtask
+
+  // 2,000 requests on one word with l2_ready[0] high in a random half of the cycles. The bank takes one
+  // sample a cycle and loses at most one input cycle for each L2 operation, which needs a cycle with
+  // l2_ready[0] high. From the first accept to the last take that bounds the stream to its samples, plus
+  // those cycles, plus the latency bound and the drain bound of 6 x PENDING_ENTRIES for the last entry.
+  task automatic test_combine_stream();
+    bit [31:0] start_counts[5];
+    bit [31:0] end_counts[5];
+    int first;
+    int first_take;
+    int high_cycles;
+    int cycles;
+    int bound;
+
+    bring_up(4'h0, 32'd0, 32'd0, 32'h40);
+    read_statistics(start_counts);
+    first = accepted.size();
+    first_take = takes.size();
+    ready_mode[0] = READY_HALF;
+    for (int i = 0; i < 2000; i++) begin
+      request_queue.push_back(sample_word(OP_ADD, 8, 0, 32'd1, 64'h1));
+    end
+    wait_quiet(400, 30000, "stream");
+    ready_mode[0] = READY_HIGH;
+    read_statistics(end_counts);
+
+    cycles = last_take_edge - accepted[first].at_edge;
+    high_cycles = int'(slice0_high_at[last_take_edge] - slice0_high_at[accepted[first].at_edge]);
+    bound = 2000 + high_cycles + LATENCY_BOUND + 6 * PENDING_ENTRIES;
+    $display("2000 ADD on word 8: %0d cycles (bound %0d, l2_ready[0] high in %0d), %0d L2 operations, STAT_COMBINES +%0d, STAT_CONFLICTS +%0d",
+             cycles, bound, high_cycles, takes.size() - first_take, end_counts[3] - start_counts[3], end_counts[4] - start_counts[4]);
+    if (end_counts[4] != start_counts[4]) begin
+      fail($sformatf("%0d of 2000 same-class samples entered the conflict queue", end_counts[4] - start_counts[4]));
+    end
+    if (cycles > bound) begin
+      fail($sformatf("the stream took %0d cycles, bound %0d", cycles, bound));
+    end
+  endtask
+
+  // STATISTICS DURING A STALL
+  // Slice 2 is blocked and one-sample requests to bank 2 are offered while req_ready is seen high, until the
+  // port stops. With rate_between set, each of them is followed by a RATE request, so that the requests held
+  // when the port stops include RATE requests. Then six RATE requests are offered, and the counts are read
+  // after 3,000 cycles without a transfer and 20 clk_ahb cycles.
+  task automatic test_statistics_stall(bit rate_between);
+    bit [31:0] counts[5];
+    int slice;
+    int sent;
+    int stopped_edges;
+
+    slice = 2;
+    bring_up(4'h0, 32'd0, 32'd0, 32'h40);
+    wait_quiet(20, 2000, "idle");
+    ready_mode[slice] = READY_LOW;
+
+    sent = 0;
+    stopped_edges = 0;
+    while (stopped_edges < 200) begin
+      if (request_queue.size() == 0 && !offering && s_req_ready) begin
+        if (rate_between && sent % 2 == 1) begin
+          request_queue.push_back(rate_word(sent % (TILES / 8), 32'h0, 4));
+        end else begin
+          request_queue.push_back(sample_word(OP_ADD, slice + 4 * sent, 0, 32'd1, 64'h1));
+        end
+        sent++;
+      end
+      @(core_tick);
+      stopped_edges = core_edges - last_accept_edge;
+    end
+    $display("port stopped after %0d requests (%0d RATE) with bank %0d blocked%s", accepted_requests,
+             accepted_rate_writes, slice, offering ? ", one request still offered" : "");
+
+    for (int i = 0; i < 6; i++) begin
+      request_queue.push_back(rate_word(i, 32'h0, 4));
+    end
+    while (core_edges - last_accept_edge < 3000) begin
+      @(core_tick);
+    end
+    $display("six RATE requests offered, %0d left unaccepted; %0d requests and %0d RATE requests accepted in all",
+             request_queue.size() + int'(offering), accepted_requests, accepted_rate_writes);
+    read_statistics(counts);
+    $display("STAT_REQUESTS %0d, STAT_RATE_WRITES %0d", counts[0], counts[1]);
+    if (counts[0] != accepted_requests) begin
+      fail($sformatf("STAT_REQUESTS %0d, but %0d requests were accepted at the port", counts[0],
+                     accepted_requests));
+    end
+    if (counts[1] != accepted_rate_writes) begin
+      fail($sformatf("STAT_RATE_WRITES %0d, but %0d RATE requests were accepted at the port", counts[1],
+                     accepted_rate_writes));
+    end
+  endtask
+
+  // FADD CHAIN AT THE OVERFLOW THRESHOLD
+  // Slice 1 is blocked behind eight entries, so three FADD samples sent back to back chain into one entry.
+  task automatic fadd_chain(int case_index, bit [31:0] operands[3], bit [31:0] allowed[$]);
+    int address;
+    int first_take;
+    int found;
+    l2_word_t w;
+    bit good;
+
+    address = 1 + 4 * (64 * case_index + 40);
+    first_take = takes.size();
+    ready_mode[1] = READY_LOW;
+    for (int i = 0; i < 8; i++) begin
+      request_queue.push_back(sample_word(OP_ADD, 1 + 4 * (64 * case_index + i), 0, 32'(i + 1), 64'h1));
+    end
+    foreach (operands[i]) begin
+      request_queue.push_back(sample_word(OP_FADD, address, 0, operands[i], 64'h1));
+    end
+    wait_core(100);
+    ready_mode[1] = READY_HIGH;
+    wait_quiet(50, 2000, "FADD chain");
+
+    found = 0;
+    for (int t = first_take; t < takes.size(); t++) begin
+      w = decode_l2(takes[t].word);
+      if (w.address != 30'(address)) begin
+        continue;
+      end
+      found++;
+      if (w.count != 3) begin
+        fail($sformatf("bench: FADD %08h %08h %08h did not chain, an L2 operation has count %0d", operands[0],
+                       operands[1], operands[2], w.count));
+        continue;
+      end
+      good = 1'b0;
+      foreach (allowed[i]) begin
+        if (w.operand == allowed[i]) begin
+          good = 1'b1;
+        end
+      end
+      $display("FADD %08h %08h %08h: count %0d operand %08h", operands[0], operands[1], operands[2], w.count,
+               w.operand);
+      if (!good) begin
+        fail($sformatf("FADD %08h %08h %08h chained to %08h, expected%s", operands[0], operands[1], operands[2],
+                       w.operand, allowed.size() == 1 ? $sformatf(" %08h", allowed[0])
+                                                      : $sformatf(" %08h or %08h", allowed[0], allowed[1])));
+      end
+    end
+    if (found == 0) begin
+      fail($sformatf("no L2 operation on word %0h", address));
+    end
+  endtask
+
+  // -FLT_MAX, -2^103, +2^127: the serial partial sum is exactly the threshold.
+  task automatic test_fadd_threshold();
+    bit [31:0] allowed[$];
+    bring_up(4'h0, 32'd0, 32'd0, 32'h40);
+    allowed = '{32'hFF80_0000, 32'hFF7F_FFFF};
+    fadd_chain(0, '{32'hFF7F_FFFF, 32'hF300_0000, 32'h7F00_0000}, allowed);
+    allowed = '{32'h7F80_0000, 32'h7F7F_FFFF};
+    fadd_chain(1, '{32'h7F7F_FFFF, 32'h7300_0000, 32'hFF00_0000}, allowed);
+  endtask
+
+  // -2^127, -2^127, +2^127: -2^128 rounds to -inf.
+  task automatic test_fadd_double();
+    bit [31:0] allowed[$];
+    bring_up(4'h0, 32'd0, 32'd0, 32'h40);
+    allowed = '{32'hFF80_0000};
+    fadd_chain(0, '{32'hFF00_0000, 32'hFF00_0000, 32'h7F00_0000}, allowed);
+    allowed = '{32'h7F80_0000};
+    fadd_chain(1, '{32'h7F00_0000, 32'h7F00_0000, 32'hFF00_0000}, allowed);
+  endtask
+
+  // REGISTER WRITE AFTER THE REGISTER RESET
+  // rst_ahb_n low for 40 ns, then a write of 0x1235 to SURFACE_PITCH whose address phase is driven to end
+  // at clk_ahb edge N after the release, and a read 12 cycles after it completes.
+  task automatic test_ahb_reset_write();
+    bit [31:0] data;
+    bit [31:0] unused;
+    bit error;
+    int ticket;
+    string response;
+
+    bring_up(4'h0, 32'd0, 32'd0, 32'h40);
+    for (int n = 2; n <= 5; n++) begin
+      ahb_write(REG_SURFACE_PITCH, 32'h0777);
+      ahb_idle(4);
+      #1.0;
+      rst_ahb_n = 1'b0;
+      ahb_fall_edge = ahb_edges;
+      #(RESET_LENGTH);
+      rst_ahb_n = 1'b1;
+      ahb_release_edge = ahb_edges;
+      ticket = ahb_push(1'b1, REG_SURFACE_PITCH, 32'h1235, ahb_release_edge + n - 1);
+      ahb_wait(ticket, unused, error);
+      ahb_idle(12);
+      ahb_read(REG_SURFACE_PITCH, data);
+      response = error ? "ERROR" : "OKAY";
+      $display("edge %0d: address phase ended at edge %0d, completed at edge %0d with %s, SURFACE_PITCH reads %08h",
+               n, address_end_edge[ticket] - ahb_release_edge, done_edge[ticket] - ahb_release_edge,
+               response, data);
+      if (!error && data != 32'h1235) begin
+        fail($sformatf("a write of 1235 whose address phase ended at clk_ahb edge %0d after the release was answered OKAY, and SURFACE_PITCH reads %0h",
+                       address_end_edge[ticket] - ahb_release_edge, data));
+      end
+      ahb_idle(40);
+    end
+  endtask
+
+  // TESTS
+  initial begin
+    #0.5;
+    case (test_name)
+      "config_spp": test_config_spp();
+      "config_pitch": test_config_pitch();
+      "config_reset": test_config_reset();
+      "combine_ten": test_combine_ten();
+      "combine_stream": test_combine_stream();
+      "statistics_stall": test_statistics_stall(1'b0);
+      "statistics_stall_rate": test_statistics_stall(1'b1);
+      "fadd_threshold": test_fadd_threshold();
+      "fadd_double": test_fadd_double();
+      "ahb_reset_write": test_ahb_reset_write();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule
