@@ -331,7 +331,7 @@ include flow/pictures.mk
 include flow/targets.mk
 include tb/scan/scan.mk tb/xreset/xreset.mk tb/power/power.mk
 include flow/flat.mk flow/signoff.mk flow/handoff.mk
-include flow/b0.mk flow/c0.mk flow/c0/spares.mk flow/c1.mk
+include flow/b0.mk flow/c0.mk flow/c0/spares.mk flow/c1.mk flow/d0.mk
 include flow/power/power.mk
 
 # STAGE INPUTS

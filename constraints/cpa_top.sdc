@@ -60,20 +60,29 @@ set_output_delay {*}$ahb_outside -min 0 [get_ports {ahb_hreadyout ahb_hrdata[*] 
 
 # RESETS
 # Both resets assert asynchronously into their reset synchronizers. The release is synchronized there, so the
-# port needs no clocked budget, only a bound on its spread to the synchronizer's clear pins.
+# port needs no clocked budget, only a bound on its spread to the synchronizer's clear pins. rst_ahb_n also sets
+# the slave's HREADYOUT flop, whose D equals that set value at the first clk_ahb edge after the release, because
+# no address phase ends there. Its recovery check therefore needs the same bound and no more.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_ahb_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ahb_n}]
 
 # CLOCK DOMAIN CROSSINGS
-# clk_core and clk_ahb are asynchronous. Every register-to-register path between them ends on a two-flop
-# synchronizer or on a register loaded under a synchronized handshake, so it needs only a bound on its skew
-# across the bus: one core period, without clock latency, and no hold check. Ports keep their own budgets.
+# clk_core and clk_ahb are asynchronous in function. Every register-to-register path between them ends on a
+# two-flop synchronizer or on a register loaded under a synchronized handshake, so it needs only a bound on its
+# skew across the bus: one core period, without clock latency. Ports keep their own budgets.
+# In shift both clock ports take one shift clock in phase, and a capture pulse loads these registers as it
+# loads any other, so shift keeps every check between the two clocks. Hold between them is waived in func
+# alone. The flow keeps it too: with both waveforms rising at 0 it is the same-edge check that shift makes.
 set ahb_registers [all_registers -clock clk_ahb]
 set core_registers [all_registers -clock clk_core]
-set_max_delay 1250 -ignore_clock_latency -from $ahb_registers -to $core_registers
-set_max_delay 1250 -ignore_clock_latency -from $core_registers -to $ahb_registers
-set_false_path -hold -from $ahb_registers -to $core_registers
-set_false_path -hold -from $core_registers -to $ahb_registers
+if {$sdc_mode ne "shift"} {
+  set_max_delay 1250 -ignore_clock_latency -from $ahb_registers -to $core_registers
+  set_max_delay 1250 -ignore_clock_latency -from $core_registers -to $ahb_registers
+}
+if {$sdc_mode eq "func"} {
+  set_false_path -hold -from $ahb_registers -to $core_registers
+  set_false_path -hold -from $core_registers -to $ahb_registers
+}
 
 # TEST PORTS
 # Chains 0 to 43 shift on clk_core and chain 44 on clk_ahb. The scan ports carry data only in shift. In the other

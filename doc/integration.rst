@@ -261,10 +261,13 @@ chains          scan ports   domain                 flops a chain  inverting cha
 The 45 chains hold 19,132 flops. The longest chain is 448 flops, so one load takes 4.48 us at 100 MHz. The scan
 flush of run 032 shifted a pattern through every chain of the final netlists of the top and both partitions,
 and each chain returned it with the length and inversion above. Every functional flop is a scan flop except the
-first stage of each data synchronizer and the two asynchronous-clear stages of each reset synchronizer.
+first stage of each data synchronizer and the two asynchronous-clear stages of each reset synchronizer, and in D0
+the flop that drives ``ahb_hreadyout``, which ``rst_ahb_n`` sets.
 
 Only ``func`` and ``shift`` are signed off. ``shift`` leaves ``scan_en`` free with ``test_mode`` high, so a
-capture at the shift frequency is covered by its timing. No at-speed capture mode is constrained.
+capture at the shift frequency is covered by its timing. In D0 this includes the paths between ``clk_ahb`` and
+``clk_core``. A0 to C1 do not time those paths in ``shift`` (erratum K below), so their patterns must pulse the
+two clocks in separate capture cycles. No at-speed capture mode is constrained.
 
 Timing at sign-off
 ------------------
@@ -425,7 +428,7 @@ B0's (section `Hand-off files`_), from B0's SDC files, which C0's sign-off reads
 C1
 --
 
-C1 is the stepping to integrate. It is a metal-only ECO on C0's routed databases: every cell, place and fill cell
+C1 is a metal-only ECO on C0's routed databases: every cell, place and fill cell
 is C0's in every level, and so is every wire of every net that it does not edit, so it takes C0's base masks.
 The function, the RTL, the outline, the pin map, the grid, the clock insertion delays and the port budgets above
 are C0's. Three spare cells now drive the nets that flat timing of the released steppings found over the
@@ -444,8 +447,7 @@ The spares left are listed in ``flow/c1/cpa_bank.spares`` (286 with the ties apa
 under C1's constraints, whose port budgets come from the top's context at SS (``constraints/<level>_c1_*.sdc``);
 a change of the top's wiring to a partition pin should be checked against them with ``make c1-budgets-check``.
 
-Software cannot tell the steppings apart: the ID register reads 0x43504101 in every stepping, since the function
-is unchanged.
+Software cannot tell A0 to C1 apart: the ID register reads 0x43504101 in every stepping, D0 included.
 
 Errata of the released steppings, each a signal transition over the limit at SS in flat timing of the whole
 unit that every level's own sign-off passed (run 057):
@@ -464,6 +466,57 @@ C0       ``u_bank_1/scan_out[4]`` to ``place1759/A``    115.2 ps                
 
 Every path through these nets meets its timing in flat timing in both modes at every corner. C1 holds every
 signal net to 110 ps and every clock net to 80 ps in flat timing (run 058).
+
+D0
+--
+
+D0 is the stepping to integrate once it is signed off. It is built from synthesis on the current RTL by C0's
+rules, with C0's outline, pin map, grid and spare cells, under B0's constraints and C1's partition port budgets
+(the plan, "D0 stepping"). It mends five faults of the function that A0 to C1 carry, and it times the paths
+between ``clk_ahb`` and ``clk_core`` in ``shift``. Its layout is in progress: no figure in these notes is D0's
+yet.
+
+What D0 changes at the ports (interface specification):
+
+- A transfer whose address phase ends in the first cycles after ``rst_ahb_n`` rises gets wait states and then
+  takes effect. The fabric must follow ``ahb_hreadyout``, as AHB-Lite requires of every master.
+- Configuration writes may be made while requests are in flight. Each request uses one whole configuration.
+- ``STAT_REQUESTS`` and ``STAT_RATE_WRITES`` count at the request port.
+- Samples of one class keep combining while a slice is busy, and enter the conflict queue only behind another
+  class, behind waiting operations or at a full count.
+- A FADD fold whose running sum reaches the overflow threshold ends on the infinity of its sign.
+
+Errata of A0 to C1 that D0 mends, found on the built design (design review findings G to K):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - finding
+     - what the released steppings do
+     - what software or test must do there
+   * - F
+     - samples of one class on one address enter the conflict queue once an operation is in flight while the
+       slice is busy, and stop combining
+     - nothing can avoid it; a hot address then drains about 0.2 samples a cycle while ``l2_ready`` toggles
+   * - G
+     - a request accepted while a configuration copy lands can mix the old and the new configuration, and write
+       the words of another pixel
+     - write the configuration only while no request is in flight
+   * - H
+     - ``STAT_REQUESTS`` and ``STAT_RATE_WRITES`` read up to two short while a slice is stalled
+     - read them once traffic has drained
+   * - I
+     - a chained FADD fold whose running sum reaches the threshold of 2^128 and comes back ends finite
+     - nothing can avoid it; the result is finite where the serial fold gives the infinity
+   * - J
+     - a register write whose address phase ends at the second to fourth ``clk_ahb`` edge after ``rst_ahb_n``
+       rises is answered OKAY and lost
+     - start the first transfer at the fifth ``clk_ahb`` edge after the release or later
+   * - K
+     - ``shift`` times no hold from ``clk_ahb`` registers into ``clk_core`` registers, and the released layouts
+       miss it at FF
+     - pulse the two clocks in separate capture cycles
 
 Hand-off files
 --------------

@@ -186,12 +186,17 @@ foreach bterm [$block getBTerms] {
 pass "pin sides of [llength [$block getBTerms]] ports checked"
 
 # CLOCK GATES AND SCAN
+# Unused spare cells (spare_<N>_*) are counted apart: their flops are in no chain until a metal change takes them.
+source [file join [file dirname [info script]] c0/spare_kind.tcl]
 set gates 0
 set scan_flops 0
+set spare_cells 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
+  if {[spare_kind $inst] in {spare spare_tie}} {
+    incr spare_cells
+  } elseif {[string match ICG* $master]} {
     incr gates
   } elseif {[string match SDFH* $master]} {
     incr scan_flops
@@ -207,7 +212,7 @@ foreach name $plain_flops {
     fail "flop $name is not a scan flop"
   }
 }
-pass "$gates clock gates, $scan_flops scan flops, [llength $plain_flops] synchronizer flops"
+pass "$gates clock gates, $scan_flops scan flops, [llength $plain_flops] synchronizer flops, $spare_cells unused spare cells apart"
 
 # Each chain is traced from its scan_in port to its scan_out port. From each net the search looks through
 # buffers and inverters, up to four deep, for the next SI pin or the chain's output port.

@@ -14,7 +14,7 @@ targets_flow_list = $$($(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CO
 targets-check:
 	@test -f flow/$(LEVEL)/config.mk || { echo "FAIL: targets-check needs LEVEL=cpa_bank, cpa_expander or cpa_top"; exit 1; }
 	LEVEL=$(LEVEL) ODB=$(targets_odb) START_ODB=$(targets_start_odb) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  FROZEN_OUTLINE=$(if $(filter C0 C1,$(STEPPING)),B0) \
+	  FROZEN_OUTLINE=$(if $(filter C0 C1 D0,$(STEPPING)),B0) \
 	  SLOW_LIB_FILES="$(call targets_flow_list,SLOW_LIB_FILES)" FAST_LIB_FILES="$(call targets_flow_list,FAST_LIB_FILES)" \
 	  openroad -exit -no_init -no_splash flow/check_targets.tcl
 

@@ -29,7 +29,13 @@ foreach bterm [$pin_block getBTerms] {
   }
   dict unset pin_shapes $name
 }
+# Listed ports that the RTL has since dropped (C0_PIN_GONE) leave their places empty. Each must be in the list.
+set pin_gone [expr {[info exists ::env(C0_PIN_GONE)] ? $::env(C0_PIN_GONE) : ""}]
+foreach name $pin_gone {
+  if {![dict exists $pin_shapes $name]} { error "c0 pins: $name is named gone but is not a listed port left over" }
+  dict unset pin_shapes $name
+}
 if {[dict size $pin_shapes]} {
   error "c0 pins: [dict size $pin_shapes] listed ports are not in the design, [lindex [dict keys $pin_shapes] 0] first"
 }
-puts "c0 pins: every signal pin placed and fixed from $::env(C0_PIN_LIST)"
+puts "c0 pins: every signal pin placed and fixed from $::env(C0_PIN_LIST), [llength $pin_gone] listed ports gone"

@@ -136,6 +136,21 @@ foreach clock [all_clocks] {
     $balance_corner [balance_spread $name $balance_corner]]
 }
 
+# A following clock is balanced to its leader's target instead of its own (BALANCE_FOLLOW = follower:leader). The
+# top's clk_ahb follows clk_core: in shift both ports take one clock in phase, and the paths between the two
+# domains then hold as paths within one clock. Its registers start some 300 ps ahead of the hierarchy's mean, so
+# its root may gain more buffers than the usual four a pass.
+set gain_limits [dict create]
+if {[info exists ::env(BALANCE_FOLLOW)] && $::env(BALANCE_FOLLOW) ne ""} {
+  lassign [split $::env(BALANCE_FOLLOW) :] follower leader
+  if {![dict exists $targets $follower] || ![dict exists $targets $leader]} {
+    error "eco: BALANCE_FOLLOW $::env(BALANCE_FOLLOW) names a clock without registers here"
+  }
+  dict set targets $follower [dict get $targets $leader]
+  dict set gain_limits $follower 32
+  puts [format "eco: clock %s follows %s, target %.1f ps" $follower $leader [dict get $targets $leader]]
+}
+
 # Delay chains, each from its first buffer.
 proc balance_chains {} {
   set chains [dict create]
@@ -234,6 +249,14 @@ foreach clock [dict keys $targets] {
   set root_net [[$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]] getNet]
   foreach net [balance_roots $root_net] {
     set driver [balance_driver $net]
+    # A root that the port drives gains its buffers below the tree's first buffer.
+    if {$driver eq "" && [llength [$net getITerms]] == 1} {
+      set first [[lindex [$net getITerms] 0] getInst]
+      foreach output [$first getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set net [$output getNet] }
+      }
+      set driver [balance_driver $net]
+    }
     if {$driver eq "" || [dict exists $chains $net]} continue
     lappend points [list [balance_arrival $driver $clock $balance_corner] $clock root $net]
   }
@@ -270,7 +293,8 @@ foreach point [lsort -real -index 0 $points] {
   set count [expr {int(round($offset / $step))}]
   if {$kind eq "root" && $count > 0} { set count 0 }
   if {$kind eq "chain" && $count > [llength $chain]} { set count [llength $chain] }
-  if {$count < -4} { set count -4 }
+  set gain_limit [expr {[dict exists $gain_limits $clock] ? [dict get $gain_limits $clock] : 4}]
+  if {$count < -$gain_limit} { set count -$gain_limit }
   if {$count == 0} continue
   puts [format "eco: %s %+.1f ps from the mean over %d registers, %+d buffers of %.1f ps" $name $offset $weight \
     [expr {-$count}] $step]

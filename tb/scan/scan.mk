@@ -1,8 +1,8 @@
 # SCAN FLUSH
 # Shift simulation of each partition netlist through every chain. The netlists are written from the placed
 # databases unless other stages are named, for example BANK_SCAN_ODB=.../6_final.odb.
-BANK_SCAN_ODB ?= build/flow/cpa_bank/results/asap7/cpa_bank/base/3_place.odb
-EXPANDER_SCAN_ODB ?= build/flow/cpa_expander/results/asap7/cpa_expander/base/3_place.odb
+BANK_SCAN_ODB ?= $(FLOW_BUILD)/cpa_bank/results/asap7/cpa_bank/base/3_place.odb
+EXPANDER_SCAN_ODB ?= $(FLOW_BUILD)/cpa_expander/results/asap7/cpa_expander/base/3_place.odb
 
 .PHONY: scan-flush scan-flush-bank scan-flush-expander scan-flush-top scan-flush-fails
 

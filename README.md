@@ -9,13 +9,40 @@ banks, combines operations that meet on one address while they wait, and drains 
 
 ![Top level after routing over the partitions (run 030)](runs/pictures/cpa_top_6_final.png)
 
-Three steppings are released and a fourth is built. A0 is built on the base figures of the specification, and B0
-is a timing ECO on A0's routed databases under 10 ps of hold uncertainty and a 110 ps transition limit on signal
-nets, proved equivalent to the A0 netlist, with the clock tree, macros, pins and power grid frozen (the plan, "B0
-stepping"). C0 is B0 with its power recovered, a base-layer stepping built from synthesis that takes B0's place
-(the plan, "C0 stepping"). C1 is a metal-only ECO on C0 that closes the transitions of the assembled unit with
-three of its spare cells (the plan, "C1 stepping"), and it is the stepping to integrate once release 1.3 signs
-it off.
+Three steppings are released, a fourth is built and a fifth is being laid out. A0 is built on the base figures
+of the specification, and B0 is a timing ECO on A0's routed databases under 10 ps of hold uncertainty and a
+110 ps transition limit on signal nets, proved equivalent to the A0 netlist, with the clock tree, macros, pins
+and power grid frozen (the plan, "B0 stepping"). C0 is B0 with its power recovered, a base-layer stepping built
+from synthesis that takes B0's place (the plan, "C0 stepping"). C1 is a metal-only ECO on C0 that closes the
+transitions of the assembled unit with three of its spare cells (the plan, "C1 stepping"), signed off in
+development runs and not released. D0 is a base-layer stepping built from synthesis on the current RTL, which
+mends five faults of the function that A0 to C1 keep as errata and times hold between the two clocks in scan
+shift (the plan, "D0 stepping"). It is the stepping to integrate once it is signed off.
+
+## D0 stepping
+
+The current RTL mends five faults found on the built design, each with a test of its own that fails on the RTL
+of A0 to C1 and passes now (design review findings F to J):
+
+- a request accepted while a configuration copy lands no longer mixes two configurations: each request takes
+  the whole configuration at the expander's input register and carries it through every later stage;
+- samples of one class on one address keep combining while the slice is busy, and enter the conflict queue only
+  behind another class, behind waiting operations or at a full count;
+- `STAT_REQUESTS` and `STAT_RATE_WRITES` count at the request port;
+- a chained FADD whose held sum rounds to 2^128 or more, of either sign, ends on the infinity;
+- a register transfer that meets the end of a register reset gets wait states and takes effect.
+
+The constraints now keep hold between `clk_ahb` and `clk_core` in `shift` and in the flow and waive it in `func`
+alone (finding K), and D0 balances the top's `clk_ahb` registers to `clk_core`'s mean so that repair meets it.
+Every level is laid out again by C0's rules under B0's constraints, with C1's partition port budgets (`make
+d0-bank`, `make d0-expander`, `make d0-top`). The layout is in progress: no level of D0 is signed off yet, and
+`make signoff` still runs the A0 to C1 rules, which at this commit build the current RTL. The released steppings
+are rebuilt at their own commits: A0, B0 and C0 at release 1.2 (fe1b10e), C1 at 91aea6c. Their ECO and metal-change
+scripts (`flow/b0.mk`, `flow/c1.mk` and `flow/c1/`) stay in the tree for that, outside CI.
+
+`make unit` runs the unit benches and `make regress` the regression runs of the whole unit at its ports, with and
+without the fine clock gates: ten runs, one for each input that showed a fault, each of which failed on the RTL
+of A0 to C1.
 
 ## C1 stepping
 
@@ -41,15 +68,15 @@ REVISION=C1` reads back equal to sign-off (18 of 18).
 | expander | +66.4 ps, +4.8 ps | +66.4 ps, +4.8 ps | 45.608 mW (46.574) | none | SIGNOFF PASS (run 058) |
 | top | +178.7 ps, +6.1 ps | +178.0 ps, +6.1 ps | 124.135 mW (132.006) | M1 to M5, V1 to V4 | SIGNOFF PASS (run 058) |
 
-Release 1.3, one clean-checkout `make signoff B0=1 C0=1 C1=1 RECORD=1 RELEASE=1 KEEP=1` that keeps run 056's
-sign-off of every revision rebuilt equal to release 1.2 and signs off C1, has not been run yet: by the dry run
-it takes 272 minutes, which a session can hold only from its start.
+Release 1.3, which was to release C1, was not run: D0 takes C1's place.
 
 ![C1 top level with the spares in use (run 058)](runs/pictures/cpa_top_c1_6_final.png)
 
 ### Errata of A0, B0 and C0
 
-Signal transitions over the limit in flat timing of the released hierarchies at SS, which each level's own
+A0 to C1 share the faults of the function that D0 mends, and none of them times hold between the two clocks in
+scan shift. The integration notes (section D0) list them with what software and test must do there. Besides,
+signal transitions over the limit in flat timing of the released hierarchies at SS, which each level's own
 sign-off passed (run 057). Both modes give the same figures.
 
 | revision | net | corner | far load | limit |
@@ -155,6 +182,7 @@ which rest on the SRAMs' typical-only views.
 | clock, bank (estimate) | 800 MHz at SS | setup +16.0 ps, hold +6.9 ps (run 030) | setup +14.2 ps, hold +2.7 ps (run 042) | setup +14.7 ps, hold +3.7 ps (run 054) | setup +14.8 ps, hold +3.6 ps (run 058) | sign-off, all corners and modes |
 | clock, top (estimate) | 800 MHz at SS | setup +200.4 ps; hold +5.7 ps at FF, +11.1 at TT, +15.2 at SS (run 030) | setup +170.0 ps; hold +3.2 ps at FF, +9.9 at TT, +21.2 at SS (run 044) | setup +178.7 ps; hold +6.1 ps at FF, +16.4 at TT, +27.6 at SS (run 055) | setup +178.0 ps; hold +6.1 ps at FF, +16.4 at TT, +27.6 at SS (run 058) | sign-off, both modes; partitions by their views |
 | flat timing (estimate) | whole hierarchy, every mode and corner | met everywhere; func setup +19.5 ps (SS, inside a bank); hold +15.6 (SS, shift), +11.1 (TT), +5.7 (FF, top egress registers); shift setup over 1 ns (run 030) | met everywhere; func setup +17.7 ps (SS); hold +18.8 (SS), +8.8 (TT), +2.7 (FF, inside the banks); shift setup over 1 ns (run 044) | met everywhere; func setup +14.7 ps (SS, inside a bank); hold +11.3 (SS), +12.5 (TT), +3.7 (FF, inside a bank); shift setup over 950 ps (run 055) | met everywhere, transitions judged; func setup +14.75 ps (SS); hold +11.3 (SS), +12.5 (TT), +3.6 (FF); worst signal transition 104.1 ps (SS); shift setup over 950 ps (run 058) | `flow/flat_timing.py --require-met` |
+| hold between `clk_ahb` and `clk_core` in shift | hold checked at FF in both modes | not timed: the shift constraints waived it (erratum K) | not timed (erratum K) | not timed (erratum K) | not timed (erratum K) | sign-off timing, `shift`; D0 times it (layout in progress) |
 | hold uncertainty, signal transition | A0 5 ps, 150 ps; B0 10 ps, 110 ps | worst signal slew 148.9 ps bank, 137.3 expander, 132.0 top (run 030's databases, from the A0 columns of runs 042, 041 and 044) | 107.2 ps bank, 108.6 expander, 102.1 top (runs 042, 041, 044) | as B0; sign-off electrical passed at every level (runs 054, 055) | as C0, with port budgets from the top's context; flat timing's worst signal net 104.1 ps (run 058) | sign-off electrical |
 | B0 changes | at most 3% of each level's A0 standard cells added, resized or moved | | bank 299 of 827, expander 159 of 698 (runs 042, 041), top 124 of 345 (run 044) | not applicable: C0 is built from synthesis | not applicable: C1 is a metal-only ECO on C0, with three spares in use | sign-off goals |
 | throughput | 4 sample operations a cycle | 4,000 a kilocycle (run 030) | 4,000 a kilocycle (run 044) | 4,000 a kilocycle (run 055) | 4,000 a kilocycle (run 058) | bench run `workload` |
@@ -210,8 +238,10 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 | command | what it does |
 |---|---|
 | `make bench` | sign-off's lock, design and bench checks of the top-level testbench (nine runs) |
-| `make unit` | the unit tests of the combine unit, bank, expander and top units |
-| `make model` | both Murphi models, and every faulty rule of the reviews, which must fail (about 6 minutes) |
+| `make unit` | the unit tests of the combine unit, bank, expander, top units and statistics, and the regression runs, with and without the fine clock gates |
+| `make regress` | the regression runs of the whole unit at its ports (`tb/unit/cpa_top_regress_tb.sv`), one for each input that showed a fault of A0 to C1, with and without the fine clock gates |
+| `make d0-bank`, `make d0-expander`, `make d0-top` | the D0 stepping from synthesis to its views into `build/d0/flow` (`make d0-stage-TARGET` runs any flow target for D0) |
+| `make model` | both Murphi models, and every faulty rule of the reviews, which must fail (about 13 minutes) |
 | `make bank-views`, `make expander-views` | a partition to GDS, through the ECO stage on its routed database, and its LEF and Liberty views |
 | `make top-final` | the top from synthesis to GDS over the partitions' views |
 | `make targets-check LEVEL=...` | the project's own targets: SLVT share, hold buffers, utilization, channels, port clocks |
@@ -240,8 +270,15 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 - The C0 measures were not judged by a power estimate at placement or after the clock tree before a routed run:
   the clock gates were chosen from the B0 breakdown (run 046), the first C0 partitions went on to routing without
   one (run 051), and their gain was first measured on the routed databases (runs 052, 053).
-- Release 1.3 (C1) has not been run: C1 is signed off in development runs only (run 058), and its release run
-  from a clean checkout needs about 272 minutes by the dry run.
+- D0's layout is in progress: the partitions are being built, the top is not, and no level of D0 is signed off.
+  `make signoff` and its scheduler (`flow/signoff_all.py`), the hand-off, flat timing and pictures do not know
+  D0 yet, and CI runs D0's flow through the bank's placement and D0's sign-off configurations.
+- C1 is signed off in development runs only (run 058) and was not released.
+- A0 to C1 keep the faults of the function that D0 mends and do not time hold between the two clocks in shift
+  (errata, integration notes section D0).
+- The sign-off mutants of the top run only the top-level bench, which accepts either result of a FADD fold near
+  overflow and reads of 0 early after a register reset, so mutants in the new overflow test and in the wait
+  states are caught by the unit benches and the regression runs, which sign-off does not run.
 - A0, B0 and C0 keep their signal transitions over the limit at top buffers on the banks' scan chains (errata
   above, run 057). C1 closes them.
 - The port budgets from the top's context model the top's wire as a load and as a transition that leaves room
@@ -266,10 +303,10 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
   `write_sdc` placed the SRAMs' two derate lines elsewhere than in run 032's clean build of the same database.
   Their content is the same, and run 033's clean build wrote all 36 SDC files equal to run 032's.
 
-`.ci/run` is what CI runs on every landing. It runs sign-off's lock, design and bench checks of every level, with
-coverage and mutants at the top, beside the bank's flow through placement. It then runs early sign-off of every
-level and the floorplan, hook, target, scan flush and four-state reset checks, each with its bad input, and the
-hand-off's supply check, Liberty supply script and sign-off comparison on small cases with their bad inputs, the
-C0 RTL's bench runs, the lock check of the C1 configurations, and the power breakdown on a small netlist with its
-own SAIF. The C1 flow's checks (`make c1-budgets-check`, `make c1-checks-fails` and the wire compares) need the
-C0 databases and run outside CI.
+`.ci/run` is what CI runs on every landing. It runs sign-off's lock, design and bench checks of every D0 level,
+with coverage and mutants at the top, the bench on the RTL without the fine clock gates and the regression runs,
+beside D0's flow through the bank's placement. It then runs early sign-off of every D0 level and the floorplan,
+hook, target, scan flush and four-state reset checks, each with its bad input, the hand-off's supply check,
+Liberty supply script and sign-off comparison on small cases with their bad inputs, and the power breakdown on a
+small netlist with its own SAIF. The C1 flow's checks (`make c1-budgets-check`, `make c1-checks-fails` and the
+wire compares) need the C0 databases and run outside CI.
