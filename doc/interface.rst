@@ -246,9 +246,11 @@ What conflicts and back-pressure cost:
 - An entry that leaves from the operand RAM, not straight from the pipeline, costs its bank one input cycle.
 - While ``l2_ready[k]`` is low, bank k combines or holds up to ``PENDING_ENTRIES`` (32) addresses. When its table
   or conflict queue is full it stops taking samples. Its lane in the expander then stops once its queue is full,
-  and ``req_ready`` falls once the lane buffer holds four requests that this lane has not finished.
+  and ``req_ready`` falls once the lane buffer holds four requests that this lane has not finished. Requests
+  leave the lane buffer in order, so a request stays in it until every lane has finished it and the requests
+  before it.
 - With ``l2_ready[k]`` held high, every entry of bank k reaches the L2 port within ``6 * PENDING_ENTRIES`` cycles
-  of its allocation.
+  of its allocation, or of the rise of ``l2_ready[k]`` for an entry allocated while it was low.
 
 Registers
 ---------
@@ -265,7 +267,7 @@ offset  name                 type  reset      fields
 0x000   ``ID``               RO    0x43504101 unit identifier and revision
 0x004   ``SURFACE_BASE``     RW    0          ``[29:0]`` word address of the surface
 0x008   ``SURFACE_PITCH``    RW    0          ``[15:0]`` words from one pixel row to the next
-0x00C   ``SAMPLE_CONFIG``    RW    0x40       ``[1:0]`` SPP_LOG2 (3 reads as 2), ``[6:4]`` TILE_SHIFT
+0x00C   ``SAMPLE_CONFIG``    RW    0x40       ``[1:0]`` SPP_LOG2 (3 acts as 2), ``[6:4]`` TILE_SHIFT
 0x010   ``STATUS``           RO    --         ``[0]`` core domain in reset, ``[1]`` configuration transfer pending
 0x020   ``STAT_REQUESTS``    RO    0          requests accepted
 0x024   ``STAT_RATE_WRITES`` RO    0          RATE requests accepted
@@ -274,15 +276,16 @@ offset  name                 type  reset      fields
 0x030   ``STAT_CONFLICTS``   RO    0          sample operations that entered a conflict queue, each counted once
 ======= ==================== ===== ========== ====================================================================
 
-The read-back of a configuration register is the value written. ``SPP_LOG2`` reads back as written; the value 3
-acts as 2.
+Bits outside the listed fields read 0 and ignore writes. The read-back of a configuration register is the value
+written to its fields. ``SPP_LOG2`` reads back as written; the value 3 acts as 2.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``SURFACE_BASE``, ``SURFACE_PITCH`` and ``SAMPLE_CONFIG`` are copied to the core domain by a handshake. A write
-sets ``STATUS[1]``, and the copy has landed when it reads 0 again, within 16 ``clk_ahb`` cycles when the core
-domain is out of reset. All three registers land together. Each request uses one whole configuration, never a
+``SURFACE_BASE``, ``SURFACE_PITCH`` and ``SAMPLE_CONFIG`` are copied to the core domain by a handshake. Only a
+word write to ``SURFACE_BASE``, ``SURFACE_PITCH`` or ``SAMPLE_CONFIG``, or a register reset, sets ``STATUS[1]``,
+and the copy has landed when it reads 0 again, within 16 ``clk_ahb`` cycles when the core domain is out of
+reset. All three registers land together. Each request uses one whole configuration, never a
 mixture of two. It is the configuration in place when the request is accepted, or a later one that lands while
 the request still waits in the unit's input buffers, and a later request never uses an older configuration than
 an earlier one. A request offered after ``STATUS[1]`` has read 0, following the last write or the release of a
@@ -292,7 +295,8 @@ Statistics
 ~~~~~~~~~~
 
 The statistic counters count in the core domain, are 32 bits wide and wrap. The registers read a snapshot that
-is renewed continuously. When traffic has stopped, they read the final counts within 16 ``clk_ahb`` cycles.
+is renewed continuously. A read returns counts at most 16 ``clk_ahb`` cycles old. After a register reset the
+registers read 0 until the first snapshot after it has landed.
 ``STAT_REQUESTS`` and ``STAT_RATE_WRITES`` count a request when the request port accepts it, also while it
 still waits inside the unit.
 
@@ -306,16 +310,19 @@ Both clocks run throughout a reset. A reset of one domain alone leaves the other
 
 - Every request, sample and pending operation in the core domain is discarded, the statistic counters clear,
   and the core copy of the configuration returns to its reset value. The rate RAMs keep their contents. A RATE
-  request that has not yet written its RAM word when the reset arrives is discarded like any other request, so
-  software writes again the rates that it sent shortly before a core reset.
+  request that has not yet written its RAM word when the reset arrives is discarded like any other request.
+  Requests pass the rate RAMs in order, so after a core reset software writes again every rate that it sent after
+  its last request known to have reached L2.
 - ``req_ready`` and every ``l2_valid`` bit are low from the second ``clk_core`` edge after ``rst_core_n`` falls
   until after it rises.
 - ``req_ready`` stays low after the reset until the configuration has been copied again from the registers. With
   ``rst_ahb_n`` high this takes at most 8 ``clk_ahb`` plus 8 ``clk_core`` cycles after the fourth ``clk_core``
-  edge that follows the release.
-- The register domain keeps running. ``STATUS[0]`` reads 1 within 5 ``clk_ahb`` cycles of the assertion and 0
-  within 5 cycles of the end of the core's own reset. Register writes during the reset are kept and reach the core
-  domain by the copy above. The statistic registers hold their last snapshot until the first one after the reset.
+  edge that follows the release. With both domains reset, it counts from the later of that edge and the fourth
+  ``clk_ahb`` edge after ``rst_ahb_n`` rises.
+- The register domain keeps running. A read whose address phase begins 5 or more ``clk_ahb`` cycles after
+  ``rst_core_n`` falls reads ``STATUS[0]`` as 1, and one that begins 5 or more cycles after the fourth ``clk_core``
+  edge after the release reads 0. Register writes during the reset are kept and reach the core domain by the
+  copy above. The statistic registers hold their last snapshot until the first one after the reset.
 
 ``rst_ahb_n`` low:
 

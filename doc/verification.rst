@@ -203,9 +203,10 @@ Where the interface specification leaves a choice, the bench takes this reading:
   At ``SPP_LOG2`` = 0 a full-coverage 4x sample pixel cannot be expressed.
 - ``STAT_CONFLICTS`` is checked only as a lower bound, except in the workload, where no address is hit twice and
   it must stay 0. The specification counts each queued sample once.
-- The configuration registers are written only within their fields, because the specification does not say
-  what the bits outside them read back.
-- The specification gives no bound for ``req_ready`` after both resets together, so only the watchdog applies.
+- The configuration registers are written only within their fields. The bits outside them read 0, which the
+  bench does not check.
+- After both resets together only the watchdog bounds ``req_ready``, not the bound that the specification
+  gives from the later of the two releases.
 - After a register reset, the configuration that the core uses is taken from the registers once ``STATUS[1]``
   reads 0, also when a write follows the release.
 
