@@ -16,6 +16,7 @@ include model/model.mk
 # The stepping that the flow rules build (flow/c0.mk runs them with STEPPING=C0 into a folder of its own).
 STEPPING := A0
 include flow/c0/settings.mk
+include flow/d0/settings.mk
 # Level settings of the ECO stage (ECO_ARGS_<level>), which also enter that level's ECO stamp.
 include $(wildcard flow/*/eco.mk)
 

@@ -889,6 +889,11 @@ flow sizes the drivers of the banks' ``scan_out`` pins for the top's wire from t
 statistics outputs are gone, and their places in the pin list stay empty. The targets, power goals included, are
 C0's.
 
+After the trim, D0 runs the trim's script once more on the trim's routed result, timed on that result's own
+extraction and without edits (touch-up, ``flow/d0.mk``). The trim repairs hold on estimates for the nets that it
+edits, and the first D0 expander lost 6.5 ps of hold to the routing after it, on a scan path into a register
+whose clock net the trim had buffered: +3.0 ps in the trim, -3.5 ps in sign-off at FF (run 060).
+
 Hold between the clocks in shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

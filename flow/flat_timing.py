@@ -42,21 +42,24 @@ CORNERS = {
 # REVISIONS
 # B0 is an ECO on A0's databases under its own constraints. C0 is built from synthesis into build/c0/flow under
 # B0's constraints: its flow reads constraints/LEVEL_c0.sdc, which sources LEVEL_b0.sdc, and its sign-off
-# configurations name B0's mode files. Each revision has its results, sign-off runs and SDC files.
+# configurations name B0's mode files. D0 is built the same way into build/d0/flow, and its sign-off configurations
+# name C1's mode files for the bank, D0's for the expander and B0's for the top. Each revision has its results,
+# sign-off runs and SDC files.
 REVISION = "A0"
-SIGNOFF_SUFFIX = {"A0": "", "B0": "_b0", "C0": "_c0", "C1": "_c1"}
+SIGNOFF_SUFFIX = {"A0": "", "B0": "_b0", "C0": "_c0", "C1": "_c1", "D0": "_d0"}
 BUILD = ROOT / "build"
 
 # TRANSITION LIMITS
 # The specification's limits on signal and clock nets, ps: A0's base figures, and the 110 ps signal limit from B0
 # on. Flat timing lists every net at nine tenths of a limit or above in every revision, and judges the limits with
-# --require-met in those listed here (C1, whose port budgets come from the top's context).
-TRANSITION_LIMITS = {"A0": (150.0, 80.0), "B0": (110.0, 80.0), "C0": (110.0, 80.0), "C1": (110.0, 80.0)}
-JUDGED_TRANSITIONS = {"C1"}
+# --require-met in those listed here (C1 and D0, whose port budgets come from the top's context).
+TRANSITION_LIMITS = {"A0": (150.0, 80.0), "B0": (110.0, 80.0), "C0": (110.0, 80.0), "C1": (110.0, 80.0),
+                     "D0": (110.0, 80.0)}
+JUDGED_TRANSITIONS = {"C1", "D0"}
 
 
 def flow_folder():
-    return BUILD / ("c0/flow" if REVISION == "C0" else "flow")
+    return BUILD / {"C0": "c0/flow", "D0": "d0/flow"}.get(REVISION, "flow")
 
 
 def flow_results(level):
@@ -308,7 +311,7 @@ def main():
     parser.add_argument("--spef", action="append", default=[], metavar="INSTANCE=PATH",
                         help="replace an instance's SPEF (top for the level itself), or leave it out with none")
     parser.add_argument("--revision", default="A0", choices=sorted(SIGNOFF_SUFFIX),
-                        help="B0 takes build/b0 and C0 build/c0/flow, with that revision's sign-off runs and the SDC "
+                        help="B0 takes build/b0, C0 build/c0/flow and D0 build/d0/flow, with that revision's sign-off runs and the SDC "
                              "files that its sign-off configurations name")
     parser.add_argument("--sdc-dir", default=None, help="read the mode SDC files from here, not constraints/")
     parser.add_argument("--require-met", action="store_true",

@@ -1,9 +1,9 @@
 # HAND-OFF VIEWS
 # build/handoff/REV/LEVEL receives the chip team's files of each level: A0 from the flow's final databases (the top
 # over build/flow/views), B0 from build/b0/LEVEL and C1 from build/c1/LEVEL, which hold the same file names, and C0
-# from the final databases under build/c0/flow. Every top is written over its own revision's hand-off views of the
-# partitions. `make handoff` writes A0, and B0, C0 and C1 as well once each one's three databases exist.
-# REVISION=A0, B0, C0 or C1 writes that revision alone. Each level has its GDS, LEF abstract, Liberty views with their
+# and D0 from the final databases under build/c0/flow and build/d0/flow. Every top is written over its own
+# revision's hand-off views of the partitions. `make handoff` writes A0, and B0, C0, C1 and D0 as well once each
+# one's three databases exist. REVISION=A0, B0, C0, C1 or D0 writes that revision alone. Each level has its GDS, LEF abstract, Liberty views with their
 # supplies, netlist for timing, power-aware netlist, SPEF and SDC files, read back together before the revision's
 # checksums are written; `make handoff-compare` compares the read-backs with the sign-off runs.
 ifndef HANDOFF_MK
@@ -20,6 +20,8 @@ HANDOFF_C0_FLOW := build/c0/flow
 HANDOFF_B0_DATABASES := $(foreach level,$(HANDOFF_LEVELS),build/b0/$(level)/6_final.odb)
 HANDOFF_C0_DATABASES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_C0_FLOW)/$(level)/results/asap7/$(level)/base/6_final.odb)
 HANDOFF_C1_DATABASES := $(foreach level,$(HANDOFF_LEVELS),build/c1/$(level)/6_final.odb)
+HANDOFF_D0_FLOW := build/d0/flow
+HANDOFF_D0_DATABASES := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_D0_FLOW)/$(level)/results/asap7/$(level)/base/6_final.odb)
 
 # The machine is shared with long runs: every session gets two threads, and `handoff` runs its own make with -j2.
 HANDOFF_THREADS := 2
@@ -29,7 +31,9 @@ REVISION ?= A0
 handoff_b0_missing = $(filter-out $(wildcard $(HANDOFF_B0_DATABASES)),$(HANDOFF_B0_DATABASES))
 handoff_c0_missing = $(filter-out $(wildcard $(HANDOFF_C0_DATABASES)),$(HANDOFF_C0_DATABASES))
 handoff_c1_missing = $(filter-out $(wildcard $(HANDOFF_C1_DATABASES)),$(HANDOFF_C1_DATABASES))
-handoff_found_revisions = A0 $(if $(handoff_b0_missing),,B0) $(if $(handoff_c0_missing),,C0) $(if $(handoff_c1_missing),,C1)
+handoff_d0_missing = $(filter-out $(wildcard $(HANDOFF_D0_DATABASES)),$(HANDOFF_D0_DATABASES))
+handoff_found_revisions = A0 $(if $(handoff_b0_missing),,B0) $(if $(handoff_c0_missing),,C0) $(if $(handoff_c1_missing),,C1) \
+  $(if $(handoff_d0_missing),,D0)
 handoff_revisions = $(if $(filter file,$(origin REVISION)),$(handoff_found_revisions),$(REVISION))
 
 # SOURCES BY REVISION
@@ -37,6 +41,7 @@ handoff_source_A0 = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 handoff_source_B0 = build/b0/$(1)
 handoff_source_C0 = $(HANDOFF_C0_FLOW)/$(1)/results/asap7/$(1)/base
 handoff_source_C1 = build/c1/$(1)
+handoff_source_D0 = $(HANDOFF_D0_FLOW)/$(1)/results/asap7/$(1)/base
 handoff_source = $(call handoff_source_$(1),$(2))
 handoff_sources = $(addprefix $(call handoff_source,$(1),$(2))/6_final.,odb gds v spef)
 
@@ -45,7 +50,10 @@ handoff_sources = $(addprefix $(call handoff_source,$(1),$(2))/6_final.,odb gds 
 # C1's partitions are written from LEVEL_c1.sdc, B0's constraints under the port budgets from the top's context,
 # and its top from B0's files, as C1's flow and sign-off configurations read them.
 handoff_suffix_C1 = $(if $(filter cpa_top,$(1)),_b0,_c1)
-handoff_suffix = $(if $(filter B0 C0,$(1)),_b0,$(if $(filter C1,$(1)),$(call handoff_suffix_C1,$(2))))
+# D0 reads as its sign-off configurations do: C1's files for the bank, its own for the expander, whose statistics
+# outputs are gone, and B0's for the top.
+handoff_suffix_D0 = $(if $(filter cpa_top,$(1)),_b0,$(if $(filter cpa_expander,$(1)),_d0,_c1))
+handoff_suffix = $(if $(filter B0 C0,$(1)),_b0,$(if $(filter C1 D0,$(1)),$(call handoff_suffix_$(1),$(2))))
 handoff_view_sdc = constraints/$(2)$(call handoff_suffix,$(1),$(2)).sdc
 handoff_mode_sdc = constraints/$(2)$(call handoff_suffix,$(1),$(2))_$(3).sdc
 
@@ -254,8 +262,8 @@ $(HANDOFF)/$(1)/SHA256SUMS: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_out
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(foreach revision,A0 B0 C0 C1,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(revision),$(level)))))
-$(foreach revision,A0 B0 C0 C1,$(eval $(call handoff_revision_rules,$(revision))))
+$(foreach revision,A0 B0 C0 C1 D0,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(revision),$(level)))))
+$(foreach revision,A0 B0 C0 C1 D0,$(eval $(call handoff_revision_rules,$(revision))))
 
 # BAD INPUTS
 # The check must stop on A0's bank files with one of them spoiled: the SPEF cut after 5,000 nets, an SDC whose
@@ -371,14 +379,16 @@ handoff-compare:
 	$(if $(handoff_b0_missing),@echo "handoff compare: B0 left out while these are missing: $(handoff_b0_missing)",python3 flow/handoff_compare.py B0)
 	$(if $(handoff_c0_missing),@echo "handoff compare: C0 left out while these are missing: $(handoff_c0_missing)",python3 flow/handoff_compare.py C0)
 	$(if $(handoff_c1_missing),@echo "handoff compare: C1 left out while these are missing: $(handoff_c1_missing)",python3 flow/handoff_compare.py C1)
+	$(if $(handoff_d0_missing),@echo "handoff compare: D0 left out while these are missing: $(handoff_d0_missing)",python3 flow/handoff_compare.py D0)
 
 .PHONY: handoff
 handoff:
-	@case "$(REVISION)" in A0|B0|C0|C1) ;; *) echo "FAIL handoff: REVISION is A0, B0, C0 or C1, not $(REVISION)"; exit 1;; esac
+	@case "$(REVISION)" in A0|B0|C0|C1|D0) ;; *) echo "FAIL handoff: REVISION is A0, B0, C0, C1 or D0, not $(REVISION)"; exit 1;; esac
 	@echo "handoff: $(handoff_revisions)$(if $(filter file,$(origin REVISION)),$(if $(handoff_b0_missing),\
 	  (B0 is left out while these are missing: $(handoff_b0_missing)))$(if $(handoff_c0_missing),\
 	  (C0 is left out while these are missing: $(handoff_c0_missing)))$(if $(handoff_c1_missing),\
-	  (C1 is left out while these are missing: $(handoff_c1_missing))))"
+	  (C1 is left out while these are missing: $(handoff_c1_missing)))$(if $(handoff_d0_missing),\
+	  (D0 is left out while these are missing: $(handoff_d0_missing))))"
 	$(MAKE) --no-print-directory -j2 -f $(firstword $(MAKEFILE_LIST)) -f $(HANDOFF_MK) \
 	  $(addprefix handoff-,$(handoff_revisions))
 endif

@@ -42,7 +42,7 @@ def signoff_worst(report, mode, corner):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("revision", choices=["A0", "B0", "C0", "C1"])
+    parser.add_argument("revision", choices=["A0", "B0", "C0", "C1", "D0"])
     parser.add_argument("--work", default="build/handoff-work", help="the hand-off's work folder")
     parser.add_argument("--signoff", default="build/signoff", help="the folder of the sign-off runs")
     args = parser.parse_args()

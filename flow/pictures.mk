@@ -1,18 +1,19 @@
 # LAYOUT PICTURES
 # One picture of each level, cells coloured by the unit that holds them, and one of the top's power grid over the
 # partitions' supply pins. STAGE names the database, PICTURES_DIR the folder that receives the pictures and
-# PICTURE_DUMPS the folder of the layout dumps they are drawn from. PICTURE_REVISION=B0, C0 or C1 draws that
-# stepping's databases (build/b0, build/c0/flow, build/c1) as LEVEL_b0_STAGE.png, LEVEL_c0_STAGE.png or
-# LEVEL_c1_STAGE.png, without the grid, which all three keep. PICTURE_LEVELS names fewer levels.
+# PICTURE_DUMPS the folder of the layout dumps they are drawn from. PICTURE_REVISION=B0, C0, C1 or D0 draws that
+# stepping's databases (build/b0, build/c0/flow, build/c1, build/d0/flow) as LEVEL_b0_STAGE.png and so on, without
+# the picture of the grid, which is drawn for A0 alone. PICTURE_LEVELS names fewer levels.
 STAGE ?= 6_final
 PICTURES_DIR ?= runs/pictures
 PICTURE_DUMPS ?= build/pictures
 PICTURE_REVISION ?= A0
-picture_stepping = $(filter B0 C0 C1,$(PICTURE_REVISION))
+picture_stepping = $(filter B0 C0 C1 D0,$(PICTURE_REVISION))
 picture_suffix = $(if $(picture_stepping),_$(shell echo $(picture_stepping) | tr A-Z a-z))
 picture_results_B0 = build/b0/$(1)
 picture_results_C0 = build/c0/flow/$(1)/results/asap7/$(1)/base
 picture_results_C1 = build/c1/$(1)
+picture_results_D0 = build/d0/flow/$(1)/results/asap7/$(1)/base
 picture_results = $(if $(picture_stepping),$(call picture_results_$(picture_stepping),$(1)),$(call results,$(1)))
 picture_name = $(1)$(picture_suffix)_$(STAGE)
 PICTURE_LEVELS ?= cpa_bank cpa_expander cpa_top

@@ -1,25 +1,22 @@
 # SIGN-OFF OF EVERY LEVEL
-# From an empty build folder: each level to GDS through its ECO, the full sign-off run of each level, then the own
-# checks on the final databases and netlists. Each step starts as soon as the steps it needs have passed, within a
-# memory budget, the step with the longest estimated chain to the end of the run first (`python3 flow/signoff_all.py
-# --b0 --c0 --c1 --dry-run` prints the order with the estimates). One line a check in build/signoff_all/summary.txt,
-# and a non-zero exit when any fails or can't run. RECORD=1 passes --record to every sign-off run, RELEASE=1 adds a
-# --release run of each level after its sign-off run and the hand-off of each revision, B0=1 adds the B0 stepping,
-# C0=1 adds the C0 stepping with B0, which C0 is compared against, and C1=1 adds the C1 stepping with C0, on whose
-# databases it is built. KEEP=1 compares each rebuilt A0, B0 and C0 level with release 1.2 (KEEP_MANIFEST), and a
-# revision equal to it at every level keeps run 056's sign-off and release runs. The release after 1.2 runs
-# `make signoff B0=1 C0=1 C1=1 RECORD=1 RELEASE=1 KEEP=1`.
+# From an empty build folder: each D0 level to GDS through its ECO, the full sign-off run of each level, then the
+# own checks on the final databases and netlists and the regression runs. Each step starts as soon as the steps it
+# needs have passed, within a memory budget, the step with the longest estimated chain to the end of the run first
+# (`python3 flow/signoff_all.py --d0 --dry-run` prints the order with the estimates). One line a check in
+# build/signoff_all/summary.txt, and a non-zero exit when any fails or can't run. RECORD=1 passes --record to every
+# sign-off run, and RELEASE=1 adds a --release run of each level after its sign-off run and the hand-off. A0, B0,
+# C0 and C1 are rebuilt and signed off at their own commits (release 1.2, fe1b10e, for A0 to C0, and 91aea6c for
+# C1), since this checkout's RTL carries the D0 mends.
 .PHONY: signoff clean-all
 
 KEEP_MANIFEST ?= runs/release-1.2.manifest
 
 signoff:
 	$(MAKE) --no-print-directory clean-all
-	NUM_CORES=$(NUM_CORES) python3 flow/signoff_all.py $(if $(RECORD),--record) $(if $(RELEASE),--release) $(if $(B0),--b0) \
-	  $(if $(C0),--c0) $(if $(C1),--c1) $(if $(KEEP),--keep-released $(KEEP_MANIFEST))
+	NUM_CORES=$(NUM_CORES) python3 flow/signoff_all.py --d0 $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 clean-all:
-	rm -rf build/flow build/b0 build/c0 build/c1 build/signoff build/signoff_all build/flat build/scan build/xreset \
+	rm -rf build/flow build/b0 build/c0 build/c1 build/d0 build/signoff build/signoff_all build/flat build/scan build/xreset \
 	  build/targets build/unit build/bad_input build/pictures build/handoff build/handoff-work build/spares
 
 # RELEASE MANIFEST

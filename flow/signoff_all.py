@@ -31,8 +31,8 @@ def say(line):
 def final_odb(level, revision="A0"):
     if revision in ("B0", "C1"):
         return f"build/{revision.lower()}/{level}/6_final.odb"
-    if revision == "C0":
-        return f"build/c0/flow/{level}/results/asap7/{level}/base/6_final.odb"
+    if revision in ("C0", "D0"):
+        return f"build/{revision.lower()}/flow/{level}/results/asap7/{level}/base/6_final.odb"
     return f"build/flow/{level}/results/asap7/{level}/base/6_final.odb"
 
 
@@ -137,6 +137,9 @@ C0_BUILD_MINUTES = {"cpa_bank": 180, "cpa_expander": 90, "cpa_top": 52}
 # C1: edits, masked routing, finishing and each partition's views, as run 058 built them (bank 9 minutes, top 7);
 # the expander copies C0's files and writes its views.
 C1_BUILD_MINUTES = {"cpa_bank": 12, "cpa_expander": 6, "cpa_top": 10}
+# D0's expander took 120 minutes beside the bank's build, with six threads each (run 060); the bank and the top
+# keep C0's figures until a D0 build measures them.
+D0_BUILD_MINUTES = {"cpa_bank": 180, "cpa_expander": 120, "cpa_top": 52}
 # Sign-off and release runs: run 056's C0 runs (bank 466 and 459 s, expander 274 and 310 s, top 829 and 901 s),
 # with no more than one build beside them. A0's and B0's took up to 24 minutes for the top beside three builds.
 SIGNOFF_MINUTES = {"cpa_bank": 8, "cpa_expander": 5, "cpa_top": 15}
@@ -415,6 +418,8 @@ def main():
                         help="build and sign off the C0 stepping too, and B0 with it, which C0 is compared against")
     parser.add_argument("--c1", action="store_true",
                         help="build and sign off the C1 stepping too, a metal ECO on C0, with C0 and B0")
+    parser.add_argument("--d0", action="store_true",
+                        help="the D0 stepping alone, which this checkout builds from its RTL, in place of A0 to C1")
     parser.add_argument("--keep-released", metavar="MANIFEST",
                         help="compare each A0, B0 and C0 level with the release that MANIFEST records once it is "
                              "built, and keep that release's sign-off of a revision whose three levels are equal")
@@ -430,6 +435,9 @@ def main():
     if args.out:
         OUT = Path(args.out).resolve()
 
+    if args.d0 and (args.b0 or args.c0 or args.c1 or args.keep_released):
+        print("signoff-all: FAIL --d0 builds D0 alone; A0 to C1 are rebuilt at their own commits")
+        return 1
     # C1 is an ECO on C0's routed databases, and C0 keeps B0's outline, pins and grid: both its sign-off runs
     # ([frozen] start) and its frozen compares read B0's final databases. A run from a clean build folder must
     # therefore build C0 for C1, and B0 for C0.
@@ -459,7 +467,7 @@ def main():
         released = f"run {match.group(1)} (release {match.group(2)})"
 
     if not args.dry_run:
-        leftovers = [path for path in ("build/flow", "build/b0", "build/c0", "build/c1", "build/signoff",
+        leftovers = [path for path in ("build/flow", "build/b0", "build/c0", "build/c1", "build/d0", "build/signoff",
                                        "build/flat", "build/scan")
                      if (ROOT / path).exists() and any((ROOT / path).iterdir())]
         if leftovers:
@@ -476,59 +484,60 @@ def main():
     # build/signoff/release/NAME so that the sign-off exports stay.
     flags = " --record" if args.record else ""
     steps = {}
-    revisions = ["A0"] + [revision for revision, wanted in (("B0", args.b0), ("C0", args.c0), ("C1", args.c1))
-                          if wanted]
+    revisions = ["D0"] if args.d0 else ["A0"] + [revision for revision, wanted in (("B0", args.b0), ("C0", args.c0),
+                                                                                 ("C1", args.c1)) if wanted]
 
     def add(step):
         steps[step.name] = step
         return step
 
     # A0
-    add(Step("xreset", "make xreset", marker_judge(r"^PASS xreset", r"^FAIL ")))
     add(Step("stage_hashes", "make hooks-check", marker_judge(r"^HOOKS PASS \d+ hooked", r"^HOOKS FAIL")))
-    for level in LEVELS[:2]:
-        add(Step(f"build_{SHORT[level]}", f"make {SHORT[level]}-views", memory="build",
-                 minutes=A0_BUILD_MINUTES[level]))
-    # The top's build makes the partitions' views first, in the same step, so that no other step takes the memory
-    # that the top's build needs while the views are written.
-    add(Step("build_top", "make partition-views && make top-final", needs=["build_bank", "build_expander"],
-             memory="build", minutes=A0_BUILD_MINUTES["cpa_top"]))
-    for level in LEVELS:
-        short = SHORT[level]
-        build = f"build_{short}"
-        # The top's levels check reads the partitions' sign-off reports.
-        add(Step(f"signoff_{short}", f"signoff run signoff/{level}.toml{flags}", signoff_judge(level),
-                 needs=[build] + (["signoff_bank", "signoff_expander"] if level == "cpa_top" else []),
-                 memory="signoff", minutes=SIGNOFF_MINUTES[level]))
-        add(Step(f"targets_{short}", f"make targets-check LEVEL={level} ODB={final_odb(level)}", targets_judge,
-                 needs=[build]))
-        add(Step(f"census_{short}", f"CENSUS_ODB={final_odb(level)} openroad -exit -no_init -no_splash "
-                 "flow/report_origin.tcl", census_judge, needs=[build]))
-    add(Step("scan_flush_partitions",
-             f"make scan-flush BANK_SCAN_ODB={final_odb('cpa_bank')} EXPANDER_SCAN_ODB={final_odb('cpa_expander')}",
-             marker_judge(r"^PASS cpa_(bank|expander) chain", r"^FAIL "), needs=["build_bank", "build_expander"]))
-    add(Step("scan_flush_top",
-             "mkdir -p build/scan/cpa_top && "
-             f"ODB={final_odb('cpa_top')} NETLIST=build/scan/cpa_top/top.v "
-             "openroad -exit -no_init -no_splash tb/scan/write_netlist.tcl && "
-             "make scan-flush-top TOP_SCAN_NETLISTS='build/scan/cpa_top/top.v build/scan/cpa_bank/netlist.v "
-             "build/scan/cpa_expander/netlist.v'",
-             marker_judge(r"^PASS cpa_top chain", r"^FAIL "), needs=["build_top", "scan_flush_partitions"]))
-    # Flat timing reads each level's sign-off export, and runs after those runs whatever their verdict.
-    for mode, corner in FLAT_SESSIONS:
-        add(Step(f"flat_{mode}_{corner}",
-                 f"python3 flow/flat_timing.py --modes {mode} --corners {corner} --require-met "
-                 f"--out build/flat/signoff_{mode}_{corner}",
-                 flat_judge(mode, corner, f"signoff_{mode}_{corner}"),
-                 needs=["build_top"], after=[f"signoff_{SHORT[level]}" for level in LEVELS], memory="flat",
-                 minutes=FLAT_MINUTES[mode]))
-    if args.release:
+    if not args.d0:
+        add(Step("xreset", "make xreset", marker_judge(r"^PASS xreset", r"^FAIL ")))
+        for level in LEVELS[:2]:
+            add(Step(f"build_{SHORT[level]}", f"make {SHORT[level]}-views", memory="build",
+                     minutes=A0_BUILD_MINUTES[level]))
+        # The top's build makes the partitions' views first, in the same step, so that no other step takes the memory
+        # that the top's build needs while the views are written.
+        add(Step("build_top", "make partition-views && make top-final", needs=["build_bank", "build_expander"],
+                 memory="build", minutes=A0_BUILD_MINUTES["cpa_top"]))
         for level in LEVELS:
-            add(Step(f"release_{SHORT[level]}", f"signoff run signoff/{level}.toml --release "
-                     f"--out build/signoff/release/{level}", signoff_judge(f"release/{level}"),
-                     needs=[f"signoff_{SHORT[level]}"] + (["signoff_bank", "signoff_expander"]
-                                                          if level == "cpa_top" else []),
+            short = SHORT[level]
+            build = f"build_{short}"
+            # The top's levels check reads the partitions' sign-off reports.
+            add(Step(f"signoff_{short}", f"signoff run signoff/{level}.toml{flags}", signoff_judge(level),
+                     needs=[build] + (["signoff_bank", "signoff_expander"] if level == "cpa_top" else []),
                      memory="signoff", minutes=SIGNOFF_MINUTES[level]))
+            add(Step(f"targets_{short}", f"make targets-check LEVEL={level} ODB={final_odb(level)}", targets_judge,
+                     needs=[build]))
+            add(Step(f"census_{short}", f"CENSUS_ODB={final_odb(level)} openroad -exit -no_init -no_splash "
+                     "flow/report_origin.tcl", census_judge, needs=[build]))
+        add(Step("scan_flush_partitions",
+                 f"make scan-flush BANK_SCAN_ODB={final_odb('cpa_bank')} EXPANDER_SCAN_ODB={final_odb('cpa_expander')}",
+                 marker_judge(r"^PASS cpa_(bank|expander) chain", r"^FAIL "), needs=["build_bank", "build_expander"]))
+        add(Step("scan_flush_top",
+                 "mkdir -p build/scan/cpa_top && "
+                 f"ODB={final_odb('cpa_top')} NETLIST=build/scan/cpa_top/top.v "
+                 "openroad -exit -no_init -no_splash tb/scan/write_netlist.tcl && "
+                 "make scan-flush-top TOP_SCAN_NETLISTS='build/scan/cpa_top/top.v build/scan/cpa_bank/netlist.v "
+                 "build/scan/cpa_expander/netlist.v'",
+                 marker_judge(r"^PASS cpa_top chain", r"^FAIL "), needs=["build_top", "scan_flush_partitions"]))
+        # Flat timing reads each level's sign-off export, and runs after those runs whatever their verdict.
+        for mode, corner in FLAT_SESSIONS:
+            add(Step(f"flat_{mode}_{corner}",
+                     f"python3 flow/flat_timing.py --modes {mode} --corners {corner} --require-met "
+                     f"--out build/flat/signoff_{mode}_{corner}",
+                     flat_judge(mode, corner, f"signoff_{mode}_{corner}"),
+                     needs=["build_top"], after=[f"signoff_{SHORT[level]}" for level in LEVELS], memory="flat",
+                     minutes=FLAT_MINUTES[mode]))
+        if args.release:
+            for level in LEVELS:
+                add(Step(f"release_{SHORT[level]}", f"signoff run signoff/{level}.toml --release "
+                         f"--out build/signoff/release/{level}", signoff_judge(f"release/{level}"),
+                         needs=[f"signoff_{SHORT[level]}"] + (["signoff_bank", "signoff_expander"]
+                                                              if level == "cpa_top" else []),
+                         memory="signoff", minutes=SIGNOFF_MINUTES[level]))
 
     # Scan flush, flat timing and release runs of a stepping (B0, C0, C1), once its three levels are built.
     def add_stepping_steps(revision):
@@ -654,6 +663,34 @@ def main():
             add(Step(f"c1_spares_{short}", f"make c1-spares-check LEVEL={level}",
                      marker_judge(r"^SPARES PASS", r"^SPARES FAIL"), needs=[c1_build]))
         add_stepping_steps("C1")
+
+    # D0
+    # The current RTL built from synthesis into build/d0/flow by C0's rules. It needs no other stepping: its pins
+    # come from C0's committed lists and its constraints from the committed files. d0-top makes the partition views
+    # and checks every partition stage on its way, so it starts only after both partitions are built. The
+    # regression runs check the RTL's mends at the unit's ports.
+    if args.d0:
+        add(Step("d0_xreset", "make xreset-c0", marker_judge(r"^PASS xreset", r"^FAIL ")))
+        add(Step("d0_regress", "make regress UNIT_BUILD=build/unit"))
+        for level in LEVELS[:2]:
+            add(Step(f"d0_build_{SHORT[level]}", f"make d0-{SHORT[level]}", memory="build",
+                     minutes=D0_BUILD_MINUTES[level]))
+        add(Step("d0_build_top", "make d0-stage-partition-views && make d0-top",
+                 needs=["d0_build_bank", "d0_build_expander"], memory="build", minutes=D0_BUILD_MINUTES["cpa_top"]))
+        for level in LEVELS:
+            short = SHORT[level]
+            d0_build = f"d0_build_{short}"
+            add(Step(f"d0_signoff_{short}", f"signoff run signoff/{level}_d0.toml{flags}",
+                     signoff_judge(f"{level}-d0"),
+                     needs=[d0_build] + (["d0_signoff_bank", "d0_signoff_expander"] if level == "cpa_top" else []),
+                     memory="signoff", minutes=SIGNOFF_MINUTES[level]))
+            add(Step(f"d0_targets_{short}", f"make targets-check LEVEL={level} ODB={final_odb(level, 'D0')} "
+                     "STEPPING=D0 FLOW_BUILD=build/d0/flow", targets_judge, needs=[d0_build]))
+            add(Step(f"d0_census_{short}", f"CENSUS_ODB={final_odb(level, 'D0')} openroad -exit -no_init -no_splash "
+                     "flow/report_origin.tcl", census_judge, needs=[d0_build]))
+            add(Step(f"d0_spares_{short}", f"make d0-stage-spares-check LEVEL={level} ODB={final_odb(level, 'D0')}",
+                     marker_judge(r"^SPARES PASS", r"^SPARES FAIL"), needs=[d0_build]))
+        add_stepping_steps("D0")
 
     # HAND-OFF
     # Each revision's hand-off files once its three levels are built. The revisions share the patched kit

@@ -1,13 +1,13 @@
 # SPARE CELLS
 # LEVEL names the level. ODB defaults to its latest database under FLOW_BUILD, SPARE_LIST to the committed list
-# flow/c0/LEVEL.spares, which spares-list writes from ODB.
+# flow/c0/LEVEL.spares (flow/d0/LEVEL.spares with STEPPING=D0), which spares-list writes from ODB.
 .PHONY: spares-list spares-check spares-check-fails c1-spares-list c1-spares-check
 
 SPARES_WORK ?= build/spares
 spares_results = $(FLOW_BUILD)/$(LEVEL)/results/asap7/$(LEVEL)/base
 spares_odb = $(or $(ODB),$(lastword $(wildcard $(addprefix $(spares_results)/,3_place.odb 4_cts.odb 5_route.odb \
   6_final.odb))),$(spares_results)/6_final.odb)
-spares_list = $(or $(SPARE_LIST),flow/c0/$(LEVEL).spares)
+spares_list = $(or $(SPARE_LIST),flow/$(if $(filter D0,$(STEPPING)),d0,c0)/$(LEVEL).spares)
 
 spares-list:
 	@test -f flow/$(LEVEL)/config.mk || { echo "FAIL: spares-list needs LEVEL=cpa_bank, cpa_expander or cpa_top"; exit 1; }

@@ -10,6 +10,8 @@ set cell_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  # Spare cells are dont_touch, which refuses a master swap.
+  if {[$inst isDoNotTouch]} continue
   set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
   if {![regexp {^(.*_ASAP7_75t_)[LR]$} [$master getName] -> stem]} continue
   set twin [$db findMaster ${stem}SL]
