@@ -70,3 +70,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 058,cpa_bank,c1-signoff,0.015,0.000,0.004,0,0,4038,31111,f5d0d1b
 058,cpa_expander,c1-signoff,0.066,0.000,0.005,0,0,3006,23613,f5d0d1b
 058,cpa_top,c1-signoff,0.178,0.000,0.006,0,0,1500,9971,f5d0d1b
+060,cpa_expander,d0-trim-signoff,0.101,0.000,-0.003,0,0,3204,25360,79b8a1e
+060,cpa_expander,d0-touchup-signoff,0.101,0.000,0.006,0,0,3204,25362,ed1b5d3

@@ -113,6 +113,20 @@ cpa_expander-c1,setup_slack_ns,0.066394
 cpa_expander-c1,synth_cells,23613
 cpa_expander-c1,timed_endpoints,15652
 cpa_expander-c1,wire_length_um,142861
+cpa_expander-d0,bench_latency_cycles,11
+cpa_expander-d0,bench_sample_ops_per_kcycle,4000
+cpa_expander-d0,cell_area_um2,3204.33
+cpa_expander-d0,core_area_um2,7278.07
+cpa_expander-d0,die_area_um2,7304.93
+cpa_expander-d0,excepted_endpoints,0
+cpa_expander-d0,exceptions,3
+cpa_expander-d0,hold_slack_ns,0.006054
+cpa_expander-d0,period_ns,1.25
+cpa_expander-d0,power_mw,45.8704
+cpa_expander-d0,setup_slack_ns,0.100648
+cpa_expander-d0,synth_cells,19439
+cpa_expander-d0,timed_endpoints,16618
+cpa_expander-d0,wire_length_um,158292
 cpa_top,bench_latency_cycles,11
 cpa_top,bench_sample_ops_per_kcycle,4000
 cpa_top,cell_area_um2,1611.25

@@ -1,0 +1,64 @@
+D0 partitions: the expander signed off, the bank under way
+==========================================================
+
+D0 lays the current RTL out again by C0's rules (the plan, "D0 stepping"). This run built both partitions
+beside each other with six threads each, from the D0 flow of commit 79b8a1e (``make d0-expander``, ``make
+d0-bank``), and signed off the expander. The bank's build had not finished when this record was written.
+
+Expander
+--------
+
+Placement met setup after repair (WNS +0.185 ps), and the floorplan check and the scan flush passed on the
+placed database: 8 chains of 380 or 381 flops, 18 spare flops left off the chains. Global routing ended without
+overflow (37.88% of the resources used). The build took 120 minutes, three detailed routings among them (34, 35
+and 27 minutes: the route, the ECO stage's and the trim's).
+
+The first sign-off of the trim's result failed on one hold endpoint (``runs/reports/060-expander-signoff.txt``):
+
+::
+
+    FAIL  slack        34 of 36 items passed, 84 s
+          fail hold/func/FF: -0.003492 ns (at least 0), u_lane_buffer/g_fine.g_slot[3].operand_q[17]$_DFF_P_/QN
+          to u_lane_buffer/g_fine.g_slot[3].g_lane[1].mask_q[56]$_DFF_P_/SI; 1 of 6518 endpoints miss
+
+The path already held three hold buffers. Its capture register hangs on the mask clock of slot 3, lane 1, whose
+net the trim had buffered for clock slew (``c0 eco: ... reaches 2 loads at up to 80.4 ps, new buffer c0_eco_1``)
+ahead of its hold repair, which ended at +3.0 ps on the trim's estimates for the edited nets. Routing those nets
+then took 6.5 ps from the path. C0's trim did the same edits without a miss, so nothing bounded the error.
+
+Fix: the touch-up stage (commit ed1b5d3) runs the trim's script once more on the trim's routed result, timed on
+its own extraction and with no edits. Its timing read the same -3.492 ps as sign-off, it added 2 hold buffers,
+and it routed 4 nets (26 minutes with finishing and views).
+
+========================= ======================= =========================
+figure                    trim (79b8a1e)          touch-up (ed1b5d3)
+========================= ======================= =========================
+sign-off verdict          SIGNOFF FAIL (slack)    SIGNOFF PASS
+setup, worst              +100.6 ps               +100.6 ps
+hold, worst               -3.5 ps (FF)            +6.1 ps
+power (``power_mw``)      45.87 mW                45.87 mW (goal 46.574)
+hold buffers              7.21%                   7.21% (limit 8%)
+standard cells            25,360                  25,362
+========================= ======================= =========================
+
+The touch-up run (``runs/reports/060-expander-signoff-touchup.txt``) passed every check with ``--record``. Its
+worst setup path runs from lane 3's pick register to its sample output register, and its worst hold path from
+the row adder's carry register into ``u_rate/rate_pitch[15]`` at FF. The target check
+(``runs/reports/060-expander-targets.txt``) gives 0.3% SLVT and 7.21% hold buffers, against C0's 6.75%, with
+136 more flops in the lane buffer's slots (34 a slot) on the scan chains. The spare check passes against ``flow/d0/cpa_expander.spares`` (216 spares, 0.86%).
+
+.. image:: pictures/cpa_expander_d0_6_final.png
+   :width: 50%
+
+Bank
+----
+
+The bank's build started at the same commit's flow and met setup at placement and after the tree; its first
+detailed routing took 80 minutes beside the expander's. It runs the trim as its last ECO, since its make run
+began before the touch-up stage existed, so a later build adds the touch-up. Its sign-off, the top and the
+flat timing of D0 are not yet run.
+
+Not run
+-------
+
+The bank's sign-off, the D0 top, flat timing, the scan flush and hand-off of the hierarchy, and the release runs.

@@ -34,11 +34,15 @@ of A0 to C1 and passes now (design review findings F to J):
 
 The constraints now keep hold between `clk_ahb` and `clk_core` in `shift` and in the flow and waive it in `func`
 alone (finding K), and D0 balances the top's `clk_ahb` registers to `clk_core`'s mean so that repair meets it.
-Every level is laid out again by C0's rules under B0's constraints, with C1's partition port budgets (`make
-d0-bank`, `make d0-expander`, `make d0-top`). The layout is in progress: no level of D0 is signed off yet, and
-`make signoff` still runs the A0 to C1 rules, which at this commit build the current RTL. The released steppings
-are rebuilt at their own commits: A0, B0 and C0 at release 1.2 (fe1b10e), C1 at 91aea6c. Their ECO and metal-change
-scripts (`flow/b0.mk`, `flow/c1.mk` and `flow/c1/`) stay in the tree for that, outside CI.
+Every level is laid out again by C0's rules under B0's constraints, with C1's partition port budgets, and a
+touch-up ECO on the trim's routed result (`make d0-bank`, `make d0-expander`, `make d0-top`). The layout is in
+progress. The D0 expander reads SIGNOFF PASS with `--record` (run 060): setup +100.6 ps, hold +6.1 ps, 45.87 mW
+against its goal of 46.574, hold buffers 7.21% of its cell area. The bank was still being routed when this was
+written, and the top, flat timing of the hierarchy and the release are not run. `make signoff` builds and signs
+off D0 alone. The released steppings are rebuilt at their own commits: A0, B0 and
+C0 at release 1.2 (fe1b10e), C1 at 91aea6c. Their ECO and metal-change scripts (`flow/b0.mk`, `flow/c1.mk` and
+`flow/c1/`) stay in the tree, outside `make signoff` and CI; `make release-manifest` and `make
+release-compare-fails` serve release 1.2's build folder at its commit.
 
 `make unit` runs the unit benches and `make regress` the regression runs of the whole unit at its ports, with and
 without the fine clock gates: ten runs, one for each input that showed a fault, each of which failed on the RTL
@@ -251,7 +255,7 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 | `make b0-all` | the B0 ECO of each level on its routed A0 database, partitions first, with its reports; `make b0-budget` times the A0 databases under the B0 constraints, `make b0-bank-frozen` and its siblings compare macros and supply shapes with A0 |
 | `make pictures` | the layout picture of each level and of the top's power grid, into `runs/pictures/` (`PICTURE_REVISION=B0`, `C0` or `C1` for a stepping, `PICTURE_LEVELS` for fewer levels); a C1 level with edits has its spares in use marked from `flow/c1/LEVEL.spares` and the wires of the nets that its ECO routed again drawn |
 | `make handoff` | GDS, LEF, Liberty a corner with its supplies, netlist for timing, power-aware netlist, SPEF a corner and SDC a mode for each level and revision, into `build/handoff/` (`REVISION=A0`, `B0`, `C0` or `C1` for one; C1's partitions under their C1 port budgets), each level read back with its supplies; `make handoff-compare` then compares the 18 read-backs of each revision with the sign-off runs in `build/signoff` |
-| `make signoff` | from an empty build folder: every level to GDS, its full sign-off run, then the own checks (targets, census, scan flush, reset, hooks, flat timing), one summary line a check in `build/signoff_all/summary.txt`. `B0=1` adds B0, `C0=1` adds C0 (with B0, which C0 is compared against), `C1=1` adds C1 (with C0, on whose databases it is built), `RECORD=1` records runs/signoff.csv, `RELEASE=1` adds a release run of each level and the hand-off of each revision. `KEEP=1` compares each rebuilt A0, B0 and C0 level with release 1.2 (`runs/release-1.2.manifest`): a revision equal to it at every level keeps run 056's sign-off and release runs, which the summary reports as kept, and any difference signs off the whole revision in the run. About 3 hours with six threads a flow for A0 (run 030), and 10,969 s for both revisions, whose steps overlap (run 033; 12,211 s with `RECORD=1` in run 032). The step with the longest estimated chain to the end starts first, and steps off the critical chain run at nice 10; `python3 flow/signoff_all.py --b0 --c0 --c1 --keep-released runs/release-1.2.manifest --dry-run` prints the order, the estimates and the critical chain (272 minutes with `--record --release`: the C0 bank's build, the C0 top's build, the C1 top's ECO and the C1 top's sign-off and release runs) |
+| `make signoff` | from an empty build folder: every D0 level to GDS, its full sign-off run, then the own checks (targets, census, spares, scan flush, reset, hooks, flat timing with transitions judged) and the regression runs, one summary line a check in `build/signoff_all/summary.txt`. `RECORD=1` records runs/signoff.csv, `RELEASE=1` adds a release run of each level and the hand-off. The step with the longest estimated chain to the end starts first, and steps off the critical chain run at nice 10; `python3 flow/signoff_all.py --d0 --record --release --dry-run` prints the order, the estimates and the critical chain. A0 to C1 are rebuilt and signed off by `make signoff` at their own commits (release 1.2, fe1b10e, with `B0=1 C0=1`; C1 at 91aea6c with `C1=1 KEEP=1`) |
 | `make release-manifest`, `make release-compare-fails` | the manifest of release 1.2 from its commit and run 056's build folder (`RELEASED_BUILD`), checked against that run's reports, and the compare on that folder, where every level must be equal, and on a copy with one database byte and one SDC line changed, where it must name both and the dry run must sign off the two revisions that differ |
 | `make power-breakdown` | each level's power at TT by group and RTL unit from sign-off's parasitics and workload activity, checked against sign-off's `power_mw` (`REVISION=B0` unless given; `make power-breakdown-fails` runs its bad inputs) |
 | `make c0-bank`, `make c0-expander`, `make c0-top` | the C0 stepping from synthesis to its views into `build/c0` (`make c0-stage-TARGET` runs any flow target for C0, for example `c0-stage-bank-place`) |
@@ -270,9 +274,12 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 - The C0 measures were not judged by a power estimate at placement or after the clock tree before a routed run:
   the clock gates were chosen from the B0 breakdown (run 046), the first C0 partitions went on to routing without
   one (run 051), and their gain was first measured on the routed databases (runs 052, 053).
-- D0's layout is in progress: the partitions are being built, the top is not, and no level of D0 is signed off.
-  `make signoff` and its scheduler (`flow/signoff_all.py`), the hand-off, flat timing and pictures do not know
-  D0 yet, and CI runs D0's flow through the bank's placement and D0's sign-off configurations.
+- D0's layout is in progress: the expander is signed off (run 060), the bank is not yet, and the top, flat timing
+  and the hand-off of D0 are not run. `make signoff` (D0 alone) has not been run from a clean checkout, and its
+  estimates for the bank and the top are C0's.
+- The first D0 expander's trim left one hold miss of -3.5 ps at FF, on a scan path into a register whose clock
+  net the trim had buffered; the touch-up stage mended it (run 060). Whether the bank and the top need it is not
+  known yet.
 - C1 is signed off in development runs only (run 058) and was not released.
 - A0 to C1 keep the faults of the function that D0 mends and do not time hold between the two clocks in shift
   (errata, integration notes section D0).
