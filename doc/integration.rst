@@ -512,7 +512,7 @@ Errata of A0 to C1 that D0 mends, found on the built design (design review findi
    * - J
      - a register write whose address phase ends at the second to fourth ``clk_ahb`` edge after ``rst_ahb_n``
        rises is answered OKAY and lost
-     - start the first transfer at the fifth ``clk_ahb`` edge after the release or later
+     - let the first address phase end at the fifth ``clk_ahb`` edge after the release or later
    * - K
      - ``shift`` times no hold from ``clk_ahb`` registers into ``clk_core`` registers, and the released layouts
        miss it at FF
