@@ -568,6 +568,37 @@ def main():
                                                              if level == "cpa_top" else []),
                          memory="signoff", minutes=SIGNOFF_MINUTES[level]))
 
+    # Builds from synthesis (C0, D0) into build/REV/flow: the four-state reset simulation of the fine-gate RTL, the
+    # partitions, then the top, which makes the partition views and checks every partition stage on its way, so
+    # that no two make runs ever work on one stage; then each level's sign-off run and own checks. signoff_needs
+    # are further steps that the sign-off runs read (C0's [frozen] start is B0's final database).
+    def add_from_synthesis(revision, signoff_needs):
+        name = revision.lower()
+        minutes = {"C0": C0_BUILD_MINUTES, "D0": D0_BUILD_MINUTES}[revision]
+        add(Step(f"{name}_xreset", "make xreset-c0", marker_judge(r"^PASS xreset", r"^FAIL ")))
+        for level in LEVELS[:2]:
+            add(Step(f"{name}_build_{SHORT[level]}", f"make {name}-{SHORT[level]}", memory="build",
+                     minutes=minutes[level]))
+        add(Step(f"{name}_build_top", f"make {name}-stage-partition-views && make {name}-top",
+                 needs=[f"{name}_build_bank", f"{name}_build_expander"], memory="build", minutes=minutes["cpa_top"]))
+        for index, level in enumerate(LEVELS):
+            short = SHORT[level]
+            build = f"{name}_build_{short}"
+            odb = final_odb(level, revision)
+            add(Step(f"{name}_signoff_{short}", f"signoff run signoff/{level}_{name}.toml{flags}",
+                     signoff_judge(f"{level}-{name}"),
+                     needs=[build] + signoff_needs[index:index + 1]
+                     + ([f"{name}_signoff_bank", f"{name}_signoff_expander"] if level == "cpa_top" else []),
+                     memory="signoff", minutes=SIGNOFF_MINUTES[level]))
+            # With FLOW_BUILD the first placement (START_ODB) is the level's own, and the stepping reports the
+            # starting utilization only, since the outline is B0's.
+            add(Step(f"{name}_targets_{short}", f"make targets-check LEVEL={level} ODB={odb} "
+                     f"STEPPING={revision} FLOW_BUILD=build/{name}/flow", targets_judge, needs=[build]))
+            add(Step(f"{name}_census_{short}", f"CENSUS_ODB={odb} openroad -exit -no_init -no_splash "
+                     "flow/report_origin.tcl", census_judge, needs=[build]))
+            add(Step(f"{name}_spares_{short}", f"make {name}-stage-spares-check LEVEL={level} ODB={odb}",
+                     marker_judge(r"^SPARES PASS", r"^SPARES FAIL"), needs=[build]))
+
     # B0
     # The timing ECO on each level's A0 database starts as soon as that database is built: the partitions beside
     # the A0 top, and the top once the A0 top and the partitions' B0 views are in.
@@ -601,33 +632,14 @@ def main():
     # are built, and no two make runs ever work on one stage. Sign-off and the frozen compares read B0's final
     # database of the level as the start.
     if args.c0:
-        add(Step("c0_xreset", "make xreset-c0", marker_judge(r"^PASS xreset", r"^FAIL ")))
-        for level in LEVELS[:2]:
-            add(Step(f"c0_build_{SHORT[level]}", f"make c0-{SHORT[level]}", memory="build",
-                     minutes=C0_BUILD_MINUTES[level]))
-        add(Step("c0_build_top", "make c0-stage-partition-views && make c0-top",
-                 needs=["c0_build_bank", "c0_build_expander"], memory="build", minutes=C0_BUILD_MINUTES["cpa_top"]))
+        add_from_synthesis("C0", [f"b0_build_{SHORT[level]}" for level in LEVELS])
         for level in LEVELS:
             short = SHORT[level]
-            c0_build = f"c0_build_{short}"
-            add(Step(f"c0_signoff_{short}", f"signoff run signoff/{level}_c0.toml{flags}",
-                     signoff_judge(f"{level}-c0"),
-                     needs=[c0_build, f"b0_build_{short}"]
-                     + (["c0_signoff_bank", "c0_signoff_expander"] if level == "cpa_top" else []),
-                     memory="signoff", minutes=SIGNOFF_MINUTES[level]))
             add(Step(f"c0_frozen_{short}", f"GRID=placed START_ODB={final_odb(level, 'B0')} "
                      f"END_ODB={final_odb(level, 'C0')} openroad -exit -no_init -no_splash flow/b0/compare_frozen.tcl",
                      marker_judge(r"^FROZEN: macros(, special nets)? and supply pins unchanged",
                                   r"^FROZEN (FAIL|: \d+ differences)"),
-                     needs=[c0_build, f"b0_build_{short}"]))
-            # With FLOW_BUILD the first placement (START_ODB) is the C0 level's own, and STEPPING=C0 reports the
-            # starting utilization only, since the outline is B0's.
-            add(Step(f"c0_targets_{short}", f"make targets-check LEVEL={level} ODB={final_odb(level, 'C0')} "
-                     "STEPPING=C0 FLOW_BUILD=build/c0/flow", targets_judge, needs=[c0_build]))
-            add(Step(f"c0_census_{short}", f"CENSUS_ODB={final_odb(level, 'C0')} openroad -exit -no_init -no_splash "
-                     "flow/report_origin.tcl", census_judge, needs=[c0_build]))
-            add(Step(f"c0_spares_{short}", f"make c0-stage-spares-check LEVEL={level} ODB={final_odb(level, 'C0')}",
-                     marker_judge(r"^SPARES PASS", r"^SPARES FAIL"), needs=[c0_build]))
+                     needs=[f"c0_build_{short}", f"b0_build_{short}"]))
         add_stepping_steps("C0")
 
     # C1
@@ -670,26 +682,8 @@ def main():
     # and checks every partition stage on its way, so it starts only after both partitions are built. The
     # regression runs check the RTL's mends at the unit's ports.
     if args.d0:
-        add(Step("d0_xreset", "make xreset-c0", marker_judge(r"^PASS xreset", r"^FAIL ")))
         add(Step("d0_regress", "make regress UNIT_BUILD=build/unit"))
-        for level in LEVELS[:2]:
-            add(Step(f"d0_build_{SHORT[level]}", f"make d0-{SHORT[level]}", memory="build",
-                     minutes=D0_BUILD_MINUTES[level]))
-        add(Step("d0_build_top", "make d0-stage-partition-views && make d0-top",
-                 needs=["d0_build_bank", "d0_build_expander"], memory="build", minutes=D0_BUILD_MINUTES["cpa_top"]))
-        for level in LEVELS:
-            short = SHORT[level]
-            d0_build = f"d0_build_{short}"
-            add(Step(f"d0_signoff_{short}", f"signoff run signoff/{level}_d0.toml{flags}",
-                     signoff_judge(f"{level}-d0"),
-                     needs=[d0_build] + (["d0_signoff_bank", "d0_signoff_expander"] if level == "cpa_top" else []),
-                     memory="signoff", minutes=SIGNOFF_MINUTES[level]))
-            add(Step(f"d0_targets_{short}", f"make targets-check LEVEL={level} ODB={final_odb(level, 'D0')} "
-                     "STEPPING=D0 FLOW_BUILD=build/d0/flow", targets_judge, needs=[d0_build]))
-            add(Step(f"d0_census_{short}", f"CENSUS_ODB={final_odb(level, 'D0')} openroad -exit -no_init -no_splash "
-                     "flow/report_origin.tcl", census_judge, needs=[d0_build]))
-            add(Step(f"d0_spares_{short}", f"make d0-stage-spares-check LEVEL={level} ODB={final_odb(level, 'D0')}",
-                     marker_judge(r"^SPARES PASS", r"^SPARES FAIL"), needs=[d0_build]))
+        add_from_synthesis("D0", [])
         add_stepping_steps("D0")
 
     # HAND-OFF
