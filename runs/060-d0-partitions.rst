@@ -45,7 +45,9 @@ The touch-up run (``runs/reports/060-expander-signoff-touchup.txt``) passed ever
 worst setup path runs from lane 3's pick register to its sample output register, and its worst hold path from
 the row adder's carry register into ``u_rate/rate_pitch[15]`` at FF. The target check
 (``runs/reports/060-expander-targets.txt``) gives 0.3% SLVT and 7.21% hold buffers, against C0's 6.75%, with
-136 more flops in the lane buffer's slots (34 a slot) on the scan chains. The spare check passes against ``flow/d0/cpa_expander.spares`` (216 spares, 0.86%).
+136 more flops in the lane buffer's slots (34 a slot) on the scan chains. The spare check passes against
+``flow/d0/cpa_expander.spares`` (216 spares, 0.86%), and the scan flush of the final netlist returns its pattern
+on all 8 chains (``runs/reports/060-expander-scan-flush.txt``).
 
 .. image:: pictures/cpa_expander_d0_6_final.png
    :width: 50%
