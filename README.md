@@ -33,16 +33,17 @@ of A0 to C1 and passes now (design review findings F to J):
 - a register transfer that meets the end of a register reset gets wait states and takes effect.
 
 The constraints now keep hold between `clk_ahb` and `clk_core` in `shift` and in the flow and waive it in `func`
-alone (finding K), and D0 balances the top's `clk_ahb` registers to `clk_core`'s mean so that repair meets it.
+alone (finding K), and D0's flow balances the top's `clk_ahb` registers to `clk_core`'s mean so that repair can
+meet it; no D0 top has been built yet to show that it does.
 Every level is laid out again by C0's rules under B0's constraints, with C1's partition port budgets, and a
 touch-up ECO on the trim's routed result (`make d0-bank`, `make d0-expander`, `make d0-top`). The layout is in
 progress. The D0 expander reads SIGNOFF PASS with `--record` (run 060): setup +100.6 ps, hold +6.1 ps, 45.87 mW
 against its goal of 46.574, hold buffers 7.21% of its cell area. The bank was still being routed when this was
-written, and the top, flat timing of the hierarchy and the release are not run. `make signoff` builds and signs
-off D0 alone. The released steppings are rebuilt at their own commits: A0, B0 and
-C0 at release 1.2 (fe1b10e), C1 at 91aea6c. Their ECO and metal-change scripts (`flow/b0.mk`, `flow/c1.mk` and
-`flow/c1/`) stay in the tree, outside `make signoff` and CI; `make release-manifest` and `make
-release-compare-fails` serve release 1.2's build folder at its commit.
+written, and the top, flat timing of the hierarchy and the release are not run. `make signoff` builds and signs off
+D0 alone. The released steppings are rebuilt at their own commits: A0, B0 and C0 at release 1.2 (fe1b10e), C1 at
+91aea6c. Their ECO and metal-change scripts (`flow/b0.mk`, `flow/c1.mk` and `flow/c1/`) stay in the tree, outside
+`make signoff` and CI; `make release-manifest` and `make release-compare-fails` serve release 1.2's build folder at
+its commit.
 
 `make unit` runs the unit benches and `make regress` the regression runs of the whole unit at its ports, with and
 without the fine clock gates: ten runs, one for each input that showed a fault, each of which failed on the RTL
