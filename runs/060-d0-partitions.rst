@@ -55,10 +55,14 @@ on all 8 chains (``runs/reports/060-expander-scan-flush.txt``).
 Bank
 ----
 
-The bank's build started at the same commit's flow and met setup at placement and after the tree; its first
-detailed routing took 80 minutes beside the expander's. It runs the trim as its last ECO, since its make run
-began before the touch-up stage existed, so a later build adds the touch-up. Its sign-off, the top and the
-flat timing of D0 are not yet run.
+The bank's build started from the same flow and met setup at placement and after the tree. Its first detailed
+routing took 80 minutes beside the expander's (18, 24, 17 and 14 minutes for the first four passes with six
+threads, about five times as much CPU). The ECO stage then read the routed bank on its extraction and routed 213
+touched nets again, which took setup from +4.6 to -9.6 ps (TNS -107.7 ps) and left hold at +4.4 ps; C0's bank
+met the same fate and its trim mended it. The trim repaired setup to +6.8 ps and hold to +3.1 ps on its
+estimates, with 38 cells added and 11 resized, and was routing its 110 nets when this record was written. Its
+make run began before the touch-up stage existed, so it ends with the trim; a later ``make d0-bank`` adds the
+touch-up. The bank's sign-off, the top and the flat timing of D0 are not yet run.
 
 Not run
 -------
