@@ -60,9 +60,21 @@ routing took 80 minutes beside the expander's (18, 24, 17 and 14 minutes for the
 threads, about five times as much CPU). The ECO stage then read the routed bank on its extraction and routed 213
 touched nets again, which took setup from +4.6 to -9.6 ps (TNS -107.7 ps) and left hold at +4.4 ps; C0's bank
 met the same fate and its trim mended it. The trim repaired setup to +6.8 ps and hold to +3.1 ps on its
-estimates, with 38 cells added and 11 resized, and was routing its 110 nets when this record was written. Its
-make run began before the touch-up stage existed, so it ends with the trim; a later ``make d0-bank`` adds the
-touch-up. The bank's sign-off, the top and the flat timing of D0 are not yet run.
+estimates, with 38 cells added and 11 resized, and routed its 110 nets again in 40 minutes; the build ended
+at 16:27, 211 minutes after it began. Its make run began before the touch-up stage existed, so it ends with
+the trim. Sign-off of that database (``runs/reports/060-bank-signoff-trim.txt``) passed every check but one:
+
+::
+
+    FAIL  electrical   7 of 13 items passed, 63 s
+          fail slew/func/SS: 18 pins over; worst u_lookup/_15363_/B 0.1444 ns (at most 0.11)
+    figures: ... power_mw=18.83 ... setup_slack_ns=0.001518 hold_slack_ns=0.001551
+
+Setup (+1.5 ps) and hold (+1.6 ps) pass, with less margin than C0's bank (+14.7 and +3.7 ps), and the power is
+18.83 mW against the goal of 20.458. The 18 pins over the transition limit sit in the lookup, on nets that the
+trim's routing lengthened after its repair; the touch-up, which a later ``make d0-bank`` adds, repairs
+transitions on the routed result's own extraction. The failing run's figures were not kept in
+runs/signoff.csv. The top and the flat timing of D0 are not yet run.
 
 Not run
 -------

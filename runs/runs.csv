@@ -73,3 +73,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 060,cpa_expander,d0-trim-signoff,0.101,0.000,-0.003,0,0,3204,25360,79b8a1e
 060,cpa_expander,d0-touchup-signoff,0.101,0.000,0.006,0,0,3204,25362,ed1b5d3
 060,cpa_bank,d0-eco,-0.010,-0.108,0.004,0,,,,79b8a1e
+060,cpa_bank,d0-trim-signoff,0.002,0.000,0.002,0,0,4011,31965,79b8a1e

@@ -38,8 +38,10 @@ meet it; no D0 top has been built yet to show that it does.
 Every level is laid out again by C0's rules under B0's constraints, with C1's partition port budgets, and a
 touch-up ECO on the trim's routed result (`make d0-bank`, `make d0-expander`, `make d0-top`). The layout is in
 progress. The D0 expander reads SIGNOFF PASS with `--record` (run 060): setup +100.6 ps, hold +6.1 ps, 45.87 mW
-against its goal of 46.574, hold buffers 7.21% of its cell area. The bank was still being routed when this was
-written, and the top, flat timing of the hierarchy and the release are not run. `make signoff` builds and signs off
+against its goal of 46.574, hold buffers 7.21% of its cell area. The D0 bank, built through its trim, fails
+sign-off's electrical check alone: 18 pins over the 110 ps transition limit in the lookup, worst 144.4 ps at SS
+(setup +1.5 ps, hold +1.6 ps, 18.83 mW). Its touch-up, the top, flat timing of the hierarchy and the release are
+not run. `make signoff` builds and signs off
 D0 alone. The released steppings are rebuilt at their own commits: A0, B0 and C0 at release 1.2 (fe1b10e), C1 at
 91aea6c. Their ECO and metal-change scripts (`flow/b0.mk`, `flow/c1.mk` and `flow/c1/`) stay in the tree, outside
 `make signoff` and CI; `make release-manifest` and `make release-compare-fails` serve release 1.2's build folder at
@@ -275,8 +277,9 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 - The C0 measures were not judged by a power estimate at placement or after the clock tree before a routed run:
   the clock gates were chosen from the B0 breakdown (run 046), the first C0 partitions went on to routing without
   one (run 051), and their gain was first measured on the routed databases (runs 052, 053).
-- D0's layout is in progress: the expander is signed off (run 060), the bank is not yet, and the top, flat timing
-  and the hand-off of D0 are not run. `make signoff` (D0 alone) has not been run from a clean checkout, and its
+- D0's layout is in progress: the expander is signed off (run 060); the bank, built without the touch-up, fails
+  on 18 transitions in its lookup (worst 144.4 ps against 110); the top, flat timing and the hand-off of D0 are
+  not run. `make signoff` (D0 alone) has not been run from a clean checkout, and its
   estimates for the bank and the top are C0's.
 - The first D0 expander's trim left one hold miss of -3.5 ps at FF, on a scan path into a register whose clock
   net the trim had buffered; the touch-up stage mended it (run 060). Whether the bank and the top need it is not
