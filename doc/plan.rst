@@ -890,9 +890,13 @@ statistics outputs are gone, and their places in the pin list stay empty. The ta
 C0's.
 
 After the trim, D0 runs the trim's script once more on the trim's routed result, timed on that result's own
-extraction and without edits (touch-up, ``flow/d0.mk``). The trim repairs hold on estimates for the nets that it
-edits, and the first D0 expander lost 6.5 ps of hold to the routing after it, on a scan path into a register
-whose clock net the trim had buffered: +3.0 ps in the trim, -3.5 ps in sign-off at FF (run 060).
+extraction (touch-up, ``flow/d0.mk``). The trim repairs hold and slew on estimates for the nets that it edits,
+and its routing can lengthen them: the first D0 expander lost 6.5 ps of hold to it, on a scan path into a register
+whose clock net the trim had buffered (+3.0 ps in the trim, -3.5 ps in sign-off at FF), and the first D0 bank's
+trim routed a lookup net of 27 loads from a BUFx10 out to 144.4 ps at its far loads, over the 110 ps limit, which a
+larger driver can't mend (run 060). The touch-up therefore gives the far loads of such a net a second driver
+first (``flow/d0/touchup_edits.tcl``): a copy of a buffer or inverter driver fed from its own input, so that the
+path gains no stage, since a buffer in series cost the lookup's tag compare 7.6 ps of setup (run 061).
 
 Hold between the clocks in shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -901,8 +905,10 @@ In ``shift`` both clock ports take one shift clock in phase, so a capture pulse 
 register into a ``clk_core`` register as a path within one clock. The top's ``clk_ahb`` tree is short and its
 ``clk_core`` registers sit at the hierarchy's mean: at FF the ``clk_ahb`` registers arrive at 105.3 to 118.0 ps
 and the ``clk_core`` registers at 298.5 to 331.4 ps (A0, run 032). Each of these paths would need some 190 ps of
-hold delay, which the top's hold-buffer share cannot carry (7.23% in C0 against the limit of 8%). D0 instead balances the ``clk_ahb`` registers to ``clk_core``'s mean
-as the top's clock tree is built and again in its ECO stage (``BALANCE_FOLLOW``), which adds a chain of clock
-buffers ahead of the ``clk_ahb`` tree. The port budgets of the AHB-Lite port count from the mean arrival of its
+hold delay, which the top's hold-buffer share cannot carry (7.23% in C0 against the limit of 8%). D0 instead
+balances the ``clk_ahb`` registers to ``clk_core``'s mean as the top's clock tree is built and again in its ECO
+stage (``BALANCE_FOLLOW``), which adds a chain of clock buffers ahead of the ``clk_ahb`` tree. The tree builder
+hangs two cells on the ``clk_ahb`` port, and the balance gains delay at a root only below a single cell, so the
+flow first puts one buffer at the port's pin (``flow/c0/cts_top.tcl``). The port budgets of the AHB-Lite port count from the mean arrival of its
 own registers, so they do not move. Repair then meets the remaining hold across the two clocks like any other,
 since the flow's constraints keep those checks and waive them only in ``func``.

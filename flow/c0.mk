@@ -21,7 +21,8 @@ c0-all:
 # TRIM
 # The B0 ECO's script on the routed C0 database, after the ECO stage, whose routing from scratch can lengthen
 # wires again: slew, setup and hold mended among the kept wires, with the long-wire and clock-port buffers of
-# flow/c0/eco_edits.tcl, and the touched nets routed again. Its 5_route.odb goes to finishing.
+# flow/c0/eco_edits.tcl, and the touched nets routed again. Its 5_route.odb goes to finishing, and its copy
+# 5_6_trim.odb is what D0's touch-up starts from, however often that is run again.
 C0_TRIM_INPUTS := flow/b0/eco.tcl flow/b0/route.tcl flow/common/eco_procs.tcl flow/b0/settings.mk flow/c0/eco_edits.tcl
 C0_TRIM_ARGS = B0_SLEW_LIMIT_PS=$(B0_SLEW_LIMIT_PS) B0_SLEW_MARGIN=$(B0_SLEW_MARGIN) B0_HOLD_MARGIN=$(B0_HOLD_MARGIN) \
   B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) B0_CHANGE_PERCENT=$(B0_CHANGE_PERCENT)
@@ -40,7 +41,7 @@ $(FLOW_BUILD)/$(1)/trim.done: $(FLOW_BUILD)/$(1)/trim.hash $(FLOW_BUILD)/$(1)/ec
 	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/b0/eco.tcl RUN_LOG_NAME_STEM=5_5_trim \
 	  B0_START=5_4_eco ECO_EDIT_TCL=$(CURDIR)/$(call c0_edit_tcl,$(1)) $(C0_TRIM_ARGS)
 	$(call eco_route_attempts,$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)',$(CURDIR)/flow/b0/route.tcl,5_6_trim_route,$(call c0_reroute,$(1)))
-	test -f $(call results,$(1))/5_route.odb
+	cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_6_trim.odb
 	touch $$@
 
 .PHONY: $(2)-trim

@@ -19,22 +19,21 @@ d0-all:
 	$(d0_make) top-final
 
 # TOUCH-UP
-# The trim's script once more, on the trim's routed result with parasitics extracted from it and no edits of its
-# own: slew, setup and hold mended among the kept wires, and the touched nets routed again. Its 5_route.odb goes to
-# finishing.
-D0_TOUCHUP_INPUTS := $(C0_TRIM_INPUTS) flow/d0/settings.mk flow/d0/extract.tcl
+# The trim's script once more, on the trim's routed result (5_6_trim.odb, which only the trim writes) with
+# parasitics extracted from it: the edits of D0_TOUCHUP_EDIT_TCL (flow/d0/settings.mk), then slew, setup and hold
+# mended among the kept wires, and the touched nets routed again. Its 5_route.odb goes to finishing.
+D0_TOUCHUP_INPUTS := $(C0_TRIM_INPUTS) flow/d0/settings.mk flow/d0/extract.tcl $(D0_TOUCHUP_EDIT_TCL)
 
 define d0_touchup_rules
 $(FLOW_BUILD)/$(1)/touchup.hash: $(FLOW_BUILD)/$(1)/trim.hash FORCE
 	$$(call write_hash,$(FLOW_BUILD)/$(1)/trim.hash $(D0_TOUCHUP_INPUTS))
 
 $(FLOW_BUILD)/$(1)/touchup.done: $(FLOW_BUILD)/$(1)/touchup.hash $(FLOW_BUILD)/$(1)/trim.done
-	cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_7_touchup_start.odb
-	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/d0/extract.tcl \
-	  RUN_LOG_NAME_STEM=5_7_touchup_extract EXTRACT_SOURCE=5_7_touchup_start
 	rm -f $(call results,$(1))/5_b0_edited.odb $(call results,$(1))/5_route.odb $(call results,$(1))/b0_reroute.txt
+	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/d0/extract.tcl \
+	  RUN_LOG_NAME_STEM=5_7_touchup_extract EXTRACT_SOURCE=5_6_trim
 	$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/b0/eco.tcl RUN_LOG_NAME_STEM=5_8_touchup \
-	  B0_START=5_7_touchup_start ECO_EDIT_TCL= $(C0_TRIM_ARGS)
+	  B0_START=5_6_trim ECO_EDIT_TCL=$(if $(D0_TOUCHUP_EDIT_TCL),$(CURDIR)/$(D0_TOUCHUP_EDIT_TCL)) $(C0_TRIM_ARGS)
 	$(call eco_route_attempts,$$(call orfs,$(1)) DONT_USE_CELLS='$(DONT_USE)',$(CURDIR)/flow/b0/route.tcl,5_9_touchup_route,$(call c0_reroute,$(1)))
 	test -f $(call results,$(1))/5_route.odb
 	touch $$@

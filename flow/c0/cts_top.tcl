@@ -25,10 +25,56 @@
 #    delay cells.
 source $::env(FLOW_DIR)/c0/clock_balance.tcl
 
+# A following clock (BALANCE_FOLLOW, D0) starts some 430 ps ahead of its leader. The balance gains delay at a
+# root only where one cell takes the port's net, and the tree builder hangs two cells on clk_ahb's port, a delay
+# chain and the root buffer whose branch holds the statistics registers: on the first D0 top the 160 registers
+# there kept 197 ps while the other 152 reached 616 ps. One buffer at the port's pin takes every cell that the port
+# drove, so that the whole tree can gain delay below it.
+if {[info exists ::env(BALANCE_FOLLOW)] && $::env(BALANCE_FOLLOW) ne ""} {
+  set block [ord::get_db_block]
+  set follower [lindex [split $::env(BALANCE_FOLLOW) :] 0]
+  set bterm [$block findBTerm [get_full_name [lindex [get_property [get_clocks $follower] sources] 0]]]
+  set port_net [$bterm getNet]
+  set port_loads [$port_net getITerms]
+  if {[llength $port_loads] > 1} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "clkroot_$follower"]
+    set root_net [odb::dbNet_create $block "clknet_root_$follower"]
+    $root_net setSigType CLOCK
+    foreach iterm $port_loads {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $root_net
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}] \
+      [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    $buffer setPlacementStatus PLACED
+    global_connect
+    puts "cts: clock $follower port drove [llength $port_loads] cells, now one root buffer [$buffer getName]"
+  }
+}
+
 # The balance reads wires through the ECO's eco_parasitics, here the placement estimate.
 proc eco_parasitics {tag} { estimate_parasitics -placement }
 set ::env(ECO_CLOCK_VIEWS) $::env(PARTITION_VIEWS)
 source $::env(FLOW_DIR)/common/clock_balance.tcl
+
+# The ECO stage's balance names its buffers and nets from delaybuf_eco_0 and clknet_delay_eco_0 again, so the
+# ones made here take names of their own; they stay delaybuf_* for the ECO's chains.
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[string match delaybuf_eco_* $name]} {
+    $inst rename [string map {delaybuf_eco_ delaybuf_cts_} $name]
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[string match clknet_delay_eco_* $name]} {
+    $net rename [string map {clknet_delay_eco_ clknet_delay_cts_} $name]
+  }
+}
 
 set ::c0_hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R
   */HB4xp67_ASAP7_75t_R}]
