@@ -7,14 +7,19 @@
 # (run 060). The trim's own edit (flow/c0/eco_edits.tcl) puts a buffer in series ahead of such loads, and in the
 # touch-up of run 061 that cost the lookup's tag compare a stage: the setup repair took one such buffer out again
 # and the other left setup at -7.6 ps in sign-off. Here the far loads get a second driver instead, in parallel:
-# a copy of a buffer or inverter driver, fed from the driver's own input. Other drivers get the trim's series
-# buffer. Either way the new output net is held, so that repair can't merge it back into its old net.
+# a copy of a buffer or inverter driver, fed from the driver's own input, where that input reads under half the
+# slew target, since the copy lengthens the input's wire. In run 061 a copy on an input that read 88.6 ps took it
+# to 121.2 ps. Other drivers get the trim's series buffer. Either way the new output net is held, so that repair
+# can't merge it back into its old net.
 #
-# A net counts where its far loads read over the slew target (B0_SLEW_LIMIT_PS less B0_SLEW_MARGIN percent) and
-# the wire adds more than ECO_WIRE_SLEW_PS (20 ps) to its driver's slew. The new cell stands halfway between the
+# A net counts where its far loads read over the limit itself (B0_SLEW_LIMIT_PS) and the wire adds more than
+# ECO_WIRE_SLEW_PS (20 ps) to its driver's slew. The touch-up routes only the nets that it edits, so a net that it
+# leaves keeps the extraction that it reads here, which sign-off reads too (144.39 ps here, 144.4 ps there); nets
+# between the target and the limit are left to eco.tcl's driver sizing. The new cell stands halfway between the
 # driver and the centre of those loads. Clock nets, partition pins and ports are left as they are.
 set touchup_block [ord::get_db_block]
-set touchup_target [expr {$::env(B0_SLEW_LIMIT_PS) * (1.0 - $::env(B0_SLEW_MARGIN) / 100.0)}]
+set touchup_limit $::env(B0_SLEW_LIMIT_PS)
+set touchup_copy_input_slew [expr {0.5 * $::env(B0_SLEW_LIMIT_PS) * (1.0 - $::env(B0_SLEW_MARGIN) / 100.0)}]
 set touchup_wire_slew [expr {[info exists ::env(ECO_WIRE_SLEW_PS)] ? $::env(ECO_WIRE_SLEW_PS) : 20.0}]
 set touchup_series_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set touchup_count 0
@@ -79,7 +84,7 @@ foreach net [$touchup_block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
     set slew [touchup_slew $iterm]
-    if {$slew > $touchup_target && $slew - $driver_slew > $touchup_wire_slew} {
+    if {$slew > $touchup_limit && $slew - $driver_slew > $touchup_wire_slew} {
       lappend far $iterm
       set worst [expr {max($worst, $slew)}]
     }
@@ -103,7 +108,7 @@ foreach edit $touchup_edits {
   set y [expr {($y / [llength $far] + $driver_y) / 2}]
   set driver_inst [$driver getInst]
   set copy_input [touchup_copy_input $driver_inst]
-  if {$copy_input ne "" && [$copy_input getNet] ne "NULL"} {
+  if {$copy_input ne "" && [$copy_input getNet] ne "NULL" && [touchup_slew $copy_input] < $touchup_copy_input_slew} {
     set cell [touchup_insert [$driver_inst getMaster] [$copy_input getNet] $far $x $y]
     set how "copy of [$driver_inst getName] ([[$driver_inst getMaster] getName])"
   } else {
