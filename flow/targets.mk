@@ -8,8 +8,10 @@ targets_results = $(FLOW_BUILD)/$(LEVEL)/results/asap7/$(LEVEL)/base
 targets_odb = $(or $(ODB),$(lastword $(wildcard $(addprefix $(targets_results)/,3_place.odb 4_cts.odb 5_route.odb \
   6_final.odb))),$(targets_results)/3_place.odb)
 targets_start_odb = $(or $(START_ODB),$(targets_results)/3_1_place_gp_skip_io.odb)
+# The top's lists name the partitions' views of the same build.
 targets_flow_list = $$($(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
-  WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(LEVEL) print-$(1) | sed -n 's/^$(1): //p')
+  WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(LEVEL) PARTITION_VIEWS=$(CURDIR)/$(FLOW_BUILD)/views print-$(1) \
+  | sed -n 's/^$(1): //p')
 
 targets-check:
 	@test -f flow/$(LEVEL)/config.mk || { echo "FAIL: targets-check needs LEVEL=cpa_bank, cpa_expander or cpa_top"; exit 1; }

@@ -136,6 +136,18 @@ reason = "byte-lane address bits of word registers, htrans[1] alone marks a tran
 # clk_core and clk_ahb are asynchronous (interface specification, sections Configuration transfer, Statistics and
 # Resets). Every crossing is one of three kinds: a toggle or level through a two-flop cpa_sync, a held word loaded
 # under a synchronized handshake, or a raw reset into its reset synchronizer.
+# The AHB-Lite port's HREADYOUT flop is set straight from rst_ahb_n, so that HREADYOUT is high for the whole
+# reset (interface specification, sections Registers and Resets). Its set is released without a synchronizer:
+# at the first clk_ahb edge after the release its D is high, since the register domain's retimed reset still holds
+# and a master reset with rst_ahb_n ends no address phase at that edge, so the flop holds 1 through the release
+# and cannot go metastable. The regression runs of the register reset (tb/unit/cpa_top_regress_tb.sv) test
+# transfers in the first cycles after it.
+[[crossing]]
+scheme = "other"
+from = ["rst_ahb_n"]
+to = ["u_ahb_regs.ahb_hreadyout"]
+reason = "HREADYOUT's flop is set asynchronously by rst_ahb_n and released with its D already at the set value, so the release changes nothing; the port's wait states after the reset are tested in the regression runs"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_xfer.request_q", "u_config_xfer.accepted_q", "u_stat_xfer.snapshot_toggle_q", "u_stat_xfer.captured_q"]
