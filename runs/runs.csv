@@ -74,3 +74,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 060,cpa_expander,d0-touchup-signoff,0.101,0.000,0.006,0,0,3204,25362,ed1b5d3
 060,cpa_bank,d0-eco,-0.010,-0.108,0.004,0,,,,79b8a1e
 060,cpa_bank,d0-trim-signoff,0.002,0.000,0.002,0,0,4011,31965,79b8a1e
+061,cpa_bank,d0-touchup-series-signoff,-0.008,,0.004,0,0,4011,,d1858fd+flow
+061,cpa_bank,d0-touchup-copy1-signoff,0.005,0.000,0.004,0,0,4011,,9252b1a
+061,cpa_bank,d0-touchup-signoff,0.006,0.000,0.004,0,0,4011,30948,28fdd23
+061,cpa_expander,d0-touchup-signoff,0.101,0.000,0.006,0,0,3204,25362,28fdd23
+061,cpa_top,d0-signoff-crossings,0.100,0.000,0.005,0,0,1534,10273,28fdd23
+061,cpa_top,d0-signoff,0.100,0.000,0.005,0,0,1534,10273,b21d627

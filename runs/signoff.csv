@@ -202,3 +202,18 @@ cpa_top-c1,setup_slack_ns,0.178044
 cpa_top-c1,synth_cells,9971
 cpa_top-c1,timed_endpoints,11620
 cpa_top-c1,wire_length_um,59759.7
+cpa_top-d0,bench_latency_cycles,11
+cpa_top-d0,bench_sample_ops_per_kcycle,4000
+cpa_top-d0,cell_area_um2,1534.24
+cpa_top-d0,core_area_um2,41720.7
+cpa_top-d0,die_area_um2,41862.1
+cpa_top-d0,excepted_endpoints,454
+cpa_top-d0,exceptions,9
+cpa_top-d0,hold_slack_ns,0.004749
+cpa_top-d0,max_delays_ns,1.25
+cpa_top-d0,period_ns,1.25
+cpa_top-d0,power_mw,124.347
+cpa_top-d0,setup_slack_ns,0.100363
+cpa_top-d0,synth_cells,7613
+cpa_top-d0,timed_endpoints,11640
+cpa_top-d0,wire_length_um,61321.3
