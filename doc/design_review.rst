@@ -221,7 +221,8 @@ Findings on the built design
      - serious
      - The hold exceptions apply in ``func`` alone; the flow keeps the same-edge check of shift, and D0 balances
        the top's ``clk_ahb`` registers to ``clk_core``'s mean so that repair meets it at FF.
-     - sign-off timing in ``shift`` at FF and flat timing in ``shift`` of D0; A0 to C1 keep it as an erratum
+     - sign-off timing in ``shift`` at FF and flat timing in ``shift`` of D0, both met on every path between the
+       clocks (run 061); A0 to C1 keep it as an erratum
 
 Review of the D0 changes
 ------------------------

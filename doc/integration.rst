@@ -258,15 +258,15 @@ chains          scan ports   domain                 flops a chain  inverting cha
 44              top          ``clk_ahb``            305            44
 =============== ============ ====================== ============== ======================================
 
-The 45 chains hold 19,132 flops. The longest chain is 448 flops, so one load takes 4.48 us at 100 MHz. The scan
-flush of run 032 shifted a pattern through every chain of the final netlists of the top and both partitions,
-and each chain returned it with the length and inversion above. Every functional flop is a scan flop except the
-first stage of each data synchronizer and the two asynchronous-clear stages of each reset synchronizer, and in D0
-the flop that drives ``ahb_hreadyout``, which ``rst_ahb_n`` sets.
+The 45 chains hold 19,132 flops (19,426 in D0, run 061). The longest chain is 448 flops, so one load takes 4.48 us
+at 100 MHz. The scan flush of run 032 shifted a pattern through every chain of the final netlists of the top and
+both partitions, and each chain returned it with the length and inversion above. Every functional flop is a scan
+flop except the first stage of each data synchronizer and the two asynchronous-clear stages of each reset
+synchronizer, and in D0 the flop that drives ``ahb_hreadyout``, which ``rst_ahb_n`` sets.
 
 Only ``func`` and ``shift`` are signed off. ``shift`` leaves ``scan_en`` free with ``test_mode`` high, so a
 capture at the shift frequency is covered by its timing. In D0 this includes the paths between ``clk_ahb`` and
-``clk_core``. A0 to C1 do not time those paths in ``shift`` (erratum K below), so their patterns must pulse the
+``clk_core``, save the one bank-to-top path that flat timing finds 0.8 ps short of hold at FF (section D0). A0 to C1 do not time those paths in ``shift`` (erratum K below), so their patterns must pulse the
 two clocks in separate capture cycles. No at-speed capture mode is constrained.
 
 Timing at sign-off
@@ -322,6 +322,24 @@ and is an estimate.
      - +3.2 ps
      - +1.02 ns
      - +3.2 ps
+   * - D0 bank
+     - 061
+     - +5.6 ps
+     - +3.5 ps
+     - +6.33 ns
+     - +3.5 ps
+   * - D0 expander
+     - 060, 061
+     - +100.6 ps
+     - +6.1 ps
+     - +6.32 ns
+     - +6.1 ps
+   * - D0 top
+     - 061
+     - +100.4 ps
+     - +4.7 ps
+     - +1.21 ns
+     - +4.7 ps
 
 The top's worst hold in both modes is a scan path between two registers of the third egress slice, from a
 skid-buffer flop into the scan input of an output register (``g_slice[2].u_egress/l2_data[9]``). Flat timing of
@@ -470,11 +488,24 @@ signal net to 110 ps and every clock net to 80 ps in flat timing (run 058).
 D0
 --
 
-D0 is the stepping to integrate once it is signed off. It is built from synthesis on the current RTL by C0's
+D0 is the stepping to integrate. It is built from synthesis on the current RTL by C0's
 rules, with C0's outline, pin map, grid and spare cells, under B0's constraints and C1's partition port budgets
 (the plan, "D0 stepping"). It mends five faults of the function that A0 to C1 carry, and it times the paths
-between ``clk_ahb`` and ``clk_core`` in ``shift``. Its layout is in progress: no figure in these notes is D0's
-yet.
+between ``clk_ahb`` and ``clk_core`` in ``shift``. Every D0 level is signed off in development runs (runs 060 and
+061), and no D0 database is released yet:
+
+- the top meets setup by 100.4 ps at SS and hold by 4.7 ps at FF in both modes. In ``shift`` every path between
+  ``clk_ahb`` and ``clk_core`` registers is timed as one clock and met, in the top's sign-off and in flat timing;
+  the ``clk_ahb`` registers arrive at a mean of 587.1 ps at SS against ``clk_core``'s 580.6 ps;
+- the bank meets setup by 5.6 ps and hold by 3.5 ps, and the expander by 100.6 and 6.1 ps;
+- sign-off's power on the workload is 18.831 mW a bank, 45.87 mW for the expander and 124.35 mW for the top;
+- the scan flush returns its pattern on all 45 chains of the D0 netlists (19,426 scan flops).
+
+Flat timing of the D0 hierarchy (run 061) misses hold by 0.8 ps at FF in both modes on one path from
+``u_bank_2``'s ``l2_data[7]`` register into an egress slot register of the top, and reads a signal transition of
+117.4 ps at SS on the top's wire from ``u_bank_3``'s ``scan_out[7]``, over the 110 ps limit. Until a top ECO mends
+them, D0 is not ready to release, and a capture pulse at FF through that one path is not covered by its timing.
+The D0 top's hold buffers cover 8.21% of its standard-cell area, over the 8% target of the specification.
 
 What D0 changes at the ports (interface specification):
 

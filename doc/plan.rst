@@ -911,4 +911,8 @@ stage (``BALANCE_FOLLOW``), which adds a chain of clock buffers ahead of the ``c
 hangs two cells on the ``clk_ahb`` port, and the balance gains delay at a root only below a single cell, so the
 flow first puts one buffer at the port's pin (``flow/c0/cts_top.tcl``). The port budgets of the AHB-Lite port count from the mean arrival of its
 own registers, so they do not move. Repair then meets the remaining hold across the two clocks like any other,
-since the flow's constraints keep those checks and waive them only in ``func``.
+since the flow's constraints keep those checks and waive them only in ``func``. In the D0 top the ``clk_ahb``
+registers arrive at a mean of 587.1 ps at SS against 580.6 ps for ``clk_core``, and hold in ``shift`` is met. The
+paths from ``clk_core`` registers into the ``clk_ahb`` registers, which the early ``clk_ahb`` tree held for free,
+then need hold buffers too (about 150), and the top's hold-buffer share rises to 8.21%, over the 8% target
+(run 061).
