@@ -24,7 +24,9 @@ include $(wildcard flow/*/eco.mk)
 # Each call runs its steps in order (-j1): the do- targets have no prerequisites of their own, so a parallel make
 # would start them together.
 orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) NUM_CORES=$(NUM_CORES) $(call stepping_args,$(1))
+  WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) NUM_CORES=$(call level_cores,$(1)) $(call stepping_args,$(1))
+# A stepping may pin a level's thread count of its own (LEVEL_CORES_<level>); results repeat at a fixed count.
+level_cores = $(or $(LEVEL_CORES_$(1)),$(NUM_CORES))
 results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 logs = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
 reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base

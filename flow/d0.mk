@@ -3,6 +3,8 @@
 # changes). No other stepping's results are written here.
 D0_FLOW := build/d0/flow
 d0_make = $(MAKE) --no-print-directory FLOW_BUILD=$(D0_FLOW) STEPPING=D0
+# Threads: the bank and the top run alone at twelve, the expander at the six of its run 060 database.
+d0_make += LEVEL_CORES_cpa_bank=12 LEVEL_CORES_cpa_top=12
 
 .PHONY: d0-bank d0-expander d0-top d0-all
 d0-bank:

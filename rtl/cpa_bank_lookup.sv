@@ -163,9 +163,39 @@ module cpa_bank_lookup
 
   assign any_free = free_below[LEVELS][N - 1];
 
+  // REPLAY
+  // The conflict-queue head replays into its entry in one of two ways. Once the entry has drained, the
+  // replay takes it anew with a count of 1 and puts it in the drain order again (fresh). While the entry
+  // is live with the replay's class and a count that is not full, the replay combines into it (join), as
+  // a sample would: the entry already holds every earlier operation of its address, and every later one
+  // waits behind the replay. Like a sample, a join avoids the drain-order head while the port can take a
+  // word, so that a hot head still drains. The candidates come from registered state; l2_ready picks
+  // the join at the end.
+  vector_t join_ok;
+  logic    replay_fresh;
+  logic    join_held;
+  logic    join_ready;
+  logic    join_go;
+  logic [COUNT_W-1:0] queue_count;
+
+  always_comb begin
+    queue_count = '0;
+    for (int e = 0; e < N; e++) begin
+      join_ok[e] = live_q[e] & ~count_full[e] & (class_q[e] == queue_opcode);
+      queue_count |= count_q[e] & {COUNT_W{queue_onehot[e]}};
+    end
+  end
+
+  assign replay_fresh = queue_valid & |(queue_onehot & valid_q & ~live_q);
+  assign join_held = queue_valid & |(queue_onehot & join_ok);
+  assign join_ready = queue_valid & |(queue_onehot & join_ok & ~drain_onehot);
+  assign join_go = l2_ready ? join_ready : join_held;
+
   // ACTION
-  // Replay and the read-port stall come from registered state and are known early. The sample's own
-  // action waits for the match. Data selects use replay_ready, because nothing issues in a cycle that
+  // Replay candidates and the read-port stall come from registered state and are known early. The
+  // sample's own action and the join wait for l2_ready and the match. A sample waits while a replay is a
+  // candidate, also in a cycle in which a join waits for the head to drain, so that no later sample of
+  // the address passes the replay. Data selects use replay_ready, because nothing issues in a cycle that
   // the read port stalls.
   logic replay_ready;
   logic replay;
@@ -176,8 +206,8 @@ module cpa_bank_lookup
   logic take_alloc;
 
   assign read_hold = drain_go & read_need;
-  assign replay_ready = queue_valid & |(queue_onehot & valid_q & ~live_q);
-  assign replay = replay_ready & ~read_hold;
+  assign replay_ready = replay_fresh | join_held;
+  assign replay = (replay_fresh | join_go) & ~read_hold;
   assign sample_turn = sample_valid & ~read_hold & ~replay_ready;
   assign pipe = l2_ready & order_empty;
 
@@ -190,9 +220,9 @@ module cpa_bank_lookup
   assign queue_push_entry = encode(match);
   assign queue_pop = replay;
   assign queue_ready = replay_ready;
-  assign order_push = replay | (take_alloc & ~pipe);
+  assign order_push = (replay & replay_fresh) | (take_alloc & ~pipe);
   assign order_push_entry = replay_ready ? queue_entry : encode(pick);
-  assign combined = take_combine;
+  assign combined = take_combine | (replay & ~replay_fresh);
   assign conflicted = take_conflict;
 
   // ISSUE TO STAGE R
@@ -206,10 +236,11 @@ module cpa_bank_lookup
   end
 
   assign issue = replay | take_combine | take_alloc;
-  assign issue_first = ~take_combine;
+  assign issue_first = replay_ready ? replay_fresh : ~take_combine;
   assign issue_pipe = take_alloc & pipe;
   assign issue_entry = replay_ready ? queue_entry : (hit ? encode(match) : encode(pick));
-  assign issue_count = take_combine ? match_count + 1'b1 : COUNT_W'(1);
+  assign issue_count = replay_ready ? (replay_fresh ? COUNT_W'(1) : queue_count + 1'b1)
+                                    : (take_combine ? match_count + 1'b1 : COUNT_W'(1));
   assign issue_word = replay_ready ? queue_word : sample_word;
 
   // ENTRY UPDATES
@@ -223,7 +254,9 @@ module cpa_bank_lookup
   vector_t combine;
   vector_t enqueue;
   vector_t dequeue;
-  vector_t refill;                         // class and count of a replay, written early
+  vector_t refill;                         // class and count of a fresh replay, written early
+  vector_t joined;                         // count of a join
+  vector_t join_open;                      // early superset of join
   vector_t retire_onehot;
   vector_t drained;
   vector_t head_mask;
@@ -242,7 +275,9 @@ module cpa_bank_lookup
   assign combine = match & {N{take_combine}};
   assign enqueue = match & {N{take_conflict}};
   assign dequeue = queue_onehot & {N{replay}};
-  assign refill = queue_onehot & {N{replay_ready}};
+  assign refill = queue_onehot & {N{replay_fresh}};
+  assign joined = queue_onehot & {N{replay & ~replay_fresh}};
+  assign join_open = queue_onehot & {N{join_held}};
   assign drained = drain_onehot & {N{drain_go}};
   assign head_mask = maskable & {N{l2_ready}};
 
@@ -309,6 +344,8 @@ module cpa_bank_lookup
       end
       if (combine[e]) begin
         count_q[e] <= match_count + 1'b1;
+      end else if (joined[e]) begin
+        count_q[e] <= queue_count + 1'b1;
       end else if (write_new[e] | refill[e]) begin
         count_q[e] <= COUNT_W'(1);
       end
@@ -351,6 +388,9 @@ module cpa_bank_lookup
     if (rst_n && reset_seen) begin
       assert ((match & (match - 1'b1)) == '0);
       assert (!(take_conflict && (match & combine_ok & ~head_mask) != '0));
+      assert (!(replay_fresh && join_held));
+      assert (!((joined & drain_onehot) != '0 && l2_ready));
+      assert (!(sample_pop && replay_ready));
       assert (idle_q == idle_check);
       assert (unwaited_q == unwaited_check);
       for (int e = 0; e < N; e++) begin
@@ -375,8 +415,8 @@ module cpa_bank_lookup
 
     assign combine_open = combine_ok & {N{sample_valid}};
     assign enqueue_open = valid_q & (~combine_ok | drain_onehot) & {N{sample_valid & ~queue_full}};
-    assign fields_open = write_new | refill | combine_open;
-    assign state_open = write_new | refill | combine_open | enqueue_open | retire_onehot;
+    assign fields_open = write_new | refill | combine_open | join_open;
+    assign state_open = write_new | refill | combine_open | join_open | enqueue_open | retire_onehot;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -440,6 +480,8 @@ module cpa_bank_lookup
         end
         if (combine[e]) begin
           entry_count_q <= match_count + 1'b1;
+        end else if (joined[e]) begin
+          entry_count_q <= queue_count + 1'b1;
         end else if (write_new[e] | refill[e]) begin
           entry_count_q <= COUNT_W'(1);
         end
@@ -473,7 +515,7 @@ module cpa_bank_lookup
     // writes inside open gates
     always @(posedge clk) begin
       if (rst_n && reset_seen) begin
-        assert (((write_new | refill | combine) & ~fields_open) == '0);
+        assert (((write_new | refill | combine | joined) & ~fields_open) == '0);
         assert (((alloc | combine | enqueue | dequeue | retire_onehot) & ~state_open) == '0);
       end
     end
