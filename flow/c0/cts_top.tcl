@@ -76,6 +76,153 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# PARTITION OUTPUT BUFFERS
+# Placement buffers a partition output toward its far loads, and on the first D0 top the first buffer on
+# u_bank_3's scan_out[7] stood 70 um from the pin, where flat timing read 117.4 ps of transition at SS (run 061).
+# An output with a load 30 um or more from its pin gets a buffer just outside the partition at the pin, which
+# takes every load, so that the partition's driver sees a short wire whatever the placement did beyond it.
+set block [ord::get_db_block]
+set reach [ord::microns_to_dbu 30.0]
+set offset [ord::microns_to_dbu 1.5]
+set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set loads {}
+    set far 0
+    foreach load [$net getITerms] {
+      if {$load eq $iterm || ![$load isInputSignal]} continue
+      lappend loads $load
+      set load_box [$load getBBox]
+      set distance [expr {abs(([$load_box xMin] + [$load_box xMax]) / 2 - $pin_x)
+                          + abs(([$load_box yMin] + [$load_box yMax]) / 2 - $pin_y)}]
+      set far [expr {max($far, $distance)}]
+    }
+    foreach bterm [$net getBTerms] {
+      set port_box [$bterm getBBox]
+      set distance [expr {abs(([$port_box xMin] + [$port_box xMax]) / 2 - $pin_x)
+                          + abs(([$port_box yMin] + [$port_box yMax]) / 2 - $pin_y)}]
+      set far [expr {max($far, $distance)}]
+    }
+    if {$far < $reach} continue
+
+    set buffer [odb::dbInst_create $block $master "partition_out_buffer_$index"]
+    set buffered [odb::dbNet_create $block "partition_out_$index"]
+    incr index
+    foreach load $loads {
+      $load disconnect
+      $load connect $buffered
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set sides [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMax] - $pin_x}] [expr {$pin_y - [$box yMin]}] \
+      [expr {[$box yMax] - $pin_y}]]
+    switch [lsearch $sides [tcl::mathfunc::min {*}$sides]] {
+      0 { $buffer setLocation [expr {[$box xMin] - $offset - [[$buffer getMaster] getWidth]}] $pin_y }
+      1 { $buffer setLocation [expr {[$box xMax] + $offset}] $pin_y }
+      2 { $buffer setLocation $pin_x [expr {[$box yMin] - $offset - [[$buffer getMaster] getHeight]}] }
+      3 { $buffer setLocation $pin_x [expr {[$box yMax] + $offset}] }
+    }
+    $buffer setPlacementStatus PLACED
+  }
+}
+global_connect
+puts "cts: $index partition outputs with a load 30 um or more away buffered at the pin"
+
+# SCAN ORDER
+# Chains are cut by placement before the tree exists, so consecutive flops often sit on different leaf nets, and
+# in the first D0 top 436 of its 1,314 hold buffers sat on egress scan inputs, between slot registers of different
+# gated branches. Each chain of the top keeps its flops and its two ends, and takes its inner flops leaf net by
+# leaf net, in the order in which the placed chain first reaches each net and in placement order inside it, so
+# that a chain crosses between branches once per leaf net.
+proc scan_successor {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { return $inst }
+      if {[string match BUF* $master]} { lappend pending [[$inst findITerm Y] getNet] }
+    }
+  }
+  return ""
+}
+
+proc remove_unloaded_buffers {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads } elseif {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} return
+  set feed [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  remove_unloaded_buffers $feed
+}
+
+set block [ord::get_db_block]
+set reordered 0
+set removed_before [llength [$block getInsts]]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[[0-9]+\]$} [$bterm getName]]} continue
+  set flops {}
+  set flop [scan_successor [$bterm getNet]]
+  while {$flop ne "" && [llength $flops] <= 600} {
+    lappend flops $flop
+    set flop [scan_successor [[$flop findITerm QN] getNet]]
+  }
+  if {[llength $flops] < 4} continue
+  if {[llength $flops] > 600} { error "cts: the chain from [$bterm getName] does not end" }
+
+  set groups [dict create]
+  foreach flop [lrange $flops 1 end-1] {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set order [list [lindex $flops 0]]
+  dict for {leaf members} $groups { lappend order {*}$members }
+  lappend order [lindex $flops end]
+
+  set crossings_before 0
+  set crossings_after 0
+  for {set i 1} {$i < [llength $flops]} {incr i} {
+    foreach {list counter} [list $flops crossings_before $order crossings_after] {
+      set previous [[[lindex $list [expr {$i - 1}]] findITerm CLK] getNet]
+      if {[[[lindex $list $i] findITerm CLK] getNet] ne $previous} { incr $counter }
+    }
+  }
+
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    set input [[lindex $order $i] findITerm SI]
+    set old [$input getNet]
+    set new [[[lindex $order [expr {$i - 1}]] findITerm QN] getNet]
+    if {$old eq $new} continue
+    $input disconnect
+    $input connect $new
+    remove_unloaded_buffers $old
+  }
+  incr reordered
+  puts "cts: scan chain from [$bterm getName], [llength $flops] flops on [dict size $groups] leaf nets,\
+    leaf changes $crossings_before before and $crossings_after after"
+}
+puts "cts: $reordered top scan chains ordered by leaf net,\
+  [expr {$removed_before - [llength [$block getInsts]]}] scan buffers left without loads removed"
+estimate_parasitics -placement
+
 set ::c0_hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R
   */HB4xp67_ASAP7_75t_R}]
 if {[llength $::c0_hold_cells] != 8} {
