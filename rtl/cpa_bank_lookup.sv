@@ -176,13 +176,10 @@ module cpa_bank_lookup
   logic    join_held;
   logic    join_ready;
   logic    join_go;
-  logic [COUNT_W-1:0] queue_count;
 
   always_comb begin
-    queue_count = '0;
     for (int e = 0; e < N; e++) begin
       join_ok[e] = live_q[e] & ~count_full[e] & (class_q[e] == queue_opcode);
-      queue_count |= count_q[e] & {COUNT_W{queue_onehot[e]}};
     end
   end
 
@@ -226,12 +223,17 @@ module cpa_bank_lookup
   assign conflicted = take_conflict;
 
   // ISSUE TO STAGE R
-  logic [COUNT_W-1:0] match_count;
+  // A combine and a join read the count of one entry through one select, the replay's entry or the matching
+  // one, since they never meet in a cycle.
+  vector_t            count_select;
+  logic [COUNT_W-1:0] selected_count;
+
+  assign count_select = replay_ready ? queue_onehot : match;
 
   always_comb begin
-    match_count = '0;
+    selected_count = '0;
     for (int e = 0; e < N; e++) begin
-      match_count |= count_q[e] & {COUNT_W{match[e]}};
+      selected_count |= count_q[e] & {COUNT_W{count_select[e]}};
     end
   end
 
@@ -239,8 +241,7 @@ module cpa_bank_lookup
   assign issue_first = replay_ready ? replay_fresh : ~take_combine;
   assign issue_pipe = take_alloc & pipe;
   assign issue_entry = replay_ready ? queue_entry : (hit ? encode(match) : encode(pick));
-  assign issue_count = replay_ready ? (replay_fresh ? COUNT_W'(1) : queue_count + 1'b1)
-                                    : (take_combine ? match_count + 1'b1 : COUNT_W'(1));
+  assign issue_count = (replay_ready ? ~replay_fresh : take_combine) ? selected_count + 1'b1 : COUNT_W'(1);
   assign issue_word = replay_ready ? queue_word : sample_word;
 
   // ENTRY UPDATES
@@ -342,10 +343,8 @@ module cpa_bank_lookup
       end else if (write_new[e]) begin
         class_q[e] <= sample_opcode;
       end
-      if (combine[e]) begin
-        count_q[e] <= match_count + 1'b1;
-      end else if (joined[e]) begin
-        count_q[e] <= queue_count + 1'b1;
+      if (combine[e] | joined[e]) begin
+        count_q[e] <= selected_count + 1'b1;
       end else if (write_new[e] | refill[e]) begin
         count_q[e] <= COUNT_W'(1);
       end
@@ -478,10 +477,8 @@ module cpa_bank_lookup
         end else if (write_new[e]) begin
           entry_class_q <= sample_opcode;
         end
-        if (combine[e]) begin
-          entry_count_q <= match_count + 1'b1;
-        end else if (joined[e]) begin
-          entry_count_q <= queue_count + 1'b1;
+        if (combine[e] | joined[e]) begin
+          entry_count_q <= selected_count + 1'b1;
         end else if (write_new[e] | refill[e]) begin
           entry_count_q <= COUNT_W'(1);
         end
