@@ -185,7 +185,7 @@ module cpa_bank_lookup
 
   assign replay_fresh = queue_valid & |(queue_onehot & valid_q & ~live_q);
   assign join_held = queue_valid & |(queue_onehot & join_ok);
-  assign join_ready = queue_valid & |(queue_onehot & join_ok & ~drain_onehot);
+  assign join_ready = join_held & ~|(queue_onehot & drain_onehot);
   assign join_go = l2_ready ? join_ready : join_held;
 
   // ACTION
@@ -257,7 +257,6 @@ module cpa_bank_lookup
   vector_t dequeue;
   vector_t refill;                         // class and count of a fresh replay, written early
   vector_t joined;                         // count of a join
-  vector_t join_open;                      // early superset of join
   vector_t retire_onehot;
   vector_t drained;
   vector_t head_mask;
@@ -278,7 +277,6 @@ module cpa_bank_lookup
   assign dequeue = queue_onehot & {N{replay}};
   assign refill = queue_onehot & {N{replay_fresh}};
   assign joined = queue_onehot & {N{replay & ~replay_fresh}};
-  assign join_open = queue_onehot & {N{join_held}};
   assign drained = drain_onehot & {N{drain_go}};
   assign head_mask = maskable & {N{l2_ready}};
 
@@ -411,11 +409,14 @@ module cpa_bank_lookup
     vector_t enqueue_open;
     vector_t fields_open;
     vector_t state_open;
+    vector_t replay_open;
+
+    assign replay_open = queue_onehot & {N{replay_ready}};
 
     assign combine_open = combine_ok & {N{sample_valid}};
     assign enqueue_open = valid_q & (~combine_ok | drain_onehot) & {N{sample_valid & ~queue_full}};
-    assign fields_open = write_new | refill | combine_open | join_open;
-    assign state_open = write_new | refill | combine_open | join_open | enqueue_open | retire_onehot;
+    assign fields_open = write_new | replay_open | combine_open;
+    assign state_open = write_new | replay_open | combine_open | enqueue_open | retire_onehot;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -31,3 +31,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/fences_lift.tcl
 
 # SCAN
 export SCAN_CHAINS = clk_core:0-7
+
+# CLOCK TREE
+# The lookup's 64 entry gates sit in one band across its middle, and their gated roots at the tree's double
+# spacing overflowed global routing there once the replay join had grown the lookup, so the bank's tree keeps the
+# default rule. CTS_ARGS replaces the flow's arguments, which are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 25 \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -apply_ndr none
