@@ -371,7 +371,7 @@ D0 RTL
 D0 mends five faults of the function found on the built design (design review findings F to J) in both variants
 of the RTL. Each mend has a test that failed on the RTL of A0 to C1 and passes now, in the unit benches and in
 the regression bench ``tb/unit/cpa_top_regress_tb.sv``, which drives the unit at its ports from the inputs that
-showed the faults and was written from the specification without reading the RTL. ``make regress`` runs its ten
+showed the faults and was written from the specification without reading the RTL. ``make regress`` runs its twelve
 runs in both variants:
 
 ========================= ============================================================================
@@ -385,6 +385,13 @@ run                       what it checks
 ``combine_stream``        2,000 such ADDs with ``l2_ready[0]`` high in a random half of the cycles; no
                           conflict, and the stream within 2,000 + H + 15 + 6 x 32 cycles, H being the
                           cycles with the port able
+``combine_store``         the same stream with its 21st request a STORE, against the stream without it on
+                          the same ``l2_ready[0]`` pattern; at most 4% more cycles and L2 operations, no
+                          more conflicts than the STORE and the requests accepted before the slice took it,
+                          and the word ends at the serial fold
+``combine_full_count``    4,000 ADDs to one word with ``l2_ready[0]`` low for 1,100 cycles, against the
+                          same stream after a 200-cycle stall; one L2 operation of count 1,023, at most
+                          66 conflicts, and a rate within 2% of the reference once the queue has emptied
 ``statistics_stall``      ``STAT_REQUESTS`` equal to the requests accepted while a slice is blocked
 ``statistics_stall_rate`` the same with RATE requests held in the ingress
 ``fadd_threshold``        -FLT_MAX, -2^103, +2^127 chained; -inf or -FLT_MAX, and the mirror
@@ -398,6 +405,47 @@ RATE requests behind it are never offered; ``statistics_stall_rate`` holds a RAT
 ``fadd_double`` asks for -inf, which the rewritten FP32 rules give. The top-level bench (locked) still accepts
 either result near overflow and a read of 0 early after a register reset, so the sign-off mutants, which run only
 that bench, do not see the new overflow test or the wait states.
+
+``combine_store`` and ``combine_full_count`` were added with the bank lookup's replay join, by which a replay
+combines into a live entry of its class. Both stream one-sample ADD requests to word 8 of slice 0 and measure a
+reference stream in the same run. ``combine_store`` draws its ``l2_ready[0]`` pattern from a generator of its own,
+seeded by ``+seed``, so that both streams meet the same port. In ``combine_full_count`` every sample behind a
+queued one queues too, so the queued samples are the ``STAT_CONFLICTS`` samples that follow the operation of
+count 1,023. The queue has emptied at the edge at which the slice has taken the last of them, and the rate is
+counted at the request port from the first request accepted after that edge to the last. A window of fewer than
+1,000 requests fails.
+
+We ran both on the current lookup (``make regress``, both variants) and on the lookup before the join, built with
+the same bench in a scratch folder that is not kept. The figures are the same in both variants:
+
+=================================== ============================== ==============================
+figure (``+seed=1``)                lookup before the join         current lookup
+=================================== ============================== ==============================
+``combine_store`` cycles            2,512 without, 11,918 with     2,512 without, 2,562 with
+``combine_store`` L2 operations     510 without, 1,995 with        510 without, 518 with
+``combine_store`` conflicts         1,980 (bound 24)               10 (bound 24)
+``combine_full_count`` cycles       18,936 (reference 4,966)       5,123 (reference 4,966)
+``combine_full_count`` operations   2,978                          797
+``combine_full_count`` conflicts    2,972 (bound 66)               64 (bound 66)
+queue empty at cycle                18,936, after the last request 1,488
+rate once the queue has emptied     not measured, no window        0.800 (reference 0.800)
+verdict                             both runs fail                 both runs pass
+=================================== ============================== ==============================
+
+``combine_store`` also passes with seeds 1 to 40 in both variants. There the STORE costs 18 to 54 cycles and 3
+to 9 L2 operations, with 5 to 10 conflicts against bounds of 19 to 29. The checks that the old lookup does not
+trip were seen to fail on scratch copies of the bench, which are not kept: a wrong expected fold, the STORE in
+the reference stream, no STORE at all, a 200-cycle stall for the full-count stream, a 1,100-cycle stall for the
+reference, and the rate window started at the rise of ``l2_ready[0]`` (0.755 against 0.800).
+
+Note that no replay was seen to combine. A scratch copy of the bench printed the L2 operations of both ``+seed=1``
+runs in the coarse variant, and every queued ADD left as an operation of count 1, 4 to 8 cycles after the one
+before. Counted from the first accepted request of ``combine_full_count``, the 64 queued samples leave every 6
+cycles from cycle 1,110 to 1,488, and the request port takes nothing from cycle 1,238 to 1,487. The word then
+leaves in operations of count 4, five cycles apart, which is the 0.8 samples a cycle of any one-word stream with
+``l2_ready`` high. On one hot address the entry heads the drain order, where a replay does not combine while
+the port can take a word. Replays do combine where the entry is not the head: in the bank unit bench's random
+traffic 602 of 10,372 replays combined (counted on a scratch copy of the lookup with counters, not kept).
 
 The locked bench, coverage and mutants on the D0 RTL (``signoff run signoff/cpa_top_d0.toml --only
 lock,design,bench,coverage,mutants``, run 059):

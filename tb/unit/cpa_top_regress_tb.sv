@@ -130,7 +130,7 @@ module cpa_top_regress_tb;
   end
 
   // CORE DOMAIN
-  typedef enum int {READY_HIGH, READY_LOW, READY_TOGGLE, READY_HALF} ready_mode_t;
+  typedef enum int {READY_HIGH, READY_LOW, READY_TOGGLE, READY_HALF, READY_SCRIPT} ready_mode_t;
 
   typedef struct {
     bit [127:0] word;
@@ -147,6 +147,7 @@ module cpa_top_regress_tb;
   bit           scoreboard_on;
 
   ready_mode_t  ready_mode[4];
+  bit           ready_script[4][$];   // READY_SCRIPT: one value a cycle, then high
   int unsigned  ready_high_edges[4];
   int unsigned  slice0_high_at[int];   // edges with l2_ready[0] high, up to each edge
   bit [127:0]   request_queue[$];
@@ -273,6 +274,7 @@ module cpa_top_regress_tb;
         READY_LOW: ready[k] = 1'b0;
         READY_TOGGLE: ready[k] = ~l2_ready[k];
         READY_HALF: ready[k] = 1'($urandom_range(1));
+        READY_SCRIPT: ready[k] = (ready_script[k].size() > 0) ? ready_script[k].pop_front() : 1'b1;
         default: ready[k] = 1'b1;
       endcase
     end
@@ -852,6 +854,251 @@ module cpa_top_regress_tb;
     end
   endtask
 
+  // ONE-WORD STREAMS AFTER A CONFLICT
+  // Each stream is one-sample requests on word 8 of slice 0, offered one a cycle from the tick at which its
+  // l2_ready[0] script starts, so two streams given the same script meet the same port.
+  localparam int QUEUE_DEPTH = 64;
+  localparam int HOT_WORD = 8;
+
+  typedef struct {
+    int        first;           // index of the stream's first request in accepted[]
+    int        first_take;
+    int        cycles;
+    int        l2_ops;
+    int        full_ops;
+    int        samples;
+    bit [31:0] memory;
+    bit [31:0] expected;
+    int        combines;
+    int        conflicts;
+  } stream_result_t;
+
+  // xorshift32, so that the script does not depend on what else drew from the simulator's generator
+  function automatic void half_script(int cycles, int unsigned state, ref bit script[$]);
+    script.delete();
+    state = state * 32'd2654435761 | 32'd1;
+    for (int i = 0; i < cycles; i++) begin
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      script.push_back(state[31]);
+    end
+  endfunction
+
+  function automatic void stall_script(int cycles, ref bit script[$]);
+    script.delete();
+    for (int i = 0; i < cycles; i++) begin
+      script.push_back(1'b0);
+    end
+  endfunction
+
+  task automatic word_stream(string name, bit [3:0] opcodes[$], bit [31:0] operands[$], bit script[$],
+                             int timeout, output stream_result_t result);
+    bit [31:0] start_counts[5];
+    bit [31:0] end_counts[5];
+    l2_word_t w;
+
+    read_statistics(start_counts);
+    @(core_tick);
+    result.first = accepted.size();
+    result.first_take = takes.size();
+    ready_script[0] = script;
+    ready_mode[0] = READY_SCRIPT;
+    foreach (opcodes[i]) begin
+      request_queue.push_back(sample_word(opcodes[i], HOT_WORD, 0, operands[i], 64'h1));
+    end
+    wait_quiet(400, timeout, name);
+    ready_mode[0] = READY_HIGH;
+    read_statistics(end_counts);
+
+    result.cycles = last_take_edge - accepted[result.first].at_edge;
+    result.combines = int'(end_counts[3] - start_counts[3]);
+    result.conflicts = int'(end_counts[4] - start_counts[4]);
+
+    // memory image of the word, from the words the slice took
+    result.l2_ops = 0;
+    result.full_ops = 0;
+    result.samples = 0;
+    result.memory = 32'd0;
+    for (int t = result.first_take; t < takes.size(); t++) begin
+      w = decode_l2(takes[t].word);
+      if (takes[t].slice != 0 || w.address != 30'(HOT_WORD)) begin
+        fail($sformatf("%s: slice %0d took an operation on word %0h", name, takes[t].slice, w.address));
+        continue;
+      end
+      result.l2_ops++;
+      result.samples += int'(w.count);
+      if (int'(w.count) == MAX_COUNT) begin
+        result.full_ops++;
+      end
+      result.memory = combine(w.opcode, result.memory, w.operand);
+    end
+    result.expected = 32'd0;
+    foreach (opcodes[i]) begin
+      result.expected = combine(opcodes[i], result.expected, operands[i]);
+    end
+
+    if (result.samples != opcodes.size() || result.memory != result.expected) begin
+      fail($sformatf("%s: the slice took %0d samples and word %0h ends at %08h, expected %0d and %08h", name,
+                     result.samples, HOT_WORD, result.memory, opcodes.size(), result.expected));
+    end
+  endtask
+
+  // Accepted requests a cycle between two requests of a stream, by their index in it.
+  function automatic real accept_rate(stream_result_t result, int from, int to);
+    return real'(to - from) / real'(accepted[result.first + to].at_edge - accepted[result.first + from].at_edge);
+  endfunction
+
+  // 2,000 ADD 1 on one word with l2_ready[0] high in a random half of the cycles, then the same stream with its
+  // 21st request a STORE, on the same l2_ready[0] script. Only the STORE and the ADDs that meet the entry while
+  // it waits may queue, and once they have left the word must combine as before, so the STORE may cost at most
+  // 4% more cycles and L2 operations than the stream without it.
+  localparam int STORE_AT = 20;
+  localparam int STORE_MARGIN_PERCENT = 4;
+
+  task automatic test_combine_store();
+    bit [3:0] opcodes[$];
+    bit [31:0] operands[$];
+    bit script[$];
+    stream_result_t plain;
+    stream_result_t store;
+    int store_edge;
+    int waiting;
+    int cycle_bound;
+    int ops_bound;
+
+    bring_up(4'h0, 32'd0, 32'd0, 32'h40);
+    half_script(30000, seed, script);
+    for (int i = 0; i < 2000; i++) begin
+      opcodes.push_back(OP_ADD);
+      operands.push_back(32'd1);
+    end
+    word_stream("ADD stream", opcodes, operands, script, 40000, plain);
+    opcodes[STORE_AT] = OP_STORE;
+    operands[STORE_AT] = 32'h0001_0000;
+    word_stream("STORE stream", opcodes, operands, script, 40000, store);
+
+    // A request accepted after the edge that took the STORE reaches the lookup after the STORE has left the
+    // bank. Only the STORE and the requests accepted up to that edge can meet the entry while it waits.
+    store_edge = -1;
+    for (int t = store.first_take; t < store.first_take + store.l2_ops; t++) begin
+      if (takes[t].word[35:32] == OP_STORE) begin
+        store_edge = takes[t].at_edge;
+      end
+    end
+    waiting = 1;
+    for (int i = STORE_AT + 1; i < opcodes.size(); i++) begin
+      if (accepted[store.first + i].at_edge <= store_edge) begin
+        waiting++;
+      end
+    end
+    cycle_bound = plain.cycles + plain.cycles * STORE_MARGIN_PERCENT / 100;
+    ops_bound = plain.l2_ops + plain.l2_ops * STORE_MARGIN_PERCENT / 100;
+
+    $display("FIGURES combine_store: without STORE %0d cycles, %0d L2 operations, %0d combines, %0d conflicts; with STORE %0d cycles (bound %0d), %0d L2 operations (bound %0d), %0d combines, %0d conflicts (bound %0d, the STORE taken %0d cycles after its request), word %0h ends at %08h",
+             plain.cycles, plain.l2_ops, plain.combines, plain.conflicts, store.cycles, cycle_bound,
+             store.l2_ops, ops_bound, store.combines, store.conflicts, waiting,
+             store_edge - accepted[store.first + STORE_AT].at_edge, HOT_WORD, store.memory);
+    if (plain.conflicts != 0) begin
+      fail($sformatf("%0d samples of the ADD stream entered the conflict queue", plain.conflicts));
+    end
+    if (store_edge < 0) begin
+      fail("the slice took no STORE");
+    end
+    if (store.conflicts > waiting || store.conflicts >= QUEUE_DEPTH) begin
+      fail($sformatf("%0d samples of the STORE stream entered the conflict queue, but only %0d can meet the STORE's wait",
+                     store.conflicts, waiting));
+    end
+    if (store.cycles > cycle_bound) begin
+      fail($sformatf("the STORE stream took %0d cycles, the ADD stream %0d, bound %0d", store.cycles, plain.cycles,
+                     cycle_bound));
+    end
+    if (store.l2_ops > ops_bound) begin
+      fail($sformatf("the STORE stream left in %0d L2 operations, the ADD stream in %0d, bound %0d", store.l2_ops,
+                     plain.l2_ops, ops_bound));
+    end
+  endtask
+
+  // 4,000 ADD 1 on one word with l2_ready[0] low for the first 1,100 cycles, which fills an entry to its full
+  // count and the conflict queue behind it, against the same stream after a 200-cycle stall that fills no count.
+  // Every sample after a queued one queues too, so the queued samples are the STAT_CONFLICTS samples that follow
+  // the full entry in arrival order. The queue has emptied once the slice has taken them, and the rate is measured
+  // over the requests accepted after that edge.
+  localparam int FULL_STALL = 1100;
+  localparam int SHORT_STALL = 200;
+  // Two samples beyond the queue's depth are allowed, for the input head register and the lookup stage.
+  localparam int FULL_CONFLICT_BOUND = QUEUE_DEPTH + 2;
+  localparam int RATE_WINDOW_MIN = 1000;
+  localparam real RATE_MARGIN = 0.02;
+
+  task automatic test_combine_full_count();
+    bit [3:0] opcodes[$];
+    bit [31:0] operands[$];
+    bit script[$];
+    stream_result_t full;
+    stream_result_t reference;
+    int taken;
+    int queued_until;
+    int empty_edge;
+    int from;
+    int to;
+    real full_rate;
+    real reference_rate;
+
+    bring_up(4'h0, 32'd0, 32'd0, 32'h40);
+    for (int i = 0; i < 4000; i++) begin
+      opcodes.push_back(OP_ADD);
+      operands.push_back(32'd1);
+    end
+    stall_script(FULL_STALL, script);
+    word_stream("full-count stream", opcodes, operands, script, 40000, full);
+    stall_script(SHORT_STALL, script);
+    word_stream("reference stream", opcodes, operands, script, 40000, reference);
+
+    // edge at which the last queued sample was taken
+    taken = 0;
+    queued_until = -1;
+    empty_edge = -1;
+    for (int t = full.first_take; t < full.first_take + full.l2_ops; t++) begin
+      taken += int'(takes[t].word[75:66]);
+      if (queued_until < 0 && int'(takes[t].word[75:66]) == MAX_COUNT) begin
+        queued_until = taken + full.conflicts;
+      end
+      if (queued_until >= 0 && empty_edge < 0 && taken >= queued_until) begin
+        empty_edge = takes[t].at_edge;
+      end
+    end
+
+    to = opcodes.size() - 1;
+    from = 0;
+    while (from < to && accepted[full.first + from].at_edge <= empty_edge) begin
+      from++;
+    end
+    full_rate = (to - from >= RATE_WINDOW_MIN) ? accept_rate(full, from, to) : 0.0;
+    reference_rate = (to - from >= RATE_WINDOW_MIN) ? accept_rate(reference, from, to) : 0.0;
+
+    $display("FIGURES combine_full_count: stall %0d: %0d cycles, %0d L2 operations (%0d at count %0d), %0d combines, %0d conflicts, queue empty at cycle %0d; stall %0d: %0d cycles, %0d L2 operations, %0d conflicts; requests %0d to %0d: %0.3f and %0.3f samples a cycle",
+             FULL_STALL, full.cycles, full.l2_ops, full.full_ops, MAX_COUNT, full.combines, full.conflicts,
+             empty_edge - accepted[full.first].at_edge, SHORT_STALL, reference.cycles, reference.l2_ops,
+             reference.conflicts, from, to, full_rate, reference_rate);
+    if (full.full_ops == 0) begin
+      fail($sformatf("no L2 operation with count %0d, so the stall did not fill an entry", MAX_COUNT));
+    end
+    if (full.conflicts > FULL_CONFLICT_BOUND) begin
+      fail($sformatf("%0d samples entered the conflict queue, bound %0d", full.conflicts, FULL_CONFLICT_BOUND));
+    end
+    if (reference.conflicts != 0) begin
+      fail($sformatf("%0d samples of the reference stream entered the conflict queue", reference.conflicts));
+    end
+    if (to - from < RATE_WINDOW_MIN) begin
+      fail($sformatf("the last queued sample left after request %0d of %0d was accepted, too late to measure a rate",
+                     from, to + 1));
+    end else if (full_rate < reference_rate * (1.0 - RATE_MARGIN)) begin
+      fail($sformatf("once its queue has emptied the bank takes %0.3f samples a cycle, after a short stall %0.3f",
+                     full_rate, reference_rate));
+    end
+  endtask
+
   // STATISTICS DURING A STALL
   // Slice 2 is blocked and one-sample requests to bank 2 are offered while req_ready is seen high, until the
   // port stops. With rate_between set, each of them is followed by a RATE request, so that the requests held
@@ -1023,6 +1270,8 @@ module cpa_top_regress_tb;
       "config_reset": test_config_reset();
       "combine_ten": test_combine_ten();
       "combine_stream": test_combine_stream();
+      "combine_store": test_combine_store();
+      "combine_full_count": test_combine_full_count();
       "statistics_stall": test_statistics_stall(1'b0);
       "statistics_stall_rate": test_statistics_stall(1'b1);
       "fadd_threshold": test_fadd_threshold();
