@@ -24,7 +24,8 @@ include $(wildcard flow/*/eco.mk)
 # Each call runs its steps in order (-j1): the do- targets have no prerequisites of their own, so a parallel make
 # would start them together.
 orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) NUM_CORES=$(call level_cores,$(1)) $(call stepping_args,$(1))
+  WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1) NUM_CORES=$(call level_cores,$(1)) $(call stepping_args,$(1)) \
+  $(if $(wildcard flow/$(1)/route_pre.tcl),PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/$(1)/route_pre.tcl)
 # A stepping may pin a level's thread count of its own (LEVEL_CORES_<level>); results repeat at a fixed count.
 level_cores = $(or $(LEVEL_CORES_$(1)),$(NUM_CORES))
 results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
@@ -83,7 +84,7 @@ hash_floorplan_$(1) := $(FLOORPLAN_COMMON) $(3) $(wildcard flow/$(1)/macros.tcl)
 hash_place_$(1) := $(PLACE_COMMON) $(wildcard flow/$(1)/pins.tcl flow/$(1)/regions.tcl flow/$(1)/blockage_lift.tcl) \
   $(call stepping_place_inputs,$(1))
 hash_cts_$(1) := $(CTS_COMMON) $(wildcard flow/$(1)/cts_pre.tcl) $(call stepping_cts_inputs,$(1))
-hash_grt_$(1) := $(ROUTE_COMMON)
+hash_grt_$(1) := $(ROUTE_COMMON) $(wildcard flow/$(1)/route_pre.tcl)
 hash_route_$(1) :=
 hash_eco_$(1) := flow/common/eco.tcl flow/common/clock_balance.tcl flow/common/eco_procs.tcl $(wildcard flow/$(1)/eco.mk)
 hash_final_$(1) := $(wildcard flow/$(1)/final_pre.tcl) $(6)
