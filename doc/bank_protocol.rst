@@ -10,13 +10,15 @@ exists, with rumur (Debian package, v2025.02.02). There are two models:
 * ``model/cpa_bank_pipeline.m``: the bank pipeline cycle by cycle (L, R, C1,
   C2, W, the L2 output register) with all its tables.
 
-Both pass. Every faulty rule named in the reviews, and the rule that made
-the drain-order head queue samples of its own class, was put back behind a
-compile-time switch, and each switch fails with the property we expected.
-Two more switches shorten the model's two timing bounds by one cycle, and
-both fail. The counterexamples are in ``tests/cases/murphi_*.txt`` as
-directed tests. The rules we had to add where the specification text left a
-choice open are in `Decisions`_. They are part of the specification.
+Both pass. Every faulty rule named in the reviews, the rule that made the
+drain-order head queue samples of its own class and the replay rule from
+before the join (R10) were put back behind compile-time switches, and so
+were three hazards of the join. Each switch fails with the property we
+expected. Two more switches shorten the model's two timing bounds by one
+cycle, and both fail. The counterexamples are in
+``tests/cases/murphi_*.txt`` as directed tests. The rules we had to add
+where the specification text left a choice open are in `Decisions`_. They
+are part of the specification.
 
 Running
 -------
@@ -30,20 +32,25 @@ case files from the switch runs' traces (``model/murphi_trace_to_case.py``).
 The correct models run on two threads; the switch runs on one, so that the
 counterexample, and hence the case file, is the same on every run.
 
-Measured with ``make model`` on the development machine (15 cores, shared
-with other jobs; the verifiers use 2):
+Measured with ``make model-cases`` on the development machine (15 cores,
+shared with other jobs; the verifiers use 2):
 
 =======================  ==========  ================  ===========  =========
 model                    state bits  states            rules        time
 =======================  ==========  ================  ===========  =========
-cpa_bank_pipeline        398         1,512,141         15,121,410   131 s
-cpa_bank_messages        321         2,523,729         9,089,652    167 s
-each switch run          n/a         7 to 64,374       n/a          <= 3 s
+cpa_bank_pipeline        400         1,403,625         14,036,250   124 s
+cpa_bank_messages        321         2,383,183         8,643,588    157 s
+each switch run          n/a         7 to 1,133,970    n/a          <= 134 s
 =======================  ==========  ================  ===========  =========
 
-Of the message model's 167 s, 43 s are state exploration and the rest is
-rumur's liveness proof, which runs on one thread. The whole ``make model``,
-with rumur and the C compiler for all 18 runs, takes about 13 minutes.
+Of the message model's 157 s, 40 s are state exploration and the rest is
+rumur's liveness proof, which runs on one thread. Most switch runs stop
+within 7 s. The two that do not are JOIN_TAKES_HEAD (1,133,970 states,
+134 s) and JOIN_FULL_ENTRY (471,961 states, 42 s) in the pipeline model,
+whose counterexamples run to cycles 11 and 9 (the search is breadth
+first, so every state up to that depth is visited). The
+whole ``make model-cases``, with rumur and the C compiler for all 26 runs,
+took 16 and 18 minutes in our two runs.
 
 Data abstraction
 ----------------
@@ -82,13 +89,24 @@ L2                         l2_ready/cycle    2 credits         skid buffer
 Addresses are a ``scalarset`` and rumur's symmetry reduction folds A and B
 together. In case files the first address seen is called A.
 
-The pipeline model's combine count is full at 3. At 4 it has 3,212,585
-states and takes 283 s on the same machine, too close to the time limit.
+The pipeline model's combine count is full at 3. At 4, with the join, it
+has 3,044,261 states and takes 248 s on the same machine, too close to the
+time limit.
 The cut leaves out one case: four operations of one entry in flight at
 once, in R, C1, C2 and W, with the bypass from the youngest of three. The
 in-flight counter's width (R14) and that bypass are left to the RTL's own
 assertions and to the bank testbench's full-count and hot-entry streams,
 which keep four operations of one entry in flight.
+
+A conflict queue of 2 lets at most one join follow a fresh replay into the
+same entry, and no join fills a count while another sample waits behind
+it. We ran both models once with a queue of 3, outside ``make model``
+because the runs are longer. The message model passes (9,009,425 states,
+647 s). The pipeline model fails only ``deadlock_bounded_drain``: after
+ADD A, with STORE A, ADD A and ADD A waiting on its entry, the three
+replays follow one another at the head and need more than 20 cycles. With
+the bound raised to 40 it passes (2,804,543 states, 284 s). The drain bound
+of 20 holds for a queue of 2 only.
 
 Pipeline model
 --------------
@@ -97,10 +115,10 @@ One rule firing is one clock cycle. Its parameters are the inputs of the
 cycle: the sample at the head of the input FIFO (address and class) or
 none, and ``l2_ready``. All decisions of the cycle are taken from the state
 at its start and all updates land at its end, in the order: the output
-register's word is sent; drain decision; L decision (replay or sample); R's
-operand (bypass or RAM) and fold; drain's RAM read; W's RAM write and
-in-flight decrement; pipeline registers move; the head leaves the match
-and drain updates; L updates.
+register's word is sent; drain decision; L decision (fresh replay, join
+or sample); R's operand (bypass or RAM) and fold; drain's RAM read; W's
+RAM write and in-flight decrement; pipeline registers move; the head
+leaves the match and drain updates; L updates.
 
 It has every table of the design: per entry valid, tag, class, waiter count,
 in-flight count (plus the two additions of R8), the operand RAM (opcode,
@@ -127,20 +145,28 @@ Message model
 The messages are SAMPLE (input FIFO to table: the lookup), OP (table to
 the combine pipeline), WRITE_DONE (pipeline to table: the op's write at W),
 DRAIN_REQ (drain unit to table), WORD (table to L2), L2_ACCEPT (L2 back to
-the bank: a credit), REPLAY (conflict queue to table) and SEAL (drain unit
-to the drain-order head while the port can take a word). Each is handled
-in one atomic step by the entry it names. An entry is FREE, LIVE (tag
-valid, content held, writes possibly in flight), SEALED (out of the match,
-content held, writes possibly in flight), DW (drained, waiting: tag valid,
-content gone, waiters) or FLUSH (content left through the pipeline drain,
-write still in flight). A message that the entry's state does not expect
-is an ``error`` whose text starts with the property it breaks.
+the bank: a credit), REPLAY (conflict queue to table, once the head's
+entry has drained), JOIN (the conflict-queue head into its live entry,
+R10) and SEAL (drain unit to the drain-order head while the port can take
+a word). Each is handled in one atomic step by the entry it names. An
+entry is FREE, LIVE (tag valid, content held, writes possibly in flight),
+SEALED (out of the match, content held, writes possibly in flight), DW
+(drained, waiting: tag valid, content gone, waiters) or FLUSH (content
+left through the pipeline drain, write still in flight). A message that
+the entry's state does not expect is an ``error`` whose text starts with
+the property it breaks.
 
 SEAL is sent and handled in one step, and the lookup takes no sample while
 a SEAL is due (the port has a credit and the head is LIVE without
 waiters). The RTL masks the head in the cycle that seals it (R2), so no
 lookup falls between the two, and the message model need not split them.
 The pipeline model checks that mask cycle by cycle.
+
+JOIN is one step as well. The lookup decides a join from the same
+drain-order head and credit state as a sample's combine, in the cycle in
+which it issues it, so no drain request can fall between the decision and
+the join. A fresh REPLAY stays two steps, because nothing but the replay
+changes a drained, waiting entry.
 
 There is no clock, so every interleaving is explored: any pipeline latency,
 any L2 latency, any delay between the drain unit choosing an entry and the
@@ -194,6 +220,14 @@ property                                   kind         model  statement
                                            error               only when the entry it meets holds
                                                                another class, has waiters or a full
                                                                count
+``join_progress``                          invariant /  both   a conflict-queue head whose entry is
+                                           error               live with its class and a count that
+                                                               is not full, and is not the
+                                                               drain-order head while the port can
+                                                               take a word, replays in that cycle
+                                                               unless R is held (R6); message model:
+                                                               no sample is looked up while such a
+                                                               head waits
 ``deadlock_bounded_drain``                 rule guard   pipe   from every state, with l2_ready high
                                                                and no new sample, the bank is idle
                                                                within 20 cycles
@@ -229,7 +263,9 @@ l2_ready low, ADD B, STORE B (which waits on B's entry for its class), ADD
 B (which waits behind it) and ADD A (combined into A's second entry). From
 there l2_ready stays high. The two samples that wait on one entry replay one
 after the other, and each replay needs its own write to pass W before it
-can drain.
+can drain. The ADD cannot join the entry that the STORE has taken, so the
+join does not shorten this drain, and both bounds are the same as under
+the rule before it.
 
 Measured bounds in the pipeline model: the in-flight count reaches 3, the
 most that a combine count full at 3 allows.
@@ -254,6 +290,13 @@ HEAD_TAKES_COMBINES        ``finding4_hot_entry_drains``               pipeline
 HEAD_QUEUES_SAME_CLASS     ``conflict_cause``                          both
 SHORT_HOT_BOUND            ``finding4_hot_entry_drains``               pipeline
 SHORT_DRAIN_BOUND          ``deadlock_bounded_drain``                  pipeline
+REPLAY_NEVER_JOINS         ``join_progress``                           both
+JOIN_TAKES_HEAD            ``finding4_hot_entry_drains`` (pipeline),   both
+                           ``finding1_drain_lookup_race`` (messages)
+JOIN_ANY_CLASS             ``data_no_loss`` (pipeline),                both
+                           ``data_run`` (messages)
+JOIN_FULL_ENTRY            ``data_no_loss`` (pipeline),                both
+                           ``data_run`` (messages)
 =========================  ==========================================  ========
 
 The case files are ``tests/cases/murphi_<model>_<switch>.txt`` (for example
@@ -318,11 +361,54 @@ SHORT_HOT_BOUND and SHORT_DRAIN_BOUND
     ``l2_ready`` rises, and e0 drains in the fifth port-able cycle, after
     its op's W. The second is the six samples of the worst drain above.
 
+REPLAY_NEVER_JOINS (the replay rule before the join)
+    Cycle 0 ADD A allocates e0 with ``l2_ready`` low. In cycle 4 STORE A
+    waits on e0 for its class, and in cycle 5 a second STORE A waits behind
+    it while the drain reads e0. In cycle 6 the first STORE takes e0 anew.
+    In cycle 7 ``l2_ready`` is low and e0 holds a STORE with count 1, but
+    the second STORE waits for e0 to drain. Failing rule: a replay only
+    into a drained entry.
+
+JOIN_TAKES_HEAD (finding 4, hot entry)
+    The same samples, with ``l2_ready`` high from cycle 7. In cycle 7 the
+    second STORE joins e0, the drain-order head, while the first STORE's op
+    is in R. The join's op reaches W in cycle 11, so e0 waits five
+    port-able cycles. Failing rule: a join that ignores the head.
+
+JOIN_ANY_CLASS
+    Cycle 0 ADD A allocates e0. In cycle 1 STORE A waits on e0 for its
+    class, and in cycle 2 it joins e0. The drain reads a word that folds a
+    STORE into an ADD in cycle 7. Failing rule: no class compare.
+
+JOIN_FULL_ENTRY
+    ADD A allocates e0 in cycle 0, and the ADDs of cycles 1 and 2 fill its
+    count (3). The ADD of cycle 3 waits on the full entry and joins it in
+    cycle 4. The count wraps, and the word read in cycle 9 does not hold
+    the count of its run. Failing rule: no full-count test.
+
 The message-model traces show the same failures as sequences of messages.
 For BUGGY_MASK_WITH_WAITERS and NO_DRAIN_MASK the drain's DRAIN_REQ is in
 flight while the SAMPLE is looked up. For HEAD_QUEUES_SAME_CLASS two words
 wait in L2, so the third sample allocates the head, and after one L2_ACCEPT
 the next sample of its class meets that head while the port has a credit.
+For JOIN_TAKES_HEAD the join arrives while the DRAIN_REQ for its entry is in
+flight, so the drain finds a write in flight (``finding1_drain_lookup_race``).
+The message model has no clock and checks no hot-entry bound. For
+REPLAY_NEVER_JOINS a sample of another class is looked up while the second
+STORE could join.
+
+The bank unit testbench replays the eight join traces at the bank's ports,
+the message traces laid out in cycles and the full-count traces stretched
+from the models' full count to 1,023. It checks every L2 word, the number
+of samples that enter the conflict queue and the number of L2 operations.
+All eight pass on the current lookup, in both clock-gate variants. On the
+lookup from before the join the two REPLAY_NEVER_JOINS traces fail (3 L2
+operations instead of 2, and 6 instead of 5 with 3 conflicts instead of 2).
+The other six pass there too, because that lookup never joins. In scratch
+copies of the current lookup with one hazard put back each (no head test,
+no class compare, no full-count test), the traces of that hazard fail on
+their count of L2 operations, and the bench also fails on the head wait,
+on a word's opcode or on a word with count 0.
 
 Notes on the results:
 
@@ -343,8 +429,19 @@ Notes on the results:
   of the time. ``conflict_cause`` was added with the change, and the old
   rule is kept as the switch HEAD_QUEUES_SAME_CLASS.
 * The message model found nothing beyond the switches: no interleaving of
-  write completions, drain requests, L2 accepts and replays breaks the
-  adopted rules, with a pipeline of 3 ops in flight and any latency.
+  write completions, drain requests, L2 accepts, replays and joins breaks
+  the adopted rules, with a pipeline of 3 ops in flight and any latency.
+* The join left every earlier counterexample as it was. ``make
+  model-cases`` rewrote the 16 earlier case files with the same traces.
+* The lookup takes no sample while a join waits for the drain-order head
+  (R10). No property needs that stall. We ran both models once without it,
+  and both passed (pipeline 1,432,875 states, messages 2,396,677). While
+  the join waits, its entry is the head with waiters, so it keeps its tag
+  and is not masked, and every sample of its address finds waiters and
+  queues behind the replay. In the RTL the stall is still needed, because
+  the issue's data selects follow every replay candidate, and it costs at
+  most the head's wait. The variant is not kept as a switch, since it
+  fails nothing.
 
 Decisions
 ---------
@@ -382,8 +479,9 @@ R4. "Idle port" for the pipeline drain.
     of the L cycle. The new entry's valid bit is clear from the end of the L
     cycle, its in-flight count is 1; its op still goes to W, may write its
     (dead) word to the RAM, and decrements the count. The entry is free the
-    cycle after that W. A replay never leaves through the pipeline drain: it
-    is appended to the drain order.
+    cycle after that W. A replay never leaves through the pipeline drain. A
+    fresh replay is appended to the drain order, and a join stays in its
+    entry's place there (R10).
 
 R5. Drain timing.
     The head is eligible iff it holds live content and its registered
@@ -396,7 +494,8 @@ R6. The read port.
     bypass. When the drain reads in cycle t and R holds a hit, the hit stays
     in R and reads (or bypasses) in t+1, C1 gets a bubble, and L does not
     advance in t (the input sample is not popped, a replay does not enter).
-    An allocation or replay op in R does not use the port and is never held.
+    An allocation or a fresh replay in R does not use the port and is never
+    held. A join uses it as a combine does.
 
 R7. Bypass.
     The op leaving R for C1 takes as its operand the value of the youngest
@@ -424,14 +523,31 @@ R9. The conflict queue carries the entry number.
     its tag valid.
 
 R10. Replay timing.
-    A replay takes L in cycle t iff at the start of t the conflict queue is
-    not empty, its head's entry is valid and not live, and R is not held
-    (R6). So a replay comes no earlier than the cycle after the drain that
-    emptied its entry. It goes before the input sample. It takes the entry
-    anew: class of the sample, waiters -1, in-flight count 1, combine count
-    1, new owner, appended at the tail of the drain order. Samples waiting
-    in the conflict queue are never combined with each other; each replay is
-    its own L2 word.
+    The conflict-queue head replays into the entry it waits on in one of two
+    ways, decided from the state at the start of cycle t. Neither enters in
+    a cycle in which R is held (R6).
+
+    * Fresh. If the entry is valid and not live (drained), the replay takes
+      it anew in t: class of the sample, waiters -1, in-flight count 1,
+      combine count 1, new owner, appended at the tail of the drain order.
+      A fresh replay comes no earlier than the cycle after the drain that
+      emptied its entry.
+    * Join. If the entry is live with the replay's class and a combine count
+      that is not full, the replay combines into it as a sample would:
+      combine count +1, in-flight count +1, waiters -1, and no new place in
+      the drain order. Like a combine (R12), a join does not go into the
+      drain-order head in a cycle with ``l2_ready`` high. It waits there,
+      and takes the entry fresh once the head has drained. Where the entry
+      stays the head with ``l2_ready`` high, as on a hot address, waiting
+      samples therefore still replay fresh, one at a time.
+
+    In every other case the head waits. While the head can replay or join,
+    also in a cycle in which the join waits for the drain-order head, the
+    lookup takes no input sample, so no later sample of the address passes
+    the replay. Waiting samples of one class therefore combine with each
+    other once the entry before them holds their class: after a STORE or a
+    full entry has drained, the first replay takes the entry anew and the
+    next ones join it.
 
 R11. Stalls are per sample.
     "No free entry" stalls only a sample that misses; "conflict queue full"
@@ -468,11 +584,17 @@ R14. Widths.
 
 R15. Hot entries on a toggling port.
     ``finding4_hot_entry_drains`` counts consecutive ``l2_ready`` cycles.
-    The head takes combines only in cycles with ``l2_ready`` low before its
-    first cycle with the port able. From then on it is out of the match, so
-    while ``l2_ready`` toggles its drain waits only for the operations
-    already in flight to it, and the address goes on combining in the entry
-    behind it.
+    A head without waiters takes combines only in cycles with ``l2_ready``
+    low before its first cycle with the port able. From then on it is out of
+    the match, so while ``l2_ready`` toggles its drain waits only for the
+    operations already in flight to it, and the address goes on combining in
+    the entry behind it. A head with waiters keeps its tag, and the waiting
+    samples of its class join it in cycles with ``l2_ready`` low. No sample
+    is taken while one of them can join, and a sample that queues meanwhile
+    waits behind a conflict-queue head that cannot replay before this head
+    drains. So the joins end with the samples that were waiting on the head,
+    and the head then drains as above. This last point rests on reasoning.
+    The models bound only runs of port-able cycles.
 
 Suggested RTL assertions
 ------------------------
@@ -484,5 +606,7 @@ equals the L-side count; an entry with a non-zero waiter count is valid and
 equals the number of conflict-queue slots naming it; an eligible head with
 ``l2_ready`` high is read in that cycle; the head waits at most 4
 consecutive ``l2_ready`` cycles; a sample that enters the conflict queue
-meets no entry that could take it as a combine. The lookup asserts the
-last, and the bank testbench checks the head wait.
+meets no entry that could take it as a combine; a join never goes into the
+drain-order head while ``l2_ready`` is high; no sample is taken while a
+replay is a candidate. The lookup asserts the last three, and the bank
+testbench checks the head wait.

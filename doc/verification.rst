@@ -123,9 +123,12 @@ operations of one address.
   operation with count 3.
 
 Cases A and B are written as bank-level traces (one sample a cycle and an ``l2_ready`` pattern) and replayed by
-the task ``replay_trace``. The task ``model_counterexamples`` holds them and the twelve counterexample traces
+the task ``replay_trace``. The task ``model_counterexamples`` holds them, the twelve counterexample traces
 that the bank protocol models gave under the earlier head rule (Bank protocol: model checking notes, sections
-Results and Decisions, R12).
+Results and Decisions, R12) and the eight that the models give for the replay join's switches, each with the
+number of L2 operations that a correct bank sends. The two traces of ``REPLAY_NEVER_JOINS`` fail on the lookup
+before the join. The other six fail on copies of the current lookup with the head test, the class compare or the
+full test taken out, and pass on the lookup before the join, which never joins.
 
 Model counterexamples
 ~~~~~~~~~~~~~~~~~~~~~

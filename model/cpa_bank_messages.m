@@ -11,7 +11,7 @@
 --   drain unit  -> table   SEAL         (the head leaves the match while the port can take a word)
 --   table       -> L2      WORD         (drained or pipeline-drained word)
 --   L2          -> bank    L2_ACCEPT    (the word is taken; credit back)
---   conflict q. -> table   REPLAY       (the head's entry has drained)
+--   conflict q. -> table   REPLAY       (the head's entry has drained, or the head joins it)
 --
 -- There are no cycles: any enabled step may come next, so every pipeline
 -- latency, L2 latency and replay delay is covered.  A message that the
@@ -40,6 +40,10 @@ const
   NO_DRAIN_MASK           : false;  -- finding 1: no mask at all
   NO_WRITE_PENDING        : false;  -- finding 2: the drain does not wait for writes in flight
   HEAD_QUEUES_SAME_CLASS  : false;  -- no SEAL, so a sample of the head's class queues behind it
+  REPLAY_NEVER_JOINS      : false;  -- a replay waits for its entry to drain, as before the join
+  JOIN_TAKES_HEAD         : false;  -- a join goes into the drain-order head while the port can take it
+  JOIN_ANY_CLASS          : false;  -- a join ignores the entry's class
+  JOIN_FULL_ENTRY         : false;  -- a join ignores a full count
 
 type
   eid_t  : 0..NE-1;
@@ -266,6 +270,13 @@ begin
   if !s.dv then undefine s.de; undefine s.dfree; endif;
 end;
 
+-- the drain-order head while the port can take a word (a drain request in
+-- flight for the head: the drain took the port for it)
+function Headable(var s : st_t; e : eid_t) : boolean;
+begin
+  return s.dn > 0 & s.dord[0] = e & (Credits(s) > 0 | (s.dv & s.de = e));
+end;
+
 ------------------------------------------------------------------------------
 -- the lookup in L: what the table does with the SAMPLE at the input head
 
@@ -279,9 +290,7 @@ begin
     endif;
   endfor;
   if found then
-    -- the head while the port can take it (a drain request in flight for
-    -- the head: the drain took the port for it)
-    headable := s.dn > 0 & s.dord[0] = m & (Credits(s) > 0 | (s.dv & s.de = m));
+    headable := Headable(s, m);
     if s.ent[m].st = LIVE & s.ent[m].cls = c & s.ent[m].waiters = 0
        & s.ent[m].lcount < MAXCOUNT & !headable then
       if s.pn < PD then return A_COMBINE; endif;
@@ -306,9 +315,36 @@ begin
   return LookupAct(s, a, c, m) != A_STALL;
 end;
 
+-- the conflict-queue head can join its live entry
+function JoinHeld(var s : st_t) : boolean;
+var e : eid_t;
+begin
+  if REPLAY_NEVER_JOINS | s.cqn = 0 then return false; endif;
+  e := s.cq[0].e;
+  return s.ent[e].st = LIVE
+       & (JOIN_ANY_CLASS | s.ent[e].cls = s.cq[0].v.cls)
+       & (JOIN_FULL_ENTRY | s.ent[e].lcount < MAXCOUNT);
+end;
+
+function JoinGo(var s : st_t) : boolean;
+begin
+  return JoinHeld(s) & (JOIN_TAKES_HEAD | !Headable(s, s.cq[0].e));
+end;
+
+-- the adopted join, judged without the switches
+function JoinDue(var s : st_t) : boolean;
+var e : eid_t;
+begin
+  if s.cqn = 0 then return false; endif;
+  e := s.cq[0].e;
+  return s.ent[e].st = LIVE & s.ent[e].cls = s.cq[0].v.cls & s.ent[e].lcount < MAXCOUNT
+       & !Headable(s, e);
+end;
+
+-- a replay candidate holds the lookup, also while a join waits for the head
 function ReplayDue(var s : st_t) : boolean;
 begin
-  return s.rv | (s.cqn > 0 & s.ent[s.cq[0].e].st = DW);
+  return s.rv | (s.cqn > 0 & s.ent[s.cq[0].e].st = DW) | JoinHeld(s);
 end;
 
 ------------------------------------------------------------------------------
@@ -341,6 +377,9 @@ rule "table: SAMPLE"
 ==>
 var m : eid_t; act : act_t; sq : seq_t; g : gen_t; op : op_t;
 begin
+  if JoinDue(S) then
+    error "join_progress: a sample is looked up while the conflict-queue head can join its entry";
+  endif;
   act := LookupAct(S, a, c, m);
   Arrive(S, a, sq);
   switch act
@@ -601,6 +640,34 @@ begin
   op.v := q.v;
   PushPipe(S, op);
   S.rv := false;
+  Canon(S);
+end;
+
+-- conflict queue -> table: REPLAY into a live entry (join).  The lookup
+-- decides a join from the same drain-order head and port state as a
+-- sample's combine, in the cycle that it issues it, so the step is atomic.
+rule "conflict queue: JOIN"
+  JoinGo(S) & S.pn < PD
+==>
+var e : eid_t; q : cq_t; op : op_t;
+begin
+  q := S.cq[0];
+  e := q.e;
+  S.ent[e].waiters := S.ent[e].waiters - 1;
+  IncInflight(S, e);
+  if S.ent[e].lcount = MAXCOUNT then
+    S.ent[e].lcount := 0;   -- wraps, as the RTL's count does
+  else
+    S.ent[e].lcount := S.ent[e].lcount + 1;
+  endif;
+  S.ent[e].chi := q.v.lo;
+  for i : 0..CQD-2 do S.cq[i] := S.cq[i+1]; endfor;
+  undefine S.cq[CQD-1];
+  S.cqn := S.cqn - 1;
+  op.e := e; op.gen := S.ent[e].gen; op.piped := false; op.opc := S.ent[e].cls;
+  op.count := S.ent[e].lcount;
+  op.v.addr := q.v.addr; op.v.cls := q.v.cls; op.v.lo := S.ent[e].clo; op.v.hi := q.v.lo;
+  PushPipe(S, op);
   Canon(S);
 end;
 

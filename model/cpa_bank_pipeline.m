@@ -21,7 +21,7 @@
 const
   NE          : 3;    -- PENDING_ENTRIES
   CQD         : 2;    -- conflict queue depth
-  MAXCOUNT    : 3;    -- combine count at which an entry is full (at 4 the run takes five minutes)
+  MAXCOUNT    : 3;    -- combine count at which an entry is full (at 4 the run takes over four minutes)
   MAXIF       : 5;    -- range of the in-flight count (3 is reached; a 5th increment is flagged)
   MAXSEQ      : 15;   -- ranks of outstanding samples of one address
   NGEN        : 4;    -- owner ids (ghost)
@@ -41,6 +41,10 @@ const
                                     -- class queues behind a head that cannot drain yet
   SHORT_HOT_BOUND         : false;  -- the two bounds one cycle shorter, which must fail
   SHORT_DRAIN_BOUND       : false;
+  REPLAY_NEVER_JOINS      : false;  -- a replay waits for its entry to drain, as before the join
+  JOIN_TAKES_HEAD         : false;  -- a join goes into the drain-order head while the port can take it
+  JOIN_ANY_CLASS          : false;  -- a join ignores the entry's class
+  JOIN_FULL_ENTRY         : false;  -- a join ignores a full count
 
 type
   eid_t  : 0..NE-1;
@@ -55,8 +59,8 @@ type
   cqn_t  : 0..CQD;
   gen_t  : 0..NGEN-1;
   kind_t : enum { K_NEW, K_COMB };
-  evl_t  : enum { EV_NONE, EV_STALL_READ, EV_STALL_FULL, EV_STALL_CQ,
-                  EV_ALLOC, EV_PIPE_DRAIN, EV_COMBINE, EV_TO_CQ, EV_REPLAY };
+  evl_t  : enum { EV_NONE, EV_STALL_READ, EV_STALL_FULL, EV_STALL_CQ, EV_STALL_JOIN,
+                  EV_ALLOC, EV_PIPE_DRAIN, EV_COMBINE, EV_TO_CQ, EV_REPLAY, EV_JOIN };
 
   -- abstract operand / folded value: ranks lo..hi of one address, one class
   val_t : record
@@ -92,7 +96,7 @@ type
   -- pipeline register R, C1, C2, W
   op_t : record
     valid : boolean;
-    kind  : kind_t;   -- K_NEW: allocation or replay; K_COMB: combine (reads)
+    kind  : kind_t;   -- K_NEW: allocation or fresh replay; K_COMB: combine or join (reads)
     e     : eid_t;
     gen   : gen_t;    -- ghost: owner id of the entry at L
     piped : boolean;  -- ghost: its content left through the pipeline drain
@@ -144,6 +148,7 @@ type
     x_f4_prio   : boolean;
     x_bound     : boolean;
     x_cause     : boolean;
+    x_join      : boolean;
     ev   : ev_t;
   end;
 
@@ -353,6 +358,11 @@ var
   act   : evl_t;    -- what L does this cycle
   found : boolean;
   m     : eid_t;    -- entry that L works on
+  h     : eid_t;    -- entry of the conflict-queue head
+  fresh : boolean;  -- the head's entry has drained: a fresh replay
+  jheld : boolean;  -- the head can join its live entry
+  jgo   : boolean;  -- and does so this cycle
+  jdue  : boolean;  -- the adopted join, judged without the switches
   e     : eid_t;
   sq    : seq_t;
   g     : gen_t;
@@ -399,12 +409,34 @@ begin
   endif;
 
   ---- decision: L (replay first, then the input sample) --------------------
+  -- A join skips the drain-order head while the port is able, as a combine
+  -- does, but the lookup still takes no sample while it waits.
+  fresh := false;
+  jheld := false;
+  jgo := false;
+  jdue := false;
+  if s.cqn > 0 then
+    h := s.cq[0].e;
+    fresh := s.ent[h].valid & !s.ent[h].live;
+    jheld := !REPLAY_NEVER_JOINS & s.ent[h].live
+           & (JOIN_ANY_CLASS | s.ent[h].cls = s.cq[0].v.cls)
+           & (JOIN_FULL_ENTRY | s.ent[h].lcount < MAXCOUNT);
+    jgo := jheld & (JOIN_TAKES_HEAD | !(l2_ready & s.dn > 0 & s.dord[0] = h));
+    jdue := s.ent[h].live & s.ent[h].cls = s.cq[0].v.cls & s.ent[h].lcount < MAXCOUNT
+          & !(l2_ready & s.dn > 0 & s.dord[0] = h) & !rhold;
+  endif;
   act := EV_NONE;
   if rhold then
     if iv then act := EV_STALL_READ; endif;
-  elsif s.cqn > 0 & s.ent[s.cq[0].e].valid & !s.ent[s.cq[0].e].live then
+  elsif fresh then
     act := EV_REPLAY;
-    m := s.cq[0].e;
+    m := h;
+  elsif jgo then
+    act := EV_JOIN;
+    m := h;
+  elsif jheld then
+    act := EV_STALL_JOIN;
+    m := h;
   elsif iv then
     found := false;
     for k : eid_t do
@@ -442,6 +474,9 @@ begin
   endif;
   if act = EV_REPLAY | act = EV_ALLOC | act = EV_PIPE_DRAIN then
     g := FreshGen(s, m);
+  endif;
+  if jdue & act != EV_JOIN then
+    s.x_join := true;
   endif;
 
   ---- R: operand read or bypass, fold into C1 ------------------------------
@@ -558,6 +593,25 @@ begin
     s.dn := s.dn + 1;
     s.r.valid := true; s.r.kind := K_NEW; s.r.e := m; s.r.gen := g;
     s.r.piped := false; s.r.opc := q.v.cls; s.r.count := 1; s.r.v := q.v;
+  case EV_JOIN:
+    -- the conflict-queue head combines into its live entry; the RTL's
+    -- count wraps at full, and the dequeue sets live as for a fresh replay
+    q := s.cq[0];
+    s.ent[m].waiters := s.ent[m].waiters - 1;
+    IncInflight(s, m);
+    s.ent[m].live := true;
+    if s.ent[m].lcount = MAXCOUNT then
+      s.ent[m].lcount := 0;
+    else
+      s.ent[m].lcount := s.ent[m].lcount + 1;
+    endif;
+    s.ent[m].chi := q.v.lo;
+    for i : 0..CQD-2 do s.cq[i] := s.cq[i+1]; endfor;
+    undefine s.cq[CQD-1];
+    s.cqn := s.cqn - 1;
+    s.r.valid := true; s.r.kind := K_COMB; s.r.e := m; s.r.gen := s.ent[m].gen;
+    s.r.piped := false; s.r.opc := s.ent[m].cls; undefine s.r.count;
+    s.r.v := q.v;
   case EV_COMBINE:
     Arrive(s, ia, sq);
     IncInflight(s, m);
@@ -708,6 +762,7 @@ begin
   S.x_f4_prio := false;
   S.x_bound := false;
   S.x_cause := false;
+  S.x_join := false;
   Canon(S);
 end;
 
@@ -763,6 +818,9 @@ invariant "finding4_hot_entry_drains"
 
 invariant "conflict_cause"
   !S.x_cause;
+
+invariant "join_progress"
+  !S.x_join;
 
 -- deadlock_bounded_drain is checked in a rule guard, not as an invariant:
 -- rumur evaluates invariants on every successor before it looks the state

@@ -35,12 +35,20 @@ MODEL_BUGS := \
   pipeline:HEAD_QUEUES_SAME_CLASS:conflict_cause \
   pipeline:SHORT_HOT_BOUND:finding4_hot_entry_drains \
   pipeline:SHORT_DRAIN_BOUND:deadlock_bounded_drain \
+  pipeline:REPLAY_NEVER_JOINS:join_progress \
+  pipeline:JOIN_TAKES_HEAD:finding4_hot_entry_drains \
+  pipeline:JOIN_ANY_CLASS:data_no_loss \
+  pipeline:JOIN_FULL_ENTRY:data_no_loss \
   messages:BUGGY_WRITE_PENDING_BIT:data_no_loss \
   messages:PIPE_DRAIN_FREES_ENTRY:ownership_write \
   messages:BUGGY_MASK_WITH_WAITERS:ownership_unique_tag \
   messages:NO_DRAIN_MASK:finding1_drain_lookup_race \
   messages:NO_WRITE_PENDING:finding2_operand_written_before_drain \
-  messages:HEAD_QUEUES_SAME_CLASS:conflict_cause
+  messages:HEAD_QUEUES_SAME_CLASS:conflict_cause \
+  messages:REPLAY_NEVER_JOINS:join_progress \
+  messages:JOIN_TAKES_HEAD:finding1_drain_lookup_race \
+  messages:JOIN_ANY_CLASS:data_run \
+  messages:JOIN_FULL_ENTRY:data_run
 
 model_w = $(word $(2),$(subst :, ,$(1)))
 model_lc = $(shell echo '$(1)' | tr A-Z a-z)

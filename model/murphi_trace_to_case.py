@@ -103,6 +103,40 @@ STORY = {
         "entries hold one address and the two samples that wait on a third "
         "entry replay one after the other, each behind its own write.",
         "The bank is idle within 20 cycles, so the bound of 20 is tight."),
+    "REPLAY_NEVER_JOINS": (
+        "The replay rule before the join. A conflict-queue head replays only "
+        "once its entry has drained, and takes it anew with count 1. A head "
+        "of the entry's class waits while the entry is live and not full, "
+        "every later sample of the address meets an entry with waiters and "
+        "queues, and the lookup goes on taking samples meanwhile. A hot "
+        "address then leaves in operations of count 1 for as long as its "
+        "samples keep coming.",
+        "The head joins its live entry of the same class whose count is not "
+        "full, as a sample would combine: count + 1, one more operation in "
+        "flight, one waiter less, and no new place in the drain order. The "
+        "lookup takes no sample while the head can join."),
+    "JOIN_TAKES_HEAD": (
+        "A join goes into the drain-order head while the port can take a "
+        "word. Each join keeps the head's in-flight count above zero, so the "
+        "head waits more than four port-able cycles (design-review finding "
+        "4, hot entry), and a join in the cycle in which the drain takes the "
+        "head reaches an entry whose word is already on its way to L2.",
+        "While its entry is the drain-order head and the port can take a "
+        "word, the join waits and the lookup takes no sample. The head "
+        "drains, and the replay then takes the entry anew."),
+    "JOIN_ANY_CLASS": (
+        "A join ignores the entry's class, so a replay of one class is "
+        "folded into an entry of the other. The word that leaves mixes two "
+        "classes and is not the fold of one run of its address.",
+        "A head of another class waits until the entry has drained and then "
+        "takes it anew with its own class."),
+    "JOIN_FULL_ENTRY": (
+        "A join ignores a full combine count. The count wraps, as the RTL's "
+        "10-bit count would after 1,023, and the word that leaves does not "
+        "carry the number of operations folded into it.",
+        "A head that waits on a full entry waits until the entry has drained "
+        "and takes it anew with count 1. The next head of the same class can "
+        "then join it."),
 }
 
 EVL = {
@@ -110,11 +144,13 @@ EVL = {
     "EV_STALL_READ": "stall: R held, the drain has the read port",
     "EV_STALL_FULL": "stall: no free entry",
     "EV_STALL_CQ": "stall: conflict queue full",
+    "EV_STALL_JOIN": "stall: the conflict-queue head waits to join e{le}, the drain-order head",
     "EV_ALLOC": "miss, allocates e{le}",
     "EV_PIPE_DRAIN": "miss, allocates e{le}, leaves from the pipeline",
     "EV_COMBINE": "hit, combines into e{le}",
     "EV_TO_CQ": "conflict, waits on e{le} in the conflict queue",
     "EV_REPLAY": "replay of {rop} takes e{le} (new samples stall)",
+    "EV_JOIN": "replay of {rop} joins e{le} (new samples stall)",
 }
 
 
@@ -184,9 +220,13 @@ class Samples:
         lo, hi = int(lo), int(hi)
         outs = self.outstanding.get(addr, [])
         run = outs[lo:hi + 1]
+        names = "+".join("op%d" % (i + 1) for i in run)
+        if any(self.ops[i][1] != opc for i in run):
+            self.outstanding[addr] = outs[hi + 1:]
+            return "%s %s count %s = %s, mixes classes (not the fold of one run)" % (
+                addr, opc, count, names)
         value = fold([self.ops[i] for i in run])
-        text = "%s %s count %s = %s, value %s" % (
-            addr, opc, count, "+".join("op%d" % (i + 1) for i in run), value)
+        text = "%s %s count %s = %s, value %s" % (addr, opc, count, names, value)
         if lo != 0:
             text += " (older ops of %s still pending: out of order)" % addr
         self.outstanding[addr] = outs[hi + 1:]
@@ -237,7 +277,7 @@ def pipeline(steps, names, smp):
         inp = "-"
         what = EVL.get(ev, ev)
         rop = ""
-        if ev == "EV_REPLAY":
+        if ev in ("EV_REPLAY", "EV_JOIN"):
             rop = smp.name(cq.pop(0)) if cq else "?"
         if "sample" in rule and "no sample" not in rule:
             addr, cls = names(p["a"]), p["c"]
@@ -335,6 +375,9 @@ def messages(steps, names, smp, stopped):
             text = "the conflict-queue head's entry has drained: REPLAY sent"
         elif name == "table: REPLAY":
             text = "replay of %s takes e%s anew" % (
+                smp.name(cq.pop(0)) if cq else "?", prev.get("S.cq[0].e"))
+        elif name == "conflict queue: JOIN":
+            text = "replay of %s joins e%s, which is live" % (
                 smp.name(cq.pop(0)) if cq else "?", prev.get("S.cq[0].e"))
         rows.append((str(n), name, text))
     return ("step", "message", "what the bank does"), rows

@@ -346,13 +346,16 @@ module cpa_bank_tb;
     return '{ready, 1'b1, second, opcode};
   endfunction
 
-  // The n-th sample of a trace has the operand n, as in the case files.
+  // The n-th sample of a trace has the operand n, as in the case files. The L2 operations are counted only
+  // where expected_words is given.
   task automatic replay_trace(input string name, input step_t steps [$], input int unsigned base,
-                              input int expected_conflicts);
+                              input int expected_conflicts, input int expected_words = -1);
     int conflicts_start;
+    int words_start;
     int number;
 
     conflicts_start = conflicts;
+    words_start = words;
     number = 0;
     ready_script.delete();
     ready_script.push_back(0);
@@ -365,11 +368,17 @@ module cpa_bank_tb;
         queue_sample(NO_SAMPLE, OP_ADD, '0);
       end
     end
-    wait_idle(500);
+    wait_idle(steps.size() + 500);
     checks++;
     if (conflicts - conflicts_start != expected_conflicts) begin
       fail($sformatf("%s: %0d samples entered the conflict queue, expected %0d", name, conflicts - conflicts_start,
                      expected_conflicts));
+    end
+    if (expected_words >= 0) begin
+      checks++;
+      if (words - words_start != expected_words) begin
+        fail($sformatf("%s: %0d L2 operations, expected %0d", name, words - words_start, expected_words));
+      end
     end
     check_drained(name);
   endtask
@@ -388,6 +397,7 @@ module cpa_bank_tb;
     int words_before;
     int conflicts_before;
     int combines_before;
+    step_t steps [$];
 
     errors = 0;
     checks = 0;
@@ -533,6 +543,50 @@ module cpa_bank_tb;
     replay_trace("messages no drain mask", '{sample_step(1, 0, OP_ADD), sample_step(1, 0, OP_ADD),
                  sample_step(0, 0, OP_ADD), idle_step(0), idle_step(0), idle_step(0), idle_step(0),
                  sample_step(1, 0, OP_ADD)}, 32'h3770, 0);
+
+    // MODEL COUNTEREXAMPLES OF THE JOIN
+    // Only the traces of REPLAY_NEVER_JOINS have a join, so only they tell the join from the rule before it.
+    // The others check that no join is taken into the drain-order head while the port is able, across classes
+    // or into a full entry. The full-count traces are stretched from the models' full count to 1,023.
+    replay_trace("pipeline replay never joins", '{sample_step(0, 0, OP_ADD), idle_step(0), idle_step(0), idle_step(0),
+                 sample_step(0, 0, OP_STORE), sample_step(1, 0, OP_STORE), idle_step(0), idle_step(0)}, 32'h3780, 2, 2);
+    replay_trace("pipeline join takes head", '{sample_step(0, 0, OP_ADD), idle_step(0), idle_step(0), idle_step(0),
+                 sample_step(0, 0, OP_STORE), sample_step(1, 0, OP_STORE), idle_step(0), idle_step(1), idle_step(1),
+                 idle_step(1), idle_step(1), idle_step(1)}, 32'h3790, 2, 3);
+    replay_trace("pipeline join any class", '{sample_step(0, 0, OP_ADD), sample_step(0, 0, OP_STORE), idle_step(0),
+                 idle_step(0), idle_step(0), idle_step(0), idle_step(0), idle_step(1)}, 32'h37a0, 1, 2);
+    steps.delete();
+    for (int i = 0; i < 1024; i++) begin
+      steps.push_back(sample_step(0, 0, OP_ADD));
+    end
+    for (int i = 0; i < 5; i++) begin
+      steps.push_back(idle_step(0));
+    end
+    steps.push_back(idle_step(1));
+    replay_trace("pipeline join full entry", steps, 32'h37b0, 1, 2);
+    replay_trace("messages replay never joins", '{sample_step(1, 0, OP_ADD), sample_step(1, 0, OP_ADD),
+                 sample_step(0, 0, OP_ADD), sample_step(0, 0, OP_STORE), sample_step(0, 0, OP_STORE), idle_step(0),
+                 idle_step(0), idle_step(1), idle_step(0), sample_step(0, 0, OP_ADD)}, 32'h37c0, 2, 5);
+    replay_trace("messages join takes head", '{sample_step(1, 0, OP_ADD), sample_step(1, 0, OP_ADD),
+                 sample_step(0, 0, OP_ADD), sample_step(0, 0, OP_STORE), sample_step(0, 0, OP_STORE), idle_step(0),
+                 idle_step(0), idle_step(1), idle_step(1), idle_step(1), idle_step(1), idle_step(1), idle_step(1),
+                 idle_step(1)}, 32'h37d0, 2, 5);
+    steps = '{sample_step(1, 0, OP_ADD), sample_step(1, 0, OP_ADD), sample_step(0, 0, OP_ADD),
+              sample_step(0, 0, OP_STORE)};
+    for (int i = 0; i < 8; i++) begin
+      steps.push_back(idle_step(0));
+    end
+    steps.push_back(idle_step(1));
+    replay_trace("messages join any class", steps, 32'h37e0, 1, 4);
+    steps = '{sample_step(1, 0, OP_ADD), sample_step(1, 0, OP_ADD)};
+    for (int i = 0; i < 1024; i++) begin
+      steps.push_back(sample_step(0, 0, OP_ADD));
+    end
+    for (int i = 0; i < 5; i++) begin
+      steps.push_back(idle_step(0));
+    end
+    steps.push_back(idle_step(1));
+    replay_trace("messages join full entry", steps, 32'h37f0, 1, 4);
 
     // BUSY PORT STREAM: ADDs to one address, one a cycle, with l2_ready high in a random half of the cycles
     // The bank takes one sample a cycle and loses one input cycle for each entry drained from the operand RAM,
