@@ -247,10 +247,15 @@ part in them. Four faults were shown:
        stream lasts. A STORE among ADDs starts the same. The interface's cost of one more cycle a replay does
        not hold on one address.
      - serious
-     - The interface states the cost: waiting operations of one address replay one at a time, after the entry
-       before them has drained, and later samples queue behind them. Letting a replay combine into a live
-       entry of its class would change R10 and both models again, and is left for a later stepping.
-     - none beyond the models' drain bound; no bench measures the cost
+     - In D0 a replay combines into its entry while the entry is live with its class and not full, never into
+       the drain-order head while the port can take a word (finding 4), and the bank takes no sample while a
+       replay waits. Later samples of the address therefore queue no longer than the samples already waiting,
+       and combine again once those have left. On a hot address the entry heads the drain order, so each
+       waiting operation still leaves on its own, about six cycles apart, as the interface states.
+     - regression runs ``combine_store`` and ``combine_full_count``, which the earlier rule fails; property
+       ``join_progress`` of both models, which the earlier rule fails (switch ``REPLAY_NEVER_JOINS``), and
+       switches for a join into the hot head, of another class or into a full entry; bank unit bench
+       (the switches' traces)
    * - M
      - A read of ``STAT_REQUESTS`` that completes at the sixth ``clk_ahb`` edge after a register reset returns 0
        while the core has counted 500, which "at most 16 cycles old" did not allow.

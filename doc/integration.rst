@@ -490,7 +490,7 @@ D0
 
 D0 is the stepping to integrate. It is built from synthesis on the current RTL by C0's
 rules, with C0's outline, pin map, grid and spare cells, under B0's constraints and C1's partition port budgets
-(the plan, "D0 stepping"). It mends five faults of the function that A0 to C1 carry, and it times the paths
+(the plan, "D0 stepping"). It mends six faults of the function that A0 to C1 carry, and it times the paths
 between ``clk_ahb`` and ``clk_core`` in ``shift``. Every D0 level is signed off in development runs (runs 060 and
 061), and no D0 database is released yet:
 
@@ -514,10 +514,11 @@ What D0 changes at the ports (interface specification):
 - Configuration writes may be made while requests are in flight. Each request uses one whole configuration.
 - ``STAT_REQUESTS`` and ``STAT_RATE_WRITES`` count at the request port.
 - Samples of one class keep combining while a slice is busy, and enter the conflict queue only behind another
-  class, behind waiting operations or at a full count.
+  class, behind waiting operations or at a full count. A waiting operation combines into its entry where it can,
+  the bank takes no sample while one waits, and the address combines again once its waiting operations have left.
 - A FADD fold whose running sum reaches the overflow threshold ends on the infinity of its sign.
 
-Errata of A0 to C1 that D0 mends, found on the built design (design review findings G to K):
+Errata of A0 to C1 that D0 mends, found on the built design (design review findings F to L):
 
 .. list-table::
    :header-rows: 1
@@ -526,9 +527,10 @@ Errata of A0 to C1 that D0 mends, found on the built design (design review findi
    * - finding
      - what the released steppings do
      - what software or test must do there
-   * - F
+   * - F, L
      - samples of one class on one address enter the conflict queue once an operation is in flight while the
-       slice is busy, and stop combining
+       slice is busy, or after one sample of another class or a full count of 1,023, and from then on stop
+       combining while the address stays busy
      - nothing can avoid it; a hot address then drains about 0.2 samples a cycle while ``l2_ready`` toggles
    * - G
      - a request accepted while a configuration copy lands can mix the old and the new configuration, and write

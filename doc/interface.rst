@@ -240,9 +240,12 @@ What conflicts and back-pressure cost:
 - A sample operation enters its bank's conflict queue (64 deep) only when the pending entry of its address holds
   another class, already has waiting operations, or has combined 1,023 operations. Otherwise it is combined into
   that entry or takes a new one, whatever ``l2_ready`` does. A queued operation costs its bank one more cycle when
-  it is replayed. Queued operations of one address replay one at a time, each only after the entry before it has
-  drained, and every later sample of that address queues behind them while any of them wait. Such an address
-  therefore leaves in operations of count 1, several cycles apart, until its queue has emptied.
+  it is replayed. It combines into its entry while the entry is live with its class and not full, but not into
+  the head of the drain order while the port can take a word, and otherwise takes the entry anew once the entry
+  has drained. The bank takes no sample while a replay waits, so later samples of the address queue behind the
+  waiting ones and combine again once the queue holds none of the address. On an address whose entry heads the
+  drain order, as a hot address does with ``l2_ready`` high, each queued operation therefore leaves on its own
+  and costs its bank about six cycles without input.
 - An entry that leaves from the operand RAM, not straight from the pipeline, costs its bank one input cycle.
 - While ``l2_ready[k]`` is low, bank k combines or holds up to ``PENDING_ENTRIES`` (32) addresses. When its table
   or conflict queue is full it stops taking samples. Its lane in the expander then stops once its queue is full,
@@ -272,7 +275,7 @@ offset  name                 type  reset      fields
 0x020   ``STAT_REQUESTS``    RO    0          requests accepted
 0x024   ``STAT_RATE_WRITES`` RO    0          RATE requests accepted
 0x028   ``STAT_L2_OPS``      RO    0          L2 operations taken by the four slices
-0x02C   ``STAT_COMBINES``    RO    0          sample operations combined into an existing entry
+0x02C   ``STAT_COMBINES``    RO    0          sample operations combined into an existing entry, also on replay
 0x030   ``STAT_CONFLICTS``   RO    0          sample operations that entered a conflict queue, each counted once
 ======= ==================== ===== ========== ====================================================================
 

@@ -877,8 +877,8 @@ dry run.
 D0 stepping
 -----------
 
-Five faults of the function were found on the built design, and the eased hold check of ``shift`` between the two
-clocks with them (design review findings F to K). Each mend changes RTL or constraints, so D0 is a base-layer
+Six faults of the function were found on the built design, and the eased hold check of ``shift`` between the two
+clocks with them (design review findings F to L). Each mend changes RTL or constraints, so D0 is a base-layer
 stepping built from synthesis, and every level is laid out again. The released steppings keep these faults as
 errata.
 
@@ -916,3 +916,19 @@ registers arrive at a mean of 587.1 ps at SS against 580.6 ps for ``clk_core``, 
 paths from ``clk_core`` registers into the ``clk_ahb`` registers, which the early ``clk_ahb`` tree held for free,
 then need hold buffers too (about 150), and the top's hold-buffer share rises to 8.21%, over the 8% target
 (run 061).
+
+Replay join
+~~~~~~~~~~~
+
+D0 also mends design review finding L. A waiting operation that reaches the head of its bank's conflict queue
+combines into its entry (a join) while the entry is live with its class and not full, and otherwise replays into
+the entry once it has drained, as before. Like a sample, a join never goes into the drain-order head while the
+port can take a word, so a hot head still drains (finding 4), and the lookup takes no sample while a replay
+waits, so that no later sample of the address can queue behind the waiting ones. The join reads the entry's count
+through the combine's count select, which takes the replay's entry while a replay waits.
+
+The join's compare and selects added about 1,100 cells to the lookup (13,092 to 14,804 after placement), and the
+bank's global route then overflowed by 339, all on the horizontal layers, in one band across the lookup where the
+64 entry gates sit and their gated trees cross (run 062). The bank's tree now takes no non-default rule, and its
+global route keeps no tracks of M4 to M6 back and 45% of M2 (``flow/cpa_bank/route_pre.tcl``), against 15% and
+50% in the flow; it then ends without overflow.

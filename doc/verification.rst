@@ -371,7 +371,7 @@ its enable was spoiled in a scratch copy of the RTL, which is not kept.
 D0 RTL
 ------
 
-D0 mends five faults of the function found on the built design (design review findings F to J) in both variants
+D0 mends six faults of the function found on the built design (design review findings F to J and L) in both variants
 of the RTL. Each mend has a test that failed on the RTL of A0 to C1 and passes now, in the unit benches and in
 the regression bench ``tb/unit/cpa_top_regress_tb.sv``, which drives the unit at its ports from the inputs that
 showed the faults and was written from the specification without reading the RTL. ``make regress`` runs its twelve

@@ -15,19 +15,22 @@ figures of the specification, and B0 is a timing ECO on A0's routed databases un
 power grid frozen (the plan, "B0 stepping"). C0 is B0 with its power recovered, a base-layer stepping built from
 synthesis that takes B0's place (the plan, "C0 stepping"). C1 is a metal-only ECO on C0 that closes the transitions
 of the assembled unit with three of its spare cells (the plan, "C1 stepping"), signed off in development runs and
-not released. D0 is a base-layer stepping built from synthesis on the current RTL, which mends five faults of the
+not released. D0 is a base-layer stepping built from synthesis on the current RTL, which mends six faults of the
 function that A0 to C1 keep as errata and times hold between the two clocks in scan shift (the plan, "D0
 stepping"). It is the stepping to integrate; it is signed off in development runs and not released.
 
 ## D0 stepping
 
-The current RTL mends five faults found on the built design, each with a test of its own that fails on the RTL
-of A0 to C1 and passes now (design review findings F to J):
+The current RTL mends six faults found on the built design, each with a test of its own that fails on the RTL
+of A0 to C1 and passes now (design review findings F to J and L):
 
 - a request accepted while a configuration copy lands no longer mixes two configurations: each request takes
   the whole configuration at the expander's input register and carries it through every later stage;
 - samples of one class on one address keep combining while the slice is busy, and enter the conflict queue only
   behind another class, behind waiting operations or at a full count;
+- once the operation of another class or the full entry has left, later samples of the address combine again: a
+  waiting operation combines into its live entry of its class where the head rule allows, and the bank takes no
+  sample while one waits (`combine_store`, `combine_full_count`);
 - `STAT_REQUESTS` and `STAT_RATE_WRITES` count at the request port;
 - a chained FADD whose held sum rounds to 2^128 or more, of either sign, ends on the infinity;
 - a register transfer that meets the end of a register reset gets wait states and takes effect.
@@ -54,7 +57,7 @@ in the tree, outside `make signoff` and CI; `make release-manifest` and `make re
 1.2's build folder at its commit.
 
 `make unit` runs the unit benches and `make regress` the regression runs of the whole unit at its ports, with and
-without the fine clock gates: ten runs, one for each input that showed a fault, each of which failed on the RTL
+without the fine clock gates: twelve runs, one for each input that showed a fault, each of which failed on the RTL
 of A0 to C1.
 
 ## C1 stepping
