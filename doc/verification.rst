@@ -298,6 +298,14 @@ Three survivors cannot be caught by a test within the specification (run 019 num
   reset clears, and every entry is written before it is read. The bank's reset lasts at least two cycles with
   ``test_mode`` low, because of the reset synchronizer, so the mutant changes nothing at the ports.
 
+On the RTL with the replay join (``signoff run signoff/cpa_top_d0.toml --only lock,design,bench,coverage,mutants``,
+run 062) the draw catches 29 of 30 over all modules and 17 of 20 in control logic, above the bar. Its survivors
+are the numbers 19, 103 and 107, which are the three above under the draw's new numbering, and 105: the head test
+of the join (``join_ready``) stuck at 1, so that a replay joins the drain-order head while the port can take a
+word. The locked bench never makes such a join. The bank unit bench has a test for it in the two traces of the
+models' ``JOIN_TAKES_HEAD`` switch: on a copy of the lookup without the head test and without the assertion that
+guards it, their L2 operation counts differ from a correct bank's.
+
 The partitions are drawn through the same bench, with the instance named. Each partition's sign-off
 configuration lists the models of the other partition's SRAMs as well (``fakeram7_256x32`` and
 ``fakeregfile_128x64`` for the bank, ``fakeregfile_32x46`` and ``fakeregfile_64x64`` for the expander),
