@@ -507,6 +507,11 @@ Flat timing of the D0 hierarchy (run 061) misses hold by 0.8 ps at FF in both mo
 them, D0 is not ready to release, and a capture pulse at FF through that one path is not covered by its timing.
 The D0 top's hold buffers cover 8.21% of its standard-cell area, over the 8% target of the specification.
 
+These figures are of the layouts of runs 060 and 061, whose RTL predates the replay join (design review finding
+L). The current RTL, with the join, passes its functional sign-off (bench, coverage and mutants, run 062), and its
+layout is not finished: the bank is being laid out again, and the top is to be built over it with the flow
+changes that address the two flat-timing misses and the hold-buffer share (the plan, "D0 stepping").
+
 What D0 changes at the ports (interface specification):
 
 - A transfer whose address phase ends in the first cycles after ``rst_ahb_n`` rises gets wait states and then

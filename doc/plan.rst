@@ -932,3 +932,26 @@ bank's global route then overflowed by 339, all on the horizontal layers, in one
 64 entry gates sit and their gated trees cross (run 062). The bank's tree now takes no non-default rule, and its
 global route keeps no tracks of M4 to M6 back and 45% of M2 (``flow/cpa_bank/route_pre.tcl``), against 15% and
 50% in the flow; it then ends without overflow.
+
+Top after run 061
+~~~~~~~~~~~~~~~~~
+
+Run 061's top missed three targets, and the top's flow takes three changes for them:
+
+- Partition views. ``write_timing_model`` gives each output the late clock-to-output, from the pins' largest
+  capacitances and slews, while the top reads the fast view for hold. At ``l2_data[7]`` the late arrival at FF is
+  269.4 ps and the early one 260.2 ps without derates, and flat timing read hold into the top register behind it
+  7.0 ps worse than the top's sign-off through the view (-0.8 against +6.2 ps). The fast view's clock-to-output
+  tables now drop by each output's late-to-early gap, 7 to 11 ps (``flow/common/views.tcl``).
+- Partition outputs. The placer buffered ``u_bank_3``'s ``scan_out[7]`` toward its far load, and the top's first
+  buffer on it stood 70 um from the pin, where flat timing read 117.4 ps at SS. After the tree, every partition
+  output with a load 30 um or more from its pin gets a BUFx4 just outside the partition that takes all its loads
+  (32 outputs on run 061's placement).
+- Scan order. The chains are cut by placement before the tree exists, so consecutive flops often sit on different
+  leaf nets, and 436 of the top's 1,314 hold buffers sat on egress scan inputs. After the tree each top chain
+  keeps its flops and its ends and takes its inner flops leaf net by leaf net. On run 061's placement the leaf
+  changes along the five chains fell from 987 to 302, and the tree stage's hold repair inserted 531 buffers
+  (57.2 um2) instead of 980 (103.0 um2), or 558 with the new fast views.
+
+The three were judged at the tree stage of run 061's placement only (run 062); the top has not yet been built
+over the bank with the replay join.

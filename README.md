@@ -50,7 +50,11 @@ top's hold buffers cover 8.21% of its standard-cell area, over the 8% target (op
 hierarchy misses two items that no level's own sign-off sees: hold by 0.8 ps at FF in both modes, from `u_bank_2`'s
 `l2_data[7]` register into an egress slot register of the top, and a signal transition of 117.4 ps at SS on the
 top's wire from `u_bank_3`'s `scan_out[7]` to its first buffer (limit 110 ps); D0 is not ready to release until a
-top ECO mends them (run 061, open items). Release 1.3 was not run, and no D0 database is released. `make signoff`
+top ECO mends them (run 061, open items). These figures are of the RTL before the replay join (finding L): with
+the join the bank is being laid out again (run 062), and the top, whose tree stage now buffers far partition
+outputs at their pins and orders its scan chains by leaf net, and whose fast views carry the early
+clock-to-output, is to be built over it; the D0 layout figures in the targets table stay run 061's until then
+(open items). Release 1.3 was not run, and no D0 database is released. `make signoff`
 builds and signs off D0 alone. The released steppings are rebuilt at their own commits: A0, B0 and C0 at release
 1.2 (fe1b10e), C1 at 91aea6c. Their ECO and metal-change scripts (`flow/b0.mk`, `flow/c1.mk` and `flow/c1/`) stay
 in the tree, outside `make signoff` and CI; `make release-manifest` and `make release-compare-fails` serve release
@@ -286,6 +290,14 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 - The C0 measures were not judged by a power estimate at placement or after the clock tree before a routed run:
   the clock gates were chosen from the B0 breakdown (run 046), the first C0 partitions went on to routing without
   one (run 051), and their gain was first measured on the routed databases (runs 052, 053).
+- The D0 layout of the RTL with the replay join is not finished (run 062). The join added about 1,100 cells to the
+  bank's lookup, and the bank's global route overflowed by 339 in one band across the lookup, where the 64 entry
+  gates sit and their gated trees cross. With no non-default rule on the bank's tree and no M4 to M6 tracks held
+  back in its global route, the bank routed without overflow and its detailed route ended with no violation, but
+  the ECO stage's fresh routing of the edited bank still held 3 violations on M6 and V5 after 59 iterations when
+  the session ended its runs. The next attempts are fewer cells or less crossing in that band, or an ECO that
+  routes only what it edits. The top has not been built over a bank with the join, so its three flow changes
+  below were judged only at the tree stage of run 061's placement.
 - Flat timing of the D0 hierarchy (run 061) misses hold by 0.8 ps at FF in `func` and `shift` on one path from a
   bank into the top, `u_bank_2/u_output/l2_data[7]` to `g_slice[2].u_egress/g_fine.g_slot[0].word_q[7]`, which the
   top's sign-off through the bank's Liberty view reads as met (the next paths hold by 0.3 and 1.0 ps). It also
@@ -293,7 +305,12 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
   `scan_out[7]`, whose port budget from the top's context the bank meets. Both call for a top ECO on the routed D0
   top, a delay buffer on that input and a buffer nearer the pin, with the top's sign-off and flat timing run again;
   neither was run in this session. Setup is met everywhere (+5.6 ps at SS in `func`), and every path between
-  `clk_ahb` and `clk_core` registers meets hold in `shift`.
+  `clk_ahb` and `clk_core` registers meets hold in `shift`. The cause of the hold miss is the view: its clock-to-
+  output is the late arrival (269.4 ps at `l2_data[7]` at FF without derates, against 260.2 ps early), and the
+  fast view now drops each output's tables by that gap (`flow/common/views.tcl`, run 062). The top's tree stage
+  now puts a buffer at every partition output with a load 30 um or more away (32 on run 061's placement, among
+  them `u_bank_3/scan_out[7]`, whose first buffer stood 70 um from the pin). Neither has been through a full top
+  build yet.
 - D0 is signed off in development runs only (runs 060, 061); release 1.3 was not run. `make signoff` (D0 alone)
   has not been run from a clean checkout: by the scheduler's estimates from runs 060 and 061 it takes about 365
   minutes (`python3 flow/signoff_all.py --d0 --dry-run`), the bank's 250-minute build with four detailed routings
@@ -303,8 +320,24 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
   `clk_core`'s mean, some 400 ps later than before, the paths from `clk_core` registers into `u_stat_xfer`'s
   snapshot registers and into the register and configuration units take about 150 hold buffers that an early
   `clk_ahb` tree made unnecessary (estimated from the units' counts; C0's were not counted by unit). Of the 1,146
-  buffers named by hold repair, the egress slices' scan inputs take 431 and the `req_data` inputs 269. Stitching
-  the egress chains within their gated branches is the next attempt.
+  buffers named by hold repair, the egress slices' scan inputs take 431 and the `req_data` inputs 269. The top's
+  tree stage now orders each of its chains by leaf net (`flow/c0/cts_top.tcl`): on run 061's placement the leaf
+  changes along its five chains fell from 987 to 302, and the tree stage's hold repair inserted 531 buffers
+  (57.2 um2) against 980 (103.0 um2), and 558 with the new fast views (run 062). A full top build with it has not
+  been run, so the share is still run 061's.
+- With `l2_ready` held high a hot address runs at 0.8 samples a cycle once it has entries in the drain order, four
+  samples an operation, since each entry that leaves from the operand RAM costs its bank an input cycle; that is
+  short of the interface's one sample a cycle for traffic without class conflicts. A queued operation on the
+  address at the head of the drain order joins nothing while the port can take a word, so a full queue of one
+  address leaves one operation at a time, about six cycles apart (the regression runs, run 062). Both follow from
+  the head rule of finding 4 and were left as they are.
+- The bank protocol models bound runs of consecutive cycles with the port able only. A head with waiters takes
+  joins in every cycle with the port blocked, and no model or bench bounds that under a toggling port; the notes
+  argue that the joins end with the samples already waiting. The pipeline model's drain bound of 20 cycles holds
+  for its conflict queue of two: with three it needs 40 (run once outside `make model`).
+- `make hooks-check` reads each level's hooks from its `config.mk`. The bank's global-route hook
+  (`flow/cpa_bank/route_pre.tcl`) is passed by the Makefile and enters the bank's grt hash by the same rule, so the
+  check does not see it.
 - Each D0 partition's touch-up runs again whenever its edit script changes; on the expander it finds nothing to
   edit and its final database is byte-identical to run 060's.
 - C1 is signed off in development runs only (run 058) and was not released.
