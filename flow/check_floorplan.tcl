@@ -215,10 +215,11 @@ foreach name $plain_flops {
 pass "$gates clock gates, $scan_flops scan flops, [llength $plain_flops] synchronizer flops, $spare_cells unused spare cells apart"
 
 # Each chain is traced from its scan_in port to its scan_out port. From each net the search looks through
-# buffers and inverters, up to four deep, for the next SI pin or the chain's output port.
+# buffers and inverters, up to eight deep, for the next SI pin or the chain's output port. Placement repair
+# buffered the wire from the last flop of the bank's chain 7 to its port with five (D0 with the replay join).
 proc next_link {net out_port} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 5} {incr depth} {
+  for {set depth 0} {$depth < 9} {incr depth} {
     set following {}
     foreach current $frontier {
       foreach bterm [$current getBTerms] {
