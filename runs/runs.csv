@@ -80,3 +80,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 061,cpa_expander,d0-touchup-signoff,0.101,0.000,0.006,0,0,3204,25362,28fdd23
 061,cpa_top,d0-signoff-crossings,0.100,0.000,0.005,0,0,1534,10273,28fdd23
 061,cpa_top,d0-signoff,0.100,0.000,0.005,0,0,1534,10273,b21d627
+062,cpa_bank,d0-grt-join-first,,,,no convergence,,,,e17b367
+062,cpa_bank,d0-grt-join-ndr,,,,339,,,,9ab3219
+062,cpa_bank,d0-grt-join-adjust5,,,,22,,,,8ebab4b
+062,cpa_bank,d0-grt-join-adjust0,0.002,0.000,0.010,0,,,,9c47ae7
+062,cpa_bank,d0-route-join,,,,0,0,,,9c47ae7
+062,cpa_bank,d0-eco-join,0.011,,0.008,0,unconverged,,,9c47ae7
+062,cpa_expander,d0-touchup-signoff,0.101,0.000,0.006,0,0,3204,25362,9b61066
