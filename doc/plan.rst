@@ -927,11 +927,12 @@ port can take a word, so a hot head still drains (finding 4), and the lookup tak
 waits, so that no later sample of the address can queue behind the waiting ones. The join reads the entry's count
 through the combine's count select, which takes the replay's entry while a replay waits.
 
-The join's compare and selects added about 1,100 cells to the lookup (13,092 to 14,804 after placement), and the
-bank's global route then overflowed by 339, all on the horizontal layers, in one band across the lookup where the
-64 entry gates sit and their gated trees cross (run 062). The bank's tree now takes no non-default rule, and its
+The join added 1,427 cells to the lookup in synthesis (12,643 to 14,070), about 500 of them for ``l2_ready`` in its
+select, and the bank's global route then overflowed by 339, all on the horizontal layers, in one band across the
+lookup over the operand RAM, where the 64 entry gates sit and their gated trees cross (run 062). The bank's tree now takes no non-default rule, and its
 global route keeps no tracks of M4 to M6 back and 45% of M2 (``flow/cpa_bank/route_pre.tcl``), against 15% and
-50% in the flow; it then ends without overflow.
+50% in the flow; it then ends without overflow. The layout of this RTL is not finished: the ECO stage's fresh
+routing of the edited bank did not converge (run 062).
 
 Top after run 061
 ~~~~~~~~~~~~~~~~~

@@ -78,9 +78,11 @@ operand RAM (``fakeregfile_32x46``), which the lookup surrounds on both sides (`
 
 The ECO stage read the routed bank at -25.8 ps of setup at SS, with the ``clk_core`` port net at 175.7 ps of
 transition, and its repair ended at +10.8 ps and +8.1 ps of hold on its estimates (72 cells added, 123 resized or
-moved). It then routes the edited bank afresh, and that detailed route did not converge: it held 2 or 3
-violations (shorts on M4 and M6, cut spacing on V5) through 60 iterations, over 90 minutes, when the session ended
-its runs (``runs/reports/062-bank-route.txt``). A second build from synthesis at ten threads, meant to lower the
+moved). It then routes the edited bank afresh, and that detailed route did not converge: after 64 iterations,
+95 minutes at one thread for most of them, it ended with 2 violations, both on one net, ``u_output/_404_``, which
+runs on M4 along the die's south edge at y = 0.05 um under the operand RAM and shorts with the RAM and with VSS
+(``runs/reports/062-bank-route.txt``). On its own extraction the routed ECO result reads -9.3 ps of setup at SS
+and +5.1 ps of hold. A second build from synthesis at ten threads, meant to lower the
 placement density, kept the flow's density after all (the density given on make's command line took no effect in the
 flow's stages) and repeated the routing stage violation for violation, so the thread count is no way out. The
 trim and touch-up did not run.

@@ -290,17 +290,17 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 - The C0 measures were not judged by a power estimate at placement or after the clock tree before a routed run:
   the clock gates were chosen from the B0 breakdown (run 046), the first C0 partitions went on to routing without
   one (run 051), and their gain was first measured on the routed databases (runs 052, 053).
-- The D0 layout of the RTL with the replay join is not finished (run 062). The join added about 1,100 cells to the
-  bank's lookup, and the bank's global route overflowed by 339 in one band across the lookup, where the 64 entry
-  gates sit and their gated trees cross. With no non-default rule on the bank's tree and no M4 to M6 tracks held
-  back in its global route, the bank routed without overflow and its detailed route ended with no violation, but
-  the ECO stage's fresh routing of the edited bank still held 2 or 3 violations (shorts on M4 and M6, cut spacing
-  on V5) through 60 iterations when the session ended its runs (run 062). The band holds the operand RAM, which
-  the lookup surrounds. Of the 1,427 cells that the join added to the lookup in synthesis, about 500 come from
-  `l2_ready` in the join's select and about 200 from its class compare (trial syntheses, run 062). The next
-  attempts are a join that never takes the drain-order head, which keeps `l2_ready` off the replay, less
-  crossing over the operand RAM, or an ECO that routes only what it edits. The top has not been built over a bank with the join, so its three flow changes
-  below were judged only at the tree stage of run 061's placement.
+- The D0 layout of the RTL with the replay join is not finished (run 062). The join took the bank's lookup from
+  12,643 to 14,070 cells in synthesis, about 500 of them for `l2_ready` in the join's select and about 200 for its
+  class compare (trial syntheses). The bank's global route then overflowed by 339 in one band across the lookup,
+  over the operand RAM, where the 64 entry gates sit and their gated trees cross. With no non-default rule on the
+  bank's tree and no M4 to M6 tracks held back in its global route, the bank routed without overflow and its
+  detailed route ended without violations, but the ECO stage's fresh routing of the edited bank ended after 64
+  iterations with 2 violations on one net, which runs on M4 along the die's south edge under the operand RAM and
+  shorts with it and with VSS, and with -9.3 ps of setup on the ECO's extraction. The next attempts are a join
+  that never takes the drain-order head, which keeps `l2_ready` off the replay, less crossing over the operand
+  RAM, or an ECO that routes only what it edits. The top has not been built over a bank with the join, so its
+  three flow changes below were judged only at the tree stage of run 061's placement.
 - Flat timing of the D0 hierarchy (run 061) misses hold by 0.8 ps at FF in `func` and `shift` on one path from a
   bank into the top, `u_bank_2/u_output/l2_data[7]` to `g_slice[2].u_egress/g_fine.g_slot[0].word_q[7]`, which the
   top's sign-off through the bank's Liberty view reads as met (the next paths hold by 0.3 and 1.0 ps). It also
