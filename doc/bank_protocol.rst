@@ -38,19 +38,21 @@ shared with other jobs; the verifiers use 2):
 =======================  ==========  ================  ===========  =========
 model                    state bits  states            rules        time
 =======================  ==========  ================  ===========  =========
-cpa_bank_pipeline        400         1,403,625         14,036,250   124 s
-cpa_bank_messages        321         2,383,183         8,643,588    157 s
-each switch run          n/a         7 to 1,133,970    n/a          <= 134 s
+cpa_bank_pipeline        400         1,403,685         14,036,850   125 s
+cpa_bank_messages        321         2,383,183         8,643,156    162 s
+each switch run          n/a         7 to 2,545,414    n/a          <= 123 s
 =======================  ==========  ================  ===========  =========
 
-Of the message model's 157 s, 40 s are state exploration and the rest is
-rumur's liveness proof, which runs on one thread. Most switch runs stop
-within 7 s. The two that do not are JOIN_TAKES_HEAD (1,133,970 states,
-134 s) and JOIN_FULL_ENTRY (471,961 states, 42 s) in the pipeline model,
-whose counterexamples run to cycles 11 and 9 (the search is breadth
-first, so every state up to that depth is visited). The
-whole ``make model-cases``, with rumur and the C compiler for all 26 runs,
-took 16 and 18 minutes in our two runs.
+Most of the message model's time is rumur's liveness proof, which runs on
+one thread. Nineteen of the 24 switch runs stop within 13 s. The search
+is breadth first, so a run whose counterexample is long visits every state
+up to that depth. The slow ones are JOIN_TAKES_HEAD (1,133,970 states,
+123 s) and JOIN_FULL_ENTRY (778,459 states, 79 s) in the pipeline model,
+whose counterexamples run to cycles 11 and 10, and JOIN_TAKES_HEAD
+(922,291 states, 27 s), JOIN_ANY_CLASS (2,018,849 states, 50 s) and
+JOIN_FULL_ENTRY (2,545,414 states, 67 s) in the message model. The whole
+``make model-cases``, with rumur and the C compiler for all 26 runs, took
+20 minutes in the run for the current join rule.
 
 Data abstraction
 ----------------
@@ -89,9 +91,9 @@ L2                         l2_ready/cycle    2 credits         skid buffer
 Addresses are a ``scalarset`` and rumur's symmetry reduction folds A and B
 together. In case files the first address seen is called A.
 
-The pipeline model's combine count is full at 3. At 4, with the join, it
-has 3,044,261 states and takes 248 s on the same machine, too close to the
-time limit.
+The pipeline model's combine count is full at 3. At 4, with the current
+join rule, it passes with 3,044,321 states in 284 s on the same machine,
+too close to the time limit.
 The cut leaves out one case: four operations of one entry in flight at
 once, in R, C1, C2 and W, with the bypass from the youngest of three. The
 in-flight counter's width (R14) and that bypass are left to the RTL's own
@@ -106,7 +108,9 @@ because the runs are longer. The message model passes (9,009,425 states,
 ADD A, with STORE A, ADD A and ADD A waiting on its entry, the three
 replays follow one another at the head and need more than 20 cycles. With
 the bound raised to 40 it passes (2,804,543 states, 284 s). The drain bound
-of 20 holds for a queue of 2 only.
+of 20 holds for a queue of 2 only. These runs predate the current join
+rule. They were made while a join could still go into the drain-order
+head with ``l2_ready`` low, and we have not repeated them.
 
 Pipeline model
 --------------
@@ -162,11 +166,10 @@ waiters). The RTL masks the head in the cycle that seals it (R2), so no
 lookup falls between the two, and the message model need not split them.
 The pipeline model checks that mask cycle by cycle.
 
-JOIN is one step as well. The lookup decides a join from the same
-drain-order head and credit state as a sample's combine, in the cycle in
-which it issues it, so no drain request can fall between the decision and
-the join. A fresh REPLAY stays two steps, because nothing but the replay
-changes a drained, waiting entry.
+JOIN is one step as well. The lookup decides a join from the drain-order
+head in the cycle in which it issues it, so no drain request can fall
+between the decision and the join. A fresh REPLAY stays two steps, because
+nothing but the replay changes a drained, waiting entry.
 
 There is no clock, so every interleaving is explored: any pipeline latency,
 any L2 latency, any delay between the drain unit choosing an entry and the
@@ -223,11 +226,10 @@ property                                   kind         model  statement
 ``join_progress``                          invariant /  both   a conflict-queue head whose entry is
                                            error               live with its class and a count that
                                                                is not full, and is not the
-                                                               drain-order head while the port can
-                                                               take a word, replays in that cycle
-                                                               unless R is held (R6); message model:
-                                                               no sample is looked up while such a
-                                                               head waits
+                                                               drain-order head, replays in that
+                                                               cycle unless R is held (R6); message
+                                                               model: no sample is looked up while
+                                                               such a head waits
 ``deadlock_bounded_drain``                 rule guard   pipe   from every state, with l2_ready high
                                                                and no new sample, the bank is idle
                                                                within 20 cycles
@@ -362,29 +364,37 @@ SHORT_HOT_BOUND and SHORT_DRAIN_BOUND
     its op's W. The second is the six samples of the worst drain above.
 
 REPLAY_NEVER_JOINS (the replay rule before the join)
-    Cycle 0 ADD A allocates e0 with ``l2_ready`` low. In cycle 4 STORE A
-    waits on e0 for its class, and in cycle 5 a second STORE A waits behind
-    it while the drain reads e0. In cycle 6 the first STORE takes e0 anew.
-    In cycle 7 ``l2_ready`` is low and e0 holds a STORE with count 1, but
-    the second STORE waits for e0 to drain. Failing rule: a replay only
-    into a drained entry.
+    Cycle 0 ADD A allocates e0 with ``l2_ready`` low. In cycles 3 and 4 two
+    STOREs to A wait on e0 for its class. In cycle 5 ``l2_ready`` is high,
+    the drain reads e0, and ADD B allocates e1 behind it in the drain order.
+    In cycle 6 the first STORE takes e0 anew, behind e1. In cycle 7 e0
+    holds a STORE with count 1 and is not the drain-order head, but the
+    second STORE waits for e0 to drain. Failing rule: a replay only into a
+    drained entry.
 
 JOIN_TAKES_HEAD (finding 4, hot entry)
-    The same samples, with ``l2_ready`` high from cycle 7. In cycle 7 the
-    second STORE joins e0, the drain-order head, while the first STORE's op
-    is in R. The join's op reaches W in cycle 11, so e0 waits five
-    port-able cycles. Failing rule: a join that ignores the head.
+    Cycle 0 ADD A allocates e0, and in cycles 4 and 5 two STOREs to A wait
+    on it. In cycle 6 the first STORE takes the drained e0 anew, which is
+    then the only entry in the drain order. With ``l2_ready`` high from
+    cycle 7, the second STORE joins e0, the drain-order head, while the
+    first STORE's op is in R. The join's op reaches W in cycle 11, so e0
+    waits five port-able cycles. Failing rule: a join that ignores the
+    head.
 
 JOIN_ANY_CLASS
-    Cycle 0 ADD A allocates e0. In cycle 1 STORE A waits on e0 for its
-    class, and in cycle 2 it joins e0. The drain reads a word that folds a
-    STORE into an ADD in cycle 7. Failing rule: no class compare.
+    Cycle 0 ADD A allocates e0, and in cycle 1 ``l2_ready`` is high, so e0
+    leaves the match and ADD A allocates e1 behind it. In cycle 2 STORE A
+    waits on e1 for its class, and in cycle 3 it joins e1. The drain reads
+    a word that folds a STORE into an ADD in cycle 8. Failing rule: no
+    class compare.
 
 JOIN_FULL_ENTRY
-    ADD A allocates e0 in cycle 0, and the ADDs of cycles 1 and 2 fill its
-    count (3). The ADD of cycle 3 waits on the full entry and joins it in
-    cycle 4. The count wraps, and the word read in cycle 9 does not hold
-    the count of its run. Failing rule: no full-count test.
+    ADD A allocates e0 in cycle 0, and a second ADD A allocates e1 behind
+    it in cycle 1, while e0 is out of the match. The ADDs of cycles 2 and 3
+    fill e1's count (3). The ADD of cycle 4 waits on the full entry and
+    joins it in cycle 5. The count wraps, and the word read from e1 in
+    cycle 10 does not hold the count of its run. Failing rule: no
+    full-count test.
 
 The message-model traces show the same failures as sequences of messages.
 For BUGGY_MASK_WITH_WAITERS and NO_DRAIN_MASK the drain's DRAIN_REQ is in
@@ -395,20 +405,25 @@ For JOIN_TAKES_HEAD the join arrives while the DRAIN_REQ for its entry is in
 flight, so the drain finds a write in flight (``finding1_drain_lookup_race``).
 The message model has no clock and checks no hot-entry bound. For
 REPLAY_NEVER_JOINS a sample of another class is looked up while the second
-STORE could join.
+STORE could join, because a B entry is the drain-order head. The
+JOIN_ANY_CLASS and JOIN_FULL_ENTRY traces join the B entry while an A
+entry is the head.
 
 The bank unit testbench replays the eight join traces at the bank's ports,
 the message traces laid out in cycles and the full-count traces stretched
 from the models' full count to 1,023. It checks every L2 word, the number
 of samples that enter the conflict queue and the number of L2 operations.
 All eight pass on the current lookup, in both clock-gate variants. On the
-lookup from before the join the two REPLAY_NEVER_JOINS traces fail (3 L2
-operations instead of 2, and 6 instead of 5 with 3 conflicts instead of 2).
+lookup from before the join the two REPLAY_NEVER_JOINS traces fail (4 L2
+operations instead of 3, and 7 instead of 6 with 3 conflicts instead of 2).
 The other six pass there too, because that lookup never joins. In scratch
 copies of the current lookup with one hazard put back each (no head test,
-no class compare, no full-count test), the traces of that hazard fail on
-their count of L2 operations, and the bench also fails on the head wait,
-on a word's opcode or on a word with count 0.
+no class compare, no full-count test), both traces of that hazard fail on
+their count of L2 operations (2 instead of 3 in the pipeline trace, 4
+instead of 5 in the message trace), and the bench also fails on the head
+wait, on a word's opcode or on a word with count 0. Without the class
+compare the bench stops before the message traces, so that message trace
+was run on its own at the start of a scratch copy of the bench.
 
 Notes on the results:
 
@@ -433,9 +448,17 @@ Notes on the results:
   the adopted rules, with a pipeline of 3 ops in flight and any latency.
 * The join left every earlier counterexample as it was. ``make
   model-cases`` rewrote the 16 earlier case files with the same traces.
+* Keeping every join out of the drain-order head changed three join
+  traces in each model. REPLAY_NEVER_JOINS, JOIN_ANY_CLASS and
+  JOIN_FULL_ENTRY now put a second entry at the head of the drain order,
+  so that the join's entry is not the head. The JOIN_TAKES_HEAD variant
+  of each model is the same as before, so its trace is too, and only the
+  text of its case file changed.
 * The lookup takes no sample while a join waits for the drain-order head
   (R10). No property needs that stall. We ran both models once without it,
-  and both passed (pipeline 1,432,875 states, messages 2,396,677). While
+  and both passed (pipeline 1,432,875 states, messages 2,396,677), but
+  under the earlier join rule, which let a join into the head with
+  ``l2_ready`` low. That run has not been repeated. While
   the join waits, its entry is the head with waiters, so it keeps its tag
   and is not masked, and every sample of its address finds waiters and
   queues behind the replay. In the RTL the stall is still needed, because
@@ -535,11 +558,13 @@ R10. Replay timing.
     * Join. If the entry is live with the replay's class and a combine count
       that is not full, the replay combines into it as a sample would:
       combine count +1, in-flight count +1, waiters -1, and no new place in
-      the drain order. Like a combine (R12), a join does not go into the
-      drain-order head in a cycle with ``l2_ready`` high. It waits there,
-      and takes the entry fresh once the head has drained. Where the entry
-      stays the head with ``l2_ready`` high, as on a hot address, waiting
-      samples therefore still replay fresh, one at a time.
+      the drain order. A join never goes into the drain-order head, whether
+      ``l2_ready`` is high or low. It waits there, and takes the entry
+      fresh once the head has drained. This is stricter than the combine
+      rule (R12), which lets a sample into the head while ``l2_ready`` is
+      low. It keeps ``l2_ready`` out of the replay decision, and a head
+      with waiters then takes no further operation, so it drains once its
+      writes have passed W.
 
     In every other case the head waits. While the head can replay or join,
     also in a cycle in which the join waits for the drain-order head, the
@@ -589,12 +614,10 @@ R15. Hot entries on a toggling port.
     the match, so while ``l2_ready`` toggles its drain waits only for the
     operations already in flight to it, and the address goes on combining in
     the entry behind it. A head with waiters keeps its tag, and the waiting
-    samples of its class join it in cycles with ``l2_ready`` low. No sample
-    is taken while one of them can join, and a sample that queues meanwhile
-    waits behind a conflict-queue head that cannot replay before this head
-    drains. So the joins end with the samples that were waiting on the head,
-    and the head then drains as above. This last point rests on reasoning.
-    The models bound only runs of port-able cycles.
+    samples never join it (R10). Its waiters are in the conflict queue, so
+    no sample combines into it either, and it drains once the operations
+    already in flight to it have passed W. This last point rests on
+    reasoning, because the models bound only runs of port-able cycles.
 
 Suggested RTL assertions
 ------------------------
@@ -607,6 +630,6 @@ equals the number of conflict-queue slots naming it; an eligible head with
 ``l2_ready`` high is read in that cycle; the head waits at most 4
 consecutive ``l2_ready`` cycles; a sample that enters the conflict queue
 meets no entry that could take it as a combine; a join never goes into the
-drain-order head while ``l2_ready`` is high; no sample is taken while a
-replay is a candidate. The lookup asserts the last three, and the bank
-testbench checks the head wait.
+drain-order head; no sample is taken while a replay is a candidate. The
+lookup asserts the last three, and the bank testbench checks the head
+wait.

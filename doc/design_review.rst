@@ -248,8 +248,7 @@ part in them. Four faults were shown:
        not hold on one address.
      - serious
      - In D0 a replay combines into its entry while the entry is live with its class and not full, never into
-       the drain-order head while the port can take a word (finding 4), and the bank takes no sample while a
-       replay waits. Later samples of the address therefore queue no longer than the samples already waiting,
+       the drain-order head (finding 4), and the bank takes no sample while a replay waits. Later samples of the address therefore queue no longer than the samples already waiting,
        and combine again once those have left. On a hot address the entry heads the drain order, so each
        waiting operation still leaves on its own, about six cycles apart, as the interface states.
      - regression runs ``combine_store`` and ``combine_full_count``, which the earlier rule fails; property

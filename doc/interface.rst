@@ -240,9 +240,8 @@ What conflicts and back-pressure cost:
 - A sample operation enters its bank's conflict queue (64 deep) only when the pending entry of its address holds
   another class, already has waiting operations, or has combined 1,023 operations. Otherwise it is combined into
   that entry or takes a new one, whatever ``l2_ready`` does. A queued operation costs its bank one more cycle when
-  it is replayed. It combines into its entry while the entry is live with its class and not full, but not into
-  the head of the drain order while the port can take a word, and otherwise takes the entry anew once the entry
-  has drained. The bank takes no sample while a replay waits, so later samples of the address queue behind the
+  it is replayed. It combines into its entry while the entry is live with its class and not full, but never into
+  the head of the drain order, and otherwise takes the entry anew once the entry has drained. The bank takes no sample while a replay waits, so later samples of the address queue behind the
   waiting ones and combine again once the queue holds none of the address. On an address whose entry heads the
   drain order, as a hot address does with ``l2_ready`` high, each queued operation therefore leaves on its own
   and costs its bank about six cycles without input.

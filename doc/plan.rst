@@ -922,17 +922,18 @@ Replay join
 
 D0 also mends design review finding L. A waiting operation that reaches the head of its bank's conflict queue
 combines into its entry (a join) while the entry is live with its class and not full, and otherwise replays into
-the entry once it has drained, as before. Like a sample, a join never goes into the drain-order head while the
-port can take a word, so a hot head still drains (finding 4), and the lookup takes no sample while a replay
-waits, so that no later sample of the address can queue behind the waiting ones. The join reads the entry's count
+the entry once it has drained, as before. A join never goes into the drain-order head, so a hot head still drains
+(finding 4), and the lookup takes no sample while a replay waits, so that no later sample of the address can queue
+behind the waiting ones. The join reads the entry's count
 through the combine's count select, which takes the replay's entry while a replay waits.
 
-The join added 1,427 cells to the lookup in synthesis (12,643 to 14,070), about 500 of them for ``l2_ready`` in its
-select, and the bank's global route then overflowed by 339, all on the horizontal layers, in one band across the
+The first form of the join, which could take the drain-order head while the port was blocked, added 1,427 cells
+to the lookup in synthesis (12,643 to 14,070), about 500 of them for ``l2_ready`` in its select, which the join
+now leaves out. With it the bank's global route overflowed by 339, all on the horizontal layers, in one band across the
 lookup over the operand RAM, where the 64 entry gates sit and their gated trees cross (run 062). The bank's tree now takes no non-default rule, and its
 global route keeps no tracks of M4 to M6 back and 45% of M2 (``flow/cpa_bank/route_pre.tcl``), against 15% and
-50% in the flow; it then ends without overflow. The layout of this RTL is not finished: the ECO stage's fresh
-routing of the edited bank did not converge (run 062).
+50% in the flow; it then ends without overflow. That bank's layout was not finished: the ECO stage's fresh
+routing of the edited bank did not converge (run 062). The current join has not been laid out.
 
 Top after run 061
 ~~~~~~~~~~~~~~~~~

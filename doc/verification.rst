@@ -300,9 +300,8 @@ Three survivors cannot be caught by a test within the specification (run 019 num
 
 On the RTL with the replay join (``signoff run signoff/cpa_top_d0.toml --only lock,design,bench,coverage,mutants``,
 run 062) the draw catches 29 of 30 over all modules and 17 of 20 in control logic, above the bar. Its survivors
-are the numbers 19, 103 and 107, which are the three above under the draw's new numbering, and 105: the head test
-of the join (``join_ready``) stuck at 1, so that a replay joins the drain-order head while the port can take a
-word. The locked bench never makes such a join. The bank unit bench has a test for it in the two traces of the
+are the numbers 19, 103 and 108, which are the three above under the draw's new numbering, and 105: the head test
+of the join (``join_ready``) stuck at 1, so that a replay joins the drain-order head. The locked bench never makes such a join. The bank unit bench has a test for it in the two traces of the
 models' ``JOIN_TAKES_HEAD`` switch: on a copy of the lookup without the head test and without the assertion that
 guards it, their L2 operation counts differ from a correct bank's.
 
@@ -454,9 +453,10 @@ runs in the coarse variant, and every queued ADD left as an operation of count 1
 before. Counted from the first accepted request of ``combine_full_count``, the 64 queued samples leave every 6
 cycles from cycle 1,110 to 1,488, and the request port takes nothing from cycle 1,238 to 1,487. The word then
 leaves in operations of count 4, five cycles apart, which is the 0.8 samples a cycle of any one-word stream with
-``l2_ready`` high. On one hot address the entry heads the drain order, where a replay does not combine while
-the port can take a word. Replays do combine where the entry is not the head: in the bank unit bench's random
-traffic 602 of 10,372 replays combined (counted on a scratch copy of the lookup with counters, not kept).
+``l2_ready`` high. On one hot address the entry heads the drain order, where a replay never combines. Replays
+do combine where the entry is not the head: in the bank unit bench's random traffic 602 of 10,372 replays
+combined under the join's first form, which could also take the head while the port was blocked (counted on a
+scratch copy of the lookup with counters, not kept).
 
 The locked bench, coverage and mutants on the D0 RTL (``signoff run signoff/cpa_top_d0.toml --only
 lock,design,bench,coverage,mutants``, run 059):

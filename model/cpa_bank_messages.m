@@ -41,7 +41,7 @@ const
   NO_WRITE_PENDING        : false;  -- finding 2: the drain does not wait for writes in flight
   HEAD_QUEUES_SAME_CLASS  : false;  -- no SEAL, so a sample of the head's class queues behind it
   REPLAY_NEVER_JOINS      : false;  -- a replay waits for its entry to drain, as before the join
-  JOIN_TAKES_HEAD         : false;  -- a join goes into the drain-order head while the port can take it
+  JOIN_TAKES_HEAD         : false;  -- a join may go into the drain-order head
   JOIN_ANY_CLASS          : false;  -- a join ignores the entry's class
   JOIN_FULL_ENTRY         : false;  -- a join ignores a full count
 
@@ -326,9 +326,16 @@ begin
        & (JOIN_FULL_ENTRY | s.ent[e].lcount < MAXCOUNT);
 end;
 
+-- a join never goes into the drain-order head, whether or not the port can
+-- take a word
+function InHead(var s : st_t; e : eid_t) : boolean;
+begin
+  return s.dn > 0 & s.dord[0] = e;
+end;
+
 function JoinGo(var s : st_t) : boolean;
 begin
-  return JoinHeld(s) & (JOIN_TAKES_HEAD | !Headable(s, s.cq[0].e));
+  return JoinHeld(s) & (JOIN_TAKES_HEAD | !InHead(s, s.cq[0].e));
 end;
 
 -- the adopted join, judged without the switches
@@ -338,7 +345,7 @@ begin
   if s.cqn = 0 then return false; endif;
   e := s.cq[0].e;
   return s.ent[e].st = LIVE & s.ent[e].cls = s.cq[0].v.cls & s.ent[e].lcount < MAXCOUNT
-       & !Headable(s, e);
+       & !InHead(s, e);
 end;
 
 -- a replay candidate holds the lookup, also while a join waits for the head
@@ -644,8 +651,8 @@ begin
 end;
 
 -- conflict queue -> table: REPLAY into a live entry (join).  The lookup
--- decides a join from the same drain-order head and port state as a
--- sample's combine, in the cycle that it issues it, so the step is atomic.
+-- decides a join from the drain-order head in the cycle that it issues it,
+-- so the step is atomic.
 rule "conflict queue: JOIN"
   JoinGo(S) & S.pn < PD
 ==>

@@ -42,7 +42,7 @@ const
   SHORT_HOT_BOUND         : false;  -- the two bounds one cycle shorter, which must fail
   SHORT_DRAIN_BOUND       : false;
   REPLAY_NEVER_JOINS      : false;  -- a replay waits for its entry to drain, as before the join
-  JOIN_TAKES_HEAD         : false;  -- a join goes into the drain-order head while the port can take it
+  JOIN_TAKES_HEAD         : false;  -- a join may go into the drain-order head
   JOIN_ANY_CLASS          : false;  -- a join ignores the entry's class
   JOIN_FULL_ENTRY         : false;  -- a join ignores a full count
 
@@ -409,8 +409,8 @@ begin
   endif;
 
   ---- decision: L (replay first, then the input sample) --------------------
-  -- A join skips the drain-order head while the port is able, as a combine
-  -- does, but the lookup still takes no sample while it waits.
+  -- A join never goes into the drain-order head, whatever l2_ready does,
+  -- and the lookup takes no sample while it waits for the head to drain.
   fresh := false;
   jheld := false;
   jgo := false;
@@ -421,9 +421,9 @@ begin
     jheld := !REPLAY_NEVER_JOINS & s.ent[h].live
            & (JOIN_ANY_CLASS | s.ent[h].cls = s.cq[0].v.cls)
            & (JOIN_FULL_ENTRY | s.ent[h].lcount < MAXCOUNT);
-    jgo := jheld & (JOIN_TAKES_HEAD | !(l2_ready & s.dn > 0 & s.dord[0] = h));
+    jgo := jheld & (JOIN_TAKES_HEAD | !(s.dn > 0 & s.dord[0] = h));
     jdue := s.ent[h].live & s.ent[h].cls = s.cq[0].v.cls & s.ent[h].lcount < MAXCOUNT
-          & !(l2_ready & s.dn > 0 & s.dord[0] = h) & !rhold;
+          & !(s.dn > 0 & s.dord[0] = h) & !rhold;
   endif;
   act := EV_NONE;
   if rhold then

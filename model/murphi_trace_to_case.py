@@ -116,14 +116,14 @@ STORY = {
         "flight, one waiter less, and no new place in the drain order. The "
         "lookup takes no sample while the head can join."),
     "JOIN_TAKES_HEAD": (
-        "A join goes into the drain-order head while the port can take a "
-        "word. Each join keeps the head's in-flight count above zero, so the "
+        "A join goes into the drain-order head, whatever the port does. "
+        "Each join keeps the head's in-flight count above zero, so the "
         "head waits more than four port-able cycles (design-review finding "
         "4, hot entry), and a join in the cycle in which the drain takes the "
         "head reaches an entry whose word is already on its way to L2.",
-        "While its entry is the drain-order head and the port can take a "
-        "word, the join waits and the lookup takes no sample. The head "
-        "drains, and the replay then takes the entry anew."),
+        "While its entry is the drain-order head, the join waits and the "
+        "lookup takes no sample. The head drains, and the replay then takes "
+        "the entry anew."),
     "JOIN_ANY_CLASS": (
         "A join ignores the entry's class, so a replay of one class is "
         "folded into an entry of the other. The word that leaves mixes two "

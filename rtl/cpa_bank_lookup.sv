@@ -168,14 +168,12 @@ module cpa_bank_lookup
   // replay takes it anew with a count of 1 and puts it in the drain order again (fresh). While the entry
   // is live with the replay's class and a count that is not full, the replay combines into it (join), as
   // a sample would: the entry already holds every earlier operation of its address, and every later one
-  // waits behind the replay. Like a sample, a join avoids the drain-order head while the port can take a
-  // word, so that a hot head still drains. The candidates come from registered state; l2_ready picks
-  // the join at the end.
+  // waits behind the replay. A join never goes into the drain-order head, so that a hot head still
+  // drains, and l2_ready stays off the replay, which a late select cost the lookup some 500 cells.
   vector_t join_ok;
   logic    replay_fresh;
   logic    join_held;
   logic    join_ready;
-  logic    join_go;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
@@ -186,14 +184,12 @@ module cpa_bank_lookup
   assign replay_fresh = queue_valid & |(queue_onehot & valid_q & ~live_q);
   assign join_held = queue_valid & |(queue_onehot & join_ok);
   assign join_ready = join_held & ~|(queue_onehot & drain_onehot);
-  assign join_go = l2_ready ? join_ready : join_held;
 
   // ACTION
-  // Replay candidates and the read-port stall come from registered state and are known early. The
-  // sample's own action and the join wait for l2_ready and the match. A sample waits while a replay is a
-  // candidate, also in a cycle in which a join waits for the head to drain, so that no later sample of
-  // the address passes the replay. Data selects use replay_ready, because nothing issues in a cycle that
-  // the read port stalls.
+  // Replays and the read-port stall come from registered state and are known early. The sample's own
+  // action waits for the match. A sample waits while a replay is a candidate, also in a cycle in which a
+  // join waits for the head to drain, so that no later sample of the address passes the replay. Data
+  // selects use replay_ready, because nothing issues in a cycle that the read port stalls.
   logic replay_ready;
   logic replay;
   logic sample_turn;
@@ -204,7 +200,7 @@ module cpa_bank_lookup
 
   assign read_hold = drain_go & read_need;
   assign replay_ready = replay_fresh | join_held;
-  assign replay = (replay_fresh | join_go) & ~read_hold;
+  assign replay = (replay_fresh | join_ready) & ~read_hold;
   assign sample_turn = sample_valid & ~read_hold & ~replay_ready;
   assign pipe = l2_ready & order_empty;
 
@@ -386,7 +382,7 @@ module cpa_bank_lookup
       assert ((match & (match - 1'b1)) == '0);
       assert (!(take_conflict && (match & combine_ok & ~head_mask) != '0));
       assert (!(replay_fresh && join_held));
-      assert (!((joined & drain_onehot) != '0 && l2_ready));
+      assert ((joined & drain_onehot) == '0);
       assert (!(sample_pop && replay_ready));
       assert (idle_q == idle_check);
       assert (unwaited_q == unwaited_check);

@@ -40,6 +40,14 @@ On one hot address the entry heads the drain order, where a replay joins nothing
 so the queued samples of ``combine_full_count`` leave one operation each, six cycles apart, with no input taken.
 In the bank unit bench's random traffic 602 of 10,372 replays joined (counted on a scratch copy of the lookup).
 
+The bank's layout below showed what the join costs, and a last change keeps the join off the drain-order head
+whatever ``l2_ready`` does, so that ``l2_ready`` no longer selects the replay (about 500 cells of the lookup in a
+trial synthesis). Joins into the head only came with the port blocked. Both models follow it (pipeline 1,403,685
+states in 125 s, messages 2,383,183 in 162 s), every switch still fails as expected, six of the eight trace
+files changed and the bank unit bench replays them with their new operation counts; the two
+``REPLAY_NEVER_JOINS`` traces fail on the lookup before the join. ``make unit`` and ``make regress`` pass, with
+the same regression figures. The bank layout below is of the join's first form.
+
 Bank
 ----
 
@@ -82,10 +90,10 @@ moved). It then routes the edited bank afresh, and that detailed route did not c
 95 minutes at one thread for most of them, it ended with 2 violations, both on one net, ``u_output/_404_``, which
 runs on M4 along the die's south edge at y = 0.05 um under the operand RAM and shorts with the RAM and with VSS
 (``runs/reports/062-bank-route.txt``). On its own extraction the routed ECO result reads -9.3 ps of setup at SS
-and +5.1 ps of hold. A second build from synthesis at ten threads, meant to lower the
+and +5.1 ps of hold. The trim then stopped in its incremental global route (GRT-0703, no segment of a net's
+routing reaches a pin), which points to the same broken net. A second build from synthesis at ten threads, meant to lower the
 placement density, kept the flow's density after all (the density given on make's command line took no effect in the
-flow's stages) and repeated the routing stage violation for violation, so the thread count is no way out. The
-trim and touch-up did not run.
+flow's stages) and repeated the routing stage violation for violation, so the thread count is no way out.
 
 .. image:: pictures/cpa_bank_d0_5_3_fillcell.png
    :width: 70%

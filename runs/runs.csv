@@ -85,5 +85,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 062,cpa_bank,d0-grt-join-adjust5,,,,22,,,,8ebab4b
 062,cpa_bank,d0-grt-join-adjust0,0.002,0.000,0.010,0,,,,9c47ae7
 062,cpa_bank,d0-route-join,,,,0,0,,,9c47ae7
-062,cpa_bank,d0-eco-join,0.011,,0.008,0,unconverged,,,9c47ae7
+062,cpa_bank,d0-eco-join,-0.009,-0.019,0.005,0,2,,,9c47ae7
+062,cpa_bank,d0-trim-join,,,,GRT-0703,,,,9c47ae7
 062,cpa_expander,d0-touchup-signoff,0.101,0.000,0.006,0,0,3204,25362,9b61066

@@ -546,47 +546,51 @@ module cpa_bank_tb;
 
     // MODEL COUNTEREXAMPLES OF THE JOIN
     // Only the traces of REPLAY_NEVER_JOINS have a join, so only they tell the join from the rule before it.
-    // The others check that no join is taken into the drain-order head while the port is able, across classes
-    // or into a full entry. The full-count traces are stretched from the models' full count to 1,023.
-    replay_trace("pipeline replay never joins", '{sample_step(0, 0, OP_ADD), idle_step(0), idle_step(0), idle_step(0),
-                 sample_step(0, 0, OP_STORE), sample_step(1, 0, OP_STORE), idle_step(0), idle_step(0)}, 32'h3780, 2, 2);
+    // The others check that no join is taken into the drain-order head, across classes or into a full entry. The
+    // full-count traces are stretched from the models' full count to 1,023.
+    replay_trace("pipeline replay never joins", '{sample_step(0, 0, OP_ADD), idle_step(0), idle_step(0),
+                 sample_step(0, 0, OP_STORE), sample_step(0, 0, OP_STORE), sample_step(1, 1, OP_ADD), idle_step(0),
+                 idle_step(0)}, 32'h3780, 2, 3);
     replay_trace("pipeline join takes head", '{sample_step(0, 0, OP_ADD), idle_step(0), idle_step(0), idle_step(0),
                  sample_step(0, 0, OP_STORE), sample_step(1, 0, OP_STORE), idle_step(0), idle_step(1), idle_step(1),
                  idle_step(1), idle_step(1), idle_step(1)}, 32'h3790, 2, 3);
-    replay_trace("pipeline join any class", '{sample_step(0, 0, OP_ADD), sample_step(0, 0, OP_STORE), idle_step(0),
-                 idle_step(0), idle_step(0), idle_step(0), idle_step(0), idle_step(1)}, 32'h37a0, 1, 2);
-    steps.delete();
-    for (int i = 0; i < 1024; i++) begin
+    replay_trace("pipeline join any class", '{sample_step(0, 0, OP_ADD), sample_step(1, 0, OP_ADD),
+                 sample_step(0, 0, OP_STORE), idle_step(0), idle_step(0), idle_step(0), idle_step(0), idle_step(1),
+                 idle_step(1)}, 32'h37a0, 1, 3);
+    steps = '{sample_step(0, 0, OP_ADD), sample_step(1, 0, OP_ADD)};
+    for (int i = 0; i < 1023; i++) begin
       steps.push_back(sample_step(0, 0, OP_ADD));
     end
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < 4; i++) begin
       steps.push_back(idle_step(0));
     end
     steps.push_back(idle_step(1));
-    replay_trace("pipeline join full entry", steps, 32'h37b0, 1, 2);
+    steps.push_back(idle_step(1));
+    replay_trace("pipeline join full entry", steps, 32'h37b0, 1, 3);
     replay_trace("messages replay never joins", '{sample_step(1, 0, OP_ADD), sample_step(1, 0, OP_ADD),
-                 sample_step(0, 0, OP_ADD), sample_step(0, 0, OP_STORE), sample_step(0, 0, OP_STORE), idle_step(0),
-                 idle_step(0), idle_step(1), idle_step(0), sample_step(0, 0, OP_ADD)}, 32'h37c0, 2, 5);
+                 sample_step(0, 0, OP_ADD), sample_step(0, 0, OP_STORE), sample_step(0, 0, OP_STORE),
+                 sample_step(0, 1, OP_ADD), idle_step(0), idle_step(1), idle_step(0),
+                 sample_step(0, 0, OP_ADD)}, 32'h37c0, 2, 6);
     replay_trace("messages join takes head", '{sample_step(1, 0, OP_ADD), sample_step(1, 0, OP_ADD),
                  sample_step(0, 0, OP_ADD), sample_step(0, 0, OP_STORE), sample_step(0, 0, OP_STORE), idle_step(0),
                  idle_step(0), idle_step(1), idle_step(1), idle_step(1), idle_step(1), idle_step(1), idle_step(1),
                  idle_step(1)}, 32'h37d0, 2, 5);
     steps = '{sample_step(1, 0, OP_ADD), sample_step(1, 0, OP_ADD), sample_step(0, 0, OP_ADD),
-              sample_step(0, 0, OP_STORE)};
+              sample_step(0, 1, OP_ADD), sample_step(0, 1, OP_STORE)};
     for (int i = 0; i < 8; i++) begin
       steps.push_back(idle_step(0));
     end
     steps.push_back(idle_step(1));
-    replay_trace("messages join any class", steps, 32'h37e0, 1, 4);
-    steps = '{sample_step(1, 0, OP_ADD), sample_step(1, 0, OP_ADD)};
+    replay_trace("messages join any class", steps, 32'h37e0, 1, 5);
+    steps = '{sample_step(1, 0, OP_ADD), sample_step(1, 0, OP_ADD), sample_step(0, 0, OP_ADD)};
     for (int i = 0; i < 1024; i++) begin
-      steps.push_back(sample_step(0, 0, OP_ADD));
+      steps.push_back(sample_step(0, 1, OP_ADD));
     end
     for (int i = 0; i < 5; i++) begin
       steps.push_back(idle_step(0));
     end
     steps.push_back(idle_step(1));
-    replay_trace("messages join full entry", steps, 32'h37f0, 1, 4);
+    replay_trace("messages join full entry", steps, 32'h37f0, 1, 5);
 
     // BUSY PORT STREAM: ADDs to one address, one a cycle, with l2_ready high in a random half of the cycles
     // The bank takes one sample a cycle and loses one input cycle for each entry drained from the operand RAM,

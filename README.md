@@ -290,17 +290,19 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 - The C0 measures were not judged by a power estimate at placement or after the clock tree before a routed run:
   the clock gates were chosen from the B0 breakdown (run 046), the first C0 partitions went on to routing without
   one (run 051), and their gain was first measured on the routed databases (runs 052, 053).
-- The D0 layout of the RTL with the replay join is not finished (run 062). The join took the bank's lookup from
-  12,643 to 14,070 cells in synthesis, about 500 of them for `l2_ready` in the join's select and about 200 for its
-  class compare (trial syntheses). The bank's global route then overflowed by 339 in one band across the lookup,
-  over the operand RAM, where the 64 entry gates sit and their gated trees cross. With no non-default rule on the
-  bank's tree and no M4 to M6 tracks held back in its global route, the bank routed without overflow and its
-  detailed route ended without violations, but the ECO stage's fresh routing of the edited bank ended after 64
-  iterations with 2 violations on one net, which runs on M4 along the die's south edge under the operand RAM and
-  shorts with it and with VSS, and with -9.3 ps of setup on the ECO's extraction. The next attempts are a join
-  that never takes the drain-order head, which keeps `l2_ready` off the replay, less crossing over the operand
-  RAM, or an ECO that routes only what it edits. The top has not been built over a bank with the join, so its
-  three flow changes below were judged only at the tree stage of run 061's placement.
+- The D0 layout of the RTL with the replay join is not finished (run 062). The join's first form, which could also
+  take the drain-order head while the port was blocked, took the bank's lookup from 12,643 to 14,070 cells in
+  synthesis, about 500 of them for `l2_ready` in the join's select and about 200 for its class compare (trial
+  syntheses). The bank's global route then overflowed by 339 in one band across the lookup, over the operand RAM,
+  where the 64 entry gates sit and their gated trees cross. With no non-default rule on the bank's tree and no M4
+  to M6 tracks held back in its global route, the bank routed without overflow and its detailed route ended without
+  violations, but the ECO stage's fresh routing of the edited bank ended after 64 iterations with 2 violations on
+  one net, which runs on M4 along the die's south edge under the operand RAM and shorts with it and with VSS, and
+  with -9.3 ps of setup on the ECO's extraction; the trim then stopped on that net (GRT-0703). The join now never
+  takes the drain-order head, which keeps `l2_ready` off the replay; that RTL has not been laid out. Less crossing
+  over the operand RAM and an ECO that routes only what it edits are the other attempts at hand. The top has not
+  been built over a bank with the join, so its three flow changes below were judged only at the tree stage of
+  run 061's placement.
 - Flat timing of the D0 hierarchy (run 061) misses hold by 0.8 ps at FF in `func` and `shift` on one path from a
   bank into the top, `u_bank_2/u_output/l2_data[7]` to `g_slice[2].u_egress/g_fine.g_slot[0].word_q[7]`, which the
   top's sign-off through the bank's Liberty view reads as met (the next paths hold by 0.3 and 1.0 ps). It also
@@ -331,13 +333,16 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 - With `l2_ready` held high a hot address runs at 0.8 samples a cycle once it has entries in the drain order, four
   samples an operation, since each entry that leaves from the operand RAM costs its bank an input cycle; that is
   short of the interface's one sample a cycle for traffic without class conflicts. A queued operation on the
-  address at the head of the drain order joins nothing while the port can take a word, so a full queue of one
-  address leaves one operation at a time, about six cycles apart (the regression runs, run 062). Both follow from
-  the head rule of finding 4 and were left as they are.
-- The bank protocol models bound runs of consecutive cycles with the port able only. A head with waiters takes
-  joins in every cycle with the port blocked, and no model or bench bounds that under a toggling port; the notes
-  argue that the joins end with the samples already waiting. The pipeline model's drain bound of 20 cycles holds
-  for its conflict queue of two: with three it needs 40 (run once outside `make model`).
+  address at the head of the drain order joins nothing, so a full queue of one address leaves one operation at a
+  time, about six cycles apart (the regression runs, run 062). Both follow from the head rule of finding 4 and
+  were left as they are.
+- The pipeline model's drain bound of 20 cycles holds for its conflict queue of two: with three it needed 40
+  under the join's first form (run once outside `make model`, not repeated for the current join).
+- Two message-model case files, `tests/cases/murphi_messages_join_any_class.txt` and
+  `murphi_messages_join_full_entry.txt`, print their last L2 word with the wrong address and no value: rumur's
+  symmetry reduction swaps the two addresses between steps, and `model/murphi_trace_to_case.py` does not follow
+  the swap. The property that fails and the steps before are right, and the bank unit bench lays out its traces
+  from the steps.
 - `make hooks-check` reads each level's hooks from its `config.mk`. The bank's global-route hook
   (`flow/cpa_bank/route_pre.tcl`) is passed by the Makefile and enters the bank's grt hash by the same rule, so the
   check does not see it.
