@@ -253,7 +253,7 @@ part in them. Four faults were shown:
        waiting operation still leaves on its own, about six cycles apart, as the interface states.
      - regression runs ``combine_store`` and ``combine_full_count``, which the earlier rule fails; property
        ``join_progress`` of both models, which the earlier rule fails (switch ``REPLAY_NEVER_JOINS``), and
-       switches for a join into the hot head, of another class or into a full entry; bank unit bench
+       switches for a join into the drain-order head, of another class or into a full entry; bank unit bench
        (the switches' traces)
    * - M
      - A read of ``STAT_REQUESTS`` that completes at the sixth ``clk_ahb`` edge after a register reset returns 0

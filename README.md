@@ -29,8 +29,8 @@ of A0 to C1 and passes now (design review findings F to J and L):
 - samples of one class on one address keep combining while the slice is busy, and enter the conflict queue only
   behind another class, behind waiting operations or at a full count;
 - once the operation of another class or the full entry has left, later samples of the address combine again: a
-  waiting operation combines into its live entry of its class where the head rule allows, and the bank takes no
-  sample while one waits (`combine_store`, `combine_full_count`);
+  waiting operation combines into its live entry of its class unless that entry heads the drain order, and the
+  bank takes no sample while one waits (`combine_store`, `combine_full_count`);
 - `STAT_REQUESTS` and `STAT_RATE_WRITES` count at the request port;
 - a chained FADD whose held sum rounds to 2^128 or more, of either sign, ends on the infinity;
 - a register transfer that meets the end of a register reset gets wait states and takes effect.
