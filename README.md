@@ -215,8 +215,8 @@ which rest on the SRAMs' typical-only views.
 | hold buffers | under 8% of cell area | 2.30% bank, 1.27% expander, 4.48% top (with the ECO's delay buffers; run 030) | 2.31% bank, 1.27% expander, 4.51% top (runs 042, 041, 044) | 3.84% bank, 6.75% expander, 7.23% top (runs 054, 055) | 3.84% bank, 6.75% expander, 7.23% top (run 058) | 4.03% bank, 7.21% expander, 8.21% top: missed at the top (run 061) | own target check |
 | IR drop (estimate) | 3% (2% top, 1% partition) | worst rail: bank 0.735%, expander 0.37% (run 030), top 0.725% (run 030's top, in run 044) | worst rail: bank 0.735%, expander 0.37%, top 0.725% (runs 042, 041, 044) | worst rail: bank 0.735%, expander 0.35%, top 0.65% (runs 054, 055) | worst rail: bank 0.735%, expander 0.35%, top 0.65% (run 058) | worst rail: bank 0.735%, expander 0.25%, top 0.648% (runs 061, 060) | sign-off ir |
 | clock, top | balanced to the partitions | clk_core mean 503.7 ps at SS in sign-off (run 032) against the hierarchy's 506.6 ps (run 030); clock skew 58.8 ps, port skew 36.0 ps (run 030); port-register spread 51.5 ps at SS (own check; runs 030 and 032) | clock tree frozen; clock skew 59.2 ps, port skew 36.0 ps, spread 51.5 ps (run 044) | clk_core mean 572.5 ps at SS in sign-off, balanced by the ECO to the hierarchy's mean (592.0 against 587.4 ps on its own extraction); clock skew 80.7 ps, port skew 24.9 ps (run 055); port-register spread 41.9 ps at SS (own check) | C0's tree (frozen); clock skew 80.1 ps, port skew 62.2 ps in sign-off (run 058) | clk_core mean 580.6 ps and clk_ahb 587.1 ps at SS in sign-off; clock skew 83.0 ps, port skew 59.6 ps (run 061); port-register spread 45.7 ps at SS (own check) | sign-off clocks, own target check |
-| coverage | 90% lines and branches | 100% lines, 99.5% branches (top, run 027; run 030 builds the same RTL) | same RTL | 100% lines, 99.5% branches on the C0 RTL (run 055) | C0's RTL; sign-off coverage passed (run 058) | 100% lines, 99.5% branches on the D0 RTL (runs 059, 061) | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 29/30, 18/20 (top, run 027; survivors answered in Verification, section Mutants) | same RTL | 29/30, 18/20 on the C0 RTL (run 055) | C0's RTL; sign-off mutants passed (run 058) | 29/30, 18/20 on the D0 RTL (run 059); sign-off mutants passed (run 061) | sign-off mutants |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches (top, run 027; run 030 builds the same RTL) | same RTL | 100% lines, 99.5% branches on the C0 RTL (run 055) | C0's RTL; sign-off coverage passed (run 058) | 100% lines, 99.5% branches on the D0 RTL with the replay join (run 062) | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 29/30, 18/20 (top, run 027; survivors answered in Verification, section Mutants) | same RTL | 29/30, 18/20 on the C0 RTL (run 055) | C0's RTL; sign-off mutants passed (run 058) | 29/30, 17/20 on the D0 RTL with the replay join (run 062; the new survivor answered in Verification, section Mutants) | sign-off mutants |
 | scan | chains of at most 512 flops | bank 8 chains of 447 or 448 flops, expander 8 of 356 or 357, top 4 of 411 or 412 and one of 305 (runs 002, 001, 007); the flush returns its pattern on all 45 chains (19,132 flops) of the final netlists, whole hierarchy (run 030) | the flush returns its pattern on all 45 chains of the B0 netlists, whole hierarchy (run 031, by hand) | the flush returns its pattern on all 45 chains of the C0 netlists, 19,232 scan flops (run 055, by hand) | the flush returns its pattern on all 45 chains of the C1 netlists (run 058, by hand) | the flush returns its pattern on all 45 chains of the D0 netlists, 19,426 scan flops (run 061) | scan flush |
 | release bars | `signoff run ... --release` | SIGNOFF PASS at every level (run 032, release 1.0; run 033, release 1.1; run 056, release 1.2) | SIGNOFF PASS at every level (run 032, release 1.0; run 033, release 1.1; run 056, release 1.2) | SIGNOFF PASS at every level (run 056, release 1.2) | not yet run (release 1.3) | not run (release 1.3) | sign-off release |
 
