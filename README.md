@@ -205,8 +205,8 @@ which rest on the SRAMs' typical-only views.
 | hold between `clk_ahb` and `clk_core` in shift | hold checked at FF in both modes | not timed: the shift constraints waived it (erratum K) | not timed (erratum K) | not timed (erratum K) | not timed (erratum K) | met: every path between the clocks timed in `shift`; the top's hold in `shift` +4.7 ps at FF over all paths (run 061) | sign-off timing, `shift` |
 | hold uncertainty, signal transition | A0 5 ps, 150 ps; B0 10 ps, 110 ps | worst signal slew 148.9 ps bank, 137.3 expander, 132.0 top (run 030's databases, from the A0 columns of runs 042, 041 and 044) | 107.2 ps bank, 108.6 expander, 102.1 top (runs 042, 041, 044) | as B0; sign-off electrical passed at every level (runs 054, 055) | as C0, with port budgets from the top's context; flat timing's worst signal net 104.1 ps (run 058) | as C1; sign-off electrical passed at every level (runs 060, 061); flat timing read 117.4 ps at SS on the top's wire from bank 3's `scan_out[7]`: missed (run 061) | sign-off electrical |
 | B0 changes | at most 3% of each level's A0 standard cells added, resized or moved | | bank 299 of 827, expander 159 of 698 (runs 042, 041), top 124 of 345 (run 044) | not applicable: C0 is built from synthesis | not applicable: C1 is a metal-only ECO on C0, with three spares in use | not applicable: D0 is built from synthesis | sign-off goals |
-| throughput | 4 sample operations a cycle | 4,000 a kilocycle (run 030) | 4,000 a kilocycle (run 044) | 4,000 a kilocycle (run 055) | 4,000 a kilocycle (run 058) | 4,000 a kilocycle (run 061) | bench run `workload` |
-| latency | at most 15 cycles | 11 cycles (run 030) | 11 cycles (run 044) | 11 cycles (run 055) | 11 cycles (run 058) | 11 cycles (run 061) | bench run `workload` |
+| throughput | 4 sample operations a cycle | 4,000 a kilocycle (run 030) | 4,000 a kilocycle (run 044) | 4,000 a kilocycle (run 055) | 4,000 a kilocycle (run 058) | 4,000 a kilocycle (runs 061, 062) | bench run `workload` |
+| latency | at most 15 cycles | 11 cycles (run 030) | 11 cycles (run 044) | 11 cycles (run 055) | 11 cycles (run 058) | 11 cycles (runs 061, 062) | bench run `workload` |
 | cells | about 117,000 placed | 4 x 27,592 (bank) + 23,296 (expander) + 11,505 (top) = 145,169 standard cells (run 030; the plan's "Cell counts in the final layout") | 4 x 27,621 + 23,311 + 11,522 = 145,317 (runs 042, 041, 044) | 4 x 31,111 + 23,613 + 9,971 = 158,028 standard cells, spare cells apart (runs 054, 055) | C0's cells and places, with 2 bank spares and 2 top spares in use (run 058) | 4 x 30,626 + 25,110 + 10,175 = 157,789 standard cells, spare cells apart (runs 060, 061) | census, sign-off |
 | outline | about 1.6:1; die-area goals | 261.90 x 159.84 um, 1.64:1; die 41,862 um2 (top), 6,729.9 (bank), 7,304.9 (expander) (run 030) | unchanged (frozen) | B0's (frozen) | C0's (frozen) | B0's (runs 060, 061) | sign-off goals, frozen |
 | starting utilization | 54% bank, 52% expander (within 0.5 points) | bank 53.93%, expander 51.75% (run 030) | as A0 | not applicable: B0's outline gives 55.27% bank, 46.24% expander | as C0 | not applicable: B0's outline gives 54.90% bank, 49.15% expander (runs 061, 060) | own target check |
