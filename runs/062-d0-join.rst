@@ -102,7 +102,8 @@ The final RTL, whose join never takes the drain-order head, was started through 
 session (``make d0-bank``): its lookup has 14,126 cells at placement (14,804 with the join's first form, 13,092
 before the join), the tree stage ends at +5.3 ps of setup and +6.8 ps of hold, and the global route clears its
 overflow in 2 extra iterations with 35.8% of the resources in use (38.1% with the first form) and +0.7 ps of
-setup. Its detailed route was running when the session ended its runs.
+setup. Its detailed route ended without violations after 7 iterations, and its ECO stage was running when the
+session ended its runs.
 
 Partition views and the top
 ---------------------------

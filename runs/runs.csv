@@ -90,3 +90,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 062,cpa_expander,d0-touchup-signoff,0.101,0.000,0.006,0,0,3204,25362,9b61066
 062,cpa_bank,d0-cts-join-final,0.005,,0.007,,,,,a2913de
 062,cpa_bank,d0-grt-join-final,0.001,0.000,,0,,,,a2913de
+062,cpa_bank,d0-route-join-final,,,,0,0,,,a2913de

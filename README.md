@@ -300,7 +300,8 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
   one net, which runs on M4 along the die's south edge under the operand RAM and shorts with it and with VSS, and
   with -9.3 ps of setup on the ECO's extraction; the trim then stopped on that net (GRT-0703). The join now never
   takes the drain-order head, which keeps `l2_ready` off the replay; on that RTL the bank's lookup has 14,126 cells
-  at placement and its global route clears in 2 extra iterations, and its layout was begun but not finished. Less crossing
+  at placement, its global route clears in 2 extra iterations and its detailed route ends without violations,
+  and its ECO stage and the rest of its layout have not run to the end. Less crossing
   over the operand RAM and an ECO that routes only what it edits are the other attempts at hand. The top has not
   been built over a bank with the join, so its three flow changes below were judged only at the tree stage of
   run 061's placement.
