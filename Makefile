@@ -285,7 +285,8 @@ unit:
 # Regression runs of the whole unit at its ports, built from the top-level bench's file list. Every run is
 # printed, and the target fails after the last one if any failed.
 REGRESS_TESTS := config_spp config_pitch config_reset combine_ten combine_stream combine_store combine_full_count \
-  statistics_stall statistics_stall_rate fadd_threshold fadd_double ahb_reset_write
+  join_wait_other_address hot_after_block hot_after_block_turns statistics_stall statistics_stall_rate fadd_threshold \
+  fadd_double ahb_reset_write
 
 regress:
 	status=0; \

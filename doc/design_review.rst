@@ -248,13 +248,15 @@ part in them. Four faults were shown:
        not hold on one address.
      - serious
      - In D0 a replay combines into its entry while the entry is live with its class and not full, never into
-       the drain-order head (finding 4), and the bank takes no sample while a replay waits. Later samples of the address therefore queue no longer than the samples already waiting,
-       and combine again once those have left. On a hot address the entry heads the drain order, so each
-       waiting operation still leaves on its own, about six cycles apart, as the interface states.
-     - regression runs ``combine_store`` and ``combine_full_count``, which the earlier rule fails; property
-       ``join_progress`` of both models, which the earlier rule fails (switch ``REPLAY_NEVER_JOINS``), and
-       switches for a join into the drain-order head, of another class or into a full entry; bank unit bench
-       (the switches' traces)
+       the drain-order head (finding 4). While a replay waits for its entry to leave the head, only samples
+       that hit that entry wait at the bank's input, and the bank takes every other sample as before. Later
+       samples of the address therefore queue no longer than the samples already waiting, and combine again
+       once those have left. On a hot address the entry heads the drain order, so each waiting operation
+       still leaves on its own, about six cycles apart, as the interface states.
+     - regression runs ``combine_store`` and ``combine_full_count``, which the earlier rule fails, and
+       ``join_wait_other_address``, which a stall of every sample fails; property ``join_progress`` of both
+       models, which the earlier rule fails (switch ``REPLAY_NEVER_JOINS``), and switches for a join into the
+       drain-order head, of another class or into a full entry; bank unit bench (the switches' traces)
    * - M
      - A read of ``STAT_REQUESTS`` that completes at the sixth ``clk_ahb`` edge after a register reset returns 0
        while the core has counted 500, which "at most 16 cycles old" did not allow.

@@ -241,11 +241,15 @@ What conflicts and back-pressure cost:
   another class, already has waiting operations, or has combined 1,023 operations. Otherwise it is combined into
   that entry or takes a new one, whatever ``l2_ready`` does. A queued operation costs its bank one more cycle when
   it is replayed. It combines into its entry while the entry is live with its class and not full, but never into
-  the head of the drain order, and otherwise takes the entry anew once the entry has drained. The bank takes no sample while a replay waits, so later samples of the address queue behind the
-  waiting ones and combine again once the queue holds none of the address. On an address whose entry heads the
-  drain order, as a hot address does with ``l2_ready`` high, each queued operation therefore leaves on its own
-  and costs its bank about six cycles without input.
-- An entry that leaves from the operand RAM, not straight from the pipeline, costs its bank one input cycle.
+  the head of the drain order, and otherwise takes the entry anew once the entry has drained. While the queue's
+  first operation waits for its entry to leave the head of the drain order, a sample that hits the entry waits
+  at the bank's input, and samples of other addresses ahead of it are taken as usual. Later samples of an
+  address therefore queue behind its waiting operations and combine again once the queue holds none of the
+  address. On an address whose entry heads the drain order, as a hot address does with ``l2_ready`` high, each
+  queued operation leaves on its own, about six cycles apart, and the address's samples wait meanwhile.
+- A combine reads its entry from the operand RAM when no other operation of the entry entered the bank's
+  pipeline in the three cycles before it. Such a combine costs its bank one input cycle when an entry leaves from
+  the operand RAM in the same cycle.
 - While ``l2_ready[k]`` is low, bank k combines or holds up to ``PENDING_ENTRIES`` (32) addresses. When its table
   or conflict queue is full it stops taking samples. Its lane in the expander then stops once its queue is full,
   and ``req_ready`` falls once the lane buffer holds four requests that this lane has not finished. Requests

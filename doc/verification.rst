@@ -298,9 +298,10 @@ Three survivors cannot be caught by a test within the specification (run 019 num
   reset clears, and every entry is written before it is read. The bank's reset lasts at least two cycles with
   ``test_mode`` low, because of the reset synchronizer, so the mutant changes nothing at the ports.
 
-On the RTL with the replay join (``signoff run signoff/cpa_top_d0.toml --only lock,design,bench,coverage,mutants``,
-run 062) the draw catches 29 of 30 over all modules and 17 of 20 in control logic, above the bar. Its survivors
-are the numbers 19, 103 and 108, which are the three above under the draw's new numbering, and 105: the head test
+On the current RTL (``signoff run signoff/cpa_top_d0.toml --only lock,design,bench,coverage,mutants``, run 063)
+the draw catches 29 of 30 over all modules and 17 of 20 in control logic, above the bar, as it did on the RTL of
+run 062. Its survivors are the numbers 19, 103 and 107, which are the three above under the draw's new numbering,
+and 105: the head test
 of the join (``join_ready``) stuck at 1, so that a replay joins the drain-order head. The locked bench never makes such a join. The bank unit bench has a test for it in the two traces of the
 models' ``JOIN_TAKES_HEAD`` switch: on a copy of the lookup without the head test and without the assertion that
 guards it, their L2 operation counts differ from a correct bank's.
@@ -381,34 +382,41 @@ D0 RTL
 D0 mends six faults of the function found on the built design (design review findings F to J and L) in both variants
 of the RTL. Each mend has a test that failed on the RTL of A0 to C1 and passes now, in the unit benches and in
 the regression bench ``tb/unit/cpa_top_regress_tb.sv``, which drives the unit at its ports from the inputs that
-showed the faults and was written from the specification without reading the RTL. ``make regress`` runs its twelve
+showed the faults and was written from the specification without reading the RTL. ``make regress`` runs its fifteen
 runs in both variants:
 
-========================= ============================================================================
-run                       what it checks
-========================= ============================================================================
-``config_spp``            a ``SPP_LOG2`` copy landing while requests are accepted; each request's words
-                          are exactly those of the old or the new configuration
-``config_pitch``          the same for ``SURFACE_PITCH`` 4096 to 12288 with 4x4 tiles
-``config_reset``          a register reset released while idle, requests from its release on
-``combine_ten``           ten ADDs to one word with ``l2_ready[0]`` toggling; no conflict
-``combine_stream``        2,000 such ADDs with ``l2_ready[0]`` high in a random half of the cycles; no
-                          conflict, and the stream within 2,000 + H + 15 + 6 x 32 cycles, H being the
-                          cycles with the port able
-``combine_store``         the same stream with its 21st request a STORE, against the stream without it on
-                          the same ``l2_ready[0]`` pattern; at most 4% more cycles and L2 operations, no
-                          more conflicts than the STORE and the requests accepted before the slice took it,
-                          and the word ends at the serial fold
-``combine_full_count``    4,000 ADDs to one word with ``l2_ready[0]`` low for 1,100 cycles, against the
-                          same stream after a 200-cycle stall; one L2 operation of count 1,023, at most
-                          66 conflicts, and a rate within 2% of the reference once the queue has emptied
-``statistics_stall``      ``STAT_REQUESTS`` equal to the requests accepted while a slice is blocked
-``statistics_stall_rate`` the same with RATE requests held in the ingress
-``fadd_threshold``        -FLT_MAX, -2^103, +2^127 chained; -inf or -FLT_MAX, and the mirror
-``fadd_double``           -2^127, -2^127, +2^127 chained; -inf, and the mirror
-``ahb_reset_write``       a write whose address phase ends 2 to 5 ``clk_ahb`` edges after a register
-                          reset reads back; ``ahb_hreadyout`` high during the reset
-========================= ============================================================================
+=========================== ============================================================================
+run                         what it checks
+=========================== ============================================================================
+``config_spp``              a ``SPP_LOG2`` copy landing while requests are accepted; each request's words
+                            are exactly those of the old or the new configuration
+``config_pitch``            the same for ``SURFACE_PITCH`` 4096 to 12288 with 4x4 tiles
+``config_reset``            a register reset released while idle, requests from its release on
+``combine_ten``             ten ADDs to one word with ``l2_ready[0]`` toggling; no conflict
+``combine_stream``          2,000 such ADDs with ``l2_ready[0]`` high in a random half of the cycles; no
+                            conflict, and the stream within 2,000 + H + 15 + 6 x 32 cycles, H being the
+                            cycles with the port able
+``combine_store``           the same stream with its 21st request a STORE, against the stream without it on
+                            the same ``l2_ready[0]`` pattern; at most 4% more cycles and L2 operations, no
+                            more conflicts than the STORE and the requests accepted before the slice took it,
+                            and the word ends at the serial fold
+``combine_full_count``      4,000 ADDs to one word with ``l2_ready[0]`` low for 1,100 cycles; one L2
+                            operation of count 1,023, at most 66 conflicts, and one sample a cycle once the
+                            queue has emptied (at most 2 cycles over the window)
+``join_wait_other_address`` slice 3 blocked while a queued ADD on word X waits to join X's entry at the
+                            head of the drain order; ten ADDs on word Y give exactly 9 combines, and 300 more
+                            are all taken while the slice stays blocked
+``hot_after_block``         3,000 one-sample requests on one word with ``l2_ready[0]`` low for 40 cycles,
+                            ADD, FADD, STORE and XOR; 2,000 samples from the 500th after the rise within 2
+                            cycles of 2,000 at the port and 4 at the slice, and each word's result
+``hot_after_block_turns``   the same ADD stream on two and on four words in turn
+``statistics_stall``        ``STAT_REQUESTS`` equal to the requests accepted while a slice is blocked
+``statistics_stall_rate``   the same with RATE requests held in the ingress
+``fadd_threshold``          -FLT_MAX, -2^103, +2^127 chained; -inf or -FLT_MAX, and the mirror
+``fadd_double``             -2^127, -2^127, +2^127 chained; -inf, and the mirror
+``ahb_reset_write``         a write whose address phase ends 2 to 5 ``clk_ahb`` edges after a register
+                            reset reads back; ``ahb_hreadyout`` high during the reset
+=========================== ============================================================================
 
 ``statistics_stall`` uses the literal input of the finding, where the port stops on a one-sample request, so the
 RATE requests behind it are never offered; ``statistics_stall_rate`` holds a RATE request in the ingress instead.
@@ -422,8 +430,8 @@ reference stream in the same run. ``combine_store`` draws its ``l2_ready[0]`` pa
 seeded by ``+seed``, so that both streams meet the same port. In ``combine_full_count`` every sample behind a
 queued one queues too, so the queued samples are the ``STAT_CONFLICTS`` samples that follow the operation of
 count 1,023. The queue has emptied at the edge at which the slice has taken the last of them, and the rate is
-counted at the request port from the first request accepted after that edge to the last. A window of fewer than
-1,000 requests fails.
+counted at the request port from the first request accepted after that edge to the last. The input buffers are
+full at that edge, so the port runs at the bank's rate. A window of fewer than 1,000 requests fails.
 
 We ran both on the current lookup (``make regress``, both variants) and on the lookup before the join, built with
 the same bench in a scratch folder that is not kept. The figures are the same in both variants:
@@ -431,14 +439,14 @@ the same bench in a scratch folder that is not kept. The figures are the same in
 =================================== ============================== ==============================
 figure (``+seed=1``)                lookup before the join         current lookup
 =================================== ============================== ==============================
-``combine_store`` cycles            2,512 without, 11,918 with     2,512 without, 2,562 with
-``combine_store`` L2 operations     510 without, 1,995 with        510 without, 518 with
+``combine_store`` cycles            2,512 without, 11,918 with     2,020 without, 2,065 with
+``combine_store`` L2 operations     510 without, 1,995 with        411 without, 419 with
 ``combine_store`` conflicts         1,980 (bound 24)               10 (bound 24)
-``combine_full_count`` cycles       18,936 (reference 4,966)       5,123 (reference 4,966)
-``combine_full_count`` operations   2,978                          797
+``combine_full_count`` cycles       18,936                         4,396
+``combine_full_count`` operations   2,978                          652
 ``combine_full_count`` conflicts    2,972 (bound 66)               64 (bound 66)
 queue empty at cycle                18,936, after the last request 1,488
-rate once the queue has emptied     not measured, no window        0.800 (reference 0.800)
+rate once the queue has emptied     not measured, no window        1.000 (2,760 cycles, bound 2,762)
 verdict                             both runs fail                 both runs pass
 =================================== ============================== ==============================
 
@@ -447,6 +455,37 @@ to 9 L2 operations, with 5 to 10 conflicts against bounds of 19 to 29. The check
 trip were seen to fail on scratch copies of the bench, which are not kept: a wrong expected fold, the STORE in
 the reference stream, no STORE at all, a 200-cycle stall for the full-count stream, a 1,100-cycle stall for the
 reference, and the rate window started at the rise of ``l2_ready[0]`` (0.755 against 0.800).
+
+``join_wait_other_address``, ``hot_after_block`` and ``hot_after_block_turns`` were added with the two mends of
+the bank's input stalls, and ``combine_full_count`` then changed from a comparison with its 200-cycle reference
+stream, which ran at 0.800 samples a cycle as well, to one sample a cycle. Before the mends a join that waited for
+the drain-order head stopped every sample of the bank, and a combine in stage R lost the operand RAM's read port to
+every drain, also when it took its entry value from a write in flight. The input of
+``join_wait_other_address`` comes from the fault report word for word. A check that slice 3 queued exactly 9
+samples on word X shows that the path to the port was full, and a mode of the bench's slice model holds
+``l2_ready[3]`` high until the slice has taken exactly three words. The hot streams are measured at the request
+port (2 cycles of margin) and at the slice, counting the samples in the words it takes (4 cycles, about one
+operation of five samples). All four runs fail on the RTL before the mends and pass now, in both variants, with
+the same figures in each:
+
+==================================== =========================================== ==============================
+figure (``+seed=1``)                 RTL before the mends                        current RTL
+==================================== =========================================== ==============================
+``join_wait_other_address``          0 combines on Y; 136 of 300 taken in 1,000  9 combines; 300 of 300 in 301
+                                     cycles                                      cycles
+``hot_after_block``, each class      2,458 cycles at the port, 2,500 at the      2,000 and 2,000
+                                     slice (from rest 2,000)
+``hot_after_block_turns``, two words 2,654 and 2,664                             2,000 and 2,000
+``hot_after_block_turns``, four      2,000 and 2,000                             2,000 and 2,000
+``combine_full_count`` window        3,450 cycles (0.800 a cycle)                2,760 cycles (1.000)
+==================================== =========================================== ==============================
+
+The four-word stream ran at full rate before the mends as well, so it only guards against a regression. The
+set-up check of ``join_wait_other_address`` and a wrong XOR operand in the expected result were seen to fail on
+scratch copies of the bench. The checks for no conflicts on Y, for exactly three words taken and for the final
+sample count were not seen to fail. The 300 combines on Y are printed and not asserted, because the interface
+also allows a sample to take a new entry, and the 1,000-cycle window is loose, because the specification gives
+no rate while ``l2_ready`` is low. The runs use one seed and draw nothing at random.
 
 Note that no replay was seen to combine. A scratch copy of the bench printed the L2 operations of both ``+seed=1``
 runs in the coarse variant, and every queued ADD left as an operation of count 1, 4 to 8 cycles after the one

@@ -76,7 +76,7 @@ module cpa_bank
   vector_t                 entry_unwaited;
   logic                    order_push;
   logic [ENTRY_W-1:0]      order_push_entry;
-  logic                    read_need;
+  logic                    read_need;          // stage R needs the operand RAM
   logic                    read_hold;
   logic                    issue;
   logic                    issue_first;
@@ -232,7 +232,6 @@ module cpa_bank
   assign r_operand = r_word_q[SMP_OPERAND_LSB +: OPERAND_W];
   assign r_opcode = r_word_q[SMP_OPCODE_LSB +: OPCODE_W];
   assign r_addr = r_word_q[SMP_ADDR_LSB +: LOCAL_ADDR_W];
-  assign read_need = r_valid_q & ~r_first_q;
   assign r_advance = r_valid_q & ~read_hold;
 
   always_ff @(posedge clk_core) begin
@@ -282,7 +281,11 @@ module cpa_bank
   assign r_same_c1 = c1_valid_q & (c1_entry_q == r_entry_q);
   assign r_same_c2 = c2_valid_q & (c2_entry_q == r_entry_q);
   assign r_same_w = w_write & (w_entry_q == r_entry_q);
-  assign r_read = read_need & ~drain_go & ~r_same_c1 & ~r_same_c2 & ~r_same_w;
+
+  // A combine that takes its entry value from a write in flight leaves the read port to the drain, so only a
+  // combine that needs the RAM can stall the lookup.
+  assign read_need = r_valid_q & ~r_first_q & ~r_same_c1 & ~r_same_c2 & ~r_same_w;
+  assign r_read = read_need & ~drain_go;
 
   // OPERAND RAM
   // The drain has the read port first. A combine in R that loses it holds there, and the lookup stalls.

@@ -38,7 +38,7 @@ module cpa_bank_lookup
   output logic [ENTRY_W-1:0]         order_push_entry,
 
   // pipeline
-  input  logic                       read_need,          // stage R holds a combine
+  input  logic                       read_need,          // stage R needs the operand RAM
   output logic                       read_hold,
   output logic                       issue,
   output logic                       issue_first,
@@ -169,11 +169,14 @@ module cpa_bank_lookup
   // is live with the replay's class and a count that is not full, the replay combines into it (join), as
   // a sample would: the entry already holds every earlier operation of its address, and every later one
   // waits behind the replay. A join never goes into the drain-order head, so that a hot head still
-  // drains, and l2_ready stays off the replay, which a late select cost the lookup some 500 cells.
+  // drains, and l2_ready stays off the replay, which a late select cost the lookup some 500 cells. A join
+  // that waits for the head to drain holds back only the samples that hit its entry. They would otherwise
+  // queue behind it one by one and fill the conflict queue with one address.
   vector_t join_ok;
   logic    replay_fresh;
   logic    join_held;
   logic    join_ready;
+  logic    queue_hit;                      // the sample hits the replay's entry
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
@@ -184,12 +187,12 @@ module cpa_bank_lookup
   assign replay_fresh = queue_valid & |(queue_onehot & valid_q & ~live_q);
   assign join_held = queue_valid & |(queue_onehot & join_ok);
   assign join_ready = join_held & ~|(queue_onehot & drain_onehot);
+  assign queue_hit = |(match & queue_onehot);
 
   // ACTION
   // Replays and the read-port stall come from registered state and are known early. The sample's own
-  // action waits for the match. A sample waits while a replay is a candidate, also in a cycle in which a
-  // join waits for the head to drain, so that no later sample of the address passes the replay. Data
-  // selects use replay_ready, because nothing issues in a cycle that the read port stalls.
+  // action waits for the match. A sample waits while a replay can issue, and the data selects use
+  // replay_ready, because nothing issues in a cycle that the read port stalls.
   logic replay_ready;
   logic replay;
   logic sample_turn;
@@ -199,13 +202,13 @@ module cpa_bank_lookup
   logic take_alloc;
 
   assign read_hold = drain_go & read_need;
-  assign replay_ready = replay_fresh | join_held;
-  assign replay = (replay_fresh | join_ready) & ~read_hold;
+  assign replay_ready = replay_fresh | join_ready;
+  assign replay = replay_ready & ~read_hold;
   assign sample_turn = sample_valid & ~read_hold & ~replay_ready;
   assign pipe = l2_ready & order_empty;
 
   assign take_combine = sample_turn & combine_hit;
-  assign take_conflict = sample_turn & hit & ~combine_hit & ~queue_full;
+  assign take_conflict = sample_turn & hit & ~combine_hit & ~queue_full & ~(join_held & queue_hit);
   assign take_alloc = sample_turn & ~hit & any_free;
 
   assign sample_pop = take_combine | take_conflict | take_alloc;
@@ -384,6 +387,7 @@ module cpa_bank_lookup
       assert (!(replay_fresh && join_held));
       assert ((joined & drain_onehot) == '0);
       assert (!(sample_pop && replay_ready));
+      assert (!(take_combine && queue_valid && queue_hit));
       assert (idle_q == idle_check);
       assert (unwaited_q == unwaited_check);
       for (int e = 0; e < N; e++) begin

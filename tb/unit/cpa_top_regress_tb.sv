@@ -130,7 +130,7 @@ module cpa_top_regress_tb;
   end
 
   // CORE DOMAIN
-  typedef enum int {READY_HIGH, READY_LOW, READY_TOGGLE, READY_HALF, READY_SCRIPT} ready_mode_t;
+  typedef enum int {READY_HIGH, READY_LOW, READY_TOGGLE, READY_HALF, READY_SCRIPT, READY_TAKES} ready_mode_t;
 
   typedef struct {
     bit [127:0] word;
@@ -148,6 +148,7 @@ module cpa_top_regress_tb;
 
   ready_mode_t  ready_mode[4];
   bit           ready_script[4][$];   // READY_SCRIPT: one value a cycle, then high
+  int           ready_takes[4];       // READY_TAKES: high until the slice has taken this many more words
   int unsigned  ready_high_edges[4];
   int unsigned  slice0_high_at[int];   // edges with l2_ready[0] high, up to each edge
   bit [127:0]   request_queue[$];
@@ -192,6 +193,7 @@ module cpa_top_regress_tb;
     l2_ready = 4'b1111;
     for (int k = 0; k < 4; k++) begin
       ready_mode[k] = READY_HIGH;
+      ready_takes[k] = 0;
       ready_high_edges[k] = 0;
     end
   end
@@ -242,6 +244,9 @@ module cpa_top_regress_tb;
         take.at_edge = core_edges;
         takes.push_back(take);
         last_take_edge = core_edges;
+        if (ready_mode[k] == READY_TAKES) begin
+          ready_takes[k]--;
+        end
         if (scoreboard_on && !model.check_l2(k, take.word, why, retired)) begin
           fail($sformatf("slice %0d address %08h %s count %0d operand %08h: %s", k, take.word[65:36],
                          opcode_name(take.word[35:32]), take.word[75:66], take.word[31:0], why));
@@ -275,6 +280,7 @@ module cpa_top_regress_tb;
         READY_TOGGLE: ready[k] = ~l2_ready[k];
         READY_HALF: ready[k] = 1'($urandom_range(1));
         READY_SCRIPT: ready[k] = (ready_script[k].size() > 0) ? ready_script[k].pop_front() : 1'b1;
+        READY_TAKES: ready[k] = ready_takes[k] > 0;
         default: ready[k] = 1'b1;
       endcase
     end
@@ -1020,16 +1026,17 @@ module cpa_top_regress_tb;
   endtask
 
   // 4,000 ADD 1 on one word with l2_ready[0] low for the first 1,100 cycles, which fills an entry to its full
-  // count and the conflict queue behind it, against the same stream after a 200-cycle stall that fills no count.
+  // count and the conflict queue behind it, and the same stream after a 200-cycle stall that fills no count.
   // Every sample after a queued one queues too, so the queued samples are the STAT_CONFLICTS samples that follow
-  // the full entry in arrival order. The queue has emptied once the slice has taken them, and the rate is measured
-  // over the requests accepted after that edge.
+  // the full entry in arrival order. The queue has emptied once the slice has taken them, and from the first
+  // request accepted after that edge the bank must take one sample a cycle. The input buffers are full at that
+  // edge, so the request port then runs at the rate of the bank.
   localparam int FULL_STALL = 1100;
   localparam int SHORT_STALL = 200;
   // Two samples beyond the queue's depth are allowed, for the input head register and the lookup stage.
   localparam int FULL_CONFLICT_BOUND = QUEUE_DEPTH + 2;
   localparam int RATE_WINDOW_MIN = 1000;
-  localparam real RATE_MARGIN = 0.02;
+  localparam int RATE_CYCLE_MARGIN = 2;     // handshake slack over the whole window
 
   task automatic test_combine_full_count();
     bit [3:0] opcodes[$];
@@ -1042,6 +1049,7 @@ module cpa_top_regress_tb;
     int empty_edge;
     int from;
     int to;
+    int full_cycles;
     real full_rate;
     real reference_rate;
 
@@ -1074,13 +1082,14 @@ module cpa_top_regress_tb;
     while (from < to && accepted[full.first + from].at_edge <= empty_edge) begin
       from++;
     end
+    full_cycles = accepted[full.first + to].at_edge - accepted[full.first + from].at_edge;
     full_rate = (to - from >= RATE_WINDOW_MIN) ? accept_rate(full, from, to) : 0.0;
     reference_rate = (to - from >= RATE_WINDOW_MIN) ? accept_rate(reference, from, to) : 0.0;
 
-    $display("FIGURES combine_full_count: stall %0d: %0d cycles, %0d L2 operations (%0d at count %0d), %0d combines, %0d conflicts, queue empty at cycle %0d; stall %0d: %0d cycles, %0d L2 operations, %0d conflicts; requests %0d to %0d: %0.3f and %0.3f samples a cycle",
+    $display("FIGURES combine_full_count: stall %0d: %0d cycles, %0d L2 operations (%0d at count %0d), %0d combines, %0d conflicts, queue empty at cycle %0d; stall %0d: %0d cycles, %0d L2 operations, %0d conflicts; requests %0d to %0d: %0d cycles (bound %0d), %0.3f and %0.3f samples a cycle",
              FULL_STALL, full.cycles, full.l2_ops, full.full_ops, MAX_COUNT, full.combines, full.conflicts,
              empty_edge - accepted[full.first].at_edge, SHORT_STALL, reference.cycles, reference.l2_ops,
-             reference.conflicts, from, to, full_rate, reference_rate);
+             reference.conflicts, from, to, full_cycles, to - from + RATE_CYCLE_MARGIN, full_rate, reference_rate);
     if (full.full_ops == 0) begin
       fail($sformatf("no L2 operation with count %0d, so the stall did not fill an entry", MAX_COUNT));
     end
@@ -1093,10 +1102,334 @@ module cpa_top_regress_tb;
     if (to - from < RATE_WINDOW_MIN) begin
       fail($sformatf("the last queued sample left after request %0d of %0d was accepted, too late to measure a rate",
                      from, to + 1));
-    end else if (full_rate < reference_rate * (1.0 - RATE_MARGIN)) begin
-      fail($sformatf("once its queue has emptied the bank takes %0.3f samples a cycle, after a short stall %0.3f",
-                     full_rate, reference_rate));
+    end else if (full_cycles > to - from + RATE_CYCLE_MARGIN) begin
+      fail($sformatf("once its queue has emptied the bank takes %0d samples in %0d cycles (%0.3f a cycle), bound %0d",
+                     to - from, full_cycles, full_rate, to - from + RATE_CYCLE_MARGIN));
     end
+  endtask
+
+  // JOIN WAITING FOR THE DRAIN-ORDER HEAD
+  // Slice 3 is blocked, and four words on other addresses fill the path from its bank to the port. ADD, STORE
+  // and eight ADDs on word X then queue nine samples behind X's entry. The slice takes three words, so X's ADD
+  // and the STORE drain, the first queued ADD takes X anew at the head of the drain order, and the second waits
+  // to join it. Samples on word Y must still be taken: the first allocates an entry and the others combine into
+  // it, because that entry is not the head, holds their class and is far from a full count.
+  localparam int JOIN_SLICE = 3;
+  localparam int JOIN_X = JOIN_SLICE + 4 * 10;
+  localparam int JOIN_Y = JOIN_SLICE + 4 * 20;
+  localparam int JOIN_QUEUED = 9;
+  localparam int JOIN_FIRST_Y = 10;
+  localparam int JOIN_MORE_Y = 300;
+  localparam int JOIN_WINDOW = 1000;
+
+  task automatic wait_accepted(int timeout, string where);
+    int waited;
+    waited = 0;
+    while (request_queue.size() != 0 || offering) begin
+      @(core_tick);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("%s: %0d requests not accepted after %0d cycles", where,
+                       request_queue.size() + int'(offering), timeout));
+        finish_test();
+      end
+    end
+  endtask
+
+  task automatic test_join_wait_other_address();
+    bit [31:0] before_x[5];
+    bit [31:0] before_y[5];
+    bit [31:0] after_ten[5];
+    bit [31:0] after_more[5];
+    int first_take;
+    int base_requests;
+    int start_edge;
+    int done_edge;
+    int taken_y;
+    int release_edge;
+    int slice_ops;
+
+    bring_up(4'h0, 32'd0, 32'd0, 32'h40);
+    wait_quiet(20, 2000, "idle");
+    ready_mode[JOIN_SLICE] = READY_LOW;
+
+    // fill the path to the port
+    for (int i = 1; i <= 4; i++) begin
+      request_queue.push_back(sample_word(OP_ADD, JOIN_SLICE + 4 * i, 0, 32'(i), 64'h1));
+    end
+    wait_accepted(200, "four words");
+    wait_core(40);
+    read_statistics(before_x);
+
+    // nine samples wait on X
+    request_queue.push_back(sample_word(OP_ADD, JOIN_X, 0, 32'h10, 64'h1));
+    request_queue.push_back(sample_word(OP_STORE, JOIN_X, 0, 32'h100, 64'h1));
+    for (int i = 0; i < JOIN_QUEUED - 1; i++) begin
+      request_queue.push_back(sample_word(OP_ADD, JOIN_X, 0, 32'h1000 + 32'(i), 64'h1));
+    end
+    wait_accepted(200, "word X");
+    wait_core(40);
+
+    // three words out
+    first_take = takes.size();
+    ready_takes[JOIN_SLICE] = 3;
+    ready_mode[JOIN_SLICE] = READY_TAKES;
+    wait_core(200);
+    ready_mode[JOIN_SLICE] = READY_LOW;
+    if (ready_takes[JOIN_SLICE] != 0) begin
+      fail($sformatf("slice %0d took %0d words instead of 3", JOIN_SLICE, 3 - ready_takes[JOIN_SLICE]));
+    end
+    wait_core(100);
+    read_statistics(before_y);
+
+    // ten samples on Y
+    base_requests = accepted_requests;
+    for (int i = 0; i < JOIN_FIRST_Y; i++) begin
+      request_queue.push_back(sample_word(OP_ADD, JOIN_Y, 0, 32'h2_0000 + 32'(i), 64'h1));
+    end
+    wait_core(200);
+    read_statistics(after_ten);
+
+    // 300 more on Y
+    start_edge = core_edges;
+    for (int i = 0; i < JOIN_MORE_Y; i++) begin
+      request_queue.push_back(sample_word(OP_ADD, JOIN_Y, 0, 32'h3_0000 + 32'(i), 64'h1));
+    end
+    done_edge = -1;
+    for (int i = 0; i < JOIN_WINDOW && done_edge < 0; i++) begin
+      @(core_tick);
+      if (accepted_requests - base_requests == JOIN_FIRST_Y + JOIN_MORE_Y) begin
+        done_edge = last_accept_edge;
+      end
+    end
+    taken_y = int'(accepted_requests - base_requests) - JOIN_FIRST_Y;
+    read_statistics(after_more);
+
+    // release and drain
+    release_edge = core_edges;
+    ready_mode[JOIN_SLICE] = READY_HIGH;
+    wait_quiet(50, 5000, "release");
+    slice_ops = 0;
+    for (int t = first_take; t < takes.size(); t++) begin
+      if (takes[t].slice == JOIN_SLICE) begin
+        slice_ops++;
+      end
+    end
+
+    $display("FIGURES join_wait_other_address: word X %0d conflicts; ten on Y %0d combines, %0d conflicts; %0d of %0d more on Y taken in %0d cycles (window %0d), %0d combines, %0d conflicts; after the release %0d L2 operations on slice %0d, quiet %0d cycles later",
+             before_y[4] - before_x[4], after_ten[3] - before_y[3], after_ten[4] - before_y[4], taken_y, JOIN_MORE_Y,
+             done_edge < 0 ? JOIN_WINDOW : done_edge - start_edge, JOIN_WINDOW, after_more[3] - after_ten[3],
+             after_more[4] - after_ten[4], slice_ops, JOIN_SLICE, last_take_edge - release_edge);
+
+    // Nine conflicts show that the path was full, since an ADD entry at the head with the port able would have
+    // let the STORE take an entry of its own.
+    if (before_y[4] - before_x[4] != JOIN_QUEUED) begin
+      fail($sformatf("bench: %0d samples on word X entered the conflict queue, expected %0d", before_y[4] - before_x[4],
+                     JOIN_QUEUED));
+    end
+    if (after_ten[3] - before_y[3] != JOIN_FIRST_Y - 1) begin
+      fail($sformatf("ten ADDs on word %0h gave %0d combines while a join on word %0h waited, expected %0d", JOIN_Y,
+                     after_ten[3] - before_y[3], JOIN_X, JOIN_FIRST_Y - 1));
+    end
+    if (after_more[4] != before_y[4]) begin
+      fail($sformatf("%0d samples on word %0h entered the conflict queue", after_more[4] - before_y[4], JOIN_Y));
+    end
+    if (taken_y != JOIN_MORE_Y) begin
+      fail($sformatf("the request port took %0d of %0d more ADDs on word %0h in %0d cycles while slice %0d was blocked",
+                     taken_y, JOIN_MORE_Y, JOIN_Y, JOIN_WINDOW, JOIN_SLICE));
+    end
+  endtask
+
+  // HOT WORDS AFTER A BLOCK
+  // 3,000 one-sample requests on slice 0, offered one a cycle, on one word or on two or four in turn, with
+  // l2_ready[0] low for the first 40 cycles and high from then on. The block leaves one entry a word, which
+  // reaches the port within 6 x PENDING_ENTRIES cycles of the rise, so from the 500th sample after the rise the
+  // bank must take one sample a cycle. The rate is measured over the next 2,000 samples, at the request port and
+  // at the slice. The port alone would hide a slow bank until the input buffers fill.
+  localparam int HOT_BLOCK = 40;
+  localparam int HOT_REQUESTS = 3000;
+  localparam int HOT_SKIP = 500;
+  localparam int HOT_WINDOW = 2000;
+  // The port offers one request a cycle, so two cycles are slack for the handshake. At the slice both ends of the
+  // window fall on L2 operations, and a hot word taken at one sample a cycle leaves in operations of about five
+  // samples, so the window may be off by four cycles.
+  localparam int HOT_PORT_MARGIN = 2;
+  localparam int HOT_SLICE_MARGIN = 4;
+
+  typedef struct {
+    int port_cycles;
+    int slice_cycles;
+    int l2_ops;
+    int largest;
+    int combines;
+    int conflicts;
+  } hot_result_t;
+
+  task automatic hot_stream(string name, bit [3:0] opcode, int words, int block, output hot_result_t result);
+    bit [31:0] start_counts[5];
+    bit [31:0] end_counts[5];
+    bit [31:0] memory[int];
+    bit [31:0] expected[int];
+    bit [31:0] operand;
+    bit script[$];
+    int word;
+    int first;
+    int first_take;
+    int rise_edge;
+    int from;
+    int to;
+    int samples;
+    int slice_from;
+    int slice_to;
+    l2_word_t w;
+
+    read_statistics(start_counts);
+    @(core_tick);
+    first = accepted.size();
+    first_take = takes.size();
+    stall_script(block, script);
+    ready_script[0] = script;
+    ready_mode[0] = READY_SCRIPT;
+    for (int i = 0; i < HOT_REQUESTS; i++) begin
+      word = HOT_WORD + 4 * (i % words);
+      case (opcode)
+        OP_ADD: operand = 32'd1;
+        OP_FADD: operand = 32'h3F80_0000;
+        default: operand = 32'(i) * 32'h9E37_79B9 + 32'd1;
+      endcase
+      expected[word] = combine(opcode, expected.exists(word) ? expected[word] : 32'd0, operand);
+      request_queue.push_back(sample_word(opcode, word, 0, operand, 64'h1));
+    end
+
+    // edge of the rise, or of the first accept from rest
+    if (block > 0) begin
+      while (s_l2_ready[0] !== 1'b0) begin
+        @(core_tick);
+      end
+      while (s_l2_ready[0] !== 1'b1) begin
+        @(core_tick);
+      end
+      rise_edge = core_edges;
+    end else begin
+      while (accepted.size() == first) begin
+        @(core_tick);
+      end
+      rise_edge = accepted[first].at_edge;
+    end
+    wait_quiet(400, 40000, name);
+    ready_mode[0] = READY_HIGH;
+    read_statistics(end_counts);
+
+    // window at the request port
+    from = 0;
+    while (accepted[first + from].at_edge < rise_edge) begin
+      from++;
+    end
+    from += HOT_SKIP - 1;
+    to = from + HOT_WINDOW;
+    if (to >= HOT_REQUESTS) begin
+      fail($sformatf("%s: %0d requests accepted before the rise leave too few to measure", name, from - HOT_SKIP + 1));
+      result.port_cycles = -1;
+    end else begin
+      result.port_cycles = accepted[first + to].at_edge - accepted[first + from].at_edge;
+    end
+
+    // window at the slice, and the memory image of each word
+    result.l2_ops = 0;
+    result.largest = 0;
+    samples = 0;
+    slice_from = -1;
+    slice_to = -1;
+    for (int t = first_take; t < takes.size(); t++) begin
+      w = decode_l2(takes[t].word);
+      if (takes[t].slice != 0 || !expected.exists(int'(w.address))) begin
+        fail($sformatf("%s: slice %0d took an operation on word %0h", name, takes[t].slice, w.address));
+        continue;
+      end
+      result.l2_ops++;
+      samples += int'(w.count);
+      if (int'(w.count) > result.largest) begin
+        result.largest = int'(w.count);
+      end
+      if (slice_from < 0 && samples >= HOT_SKIP) begin
+        slice_from = takes[t].at_edge;
+      end
+      if (slice_to < 0 && samples >= HOT_SKIP + HOT_WINDOW) begin
+        slice_to = takes[t].at_edge;
+      end
+      memory[int'(w.address)] = combine(w.opcode, memory.exists(int'(w.address)) ? memory[int'(w.address)] : 32'd0,
+                                        w.operand);
+    end
+    result.slice_cycles = (slice_from < 0 || slice_to < 0) ? -1 : slice_to - slice_from;
+    result.combines = int'(end_counts[3] - start_counts[3]);
+    result.conflicts = int'(end_counts[4] - start_counts[4]);
+
+    $display("%s: from sample %0d after the rise, %0d samples take %0d cycles at the request port and %0d at the slice; %0d L2 operations (largest count %0d), %0d combines, %0d conflicts",
+             name, HOT_SKIP, HOT_WINDOW, result.port_cycles, result.slice_cycles, result.l2_ops, result.largest,
+             result.combines, result.conflicts);
+    if (samples != HOT_REQUESTS) begin
+      fail($sformatf("%s: the slice took %0d samples, expected %0d", name, samples, HOT_REQUESTS));
+    end
+    foreach (expected[a]) begin
+      if (!memory.exists(a) || memory[a] != expected[a]) begin
+        fail($sformatf("%s: word %0h ends at %08h, expected %08h", name, a, memory.exists(a) ? memory[a] : 32'd0,
+                       expected[a]));
+      end
+    end
+    if (result.port_cycles < 0 || result.port_cycles > HOT_WINDOW + HOT_PORT_MARGIN) begin
+      fail($sformatf("%s: %0d samples take %0d cycles at the request port, bound %0d", name, HOT_WINDOW,
+                     result.port_cycles, HOT_WINDOW + HOT_PORT_MARGIN));
+    end
+    if (result.slice_cycles < 0 || result.slice_cycles > HOT_WINDOW + HOT_SLICE_MARGIN) begin
+      fail($sformatf("%s: %0d samples take %0d cycles at the slice, bound %0d", name, HOT_WINDOW, result.slice_cycles,
+                     HOT_WINDOW + HOT_SLICE_MARGIN));
+    end
+  endtask
+
+  function automatic string hot_text(string text, string name, hot_result_t result);
+    string item;
+    item = $sformatf("%s %0d/%0d cycles, %0d L2 operations, %0d conflicts", name, result.port_cycles,
+                     result.slice_cycles, result.l2_ops, result.conflicts);
+    if (text.len() == 0) begin
+      return item;
+    end
+    return {text, "; ", item};
+  endfunction
+
+  // One word: ADD from rest, then ADD, FADD, STORE and XOR after the block.
+  task automatic test_hot_after_block();
+    hot_result_t result;
+    string text;
+
+    bring_up(4'h0, 32'd0, 32'd0, 32'h40);
+    text = "";
+    hot_stream("ADD from rest", OP_ADD, 1, 0, result);
+    text = hot_text(text, "ADD from rest", result);
+    hot_stream("ADD after the block", OP_ADD, 1, HOT_BLOCK, result);
+    text = hot_text(text, "ADD", result);
+    hot_stream("FADD after the block", OP_FADD, 1, HOT_BLOCK, result);
+    text = hot_text(text, "FADD", result);
+    hot_stream("STORE after the block", OP_STORE, 1, HOT_BLOCK, result);
+    text = hot_text(text, "STORE", result);
+    hot_stream("XOR after the block", OP_XOR, 1, HOT_BLOCK, result);
+    text = hot_text(text, "XOR", result);
+    $display("FIGURES hot_after_block: %0d samples from sample %0d after the rise, port/slice cycles (bounds %0d/%0d): %s",
+             HOT_WINDOW, HOT_SKIP, HOT_WINDOW + HOT_PORT_MARGIN, HOT_WINDOW + HOT_SLICE_MARGIN, text);
+  endtask
+
+  // ADD on two and on four words in turn after the block.
+  task automatic test_hot_after_block_turns();
+    hot_result_t result;
+    string text;
+
+    bring_up(4'h0, 32'd0, 32'd0, 32'h40);
+    text = "";
+    hot_stream("ADD on two words", OP_ADD, 2, HOT_BLOCK, result);
+    text = hot_text(text, "two words", result);
+    hot_stream("ADD on four words", OP_ADD, 4, HOT_BLOCK, result);
+    text = hot_text(text, "four words", result);
+    $display("FIGURES hot_after_block_turns: %0d samples from sample %0d after the rise, port/slice cycles (bounds %0d/%0d): %s",
+             HOT_WINDOW, HOT_SKIP, HOT_WINDOW + HOT_PORT_MARGIN, HOT_WINDOW + HOT_SLICE_MARGIN, text);
   endtask
 
   // STATISTICS DURING A STALL
@@ -1272,6 +1605,9 @@ module cpa_top_regress_tb;
       "combine_stream": test_combine_stream();
       "combine_store": test_combine_store();
       "combine_full_count": test_combine_full_count();
+      "join_wait_other_address": test_join_wait_other_address();
+      "hot_after_block": test_hot_after_block();
+      "hot_after_block_turns": test_hot_after_block_turns();
       "statistics_stall": test_statistics_stall(1'b0);
       "statistics_stall_rate": test_statistics_stall(1'b1);
       "fadd_threshold": test_fadd_threshold();
