@@ -11,14 +11,15 @@ exists, with rumur (Debian package, v2025.02.02). There are two models:
   C2, W, the L2 output register) with all its tables.
 
 Both pass. Every faulty rule named in the reviews, the rule that made the
-drain-order head queue samples of its own class and the replay rule from
-before the join (R10) were put back behind compile-time switches, and so
-were three hazards of the join. Each switch fails with the property we
-expected. Two more switches shorten the model's two timing bounds by one
-cycle, and both fail. The counterexamples are in
-``tests/cases/murphi_*.txt`` as directed tests. The rules we had to add
-where the specification text left a choice open are in `Decisions`_. They
-are part of the specification.
+drain-order head queue samples of its own class, the replay rule from
+before the join (R10) and the two input stalls that the bank had before
+run 063 (R6, R10) were put back behind compile-time switches, and so were
+three hazards of the join and two of the current input stalls. Each switch
+fails with the property we expected. Two more switches shorten the
+model's two timing bounds by one cycle, and both fail. The counterexamples
+are in ``tests/cases/murphi_*.txt`` as directed tests. The rules we had to
+add where the specification text left a choice open are in `Decisions`_.
+They are part of the specification.
 
 Running
 -------
@@ -32,27 +33,31 @@ case files from the switch runs' traces (``model/murphi_trace_to_case.py``).
 The correct models run on two threads; the switch runs on one, so that the
 counterexample, and hence the case file, is the same on every run.
 
-Measured with ``make model-cases`` on the development machine (15 cores,
-shared with other jobs; the verifiers use 2):
+Measured with ``make model`` in run 063 on the development machine (15
+cores, shared with other jobs; the verifiers use 2):
 
 =======================  ==========  ================  ===========  =========
 model                    state bits  states            rules        time
 =======================  ==========  ================  ===========  =========
-cpa_bank_pipeline        400         1,403,685         14,036,850   125 s
-cpa_bank_messages        321         2,383,183         8,643,156    162 s
-each switch run          n/a         7 to 2,545,414    n/a          <= 123 s
+cpa_bank_pipeline        402         1,581,261         15,812,610   139 s
+cpa_bank_messages        321         2,396,839         8,681,040    184 s
+each switch run          n/a         7 to 2,592,968    n/a          <= 164 s
 =======================  ==========  ================  ===========  =========
 
 Most of the message model's time is rumur's liveness proof, which runs on
-one thread. Nineteen of the 24 switch runs stop within 13 s. The search
+one thread. Twenty-three of the 30 switch runs stop within 9 s. The search
 is breadth first, so a run whose counterexample is long visits every state
-up to that depth. The slow ones are JOIN_TAKES_HEAD (1,133,970 states,
-123 s) and JOIN_FULL_ENTRY (778,459 states, 79 s) in the pipeline model,
-whose counterexamples run to cycles 11 and 10, and JOIN_TAKES_HEAD
-(922,291 states, 27 s), JOIN_ANY_CLASS (2,018,849 states, 50 s) and
-JOIN_FULL_ENTRY (2,545,414 states, 67 s) in the message model. The whole
-``make model-cases``, with rumur and the C compiler for all 26 runs, took
-20 minutes in the run for the current join rule.
+up to that depth. The slow ones are JOIN_TAKES_HEAD (1,210,850 states,
+164 s), JOIN_FULL_ENTRY (843,570 states, 101 s), FORWARD_READS_RAM (626,921
+states, 62 s) and JOIN_ANY_CLASS (278,133 states, 19 s) in the pipeline
+model, whose counterexamples run to cycles 11, 10, 9 and 8, and
+JOIN_TAKES_HEAD (922,291 states, 29 s), JOIN_ANY_CLASS (2,040,891 states,
+65 s) and JOIN_FULL_ENTRY (2,592,968 states, 85 s) in the message model.
+The pipeline run of JOIN_TAKES_HEAD is the closest to the 300 s limit. The
+whole ``make model`` took 31.5 minutes in run 063. ``make model-cases``,
+with rumur and the C compiler for all 32 runs, took 34.3 minutes in the
+same run, with the correct models at 160 s and 196 s, and it rewrote all 30
+case files.
 
 Data abstraction
 ----------------
@@ -91,14 +96,15 @@ L2                         l2_ready/cycle    2 credits         skid buffer
 Addresses are a ``scalarset`` and rumur's symmetry reduction folds A and B
 together. In case files the first address seen is called A.
 
-The pipeline model's combine count is full at 3. At 4, with the current
-join rule, it passes with 3,044,321 states in 284 s on the same machine,
-too close to the time limit.
-The cut leaves out one case: four operations of one entry in flight at
-once, in R, C1, C2 and W, with the bypass from the youngest of three. The
-in-flight counter's width (R14) and that bypass are left to the RTL's own
-assertions and to the bank testbench's full-count and hot-entry streams,
-which keep four operations of one entry in flight.
+The pipeline model's combine count is full at 3. At 4 it passed with
+3,044,321 states in 284 s on the same machine in run 062, with the join
+rule of R10 but the input stalls from before run 063, too close to the
+time limit. We have not run it at 4 since. The cut leaves out one case:
+four operations of one entry in flight at once, in R, C1, C2 and W, with
+the bypass from the youngest of three. The in-flight counter's width (R14)
+and that bypass are left to the RTL's own assertions and to the bank
+testbench's full-count and hot-entry streams, which keep four operations
+of one entry in flight.
 
 A conflict queue of 2 lets at most one join follow a fresh replay into the
 same entry, and no join fills a count while another sample waits behind
@@ -109,8 +115,9 @@ ADD A, with STORE A, ADD A and ADD A waiting on its entry, the three
 replays follow one another at the head and need more than 20 cycles. With
 the bound raised to 40 it passes (2,804,543 states, 284 s). The drain bound
 of 20 holds for a queue of 2 only. These runs predate the current join
-rule. They were made while a join could still go into the drain-order
-head with ``l2_ready`` low, and we have not repeated them.
+rule and the input stalls of run 063. They were made while a join could
+still go into the drain-order head with ``l2_ready`` low, and we have not
+repeated them.
 
 Pipeline model
 --------------
@@ -131,6 +138,12 @@ registers and the L2 output register. Ghost state, not in the RTL: an owner
 id per allocation (carried by each op and each RAM word), the run each
 entry's content has committed to in L, the outstanding count per address,
 and a counter of port-able cycles the drain head has waited.
+
+The operand RAM has one read port, and its address follows the drain, as
+in the RTL. In the drain's cycle the port returns the head's word whatever
+R asked for, so a combine in R that needs the RAM is held (R6), and the
+switch FORWARD_READS_RAM shows what a combine that used that word would
+fold.
 
 Idle fields are undefined (free entries, empty queue slots, bubbles), and a
 new allocation takes the lowest owner id that no write in flight to that
@@ -171,6 +184,11 @@ head in the cycle in which it issues it, so no drain request can fall
 between the decision and the join. A fresh REPLAY stays two steps, because
 nothing but the replay changes a drained, waiting entry.
 
+The lookup takes no SAMPLE while a REPLAY is in flight, while the
+conflict-queue head's entry has drained or while the head can join. While
+the head waits to join the drain-order head, every SAMPLE is looked up
+except one that hits the head's entry, which is not sent yet (R10).
+
 There is no clock, so every interleaving is explored: any pipeline latency,
 any L2 latency, any delay between the drain unit choosing an entry and the
 entry handing out its word. The window between DRAIN_REQ being sent and
@@ -179,7 +197,10 @@ may be looked up inside it. The pipeline is one in-order channel of 3 ops.
 
 It leaves out: the operand RAM's read port and the bypass (an op carries
 the content it will write; the pipeline model checks how it gets it), and
-therefore finding 4. A sample that would stall is simply not sent yet.
+therefore finding 4 and the read-port stall of R6. The switches
+FORWARD_CLAIMS_PORT and FORWARD_READS_RAM exist in the pipeline model only,
+and the message model's ``stall_cause`` covers the input stall of R10
+alone. A sample that would stall is simply not sent yet.
 
 Properties
 ----------
@@ -203,7 +224,10 @@ property                                   kind         model  statement
                                                                class and count committed in L)
 ``order``                                  invariant /  both   a word's run starts with the oldest
                                            error               sample of its address that has not
-                                                               left: ops leave in arrival order
+                                                               left, and a combine or join adds the
+                                                               very next sample of its address to
+                                                               the entry's run: ops leave in arrival
+                                                               order
 ``finding1_drain_lookup_race``             invariant    both   waiter counts equal the conflict-queue
                                            (+ error)           samples naming the entry; an entry
                                                                with waiters is valid with their tag;
@@ -230,6 +254,15 @@ property                                   kind         model  statement
                                                                cycle unless R is held (R6); message
                                                                model: no sample is looked up while
                                                                such a head waits
+``stall_cause``                            invariant    both   an offered sample that the lookup
+                                                               does not take waits for a replay
+                                                               that issues, for a combine in R that
+                                                               needs the RAM while the drain reads
+                                                               (pipe), for a free entry or queue
+                                                               slot, or because it hits the entry
+                                                               of a join that waits for the
+                                                               drain-order head; message model: or
+                                                               for a due SEAL or a full op channel
 ``deadlock_bounded_drain``                 rule guard   pipe   from every state, with l2_ready high
                                                                and no new sample, the bank is idle
                                                                within 20 cycles
@@ -242,9 +275,19 @@ rumur deadlock detection                   deadlock     both   no state without 
 =========================================  ===========  =====  ======================================
 
 In the pipeline model the checks that belong to an event (W, drain read,
-word sent) set a ghost flag and a top-level invariant of the property's
-name tests it, so every property is an invariant. In the message model they
-are ``error`` statements in the handler.
+word sent, a combine or join in L) set a ghost flag and a top-level
+invariant of the property's name tests it, so every property is an
+invariant. In the message model they are ``error`` statements in the
+handler.
+
+``stall_cause`` restates the stall rules of R6 and R10, so it holds by
+construction on the adopted models and cannot fail there. It only tells
+the earlier stalls from the current ones (the switches JOIN_WAIT_HOLDS_ALL
+and FORWARD_CLAIMS_PORT fail it). Neither model measures what a stall
+costs. The rate that the current rules keep is measured at the unit's
+ports by the regression runs ``join_wait_other_address``,
+``hot_after_block`` and ``hot_after_block_turns`` (Verification, section
+D0 RTL).
 
 ``deadlock_bounded_drain`` runs the cycle function on a copy of the state
 (port able, no input) for up to 20 cycles. It is evaluated in a rule guard
@@ -299,7 +342,14 @@ JOIN_ANY_CLASS             ``data_no_loss`` (pipeline),                both
                            ``data_run`` (messages)
 JOIN_FULL_ENTRY            ``data_no_loss`` (pipeline),                both
                            ``data_run`` (messages)
+JOIN_WAIT_HOLDS_ALL        ``stall_cause``                             both
+SAMPLE_PASSES_WAITER       ``order``                                   both
+FORWARD_CLAIMS_PORT        ``stall_cause``                             pipeline
+FORWARD_READS_RAM          ``data_no_loss``                            pipeline
 =========================  ==========================================  ========
+
+These are 18 switch runs of the pipeline model and 12 of the message
+model, 30 in all.
 
 The case files are ``tests/cases/murphi_<model>_<switch>.txt`` (for example
 ``murphi_pipeline_buggy_write_pending_bit.txt``). The pipeline traces, and
@@ -339,10 +389,12 @@ NO_WRITE_PENDING (finding 2)
     count.
 
 HIT_WINS_READ_PORT (finding 4)
-    Cycle 0 A allocates e0; cycle 3 ``l2_ready`` is high, e0 leaves the
-    match and A allocates e1; cycle 4 A combines into e1; cycle 5 e0 is
-    eligible and ``l2_ready`` high but R holds the hit to e1, which keeps
-    the read port. Failing rule: the hit wins the port.
+    Cycle 0 A allocates e0; cycle 1 ``l2_ready`` is high, e0 leaves the
+    match and A allocates e1. The writes of e0 and e1 pass W in cycles 4
+    and 5, and in cycle 5 A combines into e1. In cycle 6 the combine is in
+    R with no write to e1 in flight, so it must read the RAM, while e0 is
+    eligible and ``l2_ready`` is high. The combine keeps the read port and
+    e0 does not drain. Failing rule: the hit wins the port.
 
 HEAD_TAKES_COMBINES (finding 4, hot entry)
     Cycle 0 A allocates e0; ``l2_ready`` high from cycle 1; cycle 4 A
@@ -396,6 +448,37 @@ JOIN_FULL_ENTRY
     cycle 10 does not hold the count of its run. Failing rule: no
     full-count test.
 
+JOIN_WAIT_HOLDS_ALL (the input stall before run 063)
+    The first cycles are those of JOIN_TAKES_HEAD: ADD A allocates e0, two
+    STOREs to A wait on it in cycles 4 and 5, the drain reads e0 in cycle
+    5, and in cycle 6 the first STORE takes e0 anew, which is then the only
+    entry in the drain order. The second STORE waits to join e0 at the
+    head. In cycle 7 ``l2_ready`` is low and ADD B is offered. It could
+    allocate a free entry, but the lookup holds it. Failing rule: a join
+    that waits for the head holds every sample.
+
+SAMPLE_PASSES_WAITER
+    The same cycles 0 to 6. In cycle 7 STORE A hits e0, whose waiter is the
+    second STORE, and combines into it as if e0 had no waiter. Its sample
+    passes the waiting STORE. Failing rule: the waiter of a waiting join
+    not counted.
+
+FORWARD_CLAIMS_PORT (the read-port stall before run 063)
+    The samples of the HIT_WINS_READ_PORT trace before run 063. Cycle 0 A
+    allocates e0; cycle 3 ``l2_ready`` is high, e0 leaves the match and A
+    allocates e1; cycle 4 A combines into e1. In cycle 5 ``l2_ready`` is
+    high and the drain reads e0, while the combine in R takes e1's value
+    from e1's op in C1. The faulty rule holds the combine for the port, and
+    the next sample (ADD A) is not taken. Failing rule: a combine that
+    forwards claims the read port.
+
+FORWARD_READS_RAM
+    The same samples. In cycle 5 the combine is not held, but it folds the
+    RAM's read data, which in the drain's cycle is e0's word, instead of
+    the value forwarded from C1. The word read from e1 in cycle 9 is not
+    the fold of one run. Failing rule: a combine that could forward reads
+    the RAM.
+
 The message-model traces show the same failures as sequences of messages.
 For BUGGY_MASK_WITH_WAITERS and NO_DRAIN_MASK the drain's DRAIN_REQ is in
 flight while the SAMPLE is looked up. For HEAD_QUEUES_SAME_CLASS two words
@@ -407,23 +490,17 @@ The message model has no clock and checks no hot-entry bound. For
 REPLAY_NEVER_JOINS a sample of another class is looked up while the second
 STORE could join, because a B entry is the drain-order head. The
 JOIN_ANY_CLASS and JOIN_FULL_ENTRY traces join the B entry while an A
-entry is the head.
+entry is the head. In the JOIN_WAIT_HOLDS_ALL and SAMPLE_PASSES_WAITER
+traces the first STORE's REPLAY takes the drained A entry anew, so the
+second STORE waits to join the drain-order head. Then the lookup holds the
+input although a sample of another address would allocate a free entry,
+or the next STORE to A combines into the head past the waiting STORE.
 
-The bank unit testbench replays the eight join traces at the bank's ports,
-the message traces laid out in cycles and the full-count traces stretched
-from the models' full count to 1,023. It checks every L2 word, the number
-of samples that enter the conflict queue and the number of L2 operations.
-All eight pass on the current lookup, in both clock-gate variants. On the
-lookup from before the join the two REPLAY_NEVER_JOINS traces fail (4 L2
-operations instead of 3, and 7 instead of 6 with 3 conflicts instead of 2).
-The other six pass there too, because that lookup never joins. In scratch
-copies of the current lookup with one hazard put back each (no head test,
-no class compare, no full-count test), both traces of that hazard fail on
-their count of L2 operations (2 instead of 3 in the pipeline trace, 4
-instead of 5 in the message trace), and the bench also fails on the head
-wait, on a word's opcode or on a word with count 0. Without the class
-compare the bench stops before the message traces, so that message trace
-was run on its own at the start of a scratch copy of the bench.
+The bank unit testbench replays the join and stall traces at the bank's
+ports and checks every L2 word, the number of samples that enter the
+conflict queue and the number of L2 operations. Which traces fail on the
+RTL before each change, and on copies of the RTL with one faulty rule put
+back, is in Verification, section Model counterexamples.
 
 Notes on the results:
 
@@ -454,17 +531,38 @@ Notes on the results:
   so that the join's entry is not the head. The JOIN_TAKES_HEAD variant
   of each model is the same as before, so its trace is too, and only the
   text of its case file changed.
-* The lookup takes no sample while a join waits for the drain-order head
-  (R10). No property needs that stall. We ran both models once without it,
-  and both passed (pipeline 1,432,875 states, messages 2,396,677), but
-  under the earlier join rule, which let a join into the head with
-  ``l2_ready`` low. That run has not been repeated. While
-  the join waits, its entry is the head with waiters, so it keeps its tag
-  and is not masked, and every sample of its address finds waiters and
-  queues behind the replay. In the RTL the stall is still needed, because
-  the issue's data selects follow every replay candidate, and it costs at
-  most the head's wait. The variant is not kept as a switch, since it
-  fails nothing.
+* Until run 063 the lookup took no sample while a join waited for the
+  drain-order head, so a blocked slice stopped its whole bank. No
+  correctness property needs that stall. It is now the switch
+  JOIN_WAIT_HOLDS_ALL, which fails only ``stall_cause``.
+* While a join waits, its entry is the head with waiters, so it keeps its
+  tag and is not masked, and a sample that hits it cannot combine. We hold
+  that sample at the input (R10). The other choice, a sample that enters
+  the conflict queue behind the join, was run once in both models in run
+  063 and passed (pipeline 1,584,993 states, messages 2,416,261 states).
+  It fails no property, so it is not a switch. The RTL does not use it,
+  because a hot address then fills the conflict queue one sample at a
+  time: with it the regression runs ``combine_store`` and
+  ``combine_full_count`` queued 1,980 and 2,972 samples, against bounds of
+  24 and 66. The models do not bound how many samples of one address
+  queue. Only those regression runs check it, at the unit's ports.
+* The read-port stall before run 063 held every combine in R in the
+  drain's cycle, also one that takes its entry value from a write in
+  flight. It is now the switch FORWARD_CLAIMS_PORT, which fails only
+  ``stall_cause``. The read-port rule (R6) is checked in the pipeline
+  model alone.
+* ``order`` checks each combine and join since run 063. Before, the
+  pipeline run of SAMPLE_PASSES_WAITER failed only at cycle 13, on
+  ``data_no_loss``, after 1,671,888 states and 233 s, and the message run
+  on ``data_run`` after 1,442,121 states. With the check the pipeline run
+  fails ``order`` at cycle 7 in 9 s. No earlier switch changed the
+  property that it fails.
+* R6 changed the HIT_WINS_READ_PORT trace. Its combine must now read the
+  RAM, so the trace waits until e1's write has passed W. The combine of
+  the old trace took its value from C1, and its samples now begin the
+  FORWARD_CLAIMS_PORT and FORWARD_READS_RAM traces. ``make model-cases``
+  in run 063 changed no other trace. It added the six new case files and
+  changed the text of four others.
 
 Decisions
 ---------
@@ -513,12 +611,16 @@ R5. Drain timing.
     write to its entry.
 
 R6. The read port.
-    Every hit in R claims the operand RAM read port, whether or not it will
-    bypass. When the drain reads in cycle t and R holds a hit, the hit stays
-    in R and reads (or bypasses) in t+1, C1 gets a bubble, and L does not
-    advance in t (the input sample is not popped, a replay does not enter).
-    An allocation or a fresh replay in R does not use the port and is never
-    held. A join uses it as a combine does.
+    A combine in R claims the operand RAM read port only when no write to
+    its entry is in flight in C1, C2 or W, so that it must read its entry
+    value from the RAM (R7). When the drain reads in cycle t and R holds
+    such a combine, the combine stays in R and reads in t+1, C1 gets a
+    bubble, and L does not advance in t (the input sample is not popped, a
+    replay does not enter). A combine that takes its value from C1, C2 or W
+    leaves R in t as usual and never uses the RAM's read data, which in the
+    drain's cycle is the head's word. An allocation or a fresh replay in R
+    does not use the port and is never held. A join uses it as a combine
+    does.
 
 R7. Bypass.
     The op leaving R for C1 takes as its operand the value of the youngest
@@ -566,21 +668,26 @@ R10. Replay timing.
       with waiters then takes no further operation, so it drains once its
       writes have passed W.
 
-    In every other case the head waits. While the head can replay or join,
-    also in a cycle in which the join waits for the drain-order head, the
-    lookup takes no input sample, so no later sample of the address passes
-    the replay. Waiting samples of one class therefore combine with each
-    other once the entry before them holds their class: after a STORE or a
-    full entry has drained, the first replay takes the entry anew and the
-    next ones join it.
+    In every other case the head waits. While the head can take its
+    drained entry anew or join, the lookup takes no input sample, so no
+    later sample of the address passes the replay. While a join waits for
+    its entry to leave the drain-order head, the lookup takes samples as
+    usual, except one that hits the join's entry. That sample stays at the
+    bank's input until the join has gone, so that it neither passes the
+    waiting sample nor queues behind it. Waiting samples of one class
+    therefore combine with each other once the entry before them holds
+    their class: after a STORE or a full entry has drained, the first
+    replay takes the entry anew and the next ones join it.
 
 R11. Stalls are per sample.
     "No free entry" stalls only a sample that misses; "conflict queue full"
     stalls only a sample that would go to the conflict queue; a sample that
     can combine proceeds in both cases. An RTL that stalls in more cycles
-    (for example on registered "table full" alone) is also covered, since
-    the models always include the cycle in which no sample is offered; an
-    RTL that stalls in fewer is not.
+    (for example on registered "table full" alone) is also covered by the
+    other properties, since the models always include the cycle in which no
+    sample is offered; an RTL that stalls in fewer is not. The only stalls
+    that the rules allow are those of R6, R10 and this rule
+    (``stall_cause``).
 
 R12. The drain-order head while the port can take a word.
     In a cycle with ``l2_ready`` high, the drain-order FIFO's head at the
@@ -628,8 +735,10 @@ only an entry whose in-flight count is zero and whose combine count in RAM
 equals the L-side count; an entry with a non-zero waiter count is valid and
 equals the number of conflict-queue slots naming it; an eligible head with
 ``l2_ready`` high is read in that cycle; the head waits at most 4
-consecutive ``l2_ready`` cycles; a sample that enters the conflict queue
-meets no entry that could take it as a combine; a join never goes into the
-drain-order head; no sample is taken while a replay is a candidate. The
-lookup asserts the last three, and the bank testbench checks the head
-wait.
+consecutive ``l2_ready`` cycles; an offered sample waits only for the
+causes of ``stall_cause``; a sample that enters the conflict queue meets
+no entry that could take it as a combine; a join never goes into the
+drain-order head; no sample is taken in a cycle in which a replay can
+issue; no sample combines into the entry that the conflict-queue head
+waits on. The lookup asserts the last four, and the bank testbench checks
+the head wait. No RTL assertion checks ``stall_cause``.

@@ -123,12 +123,10 @@ operations of one address.
   operation with count 3.
 
 Cases A and B are written as bank-level traces (one sample a cycle and an ``l2_ready`` pattern) and replayed by
-the task ``replay_trace``. The task ``model_counterexamples`` holds them, the twelve counterexample traces
+the task ``replay_trace``. The task ``model_counterexamples`` holds them and the twelve counterexample traces
 that the bank protocol models gave under the earlier head rule (Bank protocol: model checking notes, sections
-Results and Decisions, R12) and the eight that the models give for the replay join's switches, each with the
-number of L2 operations that a correct bank sends. The two traces of ``REPLAY_NEVER_JOINS`` fail on the lookup
-before the join. The other six fail on copies of the current lookup with the head test, the class compare or the
-full test taken out, and pass on the lookup before the join, which never joins.
+Results and Decisions, R12). The traces of the later switches are replayed by the bank unit bench (Model
+counterexamples, below).
 
 Model counterexamples
 ~~~~~~~~~~~~~~~~~~~~~
@@ -161,16 +159,76 @@ it.
 Every trace is replayed three times, with the port opening at its cycle and one cycle either side, on rotating
 slices.
 
-The traces that the head rule added or changed are replayed by the bank's unit bench instead, at the bank's own
-ports, where a trace's cycles land exactly: a sample is sent one cycle ahead of its lookup, and ``l2_ready``
-follows the trace. These are the pipeline traces of ``HEAD_QUEUES_SAME_CLASS`` (the same samples as
-``NO_DRAIN_MASK``), ``SHORT_DRAIN_BOUND``, ``SHORT_HOT_BOUND``, ``BUGGY_MASK_WITH_WAITERS`` and
-``HIT_WINS_READ_PORT``, and the message traces of ``HEAD_QUEUES_SAME_CLASS``, ``BUGGY_MASK_WITH_WAITERS`` and
-``NO_DRAIN_MASK``, laid out in cycles as above but without fillers, since the bank sees ``l2_ready`` directly.
-Each replay checks every L2 word against the scoreboard, and the number of samples that entered the conflict
-queue against the count that the head rule gives for the trace (none for ``HEAD_QUEUES_SAME_CLASS``, two for
-``SHORT_DRAIN_BOUND``). The unit bench also checks on all its traffic that the
-drain-order head waits at most 4 consecutive cycles with ``l2_ready`` high (``finding4_hot_entry_drains``).
+The traces that the head rule added or changed, and those of the replay join and of the bank's input stalls, are
+replayed by the bank's unit bench instead, at the bank's own ports, where a trace's cycles land exactly: a sample
+is sent one cycle ahead of its lookup, and ``l2_ready`` follows the trace. These are:
+
+- of the head rule, the pipeline traces of ``HEAD_QUEUES_SAME_CLASS`` (the same samples as ``NO_DRAIN_MASK``),
+  ``SHORT_DRAIN_BOUND``, ``SHORT_HOT_BOUND``, ``BUGGY_MASK_WITH_WAITERS`` and ``HIT_WINS_READ_PORT``, and the
+  message traces of ``HEAD_QUEUES_SAME_CLASS``, ``BUGGY_MASK_WITH_WAITERS`` and ``NO_DRAIN_MASK``;
+- of the join, both models' traces of ``REPLAY_NEVER_JOINS``, ``JOIN_TAKES_HEAD``, ``JOIN_ANY_CLASS`` and
+  ``JOIN_FULL_ENTRY``, the full-count traces stretched from the models' full count to 1,023;
+- of the input stalls (run 063), both models' traces of ``JOIN_WAIT_HOLDS_ALL`` and ``SAMPLE_PASSES_WAITER``, the
+  pipeline traces of ``FORWARD_CLAIMS_PORT`` and ``FORWARD_READS_RAM``, and the current pipeline trace of
+  ``HIT_WINS_READ_PORT``.
+
+The message traces are laid out in cycles as above but without fillers, since the bank sees ``l2_ready``
+directly. Each replay checks every L2 word against the scoreboard, and the number of samples that entered the
+conflict queue against the count that a correct bank gives for the trace (none for ``HEAD_QUEUES_SAME_CLASS``,
+two for ``SHORT_DRAIN_BOUND``). The join and stall traces also check the number of L2 operations. The unit bench
+also checks on all its traffic that the drain-order head waits at most 4 consecutive cycles with ``l2_ready``
+high (``finding4_hot_entry_drains``).
+
+Since run 063 a combine that takes its entry value from a write in flight no longer claims the operand RAM's
+read port, so ``HIT_WINS_READ_PORT`` has a new trace whose combine reads the RAM. The unit bench replays both.
+The earlier samples, whose combine now takes its value from stage C1, are also the start of the
+``FORWARD_CLAIMS_PORT`` and ``FORWARD_READS_RAM`` traces. The locked top-level bench still replays the earlier
+samples of ``HIT_WINS_READ_PORT`` (with the combine on B), so at the top ports that case is now a forwarded
+combine, and the case of a combine that must read the RAM is covered by the unit bench alone.
+
+The two ``JOIN_WAIT_HOLDS_ALL`` traces go on with six ADD operations to B while the port stays closed, so that
+the two stall rules give different word counts. The ADDs combine into one entry, but under the earlier stall
+they wait for the drain-order head, and the sixth meets its entry at the head with ``l2_ready`` high, which
+splits B into two words. The message trace of ``REPLAY_NEVER_JOINS`` now expects three queued samples instead
+of two. In cycle 10 of its layout the drain takes the B entry while the join is in stage R, taking its value
+from C1. Under the earlier read-port stall the join was held there, so the last ADD waited a cycle and missed.
+Now the lookup takes it in cycle 10, and it meets the STORE entry and queues.
+
+On the RTL of run 063 the unit bench passes in both clock-gate variants (24,058 checks). The same bench was also
+run on the RTL of run 062, before the mends, in both variants, and once on each of four scratch copies of the RTL
+of run 063 with one wrong rule put back (the copies are not kept):
+
+==================================== ====== ====== ============================ ===================================
+trace                                queued L2 ops RTL of run 062               copy that fails it
+==================================== ====== ====== ============================ ===================================
+pipeline ``HIT_WINS_READ_PORT``, new 0      2      passes                       none was made
+pipeline ``JOIN_WAIT_HOLDS_ALL``     2      4      fails, 5 L2 operations       earlier lookup stall: 5 operations
+messages ``JOIN_WAIT_HOLDS_ALL``     2      6      fails, 7 L2 operations       earlier lookup stall: 7 operations
+pipeline ``SAMPLE_PASSES_WAITER``    2      4      passes                       sample passes the waiter: 3
+                                                                                operations, wrong operands
+messages ``SAMPLE_PASSES_WAITER``    2      6      passes                       sample passes the waiter: 5
+                                                                                operations, wrong operands
+pipeline ``FORWARD_CLAIMS_PORT``     0      2      fails, 3 L2 operations       earlier read-port stall: 3
+                                                                                operations
+pipeline ``FORWARD_READS_RAM``       0      2      passes                       forwarding combine reads the RAM:
+                                                                                operand 4 where 5 is expected
+messages ``REPLAY_NEVER_JOINS``      3      6      fails, 2 queued              earlier read-port stall: 2 queued
+==================================== ====== ====== ============================ ===================================
+
+On the RTL of run 062 the bench fails these four checks and no other, in both variants. The copy in which a
+sample passes the waiter also lacks the lookup's assertion that guards the rule. The copy in which a forwarding
+combine reads the RAM also fails elsewhere in the bench (467 errors in all). The new ``HIT_WINS_READ_PORT``
+trace was not seen to fail, since no copy gave the read port to the combine.
+
+The join traces were checked in run 062, against the expected counts of that run. On the lookup from before the
+join the two ``REPLAY_NEVER_JOINS`` traces failed (4 L2 operations instead of 3, and 7 instead of 6 with 3
+conflicts instead of 2), and the other six passed, because that lookup never joins. In scratch copies of the
+lookup of run 062 with one join hazard put back each (no head test, no class compare, no full-count test), both
+traces of that hazard failed on their count of L2 operations (2 instead of 3 in the pipeline trace, 4 instead of
+5 in the message trace), and the bench also failed on the head wait, on a word's opcode or on a word with count
+0. Without the class compare the bench stopped before the message traces, so that message trace was run on its
+own at the start of a scratch copy of the bench. These runs were not repeated in run 063, whose message trace
+of ``REPLAY_NEVER_JOINS`` expects 3 queued samples.
 
 Resets
 ~~~~~~
@@ -516,7 +574,8 @@ Both Murphi models were run again with the bank's new head rule (``make model``,
 models pass, and each of the 16 faulty rules fails with its property, including the old head rule, which fails
 the new property ``conflict_cause`` in both. The pipeline model now fills a combine count at 3 instead of 4 to
 stay under five minutes (131 s). Its counterexamples are kept in ``tests/cases/`` and replayed by the bank unit
-bench.
+bench. With the mends of the bank's input stalls, ``make model`` passes again in run 063 (31.5 minutes), and
+each of its 30 switch runs fails with its property (Bank protocol: model checking notes, section Results).
 
 Not covered
 -----------

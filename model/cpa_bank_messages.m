@@ -44,6 +44,8 @@ const
   JOIN_TAKES_HEAD         : false;  -- a join may go into the drain-order head
   JOIN_ANY_CLASS          : false;  -- a join ignores the entry's class
   JOIN_FULL_ENTRY         : false;  -- a join ignores a full count
+  JOIN_WAIT_HOLDS_ALL     : false;  -- the earlier stall: no sample is taken while a join waits for the head
+  SAMPLE_PASSES_WAITER    : false;  -- a sample that hits a waiting join's entry combines as if it had no waiter
 
 type
   eid_t  : 0..NE-1;
@@ -278,42 +280,7 @@ begin
 end;
 
 ------------------------------------------------------------------------------
--- the lookup in L: what the table does with the SAMPLE at the input head
-
-function LookupAct(var s : st_t; a : addr_t; c : cls_t; var m : eid_t) : act_t;
-var found : boolean; headable : boolean;
-begin
-  found := false;
-  for k : eid_t do
-    if !found & TagValid(s, k) & s.ent[k].tag = a & !Masked(s, k) then
-      found := true; m := k;
-    endif;
-  endfor;
-  if found then
-    headable := Headable(s, m);
-    if s.ent[m].st = LIVE & s.ent[m].cls = c & s.ent[m].waiters = 0
-       & s.ent[m].lcount < MAXCOUNT & !headable then
-      if s.pn < PD then return A_COMBINE; endif;
-      return A_STALL;
-    endif;
-    if s.cqn < CQD then return A_TO_CQ; endif;
-    return A_STALL;
-  endif;
-  for k : eid_t do
-    if !found & s.ent[k].st = FREE then found := true; m := k; endif;
-  endfor;
-  if !found | s.pn = PD then return A_STALL; endif;
-  if Credits(s) > 0 & s.dn = 0 & !s.dv then
-    return A_PIPE_DRAIN;   -- idle port, no older entry in the drain order
-  endif;
-  return A_ALLOC;
-end;
-
-function SampleProceeds(var s : st_t; a : addr_t; c : cls_t) : boolean;
-var m : eid_t;
-begin
-  return LookupAct(s, a, c, m) != A_STALL;
-end;
+-- the conflict-queue head
 
 -- the conflict-queue head can join its live entry
 function JoinHeld(var s : st_t) : boolean;
@@ -348,10 +315,65 @@ begin
        & !InHead(s, e);
 end;
 
--- a replay candidate holds the lookup, also while a join waits for the head
+------------------------------------------------------------------------------
+-- the lookup in L: what the table does with the SAMPLE at the input head
+
+function LookupAct(var s : st_t; a : addr_t; c : cls_t; var m : eid_t) : act_t;
+var found : boolean; headable : boolean; wseen : wt_t;
+begin
+  found := false;
+  for k : eid_t do
+    if !found & TagValid(s, k) & s.ent[k].tag = a & !Masked(s, k) then
+      found := true; m := k;
+    endif;
+  endfor;
+  if found then
+    headable := Headable(s, m);
+    wseen := s.ent[m].waiters;
+    if SAMPLE_PASSES_WAITER & JoinHeld(s) & !JoinGo(s) & s.cq[0].e = m then
+      wseen := wseen - 1;
+    endif;
+    if s.ent[m].st = LIVE & s.ent[m].cls = c & wseen = 0
+       & s.ent[m].lcount < MAXCOUNT & !headable then
+      if s.pn < PD then return A_COMBINE; endif;
+      return A_STALL;
+    endif;
+    if JoinHeld(s) & !JoinGo(s) & s.cq[0].e = m then
+      return A_STALL;   -- stays at the input while the join waits for the head
+    endif;
+    if s.cqn < CQD then return A_TO_CQ; endif;
+    return A_STALL;
+  endif;
+  for k : eid_t do
+    if !found & s.ent[k].st = FREE then found := true; m := k; endif;
+  endfor;
+  if !found | s.pn = PD then return A_STALL; endif;
+  if Credits(s) > 0 & s.dn = 0 & !s.dv then
+    return A_PIPE_DRAIN;   -- idle port, no older entry in the drain order
+  endif;
+  return A_ALLOC;
+end;
+
+function SampleProceeds(var s : st_t; a : addr_t; c : cls_t) : boolean;
+var m : eid_t;
+begin
+  return LookupAct(s, a, c, m) != A_STALL;
+end;
+
+-- a replay that can issue holds the lookup; a join that waits for the head
+-- holds back only a sample that hits its entry (LookupAct)
 function ReplayDue(var s : st_t) : boolean;
 begin
-  return s.rv | (s.cqn > 0 & s.ent[s.cq[0].e].st = DW) | JoinHeld(s);
+  if JOIN_WAIT_HOLDS_ALL then
+    return s.rv | (s.cqn > 0 & s.ent[s.cq[0].e].st = DW) | JoinHeld(s);
+  endif;
+  return s.rv | (s.cqn > 0 & s.ent[s.cq[0].e].st = DW) | JoinGo(s);
+end;
+
+-- the lookup handles the sample at the input head now
+function LookupTakes(var s : st_t; a : addr_t; c : cls_t) : boolean;
+begin
+  return !ReplayDue(s) & !SealDue(s) & SampleProceeds(s, a, c);
 end;
 
 ------------------------------------------------------------------------------
@@ -380,7 +402,7 @@ end;
 -- a due SEAL go first.
 ruleset a : addr_t; c : cls_t do
 rule "table: SAMPLE"
-  !ReplayDue(S) & !SealDue(S) & SampleProceeds(S, a, c)
+  LookupTakes(S, a, c)
 ==>
 var m : eid_t; act : act_t; sq : seq_t; g : gen_t; op : op_t;
 begin
@@ -393,6 +415,9 @@ begin
   case A_STALL:
     error "fsm: a stalled sample was looked up";
   case A_COMBINE:
+    if sq != S.ent[m].chi + 1 then
+      error "order: a combine passes an older sample of its address";
+    endif;
     IncInflight(S, m);
     S.ent[m].lcount := S.ent[m].lcount + 1;
     S.ent[m].chi := sq;
@@ -660,6 +685,9 @@ var e : eid_t; q : cq_t; op : op_t;
 begin
   q := S.cq[0];
   e := q.e;
+  if q.v.lo != S.ent[e].chi + 1 then
+    error "order: a join passes an older sample of its address";
+  endif;
   S.ent[e].waiters := S.ent[e].waiters - 1;
   IncInflight(S, e);
   if S.ent[e].lcount = MAXCOUNT then
@@ -694,6 +722,16 @@ invariant "finding1_drain_lookup_race"
     (S.ent[e].waiters = 0 | TagValid(S, e))
     & (S.ent[e].st != DW | S.ent[e].waiters > 0)
   endforall;
+
+-- a sample that the lookup could take waits only for a SEAL or for a
+-- replay that can issue (a REPLAY in flight, a drained entry at the queue
+-- head, or a join that goes now).  The lookup's own terms come first, so
+-- that the sample's lookup is evaluated only in a state that holds it.
+invariant "stall_cause"
+  !ReplayDue(S) | SealDue(S) | S.rv | (S.cqn > 0 & S.ent[S.cq[0].e].st = DW) | JoinGo(S)
+  | forall a : addr_t do forall c : cls_t do
+      !SampleProceeds(S, a, c)
+    endforall endforall;
 
 liveness "deadlock_returns_to_idle"
   Idle(S);

@@ -45,6 +45,10 @@ const
   JOIN_TAKES_HEAD         : false;  -- a join may go into the drain-order head
   JOIN_ANY_CLASS          : false;  -- a join ignores the entry's class
   JOIN_FULL_ENTRY         : false;  -- a join ignores a full count
+  JOIN_WAIT_HOLDS_ALL     : false;  -- the earlier stall: no sample is taken while a join waits for the head
+  SAMPLE_PASSES_WAITER    : false;  -- a sample that hits a waiting join's entry combines as if it had no waiter
+  FORWARD_CLAIMS_PORT     : false;  -- the earlier stall: a combine in R that forwards also claims the read port
+  FORWARD_READS_RAM       : false;  -- a combine that could forward reads the RAM while the drain has the port
 
 type
   eid_t  : 0..NE-1;
@@ -60,7 +64,8 @@ type
   gen_t  : 0..NGEN-1;
   kind_t : enum { K_NEW, K_COMB };
   evl_t  : enum { EV_NONE, EV_STALL_READ, EV_STALL_FULL, EV_STALL_CQ, EV_STALL_JOIN,
-                  EV_ALLOC, EV_PIPE_DRAIN, EV_COMBINE, EV_TO_CQ, EV_REPLAY, EV_JOIN };
+                  EV_STALL_HIT, EV_ALLOC, EV_PIPE_DRAIN, EV_COMBINE, EV_TO_CQ, EV_REPLAY,
+                  EV_JOIN };   -- EV_STALL_JOIN only under JOIN_WAIT_HOLDS_ALL
 
   -- abstract operand / folded value: ranks lo..hi of one address, one class
   val_t : record
@@ -149,6 +154,7 @@ type
     x_bound     : boolean;
     x_cause     : boolean;
     x_join      : boolean;
+    x_stall     : boolean;
     ev   : ev_t;
   end;
 
@@ -353,7 +359,8 @@ var
   dw0   : boolean;  -- registered: the head has no waiters
   hmask : boolean;  -- the head leaves the match this cycle (if it has no waiters)
   left  : boolean;  -- it does so now without a drain (for traces)
-  rneed : boolean;  -- R holds a hit that needs the read port
+  rfwd  : boolean;  -- a write to R's entry is in flight in C1, C2 or W
+  rneed : boolean;  -- R holds a combine that needs the read port
   rhold : boolean;  -- R keeps its op (the drain took the read port)
   act   : evl_t;    -- what L does this cycle
   found : boolean;
@@ -363,6 +370,8 @@ var
   jheld : boolean;  -- the head can join its live entry
   jgo   : boolean;  -- and does so this cycle
   jdue  : boolean;  -- the adopted join, judged without the switches
+  wseen : wt_t;     -- the waiter count that the sample's combine test sees
+  re    : eid_t;    -- the entry the read port returns
   e     : eid_t;
   sq    : seq_t;
   g     : gen_t;
@@ -381,7 +390,16 @@ begin
   endif;
 
   ---- decision: drain ------------------------------------------------------
-  rneed := s.r.valid & s.r.kind = K_COMB;
+  -- A combine that takes its entry value from a write in flight does not
+  -- need the read port (matched on the entry number as in the RTL, where a
+  -- pipeline-drained op in W writes nothing).
+  rfwd := false;
+  if s.r.valid then
+    if s.c1.valid then rfwd := s.c1.e = s.r.e; endif;
+    if s.c2.valid then rfwd := rfwd | s.c2.e = s.r.e; endif;
+    if s.w.valid & !s.w.piped then rfwd := rfwd | s.w.e = s.r.e; endif;
+  endif;
+  rneed := s.r.valid & s.r.kind = K_COMB & (FORWARD_CLAIMS_PORT | !rfwd);
   dgo := false;
   elig := false;
   dw0 := false;
@@ -409,8 +427,10 @@ begin
   endif;
 
   ---- decision: L (replay first, then the input sample) --------------------
-  -- A join never goes into the drain-order head, whatever l2_ready does,
-  -- and the lookup takes no sample while it waits for the head to drain.
+  -- A join never goes into the drain-order head, whatever l2_ready does.
+  -- While it waits there, the input sample is looked up as usual, but one
+  -- that hits the join's entry stays at the input instead of queueing
+  -- behind the join, so that one address does not fill the queue.
   fresh := false;
   jheld := false;
   jgo := false;
@@ -434,7 +454,7 @@ begin
   elsif jgo then
     act := EV_JOIN;
     m := h;
-  elsif jheld then
+  elsif jheld & JOIN_WAIT_HOLDS_ALL then
     act := EV_STALL_JOIN;
     m := h;
   elsif iv then
@@ -446,10 +466,16 @@ begin
       endif;
     endfor;
     if found then
-      if s.ent[m].live & s.ent[m].cls = ic & s.ent[m].waiters = 0
+      wseen := s.ent[m].waiters;
+      if SAMPLE_PASSES_WAITER & jheld & !jgo & m = h then
+        wseen := wseen - 1;
+      endif;
+      if s.ent[m].live & s.ent[m].cls = ic & wseen = 0
          & s.ent[m].lcount < MAXCOUNT
          & (HEAD_TAKES_COMBINES | !(s.dn > 0 & s.dord[0] = m & l2_ready)) then
         act := EV_COMBINE;
+      elsif jheld & m = h then
+        act := EV_STALL_HIT;
       elsif s.cqn < CQD then
         act := EV_TO_CQ;
         if s.ent[m].live & s.ent[m].cls = ic & s.ent[m].waiters = 0
@@ -479,22 +505,41 @@ begin
     s.x_join := true;
   endif;
 
+  -- an offered sample waits only for a replay that issues, for the read
+  -- port that a combine needing the RAM lost to the drain, for its own lack
+  -- of an entry or a queue slot, or because it hits the entry of a join
+  -- that waits for the drain-order head (judged apart from act, which the
+  -- old stall never sets to EV_STALL_HIT)
+  if iv & !(act = EV_COMBINE | act = EV_TO_CQ | act = EV_ALLOC | act = EV_PIPE_DRAIN
+            | act = EV_REPLAY | act = EV_JOIN | act = EV_STALL_FULL | act = EV_STALL_CQ)
+     & !(dgo & s.r.valid & s.r.kind = K_COMB & !rfwd)
+     & !(jheld & !jgo & s.ent[h].valid & s.ent[h].tag = ia) then
+    s.x_stall := true;
+  endif;
+
   ---- R: operand read or bypass, fold into C1 ------------------------------
   if s.r.valid & !rhold then
     op := s.r;
     if op.kind = K_COMB then
       -- the operand: the youngest write in flight to the entry, else the RAM
       hasacc := true;
-      if s.c1.valid & s.c1.e = op.e then
-        acc := s.c1.v; accn := s.c1.count;
-      elsif s.c2.valid & s.c2.e = op.e then
-        acc := s.c2.v; accn := s.c2.count;
-      elsif s.w.valid & s.w.e = op.e then
-        acc := s.w.v; accn := s.w.count;
-      elsif !isundefined(s.ram[op.e].gen) then
-        acc := s.ram[op.e].v; accn := s.ram[op.e].count;
+      if rfwd & !(FORWARD_READS_RAM & dgo) then
+        if s.c1.valid & s.c1.e = op.e then
+          acc := s.c1.v; accn := s.c1.count;
+        elsif s.c2.valid & s.c2.e = op.e then
+          acc := s.c2.v; accn := s.c2.count;
+        else
+          acc := s.w.v; accn := s.w.count;
+        endif;
       else
-        hasacc := false;
+        -- the drain has the port first, so in its cycle the RAM returns the
+        -- head's word
+        if dgo then re := dh; else re := op.e; endif;
+        if !isundefined(s.ram[re].gen) then
+          acc := s.ram[re].v; accn := s.ram[re].count;
+        else
+          hasacc := false;
+        endif;
       endif;
       if hasacc & accn < MAXCOUNT then
         op.v := Fold(acc, op.v);
@@ -597,6 +642,9 @@ begin
     -- the conflict-queue head combines into its live entry; the RTL's
     -- count wraps at full, and the dequeue sets live as for a fresh replay
     q := s.cq[0];
+    if q.v.lo != s.ent[m].chi + 1 then
+      s.x_order := true;   -- it passes an older sample of its address
+    endif;
     s.ent[m].waiters := s.ent[m].waiters - 1;
     IncInflight(s, m);
     s.ent[m].live := true;
@@ -614,6 +662,9 @@ begin
     s.r.v := q.v;
   case EV_COMBINE:
     Arrive(s, ia, sq);
+    if sq != s.ent[m].chi + 1 then
+      s.x_order := true;   -- it passes an older sample of its address
+    endif;
     IncInflight(s, m);
     s.ent[m].lcount := s.ent[m].lcount + 1;
     s.ent[m].chi := sq;
@@ -763,6 +814,7 @@ begin
   S.x_bound := false;
   S.x_cause := false;
   S.x_join := false;
+  S.x_stall := false;
   Canon(S);
 end;
 
@@ -821,6 +873,9 @@ invariant "conflict_cause"
 
 invariant "join_progress"
   !S.x_join;
+
+invariant "stall_cause"
+  !S.x_stall;
 
 -- deadlock_bounded_drain is checked in a rule guard, not as an invariant:
 -- rumur evaluates invariants on every successor before it looks the state

@@ -39,6 +39,10 @@ MODEL_BUGS := \
   pipeline:JOIN_TAKES_HEAD:finding4_hot_entry_drains \
   pipeline:JOIN_ANY_CLASS:data_no_loss \
   pipeline:JOIN_FULL_ENTRY:data_no_loss \
+  pipeline:JOIN_WAIT_HOLDS_ALL:stall_cause \
+  pipeline:SAMPLE_PASSES_WAITER:order \
+  pipeline:FORWARD_CLAIMS_PORT:stall_cause \
+  pipeline:FORWARD_READS_RAM:data_no_loss \
   messages:BUGGY_WRITE_PENDING_BIT:data_no_loss \
   messages:PIPE_DRAIN_FREES_ENTRY:ownership_write \
   messages:BUGGY_MASK_WITH_WAITERS:ownership_unique_tag \
@@ -48,7 +52,9 @@ MODEL_BUGS := \
   messages:REPLAY_NEVER_JOINS:join_progress \
   messages:JOIN_TAKES_HEAD:finding1_drain_lookup_race \
   messages:JOIN_ANY_CLASS:data_run \
-  messages:JOIN_FULL_ENTRY:data_run
+  messages:JOIN_FULL_ENTRY:data_run \
+  messages:JOIN_WAIT_HOLDS_ALL:stall_cause \
+  messages:SAMPLE_PASSES_WAITER:order
 
 model_w = $(word $(2),$(subst :, ,$(1)))
 model_lc = $(shell echo '$(1)' | tr A-Z a-z)

@@ -64,8 +64,8 @@ STORY = {
         "read port, so the drain of an eligible head waits while hits to "
         "other entries pass through R. With enough hits the head (a hot "
         "entry's neighbour in the drain order) never drains.",
-        "The drain has the read port: the hit in R is held one cycle and the "
-        "input stalls; the head is read in the first cycle it is eligible and "
+        "The drain has the read port: a combine in R that reads the RAM is "
+        "held one cycle and the input stalls; the head is read in the first cycle it is eligible and "
         "the port can take it."),
     "HEAD_TAKES_COMBINES": (
         "Design-review finding 4 (hot entry). The drain-order head accepts "
@@ -114,16 +114,17 @@ STORY = {
         "The head joins its live entry of the same class whose count is not "
         "full, as a sample would combine: count + 1, one more operation in "
         "flight, one waiter less, and no new place in the drain order. The "
-        "lookup takes no sample while the head can join."),
+        "lookup takes no sample in a cycle in which the head joins."),
     "JOIN_TAKES_HEAD": (
         "A join goes into the drain-order head, whatever the port does. "
         "Each join keeps the head's in-flight count above zero, so the "
         "head waits more than four port-able cycles (design-review finding "
         "4, hot entry), and a join in the cycle in which the drain takes the "
         "head reaches an entry whose word is already on its way to L2.",
-        "While its entry is the drain-order head, the join waits and the "
-        "lookup takes no sample. The head drains, and the replay then takes "
-        "the entry anew."),
+        "While its entry is the drain-order head, the join waits. The lookup "
+        "goes on taking samples, and one that hits the join's entry waits "
+        "at the input. The head drains, and the replay then takes the "
+        "entry anew."),
     "JOIN_ANY_CLASS": (
         "A join ignores the entry's class, so a replay of one class is "
         "folded into an entry of the other. The word that leaves mixes two "
@@ -137,6 +138,46 @@ STORY = {
         "A head that waits on a full entry waits until the entry has drained "
         "and takes it anew with count 1. The next head of the same class can "
         "then join it."),
+    "JOIN_WAIT_HOLDS_ALL": (
+        "The earlier lookup stall. The lookup takes no sample "
+        "while the conflict-queue head could join its live entry, also in a "
+        "cycle in which the join waits because that entry heads the drain "
+        "order. The head drains only when the port can take a word, so the "
+        "whole bank stops while its L2 slice is blocked, although the "
+        "sample it holds back could combine, allocate or queue.",
+        "A sample waits only while a replay can issue: a fresh replay into "
+        "a drained entry, or a join into a live entry of its class that is "
+        "not full and not the drain-order head. While the join waits for "
+        "the head, samples are looked up as usual, and only one that hits "
+        "the join's entry waits at the input."),
+    "SAMPLE_PASSES_WAITER": (
+        "While a join waits for the drain-order head, the lookup does not "
+        "count the join's own waiter, so a sample of its address and class "
+        "combines into the head while the port cannot take a word. The "
+        "sample passes the older sample that waits in the conflict queue: "
+        "the head's word skips the waiter's operation, which leaves later.",
+        "The head has a waiter, so the sample never combines. It waits at "
+        "the input until the join has gone, and the operations of the "
+        "address leave in arrival order."),
+    "FORWARD_CLAIMS_PORT": (
+        "The earlier read-port stall. Every combine in R claims "
+        "the operand RAM's read port, also one that takes its entry value "
+        "from a write in flight in C1, C2 or W. In a cycle in which the "
+        "drain reads, such a combine is held in R and the lookup stalls "
+        "for a read that it does not need.",
+        "Only a combine with no write to its entry in flight needs the read "
+        "port. A combine that forwards moves on to C1 in the drain's cycle, "
+        "and the lookup takes its sample."),
+    "FORWARD_READS_RAM": (
+        "A combine in R that could take its entry value from a write in "
+        "flight is not held in the drain's cycle, as the new rule allows, "
+        "but it uses the RAM's read data instead of the forwarded value. "
+        "The drain has the port in that cycle, so the data is the "
+        "drain-order head's word, and the combine folds its operand into "
+        "another entry's content.",
+        "A combine that does not claim the port takes its entry value from "
+        "the youngest write in flight to its entry (C1, C2 or W). In the "
+        "drain's cycle the RAM's read data goes to L2 only."),
 }
 
 EVL = {
@@ -145,6 +186,7 @@ EVL = {
     "EV_STALL_FULL": "stall: no free entry",
     "EV_STALL_CQ": "stall: conflict queue full",
     "EV_STALL_JOIN": "stall: the conflict-queue head waits to join e{le}, the drain-order head",
+    "EV_STALL_HIT": "stall: hits e{le}, which the conflict-queue head waits to join",
     "EV_ALLOC": "miss, allocates e{le}",
     "EV_PIPE_DRAIN": "miss, allocates e{le}, leaves from the pipeline",
     "EV_COMBINE": "hit, combines into e{le}",
@@ -306,7 +348,7 @@ def pipeline(steps, names, smp):
     return head, rows
 
 
-def messages(steps, names, smp, stopped):
+def messages(steps, names, smp, stopped, prop):
     st = {}
     cq = []
     rows = []
@@ -380,6 +422,13 @@ def messages(steps, names, smp, stopped):
             text = "replay of %s joins e%s, which is live" % (
                 smp.name(cq.pop(0)) if cq else "?", prev.get("S.cq[0].e"))
         rows.append((str(n), name, text))
+    if prop == "stall_cause" and cq:
+        free = [k for k in range(8) if st.get("S.ent[%d].st" % k) == "FREE"]
+        rows.append((str(n + 1), "(no SAMPLE)", (
+            "%s waits to join e%s, the drain-order head, and the lookup holds "
+            "the input%s" % (smp.name(cq[0]), st.get("S.cq[0].e", "?"),
+                             ", although a sample of another address would "
+                             "allocate e%d" % free[0] if free else ""))))
     return ("step", "message", "what the bank does"), rows
 
 
@@ -412,7 +461,7 @@ def main():
     if model == "pipeline":
         head, rows = pipeline(steps, names, smp)
     else:
-        head, rows = messages(steps, names, smp, not error.startswith("invariant"))
+        head, rows = messages(steps, names, smp, not error.startswith("invariant"), prop)
     story, fix = STORY[switch]
     out = []
     out.append("murphi counterexample: model/cpa_bank_%s.m with %s = true" % (model, switch))

@@ -547,7 +547,10 @@ module cpa_bank_tb;
     // MODEL COUNTEREXAMPLES OF THE JOIN
     // Only the traces of REPLAY_NEVER_JOINS have a join, so only they tell the join from the rule before it.
     // The others check that no join is taken into the drain-order head, across classes or into a full entry. The
-    // full-count traces are stretched from the models' full count to 1,023.
+    // full-count traces are stretched from the models' full count to 1,023. In the message trace of
+    // REPLAY_NEVER_JOINS the join is still in R, forwarding from C1, when the drain takes the B entry in cycle 10.
+    // The lookup then takes the last ADD, which meets the STORE entry and queues, so three samples queue. Under the
+    // read-port stall before the forwarding rule, the ADD waited a cycle and missed instead.
     replay_trace("pipeline replay never joins", '{sample_step(0, 0, OP_ADD), idle_step(0), idle_step(0),
                  sample_step(0, 0, OP_STORE), sample_step(0, 0, OP_STORE), sample_step(1, 1, OP_ADD), idle_step(0),
                  idle_step(0)}, 32'h3780, 2, 3);
@@ -570,7 +573,7 @@ module cpa_bank_tb;
     replay_trace("messages replay never joins", '{sample_step(1, 0, OP_ADD), sample_step(1, 0, OP_ADD),
                  sample_step(0, 0, OP_ADD), sample_step(0, 0, OP_STORE), sample_step(0, 0, OP_STORE),
                  sample_step(0, 1, OP_ADD), idle_step(0), idle_step(1), idle_step(0),
-                 sample_step(0, 0, OP_ADD)}, 32'h37c0, 2, 6);
+                 sample_step(0, 0, OP_ADD)}, 32'h37c0, 3, 6);
     replay_trace("messages join takes head", '{sample_step(1, 0, OP_ADD), sample_step(1, 0, OP_ADD),
                  sample_step(0, 0, OP_ADD), sample_step(0, 0, OP_STORE), sample_step(0, 0, OP_STORE), idle_step(0),
                  idle_step(0), idle_step(1), idle_step(1), idle_step(1), idle_step(1), idle_step(1), idle_step(1),
@@ -591,6 +594,39 @@ module cpa_bank_tb;
     end
     steps.push_back(idle_step(1));
     replay_trace("messages join full entry", steps, 32'h37f0, 1, 5);
+
+    // MODEL COUNTEREXAMPLES OF THE STALL RULES
+    // A join that waits for the drain-order head holds back only a sample that hits its entry, and a combine that
+    // forwards from a write in flight leaves the read port to the drain. The JOIN_WAIT_HOLDS_ALL traces go on with
+    // six ADDs to B while the port stays closed. They all combine into one entry here, but under the stall before
+    // the change they wait for the head, and the sixth then meets its entry at the head with l2_ready high.
+    replay_trace("pipeline hit wins read port, combine from the RAM", '{sample_step(0, 0, OP_ADD),
+                 sample_step(1, 0, OP_ADD), idle_step(0), idle_step(0), idle_step(0), sample_step(0, 0, OP_ADD),
+                 idle_step(1)}, 32'h3800, 0, 2);
+    steps = '{sample_step(0, 0, OP_ADD), idle_step(0), idle_step(0), idle_step(0), sample_step(0, 0, OP_STORE),
+              sample_step(1, 0, OP_STORE), idle_step(0)};
+    for (int i = 0; i < 6; i++) begin
+      steps.push_back(sample_step(0, 1, OP_ADD));
+    end
+    replay_trace("pipeline join wait holds all", steps, 32'h3810, 2, 4);
+    replay_trace("pipeline sample passes waiter", '{sample_step(0, 0, OP_ADD), idle_step(0), idle_step(0),
+                 idle_step(0), sample_step(0, 0, OP_STORE), sample_step(1, 0, OP_STORE), idle_step(0),
+                 sample_step(0, 0, OP_STORE)}, 32'h3820, 2, 4);
+    replay_trace("pipeline forward claims port", '{sample_step(0, 0, OP_ADD), idle_step(0), idle_step(0),
+                 sample_step(1, 0, OP_ADD), sample_step(0, 0, OP_ADD), sample_step(1, 0, OP_ADD)}, 32'h3830, 0, 2);
+    replay_trace("pipeline forward reads RAM", '{sample_step(0, 0, OP_ADD), idle_step(0), idle_step(0),
+                 sample_step(1, 0, OP_ADD), sample_step(0, 0, OP_ADD), idle_step(1), idle_step(0), idle_step(0),
+                 idle_step(0), idle_step(1)}, 32'h3840, 0, 2);
+    steps = '{sample_step(1, 0, OP_ADD), sample_step(1, 0, OP_ADD), sample_step(0, 0, OP_ADD),
+              sample_step(0, 0, OP_STORE), sample_step(0, 0, OP_STORE), idle_step(0), idle_step(0), idle_step(1),
+              idle_step(0)};
+    for (int i = 0; i < 6; i++) begin
+      steps.push_back(sample_step(0, 1, OP_ADD));
+    end
+    replay_trace("messages join wait holds all", steps, 32'h3850, 2, 6);
+    replay_trace("messages sample passes waiter", '{sample_step(1, 0, OP_ADD), sample_step(1, 0, OP_ADD),
+                 sample_step(0, 0, OP_ADD), sample_step(0, 0, OP_STORE), sample_step(0, 0, OP_STORE), idle_step(0),
+                 idle_step(0), idle_step(1), idle_step(0), sample_step(0, 0, OP_STORE)}, 32'h3860, 2, 6);
 
     // BUSY PORT STREAM: ADDs to one address, one a cycle, with l2_ready high in a random half of the cycles
     // The bank takes one sample a cycle and loses one input cycle for each entry drained from the operand RAM,
