@@ -914,8 +914,9 @@ own registers, so they do not move. Repair then meets the remaining hold across 
 since the flow's constraints keep those checks and waive them only in ``func``. In the D0 top the ``clk_ahb``
 registers arrive at a mean of 587.1 ps at SS against 580.6 ps for ``clk_core``, and hold in ``shift`` is met. The
 paths from ``clk_core`` registers into the ``clk_ahb`` registers, which the early ``clk_ahb`` tree held for free,
-then need hold buffers too (about 150), and the top's hold-buffer share rises to 8.21%, over the 8% target
-(run 061).
+then need hold buffers too (about 150), and the top's hold-buffer share rose to 8.21%, over the 8% target
+(run 061). With the top's scan chains ordered by leaf net (below) it is 4.24%, and the hold between the clocks in
+``shift`` is still kept and met (run 063).
 
 Replay join
 ~~~~~~~~~~~
@@ -923,20 +924,29 @@ Replay join
 D0 also mends design review finding L. A waiting operation that reaches the head of its bank's conflict queue
 combines into its entry (a join) while the entry is live with its class and not full, and otherwise replays into
 the entry once it has drained, as before. A join never goes into the drain-order head, so a hot head still drains
-(finding 4), and the lookup takes no sample while a replay waits, so that no later sample of the address can queue
-behind the waiting ones. The join reads the entry's count
-through the combine's count select, which takes the replay's entry while a replay waits.
+(finding 4). While a join waits for its entry to leave the head, a sample that hits the entry waits at the
+bank's input, so that no later sample of the address can queue behind the waiting ones, and every other sample is
+taken as usual. The hold needs the sample's match, which comes late in the lookup, and it gates only the conflict
+push, beside the hit that the push already waits for. A fresh replay or a join that can issue takes the cycle from
+the sample, as any replay did before. The join reads the entry's count through the combine's count select, which
+takes the replay's entry while a replay can issue.
+
+The operand RAM has one read port, and the drain has it first. A combine in stage R whose entry value comes from a
+write in flight (stages C1, C2 or W) does not read the RAM, and only a combine that does read it holds the lookup
+when a drain takes the port. Before this, every combine in R held it, and a hot address whose entry leaves from the
+RAM lost one cycle in five, so that after a block it ran at 0.8 samples a cycle for as long as the stream lasted.
 
 The first form of the join, which could take the drain-order head while the port was blocked, added 1,427 cells
 to the lookup in synthesis (12,643 to 14,070), about 500 of them for ``l2_ready`` in its select, which the join
-now leaves out. With it the bank's global route overflowed by 339, all on the horizontal layers, in one band across the
-lookup over the operand RAM, where the 64 entry gates sit and their gated trees cross (run 062). The bank's tree now takes no non-default rule, and its
-global route keeps no tracks of M4 to M6 back and 45% of M2 (``flow/cpa_bank/route_pre.tcl``), against 15% and
-50% in the flow; it then ends without overflow. That bank's layout was not finished: the ECO stage's fresh
-routing of the edited bank did not converge (run 062). The current join has not been laid out.
+now leaves out. With it the bank's global route overflowed by 339, all on the horizontal layers, in one band across
+the lookup over the operand RAM, where the 64 entry gates sit and their gated trees cross (run 062). The bank's
+tree therefore takes no non-default rule, and its global route keeps no tracks of M4 to M6 back and 45% of M2
+(``flow/cpa_bank/route_pre.tcl``), against 15% and 50% in the flow. On the current RTL the bank's global route
+then clears in 2 extra iterations, and its routing, the ECO stage's fresh routing included, ends without
+violations (run 063).
 
-Top after run 061
-~~~~~~~~~~~~~~~~~
+Top flow
+~~~~~~~~
 
 Run 061's top missed three targets, and the top's flow takes three changes for them:
 
@@ -955,5 +965,14 @@ Run 061's top missed three targets, and the top's flow takes three changes for t
   changes along the five chains fell from 987 to 302, and the tree stage's hold repair inserted 531 buffers
   (57.2 um2) instead of 980 (103.0 um2), or 558 with the new fast views.
 
-The three were judged at the tree stage of run 061's placement only (run 062); the top has not yet been built
-over the bank with the replay join.
+On the top of run 063 the hold buffers cover 4.24% of the top's cell area (8.21% in run 061), and flat timing
+reads the bank outputs' hold and the transitions within their limits. That top also needed two edits in its
+touch-up (``flow/d0/touchup_edits_top.tcl``):
+
+- Clock leaves. The placer left the leaf driver of the reset synchronizers and the statistics take registers
+  80 um from eight of its nine sinks, and at the largest size that the ECO stage raises it to it still gave them
+  63.8 ps at TT (limit 60). The wire sets that slew, and it hardly falls from SS to TT, so the ECO's 70 ps at SS
+  lets it pass. The touch-up gives such sinks a copy of their driver at their centre.
+- Input ports. Flat timing read the hold of ``req_valid`` into the ingress 3.8 ps worse at FF than the top's
+  sign-off (-1.0 against +2.8 ps), and each input port whose paths hold by less than 10 ps now gets a delay
+  buffer after its pin in the touch-up, as in the ECO stage.

@@ -137,10 +137,10 @@ C0_BUILD_MINUTES = {"cpa_bank": 180, "cpa_expander": 90, "cpa_top": 52}
 # C1: edits, masked routing, finishing and each partition's views, as run 058 built them (bank 9 minutes, top 7);
 # the expander copies C0's files and writes its views.
 C1_BUILD_MINUTES = {"cpa_bank": 12, "cpa_expander": 6, "cpa_top": 10}
-# D0's expander took 120 minutes and its bank 211 through the trim, beside each other with six threads each (run
-# 060); the touch-up added 26 minutes to the expander (run 060) and 39 to the bank, and the top took 88 minutes from
-# its floorplan (run 061).
-D0_BUILD_MINUTES = {"cpa_bank": 250, "cpa_expander": 146, "cpa_top": 90}
+# D0's expander took 120 minutes through the trim at six threads and its touch-up 26 more (run 060). The bank took
+# 66 minutes from synthesis to its views and the top 79, each alone at twelve threads (run 063); the bank shares the
+# machine with the expander here, so it counts a fifth more.
+D0_BUILD_MINUTES = {"cpa_bank": 80, "cpa_expander": 146, "cpa_top": 80}
 # Sign-off and release runs: run 056's C0 runs (bank 466 and 459 s, expander 274 and 310 s, top 829 and 901 s),
 # with no more than one build beside them. A0's and B0's took up to 24 minutes for the top beside three builds.
 SIGNOFF_MINUTES = {"cpa_bank": 8, "cpa_expander": 5, "cpa_top": 15}

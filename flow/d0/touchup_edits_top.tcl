@@ -11,6 +11,7 @@ source $::env(FLOW_DIR)/d0/touchup_edits.tcl
 # tree, and the repair below meets any hold that its earlier edge costs.
 set top_clock_limit 60.0
 set top_clock_copies 0
+set top_clock_cells {}
 set top_clock_edits {}
 foreach net [$touchup_block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -53,14 +54,18 @@ foreach edit $top_clock_edits {
   $net setDoNotTouch 1
   $input_net setDoNotTouch 1
   [[$cell findITerm Y] getNet] setSigType CLOCK
-  $cell setDoNotTouch 1
+  lappend top_clock_cells $cell
   incr top_clock_copies
   puts [format "d0 touch-up: clock net %s, %d far sinks of %s (%s) take copy %s" [$net getName] [llength $far] \
     [$driver_inst getName] [[$driver_inst getMaster] getName] [$cell getName]]
 }
 puts "d0 touch-up: $top_clock_copies clock leaf copies"
+# global_connect leaves held cells alone, so the copies are held only once their supplies are tied.
 if {$top_clock_copies} {
   global_connect
+  foreach cell $top_clock_cells {
+    $cell setDoNotTouch 1
+  }
   parasitics before
 }
 
