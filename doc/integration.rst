@@ -491,26 +491,19 @@ D0
 D0 is the stepping to integrate. It is built from synthesis on the current RTL by C0's
 rules, with C0's outline, pin map, grid and spare cells, under B0's constraints and C1's partition port budgets
 (the plan, "D0 stepping"). It mends six faults of the function that A0 to C1 carry, and it times the paths
-between ``clk_ahb`` and ``clk_core`` in ``shift``. Every D0 level is signed off in development runs (runs 060 and
-061), and no D0 database is released yet:
+between ``clk_ahb`` and ``clk_core`` in ``shift``. Every D0 level is signed off in development runs (run 063), and
+no D0 database is released yet:
 
-- the top meets setup by 100.4 ps at SS and hold by 4.7 ps at FF in both modes. In ``shift`` every path between
-  ``clk_ahb`` and ``clk_core`` registers is timed as one clock and met, in the top's sign-off and in flat timing;
-  the ``clk_ahb`` registers arrive at a mean of 587.1 ps at SS against ``clk_core``'s 580.6 ps;
-- the bank meets setup by 5.6 ps and hold by 3.5 ps, and the expander by 100.6 and 6.1 ps;
-- sign-off's power on the workload is 18.831 mW a bank, 45.87 mW for the expander and 124.35 mW for the top;
-- the scan flush returns its pattern on all 45 chains of the D0 netlists (19,426 scan flops).
-
-Flat timing of the D0 hierarchy (run 061) misses hold by 0.8 ps at FF in both modes on one path from
-``u_bank_2``'s ``l2_data[7]`` register into an egress slot register of the top, and reads a signal transition of
-117.4 ps at SS on the top's wire from ``u_bank_3``'s ``scan_out[7]``, over the 110 ps limit. Until a top ECO mends
-them, D0 is not ready to release, and a capture pulse at FF through that one path is not covered by its timing.
-The D0 top's hold buffers cover 8.21% of its standard-cell area, over the 8% target of the specification.
-
-These figures are of the layouts of runs 060 and 061, whose RTL predates the replay join (design review finding
-L). The current RTL, with the join, passes its functional sign-off (bench, coverage and mutants, run 062), and its
-layout is not finished: the bank is being laid out again, and the top is to be built over it with the flow
-changes that address the two flat-timing misses and the hold-buffer share (the plan, "D0 stepping").
+- the top meets setup by 123.7 ps at SS and hold by 2.4 ps at FF in both modes. In ``shift`` every
+  path between ``clk_ahb`` and ``clk_core`` registers is timed as one clock and met, in the top's sign-off and in
+  flat timing; the ``clk_ahb`` registers arrive at a mean of 586.6 ps at SS against ``clk_core``'s 603.7 ps;
+- the bank meets setup by 4.5 ps and hold by 7.6 ps, and the expander by 100.6 and 6.1 ps;
+- sign-off's power on the workload is 18.885 mW a bank, 45.87 mW for the expander and 124.55 mW for the top;
+- flat timing of the hierarchy meets setup, hold and the transition limits in both modes at every corner
+  (setup +14.1 ps at SS inside a bank, hold +0.9 ps at FF from ``req_data[124]`` into the ingress, worst
+  signal transition 100.0 ps at SS);
+- the top's hold buffers cover 4.24% of its standard-cell area, under the 8% target;
+- the scan flush returns its pattern on all 45 chains of the D0 netlists (19,430 scan flops).
 
 What D0 changes at the ports (interface specification):
 
@@ -520,7 +513,8 @@ What D0 changes at the ports (interface specification):
 - ``STAT_REQUESTS`` and ``STAT_RATE_WRITES`` count at the request port.
 - Samples of one class keep combining while a slice is busy, and enter the conflict queue only behind another
   class, behind waiting operations or at a full count. A waiting operation combines into its entry where it can,
-  the bank takes no sample while one waits, and the address combines again once its waiting operations have left.
+  only samples that hit its entry wait behind it, and the address combines again once its waiting operations have
+  left. A hot address takes one sample a cycle once a block has drained.
 - A FADD fold whose running sum reaches the overflow threshold ends on the infinity of its sign.
 
 Errata of A0 to C1 that D0 mends, found on the built design (design review findings F to L):

@@ -91,3 +91,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 062,cpa_bank,d0-cts-join-final,0.005,,0.007,,,,,a2913de
 062,cpa_bank,d0-grt-join-final,0.001,0.000,,0,,,,a2913de
 062,cpa_bank,d0-route-join-final,,,,0,0,,,a2913de
+063,cpa_bank,d0-cts,0.000,,0.010,,,,,06b1703
+063,cpa_bank,d0-grt,0.001,0.000,,0,,,,06b1703
+063,cpa_bank,d0-signoff,0.0045,0.000,0.0076,0,0,4045,30925,06b1703
+063,cpa_expander,d0-signoff,0.101,0.000,0.006,0,0,3204,25110,06b1703
+063,cpa_top,d0-signoff,0.1237,0.000,0.0024,0,0,1482,9627,6b9aeb3

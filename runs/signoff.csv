@@ -58,18 +58,18 @@ cpa_bank-c1,timed_endpoints,18532
 cpa_bank-c1,wire_length_um,193729
 cpa_bank-d0,bench_latency_cycles,11
 cpa_bank-d0,bench_sample_ops_per_kcycle,4000
-cpa_bank-d0,cell_area_um2,4011.03
+cpa_bank-d0,cell_area_um2,4045.35
 cpa_bank-d0,core_area_um2,6630.93
 cpa_bank-d0,die_area_um2,6729.89
 cpa_bank-d0,excepted_endpoints,0
 cpa_bank-d0,exceptions,3
-cpa_bank-d0,hold_slack_ns,0.003549
+cpa_bank-d0,hold_slack_ns,0.007625
 cpa_bank-d0,period_ns,1.25
-cpa_bank-d0,power_mw,18.8312
-cpa_bank-d0,setup_slack_ns,0.005566
-cpa_bank-d0,synth_cells,25698
+cpa_bank-d0,power_mw,18.8847
+cpa_bank-d0,setup_slack_ns,0.0045
+cpa_bank-d0,synth_cells,26209
 cpa_bank-d0,timed_endpoints,18532
-cpa_bank-d0,wire_length_um,188922
+cpa_bank-d0,wire_length_um,185678
 cpa_expander,bench_latency_cycles,11
 cpa_expander,bench_sample_ops_per_kcycle,4000
 cpa_expander,cell_area_um2,2967.42
@@ -204,16 +204,16 @@ cpa_top-c1,timed_endpoints,11620
 cpa_top-c1,wire_length_um,59759.7
 cpa_top-d0,bench_latency_cycles,11
 cpa_top-d0,bench_sample_ops_per_kcycle,4000
-cpa_top-d0,cell_area_um2,1534.24
+cpa_top-d0,cell_area_um2,1482.01
 cpa_top-d0,core_area_um2,41720.7
 cpa_top-d0,die_area_um2,41862.1
 cpa_top-d0,excepted_endpoints,454
 cpa_top-d0,exceptions,9
-cpa_top-d0,hold_slack_ns,0.004749
+cpa_top-d0,hold_slack_ns,0.002422
 cpa_top-d0,max_delays_ns,1.25
 cpa_top-d0,period_ns,1.25
-cpa_top-d0,power_mw,124.347
-cpa_top-d0,setup_slack_ns,0.100363
+cpa_top-d0,power_mw,124.546
+cpa_top-d0,setup_slack_ns,0.123705
 cpa_top-d0,synth_cells,7613
 cpa_top-d0,timed_endpoints,11640
-cpa_top-d0,wire_length_um,61321.3
+cpa_top-d0,wire_length_um,62626.6

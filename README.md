@@ -7,7 +7,7 @@ banks, combines operations that meet on one address while they wait, and drains 
 80-bit ports. It is built in ASAP7 at 800 MHz as a top level (`cpa_top`) over one expander partition
 (`cpa_expander`) and four copies of one bank partition (`cpa_bank`), with 14 SRAM macros.
 
-![Top level after routing over the partitions (run 030)](runs/pictures/cpa_top_6_final.png)
+![D0 top level after routing over the partitions (run 063)](runs/pictures/cpa_top_d0_6_final.png)
 
 Three steppings are released, and two more are built and signed off in development runs. A0 is built on the base
 figures of the specification, and B0 is a timing ECO on A0's routed databases under 10 ps of hold uncertainty and a
@@ -21,48 +21,44 @@ stepping"). It is the stepping to integrate; it is signed off in development run
 
 ## D0 stepping
 
-The current RTL mends six faults found on the built design, each with a test of its own that fails on the RTL
-of A0 to C1 and passes now (design review findings F to J and L):
+The current RTL mends six faults found on the built design (design review findings F to J and L) and two stalls
+of the bank's input found after the replay join, each with a test of its own that fails on the RTL before its mend
+and passes now:
 
 - a request accepted while a configuration copy lands no longer mixes two configurations: each request takes
   the whole configuration at the expander's input register and carries it through every later stage;
 - samples of one class on one address keep combining while the slice is busy, and enter the conflict queue only
   behind another class, behind waiting operations or at a full count;
 - once the operation of another class or the full entry has left, later samples of the address combine again: a
-  waiting operation combines into its live entry of its class unless that entry heads the drain order, and the
-  bank takes no sample while one waits (`combine_store`, `combine_full_count`);
+  waiting operation combines into its live entry of its class unless that entry heads the drain order, and only
+  samples that hit its entry wait behind it (`combine_store`, `combine_full_count`, `join_wait_other_address`);
+- a hot address runs at one sample a cycle once a block has drained, because a combine that takes its entry value
+  from a write in flight no longer gives up a cycle to a drain from the operand RAM (`hot_after_block`,
+  `hot_after_block_turns`, `combine_full_count`);
 - `STAT_REQUESTS` and `STAT_RATE_WRITES` count at the request port;
 - a chained FADD whose held sum rounds to 2^128 or more, of either sign, ends on the infinity;
 - a register transfer that meets the end of a register reset gets wait states and takes effect.
 
 The constraints now keep hold between `clk_ahb` and `clk_core` in `shift` and in the flow and waive it in `func`
 alone (finding K). D0's flow balances the top's `clk_ahb` registers to `clk_core`'s mean, below one buffer at the
-`clk_ahb` pin, so that repair can meet it. In the D0 top's sign-off the `clk_ahb` registers arrive at a mean of
-587.1 ps at SS against 580.6 ps for `clk_core`, and hold in `shift` is met at every corner, at least +4.7 ps at FF
-over every path, those between the two clocks included (run 061). Every level is laid out again by C0's rules under
-B0's constraints, with C1's partition port budgets, and a touch-up ECO on the trim's routed result, which gives the
-far loads of a net that the trim's routing lengthened a copy of their driver (`make d0-bank`, `make d0-expander`,
-`make d0-top`). In the development runs every D0 level reads SIGNOFF PASS with `--record`: the expander (runs 060,
-061) at setup +100.6 ps, hold +6.1 ps and 45.87 mW against its goal of 46.574; the bank (run 061) at setup +5.6 ps,
-hold +3.5 ps and 18.831 mW against 20.458; and the top (run 061) at setup +100.4 ps and hold +4.7 ps at FF, with
-124.35 mW against its goal of 132.006. The scan flush returns its pattern on all 45 chains of the D0 netlists. The
-top's hold buffers cover 8.21% of its standard-cell area, over the 8% target (open items). Flat timing of the D0
-hierarchy misses two items that no level's own sign-off sees: hold by 0.8 ps at FF in both modes, from `u_bank_2`'s
-`l2_data[7]` register into an egress slot register of the top, and a signal transition of 117.4 ps at SS on the
-top's wire from `u_bank_3`'s `scan_out[7]` to its first buffer (limit 110 ps); D0 is not ready to release until a
-top ECO mends them (run 061, open items). These figures are of the RTL before the replay join (finding L): with
-the join the bank is being laid out again (run 062), and the top, whose tree stage now buffers far partition
-outputs at their pins and orders its scan chains by leaf net, and whose fast views carry the early
-clock-to-output, is to be built over it; the D0 layout figures in the targets table stay run 061's until then
-(open items). Release 1.3 was not run, and no D0 database is released. `make signoff`
-builds and signs off D0 alone. The released steppings are rebuilt at their own commits: A0, B0 and C0 at release
-1.2 (fe1b10e), C1 at 91aea6c. Their ECO and metal-change scripts (`flow/b0.mk`, `flow/c1.mk` and `flow/c1/`) stay
-in the tree, outside `make signoff` and CI; `make release-manifest` and `make release-compare-fails` serve release
-1.2's build folder at its commit.
+`clk_ahb` pin, so that repair can meet it. Every level is laid out by C0's rules under B0's constraints, with C1's
+partition port budgets, and a touch-up ECO on the trim's routed result (`make d0-bank`, `make d0-expander`, `make
+d0-top`). The partitions' fast views carry each output's early clock-to-output, the top's tree stage buffers far
+partition outputs at their pins and orders its scan chains by leaf net, and the top's touch-up copies a leaf clock
+driver for far sinks and delays input ports that hold by less than 10 ps (the plan, "D0 stepping"). In run 063
+every D0 level reads SIGNOFF PASS with `--record`: the bank at setup +4.5 ps, hold +7.6 ps and 18.885 mW against
+its goal of 20.458; the expander (its layout of run 060, signed off again on the current RTL) at setup +100.6 ps,
+hold +6.1 ps and 45.87 mW against 46.574; and the top at setup +123.7 ps at SS and hold +2.4 ps at FF in both modes (+12.6 and +11.0 at TT, +18.9 and +18.2 at SS), with 124.55 mW against its goal of 132.006. Flat timing of the hierarchy is met in both modes at every corner: setup +14.1 ps at SS inside a bank, hold +0.9 ps at FF from `req_data[124]` into the ingress, and a worst signal transition of 100.0 ps at SS (limit 110).
+The top's hold buffers cover 4.24% of its standard-cell area (8.21% in run 061), with hold between the two clocks
+in `shift` kept and met. The scan flush returns its pattern on all 45 chains of the D0 netlists. Release 1.3 was
+not run, and no D0 database is released. `make signoff` builds and signs off D0 alone. The released steppings are
+rebuilt at their own commits: A0, B0 and C0 at release 1.2 (fe1b10e), C1 at 91aea6c. Their ECO and metal-change
+scripts (`flow/b0.mk`, `flow/c1.mk` and `flow/c1/`) stay in the tree, outside `make signoff` and CI; `make
+release-manifest` and `make release-compare-fails` serve release 1.2's build folder at its commit.
 
 `make unit` runs the unit benches and `make regress` the regression runs of the whole unit at its ports, with and
-without the fine clock gates: twelve runs, one for each input that showed a fault, each of which failed on the RTL
-of A0 to C1.
+without the fine clock gates: fifteen runs, one for each input that showed a fault. Twelve of them failed on the
+RTL of A0 to C1, and the three added in run 063 failed on the RTL of run 062.
 
 ## C1 stepping
 
@@ -198,26 +194,26 @@ which rest on the SRAMs' typical-only views.
 
 | target | specification | A0 | B0 | C0 | C1 | D0 | source |
 |---|---|---|---|---|---|---|---|
-| clock, expander (estimate) | 800 MHz at SS | setup +77.7 ps, hold +7.2 ps (run 030) | setup +80.5 ps, hold +3.1 ps (run 041) | setup +66.4 ps, hold +4.8 ps (run 054) | setup +66.4 ps, hold +4.8 ps (run 058) | setup +100.6 ps, hold +6.1 ps (runs 060, 061) | sign-off, all corners and modes |
-| clock, bank (estimate) | 800 MHz at SS | setup +16.0 ps, hold +6.9 ps (run 030) | setup +14.2 ps, hold +2.7 ps (run 042) | setup +14.7 ps, hold +3.7 ps (run 054) | setup +14.8 ps, hold +3.6 ps (run 058) | setup +5.6 ps, hold +3.5 ps (run 061) | sign-off, all corners and modes |
-| clock, top (estimate) | 800 MHz at SS | setup +200.4 ps; hold +5.7 ps at FF, +11.1 at TT, +15.2 at SS (run 030) | setup +170.0 ps; hold +3.2 ps at FF, +9.9 at TT, +21.2 at SS (run 044) | setup +178.7 ps; hold +6.1 ps at FF, +16.4 at TT, +27.6 at SS (run 055) | setup +178.0 ps; hold +6.1 ps at FF, +16.4 at TT, +27.6 at SS (run 058) | setup +100.4 ps; hold +4.7 ps at FF, +11.2 at TT, +19.1 at SS (run 061) | sign-off, both modes; partitions by their views |
-| flat timing (estimate) | whole hierarchy, every mode and corner | met everywhere; func setup +19.5 ps (SS, inside a bank); hold +15.6 (SS, shift), +11.1 (TT), +5.7 (FF, top egress registers); shift setup over 1 ns (run 030) | met everywhere; func setup +17.7 ps (SS); hold +18.8 (SS), +8.8 (TT), +2.7 (FF, inside the banks); shift setup over 1 ns (run 044) | met everywhere; func setup +14.7 ps (SS, inside a bank); hold +11.3 (SS), +12.5 (TT), +3.7 (FF, inside a bank); shift setup over 950 ps (run 055) | met everywhere, transitions judged; func setup +14.75 ps (SS); hold +11.3 (SS), +12.5 (TT), +3.6 (FF); worst signal transition 104.1 ps (SS); shift setup over 950 ps (run 058) | missed: hold -0.8 ps at FF in both modes (bank 2 into a top egress register); func setup +5.6 ps (SS); hold +10.2 (SS), +10.0 (TT); shift setup over 1.2 ns (run 061) | `flow/flat_timing.py --require-met` |
-| hold between `clk_ahb` and `clk_core` in shift | hold checked at FF in both modes | not timed: the shift constraints waived it (erratum K) | not timed (erratum K) | not timed (erratum K) | not timed (erratum K) | met: every path between the clocks timed in `shift`; the top's hold in `shift` +4.7 ps at FF over all paths (run 061) | sign-off timing, `shift` |
-| hold uncertainty, signal transition | A0 5 ps, 150 ps; B0 10 ps, 110 ps | worst signal slew 148.9 ps bank, 137.3 expander, 132.0 top (run 030's databases, from the A0 columns of runs 042, 041 and 044) | 107.2 ps bank, 108.6 expander, 102.1 top (runs 042, 041, 044) | as B0; sign-off electrical passed at every level (runs 054, 055) | as C0, with port budgets from the top's context; flat timing's worst signal net 104.1 ps (run 058) | as C1; sign-off electrical passed at every level (runs 060, 061); flat timing read 117.4 ps at SS on the top's wire from bank 3's `scan_out[7]`: missed (run 061) | sign-off electrical |
+| clock, expander (estimate) | 800 MHz at SS | setup +77.7 ps, hold +7.2 ps (run 030) | setup +80.5 ps, hold +3.1 ps (run 041) | setup +66.4 ps, hold +4.8 ps (run 054) | setup +66.4 ps, hold +4.8 ps (run 058) | setup +100.6 ps, hold +6.1 ps (runs 060, 063) | sign-off, all corners and modes |
+| clock, bank (estimate) | 800 MHz at SS | setup +16.0 ps, hold +6.9 ps (run 030) | setup +14.2 ps, hold +2.7 ps (run 042) | setup +14.7 ps, hold +3.7 ps (run 054) | setup +14.8 ps, hold +3.6 ps (run 058) | setup +4.5 ps, hold +7.6 ps (run 063) | sign-off, all corners and modes |
+| clock, top (estimate) | 800 MHz at SS | setup +200.4 ps; hold +5.7 ps at FF, +11.1 at TT, +15.2 at SS (run 030) | setup +170.0 ps; hold +3.2 ps at FF, +9.9 at TT, +21.2 at SS (run 044) | setup +178.7 ps; hold +6.1 ps at FF, +16.4 at TT, +27.6 at SS (run 055) | setup +178.0 ps; hold +6.1 ps at FF, +16.4 at TT, +27.6 at SS (run 058) | setup +123.7 ps; hold +2.4 ps at FF, +11.0 at TT, +18.2 at SS (run 063) | sign-off, both modes; partitions by their views |
+| flat timing (estimate) | whole hierarchy, every mode and corner | met everywhere; func setup +19.5 ps (SS, inside a bank); hold +15.6 (SS, shift), +11.1 (TT), +5.7 (FF, top egress registers); shift setup over 1 ns (run 030) | met everywhere; func setup +17.7 ps (SS); hold +18.8 (SS), +8.8 (TT), +2.7 (FF, inside the banks); shift setup over 1 ns (run 044) | met everywhere; func setup +14.7 ps (SS, inside a bank); hold +11.3 (SS), +12.5 (TT), +3.7 (FF, inside a bank); shift setup over 950 ps (run 055) | met everywhere, transitions judged; func setup +14.75 ps (SS); hold +11.3 (SS), +12.5 (TT), +3.6 (FF); worst signal transition 104.1 ps (SS); shift setup over 950 ps (run 058) | met everywhere, transitions judged; func setup +14.1 ps (SS, inside a bank); hold +17.4 (SS), +11.1 (TT), +0.9 (FF, `req_data[124]` into the ingress); worst signal transition 100.0 ps (SS); shift setup over 8 ns (run 063) | `flow/flat_timing.py --require-met` |
+| hold between `clk_ahb` and `clk_core` in shift | hold checked at FF in both modes | not timed: the shift constraints waived it (erratum K) | not timed (erratum K) | not timed (erratum K) | not timed (erratum K) | met: every path between the clocks timed in `shift`; the top's hold in `shift` +2.4 ps at FF over all paths (run 063) | sign-off timing, `shift` |
+| hold uncertainty, signal transition | A0 5 ps, 150 ps; B0 10 ps, 110 ps | worst signal slew 148.9 ps bank, 137.3 expander, 132.0 top (run 030's databases, from the A0 columns of runs 042, 041 and 044) | 107.2 ps bank, 108.6 expander, 102.1 top (runs 042, 041, 044) | as B0; sign-off electrical passed at every level (runs 054, 055) | as C0, with port budgets from the top's context; flat timing's worst signal net 104.1 ps (run 058) | as C1; sign-off electrical passed at every level; flat timing's worst signal net 100.0 ps at SS (run 063) | sign-off electrical |
 | B0 changes | at most 3% of each level's A0 standard cells added, resized or moved | | bank 299 of 827, expander 159 of 698 (runs 042, 041), top 124 of 345 (run 044) | not applicable: C0 is built from synthesis | not applicable: C1 is a metal-only ECO on C0, with three spares in use | not applicable: D0 is built from synthesis | sign-off goals |
-| throughput | 4 sample operations a cycle | 4,000 a kilocycle (run 030) | 4,000 a kilocycle (run 044) | 4,000 a kilocycle (run 055) | 4,000 a kilocycle (run 058) | 4,000 a kilocycle (runs 061, 062) | bench run `workload` |
-| latency | at most 15 cycles | 11 cycles (run 030) | 11 cycles (run 044) | 11 cycles (run 055) | 11 cycles (run 058) | 11 cycles (runs 061, 062) | bench run `workload` |
-| cells | about 117,000 placed | 4 x 27,592 (bank) + 23,296 (expander) + 11,505 (top) = 145,169 standard cells (run 030; the plan's "Cell counts in the final layout") | 4 x 27,621 + 23,311 + 11,522 = 145,317 (runs 042, 041, 044) | 4 x 31,111 + 23,613 + 9,971 = 158,028 standard cells, spare cells apart (runs 054, 055) | C0's cells and places, with 2 bank spares and 2 top spares in use (run 058) | 4 x 30,626 + 25,110 + 10,175 = 157,789 standard cells, spare cells apart (runs 060, 061) | census, sign-off |
+| throughput | 4 sample operations a cycle | 4,000 a kilocycle (run 030) | 4,000 a kilocycle (run 044) | 4,000 a kilocycle (run 055) | 4,000 a kilocycle (run 058) | 4,000 a kilocycle (run 063) | bench run `workload` |
+| latency | at most 15 cycles | 11 cycles (run 030) | 11 cycles (run 044) | 11 cycles (run 055) | 11 cycles (run 058) | 11 cycles (run 063) | bench run `workload` |
+| cells | about 117,000 placed | 4 x 27,592 (bank) + 23,296 (expander) + 11,505 (top) = 145,169 standard cells (run 030; the plan's "Cell counts in the final layout") | 4 x 27,621 + 23,311 + 11,522 = 145,317 (runs 042, 041, 044) | 4 x 31,111 + 23,613 + 9,971 = 158,028 standard cells, spare cells apart (runs 054, 055) | C0's cells and places, with 2 bank spares and 2 top spares in use (run 058) | 4 x 30,925 + 25,110 + 9,627 = 158,437 standard cells, spare cells apart (runs 060, 063) | census, sign-off |
 | outline | about 1.6:1; die-area goals | 261.90 x 159.84 um, 1.64:1; die 41,862 um2 (top), 6,729.9 (bank), 7,304.9 (expander) (run 030) | unchanged (frozen) | B0's (frozen) | C0's (frozen) | B0's (runs 060, 061) | sign-off goals, frozen |
 | starting utilization | 54% bank, 52% expander (within 0.5 points) | bank 53.93%, expander 51.75% (run 030) | as A0 | not applicable: B0's outline gives 55.27% bank, 46.24% expander | as C0 | not applicable: B0's outline gives 54.90% bank, 49.15% expander (runs 061, 060) | own target check |
-| top channels | at most 12 um | spine 11.61 um (run 030) | 11.61 um (run 044) | 11.61 um (run 055) | 11.61 um (run 058) | 11.61 um (run 061) | own target check |
-| SLVT share | at most 28% | 1.4% bank, 0.0% expander, 0.5% top (run 030) | 1.5% bank, 0.1% expander, 0.5% top (runs 042, 041, 044) | 1.3% bank, 0.4% expander, 0.7% top (runs 054, 055) | 1.3% bank, 0.4% expander, 0.7% top (run 058) | 1.5% bank, 0.3% expander, 0.5% top (runs 061, 060) | own target check |
-| hold buffers | under 8% of cell area | 2.30% bank, 1.27% expander, 4.48% top (with the ECO's delay buffers; run 030) | 2.31% bank, 1.27% expander, 4.51% top (runs 042, 041, 044) | 3.84% bank, 6.75% expander, 7.23% top (runs 054, 055) | 3.84% bank, 6.75% expander, 7.23% top (run 058) | 4.03% bank, 7.21% expander, 8.21% top: missed at the top (run 061) | own target check |
+| top channels | at most 12 um | spine 11.61 um (run 030) | 11.61 um (run 044) | 11.61 um (run 055) | 11.61 um (run 058) | 11.61 um (run 063) | own target check |
+| SLVT share | at most 28% | 1.4% bank, 0.0% expander, 0.5% top (run 030) | 1.5% bank, 0.1% expander, 0.5% top (runs 042, 041, 044) | 1.3% bank, 0.4% expander, 0.7% top (runs 054, 055) | 1.3% bank, 0.4% expander, 0.7% top (run 058) | 1.4% bank, 0.3% expander, 0.7% top (runs 063, 060) | own target check |
+| hold buffers | under 8% of cell area | 2.30% bank, 1.27% expander, 4.48% top (with the ECO's delay buffers; run 030) | 2.31% bank, 1.27% expander, 4.51% top (runs 042, 041, 044) | 3.84% bank, 6.75% expander, 7.23% top (runs 054, 055) | 3.84% bank, 6.75% expander, 7.23% top (run 058) | 3.84% bank, 7.21% expander, 4.24% top (runs 063, 060) | own target check |
 | IR drop (estimate) | 3% (2% top, 1% partition) | worst rail: bank 0.735%, expander 0.37% (run 030), top 0.725% (run 030's top, in run 044) | worst rail: bank 0.735%, expander 0.37%, top 0.725% (runs 042, 041, 044) | worst rail: bank 0.735%, expander 0.35%, top 0.65% (runs 054, 055) | worst rail: bank 0.735%, expander 0.35%, top 0.65% (run 058) | worst rail: bank 0.735%, expander 0.25%, top 0.648% (runs 061, 060) | sign-off ir |
-| clock, top | balanced to the partitions | clk_core mean 503.7 ps at SS in sign-off (run 032) against the hierarchy's 506.6 ps (run 030); clock skew 58.8 ps, port skew 36.0 ps (run 030); port-register spread 51.5 ps at SS (own check; runs 030 and 032) | clock tree frozen; clock skew 59.2 ps, port skew 36.0 ps, spread 51.5 ps (run 044) | clk_core mean 572.5 ps at SS in sign-off, balanced by the ECO to the hierarchy's mean (592.0 against 587.4 ps on its own extraction); clock skew 80.7 ps, port skew 24.9 ps (run 055); port-register spread 41.9 ps at SS (own check) | C0's tree (frozen); clock skew 80.1 ps, port skew 62.2 ps in sign-off (run 058) | clk_core mean 580.6 ps and clk_ahb 587.1 ps at SS in sign-off; clock skew 83.0 ps, port skew 59.6 ps (run 061); port-register spread 45.7 ps at SS (own check) | sign-off clocks, own target check |
-| coverage | 90% lines and branches | 100% lines, 99.5% branches (top, run 027; run 030 builds the same RTL) | same RTL | 100% lines, 99.5% branches on the C0 RTL (run 055) | C0's RTL; sign-off coverage passed (run 058) | 100% lines, 99.5% branches on the D0 RTL with the replay join (run 062) | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 29/30, 18/20 (top, run 027; survivors answered in Verification, section Mutants) | same RTL | 29/30, 18/20 on the C0 RTL (run 055) | C0's RTL; sign-off mutants passed (run 058) | 29/30, 17/20 on the D0 RTL with the replay join (run 062; the new survivor answered in Verification, section Mutants) | sign-off mutants |
-| scan | chains of at most 512 flops | bank 8 chains of 447 or 448 flops, expander 8 of 356 or 357, top 4 of 411 or 412 and one of 305 (runs 002, 001, 007); the flush returns its pattern on all 45 chains (19,132 flops) of the final netlists, whole hierarchy (run 030) | the flush returns its pattern on all 45 chains of the B0 netlists, whole hierarchy (run 031, by hand) | the flush returns its pattern on all 45 chains of the C0 netlists, 19,232 scan flops (run 055, by hand) | the flush returns its pattern on all 45 chains of the C1 netlists (run 058, by hand) | the flush returns its pattern on all 45 chains of the D0 netlists, 19,426 scan flops (run 061) | scan flush |
+| clock, top | balanced to the partitions | clk_core mean 503.7 ps at SS in sign-off (run 032) against the hierarchy's 506.6 ps (run 030); clock skew 58.8 ps, port skew 36.0 ps (run 030); port-register spread 51.5 ps at SS (own check; runs 030 and 032) | clock tree frozen; clock skew 59.2 ps, port skew 36.0 ps, spread 51.5 ps (run 044) | clk_core mean 572.5 ps at SS in sign-off, balanced by the ECO to the hierarchy's mean (592.0 against 587.4 ps on its own extraction); clock skew 80.7 ps, port skew 24.9 ps (run 055); port-register spread 41.9 ps at SS (own check) | C0's tree (frozen); clock skew 80.1 ps, port skew 62.2 ps in sign-off (run 058) | clk_core mean 603.7 ps and clk_ahb 586.6 ps at SS (own check on the final database); port-register spread 48.3 ps at SS; sign-off clocks passed (run 063) | sign-off clocks, own target check |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches (top, run 027; run 030 builds the same RTL) | same RTL | 100% lines, 99.5% branches on the C0 RTL (run 055) | C0's RTL; sign-off coverage passed (run 058) | 100% lines, 99.5% branches on the current D0 RTL (run 063) | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 29/30, 18/20 (top, run 027; survivors answered in Verification, section Mutants) | same RTL | 29/30, 18/20 on the C0 RTL (run 055) | C0's RTL; sign-off mutants passed (run 058) | 29/30, 17/20 on the current D0 RTL (run 063; survivors answered in Verification, section Mutants) | sign-off mutants |
+| scan | chains of at most 512 flops | bank 8 chains of 447 or 448 flops, expander 8 of 356 or 357, top 4 of 411 or 412 and one of 305 (runs 002, 001, 007); the flush returns its pattern on all 45 chains (19,132 flops) of the final netlists, whole hierarchy (run 030) | the flush returns its pattern on all 45 chains of the B0 netlists, whole hierarchy (run 031, by hand) | the flush returns its pattern on all 45 chains of the C0 netlists, 19,232 scan flops (run 055, by hand) | the flush returns its pattern on all 45 chains of the C1 netlists (run 058, by hand) | the flush returns its pattern on all 45 chains of the D0 netlists, 19,430 scan flops (run 063) | scan flush |
 | release bars | `signoff run ... --release` | SIGNOFF PASS at every level (run 032, release 1.0; run 033, release 1.1; run 056, release 1.2) | SIGNOFF PASS at every level (run 032, release 1.0; run 033, release 1.1; run 056, release 1.2) | SIGNOFF PASS at every level (run 056, release 1.2) | not yet run (release 1.3) | not run (release 1.3) | sign-off release |
 
 The top's ECO balances the top's delay chains to the mean clock arrival of the whole hierarchy, which took the
@@ -290,56 +286,24 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 - The C0 measures were not judged by a power estimate at placement or after the clock tree before a routed run:
   the clock gates were chosen from the B0 breakdown (run 046), the first C0 partitions went on to routing without
   one (run 051), and their gain was first measured on the routed databases (runs 052, 053).
-- The D0 layout of the RTL with the replay join is not finished (run 062). The join's first form, which could also
-  take the drain-order head while the port was blocked, took the bank's lookup from 12,643 to 14,070 cells in
-  synthesis, about 500 of them for `l2_ready` in the join's select and about 200 for its class compare (trial
-  syntheses). The bank's global route then overflowed by 339 in one band across the lookup, over the operand RAM,
-  where the 64 entry gates sit and their gated trees cross. With no non-default rule on the bank's tree and no M4
-  to M6 tracks held back in its global route, the bank routed without overflow and its detailed route ended without
-  violations, but the ECO stage's fresh routing of the edited bank ended after 64 iterations with 2 violations on
-  one net, which runs on M4 along the die's south edge under the operand RAM and shorts with it and with VSS, and
-  with -9.3 ps of setup on the ECO's extraction; the trim then stopped on that net (GRT-0703). The join now never
-  takes the drain-order head, which keeps `l2_ready` off the replay; on that RTL the bank's lookup has 14,126 cells
-  at placement, its global route clears in 2 extra iterations and its detailed route ends without violations,
-  and its ECO stage and the rest of its layout have not run to the end. Less crossing
-  over the operand RAM and an ECO that routes only what it edits are the other attempts at hand. The top has not
-  been built over a bank with the join, so its three flow changes below were judged only at the tree stage of
-  run 061's placement.
-- Flat timing of the D0 hierarchy (run 061) misses hold by 0.8 ps at FF in `func` and `shift` on one path from a
-  bank into the top, `u_bank_2/u_output/l2_data[7]` to `g_slice[2].u_egress/g_fine.g_slot[0].word_q[7]`, which the
-  top's sign-off through the bank's Liberty view reads as met (the next paths hold by 0.3 and 1.0 ps). It also
-  reads 117.4 ps at SS (112.5 at TT, 110.7 at FF) at `place2728/A`, the top's first buffer on `u_bank_3`'s
-  `scan_out[7]`, whose port budget from the top's context the bank meets. Both call for a top ECO on the routed D0
-  top, a delay buffer on that input and a buffer nearer the pin, with the top's sign-off and flat timing run again;
-  neither was run in this session. Setup is met everywhere (+5.6 ps at SS in `func`), and every path between
-  `clk_ahb` and `clk_core` registers meets hold in `shift`. The cause of the hold miss is the view: its clock-to-
-  output is the late arrival (269.4 ps at `l2_data[7]` at FF without derates, against 260.2 ps early), and the
-  fast view now drops each output's tables by that gap (`flow/common/views.tcl`, run 062). The top's tree stage
-  now puts a buffer at every partition output with a load 30 um or more away (32 on run 061's placement, among
-  them `u_bank_3/scan_out[7]`, whose first buffer stood 70 um from the pin). Neither has been through a full top
-  build yet.
-- D0 is signed off in development runs only (runs 060, 061); release 1.3 was not run. `make signoff` (D0 alone)
-  has not been run from a clean checkout: by the scheduler's estimates from runs 060 and 061 it takes about 365
-  minutes (`python3 flow/signoff_all.py --d0 --dry-run`), the bank's 250-minute build with four detailed routings
-  at six threads being most of it, more than one working session.
-- The D0 top's hold buffers cover 8.21% of its standard-cell area, over the 8% target (run 061, one attempt; C0's
-  top 7.23%). Hold between the clocks in `shift` is the difference: with the `clk_ahb` registers balanced to
-  `clk_core`'s mean, some 400 ps later than before, the paths from `clk_core` registers into `u_stat_xfer`'s
-  snapshot registers and into the register and configuration units take about 150 hold buffers that an early
-  `clk_ahb` tree made unnecessary (estimated from the units' counts; C0's were not counted by unit). Of the 1,146
-  buffers named by hold repair, the egress slices' scan inputs take 431 and the `req_data` inputs 269. The top's
-  tree stage now orders each of its chains by leaf net (`flow/c0/cts_top.tcl`): on run 061's placement the leaf
-  changes along its five chains fell from 987 to 302, and the tree stage's hold repair inserted 531 buffers
-  (57.2 um2) against 980 (103.0 um2), and 558 with the new fast views (run 062). A full top build with it has not
-  been run, so the share is still run 061's.
-- With `l2_ready` held high a hot address runs at 0.8 samples a cycle once it has entries in the drain order, four
-  samples an operation, since each entry that leaves from the operand RAM costs its bank an input cycle; that is
-  short of the interface's one sample a cycle for traffic without class conflicts. A queued operation on the
-  address at the head of the drain order joins nothing, so a full queue of one address leaves one operation at a
-  time, about six cycles apart (the regression runs, run 062). Both follow from the head rule of finding 4 and
-  were left as they are.
+- D0 is signed off in development runs only (run 063); release 1.3 was not run. `make signoff` (D0 alone) has not
+  been run from a clean checkout: by the scheduler's estimates it takes about 251 minutes (`python3
+  flow/signoff_all.py --d0 --dry-run`), from run 063's builds at twelve threads (bank 66 minutes alone, top 79) and
+  run 060's expander.
+- A queued operation on an address whose entry heads the drain order joins nothing, so a full queue of one
+  address leaves one operation at a time, about six cycles apart, while the address's samples wait (the
+  regression runs, run 062). It follows from the head rule of finding 4 and was left as it is.
+- Flat timing of the D0 hierarchy holds by 0.9 ps at FF, from `req_data[124]` into `u_ingress/stat_rate_write`,
+  after the top's touch-up delayed that port (run 063). Flat timing refers the port budgets to another clock
+  arrival than the top's sign-off, which read such paths up to 3.8 ps better.
+- The bank's global route clears only with no M4 to M6 tracks held back (`flow/cpa_bank/route_pre.tcl`), and the
+  band over the operand RAM stays the most congested part of the bank (run 062).
 - The pipeline model's drain bound of 20 cycles holds for its conflict queue of two: with three it needed 40
   under the join's first form (run once outside `make model`, not repeated for the current join).
+- The property `stall_cause` of both models restates the stall rule, so it cannot fail on the adopted models and
+  only tells the earlier rules from the new ones; the read-port rule is in the pipeline model alone; and the
+  locked top-level bench still replays the earlier `HIT_WINS_READ_PORT` trace, which is now a forwarded combine
+  (bank protocol notes, run 063).
 - Two message-model case files, `tests/cases/murphi_messages_join_any_class.txt` and
   `murphi_messages_join_full_entry.txt`, print their last L2 word with the wrong address and no value: rumur's
   symmetry reduction swaps the two addresses between steps, and `model/murphi_trace_to_case.py` does not follow
@@ -348,6 +312,9 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 - `make hooks-check` reads each level's hooks from its `config.mk`. The bank's global-route hook
   (`flow/cpa_bank/route_pre.tcl`) is passed by the Makefile and enters the bank's grt hash by the same rule, so the
   check does not see it.
+- The top's touch-up edits (`flow/d0/touchup_edits_top.tcl`) repeat the ECO stage's input-port delay step and the
+  partitions' far-load centring rather than share them, because `flow/common/eco.tcl` is in every level's ECO hash
+  and a shared procedure would lay every level out again (duplicates check, run 063).
 - Each D0 partition's touch-up runs again whenever its edit script changes; on the expander it finds nothing to
   edit and its final database is byte-identical to run 060's.
 - C1 is signed off in development runs only (run 058) and was not released.
