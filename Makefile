@@ -282,11 +282,14 @@ unit:
 	$(MAKE) --no-print-directory regress-variant UNIT_DEFINES='$(UNIT_DEFINES)' UNIT_BUILD=$(UNIT_BUILD)
 	$(if $(UNIT_DEFINES),,$(MAKE) --no-print-directory unit UNIT_DEFINES=-DCPA_FINE_CLOCK_GATES UNIT_BUILD=$(UNIT_BUILD)/c0)
 
-# Regression runs of the whole unit at its ports, built from the top-level bench's file list. Every run is
-# printed, and the target fails after the last one if any failed.
+# Regression runs of the whole unit at its ports, built from the top-level bench's file list. Each run starts once
+# from all-zero flops and memories, and once from each state that REGRESS_STATE_SEEDS draws, since the design must
+# work from any power-up state. Every run is printed, and the target fails after the last one if any failed.
 REGRESS_TESTS := config_spp config_pitch config_reset combine_ten combine_stream combine_store combine_full_count \
   join_wait_other_address hot_after_block hot_after_block_turns statistics_stall statistics_stall_rate fadd_threshold \
   fadd_double ahb_reset_write
+REGRESS_STATE_SEEDS := 1 2 3 4
+REGRESS_FILES = $(call level_files,cpa_top)
 
 regress:
 	status=0; \
@@ -298,16 +301,35 @@ regress:
 .PHONY: regress-variant
 regress-variant:
 	mkdir -p $(UNIT_BUILD)/regress
-	verilator $(UNIT_FLAGS) --top-module cpa_top_regress_tb -Mdir $(UNIT_BUILD)/regress -o tb \
-	  $(call level_files,cpa_top) model/ram/*.sv $(KIT_SEQ) model/cpa_ref_pkg.sv tb/unit/cpa_top_regress_tb.sv
-	@failed=""; for test in $(REGRESS_TESTS); do \
-	  $(UNIT_BUILD)/regress/tb +test=$$test > $(UNIT_BUILD)/regress/$$test.log 2>&1; \
-	  verdict=$$(grep -E "^BENCH (PASS|FAIL)|^%Error" $(UNIT_BUILD)/regress/$$test.log | tail -n 1); \
-	  echo "$$test: $${verdict:-no verdict}"; \
-	  if [ "$$verdict" != "BENCH PASS" ] || grep -qE "^BENCH FAIL|^%Error" $(UNIT_BUILD)/regress/$$test.log; then \
-	    failed="$$failed $$test"; fi; \
-	done; \
+	verilator $(UNIT_FLAGS) --x-initial unique --top-module cpa_top_regress_tb -Mdir $(UNIT_BUILD)/regress -o tb \
+	  $(REGRESS_FILES) model/ram/*.sv $(KIT_SEQ) model/cpa_ref_pkg.sv tb/unit/cpa_top_regress_tb.sv
+	@failed=""; for test in $(REGRESS_TESTS); do for state in zero $(REGRESS_STATE_SEEDS); do \
+	  if [ $$state = zero ]; then name=$$test; start=""; \
+	  else name=$$test.state$$state; start="+verilator+rand+reset+2 +verilator+seed+$$state"; fi; \
+	  $(UNIT_BUILD)/regress/tb +test=$$test $$start > $(UNIT_BUILD)/regress/$$name.log 2>&1; \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)|^%Error" $(UNIT_BUILD)/regress/$$name.log | tail -n 1); \
+	  echo "$$test, $$([ $$state = zero ] && echo zero state || echo state seed $$state): $${verdict:-no verdict}"; \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -qE "^BENCH FAIL|^%Error" $(UNIT_BUILD)/regress/$$name.log; then \
+	    failed="$$failed $$name"; fi; \
+	done; done; \
 	if [ -n "$$failed" ]; then echo "regress failed:$$failed"; exit 1; fi
+
+# The bad input is a copy of the bank whose stage C1 never loads its pipe bit, so that the bit keeps its power-up
+# value. From zero it lets a pipe operation write the RAM row of a free entry, which nothing reads before the row's
+# next allocation writes it, so only a run from a state that sets the bit can show it: no write then reaches the
+# operand RAM, and the drains carry its power-up words.
+.PHONY: regress-fails
+regress-fails:
+	mkdir -p build/bad_input/regress
+	sed 's/^    c1_pipe_q <= r_pipe_q;$$/    ;/' rtl/cpa_bank.sv > build/bad_input/regress/cpa_bank.sv
+	! cmp -s rtl/cpa_bank.sv build/bad_input/regress/cpa_bank.sv
+	! $(MAKE) --no-print-directory regress-variant UNIT_DEFINES=-DCPA_FINE_CLOCK_GATES UNIT_BUILD=build/bad_input/regress \
+	  REGRESS_TESTS=combine_ten REGRESS_FILES='$(patsubst rtl/cpa_bank.sv,build/bad_input/regress/cpa_bank.sv,$(call level_files,cpa_top))' \
+	  > build/bad_input/regress/run.log 2>&1
+	grep -qx 'combine_ten, zero state: BENCH PASS' build/bad_input/regress/run.log
+	grep -qE '^combine_ten, state seed [0-9]+: BENCH FAIL slice 0 address 00000004' build/bad_input/regress/run.log
+	grep -E '^combine_ten, ' build/bad_input/regress/run.log
+	@echo "regression failed on the bad input from a drawn state, as it must"
 
 # FLOORPLAN AND SCAN TARGETS
 # The check runs on each placed partition, and must fail on the bad input that tests/cases makes from the bank.

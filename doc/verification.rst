@@ -543,7 +543,8 @@ set-up check of ``join_wait_other_address`` and a wrong XOR operand in the expec
 scratch copies of the bench. The checks for no conflicts on Y, for exactly three words taken and for the final
 sample count were not seen to fail. The 300 combines on Y are printed and not asserted, because the interface
 also allows a sample to take a new entry, and the 1,000-cycle window is loose, because the specification gives
-no rate while ``l2_ready`` is low. The runs use one seed and draw nothing at random.
+no rate while ``l2_ready`` is low. The runs use one bench seed, and the figures above are from the all-zero
+power-up state.
 
 Note that no replay was seen to combine. A scratch copy of the bench printed the L2 operations of both ``+seed=1``
 runs in the coarse variant, and every queued ADD left as an operation of count 1, 4 to 8 cycles after the one
@@ -554,6 +555,24 @@ leaves in operations of count 4, five cycles apart, which is the 0.8 samples a c
 do combine where the entry is not the head: in the bank unit bench's random traffic 602 of 10,372 replays
 combined under the join's first form, which could also take the head while the port was blocked (counted on a
 scratch copy of the lookup with counters, not kept).
+
+Power-up state
+~~~~~~~~~~~~~~
+
+Verilator starts every flop and memory word at zero unless told otherwise, and a register that is never loaded
+then reads as a steady zero. ``make regress`` therefore builds the regression bench with ``--x-initial unique``
+and runs each of its fifteen runs five times in each variant: from the all-zero state, and from the four states
+that ``+verilator+rand+reset+2`` draws with ``+verilator+seed+1`` to ``+verilator+seed+4``. The bench seed stays
+at 1. All 150 runs pass on the current RTL.
+
+``make regress-fails`` builds the bench in the fine-gate variant with a copy of the bank whose stage C1 never
+loads its pipe bit (``c1_pipe_q``). From zero the bit only lets a pipe operation, one that leaves for L2 from
+stage R, write the operand RAM row of its free entry, and the entry's next allocation writes that row again before
+any read, so nothing changes at the ports. From a state that sets the bit, no write reaches the operand RAM and the
+drains carry its power-up words. The target requires ``combine_ten`` to pass from zero and to fail from a drawn
+state, and it fails from states 2 and 4. We also ran all fifteen runs on that copy in both variants, in a scratch
+folder that is not kept. Every run from zero passed, and in each variant 19 of the 60 drawn-state runs failed, from
+states 1, 2 and 4. The unit benches and the top-level bench still start from zero only.
 
 The locked bench, coverage and mutants on the D0 RTL (``signoff run signoff/cpa_top_d0.toml --only
 lock,design,bench,coverage,mutants``, run 059):

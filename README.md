@@ -58,7 +58,9 @@ release-manifest` and `make release-compare-fails` serve release 1.2's build fol
 
 `make unit` runs the unit benches and `make regress` the regression runs of the whole unit at its ports, with and
 without the fine clock gates: fifteen runs, one for each input that showed a fault. Twelve of them failed on the
-RTL of A0 to C1, and the three added in run 063 failed on the RTL of run 062.
+RTL of A0 to C1, and the three added in run 063 failed on the RTL of run 062. Each run starts from all-zero flops
+and memories and from four power-up states that the simulator draws, and `make regress-fails` shows the drawn states
+catching a bank stage register that is never loaded.
 
 ## C1 stepping
 
@@ -255,7 +257,8 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 |---|---|
 | `make bench` | sign-off's lock, design and bench checks of the top-level testbench (nine runs) |
 | `make unit` | the unit tests of the combine unit, bank, expander, top units and statistics, and the regression runs, with and without the fine clock gates |
-| `make regress` | the regression runs of the whole unit at its ports (`tb/unit/cpa_top_regress_tb.sv`), one for each input that showed a fault of A0 to C1, with and without the fine clock gates |
+| `make regress` | the regression runs of the whole unit at its ports (`tb/unit/cpa_top_regress_tb.sv`), one for each input that showed a fault, with and without the fine clock gates, each from the all-zero state and from four drawn power-up states |
+| `make regress-fails` | the regression run `combine_ten` on a bank whose stage C1 never loads its pipe bit; it must pass from zero and fail from a drawn state |
 | `make d0-bank`, `make d0-expander`, `make d0-top` | the D0 stepping from synthesis to its views into `build/d0/flow`, the touch-up ECO included (`make d0-stage-TARGET` runs any flow target for D0, for example `make d0-stage-spares-list LEVEL=cpa_top`, which writes `flow/d0/LEVEL.spares`) |
 | `make model` | both Murphi models, and every faulty rule of the reviews, which must fail (about 13 minutes) |
 | `make bank-views`, `make expander-views` | a partition to GDS, through the ECO stage on its routed database, and its LEF and Liberty views |
