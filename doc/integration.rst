@@ -483,7 +483,9 @@ C0       ``u_bank_1/scan_out[4]`` to ``place1759/A``    115.2 ps                
 ======== ============================================== ===================================== =========
 
 Every path through these nets meets its timing in flat timing in both modes at every corner. C1 holds every
-signal net to 110 ps and every clock net to 80 ps in flat timing (run 058).
+signal net to 110 ps in flat timing (run 058). Clock pins were then judged only above 99 ps, because flat timing
+relied on the SDC's clock-path limit, which the timer's slew report ignores, so the clock nets of A0 to C1 have not
+been checked against 80 ps. Flat timing judges clock pins by the clock limit itself from run 064 on.
 
 D0
 --

@@ -2,7 +2,7 @@
 # The top and its five partitions in one OpenSTA session a mode and corner, each level from its own netlist and
 # SPEF. The top's own run sees the partitions only through their Liberty views. Negative slack is reported, and
 # a session fails only when it can't time the whole design.
-.PHONY: flat-timing flat-timing-fails
+.PHONY: flat-timing flat-timing-fails flat-clock-transition-fails
 
 FLAT_LEVEL ?= cpa_top
 FLAT_MODES ?= func shift
@@ -63,3 +63,18 @@ endif
 	cat $(flat_fails)/transition_miss.log
 	grep -q '^FLAT FAIL func slow: signal transition [0-9.]* ps at .*, over 50$$' $(flat_fails)/transition_miss.log
 	@echo "flat timing failed on every bad input, as it must"
+
+# A clock limit of 50 ps, which the partition's tree breaks at SS, must fail a judged run on its own: clock pins
+# are judged apart from signal pins, because the timer ignores the SDC's clock-path limit. Any revision and level,
+# for example FLAT_REVISION=D0 FLAT_LEVEL=cpa_bank.
+FLAT_REVISION ?= A0
+
+flat-clock-transition-fails:
+	mkdir -p $(flat_fails)
+	! python3 flow/flat_timing.py --revision $(FLAT_REVISION) --level $(FLAT_LEVEL) --modes func --corners slow \
+	  --judge-transitions --transition-limits 110 50 --require-met --out $(flat_fails)/clock_transition_miss \
+	  > $(flat_fails)/clock_transition_miss.log 2>&1
+	cat $(flat_fails)/clock_transition_miss.log
+	grep -q '^FLAT FAIL func slow: clock transition [0-9.]* ps at .*, over 50$$' $(flat_fails)/clock_transition_miss.log
+	! grep -q '^FLAT FAIL func slow: signal transition' $(flat_fails)/clock_transition_miss.log
+	@echo "flat timing failed on the clock limit, as it must"

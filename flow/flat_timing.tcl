@@ -311,12 +311,13 @@ report_check_types -max_slew -max_capacitance -violators > $reports/electrical.r
 # Every net with a pin at or above the watch level (nine tenths of the specification's transition limit, signal
 # and clock apart), with its driver, the partition pins that it crosses and each leaf load, ps. The SDC's limits
 # are replaced by the watch levels only here, after every other report, so that the timer lists every such pin.
+# The timer's slew report ignores set_max_transition -clock_path and holds clock pins to the design limit (seen on
+# the D0 bank's tree, run 064), so the report is taken at the lower watch level and each pin is kept by its own.
 set signal_limit $env(FLAT_SIGNAL_LIMIT)
 set clock_limit $env(FLAT_CLOCK_LIMIT)
 set watch_signal [expr {0.9 * $signal_limit}]
 set watch_clock [expr {0.9 * $clock_limit}]
-set_max_transition $watch_signal [current_design]
-set_max_transition -clock_path $watch_clock [all_clocks]
+set_max_transition [expr {min($watch_signal, $watch_clock)}] [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators -digits 2
 set watch_text [sta::redirect_string_end]
@@ -345,8 +346,9 @@ foreach line [split $watch_text \n] {
   set pin [get_pins -quiet $name]
   if {![llength $pin]} { set pin [sta::get_port_pin [get_ports -quiet $name]] }
   if {$pin in {"" NULL}} { fail "transition watch names $name, which is neither a pin nor a port" }
-  incr watched_pins
   set kind [expr {[sta::is_clock $pin] ? "clock" : "signal"}]
+  if {$slew < ($kind eq "clock" ? $watch_clock : $watch_signal)} continue
+  incr watched_pins
   if {$slew > [lindex [dict get $worst $kind] 0]} { dict set worst $kind [list $slew $name] }
   set driver [net_driver $pin]
   set driver_name [get_full_name $driver]
