@@ -493,14 +493,18 @@ D0
 D0 is the stepping to integrate. It is built from synthesis on the current RTL by C0's
 rules, with C0's outline, pin map, grid and spare cells, under B0's constraints and C1's partition port budgets
 (the plan, "D0 stepping"). It mends six faults of the function that A0 to C1 carry, and it times the paths
-between ``clk_ahb`` and ``clk_core`` in ``shift``. Every D0 level is signed off in development runs (run 063), and
-no D0 database is released yet:
+between ``clk_ahb`` and ``clk_core`` in ``shift``. Every D0 level is signed off in development runs, and no D0
+database is released yet. The bank and the expander were signed off in run 064, after the bank's clock network was
+mended. The top, flat timing and the scan flush below are run 063's, over the bank before that mend, and were not
+repeated on the current bank:
 
 - the top meets setup by 123.7 ps at SS and hold by 2.4 ps at FF in both modes. In ``shift`` every
   path between ``clk_ahb`` and ``clk_core`` registers is timed as one clock and met, in the top's sign-off and in
   flat timing; the ``clk_ahb`` registers arrive at a mean of 586.6 ps at SS against ``clk_core``'s 603.7 ps;
-- the bank meets setup by 4.5 ps and hold by 7.6 ps, and the expander by 100.6 and 6.1 ps;
-- sign-off's power on the workload is 18.885 mW a bank, 45.87 mW for the expander and 124.55 mW for the top;
+- the bank meets setup by 8.7 ps and hold by 3.5 ps, and every pin of its clock network stays under 72 ps at SS
+  in flat timing (run 064); the expander meets setup by 100.6 and hold by 6.1 ps;
+- sign-off's power on the workload is 18.888 mW a bank (run 064), 45.87 mW for the expander and 124.55 mW for
+  the top;
 - flat timing of the hierarchy meets setup, hold and the transition limits in both modes at every corner
   (setup +14.1 ps at SS inside a bank, hold +0.9 ps at FF from ``req_data[124]`` into the ingress, worst
   signal transition 100.0 ps at SS);

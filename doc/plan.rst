@@ -898,6 +898,21 @@ larger driver can't mend (run 060). The touch-up therefore gives the far loads o
 first (``flow/d0/touchup_edits.tcl``): a copy of a buffer or inverter driver fed from its own input, so that the
 path gains no stage, since a buffer in series cost the lookup's tag compare 7.6 ps of setup (run 061).
 
+The SDC holds every pin of a clock network to 80 ps, tree buffer inputs included. The timer's slew report judges
+clock pins by the design limit of 110 ps instead, and the clock steps of the ECO and the trim read only register
+clock pins, so neither the flow nor sign-off saw that two nets of the D0 bank's tree reached 85.4 ps at SS (run
+063): a BUFx10 that drives 18 tree buffers, five of them wide-leaf buffers that the tree stage adds, and a
+``pipe_clk`` net that runs 90 um to one wide-leaf buffer. The D0 bank's trim therefore traces the clock network from
+its port after C0's edits and mends each net with a pin over 72.8 ps at SS, the limit less the 9% slew margin
+(``flow/d0/trim_edits_bank.tcl``). A net whose far loads read more than 20 ps over its driver gets a copy of the
+driver at their centre, as at the top, and any other has its driver raised, at most three sizes and up to
+BUFx16f. The faster trunk moves the mean clock arrival of the port registers earlier, and with it alone the
+drain's port registers on one leaf of the ungated tree read 62.9 ps after that mean in sign-off, over its 62.5 ps
+port skew limit. The trim therefore also raises the leaf driver of any port register more than 58.5 ps after the
+mean, at most twice. The edits belong in the trim, ahead of the touch-up's extraction: made in the touch-up they
+cost 1.6 ps of hold at FF, because the ``pipe_clk`` branch that lost its far load came out faster when routed than
+its estimate. On the bank of run 064 flat timing reads no clock pin at 72 ps or more at SS, and sign-off passes.
+
 Hold between the clocks in shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

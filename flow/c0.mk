@@ -28,12 +28,14 @@ C0_TRIM_ARGS = B0_SLEW_LIMIT_PS=$(B0_SLEW_LIMIT_PS) B0_SLEW_MARGIN=$(B0_SLEW_MAR
   B0_SETUP_MARGIN=$(B0_SETUP_MARGIN) B0_CHANGE_PERCENT=$(B0_CHANGE_PERCENT)
 
 c0_reroute = $(CURDIR)/$(call results,$(1))/b0_reroute.txt
-# The top's edits add delay buffers in front of partition pins that its ports reach (flow/c0/eco_edits_top.tcl).
-c0_edit_tcl = flow/c0/$(if $(filter cpa_top,$(1)),eco_edits_top.tcl,eco_edits.tcl)
+# The top's edits add delay buffers in front of partition pins that its ports reach (flow/c0/eco_edits_top.tcl),
+# and D0's bank mends its clock tree's slew after C0's edits (flow/d0/trim_edits_bank.tcl).
+c0_edit_tcl = $(if $(filter cpa_top,$(1)),flow/c0/eco_edits_top.tcl,$(if $(and $(filter D0,$(STEPPING)),\
+  $(filter cpa_bank,$(1))),flow/d0/trim_edits_bank.tcl,flow/c0/eco_edits.tcl))
 
 define c0_trim_rules
 $(FLOW_BUILD)/$(1)/trim.hash: $(FLOW_BUILD)/$(1)/eco.hash FORCE
-	$$(call write_hash,$(FLOW_BUILD)/$(1)/eco.hash $(C0_TRIM_INPUTS) $(if $(filter cpa_top,$(1)),flow/c0/eco_edits_top.tcl))
+	$$(call write_hash,$(FLOW_BUILD)/$(1)/eco.hash $(C0_TRIM_INPUTS) $(filter-out $(C0_TRIM_INPUTS),$(call c0_edit_tcl,$(1))))
 
 $(FLOW_BUILD)/$(1)/trim.done: $(FLOW_BUILD)/$(1)/trim.hash $(FLOW_BUILD)/$(1)/eco.done
 	rm -f $(call results,$(1))/5_b0_edited.odb $(call results,$(1))/5_route.odb $(call results,$(1))/b0_reroute.txt
