@@ -86,10 +86,19 @@ only a pipe operation's write to a free entry's RAM row changes, and that row is
 (150 runs, all pass), and ``make regress-fails`` requires ``combine_ten`` on that bank to pass from zero and fail
 from a drawn state. On that bank 19 of the 60 drawn-state runs fail in each variant and no zero-state run does.
 
+Top
+---
+
+``make d0-top`` was started over this bank's views and stopped in its trim: the trim read -3.45 ps of setup on the
+ECO stage's extraction (worst endpoint ``g_slice[3].u_egress/g_fine.g_slot[0].word_q[32]``, a scan-enable input),
+and the setup repair that it therefore ran stopped with GRT-0703, "No segment was found in the routing that
+connects to the pin position". Run 063's top read no setup miss there and skipped that repair. Its cause was not
+looked into in this session.
+
 Not run
 -------
 
-The top, flat timing of the hierarchy and the scan flush over this bank. The limit on clock paths for the expander
+A top that completes over this bank, its sign-off, flat timing of the hierarchy and the scan flush. The limit on clock paths for the expander
 and the top is judged only by flat timing from now on. The port skew step's 4 ps margin is the script's own, and
 the trim's own timing read the late port registers at 75.1 ps after the mean, where sign-off of try 2's tree
 read 62.9 ps.

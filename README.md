@@ -297,7 +297,10 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
   run 060's expander.
 - The top, flat timing of the hierarchy and the scan flush have not been repeated over the bank of run 064, whose
   trim raised three clock drivers of the tree, copied one and raised the leaf drivers of the late port registers;
-  their figures above are run 063's, over the bank before that change.
+  their figures above are run 063's, over the bank before that change. A top built over the new views stopped in
+  its trim: it read -3.45 ps of setup at a scan-enable input of the egress, and the setup repair stopped with
+  GRT-0703 (run 064).
+- `make d0-top` therefore does not complete from this checkout, and `make signoff` would stop at the top.
 - The SDC's 80 ps limit on clock paths was judged by nothing before run 064: the timer's slew report ignores
   `set_max_transition -clock_path`, sign-off's electrical check did not show it, and flat timing listed clock pins
   only above 99 ps. The clock nets of A0 to C1 have not been checked against it. The bank's trim judges its own
