@@ -651,8 +651,9 @@ A0 flow's SPEF for every wire it keeps:
   driver can't be raised, such as SRAM outputs and the top's partition pins, and long nets.
 - Setup. Repaired only where the worst slack falls under 5 ps. No level needs it at the start. The repair removes
   no buffer: with incremental global routing on, the router rebuilds the kept nets' routes from the saved guides,
-  and to remove a buffer it must join the routes of its two nets at the buffer's pins, which stopped the D0 top's
-  trim with GRT-0703 when no segment of either route ended at the pin's routing cell (run 065).
+  and to remove a buffer it must join the routes of its two nets at the buffer's pins, which stops the session
+  (GRT-0703) when no segment of either route ends at the pin's routing cell. Sizing, pin swaps, new buffers and
+  clones change one driver each and leave the kept routes whole.
 - Hold. ``repair_timing -hold`` with 3 ps over the B0 uncertainty, and without leave to break setup, so that
   delay buffers go only where setup allows.
 - Frozen parts. Clock nets and the buffers and gates that drive them are held (dont_touch). Unchanged cells are

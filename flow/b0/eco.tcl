@@ -148,12 +148,11 @@ parasitics before
 # REPAIR
 # Slew and capacitance on the resizer's estimates, then setup only where it is short of its margin, then hold
 # with delay buffers that setup can afford.
-# The setup repair removes no buffer (-skip_buffer_removal). Incremental global routing is on, and it rebuilds the
-# routes of the kept nets from the guides saved in the database. Removing a buffer makes the router join the
-# routes of its two nets at the buffer's pins, and it stops the session when neither route has a segment that ends
-# at the pin's routing cell (GRT-0703): on the D0 top the first move of that repair was to remove load_slew3859,
-# a BUFx16f between two 26-pin scan-enable nets. A removed buffer would also leave one longer net to route again
-# among kept wires, where sizing, pin swaps, new buffers and clones change one driver each.
+# The setup repair removes no buffer (-skip_buffer_removal). Incremental global routing is on and rebuilds the
+# kept nets' routes from the guides saved in the database; to remove a buffer the router must join the routes of
+# its two nets at the buffer's pins, and it stops the session (GRT-0703) when neither route has a segment that
+# ends at the pin's routing cell. Sizing, pin swaps, new buffers and clones change one driver each and leave the
+# kept routes whole.
 repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
 set setup_margin $::env(B0_SETUP_MARGIN)
 if {[worst_slack -max] < $setup_margin} {
