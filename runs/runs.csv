@@ -96,3 +96,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 063,cpa_bank,d0-signoff,0.0045,0.000,0.0076,0,0,4045,30925,06b1703
 063,cpa_expander,d0-signoff,0.101,0.000,0.006,0,0,3204,25110,06b1703
 063,cpa_top,d0-signoff,0.1237,0.000,0.0024,0,0,1482,9627,6b9aeb3
+064,cpa_bank,d0-signoff,0.0087,0.000,0.0035,0,0,4046,30932,48b1113
+064,cpa_expander,d0-signoff,0.1006,0.000,0.0061,0,0,3204,25110,48b1113
+064,cpa_top,d0-trim,-0.00345,-0.02752,0.00723,GRT-0703,,,,48b1113
+065,cpa_bank,d0-signoff,0.0087,0.000,0.0035,0,0,4046,30932,c9b8e64
+065,cpa_expander,d0-signoff,0.1006,0.000,0.0061,0,0,3204,25110,c9b8e64
+065,cpa_top,d0-trim,0.0054,0.000,,,0,,,c9b8e64
+065,cpa_top,d0-signoff,0.1511,0.000,0.0061,0,0,1491,9722,c9b8e64

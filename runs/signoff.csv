@@ -204,16 +204,16 @@ cpa_top-c1,timed_endpoints,11620
 cpa_top-c1,wire_length_um,59759.7
 cpa_top-d0,bench_latency_cycles,11
 cpa_top-d0,bench_sample_ops_per_kcycle,4000
-cpa_top-d0,cell_area_um2,1482.01
+cpa_top-d0,cell_area_um2,1490.97
 cpa_top-d0,core_area_um2,41720.7
 cpa_top-d0,die_area_um2,41862.1
 cpa_top-d0,excepted_endpoints,454
 cpa_top-d0,exceptions,9
-cpa_top-d0,hold_slack_ns,0.002422
+cpa_top-d0,hold_slack_ns,0.006144
 cpa_top-d0,max_delays_ns,1.25
 cpa_top-d0,period_ns,1.25
-cpa_top-d0,power_mw,124.546
-cpa_top-d0,setup_slack_ns,0.123705
+cpa_top-d0,power_mw,124.528
+cpa_top-d0,setup_slack_ns,0.151147
 cpa_top-d0,synth_cells,7613
 cpa_top-d0,timed_endpoints,11640
-cpa_top-d0,wire_length_um,62626.6
+cpa_top-d0,wire_length_um,63190.7
