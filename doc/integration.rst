@@ -485,7 +485,8 @@ C0       ``u_bank_1/scan_out[4]`` to ``place1759/A``    115.2 ps                
 Every path through these nets meets its timing in flat timing in both modes at every corner. C1 holds every
 signal net to 110 ps in flat timing (run 058). Clock pins were then judged only above 99 ps, because flat timing
 relied on the SDC's clock-path limit, which the timer's slew report ignores, so the clock nets of A0 to C1 have not
-been checked against 80 ps. Flat timing judges clock pins by the clock limit itself from run 064 on.
+been checked against 80 ps. Flat timing judges clock pins by the clock limit itself from run 064 on, and D0's
+are within it at every level (run 065).
 
 D0
 --
@@ -494,21 +495,21 @@ D0 is the stepping to integrate. It is built from synthesis on the current RTL b
 rules, with C0's outline, pin map, grid and spare cells, under B0's constraints and C1's partition port budgets
 (the plan, "D0 stepping"). It mends six faults of the function that A0 to C1 carry, and it times the paths
 between ``clk_ahb`` and ``clk_core`` in ``shift``. Every D0 level is signed off in development runs, and no D0
-database is released yet. The bank and the expander were signed off in run 064, after the bank's clock network was
-mended. The top, flat timing and the scan flush below are run 063's, over the bank before that mend, and were not
-repeated on the current bank:
+database is released yet. The figures below are run 065's, in which ``make signoff RECORD=1`` built every D0
+level from a clean checkout and signed it off with ``--record``:
 
-- the top meets setup by 123.7 ps at SS and hold by 2.4 ps at FF in both modes. In ``shift`` every
-  path between ``clk_ahb`` and ``clk_core`` registers is timed as one clock and met, in the top's sign-off and in
-  flat timing; the ``clk_ahb`` registers arrive at a mean of 586.6 ps at SS against ``clk_core``'s 603.7 ps;
-- the bank meets setup by 8.7 ps and hold by 3.5 ps, and every pin of its clock network stays under 72 ps at SS
-  in flat timing (run 064); the expander meets setup by 100.6 and hold by 6.1 ps;
-- sign-off's power on the workload is 18.888 mW a bank (run 064), 45.87 mW for the expander and 124.55 mW for
-  the top;
+- the top meets setup by 151.1 ps at SS and hold by 6.5 ps at FF in ``func`` and 6.1 ps in ``shift``. In
+  ``shift`` every path between ``clk_ahb`` and ``clk_core`` registers is timed as one clock and met, in the top's
+  sign-off and in flat timing; the ``clk_ahb`` registers arrive at a mean of 568.1 ps at SS against
+  ``clk_core``'s 592.9 ps;
+- the bank meets setup by 8.7 ps and hold by 3.5 ps, and the expander setup by 100.6 and hold by 6.1 ps;
+- sign-off's power on the workload is 18.888 mW a bank, 45.87 mW for the expander and 124.53 mW for the top;
 - flat timing of the hierarchy meets setup, hold and the transition limits in both modes at every corner
-  (setup +14.1 ps at SS inside a bank, hold +0.9 ps at FF from ``req_data[124]`` into the ingress, worst
-  signal transition 100.0 ps at SS);
-- the top's hold buffers cover 4.24% of its standard-cell area, under the 8% target;
+  (setup +8.7 ps at SS and hold +3.5 ps at FF, both inside a bank, worst signal transition 99.5 ps at SS);
+- every clock pin of every level is judged against the SDC's 80 ps in flat timing: the worst is 78.93 ps at SS,
+  at ``u_expander/clkbuf_leaf_8_clk_core_regs/A``, one of nine leaf buffer inputs on the expander's two register
+  trunk nets at 72 ps or more; no pin of a bank's or the top's clock network reaches 72 ps at any corner;
+- the top's hold buffers cover 4.98% of its standard-cell area, under the 8% target;
 - the scan flush returns its pattern on all 45 chains of the D0 netlists (19,430 scan flops).
 
 What D0 changes at the ports (interface specification):

@@ -916,6 +916,8 @@ port skew limit. The trim therefore also raises the leaf driver of any port regi
 mean, at most twice. The edits belong in the trim, ahead of the touch-up's extraction: made in the touch-up they
 cost 1.6 ps of hold at FF, because the ``pipe_clk`` branch that lost its far load came out faster when routed than
 its estimate. On the bank of run 064 flat timing reads no clock pin at 72 ps or more at SS, and sign-off passes.
+In flat timing of the whole D0 hierarchy the worst clock pin is 78.93 ps at SS, a leaf buffer input in the
+expander, whose flow has no such step; no pin of a bank's or the top's clock network reaches 72 ps (run 065).
 
 Hold between the clocks in shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -931,11 +933,11 @@ hangs two cells on the ``clk_ahb`` port, and the balance gains delay at a root o
 flow first puts one buffer at the port's pin (``flow/c0/cts_top.tcl``). The port budgets of the AHB-Lite port count from the mean arrival of its
 own registers, so they do not move. Repair then meets the remaining hold across the two clocks like any other,
 since the flow's constraints keep those checks and waive them only in ``func``. In the D0 top the ``clk_ahb``
-registers arrive at a mean of 587.1 ps at SS against 580.6 ps for ``clk_core``, and hold in ``shift`` is met. The
+registers arrive at a mean of 568.1 ps at SS against 592.9 ps for ``clk_core`` (run 065), and hold in ``shift`` is met. The
 paths from ``clk_core`` registers into the ``clk_ahb`` registers, which the early ``clk_ahb`` tree held for free,
 then need hold buffers too (about 150), and the top's hold-buffer share rose to 8.21%, over the 8% target
-(run 061). With the top's scan chains ordered by leaf net (below) it is 4.24%, and the hold between the clocks in
-``shift`` is still kept and met (run 063).
+(run 061). With the top's scan chains ordered by leaf net (below) it is 4.98% (run 065), and the hold between the clocks in
+``shift`` is still kept and met (run 065).
 
 Replay join
 ~~~~~~~~~~~
@@ -984,9 +986,10 @@ Run 061's top missed three targets, and the top's flow takes three changes for t
   changes along the five chains fell from 987 to 302, and the tree stage's hold repair inserted 531 buffers
   (57.2 um2) instead of 980 (103.0 um2), or 558 with the new fast views.
 
-On the top of run 063 the hold buffers cover 4.24% of the top's cell area (8.21% in run 061), and flat timing
-reads the bank outputs' hold and the transitions within their limits. That top also needed two edits in its
-touch-up (``flow/d0/touchup_edits_top.tcl``):
+On the top of run 065 the hold buffers cover 4.98% of the top's cell area (8.21% in run 061), and flat timing
+reads the bank outputs' hold and the transitions within their limits. The top of run 063 also needed two edits in
+its touch-up (``flow/d0/touchup_edits_top.tcl``), which stay in the flow; in run 065 the first copied no driver
+and the second delayed one port, ``ahb_haddr[10]``:
 
 - Clock leaves. The placer left the leaf driver of the reset synchronizers and the statistics take registers
   80 um from eight of its nine sinks, and at the largest size that the ECO stage raises it to it still gave them

@@ -7,7 +7,7 @@ banks, combines operations that meet on one address while they wait, and drains 
 80-bit ports. It is built in ASAP7 at 800 MHz as a top level (`cpa_top`) over one expander partition
 (`cpa_expander`) and four copies of one bank partition (`cpa_bank`), with 14 SRAM macros.
 
-![D0 top level after routing over the partitions (run 063)](runs/pictures/cpa_top_d0_6_final.png)
+![D0 top level after routing over the partitions (run 065)](runs/pictures/cpa_top_d0_6_final.png)
 
 Three steppings are released, and two more are built and signed off in development runs. A0 is built on the base
 figures of the specification, and B0 is a timing ECO on A0's routed databases under 10 ps of hold uncertainty and a
@@ -47,16 +47,20 @@ d0-top`). The partitions' fast views carry each output's early clock-to-output, 
 its clock network under the SDC's 80 ps at SS and its port registers within the port skew limit, the top's tree
 stage buffers far partition outputs at their pins and orders its scan chains by leaf net, and the top's touch-up
 copies a leaf clock driver for far sinks and delays input ports that hold by less than 10 ps (the plan, "D0
-stepping"). In run 064 the bank reads SIGNOFF PASS with `--record` at setup +8.7 ps, hold +3.5 ps and 18.888 mW
-against its goal of 20.458, with no clock pin at 72 ps or more at SS in flat timing (85.4 ps in run 063), and the
-expander, rebuilt from synthesis to the same figures as run 060, at setup +100.6 ps, hold +6.1 ps and 45.87 mW
-against 46.574. In run 063, over the bank before its clock mend, the top read SIGNOFF PASS at setup +123.7 ps at SS and hold +2.4 ps at FF in both modes (+12.6 and +11.0 at TT, +18.9 and +18.2 at SS), with 124.55 mW against its goal of 132.006. Flat timing of the hierarchy is met in both modes at every corner: setup +14.1 ps at SS inside a bank, hold +0.9 ps at FF from `req_data[124]` into the ingress, and a worst signal transition of 100.0 ps at SS (limit 110).
-The top's hold buffers cover 4.24% of its standard-cell area (8.21% in run 061), with hold between the two clocks
-in `shift` kept and met. The scan flush returns its pattern on all 45 chains of the D0 netlists. Release 1.3 was
-not run, and no D0 database is released. `make signoff` builds and signs off D0 alone. The released steppings are
-rebuilt at their own commits: A0, B0 and C0 at release 1.2 (fe1b10e), C1 at 91aea6c. Their ECO and metal-change
-scripts (`flow/b0.mk`, `flow/c1.mk` and `flow/c1/`) stay in the tree, outside `make signoff` and CI; `make
-release-manifest` and `make release-compare-fails` serve release 1.2's build folder at its commit.
+stepping"); in run 065 it copied no driver and delayed one port. In run 065, from a clean checkout with `make
+signoff RECORD=1` (193 minutes, all 25 steps passed), every D0 level reads SIGNOFF PASS with `--record`: the bank at
+setup +8.7 ps, hold +3.5 ps and 18.888 mW against its goal of 20.458, and the expander at setup +100.6 ps, hold +6.1
+ps and 45.87 mW against 46.574, both as in run 064; the top at setup +151.1 ps at SS and hold +6.5 ps at FF in
+`func` and +6.1 ps in `shift` (+11.2 at TT, +15.1 at SS), with 124.53 mW against its goal of 132.006. Flat timing of
+the hierarchy is met in both modes at every corner with transitions judged: setup +8.7 ps at SS and hold +3.5 ps at
+FF, both inside a bank, a worst signal transition of 99.5 ps at SS (limit 110) and a worst clock pin of 78.9 ps at
+SS, at a leaf buffer input in the expander (limit 80); no clock pin of a bank or the top reaches 72 ps. The top's
+hold buffers cover 4.98% of its standard-cell area (4.24% in run 063), with hold between the two clocks in `shift`
+kept and met. The scan flush returns its pattern on all 45 chains of the D0 netlists. Release 1.3 was not run, and
+no D0 database is released. `make signoff` builds and signs off D0 alone. The released steppings are rebuilt at
+their own commits: A0, B0 and C0 at release 1.2 (fe1b10e), C1 at 91aea6c. Their ECO and metal-change scripts
+(`flow/b0.mk`, `flow/c1.mk` and `flow/c1/`) stay in the tree, outside `make signoff` and CI; `make release-manifest`
+and `make release-compare-fails` serve release 1.2's build folder at its commit.
 
 `make unit` runs the unit benches and `make regress` the regression runs of the whole unit at its ports, with and
 without the fine clock gates: fifteen runs, one for each input that showed a fault. Twelve of them failed on the
@@ -198,26 +202,26 @@ which rest on the SRAMs' typical-only views.
 
 | target | specification | A0 | B0 | C0 | C1 | D0 | source |
 |---|---|---|---|---|---|---|---|
-| clock, expander (estimate) | 800 MHz at SS | setup +77.7 ps, hold +7.2 ps (run 030) | setup +80.5 ps, hold +3.1 ps (run 041) | setup +66.4 ps, hold +4.8 ps (run 054) | setup +66.4 ps, hold +4.8 ps (run 058) | setup +100.6 ps, hold +6.1 ps (runs 060, 063, 064) | sign-off, all corners and modes |
-| clock, bank (estimate) | 800 MHz at SS | setup +16.0 ps, hold +6.9 ps (run 030) | setup +14.2 ps, hold +2.7 ps (run 042) | setup +14.7 ps, hold +3.7 ps (run 054) | setup +14.8 ps, hold +3.6 ps (run 058) | setup +8.7 ps, hold +3.5 ps (run 064) | sign-off, all corners and modes |
-| clock, top (estimate) | 800 MHz at SS | setup +200.4 ps; hold +5.7 ps at FF, +11.1 at TT, +15.2 at SS (run 030) | setup +170.0 ps; hold +3.2 ps at FF, +9.9 at TT, +21.2 at SS (run 044) | setup +178.7 ps; hold +6.1 ps at FF, +16.4 at TT, +27.6 at SS (run 055) | setup +178.0 ps; hold +6.1 ps at FF, +16.4 at TT, +27.6 at SS (run 058) | setup +123.7 ps; hold +2.4 ps at FF, +11.0 at TT, +18.2 at SS (run 063) | sign-off, both modes; partitions by their views |
-| flat timing (estimate) | whole hierarchy, every mode and corner | met everywhere; func setup +19.5 ps (SS, inside a bank); hold +15.6 (SS, shift), +11.1 (TT), +5.7 (FF, top egress registers); shift setup over 1 ns (run 030) | met everywhere; func setup +17.7 ps (SS); hold +18.8 (SS), +8.8 (TT), +2.7 (FF, inside the banks); shift setup over 1 ns (run 044) | met everywhere; func setup +14.7 ps (SS, inside a bank); hold +11.3 (SS), +12.5 (TT), +3.7 (FF, inside a bank); shift setup over 950 ps (run 055) | met everywhere, transitions judged; func setup +14.75 ps (SS); hold +11.3 (SS), +12.5 (TT), +3.6 (FF); worst signal transition 104.1 ps (SS); shift setup over 950 ps (run 058) | met everywhere, transitions judged; func setup +14.1 ps (SS, inside a bank); hold +17.4 (SS), +11.1 (TT), +0.9 (FF, `req_data[124]` into the ingress); worst signal transition 100.0 ps (SS); shift setup over 8 ns (run 063) | `flow/flat_timing.py --require-met` |
-| hold between `clk_ahb` and `clk_core` in shift | hold checked at FF in both modes | not timed: the shift constraints waived it (erratum K) | not timed (erratum K) | not timed (erratum K) | not timed (erratum K) | met: every path between the clocks timed in `shift`; the top's hold in `shift` +2.4 ps at FF over all paths (run 063) | sign-off timing, `shift` |
-| hold uncertainty, signal transition | A0 5 ps, 150 ps; B0 10 ps, 110 ps | worst signal slew 148.9 ps bank, 137.3 expander, 132.0 top (run 030's databases, from the A0 columns of runs 042, 041 and 044) | 107.2 ps bank, 108.6 expander, 102.1 top (runs 042, 041, 044) | as B0; sign-off electrical passed at every level (runs 054, 055) | as C0, with port budgets from the top's context; flat timing's worst signal net 104.1 ps (run 058) | as C1; sign-off electrical passed at every level; flat timing's worst signal net 100.0 ps at SS (run 063); clock nets under 80 ps at SS, the bank's under 72 ps in flat timing (run 064; the bank read 85.4 ps in run 063) | sign-off electrical |
+| clock, expander (estimate) | 800 MHz at SS | setup +77.7 ps, hold +7.2 ps (run 030) | setup +80.5 ps, hold +3.1 ps (run 041) | setup +66.4 ps, hold +4.8 ps (run 054) | setup +66.4 ps, hold +4.8 ps (run 058) | setup +100.6 ps, hold +6.1 ps (runs 060, 064, 065) | sign-off, all corners and modes |
+| clock, bank (estimate) | 800 MHz at SS | setup +16.0 ps, hold +6.9 ps (run 030) | setup +14.2 ps, hold +2.7 ps (run 042) | setup +14.7 ps, hold +3.7 ps (run 054) | setup +14.8 ps, hold +3.6 ps (run 058) | setup +8.7 ps, hold +3.5 ps (runs 064, 065) | sign-off, all corners and modes |
+| clock, top (estimate) | 800 MHz at SS | setup +200.4 ps; hold +5.7 ps at FF, +11.1 at TT, +15.2 at SS (run 030) | setup +170.0 ps; hold +3.2 ps at FF, +9.9 at TT, +21.2 at SS (run 044) | setup +178.7 ps; hold +6.1 ps at FF, +16.4 at TT, +27.6 at SS (run 055) | setup +178.0 ps; hold +6.1 ps at FF, +16.4 at TT, +27.6 at SS (run 058) | setup +151.1 ps; hold +6.1 ps at FF, +11.2 at TT, +15.1 at SS (run 065) | sign-off, both modes; partitions by their views |
+| flat timing (estimate) | whole hierarchy, every mode and corner | met everywhere; func setup +19.5 ps (SS, inside a bank); hold +15.6 (SS, shift), +11.1 (TT), +5.7 (FF, top egress registers); shift setup over 1 ns (run 030) | met everywhere; func setup +17.7 ps (SS); hold +18.8 (SS), +8.8 (TT), +2.7 (FF, inside the banks); shift setup over 1 ns (run 044) | met everywhere; func setup +14.7 ps (SS, inside a bank); hold +11.3 (SS), +12.5 (TT), +3.7 (FF, inside a bank); shift setup over 950 ps (run 055) | met everywhere, transitions judged; func setup +14.75 ps (SS); hold +11.3 (SS), +12.5 (TT), +3.6 (FF); worst signal transition 104.1 ps (SS); shift setup over 950 ps (run 058) | met everywhere, transitions judged, clock pins against 80 ps; func setup +8.7 ps (SS, inside a bank); hold +13.6 (SS), +7.0 (TT), +3.5 (FF, inside a bank); worst signal transition 99.5 ps (SS); worst clock pin 78.9 ps (SS, expander); shift setup over 1.2 ns (run 065) | `flow/flat_timing.py --require-met` |
+| hold between `clk_ahb` and `clk_core` in shift | hold checked at FF in both modes | not timed: the shift constraints waived it (erratum K) | not timed (erratum K) | not timed (erratum K) | not timed (erratum K) | met: every path between the clocks timed in `shift`; the top's hold in `shift` +6.1 ps at FF over all paths (run 065) | sign-off timing, `shift` |
+| hold uncertainty, signal transition | A0 5 ps, 150 ps; B0 10 ps, 110 ps | worst signal slew 148.9 ps bank, 137.3 expander, 132.0 top (run 030's databases, from the A0 columns of runs 042, 041 and 044) | 107.2 ps bank, 108.6 expander, 102.1 top (runs 042, 041, 044) | as B0; sign-off electrical passed at every level (runs 054, 055) | as C0, with port budgets from the top's context; flat timing's worst signal net 104.1 ps (run 058) | as C1; sign-off electrical passed at every level; flat timing's worst signal net 99.5 ps at SS; clock pins in flat timing at SS: expander 78.9 ps at worst (leaf buffer inputs), bank and top under 72 ps (run 065; the bank read 85.4 ps in run 063) | sign-off electrical |
 | B0 changes | at most 3% of each level's A0 standard cells added, resized or moved | | bank 299 of 827, expander 159 of 698 (runs 042, 041), top 124 of 345 (run 044) | not applicable: C0 is built from synthesis | not applicable: C1 is a metal-only ECO on C0, with three spares in use | not applicable: D0 is built from synthesis | sign-off goals |
-| throughput | 4 sample operations a cycle | 4,000 a kilocycle (run 030) | 4,000 a kilocycle (run 044) | 4,000 a kilocycle (run 055) | 4,000 a kilocycle (run 058) | 4,000 a kilocycle (run 063) | bench run `workload` |
-| latency | at most 15 cycles | 11 cycles (run 030) | 11 cycles (run 044) | 11 cycles (run 055) | 11 cycles (run 058) | 11 cycles (run 063) | bench run `workload` |
-| cells | about 117,000 placed | 4 x 27,592 (bank) + 23,296 (expander) + 11,505 (top) = 145,169 standard cells (run 030; the plan's "Cell counts in the final layout") | 4 x 27,621 + 23,311 + 11,522 = 145,317 (runs 042, 041, 044) | 4 x 31,111 + 23,613 + 9,971 = 158,028 standard cells, spare cells apart (runs 054, 055) | C0's cells and places, with 2 bank spares and 2 top spares in use (run 058) | 4 x 30,932 + 25,110 + 9,627 = 158,465 standard cells, spare cells apart (bank run 064, expander run 060, top run 063) | census, sign-off |
+| throughput | 4 sample operations a cycle | 4,000 a kilocycle (run 030) | 4,000 a kilocycle (run 044) | 4,000 a kilocycle (run 055) | 4,000 a kilocycle (run 058) | 4,000 a kilocycle (run 065) | bench run `workload` |
+| latency | at most 15 cycles | 11 cycles (run 030) | 11 cycles (run 044) | 11 cycles (run 055) | 11 cycles (run 058) | 11 cycles (run 065) | bench run `workload` |
+| cells | about 117,000 placed | 4 x 27,592 (bank) + 23,296 (expander) + 11,505 (top) = 145,169 standard cells (run 030; the plan's "Cell counts in the final layout") | 4 x 27,621 + 23,311 + 11,522 = 145,317 (runs 042, 041, 044) | 4 x 31,111 + 23,613 + 9,971 = 158,028 standard cells, spare cells apart (runs 054, 055) | C0's cells and places, with 2 bank spares and 2 top spares in use (run 058) | 4 x 30,932 + 25,110 + 9,722 = 158,560 standard cells, spare cells apart (run 065) | census, sign-off |
 | outline | about 1.6:1; die-area goals | 261.90 x 159.84 um, 1.64:1; die 41,862 um2 (top), 6,729.9 (bank), 7,304.9 (expander) (run 030) | unchanged (frozen) | B0's (frozen) | C0's (frozen) | B0's (runs 060, 061) | sign-off goals, frozen |
-| starting utilization | 54% bank, 52% expander (within 0.5 points) | bank 53.93%, expander 51.75% (run 030) | as A0 | not applicable: B0's outline gives 55.27% bank, 46.24% expander | as C0 | not applicable: B0's outline gives 54.90% bank, 49.15% expander (runs 061, 060) | own target check |
-| top channels | at most 12 um | spine 11.61 um (run 030) | 11.61 um (run 044) | 11.61 um (run 055) | 11.61 um (run 058) | 11.61 um (run 063) | own target check |
-| SLVT share | at most 28% | 1.4% bank, 0.0% expander, 0.5% top (run 030) | 1.5% bank, 0.1% expander, 0.5% top (runs 042, 041, 044) | 1.3% bank, 0.4% expander, 0.7% top (runs 054, 055) | 1.3% bank, 0.4% expander, 0.7% top (run 058) | 1.4% bank, 0.3% expander, 0.7% top (runs 064, 060, 063) | own target check |
-| hold buffers | under 8% of cell area | 2.30% bank, 1.27% expander, 4.48% top (with the ECO's delay buffers; run 030) | 2.31% bank, 1.27% expander, 4.51% top (runs 042, 041, 044) | 3.84% bank, 6.75% expander, 7.23% top (runs 054, 055) | 3.84% bank, 6.75% expander, 7.23% top (run 058) | 3.85% bank, 7.21% expander, 4.24% top (runs 064, 060, 063) | own target check |
-| IR drop (estimate) | 3% (2% top, 1% partition) | worst rail: bank 0.735%, expander 0.37% (run 030), top 0.725% (run 030's top, in run 044) | worst rail: bank 0.735%, expander 0.37%, top 0.725% (runs 042, 041, 044) | worst rail: bank 0.735%, expander 0.35%, top 0.65% (runs 054, 055) | worst rail: bank 0.735%, expander 0.35%, top 0.65% (run 058) | worst rail: bank 0.735%, expander 0.25%, top 0.648% (runs 061, 060) | sign-off ir |
-| clock, top | balanced to the partitions | clk_core mean 503.7 ps at SS in sign-off (run 032) against the hierarchy's 506.6 ps (run 030); clock skew 58.8 ps, port skew 36.0 ps (run 030); port-register spread 51.5 ps at SS (own check; runs 030 and 032) | clock tree frozen; clock skew 59.2 ps, port skew 36.0 ps, spread 51.5 ps (run 044) | clk_core mean 572.5 ps at SS in sign-off, balanced by the ECO to the hierarchy's mean (592.0 against 587.4 ps on its own extraction); clock skew 80.7 ps, port skew 24.9 ps (run 055); port-register spread 41.9 ps at SS (own check) | C0's tree (frozen); clock skew 80.1 ps, port skew 62.2 ps in sign-off (run 058) | clk_core mean 603.7 ps and clk_ahb 586.6 ps at SS (own check on the final database); port-register spread 48.3 ps at SS; sign-off clocks passed (run 063) | sign-off clocks, own target check |
-| coverage | 90% lines and branches | 100% lines, 99.5% branches (top, run 027; run 030 builds the same RTL) | same RTL | 100% lines, 99.5% branches on the C0 RTL (run 055) | C0's RTL; sign-off coverage passed (run 058) | 100% lines, 99.5% branches on the current D0 RTL (run 063) | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 29/30, 18/20 (top, run 027; survivors answered in Verification, section Mutants) | same RTL | 29/30, 18/20 on the C0 RTL (run 055) | C0's RTL; sign-off mutants passed (run 058) | 29/30, 17/20 on the current D0 RTL (run 063; survivors answered in Verification, section Mutants) | sign-off mutants |
-| scan | chains of at most 512 flops | bank 8 chains of 447 or 448 flops, expander 8 of 356 or 357, top 4 of 411 or 412 and one of 305 (runs 002, 001, 007); the flush returns its pattern on all 45 chains (19,132 flops) of the final netlists, whole hierarchy (run 030) | the flush returns its pattern on all 45 chains of the B0 netlists, whole hierarchy (run 031, by hand) | the flush returns its pattern on all 45 chains of the C0 netlists, 19,232 scan flops (run 055, by hand) | the flush returns its pattern on all 45 chains of the C1 netlists (run 058, by hand) | the flush returns its pattern on all 45 chains of the D0 netlists, 19,430 scan flops (run 063) | scan flush |
+| starting utilization | 54% bank, 52% expander (within 0.5 points) | bank 53.93%, expander 51.75% (run 030) | as A0 | not applicable: B0's outline gives 55.27% bank, 46.24% expander | as C0 | not applicable: B0's outline gives 55.56% bank, 49.15% expander (run 065) | own target check |
+| top channels | at most 12 um | spine 11.61 um (run 030) | 11.61 um (run 044) | 11.61 um (run 055) | 11.61 um (run 058) | 11.61 um (run 065) | own target check |
+| SLVT share | at most 28% | 1.4% bank, 0.0% expander, 0.5% top (run 030) | 1.5% bank, 0.1% expander, 0.5% top (runs 042, 041, 044) | 1.3% bank, 0.4% expander, 0.7% top (runs 054, 055) | 1.3% bank, 0.4% expander, 0.7% top (run 058) | 1.4% bank, 0.3% expander, 0.8% top (run 065) | own target check |
+| hold buffers | under 8% of cell area | 2.30% bank, 1.27% expander, 4.48% top (with the ECO's delay buffers; run 030) | 2.31% bank, 1.27% expander, 4.51% top (runs 042, 041, 044) | 3.84% bank, 6.75% expander, 7.23% top (runs 054, 055) | 3.84% bank, 6.75% expander, 7.23% top (run 058) | 3.85% bank, 7.21% expander, 4.98% top (run 065) | own target check |
+| IR drop (estimate) | 3% (2% top, 1% partition) | worst rail: bank 0.735%, expander 0.37% (run 030), top 0.725% (run 030's top, in run 044) | worst rail: bank 0.735%, expander 0.37%, top 0.725% (runs 042, 041, 044) | worst rail: bank 0.735%, expander 0.35%, top 0.65% (runs 054, 055) | worst rail: bank 0.735%, expander 0.35%, top 0.65% (run 058) | worst rail: bank 0.735%, expander 0.25%, top 0.648% (runs 061, 060); sign-off ir passed at every level (run 065) | sign-off ir |
+| clock, top | balanced to the partitions | clk_core mean 503.7 ps at SS in sign-off (run 032) against the hierarchy's 506.6 ps (run 030); clock skew 58.8 ps, port skew 36.0 ps (run 030); port-register spread 51.5 ps at SS (own check; runs 030 and 032) | clock tree frozen; clock skew 59.2 ps, port skew 36.0 ps, spread 51.5 ps (run 044) | clk_core mean 572.5 ps at SS in sign-off, balanced by the ECO to the hierarchy's mean (592.0 against 587.4 ps on its own extraction); clock skew 80.7 ps, port skew 24.9 ps (run 055); port-register spread 41.9 ps at SS (own check) | C0's tree (frozen); clock skew 80.1 ps, port skew 62.2 ps in sign-off (run 058) | clk_core mean 592.9 ps and clk_ahb 568.1 ps at SS (own check on the final database); port-register spread 57.2 ps at SS; sign-off clocks passed (run 065) | sign-off clocks, own target check |
+| coverage | 90% lines and branches | 100% lines, 99.5% branches (top, run 027; run 030 builds the same RTL) | same RTL | 100% lines, 99.5% branches on the C0 RTL (run 055) | C0's RTL; sign-off coverage passed (run 058) | 100% lines, 99.5% branches on the current D0 RTL (run 063); sign-off coverage passed at every level (run 065) | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 29/30, 18/20 (top, run 027; survivors answered in Verification, section Mutants) | same RTL | 29/30, 18/20 on the C0 RTL (run 055) | C0's RTL; sign-off mutants passed (run 058) | 29/30, 17/20 on the current D0 RTL (run 063; survivors answered in Verification, section Mutants); sign-off mutants passed at every level (run 065) | sign-off mutants |
+| scan | chains of at most 512 flops | bank 8 chains of 447 or 448 flops, expander 8 of 356 or 357, top 4 of 411 or 412 and one of 305 (runs 002, 001, 007); the flush returns its pattern on all 45 chains (19,132 flops) of the final netlists, whole hierarchy (run 030) | the flush returns its pattern on all 45 chains of the B0 netlists, whole hierarchy (run 031, by hand) | the flush returns its pattern on all 45 chains of the C0 netlists, 19,232 scan flops (run 055, by hand) | the flush returns its pattern on all 45 chains of the C1 netlists (run 058, by hand) | the flush returns its pattern on all 45 chains of the D0 netlists, 19,430 scan flops (run 065) | scan flush |
 | release bars | `signoff run ... --release` | SIGNOFF PASS at every level (run 032, release 1.0; run 033, release 1.1; run 056, release 1.2) | SIGNOFF PASS at every level (run 032, release 1.0; run 033, release 1.1; run 056, release 1.2) | SIGNOFF PASS at every level (run 056, release 1.2) | not yet run (release 1.3) | not run (release 1.3) | sign-off release |
 
 The top's ECO balances the top's delay chains to the mean clock arrival of the whole hierarchy, which took the
@@ -291,21 +295,16 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 - The C0 measures were not judged by a power estimate at placement or after the clock tree before a routed run:
   the clock gates were chosen from the B0 breakdown (run 046), the first C0 partitions went on to routing without
   one (run 051), and their gain was first measured on the routed databases (runs 052, 053).
-- D0 is signed off in development runs only (run 063); release 1.3 was not run. `make signoff` (D0 alone) has not
-  been run from a clean checkout: by the scheduler's estimates it takes about 251 minutes (`python3
-  flow/signoff_all.py --d0 --dry-run`), from run 063's builds at twelve threads (bank 66 minutes alone, top 79) and
-  run 060's expander.
-- The top, flat timing of the hierarchy and the scan flush have not been repeated over the bank of run 064, whose
-  trim raised three clock drivers of the tree, copied one and raised the leaf drivers of the late port registers;
-  their figures above are run 063's, over the bank before that change. A top built over the new views stopped in
-  its trim: it read -3.45 ps of setup at a scan-enable input of the egress, and the setup repair stopped with
-  GRT-0703 (run 064).
-- `make d0-top` therefore does not complete from this checkout, and `make signoff` would stop at the top.
+- D0 is signed off in development runs only (run 065, `make signoff RECORD=1` from a clean checkout in 193
+  minutes); release 1.3 was not run.
 - The SDC's 80 ps limit on clock paths was judged by nothing before run 064: the timer's slew report ignores
   `set_max_transition -clock_path`, sign-off's electrical check did not show it, and flat timing listed clock pins
   only above 99 ps. The clock nets of A0 to C1 have not been checked against it. The bank's trim judges its own
-  clock network by tracing it (`flow/d0/trim_edits_bank.tcl`); the expander and the top have no such step, and in
-  flat timing of run 063 no pin of theirs was reported, which at the time meant only that none reached 99 ps.
+  clock network by tracing it (`flow/d0/trim_edits_bank.tcl`); the expander and the top have no such step, and
+  flat timing is their only judge. In run 065 it reads the expander's clock pins up to 78.93 ps at SS
+  (`FLAT TRANSITION func slow clock` and `shift slow clock`, at `clkbuf_leaf_8_clk_core_regs/A`), 1.07 ps under the
+  limit: nine leaf buffer inputs on the two BUFx12 trunk nets of its register tree reach 72 ps or more. No pin of a
+  bank's or the top's clock network reaches 72 ps at any corner.
 - The bank's port skew step raises leaf drivers against sign-off's 62.5 ps less a margin of 4 ps that the script
   sets, on the trim's own timing. That timing read the drain's late port registers 75.1 ps after the mean, where
   sign-off of the same tree without the step read 62.9 ps (run 064).
@@ -314,9 +313,6 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 - A queued operation on an address whose entry heads the drain order joins nothing, so a full queue of one
   address leaves one operation at a time, about six cycles apart, while the address's samples wait (the
   regression runs, run 062). It follows from the head rule of finding 4 and was left as it is.
-- Flat timing of the D0 hierarchy holds by 0.9 ps at FF, from `req_data[124]` into `u_ingress/stat_rate_write`,
-  after the top's touch-up delayed that port (run 063). Flat timing refers the port budgets to another clock
-  arrival than the top's sign-off, which read such paths up to 3.8 ps better.
 - The bank's global route clears only with no M4 to M6 tracks held back (`flow/cpa_bank/route_pre.tcl`), and the
   band over the operand RAM stays the most congested part of the bank (run 062).
 - The pipeline model's drain bound of 20 cycles holds for its conflict queue of two: with three it needed 40
@@ -337,10 +333,10 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
   partitions' far-load centring rather than share them, because `flow/common/eco.tcl` is in every level's ECO hash
   and a shared procedure would lay every level out again (duplicates check, run 063).
 - The bank's trim edits (`flow/d0/trim_edits_bank.tcl`) repeat their eight lines that raise a clock driver one size
-  in the clock-path and port-skew steps. A shared procedure would change the trim's hash and lay the bank out again
-  under the top that was being built on it (duplicates check, run 064).
-- Each D0 partition's touch-up runs again whenever its edit script changes; on the expander it finds nothing to
-  edit and its final database is byte-identical to run 060's.
+  in the clock-path and port-skew steps. A shared procedure would change the trim's hash and lay the bank and the top
+  out again (duplicates check, run 064).
+- Each D0 partition's touch-up runs again whenever its edit script changes; on the expander its edits find nothing,
+  and the expander rebuilt in run 065 reads run 060's sign-off figures to the digit.
 - C1 is signed off in development runs only (run 058) and was not released.
 - A0 to C1 keep the faults of the function that D0 mends and do not time hold between the two clocks in shift
   (errata, integration notes section D0).
