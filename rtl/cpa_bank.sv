@@ -146,6 +146,7 @@ module cpa_bank
     .entry_live     (entry_live),
     .entry_idle     (entry_idle),
     .entry_unwaited (entry_unwaited),
+    .read_need      (read_need),
     .push           (order_push),
     .push_entry     (order_push_entry),
     .entry_free     (entry_free),
@@ -282,13 +283,13 @@ module cpa_bank
   assign r_same_c2 = c2_valid_q & (c2_entry_q == r_entry_q);
   assign r_same_w = w_write & (w_entry_q == r_entry_q);
 
-  // A combine that takes its entry value from a write in flight leaves the read port to the drain, so only a
-  // combine that needs the RAM can stall the lookup.
+  // A combine that takes its entry value from a write in flight leaves the read port to the drain. One that
+  // needs the RAM takes the port from the drain while the drain has a credit, and stalls the lookup otherwise.
   assign read_need = r_valid_q & ~r_first_q & ~r_same_c1 & ~r_same_c2 & ~r_same_w;
   assign r_read = read_need & ~drain_go;
 
   // OPERAND RAM
-  // The drain has the read port first. A combine in R that loses it holds there, and the lookup stalls.
+  // A combine in R that loses the read port to the drain holds there, and the lookup stalls.
   logic [OPERAND_RAM_W-1:0] oram_read_data;
   logic [OPERAND_RAM_W-1:0] oram_write_data;
 

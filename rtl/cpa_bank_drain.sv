@@ -10,6 +10,7 @@ module cpa_bank_drain
   input  logic [PENDING_ENTRIES-1:0] entry_live,
   input  logic [PENDING_ENTRIES-1:0] entry_idle,        // no write in flight
   input  logic [PENDING_ENTRIES-1:0] entry_unwaited,    // no waiter in the conflict queue
+  input  logic                       read_need,         // stage R needs the operand RAM
   input  logic                       push,              // entry joins the drain order
   input  logic [ENTRY_W-1:0]         push_entry,
   output logic [PENDING_ENTRIES-1:0] entry_free,
@@ -21,6 +22,9 @@ module cpa_bank_drain
 
   localparam int N = PENDING_ENTRIES;
   localparam int FILL_W = $clog2(N + 1);
+  localparam int CREDITS = 16;             // read-port cycles a run of heads may give up
+  localparam int HEAD_CYCLES = 5;
+  localparam int CREDIT_W = $clog2(CREDITS + 1);
   logic [ENTRY_W-1:0] order_q [N];
   logic [ENTRY_W-1:0] write_ptr_q;
   logic [ENTRY_W-1:0] second_ptr_q;        // slot behind the head
@@ -32,6 +36,9 @@ module cpa_bank_drain
   logic               head_change;
   logic [ENTRY_W-1:0] head_entry_d;
   logic [N-1:0]       head_onehot_d;
+  logic [CREDIT_W-1:0] credit_q;
+  logic [CREDIT_W-1:0] tenure_q;          // port-able cycles of the head so far
+  logic               yield;
 
   function automatic logic [ENTRY_W-1:0] next_ptr(input logic [ENTRY_W-1:0] ptr);
     return (ptr == ENTRY_W'(N - 1)) ? '0 : ptr + 1'b1;
@@ -44,8 +51,35 @@ module cpa_bank_drain
   // DRAIN CHOICE
   // The head is kept one-hot in flops, so the choice is an AND-OR of registered state and l2_ready.
   assign eligible = |(head_onehot_q & entry_live & entry_idle);
-  assign drain_go = eligible & l2_ready;
+  assign drain_go = eligible & l2_ready & ~yield;
   assign order_empty = count_q == '0;
+
+  // READ PORT CREDITS
+  // A combine in R that must read the operand RAM takes the port from an eligible head while the head has spent
+  // fewer port-able cycles than there are credits, so that the input does not stop for the drain. A head is
+  // allowed HEAD_CYCLES port-able cycles of its own (four waits for its writes and the drain), and a drain returns
+  // what it did not use to the credits, up to CREDITS. Cycles given up to combines therefore never add up to more
+  // than CREDITS over any run of heads, which keeps every entry within its drain bound.
+  logic [CREDIT_W:0] refund;
+
+  assign yield = read_need & (tenure_q < credit_q);
+  assign refund = {1'b0, credit_q} + (CREDIT_W + 1)'(HEAD_CYCLES - 1) - {1'b0, tenure_q};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= CREDIT_W'(CREDITS);
+      tenure_q <= '0;
+    end else begin
+      if (drain_go) begin
+        credit_q <= (refund > (CREDIT_W + 1)'(CREDITS)) ? CREDIT_W'(CREDITS) : refund[CREDIT_W-1:0];
+      end
+      if (head_change) begin
+        tenure_q <= '0;
+      end else if (l2_ready && tenure_q != '1) begin
+        tenure_q <= tenure_q + 1'b1;
+      end
+    end
+  end
 
   // NEXT HEAD
   // The head moves on a drain and is filled from an empty order. The entry that joins is known early
@@ -125,6 +159,7 @@ module cpa_bank_drain
     if (rst_n && reset_seen) begin
       assert (!(push && count_q == FILL_W'(N) && !drain_go));
       assert (order_empty == (head_onehot_q == '0));
+      assert (!(drain_go && refund[CREDIT_W]));
     end
   end
 

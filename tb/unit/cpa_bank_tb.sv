@@ -7,7 +7,7 @@ module cpa_bank_tb;
   localparam int REPORT_LIMIT = 20;
   localparam logic [1:0] BANK = 2'd2;
   localparam int STREAM_SAMPLES = 2000;
-  localparam int HEAD_WAIT_BOUND = 4;
+  localparam int HEAD_WAIT_BOUND = 16;
   localparam int unsigned NO_SAMPLE = '1;
 
   // DUT
@@ -251,8 +251,8 @@ module cpa_bank_tb;
   end
 
   // HEAD WAIT
-  // The head of the drain order takes no combine while l2_ready is high, so it waits at most for the operations
-  // already in flight to it.
+  // The head of the drain order takes no combine while l2_ready is high, so it waits for the operations already
+  // in flight to it, at most four cycles, and for combines in R that take the read port on the drain's 16 credits.
   int head_wait;
   int head_wait_worst;
 
