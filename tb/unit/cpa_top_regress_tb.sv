@@ -506,7 +506,6 @@ module cpa_top_regress_tb;
   // Both resets for 50 ns, the core released first, then every tile at one rate and the configuration.
   task automatic bring_up(bit [3:0] rate, bit [31:0] base, bit [31:0] pitch, bit [31:0] sample_config);
     int waited;
-    bit [31:0] rates;
     rst_core_n = 1'b0;
     rst_ahb_n = 1'b0;
     #50.0;
@@ -525,15 +524,21 @@ module cpa_top_regress_tb;
     end
     ahb_checks_on = 1'b1;
 
+    scoreboard_on = 1'b1;
+    write_rates(rate);
+    write_config(base, pitch, sample_config);
+  endtask
+
+  // Every tile at one rate, for tiles of 16 pixels.
+  task automatic write_rates(bit [3:0] rate);
+    bit [31:0] rates;
     for (int i = 0; i < 8; i++) begin
       rates[4*i +: 4] = rate;
     end
     for (int group = 0; group < TILES / 8; group++) begin
       request_queue.push_back(rate_word(group, rates, 4));
     end
-    scoreboard_on = 1'b1;
     wait_quiet(20, 5000, "rate table");
-    write_config(base, pitch, sample_config);
   endtask
 
   function automatic bit [127:0] rate_word(int group, bit [31:0] rates, int tile_shift);
@@ -1432,6 +1437,476 @@ module cpa_top_regress_tb;
              HOT_WINDOW, HOT_SKIP, HOT_WINDOW + HOT_PORT_MARGIN, HOT_WINDOW + HOT_SLICE_MARGIN, text);
   endtask
 
+  // HOT WORDS AT RANDOM
+  // Requests drawn at random over a few anchors, offered one a cycle, with some slices blocked for the first
+  // cycles. Every address keeps one class and no count comes near 1,023, so nothing may enter a conflict queue.
+  // Each timed slice is measured from the rise of l2_ready, at the request port and at the slice, as the hot
+  // words above are.
+  localparam int RANDOM_TAIL = 200;         // requests beyond the window, so that it ends inside the stream
+  localparam int RANDOM_TIMEOUT = 40000;
+
+  typedef struct {
+    int port_cycles;
+    int slice_cycles[4];
+    int stream_cycles;                       // first accept to last take
+    int stream_samples[4];
+    int window_samples[4];                   // samples of the requests in the port window, by bank
+    int l2_ops;
+    int largest;
+    int combines;
+    int conflicts;
+  } random_result_t;
+
+  bit [31:0] draw_state;
+
+  // xorshift32, seeded from +seed and the run, so that a stream depends on nothing else that draws
+  function automatic void seed_draws(bit [31:0] run);
+    draw_state = (32'(seed) * 32'd2654435761) ^ (run * 32'd40503) | 32'd1;
+  endfunction
+
+  function automatic bit [31:0] draw_word();
+    draw_state ^= draw_state << 13;
+    draw_state ^= draw_state >> 17;
+    draw_state ^= draw_state << 5;
+    return draw_state;
+  endfunction
+
+  function automatic int draw(int low, int high);
+    return low + int'(draw_word() % 32'(high - low + 1));
+  endfunction
+
+  // count distinct values from low, low + step, ..., low + (choices - 1) * step
+  function automatic void draw_distinct(int count, int low, int step, int choices, ref int values[$]);
+    bit used[int];
+    int value;
+    values.delete();
+    while (values.size() < count) begin
+      value = low + step * draw(0, choices - 1);
+      if (!used.exists(value)) begin
+        used[value] = 1'b1;
+        values.push_back(value);
+      end
+    end
+  endfunction
+
+  // FMIN and FMAX operands have bit 30 clear, so that no NaN or infinity makes the fold trivial.
+  function automatic bit [31:0] class_operand(bit [3:0] opcode);
+    case (opcode)
+      OP_ADD: return 32'd1;
+      OP_FADD: return 32'h3F80_0000;
+      OP_FMIN, OP_FMAX: return draw_word() & 32'hBFFF_FFFF;
+      default: return draw_word();
+    endcase
+  endfunction
+
+  task automatic random_stream(string name, bit [127:0] requests[$], bit [3:0] blocked, int block, int skip,
+                               int window, cpa_ref_model layout, output random_result_t result);
+    bit [31:0] start_counts[5];
+    bit [31:0] end_counts[5];
+    bit [31:0] memory[int];
+    bit [31:0] expected[int];
+    int expected_samples[int];
+    int taken_samples[int];
+    bit [31:0] bank_counts[$];
+    bit [31:0] counts;
+    word_list_t words;
+    bit script[$];
+    int watch;
+    int address;
+    int first;
+    int first_take;
+    int rise_edge;
+    int from;
+    int to;
+    int samples[4];
+    int slice_from[4];
+    int slice_to[4];
+    l2_word_t w;
+
+    // expected image of each word
+    foreach (requests[i]) begin
+      words = request_words(layout, requests[i]);
+      counts = '0;
+      foreach (words[j]) begin
+        address = int'(words[j]);
+        expected[address] = combine(requests[i][127:124], expected.exists(address) ? expected[address] : 32'd0,
+                                    requests[i][95:64]);
+        expected_samples[address] = (expected_samples.exists(address) ? expected_samples[address] : 0) + 1;
+        counts[8 * int'(words[j][1:0]) +: 8] += 8'd1;
+      end
+      bank_counts.push_back(counts);
+    end
+
+    read_statistics(start_counts);
+    @(core_tick);
+    first = accepted.size();
+    first_take = takes.size();
+    stall_script(block, script);
+    watch = -1;
+    for (int k = 3; k >= 0; k--) begin
+      if (blocked[k]) begin
+        ready_script[k] = script;
+        ready_mode[k] = READY_SCRIPT;
+        watch = k;
+      end
+    end
+    foreach (requests[i]) begin
+      request_queue.push_back(requests[i]);
+    end
+
+    // edge of the rise, or of the first accept from rest
+    if (block > 0 && watch >= 0) begin
+      while (s_l2_ready[watch] !== 1'b0) begin
+        @(core_tick);
+      end
+      while (s_l2_ready[watch] !== 1'b1) begin
+        @(core_tick);
+      end
+      rise_edge = core_edges;
+    end else begin
+      while (accepted.size() == first) begin
+        @(core_tick);
+      end
+      rise_edge = accepted[first].at_edge;
+    end
+    wait_quiet(400, RANDOM_TIMEOUT, name);
+    for (int k = 0; k < 4; k++) begin
+      ready_mode[k] = READY_HIGH;
+    end
+    read_statistics(end_counts);
+    result.stream_cycles = last_take_edge - accepted[first].at_edge;
+    result.combines = int'(end_counts[3] - start_counts[3]);
+    result.conflicts = int'(end_counts[4] - start_counts[4]);
+
+    // window at the request port
+    from = 0;
+    while (accepted[first + from].at_edge < rise_edge) begin
+      from++;
+    end
+    from += skip - 1;
+    to = from + window;
+    for (int k = 0; k < 4; k++) begin
+      result.window_samples[k] = 0;
+      result.stream_samples[k] = 0;
+    end
+    if (to >= requests.size()) begin
+      fail($sformatf("%s: %0d requests accepted before the rise leave too few to measure", name, from - skip + 1));
+      result.port_cycles = -1;
+    end else begin
+      result.port_cycles = accepted[first + to].at_edge - accepted[first + from].at_edge;
+      for (int i = from + 1; i <= to; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          result.window_samples[k] += int'(bank_counts[i][8*k +: 8]);
+        end
+      end
+    end
+
+    // windows at the slices, counted from the rise, and the memory image of each word
+    result.l2_ops = 0;
+    result.largest = 0;
+    for (int k = 0; k < 4; k++) begin
+      samples[k] = 0;
+      slice_from[k] = -1;
+      slice_to[k] = -1;
+    end
+    for (int t = first_take; t < takes.size(); t++) begin
+      w = decode_l2(takes[t].word);
+      address = int'(w.address);
+      if (!expected.exists(address)) begin
+        fail($sformatf("%s: slice %0d took an operation on word %0h", name, takes[t].slice, w.address));
+        continue;
+      end
+      result.l2_ops++;
+      result.stream_samples[takes[t].slice] += int'(w.count);
+      if (int'(w.count) > result.largest) begin
+        result.largest = int'(w.count);
+      end
+      memory[address] = combine(w.opcode, memory.exists(address) ? memory[address] : 32'd0, w.operand);
+      taken_samples[address] = (taken_samples.exists(address) ? taken_samples[address] : 0) + int'(w.count);
+      if (takes[t].at_edge >= rise_edge) begin
+        samples[takes[t].slice] += int'(w.count);
+        if (slice_from[takes[t].slice] < 0 && samples[takes[t].slice] >= skip) begin
+          slice_from[takes[t].slice] = takes[t].at_edge;
+        end
+        if (slice_to[takes[t].slice] < 0 && samples[takes[t].slice] >= skip + window) begin
+          slice_to[takes[t].slice] = takes[t].at_edge;
+        end
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      result.slice_cycles[k] = (slice_from[k] < 0 || slice_to[k] < 0) ? -1 : slice_to[k] - slice_from[k];
+    end
+
+    $display("%s: %0d requests, block %0d cycles on slices %b; from request %0d after the rise, %0d take %0d cycles at the request port, slices 0 to 3 %0d/%0d/%0d/%0d; %0d L2 operations (largest count %0d), %0d combines, %0d conflicts",
+             name, requests.size(), block, blocked, skip, window, result.port_cycles, result.slice_cycles[0],
+             result.slice_cycles[1], result.slice_cycles[2], result.slice_cycles[3], result.l2_ops, result.largest,
+             result.combines, result.conflicts);
+
+    foreach (expected[a]) begin
+      if (!taken_samples.exists(a) || taken_samples[a] != expected_samples[a] || memory[a] != expected[a]) begin
+        fail($sformatf("%s: word %0h got %0d samples and ends at %08h, expected %0d and %08h", name, a,
+                       taken_samples.exists(a) ? taken_samples[a] : 0, memory.exists(a) ? memory[a] : 32'd0,
+                       expected_samples[a], expected[a]));
+      end
+    end
+    if (result.conflicts != 0) begin
+      fail($sformatf("%s: %0d samples entered a conflict queue, though every address keeps one class", name,
+                     result.conflicts));
+    end
+  endtask
+
+  // One sample a cycle at the port and at each slice that carries samples. The port offers one request a cycle,
+  // so two cycles are slack for the handshake. At the slice both ends of the window fall on L2 operations, and a
+  // word hit again before its entry leaves goes out in an operation of a few samples, so the window may be off
+  // by four cycles.
+  function automatic void check_full_rate(string name, random_result_t result, int window, bit [3:0] timed);
+    if (result.port_cycles < 0 || result.port_cycles > window + HOT_PORT_MARGIN) begin
+      fail($sformatf("%s: %0d requests take %0d cycles at the request port, expected %0d (bound %0d)", name, window,
+                     result.port_cycles, window, window + HOT_PORT_MARGIN));
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (timed[k] && (result.slice_cycles[k] < 0 || result.slice_cycles[k] > window + HOT_SLICE_MARGIN)) begin
+        fail($sformatf("%s: %0d samples take %0d cycles at slice %0d, expected %0d (bound %0d)", name, window,
+                       result.slice_cycles[k], k, window, window + HOT_SLICE_MARGIN));
+      end
+    end
+  endfunction
+
+  function automatic string random_text(string text, string name, random_result_t result, bit [3:0] timed);
+    string item;
+    item = $sformatf("%s %0d", name, result.port_cycles);
+    for (int k = 0; k < 4; k++) begin
+      if (timed[k]) begin
+        item = {item, $sformatf("/%0d", result.slice_cycles[k])};
+      end
+    end
+    item = {item, $sformatf(" cycles, %0d L2 operations, %0d combines, %0d conflicts", result.l2_ops,
+                            result.combines, result.conflicts)};
+    return text.len() == 0 ? item : {text, "; ", item};
+  endfunction
+
+  // Sixteen words of slice 0 at random, ADD 1, with l2_ready[0] low for the first 200 cycles, timed from the
+  // 1,000th sample after the rise over 4,000, and the same stream from rest.
+  localparam int SIXTEEN_BLOCK = 200;
+  localparam int SIXTEEN_SKIP = 1000;
+  localparam int SIXTEEN_WINDOW = 4000;
+
+  task automatic test_hot_random_after_block();
+    bit [127:0] requests[$];
+    random_result_t rest;
+    random_result_t result;
+    cpa_ref_model layout;
+    string text;
+
+    bring_up(4'h0, 32'd0, 32'd0, 32'h40);
+    layout = config_copy(32'd0, 32'd0, 32'h40);
+    seed_draws(1);
+    for (int i = 0; i < SIXTEEN_BLOCK + SIXTEEN_SKIP + SIXTEEN_WINDOW + RANDOM_TAIL; i++) begin
+      requests.push_back(sample_word(OP_ADD, 4 * draw(0, 15), 0, 32'd1, 64'h1));
+    end
+    random_stream("sixteen words from rest", requests, 4'b0000, 0, SIXTEEN_SKIP, SIXTEEN_WINDOW, layout, rest);
+    random_stream("sixteen words after the block", requests, 4'b0001, SIXTEEN_BLOCK, SIXTEEN_SKIP, SIXTEEN_WINDOW,
+                  layout, result);
+    text = random_text("", "from rest", rest, 4'b0001);
+    text = random_text(text, "after the block", result, 4'b0001);
+    $display("FIGURES hot_random_after_block: %0d samples from sample %0d after the rise, port/slice cycles (bounds %0d/%0d): %s",
+             SIXTEEN_WINDOW, SIXTEEN_SKIP, SIXTEEN_WINDOW + HOT_PORT_MARGIN, SIXTEEN_WINDOW + HOT_SLICE_MARGIN, text);
+    check_full_rate("sixteen words from rest", rest, SIXTEEN_WINDOW, 4'b0001);
+    check_full_rate("sixteen words after the block", result, SIXTEEN_WINDOW, 4'b0001);
+  endtask
+
+  // Eight words of one slice, each with its own class, at random, after a block of HOT_BLOCK cycles, and the
+  // same stream from rest.
+  task automatic test_hot_random_classes_after_block();
+    bit [3:0] classes[8] = '{OP_ADD, OP_FADD, OP_STORE, OP_XOR, OP_SMIN, OP_SMAX, OP_AND, OP_OR};
+    bit [127:0] requests[$];
+    int words[$];
+    int slice;
+    int pick;
+    random_result_t rest;
+    random_result_t result;
+    cpa_ref_model layout;
+    string text;
+
+    bring_up(4'h0, 32'd0, 32'd0, 32'h40);
+    layout = config_copy(32'd0, 32'd0, 32'h40);
+    seed_draws(2);
+    slice = draw(0, 3);
+    draw_distinct(8, slice, 4, 16, words);
+    for (int i = 0; i < HOT_REQUESTS; i++) begin
+      pick = draw(0, 7);
+      requests.push_back(sample_word(classes[pick], words[pick], 0, class_operand(classes[pick]), 64'h1));
+    end
+    random_stream("eight classes from rest", requests, 4'b0000, 0, HOT_SKIP, HOT_WINDOW, layout, rest);
+    random_stream("eight classes after the block", requests, 4'(1 << slice), HOT_BLOCK, HOT_SKIP, HOT_WINDOW, layout,
+                  result);
+    text = random_text("", "from rest", rest, 4'(1 << slice));
+    text = random_text(text, "after the block", result, 4'(1 << slice));
+    $display("FIGURES hot_random_classes_after_block: slice %0d, words %0h %0h %0h %0h %0h %0h %0h %0h, %0d samples from sample %0d after the rise, port/slice cycles (bounds %0d/%0d): %s",
+             slice, words[0], words[1], words[2], words[3], words[4], words[5], words[6], words[7], HOT_WINDOW,
+             HOT_SKIP, HOT_WINDOW + HOT_PORT_MARGIN, HOT_WINDOW + HOT_SLICE_MARGIN, text);
+    check_full_rate("eight classes from rest", rest, HOT_WINDOW, 4'(1 << slice));
+    check_full_rate("eight classes after the block", result, HOT_WINDOW, 4'(1 << slice));
+  endtask
+
+  // With SPP_LOG2 2 and 1x1 tiles, a request at (x, 0) with coverage 0xF is one sample at each of words 4x to
+  // 4x + 3, one in each slice. Each anchor keeps one class, and the classes repeat from the thirteenth anchor.
+  localparam int FOUR_BANK_TAIL = RANDOM_TAIL;
+
+  task automatic four_bank_stream(string name, bit [3:0] blocked, int anchors, int block, cpa_ref_model layout,
+                                  output random_result_t result);
+    bit [3:0] classes[12] = '{OP_ADD, OP_FADD, OP_STORE, OP_XOR, OP_SMIN, OP_SMAX, OP_AND, OP_OR, OP_UMIN, OP_UMAX,
+                              OP_FMIN, OP_FMAX};
+    bit [127:0] requests[$];
+    int x[$];
+    int pick;
+
+    draw_distinct(anchors, 0, 1, 64, x);
+    for (int i = 0; i < block + HOT_SKIP + HOT_WINDOW + FOUR_BANK_TAIL; i++) begin
+      pick = draw(0, anchors - 1);
+      requests.push_back(sample_word(classes[pick % 12], x[pick], 0, class_operand(classes[pick % 12]), 64'hF));
+    end
+    random_stream(name, requests, blocked, block, HOT_SKIP, HOT_WINDOW, layout, result);
+  endtask
+
+  task automatic test_hot_random_four_banks();
+    random_result_t rest;
+    random_result_t one;
+    random_result_t all;
+    cpa_ref_model layout;
+    int rest_anchors;
+    int one_slice;
+    int one_anchors;
+    int one_block;
+    int all_anchors;
+    int all_block;
+    string text;
+
+    bring_up(4'h0, 32'd0, 32'd0, 32'h42);
+    layout = config_copy(32'd0, 32'd0, 32'h42);
+    seed_draws(3);
+    rest_anchors = draw(6, 16);
+    one_slice = draw(0, 3);
+    one_anchors = draw(6, 16);
+    one_block = draw(65, 258);
+    all_anchors = draw(6, 16);
+    all_block = draw(65, 258);
+    four_bank_stream($sformatf("%0d anchors from rest", rest_anchors), 4'b0000, rest_anchors, 0, layout, rest);
+    four_bank_stream($sformatf("%0d anchors, slice %0d blocked %0d cycles", one_anchors, one_slice, one_block),
+                     4'(1 << one_slice), one_anchors, one_block, layout, one);
+    four_bank_stream($sformatf("%0d anchors, all slices blocked %0d cycles", all_anchors, all_block), 4'b1111,
+                     all_anchors, all_block, layout, all);
+    text = random_text("", $sformatf("from rest (%0d anchors)", rest_anchors), rest, 4'b1111);
+    text = random_text(text, $sformatf("slice %0d blocked %0d cycles (%0d anchors)", one_slice, one_block,
+                                       one_anchors), one, 4'b1111);
+    text = random_text(text, $sformatf("all blocked %0d cycles (%0d anchors)", all_block, all_anchors), all, 4'b1111);
+    $display("FIGURES hot_random_four_banks: %0d requests of four samples from request %0d after the rise, port/slice 0 to 3 cycles (bounds %0d/%0d): %s",
+             HOT_WINDOW, HOT_SKIP, HOT_WINDOW + HOT_PORT_MARGIN, HOT_WINDOW + HOT_SLICE_MARGIN, text);
+    check_full_rate("four banks from rest", rest, HOT_WINDOW, 4'b1111);
+    check_full_rate($sformatf("four banks, slice %0d blocked", one_slice), one, HOT_WINDOW, 4'b1111);
+    check_full_rate("four banks, all slices blocked", all, HOT_WINDOW, 4'b1111);
+  endtask
+
+  // ONE BANK A REQUEST
+  // Rate 0x8 is one pixel wide and four tall, so on a pitch of 4,096 a full-coverage request has its four samples
+  // in bank x mod 4. Anchors x = 0, 1, 2, ... visit the banks in turn and must run at one request and four sample
+  // operations a cycle. The same shape at random anchors and the 2x2 coarse pixel at random anchors load the banks
+  // unevenly, for which no rate is given. Their whole stream must take at least a cycle for each request and for
+  // each sample of the busiest bank. It may take at most a cycle for each request and each sample, plus the
+  // latency and drain bounds, because the port takes a request in every cycle unless some lane holds samples,
+  // which its bank then takes one a cycle.
+  localparam int ONE_BANK_REQUESTS = 1200;
+  localparam int ONE_BANK_SKIP = 100;
+  localparam int ONE_BANK_WINDOW = 1000;
+
+  function automatic string uneven_text(string text, string name, random_result_t result, int lower, int upper);
+    int busiest;
+    int busiest_stream;
+    string item;
+    busiest = 0;
+    busiest_stream = 0;
+    for (int k = 0; k < 4; k++) begin
+      if (result.window_samples[k] > result.window_samples[busiest]) begin
+        busiest = k;
+      end
+      if (result.stream_samples[k] > result.stream_samples[busiest_stream]) begin
+        busiest_stream = k;
+      end
+    end
+    item = $sformatf("%s %0d cycles, busiest bank %0d with %0d samples (banks %0d/%0d/%0d/%0d); whole stream %0d cycles (bounds %0d to %0d), %0d combines, %0d conflicts",
+                     name, result.port_cycles, busiest, result.window_samples[busiest], result.window_samples[0],
+                     result.window_samples[1], result.window_samples[2], result.window_samples[3],
+                     result.stream_cycles, lower, upper, result.combines, result.conflicts);
+    return {text, "; ", item};
+  endfunction
+
+  function automatic void check_uneven(string name, random_result_t result, int lower, int upper);
+    if (result.stream_cycles < lower || result.stream_cycles > upper) begin
+      fail($sformatf("%s: the stream takes %0d cycles from its first request to its last L2 operation, bounds %0d to %0d",
+                     name, result.stream_cycles, lower, upper));
+    end
+  endfunction
+
+  task automatic uneven_bounds(random_result_t result, output int lower, output int upper);
+    int total;
+    lower = ONE_BANK_REQUESTS - 1;
+    total = 0;
+    for (int k = 0; k < 4; k++) begin
+      total += result.stream_samples[k];
+      if (result.stream_samples[k] > lower) begin
+        lower = result.stream_samples[k];
+      end
+    end
+    upper = ONE_BANK_REQUESTS + total + LATENCY_BOUND + 6 * PENDING_ENTRIES;
+  endtask
+
+  task automatic test_one_bank_requests();
+    bit [127:0] requests[$];
+    random_result_t turn;
+    random_result_t column;
+    random_result_t square;
+    cpa_ref_model layout;
+    int column_lower;
+    int column_upper;
+    int square_lower;
+    int square_upper;
+    string text;
+
+    bring_up(4'h8, 32'd0, 32'd4096, 32'h40);
+    layout = config_copy(32'd0, 32'd4096, 32'h40);
+    for (int i = 0; i < ONE_BANK_REQUESTS; i++) begin
+      requests.push_back(sample_word(OP_ADD, i, 100, 32'd1, 64'hF));
+    end
+    random_stream("1x4 in turn", requests, 4'b0000, 0, ONE_BANK_SKIP, ONE_BANK_WINDOW, layout, turn);
+
+    seed_draws(4);
+    requests.delete();
+    for (int i = 0; i < ONE_BANK_REQUESTS; i++) begin
+      requests.push_back(sample_word(OP_ADD, draw(0, 4095), draw(0, 1023), 32'd1, 64'hF));
+    end
+    random_stream("1x4 at random", requests, 4'b0000, 0, ONE_BANK_SKIP, ONE_BANK_WINDOW, layout, column);
+    uneven_bounds(column, column_lower, column_upper);
+
+    write_rates(4'h5);
+    layout = config_copy(32'd0, 32'd4096, 32'h40);
+    requests.delete();
+    for (int i = 0; i < ONE_BANK_REQUESTS; i++) begin
+      requests.push_back(sample_word(OP_ADD, draw(0, 4095), draw(0, 1023), 32'd1, 64'hF));
+    end
+    random_stream("2x2 at random", requests, 4'b0000, 0, ONE_BANK_SKIP, ONE_BANK_WINDOW, layout, square);
+    uneven_bounds(square, square_lower, square_upper);
+
+    text = random_text("", "1x4 in turn", turn, 4'b1111);
+    text = uneven_text(text, "1x4 at random", column, column_lower, column_upper);
+    text = uneven_text(text, "2x2 at random", square, square_lower, square_upper);
+    $display("FIGURES one_bank_requests: %0d requests from the %0dth, port/slice 0 to 3 cycles (bounds %0d/%0d in turn): %s",
+             ONE_BANK_WINDOW, ONE_BANK_SKIP, ONE_BANK_WINDOW + HOT_PORT_MARGIN, ONE_BANK_WINDOW + HOT_SLICE_MARGIN,
+             text);
+    check_full_rate("1x4 in turn", turn, ONE_BANK_WINDOW, 4'b1111);
+    check_uneven("1x4 at random", column, column_lower, column_upper);
+    check_uneven("2x2 at random", square, square_lower, square_upper);
+  endtask
+
   // STATISTICS DURING A STALL
   // Slice 2 is blocked and one-sample requests to bank 2 are offered while req_ready is seen high, until the
   // port stops. With rate_between set, each of them is followed by a RATE request, so that the requests held
@@ -1608,6 +2083,10 @@ module cpa_top_regress_tb;
       "join_wait_other_address": test_join_wait_other_address();
       "hot_after_block": test_hot_after_block();
       "hot_after_block_turns": test_hot_after_block_turns();
+      "hot_random_after_block": test_hot_random_after_block();
+      "hot_random_classes_after_block": test_hot_random_classes_after_block();
+      "hot_random_four_banks": test_hot_random_four_banks();
+      "one_bank_requests": test_one_bank_requests();
       "statistics_stall": test_statistics_stall(1'b0);
       "statistics_stall_rate": test_statistics_stall(1'b1);
       "fadd_threshold": test_fadd_threshold();
