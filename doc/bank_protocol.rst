@@ -8,14 +8,16 @@ exists, with rumur (Debian package, v2025.02.02). There are two models:
 * ``model/cpa_bank_messages.m``: message level, no clock. Entries are state
   machines; neighbours talk to them only through messages, in any order.
 * ``model/cpa_bank_pipeline.m``: the bank pipeline cycle by cycle (L, R, C1,
-  C2, W, the L2 output register) with all its tables.
+  C2, W, the L2 output register) with all its tables and the drain's
+  read-port credits.
 
 Both pass. Every faulty rule named in the reviews, the rule that made the
 drain-order head queue samples of its own class, the replay rule from
-before the join (R10) and the two input stalls that the bank had before
-run 063 (R6, R10) were put back behind compile-time switches, and so were
-three hazards of the join and two of the current input stalls. Each switch
-fails with the property we expected. Two more switches shorten the
+before the join (R10), the two input stalls that the bank had before
+run 063 (R6, R10) and the read-port rule without credits (R6) were put
+back behind compile-time switches, and so were three hazards of the join,
+two of the current input stalls and two faults of the read-port credits.
+Each switch fails with the property we expected. Two more switches shorten the
 model's two timing bounds by one cycle, and both fail. The counterexamples
 are in ``tests/cases/murphi_*.txt`` as directed tests. The rules we had to
 add where the specification text left a choice open are in `Decisions`_.
@@ -30,34 +32,38 @@ Running
 error, if a switch does not fail or fails with another property, or if any
 run exceeds 300 s. ``make model-cases`` does the same and then rewrites the
 case files from the switch runs' traces (``model/murphi_trace_to_case.py``).
-The correct models run on two threads; the switch runs on one, so that the
-counterexample, and hence the case file, is the same on every run.
+rumur is run with ``--pack-state off``, which was about 15% faster on the
+pipeline model. The correct models run on four threads and the switch runs
+on one, so that the counterexample, and hence the case file, is the same
+on every run. The pipeline run of JOIN_TAKES_HEAD is the exception. On one
+thread it needed 2,211,797 states and 355 s, so it runs on four, and its
+trace may differ between runs.
 
-Measured with ``make model`` in run 063 on the development machine (15
-cores, shared with other jobs; the verifiers use 2):
+Measured with ``make model-cases`` on the development machine with the
+read-port credits (15 cores, shared with other jobs; the correct models use
+4 threads):
 
 =======================  ==========  ================  ===========  =========
 model                    state bits  states            rules        time
 =======================  ==========  ================  ===========  =========
-cpa_bank_pipeline        402         1,581,261         15,812,610   139 s
-cpa_bank_messages        321         2,396,839         8,681,040    184 s
-each switch run          n/a         7 to 2,592,968    n/a          <= 164 s
+cpa_bank_pipeline        415         2,982,963         29,829,630   196 s
+cpa_bank_messages        321         2,396,839         8,681,040    160 s
+each switch run          n/a         7 to 2,592,968    n/a          <= 196 s
 =======================  ==========  ================  ===========  =========
 
 Most of the message model's time is rumur's liveness proof, which runs on
-one thread. Twenty-three of the 30 switch runs stop within 9 s. The search
+one thread. Twenty of the 33 switch runs stop within 5 s. The search
 is breadth first, so a run whose counterexample is long visits every state
-up to that depth. The slow ones are JOIN_TAKES_HEAD (1,210,850 states,
-164 s), JOIN_FULL_ENTRY (843,570 states, 101 s), FORWARD_READS_RAM (626,921
-states, 62 s) and JOIN_ANY_CLASS (278,133 states, 19 s) in the pipeline
-model, whose counterexamples run to cycles 11, 10, 9 and 8, and
-JOIN_TAKES_HEAD (922,291 states, 29 s), JOIN_ANY_CLASS (2,040,891 states,
-65 s) and JOIN_FULL_ENTRY (2,592,968 states, 85 s) in the message model.
-The pipeline run of JOIN_TAKES_HEAD is the closest to the 300 s limit. The
-whole ``make model`` took 31.5 minutes in run 063. ``make model-cases``,
-with rumur and the C compiler for all 32 runs, took 34.3 minutes in the
-same run, with the correct models at 160 s and 196 s, and it rewrote all 30
-case files.
+up to that depth. The slow ones are JOIN_FULL_ENTRY (1,469,110 states,
+196 s), FORWARD_READS_RAM (919,591 states, 114 s), JOIN_TAKES_HEAD
+(1,369,543 states, 54 s on four threads) and JOIN_ANY_CLASS (432,919
+states, 32 s) in the pipeline model, and JOIN_TAKES_HEAD (922,291 states,
+30 s), JOIN_ANY_CLASS (2,040,891 states, 69 s) and JOIN_FULL_ENTRY
+(2,592,968 states, 76 s) in the message model. The pipeline run of
+JOIN_FULL_ENTRY is the closest to the 300 s limit. The whole ``make
+model-cases``, with rumur and the C compiler for all 35 runs, took 39.1
+minutes. It rewrote all 33 case files, and the text or trace of seven
+pipeline files changed or is new.
 
 Data abstraction
 ----------------
@@ -89,6 +95,7 @@ addresses                  2 (symmetric)     2 (symmetric)     2^28
 entries                    3                 3                 16 to 32
 conflict queue             2                 2                 (per spec)
 combine count full at      3                 2                 1023
+read-port credits          2                 n/a               16
 ops in flight              R, C1, C2, W      3 (any delay)     R, C1, C2, W
 L2                         l2_ready/cycle    2 credits         skid buffer
 =========================  ================  ================  ===========
@@ -105,6 +112,17 @@ the bypass from the youngest of three. The in-flight counter's width (R14)
 and that bypass are left to the RTL's own assertions and to the bank
 testbench's full-count and hot-entry streams, which keep four operations
 of one entry in flight.
+
+The pipeline model has 2 read-port credits (R6). A count of at most
+``HEAD_CYCLES`` - 1 = 4 is never lowered by a drain, so the model's count
+stays at 2. Its bound for one head stays at 4 port-able cycles and its
+bound for a run of heads at 5 a head. What the model checks of the credits
+is the yield, the tenure and its clearing, and the cap (switch
+NO_CREDIT_CAP). It never lowers or refills the count, and no head in it
+waits more than 4 port-able cycles. Those parts rest on the derivation in
+R6 and on the drain's assertion that no refund is negative. With 5
+credits the correct model had reached 4,070,000 states after 253 s on four
+threads without finishing, and we stopped it.
 
 A conflict queue of 2 lets at most one join follow a fresh replay into the
 same entry, and no join fills a count while another sample waits behind
@@ -126,10 +144,11 @@ One rule firing is one clock cycle. Its parameters are the inputs of the
 cycle: the sample at the head of the input FIFO (address and class) or
 none, and ``l2_ready``. All decisions of the cycle are taken from the state
 at its start and all updates land at its end, in the order: the output
-register's word is sent; drain decision; L decision (fresh replay, join
-or sample); R's operand (bypass or RAM) and fold; drain's RAM read; W's
-RAM write and in-flight decrement; pipeline registers move; the head
-leaves the match and drain updates; L updates.
+register's word is sent; drain decision (with the yield to R); credits and
+tenure; L decision (fresh replay, join or sample); R's operand (bypass or
+RAM) and fold; drain's RAM read; W's RAM write and in-flight decrement;
+pipeline registers move; the head leaves the match and drain updates; L
+updates.
 
 It has every table of the design: per entry valid, tag, class, waiter count,
 in-flight count (plus the two additions of R8), the operand RAM (opcode,
@@ -137,13 +156,16 @@ count, value), the drain-order FIFO, the conflict queue, the pipeline
 registers and the L2 output register. Ghost state, not in the RTL: an owner
 id per allocation (carried by each op and each RAM word), the run each
 entry's content has committed to in L, the outstanding count per address,
-and a counter of port-able cycles the drain head has waited.
+a counter of the port-able cycles that the drain-order head has waited,
+and the excess of the run of heads before it, the port-able cycles that
+they took beyond ``HEAD_CYCLES`` a head (never below zero).
 
 The operand RAM has one read port, and its address follows the drain, as
-in the RTL. In the drain's cycle the port returns the head's word whatever
-R asked for, so a combine in R that needs the RAM is held (R6), and the
-switch FORWARD_READS_RAM shows what a combine that used that word would
-fold.
+in the RTL. A combine in R that needs the RAM takes the port from an
+eligible head while the head's tenure is below the credit count, and is
+held otherwise (R6). In the drain's cycle the port returns the head's word
+whatever R asked for, and the switch FORWARD_READS_RAM shows what a
+combine that used that word would fold.
 
 Idle fields are undefined (free entries, empty queue slots, bubbles), and a
 new allocation takes the lowest owner id that no write in flight to that
@@ -240,9 +262,18 @@ property                                   kind         model  statement
                                            error               the entry's current owner (the
                                                                allocating op has passed W)
 ``finding4_read_port_priority``            invariant    pipe   an eligible drain head on an able port
-                                                               is read in that cycle (the read port)
+                                                               is read in that cycle, unless R holds
+                                                               a combine that needs the RAM and the
+                                                               head has waited fewer port-able
+                                                               cycles than ``CREDITS`` less the
+                                                               run's excess (the read port)
 ``finding4_hot_entry_drains``              invariant    pipe   the drain head waits at most 4
-                                                               consecutive port-able cycles
+                                                               port-able cycles, max(4, ``CREDITS``)
+``credit_bound``                           invariant    pipe   the credit count is ``CREDITS`` less
+                                                               the run's excess, the excess plus the
+                                                               head's wait is at most max(4,
+                                                               ``CREDITS``), and no refund is
+                                                               negative
 ``conflict_cause``                         invariant /  both   a sample enters the conflict queue
                                            error               only when the entry it meets holds
                                                                another class, has waiters or a full
@@ -258,6 +289,7 @@ property                                   kind         model  statement
                                                                does not take waits for a replay
                                                                that issues, for a combine in R that
                                                                needs the RAM while the drain reads
+                                                               after the head has used its credits
                                                                (pipe), for a free entry or queue
                                                                slot, or because it hits the entry
                                                                of a join that waits for the
@@ -283,7 +315,10 @@ handler.
 ``stall_cause`` restates the stall rules of R6 and R10, so it holds by
 construction on the adopted models and cannot fail there. It only tells
 the earlier stalls from the current ones (the switches JOIN_WAIT_HOLDS_ALL
-and FORWARD_CLAIMS_PORT fail it). Neither model measures what a stall
+and DRAIN_TAKES_PORT fail it). ``finding4_read_port_priority`` and
+``stall_cause`` judge the read port from the ghost counters, not from the
+credit and tenure flops, so a fault in those flops shows as a yield beyond
+the budget or as a stall within it. Neither model measures what a stall
 costs. The rate that the current rules keep is measured at the unit's
 ports by the regression runs ``join_wait_other_address``,
 ``hot_after_block`` and ``hot_after_block_turns`` (Verification, section
@@ -303,14 +338,14 @@ cycles and 3 waiting cycles), and both fail.
 
 The worst drain, 20 cycles, follows six samples. ADD A arrives with
 l2_ready low and a second ADD A with l2_ready high, which finds A's entry
-out of the match at the head and allocates a second entry. Then, with
-l2_ready low, ADD B, STORE B (which waits on B's entry for its class), ADD
-B (which waits behind it) and ADD A (combined into A's second entry). From
-there l2_ready stays high. The two samples that wait on one entry replay one
-after the other, and each replay needs its own write to pass W before it
-can drain. The ADD cannot join the entry that the STORE has taken, so the
-join does not shorten this drain, and both bounds are the same as under
-the rule before it.
+out of the match at the head and allocates a second entry. Then come ADD B,
+STORE B (which waits on B's entry for its class), ADD B (which waits behind
+it, with l2_ready high) and ADD A (combined into A's second entry), the
+others with l2_ready low. From there l2_ready stays high. The two samples
+that wait on one entry replay one after the other, and each replay needs
+its own write to pass W before it can drain. The ADD cannot join the entry
+that the STORE has taken, so the join does not shorten this drain. With 2
+read-port credits both bounds are the same as without them.
 
 Measured bounds in the pipeline model: the in-flight count reaches 3, the
 most that a combine count full at 3 allows.
@@ -331,6 +366,9 @@ BUGGY_MASK_WITH_WAITERS    ``ownership_unique_tag``                    both
 NO_DRAIN_MASK              ``finding1_drain_lookup_race``              both
 NO_WRITE_PENDING           ``finding2_operand_written_before_drain``   both
 HIT_WINS_READ_PORT         ``finding4_read_port_priority``             pipeline
+DRAIN_TAKES_PORT           ``stall_cause``                             pipeline
+YIELD_KEEPS_TENURE         ``finding4_read_port_priority``             pipeline
+NO_CREDIT_CAP              ``credit_bound``                            pipeline
 HEAD_TAKES_COMBINES        ``finding4_hot_entry_drains``               pipeline
 HEAD_QUEUES_SAME_CLASS     ``conflict_cause``                          both
 SHORT_HOT_BOUND            ``finding4_hot_entry_drains``               pipeline
@@ -344,12 +382,12 @@ JOIN_FULL_ENTRY            ``data_no_loss`` (pipeline),                both
                            ``data_run`` (messages)
 JOIN_WAIT_HOLDS_ALL        ``stall_cause``                             both
 SAMPLE_PASSES_WAITER       ``order``                                   both
-FORWARD_CLAIMS_PORT        ``stall_cause``                             pipeline
+FORWARD_CLAIMS_PORT        ``finding4_read_port_priority``             pipeline
 FORWARD_READS_RAM          ``data_no_loss``                            pipeline
 =========================  ==========================================  ========
 
-These are 18 switch runs of the pipeline model and 12 of the message
-model, 30 in all.
+These are 21 switch runs of the pipeline model and 12 of the message
+model, 33 in all.
 
 The case files are ``tests/cases/murphi_<model>_<switch>.txt`` (for example
 ``murphi_pipeline_buggy_write_pending_bit.txt``). The pipeline traces, and
@@ -393,8 +431,32 @@ HIT_WINS_READ_PORT (finding 4)
     match and A allocates e1. The writes of e0 and e1 pass W in cycles 4
     and 5, and in cycle 5 A combines into e1. In cycle 6 the combine is in
     R with no write to e1 in flight, so it must read the RAM, while e0 is
-    eligible and ``l2_ready`` is high. The combine keeps the read port and
-    e0 does not drain. Failing rule: the hit wins the port.
+    eligible and ``l2_ready`` is high. e0's tenure (cycles 1 and 4) has
+    reached the 2 credits, but the combine keeps the read port and e0 does
+    not drain. Failing rule: the hit wins the port without credit.
+
+DRAIN_TAKES_PORT (the read-port rule without credits)
+    The same samples, with ``l2_ready`` low in cycle 4. In cycle 6 e0's
+    tenure is 1, below the 2 credits, so the combine in R should take the
+    port. The faulty rule drains e0 and holds the combine, and the next
+    sample (ADD A) is not taken. Failing rule: the drain always has the
+    port.
+
+YIELD_KEEPS_TENURE
+    Cycle 0 A allocates e0; cycle 1 ``l2_ready`` is high, e0 leaves the
+    match and A allocates e1; cycle 2 B allocates e2. In cycles 5 and 6 A
+    and B combine into e1 and e2, whose writes have passed W, so each
+    combine needs the RAM in R in the next cycle. e0 gives up the port in
+    cycles 6 and 7, with ``l2_ready`` high. Cycle 6 is not counted in its
+    tenure, so in cycle 7 it yields once more after 2 port-able cycles
+    with 2 credits. Failing rule: a yield that does not count in the
+    tenure.
+
+NO_CREDIT_CAP
+    Cycle 0 A allocates e0, and its write passes W in cycle 4. In cycle 5
+    ``l2_ready`` is high and the drain reads e0 with tenure 0. The refund of
+    6 is not cut to the 2 credits, and the count becomes 6. Failing rule: no
+    cap on the refund.
 
 HEAD_TAKES_COMBINES (finding 4, hot entry)
     Cycle 0 A allocates e0; ``l2_ready`` high from cycle 1; cycle 4 A
@@ -464,13 +526,13 @@ SAMPLE_PASSES_WAITER
     not counted.
 
 FORWARD_CLAIMS_PORT (the read-port stall before run 063)
-    The samples of the HIT_WINS_READ_PORT trace before run 063. Cycle 0 A
-    allocates e0; cycle 3 ``l2_ready`` is high, e0 leaves the match and A
-    allocates e1; cycle 4 A combines into e1. In cycle 5 ``l2_ready`` is
-    high and the drain reads e0, while the combine in R takes e1's value
-    from e1's op in C1. The faulty rule holds the combine for the port, and
-    the next sample (ADD A) is not taken. Failing rule: a combine that
-    forwards claims the read port.
+    Cycle 0 A allocates e0; cycle 3 ``l2_ready`` is high, e0 leaves the
+    match and A allocates e1; cycle 4 A combines into e1. In cycle 5
+    ``l2_ready`` is high and e0 is eligible, while the combine in R can take
+    e1's value from e1's op in C1. The faulty rule lets it claim the port,
+    and e0, with tenure 1 and 2 credits, gives up its drain for a read that
+    is not needed. Failing rule: a combine that forwards claims the read
+    port.
 
 FORWARD_READS_RAM
     The same samples. In cycle 5 the combine is not held, but it folds the
@@ -548,21 +610,21 @@ Notes on the results:
   queue. Only those regression runs check it, at the unit's ports.
 * The read-port stall before run 063 held every combine in R in the
   drain's cycle, also one that takes its entry value from a write in
-  flight. It is now the switch FORWARD_CLAIMS_PORT, which fails only
-  ``stall_cause``. The read-port rule (R6) is checked in the pipeline
-  model alone.
+  flight. It is the switch FORWARD_CLAIMS_PORT. A combine that claims
+  the port also takes it from a head that has credits, so the switch fails
+  ``finding4_read_port_priority``. The read-port rule (R6) is checked in
+  the pipeline model alone.
 * ``order`` checks each combine and join since run 063. Before, the
   pipeline run of SAMPLE_PASSES_WAITER failed only at cycle 13, on
   ``data_no_loss``, after 1,671,888 states and 233 s, and the message run
   on ``data_run`` after 1,442,121 states. With the check the pipeline run
   fails ``order`` at cycle 7 in 9 s. No earlier switch changed the
   property that it fails.
-* R6 changed the HIT_WINS_READ_PORT trace. Its combine must now read the
-  RAM, so the trace waits until e1's write has passed W. The combine of
-  the old trace took its value from C1, and its samples now begin the
-  FORWARD_CLAIMS_PORT and FORWARD_READS_RAM traces. ``make model-cases``
-  in run 063 changed no other trace. It added the six new case files and
-  changed the text of four others.
+* The HIT_WINS_READ_PORT and DRAIN_TAKES_PORT traces have the same
+  samples. Whether the combine in cycle 6 may take the port depends only
+  on e0's tenure, which ``l2_ready`` in cycle 4 sets. In the
+  FORWARD_CLAIMS_PORT and FORWARD_READS_RAM traces the combine takes its
+  value from C1 and needs no port.
 
 Decisions
 ---------
@@ -613,14 +675,39 @@ R5. Drain timing.
 R6. The read port.
     A combine in R claims the operand RAM read port only when no write to
     its entry is in flight in C1, C2 or W, so that it must read its entry
-    value from the RAM (R7). When the drain reads in cycle t and R holds
-    such a combine, the combine stays in R and reads in t+1, C1 gets a
-    bubble, and L does not advance in t (the input sample is not popped, a
-    replay does not enter). A combine that takes its value from C1, C2 or W
-    leaves R in t as usual and never uses the RAM's read data, which in the
-    drain's cycle is the head's word. An allocation or a fresh replay in R
-    does not use the port and is never held. A join uses it as a combine
-    does.
+    value from the RAM (R7). A join claims it as a combine does. An
+    allocation or a fresh replay in R does not use the port and is never
+    held. The drain and R share the port by credits:
+
+    * The drain keeps a credit count, reset to ``CREDITS`` (16), and the
+      head's tenure, the number of cycles with ``l2_ready`` high that the
+      current drain-order head has spent without draining. The tenure is
+      cleared when the head changes and while the order is empty.
+    * In a cycle t in which R holds a combine that claims the port and the
+      tenure is below the credit count, the combine reads the RAM and the
+      head does not drain in t. Otherwise an eligible head drains when
+      ``l2_ready`` is high, and the combine stays in R and reads in t+1, C1
+      gets a bubble, and L does not advance in t (the input sample is not
+      popped, a replay does not enter).
+    * On a drain the credit count becomes the smaller of ``CREDITS`` and
+      the count plus ``HEAD_CYCLES`` - 1 less the tenure, with
+      ``HEAD_CYCLES`` = 5, a head's own share of four cycles waiting for
+      its writes and one for the drain.
+
+    A combine that takes its value from C1, C2 or W leaves R as usual and
+    never uses the RAM's read data, which in the drain's cycle is the
+    head's word.
+
+    From its first port-able cycle a head takes no new operation (R10,
+    R12), so a head that never gives up the port drains within 5
+    port-able cycles, with a tenure of at most 4. A head that gives it up
+    drains with a tenure of at most the credit count. So no refund is
+    negative, the count never falls below min(``CREDITS``, 4), one head
+    waits at most max(4, ``CREDITS``) port-able cycles, and a run of n
+    heads spends at most 5n + ``CREDITS`` - min(``CREDITS``, 4) of them. In
+    the RTL that is 16 cycles for one head, and the wait of an entry behind
+    a run of heads grows by at most 12 port-able cycles over the rule
+    without credits.
 
 R7. Bypass.
     The op leaving R for C1 takes as its operand the value of the youngest
@@ -715,16 +802,15 @@ R14. Widths.
     waiter count needs to count to the conflict-queue depth.
 
 R15. Hot entries on a toggling port.
-    ``finding4_hot_entry_drains`` counts consecutive ``l2_ready`` cycles.
-    A head without waiters takes combines only in cycles with ``l2_ready``
-    low before its first cycle with the port able. From then on it is out of
-    the match, so while ``l2_ready`` toggles its drain waits only for the
-    operations already in flight to it, and the address goes on combining in
+    ``finding4_hot_entry_drains`` counts every ``l2_ready`` cycle of the
+    head, consecutive or not. A head without waiters takes combines only in
+    cycles with ``l2_ready`` low before its first cycle with the port able.
+    From then on it is out of the match, so while ``l2_ready`` toggles its
+    drain waits only for the operations already in flight to it and for
+    the cycles it gives up to R (R6), and the address goes on combining in
     the entry behind it. A head with waiters keeps its tag, and the waiting
     samples never join it (R10). Its waiters are in the conflict queue, so
-    no sample combines into it either, and it drains once the operations
-    already in flight to it have passed W. This last point rests on
-    reasoning, because the models bound only runs of port-able cycles.
+    no sample combines into it either, and it drains in the same way.
 
 Suggested RTL assertions
 ------------------------
@@ -734,11 +820,14 @@ tags equal; a write at W hits an entry that is not free; the drain reads
 only an entry whose in-flight count is zero and whose combine count in RAM
 equals the L-side count; an entry with a non-zero waiter count is valid and
 equals the number of conflict-queue slots naming it; an eligible head with
-``l2_ready`` high is read in that cycle; the head waits at most 4
-consecutive ``l2_ready`` cycles; an offered sample waits only for the
+``l2_ready`` high is read in that cycle unless R claims the port and the
+tenure is below the credit count; no refund of credits is negative; the
+head waits at most max(4, ``CREDITS``) ``l2_ready`` cycles; an offered
+sample waits only for the
 causes of ``stall_cause``; a sample that enters the conflict queue meets
 no entry that could take it as a combine; a join never goes into the
 drain-order head; no sample is taken in a cycle in which a replay can
 issue; no sample combines into the entry that the conflict-queue head
-waits on. The lookup asserts the last four, and the bank testbench checks
-the head wait. No RTL assertion checks ``stall_cause``.
+waits on. The lookup asserts the last four, the drain asserts the refund,
+and the bank testbench checks the head wait. No RTL assertion checks
+``stall_cause``.

@@ -25,7 +25,11 @@ const
   MAXIF       : 5;    -- range of the in-flight count (3 is reached; a 5th increment is flagged)
   MAXSEQ      : 15;   -- ranks of outstanding samples of one address
   NGEN        : 4;    -- owner ids (ghost)
-  HOT_BOUND   : 4;    -- finding 4: most port-able cycles a drain head waits
+  CREDITS     : 2;    -- read-port credits (16 in the RTL; at 5 the run did not end within four minutes)
+  HEAD_CYCLES : 5;    -- port-able cycles of a head's own share
+  CREDIT_TOP  : 6;    -- range of the credit register, CREDITS + HEAD_CYCLES - 1 (reached only without the cap)
+  HOT_BOUND   : 4;    -- finding 4: most port-able cycles a drain head waits, max(4, CREDITS)
+  RUN_BOUND   : 4;    -- credit: excess of a run of heads plus the head's wait, max(4, CREDITS)
   DRAIN_BOUND : 20;   -- deadlock: cycles to drain everything, port able
 
   TRACE_EVENTS : false;   -- record what L and the drain did (for traces)
@@ -35,7 +39,10 @@ const
   BUGGY_MASK_WITH_WAITERS : false;  -- case B: mask the drained entry even with waiters
   NO_DRAIN_MASK           : false;  -- finding 1: no mask at all
   NO_WRITE_PENDING        : false;  -- finding 2: the drain does not wait for writes in flight
-  HIT_WINS_READ_PORT      : false;  -- finding 4: a hit in R keeps the read port
+  HIT_WINS_READ_PORT      : false;  -- finding 4: a hit in R keeps the read port, credit or not
+  DRAIN_TAKES_PORT        : false;  -- the read-port rule before the credits: the drain always has the port
+  YIELD_KEEPS_TENURE      : false;  -- a cycle given up to R does not count in the head's tenure
+  NO_CREDIT_CAP           : false;  -- the refund is not limited to CREDITS
   HEAD_TAKES_COMBINES     : false;  -- finding 4: the head takes combines while the port can take it
   HEAD_QUEUES_SAME_CLASS  : false;  -- the head leaves the match only when it drains, so a sample of its
                                     -- class queues behind a head that cannot drain yet
@@ -126,6 +133,7 @@ type
     l  : evl_t;
     le : eid_t;
     d  : boolean;     -- the drain reads the head
+    y  : boolean;     -- the eligible head yields the read port to R
     m  : boolean;     -- the head leaves the match without a drain
     de : eid_t;
   end;
@@ -143,7 +151,10 @@ type
     w    : op_t;
     out  : out_t;                      -- L2 output register
     narr : array [addr_t] of narr_t;   -- ghost: outstanding samples per address
+    credit : 0..CREDIT_TOP;            -- read-port credits
+    tenure : 0..HOT_BOUND+1;           -- port-able cycles of the head so far (saturates)
     hot  : 0..HOT_BOUND+1;             -- ghost: port-able cycles the head waited
+    excess : 0..RUN_BOUND+1;           -- ghost: cycles the heads of the run before it took beyond their share
     -- violations seen by event checks (ghost)
     x_own_write : boolean;
     x_data_run  : boolean;
@@ -151,6 +162,7 @@ type
     x_order     : boolean;
     x_f2        : boolean;
     x_f4_prio   : boolean;
+    x_refund    : boolean;
     x_bound     : boolean;
     x_cause     : boolean;
     x_join      : boolean;
@@ -362,6 +374,9 @@ var
   rfwd  : boolean;  -- a write to R's entry is in flight in C1, C2 or W
   rneed : boolean;  -- R holds a combine that needs the read port
   rhold : boolean;  -- R keeps its op (the drain took the read port)
+  yield : boolean;  -- R takes the read port from the head
+  share : boolean;  -- the ghost budget lets R take it
+  refund: -HOT_BOUND-2..CREDIT_TOP+HEAD_CYCLES;
   act   : evl_t;    -- what L does this cycle
   found : boolean;
   m     : eid_t;    -- entry that L works on
@@ -400,6 +415,15 @@ begin
     if s.w.valid & !s.w.piped then rfwd := rfwd | s.w.e = s.r.e; endif;
   endif;
   rneed := s.r.valid & s.r.kind = K_COMB & (FORWARD_CLAIMS_PORT | !rfwd);
+  -- R takes the port from an eligible head while the head's tenure is below
+  -- the credit count
+  if HIT_WINS_READ_PORT then
+    yield := rneed;
+  elsif DRAIN_TAKES_PORT then
+    yield := false;
+  else
+    yield := rneed & s.tenure < s.credit;
+  endif;
   dgo := false;
   elig := false;
   dw0 := false;
@@ -407,17 +431,52 @@ begin
     dh := s.dord[0];
     dw0 := s.ent[dh].waiters = 0;
     elig := Eligible(s, dh);
-    if elig & l2_ready then
-      dgo := !(HIT_WINS_READ_PORT & rneed);
-    endif;
+    dgo := elig & l2_ready & !yield;
   endif;
-  if s.dn > 0 & elig & l2_ready & !dgo then
+
+  -- the ghost budget: the head may give up the port while it has waited
+  -- fewer port-able cycles than CREDITS less the excess of the heads before
+  -- it (the true need of R, whatever the switches say)
+  share := s.r.valid & s.r.kind = K_COMB & !rfwd & s.hot + s.excess < CREDITS;
+  if s.dn > 0 & elig & l2_ready & !dgo & !share then
     s.x_f4_prio := true;
   endif;
-  if s.dn > 0 & l2_ready & !dgo then
-    if s.hot <= HOT_BOUND then s.hot := s.hot + 1; endif;
-  else
+
+  ---- drain: credits and tenure --------------------------------------------
+  if dgo then
+    refund := s.credit + HEAD_CYCLES - 1 - s.tenure;
+    if refund < 0 then
+      s.x_refund := true;
+      refund := 0;
+    endif;
+    if refund > CREDITS & !NO_CREDIT_CAP then
+      refund := CREDITS;
+    endif;
+    if refund > CREDIT_TOP then
+      refund := CREDIT_TOP;
+    endif;
+    s.credit := refund;
+  endif;
+  if s.dn = 0 | dgo then
+    s.tenure := 0;
+  elsif l2_ready & !(YIELD_KEEPS_TENURE & elig & yield) & s.tenure <= HOT_BOUND then
+    s.tenure := s.tenure + 1;
+  endif;
+
+  -- ghost: the head's port-able cycles, and the run's excess over
+  -- HEAD_CYCLES a head
+  if dgo then
+    if s.excess + s.hot > HEAD_CYCLES - 1 then
+      s.excess := s.excess + s.hot - (HEAD_CYCLES - 1);
+      if s.excess > RUN_BOUND then s.excess := RUN_BOUND + 1; endif;
+    else
+      s.excess := 0;
+    endif;
+  endif;
+  if s.dn = 0 | dgo then
     s.hot := 0;
+  elsif l2_ready & s.hot <= HOT_BOUND then
+    s.hot := s.hot + 1;
   endif;
   rhold := dgo & rneed;
   if HEAD_TAKES_COMBINES | HEAD_QUEUES_SAME_CLASS then
@@ -506,13 +565,13 @@ begin
   endif;
 
   -- an offered sample waits only for a replay that issues, for the read
-  -- port that a combine needing the RAM lost to the drain, for its own lack
-  -- of an entry or a queue slot, or because it hits the entry of a join
+  -- port that a combine needing the RAM lost to a head without credit, for
+  -- its own lack of an entry or a queue slot, or because it hits the entry of a join
   -- that waits for the drain-order head (judged apart from act, which the
   -- old stall never sets to EV_STALL_HIT)
   if iv & !(act = EV_COMBINE | act = EV_TO_CQ | act = EV_ALLOC | act = EV_PIPE_DRAIN
             | act = EV_REPLAY | act = EV_JOIN | act = EV_STALL_FULL | act = EV_STALL_CQ)
-     & !(dgo & s.r.valid & s.r.kind = K_COMB & !rfwd)
+     & !(dgo & s.r.valid & s.r.kind = K_COMB & !rfwd & !share)
      & !(jheld & !jgo & s.ent[h].valid & s.ent[h].tag = ia) then
     s.x_stall := true;
   endif;
@@ -726,8 +785,9 @@ begin
       s.ev.le := m;
     endif;
     s.ev.d := dgo;
+    s.ev.y := s.dn > 0 & elig & l2_ready & yield;
     s.ev.m := left;
-    if dgo | s.ev.m then s.ev.de := dh; else undefine s.ev.de; endif;
+    if dgo | s.ev.m | s.ev.y then s.ev.de := dh; else undefine s.ev.de; endif;
   endif;
 
   Canon(s);
@@ -804,13 +864,17 @@ begin
   S.w.valid := false;
   S.out.valid := false;
   for a : addr_t do S.narr[a] := 0; endfor;
+  S.credit := CREDITS;
+  S.tenure := 0;
   S.hot := 0;
+  S.excess := 0;
   S.x_own_write := false;
   S.x_data_run := false;
   S.x_no_loss := false;
   S.x_order := false;
   S.x_f2 := false;
   S.x_f4_prio := false;
+  S.x_refund := false;
   S.x_bound := false;
   S.x_cause := false;
   S.x_join := false;
@@ -867,6 +931,9 @@ invariant "finding4_read_port_priority"
 
 invariant "finding4_hot_entry_drains"
   S.hot <= HOT_BOUND & !(SHORT_HOT_BOUND & S.hot = HOT_BOUND);
+
+invariant "credit_bound"
+  !S.x_refund & S.credit + S.excess = CREDITS & S.excess + S.hot <= RUN_BOUND;
 
 invariant "conflict_cause"
   !S.x_cause;

@@ -17,13 +17,13 @@ MODEL_CASES   := $(MODEL_ROOT)/tests/cases
 RUMUR         ?= rumur
 MODEL_CC      ?= cc
 MODEL_CFLAGS  := -O2 -mcx16
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 MODEL_PYTHON  ?= python3
 
 MODEL_NAMES := pipeline messages
 
-# model:SWITCH:property that the switch must break
+# model:SWITCH:property that the switch must break[:threads, default 1]
 MODEL_BUGS := \
   pipeline:BUGGY_WRITE_PENDING_BIT:data_no_loss \
   pipeline:PIPE_DRAIN_FREES_ENTRY:ownership_write \
@@ -31,17 +31,20 @@ MODEL_BUGS := \
   pipeline:NO_DRAIN_MASK:finding1_drain_lookup_race \
   pipeline:NO_WRITE_PENDING:finding2_operand_written_before_drain \
   pipeline:HIT_WINS_READ_PORT:finding4_read_port_priority \
+  pipeline:DRAIN_TAKES_PORT:stall_cause \
+  pipeline:YIELD_KEEPS_TENURE:finding4_read_port_priority \
+  pipeline:NO_CREDIT_CAP:credit_bound \
   pipeline:HEAD_TAKES_COMBINES:finding4_hot_entry_drains \
   pipeline:HEAD_QUEUES_SAME_CLASS:conflict_cause \
   pipeline:SHORT_HOT_BOUND:finding4_hot_entry_drains \
   pipeline:SHORT_DRAIN_BOUND:deadlock_bounded_drain \
   pipeline:REPLAY_NEVER_JOINS:join_progress \
-  pipeline:JOIN_TAKES_HEAD:finding4_hot_entry_drains \
+  pipeline:JOIN_TAKES_HEAD:finding4_hot_entry_drains:4 \
   pipeline:JOIN_ANY_CLASS:data_no_loss \
   pipeline:JOIN_FULL_ENTRY:data_no_loss \
   pipeline:JOIN_WAIT_HOLDS_ALL:stall_cause \
   pipeline:SAMPLE_PASSES_WAITER:order \
-  pipeline:FORWARD_CLAIMS_PORT:stall_cause \
+  pipeline:FORWARD_CLAIMS_PORT:finding4_read_port_priority \
   pipeline:FORWARD_READS_RAM:data_no_loss \
   messages:BUGGY_WRITE_PENDING_BIT:data_no_loss \
   messages:PIPE_DRAIN_FREES_ENTRY:ownership_write \
@@ -74,7 +77,7 @@ model-rumur:
 
 # $(call model_build,RUN,SOURCE,THREADS): generate and compile one verifier
 define model_build
-$(RUMUR) --quiet --threads $(3) --output $(MODEL_OUT)/$(1).c $(2) \
+$(RUMUR) --quiet --pack-state off --threads $(3) --output $(MODEL_OUT)/$(1).c $(2) \
   && $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_OUT)/$(1) $(MODEL_OUT)/$(1).c -lpthread
 endef
 
@@ -105,7 +108,9 @@ endef
 $(foreach m,$(MODEL_NAMES),$(eval $(call model_check_rule,$(m))))
 
 # the bug switches: the variant must fail, and with the expected property.
-# They run on one thread so that the counterexample is always the same.
+# They run on one thread so that the counterexample is always the same. The
+# pipeline run of JOIN_TAKES_HEAD needs four to stay within the time limit,
+# so its trace may differ between runs.
 define model_bug_rule
 model-bug-$(1)-$(2): model-rumur
 	@sed -e 's/^\(  $(2) *: *\)false;/\1true;/' \
@@ -113,7 +118,7 @@ model-bug-$(1)-$(2): model-rumur
 	     $(MODEL_DIR)/cpa_bank_$(1).m > $(MODEL_OUT)/$(1)__$(2).m
 	@grep -q '^  $(2) *: *true;' $(MODEL_OUT)/$(1)__$(2).m || \
 	  { echo "model: switch $(2) not found in cpa_bank_$(1).m" >&2; exit 1; }
-	@$$(call model_build,$(1)__$(2),$(MODEL_OUT)/$(1)__$(2).m,1)
+	@$$(call model_build,$(1)__$(2),$(MODEL_OUT)/$(1)__$(2).m,$(or $(4),1))
 	@$$(call model_exec,$(1)__$(2)); \
 	err=$$$$(grep -A2 'error trace for the error' $(MODEL_OUT)/$(1)__$(2).log | sed -n '3p'); \
 	if [ $$$$rc -ne 1 ]; then \
@@ -124,7 +129,7 @@ model-bug-$(1)-$(2): model-rumur
 	fi; \
 	echo "model: cpa_bank_$(1) with $(2): fails $(3) as expected ($$$$states states, $$$$secs s)"
 endef
-$(foreach b,$(MODEL_BUGS),$(eval $(call model_bug_rule,$(call model_w,$(b),1),$(call model_w,$(b),2),$(call model_w,$(b),3))))
+$(foreach b,$(MODEL_BUGS),$(eval $(call model_bug_rule,$(call model_w,$(b),1),$(call model_w,$(b),2),$(call model_w,$(b),3),$(call model_w,$(b),4))))
 
 model-cases: model
 	@mkdir -p $(MODEL_CASES)

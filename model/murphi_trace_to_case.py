@@ -61,12 +61,36 @@ STORY = {
         "allocating op has passed W)."),
     "HIT_WINS_READ_PORT": (
         "Design-review finding 4. A hit in R keeps the single operand RAM "
-        "read port, so the drain of an eligible head waits while hits to "
-        "other entries pass through R. With enough hits the head (a hot "
-        "entry's neighbour in the drain order) never drains.",
-        "The drain has the read port: a combine in R that reads the RAM is "
-        "held one cycle and the input stalls; the head is read in the first cycle it is eligible and "
-        "the port can take it."),
+        "read port whatever the head's tenure and the credits, so the drain "
+        "of an eligible head waits while hits to other entries pass through "
+        "R. With enough hits the head (a hot entry's neighbour in the drain "
+        "order) never drains.",
+        "A combine in R that must read the RAM takes the port from an "
+        "eligible head only while the head's tenure (its port-able cycles "
+        "so far) is below the credit count. After that the drain reads the "
+        "head, the combine is held one cycle in R and the input stalls."),
+    "DRAIN_TAKES_PORT": (
+        "The read-port rule before the credits. The drain always has the "
+        "operand RAM's read port first, so a combine in R that must read "
+        "the RAM is held whenever an eligible head drains, and the lookup "
+        "stalls although the head has port-able cycles to spare.",
+        "While the head's tenure is below the credit count, the combine "
+        "reads the RAM and the head drains in a later port-able cycle. The "
+        "lookup takes the sample."),
+    "YIELD_KEEPS_TENURE": (
+        "A port-able cycle in which the head gives the read port to a "
+        "combine in R is not counted in the head's tenure. The head keeps "
+        "yielding beyond its credits, for as long as combines need the RAM.",
+        "Every port-able cycle of the head counts in its tenure, so it "
+        "yields at most as many cycles as there are credits and drains "
+        "within its bound."),
+    "NO_CREDIT_CAP": (
+        "The refund at a drain is not limited to CREDITS. A head that "
+        "drains quickly returns more credits than the count may hold, and "
+        "later heads may give up more port-able cycles than the drain bound "
+        "allows.",
+        "On a drain the credit count becomes the smaller of CREDITS and the "
+        "count plus four less the head's tenure."),
     "HEAD_TAKES_COMBINES": (
         "Design-review finding 4 (hot entry). The drain-order head accepts "
         "combines while the L2 port can take it, so each new hit keeps its "
@@ -91,7 +115,7 @@ STORY = {
         "entry holds another class, has waiters or a full count."),
     "SHORT_HOT_BOUND": (
         "The hot-entry bound one cycle shorter than the model's: the "
-        "drain-order head may wait at most 3 consecutive port-able cycles. "
+        "drain-order head may wait at most 3 port-able cycles. "
         "A head allocated in the cycle before the port opens waits 4, while "
         "its own operation passes R, C1, C2 and W.",
         "The head drains in its fifth port-able cycle at the latest, so the "
@@ -162,12 +186,12 @@ STORY = {
     "FORWARD_CLAIMS_PORT": (
         "The earlier read-port stall. Every combine in R claims "
         "the operand RAM's read port, also one that takes its entry value "
-        "from a write in flight in C1, C2 or W. In a cycle in which the "
-        "drain reads, such a combine is held in R and the lookup stalls "
-        "for a read that it does not need.",
+        "from a write in flight in C1, C2 or W. The head then gives up the "
+        "port for a read that the combine does not need, and once its "
+        "credits are spent the combine is held in R and the lookup stalls.",
         "Only a combine with no write to its entry in flight needs the read "
-        "port. A combine that forwards moves on to C1 in the drain's cycle, "
-        "and the lookup takes its sample."),
+        "port. A combine that forwards never takes the port from the head "
+        "and moves on to C1 in the drain's cycle."),
     "FORWARD_READS_RAM": (
         "A combine in R that could take its entry value from a write in "
         "flight is not held in the drain's cycle, as the new rule allows, "
@@ -334,6 +358,9 @@ def pipeline(steps, names, smp):
         drain = "-"
         if st.get("S.ev.d") == "true":
             drain = "reads e" + st["S.ev.de"]
+        elif st.get("S.ev.y") == "true":
+            drain = "e%s yields the read port to R (tenure %s, credit %s)" % (
+                st["S.ev.de"], prev.get("S.tenure", "?"), prev.get("S.credit", "?"))
         elif st.get("S.ev.m") == "true":
             drain = "e%s leaves the match" % st["S.ev.de"]
         rows.append((str(cycle), inp, ready, what, w, drain, sent))
