@@ -43,8 +43,10 @@ First review
      - One read port for hits and drains: after a long L2 stall a hot stream wins the port every cycle and
        nothing drains.
      - serious
-     - The drain has priority on the read port and the input stalls that cycle. While the port can take a
-       word, the drain-order head takes no combine and, without waiters, leaves the match (finding F).
+     - A combine that must read the RAM takes the port from the drain only on the drain's credits, so a head
+       waits at most 16 cycles with the port able; otherwise the drain has the port and the input stalls that
+       cycle. While the port can take a word, the drain-order head takes no combine and, without waiters, leaves
+       the match (finding F).
      - message model deadlock check; pipeline model property; bench run ``ordering`` (stall, then hot stream,
        drain bound); bank unit bench (head wait of at most 4 cycles with ``l2_ready`` high)
    * - 5

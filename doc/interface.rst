@@ -248,8 +248,12 @@ What conflicts and back-pressure cost:
   address. On an address whose entry heads the drain order, as a hot address does with ``l2_ready`` high, each
   queued operation leaves on its own, about six cycles apart, and the address's samples wait meanwhile.
 - A combine reads its entry from the operand RAM when no other operation of the entry entered the bank's
-  pipeline in the three cycles before it. Such a combine costs its bank one input cycle when an entry leaves from
-  the operand RAM in the same cycle.
+  pipeline in the three cycles before it. When the head of the drain order could leave from the RAM in the same
+  cycle, the combine takes the RAM and the head waits, as long as the head has spent fewer cycles with
+  ``l2_ready`` high than the bank holds credits. Otherwise the head leaves and the combine costs its bank one input
+  cycle. The bank holds up to 16 credits, and each drain leaves it with four more than it held, less the cycles
+  with ``l2_ready`` high that its head waited. After ``l2_ready`` has been low, the rate of one sample a cycle
+  therefore holds again once the entries left from that time have drained, as long as the credits last.
 - While ``l2_ready[k]`` is low, bank k combines or holds up to ``PENDING_ENTRIES`` (32) addresses. When its table
   or conflict queue is full it stops taking samples. Its lane in the expander then stops once its queue is full,
   and ``req_ready`` falls once the lane buffer holds four requests that this lane has not finished. Requests

@@ -952,10 +952,14 @@ push, beside the hit that the push already waits for. A fresh replay or a join t
 the sample, as any replay did before. The join reads the entry's count through the combine's count select, which
 takes the replay's entry while a replay can issue.
 
-The operand RAM has one read port, and the drain has it first. A combine in stage R whose entry value comes from a
-write in flight (stages C1, C2 or W) does not read the RAM, and only a combine that does read it holds the lookup
-when a drain takes the port. Before this, every combine in R held it, and a hot address whose entry leaves from the
-RAM lost one cycle in five, so that after a block it ran at 0.8 samples a cycle for as long as the stream lasted.
+The operand RAM has one read port. A combine in stage R whose entry value comes from a write in flight (stages C1,
+C2 or W) does not read the RAM. One that does read it takes the port from an eligible drain-order head while the
+head has spent fewer port-able cycles than the drain holds credits, and otherwise holds the lookup while the drain
+reads. The drain holds up to 16 credits, and each drain adds four less the port-able cycles its head waited, so a
+head that never yields uses at most its own five cycles and returns the rest. A head therefore waits at most 16
+port-able cycles, and a run of n heads spends at most 5n + 12, which keeps every entry within its drain bound of
+6 x ``PENDING_ENTRIES`` cycles. The credit and tenure counters are 10 flops beside the drain order, and the yield
+adds one gate to the drain decision on its early side, since the combine's need of the RAM comes from registers.
 
 The first form of the join, which could take the drain-order head while the port was blocked, added 1,427 cells
 to the lookup in synthesis (12,643 to 14,070), about 500 of them for ``l2_ready`` in its select, which the join

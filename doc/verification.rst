@@ -443,6 +443,15 @@ the regression bench ``tb/unit/cpa_top_regress_tb.sv``, which drives the unit at
 showed the faults and was written from the specification without reading the RTL. ``make regress`` runs its fifteen
 runs in both variants:
 
+``make regress`` also holds four runs for the read-port credits and the lane buffer: ``hot_random_after_block``
+(16 words of one slice hit in random order after a 200-cycle block; 4,000 samples must take 4,000 cycles, 2 cycles
+of margin at the port and 4 at the slice), ``hot_random_classes_after_block`` (eight words, each of its own class,
+after a 40-cycle block), ``hot_random_four_banks`` (one sample in each bank a request, one or all slices blocked)
+and ``one_bank_requests`` (1x4 tiles at pitch 4096, the four samples of each request in one bank; 1,000 requests
+must take 1,000 cycles, with the random-anchor figures printed). All four failed on the RTL before the credits
+(4,751, 2,208, 2,269 and 1,250 cycles at seed 1). With the credits the first passes from every state; the other
+three are listed misses that the target runs and expects to fail (README, Open items).
+
 =========================== ============================================================================
 run                         what it checks
 =========================== ============================================================================

@@ -35,6 +35,9 @@ and passes now:
 - a hot address runs at one sample a cycle once a block has drained, because a combine that takes its entry value
   from a write in flight no longer gives up a cycle to a drain from the operand RAM (`hot_after_block`,
   `hot_after_block_turns`, `combine_full_count`);
+- a bank hit in random order after a block takes one sample a cycle, because a combine that must read the operand
+  RAM takes the read port from a waiting drain on the drain's credits (`hot_random_after_block`: 4,000 samples in
+  4,000 cycles, 4,751 before; RTL simulation only, see Open items);
 - `STAT_REQUESTS` and `STAT_RATE_WRITES` count at the request port;
 - a chained FADD whose held sum rounds to 2^128 or more, of either sign, ends on the infinity;
 - a register transfer that meets the end of a register reset gets wait states and takes effect.
@@ -291,6 +294,23 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 ## Open items
 
 `signoff/pending` is empty. Open items and known limits:
+
+- The drain's read-port credits are in the RTL but not laid out: every D0 figure in this README and in the run
+  records is of the layout of commit 6746819 (run 065), made before them. `make signoff` has not been run on this
+  RTL. Its function checks pass (`signoff run signoff/cpa_bank_d0.toml` and `cpa_top_d0.toml` with
+  `--only design,bench,coverage,mutants`), and so do the bank unit bench and the regression runs.
+- Requests whose samples fall in one bank still run at 3.2 sample operations a cycle (`one_bank_requests`, 1,250
+  cycles for 1,000 requests, a listed miss in `make regress`), because the lane buffer holds four requests and
+  retires them in order. Eight slots took that input in 1,000 cycles in RTL simulation, but with the credits
+  beside them the top-level bench's run `reset_core`, seed 6, failed (samples of one request after a core reset
+  reached addresses of another tile's rate), while each change alone passed seeds 1 to 16 of that run. The cause
+  was not found, so the deeper buffer is not in the RTL.
+- `hot_random_classes_after_block` and `hot_random_four_banks` end 6 cycles over their bound of 4 at one slice
+  (2,006 cycles for 2,000 samples, against 2,151 to 2,355 before the credits); listed misses in `make regress`,
+  not yet diagnosed.
+- The pipeline model checks the credit rule with 2 credits, where the count never falls; a lowered count and its
+  refill rest on the RTL's assertion and on reasoning. The bank unit bench does not yet replay the model's three
+  new traces (`drain_takes_port`, `yield_keeps_tenure`, `no_credit_cap`) or the three changed ones.
 
 - The C0 measures were not judged by a power estimate at placement or after the clock tree before a routed run:
   the clock gates were chosen from the B0 breakdown (run 046), the first C0 partitions went on to routing without
