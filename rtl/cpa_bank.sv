@@ -112,7 +112,6 @@ module cpa_bank
     .l2_ready         (l2_ready),
     .drain_go         (drain_go),
     .drain_onehot     (drain_onehot),
-    .order_empty      (order_empty),
     .entry_free       (entry_free),
     .entry_valid      (entry_valid),
     .entry_live       (entry_live),
