@@ -70,8 +70,8 @@ in um from the die's lower left corner. The request and L2 pins are 0.096 um apa
    * - ``clk_ahb``, ``rst_ahb_n`` and the AHB-Lite port
      - south
      - M5
-     - x 70.09 to 78.92 (``rst_ahb_n`` at 71.24, ``clk_ahb`` at 73.84), except ``ahb_hreadyout`` at 145.55
-       and ``ahb_hresp`` at 147.76, which are constants
+     - x 70.09 to 78.92 (``rst_ahb_n`` at 71.24, ``clk_ahb`` at 73.84), except ``ahb_hreadyout`` at 145.55,
+       driven by a flop in D0 and a constant before, and ``ahb_hresp`` at 147.76, a constant
    * - ``VDD``, ``VSS``
      - all
      - M8
@@ -231,7 +231,9 @@ Resets
 ``rst_core_n`` and ``rst_ahb_n`` are active low and may be asserted and released at any time against the clocks.
 Each enters its own reset synchronizer in the south strip: two flops with asynchronous clear, outside the scan
 chains, then two plain flops. Only the last flop's output reaches the logic, the clock gates and the partitions,
-which register it once more, so a reset always asserts on a clock edge and releases synchronously. The SDC gives
+which register it once more, so a reset always asserts on a clock edge and releases synchronously. The one
+exception is D0's flop that drives ``ahb_hreadyout``: ``rst_ahb_n`` sets it at the port, so that the port is high
+for the whole reset, as the interface specification requires. The SDC gives
 each reset port a bound of 1.25 ns to the synchronizer's clear pins and no hold check, and the top's sign-off
 met the bound with 1.22 ns of recovery slack (run 032).
 
@@ -258,7 +260,7 @@ chains          scan ports   domain                 flops a chain  inverting cha
 44              top          ``clk_ahb``            305            44
 =============== ============ ====================== ============== ======================================
 
-The 45 chains hold 19,132 flops (19,426 in D0, run 061). The longest chain is 448 flops, so one load takes 4.48 us
+The 45 chains hold 19,132 flops (19,430 in D0, run 065). The longest chain is 448 flops, so one load takes 4.48 us
 at 100 MHz. The scan flush of run 032 shifted a pattern through every chain of the final netlists of the top and
 both partitions, and each chain returned it with the length and inversion above. Every functional flop is a scan
 flop except the first stage of each data synchronizer and the two asynchronous-clear stages of each reset
@@ -266,7 +268,7 @@ synchronizer, and in D0 the flop that drives ``ahb_hreadyout``, which ``rst_ahb_
 
 Only ``func`` and ``shift`` are signed off. ``shift`` leaves ``scan_en`` free with ``test_mode`` high, so a
 capture at the shift frequency is covered by its timing. In D0 this includes the paths between ``clk_ahb`` and
-``clk_core``, save the one bank-to-top path that flat timing finds 0.8 ps short of hold at FF (section D0). A0 to C1 do not time those paths in ``shift`` (erratum K below), so their patterns must pulse the
+``clk_core``, and flat timing of run 065 meets hold on every path in ``shift``. A0 to C1 do not time those paths in ``shift`` (erratum K below), so their patterns must pulse the
 two clocks in separate capture cycles. No at-speed capture mode is constrained.
 
 Timing at sign-off
@@ -561,7 +563,7 @@ Hand-off files
 --------------
 
 ``make handoff`` writes the files of each level and revision into ``build/handoff/REV/LEVEL/``. It writes A0, and
-B0, C0 and C1 as well once that revision's three databases exist (``REVISION=B0``, for example, asks for B0 alone
+B0, C0, C1 and D0 as well once that revision's three databases exist (``REVISION=B0``, for example, asks for B0 alone
 and stops if one is missing). The chip team needs the top's files. The partitions' files serve to read the top's
 netlist with its blocks, or to time the hierarchy flat.
 

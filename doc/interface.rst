@@ -254,8 +254,9 @@ What conflicts and back-pressure cost:
   cycle. The bank holds up to 16 credits, and each drain leaves it with four more than it held, less the cycles
   with ``l2_ready`` high that its head waited. After ``l2_ready`` has been low, the rate of one sample a cycle
   therefore holds again once the entries left from that time have drained, as long as the credits last.
-- While ``l2_ready[k]`` is low, bank k combines or holds up to ``PENDING_ENTRIES`` (32) addresses. When its table
-  or conflict queue is full it stops taking samples. Its lane in the expander then stops once its queue is full,
+- While ``l2_ready[k]`` is low, bank k combines or holds up to ``PENDING_ENTRIES`` (32) addresses. A sample that
+  needs a new entry while the table is full, or a place in the conflict queue while it is full, waits at the
+  bank's input, and the samples behind it wait too. Its lane in the expander then stops once its queue is full,
   and ``req_ready`` falls once the lane buffer holds four requests that this lane has not finished. Requests
   leave the lane buffer in order, so a request stays in it until every lane has finished it and the requests
   before it.
@@ -293,7 +294,8 @@ Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``SURFACE_BASE``, ``SURFACE_PITCH`` and ``SAMPLE_CONFIG`` are copied to the core domain by a handshake. Only a
-word write to ``SURFACE_BASE``, ``SURFACE_PITCH`` or ``SAMPLE_CONFIG``, or a register reset, sets ``STATUS[1]``,
+word write to ``SURFACE_BASE``, ``SURFACE_PITCH`` or ``SAMPLE_CONFIG``, a register reset or a core reset sets
+``STATUS[1]``,
 and the copy has landed when it reads 0 again, within 16 ``clk_ahb`` cycles when the core domain is out of
 reset. All three registers land together. Each request uses one whole configuration, never a
 mixture of two. It is the configuration in place when the request is accepted, or a later one that lands while
@@ -330,9 +332,10 @@ Both clocks run throughout a reset. A reset of one domain alone leaves the other
   edge that follows the release. With both domains reset, it counts from the later of that edge and the fourth
   ``clk_ahb`` edge after ``rst_ahb_n`` rises.
 - The register domain keeps running. A read whose address phase begins 5 or more ``clk_ahb`` cycles after
-  ``rst_core_n`` falls reads ``STATUS[0]`` as 1, and one that begins 5 or more cycles after the fourth ``clk_core``
-  edge after the release reads 0. Register writes during the reset are kept and reach the core domain by the
-  copy above. The statistic registers hold their last snapshot until the first one after the reset.
+  ``rst_core_n`` falls reads ``STATUS[0]`` and ``STATUS[1]`` as 1, and one that begins 5 or more cycles after the
+  fourth ``clk_core`` edge after the release reads ``STATUS[0]`` as 0. ``STATUS[1]`` reads 0 again within 16
+  ``clk_ahb`` cycles of that edge, once the copy above has landed. Register writes during the reset are kept and
+  reach the core domain by that copy. The statistic registers hold their last snapshot until the first one after the reset.
 
 ``rst_ahb_n`` low:
 

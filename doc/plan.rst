@@ -204,7 +204,9 @@ statistic counters goes back (160 bits).
 
 Each reset is synchronized at the top by ``cpa_reset_sync``: two asynchronous-clear flops out of the scan
 chains, then two plain flops. Only the output of the last flop gates ports and clock gates, drives synchronous
-resets and reaches the partition reset pins, so that a reset always asserts on a clock edge. The partitions
+resets and reaches the partition reset pins, so that a reset always asserts on a clock edge. In D0 the one
+exception is the flop that drives ``ahb_hreadyout``, which ``rst_ahb_n`` sets at the port so that the port is
+high for the whole reset. The partitions
 register the reset once more. While either domain is in reset, both halves of both handshakes are held idle, and
 the configuration is copied again when a reset ends. The minimum reset length of 40 ns is derived in the
 interface specification, section Resets.

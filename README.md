@@ -126,10 +126,9 @@ clean checkout passed all 79 of its steps in 21,657 s, and `make handoff` (by re
 and `make handoff-check-fails` passed in the same checkout. All three revisions read SIGNOFF PASS at every
 level, in a sign-off run with `--record`, whose figures are in runs/signoff.csv, and in a `--release` run, with
 the locked limits compared and `signoff/pending` empty. Every A0 and B0 database is byte-identical to release
-1.1's, and every C0 database to the one that runs 054 and 055 measured. The commits since fe1b10e add C1 and
-change how `make signoff` orders and keeps its steps, what the own checks report, and the documents. A0's, B0's
-and C0's sign-off inputs are unchanged: `flow/release_manifest.py compare` reads all nine levels of release 1.2's
-build folder equal under this checkout.
+1.1's, and every C0 database to the one that runs 054 and 055 measured. Since fe1b10e the RTL, the
+constraints and `signoff/cpa_top.toml` have changed, so this checkout does not build release 1.2's databases:
+A0, B0 and C0 are rebuilt and signed off at fe1b10e itself (section D0).
 
 What release 1.2 adds is C0, B0 with its power recovered: B0's outline, signal pins, supply pins and
 constraints, 1% spare cells, and clock gates on the register groups that the B0 power breakdown (run 046) shows
