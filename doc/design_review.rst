@@ -48,7 +48,7 @@ First review
        cycle. While the port can take a word, the drain-order head takes no combine and, without waiters, leaves
        the match (finding F).
      - message model deadlock check; pipeline model property; bench run ``ordering`` (stall, then hot stream,
-       drain bound); bank unit bench (head wait of at most 4 cycles with ``l2_ready`` high)
+       drain bound); bank unit bench (head wait of at most 16 cycles with ``l2_ready`` high)
    * - 5
      - A registered ``l2_ready`` cannot move one operation a cycle without loss, duplication or reorder.
      - serious

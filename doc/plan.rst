@@ -954,6 +954,18 @@ push, beside the hit that the push already waits for. A fresh replay or a join t
 the sample, as any replay did before. The join reads the entry's count through the combine's count select, which
 takes the replay's entry while a replay can issue.
 
+With ``l2_ready`` high a sample that misses leaves from the pipeline, as it does on an idle bank, unless the
+drain sends a word in that cycle, which the output register can't take beside it, or the drain-order head holds
+the sample's address, which the sample must not overtake. On the head's address the sample waits for the drain
+once the head has no write in flight after the edge, and before then takes an entry behind the head. After a
+block the drain order therefore empties once the entries left from the block have drained. Before this rule a
+sample took an entry whenever the order was not empty, so the order never emptied while traffic lasted, and with
+words hit in turn every sample needed the read port, as a combine or as a drain, and none was spare. An entry
+behind an idle head renewed itself at every head change, which is why the sample waits there. Behind a head with
+writes in flight, as on a hot address, it takes the entry, since combines on a hot address take their value from
+the pipeline and waiting would cost the cycles of those writes at every head change. The head's tag compare is
+one more AND-OR beside the match, and the wait gates only the allocation.
+
 The operand RAM has one read port. A combine in stage R whose entry value comes from a write in flight (stages C1,
 C2 or W) does not read the RAM. One that does read it takes the port from an eligible drain-order head while the
 head has spent fewer port-able cycles than the drain holds credits, and otherwise holds the lookup while the drain
