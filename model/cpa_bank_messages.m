@@ -36,7 +36,7 @@ const
 
   BUGGY_WRITE_PENDING_BIT : false;  -- case A: one write-pending bit per entry
   PIPE_DRAIN_FREES_ENTRY  : false;  -- case A (2): a pipeline-drained entry is free at once
-  BUGGY_MASK_WITH_WAITERS : false;  -- case B: mask the drained entry even with waiters
+  BUGGY_MASK_WITH_WAITERS : false;  -- case B: mask the head even with waiters
   NO_DRAIN_MASK           : false;  -- finding 1: no mask at all
   NO_WRITE_PENDING        : false;  -- finding 2: the drain does not wait for writes in flight
   HEAD_QUEUES_SAME_CLASS  : false;  -- no SEAL, so a sample of the head's class queues behind it
@@ -46,6 +46,7 @@ const
   JOIN_FULL_ENTRY         : false;  -- a join ignores a full count
   JOIN_WAIT_HOLDS_ALL     : false;  -- the earlier stall: no sample is taken while a join waits for the head
   SAMPLE_PASSES_WAITER    : false;  -- a sample that hits a waiting join's entry combines as if it had no waiter
+  PIPE_PAST_HEAD          : false;  -- the pipeline drain ignores the head's address
 
 type
   eid_t  : 0..NE-1;
@@ -157,11 +158,17 @@ begin
   return s.ent[e].st = LIVE | s.ent[e].st = SEALED;
 end;
 
+-- Under BUGGY_MASK_WITH_WAITERS the head is masked whenever the port can
+-- take a word, as the faulty head mask of the RTL would do. Masked only in
+-- its drain, a head with waiters has no write in flight, and a sample of
+-- its address waits for the drain (R4) and then queues behind the waiter.
 function Masked(var s : st_t; e : eid_t) : boolean;
 begin
+  if BUGGY_MASK_WITH_WAITERS then
+    return s.dn > 0 & s.dord[0] = e & (Credits(s) > 0 | (s.dv & s.de = e));
+  endif;
   if !(s.dv & s.de = e) then return false; endif;
   if NO_DRAIN_MASK then return false; endif;
-  if BUGGY_MASK_WITH_WAITERS then return true; endif;
   return s.dfree;
 end;
 
@@ -279,6 +286,12 @@ begin
   return s.dn > 0 & s.dord[0] = e & (Credits(s) > 0 | (s.dv & s.de = e));
 end;
 
+-- the drain-order head holds content of address a
+function HeadSame(var s : st_t; a : addr_t) : boolean;
+begin
+  return s.dn > 0 & Held(s, s.dord[0]) & s.ent[s.dord[0]].tag = a;
+end;
+
 ------------------------------------------------------------------------------
 -- the conflict-queue head
 
@@ -348,8 +361,11 @@ begin
     if !found & s.ent[k].st = FREE then found := true; m := k; endif;
   endfor;
   if !found | s.pn = PD then return A_STALL; endif;
-  if Credits(s) > 0 & s.dn = 0 & !s.dv then
-    return A_PIPE_DRAIN;   -- idle port, no older entry in the drain order
+  if HeadSame(s, a) & Headable(s, s.dord[0]) & s.ent[s.dord[0]].inflight = 0 then
+    return A_STALL;   -- waits for the head of its address to drain
+  endif;
+  if Credits(s) > 0 & !s.dv & (PIPE_PAST_HEAD | !HeadSame(s, a)) then
+    return A_PIPE_DRAIN;
   endif;
   return A_ALLOC;
 end;

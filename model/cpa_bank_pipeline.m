@@ -56,6 +56,11 @@ const
   SAMPLE_PASSES_WAITER    : false;  -- a sample that hits a waiting join's entry combines as if it had no waiter
   FORWARD_CLAIMS_PORT     : false;  -- the earlier stall: a combine in R that forwards also claims the read port
   FORWARD_READS_RAM       : false;  -- a combine that could forward reads the RAM while the drain has the port
+  PIPE_ONLY_WHEN_EMPTY    : false;  -- the earlier pipeline path: only with the drain order empty, and no wait
+  PIPE_NEVER_WAITS        : false;  -- a sample on a settled head's address takes an entry behind it
+  PIPE_WAITS_ON_BUSY_HEAD : false;  -- it also waits while the head has writes in flight
+  PIPE_PAST_HEAD          : false;  -- the pipeline path ignores the head's address
+  PIPE_WITH_DRAIN         : false;  -- the pipeline path also in a cycle in which the drain reads
 
 type
   eid_t  : 0..NE-1;
@@ -72,7 +77,7 @@ type
   kind_t : enum { K_NEW, K_COMB };
   evl_t  : enum { EV_NONE, EV_STALL_READ, EV_STALL_FULL, EV_STALL_CQ, EV_STALL_JOIN,
                   EV_STALL_HIT, EV_ALLOC, EV_PIPE_DRAIN, EV_COMBINE, EV_TO_CQ, EV_REPLAY,
-                  EV_JOIN };   -- EV_STALL_JOIN only under JOIN_WAIT_HOLDS_ALL
+                  EV_JOIN, EV_STALL_HEAD };   -- EV_STALL_JOIN only under JOIN_WAIT_HOLDS_ALL
 
   -- abstract operand / folded value: ranks lo..hi of one address, one class
   val_t : record
@@ -167,6 +172,8 @@ type
     x_cause     : boolean;
     x_join      : boolean;
     x_stall     : boolean;
+    x_pipe      : boolean;
+    x_out       : boolean;
     ev   : ev_t;
   end;
 
@@ -385,6 +392,11 @@ var
   jheld : boolean;  -- the head can join its live entry
   jgo   : boolean;  -- and does so this cycle
   jdue  : boolean;  -- the adopted join, judged without the switches
+  hsame : boolean;  -- the drain-order head is live on the sample's address
+  hdone : boolean;  -- the head has no write in flight after this cycle
+  hmiss : boolean;  -- the adopted lookup finds no entry for the sample
+  pipe  : boolean;  -- a miss leaves from the pipeline
+  pwait : boolean;  -- a miss waits for the head to drain
   wseen : wt_t;     -- the waiter count that the sample's combine test sees
   re    : eid_t;    -- the entry the read port returns
   e     : eid_t;
@@ -504,6 +516,31 @@ begin
     jdue := s.ent[h].live & s.ent[h].cls = s.cq[0].v.cls & s.ent[h].lcount < MAXCOUNT
           & !(s.dn > 0 & s.dord[0] = h) & !rhold;
   endif;
+  -- pipeline path: with l2_ready high a miss leaves from the pipeline
+  -- unless the drain reads or the head holds its address; on the address of
+  -- a head whose writes have all passed W by the end of the cycle it waits
+  hsame := false;
+  hdone := false;
+  if s.dn > 0 then
+    hsame := iv & s.ent[dh].live & s.ent[dh].tag = ia;
+    hdone := s.ent[dh].inflight = 0
+           | (s.w.valid & s.w.e = dh & s.ent[dh].inflight = 1);
+  endif;
+  hmiss := iv;
+  for k : eid_t do
+    if s.ent[k].valid & s.ent[k].tag = ia
+       & !(l2_ready & s.dn > 0 & k = dh & s.ent[k].waiters = 0) then
+      hmiss := false;
+    endif;
+  endfor;
+  if PIPE_ONLY_WHEN_EMPTY then
+    pipe := l2_ready & s.dn = 0;
+    pwait := false;
+  else
+    pipe := l2_ready & (PIPE_WITH_DRAIN | !dgo) & (PIPE_PAST_HEAD | !hsame);
+    pwait := l2_ready & hsame & (PIPE_WAITS_ON_BUSY_HEAD | hdone) & !PIPE_NEVER_WAITS;
+  endif;
+
   act := EV_NONE;
   if rhold then
     if iv then act := EV_STALL_READ; endif;
@@ -550,8 +587,11 @@ begin
       endfor;
       if !found then
         act := EV_STALL_FULL;
-      elsif l2_ready & s.dn = 0 then
-        act := EV_PIPE_DRAIN;   -- idle port, no older entry in the drain order
+      elsif pwait then
+        act := EV_STALL_HEAD;
+        m := dh;
+      elsif pipe then
+        act := EV_PIPE_DRAIN;
       else
         act := EV_ALLOC;
       endif;
@@ -564,15 +604,24 @@ begin
     s.x_join := true;
   endif;
 
+  -- the adopted pipeline path, judged without the switches: with l2_ready
+  -- high a miss takes an entry only in the drain's cycle or behind a head of
+  -- its address that still has a write in flight
+  if act = EV_ALLOC & l2_ready & ((!dgo & !hsame) | (hsame & hdone)) then
+    s.x_pipe := true;
+  endif;
+
   -- an offered sample waits only for a replay that issues, for the read
   -- port that a combine needing the RAM lost to a head without credit, for
-  -- its own lack of an entry or a queue slot, or because it hits the entry of a join
+  -- its own lack of an entry or a queue slot, because it hits the entry of a join
   -- that waits for the drain-order head (judged apart from act, which the
-  -- old stall never sets to EV_STALL_HIT)
+  -- old stall never sets to EV_STALL_HIT), or for a head of its address
+  -- whose writes have passed W
   if iv & !(act = EV_COMBINE | act = EV_TO_CQ | act = EV_ALLOC | act = EV_PIPE_DRAIN
             | act = EV_REPLAY | act = EV_JOIN | act = EV_STALL_FULL | act = EV_STALL_CQ)
      & !(dgo & s.r.valid & s.r.kind = K_COMB & !rfwd & !share)
-     & !(jheld & !jgo & s.ent[h].valid & s.ent[h].tag = ia) then
+     & !(jheld & !jgo & s.ent[h].valid & s.ent[h].tag = ia)
+     & !(l2_ready & hmiss & hsame & hdone) then
     s.x_stall := true;
   endif;
 
@@ -758,6 +807,9 @@ begin
     s.r.v.lo := sq; s.r.v.hi := sq;
     if act = EV_PIPE_DRAIN then
       -- the word leaves from the pipeline: sent to L2 next cycle
+      if s.out.valid then
+        s.x_out := true;   -- the drain loaded a word in this cycle too
+      endif;
       s.out.valid := true;
       s.out.opc := ic;
       s.out.count := 1;
@@ -879,6 +931,8 @@ begin
   S.x_cause := false;
   S.x_join := false;
   S.x_stall := false;
+  S.x_pipe := false;
+  S.x_out := false;
   Canon(S);
 end;
 
@@ -943,6 +997,12 @@ invariant "join_progress"
 
 invariant "stall_cause"
   !S.x_stall;
+
+invariant "pipe_path"
+  !S.x_pipe;
+
+invariant "output_one_word"
+  !S.x_out;
 
 -- deadlock_bounded_drain is checked in a rule guard, not as an invariant:
 -- rumur evaluates invariants on every successor before it looks the state

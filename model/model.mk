@@ -41,11 +41,16 @@ MODEL_BUGS := \
   pipeline:REPLAY_NEVER_JOINS:join_progress \
   pipeline:JOIN_TAKES_HEAD:finding4_hot_entry_drains:4 \
   pipeline:JOIN_ANY_CLASS:data_no_loss \
-  pipeline:JOIN_FULL_ENTRY:data_no_loss \
+  pipeline:JOIN_FULL_ENTRY:data_no_loss:4 \
   pipeline:JOIN_WAIT_HOLDS_ALL:stall_cause \
   pipeline:SAMPLE_PASSES_WAITER:order \
   pipeline:FORWARD_CLAIMS_PORT:finding4_read_port_priority \
   pipeline:FORWARD_READS_RAM:data_no_loss \
+  pipeline:PIPE_ONLY_WHEN_EMPTY:pipe_path \
+  pipeline:PIPE_NEVER_WAITS:pipe_path \
+  pipeline:PIPE_WAITS_ON_BUSY_HEAD:stall_cause \
+  pipeline:PIPE_PAST_HEAD:order \
+  pipeline:PIPE_WITH_DRAIN:output_one_word \
   messages:BUGGY_WRITE_PENDING_BIT:data_no_loss \
   messages:PIPE_DRAIN_FREES_ENTRY:ownership_write \
   messages:BUGGY_MASK_WITH_WAITERS:ownership_unique_tag \
@@ -57,7 +62,8 @@ MODEL_BUGS := \
   messages:JOIN_ANY_CLASS:data_run \
   messages:JOIN_FULL_ENTRY:data_run \
   messages:JOIN_WAIT_HOLDS_ALL:stall_cause \
-  messages:SAMPLE_PASSES_WAITER:order
+  messages:SAMPLE_PASSES_WAITER:order \
+  messages:PIPE_PAST_HEAD:order
 
 model_w = $(word $(2),$(subst :, ,$(1)))
 model_lc = $(shell echo '$(1)' | tr A-Z a-z)
@@ -109,8 +115,8 @@ $(foreach m,$(MODEL_NAMES),$(eval $(call model_check_rule,$(m))))
 
 # the bug switches: the variant must fail, and with the expected property.
 # They run on one thread so that the counterexample is always the same. The
-# pipeline run of JOIN_TAKES_HEAD needs four to stay within the time limit,
-# so its trace may differ between runs.
+# pipeline runs of JOIN_TAKES_HEAD and JOIN_FULL_ENTRY need four to stay
+# within the time limit, so their traces may differ between runs.
 define model_bug_rule
 model-bug-$(1)-$(2): model-rumur
 	@sed -e 's/^\(  $(2) *: *\)false;/\1true;/' \

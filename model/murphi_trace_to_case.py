@@ -202,6 +202,52 @@ STORY = {
         "A combine that does not claim the port takes its entry value from "
         "the youngest write in flight to its entry (C1, C2 or W). In the "
         "drain's cycle the RAM's read data goes to L2 only."),
+    "PIPE_ONLY_WHEN_EMPTY": (
+        "The earlier pipeline path. A sample that misses leaves from the "
+        "pipeline only while l2_ready is high and the drain order is empty. "
+        "After a block the drain order keeps an entry for as long as traffic "
+        "lasts, so every miss takes an entry, every sample of words hit in "
+        "turn needs the operand RAM's read port as a combine or as a drain, "
+        "and the bank loses input cycles once the read-port credits are "
+        "spent.",
+        "With l2_ready high a miss leaves from the pipeline unless the drain "
+        "reads in that cycle or the drain-order head holds its address, so "
+        "the drain order empties once the entries left from a block have "
+        "drained."),
+    "PIPE_NEVER_WAITS": (
+        "A sample on the address of the drain-order head, which has left "
+        "the match, takes a new entry behind the head also when the head "
+        "has no write in flight after the cycle. The new entry is the next "
+        "head, the next sample of its address takes an entry behind it "
+        "again, and the drain order does not empty while the address is "
+        "busy.",
+        "The sample waits at the input until the head has drained and then "
+        "leaves from the pipeline. It takes an entry behind the head only "
+        "while the head still has a write in flight after the cycle, as on "
+        "a hot address."),
+    "PIPE_WAITS_ON_BUSY_HEAD": (
+        "A sample on the address of the drain-order head also waits at the "
+        "input while the head has writes in flight. On a hot address the "
+        "input then stops at every head change until the head's last write "
+        "has passed W.",
+        "The sample takes a new entry behind a head that still has a write "
+        "in flight after the cycle, and waits only for a head whose writes "
+        "have all passed W."),
+    "PIPE_PAST_HEAD": (
+        "The pipeline path ignores the address of the drain-order head. A "
+        "sample on the address of a head that has left the match, and still "
+        "has a write in flight, leaves from the pipeline, and its operation "
+        "reaches L2 before the older ones that the head holds.",
+        "A sample on the head's address never leaves from the pipeline. It "
+        "takes an entry behind a head that has a write in flight after the "
+        "cycle, and otherwise waits for the head to drain."),
+    "PIPE_WITH_DRAIN": (
+        "The pipeline path ignores the drain. In a cycle in which the drain "
+        "reads the head, a sample of another address that misses also "
+        "leaves from the pipeline, and two words reach the L2 output "
+        "register in one cycle. One of them is lost.",
+        "In the drain's cycle a miss takes an entry and leaves through the "
+        "drain order. The output register takes at most one word a cycle."),
 }
 
 EVL = {
@@ -217,6 +263,7 @@ EVL = {
     "EV_TO_CQ": "conflict, waits on e{le} in the conflict queue",
     "EV_REPLAY": "replay of {rop} takes e{le} (new samples stall)",
     "EV_JOIN": "replay of {rop} joins e{le} (new samples stall)",
+    "EV_STALL_HEAD": "stall: waits for e{le}, the drain-order head of its address, to drain",
 }
 
 
