@@ -8,6 +8,9 @@ module cpa_bank_tb;
   localparam logic [1:0] BANK = 2'd2;
   localparam int STREAM_SAMPLES = 2000;
   localparam int HEAD_WAIT_BOUND = 16;
+  localparam int CREDITS = 16;
+  localparam int HEAD_CYCLES = 5;
+  localparam int TENURE_TOP = 31;           // the tenure flop saturates
   localparam int unsigned NO_SAMPLE = '1;
 
   // DUT
@@ -272,6 +275,73 @@ module cpa_bank_tb;
     end
   end
 
+  // READ PORT CREDITS
+  // The tenure counts the head's cycles with l2_ready high, and a drain refunds the credits up to CREDITS. An
+  // eligible head with l2_ready high gives up its drain only to a combine in R that has no write to its entry in
+  // flight, and only while its tenure is below the credit count. Each cycle is checked from the RTL's own count
+  // and tenure, so that every wrong cycle is reported and not only the first.
+  int tenure_due;
+  int credit_due;
+
+  always @(posedge clk) begin
+    if (!rst_core_n || !u_dut.rst_n) begin
+      tenure_due <= 0;
+      credit_due <= CREDITS;
+    end else begin
+      int tenure;
+      int credit;
+      bit eligible;
+      bit forward;
+      bit need;
+      bit drain;
+
+      tenure = int'(u_dut.u_drain.tenure_q);
+      credit = int'(u_dut.u_drain.credit_q);
+      if (tenure != tenure_due) begin
+        fail($sformatf("head tenure %0d, expected %0d", tenure, tenure_due));
+      end
+      if (credit != credit_due) begin
+        fail($sformatf("%0d read-port credits, expected %0d", credit, credit_due));
+      end
+
+      eligible = |(u_dut.drain_onehot & u_dut.entry_live & u_dut.entry_idle);
+      forward = (u_dut.c1_valid_q && u_dut.c1_entry_q == u_dut.r_entry_q)
+              || (u_dut.c2_valid_q && u_dut.c2_entry_q == u_dut.r_entry_q)
+              || (u_dut.w_valid_q && !u_dut.w_pipe_q && u_dut.w_entry_q == u_dut.r_entry_q);
+      need = u_dut.r_valid_q && !u_dut.r_first_q && !forward;
+      drain = eligible && l2_ready && !(need && tenure < credit);
+      if (u_dut.drain_go != drain) begin
+        fail($sformatf("drain %0d, expected %0d (tenure %0d, %0d credits, R needs the RAM %0d)", u_dut.drain_go,
+                       drain, tenure, credit, need));
+      end
+
+      if (u_dut.drain_go) begin
+        credit_due <= (credit + HEAD_CYCLES - 1 - tenure > CREDITS) ? CREDITS : credit + HEAD_CYCLES - 1 - tenure;
+      end else begin
+        credit_due <= credit;
+      end
+      if (u_dut.drain_go || u_dut.order_empty) begin
+        tenure_due <= 0;
+      end else if (l2_ready && tenure < TENURE_TOP) begin
+        tenure_due <= tenure + 1;
+      end else begin
+        tenure_due <= tenure;
+      end
+    end
+  end
+
+  // LOOKUP OUTCOMES
+  // Samples that leave from the pipeline, and cycles in which the lookup leaves the sample at the input
+  int piped;
+  int held;
+
+  always @(posedge clk) begin
+    if (rst_core_n && u_dut.rst_n) begin
+      piped <= piped + int'(u_dut.issue_pipe);
+      held <= held + int'(u_dut.sample_valid && !u_dut.sample_pop);
+    end
+  end
+
   // A sample that queues in the cycle that the drain takes its entry
   bit drain_met_conflict;
 
@@ -328,6 +398,14 @@ module cpa_bank_tb;
     end
   endtask
 
+  // A reset between phases, once the bank is idle
+  task automatic reset_idle();
+    rst_core_n = 1'b0;
+    repeat (4) @(posedge clk);
+    rst_core_n = 1'b1;
+    repeat (4) @(posedge clk);
+  endtask
+
   // MODEL TRACES
   // A step is one cycle of a bank protocol counterexample: l2_ready and the sample that the lookup sees, on
   // address A or B. The sample is sent one cycle ahead, since it passes the input FIFO's head register first.
@@ -346,16 +424,24 @@ module cpa_bank_tb;
     return '{ready, 1'b1, second, opcode};
   endfunction
 
-  // The n-th sample of a trace has the operand n, as in the case files. The L2 operations are counted only
-  // where expected_words is given.
+  // The n-th sample of a trace has the operand n, as in the case files. The L2 operations, the samples that
+  // leave from the pipeline and the cycles in which the lookup holds a sample are counted only where their
+  // expected number is given.
   task automatic replay_trace(input string name, input step_t steps [$], input int unsigned base,
-                              input int expected_conflicts, input int expected_words = -1);
+                              input int expected_conflicts, input int expected_words = -1,
+                              input int expected_piped = -1, input int expected_held = -1);
     int conflicts_start;
     int words_start;
+    int piped_start;
+    int held_start;
+    int errors_start;
     int number;
 
     conflicts_start = conflicts;
     words_start = words;
+    piped_start = piped;
+    held_start = held;
+    errors_start = errors;
     number = 0;
     ready_script.delete();
     ready_script.push_back(0);
@@ -380,7 +466,24 @@ module cpa_bank_tb;
         fail($sformatf("%s: %0d L2 operations, expected %0d", name, words - words_start, expected_words));
       end
     end
+    if (expected_piped >= 0) begin
+      checks++;
+      if (piped - piped_start != expected_piped) begin
+        fail($sformatf("%s: %0d samples left from the pipeline, expected %0d", name, piped - piped_start,
+                       expected_piped));
+      end
+    end
+    if (expected_held >= 0) begin
+      checks++;
+      if (held - held_start != expected_held) begin
+        fail($sformatf("%s: the lookup held a sample in %0d cycles, expected %0d", name, held - held_start,
+                       expected_held));
+      end
+    end
     check_drained(name);
+    if (errors != errors_start) begin
+      $display("ERROR %s: %0d errors in the replay", name, errors - errors_start);
+    end
   endtask
 
   // Addresses of this bank are chosen among a pool from a base.
@@ -627,6 +730,57 @@ module cpa_bank_tb;
     replay_trace("messages sample passes waiter", '{sample_step(1, 0, OP_ADD), sample_step(1, 0, OP_ADD),
                  sample_step(0, 0, OP_ADD), sample_step(0, 0, OP_STORE), sample_step(0, 0, OP_STORE), idle_step(0),
                  idle_step(0), idle_step(1), idle_step(0), sample_step(0, 0, OP_STORE)}, 32'h3860, 2, 6);
+
+    // MODEL COUNTEREXAMPLES OF THE READ-PORT CREDITS
+    // The models hold 2 credits and the RTL 16, so no trace here spends them. The replays check the words and
+    // that the lookup holds no sample, and the read-port checks above judge every cycle of the drain. The traces
+    // of the three new switches start from reset, as in the models, so that they meet a full credit count. The
+    // last three are the current traces of earlier switches, which the credits changed.
+    reset_idle();
+    replay_trace("pipeline drain takes port", '{sample_step(0, 0, OP_ADD), sample_step(1, 0, OP_ADD), idle_step(0),
+                 idle_step(0), idle_step(0), sample_step(0, 0, OP_ADD), sample_step(1, 0, OP_ADD)}, 32'h3870, 0, 2, 0,
+                 0);
+    reset_idle();
+    replay_trace("pipeline yield keeps tenure", '{sample_step(0, 0, OP_ADD), sample_step(1, 0, OP_ADD),
+                 sample_step(0, 1, OP_ADD), idle_step(0), idle_step(0), sample_step(0, 0, OP_ADD),
+                 sample_step(1, 1, OP_ADD), idle_step(1)}, 32'h3880, 0, 3, 0, 0);
+    reset_idle();
+    replay_trace("pipeline no credit cap", '{sample_step(0, 0, OP_ADD), idle_step(0), idle_step(0), idle_step(0),
+                 idle_step(0), idle_step(1)}, 32'h3890, 0, 1, 0, 0);
+    replay_trace("pipeline hit wins read port, with credits", '{sample_step(0, 0, OP_ADD), sample_step(1, 0, OP_ADD),
+                 idle_step(0), idle_step(0), idle_step(1), sample_step(0, 0, OP_ADD), idle_step(1)}, 32'h3900, 0, 2, 0,
+                 0);
+    replay_trace("pipeline short drain bound, with credits", '{sample_step(0, 0, OP_ADD), sample_step(1, 0, OP_ADD),
+                 sample_step(0, 1, OP_ADD), sample_step(0, 1, OP_STORE), sample_step(1, 1, OP_ADD),
+                 sample_step(0, 0, OP_ADD)}, 32'h3910, 2, 5, 0, 0);
+    replay_trace("pipeline forward claims port, with credits", '{sample_step(0, 0, OP_ADD), idle_step(0), idle_step(0),
+                 sample_step(1, 0, OP_ADD), sample_step(0, 0, OP_ADD), idle_step(1)}, 32'h3920, 0, 2, 0, 0);
+
+    // MODEL COUNTEREXAMPLES OF THE PIPELINE PATH
+    // With l2_ready high a miss leaves from the pipeline unless the drain reads in that cycle or the drain-order
+    // head holds its address. Behind a head of its address it takes an entry while the head has a write in flight
+    // after the cycle, and otherwise waits. In the PIPE_NEVER_WAITS trace the sample meets the head in the cycle of
+    // its last write, and waits again in the drain's cycle. The message trace is laid out with the port open for
+    // the two samples that leave from the pipeline, closed for the third and open again for the fourth.
+    replay_trace("pipeline pipe only when empty", '{sample_step(0, 0, OP_ADD), sample_step(1, 1, OP_ADD)}, 32'h38a0,
+                 0, 2, 1, 0);
+    replay_trace("pipeline pipe never waits", '{sample_step(0, 0, OP_ADD), idle_step(0), idle_step(0), idle_step(0),
+                 sample_step(1, 0, OP_ADD)}, 32'h38b0, 0, 2, 1, 2);
+    replay_trace("pipeline pipe waits on busy head", '{sample_step(0, 0, OP_ADD), sample_step(1, 0, OP_ADD)},
+                 32'h38c0, 0, 2, 0, 0);
+    replay_trace("pipeline pipe past head", '{sample_step(0, 0, OP_ADD), sample_step(1, 0, OP_ADD), idle_step(0)},
+                 32'h38d0, 0, 2, 0, 0);
+    replay_trace("pipeline pipe with drain", '{sample_step(0, 0, OP_ADD), idle_step(0), idle_step(0), idle_step(0),
+                 idle_step(0), sample_step(1, 1, OP_ADD)}, 32'h38e0, 0, 2, 0, 0);
+    replay_trace("messages pipe past head", '{sample_step(1, 0, OP_ADD), sample_step(1, 0, OP_ADD),
+                 sample_step(0, 0, OP_ADD), sample_step(1, 0, OP_ADD)}, 32'h38f0, 0, 4, 2, 0);
+
+    // Since the pipeline path changed, a sample that meets the head with waiters in its drain waits for the
+    // drain under the faulty mask too, so the message trace of BUGGY_MASK_WITH_WAITERS masks the head while its
+    // write is in flight. The ADD on A then queues behind the STORE, and the ADD on B leaves from the pipeline.
+    replay_trace("messages buggy mask with waiters, write in flight", '{sample_step(1, 0, OP_ADD),
+                 sample_step(1, 0, OP_ADD), sample_step(0, 0, OP_ADD), sample_step(0, 0, OP_STORE),
+                 sample_step(1, 0, OP_ADD), sample_step(1, 1, OP_ADD)}, 32'h3930, 2, 6, 3, 0);
 
     // BUSY PORT STREAM: ADDs to one address, one a cycle, with l2_ready high in a random half of the cycles
     // The bank takes one sample a cycle and loses one input cycle for each entry drained from the operand RAM,
