@@ -14,9 +14,11 @@ exists, with rumur (Debian package, v2025.02.02). There are two models:
 Both pass. Every faulty rule named in the reviews, the rule that made the
 drain-order head queue samples of its own class, the replay rule from
 before the join (R10), the two input stalls that the bank had before
-run 063 (R6, R10) and the read-port rule without credits (R6) were put
-back behind compile-time switches, and so were three hazards of the join,
-two of the current input stalls and two faults of the read-port credits.
+run 063 (R6, R10), the read-port rule without credits (R6) and the
+pipeline path that waited for an empty drain order (R4) were put back
+behind compile-time switches, and so were three hazards of the join, two
+of the current input stalls, two faults of the read-port credits and four
+of the current pipeline path.
 Each switch fails with the property we expected. Two more switches shorten the
 model's two timing bounds by one cycle, and both fail. The counterexamples
 are in ``tests/cases/murphi_*.txt`` as directed tests. The rules we had to
@@ -35,35 +37,45 @@ case files from the switch runs' traces (``model/murphi_trace_to_case.py``).
 rumur is run with ``--pack-state off``, which was about 15% faster on the
 pipeline model. The correct models run on four threads and the switch runs
 on one, so that the counterexample, and hence the case file, is the same
-on every run. The pipeline run of JOIN_TAKES_HEAD is the exception. On one
-thread it needed 2,211,797 states and 355 s, so it runs on four, and its
-trace may differ between runs.
+on every run. The pipeline runs of JOIN_TAKES_HEAD and JOIN_FULL_ENTRY are
+the exceptions. On one thread they needed 2,211,797 states and 355 s
+(before the credits) and 1,676,922 states and 297 s (with the current
+pipeline path), so they run on four, and their traces may differ between
+runs. Their case files keep the traces that were checked in with the join,
+which a one-thread run of the current model gives again for
+JOIN_FULL_ENTRY. The four-thread runs give other traces of the same
+failures, one cycle longer for JOIN_FULL_ENTRY.
 
 Measured with ``make model-cases`` on the development machine with the
-read-port credits (15 cores, shared with other jobs; the correct models use
-4 threads):
+current pipeline path (15 cores, shared with other jobs at a load of 5 to
+10; the correct models use 4 threads):
 
 =======================  ==========  ================  ===========  =========
 model                    state bits  states            rules        time
 =======================  ==========  ================  ===========  =========
-cpa_bank_pipeline        415         2,982,963         29,829,630   196 s
-cpa_bank_messages        321         2,396,839         8,681,040    160 s
-each switch run          n/a         7 to 2,592,968    n/a          <= 196 s
+cpa_bank_pipeline        419         3,150,959         31,509,590   224 s
+cpa_bank_messages        321         3,363,715         11,114,148   199 s
+each switch run          n/a         7 to 2,648,376    n/a          <= 122 s
 =======================  ==========  ================  ===========  =========
 
-Most of the message model's time is rumur's liveness proof, which runs on
-one thread. Twenty of the 33 switch runs stop within 5 s. The search
-is breadth first, so a run whose counterexample is long visits every state
-up to that depth. The slow ones are JOIN_FULL_ENTRY (1,469,110 states,
-196 s), FORWARD_READS_RAM (919,591 states, 114 s), JOIN_TAKES_HEAD
-(1,369,543 states, 54 s on four threads) and JOIN_ANY_CLASS (432,919
-states, 32 s) in the pipeline model, and JOIN_TAKES_HEAD (922,291 states,
-30 s), JOIN_ANY_CLASS (2,040,891 states, 69 s) and JOIN_FULL_ENTRY
-(2,592,968 states, 76 s) in the message model. The pipeline run of
-JOIN_FULL_ENTRY is the closest to the 300 s limit. The whole ``make
-model-cases``, with rumur and the C compiler for all 35 runs, took 39.1
-minutes. It rewrote all 33 case files, and the text or trace of seven
-pipeline files changed or is new.
+The change of the pipeline path (R4) added 6% to the pipeline model's
+states and 40% to the message model's, where a pipeline drain can now
+meet entries in the drain order. On other runs of the same models the
+correct pipeline model took 235 to 267 s and the message model 253 s at a
+load of 10 to 13, so both are within 15% of the 300 s limit on a busy
+machine. Most of the message model's time is rumur's liveness proof, which
+runs on one thread. Twenty-six of the 39 switch runs stop within 5 s. The
+search is breadth first, so a run whose counterexample is long visits
+every state up to that depth. The slow ones are FORWARD_READS_RAM
+(1,032,467 states, 122 s), JOIN_FULL_ENTRY (2,648,376 states, 106 s on four
+threads), JOIN_TAKES_HEAD (1,592,519 states, 56 s on four threads) and
+JOIN_ANY_CLASS (476,907 states, 38 s) in the pipeline model, and
+JOIN_TAKES_HEAD (949,089 states, 28 s), JOIN_ANY_CLASS (1,903,569 states,
+54 s) and JOIN_FULL_ENTRY (2,577,245 states, 80 s) in the message model.
+The whole ``make model-cases``, with rumur and the C compiler for all 41
+runs, took 43.4 minutes. Of the case files, the six of the new switches
+are new and the message trace of BUGGY_MASK_WITH_WAITERS changed. The
+others are as before.
 
 Data abstraction
 ----------------
@@ -210,6 +222,9 @@ The lookup takes no SAMPLE while a REPLAY is in flight, while the
 conflict-queue head's entry has drained or while the head can join. While
 the head waits to join the drain-order head, every SAMPLE is looked up
 except one that hits the head's entry, which is not sent yet (R10).
+Nor is a SAMPLE sent that misses on the address of the drain-order head
+while the head has no write in flight and the port has a credit or the
+head's DRAIN_REQ is in flight (R4).
 
 There is no clock, so every interleaving is explored: any pipeline latency,
 any L2 latency, any delay between the drain unit choosing an entry and the
@@ -291,10 +306,22 @@ property                                   kind         model  statement
                                                                needs the RAM while the drain reads
                                                                after the head has used its credits
                                                                (pipe), for a free entry or queue
-                                                               slot, or because it hits the entry
-                                                               of a join that waits for the
-                                                               drain-order head; message model: or
-                                                               for a due SEAL or a full op channel
+                                                               slot, because it hits the entry of
+                                                               a join that waits for the
+                                                               drain-order head, or, as a miss,
+                                                               for a drain-order head of its
+                                                               address without writes in flight
+                                                               after the cycle (pipe); message
+                                                               model: or for a due SEAL or a full
+                                                               op channel
+``pipe_path``                              invariant    pipe   with ``l2_ready`` high, a miss
+                                                               takes an entry only in a cycle in
+                                                               which the drain reads, or behind a
+                                                               drain-order head of its address
+                                                               that has a write in flight after
+                                                               the cycle (R4)
+``output_one_word``                        invariant    pipe   the L2 output register takes at
+                                                               most one word a cycle (R3)
 ``deadlock_bounded_drain``                 rule guard   pipe   from every state, with l2_ready high
                                                                and no new sample, the bank is idle
                                                                within 20 cycles
@@ -312,17 +339,24 @@ invariant of the property's name tests it, so every property is an
 invariant. In the message model they are ``error`` statements in the
 handler.
 
-``stall_cause`` restates the stall rules of R6 and R10, so it holds by
-construction on the adopted models and cannot fail there. It only tells
-the earlier stalls from the current ones (the switches JOIN_WAIT_HOLDS_ALL
-and DRAIN_TAKES_PORT fail it). ``finding4_read_port_priority`` and
-``stall_cause`` judge the read port from the ghost counters, not from the
-credit and tenure flops, so a fault in those flops shows as a yield beyond
-the budget or as a stall within it. Neither model measures what a stall
-costs. The rate that the current rules keep is measured at the unit's
-ports by the regression runs ``join_wait_other_address``,
-``hot_after_block`` and ``hot_after_block_turns`` (Verification, section
-D0 RTL).
+``stall_cause`` restates the stall rules of R4, R6 and R10, so it holds by
+construction on the adopted models and cannot fail there. It only tells the
+earlier stalls from the current ones (the switches JOIN_WAIT_HOLDS_ALL and
+DRAIN_TAKES_PORT fail it) and a wait behind a head that still has writes in
+flight from the adopted one (PIPE_WAITS_ON_BUSY_HEAD). Since the pipeline
+path changed it also allows the wait of R4, which it counted as a fault
+before. ``pipe_path`` restates the rest of R4 in the same way and tells the
+earlier pipeline path (PIPE_ONLY_WHEN_EMPTY) and an entry taken behind a
+head without writes in flight (PIPE_NEVER_WAITS) from the adopted one.
+Neither property is about correctness. Both guard the rate. The earlier
+rules lose input cycles, but lose no operation and keep the order.
+``finding4_read_port_priority`` and ``stall_cause`` judge the read port
+from the ghost counters, not from the credit and tenure flops, so a fault
+in those flops shows as a yield beyond the budget or as a stall within it.
+Neither model measures what a stall costs. The rate that the current rules
+keep is measured at the unit's ports by the regression runs
+``join_wait_other_address``, ``hot_after_block`` and
+``hot_after_block_turns`` (Verification, section D0 RTL).
 
 ``deadlock_bounded_drain`` runs the cycle function on a copy of the state
 (port able, no input) for up to 20 cycles. It is evaluated in a rule guard
@@ -384,10 +418,15 @@ JOIN_WAIT_HOLDS_ALL        ``stall_cause``                             both
 SAMPLE_PASSES_WAITER       ``order``                                   both
 FORWARD_CLAIMS_PORT        ``finding4_read_port_priority``             pipeline
 FORWARD_READS_RAM          ``data_no_loss``                            pipeline
+PIPE_ONLY_WHEN_EMPTY       ``pipe_path``                               pipeline
+PIPE_NEVER_WAITS           ``pipe_path``                               pipeline
+PIPE_WAITS_ON_BUSY_HEAD    ``stall_cause``                             pipeline
+PIPE_PAST_HEAD             ``order``                                   both
+PIPE_WITH_DRAIN            ``output_one_word``                         pipeline
 =========================  ==========================================  ========
 
-These are 21 switch runs of the pipeline model and 12 of the message
-model, 33 in all.
+These are 26 switch runs of the pipeline model and 13 of the message
+model, 39 in all.
 
 The case files are ``tests/cases/murphi_<model>_<switch>.txt`` (for example
 ``murphi_pipeline_buggy_write_pending_bit.txt``). The pipeline traces, and
@@ -541,28 +580,84 @@ FORWARD_READS_RAM
     the fold of one run. Failing rule: a combine that could forward reads
     the RAM.
 
-The message-model traces show the same failures as sequences of messages.
-For BUGGY_MASK_WITH_WAITERS and NO_DRAIN_MASK the drain's DRAIN_REQ is in
-flight while the SAMPLE is looked up. For HEAD_QUEUES_SAME_CLASS two words
-wait in L2, so the third sample allocates the head, and after one L2_ACCEPT
-the next sample of its class meets that head while the port has a credit.
-For JOIN_TAKES_HEAD the join arrives while the DRAIN_REQ for its entry is in
-flight, so the drain finds a write in flight (``finding1_drain_lookup_race``).
-The message model has no clock and checks no hot-entry bound. For
-REPLAY_NEVER_JOINS a sample of another class is looked up while the second
-STORE could join, because a B entry is the drain-order head. The
-JOIN_ANY_CLASS and JOIN_FULL_ENTRY traces join the B entry while an A
-entry is the head. In the JOIN_WAIT_HOLDS_ALL and SAMPLE_PASSES_WAITER
-traces the first STORE's REPLAY takes the drained A entry anew, so the
-second STORE waits to join the drain-order head. Then the lookup holds the
-input although a sample of another address would allocate a free entry,
-or the next STORE to A combines into the head past the waiting STORE.
+PIPE_ONLY_WHEN_EMPTY (the pipeline path before the change of R4)
+    Cycle 0 ADD A allocates e0 with ``l2_ready`` low. In cycle 1
+    ``l2_ready`` is high and ADD B misses while e0 is in the drain order.
+    The drain does not read and e0 holds A, so B must leave from the
+    pipeline, but the earlier rule allocates e1 behind e0. Failing rule:
+    the pipeline path only with an empty drain order.
 
-The bank unit testbench replays the join and stall traces at the bank's
-ports and checks every L2 word, the number of samples that enter the
-conflict queue and the number of L2 operations. Which traces fail on the
-RTL before each change, and on copies of the RTL with one faulty rule put
-back, is in Verification, section Model counterexamples.
+PIPE_NEVER_WAITS
+    Cycle 0 ADD A allocates e0 with ``l2_ready`` low, and its write passes
+    W in cycle 4. In that cycle ``l2_ready`` is high and a second ADD A
+    misses on e0, which has left the match and has no write in flight after
+    the cycle. The faulty rule allocates e1 behind e0. The adopted rule
+    holds the sample in cycles 4 and 5, the drain reads e0 in cycle 5, and
+    the sample leaves from the pipeline in cycle 6. Failing rule: an entry
+    taken behind a head without writes in flight.
+
+PIPE_WAITS_ON_BUSY_HEAD
+    Cycle 0 ADD A allocates e0 with ``l2_ready`` low. In cycle 1
+    ``l2_ready`` is high and a second ADD A misses on e0, whose op is in R.
+    The faulty rule holds the sample until e0 has drained, where the
+    adopted rule allocates e1 behind e0. Failing rule: a wait behind a head
+    with writes in flight.
+
+PIPE_PAST_HEAD
+    The same two samples. The faulty rule lets the second ADD A leave from
+    the pipeline, and L2 gets it in cycle 2, while the first is still in
+    e0. Failing rule: the pipeline path ignores the head's address.
+
+PIPE_WITH_DRAIN
+    Cycle 0 ADD A allocates e0 with ``l2_ready`` low, and its write passes
+    W in cycle 4. In cycle 5 ``l2_ready`` is high and the drain reads e0,
+    and ADD B misses and leaves from the pipeline in the same cycle. Both
+    words are loaded into the output register. Failing rule: the pipeline
+    path ignores the drain.
+
+The message-model traces show the same failures as sequences of messages.
+For NO_DRAIN_MASK the drain's DRAIN_REQ is in flight while the SAMPLE is
+looked up. The faulty mask of BUGGY_MASK_WITH_WAITERS hides the head
+whenever the port has a credit, as the RTL's head mask would without its
+waiter term. Masked only while its DRAIN_REQ was in flight, a head with
+waiters has no write in flight, so since the pipeline path changed (R4) a
+sample of its address waits for the drain and then queues behind the
+waiter, and the run found no error. In the trace the head is masked while
+its write is in flight, the ADD to A allocates a second entry with its tag,
+and the tag is seen twice once L2 is full. For HEAD_QUEUES_SAME_CLASS two
+words wait in L2, so the third sample allocates the head, and after one
+L2_ACCEPT the next sample of its class meets that head while the port has a
+credit. For JOIN_TAKES_HEAD the join arrives while the DRAIN_REQ for its
+entry is in flight, so the drain finds a write in flight
+(``finding1_drain_lookup_race``). The message model has no clock and checks
+no hot-entry bound. For REPLAY_NEVER_JOINS a sample of another class is
+looked up while the second STORE could join, because a B entry is the
+drain-order head. The JOIN_ANY_CLASS and JOIN_FULL_ENTRY traces join the B
+entry while an A entry is the head. In the JOIN_WAIT_HOLDS_ALL and
+SAMPLE_PASSES_WAITER traces the first STORE's REPLAY takes the drained A
+entry anew, so the second STORE waits to join the drain-order head. Then
+the lookup holds the input although a sample of another address would
+allocate a free entry, or the next STORE to A combines into the head past
+the waiting STORE. For PIPE_PAST_HEAD two ADDs to A leave from the pipeline
+while L2 has room for them, and a third allocates e2 while L2 holds both
+words. After one L2_ACCEPT the port has a credit, the head e2 is sealed
+with its write still in flight, and a fourth ADD to A leaves from the
+pipeline ahead of it. The message model has no cycle, so PIPE_WITH_DRAIN
+has no counterpart there. The L2 credits already keep a slot for a drain in
+flight.
+
+The bank unit testbench replays the join, stall, credit and pipeline-path
+traces at the bank's ports and checks every L2 word, the number of samples
+that enter the conflict queue and the number of L2 operations. The credit
+and pipeline-path replays also count the samples that leave from the
+pipeline and the cycles in which the lookup holds a sample. The traces of
+DRAIN_TAKES_PORT, YIELD_KEEPS_TENURE and NO_CREDIT_CAP start from reset, as
+in the models, so that they meet a full credit count. The models have 2
+credits and the RTL 16, so no trace spends them, and the bench checks the
+tenure, the refund and the drain decision of R6 in every cycle of all its
+traffic instead. Which traces fail on the RTL before each change, and on
+copies of the RTL with one faulty rule put back, is in Verification,
+section Model counterexamples.
 
 Notes on the results:
 
@@ -625,6 +720,17 @@ Notes on the results:
   on e0's tenure, which ``l2_ready`` in cycle 4 sets. In the
   FORWARD_CLAIMS_PORT and FORWARD_READS_RAM traces the combine takes its
   value from C1 and needs no port.
+* The current pipeline path (R4) left every earlier switch failing with
+  the same property, and every earlier pipeline trace as it was. Only the
+  message trace of BUGGY_MASK_WITH_WAITERS changed, with the switch's mask
+  (see above).
+* In the PIPE_NEVER_WAITS trace the sample meets the head in the cycle in
+  which the head's last write passes W. The same trace therefore also tells
+  a rule that judges the head by its registered in-flight count alone,
+  which would take the entry in that cycle.
+* The traces of PIPE_PAST_HEAD and PIPE_WAITS_ON_BUSY_HEAD have the same
+  two samples. Whether the second ADD may leave, wait or take an entry
+  depends only on e0's op, which is in R in cycle 1.
 
 Decisions
 ---------
@@ -651,20 +757,41 @@ R3. ``l2_ready``, "the port can take it".
     in cycle t, a word loaded into the L2 output register at the end of t is
     sent in t+1 and is taken; the output register never holds a word for
     longer. At most one word is loaded in a cycle (R4 makes the RAM drain and
-    the pipeline drain exclusive). The drain, the pipeline drain and the head
-    rule (R12) all use the same ``l2_ready`` of the cycle.
+    the pipeline drain exclusive, ``output_one_word``). The drain, the
+    pipeline drain and the head rule (R12) all use the same ``l2_ready`` of
+    the cycle.
 
-R4. "Idle port" for the pipeline drain.
+R4. The pipeline path.
     A sample from the input FIFO that misses leaves from the pipeline iff
-    ``l2_ready`` is high in its L cycle and the drain-order FIFO is empty at
-    the start of that cycle (so no RAM drain happens in that cycle). The
+    ``l2_ready`` is high in its L cycle, the drain does not read in that
+    cycle, and the drain-order head at the start of the cycle does not hold
+    live content of the sample's address. Entries of other addresses may
+    still be in the drain order. None of them holds an operation of the
+    sample's address, because the sample finds no valid tag of it and only
+    the head can be live without one, so the word leaves in order. The
     output register is loaded with the sample's word (count 1) at the end
     of the L cycle. The new entry's valid bit is clear from the end of the L
     cycle, its in-flight count is 1; its op still goes to W, may write its
     (dead) word to the RAM, and decrements the count. The entry is free the
-    cycle after that W. A replay never leaves through the pipeline drain. A
-    fresh replay is appended to the drain order, and a join stays in its
-    entry's place there (R10).
+    cycle after that W.
+
+    With ``l2_ready`` high, a miss on the head's address waits at the input
+    while the head has no write in flight after the cycle: none at the start
+    of the cycle, or only the one that passes W in it. While the head still
+    has a write in flight after the cycle, the sample takes a new entry
+    behind the head. So does a miss in the drain's cycle on another address,
+    and every miss with ``l2_ready`` low. The wait ends when the head drains
+    or ``l2_ready`` falls. It lets the drain order empty once the entries
+    left from a block have drained. An entry taken behind a head without
+    writes in flight would be the next head, and every sample of words hit
+    in turn would then need the read port, as a combine or as a drain,
+    until the credits ran out (R6). Behind a head with writes in flight, as
+    on a hot address, waiting would stop the input for those writes at
+    every head change.
+
+    A replay never leaves through the pipeline drain. A fresh replay is
+    appended to the drain order, and a join stays in its entry's place
+    there (R10).
 
 R5. Drain timing.
     The head is eligible iff it holds live content and its registered
@@ -780,15 +907,16 @@ R12. The drain-order head while the port can take a word.
     In a cycle with ``l2_ready`` high, the drain-order FIFO's head at the
     start of the cycle takes no combine, whether or not it is eligible. If it
     has no waiters it leaves the match (R2) and keeps its content until the
-    drain reads it. A sample of its address then misses and allocates a new
-    entry behind it in the drain order, and later samples combine there. If
-    the head has waiters it keeps its tag, and a hit on it goes to the
-    conflict queue because it has waiters. A hit on a drained, waiting entry
-    goes there for the same reason. So a sample enters the conflict queue
-    only when the entry it meets holds another class, has waiters or has a
-    full count (``conflict_cause``). In the message model, SEAL stands for
-    the first cycle with the port able, and a head whose DRAIN_REQ is in
-    flight counts as having the port.
+    drain reads it. A sample of its address then misses. While the head has
+    a write in flight after the cycle, the sample allocates a new entry
+    behind it, where later samples combine. Otherwise it waits for the head
+    to drain (R4). If the head has waiters it keeps its tag, and a hit on it
+    goes to the conflict queue because it has waiters. A hit on a drained,
+    waiting entry goes there for the same reason. So a sample enters the
+    conflict queue only when the entry it meets holds another class, has
+    waiters or has a full count (``conflict_cause``). In the message model,
+    SEAL stands for the first cycle with the port able, and a head whose
+    DRAIN_REQ is in flight counts as having the port.
 
 R13. Allocation.
     A miss takes the lowest entry that is free in the registered state. An
@@ -822,12 +950,13 @@ equals the L-side count; an entry with a non-zero waiter count is valid and
 equals the number of conflict-queue slots naming it; an eligible head with
 ``l2_ready`` high is read in that cycle unless R claims the port and the
 tenure is below the credit count; no refund of credits is negative; the
-head waits at most max(4, ``CREDITS``) ``l2_ready`` cycles; an offered
-sample waits only for the
-causes of ``stall_cause``; a sample that enters the conflict queue meets
+head waits at most max(4, ``CREDITS``) ``l2_ready`` cycles; the L2 output
+register takes at most one word a cycle; an offered sample waits only for
+the causes of ``stall_cause``; a sample that enters the conflict queue meets
 no entry that could take it as a combine; a join never goes into the
 drain-order head; no sample is taken in a cycle in which a replay can
 issue; no sample combines into the entry that the conflict-queue head
 waits on. The lookup asserts the last four, the drain asserts the refund,
-and the bank testbench checks the head wait. No RTL assertion checks
-``stall_cause``.
+the bank asserts the output register's single word, and the bank testbench
+checks the head wait and the read-port decision. No RTL assertion checks
+``stall_cause`` or ``pipe_path``.
