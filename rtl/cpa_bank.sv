@@ -255,7 +255,10 @@ module cpa_bank
   // OPERAND SOURCE
   // A combine takes the entry value from the youngest write in flight to its entry: the operation one
   // stage ahead (chained inside the combine unit), the one two ahead (stage W), or the one written at the
-  // edge of its own read, whose RAM read data is undefined and which is kept in last_value_q.
+  // edge of its own read, whose RAM read data is undefined and which is kept in last_value_q. The values of
+  // the two writes before that are kept too (hist1_value_q, hist2_value_q), so that a combine on one of the
+  // last five operations' entries never reads the RAM. Words hit in turn, four or five apart, keep an entry
+  // each after a block, and with these reads they would need the read port in every cycle.
   logic                    c1_first_q;
   logic                    c1_pipe_q;
   logic [ENTRY_W-1:0]      c1_entry_q;
@@ -265,6 +268,18 @@ module cpa_bank
   logic                    c1_chain_q;
   logic                    c1_from_w_q;
   logic                    c1_from_last_q;
+  logic                    c1_from_d1_q;
+  logic                    c1_from_d2_q;
+  logic [1:0]              c1_hist_sel_q;
+  logic                    done1_write_q;
+  logic                    done2_write_q;
+  logic [ENTRY_W-1:0]      done1_entry_q;
+  logic [ENTRY_W-1:0]      done2_entry_q;
+  logic [OPERAND_W-1:0]    hist1_value_q;
+  logic [OPERAND_W-1:0]    hist2_value_q;
+  logic                    r_same_d1;
+  logic                    r_same_d2;
+  logic [1:0]              r_hist_sel;
   logic                    c2_pipe_q;
   logic [ENTRY_W-1:0]      c2_entry_q;
   logic [COUNT_W-1:0]      c2_count_q;
@@ -281,10 +296,13 @@ module cpa_bank
   assign r_same_c1 = c1_valid_q & (c1_entry_q == r_entry_q);
   assign r_same_c2 = c2_valid_q & (c2_entry_q == r_entry_q);
   assign r_same_w = w_write & (w_entry_q == r_entry_q);
+  assign r_same_d1 = done1_write_q & (done1_entry_q == r_entry_q);
+  assign r_same_d2 = done2_write_q & (done2_entry_q == r_entry_q);
+  assign r_hist_sel = r_same_d1 ? {1'b0, w_write} : 2'(done1_write_q) + 2'(w_write);
 
   // A combine that takes its entry value from a write in flight leaves the read port to the drain. One that
   // needs the RAM takes the port from the drain while the drain has a credit, and stalls the lookup otherwise.
-  assign read_need = r_valid_q & ~r_first_q & ~r_same_c1 & ~r_same_c2 & ~r_same_w;
+  assign read_need = r_valid_q & ~r_first_q & ~r_same_c1 & ~r_same_c2 & ~r_same_w & ~r_same_d1 & ~r_same_d2;
   assign r_read = read_need & ~drain_go;
 
   // OPERAND RAM
@@ -310,7 +328,13 @@ module cpa_bank
       c1_valid_q <= 1'b0;
       c2_valid_q <= 1'b0;
       w_valid_q <= 1'b0;
+      done1_write_q <= 1'b0;
+      done2_write_q <= 1'b0;
     end else begin
+      done1_write_q <= w_write;
+      done2_write_q <= done1_write_q;
+      done1_entry_q <= w_entry_q;
+      done2_entry_q <= done1_entry_q;
       c1_valid_q <= r_advance;
       c2_valid_q <= c1_valid_q;
       w_valid_q <= c2_valid_q;
@@ -327,6 +351,9 @@ module cpa_bank
     c1_chain_q <= r_same_c1;
     c1_from_w_q <= r_same_c2;
     c1_from_last_q <= r_same_w;
+    c1_from_d1_q <= r_same_d1;
+    c1_from_d2_q <= r_same_d2;
+    c1_hist_sel_q <= r_hist_sel;
     c2_pipe_q <= c1_pipe_q;
     c2_entry_q <= c1_entry_q;
     c2_count_q <= c1_count_q;
@@ -337,6 +364,8 @@ module cpa_bank
     w_opcode_q <= c2_opcode_q;
     if (w_write) begin
       last_value_q <= w_value;
+      hist1_value_q <= last_value_q;
+      hist2_value_q <= hist1_value_q;
     end
   end
 
@@ -348,6 +377,8 @@ module cpa_bank
       c1_entry_value = w_value;
     end else if (c1_from_last_q) begin
       c1_entry_value = last_value_q;
+    end else if (c1_from_d1_q || c1_from_d2_q) begin
+      c1_entry_value = (c1_hist_sel_q == 2'd0) ? last_value_q : (c1_hist_sel_q == 2'd1) ? hist1_value_q : hist2_value_q;
     end else begin
       c1_entry_value = oram_read_data[ORAM_OPERAND_LSB +: OPERAND_W];
     end

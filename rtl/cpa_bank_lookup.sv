@@ -103,9 +103,8 @@ module cpa_bank_lookup
 
   // HEAD MASK
   // While l2_ready is high the head of the drain order leaves the match, whether or not it can drain yet, and
-  // keeps its content until the drain reads it. A sample on its address then waits for the drain while
-  // l2_ready stays high, and otherwise takes a new entry behind the head, instead of queueing. A head with
-  // waiters keeps its tag, so a sample on its address queues behind them.
+  // keeps its content until the drain reads it. A sample on its address then takes a new entry behind it
+  // instead of queueing. A head with waiters keeps its tag, so a sample on its address queues behind them.
   vector_t maskable;
 
   assign maskable = drain_onehot & unwaited_q;
@@ -201,22 +200,17 @@ module cpa_bank_lookup
   logic sample_turn;
   logic pipe;
   logic head_same;                         // the sample's address is the head's, live but out of the match
-  logic head_settled;                      // the head has no write in flight after this edge
-  logic pipe_wait;
   logic take_combine;
   logic take_conflict;
   logic take_alloc;
 
   // PIPELINE PATH
   // With l2_ready high a sample that misses leaves from the pipeline unless the drain sends a word in that cycle
-  // or the head of the drain order holds its address. On the head's address it waits for the head to drain once
-  // the head has no write in flight after this edge, and takes an entry behind it only before then, so that the
-  // drain order empties once the entries left from a block have drained. An entry taken behind an idle head
-  // renews itself at every head change, and every sample of words hit in turn then needs the read port, as a
-  // combine or as a drain. Behind a head with writes in flight, as on a hot address, waiting would cost the
-  // cycles of those writes at every head change.
+  // or the head of the drain order, which has left the match, holds its address. Only those samples take an
+  // entry, so the drain order empties once the entries left from a block have drained. Before, a sample took an
+  // entry whenever the order held one, the order never emptied while traffic lasted, and every sample of words
+  // hit in turn needed the read port, as a combine or as a drain.
   assign head_same = |(drain_onehot & live_q & tag_same);
-  assign pipe_wait = l2_ready & head_same & head_settled;
 
   assign read_hold = drain_go & read_need;
   assign replay_ready = replay_fresh | join_ready;
@@ -226,7 +220,7 @@ module cpa_bank_lookup
 
   assign take_combine = sample_turn & combine_hit;
   assign take_conflict = sample_turn & hit & ~combine_hit & ~queue_full & ~(join_held & queue_hit);
-  assign take_alloc = sample_turn & ~hit & any_free & ~pipe_wait;
+  assign take_alloc = sample_turn & ~hit & any_free;
 
   assign sample_pop = take_combine | take_conflict | take_alloc;
   assign queue_push = take_conflict;
@@ -279,16 +273,11 @@ module cpa_bank_lookup
   logic [WAITERS_W-1:0] waiters_selected;
   logic [WAITERS_W-1:0] waiters_fewer;
 
-  vector_t settled;
-
   always_comb begin
     for (int e = 0; e < N; e++) begin
       retire_onehot[e] = retire & (retire_entry == ENTRY_W'(e));
-      settled[e] = idle_q[e] | (retire_onehot[e] & (inflight_q[e] == INFLIGHT_W'(1)));
     end
   end
-
-  assign head_settled = |(drain_onehot & settled);
 
   assign write_new = pick & {N{sample_valid}};
   assign alloc = pick & {N{take_alloc}};
