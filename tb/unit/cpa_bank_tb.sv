@@ -277,16 +277,23 @@ module cpa_bank_tb;
 
   // READ PORT CREDITS
   // The tenure counts the head's cycles with l2_ready high, and a drain refunds the credits up to CREDITS. An
-  // eligible head with l2_ready high gives up its drain only to a combine in R that has no write to its entry in
-  // flight, and only while its tenure is below the credit count. Each cycle is checked from the RTL's own count
-  // and tenure, so that every wrong cycle is reported and not only the first.
+  // eligible head with l2_ready high gives up its drain only to a combine in R that needs the RAM, and only while
+  // its tenure is below the credit count. A combine needs the RAM unless its entry is written in C1, C2 or W, or
+  // was written at W one or two cycles before. Each cycle is checked from the RTL's own count and tenure, so that
+  // every wrong cycle is reported and not only the first.
   int tenure_due;
   int credit_due;
+  bit write1;                              // a write at W one cycle ago, from the bench's own record of W
+  bit write2;
+  int write1_entry;
+  int write2_entry;
 
   always @(posedge clk) begin
     if (!rst_core_n || !u_dut.rst_n) begin
       tenure_due <= 0;
       credit_due <= CREDITS;
+      write1 <= 1'b0;
+      write2 <= 1'b0;
     end else begin
       int tenure;
       int credit;
@@ -307,13 +314,20 @@ module cpa_bank_tb;
       eligible = |(u_dut.drain_onehot & u_dut.entry_live & u_dut.entry_idle);
       forward = (u_dut.c1_valid_q && u_dut.c1_entry_q == u_dut.r_entry_q)
               || (u_dut.c2_valid_q && u_dut.c2_entry_q == u_dut.r_entry_q)
-              || (u_dut.w_valid_q && !u_dut.w_pipe_q && u_dut.w_entry_q == u_dut.r_entry_q);
+              || (u_dut.w_valid_q && !u_dut.w_pipe_q && u_dut.w_entry_q == u_dut.r_entry_q)
+              || (write1 && write1_entry == int'(u_dut.r_entry_q))
+              || (write2 && write2_entry == int'(u_dut.r_entry_q));
       need = u_dut.r_valid_q && !u_dut.r_first_q && !forward;
       drain = eligible && l2_ready && !(need && tenure < credit);
       if (u_dut.drain_go != drain) begin
         fail($sformatf("drain %0d, expected %0d (tenure %0d, %0d credits, R needs the RAM %0d)", u_dut.drain_go,
                        drain, tenure, credit, need));
       end
+
+      write1 <= u_dut.w_valid_q && !u_dut.w_pipe_q;
+      write2 <= write1;
+      write1_entry <= int'(u_dut.w_entry_q);
+      write2_entry <= write1_entry;
 
       if (u_dut.drain_go) begin
         credit_due <= (credit + HEAD_CYCLES - 1 - tenure > CREDITS) ? CREDITS : credit + HEAD_CYCLES - 1 - tenure;
@@ -758,15 +772,14 @@ module cpa_bank_tb;
 
     // MODEL COUNTEREXAMPLES OF THE PIPELINE PATH
     // With l2_ready high a miss leaves from the pipeline unless the drain reads in that cycle or the drain-order
-    // head holds its address. Behind a head of its address it takes an entry while the head has a write in flight
-    // after the cycle, and otherwise waits. In the PIPE_NEVER_WAITS trace the sample meets the head in the cycle of
-    // its last write, and waits again in the drain's cycle. The message trace is laid out with the port open for
-    // the two samples that leave from the pipeline, closed for the third and open again for the fourth.
+    // head holds its address, and behind such a head it takes an entry at once, whether or not the head has a
+    // write in flight. The message trace is laid out with the port open for the two samples that leave from the
+    // pipeline, closed for the third and open again for the fourth.
     replay_trace("pipeline pipe only when empty", '{sample_step(0, 0, OP_ADD), sample_step(1, 1, OP_ADD)}, 32'h38a0,
                  0, 2, 1, 0);
-    replay_trace("pipeline pipe never waits", '{sample_step(0, 0, OP_ADD), idle_step(0), idle_step(0), idle_step(0),
-                 sample_step(1, 0, OP_ADD)}, 32'h38b0, 0, 2, 1, 2);
-    replay_trace("pipeline pipe waits on busy head", '{sample_step(0, 0, OP_ADD), sample_step(1, 0, OP_ADD)},
+    replay_trace("pipeline pipe waits behind head", '{sample_step(0, 0, OP_ADD), idle_step(0), idle_step(0),
+                 idle_step(0), sample_step(1, 0, OP_ADD)}, 32'h38b0, 0, 2, 0, 0);
+    replay_trace("pipeline sample behind a busy head", '{sample_step(0, 0, OP_ADD), sample_step(1, 0, OP_ADD)},
                  32'h38c0, 0, 2, 0, 0);
     replay_trace("pipeline pipe past head", '{sample_step(0, 0, OP_ADD), sample_step(1, 0, OP_ADD), idle_step(0)},
                  32'h38d0, 0, 2, 0, 0);
@@ -781,6 +794,11 @@ module cpa_bank_tb;
     replay_trace("messages buggy mask with waiters, write in flight", '{sample_step(1, 0, OP_ADD),
                  sample_step(1, 0, OP_ADD), sample_step(0, 0, OP_ADD), sample_step(0, 0, OP_STORE),
                  sample_step(1, 0, OP_ADD), sample_step(1, 1, OP_ADD)}, 32'h3930, 2, 6, 3, 0);
+
+    // The third ADD combines into the entry behind the head one cycle after that entry's write at W, so it takes
+    // the kept value and the head drains with l2_ready high. The read-port checks judge that cycle.
+    replay_trace("pipeline no write history", '{sample_step(0, 0, OP_ADD), sample_step(1, 0, OP_ADD), idle_step(0),
+                 idle_step(0), idle_step(0), sample_step(0, 0, OP_ADD), idle_step(1)}, 32'h3940, 0, 2, 0, 0);
 
     // BUSY PORT STREAM: ADDs to one address, one a cycle, with l2_ready high in a random half of the cycles
     // The bank takes one sample a cycle and loses one input cycle for each entry drained from the operand RAM,
