@@ -159,9 +159,7 @@ begin
 end;
 
 -- Under BUGGY_MASK_WITH_WAITERS the head is masked whenever the port can
--- take a word, as the faulty head mask of the RTL would do. Masked only in
--- its drain, a head with waiters has no write in flight, and a sample of
--- its address waits for the drain (R4) and then queues behind the waiter.
+-- take a word, as the faulty head mask of the RTL would do.
 function Masked(var s : st_t; e : eid_t) : boolean;
 begin
   if BUGGY_MASK_WITH_WAITERS then
@@ -361,9 +359,6 @@ begin
     if !found & s.ent[k].st = FREE then found := true; m := k; endif;
   endfor;
   if !found | s.pn = PD then return A_STALL; endif;
-  if HeadSame(s, a) & Headable(s, s.dord[0]) & s.ent[s.dord[0]].inflight = 0 then
-    return A_STALL;   -- waits for the head of its address to drain
-  endif;
   if Credits(s) > 0 & !s.dv & (PIPE_PAST_HEAD | !HeadSame(s, a)) then
     return A_PIPE_DRAIN;
   endif;
