@@ -15,10 +15,11 @@ Both pass. Every faulty rule named in the reviews, the rule that made the
 drain-order head queue samples of its own class, the replay rule from
 before the join (R10), the two input stalls that the bank had before
 run 063 (R6, R10), the read-port rule without credits (R6) and the
-pipeline path that waited for an empty drain order (R4) were put back
-behind compile-time switches, and so were three hazards of the join, two
-of the current input stalls, two faults of the read-port credits and four
-of the current pipeline path.
+pipeline path that waited for an empty drain order (R4), its later wait
+behind the drain-order head (R4) and the bypass without the kept writes
+(R7) were put back behind compile-time switches, and so were three hazards
+of the join, two of the current input stalls, two faults of the
+read-port credits and two of the current pipeline path.
 Each switch fails with the property we expected. Two more switches shorten the
 model's two timing bounds by one cycle, and both fail. The counterexamples
 are in ``tests/cases/murphi_*.txt`` as directed tests. The rules we had to
@@ -165,7 +166,7 @@ updates.
 It has every table of the design: per entry valid, tag, class, waiter count,
 in-flight count (plus the two additions of R8), the operand RAM (opcode,
 count, value), the drain-order FIFO, the conflict queue, the pipeline
-registers and the L2 output register. Ghost state, not in the RTL: an owner
+registers, the two writes kept after W (R7) and the L2 output register. Ghost state, not in the RTL: an owner
 id per allocation (carried by each op and each RAM word), the run each
 entry's content has committed to in L, the outstanding count per address,
 a counter of the port-able cycles that the drain-order head has waited,
@@ -183,6 +184,15 @@ Idle fields are undefined (free entries, empty queue slots, bubbles), and a
 new allocation takes the lowest owner id that no write in flight to that
 entry carries, so owner ids add no states in the correct design but still
 tell a stale write from a current one.
+
+A kept write (R7) is dropped from the state once no combine can take it:
+the older one unless R holds a combine on its entry, the newer one unless
+that combine or a combine into a live entry can follow, and either of them
+when a write in C1, C2 or W or an allocation in R on the same entry is
+younger. A further drop, of both while no drain-order head could be
+eligible in the cycle or the next, took 1% of the states (5,714,345) and
+was left out, because it would also hide the kept values from the data
+checks in those states.
 
 It leaves out: the input FIFO and credits (a sample is offered or not in
 each cycle; a refused sample changes nothing, so "not offered" covers every
@@ -308,18 +318,15 @@ property                                   kind         model  statement
                                                                (pipe), for a free entry or queue
                                                                slot, because it hits the entry of
                                                                a join that waits for the
-                                                               drain-order head, or, as a miss,
-                                                               for a drain-order head of its
-                                                               address without writes in flight
-                                                               after the cycle (pipe); message
-                                                               model: or for a due SEAL or a full
-                                                               op channel
+                                                               drain-order head; message model:
+                                                               or for a due SEAL or a full op
+                                                               channel
 ``pipe_path``                              invariant    pipe   with ``l2_ready`` high, a miss
-                                                               takes an entry only in a cycle in
-                                                               which the drain reads, or behind a
-                                                               drain-order head of its address
-                                                               that has a write in flight after
-                                                               the cycle (R4)
+                                                               that finds a free entry is taken in
+                                                               its cycle, and it takes an entry
+                                                               only in a cycle in which the drain
+                                                               reads or behind a drain-order head
+                                                               of its address (R4)
 ``output_one_word``                        invariant    pipe   the L2 output register takes at
                                                                most one word a cycle (R3)
 ``deadlock_bounded_drain``                 rule guard   pipe   from every state, with l2_ready high
@@ -339,17 +346,28 @@ invariant of the property's name tests it, so every property is an
 invariant. In the message model they are ``error`` statements in the
 handler.
 
-``stall_cause`` restates the stall rules of R4, R6 and R10, so it holds by
+``stall_cause`` restates the stall rules of R6 and R10, so it holds by
 construction on the adopted models and cannot fail there. It only tells the
 earlier stalls from the current ones (the switches JOIN_WAIT_HOLDS_ALL and
-DRAIN_TAKES_PORT fail it) and a wait behind a head that still has writes in
-flight from the adopted one (PIPE_WAITS_ON_BUSY_HEAD). Since the pipeline
-path changed it also allows the wait of R4, which it counted as a fault
-before. ``pipe_path`` restates the rest of R4 in the same way and tells the
-earlier pipeline path (PIPE_ONLY_WHEN_EMPTY) and an entry taken behind a
-head without writes in flight (PIPE_NEVER_WAITS) from the adopted one.
-Neither property is about correctness. Both guard the rate. The earlier
-rules lose input cycles, but lose no operation and keep the order.
+DRAIN_TAKES_PORT fail it). ``pipe_path`` restates R4 in the same way and
+tells the earlier pipeline path (PIPE_ONLY_WHEN_EMPTY) and the earlier wait
+behind the head (PIPE_WAITS_BEHIND_HEAD) from the adopted one. That wait
+also breaks ``stall_cause``, and ``pipe_path`` is declared first so that
+the run reports it. Neither property is about correctness. Both guard the
+rate. The earlier rules lose input cycles, but lose no operation and keep
+the order.
+
+The kept writes of R7 are also a matter of rate. Without them
+(NO_WRITE_HISTORY) a combine reads the RAM for a value that is already
+there, so every word stays right, and the switch fails only
+``finding4_read_port_priority``, whose ghost budget counts a combine as
+needing the port only as R6 and R7 define it. That property, like
+``stall_cause``, judges the rule and not what it gains. The loss that the
+kept writes avoid needs words hit in turn four or five apart, more
+addresses and entries than the models have, and is measured by the
+regression sweep of Verification, section D0 RTL. The model does check the
+data path of the kept writes: a combine folds the kept value, and a kept
+value of an entry that has drained since is marked bad.
 ``finding4_read_port_priority`` and ``stall_cause`` judge the read port
 from the ghost counters, not from the credit and tenure flops, so a fault
 in those flops shows as a yield beyond the budget or as a stall within it.
@@ -419,8 +437,8 @@ SAMPLE_PASSES_WAITER       ``order``                                   both
 FORWARD_CLAIMS_PORT        ``finding4_read_port_priority``             pipeline
 FORWARD_READS_RAM          ``data_no_loss``                            pipeline
 PIPE_ONLY_WHEN_EMPTY       ``pipe_path``                               pipeline
-PIPE_NEVER_WAITS           ``pipe_path``                               pipeline
-PIPE_WAITS_ON_BUSY_HEAD    ``stall_cause``                             pipeline
+PIPE_WAITS_BEHIND_HEAD     ``pipe_path``                               pipeline
+NO_WRITE_HISTORY           ``finding4_read_port_priority``             pipeline
 PIPE_PAST_HEAD             ``order``                                   both
 PIPE_WITH_DRAIN            ``output_one_word``                         pipeline
 =========================  ==========================================  ========
@@ -587,26 +605,27 @@ PIPE_ONLY_WHEN_EMPTY (the pipeline path before the change of R4)
     pipeline, but the earlier rule allocates e1 behind e0. Failing rule:
     the pipeline path only with an empty drain order.
 
-PIPE_NEVER_WAITS
+PIPE_WAITS_BEHIND_HEAD (the wait before the bank's current rule)
     Cycle 0 ADD A allocates e0 with ``l2_ready`` low, and its write passes
     W in cycle 4. In that cycle ``l2_ready`` is high and a second ADD A
-    misses on e0, which has left the match and has no write in flight after
-    the cycle. The faulty rule allocates e1 behind e0. The adopted rule
-    holds the sample in cycles 4 and 5, the drain reads e0 in cycle 5, and
-    the sample leaves from the pipeline in cycle 6. Failing rule: an entry
-    taken behind a head without writes in flight.
+    misses on e0, which has left the match. The faulty rule holds the
+    sample at the input, where the adopted rule allocates e1 behind e0.
+    Failing rule: a wait behind a head whose writes have passed W.
 
-PIPE_WAITS_ON_BUSY_HEAD
-    Cycle 0 ADD A allocates e0 with ``l2_ready`` low. In cycle 1
-    ``l2_ready`` is high and a second ADD A misses on e0, whose op is in R.
-    The faulty rule holds the sample until e0 has drained, where the
-    adopted rule allocates e1 behind e0. Failing rule: a wait behind a head
-    with writes in flight.
+NO_WRITE_HISTORY
+    Cycle 0 ADD A allocates e0; in cycle 1 ``l2_ready`` is high and a
+    second ADD A allocates e1 behind e0. e1's write passes W in cycle 5, as
+    a third ADD A combines into e1. In cycle 6 ``l2_ready`` is high and e0
+    is eligible, while the combine in R can take e1's value from the write
+    kept one cycle back. The faulty rule lets it claim the port, and e0
+    gives up its drain. Failing rule: a bypass from C1, C2 and W alone.
 
 PIPE_PAST_HEAD
-    The same two samples. The faulty rule lets the second ADD A leave from
-    the pipeline, and L2 gets it in cycle 2, while the first is still in
-    e0. Failing rule: the pipeline path ignores the head's address.
+    Cycle 0 ADD A allocates e0 with ``l2_ready`` low. In cycle 1
+    ``l2_ready`` is high and a second ADD A misses on e0, whose op is in R.
+    The faulty rule lets it leave from the pipeline, and L2 gets it in
+    cycle 2, while the first is still in e0. Failing rule: the pipeline
+    path ignores the head's address.
 
 PIPE_WITH_DRAIN
     Cycle 0 ADD A allocates e0 with ``l2_ready`` low, and its write passes
@@ -619,10 +638,7 @@ The message-model traces show the same failures as sequences of messages.
 For NO_DRAIN_MASK the drain's DRAIN_REQ is in flight while the SAMPLE is
 looked up. The faulty mask of BUGGY_MASK_WITH_WAITERS hides the head
 whenever the port has a credit, as the RTL's head mask would without its
-waiter term. Masked only while its DRAIN_REQ was in flight, a head with
-waiters has no write in flight, so since the pipeline path changed (R4) a
-sample of its address waits for the drain and then queues behind the
-waiter, and the run found no error. In the trace the head is masked while
+waiter term. In the trace the head is masked while
 its write is in flight, the ADD to A allocates a second entry with its tag,
 and the tag is seen twice once L2 is full. For HEAD_QUEUES_SAME_CLASS two
 words wait in L2, so the third sample allocates the head, and after one
@@ -724,13 +740,10 @@ Notes on the results:
   the same property, and every earlier pipeline trace as it was. Only the
   message trace of BUGGY_MASK_WITH_WAITERS changed, with the switch's mask
   (see above).
-* In the PIPE_NEVER_WAITS trace the sample meets the head in the cycle in
-  which the head's last write passes W. The same trace therefore also tells
-  a rule that judges the head by its registered in-flight count alone,
-  which would take the entry in that cycle.
-* The traces of PIPE_PAST_HEAD and PIPE_WAITS_ON_BUSY_HEAD have the same
-  two samples. Whether the second ADD may leave, wait or take an entry
-  depends only on e0's op, which is in R in cycle 1.
+* Without the wait behind the head every message switch gives the trace
+  it gave before. Only the text of the PIPE_PAST_HEAD case file changed.
+* The kept writes (R7) and the removed wait left every other switch
+  failing with the same property. @@CASES@@
 
 Decisions
 ---------
@@ -775,19 +788,18 @@ R4. The pipeline path.
     (dead) word to the RAM, and decrements the count. The entry is free the
     cycle after that W.
 
-    With ``l2_ready`` high, a miss on the head's address waits at the input
-    while the head has no write in flight after the cycle: none at the start
-    of the cycle, or only the one that passes W in it. While the head still
-    has a write in flight after the cycle, the sample takes a new entry
-    behind the head. So does a miss in the drain's cycle on another address,
-    and every miss with ``l2_ready`` low. The wait ends when the head drains
-    or ``l2_ready`` falls. It lets the drain order empty once the entries
-    left from a block have drained. An entry taken behind a head without
-    writes in flight would be the next head, and every sample of words hit
-    in turn would then need the read port, as a combine or as a drain,
-    until the credits ran out (R6). Behind a head with writes in flight, as
-    on a hot address, waiting would stop the input for those writes at
-    every head change.
+    With ``l2_ready`` high, a miss on the head's address takes a new entry
+    behind the head at once, whether or not the head has writes in flight,
+    and so does a miss in the drain's cycle on another address. Every miss
+    with ``l2_ready`` low takes an entry too. No sample waits at the input
+    for the pipeline path. Only those misses take an entry, so the drain
+    order empties once the entries left from a block have drained. An
+    earlier rule held a miss on the address of a head whose writes had
+    passed W until the head drained. After a block it kept three words hit
+    in turn with a new word every 13th sample at 17,332 samples in 20,000
+    cycles, because each head cost its word two cycles of waiting. The
+    combines on the entries that now renew behind the head take their
+    values from the kept writes (R7) and need no read port.
 
     A replay never leaves through the pipeline drain. A fresh replay is
     appended to the drain order, and a join stays in its entry's place
@@ -801,8 +813,8 @@ R5. Drain timing.
 
 R6. The read port.
     A combine in R claims the operand RAM read port only when no write to
-    its entry is in flight in C1, C2 or W, so that it must read its entry
-    value from the RAM (R7). A join claims it as a combine does. An
+    its entry is in flight in C1, C2 or W and none passed W in the two
+    cycles before, so that it must read its entry value from the RAM (R7). A join claims it as a combine does. An
     allocation or a fresh replay in R does not use the port and is never
     held. The drain and R share the port by credits:
 
@@ -821,9 +833,9 @@ R6. The read port.
       ``HEAD_CYCLES`` = 5, a head's own share of four cycles waiting for
       its writes and one for the drain.
 
-    A combine that takes its value from C1, C2 or W leaves R as usual and
-    never uses the RAM's read data, which in the drain's cycle is the
-    head's word.
+    A combine that takes its value from a write in flight or a kept write
+    leaves R as usual and never uses the RAM's read data, which in the
+    drain's cycle is the head's word.
 
     From its first port-able cycle a head takes no new operation (R10,
     R12), so a head that never gives up the port drains within 5
@@ -838,9 +850,14 @@ R6. The read port.
 
 R7. Bypass.
     The op leaving R for C1 takes as its operand the value of the youngest
-    of C1, C2 and W that writes the same entry number, else the RAM word read
-    in R. Matching on the entry number alone is enough because an entry is
-    never re-allocated while a write to it is in flight. The model folds as
+    write to the same entry number among C1, C2, W and the two writes kept
+    from W one and two cycles back, else the RAM word read in R. The RTL
+    keeps the values of its last three writes and the entry numbers of the
+    two kept ones (``hist1_value_q``, ``hist2_value_q``, ``done1_entry_q``,
+    ``done2_entry_q``). Matching on the entry number alone is enough because
+    an entry is never re-allocated while a write to it is in flight, and a
+    combine on an entry that drained and was allocated again meets that
+    allocation's own write first. The model folds as
     the op enters C1; the RTL may split the fold over C1 and C2 as it likes
     as long as the result equals that.
 

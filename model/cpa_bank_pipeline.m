@@ -9,7 +9,8 @@
 -- first, then applies the updates).
 --
 -- Stages: L (lookup), R (operand RAM read), C1, C2 (combine), W (RAM write),
--- and the L2 output register.  Operands are abstract: the operand of a
+-- and the L2 output register.  The writes at W one and two cycles back are
+-- kept as the RTL keeps them, for the combines that take their values.  Operands are abstract: the operand of a
 -- sample is its rank among the samples of its address that have not yet
 -- left to L2, and a folded value is the run of ranks lo..hi that it covers
 -- (see the bank protocol's model checking notes, section Data abstraction).
@@ -56,9 +57,10 @@ const
   SAMPLE_PASSES_WAITER    : false;  -- a sample that hits a waiting join's entry combines as if it had no waiter
   FORWARD_CLAIMS_PORT     : false;  -- the earlier stall: a combine in R that forwards also claims the read port
   FORWARD_READS_RAM       : false;  -- a combine that could forward reads the RAM while the drain has the port
-  PIPE_ONLY_WHEN_EMPTY    : false;  -- the earlier pipeline path: only with the drain order empty, and no wait
-  PIPE_NEVER_WAITS        : false;  -- a sample on a settled head's address takes an entry behind it
-  PIPE_WAITS_ON_BUSY_HEAD : false;  -- it also waits while the head has writes in flight
+  PIPE_ONLY_WHEN_EMPTY    : false;  -- the earlier pipeline path: only with the drain order empty
+  PIPE_WAITS_BEHIND_HEAD  : false;  -- the earlier wait: a sample on the address of a head whose writes
+                                    -- have passed W waits for it to drain
+  NO_WRITE_HISTORY        : false;  -- a combine forwards only from C1, C2 and W, and otherwise reads the RAM
   PIPE_PAST_HEAD          : false;  -- the pipeline path ignores the head's address
   PIPE_WITH_DRAIN         : false;  -- the pipeline path also in a cycle in which the drain reads
 
@@ -77,7 +79,7 @@ type
   kind_t : enum { K_NEW, K_COMB };
   evl_t  : enum { EV_NONE, EV_STALL_READ, EV_STALL_FULL, EV_STALL_CQ, EV_STALL_JOIN,
                   EV_STALL_HIT, EV_ALLOC, EV_PIPE_DRAIN, EV_COMBINE, EV_TO_CQ, EV_REPLAY,
-                  EV_JOIN, EV_STALL_HEAD };   -- EV_STALL_JOIN only under JOIN_WAIT_HOLDS_ALL
+                  EV_JOIN, EV_STALL_HEAD };   -- EV_STALL_JOIN and EV_STALL_HEAD only under their switches
 
   -- abstract operand / folded value: ranks lo..hi of one address, one class
   val_t : record
@@ -122,6 +124,14 @@ type
     v     : val_t;    -- R: the sample's own operand; C1..W: the new content
   end;
 
+  -- a write that passed W (kept for the combines in R)
+  done_t : record
+    valid : boolean;
+    e     : eid_t;
+    count : cnt_t;
+    v     : val_t;
+  end;
+
   cq_t : record
     v : val_t;        -- the sample (lo = hi = its rank)
     e : eid_t;        -- the entry it waits on
@@ -154,6 +164,8 @@ type
     c1   : op_t;
     c2   : op_t;
     w    : op_t;
+    done1 : done_t;                    -- the write at W one cycle back
+    done2 : done_t;                    -- and two cycles back
     out  : out_t;                      -- L2 output register
     narr : array [addr_t] of narr_t;   -- ghost: outstanding samples per address
     credit : 0..CREDIT_TOP;            -- read-port credits
@@ -277,6 +289,21 @@ begin
   endif;
 end;
 
+-- A kept write may hold a run that has left, as the RTL's history keeps
+-- the value of an entry that has drained.  It is marked bad, so that a
+-- combine that took it would send a bad word.
+procedure ShiftDone(var v : val_t; a : addr_t; k : narr_t);
+begin
+  if v.addr = a & !v.bad then
+    if v.lo < k then
+      v.bad := true; undefine v.lo; undefine v.hi;
+    else
+      v.lo := v.lo - k;
+      v.hi := v.hi - k;
+    endif;
+  endif;
+end;
+
 -- the word in the L2 output register is sent: check it against the arrival
 -- order of its address, then renumber the ranks of that address
 procedure Emit(var s : st_t);
@@ -314,9 +341,18 @@ begin
   if s.c1.valid then ShiftVal(s, s.c1.v, a, k); endif;
   if s.c2.valid then ShiftVal(s, s.c2.v, a, k); endif;
   if s.w.valid  then ShiftVal(s, s.w.v,  a, k); endif;
+  if s.done1.valid then ShiftDone(s.done1.v, a, k); endif;
+  if s.done2.valid then ShiftDone(s.done2.v, a, k); endif;
   for i : 0..CQD-1 do
     if i < s.cqn then ShiftVal(s, s.cq[i].v, a, k); endif;
   endfor;
+end;
+
+-- a write to entry e in C1, C2 or W, which R matches ahead of a kept one
+function Younger(var s : st_t; e : eid_t) : boolean;
+begin
+  return (s.c1.valid & s.c1.e = e) | (s.c2.valid & s.c2.e = e)
+       | (s.w.valid & !s.w.piped & s.w.e = e);
 end;
 
 -- undefine everything that an idle field holds
@@ -349,6 +385,24 @@ begin
   if !s.c1.valid then Bubble(s.c1); endif;
   if !s.c2.valid then Bubble(s.c2); endif;
   if !s.w.valid  then Bubble(s.w);  endif;
+
+  -- A kept write that no combine can take is dropped. Only the op in R
+  -- reads the older one. The newer one is read by that op or by an op that
+  -- L issues next cycle, which combines only into an entry that is live
+  -- now. An op in C1, C2 or W on the same entry stays younger for both, and
+  -- so does an allocation or fresh replay in R.
+  if s.done2.valid
+     & (!(s.r.valid & s.r.kind = K_COMB & s.r.e = s.done2.e)
+        | Younger(s, s.done2.e) | (s.done1.valid & s.done1.e = s.done2.e)) then
+    s.done2.valid := false;
+  endif;
+  if s.done1.valid
+     & ((!(s.r.valid & s.r.kind = K_COMB & s.r.e = s.done1.e) & !s.ent[s.done1.e].live)
+        | Younger(s, s.done1.e) | (s.r.valid & s.r.kind = K_NEW & s.r.e = s.done1.e)) then
+    s.done1.valid := false;
+  endif;
+  if !s.done1.valid then undefine s.done1; s.done1.valid := false; endif;
+  if !s.done2.valid then undefine s.done2; s.done2.valid := false; endif;
   if !s.out.valid then undefine s.out; s.out.valid := false; endif;
   if !TRACE_EVENTS then undefine s.ev; endif;
 end;
@@ -379,6 +433,8 @@ var
   hmask : boolean;  -- the head leaves the match this cycle (if it has no waiters)
   left  : boolean;  -- it does so now without a drain (for traces)
   rfwd  : boolean;  -- a write to R's entry is in flight in C1, C2 or W
+  rdone : boolean;  -- or passed W one or two cycles back
+  rtake : boolean;  -- R takes its entry value from one of those writes
   rneed : boolean;  -- R holds a combine that needs the read port
   rhold : boolean;  -- R keeps its op (the drain took the read port)
   yield : boolean;  -- R takes the read port from the head
@@ -394,7 +450,6 @@ var
   jdue  : boolean;  -- the adopted join, judged without the switches
   hsame : boolean;  -- the drain-order head is live on the sample's address
   hdone : boolean;  -- the head has no write in flight after this cycle
-  hmiss : boolean;  -- the adopted lookup finds no entry for the sample
   pipe  : boolean;  -- a miss leaves from the pipeline
   pwait : boolean;  -- a miss waits for the head to drain
   wseen : wt_t;     -- the waiter count that the sample's combine test sees
@@ -417,16 +472,21 @@ begin
   endif;
 
   ---- decision: drain ------------------------------------------------------
-  -- A combine that takes its entry value from a write in flight does not
-  -- need the read port (matched on the entry number as in the RTL, where a
-  -- pipeline-drained op in W writes nothing).
+  -- A combine that takes its entry value from a write in flight, or from
+  -- one of the two writes before, does not need the read port (matched on
+  -- the entry number as in the RTL, where a pipeline-drained op in W writes
+  -- nothing).
   rfwd := false;
+  rdone := false;
   if s.r.valid then
     if s.c1.valid then rfwd := s.c1.e = s.r.e; endif;
     if s.c2.valid then rfwd := rfwd | s.c2.e = s.r.e; endif;
     if s.w.valid & !s.w.piped then rfwd := rfwd | s.w.e = s.r.e; endif;
+    if s.done1.valid then rdone := s.done1.e = s.r.e; endif;
+    if s.done2.valid then rdone := rdone | s.done2.e = s.r.e; endif;
   endif;
-  rneed := s.r.valid & s.r.kind = K_COMB & (FORWARD_CLAIMS_PORT | !rfwd);
+  rtake := rfwd | (rdone & !NO_WRITE_HISTORY);
+  rneed := s.r.valid & s.r.kind = K_COMB & (FORWARD_CLAIMS_PORT | !rtake);
   -- R takes the port from an eligible head while the head's tenure is below
   -- the credit count
   if HIT_WINS_READ_PORT then
@@ -449,7 +509,7 @@ begin
   -- the ghost budget: the head may give up the port while it has waited
   -- fewer port-able cycles than CREDITS less the excess of the heads before
   -- it (the true need of R, whatever the switches say)
-  share := s.r.valid & s.r.kind = K_COMB & !rfwd & s.hot + s.excess < CREDITS;
+  share := s.r.valid & s.r.kind = K_COMB & !rfwd & !rdone & s.hot + s.excess < CREDITS;
   if s.dn > 0 & elig & l2_ready & !dgo & !share then
     s.x_f4_prio := true;
   endif;
@@ -517,8 +577,7 @@ begin
           & !(s.dn > 0 & s.dord[0] = h) & !rhold;
   endif;
   -- pipeline path: with l2_ready high a miss leaves from the pipeline
-  -- unless the drain reads or the head holds its address; on the address of
-  -- a head whose writes have all passed W by the end of the cycle it waits
+  -- unless the drain reads or the head holds its address
   hsame := false;
   hdone := false;
   if s.dn > 0 then
@@ -526,20 +585,12 @@ begin
     hdone := s.ent[dh].inflight = 0
            | (s.w.valid & s.w.e = dh & s.ent[dh].inflight = 1);
   endif;
-  hmiss := iv;
-  for k : eid_t do
-    if s.ent[k].valid & s.ent[k].tag = ia
-       & !(l2_ready & s.dn > 0 & k = dh & s.ent[k].waiters = 0) then
-      hmiss := false;
-    endif;
-  endfor;
   if PIPE_ONLY_WHEN_EMPTY then
     pipe := l2_ready & s.dn = 0;
-    pwait := false;
   else
     pipe := l2_ready & (PIPE_WITH_DRAIN | !dgo) & (PIPE_PAST_HEAD | !hsame);
-    pwait := l2_ready & hsame & (PIPE_WAITS_ON_BUSY_HEAD | hdone) & !PIPE_NEVER_WAITS;
   endif;
+  pwait := PIPE_WAITS_BEHIND_HEAD & l2_ready & hsame & hdone;
 
   act := EV_NONE;
   if rhold then
@@ -605,23 +656,21 @@ begin
   endif;
 
   -- the adopted pipeline path, judged without the switches: with l2_ready
-  -- high a miss takes an entry only in the drain's cycle or behind a head of
-  -- its address that still has a write in flight
-  if act = EV_ALLOC & l2_ready & ((!dgo & !hsame) | (hsame & hdone)) then
+  -- high a miss that finds a free entry is taken in its cycle, and takes an
+  -- entry only in the drain's cycle or behind a head of its address
+  if l2_ready & (act = EV_STALL_HEAD | (act = EV_ALLOC & !dgo & !hsame)) then
     s.x_pipe := true;
   endif;
 
   -- an offered sample waits only for a replay that issues, for the read
   -- port that a combine needing the RAM lost to a head without credit, for
-  -- its own lack of an entry or a queue slot, because it hits the entry of a join
-  -- that waits for the drain-order head (judged apart from act, which the
-  -- old stall never sets to EV_STALL_HIT), or for a head of its address
-  -- whose writes have passed W
+  -- its own lack of an entry or a queue slot, or because it hits the entry
+  -- of a join that waits for the drain-order head (judged apart from act,
+  -- which the old stall never sets to EV_STALL_HIT)
   if iv & !(act = EV_COMBINE | act = EV_TO_CQ | act = EV_ALLOC | act = EV_PIPE_DRAIN
             | act = EV_REPLAY | act = EV_JOIN | act = EV_STALL_FULL | act = EV_STALL_CQ)
-     & !(dgo & s.r.valid & s.r.kind = K_COMB & !rfwd & !share)
-     & !(jheld & !jgo & s.ent[h].valid & s.ent[h].tag = ia)
-     & !(l2_ready & hmiss & hsame & hdone) then
+     & !(dgo & s.r.valid & s.r.kind = K_COMB & !rfwd & !rdone & !share)
+     & !(jheld & !jgo & s.ent[h].valid & s.ent[h].tag = ia) then
     s.x_stall := true;
   endif;
 
@@ -629,15 +678,20 @@ begin
   if s.r.valid & !rhold then
     op := s.r;
     if op.kind = K_COMB then
-      -- the operand: the youngest write in flight to the entry, else the RAM
+      -- the operand: the youngest write to the entry in flight or kept,
+      -- else the RAM
       hasacc := true;
-      if rfwd & !(FORWARD_READS_RAM & dgo) then
+      if rtake & !(FORWARD_READS_RAM & dgo) then
         if s.c1.valid & s.c1.e = op.e then
           acc := s.c1.v; accn := s.c1.count;
         elsif s.c2.valid & s.c2.e = op.e then
           acc := s.c2.v; accn := s.c2.count;
-        else
+        elsif s.w.valid & !s.w.piped & s.w.e = op.e then
           acc := s.w.v; accn := s.w.count;
+        elsif s.done1.valid & s.done1.e = op.e then
+          acc := s.done1.v; accn := s.done1.count;
+        else
+          acc := s.done2.v; accn := s.done2.count;
         endif;
       else
         -- the drain has the port first, so in its cycle the RAM returns the
@@ -704,6 +758,13 @@ begin
   endif;
 
   ---- pipeline registers ---------------------------------------------------
+  s.done2 := s.done1;
+  s.done1.valid := s.w.valid & !s.w.piped;
+  if s.done1.valid then
+    s.done1.e := s.w.e;
+    s.done1.count := s.w.count;
+    s.done1.v := s.w.v;
+  endif;
   s.w := s.c2;
   s.c2 := s.c1;
   s.c1 := op;
@@ -914,6 +975,8 @@ begin
   S.c1.valid := false;
   S.c2.valid := false;
   S.w.valid := false;
+  S.done1.valid := false;
+  S.done2.valid := false;
   S.out.valid := false;
   for a : addr_t do S.narr[a] := 0; endfor;
   S.credit := CREDITS;
@@ -995,11 +1058,11 @@ invariant "conflict_cause"
 invariant "join_progress"
   !S.x_join;
 
-invariant "stall_cause"
-  !S.x_stall;
-
 invariant "pipe_path"
   !S.x_pipe;
+
+invariant "stall_cause"
+  !S.x_stall;
 
 invariant "output_one_word"
   !S.x_out;

@@ -47,8 +47,8 @@ MODEL_BUGS := \
   pipeline:FORWARD_CLAIMS_PORT:finding4_read_port_priority \
   pipeline:FORWARD_READS_RAM:data_no_loss \
   pipeline:PIPE_ONLY_WHEN_EMPTY:pipe_path \
-  pipeline:PIPE_NEVER_WAITS:pipe_path \
-  pipeline:PIPE_WAITS_ON_BUSY_HEAD:stall_cause \
+  pipeline:PIPE_WAITS_BEHIND_HEAD:pipe_path \
+  pipeline:NO_WRITE_HISTORY:finding4_read_port_priority \
   pipeline:PIPE_PAST_HEAD:order \
   pipeline:PIPE_WITH_DRAIN:output_one_word \
   messages:BUGGY_WRITE_PENDING_BIT:data_no_loss \

@@ -189,9 +189,10 @@ STORY = {
         "from a write in flight in C1, C2 or W. The head then gives up the "
         "port for a read that the combine does not need, and once its "
         "credits are spent the combine is held in R and the lookup stalls.",
-        "Only a combine with no write to its entry in flight needs the read "
-        "port. A combine that forwards never takes the port from the head "
-        "and moves on to C1 in the drain's cycle."),
+        "Only a combine whose entry has no write in flight and none at W in "
+        "the two cycles before needs the read port. A combine that forwards "
+        "never takes the port from the head and moves on to C1 in the "
+        "drain's cycle."),
     "FORWARD_READS_RAM": (
         "A combine in R that could take its entry value from a write in "
         "flight is not held in the drain's cycle, as the new rule allows, "
@@ -200,8 +201,9 @@ STORY = {
         "drain-order head's word, and the combine folds its operand into "
         "another entry's content.",
         "A combine that does not claim the port takes its entry value from "
-        "the youngest write in flight to its entry (C1, C2 or W). In the "
-        "drain's cycle the RAM's read data goes to L2 only."),
+        "the youngest write to its entry in C1, C2 or W or at W in the two "
+        "cycles before. In the drain's cycle the RAM's read data goes to L2 "
+        "only."),
     "PIPE_ONLY_WHEN_EMPTY": (
         "The earlier pipeline path. A sample that misses leaves from the "
         "pipeline only while l2_ready is high and the drain order is empty. "
@@ -214,33 +216,32 @@ STORY = {
         "reads in that cycle or the drain-order head holds its address, so "
         "the drain order empties once the entries left from a block have "
         "drained."),
-    "PIPE_NEVER_WAITS": (
-        "A sample on the address of the drain-order head, which has left "
-        "the match, takes a new entry behind the head also when the head "
-        "has no write in flight after the cycle. The new entry is the next "
-        "head, the next sample of its address takes an entry behind it "
-        "again, and the drain order does not empty while the address is "
-        "busy.",
-        "The sample waits at the input until the head has drained and then "
-        "leaves from the pipeline. It takes an entry behind the head only "
-        "while the head still has a write in flight after the cycle, as on "
-        "a hot address."),
-    "PIPE_WAITS_ON_BUSY_HEAD": (
-        "A sample on the address of the drain-order head also waits at the "
-        "input while the head has writes in flight. On a hot address the "
-        "input then stops at every head change until the head's last write "
-        "has passed W.",
-        "The sample takes a new entry behind a head that still has a write "
-        "in flight after the cycle, and waits only for a head whose writes "
-        "have all passed W."),
+    "PIPE_WAITS_BEHIND_HEAD": (
+        "The earlier wait. A sample on the address of the drain-order head, "
+        "which has left the match, waits at the input for the head to drain "
+        "once the head's writes have passed W. After a block, words hit in "
+        "turn renew their entries behind each head, and each head then costs "
+        "its word cycles of waiting, so the bank loses input cycles.",
+        "With l2_ready high a miss is taken in its cycle. It takes an entry "
+        "behind a head of its address, whatever the head's writes, or in the "
+        "drain's cycle, and otherwise leaves from the pipeline."),
+    "NO_WRITE_HISTORY": (
+        "A combine takes its entry value only from a write in C1, C2 or W, "
+        "and reads the operand RAM when its entry was written at W one or "
+        "two cycles before. The value read is right, but the combine claims "
+        "the read port, and an eligible head gives up its drain for a read "
+        "that the kept writes make needless.",
+        "The bank keeps the entry numbers and values of the writes at W one "
+        "and two cycles back. A combine on one of those entries takes the "
+        "youngest value and leaves the read port to the drain."),
     "PIPE_PAST_HEAD": (
         "The pipeline path ignores the address of the drain-order head. A "
         "sample on the address of a head that has left the match, and still "
         "has a write in flight, leaves from the pipeline, and its operation "
         "reaches L2 before the older ones that the head holds.",
         "A sample on the head's address never leaves from the pipeline. It "
-        "takes an entry behind a head that has a write in flight after the "
-        "cycle, and otherwise waits for the head to drain."),
+        "takes an entry behind the head, and its operation leaves after the "
+        "head's."),
     "PIPE_WITH_DRAIN": (
         "The pipeline path ignores the drain. In a cycle in which the drain "
         "reads the head, a sample of another address that misses also "
