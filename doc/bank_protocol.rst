@@ -11,20 +11,21 @@ exists, with rumur (Debian package, v2025.02.02). There are two models:
   C2, W, the L2 output register) with all its tables and the drain's
   read-port credits.
 
-Both pass. Every faulty rule named in the reviews, the rule that made the
-drain-order head queue samples of its own class, the replay rule from
-before the join (R10), the two input stalls that the bank had before
-run 063 (R6, R10), the read-port rule without credits (R6) and the
-pipeline path that waited for an empty drain order (R4), its later wait
+Both find no error, but the pipeline model now runs longer than the limit
+of ``make model`` (see `Running`_). Every faulty rule named in the reviews,
+the rule that made the drain-order head queue samples of its own class, the
+replay rule from before the join (R10), the two input stalls that the bank
+had before run 063 (R6, R10), the read-port rule without credits (R6) and
+the pipeline path that waited for an empty drain order (R4), its later wait
 behind the drain-order head (R4) and the bypass without the kept writes
 (R7) were put back behind compile-time switches, and so were three hazards
-of the join, two of the current input stalls, two faults of the
-read-port credits and two of the current pipeline path.
-Each switch fails with the property we expected. Two more switches shorten the
-model's two timing bounds by one cycle, and both fail. The counterexamples
-are in ``tests/cases/murphi_*.txt`` as directed tests. The rules we had to
-add where the specification text left a choice open are in `Decisions`_.
-They are part of the specification.
+of the join, two of the current input stalls, two faults of the read-port
+credits and two of the current pipeline path. Each switch fails with the
+property we expected. Two more switches shorten the model's two timing
+bounds by one cycle, and both fail. The counterexamples are in
+``tests/cases/murphi_*.txt`` as directed tests. The rules we had to add
+where the specification text left a choice open are in `Decisions`_. They
+are part of the specification.
 
 Running
 -------
@@ -47,36 +48,26 @@ which a one-thread run of the current model gives again for
 JOIN_FULL_ENTRY. The four-thread runs give other traces of the same
 failures, one cycle longer for JOIN_FULL_ENTRY.
 
-Measured with ``make model-cases`` on the development machine with the
-current pipeline path (15 cores, shared with other jobs at a load of 5 to
-10; the correct models use 4 threads):
+Measured on the development machine with the bank's current rule, the
+kept writes and no wait behind the head (15 cores, shared with other jobs
+at a load of 12 to 16; the correct models use 4 threads):
 
 =======================  ==========  ================  ===========  =========
 model                    state bits  states            rules        time
 =======================  ==========  ================  ===========  =========
-cpa_bank_pipeline        419         3,150,959         31,509,590   224 s
-cpa_bank_messages        321         3,363,715         11,114,148   199 s
-each switch run          n/a         7 to 2,648,376    n/a          <= 122 s
+cpa_bank_pipeline        465         5,771,273         57,712,730   419 s
+cpa_bank_messages        321         4,005,355         13,700,392   259 s
 =======================  ==========  ================  ===========  =========
 
-The change of the pipeline path (R4) added 6% to the pipeline model's
-states and 40% to the message model's, where a pipeline drain can now
-meet entries in the drain order. On other runs of the same models the
-correct pipeline model took 235 to 267 s and the message model 253 s at a
-load of 10 to 13, so both are within 15% of the 300 s limit on a busy
-machine. Most of the message model's time is rumur's liveness proof, which
-runs on one thread. Twenty-six of the 39 switch runs stop within 5 s. The
-search is breadth first, so a run whose counterexample is long visits
-every state up to that depth. The slow ones are FORWARD_READS_RAM
-(1,032,467 states, 122 s), JOIN_FULL_ENTRY (2,648,376 states, 106 s on four
-threads), JOIN_TAKES_HEAD (1,592,519 states, 56 s on four threads) and
-JOIN_ANY_CLASS (476,907 states, 38 s) in the pipeline model, and
-JOIN_TAKES_HEAD (949,089 states, 28 s), JOIN_ANY_CLASS (1,903,569 states,
-54 s) and JOIN_FULL_ENTRY (2,577,245 states, 80 s) in the message model.
-The whole ``make model-cases``, with rumur and the C compiler for all 41
-runs, took 43.4 minutes. Of the case files, the six of the new switches
-are new and the message trace of BUGGY_MASK_WITH_WAITERS changed. The
-others are as before.
+The correct pipeline model is over the 300 s limit, so ``make model``
+fails on it. The pipeline figure comes from a run of the same model under
+``timeout 900``, which found no error. The kept writes of R7 account for
+the growth: without them, and without the wait, the model has 3,159,491
+states, against 3,150,959 with the wait. Removing the wait raised the
+message model from 3,363,715 states to 4,005,355. We have not found a cut
+of the model that keeps the kept writes and fits the limit. With one
+read-port credit instead of two the run had 2,850,000 states after 139 s
+and 310,000 in its queue, and we stopped it.
 
 Data abstraction
 ----------------
@@ -163,15 +154,16 @@ RAM) and fold; drain's RAM read; W's RAM write and in-flight decrement;
 pipeline registers move; the head leaves the match and drain updates; L
 updates.
 
-It has every table of the design: per entry valid, tag, class, waiter count,
-in-flight count (plus the two additions of R8), the operand RAM (opcode,
-count, value), the drain-order FIFO, the conflict queue, the pipeline
-registers, the two writes kept after W (R7) and the L2 output register. Ghost state, not in the RTL: an owner
-id per allocation (carried by each op and each RAM word), the run each
-entry's content has committed to in L, the outstanding count per address,
-a counter of the port-able cycles that the drain-order head has waited,
-and the excess of the run of heads before it, the port-able cycles that
-they took beyond ``HEAD_CYCLES`` a head (never below zero).
+It has every table of the design: per entry valid, tag, class, waiter
+count, in-flight count (plus the two additions of R8), the operand RAM
+(opcode, count, value), the drain-order FIFO, the conflict queue, the
+pipeline registers, the two writes kept after W (R7) and the L2 output
+register. Ghost state, not in the RTL: an owner id per allocation (carried
+by each op and each RAM word), the run each entry's content has committed
+to in L, the outstanding count per address, a counter of the port-able
+cycles that the drain-order head has waited, and the excess of the run of
+heads before it, the port-able cycles that they took beyond ``HEAD_CYCLES``
+a head (never below zero).
 
 The operand RAM has one read port, and its address follows the drain, as
 in the RTL. A combine in R that needs the RAM takes the port from an
@@ -405,9 +397,9 @@ most that a combine count full at 3 allows.
 Results
 -------
 
-The correct models pass. Each switch restores one faulty rule; each fails
-with the expected property, at the shortest depth, in both models where it
-applies:
+The correct models find no error, the pipeline model only under a longer
+limit. Each switch restores one faulty rule; each fails with the expected
+property, at the shortest depth, in both models where it applies:
 
 =========================  ==========================================  ========
 switch                     property that fails                         models
@@ -662,13 +654,13 @@ pipeline ahead of it. The message model has no cycle, so PIPE_WITH_DRAIN
 has no counterpart there. The L2 credits already keep a slot for a drain in
 flight.
 
-The bank unit testbench replays the join, stall, credit and pipeline-path
-traces at the bank's ports and checks every L2 word, the number of samples
-that enter the conflict queue and the number of L2 operations. The credit
-and pipeline-path replays also count the samples that leave from the
-pipeline and the cycles in which the lookup holds a sample. The traces of
-DRAIN_TAKES_PORT, YIELD_KEEPS_TENURE and NO_CREDIT_CAP start from reset, as
-in the models, so that they meet a full credit count. The models have 2
+The bank unit testbench replays the join, stall, credit, pipeline-path and
+kept-write traces at the bank's ports and checks every L2 word, the number
+of samples that enter the conflict queue and the number of L2 operations.
+The credit and pipeline-path replays also count the samples that leave from
+the pipeline and the cycles in which the lookup holds a sample. The traces
+of DRAIN_TAKES_PORT, YIELD_KEEPS_TENURE and NO_CREDIT_CAP start from reset,
+as in the models, so that they meet a full credit count. The models have 2
 credits and the RTL 16, so no trace spends them, and the bench checks the
 tenure, the refund and the drain decision of R6 in every cycle of all its
 traffic instead. Which traces fail on the RTL before each change, and on
@@ -743,7 +735,13 @@ Notes on the results:
 * Without the wait behind the head every message switch gives the trace
   it gave before. Only the text of the PIPE_PAST_HEAD case file changed.
 * The kept writes (R7) and the removed wait left every other switch
-  failing with the same property. @@CASES@@
+  failing with the same property. The HIT_WINS_READ_PORT,
+  DRAIN_TAKES_PORT, SHORT_DRAIN_BOUND and YIELD_KEEPS_TENURE traces
+  changed, because a combine soon after its entry's write now takes the
+  kept value and needs no port. In the first two the combine comes three
+  cycles after the write. JOIN_TAKES_HEAD runs on four threads and gave
+  another trace of the same failure. The text of the FORWARD_CLAIMS_PORT
+  and PIPE_PAST_HEAD case files changed with the rule.
 
 Decisions
 ---------

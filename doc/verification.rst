@@ -170,7 +170,16 @@ is sent one cycle ahead of its lookup, and ``l2_ready`` follows the trace. These
   ``JOIN_FULL_ENTRY``, the full-count traces stretched from the models' full count to 1,023;
 - of the input stalls (run 063), both models' traces of ``JOIN_WAIT_HOLDS_ALL`` and ``SAMPLE_PASSES_WAITER``, the
   pipeline traces of ``FORWARD_CLAIMS_PORT`` and ``FORWARD_READS_RAM``, and the current pipeline trace of
-  ``HIT_WINS_READ_PORT``.
+  ``HIT_WINS_READ_PORT``;
+- of the read-port credits, the pipeline traces of ``DRAIN_TAKES_PORT``, ``YIELD_KEEPS_TENURE`` and
+  ``NO_CREDIT_CAP``, and the traces of ``HIT_WINS_READ_PORT``, ``SHORT_DRAIN_BOUND`` and ``FORWARD_CLAIMS_PORT``
+  again from reset, so that they meet a full credit count, and the current traces of ``HIT_WINS_READ_PORT`` and
+  ``DRAIN_TAKES_PORT``, whose combine comes three cycles after its entry's write;
+- of the pipeline path, the pipeline traces of ``PIPE_ONLY_WHEN_EMPTY``, ``PIPE_WAITS_BEHIND_HEAD``,
+  ``PIPE_PAST_HEAD`` and ``PIPE_WITH_DRAIN``, the message traces of ``PIPE_PAST_HEAD`` and of
+  ``BUGGY_MASK_WITH_WAITERS`` with the head masked while its write is in flight, and the two samples of an earlier
+  trace in which the second meets a head whose op is in R and takes an entry behind it;
+- of the kept writes, the pipeline trace of ``NO_WRITE_HISTORY``.
 
 The message traces are laid out in cycles as above but without fillers, since the bank sees ``l2_ready``
 directly. Each replay checks every L2 word against the scoreboard, and the number of samples that entered the
@@ -194,7 +203,24 @@ of two. In cycle 10 of its layout the drain takes the B entry while the join is 
 from C1. Under the earlier read-port stall the join was held there, so the last ADD waited a cycle and missed.
 Now the lookup takes it in cycle 10, and it meets the STORE entry and queues.
 
-On the RTL of run 063 the unit bench passes in both clock-gate variants (24,058 checks). The same bench was also
+The credit, pipeline-path and kept-write replays also count the samples that leave from the pipeline and the cycles
+in which the lookup holds a sample. With the bank's current rule, which keeps the last two writes and has no wait
+behind the head, the unit bench passes in both clock-gate variants (24,201 checks in the A0 and B0 build). Its
+read-port check counts a combine's entry as written when the bench itself saw a write to it at W one or two cycles
+back. On copies of that RTL made under ``build/bad_input`` the bench fails as follows:
+
+================================================ ======================================================
+copy                                             what fails
+================================================ ======================================================
+no kept writes (``r_same_d1``, ``r_same_d2`` 0)  the read-port check, 57 errors, among them the
+                                                 ``NO_WRITE_HISTORY`` replay and six others
+only the older kept write removed                the read-port check on random traffic, 21 errors; no
+                                                 replay tells it
+the lookup with the wait behind the head         ``PIPE_WAITS_BEHIND_HEAD``: 1 sample left from the
+                                                 pipeline and 2 held cycles, where 0 and 0 are due
+================================================ ======================================================
+
+On the RTL of run 063 the unit bench passed in both clock-gate variants (24,058 checks). The same bench was also
 run on the RTL of run 062, before the mends, in both variants, and once on each of four scratch copies of the RTL
 of run 063 with one wrong rule put back (the copies are not kept):
 
