@@ -173,8 +173,8 @@ is sent one cycle ahead of its lookup, and ``l2_ready`` follows the trace. These
   ``HIT_WINS_READ_PORT``;
 - of the read-port credits, the pipeline traces of ``DRAIN_TAKES_PORT``, ``YIELD_KEEPS_TENURE`` and
   ``NO_CREDIT_CAP``, and the traces of ``HIT_WINS_READ_PORT``, ``SHORT_DRAIN_BOUND`` and ``FORWARD_CLAIMS_PORT``
-  again from reset, so that they meet a full credit count, and the current traces of ``HIT_WINS_READ_PORT`` and
-  ``DRAIN_TAKES_PORT``, whose combine comes three cycles after its entry's write;
+  again from reset, so that they meet a full credit count, and the current traces of ``HIT_WINS_READ_PORT``,
+  ``DRAIN_TAKES_PORT``, ``SHORT_DRAIN_BOUND`` and ``YIELD_KEEPS_TENURE``, which the kept writes changed;
 - of the pipeline path, the pipeline traces of ``PIPE_ONLY_WHEN_EMPTY``, ``PIPE_WAITS_BEHIND_HEAD``,
   ``PIPE_PAST_HEAD`` and ``PIPE_WITH_DRAIN``, the message traces of ``PIPE_PAST_HEAD`` and of
   ``BUGGY_MASK_WITH_WAITERS`` with the head masked while its write is in flight, and the two samples of an earlier
@@ -205,19 +205,21 @@ Now the lookup takes it in cycle 10, and it meets the STORE entry and queues.
 
 The credit, pipeline-path and kept-write replays also count the samples that leave from the pipeline and the cycles
 in which the lookup holds a sample. With the bank's current rule, which keeps the last two writes and has no wait
-behind the head, the unit bench passes in both clock-gate variants (24,201 checks in the A0 and B0 build). Its
+behind the head, the unit bench passes in both clock-gate variants (24,222 checks). Its
 read-port check counts a combine's entry as written when the bench itself saw a write to it at W one or two cycles
 back. On copies of that RTL made under ``build/bad_input`` the bench fails as follows:
 
 ================================================ ======================================================
 copy                                             what fails
 ================================================ ======================================================
-no kept writes (``r_same_d1``, ``r_same_d2`` 0)  the read-port check, 57 errors, among them the
+no kept writes (``r_same_d1``, ``r_same_d2`` 0)  the read-port check, 50 errors, among them the
                                                  ``NO_WRITE_HISTORY`` replay and six others
 only the older kept write removed                the read-port check on random traffic, 21 errors; no
                                                  replay tells it
 the lookup with the wait behind the head         ``PIPE_WAITS_BEHIND_HEAD``: 1 sample left from the
                                                  pipeline and 2 held cycles, where 0 and 0 are due
+a drain that never yields the read port          the read-port check, 387 errors, among them the four
+                                                 replays of the traces that the kept writes changed
 ================================================ ======================================================
 
 On the RTL of run 063 the unit bench passed in both clock-gate variants (24,058 checks). The same bench was also

@@ -800,14 +800,26 @@ module cpa_bank_tb;
     replay_trace("pipeline no write history", '{sample_step(0, 0, OP_ADD), sample_step(1, 0, OP_ADD), idle_step(0),
                  idle_step(0), idle_step(0), sample_step(0, 0, OP_ADD), idle_step(1)}, 32'h3940, 0, 2, 0, 0);
 
-    // Since the kept writes, the shortest HIT_WINS_READ_PORT and DRAIN_TAKES_PORT traces combine three cycles after
-    // the entry's write, so that the combine must read the RAM. The head has tenure 2 and yields the port.
+    // Since the kept writes, a combine soon after its entry's write needs no port, so the shortest traces of four
+    // read-port switches changed. In the HIT_WINS_READ_PORT and DRAIN_TAKES_PORT traces the combine comes three
+    // cycles after the write and must read the RAM. Each starts from reset, as in the model.
+    reset_idle();
     replay_trace("pipeline hit wins read port, past the kept writes", '{sample_step(0, 0, OP_ADD),
                  sample_step(1, 0, OP_ADD), idle_step(0), idle_step(0), idle_step(1), idle_step(0), idle_step(0),
                  sample_step(0, 0, OP_ADD), idle_step(1)}, 32'h3950, 0, 2, 0, 0);
+    reset_idle();
     replay_trace("pipeline drain takes port, past the kept writes", '{sample_step(0, 0, OP_ADD),
                  sample_step(1, 0, OP_ADD), idle_step(0), idle_step(0), idle_step(0), idle_step(0), idle_step(0),
                  sample_step(0, 0, OP_ADD), sample_step(1, 0, OP_ADD)}, 32'h3960, 0, 2, 0, 0);
+    reset_idle();
+    replay_trace("pipeline short drain bound, past the kept writes", '{sample_step(0, 0, OP_ADD),
+                 sample_step(1, 0, OP_ADD), idle_step(0), idle_step(1), sample_step(0, 1, OP_ADD),
+                 sample_step(0, 1, OP_STORE), sample_step(0, 1, OP_ADD), sample_step(0, 0, OP_ADD)}, 32'h3970, 2);
+    reset_idle();
+    replay_trace("pipeline yield keeps tenure, past the kept writes", '{sample_step(0, 0, OP_ADD),
+                 sample_step(1, 0, OP_ADD), sample_step(0, 1, OP_ADD), idle_step(0), idle_step(0), idle_step(0),
+                 idle_step(0), sample_step(0, 0, OP_ADD), sample_step(1, 1, OP_ADD), idle_step(1)}, 32'h3980, 0, 3, 0,
+                 0);
 
     // BUSY PORT STREAM: ADDs to one address, one a cycle, with l2_ready high in a random half of the cycles
     // The bank takes one sample a cycle and loses one input cycle for each entry drained from the operand RAM,
