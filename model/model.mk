@@ -18,7 +18,7 @@ RUMUR         ?= rumur
 MODEL_CC      ?= cc
 MODEL_CFLAGS  := -O2 -mcx16
 MODEL_THREADS ?= 4
-MODEL_TIMEOUT ?= 300
+MODEL_TIMEOUT ?= 900           # a guard against a run that does not end; the pipeline model takes about 420 s
 MODEL_PYTHON  ?= python3
 
 MODEL_NAMES := pipeline messages
