@@ -123,8 +123,10 @@ module cpa_top_regress_tb;
     $finish(0);
   endtask
 
+  // The long runs raise the limit before their first delay, so it is read after the test has started.
   initial begin
-    #(time_limit);
+    #1.0;
+    #(time_limit - 1.0);
     fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, time_limit));
     finish_test();
   end
@@ -1440,12 +1442,29 @@ module cpa_top_regress_tb;
   // HOT WORDS AT RANDOM
   // Requests drawn at random over a few anchors, offered one a cycle, with some slices blocked for the first
   // cycles. Every address keeps one class and no count comes near 1,023, so nothing may enter a conflict queue.
-  // Each timed slice is measured from the rise of l2_ready, at the request port and at the slice, as the hot
-  // words above are.
+  // A short stream is measured from the rise of l2_ready over a count of requests, at the request port and at each
+  // timed slice, as the hot words above are. A long stream is counted over a window of cycles instead.
   localparam int RANDOM_TAIL = 200;         // requests beyond the window, so that it ends inside the stream
   localparam int RANDOM_TIMEOUT = 40000;
 
+  // The long streams are counted over a window of cycles from the cycle in which their first request is offered.
+  // It starts 2,000 cycles after the longest block, far beyond the 6 x PENDING_ENTRIES cycles in which the entries
+  // left from the block must drain.
+  localparam int WINDOW_START = 2200;
+  localparam int WINDOW_CYCLES = 20000;
+  localparam int LONG_REQUESTS = WINDOW_START + WINDOW_CYCLES + RANDOM_TAIL;
+  // A loss of 1% is 200 samples over the window. At full rate the request port takes a request in every cycle, and
+  // the slice count differs from the samples that the bank takes in the window only by the samples that its entries
+  // hold at the two ends. With l2_ready high an entry leaves a few cycles after it is allocated, in an operation of
+  // a few samples, so 20 covers both ends. It is a tenth of a 1% loss, so such a loss cannot hide in it.
+  localparam int WINDOW_ALLOWANCE = 20;
+
   typedef struct {
+    int first;                               // index of the stream's first request in accepted[]
+    int first_take;
+    int start_edge;                          // edge after which the first request is offered
+    int window_requests;                     // requests accepted in the cycle window
+    int window_slice_samples[4];             // samples taken by each slice in the cycle window
     int port_cycles;
     int slice_cycles[4];
     int stream_cycles;                       // first accept to last take
@@ -1499,6 +1518,10 @@ module cpa_top_regress_tb;
     endcase
   endfunction
 
+  function automatic bit in_cycle_window(random_result_t result, int at_edge);
+    return at_edge > result.start_edge + WINDOW_START && at_edge <= result.start_edge + WINDOW_START + WINDOW_CYCLES;
+  endfunction
+
   task automatic random_stream(string name, bit [127:0] requests[$], bit [3:0] blocked, int block, int skip,
                                int window, cpa_ref_model layout, output random_result_t result);
     bit [31:0] start_counts[5];
@@ -1541,6 +1564,9 @@ module cpa_top_regress_tb;
     @(core_tick);
     first = accepted.size();
     first_take = takes.size();
+    result.first = first;
+    result.first_take = first_take;
+    result.start_edge = core_edges + 1;
     stall_script(block, script);
     watch = -1;
     for (int k = 3; k >= 0; k--) begin
@@ -1569,7 +1595,7 @@ module cpa_top_regress_tb;
       end
       rise_edge = accepted[first].at_edge;
     end
-    wait_quiet(400, RANDOM_TIMEOUT, name);
+    wait_quiet(400, RANDOM_TIMEOUT + 2 * requests.size(), name);
     for (int k = 0; k < 4; k++) begin
       ready_mode[k] = READY_HIGH;
     end
@@ -1578,7 +1604,7 @@ module cpa_top_regress_tb;
     result.combines = int'(end_counts[3] - start_counts[3]);
     result.conflicts = int'(end_counts[4] - start_counts[4]);
 
-    // window at the request port
+    // window at the request port, if the stream has one counted in requests
     from = 0;
     while (accepted[first + from].at_edge < rise_edge) begin
       from++;
@@ -1589,7 +1615,9 @@ module cpa_top_regress_tb;
       result.window_samples[k] = 0;
       result.stream_samples[k] = 0;
     end
-    if (to >= requests.size()) begin
+    if (window == 0) begin
+      result.port_cycles = -1;
+    end else if (to >= requests.size()) begin
       fail($sformatf("%s: %0d requests accepted before the rise leave too few to measure", name, from - skip + 1));
       result.port_cycles = -1;
     end else begin
@@ -1637,10 +1665,34 @@ module cpa_top_regress_tb;
       result.slice_cycles[k] = (slice_from[k] < 0 || slice_to[k] < 0) ? -1 : slice_to[k] - slice_from[k];
     end
 
-    $display("%s: %0d requests, block %0d cycles on slices %b; from request %0d after the rise, %0d take %0d cycles at the request port, slices 0 to 3 %0d/%0d/%0d/%0d; %0d L2 operations (largest count %0d), %0d combines, %0d conflicts",
-             name, requests.size(), block, blocked, skip, window, result.port_cycles, result.slice_cycles[0],
-             result.slice_cycles[1], result.slice_cycles[2], result.slice_cycles[3], result.l2_ops, result.largest,
-             result.combines, result.conflicts);
+    // cycle window, whose cycle c ends at edge start_edge + 1 + c
+    result.window_requests = 0;
+    for (int k = 0; k < 4; k++) begin
+      result.window_slice_samples[k] = 0;
+    end
+    for (int r = first; r < accepted.size(); r++) begin
+      if (in_cycle_window(result, accepted[r].at_edge)) begin
+        result.window_requests++;
+      end
+    end
+    for (int t = first_take; t < takes.size(); t++) begin
+      if (in_cycle_window(result, takes[t].at_edge)) begin
+        result.window_slice_samples[takes[t].slice] += int'(takes[t].word[75:66]);
+      end
+    end
+
+    if (window > 0) begin
+      $display("%s: %0d requests, block %0d cycles on slices %b; from request %0d after the rise, %0d take %0d cycles at the request port, slices 0 to 3 %0d/%0d/%0d/%0d; %0d L2 operations (largest count %0d), %0d combines, %0d conflicts",
+               name, requests.size(), block, blocked, skip, window, result.port_cycles, result.slice_cycles[0],
+               result.slice_cycles[1], result.slice_cycles[2], result.slice_cycles[3], result.l2_ops, result.largest,
+               result.combines, result.conflicts);
+    end else begin
+      $display("%s: %0d requests, block %0d cycles on slices %b; in cycles %0d to %0d the port takes %0d requests and slices 0 to 3 take %0d/%0d/%0d/%0d samples; %0d L2 operations (largest count %0d), %0d combines, %0d conflicts",
+               name, requests.size(), block, blocked, WINDOW_START, WINDOW_START + WINDOW_CYCLES - 1,
+               result.window_requests, result.window_slice_samples[0], result.window_slice_samples[1],
+               result.window_slice_samples[2], result.window_slice_samples[3], result.l2_ops, result.largest,
+               result.combines, result.conflicts);
+    end
 
     foreach (expected[a]) begin
       if (!taken_samples.exists(a) || taken_samples[a] != expected_samples[a] || memory[a] != expected[a]) begin
@@ -1685,6 +1737,38 @@ module cpa_top_regress_tb;
     return text.len() == 0 ? item : {text, "; ", item};
   endfunction
 
+  // One request a cycle at the port and one sample a cycle at each slice that carries samples, over the cycle
+  // window.
+  function automatic void check_cycle_window(string name, random_result_t result, bit [3:0] timed);
+    if (result.window_requests < WINDOW_CYCLES - WINDOW_ALLOWANCE) begin
+      fail($sformatf("%s: the request port takes %0d requests in %0d cycles, at least %0d expected", name,
+                     result.window_requests, WINDOW_CYCLES, WINDOW_CYCLES - WINDOW_ALLOWANCE));
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (timed[k] && result.window_slice_samples[k] < WINDOW_CYCLES - WINDOW_ALLOWANCE) begin
+        fail($sformatf("%s: slice %0d takes %0d samples in %0d cycles, at least %0d expected", name, k,
+                       result.window_slice_samples[k], WINDOW_CYCLES, WINDOW_CYCLES - WINDOW_ALLOWANCE));
+      end
+    end
+  endfunction
+
+  function automatic string window_text(string text, string name, random_result_t result, bit [3:0] timed);
+    string item;
+    item = $sformatf("%s %0d", name, result.window_requests);
+    for (int k = 0; k < 4; k++) begin
+      if (timed[k]) begin
+        item = {item, $sformatf("/%0d", result.window_slice_samples[k])};
+      end
+    end
+    item = {item, $sformatf(", %0d L2 operations, %0d combines, %0d conflicts", result.l2_ops, result.combines,
+                            result.conflicts)};
+    return text.len() == 0 ? item : {text, "; ", item};
+  endfunction
+
+  function automatic real long_time_limit(int streams);
+    return 20000.0 + 2.0 * real'(streams * LONG_REQUESTS) * core_period;
+  endfunction
+
   // Sixteen words of slice 0 at random, ADD 1, with l2_ready[0] low for the first 200 cycles, timed from the
   // 1,000th sample after the rise over 4,000, and the same stream from rest.
   localparam int SIXTEEN_BLOCK = 200;
@@ -1716,7 +1800,7 @@ module cpa_top_regress_tb;
   endtask
 
   // Eight words of one slice, each with its own class, at random, after a block of HOT_BLOCK cycles, and the
-  // same stream from rest.
+  // same stream from rest, counted over the cycle window.
   task automatic test_hot_random_classes_after_block();
     bit [3:0] classes[8] = '{OP_ADD, OP_FADD, OP_STORE, OP_XOR, OP_SMIN, OP_SMAX, OP_AND, OP_OR};
     bit [127:0] requests[$];
@@ -1728,30 +1812,29 @@ module cpa_top_regress_tb;
     cpa_ref_model layout;
     string text;
 
+    time_limit = long_time_limit(2);
     bring_up(4'h0, 32'd0, 32'd0, 32'h40);
     layout = config_copy(32'd0, 32'd0, 32'h40);
     seed_draws(2);
     slice = draw(0, 3);
     draw_distinct(8, slice, 4, 16, words);
-    for (int i = 0; i < HOT_REQUESTS; i++) begin
+    for (int i = 0; i < LONG_REQUESTS; i++) begin
       pick = draw(0, 7);
       requests.push_back(sample_word(classes[pick], words[pick], 0, class_operand(classes[pick]), 64'h1));
     end
-    random_stream("eight classes from rest", requests, 4'b0000, 0, HOT_SKIP, HOT_WINDOW, layout, rest);
-    random_stream("eight classes after the block", requests, 4'(1 << slice), HOT_BLOCK, HOT_SKIP, HOT_WINDOW, layout,
-                  result);
-    text = random_text("", "from rest", rest, 4'(1 << slice));
-    text = random_text(text, "after the block", result, 4'(1 << slice));
-    $display("FIGURES hot_random_classes_after_block: slice %0d, words %0h %0h %0h %0h %0h %0h %0h %0h, %0d samples from sample %0d after the rise, port/slice cycles (bounds %0d/%0d): %s",
-             slice, words[0], words[1], words[2], words[3], words[4], words[5], words[6], words[7], HOT_WINDOW,
-             HOT_SKIP, HOT_WINDOW + HOT_PORT_MARGIN, HOT_WINDOW + HOT_SLICE_MARGIN, text);
-    check_full_rate("eight classes from rest", rest, HOT_WINDOW, 4'(1 << slice));
-    check_full_rate("eight classes after the block", result, HOT_WINDOW, 4'(1 << slice));
+    random_stream("eight classes from rest", requests, 4'b0000, 0, 0, 0, layout, rest);
+    random_stream("eight classes after the block", requests, 4'(1 << slice), HOT_BLOCK, 0, 0, layout, result);
+    text = window_text("", "from rest", rest, 4'(1 << slice));
+    text = window_text(text, "after the block", result, 4'(1 << slice));
+    $display("FIGURES hot_random_classes_after_block: slice %0d, words %0h %0h %0h %0h %0h %0h %0h %0h, requests at the port/samples at the slice in %0d cycles from cycle %0d (at least %0d): %s",
+             slice, words[0], words[1], words[2], words[3], words[4], words[5], words[6], words[7], WINDOW_CYCLES,
+             WINDOW_START, WINDOW_CYCLES - WINDOW_ALLOWANCE, text);
+    check_cycle_window("eight classes from rest", rest, 4'(1 << slice));
+    check_cycle_window("eight classes after the block", result, 4'(1 << slice));
   endtask
 
   // With SPP_LOG2 2 and 1x1 tiles, a request at (x, 0) with coverage 0xF is one sample at each of words 4x to
   // 4x + 3, one in each slice. Each anchor keeps one class, and the classes repeat from the thirteenth anchor.
-  localparam int FOUR_BANK_TAIL = RANDOM_TAIL;
 
   task automatic four_bank_stream(string name, bit [3:0] blocked, int anchors, int block, cpa_ref_model layout,
                                   output random_result_t result);
@@ -1762,11 +1845,11 @@ module cpa_top_regress_tb;
     int pick;
 
     draw_distinct(anchors, 0, 1, 64, x);
-    for (int i = 0; i < block + HOT_SKIP + HOT_WINDOW + FOUR_BANK_TAIL; i++) begin
+    for (int i = 0; i < LONG_REQUESTS; i++) begin
       pick = draw(0, anchors - 1);
       requests.push_back(sample_word(classes[pick % 12], x[pick], 0, class_operand(classes[pick % 12]), 64'hF));
     end
-    random_stream(name, requests, blocked, block, HOT_SKIP, HOT_WINDOW, layout, result);
+    random_stream(name, requests, blocked, block, 0, 0, layout, result);
   endtask
 
   task automatic test_hot_random_four_banks();
@@ -1782,6 +1865,7 @@ module cpa_top_regress_tb;
     int all_block;
     string text;
 
+    time_limit = long_time_limit(3);
     bring_up(4'h0, 32'd0, 32'd0, 32'h42);
     layout = config_copy(32'd0, 32'd0, 32'h42);
     seed_draws(3);
@@ -1796,81 +1880,111 @@ module cpa_top_regress_tb;
                      4'(1 << one_slice), one_anchors, one_block, layout, one);
     four_bank_stream($sformatf("%0d anchors, all slices blocked %0d cycles", all_anchors, all_block), 4'b1111,
                      all_anchors, all_block, layout, all);
-    text = random_text("", $sformatf("from rest (%0d anchors)", rest_anchors), rest, 4'b1111);
-    text = random_text(text, $sformatf("slice %0d blocked %0d cycles (%0d anchors)", one_slice, one_block,
+    text = window_text("", $sformatf("from rest (%0d anchors)", rest_anchors), rest, 4'b1111);
+    text = window_text(text, $sformatf("slice %0d blocked %0d cycles (%0d anchors)", one_slice, one_block,
                                        one_anchors), one, 4'b1111);
-    text = random_text(text, $sformatf("all blocked %0d cycles (%0d anchors)", all_block, all_anchors), all, 4'b1111);
-    $display("FIGURES hot_random_four_banks: %0d requests of four samples from request %0d after the rise, port/slice 0 to 3 cycles (bounds %0d/%0d): %s",
-             HOT_WINDOW, HOT_SKIP, HOT_WINDOW + HOT_PORT_MARGIN, HOT_WINDOW + HOT_SLICE_MARGIN, text);
-    check_full_rate("four banks from rest", rest, HOT_WINDOW, 4'b1111);
-    check_full_rate($sformatf("four banks, slice %0d blocked", one_slice), one, HOT_WINDOW, 4'b1111);
-    check_full_rate("four banks, all slices blocked", all, HOT_WINDOW, 4'b1111);
+    text = window_text(text, $sformatf("all blocked %0d cycles (%0d anchors)", all_block, all_anchors), all, 4'b1111);
+    $display("FIGURES hot_random_four_banks: requests of four samples at the port/samples at slices 0 to 3 in %0d cycles from cycle %0d (at least %0d): %s",
+             WINDOW_CYCLES, WINDOW_START, WINDOW_CYCLES - WINDOW_ALLOWANCE, text);
+    check_cycle_window("four banks from rest", rest, 4'b1111);
+    check_cycle_window($sformatf("four banks, slice %0d blocked", one_slice), one, 4'b1111);
+    check_cycle_window("four banks, all slices blocked", all, 4'b1111);
+  endtask
+
+  // NEW WORDS AMONG HOT WORDS
+  // Pitch 0 puts the one sample of a request (x, 0) at word SURFACE_BASE + x. Words 0 to n - 1 of bank k take the
+  // samples in turn or at random, ADD 1 on each, and every m-th sample goes to a word of the bank that the run uses
+  // once. l2_ready[k] is low in the first NEW_WORD_BLOCK cycles and the other slices are always ready. Each stream
+  // has a SURFACE_BASE of its own, so no word is shared between streams, and the bank moves on from stream to
+  // stream.
+  localparam int NEW_WORD_BLOCK = 200;
+  localparam int NEW_WORD_SPAN = 32'h1_0000;
+
+  task automatic new_word_stream(int index, int words, int period, bit at_random, output random_result_t result);
+    bit [127:0] requests[$];
+    cpa_ref_model layout;
+    bit [31:0] base;
+    int bank;
+    int turn;
+    int fresh;
+    int word;
+    string name;
+
+    bank = index % 4;
+    base = NEW_WORD_SPAN * (index + 1);
+    write_config(base, 32'd0, 32'h40);
+    layout = config_copy(base, 32'd0, 32'h40);
+    turn = 0;
+    fresh = 0;
+    for (int i = 0; i < LONG_REQUESTS; i++) begin
+      if (i % period == period - 1) begin
+        word = words + fresh;
+        fresh++;
+      end else if (at_random) begin
+        word = draw(0, words - 1);
+      end else begin
+        word = turn;
+        turn = (turn + 1) % words;
+      end
+      requests.push_back(sample_word(OP_ADD, bank + 4 * word, 0, 32'd1, 64'h1));
+    end
+    name = $sformatf("bank %0d, %0d words %s, a new word every %0d", bank, words, at_random ? "at random" : "in turn",
+                     period);
+    random_stream(name, requests, 4'(1 << bank), NEW_WORD_BLOCK, 0, 0, layout, result);
+  endtask
+
+  // one stream for each word count and period, and for each draw if the words are taken at random
+  task automatic new_word_streams(string run, int counts[$], int periods[$], bit at_random, int draws);
+    random_result_t result;
+    string text;
+    int index;
+
+    time_limit = long_time_limit(counts.size() * draws);
+    bring_up(4'h0, 32'd0, 32'd0, 32'h40);
+    text = "";
+    index = 0;
+    for (int d = 1; d <= draws; d++) begin
+      seed_draws(32'(10 + d));
+      foreach (counts[p]) begin
+        new_word_stream(index, counts[p], periods[p], at_random, result);
+        text = window_text(text, $sformatf("(%0d, %0d)%s", counts[p], periods[p],
+                                           at_random ? $sformatf(" draw %0d", d) : ""), result, 4'(1 << (index % 4)));
+        check_cycle_window($sformatf("%0d words %s, a new word every %0d", counts[p],
+                                     at_random ? $sformatf("at random (draw %0d)", d) : "in turn", periods[p]),
+                           result, 4'(1 << (index % 4)));
+        index++;
+      end
+    end
+    $display("FIGURES %s: requests at the port/samples at the slice in %0d cycles from cycle %0d (at least %0d), by (words, period): %s",
+             run, WINDOW_CYCLES, WINDOW_START, WINDOW_CYCLES - WINDOW_ALLOWANCE, text);
+  endtask
+
+  // the seven pairs first seen to lose rate, more pairs over 3 to 24 words and periods of 6 to 24, and the seven
+  // pairs with the words at random
+  task automatic test_hot_turns_new_words();
+    new_word_streams("hot_turns_new_words", '{6, 8, 4, 12, 10, 16, 8}, '{16, 24, 12, 12, 12, 12, 12}, 1'b0, 1);
+  endtask
+
+  task automatic test_hot_turns_new_words_more();
+    new_word_streams("hot_turns_new_words_more", '{3, 24, 24, 3, 5, 20, 14}, '{6, 24, 6, 24, 7, 9, 18}, 1'b0, 1);
+  endtask
+
+  task automatic test_hot_random_new_words();
+    new_word_streams("hot_random_new_words", '{6, 8, 4, 12, 10, 16, 8}, '{16, 24, 12, 12, 12, 12, 12}, 1'b1, 2);
   endtask
 
   // ONE BANK A REQUEST
   // Rate 0x8 is one pixel wide and four tall, so on a pitch of 4,096 a full-coverage request has its four samples
-  // in bank x mod 4. Anchors x = 0, 1, 2, ... visit the banks in turn and must run at one request and four sample
-  // operations a cycle. The same shape at random anchors and the 2x2 coarse pixel at random anchors load the banks
-  // unevenly, for which no rate is given. Their whole stream must take at least a cycle for each request and for
-  // each sample of the busiest bank. It may take at most a cycle for each request and each sample, plus the
-  // latency and drain bounds, because the port takes a request in every cycle unless some lane holds samples,
-  // which its bank then takes one a cycle.
+  // in bank x mod 4. Anchors x = 0, 1, 2, ... visit the banks in turn, so the loads even out over every four
+  // requests, and the unit must take one request and four sample operations a cycle.
   localparam int ONE_BANK_REQUESTS = 1200;
   localparam int ONE_BANK_SKIP = 100;
   localparam int ONE_BANK_WINDOW = 1000;
 
-  function automatic string uneven_text(string text, string name, random_result_t result, int lower, int upper);
-    int busiest;
-    int busiest_stream;
-    string item;
-    busiest = 0;
-    busiest_stream = 0;
-    for (int k = 0; k < 4; k++) begin
-      if (result.window_samples[k] > result.window_samples[busiest]) begin
-        busiest = k;
-      end
-      if (result.stream_samples[k] > result.stream_samples[busiest_stream]) begin
-        busiest_stream = k;
-      end
-    end
-    item = $sformatf("%s %0d cycles, busiest bank %0d with %0d samples (banks %0d/%0d/%0d/%0d); whole stream %0d cycles (bounds %0d to %0d), %0d combines, %0d conflicts",
-                     name, result.port_cycles, busiest, result.window_samples[busiest], result.window_samples[0],
-                     result.window_samples[1], result.window_samples[2], result.window_samples[3],
-                     result.stream_cycles, lower, upper, result.combines, result.conflicts);
-    return {text, "; ", item};
-  endfunction
-
-  function automatic void check_uneven(string name, random_result_t result, int lower, int upper);
-    if (result.stream_cycles < lower || result.stream_cycles > upper) begin
-      fail($sformatf("%s: the stream takes %0d cycles from its first request to its last L2 operation, bounds %0d to %0d",
-                     name, result.stream_cycles, lower, upper));
-    end
-  endfunction
-
-  task automatic uneven_bounds(random_result_t result, output int lower, output int upper);
-    int total;
-    lower = ONE_BANK_REQUESTS - 1;
-    total = 0;
-    for (int k = 0; k < 4; k++) begin
-      total += result.stream_samples[k];
-      if (result.stream_samples[k] > lower) begin
-        lower = result.stream_samples[k];
-      end
-    end
-    upper = ONE_BANK_REQUESTS + total + LATENCY_BOUND + 6 * PENDING_ENTRIES;
-  endtask
-
   task automatic test_one_bank_requests();
     bit [127:0] requests[$];
     random_result_t turn;
-    random_result_t column;
-    random_result_t square;
     cpa_ref_model layout;
-    int column_lower;
-    int column_upper;
-    int square_lower;
-    int square_upper;
-    string text;
 
     bring_up(4'h8, 32'd0, 32'd4096, 32'h40);
     layout = config_copy(32'd0, 32'd4096, 32'h40);
@@ -1878,33 +1992,156 @@ module cpa_top_regress_tb;
       requests.push_back(sample_word(OP_ADD, i, 100, 32'd1, 64'hF));
     end
     random_stream("1x4 in turn", requests, 4'b0000, 0, ONE_BANK_SKIP, ONE_BANK_WINDOW, layout, turn);
-
-    seed_draws(4);
-    requests.delete();
-    for (int i = 0; i < ONE_BANK_REQUESTS; i++) begin
-      requests.push_back(sample_word(OP_ADD, draw(0, 4095), draw(0, 1023), 32'd1, 64'hF));
-    end
-    random_stream("1x4 at random", requests, 4'b0000, 0, ONE_BANK_SKIP, ONE_BANK_WINDOW, layout, column);
-    uneven_bounds(column, column_lower, column_upper);
-
-    write_rates(4'h5);
-    layout = config_copy(32'd0, 32'd4096, 32'h40);
-    requests.delete();
-    for (int i = 0; i < ONE_BANK_REQUESTS; i++) begin
-      requests.push_back(sample_word(OP_ADD, draw(0, 4095), draw(0, 1023), 32'd1, 64'hF));
-    end
-    random_stream("2x2 at random", requests, 4'b0000, 0, ONE_BANK_SKIP, ONE_BANK_WINDOW, layout, square);
-    uneven_bounds(square, square_lower, square_upper);
-
-    text = random_text("", "1x4 in turn", turn, 4'b1111);
-    text = uneven_text(text, "1x4 at random", column, column_lower, column_upper);
-    text = uneven_text(text, "2x2 at random", square, square_lower, square_upper);
-    $display("FIGURES one_bank_requests: %0d requests from the %0dth, port/slice 0 to 3 cycles (bounds %0d/%0d in turn): %s",
+    $display("FIGURES one_bank_requests: %0d requests from the %0dth, port/slice 0 to 3 cycles (bounds %0d/%0d): %s",
              ONE_BANK_WINDOW, ONE_BANK_SKIP, ONE_BANK_WINDOW + HOT_PORT_MARGIN, ONE_BANK_WINDOW + HOT_SLICE_MARGIN,
-             text);
+             random_text("", "1x4 in turn", turn, 4'b1111));
     check_full_rate("1x4 in turn", turn, ONE_BANK_WINDOW, 4'b1111);
-    check_uneven("1x4 at random", column, column_lower, column_upper);
-    check_uneven("2x2 at random", square, square_lower, square_upper);
+  endtask
+
+  // UNEVEN BANK LOADS
+  // The same requests at random anchors, and the 2x2 coarse pixel at random anchors, which puts two samples in each
+  // of banks x mod 4 and x + 1 mod 4. Their loads do not even out over a few requests, so no rate is given for
+  // them, and the busiest bank, at one sample a cycle, bounds the stream from below.
+  //
+  // Four a cycle on the anchors in turn needs lanes that can run four requests apart, because each request keeps
+  // its bank busy for four cycles while the port takes the next three. A unit that does this must do as well at
+  // random anchors as the schedule below, in which the port takes a request a cycle while fewer than four
+  // requests wait for some lane, and each lane takes one sample a cycle in request order. The margin over the
+  // busiest bank is what that schedule loses on the stream, plus the latency bound for the path from the port to
+  // the slice, which the schedule leaves out.
+  localparam int EVEN_REQUESTS = 4;
+  localparam int UNEVEN_DRAWS = 3;
+
+  typedef bit [31:0] load_list_t[$];       // samples of each request by bank, a byte each
+
+  function automatic load_list_t bank_loads(cpa_ref_model layout, bit [127:0] requests[$]);
+    load_list_t loads;
+    word_list_t words;
+    bit [31:0] counts;
+    foreach (requests[i]) begin
+      words = request_words(layout, requests[i]);
+      counts = '0;
+      foreach (words[j]) begin
+        counts[8 * int'(words[j][1:0]) +: 8] += 8'd1;
+      end
+      loads.push_back(counts);
+    end
+    return loads;
+  endfunction
+
+  // cycles from the first request taken to the last sample taken by a lane
+  function automatic int even_schedule(load_list_t loads, int depth);
+    int left[];
+    int next[4];
+    int taken;
+    int oldest;
+    int cycle;
+    int first_cycle;
+    int last_cycle;
+
+    left = new[4 * loads.size()];
+    foreach (loads[i]) begin
+      for (int k = 0; k < 4; k++) begin
+        left[4 * i + k] = int'(loads[i][8*k +: 8]);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      next[k] = 0;
+    end
+    taken = 0;
+    oldest = 0;
+    cycle = 0;
+    first_cycle = -1;
+    last_cycle = 0;
+    while (oldest < loads.size()) begin
+      cycle++;
+
+      // each lane takes a sample of the requests already taken
+      for (int k = 0; k < 4; k++) begin
+        while (next[k] < taken && left[4 * next[k] + k] == 0) begin
+          next[k]++;
+        end
+        if (next[k] < taken) begin
+          left[4 * next[k] + k]--;
+          last_cycle = cycle;
+        end
+        while (next[k] < taken && left[4 * next[k] + k] == 0) begin
+          next[k]++;
+        end
+      end
+
+      // requests leave in order once every lane is done with them
+      oldest = next[0];
+      for (int k = 1; k < 4; k++) begin
+        if (next[k] < oldest) begin
+          oldest = next[k];
+        end
+      end
+      if (taken < loads.size() && taken - oldest < depth) begin
+        if (first_cycle < 0) begin
+          first_cycle = cycle;
+        end
+        taken++;
+      end
+    end
+    return last_cycle - first_cycle;
+  endfunction
+
+  // Anchors x from 0 to 4,095 and y from 0 to 1,023 at random, ADD 1 with full coverage.
+  task automatic uneven_streams(string run, bit [3:0] rate);
+    bit [127:0] requests[$];
+    load_list_t loads;
+    random_result_t result;
+    cpa_ref_model layout;
+    int busiest;
+    int busiest_window;
+    int schedule;
+    string text;
+
+    bring_up(rate, 32'd0, 32'd4096, 32'h40);
+    layout = config_copy(32'd0, 32'd4096, 32'h40);
+    text = "";
+    for (int d = 1; d <= UNEVEN_DRAWS; d++) begin
+      seed_draws(32'(20 + d));
+      requests.delete();
+      for (int i = 0; i < ONE_BANK_REQUESTS; i++) begin
+        requests.push_back(sample_word(OP_ADD, draw(0, 4095), draw(0, 1023), 32'd1, 64'hF));
+      end
+      random_stream($sformatf("draw %0d", d), requests, 4'b0000, 0, ONE_BANK_SKIP, ONE_BANK_WINDOW, layout, result);
+
+      // busiest bank over the stream, and over the requests of the window at the port
+      busiest = 0;
+      busiest_window = 0;
+      for (int k = 0; k < 4; k++) begin
+        busiest = (result.stream_samples[k] > busiest) ? result.stream_samples[k] : busiest;
+        busiest_window = (result.window_samples[k] > busiest_window) ? result.window_samples[k] : busiest_window;
+      end
+      loads = bank_loads(layout, requests);
+      schedule = even_schedule(loads, EVEN_REQUESTS);
+
+      text = {text, $sformatf("; draw %0d: stream %0d cycles, busiest bank %0d samples, bound %0d (margin %0d); %0d requests from the %0dth %0d cycles, busiest bank %0d samples",
+                              d, result.stream_cycles, busiest, schedule + LATENCY_BOUND,
+                              schedule + LATENCY_BOUND - busiest, ONE_BANK_WINDOW, ONE_BANK_SKIP, result.port_cycles,
+                              busiest_window)};
+      if (result.stream_cycles < busiest) begin
+        fail($sformatf("bench: draw %0d takes %0d cycles, fewer than the %0d samples of its busiest bank", d,
+                       result.stream_cycles, busiest));
+      end
+      if (result.stream_cycles > schedule + LATENCY_BOUND) begin
+        fail($sformatf("draw %0d takes %0d cycles from its first request to its last L2 operation, bound %0d: busiest bank %0d samples, schedule over %0d requests %0d cycles, latency bound %0d",
+                       d, result.stream_cycles, schedule + LATENCY_BOUND, busiest, EVEN_REQUESTS, schedule,
+                       LATENCY_BOUND));
+      end
+    end
+    $display("FIGURES %s: %0d requests%s", run, ONE_BANK_REQUESTS, text);
+  endtask
+
+  task automatic test_one_bank_random_anchors();
+    uneven_streams("one_bank_random_anchors", 4'h8);
+  endtask
+
+  task automatic test_square_random_anchors();
+    uneven_streams("square_random_anchors", 4'h5);
   endtask
 
   // STATISTICS DURING A STALL
@@ -2086,7 +2323,12 @@ module cpa_top_regress_tb;
       "hot_random_after_block": test_hot_random_after_block();
       "hot_random_classes_after_block": test_hot_random_classes_after_block();
       "hot_random_four_banks": test_hot_random_four_banks();
+      "hot_turns_new_words": test_hot_turns_new_words();
+      "hot_turns_new_words_more": test_hot_turns_new_words_more();
+      "hot_random_new_words": test_hot_random_new_words();
       "one_bank_requests": test_one_bank_requests();
+      "one_bank_random_anchors": test_one_bank_random_anchors();
+      "square_random_anchors": test_square_random_anchors();
       "statistics_stall": test_statistics_stall(1'b0);
       "statistics_stall_rate": test_statistics_stall(1'b1);
       "fadd_threshold": test_fadd_threshold();
