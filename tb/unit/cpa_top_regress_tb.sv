@@ -1900,7 +1900,8 @@ module cpa_top_regress_tb;
   localparam int NEW_WORD_BLOCK = 200;
   localparam int NEW_WORD_SPAN = 32'h1_0000;
 
-  task automatic new_word_stream(int index, int words, int period, bit at_random, output random_result_t result);
+  task automatic new_word_stream(int index, int words, int period, bit at_random, int block,
+                                 output random_result_t result);
     bit [127:0] requests[$];
     cpa_ref_model layout;
     bit [31:0] base;
@@ -1930,7 +1931,7 @@ module cpa_top_regress_tb;
     end
     name = $sformatf("bank %0d, %0d words %s, a new word every %0d", bank, words, at_random ? "at random" : "in turn",
                      period);
-    random_stream(name, requests, 4'(1 << bank), NEW_WORD_BLOCK, 0, 0, layout, result);
+    random_stream(name, requests, 4'(1 << bank), block, 0, 0, layout, result);
   endtask
 
   // one stream for each word count and period, and for each draw if the words are taken at random
@@ -1946,7 +1947,7 @@ module cpa_top_regress_tb;
     for (int d = 1; d <= draws; d++) begin
       seed_draws(32'(10 + d));
       foreach (counts[p]) begin
-        new_word_stream(index, counts[p], periods[p], at_random, result);
+        new_word_stream(index, counts[p], periods[p], at_random, NEW_WORD_BLOCK, result);
         text = window_text(text, $sformatf("(%0d, %0d)%s", counts[p], periods[p],
                                            at_random ? $sformatf(" draw %0d", d) : ""), result, 4'(1 << (index % 4)));
         check_cycle_window($sformatf("%0d words %s, a new word every %0d", counts[p],
@@ -1959,18 +1960,37 @@ module cpa_top_regress_tb;
              run, WINDOW_CYCLES, WINDOW_START, WINDOW_CYCLES - WINDOW_ALLOWANCE, text);
   endtask
 
-  // the seven pairs first seen to lose rate, more pairs over 3 to 24 words and periods of 6 to 24, and the seven
-  // pairs with the words at random
+  // The seven pairs first seen to lose rate, the corners of 3 to 24 words and periods of 6 to 24 with eight pairs
+  // spread between them, and the seven pairs with the words at random.
   task automatic test_hot_turns_new_words();
     new_word_streams("hot_turns_new_words", '{6, 8, 4, 12, 10, 16, 8}, '{16, 24, 12, 12, 12, 12, 12}, 1'b0, 1);
   endtask
 
   task automatic test_hot_turns_new_words_more();
-    new_word_streams("hot_turns_new_words_more", '{3, 24, 24, 3, 5, 20, 14}, '{6, 24, 6, 24, 7, 9, 18}, 1'b0, 1);
+    new_word_streams("hot_turns_new_words_more", '{3, 3, 24, 24, 5, 7, 9, 13, 15, 18, 20, 22},
+                     '{6, 24, 6, 24, 18, 8, 20, 15, 10, 9, 21, 13}, 1'b0, 1);
   endtask
 
   task automatic test_hot_random_new_words();
     new_word_streams("hot_random_new_words", '{6, 8, 4, 12, 10, 16, 8}, '{16, 24, 12, 12, 12, 12, 12}, 1'b1, 2);
+  endtask
+
+  // Three words in turn with a new word every 13th sample, after the block on bank 0 and from rest on bank 1
+  task automatic test_hot_three_words_new_words();
+    random_result_t block;
+    random_result_t rest;
+    string text;
+
+    time_limit = long_time_limit(2);
+    bring_up(4'h0, 32'd0, 32'd0, 32'h40);
+    new_word_stream(0, 3, 13, 1'b0, NEW_WORD_BLOCK, block);
+    new_word_stream(1, 3, 13, 1'b0, 0, rest);
+    text = window_text("", "after the block", block, 4'b0001);
+    text = window_text(text, "from rest", rest, 4'b0010);
+    $display("FIGURES hot_three_words_new_words: requests at the port/samples at the slice in %0d cycles from cycle %0d (at least %0d): %s",
+             WINDOW_CYCLES, WINDOW_START, WINDOW_CYCLES - WINDOW_ALLOWANCE, text);
+    check_cycle_window("3 words in turn, a new word every 13, after the block", block, 4'b0001);
+    check_cycle_window("3 words in turn, a new word every 13, from rest", rest, 4'b0010);
   endtask
 
   // ONE BANK A REQUEST
@@ -2326,6 +2346,7 @@ module cpa_top_regress_tb;
       "hot_turns_new_words": test_hot_turns_new_words();
       "hot_turns_new_words_more": test_hot_turns_new_words_more();
       "hot_random_new_words": test_hot_random_new_words();
+      "hot_three_words_new_words": test_hot_three_words_new_words();
       "one_bank_requests": test_one_bank_requests();
       "one_bank_random_anchors": test_one_bank_random_anchors();
       "square_random_anchors": test_square_random_anchors();
