@@ -440,50 +440,62 @@ D0 RTL
 D0 mends six faults of the function found on the built design (design review findings F to J and L) in both variants
 of the RTL. Each mend has a test that failed on the RTL of A0 to C1 and passes now, in the unit benches and in
 the regression bench ``tb/unit/cpa_top_regress_tb.sv``, which drives the unit at its ports from the inputs that
-showed the faults and was written from the specification without reading the RTL. ``make regress`` runs its fifteen
-runs in both variants:
+showed the faults and was written from the specification without reading the RTL. ``make regress`` runs them in
+both variants:
 
-``make regress`` also holds four runs for the read-port credits and the lane buffer: ``hot_random_after_block``
-(16 words of one slice hit in random order after a 200-cycle block; 4,000 samples must take 4,000 cycles, 2 cycles
-of margin at the port and 4 at the slice), ``hot_random_classes_after_block`` (eight words, each of its own class,
-after a 40-cycle block), ``hot_random_four_banks`` (one sample in each bank a request, one or all slices blocked)
-and ``one_bank_requests`` (1x4 tiles at pitch 4096, the four samples of each request in one bank; 1,000 requests
-must take 1,000 cycles, with the random-anchor figures printed). All four failed on the RTL before the credits
-(4,751, 2,208, 2,269 and 1,250 cycles at seed 1). With the credits the first passes from every state; the other
-three are listed misses that the target runs and expects to fail (README, Open items).
+``make regress`` also holds ``hot_random_after_block`` (16 words of one slice hit in random order after a 200-cycle
+block; 4,000 samples must take 4,000 cycles, 2 cycles of margin at the port and 4 at the slice), which came with the
+read-port credits, and the throughput runs from ``hot_random_classes_after_block`` on in the table, which are
+described under Throughput runs. Runs that fail on the current RTL are listed misses, which the target runs and
+expects to fail (README, Open items).
 
-=========================== ============================================================================
-run                         what it checks
-=========================== ============================================================================
-``config_spp``              a ``SPP_LOG2`` copy landing while requests are accepted; each request's words
-                            are exactly those of the old or the new configuration
-``config_pitch``            the same for ``SURFACE_PITCH`` 4096 to 12288 with 4x4 tiles
-``config_reset``            a register reset released while idle, requests from its release on
-``combine_ten``             ten ADDs to one word with ``l2_ready[0]`` toggling; no conflict
-``combine_stream``          2,000 such ADDs with ``l2_ready[0]`` high in a random half of the cycles; no
-                            conflict, and the stream within 2,000 + H + 15 + 6 x 32 cycles, H being the
-                            cycles with the port able
-``combine_store``           the same stream with its 21st request a STORE, against the stream without it on
-                            the same ``l2_ready[0]`` pattern; at most 4% more cycles and L2 operations, no
-                            more conflicts than the STORE and the requests accepted before the slice took it,
-                            and the word ends at the serial fold
-``combine_full_count``      4,000 ADDs to one word with ``l2_ready[0]`` low for 1,100 cycles; one L2
-                            operation of count 1,023, at most 66 conflicts, and one sample a cycle once the
-                            queue has emptied (at most 2 cycles over the window)
-``join_wait_other_address`` slice 3 blocked while a queued ADD on word X waits to join X's entry at the
-                            head of the drain order; ten ADDs on word Y give exactly 9 combines, and 300 more
-                            are all taken while the slice stays blocked
-``hot_after_block``         3,000 one-sample requests on one word with ``l2_ready[0]`` low for 40 cycles,
-                            ADD, FADD, STORE and XOR; 2,000 samples from the 500th after the rise within 2
-                            cycles of 2,000 at the port and 4 at the slice, and each word's result
-``hot_after_block_turns``   the same ADD stream on two and on four words in turn
-``statistics_stall``        ``STAT_REQUESTS`` equal to the requests accepted while a slice is blocked
-``statistics_stall_rate``   the same with RATE requests held in the ingress
-``fadd_threshold``          -FLT_MAX, -2^103, +2^127 chained; -inf or -FLT_MAX, and the mirror
-``fadd_double``             -2^127, -2^127, +2^127 chained; -inf, and the mirror
-``ahb_reset_write``         a write whose address phase ends 2 to 5 ``clk_ahb`` edges after a register
-                            reset reads back; ``ahb_hreadyout`` high during the reset
-=========================== ============================================================================
+================================== ============================================================================
+run                                what it checks
+================================== ============================================================================
+``config_spp``                     a ``SPP_LOG2`` copy landing while requests are accepted; each request's words
+                                   are exactly those of the old or the new configuration
+``config_pitch``                   the same for ``SURFACE_PITCH`` 4096 to 12288 with 4x4 tiles
+``config_reset``                   a register reset released while idle, requests from its release on
+``combine_ten``                    ten ADDs to one word with ``l2_ready[0]`` toggling; no conflict
+``combine_stream``                 2,000 such ADDs with ``l2_ready[0]`` high in a random half of the cycles; no
+                                   conflict, and the stream within 2,000 + H + 15 + 6 x 32 cycles, H being the
+                                   cycles with the port able
+``combine_store``                  the same stream with its 21st request a STORE, against the stream without it on
+                                   the same ``l2_ready[0]`` pattern; at most 4% more cycles and L2 operations, no
+                                   more conflicts than the STORE and the requests accepted before the slice took it,
+                                   and the word ends at the serial fold
+``combine_full_count``             4,000 ADDs to one word with ``l2_ready[0]`` low for 1,100 cycles; one L2
+                                   operation of count 1,023, at most 66 conflicts, and one sample a cycle once the
+                                   queue has emptied (at most 2 cycles over the window)
+``join_wait_other_address``        slice 3 blocked while a queued ADD on word X waits to join X's entry at the
+                                   head of the drain order; ten ADDs on word Y give exactly 9 combines, and 300 more
+                                   are all taken while the slice stays blocked
+``hot_after_block``                3,000 one-sample requests on one word with ``l2_ready[0]`` low for 40 cycles,
+                                   ADD, FADD, STORE and XOR; 2,000 samples from the 500th after the rise within 2
+                                   cycles of 2,000 at the port and 4 at the slice, and each word's result
+``hot_after_block_turns``          the same ADD stream on two and on four words in turn
+``statistics_stall``               ``STAT_REQUESTS`` equal to the requests accepted while a slice is blocked
+``statistics_stall_rate``          the same with RATE requests held in the ingress
+``fadd_threshold``                 -FLT_MAX, -2^103, +2^127 chained; -inf or -FLT_MAX, and the mirror
+``fadd_double``                    -2^127, -2^127, +2^127 chained; -inf, and the mirror
+``ahb_reset_write``                a write whose address phase ends 2 to 5 ``clk_ahb`` edges after a register
+                                   reset reads back; ``ahb_hreadyout`` high during the reset
+``hot_random_classes_after_block`` eight words of one slice at random, each of its own class, from rest and after a
+                                   40-cycle block; at least 19,980 requests and samples in cycles 2,200 to 22,199
+``hot_random_four_banks``          one sample in each bank a request over 6 to 16 anchors, from rest and with one
+                                   or all slices blocked 65 to 258 cycles; the same window at every slice
+``hot_turns_new_words``            n words of one bank in turn and a new word every m-th sample, ADD 1, after a
+                                   200-cycle block, for the seven pairs (n, m) below; the same window
+``hot_turns_new_words_more``       the same for twelve more pairs over 3 to 24 words and periods of 6 to 24
+``hot_random_new_words``           the seven pairs with the n words drawn at random, two draws
+``hot_three_words_new_words``      (3, 13) in turn, after the block and from rest (listed miss)
+``one_bank_requests``              1x4 tiles at pitch 4096, anchors x = 0 to 1,199 in turn; the 1,000 requests from
+                                   the 100th in 1,000 cycles, 2 cycles of margin at the port and 4 at each slice
+                                   (listed miss)
+``one_bank_random_anchors``        the same tiles at three draws of random anchors; each stream within the
+                                   four-request schedule plus 15 cycles (listed miss)
+``square_random_anchors``          the same for 2x2 tiles (listed miss)
+================================== ============================================================================
 
 ``statistics_stall`` uses the literal input of the finding, where the port stops on a one-sample request, so the
 RATE requests behind it are never offered; ``statistics_stall_rate`` holds a RATE request in the ingress instead.
@@ -565,14 +577,113 @@ do combine where the entry is not the head: in the bank unit bench's random traf
 combined under the join's first form, which could also take the head while the port was blocked (counted on a
 scratch copy of the lookup with counters, not kept).
 
+Throughput runs
+~~~~~~~~~~~~~~~
+
+These runs test the rates of the interface specification (Throughput and latency) at the ports. The bank must take
+one sample a cycle with ``l2_ready`` high and no class conflict, also after ``l2_ready`` has been low once the
+entries left from that time have drained, and four a cycle needs the banks' loads to even out over a few requests.
+
+The long streams (``hot_random_classes_after_block``, ``hot_random_four_banks`` and the new-word runs) offer one
+request a cycle from cycle 0 and count the requests that the port accepts and the samples that each timed slice
+takes (the sum of the count fields) in cycles 2,200 to 22,199. Each must be at least 19,980. The window starts 2,000
+cycles after the longest block, far beyond the 6 x ``PENDING_ENTRIES`` cycles in which its entries must drain. A
+loss of 1% is 200 samples over the window. At full rate the slice count differs from the bank's intake only by the
+samples that its entries hold at the two ends, which with ``l2_ready`` high is a few operations of a few samples,
+so an allowance of 20 covers both ends and is a tenth of a 1% loss. The two runs of several classes and four
+banks were first timed over 2,000 requests with 4 cycles of margin at the slice, and they ended 6 cycles over it,
+which is the size of that window's ends and not a loss of rate. They now pass and are no longer listed misses.
+
+The new-word runs set ``SURFACE_PITCH`` 0, ``SPP_LOG2`` 0 and 1x1 tiles, so a request (x, 0) with coverage 1 is one
+sample at ``SURFACE_BASE`` + x. Sample i goes to a word of bank k that is used only once when i mod m = m - 1, and
+otherwise to the next of n words of bank k, in turn or at random. ``l2_ready[k]`` is low in cycles 0 to 199, and
+every other slice is always ready. Each stream has its own ``SURFACE_BASE`` and moves to the next bank. The pairs
+(n, m) are:
+
+- ``hot_turns_new_words``: (6, 16), (8, 24), (4, 12), (12, 12), (10, 12), (16, 12) and (8, 12), the pairs first
+  seen to lose rate;
+- ``hot_turns_new_words_more``: the corners (3, 6), (3, 24), (24, 6) and (24, 24), and (5, 18), (7, 8), (9, 20),
+  (13, 15), (15, 10), (18, 9), (20, 21) and (22, 13) between them;
+- ``hot_random_new_words``: the seven pairs of the first run with the n words drawn at random, from two draws;
+- ``hot_three_words_new_words``: (3, 13) in turn, after the block and from rest.
+
+The random-anchor runs give each bank an uneven load, for which the specification gives no rate, so the busiest
+bank at one sample a cycle bounds the stream from below. Four a cycle on the anchors in turn needs lanes that can
+run four requests apart, because each request keeps its bank busy for four cycles while the port takes the next
+three. A unit that meets that rule must do as well at random anchors as a schedule in which the port takes a
+request a cycle while fewer than four requests wait for some lane, and each lane takes one sample a cycle in
+request order. The bench computes that schedule for each stream, and the stream from its first request to its
+last L2 operation must take at most the schedule's cycles plus the latency bound of 15, which covers the path from
+the port to the slice that the schedule leaves out. Each run draws three streams of 1,200 requests at x from 0 to
+4,095 and y from 0 to 1,023, and also prints the 1,000 requests from the 100th at the port against the busiest
+bank's samples of those requests.
+
+We ran the runs on three RTLs: commit 6746819 (before the read-port credits, only the two re-timed runs), commit
+0a9f4dd (with the credits) and the current RTL, which adds the bank's pipeline path past other addresses' entries
+and not yet a deeper lane buffer. The figures are requests at the port and samples at the slice in the window
+(zero state, bench seed 1). Figures without "fails" pass. On the current RTL ``make regress`` gave the same
+figures in both variants, and from the four drawn power-up states as well.
+
+=================================== ================================ ================================ ===================
+run                                 6746819                          0a9f4dd                          current RTL
+=================================== ================================ ================================ ===================
+``hot_random_classes_after_block``  17,735 and 17,736 after the      20,000 and 20,001                20,000 and 20,000
+                                    block, fails
+``hot_random_four_banks``           16,932 and 16,968 at the port,   19,997 to 20,010                 20,000 everywhere
+                                    fails
+``hot_turns_new_words``             not run                          port 19,656 to 20,000, slice     20,000 and 20,000
+                                                                     19,561 to 19,915, fails
+``hot_turns_new_words_more``        not run                          five pairs short, slice 19,055   20,000 and 20,000
+                                                                     to 19,898, fails
+``hot_random_new_words``            not run                          port 20,000, slice 19,995 to     20,000 and 20,000
+                                                                     20,014
+``hot_three_words_new_words``       not run                          20,000 and 19,998, 20,000 from   18,140 and 18,141,
+                                                                     rest                             20,000 from rest,
+                                                                                                      fails
+=================================== ================================ ================================ ===================
+
+The random-anchor runs give the same figures on 0a9f4dd and on the current RTL, since neither has the deeper lane
+buffer, and all three runs fail there:
+
+=========================== =============================== =============================== ========================
+run                         stream cycles (bound)           busiest bank, stream            1,000 requests from the
+                                                                                            100th (busiest bank)
+=========================== =============================== =============================== ========================
+``one_bank_requests``       port and each slice 1,250       --                              1,250 (1,000)
+                            (1,002 and 1,004)
+``one_bank_random_anchors`` 2,193 to 2,246 (2,056 to        1,212 to 1,240                  1,821 to 1,870 (1,012
+                            2,117)                                                          to 1,028)
+``square_random_anchors``   1,589 to 1,602 (1,517 to        1,202 to 1,210                  1,322 to 1,332 (1,006
+                            1,532)                                                          to 1,010)
+=========================== =============================== =============================== ========================
+
+The four-request schedule loses 816 to 905 cycles against the busiest bank for the 1x4 streams and 307 to 330 for
+the 2x2 streams, so this reading of the rule is loose. A tighter bound needs the specification to state over how
+many requests the loads must even out.
+
+Before choosing the pairs of ``hot_turns_new_words_more`` we swept all 418 pairs of 3 to 24 words and periods of 6
+to 24 in turn after the block, with a scratch copy of the bench that runs one pair, which is not kept. On 0a9f4dd
+143 pairs failed the window, the slice by up to 945 samples. On the current RTL 417 pairs gave exactly 20,000
+at the port and at the slice, and (3, 13) gave 18,140 and 18,141, also from the four drawn power-up states, while
+it gave 19,998 on 0a9f4dd. The same stream from rest, and (3, 26), (3, 39) and (3, 52), run at 20,000. So three
+words in turn with a new word every 13th sample still lose 9% after a block on the current bank, and
+``hot_three_words_new_words`` is a listed miss. The random-order form, swept over seeds 1 to 20 on ten pairs, ran
+within 18 samples of 20,000 on 0a9f4dd and at exactly 20,000 on the current RTL, so it did not show the fault
+of 0a9f4dd.
+
+The checks were seen to fail: the port and slice counts on 0a9f4dd (``hot_turns_new_words``), the schedule bound
+on both RTLs, and the busiest-bank bound on a scratch copy of the bench that counts each bank's samples twice
+(``square_random_anchors`` fails with 1,602 cycles against 2,404 samples).
+
 Power-up state
 ~~~~~~~~~~~~~~
 
 Verilator starts every flop and memory word at zero unless told otherwise, and a register that is never loaded
 then reads as a steady zero. ``make regress`` therefore builds the regression bench with ``--x-initial unique``
-and runs each of its fifteen runs five times in each variant: from the all-zero state, and from the four states
+and runs each of its 21 runs five times in each variant: from the all-zero state, and from the four states
 that ``+verilator+rand+reset+2`` draws with ``+verilator+seed+1`` to ``+verilator+seed+4``. The bench seed stays
-at 1. All 150 runs pass on the current RTL.
+at 1. All 210 runs pass on the current RTL, and the four listed misses, run from the zero state, fail in both
+variants.
 
 ``make regress-fails`` builds the bench in the fine-gate variant with a copy of the bank whose stage C1 never
 loads its pipe bit (``c1_pipe_q``). From zero the bit only lets a pipe operation, one that leaves for L2 from

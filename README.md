@@ -66,8 +66,8 @@ their own commits: A0, B0 and C0 at release 1.2 (fe1b10e), C1 at 91aea6c. Their 
 and `make release-compare-fails` serve release 1.2's build folder at its commit.
 
 `make unit` runs the unit benches and `make regress` the regression runs of the whole unit at its ports, with and
-without the fine clock gates: fifteen runs, one for each input that showed a fault. Twelve of them failed on the
-RTL of A0 to C1, and the three added in run 063 failed on the RTL of run 062. Each run starts from all-zero flops
+without the fine clock gates: fifteen runs, one for each input that showed a fault, and the throughput runs. Twelve
+of the fifteen failed on the RTL of A0 to C1, and the three added in run 063 failed on the RTL of run 062. Each run starts from all-zero flops
 and memories and from four power-up states that the simulator draws, and `make regress-fails` shows the drawn states
 catching a bank stage register that is never loaded.
 
@@ -304,9 +304,12 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
   beside them the top-level bench's run `reset_core`, seed 6, failed (samples of one request after a core reset
   reached addresses of another tile's rate), while each change alone passed seeds 1 to 16 of that run. The cause
   was not found, so the deeper buffer is not in the RTL.
-- `hot_random_classes_after_block` and `hot_random_four_banks` end 6 cycles over their bound of 4 at one slice
-  (2,006 cycles for 2,000 samples, against 2,151 to 2,355 before the credits); listed misses in `make regress`,
-  not yet diagnosed.
+- The random-anchor runs `one_bank_random_anchors` and `square_random_anchors` are listed misses with the lane
+  buffer above. Their streams take 2,193 to 2,246 and 1,589 to 1,602 cycles against bounds of 2,056 to 2,117 and
+  1,517 to 1,532, those of a schedule that evens the loads over four requests.
+- Three words of one bank in turn with a new word every 13th sample take 18,141 samples in 20,000 cycles after a
+  200-cycle block (`hot_three_words_new_words`, a listed miss), on the bank with its path past other addresses'
+  entries. The other 417 pairs of 3 to 24 words and periods of 6 to 24 run at one sample a cycle.
 - The pipeline model checks the credit rule with 2 credits, where the count never falls; a lowered count and its
   refill rest on the RTL's assertion and on reasoning. The bank unit bench does not yet replay the model's three
   new traces (`drain_takes_port`, `yield_keeps_tenure`, `no_credit_cap`) or the three changed ones.
