@@ -288,14 +288,13 @@ unit:
 REGRESS_TESTS := config_spp config_pitch config_reset combine_ten combine_stream combine_store combine_full_count \
   join_wait_other_address hot_after_block hot_after_block_turns hot_random_after_block \
   hot_random_classes_after_block hot_random_four_banks hot_turns_new_words hot_turns_new_words_more \
-  hot_random_new_words \
+  hot_random_new_words hot_three_words_new_words \
   statistics_stall statistics_stall_rate fadd_threshold fadd_double ahb_reset_write
 # Listed misses: runs that fail on the current RTL. They still run, and a miss that passes fails the target until it
 # is moved to the list above.
-# hot_three_words_new_words: three words of one bank in turn with a new word every 13th sample run 9% short.
 # one_bank_requests, one_bank_random_anchors, square_random_anchors: the lane buffer is too shallow to even out the
 # loads of requests whose samples fall in one or two banks.
-REGRESS_MISSES := hot_three_words_new_words one_bank_requests one_bank_random_anchors square_random_anchors
+REGRESS_MISSES := one_bank_requests one_bank_random_anchors square_random_anchors
 REGRESS_STATE_SEEDS := 1 2 3 4
 REGRESS_FILES = $(call level_files,cpa_top)
 

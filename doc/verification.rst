@@ -488,7 +488,7 @@ run                                what it checks
                                    200-cycle block, for the seven pairs (n, m) below; the same window
 ``hot_turns_new_words_more``       the same for twelve more pairs over 3 to 24 words and periods of 6 to 24
 ``hot_random_new_words``           the seven pairs with the n words drawn at random, two draws
-``hot_three_words_new_words``      (3, 13) in turn, after the block and from rest (listed miss)
+``hot_three_words_new_words``      (3, 13) in turn, after the block and from rest
 ``one_bank_requests``              1x4 tiles at pitch 4096, anchors x = 0 to 1,199 in turn; the 1,000 requests from
                                    the 100th in 1,000 cycles, 2 cycles of margin at the port and 4 at each slice
                                    (listed miss)
@@ -605,7 +605,8 @@ every other slice is always ready. Each stream has its own ``SURFACE_BASE`` and 
 - ``hot_turns_new_words_more``: the corners (3, 6), (3, 24), (24, 6) and (24, 24), and (5, 18), (7, 8), (9, 20),
   (13, 15), (15, 10), (18, 9), (20, 21) and (22, 13) between them;
 - ``hot_random_new_words``: the seven pairs of the first run with the n words drawn at random, from two draws;
-- ``hot_three_words_new_words``: (3, 13) in turn, after the block and from rest.
+- ``hot_three_words_new_words``: (3, 13) in turn, after the block and from rest, the one pair of the sweep below
+  that ran short on 80b95b3.
 
 The random-anchor runs give each bank an uneven load, for which the specification gives no rate, so the busiest
 bank at one sample a cycle bounds the stream from below. Four a cycle on the anchors in turn needs lanes that can
@@ -618,31 +619,35 @@ the port to the slice that the schedule leaves out. Each run draws three streams
 4,095 and y from 0 to 1,023, and also prints the 1,000 requests from the 100th at the port against the busiest
 bank's samples of those requests.
 
-We ran the runs on three RTLs: commit 6746819 (before the read-port credits, only the two re-timed runs), commit
-0a9f4dd (with the credits) and the current RTL, which adds the bank's pipeline path past other addresses' entries
-and not yet a deeper lane buffer. The figures are requests at the port and samples at the slice in the window
-(zero state, bench seed 1). Figures without "fails" pass. On the current RTL ``make regress`` gave the same
-figures in both variants, and from the four drawn power-up states as well.
+We ran the runs on four RTLs: commit 6746819 (before the read-port credits, only the two re-timed runs), commit
+0a9f4dd (with the credits), commit 80b95b3, which adds the bank's pipeline path past other addresses' entries, and
+the current RTL (f192e1f), in which a sample no longer waits behind the head and a combine also takes the values of
+the last two writes. None has a deeper lane buffer. The figures are the samples at the slice in the window, with
+the requests at the port where those fall short (zero state, bench seed 1). Figures without "fails" pass. On
+80b95b3 and on the current RTL ``make regress`` gave the same figures in both variants and from the four drawn
+power-up states.
 
-=================================== ================================ ================================ ===================
-run                                 6746819                          0a9f4dd                          current RTL
-=================================== ================================ ================================ ===================
-``hot_random_classes_after_block``  17,735 and 17,736 after the      20,000 and 20,001                20,000 and 20,000
-                                    block, fails
-``hot_random_four_banks``           16,932 and 16,968 at the port,   19,997 to 20,010                 20,000 everywhere
-                                    fails
-``hot_turns_new_words``             not run                          port 19,656 to 20,000, slice     20,000 and 20,000
-                                                                     19,561 to 19,915, fails
-``hot_turns_new_words_more``        not run                          five pairs short, slice 19,055   20,000 and 20,000
-                                                                     to 19,898, fails
-``hot_random_new_words``            not run                          port 20,000, slice 19,995 to     20,000 and 20,000
-                                                                     20,014
-``hot_three_words_new_words``       not run                          20,000 and 19,998, 20,000 from   18,140 and 18,141,
-                                                                     rest                             20,000 from rest,
-                                                                                                      fails
-=================================== ================================ ================================ ===================
+=================================== ==================== ==================== ==================== ================
+run                                 6746819              0a9f4dd              80b95b3              current RTL
+=================================== ==================== ==================== ==================== ================
+``hot_random_classes_after_block``  17,736 (port         20,000 to 20,001     20,000               20,000
+                                    17,735), fails
+``hot_random_four_banks``           16,931 to 16,968     19,997 to 20,010     20,000               19,998 to 20,000
+                                    (port 16,932 and
+                                    16,968), fails
+``hot_turns_new_words``             not run              19,561 to 19,915     20,000               20,000
+                                                         (port 19,656 to
+                                                         20,000), fails
+``hot_turns_new_words_more``        not run              19,055 to 20,003,    20,000               20,000 to 20,001
+                                                         five pairs short,
+                                                         fails
+``hot_random_new_words``            not run              19,995 to 20,014     20,000               19,997 to 20,002
+``hot_three_words_new_words``       not run              19,998, and 20,000   18,141 (port         20,002, and
+                                                         from rest            18,140), and 20,000  20,000 from rest
+                                                                              from rest, fails
+=================================== ==================== ==================== ==================== ================
 
-The random-anchor runs give the same figures on 0a9f4dd and on the current RTL, since neither has the deeper lane
+The random-anchor runs give the same figures on 0a9f4dd, 80b95b3 and the current RTL, since none has the deeper lane
 buffer, and all three runs fail there:
 
 =========================== =============================== =============================== ========================
@@ -662,17 +667,24 @@ the 2x2 streams, so this reading of the rule is loose. A tighter bound needs the
 many requests the loads must even out.
 
 Before choosing the pairs of ``hot_turns_new_words_more`` we swept all 418 pairs of 3 to 24 words and periods of 6
-to 24 in turn after the block, with a scratch copy of the bench that runs one pair, which is not kept. On 0a9f4dd
-143 pairs failed the window, the slice by up to 945 samples. On the current RTL 417 pairs gave exactly 20,000
-at the port and at the slice, and (3, 13) gave 18,140 and 18,141, also from the four drawn power-up states, while
-it gave 19,998 on 0a9f4dd. The same stream from rest, and (3, 26), (3, 39) and (3, 52), run at 20,000. So three
-words in turn with a new word every 13th sample still lose 9% after a block on the current bank, and
-``hot_three_words_new_words`` is a listed miss. The random-order form, swept over seeds 1 to 20 on ten pairs, ran
-within 18 samples of 20,000 on 0a9f4dd and at exactly 20,000 on the current RTL, so it did not show the fault
-of 0a9f4dd.
+to 24 in turn after the block, with a scratch copy of the bench that runs one pair, which is not kept. We also ran
+the random-order form of ten pairs with bench seeds 1 to 20. The results:
 
-The checks were seen to fail: the port and slice counts on 0a9f4dd (``hot_turns_new_words``), the schedule bound
-on both RTLs, and the busiest-bank bound on a scratch copy of the bench that counts each bank's samples twice
+============== ============================================ ===============================================
+RTL            418 pairs in turn                            200 random-order streams
+============== ============================================ ===============================================
+0a9f4dd        143 fail, the slice by up to 945 samples     all pass, slice 19,982 to 20,015
+80b95b3        417 at exactly 20,000, (3, 13) at 18,141     all at exactly 20,000
+current        all pass, slice 19,994 to 20,007, port       all pass, slice 19,994 to 20,005, port 20,000
+               20,000
+============== ============================================ ===============================================
+
+On 80b95b3 the stream (3, 13) also ran short from the four drawn power-up states, but not from rest, and (3, 26),
+(3, 39) and (3, 52) ran at 20,000. ``hot_three_words_new_words`` keeps that stream. The random-order form did not
+show the fault of 0a9f4dd, so it guards only against a later one.
+
+The checks were seen to fail: the port and slice counts on 0a9f4dd (``hot_turns_new_words``) and 80b95b3
+(``hot_three_words_new_words``), the schedule bound on every RTL, and the busiest-bank bound on a scratch copy of the bench that counts each bank's samples twice
 (``square_random_anchors`` fails with 1,602 cycles against 2,404 samples).
 
 Power-up state
@@ -680,9 +692,9 @@ Power-up state
 
 Verilator starts every flop and memory word at zero unless told otherwise, and a register that is never loaded
 then reads as a steady zero. ``make regress`` therefore builds the regression bench with ``--x-initial unique``
-and runs each of its 21 runs five times in each variant: from the all-zero state, and from the four states
+and runs each of its 22 runs five times in each variant: from the all-zero state, and from the four states
 that ``+verilator+rand+reset+2`` draws with ``+verilator+seed+1`` to ``+verilator+seed+4``. The bench seed stays
-at 1. All 210 runs pass on the current RTL, and the four listed misses, run from the zero state, fail in both
+at 1. All 220 runs pass on the current RTL, and the three listed misses, run from the zero state, fail in both
 variants.
 
 ``make regress-fails`` builds the bench in the fine-gate variant with a copy of the bank whose stage C1 never

@@ -307,9 +307,6 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 - The random-anchor runs `one_bank_random_anchors` and `square_random_anchors` are listed misses with the lane
   buffer above. Their streams take 2,193 to 2,246 and 1,589 to 1,602 cycles against bounds of 2,056 to 2,117 and
   1,517 to 1,532, those of a schedule that evens the loads over four requests.
-- Three words of one bank in turn with a new word every 13th sample take 18,141 samples in 20,000 cycles after a
-  200-cycle block (`hot_three_words_new_words`, a listed miss), on the bank with its path past other addresses'
-  entries. The other 417 pairs of 3 to 24 words and periods of 6 to 24 run at one sample a cycle.
 - The pipeline model checks the credit rule with 2 credits, where the count never falls; a lowered count and its
   refill rest on the RTL's assertion and on reasoning. The bank unit bench does not yet replay the model's three
   new traces (`drain_takes_port`, `yield_keeps_tenure`, `no_credit_cap`) or the three changed ones.
