@@ -248,12 +248,11 @@ What conflicts and back-pressure cost:
   address. On an address whose entry heads the drain order, as a hot address does with ``l2_ready`` high, each
   queued operation leaves on its own, about six cycles apart, and the address's samples wait meanwhile.
 - With ``l2_ready`` high, a sample that finds no entry of its address leaves for L2 without taking one, unless
-  the head of the drain order leaves in the same cycle or holds the sample's address. Behind a head of its
-  address the sample waits for the head to leave once the head has no operation in flight, and takes a new entry
-  before then. After ``l2_ready`` has been low, the rate of one sample a cycle therefore holds again once the
+  the head of the drain order leaves in the same cycle or holds the sample's address; then it takes a new entry.
+  After ``l2_ready`` has been low, the rate of one sample a cycle therefore holds again once the
   entries left from that time have drained.
 - A combine reads its entry from the operand RAM when no other operation of the entry entered the bank's
-  pipeline in the three cycles before it. When the head of the drain order could leave from the RAM in the same
+  pipeline in the five cycles before it. When the head of the drain order could leave from the RAM in the same
   cycle, the combine takes the RAM and the head waits, as long as the head has spent fewer cycles with
   ``l2_ready`` high than the bank holds credits. Otherwise the head leaves and the combine costs its bank one input
   cycle. The bank holds up to 16 credits, and each drain leaves it with four more than it held, less the cycles

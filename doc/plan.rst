@@ -956,18 +956,21 @@ takes the replay's entry while a replay can issue.
 
 With ``l2_ready`` high a sample that misses leaves from the pipeline, as it does on an idle bank, unless the
 drain sends a word in that cycle, which the output register can't take beside it, or the drain-order head holds
-the sample's address, which the sample must not overtake. On the head's address the sample waits for the drain
-once the head has no write in flight after the edge, and before then takes an entry behind the head. After a
-block the drain order therefore empties once the entries left from the block have drained. Before this rule a
-sample took an entry whenever the order was not empty, so the order never emptied while traffic lasted, and with
-words hit in turn every sample needed the read port, as a combine or as a drain, and none was spare. An entry
-behind an idle head renewed itself at every head change, which is why the sample waits there. Behind a head with
-writes in flight, as on a hot address, it takes the entry, since combines on a hot address take their value from
-the pipeline and waiting would cost the cycles of those writes at every head change. The head's tag compare is
-one more AND-OR beside the match, and the wait gates only the allocation.
+the sample's address, which the sample must not overtake; then it takes an entry behind the head. After a block
+the drain order therefore empties once the entries left from the block have drained. Before this rule a sample
+took an entry whenever the order was not empty, so the order never emptied while traffic lasted, and with words
+hit in turn every sample needed the read port, as a combine or as a drain, and none was spare. The head's tag
+compare is one more AND-OR beside the match.
+
+Words hit four or five apart keep an entry each behind the head, since each head's word comes back before the
+head drains. Their combines would read the RAM in every cycle, so stage W's last two writes are kept after it
+with their entry numbers (two 32-bit values and 12 flops), and a combine that finds its entry among the five
+writes in flight or kept takes the youngest value and leaves the port to the drain. A wait of such a sample for
+the head, tried first, broke three words in turn with a new word every 13th sample after a 40-cycle block
+(17,332 samples in 20,000 cycles), since entries taken in drain cycles then renewed the waits.
 
 The operand RAM has one read port. A combine in stage R whose entry value comes from a write in flight (stages C1,
-C2 or W) does not read the RAM. One that does read it takes the port from an eligible drain-order head while the
+C2 or W) or from one of the two kept after W does not read the RAM. One that does read it takes the port from an eligible drain-order head while the
 head has spent fewer port-able cycles than the drain holds credits, and otherwise holds the lookup while the drain
 reads. The drain holds up to 16 credits, and each drain adds four less the port-able cycles its head waited, so a
 head that never yields uses at most its own five cycles and returns the rest. A head therefore waits at most 16

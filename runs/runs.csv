@@ -103,3 +103,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 065,cpa_expander,d0-signoff,0.1006,0.000,0.0061,0,0,3204,25110,c9b8e64
 065,cpa_top,d0-trim,0.0054,0.000,,,0,,,c9b8e64
 065,cpa_top,d0-signoff,0.1511,0.000,0.0061,0,0,1491,9722,c9b8e64
+066,cpa_bank,d0-route-wait,,,,0,140,,,80b95b3
+066,cpa_bank,d0-grt-oram-m5m6-half,,,,22,,,,3ea807c
+066,cpa_bank,d0-route-oram-m6,,,,0,22,,,020ef8e
+066,cpa_bank,d0-grt,-0.0004,-0.0007,,0,,,,f192e1f
+066,cpa_bank,d0-route,,,,0,0,,,f192e1f

@@ -21,9 +21,10 @@ stepping"). It is the stepping to integrate; it is signed off in development run
 
 ## D0 stepping
 
-The current RTL mends six faults found on the built design (design review findings F to J and L) and two stalls
-of the bank's input found after the replay join, each with a test of its own that fails on the RTL before its mend
-and passes now:
+The current RTL mends six faults found on the built design (design review findings F to J and L), two stalls
+of the bank's input found after the replay join and the bank's rate after a block, each with a test of its own
+that fails on the RTL before its mend and passes now, and a rate RAM write at a core reset, which only a deeper
+lane buffer than the RTL's exposed:
 
 - a request accepted while a configuration copy lands no longer mixes two configurations: each request takes
   the whole configuration at the expander's input register and carries it through every later stage;
@@ -35,10 +36,16 @@ and passes now:
 - a hot address runs at one sample a cycle once a block has drained, because a combine that takes its entry value
   from a write in flight no longer gives up a cycle to a drain from the operand RAM (`hot_after_block`,
   `hot_after_block_turns`, `combine_full_count`);
-- a bank hit in random order after a block takes one sample a cycle, because a combine that must read the operand
-  RAM takes the read port from a waiting drain on the drain's credits (`hot_random_after_block`: 4,000 samples in
-  4,000 cycles, 4,751 before; RTL simulation only, see Open items);
+- a bank after a block returns to one sample a cycle once the entries left from the block have drained, whether
+  its words are hit at random or in turn with new words among them: a sample that misses leaves from the
+  pipeline whenever `l2_ready` is high, unless the drain sends a word in that cycle or the drain-order head holds
+  its address, so the drain order empties; a combine that must read the operand RAM takes the read port from a
+  waiting drain on the drain's credits; and a combine takes its entry value from the last two writes as well
+  (`hot_random_after_block`, `hot_turns_new_words`; RTL simulation only, see Open items);
 - `STAT_REQUESTS` and `STAT_RATE_WRITES` count at the request port;
+- a RATE request that the ingress takes at the first edge of a core reset no longer writes its rate RAM word: the
+  write is gated by the expander's reset pin, an edge ahead of its registered reset (the top-level bench's run
+  `reset_core`, seed 6, with an eight-request lane buffer);
 - a chained FADD whose held sum rounds to 2^128 or more, of either sign, ends on the infinity;
 - a register transfer that meets the end of a register reset gets wait states and takes effect.
 
@@ -50,8 +57,9 @@ d0-top`). The partitions' fast views carry each output's early clock-to-output, 
 its clock network under the SDC's 80 ps at SS and its port registers within the port skew limit, the top's tree
 stage buffers far partition outputs at their pins and orders its scan chains by leaf net, and the top's touch-up
 copies a leaf clock driver for far sinks and delays input ports that hold by less than 10 ps (the plan, "D0
-stepping"); in run 065 it copied no driver and delayed one port. In run 065, from a clean checkout with `make
-signoff RECORD=1` (193 minutes, all 25 steps passed), every D0 level reads SIGNOFF PASS with `--record`: the bank at
+stepping"); in run 065 it copied no driver and delayed one port. In run 065, of commit 6746819, before the rate
+mends after a block and the rate RAM's gate, which are not yet laid out as a whole (run 066 took the bank to
+detailed routing; see Open items), from a clean checkout with `make signoff RECORD=1` (193 minutes, all 25 steps passed), every D0 level reads SIGNOFF PASS with `--record`: the bank at
 setup +8.7 ps, hold +3.5 ps and 18.888 mW against its goal of 20.458, and the expander at setup +100.6 ps, hold +6.1
 ps and 45.87 mW against 46.574, both as in run 064; the top at setup +151.1 ps at SS and hold +6.5 ps at FF in
 `func` and +6.1 ps in `shift` (+11.2 at TT, +15.1 at SS), with 124.53 mW against its goal of 132.006. Flat timing of
@@ -294,22 +302,25 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 
 `signoff/pending` is empty. Open items and known limits:
 
-- The drain's read-port credits are in the RTL but not laid out: every D0 figure in this README and in the run
-  records is of the layout of commit 6746819 (run 065), made before them. `make signoff` has not been run on this
-  RTL. Its function checks pass (`signoff run signoff/cpa_bank_d0.toml` and `cpa_top_d0.toml` with
-  `--only design,bench,coverage,mutants`), and so do the bank unit bench and the regression runs.
+- The bank mends of the rate after a block (pipeline path, read-port credits, the two kept writes) and the rate
+  RAM's write gate at a core reset are in the RTL but not laid out as a whole: every D0 figure in this README and
+  in the run records is of the layout of commit 6746819 (run 065), made before them. Run 066 took the bank alone
+  through detailed routing on this RTL, which needed 35% of M6 held back over the operand RAM; `make signoff` has
+  not been run. The function checks pass on this RTL: `signoff run` of `cpa_bank_d0.toml`, `cpa_expander_d0.toml`
+  and `cpa_top_d0.toml` with `--only design,bench,coverage,mutants` (the top with the rate RAM's gate: `design,bench`),
+  the bank unit bench in both clock-gate variants, and `make model`.
 - Requests whose samples fall in one bank still run at 3.2 sample operations a cycle (`one_bank_requests`, 1,250
-  cycles for 1,000 requests, a listed miss in `make regress`), because the lane buffer holds four requests and
-  retires them in order. Eight slots took that input in 1,000 cycles in RTL simulation, but with the credits
-  beside them the top-level bench's run `reset_core`, seed 6, failed (samples of one request after a core reset
-  reached addresses of another tile's rate), while each change alone passed seeds 1 to 16 of that run. The cause
-  was not found, so the deeper buffer is not in the RTL.
-- The random-anchor runs `one_bank_random_anchors` and `square_random_anchors` are listed misses with the lane
-  buffer above. Their streams take 2,193 to 2,246 and 1,589 to 1,602 cycles against bounds of 2,056 to 2,117 and
-  1,517 to 1,532, those of a schedule that evens the loads over four requests.
+  cycles for 1,000 requests), because the lane buffer holds four requests and retires them in order. The
+  random-anchor runs `one_bank_random_anchors` and `square_random_anchors` take 2,193 to 2,246 and 1,589 to 1,602
+  cycles against bounds of 2,056 to 2,117 and 1,517 to 1,532, those of a schedule that evens the loads over four
+  requests. All three are listed misses in `make regress`. The failure of the top-level bench's run `reset_core`,
+  seed 6, that kept eight slots out was a fault of the rate RAM: a RATE request that the ingress took at the first
+  edge of a core reset still wrote its word, because its write was gated by the expander's registered reset, one
+  edge late. The write is now gated by the partition's reset pin. The deeper lane buffer is not in the RTL.
 - The pipeline model checks the credit rule with 2 credits, where the count never falls; a lowered count and its
-  refill rest on the RTL's assertion and on reasoning. The bank unit bench does not yet replay the model's three
-  new traces (`drain_takes_port`, `yield_keeps_tenure`, `no_credit_cap`) or the three changed ones.
+  refill rest on the RTL's assertion and on the bank unit bench's every-cycle check of the credits. No model
+  property measures what the two kept writes buy: the switch that removes them fails only a property whose ghost
+  budget uses the adopted rule, and the rate rests on the regression runs.
 
 - The C0 measures were not judged by a power estimate at placement or after the clock tree before a routed run:
   the clock gates were chosen from the B0 breakdown (run 046), the first C0 partitions went on to routing without
