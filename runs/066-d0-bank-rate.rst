@@ -54,8 +54,8 @@ Function checks on the final RTL
 
 - ``signoff run signoff/cpa_bank_d0.toml --only design,bench,coverage,mutants`` and the same of
   ``cpa_top_d0.toml``: all pass (top bench 13 of 13, 4,000 sample operations a kilocycle, latency 11 cycles).
-- With the rate RAM's write gate at a core reset (commit fe0c21e): ``signoff run`` of ``cpa_expander_d0.toml`` and
-  ``cpa_top_d0.toml``, see the commit's record in the README's open items.
+- With the rate RAM's write gate at a core reset (commit fe0c21e): ``signoff run signoff/cpa_expander_d0.toml
+  --only design,bench,coverage,mutants`` and ``signoff run signoff/cpa_top_d0.toml --only design,bench``: all pass.
 - Bank unit bench in both clock-gate variants: BENCH PASS (24,222 checks).
 - ``make model``: the pipeline model 5,771,273 states in 605 s and the message model 4,005,355 in 279 s, no error;
   every switch fails with its expected property.
