@@ -43,8 +43,10 @@ The third build is of commit f192e1f (no wait; combines take the last two writes
 standard cells (24,807 logic, 3,670 flops, 93 clock gates), 3,347.4 um2 of cell area; the lookup 14,318 cells at
 routing. Placement repair ended at -2.28 ps of total setup slack, the global route at -0.40 ps worst setup on
 its estimates, with no overflow at 37.6% of the resources. The detailed route ended with no violation at its
-seventh iteration (10,843, 2,259, 1,902, 101, 9, 5, 0). Its ECO stage was running when the session's runs
-ended.
+seventh iteration (10,843, 2,259, 1,902, 101, 9, 5, 0). The ECO stage read the routed bank at -32.9 ps
+of worst setup slack, and its log reads +1.16 ps of setup and -1.28 ps of hold on its estimates after the repair;
+its route of the edits ended without violations at the seventh iteration. The trim was running when this record
+was written, and the session's runs end with the session.
 
 .. image:: pictures/cpa_bank_d0_066_5_3_fillcell.png
    :width: 90%
