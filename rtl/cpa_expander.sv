@@ -111,6 +111,7 @@ module cpa_expander
   cpa_expander_rate u_rate (
     .clk               (clk_core),
     .rst_n             (rst_n),
+    .rst_port_n        (rst_core_n),
     `ifdef CPA_FINE_CLOCK_GATES .test_mode (test_mode), `endif
     .input_valid       (input_valid),
     .input_opcode      (input_opcode),

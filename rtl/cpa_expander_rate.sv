@@ -4,6 +4,7 @@ module cpa_expander_rate
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  rst_port_n,         // partition reset pin, an edge ahead of rst_n
   `ifdef CPA_FINE_CLOCK_GATES input logic test_mode, `endif
   input  logic                                  input_valid,
   input  logic [OPCODE_W-1:0]                   input_opcode,
@@ -54,8 +55,10 @@ module cpa_expander_rate
 
   // PIPELINE CONTROL
   assign no_sample = (input_opcode == OP_RATE) | is_reserved_opcode(input_opcode);
-  // A RATE request that a reset catches in the input register is dropped without writing.
-  assign rate_write = rst_n & input_valid & (input_opcode == OP_RATE);
+  // A RATE request that a reset catches in the input register is dropped without writing. The write is gated by
+  // the reset pin and not by rst_n, because the ingress can take a request at the first edge after the unit's
+  // reset falls, and that request reaches this register an edge before rst_n does.
+  assign rate_write = rst_port_n & input_valid & (input_opcode == OP_RATE);
   assign rate_free = ~rate_valid | rate_leave;
   assign lookup_leave = lookup_valid_q & rate_free;
   assign lookup_free = ~lookup_valid_q | lookup_leave;
