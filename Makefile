@@ -286,12 +286,12 @@ unit:
 # from all-zero flops and memories, and once from each state that REGRESS_STATE_SEEDS draws, since the design must
 # work from any power-up state. Every run is printed, and the target fails after the last one if any failed.
 REGRESS_TESTS := config_spp config_pitch config_reset combine_ten combine_stream combine_store combine_full_count \
-  join_wait_other_address hot_after_block hot_after_block_turns hot_random_after_block \
+  join_wait_other_address hot_after_block hot_after_block_turns hot_random_after_block one_bank_requests \
   statistics_stall statistics_stall_rate fadd_threshold fadd_double ahb_reset_write
 # Listed misses: runs that fail on the current RTL. They still run, and a miss that passes fails the target until it
-# is moved to the list above. one_bank_requests needs the deeper lane buffer, which is not in this RTL (README, open
-# items). The two hot runs over several classes end 6 cycles over their bound at one slice, not yet diagnosed.
-REGRESS_MISSES := hot_random_classes_after_block hot_random_four_banks one_bank_requests
+# is moved to the list above. The two hot runs over several classes end 2 or 3 cycles over their bound at the
+# slices, not yet diagnosed.
+REGRESS_MISSES := hot_random_classes_after_block hot_random_four_banks
 REGRESS_STATE_SEEDS := 1 2 3 4
 REGRESS_FILES = $(call level_files,cpa_top)
 

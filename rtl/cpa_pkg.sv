@@ -6,7 +6,8 @@ package cpa_pkg;
   localparam int ENTRY_W = $clog2(PENDING_ENTRIES);
   localparam int BANKS = 4;
   localparam int SAMPLE_CREDITS = 8;          // bank input FIFO depth
-  localparam int LANE_REQUESTS = 4;           // expanded requests in the lane buffer
+  localparam int LANE_REQUESTS = 8;           // expanded requests in the lane buffer
+  localparam int LANE_QUEUE = 4;              // sample masks queued for each bank lane
   localparam int MAX_SAMPLES = 64;
 
   // WORD WIDTHS
