@@ -577,6 +577,41 @@ module cpa_expander_tb;
       wait_idle(1000);
     end
 
+    // Nor does one taken an edge earlier, while the reset pin is still high. At the top this is a request that
+    // the ingress took at the first edge after the unit's reset fell.
+    configure(30'h0000_0000, 16'd64, 2'd0, 3'd3);
+    begin
+      logic [3:0] kept [8];
+      logic [31:0] rates;
+      int unsigned taken;
+      for (int index = 0; index < 8; index++) begin
+        kept[index] = rate_table[8 + index];
+        rates[4 * index +: 4] = ~kept[index];
+      end
+      @(posedge clk_core);
+      taken = accepted;
+      req_valid <= 1'b1;
+      req_data <= request(RATE, rates, 64, 0, '1);
+      @(posedge clk_core);
+      rst_core_n <= 1'b0;
+      #0.1;
+      if (accepted != taken + 1) begin
+        fail("RATE request before the reset was not taken");
+      end
+      repeat (32) @(posedge clk_core);
+      for (int index = 0; index < 8; index++) begin
+        rate_table[8 + index] = kept[index];
+      end
+      clear_banks();
+      accepted--;
+      rst_core_n <= 1'b1;
+      repeat (4) @(posedge clk_core);
+      for (int index = 0; index < 8; index++) begin
+        to_send.push_back(request(4'd0, index, 64 + 8 * index, 0, '1));
+      end
+      wait_idle(1000);
+    end
+
     // throughput with credits returned at once
     for (int bank = 0; bank < BANKS; bank++) begin
       drain_percent[bank] = 100;
