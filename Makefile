@@ -347,13 +347,20 @@ regress-fails:
 # FLOORPLAN AND SCAN TARGETS
 # The check runs on each placed partition, and must fail on the bad input that tests/cases makes from the bank.
 .PHONY: bank-floorplan-check expander-floorplan-check floorplan-check-fails
+# Listed misses of each level and stepping: targets that the layout misses, printed as MISS by the check.
+# cpa_bank, D0: the outline is the base stepping's (die area held by the sign-off goals), and D0's bank holds more
+# logic (read-port credits, pipeline path, two kept writes), so its cells start at 58% of the free core and reach
+# about 63% once placed, over the 54% start and its allowance of 8 points.
+FLOORPLAN_MISSES_cpa_bank_D0 := utilization
+
 bank-floorplan-check: $(FLOW_BUILD)/cpa_bank/place.done
 	LEVEL=cpa_bank ODB=$(call results,cpa_bank)/3_place.odb FLOW_CONFIG=flow/cpa_bank/config.mk \
-	  openroad -exit -no_init -no_splash flow/check_floorplan.tcl
+	  LISTED_MISSES='$(FLOORPLAN_MISSES_cpa_bank_$(STEPPING))' openroad -exit -no_init -no_splash flow/check_floorplan.tcl
 
 expander-floorplan-check: $(FLOW_BUILD)/cpa_expander/place.done
 	LEVEL=cpa_expander ODB=$(call results,cpa_expander)/3_place.odb FLOW_CONFIG=flow/cpa_expander/config.mk \
-	  openroad -exit -no_init -no_splash flow/check_floorplan.tcl
+	  LISTED_MISSES='$(FLOORPLAN_MISSES_cpa_expander_$(STEPPING))' openroad -exit -no_init -no_splash \
+	  flow/check_floorplan.tcl
 
 floorplan-check-fails: $(FLOW_BUILD)/cpa_bank/place.done
 	mkdir -p build/bad_input
@@ -365,6 +372,15 @@ floorplan-check-fails: $(FLOW_BUILD)/cpa_bank/place.done
 	grep -q 'FAIL top routing layer M7' build/bad_input/check.log
 	grep -q 'orientation R180' build/bad_input/check.log
 	grep -q 'l2_data\[5\] is on the west edge' build/bad_input/check.log
+	ODB=$(call results,cpa_bank)/3_place.odb OUT=$(CURDIR)/build/bad_input/bank_thinned.odb \
+	  openroad -exit -no_init -no_splash tests/cases/floorplan_thinned.tcl
+	! LEVEL=cpa_bank ODB=build/bad_input/bank_thinned.odb FLOW_CONFIG=flow/cpa_bank/config.mk LISTED_MISSES=utilization \
+	  openroad -exit -no_init -no_splash flow/check_floorplan.tcl > build/bad_input/check_listed.log 2>&1
+	grep -q '^FAIL utilization 54.0% .*is a listed miss' build/bad_input/check_listed.log
+	$(if $(FLOORPLAN_MISSES_cpa_bank_$(STEPPING)),! LEVEL=cpa_bank ODB=$(call results,cpa_bank)/3_place.odb \
+	  FLOW_CONFIG=flow/cpa_bank/config.mk LISTED_MISSES= openroad -exit -no_init -no_splash flow/check_floorplan.tcl \
+	  > build/bad_input/check_unlisted.log 2>&1)
+	$(if $(FLOORPLAN_MISSES_cpa_bank_$(STEPPING)),grep -q '^FAIL utilization' build/bad_input/check_unlisted.log)
 	@echo "floorplan check failed on the bad input, as it must"
 
 include flow/pictures.mk

@@ -11,6 +11,30 @@ proc pass {message} {
   puts "ok   $message"
 }
 
+# LISTED MISSES
+# LISTED_MISSES names the targets that the level is known to miss (the Makefile gives the reason). Such a target's
+# failure is printed as MISS and does not fail the check, and a listed target that is met fails it, so that the
+# list stays true.
+set listed_misses [expr {[info exists ::env(LISTED_MISSES)] ? $::env(LISTED_MISSES) : {}}]
+
+proc miss_or_fail {target message} {
+  global listed_misses
+  if {$target in $listed_misses} {
+    puts "MISS $message (listed miss)"
+  } else {
+    fail $message
+  }
+}
+
+proc pass_unless_listed {target message} {
+  global listed_misses
+  if {$target in $listed_misses} {
+    fail "$message, but $target is a listed miss: take it off the list"
+  } else {
+    pass $message
+  }
+}
+
 # TARGETS
 set targets {
   cpa_bank     {utilization 54 chains 8 top_layer M6 east {l2_*}}
@@ -135,10 +159,11 @@ foreach inst [$block getInsts] {
 set free_area [expr {[$core dx] * double([$core dy]) - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set planned [dict get $target utilization]
+set text "utilization [format %.1f $utilization]% against a start of $planned% (allowed $planned-3 to $planned+8)"
 if {$utilization < $planned - 3.0 || $utilization > $planned + 8.0} {
-  fail "utilization [format %.1f $utilization]% against a start of $planned% (allowed $planned-3 to $planned+8)"
+  miss_or_fail utilization $text
 } else {
-  pass "utilization [format %.1f $utilization]% against a start of $planned%"
+  pass_unless_listed utilization $text
 }
 
 # PIN SIDES
