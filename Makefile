@@ -288,13 +288,11 @@ unit:
 REGRESS_TESTS := config_spp config_pitch config_reset combine_ten combine_stream combine_store combine_full_count \
   join_wait_other_address hot_after_block hot_after_block_turns hot_random_after_block \
   hot_random_classes_after_block hot_random_four_banks hot_turns_new_words hot_turns_new_words_more \
-  hot_random_new_words hot_three_words_new_words one_bank_requests \
+  hot_random_new_words hot_three_words_new_words one_bank_requests one_bank_random_anchors square_random_anchors \
   statistics_stall statistics_stall_rate fadd_threshold fadd_double ahb_reset_write
 # Listed misses: runs that fail on the current RTL. They still run, and a miss that passes fails the target until it
 # is moved to the list above.
-# one_bank_random_anchors, square_random_anchors: the lane buffer is too shallow to even out the loads of requests
-# whose samples fall in one or two banks at random anchors.
-REGRESS_MISSES := one_bank_random_anchors square_random_anchors
+REGRESS_MISSES :=
 REGRESS_STATE_SEEDS := 1 2 3 4
 REGRESS_FILES = $(call level_files,cpa_top)
 
@@ -347,11 +345,13 @@ regress-fails:
 # FLOORPLAN AND SCAN TARGETS
 # The check runs on each placed partition, and must fail on the bad input that tests/cases makes from the bank.
 .PHONY: bank-floorplan-check expander-floorplan-check floorplan-check-fails
-# Listed misses of each level and stepping: targets that the layout misses, printed as MISS by the check.
-# cpa_bank, D0: the outline is the base stepping's (die area held by the sign-off goals), and D0's bank holds more
-# logic (read-port credits, pipeline path, two kept writes), so its cells start at 58% of the free core and reach
-# about 63% once placed, over the 54% start and its allowance of 8 points.
+# Listed misses of each level and stepping: targets that the layout misses, printed as MISS by the check. D0 keeps
+# B0's outline, whose die areas the sign-off goals hold, and its partitions hold more logic than the first
+# implementation for which the specification gives the starting utilizations: the bank's read-port credits,
+# pipeline path and kept writes, and the expander's eight-request lane buffer. Their cells fill 58.0% and 56.3% of
+# the free core at the floorplan and 62.7% and 60.8% once placed (run 067), over the allowance of 8 points.
 FLOORPLAN_MISSES_cpa_bank_D0 := utilization
+FLOORPLAN_MISSES_cpa_expander_D0 := utilization
 
 bank-floorplan-check: $(FLOW_BUILD)/cpa_bank/place.done
 	LEVEL=cpa_bank ODB=$(call results,cpa_bank)/3_place.odb FLOW_CONFIG=flow/cpa_bank/config.mk \

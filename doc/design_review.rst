@@ -37,8 +37,11 @@ First review
      - Expander lanes tied to one request halve throughput: a 2x2 pixel at one sample puts two samples on each
        of two banks.
      - serious
-     - A lane buffer of four requests with a read pointer for each bank lane.
-     - bench run ``workload`` (figure ``sample_ops_per_kcycle``)
+     - A lane buffer of eight requests, each freed once every bank lane has finished it, in any order, and a
+       queue of four requests' sample masks for each bank lane (D0; A0 to C1 hold four requests and free them
+       in order, so requests whose samples fall in one bank run at 3.2 a cycle).
+     - bench run ``workload`` (figure ``sample_ops_per_kcycle``); regression runs ``one_bank_requests``,
+       ``one_bank_random_anchors`` and ``square_random_anchors``
    * - 4
      - One read port for hits and drains: after a long L2 stall a hot stream wins the port every cycle and
        nothing drains.

@@ -230,7 +230,10 @@ Throughput and latency
 
 The request port takes one request a cycle. Each bank takes one sample operation a cycle, four in all, for
 traffic with ``l2_ready`` high and without class conflicts on one address. At least four samples a request are
-needed on average to reach four a cycle.
+needed on average to reach four a cycle, and each bank must receive a quarter of the samples of every four
+consecutive requests. Where the banks' loads even out only over longer runs of requests, the busiest bank sets the
+rate. The expander's lane buffer holds eight requests and frees each, in any order, once every bank lane has
+finished it; each lane queues the samples of up to four requests in request order.
 
 From the edge at which a request is accepted at ``req_ready`` to the edge at which an L2 slice takes its first
 sample operation, at most 15 ``clk_core`` cycles pass when the unit is idle and ``l2_ready`` is high.
@@ -259,10 +262,9 @@ What conflicts and back-pressure cost:
   with ``l2_ready`` high that its head waited.
 - While ``l2_ready[k]`` is low, bank k combines or holds up to ``PENDING_ENTRIES`` (32) addresses. A sample that
   needs a new entry while the table is full, or a place in the conflict queue while it is full, waits at the
-  bank's input, and the samples behind it wait too. Its lane in the expander then stops once its queue is full,
-  and ``req_ready`` falls once the lane buffer holds four requests that this lane has not finished. Requests
-  leave the lane buffer in order, so a request stays in it until every lane has finished it and the requests
-  before it.
+  bank's input, and the samples behind it wait too. Its lane in the expander then stops, and ``req_ready`` falls
+  once the lane holds four requests' samples that it has not begun, or once all eight requests of the lane buffer
+  wait for some lane.
 - With ``l2_ready[k]`` held high, every entry of bank k reaches the L2 port within ``6 * PENDING_ENTRIES`` cycles
   of its allocation, or of the rise of ``l2_ready[k]`` for an entry allocated while it was low.
 
@@ -325,7 +327,8 @@ Both clocks run throughout a reset. A reset of one domain alone leaves the other
 
 - Every request, sample and pending operation in the core domain is discarded, the statistic counters clear,
   and the core copy of the configuration returns to its reset value. The rate RAMs keep their contents. A RATE
-  request that has not yet written its RAM word when the reset arrives is discarded like any other request.
+  request that has not yet written its RAM word when ``rst_core_n`` falls is discarded like any other request:
+  the RAMs take no write at a ``clk_core`` edge at which ``rst_core_n`` is low.
   Requests pass the rate RAMs in order, so after a core reset software writes again every rate that it sent after
   its last request known to have reached L2.
 - ``req_ready`` and every ``l2_valid`` bit are low from the second ``clk_core`` edge after ``rst_core_n`` falls

@@ -262,8 +262,8 @@ whole configuration once, at edge 1, and the later stages read only the copy tha
 - Each lane-buffer slot holds the request's pitch and three times the pitch, formed as the slot is written. The
   lane pick at edge 5 selects among them by row step.
 
-This adds 218 flops to the expander (48 in the input register, 18 in the lookup stage, 16 in the rate register
-and 34 in each of the four slots) and removes the shared three-pitch register (18). The lane pick loop itself is
+This adds 354 flops to the expander (48 in the input register, 18 in the lookup stage, 16 in the rate register
+and 34 in each of the eight lane-buffer slots) and removes the shared three-pitch register (18). The lane pick loop itself is
 unchanged, and its row offset still selects among register outputs, now picked by the lane's own slot number.
 
 Scan
@@ -986,6 +986,23 @@ tree therefore takes no non-default rule, and its global route keeps no tracks o
 (``flow/cpa_bank/route_pre.tcl``), against 15% and 50% in the flow. On the current RTL the bank's global route
 then clears in 2 extra iterations, and its routing, the ECO stage's fresh routing included, ends without
 violations (run 063).
+
+Lane buffer and rate RAM write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+D0's lane buffer holds eight requests (``LANE_REQUESTS``) and frees each, in any order, once every bank lane has
+taken its samples and no lane still picks from it. Each lane keeps a queue of up to four sample masks
+(``LANE_QUEUE``) with their slot numbers in request order, so the samples of one bank keep their order. A request
+leaves the rate register when a slot is free and no lane's queue is full, also when it has no samples for the full
+lane, so that the leave does not wait for the masks. A lane with an empty queue takes a new request's mask as the
+slot is written, so an idle unit's latency stays at 11 cycles. With four requests freed in order, a request whose
+four samples fall in one bank held the head for its four picks while the three behind it filled the other slots,
+and 1x4 pixels with anchors in turn ran at 3.2 samples a cycle (1,250 cycles for 1,000 requests). In C0's fine
+clock gates each of the eight slots and each queue entry has its own gate, which opens only on its write.
+
+The rate RAMs' write is gated by the expander's ``rst_core_n`` pin, not by its registered reset. The ingress can
+take a request at the first edge after the reset falls, and that request reaches the rate register an edge before
+the registered reset, so a RATE request taken then wrote its word, although the interface discards it.
 
 Top flow
 ~~~~~~~~

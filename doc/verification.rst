@@ -474,8 +474,8 @@ both variants:
 ``make regress`` also holds ``hot_random_after_block`` (16 words of one slice hit in random order after a 200-cycle
 block; 4,000 samples must take 4,000 cycles, 2 cycles of margin at the port and 4 at the slice), which came with the
 read-port credits, and the throughput runs from ``hot_random_classes_after_block`` on in the table, which are
-described under Throughput runs. Runs that fail on the current RTL are listed misses, which the target runs and
-expects to fail (README, Open items).
+described under Throughput runs. A run that fails on the current RTL would be a listed miss, which the target
+runs and expects to fail; none is listed now.
 
 ================================== ============================================================================
 run                                what it checks
@@ -519,10 +519,9 @@ run                                what it checks
 ``hot_three_words_new_words``      (3, 13) in turn, after the block and from rest
 ``one_bank_requests``              1x4 tiles at pitch 4096, anchors x = 0 to 1,199 in turn; the 1,000 requests from
                                    the 100th in 1,000 cycles, 2 cycles of margin at the port and 4 at each slice
-                                   (listed miss)
 ``one_bank_random_anchors``        the same tiles at three draws of random anchors; each stream within the
-                                   four-request schedule plus 15 cycles (listed miss)
-``square_random_anchors``          the same for 2x2 tiles (listed miss)
+                                   four-request schedule plus 15 cycles
+``square_random_anchors``          the same for 2x2 tiles
 ================================== ============================================================================
 
 ``statistics_stall`` uses the literal input of the finding, where the port stops on a one-sample request, so the
@@ -649,14 +648,14 @@ bank's samples of those requests.
 
 We ran the runs on four RTLs: commit 6746819 (before the read-port credits, only the two re-timed runs), commit
 0a9f4dd (with the credits), commit 80b95b3, which adds the bank's pipeline path past other addresses' entries, and
-the current RTL (f192e1f), in which a sample no longer waits behind the head and a combine also takes the values of
-the last two writes. None has a deeper lane buffer. The figures are the samples at the slice in the window, with
+commit f192e1f, in which a sample no longer waits behind the head and a combine also takes the values of the last
+two writes. None has the deeper lane buffer of the current RTL. The figures are the samples at the slice in the window, with
 the requests at the port where those fall short (zero state, bench seed 1). Figures without "fails" pass. On
-80b95b3 and on the current RTL ``make regress`` gave the same figures in both variants and from the four drawn
+80b95b3 and on f192e1f ``make regress`` gave the same figures in both variants and from the four drawn
 power-up states.
 
 =================================== ==================== ==================== ==================== ================
-run                                 6746819              0a9f4dd              80b95b3              current RTL
+run                                 6746819              0a9f4dd              80b95b3              f192e1f
 =================================== ==================== ==================== ==================== ================
 ``hot_random_classes_after_block``  17,736 (port         20,000 to 20,001     20,000               20,000
                                     17,735), fails
@@ -675,24 +674,33 @@ run                                 6746819              0a9f4dd              80
                                                                               from rest, fails
 =================================== ==================== ==================== ==================== ================
 
-The random-anchor runs give the same figures on 0a9f4dd, 80b95b3 and the current RTL, since none has the deeper lane
-buffer, and all three runs fail there:
+The lane buffer of the current RTL holds eight requests, freed in any order, with a queue of four requests'
+sample masks for each lane. The runs that failed before it pass now (zero state, bench seed 1; ``make regress``
+gave the same figures from the four drawn power-up states). The bench also prints the schedule of the
+interface's lane buffer with no cycle of its own (eight requests, four not begun in any lane), which bounds
+nothing:
 
-=========================== =============================== =============================== ========================
-run                         stream cycles (bound)           busiest bank, stream            1,000 requests from the
-                                                                                            100th (busiest bank)
-=========================== =============================== =============================== ========================
-``one_bank_requests``       port and each slice 1,250       --                              1,250 (1,000)
-                            (1,002 and 1,004)
-``one_bank_random_anchors`` 2,193 to 2,246 (2,056 to        1,212 to 1,240                  1,821 to 1,870 (1,012
-                            2,117)                                                          to 1,028)
-``square_random_anchors``   1,589 to 1,602 (1,517 to        1,202 to 1,210                  1,322 to 1,332 (1,006
-                            1,532)                                                          to 1,010)
-=========================== =============================== =============================== ========================
+=========================== ====================== ======================= ===================== ====================
+run                         0a9f4dd to f192e1f:    current RTL: stream     busiest bank, stream  1,000 requests from
+                            stream cycles (bound)  cycles (lane-buffer                           the 100th, now
+                                                   schedule)                                     (busiest bank)
+=========================== ====================== ======================= ===================== ====================
+``one_bank_requests``       port and each slice    port and each slice     --                    1,000 (1,000)
+                            1,250 (1,002 and        1,000
+                            1,004), fails
+``one_bank_random_anchors`` 2,193 to 2,246 (2,056  1,550 to 1,598 (1,478   1,212 to 1,240        1,292 to 1,336
+                            to 2,117), fails       to 1,528)                                     (1,012 to 1,028)
+``square_random_anchors``   1,589 to 1,602 (1,517  1,373 to 1,400 (1,359   1,202 to 1,210        1,133 to 1,166
+                            to 1,532), fails       to 1,387)                                     (1,006 to 1,010)
+=========================== ====================== ======================= ===================== ====================
 
 The four-request schedule loses 816 to 905 cycles against the busiest bank for the 1x4 streams and 307 to 330 for
-the 2x2 streams, so this reading of the rule is loose. A tighter bound needs the specification to state over how
-many requests the loads must even out.
+the 2x2 streams, so the bound of the random-anchor runs is loose. The current RTL runs 57 to 72 cycles over the
+lane-buffer schedule on the 1x4 streams and 11 to 14 on the 2x2 streams. From the retire rule, not from a trace,
+we put this down to a request also holding its place in the cycle of its write and until its last pick has left
+the pick register. Its 1x4 streams stay 310 to 386
+cycles over the busiest bank, whose samples come in runs of four that the other banks cannot even out within
+eight requests.
 
 Before choosing the pairs of ``hot_turns_new_words_more`` we swept all 418 pairs of 3 to 24 words and periods of 6
 to 24 in turn after the block, with a scratch copy of the bench that runs one pair, which is not kept. We also ran

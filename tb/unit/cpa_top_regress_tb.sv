@@ -2030,6 +2030,8 @@ module cpa_top_regress_tb;
   // busiest bank is what that schedule loses on the stream, plus the latency bound for the path from the port to
   // the slice, which the schedule leaves out.
   localparam int EVEN_REQUESTS = 4;
+  localparam int BUFFER_SLOTS = 8;
+  localparam int BUFFER_QUEUE = 4;
   localparam int UNEVEN_DRAWS = 3;
 
   typedef bit [31:0] load_list_t[$];       // samples of each request by bank, a byte each
@@ -2107,6 +2109,87 @@ module cpa_top_regress_tb;
     return last_cycle - first_cycle;
   endfunction
 
+  // The lane buffer that the interface states (Throughput and latency), with no cycle of its own: the port takes a
+  // request a cycle while fewer than `slots` requests wait for some lane and no lane holds `queue` requests with
+  // samples that it has not begun; each lane takes one sample a cycle in request order. Cycles from the first
+  // request taken to the last sample taken by a lane. It is printed as a figure beside the stream and bounds
+  // nothing; the verification notes compare the RTL's streams with it.
+  function automatic int buffer_schedule(load_list_t loads, int slots, int queue);
+    int left[];
+    int next[4];
+    int taken;
+    int finished;
+    int waiting;
+    int unbegun;
+    bit room;
+    int cycle;
+    int first_cycle;
+    int last_cycle;
+
+    left = new[4 * loads.size()];
+    foreach (loads[i]) begin
+      for (int k = 0; k < 4; k++) begin
+        left[4 * i + k] = int'(loads[i][8*k +: 8]);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      next[k] = 0;
+    end
+    taken = 0;
+    finished = 0;
+    cycle = 0;
+    first_cycle = -1;
+    last_cycle = 0;
+    while (finished < loads.size()) begin
+      cycle++;
+
+      // each lane takes a sample of the requests already taken
+      for (int k = 0; k < 4; k++) begin
+        while (next[k] < taken && left[4 * next[k] + k] == 0) begin
+          next[k]++;
+        end
+        if (next[k] < taken) begin
+          left[4 * next[k] + k]--;
+          last_cycle = cycle;
+        end
+      end
+
+      // requests that some lane has not finished, and each lane's requests not begun
+      while (finished < taken && left[4 * finished] == 0 && left[4 * finished + 1] == 0 &&
+             left[4 * finished + 2] == 0 && left[4 * finished + 3] == 0) begin
+        finished++;
+      end
+      if (finished == loads.size()) begin
+        break;
+      end
+      waiting = 0;
+      for (int i = finished; i < taken; i++) begin
+        if (left[4 * i] != 0 || left[4 * i + 1] != 0 || left[4 * i + 2] != 0 || left[4 * i + 3] != 0) begin
+          waiting++;
+        end
+      end
+      room = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        unbegun = 0;
+        for (int i = next[k]; i < taken; i++) begin
+          if (left[4 * i + k] != 0 && left[4 * i + k] == int'(loads[i][8*k +: 8])) begin
+            unbegun++;
+          end
+        end
+        if (unbegun >= queue) begin
+          room = 1'b0;
+        end
+      end
+      if (taken < loads.size() && waiting < slots && room) begin
+        if (first_cycle < 0) begin
+          first_cycle = cycle;
+        end
+        taken++;
+      end
+    end
+    return last_cycle - first_cycle;
+  endfunction
+
   // Anchors x from 0 to 4,095 and y from 0 to 1,023 at random, ADD 1 with full coverage.
   task automatic uneven_streams(string run, bit [3:0] rate);
     bit [127:0] requests[$];
@@ -2116,6 +2199,7 @@ module cpa_top_regress_tb;
     int busiest;
     int busiest_window;
     int schedule;
+    int buffer;
     string text;
 
     bring_up(rate, 32'd0, 32'd4096, 32'h40);
@@ -2138,11 +2222,12 @@ module cpa_top_regress_tb;
       end
       loads = bank_loads(layout, requests);
       schedule = even_schedule(loads, EVEN_REQUESTS);
+      buffer = buffer_schedule(loads, BUFFER_SLOTS, BUFFER_QUEUE);
 
-      text = {text, $sformatf("; draw %0d: stream %0d cycles, busiest bank %0d samples, bound %0d (margin %0d); %0d requests from the %0dth %0d cycles, busiest bank %0d samples",
+      text = {text, $sformatf("; draw %0d: stream %0d cycles, busiest bank %0d samples, bound %0d (margin %0d), lane-buffer schedule %0d; %0d requests from the %0dth %0d cycles, busiest bank %0d samples",
                               d, result.stream_cycles, busiest, schedule + LATENCY_BOUND,
-                              schedule + LATENCY_BOUND - busiest, ONE_BANK_WINDOW, ONE_BANK_SKIP, result.port_cycles,
-                              busiest_window)};
+                              schedule + LATENCY_BOUND - busiest, buffer, ONE_BANK_WINDOW, ONE_BANK_SKIP,
+                              result.port_cycles, busiest_window)};
       if (result.stream_cycles < busiest) begin
         fail($sformatf("bench: draw %0d takes %0d cycles, fewer than the %0d samples of its busiest bank", d,
                        result.stream_cycles, busiest));
