@@ -524,6 +524,15 @@ What D0 changes at the ports (interface specification):
   class, behind waiting operations or at a full count. A waiting operation combines into its entry where it can,
   only samples that hit its entry wait behind it, and the address combines again once its waiting operations have
   left. A hot address takes one sample a cycle once a block has drained.
+- A bank returns to one sample a cycle once the entries left from a block have drained, with its words hit at
+  random or in turn and new words among them.
+- Requests whose samples fall in one bank run at one request a cycle: four sample operations a cycle need each bank
+  to receive a quarter of the samples of every four consecutive requests, where A0 to C1 give 3.2 a cycle on
+  1x4 pixels with anchors in turn.
+- A RATE request is never written at a ``clk_core`` edge at which ``rst_core_n`` is low. The RTL of A0 to C1 gates
+  that write by the expander's registered reset, an edge later, so one taken at the first edge of a core reset
+  can be written there; software that writes its rates again after a core reset, as the interface asks, writes
+  that word again too.
 - A FADD fold whose running sum reaches the overflow threshold ends on the infinity of its sign.
 
 Errata of A0 to C1 that D0 mends, found on the built design (design review findings F to L):
