@@ -728,7 +728,7 @@ Power-up state
 
 Verilator starts every flop and memory word at zero unless told otherwise, and a register that is never loaded
 then reads as a steady zero. ``make regress`` therefore builds the regression bench with ``--x-initial unique``
-and runs each of its 22 runs five times in each variant: from the all-zero state, and from the four states
+and runs each of its 25 runs five times in each variant: from the all-zero state, and from the four states
 that ``+verilator+rand+reset+2`` draws with ``+verilator+seed+1`` to ``+verilator+seed+4``. The bench seed stays
 at 1. All 220 runs pass on the current RTL, and the three listed misses, run from the zero state, fail in both
 variants.

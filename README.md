@@ -74,8 +74,11 @@ their own commits: A0, B0 and C0 at release 1.2 (fe1b10e), C1 at 91aea6c. Their 
 and `make release-compare-fails` serve release 1.2's build folder at its commit.
 
 `make unit` runs the unit benches and `make regress` the regression runs of the whole unit at its ports, with and
-without the fine clock gates: fifteen runs, one for each input that showed a fault, and the throughput runs. Twelve
-of the fifteen failed on the RTL of A0 to C1, and the three added in run 063 failed on the RTL of run 062. Each run starts from all-zero flops
+without the fine clock gates: fifteen runs, one for each input that showed a fault, and ten throughput runs. Twelve
+of the fifteen failed on the RTL of A0 to C1, and the three added in run 063 failed on the RTL of run 062; of the
+throughput runs, eight failed on the RTL before their mend; `hot_random_new_words`, the random-order form of the
+in-turn inputs, passed there too, and `hot_three_words_new_words` guards against the loss of a rejected first form
+of the bank's mend (Verification, Throughput runs). Each run starts from all-zero flops
 and memories and from four power-up states that the simulator draws, and `make regress-fails` shows the drawn states
 catching a bank stage register that is never loaded.
 
