@@ -17,21 +17,17 @@ proc pass {message} {
 # list stays true.
 set listed_misses [expr {[info exists ::env(LISTED_MISSES)] ? $::env(LISTED_MISSES) : {}}]
 
-proc miss_or_fail {target message} {
+proc judge {target met message} {
   global listed_misses
-  if {$target in $listed_misses} {
+  set listed [expr {$target in $listed_misses}]
+  if {$met && $listed} {
+    fail "$message, but $target is a listed miss: take it off the list"
+  } elseif {$met} {
+    pass $message
+  } elseif {$listed} {
     puts "MISS $message (listed miss)"
   } else {
     fail $message
-  }
-}
-
-proc pass_unless_listed {target message} {
-  global listed_misses
-  if {$target in $listed_misses} {
-    fail "$message, but $target is a listed miss: take it off the list"
-  } else {
-    pass $message
   }
 }
 
@@ -160,11 +156,7 @@ set free_area [expr {[$core dx] * double([$core dy]) - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set planned [dict get $target utilization]
 set text "utilization [format %.1f $utilization]% against a start of $planned% (allowed $planned-3 to $planned+8)"
-if {$utilization < $planned - 3.0 || $utilization > $planned + 8.0} {
-  miss_or_fail utilization $text
-} else {
-  pass_unless_listed utilization $text
-}
+judge utilization [expr {$utilization >= $planned - 3.0 && $utilization <= $planned + 8.0}] $text
 
 # PIN SIDES
 set east_patterns [dict get $target east]

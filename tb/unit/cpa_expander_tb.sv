@@ -243,6 +243,47 @@ module cpa_expander_tb;
   endfunction
 
   // Waits for every expected sample, then watches a quiet period for stray ones.
+  // A RATE request that inverts the rates of tiles 8 to 15 is taken as rst_core_n falls (at the same edge, or the
+  // edge before with `early`); the reset must discard it, so the tiles keep their rates, which the requests after
+  // the reset read back.
+  task automatic rate_at_reset(input bit early);
+    logic [3:0] kept [8];
+    logic [31:0] rates;
+    int unsigned taken;
+    configure(30'h0000_0000, 16'd64, 2'd0, 3'd3);
+    for (int index = 0; index < 8; index++) begin
+      kept[index] = rate_table[8 + index];
+      rates[4 * index +: 4] = ~kept[index];
+    end
+    @(posedge clk_core);
+    taken = accepted;
+    req_valid <= 1'b1;
+    req_data <= request(RATE, rates, 64, 0, '1);
+    if (!early) begin
+      rst_core_n <= 1'b0;
+    end
+    @(posedge clk_core);
+    if (early) begin
+      rst_core_n <= 1'b0;
+    end
+    #0.1;
+    if (accepted != taken + 1) begin
+      fail(early ? "RATE request before the reset was not taken" : "RATE request at reset was not taken");
+    end
+    repeat (32) @(posedge clk_core);
+    for (int index = 0; index < 8; index++) begin
+      rate_table[8 + index] = kept[index];
+    end
+    clear_banks();
+    accepted--;
+    rst_core_n <= 1'b1;
+    repeat (4) @(posedge clk_core);
+    for (int index = 0; index < 8; index++) begin
+      to_send.push_back(request(4'd0, index, 64 + 8 * index, 0, '1));
+    end
+    wait_idle(1000);
+  endtask
+
   task automatic wait_idle(input int limit);
     int steps;
     steps = 0;
@@ -543,74 +584,11 @@ module cpa_expander_tb;
     random_traffic(400);
     wait_idle(100000);
 
-    // A RATE request taken at the edge where the reset reaches the partition does not write.
-    configure(30'h0000_0000, 16'd64, 2'd0, 3'd3);
-    begin
-      logic [3:0] kept [8];
-      logic [31:0] rates;
-      int unsigned taken;
-      for (int index = 0; index < 8; index++) begin
-        kept[index] = rate_table[8 + index];
-        rates[4 * index +: 4] = ~kept[index];
-      end
-      @(posedge clk_core);
-      taken = accepted;
-      req_valid <= 1'b1;
-      req_data <= request(RATE, rates, 64, 0, '1);
-      rst_core_n <= 1'b0;
-      @(posedge clk_core);
-      #0.1;
-      if (accepted != taken + 1) begin
-        fail("RATE request at reset was not taken");
-      end
-      repeat (32) @(posedge clk_core);
-      for (int index = 0; index < 8; index++) begin
-        rate_table[8 + index] = kept[index];
-      end
-      clear_banks();
-      accepted--;
-      rst_core_n <= 1'b1;
-      repeat (4) @(posedge clk_core);
-      for (int index = 0; index < 8; index++) begin
-        to_send.push_back(request(4'd0, index, 64 + 8 * index, 0, '1));
-      end
-      wait_idle(1000);
-    end
-
-    // Nor does one taken an edge earlier, while the reset pin is still high. At the top this is a request that
-    // the ingress took at the first edge after the unit's reset fell.
-    configure(30'h0000_0000, 16'd64, 2'd0, 3'd3);
-    begin
-      logic [3:0] kept [8];
-      logic [31:0] rates;
-      int unsigned taken;
-      for (int index = 0; index < 8; index++) begin
-        kept[index] = rate_table[8 + index];
-        rates[4 * index +: 4] = ~kept[index];
-      end
-      @(posedge clk_core);
-      taken = accepted;
-      req_valid <= 1'b1;
-      req_data <= request(RATE, rates, 64, 0, '1);
-      @(posedge clk_core);
-      rst_core_n <= 1'b0;
-      #0.1;
-      if (accepted != taken + 1) begin
-        fail("RATE request before the reset was not taken");
-      end
-      repeat (32) @(posedge clk_core);
-      for (int index = 0; index < 8; index++) begin
-        rate_table[8 + index] = kept[index];
-      end
-      clear_banks();
-      accepted--;
-      rst_core_n <= 1'b1;
-      repeat (4) @(posedge clk_core);
-      for (int index = 0; index < 8; index++) begin
-        to_send.push_back(request(4'd0, index, 64 + 8 * index, 0, '1));
-      end
-      wait_idle(1000);
-    end
+    // A RATE request taken at the edge where the reset reaches the partition does not write. Nor does one taken an
+    // edge earlier, while the reset pin is still high: at the top this is a request that the ingress took at the
+    // first edge after the unit's reset fell.
+    rate_at_reset(1'b0);
+    rate_at_reset(1'b1);
 
     // throughput with credits returned at once
     for (int bank = 0; bank < BANKS; bank++) begin

@@ -2051,12 +2051,22 @@ module cpa_top_regress_tb;
     return loads;
   endfunction
 
-  // cycles from the first request taken to the last sample taken by a lane
-  function automatic int even_schedule(load_list_t loads, int depth);
+  // Cycles from the first request taken to the last sample taken by a lane, where each lane takes one sample a cycle
+  // in request order and the port takes a request a cycle while there is room:
+  // - in_order: fewer than `slots` requests since the oldest one that some lane has not finished (the four-request
+  //   schedule above);
+  // - otherwise the lane buffer that the interface states (Throughput and latency), with no cycle of its own: fewer
+  //   than `slots` requests wait for some lane, and no lane holds `queue` requests with samples that it has not
+  //   begun. This one is printed as a figure beside the stream and bounds nothing; the verification notes compare
+  //   the RTL's streams with it.
+  function automatic int lane_schedule(load_list_t loads, int slots, int queue, bit in_order);
     int left[];
     int next[4];
     int taken;
     int oldest;
+    int waiting;
+    int unbegun;
+    bit room;
     int cycle;
     int first_cycle;
     int last_cycle;
@@ -2092,95 +2102,36 @@ module cpa_top_regress_tb;
         end
       end
 
-      // requests leave in order once every lane is done with them
+      // the oldest request that some lane has not finished
       oldest = next[0];
       for (int k = 1; k < 4; k++) begin
         if (next[k] < oldest) begin
           oldest = next[k];
         end
       end
-      if (taken < loads.size() && taken - oldest < depth) begin
-        if (first_cycle < 0) begin
-          first_cycle = cycle;
-        end
-        taken++;
-      end
-    end
-    return last_cycle - first_cycle;
-  endfunction
 
-  // The lane buffer that the interface states (Throughput and latency), with no cycle of its own: the port takes a
-  // request a cycle while fewer than `slots` requests wait for some lane and no lane holds `queue` requests with
-  // samples that it has not begun; each lane takes one sample a cycle in request order. Cycles from the first
-  // request taken to the last sample taken by a lane. It is printed as a figure beside the stream and bounds
-  // nothing; the verification notes compare the RTL's streams with it.
-  function automatic int buffer_schedule(load_list_t loads, int slots, int queue);
-    int left[];
-    int next[4];
-    int taken;
-    int finished;
-    int waiting;
-    int unbegun;
-    bit room;
-    int cycle;
-    int first_cycle;
-    int last_cycle;
-
-    left = new[4 * loads.size()];
-    foreach (loads[i]) begin
-      for (int k = 0; k < 4; k++) begin
-        left[4 * i + k] = int'(loads[i][8*k +: 8]);
-      end
-    end
-    for (int k = 0; k < 4; k++) begin
-      next[k] = 0;
-    end
-    taken = 0;
-    finished = 0;
-    cycle = 0;
-    first_cycle = -1;
-    last_cycle = 0;
-    while (finished < loads.size()) begin
-      cycle++;
-
-      // each lane takes a sample of the requests already taken
-      for (int k = 0; k < 4; k++) begin
-        while (next[k] < taken && left[4 * next[k] + k] == 0) begin
-          next[k]++;
-        end
-        if (next[k] < taken) begin
-          left[4 * next[k] + k]--;
-          last_cycle = cycle;
-        end
-      end
-
-      // requests that some lane has not finished, and each lane's requests not begun
-      while (finished < taken && left[4 * finished] == 0 && left[4 * finished + 1] == 0 &&
-             left[4 * finished + 2] == 0 && left[4 * finished + 3] == 0) begin
-        finished++;
-      end
-      if (finished == loads.size()) begin
-        break;
-      end
-      waiting = 0;
-      for (int i = finished; i < taken; i++) begin
-        if (left[4 * i] != 0 || left[4 * i + 1] != 0 || left[4 * i + 2] != 0 || left[4 * i + 3] != 0) begin
-          waiting++;
-        end
-      end
-      room = 1'b1;
-      for (int k = 0; k < 4; k++) begin
-        unbegun = 0;
-        for (int i = next[k]; i < taken; i++) begin
-          if (left[4 * i + k] != 0 && left[4 * i + k] == int'(loads[i][8*k +: 8])) begin
-            unbegun++;
+      room = (taken < loads.size());
+      if (in_order) begin
+        room = room && (taken - oldest < slots);
+      end else begin
+        waiting = 0;
+        for (int i = oldest; i < taken; i++) begin
+          if (left[4 * i] != 0 || left[4 * i + 1] != 0 || left[4 * i + 2] != 0 || left[4 * i + 3] != 0) begin
+            waiting++;
           end
         end
-        if (unbegun >= queue) begin
-          room = 1'b0;
+        room = room && (waiting < slots);
+        for (int k = 0; k < 4; k++) begin
+          unbegun = 0;
+          for (int i = next[k]; i < taken; i++) begin
+            if (left[4 * i + k] != 0 && left[4 * i + k] == int'(loads[i][8*k +: 8])) begin
+              unbegun++;
+            end
+          end
+          room = room && (unbegun < queue);
         end
       end
-      if (taken < loads.size() && waiting < slots && room) begin
+      if (room) begin
         if (first_cycle < 0) begin
           first_cycle = cycle;
         end
@@ -2221,8 +2172,8 @@ module cpa_top_regress_tb;
         busiest_window = (result.window_samples[k] > busiest_window) ? result.window_samples[k] : busiest_window;
       end
       loads = bank_loads(layout, requests);
-      schedule = even_schedule(loads, EVEN_REQUESTS);
-      buffer = buffer_schedule(loads, BUFFER_SLOTS, BUFFER_QUEUE);
+      schedule = lane_schedule(loads, EVEN_REQUESTS, 0, 1'b1);
+      buffer = lane_schedule(loads, BUFFER_SLOTS, BUFFER_QUEUE, 1'b0);
 
       text = {text, $sformatf("; draw %0d: stream %0d cycles, busiest bank %0d samples, bound %0d (margin %0d), lane-buffer schedule %0d; %0d requests from the %0dth %0d cycles, busiest bank %0d samples",
                               d, result.stream_cycles, busiest, schedule + LATENCY_BOUND,
