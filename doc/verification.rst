@@ -674,6 +674,8 @@ run                                 6746819              0a9f4dd              80
                                                                               from rest, fails
 =================================== ==================== ==================== ==================== ================
 
+The current RTL, which adds the lane buffer below to f192e1f, gives f192e1f's figures on these runs.
+
 The lane buffer of the current RTL holds eight requests, freed in any order, with a queue of four requests'
 sample masks for each lane. The runs that failed before it pass now (zero state, bench seed 1; ``make regress``
 gave the same figures from the four drawn power-up states). The bench also prints the schedule of the
@@ -730,8 +732,8 @@ Verilator starts every flop and memory word at zero unless told otherwise, and a
 then reads as a steady zero. ``make regress`` therefore builds the regression bench with ``--x-initial unique``
 and runs each of its 25 runs five times in each variant: from the all-zero state, and from the four states
 that ``+verilator+rand+reset+2`` draws with ``+verilator+seed+1`` to ``+verilator+seed+4``. The bench seed stays
-at 1. All 220 runs pass on the current RTL, and the three listed misses, run from the zero state, fail in both
-variants.
+at 1. All 250 runs pass on the current RTL (``make unit``, which runs the unit benches and both variants), and no
+run is a listed miss.
 
 ``make regress-fails`` builds the bench in the fine-gate variant with a copy of the bank whose stage C1 never
 loads its pipe bit (``c1_pipe_q``). From zero the bit only lets a pipe operation, one that leaves for L2 from
