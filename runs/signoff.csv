@@ -58,18 +58,18 @@ cpa_bank-c1,timed_endpoints,18532
 cpa_bank-c1,wire_length_um,193729
 cpa_bank-d0,bench_latency_cycles,11
 cpa_bank-d0,bench_sample_ops_per_kcycle,4000
-cpa_bank-d0,cell_area_um2,4046.46
+cpa_bank-d0,cell_area_um2,4263.53
 cpa_bank-d0,core_area_um2,6630.93
 cpa_bank-d0,die_area_um2,6729.89
 cpa_bank-d0,excepted_endpoints,0
 cpa_bank-d0,exceptions,3
-cpa_bank-d0,hold_slack_ns,0.003537
+cpa_bank-d0,hold_slack_ns,0.00435
 cpa_bank-d0,period_ns,1.25
-cpa_bank-d0,power_mw,18.8882
-cpa_bank-d0,setup_slack_ns,0.008679
-cpa_bank-d0,synth_cells,26209
-cpa_bank-d0,timed_endpoints,18532
-cpa_bank-d0,wire_length_um,185632
+cpa_bank-d0,power_mw,19.0849
+cpa_bank-d0,setup_slack_ns,0.00787
+cpa_bank-d0,synth_cells,26921
+cpa_bank-d0,timed_endpoints,18982
+cpa_bank-d0,wire_length_um,203329
 cpa_expander,bench_latency_cycles,11
 cpa_expander,bench_sample_ops_per_kcycle,4000
 cpa_expander,cell_area_um2,2967.42

@@ -22,9 +22,9 @@ stepping"). It is the stepping to integrate; it is signed off in development run
 ## D0 stepping
 
 The current RTL mends six faults found on the built design (design review findings F to J and L), two stalls
-of the bank's input found after the replay join and the bank's rate after a block, each with a test of its own
-that fails on the RTL before its mend and passes now, and a rate RAM write at a core reset, which only a deeper
-lane buffer than the RTL's exposed:
+of the bank's input found after the replay join, the bank's rate after a block and the rate of requests whose
+samples fall in one bank, each with a test of its own that fails on the RTL before its mend and passes now, and a
+rate RAM write at a core reset, which the deeper lane buffer exposed:
 
 - a request accepted while a configuration copy lands no longer mixes two configurations: each request takes
   the whole configuration at the expander's input register and carries it through every later stage;
@@ -41,11 +41,15 @@ lane buffer than the RTL's exposed:
   pipeline whenever `l2_ready` is high, unless the drain sends a word in that cycle or the drain-order head holds
   its address, so the drain order empties; a combine that must read the operand RAM takes the read port from a
   waiting drain on the drain's credits; and a combine takes its entry value from the last two writes as well
-  (`hot_random_after_block`, `hot_turns_new_words`; RTL simulation only, see Open items);
+  (`hot_random_after_block`, `hot_turns_new_words`);
+- requests whose samples fall in one bank run at one request a cycle: the expander's lane buffer holds eight
+  requests, frees each in any order once every bank lane has finished it, and queues the samples of up to four
+  requests for each lane (`one_bank_requests`: 1,000 cycles for 1,000 requests of 1x4 pixels, from 1,250;
+  `one_bank_random_anchors` and `square_random_anchors` within their bound);
 - `STAT_REQUESTS` and `STAT_RATE_WRITES` count at the request port;
 - a RATE request that the ingress takes at the first edge of a core reset no longer writes its rate RAM word: the
-  write is gated by the expander's reset pin, an edge ahead of its registered reset (the top-level bench's run
-  `reset_core`, seed 6, with an eight-request lane buffer);
+  write is gated by the expander's reset pin, an edge ahead of its registered reset (found in the top-level
+  bench's run `reset_core`, seed 6, with the eight-request lane buffer);
 - a chained FADD whose held sum rounds to 2^128 or more, of either sign, ends on the infinity;
 - a register transfer that meets the end of a register reset gets wait states and takes effect.
 
@@ -57,9 +61,17 @@ d0-top`). The partitions' fast views carry each output's early clock-to-output, 
 its clock network under the SDC's 80 ps at SS and its port registers within the port skew limit, the top's tree
 stage buffers far partition outputs at their pins and orders its scan chains by leaf net, and the top's touch-up
 copies a leaf clock driver for far sinks and delays input ports that hold by less than 10 ps (the plan, "D0
-stepping"); in run 065 it copied no driver and delayed one port. In run 065, of commit 6746819, before the rate
-mends after a block and the rate RAM's gate, which are not yet laid out as a whole (run 066 took the bank to
-detailed routing; see Open items), from a clean checkout with `make signoff RECORD=1` (193 minutes, all 25 steps passed), every D0 level reads SIGNOFF PASS with `--record`: the bank at
+stepping"); in run 065 it copied no driver and delayed one port.
+
+The current RTL is not yet laid out as a whole. In run 067, `make signoff RECORD=1` from a clean checkout of
+commit 79c4597 (this RTL; the expander's and the bank's global-route settings as now), the bank reads SIGNOFF PASS
+with `--record` at setup +7.9 ps, hold +4.3 ps and 19.085 mW against its goal of 20.458, with its hold buffers at
+4.12% of its cell area and 2.1% SLVT cells. The expander's detailed route still stood at about 4,000 violations
+after six iterations when the session's runs ended, so the expander was not finished and the top was not built
+(see Open items). The last layout of the whole hierarchy is run 065's, of commit 6746819, made before the rate
+mends after a block, the rate RAM's gate and the lane buffer, and every other D0 figure in this README is of that
+commit. In run 065, from a clean checkout with `make signoff RECORD=1` (193 minutes, all 25 steps passed), every
+D0 level reads SIGNOFF PASS with `--record`: the bank at
 setup +8.7 ps, hold +3.5 ps and 18.888 mW against its goal of 20.458, and the expander at setup +100.6 ps, hold +6.1
 ps and 45.87 mW against 46.574, both as in run 064; the top at setup +151.1 ps at SS and hold +6.5 ps at FF in
 `func` and +6.1 ps in `shift` (+11.2 at TT, +15.1 at SS), with 124.53 mW against its goal of 132.006. Flat timing of
@@ -226,7 +238,7 @@ which rest on the SRAMs' typical-only views.
 | latency | at most 15 cycles | 11 cycles (run 030) | 11 cycles (run 044) | 11 cycles (run 055) | 11 cycles (run 058) | 11 cycles (run 065) | bench run `workload` |
 | cells | about 117,000 placed | 4 x 27,592 (bank) + 23,296 (expander) + 11,505 (top) = 145,169 standard cells (run 030; the plan's "Cell counts in the final layout") | 4 x 27,621 + 23,311 + 11,522 = 145,317 (runs 042, 041, 044) | 4 x 31,111 + 23,613 + 9,971 = 158,028 standard cells, spare cells apart (runs 054, 055) | C0's cells and places, with 2 bank spares and 2 top spares in use (run 058) | 4 x 30,932 + 25,110 + 9,722 = 158,560 standard cells, spare cells apart (run 065) | census, sign-off |
 | outline | about 1.6:1; die-area goals | 261.90 x 159.84 um, 1.64:1; die 41,862 um2 (top), 6,729.9 (bank), 7,304.9 (expander) (run 030) | unchanged (frozen) | B0's (frozen) | C0's (frozen) | B0's (runs 060, 061) | sign-off goals, frozen |
-| starting utilization | 54% bank, 52% expander (within 0.5 points) | bank 53.93%, expander 51.75% (run 030) | as A0 | not applicable: B0's outline gives 55.27% bank, 46.24% expander | as C0 | not applicable: B0's outline gives 55.56% bank, 49.15% expander (run 065) | own target check |
+| starting utilization | 54% bank, 52% expander (within 0.5 points) | bank 53.93%, expander 51.75% (run 030) | as A0 | not applicable: B0's outline gives 55.27% bank, 46.24% expander | as C0 | not applicable: B0's outline gives 55.56% bank, 49.15% expander (run 065); on the current RTL the bank 57.53% (run 067) | own target check |
 | top channels | at most 12 um | spine 11.61 um (run 030) | 11.61 um (run 044) | 11.61 um (run 055) | 11.61 um (run 058) | 11.61 um (run 065) | own target check |
 | SLVT share | at most 28% | 1.4% bank, 0.0% expander, 0.5% top (run 030) | 1.5% bank, 0.1% expander, 0.5% top (runs 042, 041, 044) | 1.3% bank, 0.4% expander, 0.7% top (runs 054, 055) | 1.3% bank, 0.4% expander, 0.7% top (run 058) | 1.4% bank, 0.3% expander, 0.8% top (run 065) | own target check |
 | hold buffers | under 8% of cell area | 2.30% bank, 1.27% expander, 4.48% top (with the ECO's delay buffers; run 030) | 2.31% bank, 1.27% expander, 4.51% top (runs 042, 041, 044) | 3.84% bank, 6.75% expander, 7.23% top (runs 054, 055) | 3.84% bank, 6.75% expander, 7.23% top (run 058) | 3.85% bank, 7.21% expander, 4.98% top (run 065) | own target check |
@@ -305,21 +317,27 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 
 `signoff/pending` is empty. Open items and known limits:
 
-- The bank mends of the rate after a block (pipeline path, read-port credits, the two kept writes) and the rate
-  RAM's write gate at a core reset are in the RTL but not laid out as a whole: every D0 figure in this README and
-  in the run records is of the layout of commit 6746819 (run 065), made before them. Run 066 took the bank alone
-  through detailed routing on this RTL, which needed 35% of M6 held back over the operand RAM; `make signoff` has
-  not been run. The function checks pass on this RTL: `signoff run` of `cpa_bank_d0.toml`, `cpa_expander_d0.toml`
-  and `cpa_top_d0.toml` with `--only design,bench,coverage,mutants` (the top with the rate RAM's gate: `design,bench`),
-  the bank unit bench in both clock-gate variants, and `make model`.
-- Requests whose samples fall in one bank still run at 3.2 sample operations a cycle (`one_bank_requests`, 1,250
-  cycles for 1,000 requests), because the lane buffer holds four requests and retires them in order. The
-  random-anchor runs `one_bank_random_anchors` and `square_random_anchors` take 2,193 to 2,246 and 1,589 to 1,602
-  cycles against bounds of 2,056 to 2,117 and 1,517 to 1,532, those of a schedule that evens the loads over four
-  requests. All three are listed misses in `make regress`. The failure of the top-level bench's run `reset_core`,
-  seed 6, that kept eight slots out was a fault of the rate RAM: a RATE request that the ingress took at the first
-  edge of a core reset still wrote its word, because its write was gated by the expander's registered reset, one
-  edge late. The write is now gated by the partition's reset pin. The deeper lane buffer is not in the RTL.
+- The current RTL is not laid out as a whole (run 067). The bank is signed off on it; the expander's detailed route
+  fell only slowly (15,668, 7,114, 7,253, 4,445 and 4,157 violations after its first five iterations, about 4,000
+  in the sixth) and had not finished when the session's runs ended, so neither the expander nor the top is signed
+  off, and flat timing, the scan flush and the top's hold-buffer share were not run on the new netlists. The
+  lane buffer of eight requests puts 20,260 cells and 60.8% of the free core into the expander once placed, global
+  placement raised its target density from 0.60 to 0.80, and the band above the rate RAMs, where the lane buffer,
+  the rate stage and lane 3 meet, reads 74% to 96% of each placement bin; its global route overflowed by 169 with
+  the flow's settings and clears with none of M4 to M6 held back (`flow/cpa_expander/route_pre.tcl`). The
+  expander's power against its goal of 46.574 mW and its hold-buffer share (7.21% in run 065) on this RTL are not
+  measured.
+- D0 keeps B0's outline, whose die areas the sign-off goals hold, while its partitions hold more logic than the
+  first implementation for which the specification gives the starting utilizations: the bank's cells start at
+  57.5% (target check; 54% in the specification) and the expander's at 56.3% (floorplan check; 52%), and once
+  placed they fill 62.7% and 60.8%, over the floorplan check's allowance of 8 points. The check lists both as
+  misses for D0 (`FLOORPLAN_MISSES_cpa_bank_D0` and `FLOORPLAN_MISSES_cpa_expander_D0` in the Makefile) and
+  prints them as `MISS`.
+- The lane buffer's rate rests on the regression runs: `one_bank_requests` (1x4 pixels with anchors in turn) shows
+  four a cycle when each bank receives a quarter of the samples of every four consecutive requests, and no run
+  draws other streams that meet that rule. On the random-anchor runs the RTL takes 57 to 72 cycles a stream more
+  than a schedule of the stated buffer with no cycle of its own (1x4) and 11 to 14 more (2x2), which the bench
+  prints and does not bound.
 - The pipeline model checks the credit rule with 2 credits, where the count never falls; a lowered count and its
   refill rest on the RTL's assertion and on the bank unit bench's every-cycle check of the credits. No model
   property measures what the two kept writes buy: the switch that removes them fails only a property whose ghost
@@ -359,9 +377,9 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
   symmetry reduction swaps the two addresses between steps, and `model/murphi_trace_to_case.py` does not follow
   the swap. The property that fails and the steps before are right, and the bank unit bench lays out its traces
   from the steps.
-- `make hooks-check` reads each level's hooks from its `config.mk`. The bank's global-route hook
-  (`flow/cpa_bank/route_pre.tcl`) is passed by the Makefile and enters the bank's grt hash by the same rule, so the
-  check does not see it.
+- `make hooks-check` reads each level's hooks from its `config.mk`. The bank's and the expander's global-route hooks
+  (`flow/cpa_bank/route_pre.tcl`, `flow/cpa_expander/route_pre.tcl`) are passed by the Makefile and enter their
+  level's grt hash by the same rule, so the check does not see them.
 - The top's touch-up edits (`flow/d0/touchup_edits_top.tcl`) repeat the ECO stage's input-port delay step and the
   partitions' far-load centring rather than share them, because `flow/common/eco.tcl` is in every level's ECO hash
   and a shared procedure would lay every level out again (duplicates check, run 063).
