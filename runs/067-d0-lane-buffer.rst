@@ -90,6 +90,17 @@ RAMs and in the band above the rate RAMs, where it meets the rate stage and lane
 .. image:: pictures/cpa_expander_d0_067_3_place.png
    :width: 60%
 
+Iteration 5's report (``5_route_drc.rpt-5.rpt``, 3,829 violations) puts every violation in that band, x 0 to
+20 um and y 120 to 147 um: end-of-line keep-outs on M4 (683), M2 (453), M5 (258) and M3 (247), shorts on M4 (323),
+M2 (318) and M3 (279), M3 spacing (155) and cut spacing on V3 (140) and V4 (118).
+
+A trial placement, outside the flow, put a partial placement blockage of 50% over x 0 to 22 um and y 118 to 146.6
+um before global placement. Global placement honoured it (the band read 26% to 54% of each bin) but moved the cells
+into the west channel beside the rate RAMs and the south edge, which then read 80% to 105%, and detailed placement
+failed on 804 instances (``DPL-0036``), most of them lane 3's queue flops. So the band is not a local fault of the
+placement: B0's outline holds the larger expander with too little room anywhere, and the cells must shrink or the
+congestion be accepted.
+
 The top was not built, so no flat timing, scan flush or top sign-off was run on the new netlists. The regression
 runs of ``make signoff`` (``d0_regress``, 250 runs without listed misses) passed.
 

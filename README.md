@@ -324,9 +324,11 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
   lane buffer of eight requests puts 20,260 cells and 60.8% of the free core into the expander once placed, global
   placement raised its target density from 0.60 to 0.80, and the band above the rate RAMs, where the lane buffer,
   the rate stage and lane 3 meet, reads 74% to 96% of each placement bin; its global route overflowed by 169 with
-  the flow's settings and clears with none of M4 to M6 held back (`flow/cpa_expander/route_pre.tcl`). The
-  expander's power against its goal of 46.574 mW and its hold-buffer share (7.21% in run 065) on this RTL are not
-  measured.
+  the flow's settings and clears with none of M4 to M6 held back (`flow/cpa_expander/route_pre.tcl`). Every
+  violation of the detailed route lies in that band; a trial blockage of 50% over it moved the cells into the
+  west channel and the south edge, where detailed placement then failed, so the lane buffer's cells, not their
+  placement, limit the route (run 067). The expander's power against its goal of 46.574 mW and its hold-buffer
+  share (7.21% in run 065) on this RTL are not measured.
 - D0 keeps B0's outline, whose die areas the sign-off goals hold, while its partitions hold more logic than the
   first implementation for which the specification gives the starting utilizations: the bank's cells start at
   57.5% (target check; 54% in the specification) and the expander's at 56.3% (floorplan check; 52%), and once
