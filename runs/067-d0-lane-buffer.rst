@@ -99,7 +99,10 @@ um before global placement. Global placement honoured it (the band read 26% to 5
 into the west channel beside the rate RAMs and the south edge, which then read 80% to 105%, and detailed placement
 failed on 804 instances (``DPL-0036``), most of them lane 3's queue flops. So the band is not a local fault of the
 placement: B0's outline holds the larger expander with too little room anywhere, and the cells must shrink or the
-congestion be accepted.
+congestion be accepted. In synthesis the lane buffer is 7,516 cells and 1,148.7 um2, half of it in 1,956 flops:
+1,024 mask bits in the four lanes' queues, 824 in the eight slots' fields (opcode, operand, row, width and the
+two pitches) and the queues' slot numbers and pointers; 1,632 OAI22 cells form the lanes' reads of the slots and
+queues.
 
 The top was not built, so no flat timing, scan flush or top sign-off was run on the new netlists. The regression
 runs of ``make signoff`` (``d0_regress``, 250 runs without listed misses) passed.
