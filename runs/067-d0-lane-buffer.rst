@@ -80,18 +80,18 @@ anew. ``flow/d0/cpa_bank.spares`` is written again from this bank (commit 09a491
 .. image:: pictures/cpa_bank_d0_067_6_final.png
    :width: 90%
 
-Expander. Synthesis 20,260 cells. The global route with ``flow/cpa_expander/route_pre.tcl`` cleared, as in the
-trial (0 overflow at 40.7%). The detailed route fell only slowly: 15,668, 7,114, 7,253, 4,445 and 4,157
-violations after its first five iterations, each taking 20 to 25 minutes at six threads, and it had not finished
-when the run was stopped. The bank's first route, for comparison, stood at 1,902 after its third. The placement
-below shows the lane buffer (7,456 cells) spread over the whole height, between the rate RAMs and the footprint
-RAMs and in the band above the rate RAMs, where it meets the rate stage and lane 3.
+Expander. Synthesis 20,260 cells. The global route with ``flow/cpa_expander/route_pre.tcl`` cleared, as in the trial
+(0 overflow at 40.7%). The detailed route fell only slowly: 15,668, 7,114, 7,253, 4,445 and 4,157 violations after
+its first five iterations, each taking 20 to 25 minutes at six threads, then 3,829, 3,679, 3,446 and 3,425 after the
+sixth to ninth, where it was stopped. The bank's first route, for comparison, stood at 1,902 after its third. The
+placement below shows the lane buffer (7,456 cells) spread over the whole height, between the rate RAMs and the
+footprint RAMs and in the band above the rate RAMs, where it meets the rate stage and lane 3.
 
 .. image:: pictures/cpa_expander_d0_067_3_place.png
    :width: 60%
 
-Iteration 5's report (``5_route_drc.rpt-5.rpt``, 3,829 violations) puts every violation in that band, x 0 to
-20 um and y 120 to 147 um: end-of-line keep-outs on M4 (683), M2 (453), M5 (258) and M3 (247), shorts on M4 (323),
+The report after the sixth iteration (``5_route_drc.rpt-5.rpt``, 3,829 violations) puts every violation in that
+band, x 0 to 20 um and y 120 to 147 um: end-of-line keep-outs on M4 (683), M2 (453), M5 (258) and M3 (247), shorts on M4 (323),
 M2 (318) and M3 (279), M3 spacing (155) and cut spacing on V3 (140) and V4 (118).
 
 A trial placement, outside the flow, put a partial placement blockage of 50% over x 0 to 22 um and y 118 to 146.6

@@ -110,5 +110,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 066,cpa_bank,d0-route,,,,0,0,,,f192e1f
 067,cpa_expander,d0-grt-flow-layers,,,,169,,,,ace5218
 067,cpa_expander,d0-grt-m4m6-none,,,,0,,,,79c4597
-067,cpa_expander,d0-route-stopped,,,,0,4157,,,79c4597
+067,cpa_expander,d0-route-stopped,,,,0,3425,,,79c4597
 067,cpa_bank,d0-signoff,0.0079,0.000,0.0043,0,0,4264,32994,79c4597

@@ -66,8 +66,8 @@ stepping"); in run 065 it copied no driver and delayed one port.
 The current RTL is not yet laid out as a whole. In run 067, `make signoff RECORD=1` from a clean checkout of
 commit 79c4597 (this RTL; the expander's and the bank's global-route settings as now), the bank reads SIGNOFF PASS
 with `--record` at setup +7.9 ps, hold +4.3 ps and 19.085 mW against its goal of 20.458, with its hold buffers at
-4.12% of its cell area and 2.1% SLVT cells. The expander's detailed route still stood at 3,829 violations after
-six iterations when the run was stopped, so the expander was not finished and the top was not built
+4.12% of its cell area and 2.1% SLVT cells. The expander's detailed route stalled at 3,425 violations after nine
+iterations and was stopped, so the expander was not finished and the top was not built
 (see Open items). The last layout of the whole hierarchy is run 065's, of commit 6746819, made before the rate
 mends after a block, the rate RAM's gate and the lane buffer, and every other D0 figure in this README is of that
 commit. In run 065, from a clean checkout with `make signoff RECORD=1` (193 minutes, all 25 steps passed), every
@@ -318,8 +318,8 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 `signoff/pending` is empty. Open items and known limits:
 
 - The current RTL is not laid out as a whole (run 067). The bank is signed off on it; the expander's detailed route
-  fell only slowly (15,668, 7,114, 7,253, 4,445, 4,157 and 3,829 violations after its first six iterations)
-  and had not finished when the run was stopped, so neither the expander nor the top is signed
+  fell only slowly and then stalled (15,668, 7,114, 7,253, 4,445, 4,157, 3,829, 3,679, 3,446 and 3,425
+  violations after its first nine iterations) and was stopped, so neither the expander nor the top is signed
   off, and flat timing, the scan flush and the top's hold-buffer share were not run on the new netlists. The
   lane buffer of eight requests puts 20,260 cells and 60.8% of the free core into the expander once placed, global
   placement raised its target density from 0.60 to 0.80, and the band above the rate RAMs, where the lane buffer,
