@@ -529,7 +529,7 @@ What D0 changes at the ports (interface specification):
 - Requests whose samples fall in one bank run at one request a cycle: four sample operations a cycle need each bank
   to receive a quarter of the samples of every four consecutive requests, where A0 to C1 give 3.2 a cycle on
   1x4 pixels with anchors in turn.
-- A RATE request is never written at a ``clk_core`` edge at which ``rst_core_n`` is low. The RTL of A0 to C1 gates
+- A RATE request accepted after ``rst_core_n`` falls is never written. The RTL of A0 to C1 gates
   that write by the expander's registered reset, an edge later, so one taken at the first edge of a core reset
   can be written there; software that writes its rates again after a core reset, as the interface asks, writes
   that word again too.

@@ -231,8 +231,8 @@ Throughput and latency
 The request port takes one request a cycle. Each bank takes one sample operation a cycle, four in all, for
 traffic with ``l2_ready`` high and without class conflicts on one address. At least four samples a request are
 needed on average to reach four a cycle, and each bank must receive a quarter of the samples of every four
-consecutive requests. Where the banks' loads even out only over longer runs of requests, the busiest bank sets the
-rate. The expander's lane buffer holds eight requests and frees each, in any order, once every bank lane has
+consecutive requests. Where the banks' loads even out only over longer runs of requests, the rate falls below four
+a cycle, and can fall well below what the busiest bank allows. The expander's lane buffer holds eight requests and frees each, in any order, once every bank lane has
 finished it; each lane queues the samples of up to four requests in request order.
 
 From the edge at which a request is accepted at ``req_ready`` to the edge at which an L2 slice takes its first
@@ -327,8 +327,8 @@ Both clocks run throughout a reset. A reset of one domain alone leaves the other
 
 - Every request, sample and pending operation in the core domain is discarded, the statistic counters clear,
   and the core copy of the configuration returns to its reset value. The rate RAMs keep their contents. A RATE
-  request that has not yet written its RAM word when ``rst_core_n`` falls is discarded like any other request:
-  the RAMs take no write at a ``clk_core`` edge at which ``rst_core_n`` is low.
+  request accepted after ``rst_core_n`` falls is discarded like any other request. One accepted before it may still
+  write its RAM word, up to the second ``clk_core`` edge after the fall.
   Requests pass the rate RAMs in order, so after a core reset software writes again every rate that it sent after
   its last request known to have reached L2.
 - ``req_ready`` and every ``l2_valid`` bit are low from the second ``clk_core`` edge after ``rst_core_n`` falls
