@@ -440,8 +440,8 @@ ports on the south edge. The core clock enters at the foot of the spine, between
 clock pins. The strips' rows end 1 um from the partitions, and every row of the narrow strips gets a tap cell at
 its end.
 
-Macros keep R0 or MY and have their origins on the site grid in x and on 2.16 um in y. RAMs stacked in one
-column sit on consecutive 2.16 um positions, 0.96 um (footprint) and 1.2 um (rate) apart. That gap lies inside
+Macros keep R0 or MY and have their origins on the site grid in x and on 2.16 um in y. The footprint RAMs,
+stacked in one column, sit on consecutive 2.16 um positions, 0.96 um apart. That gap lies inside
 the 2 um row halo of both, holds no row, and counts as abutment.
 
 ================== ========================== ============= ========== ===================================
@@ -454,8 +454,9 @@ bank               operand RAM 32x46          x 87.5, y 0   MY         middle, p
                                                                        combine unit; 16.8 um is no whole
                                                                        number of rows, so it takes the
                                                                        south edge too
-expander           rate RAMs 256x32 (2)       x 10.8, y     R0         west side behind a 10.8 um channel
-                                              30.24/73.44              for the input register, pins west
+expander           rate RAMs 256x32 (2)       x 0, y        MY         flush west, below and above the
+                                              32.4/90.72               request pins, pins east toward the
+                                                                       rate stage
 expander           footprint RAMs 128x64 (4)  x 31.43, y    R0         east column from the south edge,
                                               34.56 k                  queue k level with bank k, pins west
                                                                        toward the lanes, 10.8 um channel
@@ -499,7 +500,7 @@ bank       ``clk_core``                                       west   mid height
 bank       ``rst_core_n``, ``bank_id``, ``stat_*``            west   32 um to the north edge
 bank       ``scan_*``, ``test_mode``                          west   0.5 to 4 um
 bank       ``l2_valid``, ``l2_ready``, ``l2_data``            east   2 to 34 um, in bit order
-expander   ``req_valid``, ``req_ready``, ``req_data``         west   20 to 127 um, beside the rate RAMs
+expander   ``req_valid``, ``req_ready``, ``req_data``         west   76 to 89 um, between the rate RAMs
 expander   ``smp{k}_*``                                       east   4 to 32 um above bank k's south edge
 expander   ``clk_core``                                       south  middle
 expander   ``rst_core_n``, ``cfg_*``, ``stat_*``              south  west half

@@ -4,15 +4,11 @@ lassign [die_box] width height
 set channel 10.8
 
 # RATE RAMS
-# West side behind a channel for the input register, stacked at mid height, pins west toward the tile index.
-# On the 2.16 um grid the upper RAM sits 1.2 um above the lower one, inside their row halos.
+# Flush with the west edge, one below and one above the request pins, and mirrored so that their pins face east.
+# The rate stage then lies between them and the lane buffer, and no RAM stands in the path to the lanes.
 set rate_rams [macro_instances fakeram7_256x32]
-lassign [macro_size [lindex $rate_rams 0]] macro_width macro_height
-set pitch [expr {ceil($macro_height / [macro_y_step]) * [macro_y_step]}]
-set y [expr {($height - [llength $rate_rams] * $pitch) / 2.0}]
-foreach ram $rate_rams {
-  place_on_grid $ram $channel $y R0
-  set y [expr {$y + $pitch}]
+foreach ram $rate_rams y {32.4 90.72} {
+  place_on_grid $ram 0 $y MY
 }
 
 # FOOTPRINT RAMS
