@@ -4,8 +4,7 @@ lassign [die_box] width height
 set channel 10.8
 
 # RATE RAMS
-# Flush with the west edge, one below and one above the request pins, and mirrored so that their pins face east.
-# The rate stage then lies between them and the lane buffer, and no RAM stands in the path to the lanes.
+# Flush with the west edge, pins east toward the logic, one below and one above the request pins.
 set rate_rams [macro_instances fakeram7_256x32]
 foreach ram $rate_rams y {32.4 90.72} {
   place_on_grid $ram 0 $y MY
