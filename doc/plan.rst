@@ -1001,11 +1001,11 @@ four samples fall in one bank held the head for its four picks while the three b
 and 1x4 pixels with anchors in turn ran at 3.2 samples a cycle (1,250 cycles for 1,000 requests). In C0's fine
 clock gates each of the eight slots and each queue entry has its own gate, which opens only on its write.
 
-The expander then holds 20,260 cells in synthesis, and its placed cells fill 60.8% of B0's free core. Its global
-route overflowed by 169 with the flow's 15% of M4 to M6 held back, in the band above the rate RAMs where the lane
-buffer, the rate stage and lane 3 meet, so it holds none of M4 to M6 back and 45% of M2, as the bank does
-(``flow/cpa_expander/route_pre.tcl``). Its detailed route on that database converged slowly and did not finish
-in run 067.
+The expander then holds 20,260 cells in synthesis, and its placed cells fill 60.8% of B0's free core. The rate
+RAMs stand flush with its west edge with their pins east, so that the rate stage sends the lane masks and the
+slot fields east to the lane buffer and the lanes without passing a RAM. The global route holds back 45% of M2
+and none of M4 to M6 (``flow/cpa_expander/route_pre.tcl``), and the detailed route ends clean after nine
+iterations (run 068).
 
 The rate RAMs' write is gated by the expander's ``rst_core_n`` pin, not by its registered reset. The ingress can
 take a request at the first edge after the reset falls, and that request reaches the rate register an edge before

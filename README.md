@@ -63,11 +63,12 @@ stage buffers far partition outputs at their pins and orders its scan chains by 
 copies a leaf clock driver for far sinks and delays input ports that hold by less than 10 ps (the plan, "D0
 stepping"); in run 065 it copied no driver and delayed one port.
 
-The current RTL is not yet laid out as a whole. In run 067, `make signoff RECORD=1` from a clean checkout of
-commit 79c4597 (this RTL; the expander's and the bank's global-route settings as now), the bank reads SIGNOFF PASS
-with `--record` at setup +7.9 ps, hold +4.3 ps and 19.085 mW against its goal of 20.458, with its hold buffers at
-4.12% of its cell area and 2.1% SLVT cells. The expander's detailed route stalled at 3,425 violations after nine
-iterations and was stopped, so the expander was not finished and the top was not built
+The current RTL is not yet laid out as a whole. Run 068 places the expander's rate RAMs flush with its west edge,
+pins east (`flow/cpa_expander/macros.tcl`), and the expander's detailed route then ends with no violation after
+nine iterations, where run 067's stalled at 3,425. In a clean checkout of ef8e8de the bank reads SIGNOFF PASS with
+`--record` at setup +7.9 ps, hold +4.3 ps and 19.085 mW against its goal of 20.458, with its hold buffers at 4.12%
+of its cell area and 2.1% SLVT cells, as in run 067. The expander's ECO, trim and touch-up, its sign-off and the
+top's layout have not finished, so the expander and the top are not signed off on this RTL
 (see Open items). The last layout of the whole hierarchy is run 065's, of commit 6746819, made before the rate
 mends after a block, the rate RAM's gate and the lane buffer, and every other D0 figure in this README is of that
 commit. In run 065, from a clean checkout with `make signoff RECORD=1` (193 minutes, all 25 steps passed), every
@@ -317,18 +318,15 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 
 `signoff/pending` is empty. Open items and known limits:
 
-- The current RTL is not laid out as a whole (run 067). The bank is signed off on it; the expander's detailed route
-  fell only slowly and then stalled (15,668, 7,114, 7,253, 4,445, 4,157, 3,829, 3,679, 3,446 and 3,425
-  violations after its first nine iterations) and was stopped, so neither the expander nor the top is signed
-  off, and flat timing, the scan flush and the top's hold-buffer share were not run on the new netlists. The
-  lane buffer of eight requests puts 20,260 cells and 60.8% of the free core into the expander once placed, global
-  placement raised its target density from 0.60 to 0.80, and the band above the rate RAMs, where the lane buffer,
-  the rate stage and lane 3 meet, reads 74% to 96% of each placement bin; its global route overflowed by 169 with
-  the flow's settings and clears with none of M4 to M6 held back (`flow/cpa_expander/route_pre.tcl`). Every
-  violation of the detailed route lies in that band; a trial blockage of 50% over it moved the cells into the
-  west channel and the south edge, where detailed placement then failed, so the lane buffer's cells, not their
-  placement, limit the route (run 067). The expander's power against its goal of 46.574 mW and its hold-buffer
-  share (7.21% in run 065) on this RTL are not measured.
+- The current RTL is not laid out as a whole (run 068). The bank is signed off on it. The expander's detailed
+  route ends clean with the rate RAMs flush west (12,225, 2,678, 2,278, 213, 39, 12, 5, 5 and 0 violations), but
+  its ECO, trim and touch-up, its sign-off and the top had not finished when run 068 was recorded, so neither the
+  expander nor the top is signed off, and flat timing, the scan flush and the top's hold-buffer share were not run
+  on the new netlists. The expander's power against its goal of 46.574 mW and its hold-buffer share (7.21% in run
+  065) on this RTL are not measured. The expander's flow routes twice, in its route stage and again in full in
+  its ECO stage (2 h 18 min for the first at six threads), so `make signoff` on this RTL takes longer than a
+  working day's run; run 068 builds the levels stage by stage in one clean checkout, whose stage hashes let each
+  stage be checked and kept.
 - D0 keeps B0's outline, whose die areas the sign-off goals hold, while its partitions hold more logic than the
   first implementation for which the specification gives the starting utilizations: the bank's cells start at
   57.5% (target check; 54% in the specification) and the expander's at 56.3% (floorplan check; 52%), and once
