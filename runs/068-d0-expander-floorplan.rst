@@ -89,9 +89,11 @@ ECO and touch-up
 
 The ECO stage (``flow/common/eco.tcl``) found setup +16.1 ps and hold +0.15 ps at the start. It fixed the
 slew of 67 signal drivers and 3 clock leaf drivers: 93 cells added, 70 resized or moved, 356 nets touched. As the
-script does, it then destroys every signal wire and routes again; the first pass read 12,108 violations. This
-record was written while that route ran; the trim, the touch-up and the sign-off of the expander follow it, and
-the top is built once the expander's views are in.
+script does, it then destroys every signal wire and routes again: 12,108, 2,673, 2,309, 164, 18, 16, 16 and 0
+violations, clean after eight iterations. The stage took 2 h 13 min. The trim then read setup +16.3 ps and hold
+-3.0 ps on the ECO's own extraction. It raised 7 signal drivers and added 107 cells (117 changes of at most 831
+allowed), and routes 233 nets again. This record was written while the trim's route ran. The touch-up, the
+expander's sign-off and the top come after it, and no figure of theirs is in this record.
 
 Bank
 ----

@@ -116,4 +116,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 068,cpa_expander,d0-grt-flow-layers,,,,0,,,,ef8e8de
 068,cpa_expander,d0-grt-m2-65-m3-50-stopped,,,,0,,,,ef8e8de
 068,cpa_expander,d0-route,,,,0,0,,,ef8e8de
+068,cpa_expander,d0-eco-route,0.0163,,-0.0030,0,0,,,ef8e8de
 068,cpa_bank,d0-signoff,0.0079,0.000,0.0043,0,0,4264,32994,ef8e8de

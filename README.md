@@ -67,8 +67,8 @@ The current RTL is not yet laid out as a whole. Run 068 places the expander's ra
 pins east (`flow/cpa_expander/macros.tcl`), and the expander's detailed route then ends with no violation after
 nine iterations, where run 067's stalled at 3,425. In a clean checkout of ef8e8de the bank reads SIGNOFF PASS with
 `--record` at setup +7.9 ps, hold +4.3 ps and 19.085 mW against its goal of 20.458, with its hold buffers at 4.12%
-of its cell area and 2.1% SLVT cells, as in run 067. The expander's ECO, trim and touch-up, its sign-off and the
-top's layout have not finished, so the expander and the top are not signed off on this RTL
+of its cell area and 2.1% SLVT cells, as in run 067. The expander's ECO stage routes clean too, but its trim and
+touch-up, its sign-off and the top's layout have not finished, so the expander and the top are not signed off on this RTL
 (see Open items). The last layout of the whole hierarchy is run 065's, of commit 6746819, made before the rate
 mends after a block, the rate RAM's gate and the lane buffer, and every other D0 figure in this README is of that
 commit. In run 065, from a clean checkout with `make signoff RECORD=1` (193 minutes, all 25 steps passed), every
@@ -319,14 +319,14 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 `signoff/pending` is empty. Open items and known limits:
 
 - The current RTL is not laid out as a whole (run 068). The bank is signed off on it. The expander's detailed
-  route ends clean with the rate RAMs flush west (12,225, 2,678, 2,278, 213, 39, 12, 5, 5 and 0 violations), but
-  its ECO, trim and touch-up, its sign-off and the top had not finished when run 068 was recorded, so neither the
-  expander nor the top is signed off, and flat timing, the scan flush and the top's hold-buffer share were not run
-  on the new netlists. The expander's power against its goal of 46.574 mW and its hold-buffer share (7.21% in run
-  065) on this RTL are not measured. The expander's flow routes twice, in its route stage and again in full in
-  its ECO stage (2 h 18 min for the first at six threads), so `make signoff` on this RTL takes longer than a
-  working day's run; run 068 builds the levels stage by stage in one clean checkout, whose stage hashes let each
-  stage be checked and kept.
+  route ends clean with the rate RAMs flush west (12,225, 2,678, 2,278, 213, 39, 12, 5, 5 and 0 violations), and so
+  does its ECO stage's route, but its trim and touch-up, its sign-off and the top had not finished when run 068
+  was recorded, so neither the expander nor the top is signed off, and flat timing, the scan flush and the top's
+  hold-buffer share were not run on the new netlists. The expander's power against its goal of 46.574 mW and its hold-buffer share (7.21% in run
+  065) on this RTL are not measured. The expander's flow routes in full twice, in its route stage and again in
+  its ECO stage, which took 2 h 18 min and 2 h 13 min at six threads in run 068. By run 068's stage times,
+  `make signoff` on this RTL would take about eight hours from an empty build. Run 068 therefore builds the levels
+  stage by stage in one clean checkout, whose stage hashes let each stage be checked and kept.
 - D0 keeps B0's outline, whose die areas the sign-off goals hold, while its partitions hold more logic than the
   first implementation for which the specification gives the starting utilizations: the bank's cells start at
   57.5% (target check; 54% in the specification) and the expander's at 56.3% (floorplan check; 52%), and once
