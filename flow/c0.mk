@@ -29,9 +29,10 @@ C0_TRIM_ARGS = B0_SLEW_LIMIT_PS=$(B0_SLEW_LIMIT_PS) B0_SLEW_MARGIN=$(B0_SLEW_MAR
 
 c0_reroute = $(CURDIR)/$(call results,$(1))/b0_reroute.txt
 # The top's edits add delay buffers in front of partition pins that its ports reach (flow/c0/eco_edits_top.tcl),
-# and D0's bank mends its clock tree's slew after C0's edits (flow/d0/trim_edits_bank.tcl).
-c0_edit_tcl = $(if $(filter cpa_top,$(1)),flow/c0/eco_edits_top.tcl,$(if $(and $(filter D0,$(STEPPING)),\
-  $(filter cpa_bank,$(1))),flow/d0/trim_edits_bank.tcl,flow/c0/eco_edits.tcl))
+# D0's bank mends its clock tree's slew after C0's edits (flow/d0/trim_edits_bank.tcl), and D0's expander judges
+# its clock leaves at 60 ps (flow/d0/trim_edits_expander.tcl).
+c0_edit_tcl = $(if $(filter cpa_top,$(1)),flow/c0/eco_edits_top.tcl,$(if $(filter D0,$(STEPPING)),$(strip \
+  $(if $(filter cpa_bank,$(1)),flow/d0/trim_edits_bank.tcl,flow/d0/trim_edits_expander.tcl)),flow/c0/eco_edits.tcl))
 
 define c0_trim_rules
 $(FLOW_BUILD)/$(1)/trim.hash: $(FLOW_BUILD)/$(1)/eco.hash FORCE
