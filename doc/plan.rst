@@ -922,6 +922,14 @@ its estimate. On the bank of run 064 flat timing reads no clock pin at 72 ps or 
 In flat timing of the whole D0 hierarchy the worst clock pin is 78.93 ps at SS, a leaf buffer input in the
 expander, whose flow has no such step; no pin of a bank's or the top's clock network reaches 72 ps (run 065).
 
+The D0 expander's trim judges register clock pins at 60 ps at SS, the sign-off limit at TT, in place of the ECO
+stage's 70 ps (``flow/d0/trim_edits_expander.tcl``), and C0's long-wire step then gives the far registers of a leaf
+over it a BUFx12 at their centre. The 70 ps stands for about 55 ps at TT only where a driver's own delay sets the
+slew. On run 068's layout the leaf of lane-buffer slot 1 stood 40 um from its 17 registers, and sign-off read 12
+of them at up to 64.3 ps at TT and 67.9 ps at SS, since a wire's slew hardly falls from SS to TT. A copy of the
+leaf driver made in the touch-up instead, as at the top, mended the slew but was timed on estimates and left hold
+at -7.6 ps at FF in sign-off (run 069), so the edit is made in the trim, as the bank's are.
+
 Hold between the clocks in shift
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -118,3 +118,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 068,cpa_expander,d0-route,,,,0,0,,,ef8e8de
 068,cpa_expander,d0-eco-route,0.0163,,-0.0030,0,0,,,ef8e8de
 068,cpa_bank,d0-signoff,0.0079,0.000,0.0043,0,0,4264,32994,ef8e8de
+069,cpa_expander,d0-signoff-touchup-failed-clocks,0.0160,,0.0024,0,0,3658,27563,2570042
+069,cpa_expander,d0-signoff-touchup-copy-failed-hold,0.0160,,-0.0076,0,0,3659,27573,2570042+touchup-copy
+069,cpa_top,d0-final-trial,0.0224,,,0,0,,9973,2570042

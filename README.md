@@ -67,9 +67,12 @@ The current RTL is not yet laid out as a whole. Run 068 places the expander's ra
 pins east (`flow/cpa_expander/macros.tcl`), and the expander's detailed route then ends with no violation after
 nine iterations, where run 067's stalled at 3,425. In a clean checkout of ef8e8de the bank reads SIGNOFF PASS with
 `--record` at setup +7.9 ps, hold +4.3 ps and 19.085 mW against its goal of 20.458, with its hold buffers at 4.12%
-of its cell area and 2.1% SLVT cells, as in run 067. The expander's ECO stage routes clean too, but its trim and
-touch-up, its sign-off and the top's layout have not finished, so the expander and the top are not signed off on this RTL
-(see Open items). The last layout of the whole hierarchy is run 065's, of commit 6746819, made before the rate
+of its cell area and 2.1% SLVT cells, as in run 067. The expander's ECO stage, trim and touch-up route clean too,
+but its sign-off after them failed on one clock leaf: 12 registers of lane-buffer slot 1 at up to 64.3 ps at TT
+against 60 (run 069), while setup +16.0 ps, hold +2.4 ps, 46.128 mW against 46.574 and every other check passed.
+The expander's trim now judges clock leaves at 60 ps at SS (`flow/d0/trim_edits_expander.tcl`), and its layout
+from the trim on, its sign-off and the top's layout on its views had not finished when this was written, so the
+expander and the top are not signed off on this RTL (see Open items). The last layout of the whole hierarchy is run 065's, of commit 6746819, made before the rate
 mends after a block, the rate RAM's gate and the lane buffer, and every other D0 figure in this README is of that
 commit. In run 065, from a clean checkout with `make signoff RECORD=1` (193 minutes, all 25 steps passed), every
 D0 level reads SIGNOFF PASS with `--record`: the bank at
@@ -318,15 +321,23 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 
 `signoff/pending` is empty. Open items and known limits:
 
-- The current RTL is not laid out as a whole (run 068). The bank is signed off on it. The expander's detailed
-  route ends clean with the rate RAMs flush west (12,225, 2,678, 2,278, 213, 39, 12, 5, 5 and 0 violations), and so
-  does its ECO stage's route, but its trim and touch-up, its sign-off and the top had not finished when run 068
-  was recorded, so neither the expander nor the top is signed off, and flat timing, the scan flush and the top's
-  hold-buffer share were not run on the new netlists. The expander's power against its goal of 46.574 mW and its hold-buffer share (7.21% in run
-  065) on this RTL are not measured. The expander's flow routes in full twice, in its route stage and again in
-  its ECO stage, which took 2 h 18 min and 2 h 13 min at six threads in run 068. By run 068's stage times,
-  `make signoff` on this RTL would take about eight hours from an empty build. Run 068 therefore builds the levels
-  stage by stage in one clean checkout, whose stage hashes let each stage be checked and kept.
+- The current RTL is not laid out as a whole (runs 068, 069). The bank is signed off on it. The expander's
+  detailed route ends clean with the rate RAMs flush west (12,225, 2,678, 2,278, 213, 39, 12, 5, 5 and 0
+  violations), as do its ECO stage, trim and touch-up. Its sign-off on that layout failed only `clocks`: the leaf
+  of lane-buffer slot 1 stands 40 um from its 17 registers, and 12 of them read up to 64.3 ps at TT (limit 60).
+  There setup was +16.0 ps, hold +2.4 ps, power 46.128 mW (goal 46.574) and hold buffers 7.74% of the cell area.
+  A copy of the leaf driver made in the touch-up passed `clocks` but left hold at -7.6 ps at FF and two signal
+  pins at 134.2 ps at SS, and was reverted. The expander's trim now judges clock leaves at 60 ps at SS (aaef7c4),
+  which gives slot 1's far registers a buffer at their centre; its route, the touch-up, the expander's sign-off,
+  the top, flat timing and the scan flush on the new netlists had not finished when this was written. A trial top
+  on the first touch-up's views reached its final stage (flow setup +22.4 ps, hold buffers 6.15%, SLVT 0.7%) and
+  was not signed off. The expander's flow routes in full twice, in its route stage and again in its ECO stage,
+  which took 2 h 18 min and 2 h 13 min at six threads in run 068. By run 068's stage times, `make signoff` on this
+  RTL would take about eight hours from an empty build. Runs 068 and 069 therefore build the levels stage by stage
+  in one clean checkout, whose stage hashes let each stage be checked and kept.
+- Every ECO route of run 068's expander stops once on DRT-1231 at the SE pin of `u_rate/rate_lane_mask[3]`, a
+  flop about 6.4 um east of the upper rate RAM's pin edge, and the flow's second attempt then routes clean (run
+  069). The first attempt costs about ten minutes each time.
 - D0 keeps B0's outline, whose die areas the sign-off goals hold, while its partitions hold more logic than the
   first implementation for which the specification gives the starting utilizations: the bank's cells start at
   57.5% (target check; 54% in the specification) and the expander's at 56.3% (floorplan check; 52%), and once
@@ -351,8 +362,9 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
 - The SDC's 80 ps limit on clock paths was judged by nothing before run 064: the timer's slew report ignores
   `set_max_transition -clock_path`, sign-off's electrical check did not show it, and flat timing listed clock pins
   only above 99 ps. The clock nets of A0 to C1 have not been checked against it. The bank's trim judges its own
-  clock network by tracing it (`flow/d0/trim_edits_bank.tcl`); the expander and the top have no such step, and
-  flat timing is their only judge. In run 065 it reads the expander's clock pins up to 78.93 ps at SS
+  clock network by tracing it (`flow/d0/trim_edits_bank.tcl`); the expander's trim judges only register clock
+  pins, at 60 ps (`flow/d0/trim_edits_expander.tcl`), and the top has no such step, so flat timing is the only
+  judge of their trees against 80 ps. In run 065 it reads the expander's clock pins up to 78.93 ps at SS
   (`FLAT TRANSITION func slow clock` and `shift slow clock`, at `clkbuf_leaf_8_clk_core_regs/A`), 1.07 ps under the
   limit: nine leaf buffer inputs on the two BUFx12 trunk nets of its register tree reach 72 ps or more. No pin of a
   bank's or the top's clock network reaches 72 ps at any corner.
