@@ -83,8 +83,15 @@ step changes only slot 1. The trim then reported:
    b0: 113 cells added, 7 resized, 3 moved: 123 of at most 831
    b0: 245 nets to route again
 
-The trim's route, the touch-up, the final stage and the views, the expander's sign-off and the top come after it;
-none of their figures is in this record.
+Its hold repair, on the ECO stage's extraction and estimates for the new nets, went from -11.8 ps to +3.0 ps with
+109 buffers. The route's first attempt stopped on the same DRT-1231, and the second routed clean: 1,115, 297, 278,
+2 and 0 violations. The touch-up then read setup +16.3 ps and hold -10.0 ps (TNS -133.1 ps, at
+``u_rate/rate_operand[5]``'s scan input, which the first touch-up read at -1.3 ps) on its own extraction. It made
+no edit of its own, raised two signal drivers (``u_input/skid_q[101]`` at 103.1 ps and ``u_input/_1616_`` at
+100.2 ps), and its hold repair added 65 buffers to reach +3.3 ps: 69 changes of at most 835, on 135 nets. Its
+route, the final stage and the views, the expander's sign-off and the top come after it; none of their figures is
+in this record. The 65 hold buffers come on top of a share that read 7.74% of the cell area after the first
+touch-up, against the limit of 8%.
 
 Trial top
 ---------

@@ -121,3 +121,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 069,cpa_expander,d0-signoff-touchup-failed-clocks,0.0160,,0.0024,0,0,3658,27563,2570042
 069,cpa_expander,d0-signoff-touchup-copy-failed-hold,0.0160,,-0.0076,0,0,3659,27573,2570042+touchup-copy
 069,cpa_top,d0-final-trial,0.0224,,,0,0,,9973,2570042
+069,cpa_expander,d0-touchup-start-after-trim-60ps,0.0163,,-0.0100,0,0,,,aaef7c4

@@ -328,8 +328,10 @@ project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed of
   There setup was +16.0 ps, hold +2.4 ps, power 46.128 mW (goal 46.574) and hold buffers 7.74% of the cell area.
   A copy of the leaf driver made in the touch-up passed `clocks` but left hold at -7.6 ps at FF and two signal
   pins at 134.2 ps at SS, and was reverted. The expander's trim now judges clock leaves at 60 ps at SS (aaef7c4),
-  which gives slot 1's far registers a buffer at their centre; its route, the touch-up, the expander's sign-off,
-  the top, flat timing and the scan flush on the new netlists had not finished when this was written. A trial top
+  which gives slot 1's far registers a buffer at their centre. That trim routes clean, and the touch-up after it
+  starts at hold -10.0 ps on its own extraction and adds 65 hold buffers (run 069), on top of a hold-buffer share
+  of 7.74% after the first touch-up (limit 8%). Its route, the expander's sign-off, the top, flat timing and the scan
+  flush on the new netlists had not finished when this was written. A trial top
   on the first touch-up's views reached its final stage (flow setup +22.4 ps, hold buffers 6.15%, SLVT 0.7%) and
   was not signed off. The expander's flow routes in full twice, in its route stage and again in its ECO stage,
   which took 2 h 18 min and 2 h 13 min at six threads in run 068. By run 068's stage times, `make signoff` on this
